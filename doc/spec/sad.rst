@@ -1,0 +1,304 @@
+SAD array (``u_sad``, module ``eis_sad``)
+==========================================
+
+The SAD array searches each block of the frame's grid over all 65 x 65 candidate
+positions of its 80 x 80 reference window and writes one vector word a block to the
+vector table ``u_vec``. It drives the ports of the eight window banks, reads the block
+queue ``u_blkq`` and takes its handshakes from the block extractor, the window fetch,
+the frame sequencer and the estimator (section 5 of the unit interfaces).
+
+Files: ``rtl/eis_sad.v`` (unit top: frame and block sequencing, handshakes, bank ports,
+tag pipeline), ``rtl/eis_sad_seq.v`` (read sequencer), ``rtl/eis_sad_align.v`` (set
+select and aligner), ``rtl/eis_sad_col.v`` (one candidate column), ``rtl/eis_sad_merge.v``
+(best-match merge and vector output). Reference model: ``model/sad.py``.
+
+Parameter
+---------
+
+``SAD_COLS`` (N), default 8; the unit works for N = 6, 7, 8, 9, 10 and 12. N = 11 is
+excluded because the aligner needs ``(dx0 mod 8) + 16 + N - 1 <= 32`` for every group
+start dx0, which fails for N = 11 at dx0 = 55. An assertion reports any other value.
+
+Record fields latched at ``frm_start``
+--------------------------------------
+
+At ``frm_start`` the unit latches three fields of the next-frame record and holds them
+until the next ``frm_start``:
+
+- ``rec_grid_cols`` (kept as columns - 1, 4 bits; 16 columns are 15),
+- ``rec_grid_rows`` (kept as rows - 1),
+- ``rec_est_contrast_min``.
+
+No other record field is used. The frame tag is not used.
+
+Candidate order and groups
+--------------------------
+
+Candidate (dx, dy), dx, dy = 0..64, compares the 16 x 16 block with window rows
+dy .. dy + 15 and window columns dx .. dx + 15; its vector is (dx - 32, dy - 32).
+
+The candidates are taken in groups of N horizontal offsets: dx0 = 0, N, 2N, ... up to
+the largest multiple of N not above 64, for dy = 0 .. 64, dx0 in the inner loop. A group
+takes 16 cycles, one reference row j = 0..15 a cycle. The last group of each dy is
+partial: its columns with dx > 64 are computed from bytes beyond the window row and
+are ignored by the merge. A block therefore takes 65 x ceil(65/N) x 16 read cycles:
+
+===  ==============  ======================
+N    groups per dy   read cycles per block
+===  ==============  ======================
+6    11              11,440
+7    10              10,400
+8    9               9,360
+9    8               8,320
+10   7               7,280
+12   6               6,240
+===  ==============  ======================
+
+The unit bench measured the closest spacing of ``sad_win_free`` pulses, which equals the
+read cycles per block when blocks follow each other, at each of these N
+(``FIGURE sad_block_cycles``, runs of ``tb/unit/sad_tb.sv`` in Verilator at N = 6, 7, 8, 9,
+10 and 12).
+
+The fill around the read cycles of a block: its first read comes three cycles after the
+start decision (section "Handshakes"), and its vector is written N + 8 cycles after the
+cycle that follows its last read, when ``est_busy`` is low. Blocks whose rows and windows
+are ready follow each other without a gap, so the fill of one block overlaps the reads of
+the next. For a block alone the vector write comes 65 x ceil(65/N) x 16 + N + 11 cycles
+after the cycle of the decision (9,379 at N = 8).
+
+Within a group the merge takes the columns in increasing dx, so the array sees the
+candidates in the order (dy, dx) for every N.
+
+Window banks and the read of one row
+------------------------------------
+
+Window word i = 10 r + w holds pixels 8 w .. 8 w + 7 of window row r (pixel k in bits
+8k+7:8k) and sits in bank i mod 4 of the set at address i div 4 (section 5.2 of the
+unit interfaces; 200 words a bank).
+
+For reference row j of group (dy, dx0) the array reads the four words
+i = base .. base + 3 with base = 10 (dy + j) + dx0 div 8: 32 contiguous bytes from an
+8-byte boundary. Bank b holds word base + ((b - base) mod 4), at address
+``base div 4`` when ``b >= base mod 4`` and ``base div 4 + 1`` otherwise. Where
+dx0 div 8 + 3 > 9 the last words lie in the next window row (or, for row 79, at address
+200, which holds no window word); only ignored columns use those bytes.
+
+``base`` is kept by the read sequencer as a register and stepped by additions of 10 (next
+row), of dx0 div 8 to 10 dy (next group) and of 10 (next dy); the four bank addresses are
+registered from it (access stage A), so the macro address pins are driven from
+registers through the write/read select alone.
+
+Aligner
+-------
+
+The four words of the searched set, as bytes 0..31 of the concatenation
+``{rd3, rd2, rd1, rd0}``, are rotated so that output byte p (p = 0 .. 16 + N - 2) is byte
+``(rot + p) mod 32``, with ``rot = 8 (base mod 4) + (dx0 mod 8)``; output byte p is then
+window byte dx0 + p of row dy + j. The path from the macro clock to the column input
+registers is: macro read data, a two-input set select (A or B, from a register), the
+five-level byte rotator, the fan-out to the columns, and the column input register.
+Column c registers output bytes c .. c + 15.
+
+Column pipeline
+---------------
+
+All columns work in step. The current block row comes from the block queue (address
+16 x grid column + j, read in stage A) into one current-row register that all the
+columns read, in the same cycle as the column input registers are loaded.
+
+===========  =====================================================================
+stage        function (column c, byte k = 0..15)
+===========  =====================================================================
+A            bank and block-queue addresses on the macro pins
+B            read data -> set select -> aligner -> column input registers;
+             block-queue data -> current-row register
+C1           d = ref - cur (9 bits); registers x = d[7:0] xor sign and the sign s,
+             so that abs(d) = x + s
+C2           carry-save tree: the 16 values x and signs 0..13 reduced by six levels
+             of full adders to two 12-bit words (each sign enters at bit 0 of a
+             shifted carry word)
+C3           carry-save accumulation: two levels of full adders take the two
+             accumulator words (cleared on row 0), the two row words and signs 14
+             and 15; 16-bit words, sums modulo 2^16
+===========  =====================================================================
+
+No column stage has a carry chain: C1 holds an 8-bit subtraction, C2 six full-adder
+levels and C3 two. Every word of the tree is at most the row's SAD (at most 4,080), so 12
+bits hold it; the block SAD is at most 65,280, so the modulo-2^16 sum of the two
+accumulator words is exact. The tags valid, first row and last row travel with each row
+through registers of the unit top.
+
+Merge and tie rule
+------------------
+
+One cycle after a group's last row is accumulated, the N pairs of accumulator words are
+copied into a shift register and taken one a cycle, column 0 first. The scan stage adds
+the pair (one 16-bit adder for all columns) into the candidate register; the compare
+stage then updates the block result:
+
+- the first candidate of a block (dy = 0, dx = 0) sets the best SAD, its (dx, dy) and the
+  largest SAD;
+- a later candidate replaces the best only with a strictly smaller SAD, so a tie keeps
+  the candidate that comes first in the order (dy, dx);
+- a later candidate replaces the largest SAD only with a strictly larger one;
+- a candidate with dx > 64 is skipped.
+
+The scan of a group takes N cycles, less than the 16 cycles between groups.
+
+Vector word, contrast rule and edge flag
+----------------------------------------
+
+After the last candidate of a block the result moves to the final register, which holds
+``largest - best``, and from there to the output register, which holds the vector word of
+section 5.3 of the unit interfaces:
+
+- ``valid`` (bit 31) = ``largest - best >= est_contrast_min``: a uniform scene, whose
+  candidates all have nearly the same SAD, gives ``valid = 0`` instead of a full-range
+  vector;
+- ``dx`` (bits 30:24) = best dx - 32 and ``dy`` (bits 23:17) = best dy - 32, two's
+  complement;
+- ``min_sad`` (bits 16:1) = best SAD;
+- ``edge`` (bit 0) = best dx or dy is 0 or 64 (a vector component of -32 or 32).
+
+The address is 16 x grid row + grid column of the block.
+
+Handshakes
+----------
+
+Frame. ``frm_start`` starts a frame: the unit latches the record fields above and starts
+the blocks of the grid in search order, grid row by grid row, column by column. After
+the write of the frame's last vector, ``sad_frame_done`` is high for one cycle, in the
+cycle after that write. ``frm_start`` is expected only after the previous frame's
+``sad_frame_done`` (an assertion reports an earlier one).
+
+Block start. A block starts when all of these hold: the frame has blocks left, its grid
+row is in the queue (below), a window is waiting (below), at most one earlier block's
+vector is still unwritten, and the read sequencer is idle or one step before the last
+step of the running block. The decision registers the block's set and position; the read
+sequencer starts one cycle later, so the first read of a block is three cycles after the
+decision, and a block started in the last-but-one step of the running block follows it
+without a gap.
+
+Block queue. ``blkx_row_ready`` with ``blkx_row_idx`` equal to the grid row of the next
+block lets the unit start that row's blocks (the comparison is registered, one cycle).
+The unit reads the queue (``sad_bq_re``, ``sad_bq_addr``) only in the read cycles of the
+row's blocks. ``sad_row_done`` is high for one cycle in the cycle after the last queue
+read of the row (the cycle of its read data); the extractor may write the queue from that
+cycle on. After ``sad_row_done`` the unit takes ``blkx_row_ready`` again only once it has
+been low, or once ``blkx_row_idx`` differs from the row just done, so that a ready level
+still shown for the old row (for instance with a one-row grid, whose next frame's row has
+the same index) does not start a block on old data.
+
+Window sets. Each ``wf_win_ready`` pulse enters ``wf_win_set`` into a two-entry queue;
+each block start takes the oldest entry as the set it searches. At most two windows wait
+(an assertion reports a third). ``sad_win_free`` with ``sad_win_set`` is high for one
+cycle in the cycle after the block's last read of that set (the cycle of its read data);
+the window fetch may write the set from that cycle on. ``sad_win_set`` has a meaning only
+with ``sad_win_free``.
+
+Window bank ports. For each set X in {A, B} and bank k:
+
+- ``win_xk_ce`` = read of set X in this cycle, or ``wf_wr_en`` with ``wf_wr_set`` = X and
+  ``wf_wr_bank[k]``; ce is high only on an access;
+- ``win_xk_we`` = the write term alone;
+- ``win_xk_addr`` = ``wf_wr_addrk`` while the window fetch writes set X, else the read
+  address;
+- ``win_xk_wd`` = ``wf_wr_datak``.
+
+Writes are applied in the cycle they arrive. The set written is never the set read; an
+assertion reports a read and a write of one set in one cycle.
+
+Vector table. ``sad_vec_we`` = output register full and ``est_busy`` low, in the same
+cycle (combinational from ``est_busy``), with ``sad_vec_addr`` and ``sad_vec_wd``. While
+``est_busy`` is high the word waits. A finished block whose output register is full waits
+in the final register; a new block starts only while at most one started block's vector
+is unwritten, so no result is lost however long ``est_busy`` stays high. The vector is
+written N + 8 cycles after the block's ``sad_win_free`` when ``est_busy`` is low
+(``FIGURE sad_tail_cycles`` of the unit bench: 14, 15, 16, 17, 18 and 20 at N = 6, 7, 8,
+9, 10 and 12).
+
+Reset
+-----
+
+``rst`` (synchronous) ends the frame in progress: the unit forgets its blocks, the
+windows announced by ``wf_win_ready`` and the queue row it was using; it clears the read
+sequencer, the valid bits of the pipeline, the merge's scan and its final and output
+registers (a vector not yet written is lost) and the count of unwritten vectors. From the
+first clock edge with ``rst`` high, the unit makes no read of a bank or of the queue, no
+vector write and no handshake pulse until a frame has started; the window fetch's writes
+pass to the banks as they arrive. After ``rst`` the unit waits for ``frm_start``, which it
+takes in the first cycle after ``rst`` falls. Data registers (column pipeline, record
+fields) are not reset; they are loaded before use.
+
+Ports
+-----
+
+The ports are those of section 5 of the unit interfaces, with ``clk`` (``core_clk``) and
+``rst``. The window bank ports, which the unit interfaces give only as "ce, we, addr, wd for
+each bank", are named ``win_a0_ce``, ``win_a0_we``, ``win_a0_addr[7:0]``,
+``win_a0_wd[63:0]`` and the read data input ``win_a0_rd[63:0]``, likewise for ``a1`` to
+``a3`` and ``b0`` to ``b3``. The block-queue read data input is ``bq_rd[127:0]``.
+
+Synthesis
+---------
+
+``eis_sad`` was synthesized alone with gatesyn (default effort, ``set_thread_count 8``) on
+the ASAP7 LVT SS libraries (AO, INVBUF, OA, SEQ, SIMPLE), a clock of 888 ps with 25 ps of
+uncertainty, 260 ps of input delay on the window and block-queue read data, 200 ps on the
+other inputs and 300 ps of output delay (the constraint file is a build-folder file; at the
+top the port budgets are those of the limits):
+
+===  ======  =========  =========================================================
+N    cells   registers  latest path (gatesyn FLOW-046)
+===  ======  =========  =========================================================
+6    8,624   2,082      ``b_rot`` to a column input register (aligner)
+7    9,893   2,327      ``b_rot`` to a column input register (aligner)
+8    10,000  2,556      ``acc_done`` to the merge's scan position ``sc_dx``
+9    11,763  2,808      ``b_rot`` to a column input register (aligner)
+10   12,484  3,046      merge ``best`` to ``f_diff``
+12   13,957  3,524      ``q_first`` to a column accumulator
+===  ======  =========  =========================================================
+
+Each met 888 ps by gatesyn's layout estimate. gatesyn joins the column input registers
+that hold the same aligned byte (column c byte k and column c + 1 byte k - 1): the N = 8
+netlist has 184 flip-flops for them (16 + N - 1 bytes) instead of 16 N bytes. At N = 8 it
+also finds ``dx0 mod 8`` constant (0), and the aligner becomes a four-way word rotation.
+The planned budget is 18,000 cells at N = 8.
+
+Unit bench
+----------
+
+``tb/unit/sad_tb.sv`` (with ``tb/unit/sad_tb_sram.sv``, file list ``tb/unit/sad_tb.f``)
+plays the frame sequencer, block extractor, window fetch and estimator around one
+``eis_sad``, with behavioural SRAMs whose read data are unknown except in the cycle after a
+read. Its cases, in ``tests/cases/sad/``, are generated by ``model/gen_sad_cases.py`` from
+``model/sad.py``: three frames and nine blocks, among them a textured block with an
+exact match, a flat block (contrast rule: invalid), a tie between four exact copies, an
+exact match at dx = dy = 64 (last, partial group; window row 79), a noisy match, an edge
+match at dx = 0, and two low-contrast blocks of which one meets ``est_contrast_min``
+exactly. Every vector word and address is compared with the model's, and the bench
+checks the handshakes listed in its header. Before the cases, a 2 x 1 frame with both
+windows waiting is cut off by a reset in the middle of its first block; the first case
+frame starts in the first cycle after that reset. Commands, from the repository root::
+
+    poppy sim -f tb/unit/sad_tb.f --top sad_tb --seed 5
+    poppy sim -f tb/unit/sad_tb.f --top sad_tb -G SAD_COLS=6 --seed 5
+    verilator --binary --timing --top-module sad_tb -GSAD_COLS=8 -Mdir build/sad/vl8 -f tb/unit/sad_tb.f
+    build/sad/vl8/Vsad_tb
+
+Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. The bench passed at N = 6, 7, 8, 9, 10
+and 12 in Verilator, at N = 6 and 8 in poppy, and in poppy on the netlists of the
+synthesis above at N = 6, 7, 8 and 12 (kit cell models, ``-nospecify``).
+
+The bench was run to fail once on each of these changes of the RTL (a copy in the build
+folder), with poppy at seed 3: tie rule ``<=`` in place of ``<`` (2 mismatches), contrast
+``>`` in place of ``>=`` (1), no re-arming rule on ``blkx_row_ready`` (110), three
+unwritten vectors allowed in place of two (10, with the merge's overflow assertion), edge
+flag without dy = 64 (1), one sign left out of the accumulation (5), the window queue
+losing the new entry when a window arrives in the cycle a block takes one (38,172), at
+N = 8; the aligner without the dx0 mod 8 rotation at N = 6 (6). The last change passes
+at N = 8, where dx0 mod 8 is always 0. With registers starting at 0 (poppy
+``--x-initial 0``, under which the unchanged bench passes), the reset in mid-traffic was
+seen to fail on each of: the window queue count without reset (2,249 mismatches), the
+count of unwritten vectors without reset (the frame-start assertion), and the read
+sequencer's active bit without reset (59,186).
