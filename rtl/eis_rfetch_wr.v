@@ -1,0 +1,62 @@
+// Source fetch write side. Writes each R beat (32 bytes of one box row) into the cache in two
+// cycles while the beat is offered: bytes 0-15 in the first cycle, bytes 16-31 in the second,
+// in which the beat is accepted (rsp_ready is high every second cycle of a beat). Each half goes
+// to the two banks of the row's parity: the even columns (luma pixels, or chroma Cb/Cr pairs) to
+// column parity 0, the odd ones to column parity 1, as one word each, at word = row word +
+// 2 x beat in the row + half (unit interfaces section 7). The AXI master holds a beat's data and
+// tag while it waits for rsp_ready.
+module eis_rfetch_wr (
+  input  wire         clk,
+  input  wire         rst,
+  // R beats
+  input  wire         rsp_valid,
+  output wire         rsp_ready,
+  input  wire [255:0] rsp_data,
+  input  wire [15:0]  rsp_tag,
+  input  wire [7:0]   rsp_beat,
+  // cache writes
+  output wire         wr_en,
+  output wire         wr_set,
+  output wire [3:0]   wr_bank,
+  output wire [7:0]   wr_addr,
+  output wire [63:0]  wr_even,
+  output wire [63:0]  wr_odd,
+  output wire         beat_written
+);
+
+  reg          ph;
+  wire [2:0]   beat;
+  wire [7:0]   wa;
+  wire [127:0] half;
+
+  assign rsp_ready = ph;
+  assign beat = rsp_tag[2:0] + rsp_beat[2:0];
+  assign wa = rsp_tag[10:3] + {4'd0, beat, 1'b0};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      ph <= 1'b0;
+    end else if (rsp_valid) begin
+      ph <= ~ph;
+    end
+  end
+
+  assign half = ph ? rsp_data[255:128] : rsp_data[127:0];
+  assign wr_en = rsp_valid;
+  assign wr_set = rsp_tag[11];
+  assign wr_bank = rsp_tag[12] ? 4'b1100 : 4'b0011;
+  assign wr_addr = wa + {7'd0, ph};
+  assign beat_written = rsp_valid & ph;
+
+  // luma: even bytes and odd bytes; chroma: even and odd 16-bit pairs
+  assign wr_even = rsp_tag[13] ?
+    {half[111:96], half[79:64], half[47:32], half[15:0]} :
+    {half[119:112], half[103:96], half[87:80], half[71:64], half[55:48], half[39:32], half[23:16], half[7:0]};
+  assign wr_odd = rsp_tag[13] ?
+    {half[127:112], half[95:80], half[63:48], half[31:16]} :
+    {half[127:120], half[111:104], half[95:88], half[79:72], half[63:56], half[47:40], half[31:24], half[15:8]};
+
+  // assertion
+  always @(posedge clk) if (!rst && rsp_valid && ((rsp_tag[15:14] != 2'd0) || (rsp_beat[7:3] != 5'd0))) $error("eis_rfetch_wr: R beat with a tag or beat index this unit never issues");
+
+endmodule
