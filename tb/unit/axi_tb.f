@@ -1,0 +1,2 @@
+tb/unit/axi_tb.sv
+rtl/eis_axi.v

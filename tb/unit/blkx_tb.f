@@ -1,0 +1,2 @@
+tb/unit/blkx_tb.sv
+rtl/eis_blkx.v
