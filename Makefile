@@ -10,6 +10,7 @@ all: test
 
 include tb/bench.mk
 include flow/flow.mk
+include flow/backend.mk
 
 help:
 	@echo "make test      bench runs, then signoff design, bench, coverage and mutants"

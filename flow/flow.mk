@@ -1,0 +1,92 @@
+# Revelstoke-EIS implementation flow, included by the top-level Makefile.
+#
+#   make synth       gatesyn at 888 ps               build/flow/synth/eis_top.v
+#   make floorplan   outline, macros, pins, taps     build/flow/floorplan/floorplan.{odb,def}
+#   make pdn         power grid                      build/flow/pdn/pdn.{odb,def}
+#   make scan        scan swap                       build/flow/scan/scan.{odb,def}
+#   make place       placement, stitch, repair       build/flow/place/place.{odb,def}
+#   make early       signoff --early on the placement (both modes), report in build/signoff/eis.early
+#   make picture     PNG of the placement            build/flow/place/place.png
+#   make power-sources   the bump map's feed points for sign-off's IR analysis: signoff/eis.power.toml
+#
+# The stages after placement (clock trees, routing, ECO, the hand-off views) are in flow/backend.mk.
+#
+# Each stage saves its database under build/flow/STAGE/ and is redone only when the content of its
+# inputs changes: a stamp file holds the SHA-256 of the inputs (flow/stamp.sh) and is rewritten only
+# when that hash changes. SAD_COLS (6 to 10 or 12) overrides the RTL's column count.
+
+BUILD ?= build
+THREADS ?= 8
+FLOW_DIR := $(BUILD)/flow
+SAD_COLS ?= -
+FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
+FLOW_LIB := flow/setup.tcl flow/lib/eis.tcl
+FLOW_SDC := constraints/eis_func.sdc constraints/eis_shift.sdc
+STAMP := sh flow/stamp.sh
+LAYPNR := laypnr -threads $(THREADS) -exit
+
+.PHONY: synth floorplan pdn scan place early picture power-sources flow-clean FORCE
+FORCE:
+
+synth: $(FLOW_DIR)/synth/eis_top.v
+floorplan: $(FLOW_DIR)/floorplan/floorplan.odb
+pdn: $(FLOW_DIR)/pdn/pdn.odb
+scan: $(FLOW_DIR)/scan/scan.odb
+place: $(FLOW_DIR)/place/place.odb
+
+# ---- synthesis ---------------------------------------------------------------------------------
+$(FLOW_DIR)/synth.stamp: FORCE
+	@$(STAMP) $@ "SAD_COLS=$(SAD_COLS) $(FLOW_RTL)" $(FLOW_RTL) flow/synth.tcl flow/setup.tcl $(FLOW_SDC)
+
+$(FLOW_DIR)/synth/eis_top.v: $(FLOW_DIR)/synth.stamp
+	@mkdir -p $(@D)
+	gatesyn flow/synth.tcl $(@D) $(SAD_COLS) $(FLOW_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]" $(@D)/synth.log | tail -3 || true
+	python3 flow/count_cells.py $@ > $(@D)/cell_count.txt
+	@cat $(@D)/cell_count.txt
+
+# ---- floorplan, power grid, scan swap --------------------------------------------------------
+$(FLOW_DIR)/floorplan.stamp: FORCE $(FLOW_DIR)/synth/eis_top.v
+	@$(STAMP) $@ floorplan $(FLOW_DIR)/synth/eis_top.v flow/floorplan.tcl $(FLOW_LIB) $(FLOW_SDC)
+
+$(FLOW_DIR)/floorplan/floorplan.odb: $(FLOW_DIR)/floorplan.stamp
+	@mkdir -p $(@D)
+	EIS_NETLIST=$(FLOW_DIR)/synth/eis_top.v EIS_OUT=$(@D) $(LAYPNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
+
+$(FLOW_DIR)/pdn.stamp: FORCE $(FLOW_DIR)/floorplan/floorplan.odb
+	@$(STAMP) $@ pdn $(FLOW_DIR)/floorplan/floorplan.odb flow/pdn.tcl $(FLOW_LIB)
+
+$(FLOW_DIR)/pdn/pdn.odb: $(FLOW_DIR)/pdn.stamp
+	@mkdir -p $(@D)
+	EIS_IN=$(FLOW_DIR)/floorplan/floorplan.odb EIS_OUT=$(@D) $(LAYPNR) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -30 $(@D)/pdn.log; exit 1; }
+
+$(FLOW_DIR)/scan.stamp: FORCE $(FLOW_DIR)/pdn/pdn.odb
+	@$(STAMP) $@ scan $(FLOW_DIR)/pdn/pdn.odb flow/scan.tcl $(FLOW_LIB) $(FLOW_SDC)
+
+$(FLOW_DIR)/scan/scan.odb: $(FLOW_DIR)/scan.stamp
+	@mkdir -p $(@D)
+	EIS_IN=$(FLOW_DIR)/pdn/pdn.odb EIS_OUT=$(@D) $(LAYPNR) flow/scan.tcl > $(@D)/scan.log 2>&1 || { tail -30 $(@D)/scan.log; exit 1; }
+
+# ---- placement -------------------------------------------------------------------------------
+$(FLOW_DIR)/place.stamp: FORCE $(FLOW_DIR)/scan/scan.odb
+	@$(STAMP) $@ place $(FLOW_DIR)/scan/scan.odb flow/place.tcl flow/scan_stitch.tcl flow/lib/backend.tcl $(FLOW_LIB) $(FLOW_SDC)
+
+$(FLOW_DIR)/place/place.odb: $(FLOW_DIR)/place.stamp
+	@mkdir -p $(@D)
+	EIS_IN=$(FLOW_DIR)/scan/scan.odb EIS_OUT=$(@D) $(LAYPNR) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
+	@cat $(@D)/place.summary
+
+# ---- early sign-off and pictures --------------------------------------------------------------
+early: $(FLOW_DIR)/place/place.odb
+	signoff run signoff/eis.toml --early $(FLOW_DIR)/place/place.def
+
+picture: $(FLOW_DIR)/place/place.png
+$(FLOW_DIR)/place/place.png: $(FLOW_DIR)/place/place.odb flow/picture.tcl
+	EIS_DEF=$(FLOW_DIR)/place/place.def EIS_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# The feed points of the bump map (written by the power-grid step) as sign-off's [power] sources.
+power-sources: $(FLOW_DIR)/pdn/pdn.odb
+	cp $(FLOW_DIR)/pdn/power_sources.toml signoff/eis.power.toml
+
+flow-clean:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,178 @@
+# Revelstoke-EIS power grid (laypnr pdngen), on the floorplan (architecture plan, section 5; design
+# review B3).
+#
+#   M1, M2  rails along the cell rows (VDD and VSS alternate)
+#   M5      straps over the whole core, and twice as dense over each macro, whose supply pins are
+#           M4 stripes across its width: each strap crossing a macro joins it by a via stack
+#   M6      straps across the M5 straps
+#   M7      straps for the stacks from M6 to the mesh
+#   M8, M9  the mesh that the SoC's bumps feed; twice as dense over the two bank groups (about
+#           3 W/mm2 there) as over the logic band
+#
+# Via cut pitches keep the cuts of the wide straps apart as the kit's deck wants: 0.078 um between
+# M6 and M7 (V6 spacing), 0.114 um between M8 and M9.
+#
+# Then the bump map: the SoC's pads over the block and the feed points they give sign-off's IR
+# analysis (bumps.tsv, power_sources.toml).
+#
+# Inputs (environment): EIS_IN (floorplan .odb), EIS_OUT (stage folder).
+
+source flow/setup.tcl
+source flow/lib/eis.tcl
+eis::begin pdn
+
+set in [eis::env EIS_IN]
+set out [eis::env EIS_OUT]
+read_db $in
+
+lassign [eis::core_box] cx0 cy0 cx1 cy1
+
+# The bank groups, found by their macros: x and y extent of the window and cache banks.
+proc group_box {pattern} {
+    set xs {}
+    set ys {}
+    foreach inst [eis::macros] {
+        if {![regexp -- $pattern [$inst getName]]} continue
+        set b [$inst getBBox]
+        lappend xs [eis::um [$b xMin]] [eis::um [$b xMax]]
+        lappend ys [eis::um [$b yMin]] [eis::um [$b yMax]]
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+set win_box [group_box {u_win_[ab][0-3]\W}]
+set src_box [group_box {u_src_[ab][0-3]\W}]
+set band_y0 [lindex $win_box 1]
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------------------------
+# Core grid; its M9 straps are the block's supply pins.
+# ------------------------------------------------------------------------------------------------
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7
+
+# M8 (horizontal): 21.6 um over the logic band, 10.8 um over the north band (the macros).
+set logic_h [expr {$band_y0 - $cy0}]
+set n_low [expr {int(floor(($logic_h - 5.4) / 21.6)) + 1}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4 -number_of_straps $n_low
+set off_high [expr {$band_y0 - $cy0 + 2.7}]
+set n_high [expr {int(floor(($cy1 - $band_y0 - 2.7 - 3.2) / 10.8)) + 1}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset $off_high -number_of_straps $n_high
+
+# M9 (vertical): 10.8 um over the two bank groups, 21.6 um elsewhere.
+proc m9_span {x0 x1 pitch} {
+    global cx0
+    set off [expr {$x0 - $cx0 + 1.35}]
+    set n [expr {int(floor(($x1 - $x0 - 1.35 - 3.2) / $pitch)) + 1}]
+    if {$n < 1} return
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $pitch -offset $off -number_of_straps $n
+}
+set wx0 [lindex $win_box 0]
+set wx1 [lindex $win_box 2]
+set sx0 [lindex $src_box 0]
+set sx1 [lindex $src_box 2]
+m9_span $cx0 $wx0 21.6
+m9_span $wx0 $wx1 10.8
+m9_span $wx1 $sx0 21.6
+m9_span $sx0 $sx1 10.8
+if {$cx1 - $sx1 > 5.0} { m9_span $sx1 $cx1 21.6 }
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------------------------
+# Macro grids: M5 straps at 2.16 um over each macro join its M4 supply stripes (several via stacks on
+# every macro), and M6 straps join them to the core grid above.
+# ------------------------------------------------------------------------------------------------
+define_pdn_grid -macro -cells {fakeram_256x64 fakeram_256x128 fakeram7_256x32} -name macros \
+    -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+
+pdngen -failed_via_report $out/pdn_failed_vias.rpt
+
+# ------------------------------------------------------------------------------------------------
+# Bump map: the SoC's pads over the block, VDD and VSS in a checkerboard of 25 um, so that the pads
+# of each rail stand at most 50 um apart (35 um on the diagonal). Each pad, 16 um square, feeds the
+# M9 straps of its net under its footprint; a pad that would cover none of its net's straps moves
+# in x onto the nearest one. The feed points (power.sources of sign-off's IR analysis) are three
+# points along each such strap under the pad. Written as a table and as a TOML fragment.
+# ------------------------------------------------------------------------------------------------
+set bump_pitch 25.0
+set pad 16.0
+set straps [dict create VDD {} VSS {}]
+foreach net [[eis::block] getNets] {
+    if {![$net isSpecial] || [$net getName] ni {VDD VSS}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            dict lappend straps [$net getName] [list [eis::um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [eis::um [$box yMin]] [eis::um [$box yMax]]]
+        }
+    }
+}
+lassign [eis::die_box] dx0 dy0 dx1 dy1
+set cols [expr {int(floor(($dx1 - $dx0 - $pad) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(($dy1 - $dy0 - $pad) / $bump_pitch)) + 1}]
+set mx [expr {$dx0 + ($dx1 - $dx0 - ($cols - 1) * $bump_pitch) / 2.0}]
+set my [expr {$dy0 + ($dy1 - $dy0 - ($rows - 1) * $bump_pitch) / 2.0}]
+set table [open $out/bumps.tsv w]
+puts $table "# Bump map of eis_top (generated by flow/pdn.tcl): pad centre in um from the die's lower-left corner."
+puts $table "bump\tnet\tx_um\ty_um\tover"
+set sources [dict create VDD {} VSS {}]
+set n 0
+for {set r 0} {$r < $rows} {incr r} {
+    for {set c 0} {$c < $cols} {incr c} {
+        set net [expr {($r + $c) % 2 ? "VSS" : "VDD"}]
+        set x [expr {$mx + $c * $bump_pitch}]
+        set y [expr {$my + $r * $bump_pitch}]
+        set under {}
+        set nearest {}
+        foreach st [dict get $straps $net] {
+            lassign $st sx sy0 sy1
+            if {$y < $sy0 || $y > $sy1} continue
+            if {abs($sx - $x) <= $pad / 2} { lappend under $sx }
+            if {$nearest eq "" || abs($sx - $x) < abs($nearest - $x)} { set nearest $sx }
+        }
+        if {![llength $under]} {
+            set x $nearest
+            set under [list $nearest]
+        }
+        set over [expr {$y >= $band_y0 ? ($x >= $wx0 && $x <= $wx1 ? "window group" : ($x >= $sx0 && $x <= $sx1 ? "cache group" : "north band")) : "south band (logic)"}]
+        incr n
+        puts $table [format "B%02d\t%s\t%.2f\t%.2f\t%s" $n $net $x $y $over]
+        foreach sx $under {
+            foreach dy [list [expr {-$pad / 3}] 0 [expr {$pad / 3}]] {
+                dict lappend sources $net [format {["M9", %.3f, %.3f]} $sx [expr {$y + $dy}]]
+            }
+        }
+    }
+}
+close $table
+set fh [open $out/power_sources.toml w]
+puts $fh "# Feed points of sign-off's IR analysis: the M9 straps under the SoC's bump pads."
+puts $fh "# Generated by flow/pdn.tcl with the power grid (make pdn; make power-sources copies it to"
+puts $fh "# signoff/eis.power.toml). $n pads of 16 um at 25 um, VDD and VSS in turn; um from the die's corner."
+puts $fh "\[power\]"
+foreach net {VDD VSS} {
+    puts $fh "sources.$net = \[[join [dict get $sources $net] {, }]\]"
+}
+close $fh
+eis::msg "bump map: $n pads ($rows rows of $cols, [format %.0f $bump_pitch] um), [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS feed points"
+
+eis::save $out/pdn.odb $out/pdn.def
+eis::end
