@@ -1,0 +1,99 @@
+# Revelstoke-EIS implementation flow after placement, included by the top-level Makefile after
+# flow/flow.mk (whose placement it starts from).
+#
+#   make clock           clock trees and repair          build/backend/clock/clock.{odb,def}
+#   make clock-report    insertion and skew by sink group at SS, TT and FF (flow/clock_report.py)
+#   make util-report     utilisation, hold-buffer and SLVT shares (flow/util_report.py)
+#   make scan-flush      chain flush test on the clock stage's netlist (tests/scan_flush/)
+#   make backend-route   global and detailed routing, fill, GDS   build/backend/route/
+#   make eco             last fixes on the routed database          build/backend/eco/
+#   make final           the hand-off layout: build/backend/final/eis_top.{odb,def,gds,v,spef}
+#   make backend-checks  the project's own checks on bad inputs: each must fail (flow/check_checks.py)
+#
+# Each stage saves its database under build/backend/STAGE/ and is redone only when the content of
+# its inputs changes (flow/stamp.sh). The reports, the flush and the checks read REPORT_STAGE
+# (default the clock stage; REPORT_STAGE=build/backend/eco/eco REPORT_RC=extract after the ECO).
+
+BUILD ?= build
+THREADS ?= 8
+FLOW_DIR ?= $(BUILD)/flow
+BACKEND_DIR := $(BUILD)/backend
+BACKEND_LIB := flow/setup.tcl flow/lib/eis.tcl flow/lib/backend.tcl
+BACKEND_SDC := constraints/eis_func.sdc constraints/eis_shift.sdc
+BACKEND_STAMP := sh flow/stamp.sh
+BACKEND_LAYPNR := laypnr -threads $(THREADS) -exit
+PLACE_ODB ?= $(FLOW_DIR)/place/place.odb
+SCAN_CHAINS ?= $(FLOW_DIR)/place/scan_chains.txt
+CLOCK_DIR := $(BACKEND_DIR)/clock
+ROUTE_DIR := $(BACKEND_DIR)/route
+ECO_DIR := $(BACKEND_DIR)/eco
+FINAL_DIR := $(BACKEND_DIR)/final
+# The stage whose layout the reports read: the clock stage until routing is run, then the last.
+REPORT_STAGE ?= $(CLOCK_DIR)/clock
+REPORT_RC ?= placement
+
+.PHONY: clock clock-report util-report scan-flush backend-route eco final backend-checks backend-clean FORCE
+
+clock: $(CLOCK_DIR)/clock.odb
+backend-route: $(ROUTE_DIR)/route.odb
+eco: $(ECO_DIR)/eco.odb
+
+# ---- clock trees ------------------------------------------------------------------------------
+$(BACKEND_DIR)/clock.stamp: FORCE $(PLACE_ODB)
+	@$(BACKEND_STAMP) $@ clock $(PLACE_ODB) flow/clock.tcl $(BACKEND_LIB) $(BACKEND_SDC)
+
+$(CLOCK_DIR)/clock.odb: $(BACKEND_DIR)/clock.stamp
+	@mkdir -p $(@D)
+	EIS_IN=$(PLACE_ODB) EIS_OUT=$(@D) $(BACKEND_LAYPNR) flow/clock.tcl > $(@D)/clock.log 2>&1 || { tail -30 $(@D)/clock.log; exit 1; }
+	@grep "^eis: clock:" $(@D)/clock.log
+
+# ---- reports ----------------------------------------------------------------------------------
+clock-report: $(REPORT_STAGE).odb
+	@for c in SS TT FF; do \
+	  EIS_IN=$(REPORT_STAGE).odb EIS_CORNER=$$c EIS_RC=$(REPORT_RC) EIS_FILE=$(dir $(REPORT_STAGE))arrivals_$$c.txt \
+	    laypnr -threads 4 -exit flow/clock_arrivals.tcl > $(dir $(REPORT_STAGE))arrivals_$$c.log 2>&1 || { tail -20 $(dir $(REPORT_STAGE))arrivals_$$c.log; exit 1; }; \
+	done
+	python3 flow/clock_report.py --out $(dir $(REPORT_STAGE))clock_report.txt \
+	  SS=$(dir $(REPORT_STAGE))arrivals_SS.txt TT=$(dir $(REPORT_STAGE))arrivals_TT.txt FF=$(dir $(REPORT_STAGE))arrivals_FF.txt
+
+util-report: $(REPORT_STAGE).odb
+	python3 flow/util_report.py --out $(dir $(REPORT_STAGE))util_report.txt $(REPORT_STAGE).def
+
+# ---- scan chain flush -------------------------------------------------------------------------
+scan-flush: $(REPORT_STAGE).odb
+	python3 tests/scan_flush/run_flush.py --odb $(REPORT_STAGE).odb --chains $(SCAN_CHAINS) \
+	  --out $(dir $(REPORT_STAGE))scan_flush
+
+# ---- routing and ECO --------------------------------------------------------------------------
+$(BACKEND_DIR)/route.stamp: FORCE $(CLOCK_DIR)/clock.odb
+	@$(BACKEND_STAMP) $@ route $(CLOCK_DIR)/clock.odb flow/route.tcl flow/gds.py flow/fill_asap7.json $(BACKEND_LIB) $(BACKEND_SDC)
+
+$(ROUTE_DIR)/route.odb: $(BACKEND_DIR)/route.stamp
+	@mkdir -p $(@D)
+	EIS_IN=$(CLOCK_DIR)/clock.odb EIS_OUT=$(@D) $(BACKEND_LAYPNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
+	@grep "^eis: route" $(@D)/route.log
+
+$(BACKEND_DIR)/eco.stamp: FORCE $(ROUTE_DIR)/route.odb
+	@$(BACKEND_STAMP) $@ eco $(ROUTE_DIR)/route.odb flow/eco.tcl flow/gds.py flow/fill_asap7.json $(BACKEND_LIB) $(BACKEND_SDC)
+
+$(ECO_DIR)/eco.odb: $(BACKEND_DIR)/eco.stamp
+	@mkdir -p $(@D)
+	EIS_IN=$(ROUTE_DIR)/route.odb EIS_OUT=$(@D) $(BACKEND_LAYPNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	@grep "^eis: eco" $(@D)/eco.log
+
+# The hand-off layout is the ECO stage's output: database, DEF, GDS, netlist and SPEF by corner.
+final: $(ECO_DIR)/eco.odb
+	@mkdir -p $(FINAL_DIR)
+	cp $(ECO_DIR)/eco.odb $(FINAL_DIR)/eis_top.odb
+	cp $(ECO_DIR)/eco.def $(FINAL_DIR)/eis_top.def
+	cp $(ECO_DIR)/eco.gds $(FINAL_DIR)/eis_top.gds
+	cp $(ECO_DIR)/eco.v $(FINAL_DIR)/eis_top.v
+	cp $(ECO_DIR)/eco.spef $(FINAL_DIR)/eis_top.spef
+
+# ---- the project's checks, each seen to fail on a bad input ------------------------------------
+backend-checks: $(REPORT_STAGE).odb
+	python3 flow/check_checks.py --stage $(REPORT_STAGE) --chains $(SCAN_CHAINS) --out $(BACKEND_DIR)/check_checks
+
+backend-clean:
+	rm -rf $(BACKEND_DIR)
+FORCE:

@@ -1,0 +1,285 @@
+# Revelstoke-EIS clock trees (laypnr), on the placement with its scan chains (architecture plan,
+# section 5; design review B4). Then timing repair with the port budgets that follow the tree.
+#
+# core_clk enters at the southwest corner of the die, far from its sinks:
+#
+#   core_clk pin -- T1 -- ... -- Tn-1 --+-- root (BUFx16f) -- register tree (tree builder, BUFx12f)
+#   (trunk: M6/M7, double width and     |
+#    double spacing, a buffer about     +-- [lead pads] -- branch buffers -- clock gate u_cg_* --
+#    every trunk_step um)                    (M6/M7, one chain a gate)       one driver a pair of
+#                                                                            banks -- SRAM clock pins
+#
+# 1. Trunk: BUFx16f buffers placed by this script on the way from the pin east along the south side
+#    of the core, then north to the root, the centre of the core_clk registers. Its nets keep M6 and
+#    M7 with a rule of double width and double spacing (EIS_CLK_TRUNK; see below for the width).
+# 2. SRAM branches: the six clock gates of the memory groups leave the trunk at the root, each on a
+#    chain of its own (a BUFx16f every branch_step um at most, on M6 and M7).
+#    Each gate stands beside the SRAM clock pins nearest the root and is sized to ICGx4; the pins of
+#    a facing pair of banks share a channel and get one BUFx16f driver there (an SRAM clock pin is a
+#    load of 25 fF, more than a gate drives quickly). The branches skip the register tree's depth,
+#    so the SRAMs arrive early; SLVT BUFx2 pads in front of each gate's chain then set the lead of
+#    its SRAMs over the registers' mean mid arrival at SS to lead_min..lead_max (30 to 50 ps: it
+#    helps the one-cycle macro reads and the hold of the macros' inputs).
+# 3. Trees: the tree builder balances the register tree from the root and apb_pclk's tree from its
+#    pin on the south edge, with BUFx12f; -max_skew 0 builds no skew on purpose and makes
+#    repair_timing keep the trees. Clock wires are estimated on M5's values (eis::set_wire_values).
+#    Every net of the hand-built clock wiring is marked as a clock net in the database.
+# 4. The constraints are read again with ::clock_tree_built set, so that the port budgets count from
+#    the registers' mean arrival; setup is repaired at SS, hold at SS and FF (scan_en left free, so
+#    that the shift paths get hold repair too).
+# 5. Checks: the scan_en buffer tree reaches every scan flop's and clock gate's SE pin, no net of it
+#    drives more than 64 pins.
+#
+# The clock cells' threshold flavour is EIS_CLOCK_VT (L or SL; default L, the flavour of the rest of
+# the design). Runs of this script on the first placements put the registers' mean arrival at SS at
+# about 255 ps with LVT and 227 ps with SLVT, under the 350 ps limit either way, so the SLVT cells are
+# kept for the lead pads alone.
+#
+# Inputs (environment): EIS_IN (placement .odb), EIS_OUT (stage folder), EIS_CLOCK_VT (optional).
+# Outputs: EIS_OUT/clock.odb and clock.def; trunk.rpt (the hand-built buffers), clock_lead.rpt (the
+# SRAM lead by round and at the end), scan_en_tree.rpt, and the reports of eis::report_stage.
+
+source flow/setup.tcl
+source flow/lib/eis.tcl
+source flow/lib/backend.tcl
+eis::begin clock
+
+set in [eis::env EIS_IN]
+set out [eis::env EIS_OUT]
+set vt [expr {[info exists ::env(EIS_CLOCK_VT)] && $::env(EIS_CLOCK_VT) ne "" ? $::env(EIS_CLOCK_VT) : "L"}]
+set_thread_count 8
+eis::load_scenes $in
+
+set trunk_cell [backend::cell BUFx16f $vt]
+set branch_cell [backend::cell BUFx16f $vt]
+set gate_cell [backend::cell ICGx4 $vt]
+set sram_cell [backend::cell BUFx16f $vt]
+set cluster_radius 20.0
+set branch_step 200.0
+set tree_cells [list [backend::cell BUFx12f $vt]]
+# Lead pads: the SLVT BUFx2 adds about 16 ps at SS in front of a gate's branch (run of this script
+# on the first placement), less than lead_max - lead_min, so a lead over lead_max lands inside.
+set delay_cell [backend::cell BUFx2 SL]
+set trunk_step 90.0
+set lead_min 30.0
+set lead_max 50.0
+
+set block [eis::block]
+set core_net [backend::port_net core_clk]
+
+# ------------------------------------------------------------------------------------------------
+# Sinks of core_clk on the port's net: the registers' clock pins and the clock gates' CLK pins.
+# ------------------------------------------------------------------------------------------------
+set gate_pins {}
+set register_pins {}
+foreach pin [get_pins -of_objects [get_nets [$core_net getName]]] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} {
+        lappend gate_pins $pin
+    } else {
+        lappend register_pins $pin
+    }
+}
+set gates [lmap p $gate_pins { get_full_name [$p instance] }]
+eis::msg "core_clk: [llength $register_pins] register clock pins and [llength $gate_pins] clock gates on the port's net"
+if {[llength $gate_pins] != 6} { error "clock: expected the six clock gates u_cg_* on core_clk, found $gates" }
+
+# ------------------------------------------------------------------------------------------------
+# Root and trunk. The root is the centre of the core_clk registers; the trunk runs from the pin
+# east along the south side of the core, then north to the root (the pin is at the southwest
+# corner, the registers' centre east and north of it), with a buffer every trunk_step um.
+# ------------------------------------------------------------------------------------------------
+set root [eis::sink_centre core_clk]
+lassign $root rx ry
+lassign [eis::port_centre core_clk] px py
+lassign [eis::core_box] cx0 cy0 cx1 cy1
+set y0 [expr {$cy0 + 2.0}]
+set length [expr {abs($rx - $px) + abs($ry - $y0)}]
+set n [expr {max(2, int(ceil($length / $trunk_step)))}]
+set points {}
+for {set i 1} {$i <= $n} {incr i} {
+    set d [expr {$length * $i / double($n)}]
+    if {$d <= abs($rx - $px)} {
+        lappend points [list [expr {$px + ($rx > $px ? $d : -$d)}] $y0]
+    } else {
+        lappend points [list $rx [expr {$y0 + ($d - abs($rx - $px))}]]
+    }
+}
+eis::msg [format "trunk from the pin at (%.1f, %.1f) to the root at (%.1f, %.1f): %.0f um, %d buffers" $px $py $rx $ry $length $n]
+
+# The root buffer takes the registers; the clock gates stay on the port's net for now.
+set root_buf [backend::name_of [insert_buffer -buffer_cell $trunk_cell -load_pins $register_pins \
+    -location $root -buffer_name clk_root -net_name clk_root]]
+set root_net [eis::pin_net $root_buf/Y]
+
+# The other trunk buffers, from the one before the root back to the pin, each after the port's
+# driver: the port then drives the first, and the last drives the root and the clock gates.
+set trunk [list $root_buf]
+foreach pt [lreverse [lrange $points 0 end-1]] {
+    set b [backend::name_of [insert_buffer -buffer_cell $trunk_cell -net [$core_net getName] \
+        -location $pt -buffer_name clk_trunk -net_name clk_trunk]]
+    set trunk [linsert $trunk 0 $b]
+}
+set trunk_nets [list [$core_net getName]]
+foreach b [lrange $trunk 0 end-1] { lappend trunk_nets [eis::pin_net $b/Y] }
+
+# The trunk's nets: M6 and M7 only, with a rule of double width and spacing. The kit's width table
+# on M6 and M7 (LEF58_WIDTHTABLE 0.032 0.16 0.288 ...) has no wire of twice the least width (0.064
+# um), which the router would draw at the least width without the rule's spacing (DRT-9973): the
+# rule takes the next width of the table, 0.16 um, and twice the spacing that the table asks of a
+# wire that wide (0.072 um). The SRAM branches keep M6 and M7 without the rule: where they end, at
+# the macros' pin edges, a wide wire's turns broke the layers' rule of rectangles (RECTONLY).
+create_ndr -name EIS_CLK_TRUNK -width {M6:M7 0.16} -spacing {M6:M7 0.144}
+foreach net $trunk_nets {
+    assign_ndr -ndr EIS_CLK_TRUNK -net $net
+    set_net_routing -layers M6-M7 [get_nets $net]
+}
+
+# ------------------------------------------------------------------------------------------------
+# SRAM branches: from the root, one chain of buffers to each clock gate, a buffer every
+# branch_step um at most on the way north, then east or west; one driver a cluster of SRAM pins.
+# ------------------------------------------------------------------------------------------------
+set branch_heads {}
+set branch_bufs {}
+set branch_nets {}
+foreach gate $gates {
+    # The gate's SRAM clock pins, in clusters: the pins of a facing pair of banks share a channel
+    # (13 um apart), the pairs of a group lie a bank pair's width apart (about 47 um).
+    set clusters [backend::pin_clusters [backend::gate_sinks $gate] $cluster_radius]
+    # The gate goes to the cluster nearest the root, the branch runs to it from the root.
+    set near ""
+    set best 1e9
+    foreach cluster $clusters {
+        lassign [backend::iterms_centre $cluster] x y
+        set d [expr {abs($x - $rx) + abs($y - $ry)}]
+        if {$d < $best} { set best $d; set near [list $x $y] }
+    }
+    lassign $near gx gy
+    set inst [backend::inst $gate]
+    $inst setLocation [eis::dbu $gx] [eis::dbu $gy]
+    backend::size_gate $gate $gate_cell
+    set chain [backend::buffer_chain [get_pins $gate/CLK] $root $near $branch_cell $branch_step clk_macro]
+    lappend branch_bufs {*}$chain
+    dict set branch_heads $gate [lindex $chain 0]
+    foreach b $chain { lappend branch_nets [eis::pin_net $b/Y] }
+    # One driver a cluster, beside its pins (an SRAM clock pin is a load of 25 fF).
+    foreach cluster $clusters {
+        set pins [lmap iterm $cluster { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+        set drv [backend::name_of [insert_buffer -buffer_cell $sram_cell -load_pins $pins \
+            -location [backend::iterms_centre $cluster] -buffer_name clk_sram -net_name clk_sram]]
+        lappend branch_bufs $drv
+    }
+    eis::msg [format "clock gate %s (%s) at (%.1f, %.1f): %d branch buffers from the root, %d SRAM clusters" \
+        $gate [[$inst getMaster] getName] $gx $gy [llength $chain] [llength $clusters]]
+}
+
+# A buffer put in before a load may hand its net's rule on to the new net: the branches drop it.
+foreach net $branch_nets {
+    [$block findNet $net] setNonDefaultRule NULL
+    set_net_routing -layers M6-M7 [get_nets $net]
+}
+
+set fh [open $out/trunk.rpt w]
+puts $fh "# core_clk trunk (generated by flow/clock.tcl): buffer, cell, place in um, net it drives."
+foreach b $trunk {
+    lassign [backend::inst_centre [backend::inst $b]] x y
+    puts $fh [format "%-24s %-22s %7.1f %7.1f %s" $b [[[backend::inst $b] getMaster] getName] $x $y [eis::pin_net $b/Y]]
+}
+foreach b $branch_bufs {
+    lassign [backend::inst_centre [backend::inst $b]] x y
+    puts $fh [format "%-24s %-22s %7.1f %7.1f %s (macro branch)" $b [[[backend::inst $b] getMaster] getName] $x $y [eis::pin_net $b/Y]]
+}
+close $fh
+
+# ------------------------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------------------------
+set apb_net [[backend::port_net apb_pclk] getName]
+clock_tree_synthesis -clk_nets [list $root_net $apb_net] \
+    -buf_list $tree_cells -root_buf [lindex $tree_cells end] -max_skew 0 -no_gate_clones
+eis::msg "clock nets marked: [backend::mark_clock_nets core_clk] of core_clk, [backend::mark_clock_nets apb_pclk] of apb_pclk"
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------------------------
+# Lead of the SRAM clock pins over the registers' mean arrival, at SS: a pad in front of a gate's
+# chain in each round while its SRAMs lead by more than lead_max.
+# ------------------------------------------------------------------------------------------------
+set fh [open $out/clock_lead.rpt w]
+puts $fh "# Lead of each clock gate's SRAMs over the core_clk registers' mean mid arrival at SS, ps (generated by flow/clock.tcl)."
+puts $fh "# round gate srams mean_arrival lead"
+for {set round 0} {$round < 10} {incr round} {
+    set leads [backend::gate_leads core_clk $gates ss]
+    set padded 0
+    foreach gate $gates {
+        lassign [dict get $leads $gate] count mean lead
+        puts $fh [format "%d %-18s %d %7.1f %6.1f" $round $gate $count $mean $lead]
+        if {$lead > $lead_max} {
+            set head [dict get $branch_heads $gate]
+            set pad [backend::name_of [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $head/A] \
+                -location [backend::inst_centre [backend::inst $head]] -buffer_name clk_lead -net_name clk_lead]]
+            dict set branch_heads $gate $pad
+            lappend branch_bufs $pad
+            incr padded
+        }
+    }
+    puts $fh [format "%d registers %d %7.1f" $round [lindex [dict get $leads ""] 1] [lindex [dict get $leads ""] 0]]
+    if {!$padded} break
+    backend::mark_clock_nets core_clk
+    detailed_placement
+    estimate_parasitics -placement
+}
+close $fh
+
+# The trunk and the branch stay as built.
+foreach b [concat $trunk $branch_bufs] { set_dont_touch [get_cells $b] }
+
+detailed_placement
+
+# ------------------------------------------------------------------------------------------------
+# Repair with the port budgets that follow the tree: setup at SS, hold at SS and FF.
+# ------------------------------------------------------------------------------------------------
+set ::clock_tree_built 1
+eis::read_func_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+eis::report_stage $out clock_before_repair
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+estimate_parasitics -placement
+eis::report_stage $out clock
+
+# scan_en reaches every scan flop's SE and every clock gate's SE through a buffer tree (built by
+# repair_design at placement); the tree is checked here, after the repairs of this stage.
+set tree [backend::fanout_tree scan_en]
+set scan_flops 0
+foreach inst [[eis::block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+set fh [open $out/scan_en_tree.rpt w]
+puts $fh "# scan_en buffer tree (generated by flow/clock.tcl)"
+dict for {k v} $tree { puts $fh "$k $v" }
+puts $fh "scan_flops $scan_flops"
+close $fh
+set se_pins [expr {[dict exists $tree pins SE] ? [dict get $tree pins SE] : 0}]
+if {$se_pins != $scan_flops + [llength $gates]} {
+    error "clock: scan_en reaches $se_pins SE pins through its tree, expected [expr {$scan_flops + [llength $gates]}] (scan flops and clock gates)"
+}
+if {[dict get $tree largest_fanout] > 64} {
+    error "clock: a net of the scan_en tree drives [dict get $tree largest_fanout] pins (at most 64)"
+}
+eis::msg "scan_en tree: [dict get $tree buffers] buffers in [dict get $tree levels] levels, largest fanout [dict get $tree largest_fanout], [dict get $tree loads] loads"
+set fh [open $out/clock_lead.rpt a]
+set leads [backend::gate_leads core_clk $gates ss]
+foreach gate $gates {
+    lassign [dict get $leads $gate] count mean lead
+    puts $fh [format "final %-18s %d %7.1f %6.1f" $gate $count $mean $lead]
+}
+puts $fh [format "final registers %d %7.1f" [lindex [dict get $leads ""] 1] [lindex [dict get $leads ""] 0]]
+close $fh
+eis::report_to $out/clock.skew.rpt report_clock_skew
+eis::save $out/clock.odb $out/clock.def
+eis::end

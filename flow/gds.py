@@ -1,0 +1,75 @@
+# Revelstoke-EIS GDS: the routed DEF streamed with the kit's cell layouts into one GDS (KLayout).
+#
+#   klayout -zz -r flow/gds.py -rd in_def=STAGE.def -rd out_gds=STAGE.gds -rd top=eis_top
+#
+# The layer map is the platform's KLayout technology (asap7.lyt); the LEF files (technology, the
+# LVT and SLVT cells, the three SRAM macros) are given here by absolute path, since the .lyt's own
+# paths count from the DEF's folder. The cells' layouts come from the kit's LVT and SLVT GDS. The
+# SRAM macros have no layout in the kit (their LEF abstract only), so they are the one group of
+# cells allowed to stay empty; any other empty cell is an error, and so is an orphan cell.
+# Exit status: the number of errors (0 on success).
+
+import os
+import re
+import sys
+
+import pya
+
+platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+lefs = [os.path.join(platform, "lef", name) for name in (
+    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+    "fakeram_256x64.lef", "fakeram_256x128.lef", "fakeram7_256x32.lef")]
+cell_gds = [os.path.join(platform, "gds", name) for name in (
+    "asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds")]
+allowed_empty = re.compile(r"^fakeram")
+
+# in_def, out_gds and top are set by klayout's -rd options.
+in_def = globals().get("in_def", "")
+out_file = globals().get("out_gds", "")
+design = globals().get("top", "eis_top")
+errors = 0
+for path in lefs + cell_gds + [in_def]:
+    if not path or not os.path.isfile(path):
+        print(f"gds: ERROR: missing input {path!r}")
+        errors += 1
+if not out_file:
+    print("gds: ERROR: no output named (-rd out_gds=FILE)")
+    errors += 1
+if errors:
+    sys.exit(errors)
+
+tech = pya.Technology()
+tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = tech.load_layout_options
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(in_def, options)
+top_index = layout.cell(design).cell_index()
+# The DEF reader makes a cell for each LEF master; their content comes from the GDS below.
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_") and not cell.name.endswith("_DEF_FILL"):
+        cell.clear()
+for path in cell_gds:
+    layout.read(path)
+
+result = pya.Layout()
+result.dbu = layout.dbu
+top = result.create_cell(design)
+top.copy_tree(layout.cell(design))
+
+for cell in result.each_cell():
+    if cell.is_empty():
+        if allowed_empty.match(cell.name):
+            print(f"gds: {cell.name} has no layout in the kit (abstract only), left empty")
+        else:
+            print(f"gds: ERROR: cell {cell.name} has no layout")
+            errors += 1
+    if cell.name != design and cell.parent_cells() == 0:
+        print(f"gds: ERROR: orphan cell {cell.name}")
+        errors += 1
+
+result.write(out_file)
+print(f"gds: wrote {out_file} ({errors} errors)")
+sys.exit(errors)
