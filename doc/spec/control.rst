@@ -1,0 +1,331 @@
+14.5 Control: registers, crossings, resets, frame sequencing and the top
+------------------------------------------------------------------------
+
+This section specifies ``eis_regs`` (``u_regs``: the APB3 slave, the shadow set, the status
+snapshot, the interrupt causes and every crossing between ``apb_pclk`` and ``core_clk``),
+``eis_frame`` (``u_frame``: frame acceptance, the next-frame record, frame start, tags, releases,
+the estimate latency and the counters), the wrappers (``eis_sram_256x128``,
+``eis_sram_256x64``, ``eis_sram_256x32``, ``eis_clk_gate``, ``eis_sync``,
+``eis_reset_sync``) and the glue of ``eis_top``. The ports and registers as software sees them
+are in the interface specification (sections 3.4, 3.5, 4, 5.10 to 5.13, 6 to 8); the unit
+signals are those of the unit interfaces, with the differences listed in 14.5.1.
+
+14.5.1 Top level
+~~~~~~~~~~~~~~~~
+
+``eis_top`` instantiates every unit, the 18 SRAM wrappers and the six clock gates with the
+instance names of the unit interfaces, section 1. Its own logic:
+
+- **Port gates.** ``s_isp_tready``, ``m_axi_arvalid``, ``m_axi_rready`` and ``m_enc_tvalid`` are
+  the AND of the unit's output and ``~rst``.
+- **Block queue port.** ``ce = blkx_bq_we | sad_bq_re``, ``we = blkx_bq_we``, the address is
+  ``blkx_bq_addr`` when ``blkx_bq_we`` else ``sad_bq_addr``; the write data is ``blkx_bq_wd``.
+  The extractor writes only between ``sad_row_done`` and the next ``blkx_row_ready``, so the
+  two never share a cycle; an assertion in ``eis_top`` reports a cycle with both.
+- **Vector table port.** While ``est_busy`` the estimator owns the port (``ce = est_vec_re``,
+  ``we = 0``, address ``est_vec_addr``); otherwise the SAD array (``ce = we = sad_vec_we``,
+  address ``sad_vec_addr``, data ``sad_vec_wd``). The SAD array holds its writes while
+  ``est_busy``.
+- **Clock gates.** ``u_cg_blkq`` (enable: the queue's ``ce``), ``u_cg_vec`` (the table's
+  ``ce``), ``u_cg_win_a``, ``u_cg_win_b``, ``u_cg_src_a``, ``u_cg_src_b`` (the OR of the four
+  banks' ``ce`` of the set) clock the macros of their group; ``test_en`` of each is
+  ``scan_en``. A macro's clock therefore pulses only in cycles in which its group is accessed;
+  since a wrapper's ``rd`` is used only in the cycle after an access, the gate changes nothing
+  that a unit reads.
+- **Scan.** ``scan_out`` is 0 and ``scan_in`` is unused until the chains are stitched.
+
+Differences from the unit interfaces, taken from the units as written:
+
+- ``u_sad`` has one port group per window bank (``win_a0_ce``, ``win_a0_we``, ``win_a0_addr``,
+  ``win_a0_wd``, ``win_a0_rd`` to ``win_b3_*``); the top joins them into vectors indexed
+  ``4 x set + bank`` (set A = 0).
+- ``u_rsmp`` drives the cache banks as vectors ``src_ce[7:0]``, ``src_we[7:0]``,
+  ``src_addr[63:0]``, ``src_wd[511:0]``, ``src_rd[511:0]`` indexed ``4 x set + bank``; it also
+  reports its slots (``rsmp_act_valid``, ``rsmp_act_tag``, ``rsmp_pend_valid``,
+  ``rsmp_pend_tag``), its source-buffer releases (``rsmp_rel``, ``rsmp_rel_tag``) and the
+  record of the frame it starts (``rsmp_src_y_base``, ``rsmp_src_c_base``,
+  ``rsmp_src_y_stride``, ``rsmp_src_c_stride``) for ``u_rfetch``.
+- ``u_blkx`` latches the grid fields from ``cfg_*`` at its frame start (the ``blkx_sof``
+  cycle) instead of taking ``rec_*``.
+- ``u_rfetch`` reports its own busy level (``rfetch_busy``, used for ``STATUS.IDLE``) and takes
+  neither ``rf_rsp_last`` nor ``rf_rsp_err``; ``u_axi`` reports ``wf_busy`` and ``rf_busy``.
+- ``u_est`` gives ``est_inliers`` and ``est_valid_cnt`` (for ``EST_INLIERS``) with
+  ``est_done``; ``est_rec_src_w`` and ``est_rec_src_h`` are not taken by ``u_rsmp``.
+- No unit reads ``rec_q_w`` or ``rec_q_h``.
+
+14.5.2 Wrappers
+~~~~~~~~~~~~~~~
+
+- ``eis_sram_256x128``, ``eis_sram_256x64``, ``eis_sram_256x32``: ports ``clk, ce, we,
+  addr[7:0], wd, rd``; each holds the kit macro (``fakeram_256x128``, ``fakeram_256x64``,
+  ``fakeram7_256x32``) as ``u_mem`` with ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``,
+  ``rd_out`` and ``clk`` connected straight through. The kit's simulation models of these
+  macros OR the write data into the old word (``mem <= wd | mem``) and drive ``rd_out`` to X
+  after an edge with ``ce_in`` low; a bench that rewrites a word must use a model that
+  replaces it.
+- ``eis_clk_gate``: ports ``clk, en, test_en, gclk``; the kit cell ``ICGx1_ASAP7_75t_L`` as
+  ``u_icg`` (``CLK``, ``ENA``, ``SE``, ``GCLK``; the Liberty cell is a latch on ``ENA | SE``
+  open while ``CLK`` is low, and ``GCLK = CLK & latch``).
+- ``eis_sync``: parameter ``W``; two flops a bit (``meta``, ``stable``), no reset, no logic
+  between them; ``q`` is the second flop.
+- ``eis_reset_sync``: two flops in series sample ``rst_in_n``; ``rst_out = ~second``. Assertion
+  and release each take two edges of the domain clock.
+
+14.5.3 Resets
+~~~~~~~~~~~~~
+
+``rst`` and ``prst`` come from ``u_rst_core`` and ``u_rst_apb``. Inside ``u_regs`` the APB
+side keeps ``prst_q`` and ``prst_q2``, ``prst`` one and two ``apb_pclk`` cycles late:
+
+- ``apb_pready = ~(prst | prst_q)``: low while ``prst`` is high and in the cycle after.
+- The shadow set (``CTRL.ENABLE`` and 0x040 to 0x090) takes its defaults while ``prst_q`` is
+  high; every other APB-side register resets with ``prst``. So the shadow set stays unchanged
+  for one ``apb_pclk`` cycle after the hand-over request falls at the start of an APB reset,
+  and a load that the core makes from a request it still sees high reads a stable set. This
+  needs the core to see the request fall within one ``apb_pclk`` period: three ``core_clk``
+  edges at most, 2.7 ns against 10 ns at the nominal clocks.
+- ``busy_q``, the registered OR of ``prst``, ``prst_q`` and ``prst_q2``, is the APB reset level
+  that crosses into the core (``prst_c`` there). It falls three ``apb_pclk`` edges after
+  ``prst`` falls, so that the core holds its side of the status snapshot (14.5.6) until the APB
+  side has seen the snapshot request fall. A commit written in the first access after an APB
+  reset therefore reaches the core while ``prst_c`` is still high, and the core loads it when
+  ``prst_c`` falls.
+
+Registers without a reset, and why:
+
+- ``cfg_*`` in ``u_regs`` and ``rec_*`` in ``u_frame``: data read only under a valid bit that the
+  reset clears (``cfg_valid``; a waiting record).
+- ``s_req`` and ``snap_c`` (the core side of the status snapshot) are not reset by ``rst``, so
+  that a core reset never changes ``snap_c`` while the APB side may sample it (14.5.6);
+  ``s_req`` is cleared while ``prst_c`` is high, which also clears it after power-on.
+- The synchroniser flops and ``prst_q``.
+
+14.5.4 APB slave
+~~~~~~~~~~~~~~~~
+
+APB3 with ``apb_paddr[11:2]`` as the word address; ``apb_paddr[1:0]`` is ignored. In every
+cycle in which ``apb_psel`` is high and no access completes (the setup cycle, and access cycles
+with ``apb_pready`` low), ``u_regs`` registers the read data of the addressed register and its
+decode (mapped, read-only, configuration). ``apb_prdata`` is that register: it holds the read
+data in the access cycles of a read and is 0 at all other times (it loads 0 in the setup cycle of
+a write and clears at the edge that ends an access). In the access cycle:
+
+- ``apb_pslverr = 1`` for an unmapped address (read or write; a read returns 0), a write to a
+  read-only register, and a write to a configuration register while a hand-over is pending.
+  Such an access changes nothing.
+- Otherwise a write takes effect at the edge that ends the access cycle. A write to ``CTRL``
+  while a hand-over is pending changes ``STOP`` only. ``IRQ_STATUS`` is write-one-to-clear; a
+  cause that arrives at the same edge stays set.
+- ``apb_irq`` is a register: ``OR(IRQ_STATUS & IRQ_ENABLE)`` of the previous cycle.
+
+14.5.5 Configuration hand-over
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+APB side: ``xreq`` rises at the edge of a write of ``CTRL.COMMIT = 1``, or when the core asks for
+the set (``cfg_need``, synchronised) while ``SHADOW_VALID`` is 1, in both cases only while no
+hand-over is pending. ``xreq`` falls at the edge after the synchronised acknowledge is seen high.
+The hand-over is pending (``COMMIT_PENDING``, ``CTRL.COMMIT``) while ``xreq`` or the
+synchronised acknowledge is high; while pending, the shadow set does not change (configuration
+writes fail, ``CTRL.ENABLE`` is kept). ``SHADOW_VALID`` is set by every write of
+``CTRL.COMMIT = 1`` and cleared by ``prst``.
+
+Core side: ``load = xreq_c & ~xack & ~prst_c`` (``xreq_c``, ``prst_c``: synchronised). At a load
+edge every ``cfg_*`` bit and ``cfg_enable`` take the shadow set, and ``cfg_valid`` and ``xack``
+rise; ``xack`` falls when ``xreq_c`` is low. ``cfg_valid`` is cleared by ``rst`` and while
+``prst_c`` is high. ``cfg_need = ~(cfg_valid | load)`` registered, and 0 while ``rst``: the core
+asks for the set whenever it holds none, but not while it is in reset, so that no hand-over
+starts toward a core in reset. A hand-over started before a core reset stays pending until the
+core leaves the reset, and configuration writes fail meanwhile.
+
+A request of the core sends the shadow set as it stands: the last committed set, together with
+any configuration writes made since that commit.
+
+A load at the same edge as a frame's acceptance (the edge that ends the ``blkx_sof`` cycle)
+takes effect from the next frame: that frame's record and its ``frm_take`` use the set held
+before the edge. ``blkx_sof`` is high in the cycle after the edge at which the ``s_isp_tuser``
+beat is accepted, so a set loaded at that acceptance edge or earlier applies to the frame.
+
+14.5.6 Status snapshot
+~~~~~~~~~~~~~~~~~~~~~~
+
+Core side: ``s_req <= ~s_ack_c`` every cycle (``s_ack_c``: synchronised acknowledge), and
+``snap_c`` (306 bits) loads at the edge at which ``s_req`` rises; while ``prst_c`` is high,
+``s_req`` is 0 and ``snap_c`` does not load. APB side: ``s_ack`` follows the synchronised
+request (0 while ``prst``); ``snap_p`` loads from ``snap_c`` at the edge at which the
+synchronised request is high and ``s_ack`` is still low. ``snap_c`` is unchanged from its load
+until the core sees the acknowledge, after the APB side has sampled it.
+
+- A core reset does not touch ``s_req`` or ``snap_c``: a snapshot in flight completes with the
+  data loaded before the reset, and the next one carries the reset values of the core.
+- An APB reset clears ``s_ack`` and ``snap_p``; the core lowers ``s_req`` and keeps ``snap_c``
+  while ``prst_c`` is high, so that any sample the APB side takes of a request it still sees
+  high after its reset reads a held ``snap_c``; the next snapshot starts when ``prst_c`` falls.
+
+The loop repeats about every six ``apb_pclk`` cycles; the regs_tb bench reads status 12
+``apb_pclk`` cycles after each event.
+
+Layout of ``snap_c`` and ``snap_p``:
+
+==========  ==================================================================
+bits        content
+==========  ==================================================================
+15:0        warps skipped (``frm_skip_warp``)
+31:16       searches skipped (``frm_skip_search``)
+47:32       stray R beats (``frm_stray_count``)
+55:48, 56   active tag and valid (``rsmp_act_tag``, ``rsmp_act_valid``)
+64:57, 65   pending tag and valid (``rsmp_pend_tag``, ``rsmp_pend_valid``)
+73:66       tag of the last source-buffer release
+81:74       tag of the last quarter-scale release
+82          a release has been seen
+98:83       estimate latency, last
+114:99      estimate latency, largest
+122:115     inliers of the last refit
+130:123     valid vectors of the last frame
+155:131     A
+180:156     B
+217:181     C
+242:218     D
+267:243     E
+304:268     F
+305         identity used (``est_ident``)
+==========  ==================================================================
+
+The estimate fields are held in ``u_regs`` from ``est_done`` (``eh_*``, reset by ``rst``),
+since ``u_est`` gives them only in the ``est_done`` cycle. ``STATUS.IDLE`` and
+``STATUS.CFG_VALID`` are synchronised live, each on its own.
+
+14.5.7 Interrupt causes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Events (``frm_irq_ev``, registered in ``u_frame``): 0 ``rsmp_frame_done``; 1 ``rsmp_skip`` or a
+search skip; 2 ``axi_err``; 3 ``est_done``; 4 ``rsmp_rel`` or a quarter-scale release; 5
+``axi_stray``.
+
+Core side, per cause: ``c_req <= ~c_ack_c & (c_req | c_pend | ev)`` and
+``c_pend <= c_ack_c & (c_pend | ev)``, both cleared by ``rst``. Events while the acknowledge is
+high wait in ``c_pend`` and raise the level again once it falls.
+
+APB side, per cause: ``c_ack`` follows the synchronised level; the ``IRQ_STATUS`` bit is set when
+the synchronised level is high, ``c_ack`` is low and ``armed`` is high. ``c_ack`` and ``armed``
+clear on ``prst``; ``armed`` is 1 from the second cycle after, so the first cycle loads ``c_ack``
+without setting a cause. A core reset only lowers levels, which set nothing; an APB reset loses
+a level that is high and not yet taken.
+
+14.5.8 Crossings
+~~~~~~~~~~~~~~~~
+
+Every signal from one domain into the other, in ``u_regs``:
+
+==========================  ======================  ===============================================
+source                      destination             scheme
+==========================  ======================  ===============================================
+``xreq`` (APB)              core                    synchroniser ``u_sync_xreq``
+``ctrl_stop`` (APB)         core ``cfg_stop``       synchroniser ``u_sync_stop``
+``busy_q`` (APB reset)      core                    synchroniser ``u_sync_prst``
+``c_ack[5:0]`` (APB)        core                    synchroniser ``u_sync_cack`` (6 bits, each
+                                                    bit its own handshake)
+``s_ack`` (APB)             core                    synchroniser ``u_sync_sack``
+``xack`` (core)             APB                     synchroniser ``u_sync_xack``
+``cfg_need`` (core)         APB                     synchroniser ``u_sync_need``
+``cfg_valid`` (core)        APB                     synchroniser ``u_sync_cfgv``
+``frm_idle`` (core)         APB                     synchroniser ``u_sync_idle``
+``c_req[5:0]`` (core)       APB                     synchroniser ``u_sync_creq``
+``s_req`` (core)            APB                     synchroniser ``u_sync_sreq``
+``sh_*`` shadow set (APB)   core ``cfg_*``,         qualified: loaded by ``load``, from
+                            ``cfg_enable``          ``u_sync_xreq`` and ``u_sync_prst``
+``snap_c`` (core)           APB ``snap_p``          qualified: loaded by the rising synchronised
+                                                    request from ``u_sync_sreq``
+``core_rst_n``              core                    reset synchroniser ``u_rst_core``
+``apb_presetn``             APB                     reset synchroniser ``u_rst_apb``
+==========================  ======================  ===============================================
+
+Every source of a synchroniser is a flop of its own domain. The paths are bounded to 0.888 ns by
+``set_max_delay``.
+
+14.5.9 Frame sequencer
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``frm_take = cfg_valid & cfg_enable & ~cfg_stop``, combinational, answering ``blkx_sof`` in its
+  cycle. A taken frame (``blkx_sof & frm_take``) loads ``rec_*`` from ``cfg_*`` at the edge that
+  ends that cycle and sets ``wait_valid``.
+- ``frm_start = wait_valid & ~search_busy``, from registers: high for one cycle; ``rec_*`` and
+  ``frm_tag`` hold the started frame in it. ``search_busy`` is set by ``frm_start`` and cleared by
+  ``sad_frame_done``. A frame taken in the ``frm_start`` cycle waits for the next search.
+- A frame taken while a record waits and a search runs replaces the waiting record: it is
+  counted (``frm_skip_search``, cause SKIP) and never gets a tag.
+- ``frm_tag`` is the count of frames started since ``rst``, from 0, modulo 256.
+- Release of the quarter-scale copy: when a search ends (``sad_frame_done``) and another frame was
+  started before it since ``rst``, ``frm_rel_ref_tag`` becomes the searched frame's tag less one.
+  Release of source buffers: ``frm_rel_src_tag`` takes ``rsmp_rel_tag`` at ``rsmp_rel``. Either
+  sets ``frm_rel_seen`` and the cause RELEASE.
+- Estimate latency: ``lat_count`` is 2 in the cycle after ``sad_frame_done`` and counts up to
+  0xFFFF; at ``est_done`` it becomes ``frm_lat_last`` (E - S + 1 for ``sad_frame_done`` in cycle
+  S and ``est_done`` in cycle E: the pending slot holds the estimate from cycle E + 1), and in the
+  cycle after, ``frm_lat_max`` takes it if it is larger.
+- Counters (16 bits, saturating at 0xFFFF, cleared by ``rst``): ``frm_skip_warp``
+  (``rsmp_skip``), ``frm_skip_search``, ``frm_stray_count`` (``axi_stray``).
+- ``frm_idle`` (registered) is high when no record waits, no search runs, no estimate is
+  outstanding (from ``sad_frame_done`` to ``est_done``), the resampler's pending and active slots
+  are empty, and ``wf_busy``, ``rf_busy`` and ``rfetch_busy`` are low.
+- Assertions report ``sad_frame_done`` with no search running and ``est_done`` with no estimate
+  outstanding.
+
+14.5.10 Unit bench
+~~~~~~~~~~~~~~~~~~
+
+``tb/unit/regs_tb.sv`` (file list ``tb/unit/regs_tb.f``) holds ``eis_regs``, ``eis_frame`` and
+the two reset synchronisers wired as in ``eis_top``; the bench is the APB master and plays the
+core units. ``core_clk`` has a period of 0.888 ns and ``apb_pclk`` 10 ns, with a phase taken
+from the seed. The bench drives its inputs at falling edges and judges the core outputs only
+after the core reset has acted once. It runs ten cases: power-on with an access in the first
+``apb_pclk`` cycle after ``apb_presetn`` rises; defaults and read-back of every configuration
+register; writes to read-only and unmapped addresses; commit with a write during the pending
+hand-over; frames, tags, a replaced frame, releases, latency, estimate status, ``IRQ_ENABLE``,
+``apb_irq`` and W1C; two AXI errors four core cycles apart (one cause) and three stray beats; a
+commit while a ``blkx_sof`` arrives in every core cycle, each record compared with the ``cfg_*``
+of its take cycle; ``STOP``; a core reset alone (a short one without commit, after which the
+core receives the set again, and a long one during which a commit stays pending), with a
+``blkx_sof`` in the first cycle after ``rst`` falls; an APB reset alone with cause levels in
+flight, the first access in the first ``apb_pclk`` cycle after ``apb_presetn`` rises, defaults,
+the waiting frame still started, frames refused until a new commit; and a commit as the first
+access after an APB reset, which must complete with one hand-over.
+
+Monitors check, in every cycle, that each record equals the ``cfg_*`` of its take cycle, that
+``frm_take`` equals ``cfg_valid & cfg_enable & ~cfg_stop``, that ``apb_pready`` is 0 while
+``prst`` is high, and that ``apb_pslverr`` is 0 outside the last cycle of an access.
+
+Runs (from the repository root):
+
+- ``poppy sim -f tb/unit/regs_tb.f --top regs_tb --seed N`` for N = 1 to 12: BENCH PASS each.
+- ``verilator --binary --timing --top-module regs_tb -f tb/unit/regs_tb.f``, then the binary
+  with ``+verilator+seed+N +verilator+rand+reset+2`` for N = 1 to 10, with
+  ``+verilator+rand+reset+1`` and with no option: BENCH PASS each.
+
+Each of these changes to a copy of the RTL made the bench print BENCH FAIL (poppy, seed 1):
+``IRQ_STATUS`` set without the ``armed`` qualifier (case 9); ``frm_take`` without ``cfg_stop``
+(monitor, case 7); ``cfg_need`` set during ``rst`` (case 8); configuration writes allowed while
+pending (cases 3 and 8); the latency counter started one lower (case 4); events during an
+acknowledge dropped (``c_pend`` held at 0, case 5); searches skipped not counted (case 4); a
+quarter-scale release at the first search after a reset (case 8); ``cfg_valid`` kept during an
+APB reset (case 9). One change passed: the load without the ``~prst_c`` term. Case 10 then
+makes a load that ``prst_c`` keeps from setting ``cfg_valid``; the core asks for the set again
+and a second hand-over sets it, within the bench's polling of ``COMMIT``, so that the term
+saves one hand-over but changes no outcome the bench reads.
+
+An earlier form of the snapshot, with ``s_req`` free of any reset, failed in the four-state
+simulator: an unknown value taken at power-on went round the request and acknowledge loop and
+never left it, so no snapshot loaded. Clearing ``s_req`` on ``prst_c`` removed it.
+
+Not covered by the bench: a hand-over or snapshot cut by a reset at each possible phase (the
+shadow stretch of 14.5.3 and the reset-free snapshot of 14.5.6 are argued, not simulated at
+every phase), counter saturation, and tag wrap-around.
+
+14.5.11 Size
+~~~~~~~~~~~~
+
+``gatesyn --top eis_regs --same-polarity`` with the LVT slow-corner libraries, periods of
+0.888 ns and 10 ns: 5,935 cells, 1,766 of them registers, 1,810 inverters on the flops' QN
+outputs; with ``--clock-gating --clock-gate ICGx1_ASAP7_75t_L``, 4,935 cells. The same for
+``eis_frame``: 1,835 cells, 563 registers. Against the plan (3,500 and 1,000 cells): the shadow
+set, the core's committed set and the record are 437 bits each, and the snapshot and the held
+estimate 306 and 191 bits; every such bit costs a flop, its load multiplexer and an inverter.

@@ -1,0 +1,21 @@
+// Single-port 256 x 128 SRAM wrapper around the kit macro fakeram_256x128.
+// rd is valid in the cycle after an access with ce = 1 and we = 0; ce is driven only on an access.
+module eis_sram_256x128 (
+  input  wire        clk,
+  input  wire        ce,
+  input  wire        we,
+  input  wire [7:0]  addr,
+  input  wire [127:0] wd,
+  output wire [127:0] rd
+);
+
+  fakeram_256x128 u_mem (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wd),
+    .rd_out  (rd)
+  );
+
+endmodule
