@@ -299,12 +299,12 @@ module eis_axi (
     assign rf_busy   = |(ent_valid & ent_owner);
 
     // assertion
-    always @(posedge clk) if (!rst && wf_req_valid && wf_req_tag[15:14] != 2'b00) $error("eis_axi: wf tag wider than 14 bits");
-    always @(posedge clk) if (!rst && rf_req_valid && rf_req_tag[15:14] != 2'b00) $error("eis_axi: rf tag wider than 14 bits");
-    always @(posedge clk) if (!rst && wf_req_valid && wf_req_len > 8'd7) $error("eis_axi: wf burst longer than 8 beats");
-    always @(posedge clk) if (!rst && rf_req_valid && rf_req_len > 8'd7) $error("eis_axi: rf burst longer than 8 beats");
-    always @(posedge clk) if (!rst && wf_req_valid && ({2'b00, wf_req_addr[11:0]} + {1'b0, wf_req_len, 5'd0} + 14'd32) > 14'd4096) $error("eis_axi: wf burst crosses 4 KB");
-    always @(posedge clk) if (!rst && rf_req_valid && ({2'b00, rf_req_addr[11:0]} + {1'b0, rf_req_len, 5'd0} + 14'd32) > 14'd4096) $error("eis_axi: rf burst crosses 4 KB");
-    always @(posedge clk) if (!rst && h_give && !h_last && h_beat == 3'd7) $error("eis_axi: burst longer than 8 beats returned");
+    always @(posedge clk) assert (!(!rst && wf_req_valid && wf_req_tag[15:14] != 2'b00)) else $error("eis_axi: wf tag wider than 14 bits");
+    always @(posedge clk) assert (!(!rst && rf_req_valid && rf_req_tag[15:14] != 2'b00)) else $error("eis_axi: rf tag wider than 14 bits");
+    always @(posedge clk) assert (!(!rst && wf_req_valid && wf_req_len > 8'd7)) else $error("eis_axi: wf burst longer than 8 beats");
+    always @(posedge clk) assert (!(!rst && rf_req_valid && rf_req_len > 8'd7)) else $error("eis_axi: rf burst longer than 8 beats");
+    always @(posedge clk) assert (!(!rst && wf_req_valid && ({2'b00, wf_req_addr[11:0]} + {1'b0, wf_req_len, 5'd0} + 14'd32) > 14'd4096)) else $error("eis_axi: wf burst crosses 4 KB");
+    always @(posedge clk) assert (!(!rst && rf_req_valid && ({2'b00, rf_req_addr[11:0]} + {1'b0, rf_req_len, 5'd0} + 14'd32) > 14'd4096)) else $error("eis_axi: rf burst crosses 4 KB");
+    always @(posedge clk) assert (!(!rst && h_give && !h_last && h_beat == 3'd7)) else $error("eis_axi: burst longer than 8 beats returned");
 
 endmodule

@@ -222,10 +222,10 @@ module eis_blkx (
     assign blkx_row_idx   = row_idx_q;
 
     // assertion
-    always @(posedge clk) if (!rst && take_lo && qbusy) $error("eis_blkx: block row while the queue is busy");
-    always @(posedge clk) if (!rst && sof && l1) $error("eis_blkx: line of one beat");
-    always @(posedge clk) if (!rst && sof && frm_take && (cfg_grid_x0[2:0] != 3'd0 || cfg_grid_px[2:0] != 3'd0)) $error("eis_blkx: grid_x0 or grid_px not a multiple of 8");
-    always @(posedge clk) if (!rst && sof && frm_take && (cfg_grid_x0 < 13'd32 || cfg_grid_px < 8'd16 || cfg_grid_py < 8'd16)) $error("eis_blkx: grid origin or pitch below its least value");
-    always @(posedge clk) if (!rst && sof && frm_take && (cfg_grid_cols == 5'd0 || cfg_grid_cols > 5'd16 || cfg_grid_rows == 4'd0 || cfg_grid_rows > 4'd12)) $error("eis_blkx: grid size out of range");
+    always @(posedge clk) assert (!(!rst && take_lo && qbusy)) else $error("eis_blkx: block row while the queue is busy");
+    always @(posedge clk) assert (!(!rst && sof && l1)) else $error("eis_blkx: line of one beat");
+    always @(posedge clk) assert (!(!rst && sof && frm_take && (cfg_grid_x0[2:0] != 3'd0 || cfg_grid_px[2:0] != 3'd0))) else $error("eis_blkx: grid_x0 or grid_px not a multiple of 8");
+    always @(posedge clk) assert (!(!rst && sof && frm_take && (cfg_grid_x0 < 13'd32 || cfg_grid_px < 8'd16 || cfg_grid_py < 8'd16))) else $error("eis_blkx: grid origin or pitch below its least value");
+    always @(posedge clk) assert (!(!rst && sof && frm_take && (cfg_grid_cols == 5'd0 || cfg_grid_cols > 5'd16 || cfg_grid_rows == 4'd0 || cfg_grid_rows > 4'd12))) else $error("eis_blkx: grid size out of range");
 
 endmodule

@@ -486,9 +486,9 @@ module eis_est (
     assign est_valid_cnt        = valid_cnt;
 
     // assertion
-    always @(posedge clk) if (!rst && sad_frame_done && busy) $error("eis_est: sad_frame_done while an estimate runs");
+    always @(posedge clk) assert (!(!rst && sad_frame_done && busy)) else $error("eis_est: sad_frame_done while an estimate runs");
 
     // assertion
-    always @(posedge clk) if (!rst && sad_vec_we && busy) $error("eis_est: vector write while est_busy");
+    always @(posedge clk) assert (!(!rst && sad_vec_we && busy)) else $error("eis_est: vector write while est_busy");
 
 endmodule

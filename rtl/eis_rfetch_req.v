@@ -207,6 +207,6 @@ module eis_rfetch_req (
   assign box_done_set = box_set;
 
   // assertion
-  always @(posedge clk) if (!rst && box_valid && (state != S_IDLE)) $error("eis_rfetch_req: a box handed over while the previous one is not complete");
+  always @(posedge clk) assert (!(!rst && box_valid && (state != S_IDLE))) else $error("eis_rfetch_req: a box handed over while the previous one is not complete");
 
 endmodule

@@ -57,6 +57,6 @@ module eis_rfetch_wr (
     {half[127:120], half[111:104], half[95:88], half[79:72], half[63:56], half[47:40], half[31:24], half[15:8]};
 
   // assertion
-  always @(posedge clk) if (!rst && rsp_valid && ((rsp_tag[15:14] != 2'd0) || (rsp_beat[7:3] != 5'd0))) $error("eis_rfetch_wr: R beat with a tag or beat index this unit never issues");
+  always @(posedge clk) assert (!(!rst && rsp_valid && ((rsp_tag[15:14] != 2'd0) || (rsp_beat[7:3] != 5'd0)))) else $error("eis_rfetch_wr: R beat with a tag or beat index this unit never issues");
 
 endmodule

@@ -169,6 +169,6 @@ module eis_rsmp_addr (
   assign lim_y = s_plane ? {3'd0, geo_hc[s_set]} : {3'd0, geo_hl[s_set]};
 
   // assertion
-  always @(posedge clk) if (!rst && s_v && (s_rx[9] || s_ry[9] || ({1'b0, s_rx[8:0]} + 10'd1 >= lim_x) || ({1'b0, s_ry[8:0]} + 10'd1 >= lim_y))) $error("eis_rsmp_addr: sample outside its tile's box");
+  always @(posedge clk) assert (!(!rst && s_v && (s_rx[9] || s_ry[9] || ({1'b0, s_rx[8:0]} + 10'd1 >= lim_x) || ({1'b0, s_ry[8:0]} + 10'd1 >= lim_y)))) else $error("eis_rsmp_addr: sample outside its tile's box");
 
 endmodule

@@ -50,6 +50,6 @@ module eis_rsmp_bank (
   assign src_wd = {wr_data, wr_data};
 
   // assertion
-  always @(posedge clk) if (!rst && c_v && rf_wr_en && (c_set == rf_wr_set)) $error("eis_rsmp_bank: read and write of one cache set in one cycle");
+  always @(posedge clk) assert (!(!rst && c_v && rf_wr_en && (c_set == rf_wr_set))) else $error("eis_rsmp_bank: read and write of one cache set in one cycle");
 
 endmodule

@@ -455,9 +455,9 @@ module eis_rsmp_box (
   end
 
   // assertion
-  always @(posedge clk) if (!rst && ((fld_x && (yb_full > 10'd7)) || (fld_u && (cb_beats_full > 10'd7)) || ((fld_y || fld_v) && (rows_full > 10'd127)) || ((ph == P_ISSUE) && (words > 11'd256)))) $error("eis_rsmp_box: tile box larger than a cache set allows");
+  always @(posedge clk) assert (!(!rst && ((fld_x && (yb_full > 10'd7)) || (fld_u && (cb_beats_full > 10'd7)) || ((fld_y || fld_v) && (rows_full > 10'd127)) || ((ph == P_ISSUE) && (words > 11'd256))))) else $error("eis_rsmp_box: tile box larger than a cache set allows");
 
   // assertion
-  always @(posedge clk) if (!rst && (fld_x || fld_y || fld_u || fld_v) && lo[14]) $error("eis_rsmp_box: tile box starts outside the source frame");
+  always @(posedge clk) assert (!(!rst && (fld_x || fld_y || fld_u || fld_v) && lo[14])) else $error("eis_rsmp_box: tile box starts outside the source frame");
 
 endmodule

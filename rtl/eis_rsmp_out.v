@@ -100,6 +100,6 @@ module eis_rsmp_out (
   end
 
   // assertion
-  always @(posedge clk) if (!rst && o_v && (count == 2'd3)) $error("eis_rsmp_out: sample for a full beat buffer");
+  always @(posedge clk) assert (!(!rst && o_v && (count == 2'd3))) else $error("eis_rsmp_out: sample for a full beat buffer");
 
 endmodule

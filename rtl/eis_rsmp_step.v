@@ -213,6 +213,6 @@ module eis_rsmp_step (
   end
 
   // assertion
-  always @(posedge clk) if (!rst && credit > CREDITS) $error("eis_rsmp_step: output buffer credits above its size");
+  always @(posedge clk) assert (!(!rst && credit > CREDITS)) else $error("eis_rsmp_step: output buffer credits above its size");
 
 endmodule

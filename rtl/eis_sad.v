@@ -476,14 +476,14 @@ module eis_sad #(
     // assertions
     // ------------------------------------------------------------------
     // assertion
-    always @(posedge clk) if (!rst && (SAD_COLS < 6 || SAD_COLS > 12 || SAD_COLS == 11)) $error("eis_sad: SAD_COLS must be 6 to 10 or 12");
+    always @(posedge clk) assert (!(!rst && (SAD_COLS < 6 || SAD_COLS > 12 || SAD_COLS == 11))) else $error("eis_sad: SAD_COLS must be 6 to 10 or 12");
     // assertion
-    always @(posedge clk) if (!rst && ((rd_a && wr_a) || (rd_b && wr_b))) $error("eis_sad: window set read and written in one cycle");
+    always @(posedge clk) assert (!(!rst && ((rd_a && wr_a) || (rd_b && wr_b)))) else $error("eis_sad: window set read and written in one cycle");
     // assertion
-    always @(posedge clk) if (!rst && wq_push && !wq_pop && wq_n == 2'd2) $error("eis_sad: window ready with both sets waiting");
+    always @(posedge clk) assert (!(!rst && wq_push && !wq_pop && wq_n == 2'd2)) else $error("eis_sad: window ready with both sets waiting");
     // assertion
-    always @(posedge clk) if (!rst && frm_start && (rec_grid_cols == 5'd0 || rec_grid_cols > 5'd16 || rec_grid_rows == 4'd0 || rec_grid_rows > 4'd12)) $error("eis_sad: grid outside 1..16 columns, 1..12 rows");
+    always @(posedge clk) assert (!(!rst && frm_start && (rec_grid_cols == 5'd0 || rec_grid_cols > 5'd16 || rec_grid_rows == 4'd0 || rec_grid_rows > 4'd12))) else $error("eis_sad: grid outside 1..16 columns, 1..12 rows");
     // assertion
-    always @(posedge clk) if (!rst && frm_start && (frm_open || vec_owed != 2'd0)) $error("eis_sad: frame start before the last frame's vectors are written");
+    always @(posedge clk) assert (!(!rst && frm_start && (frm_open || vec_owed != 2'd0))) else $error("eis_sad: frame start before the last frame's vectors are written");
 
 endmodule

@@ -261,8 +261,8 @@ module eis_sad_merge #(
     end
 
     // assertion
-    always @(posedge clk) if (!rst && blk_fin && f_v && !o_free) $error("eis_sad_merge: block result while the final register is full");
+    always @(posedge clk) assert (!(!rst && blk_fin && f_v && !o_free)) else $error("eis_sad_merge: block result while the final register is full");
     // assertion
-    always @(posedge clk) if (!rst && load && sc_act && !scan_end) $error("eis_sad_merge: group load during a scan");
+    always @(posedge clk) assert (!(!rst && load && sc_act && !scan_end)) else $error("eis_sad_merge: group load during a scan");
 
 endmodule

@@ -136,7 +136,7 @@ module eis_sad_seq #(
     end
 
     // assertion
-    always @(posedge clk) if (!rst && start && act && !step_last) $error("eis_sad_seq: block start before the last step");
+    always @(posedge clk) assert (!(!rst && start && act && !step_last)) else $error("eis_sad_seq: block start before the last step");
 
     // access stage: addresses, rotation and row tags (used only with a_v)
     always @(posedge clk) begin

@@ -392,11 +392,11 @@ module eis_wfetch (
     assign wf_win_set   = win_set_q;
 
     // assertion
-    always @(posedge clk) if (!rst && frm_start && st != S_IDLE) $error("eis_wfetch: frm_start while a frame is being fetched");
-    always @(posedge clk) if (!rst && frm_start && (rec_grid_cols == 5'd0 || rec_grid_cols > 5'd16 || rec_grid_rows == 4'd0 || rec_grid_rows > 4'd12)) $error("eis_wfetch: grid size out of range");
-    always @(posedge clk) if (!rst && frm_start && (rec_ref_base[2:0] != 3'd0 || rec_ref_stride[4:0] != 5'd0 || rec_grid_x0 < 13'd32 || rec_grid_y0 < 13'd32)) $error("eis_wfetch: reference base, stride or grid origin not as required");
-    always @(posedge clk) if (!rst && a_valid && cnt_cur == 9'd0) $error("eis_wfetch: beat for a set that expects none");
-    always @(posedge clk) if (!rst && sad_win_free && !set_busy[sad_win_set]) $error("eis_wfetch: sad_win_free for a free set");
-    always @(posedge clk) if (!rst && wf_rsp_valid && (wf_rsp_tag[15:13] != 3'd0 || wf_rsp_beat[7:2] != 6'd0)) $error("eis_wfetch: response tag or beat out of range");
+    always @(posedge clk) assert (!(!rst && frm_start && st != S_IDLE)) else $error("eis_wfetch: frm_start while a frame is being fetched");
+    always @(posedge clk) assert (!(!rst && frm_start && (rec_grid_cols == 5'd0 || rec_grid_cols > 5'd16 || rec_grid_rows == 4'd0 || rec_grid_rows > 4'd12))) else $error("eis_wfetch: grid size out of range");
+    always @(posedge clk) assert (!(!rst && frm_start && (rec_ref_base[2:0] != 3'd0 || rec_ref_stride[4:0] != 5'd0 || rec_grid_x0 < 13'd32 || rec_grid_y0 < 13'd32))) else $error("eis_wfetch: reference base, stride or grid origin not as required");
+    always @(posedge clk) assert (!(!rst && a_valid && cnt_cur == 9'd0)) else $error("eis_wfetch: beat for a set that expects none");
+    always @(posedge clk) assert (!(!rst && sad_win_free && !set_busy[sad_win_set])) else $error("eis_wfetch: sad_win_free for a free set");
+    always @(posedge clk) assert (!(!rst && wf_rsp_valid && (wf_rsp_tag[15:13] != 3'd0 || wf_rsp_beat[7:2] != 6'd0))) else $error("eis_wfetch: response tag or beat out of range");
 
 endmodule
