@@ -1,0 +1,531 @@
+"""Generator of the top-level bench's cases (tests/cases/top/NAME/).
+
+Run from the repository root: python3 model/gen_top_cases.py [NAME ...]
+The files it writes are generated: edit this file, not them. Each run's story (the ISP frames
+sent, which are captured, where the core resets, which frames are warped) is the one that the
+run's task in tb/eis_runs.svh follows.
+
+Files of a case (all $readmemh text, 64-bit words):
+- setup.hex: {key[63:56], index[55:44], value[43:0]} words, ended by a zero word; the keys
+  are listed in tb/eis_setup.svh.
+- frames.hex: 16 words a frame of the scene (model/scene.py Frame.words), frame -1 first.
+- est.hex: 8 words an estimate: A, B, C, D, E, F (two's complement), ident, and
+  inliers | valid << 8 | 1 << 16 (inliers given) | 1 << 17 (valid given).
+- tiles.hex: the beats of every output frame in order, 192 a tile, tiles in output order.
+"""
+
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import eis  # noqa: E402
+import scene  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+OUT = os.path.join(ROOT, "tests", "cases", "top")
+M64 = (1 << 64) - 1
+
+# Register addresses (Revelstoke-EIS: unit interfaces, section 6).
+REG = {
+    "SRC_STRIDE": 0x058, "SRC_SIZE": 0x060, "Q_SIZE": 0x064, "GRID_ORIGIN": 0x068,
+    "GRID_PITCH": 0x06C, "GRID_COUNT": 0x070, "OUT_TILES": 0x074, "EST_CONTRAST": 0x078,
+    "EST_SAD_MAX": 0x07C, "EST_RESID_MAX": 0x080, "EST_MIN_INLIERS": 0x084, "KF_T": 0x088,
+    "KF_L": 0x08C, "CLAMP_LIN": 0x090,
+}
+
+# Run parameters (P_* of tb/eis_setup.svh).
+P_NAMES = ("frames", "q_w", "q_h", "out_tx", "out_ty", "period", "line_gap", "ref_stride",
+           "src_y_stride", "src_c_stride", "src_h", "src_w", "n_out", "n_est", "max_cycles",
+           "grid_x0", "grid_y0", "enable")
+
+# A small layout: a 2 x 2 grid whose rows are far apart, so that the search of grid row 0
+# ends before the ISP reaches grid row 1 and the stream never waits.
+SMALL = {
+    "q_w": 136, "q_h": 280, "grid_x0": 40, "grid_y0": 32, "grid_px": 48, "grid_py": 200,
+    "grid_cols": 2, "grid_rows": 2, "ref_stride": 160,
+    "src_w": 512, "src_h": 256, "src_y_stride": 512, "src_c_stride": 512,
+    "out_tx": 2, "out_ty": 2,
+    "est_contrast_min": 256, "est_sad_max": 8192, "est_resid_max": 32, "est_min_inliers": 3,
+    "kf_q_t": 0x0040, "kf_r_t": 0x0400, "kf_q_l": 0x0040, "kf_r_l": 0x0400,
+    "clamp_lin": 0x0400,
+    "line_gap": 100, "period": 52000,
+}
+
+
+def layout(base, **changes):
+    rec = dict(base)
+    rec.update(changes)
+    return rec
+
+
+def check_layout(rec):
+    assert rec["grid_x0"] >= 32 and rec["grid_y0"] >= 32 and rec["grid_x0"] % 8 == 0
+    assert rec["grid_x0"] + (rec["grid_cols"] - 1) * rec["grid_px"] + 48 <= rec["q_w"]
+    assert rec["grid_y0"] + (rec["grid_rows"] - 1) * rec["grid_py"] + 48 <= rec["q_h"]
+    assert rec["q_w"] % 8 == 0 and rec["ref_stride"] % 32 == 0 and rec["ref_stride"] >= rec["q_w"]
+    assert rec["src_y_stride"] % 32 == 0 and rec["src_y_stride"] >= rec["src_w"]
+    assert rec["src_c_stride"] % 32 == 0 and rec["src_c_stride"] >= rec["src_w"]
+
+
+def registers(rec):
+    """The static register settings of a layout: (address, data) pairs."""
+    return [
+        (REG["SRC_STRIDE"], rec["src_y_stride"] | rec["src_c_stride"] << 16),
+        (REG["SRC_SIZE"], rec["src_w"] | rec["src_h"] << 16),
+        (REG["Q_SIZE"], rec["q_w"] | rec["q_h"] << 16),
+        (REG["GRID_ORIGIN"], rec["grid_x0"] | rec["grid_y0"] << 16),
+        (REG["GRID_PITCH"], rec["grid_px"] | rec["grid_py"] << 8),
+        (REG["GRID_COUNT"], rec["grid_cols"] | rec["grid_rows"] << 8),
+        (REG["OUT_TILES"], rec["out_tx"] | rec["out_ty"] << 8),
+        (REG["EST_CONTRAST"], rec["est_contrast_min"]),
+        (REG["EST_SAD_MAX"], rec["est_sad_max"]),
+        (REG["EST_RESID_MAX"], rec["est_resid_max"]),
+        (REG["EST_MIN_INLIERS"], rec["est_min_inliers"]),
+        (REG["KF_T"], rec["kf_q_t"] | rec["kf_r_t"] << 16),
+        (REG["KF_L"], rec["kf_q_l"] | rec["kf_r_l"] << 16),
+        (REG["CLAMP_LIN"], rec["clamp_lin"]),
+    ]
+
+
+def motion_frames(n, rng, kind=scene.KIND_TEXTURE, step=3.0, angle=0.004, zoom=0.0,
+                  centre=(64.0, 140.0), obj=None, first_angle=None):
+    """Frames -1 .. n - 1 of a camera that wanders: each frame moves by up to step quarter
+    pixels, turns by up to angle radians and zooms by up to zoom about centre (quarter-scale
+    pixels). first_angle, if given, is the turn from frame -1 to frame 0."""
+    frames = []
+    tx, ty, th, z = 3000.0, 2000.0, 0.0, 1.0
+    for m in range(-1, n):
+        if m >= 0:
+            tx += rng.uniform(-step, step)
+            ty += rng.uniform(-step, step)
+            th += first_angle if (m == 0 and first_angle is not None) else rng.uniform(-angle, angle)
+            z *= 1.0 + rng.uniform(-zoom, zoom)
+        ca, sa = z * math.cos(th), z * math.sin(th)
+        cx, cy = centre
+        # The scene point shown at (x, y): rotate and zoom about the centre, then translate.
+        a, b = ca, -sa
+        d, e = sa, ca
+        c = tx + cx - (a * cx + b * cy)
+        f = ty + cy - (d * cx + e * cy)
+        q = lambda v: int(round(v * 65536))  # noqa: E731
+        o = (0, 0, 0, 0, 0, 0)
+        if obj is not None and m >= 0:
+            x0, y0, x1, y1, speed = obj
+            o = (x0, y0, x1, y1, q(speed * (m + 1)), q(-speed * (m + 1) / 2.0))
+        frames.append(scene.Frame(m, kind if (obj is None or m >= 0) else scene.KIND_TEXTURE,
+                                  q(a), q(b), q(c), q(d), q(e), q(f), o))
+    return frames
+
+
+def buffer_bases(n, rec, region=0x10_0000_0000, step=0x0400_0000, ref_offset=0):
+    """Distinct buffers for every frame: base addresses change every frame."""
+    bases = []
+    for j in range(n):
+        slot = region + j * step
+        bases.append({
+            "ref": slot + 0x0000_0000 + ref_offset,
+            "y": slot + 0x0100_0000 + 32 * j,
+            "c": slot + 0x0200_0000 + 64 * j,
+        })
+    return bases
+
+
+class Case:
+    def __init__(self, name, rec, frames, n_frames, period=None, max_cycles=None, enable=1):
+        check_layout(rec)
+        self.name, self.rec, self.frames, self.n_frames = name, rec, frames, n_frames
+        self.period = period or rec["period"]
+        self.max_cycles = max_cycles or (n_frames + 3) * self.period + 300000
+        self.enable = enable
+        self.bases = buffer_bases(n_frames, rec)
+        self.ref_strides = [rec["ref_stride"]] * n_frames
+        self.frame_regs = [{} for _ in range(n_frames)]    # record fields set per frame
+        self.estimates = []     # (ISP frame, result)
+        self.outputs = []       # (ISP frame, tiles)
+        self.chain = eis.Chain()
+        self.results = {}
+
+    def frame(self, m):
+        return self.frames[m + 1]
+
+    def rec_of(self, j):
+        rec = dict(self.rec)
+        rec["ref_stride"] = self.ref_strides[j]
+        rec.update(self.frame_regs[j])
+        return rec
+
+    def tight_thresholds(self, j, variant):
+        """EST_SAD_MAX and EST_CONTRAST of frame j at the margins of its blocks, so that a
+        change of one in any block's smallest or largest SAD changes the estimate: variant 0
+        sets EST_SAD_MAX to the largest smallest-SAD of a block (kept) and EST_CONTRAST to the
+        smallest contrast of a block (valid); variant 1 sets them one lower and one higher
+        (that block dropped, that block invalid)."""
+        rec = self.rec_of(j)
+        found = eis.block_search(self.frame(j), self.frame(j - 1), dict(rec, est_contrast_min=0))
+        worst_min = max(result[3] for result in found.values())
+        least_span = min(result[5] - result[3] for result in found.values())
+        self.frame_regs[j]["est_sad_max"] = worst_min - variant
+        self.frame_regs[j]["est_contrast_min"] = least_span + variant
+        print(f"  {self.name}: frame {j}: EST_SAD_MAX {worst_min - variant}, EST_CONTRAST {least_span + variant}")
+
+    def estimate(self, j, reset=False):
+        """Frame j is captured and searched to its estimate."""
+        if reset:
+            self.chain.reset()
+        result = self.chain.estimate(self.frame(j), self.frame(j - 1), self.rec_of(j))
+        self.results[j] = result
+        self.estimates.append((j, result))
+        v = result["vectors"]
+        print(f"  {self.name}: frame {j}: ident {result['ident']}, inliers {result['inliers']} of "
+              f"{result['valid']} valid, A {result['a']} B {result['b']} C {result['c']} "
+              f"D {result['d']} E {result['e']} F {result['f']}; vectors "
+              + " ".join(f"{(w >> 24) & 127 if not (w >> 30) & 1 else ((w >> 24) & 127) - 128},"
+                         f"{((w >> 17) & 127) - (128 if (w >> 23) & 1 else 0)}{'' if w >> 31 else '!'}"
+                         for _, w in sorted(v.items())))
+        return result
+
+    def output(self, j):
+        """The warp of frame j is output."""
+        tiles = eis.warp(self.frame(j), self.results[j], self.rec_of(j))
+        self.outputs.append((j, tiles))
+
+    def write(self):
+        folder = os.path.join(OUT, self.name)
+        os.makedirs(folder, exist_ok=True)
+        words = []
+
+        def put(key, index, value):
+            assert 0 <= index < 4096 and 0 <= value < (1 << 44)
+            words.append(key << 56 | index << 44 | value)
+
+        for addr, data in registers(self.rec):
+            put(1, addr, data)
+        for j, b in enumerate(self.bases):
+            put(2, j, b["ref"])
+            put(3, j, b["y"])
+            put(4, j, b["c"])
+            put(8, j, self.ref_strides[j])
+        # A register that any frame sets is written for every frame.
+        static = dict(registers(self.rec))
+        varied = sorted({addr for j in range(self.n_frames)
+                         for addr, data in registers(self.rec_of(j)) if data != static[addr]})
+        for j in range(self.n_frames):
+            regs = dict(registers(self.rec_of(j)))
+            for addr in varied:
+                put(9, j << 8 | addr >> 2, regs[addr])
+        params = {
+            "frames": self.n_frames, "period": self.period, "n_out": len(self.outputs),
+            "n_est": len(self.estimates), "max_cycles": self.max_cycles, "enable": self.enable,
+        }
+        for i, name in enumerate(P_NAMES):
+            put(5, i, params[name] if name in params else self.rec[name])
+        for n, (j, _) in enumerate(self.outputs):
+            put(6, n, j)
+        for n, (j, _) in enumerate(self.estimates):
+            put(7, n, j)
+        header = f"// Generated by model/gen_top_cases.py (case {self.name}); do not edit.\n"
+        with open(os.path.join(folder, "setup.hex"), "w") as out:
+            out.write(header)
+            out.writelines(f"{w:016x}\n" for w in words)
+            out.write(f"{0:016x}\n")
+        with open(os.path.join(folder, "frames.hex"), "w") as out:
+            out.write(header)
+            for fr in self.frames:
+                out.writelines(f"{w:016x}\n" for w in fr.words())
+        with open(os.path.join(folder, "est.hex"), "w") as out:
+            out.write(header)
+            for _, r in self.estimates:
+                flags = (r["inliers"] & 255) | (r["valid"] & 255) << 8 | 1 << 16 | 1 << 17
+                for w in (r["a"], r["b"], r["c"], r["d"], r["e"], r["f"], r["ident"], flags):
+                    out.write(f"{w & M64:016x}\n")
+            if not self.estimates:
+                out.write(f"{0:016x}\n")
+        with open(os.path.join(folder, "tiles.hex"), "w") as out:
+            out.write(header)
+            for _, tiles in self.outputs:
+                for tile in tiles:
+                    out.writelines(f"{beat:016x}\n" for beat in tile)
+            if not self.outputs:
+                out.write(f"{0:016x}\n")
+
+
+# ---------------------------------------------------------------------------------------
+# The runs
+# ---------------------------------------------------------------------------------------
+
+def case_workload():
+    """One full row of 60 tiles at the largest box the clamp allows, the next frame's search
+    (12 blocks) running meanwhile.
+
+    The camera turns by 0.12 radian every frame; the path filter's correction grows over the
+    frames, and CLAMP_LIN is chosen so that at frame 3, the measured frame, the correction
+    gives the largest tile box that still fits one cache set. Frames 0 to 2 search a 2 x 2
+    grid and output one tile; frames 3 and 4 search 4 x 3 blocks and output 60 tiles. Frame 4
+    has other source strides; frame 5 (committed while frame 4 waits for its search, never
+    sent) another grid, strides and tiles: each frame keeps its own settings."""
+    rec = layout(SMALL, q_w=232, q_h=144, grid_cols=4, grid_rows=3, grid_px=48, grid_py=32,
+                 ref_stride=256, src_w=4224, src_h=2376, src_y_stride=4224, src_c_stride=4224,
+                 out_tx=60, out_ty=1, line_gap=4, period=150000, est_min_inliers=4)
+    rng = random.Random(11)
+    frames = motion_frames(6, rng, step=1.0, angle=0.0, centre=(112.0, 80.0))
+    turned = []
+    for fr in frames:
+        th = 0.12 * (fr.m + 1)
+        ca, sa = math.cos(th), math.sin(th)
+        cx, cy = 112.0, 80.0
+        c = fr.c / 65536.0 + cx - (ca * cx - sa * cy)
+        f = fr.f / 65536.0 + cy - (sa * cx + ca * cy)
+        q = lambda v: int(round(v * 65536))  # noqa: E731
+        turned.append(scene.Frame(fr.m, fr.kind, q(ca), q(-sa), q(c), q(sa), q(ca), q(f)))
+    case = Case("workload", rec, turned, 6, max_cycles=1200000)
+    small = {"grid_x0": 88, "grid_cols": 2, "grid_rows": 2, "grid_py": 48, "out_tx": 1, "out_ty": 1}
+    case.frame_regs = [
+        dict(small), dict(small), dict(small), {},
+        {"src_y_stride": 4256, "src_c_stride": 4288},
+        {"src_y_stride": 4320, "src_c_stride": 4352, "grid_cols": 3, "grid_rows": 2,
+         "out_tx": 30, "out_ty": 2},
+    ]
+    # Frames 3 and 4: thresholds at the margins of their blocks.
+    case.tight_thresholds(3, 0)
+    case.tight_thresholds(4, 0)
+    # CLAMP_LIN: the largest tile box of frame 3 that still fits one set.
+    vectors = [eis.block_vectors(case.frame(j), case.frame(j - 1), case.rec_of(j)) for j in range(5)]
+    best = None
+    for clamp in list(range(0x400, 0x10000, 0x200)) + [0xFFFF]:
+        estimator = eis.est.Estimator()
+        for j in range(4):
+            result = estimator.frame(vectors[j], dict(case.rec_of(j), clamp_lin=clamp))
+        if result["linzero"] or result["ident"]:
+            continue
+        words = eis.largest_box_words(result, case.rec_of(3))
+        if best is None or words > best[0]:
+            best = (words, clamp)
+    assert best is not None, "no clamp setting keeps the linear terms"
+    print(f"  workload: CLAMP_LIN 0x{best[1]:04x} gives boxes of up to {best[0]} words a bank "
+          f"(256 fit one set)")
+    case.rec["clamp_lin"] = best[1]
+    for j in range(5):
+        case.chain_vectors = vectors[j]
+        result = case.chain.estimate(case.frame(j), case.frame(j - 1), case.rec_of(j), vectors[j])
+        case.results[j] = result
+        case.estimates.append((j, result))
+        print(f"  workload: frame {j}: ident {result['ident']}, inliers {result['inliers']}, "
+              f"A {result['a']} B {result['b']} D {result['d']} E {result['e']}, linzero {result['linzero']}")
+        case.output(j)
+    return case
+
+
+def case_geometry():
+    """Stride 4224 for luma, CbCr and the reference (windows and rows across 4 KB
+    boundaries), rotation 0.2 degree and zoom 1.005 between frames, an object that moves on
+    its own (an outlier block), the chroma ramp."""
+    rec = layout(SMALL, q_w=184, grid_cols=3, ref_stride=4224, src_w=1024, src_h=512,
+                 src_y_stride=4224, src_c_stride=4224, out_tx=3, out_ty=2, line_gap=130,
+                 period=72000, est_min_inliers=4)
+    rng = random.Random(12)
+    frames = motion_frames(2, rng, step=3.0, angle=0.0, centre=(88.0, 140.0))
+    # 0.2 degree and zoom 1.005 from each frame to the next.
+    out = [frames[0]]
+    for m in range(0, 2):
+        prev = frames[m + 1]
+        th = math.radians(0.2) * (m + 1)
+        z = 1.005 ** (m + 1)
+        ca, sa = z * math.cos(th), z * math.sin(th)
+        cx, cy = 88.0, 140.0
+        a, b, d, e = ca, -sa, sa, ca
+        c = prev.c / 65536.0 + cx - (a * cx + b * cy)
+        f = prev.f / 65536.0 + cy - (d * cx + e * cy)
+        q = lambda v: int(round(v * 65536))  # noqa: E731
+        speed = 5.0
+        obj = (128, 216, 160, 264, q(speed * (m + 1)), q(-speed * (m + 1)))
+        out.append(scene.Frame(m, scene.KIND_OBJECT, q(a), q(b), q(c), q(d), q(e), q(f), obj))
+    case = Case("geometry", rec, out, 2)
+    for j in range(2):
+        case.tight_thresholds(j, 0)
+        case.estimate(j)
+        case.output(j)
+        # Chroma samples whose left source pair is pair 7 of a word group (u mod 8 = 7) with a
+        # fractional weight: their right neighbour lies in the next word of the same column
+        # parity (case O3 of the design review).
+        p = eis.params_of(case.results[j])
+        cc, fc = eis.rsmp.chroma_offsets(p)
+        n = sum(1 for v in range(8 * rec["out_ty"]) for u in range(32 * rec["out_tx"])
+                if ((p["a"] * u + p["b"] * v + cc) >> 22) % 8 == 7
+                and ((p["a"] * u + p["b"] * v + cc) >> 16) & 63)
+        print(f"  geometry: frame {j}: {n} chroma samples at source pair u mod 8 = 7 with a fractional weight")
+    return case
+
+
+def case_buffers():
+    """Every base address, the strides, the output tiles and the grid change every frame
+    (frame 1's grid has one row: a singular fit, identity motion); frame 3 is sent with
+    CTRL.STOP set and is not captured."""
+    rec = layout(SMALL)
+    rng = random.Random(13)
+    frames = motion_frames(4, rng)
+    case = Case("buffers", rec, frames, 4)
+    case.ref_strides = [160, 192, 224, 256]
+    case.frame_regs = [
+        {"src_y_stride": 512, "src_c_stride": 544, "out_tx": 2, "out_ty": 2},
+        {"src_y_stride": 576, "src_c_stride": 512, "out_tx": 3, "out_ty": 1, "grid_rows": 1},
+        {"src_y_stride": 640, "src_c_stride": 608, "out_tx": 1, "out_ty": 3},
+        {"src_y_stride": 704, "src_c_stride": 672, "out_tx": 2, "out_ty": 1},
+    ]
+    for j in range(3):
+        case.estimate(j)
+        case.output(j)
+    return case
+
+
+def contrast_edge(case, frames):
+    """One more than the smallest contrast (largest SAD less smallest SAD) of the blocks of
+    the given frames: as EST_CONTRAST it leaves exactly that block invalid, by a margin of 1."""
+    spans = []
+    for j in frames:
+        rec = case.rec_of(j)
+        cur, ref = case.frame(j), case.frame(j - 1)
+        for r in range(rec["grid_rows"]):
+            for c in range(rec["grid_cols"]):
+                bx = rec["grid_x0"] + c * rec["grid_px"]
+                by = rec["grid_y0"] + r * rec["grid_py"]
+                block = [[cur.q_pixel(bx + i, by + y) for i in range(16)] for y in range(16)]
+                window = [[ref.q_pixel(bx - 32 + i, by - 32 + y) for i in range(80)] for y in range(80)]
+                valid, dx, dy, smin, edge, smax = eis.sad.search_block(block, window, 8, 0)
+                spans.append(smax - smin)
+    return min(spans) + 1
+
+
+def case_core_reset():
+    """Frames 0 and 1; a core reset during the search of frame 1; frame 2 after it."""
+    rec = layout(SMALL)
+    rng = random.Random(14)
+    frames = motion_frames(3, rng)
+    case = Case("core_reset", rec, frames, 3)
+    case.tight_thresholds(0, 1)
+    case.tight_thresholds(2, 0)
+    case.estimate(0)
+    case.output(0)
+    case.estimate(2, reset=True)
+    case.output(2)
+    return case
+
+
+def case_reset_alone():
+    """Frame 0; core reset; frame 1 offered at the first edge after release (not captured);
+    frames 2, 3, 4; APB reset after the estimate of frame 4; core reset; frame 5."""
+    rec = layout(SMALL)
+    rng = random.Random(15)
+    frames = motion_frames(6, rng)
+    case = Case("reset_alone", rec, frames, 6)
+    case.estimate(0)
+    case.output(0)
+    for j in (2, 3, 4):
+        case.estimate(j, reset=(j == 2))
+        case.output(j)
+    case.estimate(5, reset=True)
+    case.output(5)
+    return case
+
+
+def case_reset_edges():
+    """Frames back to back with three core resets at random points; protocol checks only."""
+    rec = layout(SMALL, line_gap=0)
+    rng = random.Random(16)
+    frames = motion_frames(10, rng)
+    return Case("reset_edges", rec, frames, 10, max_cycles=700000)
+
+
+def case_stall():
+    """Four frames of 4 x 2 tiles; m_enc_tready slowed, then low for 20,000 cycles."""
+    rec = layout(SMALL, out_tx=4, out_ty=2)
+    rng = random.Random(17)
+    frames = motion_frames(4, rng)
+    case = Case("stall", rec, frames, 4)
+    # Frames 2 and 3 have other output tiles: the pending estimate of frame 2 arrives while
+    # frame 1 is warped and must not change frame 1's tiles.
+    case.frame_regs = [{}, {}, {"out_tx": 3, "out_ty": 1}, {"out_tx": 2, "out_ty": 3}]
+    # EST_CONTRAST just above the smallest contrast of any block: that block is invalid.
+    case.rec["est_contrast_min"] = contrast_edge(case, range(4))
+    print(f"  stall: EST_CONTRAST {case.rec['est_contrast_min']}")
+    for j in range(4):
+        case.estimate(j)
+        case.output(j)
+    return case
+
+
+def case_skip():
+    """Four frames of 4 x 2 tiles; m_enc_tready low for 1.2 frame periods: frame 2's warp
+    is skipped."""
+    rec = layout(SMALL, out_tx=4, out_ty=2)
+    rng = random.Random(18)
+    frames = motion_frames(4, rng)
+    case = Case("skip", rec, frames, 4)
+    for j in range(4):
+        case.estimate(j)
+    for j in (0, 1, 3):
+        case.output(j)
+    return case
+
+
+def case_axi_errors():
+    """Two frames; two error responses with correct data and a stray beat in traffic."""
+    rec = layout(SMALL)
+    rng = random.Random(19)
+    frames = motion_frames(2, rng)
+    case = Case("axi_errors", rec, frames, 2)
+    for j in range(2):
+        case.tight_thresholds(j, j % 2)
+        case.estimate(j)
+        case.output(j)
+    return case
+
+
+def case_flat():
+    """A uniform scene: no valid vector, identity motion."""
+    rec = layout(SMALL)
+    rng = random.Random(20)
+    frames = motion_frames(2, rng, kind=scene.KIND_FLAT)
+    frames[0] = scene.Frame(-1, scene.KIND_FLAT, 65536, 0, 0, 0, 65536, 0)
+    case = Case("flat", rec, frames, 2)
+    for j in range(2):
+        case.estimate(j)
+        case.output(j)
+    return case
+
+
+def case_apb_reset():
+    """Frames 0 and 1; APB reset during frame 1's search; frame 2 not captured; new
+    settings and a commit; frame 3."""
+    rec = layout(SMALL)
+    rng = random.Random(21)
+    frames = motion_frames(4, rng)
+    # Frame 3 is frame 2 moved up by exactly 32 quarter-scale lines: every vector lies on the edge
+    # of the search range, none is used, and the motion is identity.
+    f2 = frames[3]
+    frames[4] = scene.Frame(3, f2.kind, f2.a, f2.b, f2.c - 32 * f2.b, f2.d, f2.e, f2.f - 32 * f2.e)
+    case = Case("apb_reset", rec, frames, 4)
+    for j in (0, 1, 3):
+        case.estimate(j)
+        case.output(j)
+    return case
+
+
+CASES = {
+    "workload": case_workload, "geometry": case_geometry, "buffers": case_buffers,
+    "core_reset": case_core_reset, "reset_alone": case_reset_alone,
+    "reset_edges": case_reset_edges, "stall": case_stall, "skip": case_skip,
+    "axi_errors": case_axi_errors, "flat": case_flat, "apb_reset": case_apb_reset,
+}
+
+
+def main(names):
+    for name in names or CASES:
+        print(f"case {name}")
+        CASES[name]().write()
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

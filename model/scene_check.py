@@ -1,0 +1,34 @@
+"""Writes sample points of the scene functions for the bench's scene check (make scene-check).
+
+usage: python3 model/scene_check.py FOLDER
+
+FOLDER/frames.hex holds frames of every kind (model/scene.py), FOLDER/expect.txt lines
+'m x y q_pixel luma chroma_byte' at random points; tb/eis_scene_check.sv computes the same
+with tb/eis_scene.svh and prints SCENE PASS only if every value is equal. The check fails on
+a changed line of expect.txt (seen once: one q_pixel value raised by 1 gave one mismatch).
+"""
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import scene  # noqa: E402
+
+folder = sys.argv[1]
+rng = random.Random(1)
+frames = []
+for m in range(-1, 15):
+    kind = [scene.KIND_TEXTURE, scene.KIND_OBJECT, scene.KIND_FLAT][(m + 1) % 3]
+    frames.append(scene.Frame(m, kind, rng.randint(60000, 70000), rng.randint(-3000, 3000),
+                              rng.randint(-10**8, 10**8), rng.randint(-3000, 3000),
+                              rng.randint(60000, 70000), rng.randint(-10**8, 10**8),
+                              (100, 50, 900, 700, 12345678, -2345678)))
+with open(os.path.join(folder, "frames.hex"), "w") as out:
+    for fr in frames:
+        out.writelines(f"{w:016x}\n" for w in fr.words())
+with open(os.path.join(folder, "expect.txt"), "w") as out:
+    for fr in frames:
+        for _ in range(100):
+            x, y = rng.randint(0, 5000), rng.randint(0, 3000)
+            out.write(f"{fr.m} {x} {y} {fr.q_pixel(x, y)} {fr.luma(x, y)} "
+                      f"{scene.buffer_byte(fr, scene.BUF_C, 10**6, y * 10**6 + x)}\n")

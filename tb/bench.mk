@@ -1,0 +1,90 @@
+# Top-level bench of eis_top, included by the top Makefile.
+#
+#   make bench        builds the bench in Verilator (as sign-off does) and runs every run of
+#                     design.json; logs in build/bench/run.NAME.log, summary at the end; fails
+#                     if a run fails that tb/pending does not list (eis:bench:run/NAME)
+#   make bench-poppy  the same runs in poppy (four-state), logs in build/bench/poppy.NAME.log
+#   make cases        regenerates tests/cases/top/ from the chain model (model/gen_top_cases.py)
+#   make scene-check  the bench's scene functions against model/scene.py
+#   make test         make bench, then sign-off's design, bench, coverage and mutants checks
+#                     (report in build/signoff-function)
+#
+# The kit's models that the bench needs at run time are copied into build/bench/models/:
+# the fakeram models with the write corrected (the kit's model ORs a write into the old word,
+# as sign-off also corrects it), and the clock gate cell, ICGx1_ASAP7_75t_L, from the kit's
+# RVT model with its timing checks left out.
+
+BENCH_DIR := $(BUILD)/bench
+BENCH_RTL = $(sort $(wildcard rtl/*.v))
+BENCH_TB := tb/eis_tb.sv $(wildcard tb/eis_*.svh)
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.split()[0][6:] + ('' if len(a.split()) == 1 else ':' + ':'.join(a.split()[1:])) for a in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_KIT := $(FLOW_HOME)/platforms/asap7/verilog
+BENCH_MODELS := $(BENCH_DIR)/models/fakeram_256x64.v $(BENCH_DIR)/models/fakeram_256x128.v \
+                $(BENCH_DIR)/models/fakeram7_256x32.v $(BENCH_DIR)/models/ICGx1_ASAP7_75t_L.v
+BENCH_PERIOD ?= 0.888
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+                   --x-initial unique --x-assign unique -O1 -j 4
+
+.PHONY: bench bench-poppy cases scene-check test
+
+$(BENCH_DIR)/models/fakeram%.v: $(BENCH_KIT)/fakeram%.v
+	@mkdir -p $(@D)
+	sed -E 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' $< > $@
+
+$(BENCH_DIR)/models/ICGx1_ASAP7_75t_L.v: $(BENCH_KIT)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/kit_icg.py
+	@mkdir -p $(@D)
+	python3 tb/kit_icg.py $< $@
+
+$(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS)
+	@mkdir -p $(BENCH_DIR)
+	verilator $(VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/obj --top-module eis_tb -Itb \
+	  $(BENCH_RTL) $(BENCH_MODELS) tb/eis_tb.sv -o bench > $(BENCH_DIR)/build.log 2>&1 \
+	  || { grep -m 10 '%Error' $(BENCH_DIR)/build.log; exit 1; }
+
+# Each run's plusargs are the words of its entry in design.json, with +period_ns added last.
+bench: $(BENCH_DIR)/obj/bench
+	@fail=0; open=0; for r in $(BENCH_RUNS); do \
+	  args="+test=$$(echo $$r | tr ':' ' ')"; name=$$(echo $$r | tr ':' '_'); \
+	  $(BENCH_DIR)/obj/bench $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/run.$$name.log 2>&1; \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/run.$$name.log | grep -v '^FIGURE' | grep -v '^ *$$' | tail -1); \
+	  secs=$$(grep -o 'cpu [0-9.]* s' $(BENCH_DIR)/run.$$name.log | head -1); \
+	  printf '%-28s %-40.40s %s\n' "$$args" "$$last" "$$secs"; \
+	  grep '^FIGURE' $(BENCH_DIR)/run.$$name.log | sed 's/^/    /'; \
+	  key="eis:bench:run/$$(echo $$args | sed 's/+//g; s/ /,/g')"; \
+	  if [ "$$last" != "BENCH PASS" ]; then \
+	    if grep -q "^$$key " tb/pending 2>/dev/null; then open=1; echo "    open in tb/pending: $$key"; else fail=1; fi; \
+	  fi; \
+	done; \
+	if [ $$fail = 1 ]; then echo "bench: some runs fail"; exit 1; \
+	elif [ $$open = 1 ]; then echo "bench: every run passes but those open in tb/pending"; \
+	else echo "bench: all runs pass"; fi
+
+bench-poppy: $(BENCH_MODELS)
+	@fail=0; open=0; for r in $(BENCH_RUNS); do \
+	  args="+test=$$(echo $$r | tr ':' ' ')"; name=$$(echo $$r | tr ':' '_'); \
+	  poppy sim -I tb --top eis_tb --threads 4 $(BENCH_RTL) $(BENCH_MODELS) tb/eis_tb.sv $$args +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_DIR)/poppy.$$name.log 2>&1; \
+	  last=$$(grep -v '^FIGURE' $(BENCH_DIR)/poppy.$$name.log | grep -v '^ *$$' | tail -1); \
+	  printf '%-28s %s\n' "$$args" "$$last"; \
+	  key="eis:bench:run/$$(echo $$args | sed 's/+//g; s/ /,/g')"; \
+	  if [ "$$last" != "BENCH PASS" ]; then \
+	    if grep -q "^$$key " tb/pending 2>/dev/null; then open=1; echo "    open in tb/pending: $$key"; else fail=1; fi; \
+	  fi; \
+	done; \
+	if [ $$fail = 1 ]; then echo "bench-poppy: some runs fail"; exit 1; \
+	elif [ $$open = 1 ]; then echo "bench-poppy: every run passes but those open in tb/pending"; \
+	else echo "bench-poppy: all runs pass"; fi
+
+cases:
+	python3 model/gen_top_cases.py
+
+scene-check:
+	@mkdir -p $(BENCH_DIR)/scene
+	python3 model/scene_check.py $(BENCH_DIR)/scene
+	verilator --binary --timing -Wno-fatal -Wno-lint -Itb --Mdir $(BENCH_DIR)/scene/obj \
+	  --top-module eis_scene_check tb/eis_scene_check.sv -o check > $(BENCH_DIR)/scene/build.log 2>&1
+	(cd $(BENCH_DIR)/scene && ./obj/check > check.log); grep -i 'scene\|mismatch' $(BENCH_DIR)/scene/check.log; grep -q '^SCENE PASS' $(BENCH_DIR)/scene/check.log
+
+test: bench
+	signoff run signoff/eis.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff-function

@@ -1,0 +1,833 @@
+// The runs of the top-level bench, one task each, chosen by +test=NAME. Each follows the
+// story of its case in model/gen_top_cases.py: which ISP frames are sent, captured and warped,
+// and where the resets fall. Included into eis_tb.
+
+// -------------------------------------------------------------------------------------
+// Events seen through IRQ_STATUS, and the estimates
+// -------------------------------------------------------------------------------------
+int     est_seen = 0;               // estimates checked (index into est_frame)
+bit     est_check = 1'b1;           // compare the estimates with the model
+int     est_latency_max = 0;
+longint est_cycle [0:MAX_EST-1];    // cycle at which each estimate was seen
+int     irq_frame_done = 0;
+int     irq_skip = 0;
+int     irq_axi_err = 0;
+int     irq_release = 0;
+int     irq_stray = 0;
+bit     skip_allowed = 1'b0;
+bit     axi_err_allowed = 1'b0;
+bit     stray_allowed = 1'b0;
+int     ctrl_run = 1;               // CTRL value of the run (ENABLE)
+int     last_release = 0;
+
+function automatic longint sext(longint v, int bits);
+  longint m;
+  m = longint'(1) << (bits - 1);
+  v = v & ((longint'(1) << bits) - 1);
+  return (v ^ m) - m;
+endfunction
+
+task automatic check_estimate();
+  int a, b, clo, chi, d, e, flo, fhi, st, inl, lat;
+  longint c, f;
+  int n;
+  int base;
+  wait_pclk(12);
+  apb_read(R_EST_A, a);
+  apb_read(R_EST_B, b);
+  apb_read(R_EST_C_LO, clo);
+  apb_read(R_EST_C_HI, chi);
+  apb_read(R_EST_D, d);
+  apb_read(R_EST_E, e);
+  apb_read(R_EST_F_LO, flo);
+  apb_read(R_EST_F_HI, fhi);
+  apb_read(R_STATUS, st);
+  apb_read(R_EST_INLIERS, inl);
+  apb_read(R_EST_LATENCY, lat);
+  c = sext({27'd0, chi[4:0], clo}, 37);
+  f = sext({27'd0, fhi[4:0], flo}, 37);
+  n = est_seen;
+  est_cycle[n < MAX_EST ? n : MAX_EST - 1] = cyc;
+  $display("estimate %0d at cycle %0d: A %0d B %0d C %0d D %0d E %0d F %0d, ident %0d, inliers %0d of %0d valid, latency %0d cycles",
+           n, cyc, sext(a, 25), sext(b, 25), c, sext(d, 25), sext(e, 25), f, (st >> 3) & 1, inl & 255, (inl >> 8) & 255, lat & 16'hFFFF);
+  if ((lat & 16'hFFFF) > est_latency_max) est_latency_max = lat & 16'hFFFF;
+  if ((lat & 16'hFFFF) == 0) error($sformatf("EST_LATENCY of estimate %0d reads 0", n));
+  if (((lat >> 16) & 16'hFFFF) < (lat & 16'hFFFF)) error("EST_LATENCY[31:16] is below the last latency");
+  if ((a >> 25) != 0 || (b >> 25) != 0 || (d >> 25) != 0 || (e >> 25) != 0 || (chi >> 5) != 0 || (fhi >> 5) != 0)
+    error("reserved bits of the EST_* registers are set");
+  est_seen++;
+  if (!est_check) return;
+  if (n >= n_est) begin
+    error($sformatf("estimate %0d: more estimates than the %0d expected", n, n_est));
+    return;
+  end
+  base = 8 * n;
+  if (sext(a, 25) != sext(est_words[base + 0], 25) || sext(b, 25) != sext(est_words[base + 1], 25)
+      || c != sext(est_words[base + 2], 37) || sext(d, 25) != sext(est_words[base + 3], 25)
+      || sext(e, 25) != sext(est_words[base + 4], 25) || f != sext(est_words[base + 5], 37)) begin
+    error($sformatf("estimate %0d (ISP frame %0d) differs from the model: A %0d B %0d C %0d D %0d E %0d F %0d",
+                    n, est_frame[n], sext(est_words[base + 0], 25), sext(est_words[base + 1], 25),
+                    sext(est_words[base + 2], 37), sext(est_words[base + 3], 25), sext(est_words[base + 4], 25),
+                    sext(est_words[base + 5], 37)));
+  end
+  if (((st >> 3) & 1) != est_words[base + 6][0])
+    error($sformatf("estimate %0d: STATUS.EST_IDENT %0d, model %0d", n, (st >> 3) & 1, est_words[base + 6][0]));
+  if (est_words[base + 7][16] && (inl & 255) != est_words[base + 7][7:0])
+    error($sformatf("estimate %0d: %0d inliers, model %0d", n, inl & 255, est_words[base + 7][7:0]));
+  if (est_words[base + 7][17] && ((inl >> 8) & 255) != est_words[base + 7][15:8])
+    error($sformatf("estimate %0d: %0d valid vectors, model %0d", n, (inl >> 8) & 255, est_words[base + 7][15:8]));
+endtask
+
+// Read IRQ_STATUS once, act on its causes and clear them.
+task automatic poll_events();
+  int st;
+  apb_read(R_IRQ_STATUS, st);
+  if (st == 0) return;
+  if ((st & ~IRQ_ALL) != 0) error($sformatf("IRQ_STATUS 0x%08x has reserved bits set", st));
+  if (st & IRQ_EST_DONE) check_estimate();
+  if (st & IRQ_FRAME_DONE) irq_frame_done++;
+  if (st & IRQ_SKIP) begin
+    irq_skip++;
+    if (!skip_allowed) error("cause SKIP raised where no warp is skipped");
+  end
+  if (st & IRQ_AXI_ERR) begin
+    irq_axi_err++;
+    if (!axi_err_allowed) error("cause AXI_ERR raised where no error response was given");
+  end
+  if (st & IRQ_RELEASE) begin
+    irq_release++;
+    apb_read(R_RELEASE, last_release);
+  end
+  if (st & IRQ_STRAY) begin
+    irq_stray++;
+    if (!stray_allowed) error("cause STRAY raised where no stray beat was given");
+  end
+  apb_write(R_IRQ_STATUS, st);
+endtask
+
+// The events are polled by a process of their own while poll_on is set.
+bit poll_on = 1'b0;
+bit poll_busy = 1'b0;
+
+initial begin
+  forever begin
+    wait (poll_on);
+    poll_busy = 1'b1;
+    poll_events();
+    poll_busy = 1'b0;
+    wait_pclk(2);
+  end
+end
+
+// Stop the polling (where a run reads IRQ_STATUS itself).
+task automatic poll_pause();
+  poll_on = 1'b0;
+  wait (!poll_busy);
+endtask
+
+task automatic wait_est(int n, longint limit);
+  longint start;
+  start = cyc;
+  while (est_seen < n) begin
+    @(posedge core_clk);
+    if (cyc - start > limit) fail_now($sformatf("estimate %0d (ISP frame %0d) not seen", n - 1, est_frame[n - 1]));
+  end
+endtask
+
+// -------------------------------------------------------------------------------------
+// Resets and start-up
+// -------------------------------------------------------------------------------------
+
+// Both resets, from the start of the run.
+task automatic reset_both();
+  core_rst_n = 1'b0;
+  apb_presetn = 1'b0;
+  wait_core(8);
+  wait_pclk(3);
+  checks_on = 1'b1;
+  wait_core(4);
+  #(0.1);
+  core_rst_n = 1'b1;
+  wait_pclk(1);
+  #(1.7);
+  apb_presetn = 1'b1;
+  wait_pclk(3);
+  wait_core(4);
+endtask
+
+// Core reset alone, for n cycles; core_rst_n falls and rises at the given fractions of a
+// period after an edge.
+task automatic core_reset(int n, real fall_at, real rise_at);
+  @(posedge core_clk);
+  #(fall_at * core_period_ns);
+  core_rst_n = 1'b0;
+  repeat (n) @(posedge core_clk);
+  #(rise_at * core_period_ns);
+  core_rst_n = 1'b1;
+endtask
+
+// Settings, first buffers, interrupts, commit with ENABLE: the core may capture frames.
+task automatic start_run();
+  mem_build();
+  reset_both();
+  apb_expect(R_ID, -1, 32'h4549_5301, "ID");
+  apb_expect(R_STATUS, ST_CFG_VALID | ST_SHADOW_VALID | ST_COMMIT_PENDING, 0, "STATUS after both resets");
+  program_static();
+  program_bases(0);
+  apb_write(R_IRQ_ENABLE, IRQ_ALL);
+  ctrl_run = int'(param[P_ENABLE]);
+  commit(ctrl_run);
+  apb_expect(R_STATUS, ST_CFG_VALID, ST_CFG_VALID, "STATUS.CFG_VALID after the first commit");
+  poll_on = 1'b1;
+endtask
+
+// ISP frames j0..j1 at the frame period from t0; after each frame's first beat is accepted
+// the next frame's buffers are programmed and committed.
+task automatic run_frames(int j0, int j1, longint t0);
+  for (int j = j0; j <= j1; j++) begin
+    isp_send(j, t0 + longint'(j - j0) * frame_period);
+    wait_tuser(j, 4 * frame_period + 200000);
+    if (j + 1 < n_frames) begin
+      program_bases(j + 1);
+      commit(ctrl_run);
+    end
+  end
+endtask
+
+task automatic print_est_figure();
+  if (est_seen > 0) $display("FIGURE est_to_warp_cycles %0d", est_latency_max);
+endtask
+
+// Final checks common to every run.
+task automatic end_checks();
+  int d;
+  if (est_check && est_seen != n_est) error($sformatf("%0d estimates seen, %0d expected", est_seen, n_est));
+  if (hs_in_reset != 0) error($sformatf("%0d transfers completed with rst high", hs_in_reset));
+  if (enc_frames_done > 0 && irq_frame_done == 0 && poll_on) error("no FRAME_DONE cause for the output frames");
+  if (est_seen > 0 && irq_release == 0 && poll_on) error("no RELEASE cause in a run with estimates");
+  $display("transfers: %0d ISP, %0d AR, %0d R, %0d encoder; %0d bursts at most outstanding, %0d beats out of order, %0d interleaved",
+           hs_isp, hs_ar, hs_r, hs_enc, outstanding_max, ooo_beats, interleaved_beats);
+  $display("output frames %0d complete, %0d cut; estimates %0d; %0d APB accesses", enc_frames_done, enc_frames_cut, est_seen, apb_accesses);
+  for (int j = 0; j < n_frames; j++) begin
+    if (isp_stall[j] != 0) $display("ISP frame %0d waited %0d cycles for s_isp_tready", j, isp_stall[j]);
+  end
+  print_est_figure();
+endtask
+
+// -------------------------------------------------------------------------------------
+// workload: one full row of 60 tiles at the worst geometry the clamp allows, m_enc_tready
+// high, 400-cycle reads, the search of the next frame running; prints both figures.
+// -------------------------------------------------------------------------------------
+task automatic run_workload();
+  longint first;
+  longint last;
+  longint samples;
+  int tiles;
+  stage = "workload";
+  start_run();
+  // Frames 0 to 4 back to back; after each first beat the next frame's settings are
+  // committed (frame 5's while frame 4 waits for its search; frame 5 is never sent).
+  for (int j = 0; j < 5; j++) begin
+    isp_send(j, cyc + 10);
+    wait_tuser(j, 2000000);
+    program_bases(j + 1);
+    commit(ctrl_run);
+  end
+  // Output frame 3 is the measured row: 60 tiles while frame 4 is searched.
+  wait_est(4, 2000000);
+  ar_window_open = 1'b1;
+  while (enc_n < 3 || (enc_n == 3 && enc_beat == 0)) @(posedge core_clk);
+  // While frame 3 is warped and frame 4 searched, the active tag is frame 3's.
+  wait_pclk(20);
+  apb_expect(R_FRAME_TAGS, 32'h0000_01FF, 32'h0000_0103, "FRAME_TAGS while frame 3 is warped");
+  wait_out_frames(4, 4000000);
+  ar_window_open = 1'b0;
+  first = enc_first[3];
+  last = enc_last[3];
+  tiles = frame_tiles(3);
+  samples = longint'(tiles) * 1536;
+  $display("output frame 3: %0d tiles, %0d samples from cycle %0d to %0d; %0d window reads meanwhile",
+           tiles, samples, first, last, ar_q_in_window);
+  if (tiles != 60) error($sformatf("the measured output frame has %0d tiles, not a row of 60", tiles));
+  if (ar_q_in_window == 0) error("the search of the next frame made no reads during the measured row");
+  $display("FIGURE out_samples_per_kcycle %0d", (samples * 1000) / (last - first + 1));
+  wait_est(5, 2000000);
+  end_checks();
+endtask
+
+// -------------------------------------------------------------------------------------
+// geometry: luma stride 4224 and reference stride 4224 (windows and source rows across
+// 4 KB boundaries), rotation 0.2 degree and zoom 1.005 between frames, an outlier object,
+// the chroma ramp checked sample by sample.
+// -------------------------------------------------------------------------------------
+task automatic run_geometry();
+  stage = "geometry";
+  isp_valid_pct = 90;
+  start_run();
+  run_frames(0, n_frames - 1, cyc + 10);
+  wait_est(n_est, 4 * frame_period);
+  wait_out_frames(n_out, 4 * frame_period);
+  $display("bursts ending at a 4 KB boundary: %0d window, %0d luma, %0d chroma", split_4k[BUF_Q], split_4k[BUF_Y], split_4k[BUF_C]);
+  if (split_4k[BUF_Q] == 0) error("no window row was split at a 4 KB boundary");
+  if (split_4k[BUF_Y] == 0) error("no luma row was split at a 4 KB boundary");
+  end_checks();
+endtask
+
+// -------------------------------------------------------------------------------------
+// buffers: every base address and the reference stride change every frame; each frame's
+// reads lie in its own buffers (memory checks); a commit seen complete just before a frame's
+// first beat applies to that frame, a commit written after it to the next; frame tags and
+// releases; CTRL.STOP and STATUS.IDLE.
+// -------------------------------------------------------------------------------------
+task automatic run_buffers();
+  int tags;
+  int rel;
+  stage = "buffers";
+  enc_duty = 60;
+  start_run();
+  for (int j = 0; j < n_frames - 1; j++) begin
+    stage = $sformatf("buffers: frame %0d", j);
+    if (j >= 1) begin
+      // Tags while frame j - 1 is warped.
+      wait_est(j, 3 * frame_period);
+      while (enc_n < j && enc_beat == 0) @(posedge core_clk);
+      wait_pclk(20);
+      apb_read(R_FRAME_TAGS, tags);
+      if (enc_n == j - 1 && (((tags >> 8) & 1) != 1 || (tags & 255) != j - 1))
+        error($sformatf("FRAME_TAGS 0x%08x while ISP frame %0d (tag %0d) is warped", tags, j - 1, j - 1));
+      wait_until(isp_tuser_cycle[j - 1] + frame_period - 3000);
+      // Frame j's settings, committed again just before its first beat: a commit seen
+      // complete before the beat is driven applies to that frame.
+      program_bases(j);
+      commit(ctrl_run);
+      // Before frame 2, the next frame's settings are written without a commit: the shadow
+      // alone changes, and frame 2 uses its committed set (memory checks, data).
+      if (j == 2 && j + 1 < n_frames) program_bases(j + 1);
+    end
+    isp_send(j, cyc + 1);
+    wait_tuser(j, 200000);
+    // A commit written right after the first beat is accepted applies to the next frame only:
+    // frame j reads none of frame j + 1's buffers (memory checks).
+    if (j + 1 < n_frames - 1) begin
+      program_bases(j + 1);
+      commit(ctrl_run);
+    end
+  end
+  stage = "buffers: end";
+  wait_est(n_est, 3 * frame_period);
+  wait_out_frames(n_out, 3 * frame_period);
+  wait_until(cyc + 3000);
+  apb_read(R_RELEASE, rel);
+  // Unit interfaces, section 6: RELEASE[7:0] is the last frame whose source buffers were released,
+  // RELEASE[15:8] the last frame whose quarter-scale copy was released (the copy of frame
+  // k - 1 is released when the search of frame k ends).
+  if ((rel & 255) != n_out - 1 || ((rel >> 8) & 255) != n_out - 2 || ((rel >> 16) & 1) != 1)
+    error($sformatf("RELEASE 0x%08x after the last frame, expected source tag %0d and copy tag %0d", rel, n_out - 1, n_out - 2));
+  if (irq_release == 0) error("no RELEASE cause seen");
+  apb_read(R_FRAME_TAGS, tags);
+  if (((tags >> 8) & 1) != 0 || ((tags >> 24) & 1) != 0) error($sformatf("FRAME_TAGS 0x%08x with no frame in the resampler", tags));
+  // STOP: the next frame is not captured; the block goes idle.
+  stage = "buffers: stop";
+  apb_write(R_CTRL, ctrl_run | CTRL_STOP);
+  wait_pclk(4);
+  isp_send(n_frames - 1, cyc + 1);
+  wait_isp_done(n_frames - 1, 200000);
+  wait_until(cyc + 2000);
+  apb_expect(R_STATUS, ST_IDLE, ST_IDLE, "STATUS.IDLE with STOP set");
+  if (q_owner_max >= n_frames - 1) error("a frame sent with STOP set was searched");
+  apb_write(R_CTRL, ctrl_run);
+  apb_expect(R_SKIP_COUNT, -1, 0, "SKIP_COUNT");
+  end_checks();
+endtask
+
+// -------------------------------------------------------------------------------------
+// core_reset: core reset alone for 10 cycles with at least 16 bursts outstanding, returned
+// out of order and interleaved; stray beats after release; no AR before the next frame;
+// an ISP frame 100 cycles after release; the next output frame equals the model.
+// -------------------------------------------------------------------------------------
+task automatic run_core_reset();
+  longint rel;
+  int d;
+  stage = "core_reset";
+  start_run();
+  run_frames(0, 1, cyc + 10);
+  // Frame 1 is being searched: wait for 16 bursts outstanding.
+  while (outstanding < 16) begin
+    @(posedge core_clk);
+    if (cyc - isp_tuser_cycle[1] > 2 * frame_period) fail_now("never 16 bursts outstanding");
+  end
+  $display("core reset at cycle %0d with %0d bursts outstanding (%0d beats so far out of order, %0d interleaved)",
+           cyc, outstanding, ooo_beats, interleaved_beats);
+  if (ooo_beats == 0 || interleaved_beats == 0) error("the memory returned no beat out of order or interleaved before the reset");
+  stage = "core_reset: reset";
+  core_reset(10, 0.3, 0.6);
+  rel = cyc;
+  stray_allowed = 1'b1;
+  mem_inject_strays(5);
+  isp_send(2, rel + 100);
+  wait_tuser(2, 100000);
+  if (first_ar_cycle >= 0 && first_ar_cycle < isp_tuser_cycle[2])
+    error($sformatf("an AR at cycle %0d, before the frame after the reset started", first_ar_cycle));
+  stage = "core_reset: after";
+  wait_est(2, 3 * frame_period);
+  wait_out_frames(n_out, 3 * frame_period);
+  apb_read(R_STRAY_COUNT, d);
+  $display("STRAY_COUNT %0d, %0d stray beats taken", d & 16'hFFFF, strays_taken);
+  if ((d & 16'hFFFF) != strays_taken || strays_taken != 5) error($sformatf("STRAY_COUNT %0d after 5 stray beats", d & 16'hFFFF));
+  if (irq_stray == 0) error("no STRAY cause");
+  end_checks();
+endtask
+
+// -------------------------------------------------------------------------------------
+// reset_alone: register access rules; core reset alone after one frame (no interrupt, the
+// first ARADDR is the programmed window, a beat offered in the first cycle after release);
+// APB reset alone with causes set (none set after, an access in the first cycle after it);
+// core reset alone after two more frames with a stray beat at the first edge after release.
+// -------------------------------------------------------------------------------------
+task automatic check_registers();
+  int d;
+  int addr;
+  // Read-only and unmapped addresses.
+  apb_write_err(R_ID, 32'h0);
+  apb_expect(R_ID, -1, 32'h4549_5301, "ID after a write");
+  apb_write_err(R_STATUS, -1);
+  apb_write_err(R_EST_A, -1);
+  apb_write_err(12'h02C, -1);
+  apb_write_err(12'h094, -1);
+  apb_write_err(12'hFFC, -1);
+  // Defaults.
+  apb_expect(R_CTRL, -1, 0, "CTRL default");
+  apb_expect(R_IRQ_ENABLE, -1, 0, "IRQ_ENABLE default");
+  apb_expect(R_SRC_STRIDE, -1, 32'h1080_1080, "SRC_STRIDE default");
+  apb_expect(R_REF_STRIDE, -1, 32'h0000_0420, "REF_STRIDE default");
+  apb_expect(12'h060, -1, 32'h0948_1080, "SRC_SIZE default");
+  apb_expect(12'h064, -1, 32'h0252_0420, "Q_SIZE default");
+  apb_expect(12'h068, -1, 32'h0028_0028, "GRID_ORIGIN default");
+  apb_expect(12'h06C, -1, 32'h0000_2E40, "GRID_PITCH default");
+  apb_expect(12'h070, -1, 32'h0000_0C10, "GRID_COUNT default");
+  apb_expect(12'h074, -1, 32'h0000_873C, "OUT_TILES default");
+  apb_expect(12'h078, -1, 32'h0000_0100, "EST_CONTRAST default");
+  apb_expect(12'h07C, -1, 32'h0000_2000, "EST_SAD_MAX default");
+  apb_expect(12'h080, -1, 32'h0000_0020, "EST_RESID_MAX default");
+  apb_expect(12'h084, -1, 32'h0000_0018, "EST_MIN_INLIERS default");
+  apb_expect(12'h088, -1, 32'h0400_0040, "KF_T default");
+  apb_expect(12'h08C, -1, 32'h0400_0040, "KF_L default");
+  apb_expect(12'h090, -1, 32'h0000_0400, "CLAMP_LIN default");
+  // Every RW configuration register holds what is written, reserved bits read 0.
+  for (addr = 12'h040; addr <= 12'h090; addr += 4) begin
+    apb_write(addr, 32'hFFFF_FFFF);
+    apb_read(addr, d);
+    case (addr)
+      12'h040, 12'h048, 12'h050: if (d != 32'hFFFF_FFE0 && d != -1) error($sformatf("register 0x%03x reads 0x%08x after all ones", addr, d));
+      12'h044, 12'h04C, 12'h054: if (d != 32'h0000_00FF) error($sformatf("register 0x%03x reads 0x%08x after all ones", addr, d));
+      12'h05C, 12'h078, 12'h07C, 12'h080, 12'h090: if ((d & 32'hFFFF_0000) != 0) error($sformatf("reserved bits of 0x%03x read 0x%08x", addr, d));
+      12'h084: if (d != 32'h0000_00FF) error($sformatf("EST_MIN_INLIERS reads 0x%08x after all ones", d));
+      12'h060, 12'h064, 12'h068: if ((d & 32'hE000_E000) != 0) error($sformatf("reserved bits of 0x%03x read 0x%08x", addr, d));
+      12'h070: if ((d & 32'hFFFF_F0E0) != 0) error($sformatf("reserved bits of GRID_COUNT read 0x%08x", d));
+      12'h074: if ((d & 32'hFFFF_00C0) != 0) error($sformatf("reserved bits of OUT_TILES read 0x%08x", d));
+      12'h06C: if ((d & 32'hFFFF_0000) != 0) error($sformatf("reserved bits of GRID_PITCH read 0x%08x", d));
+      default: ;
+    endcase
+    apb_write(addr, 32'h0000_0000);
+    apb_read(addr, d);
+    if (d != 0) error($sformatf("register 0x%03x reads 0x%08x after zero", addr, d));
+  end
+  apb_write(R_IRQ_ENABLE, -1);
+  apb_expect(R_IRQ_ENABLE, -1, IRQ_ALL, "IRQ_ENABLE after all ones");
+  apb_write(R_IRQ_ENABLE, 0);
+  apb_write(R_CTRL, -1 & ~CTRL_COMMIT);
+  apb_expect(R_CTRL, -1, CTRL_ENABLE | CTRL_STOP, "CTRL after ENABLE and STOP");
+  apb_write(R_CTRL, 0);
+  apb_expect(R_STATUS, ST_COMMIT_PENDING | ST_SHADOW_VALID | ST_CFG_VALID, 0, "STATUS before any commit");
+endtask
+
+task automatic run_reset_alone();
+  int d;
+  int st;
+  longint expected_addr;
+  stage = "reset_alone: registers";
+  mem_build();
+  reset_both();
+  check_registers();
+  // The run's settings and a commit.
+  program_static();
+  program_bases(0);
+  apb_write(R_IRQ_ENABLE, IRQ_ALL);
+  ctrl_run = int'(param[P_ENABLE]);
+  commit(ctrl_run);
+  poll_on = 1'b1;
+  stage = "reset_alone: frame 0";
+  run_frames(0, 0, cyc + 10);
+  wait_est(1, 2 * frame_period);
+  wait_out_frames(1, 2 * frame_period);
+  wait_until(cyc + 3000);
+  poll_pause();
+  apb_read(R_IRQ_STATUS, st);
+  if (st != 0) apb_write(R_IRQ_STATUS, st);
+  apb_expect(R_IRQ_STATUS, -1, 0, "IRQ_STATUS cleared before the core reset");
+  // Core reset alone after one frame: no cause, no interrupt.
+  stage = "reset_alone: core reset 1";
+  irq_forbidden = 1'b1;
+  core_reset(6, 0.55, 0.2);
+  // Frame 1 is offered from the first edge after release: accepted and discarded, since the
+  // core has no configuration yet.
+  isp_send(1, cyc);
+  wait_isp_done(1, 200000);
+  wait_until(cyc + 3000);
+  apb_expect(R_IRQ_STATUS, -1, 0, "IRQ_STATUS after a core reset alone");
+  apb_expect(R_STATUS, ST_CFG_VALID | ST_SHADOW_VALID, ST_CFG_VALID | ST_SHADOW_VALID, "STATUS after a core reset alone");
+  apb_expect(R_FRAME_TAGS, -1, 0, "FRAME_TAGS after a core reset alone");
+  if (first_ar_cycle >= 0) error("an AR for a frame offered before the configuration was back");
+  irq_forbidden = 1'b0;
+  poll_on = 1'b1;
+  // Frames 2 and 3 after the reset; the first AR is frame 2's first window row.
+  stage = "reset_alone: frames 2, 3";
+  program_bases(2);
+  commit(ctrl_run);
+  run_frames(2, 3, cyc + 10);
+  expected_addr = (frm_ref_base[2] + longint'(param[P_GRID_Y0] - 32) * frm_ref_stride[2] + param[P_GRID_X0] - 32) & ~longint'(31);
+  if (first_araddr != expected_addr)
+    error($sformatf("first ARADDR after the core reset 0x%010x, expected 0x%010x", first_araddr, expected_addr));
+  wait_est(3, 3 * frame_period);
+  wait_out_frames(3, 3 * frame_period);
+  // Frame 4; the APB reset comes after its estimate, with causes set and not cleared.
+  stage = "reset_alone: APB reset";
+  isp_send(4, cyc + 10);
+  wait_tuser(4, 100000);
+  wait_until(cyc + 5000);
+  poll_pause();
+  apb_write(R_IRQ_ENABLE, 0);
+  while (1) begin
+    apb_read(R_IRQ_STATUS, st);
+    if (st & IRQ_EST_DONE) break;
+    if (cyc - isp_tuser_cycle[4] > 3 * frame_period) fail_now("estimate of frame 4 not seen");
+  end
+  check_estimate();
+  @(posedge apb_pclk);
+  #(2.0);
+  apb_presetn = 1'b0;
+  wait_pclk(3);
+  // An access started in reset waits until prst falls.
+  fork
+    begin
+      apb_read(R_ID, d);
+      if (d != 32'h4549_5301) error($sformatf("ID 0x%08x read across the APB reset", d));
+    end
+    begin
+      wait_pclk(4);
+      #(1.0);
+      apb_presetn = 1'b1;
+    end
+  join
+  apb_expect(R_IRQ_STATUS, -1, 0, "IRQ_STATUS after an APB reset alone");
+  apb_expect(R_IRQ_ENABLE, -1, 0, "IRQ_ENABLE after an APB reset");
+  apb_expect(R_STATUS, ST_SHADOW_VALID | ST_COMMIT_PENDING, 0, "STATUS after an APB reset");
+  apb_expect(R_SRC_STRIDE, -1, 32'h1080_1080, "SRC_STRIDE after an APB reset");
+  wait_out_frames(4, 3 * frame_period);
+  wait_pclk(200);
+  apb_expect(R_IRQ_STATUS, IRQ_EST_DONE, 0, "IRQ_STATUS.EST_DONE after an APB reset");
+  apb_read(R_IRQ_STATUS, st);
+  if (st != 0) apb_write(R_IRQ_STATUS, st);
+  // Settings again, then a core reset alone after frames 2 to 4, with a stray beat offered at
+  // the first edge after release.
+  stage = "reset_alone: core reset 2";
+  program_static();
+  program_bases(5);
+  apb_write(R_IRQ_ENABLE, IRQ_ALL);
+  commit(ctrl_run);
+  poll_on = 1'b1;
+  stray_allowed = 1'b1;
+  core_reset(3, 0.9, 0.95);
+  mem_inject_strays(1);
+  wait_core(8);
+  if (strays_taken != 1) error("the stray beat offered after release was not taken");
+  stage = "reset_alone: frame 5";
+  run_frames(5, 5, cyc + 200);
+  wait_est(5, 3 * frame_period);
+  wait_out_frames(5, 3 * frame_period);
+  apb_expect(R_STRAY_COUNT, 16'hFFFF, 1, "STRAY_COUNT after one stray beat");
+  end_checks();
+endtask
+
+// -------------------------------------------------------------------------------------
+// reset_edges: core_rst_n falls and rises at random points within a cycle, with the ISP,
+// the memory and the encoder ready throughout; no transfer at an edge with rst high, and
+// the handshake outputs change only at edges. Output data are not compared (each reset
+// cuts frames); the protocol is.
+// -------------------------------------------------------------------------------------
+// Bring port p (0 encoder, 1 R, 2 ISP, 3 AR) to a state in which its handshake output is
+// high and stays high through the two edges before rst rises, then return just after an
+// edge: the encoder and AR partners hold their ready low until then (they are ready from the
+// next edge on), the ISP streams, R beats flow (the memory offers a beat in reset).
+task automatic wait_port_busy(int p, longint limit);
+  longint start;
+  start = cyc;
+  case (p)
+    0: begin
+      // Output beats wait in the resampler with m_enc_tready low.
+      while (!(enc_beat > 0 && m_enc_tvalid === 1'b1)) begin
+        @(posedge core_clk);
+        if (cyc - start > limit) fail_now("the encoder port never busy before a reset");
+      end
+      enc_low_from = cyc;
+      enc_low_to = cyc + 200;
+      wait_until(enc_low_to - 1);
+    end
+    1: begin
+      // An R transfer at one edge and none at the next: with one beat taken every other cycle
+      // m_axi_rready is high again at the third edge after this one.
+      forever begin
+        @(posedge core_clk);
+        #(0.01);
+        if (streak_r == 0 && hs_r > 0 && m_axi_rvalid && outstanding >= 8 && r_taken_cycle == cyc - 2) break;
+        if (cyc - start > limit) fail_now("the R port never busy before a reset");
+      end
+    end
+    2: begin
+      forever begin
+        @(posedge core_clk);
+        #(0.01);
+        if (streak_isp >= 4 && s_isp_tready === 1'b1) break;
+        if (cyc - start > limit) fail_now("the ISP port never busy before a reset");
+      end
+    end
+    default: begin
+      // An AR waits with m_axi_arready low.
+      mem_ar_block = 1'b1;
+      forever begin
+        @(posedge core_clk);
+        #(0.01);
+        if (m_axi_arvalid === 1'b1 && streak_ar == 0 && ar_wait >= 2) break;
+        if (cyc - start > limit) fail_now("the AR port never busy before a reset");
+      end
+    end
+  endcase
+endtask
+
+task automatic run_reset_edges();
+  int d;
+  longint rel;
+  longint taken0;
+  string port_name [0:3];
+  port_name = '{"encoder", "R", "ISP", "AR"};
+  stage = "reset_edges";
+  enc_compare = 1'b0;
+  est_check = 1'b0;
+  mem_ready_in_reset = 1'b1;
+  stray_allowed = 1'b1;
+  skip_allowed = 1'b1;
+  start_run();
+  for (int j = 0; j < n_frames; j++) isp_send(j, 0);
+  taken0 = 0;
+  rel = 0;
+  for (int r = 0; r < 4; r++) begin
+    // Each reset falls while one port streams, at a random point within a cycle.
+    stage = $sformatf("reset_edges: before reset %0d (%s)", r, port_name[r]);
+    wait_port_busy(r, 400000);
+    #(0.01);
+    $display("reset %0d at cycle %0d while the %s port streams: %0d bursts outstanding, output beat %0d, ISP line %0d",
+             r, cyc, port_name[r], outstanding, enc_beat, isp_y);
+    stage = $sformatf("reset_edges: reset %0d", r);
+    #(real'(rand_range(1, 90)) / 100.0 * core_period_ns);
+    core_rst_n = 1'b0;
+    // The AR partner becomes ready from the third edge after the fall on.
+    @(posedge core_clk);
+    #(0.01);
+    mem_ar_block = 1'b0;
+    repeat (rand_range(2, 19)) @(posedge core_clk);
+    #(real'(rand_range(1, 99)) / 100.0 * core_period_ns);
+    core_rst_n = 1'b1;
+    taken0 = strays_taken;
+    rel = cyc;
+  end
+  stage = "reset_edges: after";
+  // After the last reset a frame goes through whole.
+  while (enc_frames_done == 0 || enc_beat != 0 || enc_last[(enc_n - 1) % MAX_OUT] < rel) begin
+    @(posedge core_clk);
+    if (cyc > max_cycles - 1000) fail_now("no whole output frame after the last reset");
+  end
+  wait_pclk(20);
+  apb_read(R_STRAY_COUNT, d);
+  $display("STRAY_COUNT %0d after the last reset, %0d stray beats taken since", d & 16'hFFFF, strays_taken - taken0);
+  if ((d & 16'hFFFF) != strays_taken - taken0) error("STRAY_COUNT differs from the stray beats taken since the last reset");
+  end_checks();
+endtask
+
+// -------------------------------------------------------------------------------------
+// stall: m_enc_tready low for 20,000 cycles around the arrival of the next estimate while a
+// frame is part-way out: no tile mixes two parameter sets, every latency at most 2,000.
+// -------------------------------------------------------------------------------------
+task automatic run_stall();
+  stage = "stall";
+  start_run();
+  fork
+    run_frames(0, n_frames - 1, cyc + 10);
+    begin
+      // Slow the output of frame 1, and hold tready low around the arrival of estimate 2.
+      wait (est_seen >= 2);
+      enc_duty = 3;
+      enc_low_from = est_cycle[1] + frame_period - 10000;
+      enc_low_to = enc_low_from + 20000 - 1;
+      wait (est_seen >= 3);
+      if (!(enc_n == 1 && enc_beat > 0)) error("estimate 2 arrived while output frame 1 was not part-way out");
+      wait (cyc > enc_low_to);
+      enc_duty = 100;
+    end
+  join
+  wait_est(n_est, 3 * frame_period);
+  wait_out_frames(n_out, 3 * frame_period);
+  if (est_latency_max > 2000) error($sformatf("an estimate took %0d cycles to the pending slot", est_latency_max));
+  apb_expect(R_SKIP_COUNT, -1, 0, "SKIP_COUNT");
+  end_checks();
+endtask
+
+// -------------------------------------------------------------------------------------
+// skip: m_enc_tready low for 1.2 frame periods while frame 1 is part-way out: exactly one
+// warp skipped (frame 2), counted, one SKIP cause; s_isp_tready unaffected (no stall).
+// -------------------------------------------------------------------------------------
+task automatic run_skip();
+  int d;
+  stage = "skip";
+  skip_allowed = 1'b1;
+  start_run();
+  fork
+    run_frames(0, n_frames - 1, cyc + 10);
+    begin
+      wait (est_seen >= 2);
+      enc_duty = 3;
+      enc_low_from = est_cycle[1] + (frame_period * 85) / 100;
+      enc_low_to = enc_low_from + (frame_period * 12) / 10;
+      wait (cyc > enc_low_to);
+      enc_duty = 100;
+    end
+  join
+  wait_est(n_est, 3 * frame_period);
+  wait_out_frames(n_out, 3 * frame_period);
+  apb_read(R_SKIP_COUNT, d);
+  if ((d & 16'hFFFF) != 1 || (d >> 16) != 0) error($sformatf("SKIP_COUNT 0x%08x, expected one warp skipped", d));
+  if (irq_skip != 1) error($sformatf("%0d SKIP causes seen, expected 1", irq_skip));
+  for (int j = 0; j < n_frames; j++) begin
+    if (isp_stall[j] != 0) error($sformatf("s_isp_tready held ISP frame %0d for %0d cycles", j, isp_stall[j]));
+  end
+  end_checks();
+endtask
+
+// -------------------------------------------------------------------------------------
+// axi_errors: two error responses 4 cycles apart raise AXI_ERR once; a stray beat in the
+// middle of traffic; the memory accepts ARs at random.
+// -------------------------------------------------------------------------------------
+task automatic run_axi_errors();
+  int d;
+  stage = "axi_errors";
+  mem_ar_ready_pct = 60;
+  isp_valid_pct = 70;
+  axi_err_allowed = 1'b1;
+  stray_allowed = 1'b1;
+  start_run();
+  fork
+    run_frames(0, n_frames - 1, cyc + 10);
+    begin
+      wait (isp_tuser_cycle[1] >= 0);
+      wait (outstanding >= 8);
+      mem_inject_errors(cyc, 4);
+      wait (mem_err_next == 2 && err_beats_taken == 2);
+      // A stray beat: an ID with nothing outstanding, offered while an AR waits for
+      // m_axi_arready (so that the design allocates no entry meanwhile) and not the ID of
+      // that AR.
+      mem_ar_block = 1'b1;
+      wait (m_axi_arvalid === 1'b1);
+      wait_core(2);
+      mem_inject_strays(1);
+      wait (strays_taken == 1);
+      wait_core(2);
+      mem_ar_block = 1'b0;
+    end
+  join
+  wait_est(n_est, 3 * frame_period);
+  wait_out_frames(n_out, 3 * frame_period);
+  wait_until(cyc + 2000);
+  if (irq_axi_err != 1) error($sformatf("%0d AXI_ERR causes for two error responses 4 cycles apart", irq_axi_err));
+  apb_expect(R_IRQ_STATUS, IRQ_AXI_ERR, 0, "IRQ_STATUS.AXI_ERR after its clear");
+  apb_read(R_STRAY_COUNT, d);
+  if ((d & 16'hFFFF) != 1) error($sformatf("STRAY_COUNT %0d after one stray beat", d & 16'hFFFF));
+  end_checks();
+endtask
+
+// -------------------------------------------------------------------------------------
+// flat: a uniform scene gives no valid vector and identity motion.
+// -------------------------------------------------------------------------------------
+task automatic run_flat();
+  stage = "flat";
+  start_run();
+  run_frames(0, n_frames - 1, cyc + 10);
+  wait_est(n_est, 3 * frame_period);
+  apb_expect(R_STATUS, ST_EST_IDENT, ST_EST_IDENT, "STATUS.EST_IDENT for a flat scene");
+  apb_expect(R_EST_INLIERS, 16'hFF00, 0, "valid vectors of a flat scene");
+  wait_out_frames(n_out, 3 * frame_period);
+  end_checks();
+endtask
+
+// -------------------------------------------------------------------------------------
+// apb_reset: APB reset alone while frame 1 is searched: frames already captured complete;
+// the next frame is not captured; after new settings and a commit frames start again.
+// -------------------------------------------------------------------------------------
+task automatic run_apb_reset();
+  int d;
+  stage = "apb_reset";
+  start_run();
+  run_frames(0, 1, cyc + 10);
+  // Frame 1 is being searched.
+  while (outstanding < 4) @(posedge core_clk);
+  stage = "apb_reset: reset";
+  // The reset falls while the event polling keeps accessing the registers: the access in
+  // flight waits with apb_pready low until prst falls.
+  @(posedge apb_pclk);
+  #(4.0);
+  apb_presetn = 1'b0;
+  wait_pclk(5);
+  #(2.5);
+  apb_presetn = 1'b1;
+  poll_pause();
+  // An access whose setup cycle follows the edge at which prst falls.
+  wait (!prst_model);
+  apb_expect(R_ID, -1, 32'h4549_5301, "ID in the first access after the APB reset");
+  apb_expect(R_STATUS, ST_SHADOW_VALID | ST_COMMIT_PENDING, 0, "STATUS after an APB reset");
+  apb_expect(R_IRQ_STATUS, -1, 0, "IRQ_STATUS after an APB reset");
+  apb_write(R_IRQ_ENABLE, IRQ_ALL);
+  poll_on = 1'b1;
+  stage = "apb_reset: frames captured before";
+  wait_est(2, 3 * frame_period);
+  wait_out_frames(2, 3 * frame_period);
+  // The next frame is not captured.
+  stage = "apb_reset: frame 2";
+  isp_send(2, cyc + 10);
+  wait_isp_done(2, 200000);
+  wait_until(cyc + 20000);
+  if (q_owner_max >= 2 || est_seen > 2) error("a frame was captured after the APB reset without a commit");
+  // Settings and a commit: frames start again.
+  stage = "apb_reset: frame 3";
+  program_static();
+  program_bases(3);
+  commit(ctrl_run);
+  run_frames(3, 3, cyc + 10);
+  wait_est(n_est, 3 * frame_period);
+  wait_out_frames(n_out, 3 * frame_period);
+  end_checks();
+endtask
+
+task automatic run_test();
+  case (test_name)
+    "workload": run_workload();
+    "geometry": run_geometry();
+    "buffers": run_buffers();
+    "core_reset": run_core_reset();
+    "reset_alone": run_reset_alone();
+    "reset_edges": run_reset_edges();
+    "stall": run_stall();
+    "skip": run_skip();
+    "axi_errors": run_axi_errors();
+    "flat": run_flat();
+    "apb_reset": run_apb_reset();
+    default: fail_now({"unknown test ", test_name});
+  endcase
+endtask
