@@ -5,8 +5,15 @@
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all test help
+.PHONY: all test help docs-check
 all: test
+
+# The specification documents must parse without a warning.
+docs-check:
+	cd doc && for f in specification interface design_review integration units; do \
+	  python3 -m docutils --halt=warning $$f.rst /dev/null || { echo "docs-check: $$f.rst does not parse"; exit 1; }; done
+	@echo "docs-check: all documents parse"
+test: docs-check
 
 include tb/bench.mk
 include flow/flow.mk

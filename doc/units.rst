@@ -135,7 +135,8 @@ signal                     from -> to    meaning
 
 ``frm_start`` for frame k+1 is given once frame k's search is finished (``sad_frame_done``) and a
 captured record is waiting. A captured frame whose search has not begun when a newer frame is
-captured is replaced; the replaced frame is counted (``search_skip``) and released.
+captured is replaced; the replaced frame is counted (``search_skip``, ``SKIP_COUNT[31:16]``).
+It gets no tag and no release event: its buffers are never read.
 
 5. Unit-to-unit data interfaces
 ===============================
@@ -185,7 +186,7 @@ bits    field      meaning
 30:24   dx         best dx - 32, two's complement (-32..32), quarter-scale pixels
 23:17   dy         best dy - 32, two's complement
 16:1    min_sad    smallest SAD (0..65,280)
-0       edge       the best candidate lies on the edge of the search range (|dx| or |dy| = 32)
+0       edge       the best candidate lies on the edge of the search range (\|dx\| or \|dy\| = 32)
 ======  =========  ================================================================
 
 The estimator uses a vector only if ``valid`` and not ``edge``.
@@ -216,7 +217,8 @@ Per requester p in {``wf``, ``rf``}:
   requester has already split at 4 KB: ``addr mod 4096 + 32 (len + 1) <= 4096``.
 - R response: ``p_rsp_valid``, ``p_rsp_ready``, ``p_rsp_data[255:0]``, ``p_rsp_tag[15:0]``,
   ``p_rsp_beat[7:0]`` (beat index within the burst), ``p_rsp_last``, ``p_rsp_err`` (RRESP not OKAY).
-  ``m_axi_rready`` is the ready of the requester that owns the beat's RID.
+  ``m_axi_rready`` comes from a register: ``u_axi`` takes an R beat into its input register and
+  routes it from there to the requester that owns the RID (``doc/spec/front.rst``).
 - ``p_busy``: requests of p are outstanding (for STATUS.idle).
 
 ``u_axi`` keeps a 32-entry table; ARID = entry. ``m_axi_arsize = 5``, ``arburst = 1`` (INCR),

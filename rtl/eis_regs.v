@@ -166,6 +166,7 @@ module eis_regs (
 
   reg         ctrl_stop;
   reg         shadow_valid;
+  reg         shadow_dirty;
   reg  [5:0]  irq_en;
   reg  [5:0]  irq_st;
   reg         xreq;
@@ -220,7 +221,7 @@ module eis_regs (
   assign pslverr = access & (err_q | (pwrite & (ro_q | cfg_busy_err)));
   assign wr_ok = access & pwrite & ~err_q & ~ro_q & ~cfg_busy_err;
   assign commit_wr = access & pwrite & (word == 10'h001) & pwdata[8];
-  assign send = ~pending & (commit_wr | (need_p & shadow_valid));
+  assign send = ~pending & (commit_wr | (need_p & shadow_valid & ~shadow_dirty));
   assign cause_set = c_req_p & ~c_ack & {6{armed}};
   // apb_prdata is 0 outside the access cycles of a read: rd_q is loaded in the setup cycle of a
   // read (0 for a write) and cleared at the edge that ends the access.
@@ -562,6 +563,21 @@ module eis_regs (
       shadow_valid <= 1'b0;
     end else if (commit_wr) begin
       shadow_valid <= 1'b1;
+    end
+  end
+
+  // shadow_dirty: the shadow holds writes that no commit has handed over yet. A request of the
+  // core (after its reset) is then answered only by the next commit, so that the core never
+  // takes a set in which some fields are new and others old.
+  always @(posedge pclk) begin
+    if (prst) begin
+      shadow_dirty <= 1'b0;
+    end else if (commit_wr & ~pending) begin
+      shadow_dirty <= 1'b0;
+    end else if (wr_ok & cfg_q) begin
+      shadow_dirty <= 1'b1;
+    end else if (wr_ok & (word == 10'h001) & ~pending & (pwdata[0] ^ sh_enable)) begin
+      shadow_dirty <= 1'b1;
     end
   end
 

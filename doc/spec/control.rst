@@ -137,8 +137,10 @@ asks for the set whenever it holds none, but not while it is in reset, so that n
 starts toward a core in reset. A hand-over started before a core reset stays pending until the
 core leaves the reset, and configuration writes fail meanwhile.
 
-A request of the core sends the shadow set as it stands: the last committed set, together with
-any configuration writes made since that commit.
+A request of the core is answered only while ``shadow_dirty`` is 0. ``shadow_dirty`` is set by
+an accepted write to a configuration register, or to ``CTRL`` that changes ``ENABLE`` without a
+hand-over, and cleared by a commit that starts a hand-over and by the APB reset. While it is 1
+the next commit answers the request, so the core never takes a half-written set.
 
 A load at the same edge as a frame's acceptance (the edge that ends the ``blkx_sof`` cycle)
 takes effect from the next frame: that frame's record and its ``frm_take`` use the set held

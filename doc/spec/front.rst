@@ -1,5 +1,5 @@
-Front end: block extractor, window fetch and AXI read master
-============================================================
+14.1 Front end: block extractor, window fetch and AXI read master
+-----------------------------------------------------------------
 
 Three units sit between the block's input ports and the SAD array:
 
@@ -18,10 +18,10 @@ unit interfaces. The sources are the architecture plan, sections 1, 2, 3.1, 3.2 
 design review, findings O1, O4, L1 and L3.
 
 Block extractor
----------------
+~~~~~~~~~~~~~~~
 
 Input stream
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 ``s_isp_tdata[63:0]`` carries 8 pixels a beat, pixel i in bits ``8i+7:8i`` (x = 8 b + i for
 beat b of a line); ``s_isp_tlast`` marks the last beat of each line and ``s_isp_tuser`` the
@@ -30,7 +30,7 @@ at ``s_isp_tlast``, a frame starts at ``s_isp_tuser``, and the record fields ``q
 are not used. ``s_isp_tready`` is the AND of a register and ``~rst``.
 
 Block extractor pipeline
-~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 =========  ==========================================================================
 stage      function
@@ -46,7 +46,7 @@ port       a beat is taken at an edge where ``s_isp_tvalid`` and ``s_isp_tready`
 A beat taken at edge e is written into ``u_blkq`` by the edge e + 2 at the latest.
 
 Frame start and settings
-~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``blkx_sof`` is high in the cycle in which the ``s_isp_tuser`` beat is in stage 1, the cycle
 after the port took it. In that cycle the unit samples ``frm_take`` (1: capture the frame,
@@ -57,7 +57,7 @@ record at the same edge (unit interfaces, section 3), so the extractor and the r
 the frame's grid. After a core reset no frame is captured until the next ``s_isp_tuser``.
 
 Grid rows and block rows
-~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 Grid row r (r = 0 .. grid_rows - 1) covers lines ``by = grid_y0 + r grid_py`` to ``by + 15``;
 block c (c = 0 .. grid_cols - 1) covers ``bx = grid_x0 + c grid_px`` to ``bx + 15``. Since
@@ -69,7 +69,7 @@ last grid row, and beats outside the blocks, are taken and dropped. A line count
 counts the lines still to drop before the next grid row, so any ``grid_y0`` up to 8191 works.
 
 Queue interlock
-~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^
 
 After the last line of a grid row (at its ``s_isp_tlast``) the queue is busy: the unit holds an
 internal busy flag from that edge, raises ``blkx_row_ready`` one cycle later (after the row's
@@ -85,7 +85,7 @@ Writes to the queue therefore fall only between ``sad_row_done`` and the next
 ``blkx_row_ready``, as section 5.1 of the unit interfaces requires.
 
 Settings the block extractor relies on
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``grid_x0`` and ``grid_px`` multiples of 8, ``grid_x0 >= 32``, ``grid_px >= 16``,
 ``grid_py >= 16``, 1 to 16 columns and 1 to 12 rows (assertions report others at a captured
@@ -93,7 +93,7 @@ frame start); every block inside the line (``grid_x0 + (grid_cols - 1) grid_px +
 and every grid row inside the frame. Lines of one beat are not supported (assertion).
 
 Block extractor ports
-~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^
 
 ``clk``, ``rst``; ``s_isp_tdata[63:0]``, ``s_isp_tvalid``, ``s_isp_tready``, ``s_isp_tlast``,
 ``s_isp_tuser``; ``blkx_sof``, ``frm_take``; ``cfg_grid_x0[12:0]``, ``cfg_grid_y0[12:0]``,
@@ -102,10 +102,10 @@ Block extractor ports
 ``blkx_row_idx[3:0]``, ``sad_row_done``.
 
 Window fetch
-------------
+~~~~~~~~~~~~
 
 Windows and rows
-~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^
 
 At ``frm_start`` the unit latches ``rec_ref_base``, ``rec_ref_stride`` and the grid fields
 ``rec_grid_x0``, ``rec_grid_y0``, ``rec_grid_px``, ``rec_grid_py``, ``rec_grid_cols`` and
@@ -122,7 +122,7 @@ lies in 3 aligned 32-byte beats from ``s - 8 q`` when q = 0, 1 or 2, and in 4 be
 q is the same for all 80 rows of a window, since ``ref_stride`` is a multiple of 32.
 
 Address arithmetic
-~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^
 
 All addresses come from one 40-bit adder on one register, ``raddr`` (byte s of the current
 row). At ``frm_start`` ``raddr`` is loaded with ``ref_base``; then ``grid_x0 - 32`` is added
@@ -139,7 +139,7 @@ request of one window to the first of the next takes 2 cycles within a grid row 
 ``grid_y0 - 28`` cycles after ``frm_start`` (in each case when the next set is free).
 
 Requests and the 4 KB rule
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A row is one request ``{addr = s - 8 q, len = beats - 1}`` unless its beats would cross a 4 KB
 boundary, that is unless ``(s mod 4096) div 32 + beats > 128``. Such a row is split at the
@@ -158,7 +158,7 @@ interleaved. At most 16 requests of the unit are outstanding
 cycles (the AXI master's AR register).
 
 Bank writes
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 Beat b' of a request is beat ``bb = first beat + b'`` of the row. Its lane k (bytes
 ``8k .. 8k+7``, k = 0..3) is window word ``w = 4 bb + k - q`` of row r, used when
@@ -177,7 +177,7 @@ selection of the two registered addresses, and each ``wf_wr_data`` the lane that
 below) and which comes from its input register. ``wf_rsp_ready`` is always high.
 
 Window sets
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 The unit fills set A for the first window after a reset, then B, A, B, ... in search order.
 Before it issues the first request of a window it takes the next set only if that set is free:
@@ -188,7 +188,7 @@ written; ``wf_win_ready`` with ``wf_win_set`` is a one-cycle pulse in the cycle 
 window's last write.
 
 Window fetch throughput
-~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^
 
 In ``tb/unit/wfetch_tb.sv`` (seed 1, poppy), with every read returned 300 to 400 cycles after
 its AR hand-shake and a light stream of source-fetch reads sharing the master, a frame of 16 x 2
@@ -198,7 +198,7 @@ windows at stride 1,056 took 58,992 cycles (about 1,840 a window) with a search 
 pulses was 2,010 cycles, against 9,360 cycles of search a block at ``SAD_COLS`` = 8.
 
 Settings the window fetch relies on
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``ref_base`` a multiple of 8, ``ref_stride`` a multiple of 32, ``grid_x0 >= 32``,
 ``grid_y0 >= 32``, 1 to 16 columns and 1 to 12 rows (assertions report others at
@@ -208,7 +208,7 @@ one). The unit reads whatever the addresses give: keeping each window inside the
 buffer is the settings' task.
 
 Window fetch ports
-~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^
 
 ``clk``, ``rst``; ``frm_start``, ``rec_ref_base[39:0]``, ``rec_ref_stride[15:0]``,
 ``rec_grid_x0[12:0]``, ``rec_grid_y0[12:0]``, ``rec_grid_px[7:0]``, ``rec_grid_py[7:0]``,
@@ -218,10 +218,10 @@ Window fetch ports
 ``wf_win_set``, ``sad_win_free``, ``sad_win_set``. ``wf_busy`` comes from the AXI master.
 
 AXI read master
----------------
+~~~~~~~~~~~~~~~
 
 Read address channel
-~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^
 
 The AR fields leave registers: ``m_axi_araddr``, ``m_axi_arlen`` and ``m_axi_arid`` are loaded
 when a request is accepted and held until ``m_axi_arready``; ``m_axi_arvalid`` is the AND of
@@ -235,7 +235,7 @@ request fills the AR register, so the next one can be accepted two cycles later 
 earliest: at most one request every two cycles.
 
 Outstanding table
-~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^
 
 The table has 32 entries; ARID is the entry index. An entry holds a valid bit, its owner
 (window fetch or source fetch), bits 13:0 of the owner's tag and a 3-bit count of the beats
@@ -247,7 +247,7 @@ request is accepted in the cycle after an allocation. The entry is freed when th
 requesters issue at most 4 and 7); an assertion reports a longer request.
 
 Read data channel
-~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^
 
 R beats enter one input register (RID, data, RRESP, RLAST). ``m_axi_rready`` is the AND of a
 register and ``~rst``, and the register is high exactly when the input register is empty; so
@@ -273,7 +273,7 @@ requester; ``p_rsp_data`` therefore holds a delivered beat in the cycle of its h
 in the cycle after it. The window fetch uses the second cycle (its bank writes leave then).
 
 Busy, reset
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 ``wf_busy`` (``rf_busy``) is high while a table entry of that requester is valid, from the edge
 that accepts its request to the edge that hands over its last beat.
@@ -286,7 +286,7 @@ the unit relies on the NoC port dropping the old bursts with ``core_rst_n`` (int
 for the beats that arrive after new requests have started.
 
 AXI read master ports
-~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^
 
 ``clk``, ``rst``; for p in {``wf``, ``rf``}: ``p_req_valid``, ``p_req_ready``,
 ``p_req_addr[39:0]``, ``p_req_len[7:0]``, ``p_req_tag[15:0]``, ``p_rsp_valid``,
@@ -295,7 +295,7 @@ AXI read master ports
 architecture plan, section 1; ``axi_stray``, ``axi_err``.
 
 Additions to and narrowings of the unit interfaces
---------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``u_blkx`` takes the grid settings on ``cfg_grid_*`` inputs (latched at an accepted frame
   start); ``blkx_sof`` is high one cycle after the port took the ``s_isp_tuser`` beat.
@@ -309,7 +309,7 @@ Additions to and narrowings of the unit interfaces
   cycle (above); ``axi_stray`` and ``axi_err`` are one-cycle pulses one cycle after the beat.
 
 Front-end unit benches
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Each bench prints ``BENCH PASS`` as its last line when every check held, and ``BENCH FAIL``
 otherwise; its header lists its checks. Commands, from the repository root::
@@ -380,7 +380,7 @@ folder; poppy, seed 1):
   ``sad_row_done``; the two halves of a block row swapped.
 
 Front-end synthesis
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Each unit was synthesized alone with ``gatesyn --same-polarity`` on the ASAP7 LVT SS libraries
 (AO, INVBUF, OA, SEQ, SIMPLE), a clock of 888 ps with 25 ps of uncertainty, and 300 ps of input

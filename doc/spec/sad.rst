@@ -1,5 +1,5 @@
-SAD array (``u_sad``, module ``eis_sad``)
-==========================================
+14.2 SAD array (``u_sad``, module ``eis_sad``)
+----------------------------------------------
 
 The SAD array searches each block of the frame's grid over all 65 x 65 candidate
 positions of its 80 x 80 reference window and writes one vector word a block to the
@@ -13,14 +13,14 @@ select and aligner), ``rtl/eis_sad_col.v`` (one candidate column), ``rtl/eis_sad
 (best-match merge and vector output). Reference model: ``model/sad.py``.
 
 Parameter
----------
+~~~~~~~~~
 
 ``SAD_COLS`` (N), default 8; the unit works for N = 6, 7, 8, 9, 10 and 12. N = 11 is
 excluded because the aligner needs ``(dx0 mod 8) + 16 + N - 1 <= 32`` for every group
 start dx0, which fails for N = 11 at dx0 = 55. An assertion reports any other value.
 
 Record fields latched at ``frm_start``
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At ``frm_start`` the unit latches three fields of the next-frame record and holds them
 until the next ``frm_start``:
@@ -32,7 +32,7 @@ until the next ``frm_start``:
 No other record field is used. The frame tag is not used.
 
 Candidate order and groups
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Candidate (dx, dy), dx, dy = 0..64, compares the 16 x 16 block with window rows
 dy .. dy + 15 and window columns dx .. dx + 15; its vector is (dx - 32, dy - 32).
@@ -70,7 +70,7 @@ Within a group the merge takes the columns in increasing dx, so the array sees t
 candidates in the order (dy, dx) for every N.
 
 Window banks and the read of one row
-------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Window word i = 10 r + w holds pixels 8 w .. 8 w + 7 of window row r (pixel k in bits
 8k+7:8k) and sits in bank i mod 4 of the set at address i div 4 (section 5.2 of the
@@ -89,7 +89,7 @@ registered from it (access stage A), so the macro address pins are driven from
 registers through the write/read select alone.
 
 Aligner
--------
+~~~~~~~
 
 The four words of the searched set, as bytes 0..31 of the concatenation
 ``{rd3, rd2, rd1, rd0}``, are rotated so that output byte p (p = 0 .. 16 + N - 2) is byte
@@ -100,7 +100,7 @@ five-level byte rotator, the fan-out to the columns, and the column input regist
 Column c registers output bytes c .. c + 15.
 
 Column pipeline
----------------
+~~~~~~~~~~~~~~~
 
 All columns work in step. The current block row comes from the block queue (address
 16 x grid column + j, read in stage A) into one current-row register that all the
@@ -129,7 +129,7 @@ accumulator words is exact. The tags valid, first row and last row travel with e
 through registers of the unit top.
 
 Merge and tie rule
-------------------
+~~~~~~~~~~~~~~~~~~
 
 One cycle after a group's last row is accumulated, the N pairs of accumulator words are
 copied into a shift register and taken one a cycle, column 0 first. The scan stage adds
@@ -146,7 +146,7 @@ stage then updates the block result:
 The scan of a group takes N cycles, less than the 16 cycles between groups.
 
 Vector word, contrast rule and edge flag
-----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After the last candidate of a block the result moves to the final register, which holds
 ``largest - best``, and from there to the output register, which holds the vector word of
@@ -163,7 +163,7 @@ section 5.3 of the unit interfaces:
 The address is 16 x grid row + grid column of the block.
 
 Handshakes
-----------
+~~~~~~~~~~
 
 Frame. ``frm_start`` starts a frame: the unit latches the record fields above and starts
 the blocks of the grid in search order, grid row by grid row, column by column. After
@@ -218,7 +218,7 @@ written N + 8 cycles after the block's ``sad_win_free`` when ``est_busy`` is low
 9, 10 and 12).
 
 Reset
------
+~~~~~
 
 ``rst`` (synchronous) ends the frame in progress: the unit forgets its blocks, the
 windows announced by ``wf_win_ready`` and the queue row it was using; it clears the read
@@ -231,7 +231,7 @@ takes in the first cycle after ``rst`` falls. Data registers (column pipeline, r
 fields) are not reset; they are loaded before use.
 
 Ports
------
+~~~~~
 
 The ports are those of section 5 of the unit interfaces, with ``clk`` (``core_clk``) and
 ``rst``. The window bank ports, which the unit interfaces give only as "ce, we, addr, wd for
@@ -240,7 +240,7 @@ each bank", are named ``win_a0_ce``, ``win_a0_we``, ``win_a0_addr[7:0]``,
 ``a3`` and ``b0`` to ``b3``. The block-queue read data input is ``bq_rd[127:0]``.
 
 Synthesis
----------
+~~~~~~~~~
 
 ``eis_sad`` was synthesized alone with gatesyn (default effort, ``set_thread_count 8``) on
 the ASAP7 LVT SS libraries (AO, INVBUF, OA, SEQ, SIMPLE), a clock of 888 ps with 25 ps of
@@ -266,7 +266,7 @@ also finds ``dx0 mod 8`` constant (0), and the aligner becomes a four-way word r
 The planned budget is 18,000 cells at N = 8.
 
 Unit bench
-----------
+~~~~~~~~~~
 
 ``tb/unit/sad_tb.sv`` (with ``tb/unit/sad_tb_sram.sv``, file list ``tb/unit/sad_tb.f``)
 plays the frame sequencer, block extractor, window fetch and estimator around one

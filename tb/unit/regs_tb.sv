@@ -999,6 +999,22 @@ module regs_tb;
     check_cfg_equals_shadow("after the commit during the core reset");
     pclk_wait(SNAP_WAIT);
     rd_check(A_IRQ_STATUS, 32'd0, "IRQ_STATUS after the second core reset");
+    // 8c: a core reset while the shadow holds a write that no commit has handed over: the
+    // core's request is answered only by the next commit, never by a half-written set
+    wr(12'h040, ~shadow[0] & cfg_mask[0]);
+    shadow[0] = ~shadow[0] & cfg_mask[0];
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    clk_wait(10);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    first_cycle_after_core_reset();
+    clk_wait(2000);
+    if (cfg_valid !== 1'b0) fail("the core took a shadow set with an uncommitted write after its reset");
+    wr(A_CTRL, 32'h0000_0101);
+    wait_commit("commit after the core reset with an uncommitted write");
+    if (cfg_valid !== 1'b1) fail("cfg_valid not set by the commit after the core reset");
+    check_cfg_equals_shadow("after the commit that followed the uncommitted write");
 
     // ---- 9. APB reset alone --------------------------------------------------------------
     $display("case 9: APB reset alone in mid-traffic");

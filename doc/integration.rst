@@ -1,0 +1,327 @@
+=====================================
+Revelstoke-EIS: integration notes
+=====================================
+
+These notes are for the integration of ``eis_top`` into the camera SoC: what the SoC must
+provide at the block's boundary, how software brings the block up, stops it and rotates its
+buffers, where power enters the block, and which views are handed over. Ports and registers are
+specified in ``interface.rst``; the block itself in ``specification.rst``.
+
+.. contents:: Sections
+   :depth: 1
+   :local:
+
+1. The block at a glance
+========================
+
+=====================  =================================================================
+item                   value
+=====================  =================================================================
+top module             ``eis_top`` (one flat level; parameter ``SAD_COLS``, 12)
+kit                    ASAP7; 18 SRAM macros of the kit (``fakeram_256x64`` x 16,
+                       ``fakeram_256x128``, ``fakeram7_256x32``)
+outline                rectangle, aspect 1.6:1; planned core about 250 x 156 um, sized
+                       by the floorplan script from the netlist
+clocks                 ``core_clk`` 1.125 GHz, ``apb_pclk`` 100 MHz, asynchronous
+modes                  ``func``; ``shift`` (scan shift, both clocks at 100 MHz)
+signal layers          M1 to M7; M8 and M9 carry only the power grid
+supplies               ``VDD``, ``VSS``; 0.63 V at the slow corner
+edges                  north ``m_axi_*``; west ``s_isp_*``; east ``m_enc_*``;
+                       south ``apb_*``, ``core_rst_n``, ``scan_*``; ``core_clk`` at the
+                       southwest corner
+=====================  =================================================================
+
+2. Clocks
+=========
+
+=============  ==========  ==================================================================
+clock          frequency   source and requirements
+=============  ==========  ==================================================================
+``core_clk``   1.125 GHz   The SoC clock controller, beside the block's southwest corner,
+                           where the ``core_clk`` pin is. Driven as by ``BUFx8_ASAP7_75t_L``.
+                           The block's insertion delay from the pin is at most 350 ps and its
+                           skew at most 80 ps (slow corner); the SoC times the NoC, ISP and
+                           encoder interfaces with the port budgets of ``interface.rst``
+                           section 2.1, which count from the mean clock arrival at the block's
+                           registers. The NoC port, the ISP scaler's stream output and the
+                           encoder's stream input run on this clock, undivided and in phase.
+``apb_pclk``   100 MHz     The SoC's APB clock, asynchronous to ``core_clk``. The block
+                           synchronises every crossing itself. The APB interconnect and the
+                           interrupt controller's input run on this clock.
+=============  ==========  ==================================================================
+
+The block has no divided or generated clock at its boundary. In scan shift mode both clock pins
+pulse at 100 MHz from the test controller.
+
+3. Resets
+=========
+
+- ``core_rst_n`` and ``apb_presetn`` are active low and may be asserted asynchronously; each is
+  synchronised inside the block by two flops of its own clock, so that the block's reset acts
+  two clock edges after the input falls and ends two edges after it rises. The clock must run
+  for the reset to act. Each reset may be asserted alone; ``interface.rst`` section 8 specifies
+  what each does.
+- **The SoC resets this master's NoC port with ``core_rst_n``.** The NoC drops the reads in
+  flight when the port is reset, so that no R beat of a read sent before the reset reaches the
+  block after it. This is required: after a core reset the block gives ARID 0, 1, ... to its new
+  reads, and an old beat that arrives after its RID has been reused would be taken as new data.
+  The block accepts, discards and counts (``STRAY_COUNT``, cause STRAY) any R beat whose RID has
+  no table entry, which guards only the beats that arrive before new reads start.
+- The NoC, the ISP scaler and the encoder need no reset of their own when the block's core is
+  reset: the block's handshake outputs are 0 while its core is in reset, and change only at
+  ``core_clk`` edges.
+- A core reset cuts off the output tile in flight. The encoder must accept a frame that ends in
+  a partial tile; the next frame starts with ``m_enc_tuser``.
+
+4. Quiescing before a reset
+===========================
+
+A core reset in traffic is safe (section 3), but an orderly stop loses no frame and leaves no
+read in the NoC. Software stops the block as follows:
+
+1. Write ``CTRL.STOP`` = 1. The core captures no new frame; frames already captured complete
+   their search, estimate and warp.
+2. Keep the encoder accepting (``m_enc_tready``) until the last frame is out.
+3. Poll ``STATUS.IDLE`` until it reads 1: no frame is in flight and no AXI read is outstanding.
+   ``IDLE`` is synchronised live from the core.
+4. Assert ``core_rst_n`` (and the NoC port reset with it), or gate the clocks.
+
+To restart after a core reset: the core asks for the shadow set itself if one was committed
+since the last APB reset (``STATUS.SHADOW_VALID`` = 1) and receives it at once if no
+configuration write has been made since the last commit, else at the next commit; otherwise
+write the configuration, set ``CTRL.ENABLE`` and write ``CTRL.COMMIT``. Clear ``CTRL.STOP``.
+The camera path starts again from zero. The first frame started is searched against the buffer
+named by its ``REF_BASE``, whatever that buffer holds; software that has no previous
+quarter-scale copy can commit that frame with ``EST_MIN_INLIERS`` above the number of blocks of
+the grid, which makes its motion identity, and restore the value for the next frame.
+
+After an APB reset alone the registers hold their defaults, ``ENABLE`` is 0 and nothing has been
+committed: the core completes the frames it has captured and then captures none. Software
+writes the configuration again, sets ``ENABLE`` and commits.
+
+5. Buffer rotation and release
+==============================
+
+The ISP writes each frame into DRAM twice: the full-resolution NV12 source frame (luma plane and
+CbCr plane) and the quarter-scale luma copy. The block reads both and writes neither. Software
+owns the rotation:
+
+1. Before frame k's ``s_isp_tuser``, commit frame k's settings: ``SRC_Y_BASE``, ``SRC_C_BASE``
+   (the buffers the ISP writes frame k into) and ``REF_BASE`` (frame k-1's quarter-scale copy).
+   A commit completed before the ``s_isp_tuser`` beat applies to frame k; one written after the
+   beat was accepted applies to frame k+1; a commit between the two applies whole to one of them
+   (``interface.rst`` section 5.11).
+2. A frame gets its tag when its search starts: the count, mod 256, of the frames started since
+   the core reset, the first 0. Software keeps a table from tag to buffers.
+3. A source buffer may be rewritten by the ISP only after its frame's release: the cause RELEASE
+   and ``RELEASE[7:0]`` equal to that frame's tag. The quarter-scale copy written during frame t
+   may be rewritten only after ``RELEASE[15:8]`` shows t (the search of the next frame, which
+   used it as the reference, has ended).
+4. A frame whose warp is skipped is released when it is replaced. A captured frame whose search
+   is skipped gets no tag and no release; its buffers are free at once. ``SKIP_COUNT[31:16]``
+   counts these, so that software keeps its table from tags to buffers in step.
+
+Counting from the frame sequencing rules (``interface.rst`` sections 5.9 and 6), a frame holds
+its source buffers in one of five states: captured and waiting for its search, searched,
+estimated, pending, and warped (active). Up to five frames can therefore hold source buffers at
+one time, and software that never waits for a release before it commits the next frame's
+addresses needs six source buffers. In steady operation without encoder back-pressure two or
+three are in use. A quarter-scale copy is in use from the start of the frame that writes it to
+the end of the next frame's search: three quarter-scale buffers cover the copy being written,
+the reference being searched and one waiting for its release. These counts are derived from
+the rules, not measured.
+
+6. Interrupt
+============
+
+``apb_irq`` is a level on ``apb_pclk``, high while any enabled bit of ``IRQ_STATUS`` is set.
+Software clears a cause by writing 1 to it. A reset of either side raises no cause.
+
+7. Power and bump map
+=====================
+
+7.1 Grid
+--------
+
+Rails on M1 and M2; straps on M5 to M7 for the via stacks, with several stacks on every macro; a
+mesh on M8 and M9, denser over the window and cache macro groups. The block is fed only from the
+SoC's bump pads above it: each pad feeds the M9 straps over its footprint. The M9 straps are the
+block's supply pins (``VDD`` and ``VSS`` in the LEF view); there are no supply pins on the
+block's edges.
+
+7.2 Bump map
+------------
+
+The feed points are the SoC's bump pads over the block: VDD and VSS pads alternate in a
+checkerboard of 25 um pitch, so that the pads of each rail stand at most 50 um apart (35 um on
+the diagonal). Each pad, 16 um square, feeds the M9 straps of its net under its footprint; a
+pad that would cover none of its net's straps moves in x onto the nearest one. The power-grid
+script (``flow/pdn.tcl``, ``make pdn``) writes the map as ``bumps.tsv`` (pad centres in um from
+the die's lower-left corner) and the feed points of the sign-off IR analysis as
+``power_sources.toml``, three points along each strap under each pad, in its stage folder;
+``make power-sources`` copies the feed points into ``signoff/eis.power.toml``, which the
+sign-off configuration reads. The copy now in the repository lists 60 pads.
+
+The map of the sign-off layout, copied from ``build/flow/pdn/bumps.tsv`` of its power-grid run
+(``make pdn`` on the SAD_COLS = 12 netlist; die 262.6 x 165.8 um); ``signoff/eis.power.toml``
+(``make power-sources``) holds the feed points of the same run. 60 pads, 30 a rail: 15 of each
+rail over the logic band, 6 over each macro group and 3 elsewhere over the north band.
+
+=====  ======  ======  ======  ========================================
+bump   net     x (um)  y (um)  over
+=====  ======  ======  ======  ========================================
+B01    VDD      28.31   20.39  south band (logic)
+B02    VSS      43.80   20.39  south band (logic)
+B03    VDD      68.80   20.39  south band (logic)
+B04    VSS      93.80   20.39  south band (logic)
+B05    VDD     118.80   20.39  south band (logic)
+B06    VSS     143.80   20.39  south band (logic)
+B07    VDD     168.80   20.39  south band (logic)
+B08    VSS     193.80   20.39  south band (logic)
+B09    VDD     218.80   20.39  south band (logic)
+B10    VSS     243.80   20.39  south band (logic)
+B11    VSS      18.80   45.39  south band (logic)
+B12    VDD      43.80   45.39  south band (logic)
+B13    VSS      68.80   45.39  south band (logic)
+B14    VDD      93.80   45.39  south band (logic)
+B15    VSS     118.80   45.39  south band (logic)
+B16    VDD     143.80   45.39  south band (logic)
+B17    VSS     168.80   45.39  south band (logic)
+B18    VDD     193.80   45.39  south band (logic)
+B19    VSS     218.80   45.39  south band (logic)
+B20    VDD     243.80   45.39  south band (logic)
+B21    VDD      28.31   70.39  south band (logic)
+B22    VSS      43.80   70.39  south band (logic)
+B23    VDD      68.80   70.39  south band (logic)
+B24    VSS      93.80   70.39  south band (logic)
+B25    VDD     118.80   70.39  south band (logic)
+B26    VSS     143.80   70.39  south band (logic)
+B27    VDD     168.80   70.39  south band (logic)
+B28    VSS     193.80   70.39  south band (logic)
+B29    VDD     218.80   70.39  south band (logic)
+B30    VSS     243.80   70.39  south band (logic)
+B31    VSS      18.80   95.39  north band
+B32    VDD      43.80   95.39  window group
+B33    VSS      68.80   95.39  window group
+B34    VDD      93.80   95.39  window group
+B35    VSS     118.80   95.39  window group
+B36    VDD     143.80   95.39  north band
+B37    VSS     168.80   95.39  cache group
+B38    VDD     193.80   95.39  cache group
+B39    VSS     218.80   95.39  cache group
+B40    VDD     243.80   95.39  cache group
+B41    VDD      28.31  120.39  north band
+B42    VSS      43.80  120.39  window group
+B43    VDD      68.80  120.39  window group
+B44    VSS      93.80  120.39  window group
+B45    VDD     118.80  120.39  window group
+B46    VSS     143.80  120.39  north band
+B47    VDD     168.80  120.39  cache group
+B48    VSS     193.80  120.39  cache group
+B49    VDD     218.80  120.39  cache group
+B50    VSS     243.80  120.39  cache group
+B51    VSS      18.80  145.39  north band
+B52    VDD      43.80  145.39  window group
+B53    VSS      68.80  145.39  window group
+B54    VDD      93.80  145.39  window group
+B55    VSS     118.80  145.39  window group
+B56    VDD     143.80  145.39  north band
+B57    VSS     168.80  145.39  cache group
+B58    VDD     193.80  145.39  cache group
+B59    VSS     218.80  145.39  cache group
+B60    VDD     243.80  145.39  cache group
+=====  ======  ======  ======  ========================================
+
+7.3 IR budget between levels
+----------------------------
+
+Static IR drops of the levels add: the SoC's package and grid down to the bump pads, then the
+block's grid from the pads to each cell. The block is signed off at a static drop of at most 3%
+of the supply on each rail (VDD and VSS), from its bump pads to every cell and macro supply
+pin, at the typical corner, with each macro at its total power (3 mW each ``fakeram_256x64``,
+4 mW the ``fakeram_256x128``, 2 mW the ``fakeram7_256x32``). The SoC's levels above the bump
+pads must hold their own share so that their drop plus the block's 3% stays within the SoC's
+total budget; the block's figure is a share of that total, not the total. The block's measured
+drop per rail is in its sign-off report (``ir_drop_pct``).
+
+7.4 Macro power in the IR analysis
+----------------------------------
+
+The requirements' macro figures (3 mW each ``fakeram_256x64``, 4 mW the ``fakeram_256x128``,
+2 mW the ``fakeram7_256x32``) are each instance's total power. Sign-off's power check takes each
+macro's Liberty power at the workload (the kit's views charge an energy on each clock edge, and
+the clocks of idle bank sets are gated) and adds ``[power] macro_mw`` of its type to every
+instance; so ``macro_mw`` is the figure less the Liberty power, never below 0. It is one number a
+type, and the instances of a type differ in activity: it is taken against the instance with the
+least Liberty power, so that no instance counts less than its figure in the IR analysis.
+
+Liberty power at the workload (``+test=workload``), from ``power/instances.tsv`` of the run
+``signoff run signoff/eis.toml -j 8 --out build/signoff/full2`` (the layout of the RTL of
+08:23 UTC, 2026-12-21, SAD_COLS = 12):
+
+=================  ==============================  ===========  ======  ==============================
+type               Liberty power of the instances  least (mW)   figure  ``macro_mw`` (mW)
+=================  ==============================  ===========  ======  ==============================
+fakeram_256x64     window banks 1.498 to 1.524;    0.794        3       3 - 0.794 = 2.206
+                   cache set A 0.858; cache set B
+                   0.794
+fakeram_256x128    block queue 2.793               2.793        4       4 - 2.793 = 1.207
+fakeram7_256x32    vector table 0.130              0.130        2       2 - 0.130 = 1.870, set
+                                                                        to 1.871 (0.1297 measured)
+=================  ==============================  ===========  ======  ==============================
+
+Each macro's power in the IR analysis is then its Liberty power plus ``macro_mw``: 3.000 to
+3.001 mW for the cache set B banks, 3.064 mW for cache set A, 3.70 to 3.73 mW for the window
+banks, 4.000 mW for the block queue and 2.001 mW for the vector table. The window banks count up
+to 0.73 mW above the figure; the rows of the recorded run are in ``runs/signoff/macro_power.txt``.
+
+8. Hand-off views
+=================
+
+``make views`` (``flow/views.mk``) builds the hand-off views from the ECO stage's layout into
+``build/views/`` and lists each file with its size and SHA-256 in ``build/views/MANIFEST.txt``.
+``make final`` also copies the layout files to ``build/backend/final/`` (the files that sign-off
+reads).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - file
+     - content
+   * - ``eis_top.gds``
+     - the routed block with fill; the SRAM macros are instances of the kit's cells
+   * - ``eis_top.def``
+     - the routed block as DEF (the layout that sign-off reads)
+   * - ``eis_top.lef``
+     - abstract of the block (laypnr ``write_abstract_lef``): outline, signal pins on their edges
+       and layers, obstructions on the routing layers, and the M9 straps as the supply pins
+   * - ``eis_top_SS.lib``, ``eis_top_TT.lib``, ``eis_top_FF.lib``
+     - timing views of the block in functional mode (laypnr ``write_timing_model``), one laypnr
+       session a corner (``flow/views.tcl``), from ``constraints/eis_func.sdc`` without its
+       ``set_driving_cell`` lines and with the hand-off SPEF; with several corners in one session
+       a view can take another corner's clock-to-output, and a driving cell on the clock port would
+       be counted into every arc
+   * - ``eis_top.v``
+     - the final netlist with the scan chains, and the kit's macros as instances
+   * - ``eis_top.spef``
+     - parasitics of the routed block, extracted with the platform's rules (one set of RC rules
+       serves all corners in ASAP7)
+   * - ``eis_top_func.sdc``, ``eis_top_shift.sdc``
+     - the block's constraints by mode, as committed in ``constraints/``
+   * - ``eis_top_func_flat.sdc``
+     - the functional constraints as the timer read them on the final layout (``write_sdc``),
+       with the port delays resolved against the clock trees
+
+The SDC carries both clocks, the port budgets of ``interface.rst`` section 2.1, on-chip variation
+(5% on cells and nets, 10% on the macros) and the ``set_max_delay`` bounds on the crossings and
+the asynchronous reset inputs. Chip-level timing that uses the block's Liberty model leaves out
+the block's internal paths; a flat run reads the netlist and SPEF instead.
+
+9. Test
+=======
+
+Nine scan chains: ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 7 on ``core_clk``, chain 8 on
+``apb_pclk``; ``scan_en`` = 1 in shift mode. The reset synchronisers are left out of the chains
+and listed in the scan report. The SoC's test controller drives ``scan_en``, ``scan_in`` and
+both clocks at 100 MHz in shift mode; in functional mode it holds ``scan_en`` at 0.

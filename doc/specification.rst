@@ -1,0 +1,765 @@
+=====================================
+Revelstoke-EIS: specification
+=====================================
+
+Revelstoke-EIS is the electronic image stabilizer of a 4K security-camera SoC. Each frame it
+measures the camera's motion from a quarter-scale copy of the image, estimates a smooth camera
+path, and writes a stabilised 3840 x 2160 frame, cropped from a larger source frame, to the video
+encoder. It is one flat block, ``eis_top``, in ASAP7 at a core clock of 1.125 GHz (period
+0.888 ns), planned at about 50,000 standard cells and 18 SRAM macros.
+
+This document is the specification of the block: what it does, its units and pipeline, its
+memories, number formats, frame sequencing, clocks and resets, floorplan, clocking and power, and
+its throughput and latency budgets. It is completed by:
+
+- ``units.rst`` (Revelstoke-EIS: unit interfaces): the signals between the units, the per-frame
+  settings record, the formats that cross unit boundaries and the register map. Where this
+  document and the unit interfaces differ, the unit interfaces hold, and the difference is a
+  fault of this document.
+- ``interface.rst`` (Revelstoke-EIS: ports and registers): every port and register as the SoC
+  and software see them, and the outcome wherever requests meet on one address or resource.
+- ``integration.rst`` (Revelstoke-EIS: integration notes): clocks, resets, quiescing, buffer
+  rotation, bump map and hand-off views for the SoC.
+- ``design_review.rst`` (Revelstoke-EIS: design review): the review findings, their fixes and
+  the test or run named for each.
+- The unit sections of section 14, one for each group of units.
+
+The requirements are those of the Revelstoke-EIS Statement of Work; they hold where this
+specification is silent or differs.
+
+.. contents:: Sections
+   :depth: 1
+   :local:
+
+1. Method and reference documents
+=================================
+
+The block follows the method of two published designs:
+
+[SONIC]
+   Wim J. C. Melis, Peter Y. K. Cheung, Wayne Luk, "Image Registration of Real-time Video Data using
+   the SONIC Reconfigurable Computer Platform", IEEE Symposium on FPGAs for Custom Computing
+   Machines, 2002.
+
+[COPROC]
+   Muhammad Shahzad, Saira Zahid, "Image Coprocessor: A Real-time Approach Towards Object Tracking".
+
+The method, step by step, and where each step comes from:
+
+1. **Block matching on a fixed grid** ([SONIC] section 4, "The Solution", and section 5.1,
+   "Motion vector estimation"). The frame is divided into square blocks; for each block a motion
+   vector is found by a full search for the best match in a window of the other frame, by the
+   sum of absolute differences (SAD). As in [SONIC] section 5.1, one row of blocks is buffered
+   on chip and the reference data are fetched into buffers ahead of the search, so that the
+   matching and the fetch overlap. Here the blocks are 16 x 16 pixels of the quarter-scale luma,
+   on a grid of up to 16 x 12 blocks, and the search range is plus or minus 32 pixels
+   (65 x 65 candidates) in the previous frame's quarter-scale copy.
+2. **Least-squares affine fit of the vectors** ([SONIC] section 4, equations 5 to 11, and
+   section 5.2, "Distortion Parameter Estimation"). Each vector, taken at its block's centre,
+   gives two equations in the six affine parameters; the over-determined system is solved by
+   least squares, separately for the x and the y triple. Because the grid positions are fixed,
+   [SONIC] precomputes the pseudo-inverse; here the normal-equation sums are accumulated as the
+   vectors arrive and a 3 x 3 system is solved once per frame. Beyond [SONIC], blocks without
+   texture are left out (the valid bit), blocks whose residual or minimum SAD is too large are
+   dropped and the fit is repeated once, and the estimate runs in hardware rather than on a host.
+3. **Camera path and correction.** The frame-to-frame motions are accumulated into a camera path;
+   each path parameter is smoothed by a Kalman filter with programmed process and measurement
+   noise, and the correction (smoothed path against actual path) is clamped so that the warp stays
+   inside the source frame and inside one cache set (sections 13.4 and 14.3.9). [COPROC] section
+   3.5, "Rotation", and its translation module describe the same correction in its two simplest
+   forms, a displacement and a rotation of each pixel by measured amounts; here both, and zoom and
+   shear, are one affine map.
+4. **Reverse-mapped warp with bilinear interpolation** ([SONIC] section 4, equation 12 and the text
+   that follows it, and section 5.3, "Image Registration"). Each output sample is mapped back into
+   the source frame, and its value is interpolated from the four source samples around that
+   position, so that no output sample is left unfilled. [SONIC] section 5.3 notes that four reads
+   for one sample from a two-port memory cannot give one sample a cycle and buffers the source
+   data; here the source data are buffered in a cache whose banks are interleaved 2 x 2, so that
+   the four neighbours of any position are read in one cycle.
+
+[COPROC] section 3 also shows the block's memory organisation in small: an image read from one
+on-chip buffer, mapped, and written to another.
+
+2. Function and external view
+=============================
+
+Per frame the block:
+
+- takes the frame's quarter-scale luma (default 1056 x 594, 8 pixels a beat) from the ISP
+  scaler on a 64-bit AXI4-Stream (``s_isp_*``, west edge), and captures the 16 x 16 blocks of
+  the grid;
+- reads each block's 80 x 80 reference window from the previous frame's quarter-scale copy in
+  DRAM over a 256-bit AXI4 read master (``m_axi_*``, north edge) and finds its best match;
+- fits the frame's affine motion, updates the smoothed camera path and computes the warp;
+- reads the full-resolution NV12 source frame (default 4224 x 2376, 10% margin around the
+  output) from DRAM over the same AXI4 master, and writes the warped 3840 x 2160 output, 8-bit
+  4:2:0, in tiles of 64 x 16 luma plus 64 x 8 interleaved CbCr, on a 64-bit AXI4-Stream
+  (``m_enc_*``, east edge) to the encoder;
+- is configured and observed through an APB3 slave on its own clock (``apb_*``, south edge),
+  with one level interrupt ``apb_irq``.
+
+The ISP writes the source frame and the quarter-scale copy into DRAM; software rotates the
+buffers and gives their addresses for each frame (section 7; interface specification,
+section 7). The block only reads DRAM.
+
+3. Units and pipeline
+=====================
+
+3.1 Units
+---------
+
+Cell estimates at ``SAD_COLS`` = 8 (the planned total is 50,000 standard cells at synthesis).
+Module names, instances and the signals between the units are in ``units.rst`` section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 72 14
+
+   * - instance
+     - function
+     - cells
+   * - ``u_blkx``
+     - block extractor: unpacks the ISP stream, writes the block rows of the current grid row into
+       the block queue, drops the lines and pixels outside the grid
+     - 1,500
+   * - ``u_wfetch``
+     - window fetch: requests the 80 x 80 window reads (80 rows of 3 or 4 beats), writes the beats
+       into the idle window set
+     - 1,500
+   * - ``u_sad``
+     - SAD array: aligner, N candidate columns, best-match merge; writes (valid, dx, dy, min SAD,
+       edge) to the vector table
+     - 18,000
+   * - ``u_est``
+     - path estimator: least-squares affine fit, outlier drop, refit, Kalman smoother, clamp
+     - 11,000
+   * - ``u_rsmp``
+     - resampler: output-to-source mapping, tile source box, 2 x 2 interleaved cache, 2 x 2 select,
+       bilinear interpolation, output buffer, tile packer
+     - 7,000
+   * - ``u_rfetch``
+     - source fetch: turns each tile's source box into AXI reads, writes the beats into the idle
+       cache set
+     - 1,500
+   * - ``u_axi``
+     - AXI read master: arbitration between the two fetch units, 32-entry outstanding table (ARID =
+       entry), R routing by RID
+     - 3,000
+   * - ``u_regs``
+     - APB registers: APB3 slave on ``apb_pclk``, configuration shadow, status, interrupt,
+       clock-domain crossings
+     - 3,500
+   * - ``u_frame``
+     - frame sequencer: frame start and end, settings record, frame tags, interlocks between units,
+       counters
+     - 1,000
+   * - wrappers
+     - ``eis_sram_*``, ``eis_clk_gate``, ``eis_sync``, ``eis_reset_sync``
+     - 500
+
+The size of the SAD array is set by ``SAD_COLS`` (N), planned at 8; 6 to 10 and 12 are
+accepted (N = 11 fails the aligner's window, section 4.3). The value is chosen after the first
+synthesis to bring the total nearest 50,000 cells: ``eis_top`` sets N = 12, which its header
+records at 49,766 logic cells at synthesis. The cell estimates above are the plan's, at N = 8.
+
+3.2 Pipeline of one frame
+-------------------------
+
+Frame k passes through three stages, each overlapping the stages of its neighbours:
+
+::
+
+    ISP stream of frame k      |=== capture grid rows 0..11 ====|
+    motion search of frame k      |== row 0 ==|...|== row 11 ==|
+    estimate of frame k                                          |est| (<= 2,000 cycles)
+    warp of frame k                                                  |==== 8,100 tiles ====...
+    ISP stream of frame k+1                                       |=== capture ...
+    motion search of frame k+1                                       |== row 0 ==| ...
+
+1. **Capture and search.** As the ISP streams frame k, the block extractor captures grid row r
+   into the block queue; the SAD array searches the row's blocks while the extractor waits for
+   the next grid row's first line. The window fetch keeps up to two windows ahead of the search
+   in the two window sets. Each vector is written to the vector table and, in the same cycle,
+   seen by the estimator, which adds it to its sums.
+2. **Estimate.** After the frame's last vector (the 192nd on the default grid) the estimator
+   solves, refits, smooths and clamps, and loads the warp of frame k into the resampler's
+   pending slot within 2,000 cycles.
+3. **Warp.** When the resampler finishes frame k-1 (or is idle) it takes the pending slot and
+   warps frame k tile by tile, in output order, row of tiles by row of tiles. For each tile it
+   computes the source box and has the source fetch load it into the idle cache set while the
+   active set is read; one output sample is interpolated per cycle from a filled set.
+
+The warp of frame k runs while the ISP streams frame k+1 and the motion search of frame k+1
+runs; the two fetch units share the AXI port.
+
+4. Memories and address maps
+============================
+
+4.1 Macros
+----------
+
+Eighteen macros of the kit, each behind a wrapper (``units.rst`` section 1). Sizes are those of
+the kit's LEF views.
+
+=====================  ====================  ===========  ========================================
+instances              macro                 size (um)    use
+=====================  ====================  ===========  ========================================
+``u_blkq``             ``fakeram_256x128``   16.72 x 84   block queue: one grid row, 16 blocks x
+                                                          16 rows; one word = one block row
+``u_win_a0..3``,       ``fakeram_256x64``    16.72 x 42   window sets A and B, four banks each
+``u_win_b0..3``
+``u_vec``              ``fakeram7_256x32``   8.36 x 42    vector table, one word a block
+``u_src_a0..3``,       ``fakeram_256x64``    16.72 x 42   source cache sets A and B, four banks
+``u_src_b0..3``                                           each, 2 x 2 interleaved
+=====================  ====================  ===========  ========================================
+
+Macro area: 16 x 702.2 + 1,404.5 + 351.1 = 12,991 um2. Each macro is single-ported: one read or
+one write a cycle. The read data are valid in the cycle after the access and are used in no
+other cycle. Each wrapper drives ``ce`` only on an access. The clocks of the window sets, the
+cache sets, the block queue and the vector table are gated per group (``units.rst`` section 1),
+enabled only in cycles with an access to that group.
+
+4.2 Block queue
+---------------
+
+One 128-bit word is one block row: 16 pixels, pixel i in bits ``8i+7:8i``. Address
+``16 x column + row`` (column 0..15 of the grid row, row 0..15 of the block): 256 words, the
+whole macro. The queue holds exactly one grid row. The extractor writes grid row r+1 only after
+the SAD array has searched every block of grid row r (``sad_row_done``); until then it holds
+``s_isp_tready`` low on the first captured line of row r+1. Writes and reads therefore never
+share a cycle.
+
+4.3 Window sets
+---------------
+
+A window is 80 rows of 80 quarter-scale pixels, row r covering bytes
+``ref_base + (by - 32 + r) ref_stride + (bx - 32) + 0..79`` of the previous frame's copy, where
+(bx, by) is the block's top-left corner (``units.rst`` section 5.2). As ``bx`` is a multiple of
+8, a window row is ten 8-byte words, fetched in 3 or 4 32-byte beats. Window word
+i = 10 r + w (row r, word w = 0..9) is held in bank ``i mod 4`` at address ``i div 4``: 800
+words, 200 in each bank of the set.
+
+Each cycle of the search the four banks of the read set deliver 32 contiguous bytes that start
+on an 8-byte boundary; the aligner selects the 16 + N - 1 bytes that begin at the group's first
+horizontal offset ``dx0``. This needs ``(dx0 mod 8) + 16 + N - 1 <= 32`` for every group,
+which holds for N = 6 to 10 and 12 and fails for N = 11: its group at dx0 = 55 has
+dx0 mod 8 = 7 and needs 7 + 26 = 33 bytes.
+
+One set is filled while the other is read; the set written is never the set being read.
+
+4.4 Vector table
+----------------
+
+256 words of 32 bits; entry ``16 x grid row + grid column`` (192 entries used on a 16 x 12
+grid). The word holds valid (bit 31), dx (30:24), dy (23:17), min SAD (16:1) and edge (bit 0),
+as ``units.rst`` section 5.3 fixes them (formats in section 5.1). The SAD array writes each
+entry once per frame; the estimator reads the table in its residual pass. The estimator's
+``est_busy`` holds off the SAD array's writes, so that reads and writes never share a cycle.
+
+4.5 Source cache sets
+---------------------
+
+Each set has four banks of 256 words of 64 bits (2,048 bytes a bank, 8,192 bytes a set). Bank
+``2 py + px`` holds the box-relative rows of parity ``py`` and the columns of parity ``px``:
+luma pixels, or Cb/Cr pairs for chroma. A word holds 8 luma pixels, or 4 pairs, of one row and
+one parity. The luma region starts at word 0 of each bank and the chroma region at word
+``CB = ceil(HL / 2) 2 BL``. The word and lane formulas are in ``units.rst`` section 7. Any
+2 x 2 neighbourhood of samples lies in four different banks and is read in one cycle.
+
+A tile's box fits a set when ``ceil(HL / 2) 2 BL + ceil(HC / 2) 2 BC <= 256`` words in the
+parity-0 banks, which hold the larger share. The estimator's clamp keeps every tile's box within
+this bound (section 14.3.9).
+
+One set is filled while the other is read; the set written is never the set being read.
+
+5. Number formats
+=================
+
+5.1 Formats between units
+-------------------------
+
+These formats are fixed by ``units.rst`` (sections 3, 5.3 and 5.4). The formats inside the
+estimator and the resampler are fixed by their own sections (section 14) and summarised in
+sections 5.2 and 5.3.
+
+=======================  ========================  ================================================
+quantity                 format                    notes
+=======================  ========================  ================================================
+vector dx, dy            7-bit two's complement    -32..32 quarter-scale pixels (best - 32)
+min SAD                  16-bit unsigned           0..65,280 (256 differences of at most 255)
+valid                    1 bit                     largest SAD - smallest SAD >= ``EST_CONTRAST``
+edge                     1 bit                     \|dx\| = 32 or \|dy\| = 32
+``est_resid_max``        Q8.4 unsigned             quarter-scale pixels; default 32 = 2 pixels
+``kf_q_t``, ``kf_r_t``   Q8.8 unsigned             square pixels (translation)
+``kf_q_l``, ``kf_r_l``   unsigned, unit 2^-32      linear terms (variance of a Q.16 ratio)
+``clamp_lin``            unsigned Q0.16            largest linear correction; 0x0400 = 1/64
+warp A, B, D, E          Q2.22 signed, 25 bits     source pixels per output pixel
+warp C, F                Q14.22 signed, 37 bits    full-resolution source pixels
+=======================  ========================  ================================================
+
+The warp maps an output luma sample (x, y), x = 0..64 out_tx - 1, y = 0..16 out_ty - 1, to the
+source luma position ``xs = A x + B y + C``, ``ys = D x + E y + F``. An output chroma pair
+(u, v) maps to the source chroma position ``us = A u + B v + Cc``, ``vs = D u + E v + Fc`` with
+``Cc = (C >>> 1) + ((A + B - 2^22) >>> 2)`` and ``Fc = (F >>> 1) + ((D + E - 2^22) >>> 2)``
+(arithmetic shifts on the Q.22 integers). This places each chroma sample at the centre of its
+2 x 2 group of luma samples, in the source and in the output.
+
+5.2 Path estimator
+------------------
+
+The estimator is integer arithmetic throughout; its formats are fixed in section 14.3 and
+summarised here (``Q.n``: a two's complement integer counting units of 2^-n).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - quantity
+     - format
+     - notes
+   * - grid coordinates gx, gy
+     - integers, -15..15 and -11..11
+     - half a grid pitch a unit, origin at the grid's centre
+   * - normal-equation sums
+     - exact integers of 9 to 18 bits
+     - twelve sums of 1, gx, gy, gx^2, gx gy, gy^2, u, v, gx u, gx v, gy u, gy v over the used
+       vectors
+   * - fit parameters p0..p2, q0..q2
+     - Q.20
+     - quarter-scale pixels, and quarter-scale pixels per grid unit for the slopes
+   * - frame motion mc, mf
+     - Q.18
+     - full-resolution pixels
+   * - frame motion ma, mb, md, me
+     - Q.22
+     - ratios
+   * - path correction e
+     - Q.18 (c, f), Q.22 (a, b, d, e), 32-bit words
+     - the filtered path less the raw path
+   * - Kalman variance P
+     - Q.8 of the class's noise units
+     - one for translation, one for the linear terms
+   * - Kalman gain K
+     - Q.16
+     - ``div(Pm, Pm + R, 16)``
+   * - ``kf_q_l``, ``kf_r_l``
+     - unsigned, one unit is 2^-32
+     - the variance of a Q.16 ratio
+   * - ``clamp_lin``
+     - unsigned Q0.16
+     - 0x0400 = 1/64: about 0.9 degree of roll or 1.6% of zoom
+   * - products
+     - signed 32 x 18 bits, shifted right by 0, 1, 5 or 16
+     - one multiplier, a product every second cycle, 44-bit accumulator
+   * - quotients
+     - 26 bits, numerator scaled by 2^3, 2^16 or 2^20
+     - one restoring divider, 29 cycles a division; an overflow gives identity motion
+
+The estimator delivers the warp A to F in the formats of section 5.1. With identity motion on
+every frame the warp decays to the plain centre crop: A = E = 2^22, B = D = 0 and, at the
+default sizes, C = 192 and F = 108 pixels.
+
+5.3 Resampler
+-------------
+
+The resampler's formats are fixed in section 14.4 and summarised here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - quantity
+     - format
+     - notes
+   * - tile origins, luma (per tile and per row of tiles)
+     - Q.22, 37 bits signed
+     - ``A 64 tx + B 16 ty + C``, ``D 64 tx + E 16 ty + F``, stepped by exact additions of
+       64 A, 64 D and 16 B, 16 E
+   * - chroma constants Kx, Ky
+     - Q.22
+     - ``(A + B - 2^22) >>> 2``, ``(D + E - 2^22) >>> 2``; the chroma origin of a tile is
+       ``(Ox >>> 1) + Kx``, exact
+   * - sample positions (stepper)
+     - Q10.22, 32 bits signed, relative to the tile's box
+     - stepped by exact additions of A, D along a row and B, E from row to row, so each equals
+       the direct sum of the warp less the box origin; the integer part is the column and row
+       in the box
+   * - interpolation weights wx, wy
+     - 6 bits unsigned (1/64 pixel)
+     - the top 6 fractional bits of the position, ``xs[21:16]``, ``ys[21:16]``
+   * - box bounds
+     - integers
+     - floors of the smallest and largest of the tile's four corner positions; the box spans
+       them plus one pixel or row
+   * - interpolated sample
+     - 8 bits unsigned
+     - ``((64 - wx)(64 - wy) p00 + wx (64 - wy) p10 + (64 - wx) wy p01 + wx wy p11 + 2048)
+       >> 12``: rounded half up, exact in the pipeline's modulo-2^14 and 2^20 words
+
+All arithmetic is exact integer addition and multiplication: the stepped positions equal the
+direct evaluation of the warp, and the box is computed from the same values, so no sample of a
+tile falls outside its box. The resampler does not clamp positions to the source frame; the
+estimator's clamp keeps every sample's neighbourhood inside it (section 14.3.9).
+
+6. Per-frame settings record
+============================
+
+The configuration written over APB is a shadow set; ``CTRL.COMMIT`` hands the whole set to the
+core at once (section 8.3). In the core it appears as ``cfg_*``, stable between hand-overs.
+When the frame sequencer accepts a frame start it copies ``cfg_*`` into the frame's settings
+record: buffer addresses and strides, sizes, grid, estimator and Kalman settings, clamp
+(``units.rst`` section 3 lists the fields). Each unit uses the record of the frame it is working
+on:
+
+- the block extractor latches frame k's grid from ``cfg_*`` in the cycle of frame k's first
+  beat, the same values that the record takes at that edge;
+- the SAD array (grid size, contrast threshold) and the window fetch (reference address and
+  stride, grid) latch frame k's fields at frame k's search start (``frm_start``); the window
+  fetch requests nothing of frame k before it;
+- the estimator latches its fields (grid, thresholds, noise, clamp, source and output sizes,
+  source bases and strides, tag) at ``frm_start`` and copies them at ``sad_frame_done``, so the
+  next frame's search may start while frame k's estimate runs;
+- the fields the warp needs (source bases and strides, output tiles) leave with frame k's
+  estimate into the pending slot, and the resampler and the source fetch take them when the
+  resampler starts frame k.
+
+So a hand-over never changes a frame that has started: each frame uses one whole committed set.
+
+7. Frame sequencing
+===================
+
+7.1 Frame capture, start and frame tags
+---------------------------------------
+
+A frame begins at its ``s_isp_tuser`` beat. In the cycle after that beat is accepted, the frame
+sequencer decides whether the frame is captured (``frm_take``): only while the core holds a
+committed set (``cfg_valid``), ``ENABLE`` is set in that set and ``CTRL.STOP`` is clear;
+otherwise the block extractor accepts and discards the frame's beats. A captured frame's record
+is copied from ``cfg_*`` at the same edge (section 6).
+
+The search of a captured frame starts (``frm_start``) once the search of the previous frame has
+ended (``sad_frame_done``). The frame then gets its tag: an 8-bit count of the frames started
+since the core reset, the first 0. A captured frame whose search has not started when a newer
+frame is captured is replaced by it: it gets no tag, no unit has read its buffers, and it is
+counted (``SKIP_COUNT[31:16]``) and raises the cause SKIP.
+
+7.2 Estimate, pending slot and skip
+-----------------------------------
+
+The estimate of frame k goes into the resampler's pending slot with frame k's tag, one cycle
+after ``est_done``. When the resampler has no active frame it takes the pending slot, if full, as
+its active set and starts that frame with ``m_enc_tuser``. If an estimate arrives while the
+pending slot is still full and is not being taken, the newer estimate replaces it; the older
+frame's warp is skipped, counted (``SKIP_COUNT[15:0]``) and raises the cause SKIP. No tile mixes
+two parameter sets. ``FRAME_TAGS`` shows the tags of the active and pending slots.
+
+7.3 Release
+-----------
+
+A frame's buffers are released when no unit will read them again:
+
+- the source buffers (luma and CbCr planes) of frame k when the encoder accepts the last beat of
+  frame k's last tile, or when frame k's warp is skipped (``RELEASE[7:0]`` = k);
+- the quarter-scale copy written during frame k, which is the reference of the next frame
+  started, when that frame's search ends (``RELEASE[15:8]`` = k).
+
+Each release raises the cause RELEASE. Software rewrites a buffer only after its release
+(interface specification, section 7).
+
+8. Clocks, resets and crossings
+===============================
+
+8.1 Clock domains
+-----------------
+
+=============  ==========  ===========================================================
+clock          frequency   domain
+=============  ==========  ===========================================================
+``core_clk``   1.125 GHz   every unit but the APB side of ``u_regs``; all 18 macros;
+                           scan chains 0 to 7
+``apb_pclk``   100 MHz     APB slave, shadow set, interrupt output; scan chain 8
+=============  ==========  ===========================================================
+
+The two clocks are asynchronous to each other. In scan shift mode (``scan_en`` = 1) both clock
+pins pulse at 100 MHz. There is no divided or generated clock; the only derived clocks are the
+gated clocks of the macro groups (section 4.1), which keep the phase of ``core_clk``.
+
+8.2 Resets
+----------
+
+``core_rst_n`` and ``apb_presetn`` are active low with asynchronous assertion. Each is
+synchronised in its own domain by a two-flop reset synchroniser (``u_rst_core``, ``u_rst_apb``)
+whose output, ``rst`` or ``prst``, rises two domain-clock edges after the input falls and falls
+two edges after the input rises. Every register uses a synchronous reset from its domain's
+signal (the kit's scan flops have no asynchronous reset). The reset synchronisers are left out
+of the scan chains.
+
+The four core handshake outputs, ``s_isp_tready``, ``m_axi_arvalid``, ``m_axi_rready`` and
+``m_enc_tvalid``, are each the AND of their register and ``~rst``. No handshake completes at an
+edge at which the logic behind its port is in reset, and every output changes only at a
+``core_clk`` edge, on an ordinary synchronous path timed with the port budget. A transfer at one
+of the two edges between ``core_rst_n`` falling and ``rst`` rising completes into logic that is
+not yet in reset, and is lost when the reset acts, as any data in flight. ``apb_pready`` is low
+while ``prst`` is high.
+
+What a reset of one domain alone does is specified in the interface specification, section 8:
+in short, a core reset alone clears the core, cuts off the tile in flight, keeps the APB
+registers and makes the core request the whole configuration again; an APB reset alone returns
+the registers to their defaults, lets the core complete the frames already captured, and then
+starts no frame until a new commit.
+
+8.3 Crossings
+-------------
+
+All crossings between the domains are in ``u_regs``; each synchronised bit passes through an
+``eis_sync`` of two flops.
+
+- **Configuration.** The APB side holds the shadow set. A commit raises a request that crosses
+  into the core; the shadow set is held unchanged while the hand-over is pending (a qualified
+  crossing: configuration writes are refused meanwhile), and the core loads every ``cfg_*`` bit
+  in one cycle and acknowledges back through a synchroniser (four-phase). The core holds a
+  configuration-valid bit ``cfg_valid``, set by the load and cleared by the core reset and
+  while the APB side is in reset. While ``cfg_valid`` is clear the core captures no frame, and
+  the APB side hands the shadow set over again by itself if it has been committed since the APB
+  reset (``SHADOW_VALID``).
+- **APB reset level.** The APB side's reset, stretched to three ``apb_pclk`` cycles after
+  ``prst`` falls, is synchronised into the core, where it clears ``cfg_valid``, blocks the load
+  and holds the core's side of the status snapshot.
+- **Status and counters** cross as one snapshot: the core loads all of them into one register in
+  one cycle and raises a request; the APB side copies the held register and acknowledges
+  (four-phase), over and over. They lag the core by a few APB cycles. ``STATUS.IDLE`` and
+  ``STATUS.CFG_VALID`` are synchronised live, each on its own.
+- **Interrupt causes.** Each cause is a sticky bit in the core, crossed as a four-phase level and
+  cleared by the APB side's acknowledge, so that two events inside one APB cycle set the cause
+  once and a reset of either side sets none.
+- **Live control.** ``CTRL.STOP`` crosses through a synchroniser without a commit.
+
+Every crossing path and every asynchronous input is bounded to one core period (0.888 ns) by
+``set_max_delay`` (``max_delay_ns`` of the sign-off limits).
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+A rectangle of aspect 1.6:1 at 52% starting utilisation, cells and macros together over the core
+area: about 7,500 um2 of standard cells (50,000 cells at synthesis) and 12,991 um2 of macros give
+a core of about 39,000 um2, about 250 x 156 um. The macros are a third of the core. The
+floorplan allows 15% more cell area than synthesis gives, for the cells the flow adds (hold,
+clock, repair); with that allowance the utilisation is about 55%. These figures are the plan's;
+the floorplan script sizes the outline from the synthesised netlist.
+
+9.2 Placement of macros and logic
+---------------------------------
+
+The north band is two macro rows tall (84 um) and holds all macros but the vector table; the
+south band (72 um) holds the logic. The floorplan follows the data: the quarter-scale stream
+enters at the west, the DRAM reads come from the NoC in the north, and the output leaves at the
+east.
+
+::
+
+     north: m_axi_* pins, centred over the AXI master (about 40 um of edge)
+     +---------------------------------------------------------------------------+
+     |blkq |ch| window banks A/B       | AXI master,   | source cache A/B        |
+     |84 um|  | 2 rows x 4, facing    | R input regs, | 2 rows x 4, facing      |
+     |tall,|  | pairs, channels that  | fetch units   | pairs, channels that    |
+     |pins |  | open south            |               | open south              |
+     |east |  |                       |               |                         |
+     |-----+--+-----------------------+---------------+-------------------------|
+     |block  | SAD array: aligner at | vector | path  | resampler: 2x2 select,  |
+     |extract| the channel mouths,   | table  | est.  | interpolator, output    | east:
+     |west:  | columns side by side  |        |       | buffer, tile packer     | m_enc_*
+     |s_isp_*|        frame sequencer, APB registers (south)                     |
+     +---------------------------------------------------------------------------+
+     SW corner: core_clk     south: core_rst_n, apb_*, scan_*
+
+North band, west to east: ``u_blkq`` (16.7 um wide) at the west end with its channel (about
+10 um) on its east side; the window group (four macros wide with two channels, about 91 um);
+the AXI master with the R input registers and both fetch units (about 41 um); the cache group
+(about 91 um). ``u_blkq`` sits in the north band rather than below the window band: stacked
+there it would need 168 um of a 156 um core height and cover the west edge's pins. The west
+edge below the north band stays free for the ``s_isp_*`` pins.
+
+- Macro pins are on one vertical edge, on M4 (the west edge in the kit's R0 orientation). Banks
+  are placed in facing pairs (MY beside R0), so that their pins face a channel that opens south
+  toward the logic that reads them: the SAD array's aligner for the window banks, the 2 x 2
+  select for the cache banks. ``u_blkq``'s pins face east into its channel, toward the SAD
+  array. The vector table sits between the SAD array and the estimator.
+- Macros are placed flush with the core edge; halos and soft blockages keep the channel mouths
+  open for routing; every row beside a macro keeps its taps.
+- Pins: ``m_axi_*`` on the north edge centred over the AXI master; ``s_isp_*`` on the west edge
+  below the north band; ``m_enc_*`` on the east edge beside the tile packer; ``apb_*``,
+  ``core_rst_n``, ``scan_*`` on the south edge; ``core_clk`` at the southwest corner, beside
+  the SoC clock controller.
+- Signals are routed on M1 to M7; M8 and M9 carry only the power grid.
+
+The floorplan, macro placement and pin placement are scripts that find the macros and ports by
+query (``flow/``).
+
+10. Clocking
+============
+
+- ``core_clk`` enters at the southwest corner. A trunk on M6/M7, with double width and double
+  spacing, runs about 200 um from the pin to a root near the centre of the core; a balanced tree
+  fans out from the root to every flop and macro clock pin. The trunk (about 65 ps at SS) is a
+  line of the clock budget, and clock wires are estimated on M5's resistance.
+- Budgets at the slow corner: insertion delay at most 350 ps to every flop and every macro clock
+  pin; skew at most 80 ps over all ``core_clk`` sinks together, flops and macros. The macro
+  clock pins are planned to receive the clock 30 to 50 ps before the mean arrival at the flops,
+  inside the 80 ps: this helps the two one-cycle macro reads (reference banks through the
+  aligner to the column registers; cache banks through the 2 x 2 select to the interpolator)
+  and the hold of the macro inputs.
+- Clock buffers may be SLVT; they count toward the 28% SLVT limit.
+- The clock gates (``eis_clk_gate``, the kit's ICG) of the macro groups sit in ``eis_top``; their
+  test enable is ``scan_en``.
+- ``apb_pclk`` drives only the APB side of ``u_regs`` and ``u_rst_apb``; it has its own small
+  tree.
+- A project script (``flow/clock_report.py``, ``make clock-report``) reports insertion delay
+  and skew per sink group (flops, ``fakeram_256x64``, ``fakeram_256x128``,
+  ``fakeram7_256x32``) at SS, TT and FF; the sign-off command's own clock figures count
+  registers only.
+
+11. Power
+=========
+
+- Rails on M1 and M2; straps on M5 to M7 that carry the via stacks, with several stacks on every
+  macro (the macros' supply pins are horizontal M4 stripes across the macro); a mesh on M8 and
+  M9, denser over the two macro groups, which draw about 3 W/mm2.
+- Static IR drop at most 3% per rail at the typical corner, from the feed points to every cell
+  and macro supply pin. The feed points are the SoC's bump pads, VDD and VSS in a checkerboard
+  of 25 um pitch (pads of one rail at most 50 um apart), each feeding the M9 straps of its net
+  under its footprint; the bump map is in the integration notes, section 7.2.
+- Macro power for the IR analysis: 3 mW for each ``fakeram_256x64``, 4 mW for the
+  ``fakeram_256x128`` and 2 mW for the ``fakeram7_256x32``, 54 mW for the 18 macros. These are
+  each instance's total. The kit's views charge 1.345 pJ at each clock edge (3.03 mW at
+  1.125 GHz if never gated), so the figure added in sign-off (``macro_mw``) is the total less the
+  Liberty power at the workload, and never below 0. The clocks of idle sets are gated.
+- Threshold voltages: LVT for everything; SLVT only where a path needs it, at most 28% of cells.
+  Hold buffers take under 10% of cell area. Both are measured by a project script
+  (``flow/util_report.py``, ``make util-report``).
+
+12. Test
+========
+
+Scan shift mode: ``scan_en`` = 1, both clock pins at 100 MHz. Flops are swapped to scan flops
+after the floorplan, and the chains are stitched by location after the first global placement,
+one clock domain a chain: chains 0 to 7 on ``core_clk``, chain 8 on ``apb_pclk``
+(``scan_in[8:0]``, ``scan_out[8:0]``). The reset synchronisers are left out of the chains and
+listed. Clock gates take ``scan_en`` on their test enable.
+
+13. Throughput and latency budgets
+==================================
+
+The figures in this section are budgets computed from the plan, not measurements. The measured
+figures come from the bench's FIGURE lines and from sign-off, and the run that makes each is
+named where it is quoted (README and ``runs/``).
+
+13.1 Throughput
+---------------
+
+======================================  ==========================================================
+item                                    budget
+======================================  ==========================================================
+frame period at 60 frames/s             1.125e9 / 60 = 18,750,000 cycles
+output samples a frame                  3840 x 2160 x 1.5 = 12,441,600
+required output rate                    0.664 samples a cycle; bar: 664 samples per 1,000 cycles
+                                        (``FIGURE out_samples_per_kcycle``), at the worst
+                                        geometry the clamp allows, 400-cycle read latency, next
+                                        frame's search running
+design aim                              0.9 samples a cycle or more, so that encoder back-pressure
+                                        of several million cycles a frame is absorbed
+tiles a frame                           60 x 135 = 8,100; 1,536 samples (192 beats) a tile
+cycles a tile                           1,536 at one sample a cycle; 2,313 at the bar
+tile fill (source box, 400-cycle        900 to 1,600 cycles at the worst geometry (estimate of the
+latency)                                design review), hidden behind the previous tile's 1,536 or
+                                        more cycles by the two cache sets; the first tile of each
+                                        frame waits for its fill (about 700 cycles in the
+                                        resampler's unit bench, section 14.4)
+resampler alone                         one sample a cycle on a hit; the resampler's unit bench
+                                        measured 992, 974 and 928 samples per 1,000 cycles over
+                                        one frame of 60 x 1, 6 x 3 and 3 x 2 tiles with 400-cycle
+                                        reads (section 14.4)
+search cycles a block                   65 x ceil(65 / N) x 16 plus a short fill: 6,240 at the
+                                        chosen N = 12 (9,360 at the planned N = 8; 11,440 at
+                                        N = 6)
+search cycles a frame                   192 x 6,240 = 1,198,080 at N = 12 (about 6% of the frame
+                                        period; 1,797,120 at N = 8)
+search of a grid row                    16 x 6,240 = 99,840 cycles at N = 12, against the lines
+                                        between two
+                                        grid rows: at the default pitch of 46 lines, 30 lines of
+                                        at most about 31,600 cycles each (594 lines in a frame
+                                        period); with a smaller pitch the ISP stream may wait
+                                        (``s_isp_tready`` low)
+window fetch                            at most 320 beats a block (80 rows of at most 4 beats),
+                                        fetched up to two blocks ahead of a 6,240-cycle search;
+                                        the window fetch's unit bench measured about 1,850 cycles
+                                        a window with reads returned after 300 to 400 cycles
+                                        (section 14.1)
+AXI port                                at most one AR every two cycles; at most one R beat
+                                        every two cycles (window reads) or three (source reads);
+                                        32 reads outstanding, at most 16 of them window reads
+======================================  ==========================================================
+
+13.2 Latency
+------------
+
+======================================  ==========================================================
+item                                    budget
+======================================  ==========================================================
+last vector to warp                     at most 2,000 cycles from the write of the frame's last
+                                        vector to new parameters in the pending slot
+                                        (``FIGURE est_to_warp_cycles``; ``EST_LATENCY``); the
+                                        largest over every run that completes an estimate counts
+estimator, by step                      about 1,000 to 1,800 cycles (estimate of the design
+                                        review). The estimator's unit bench measured 1,272 cycles
+                                        from the last vector write to ``est_done`` for the 16 x 12
+                                        grid with a refit, 1,274 with outliers dropped and 1,419
+                                        when the clamp runs twice, the largest of its cases
+                                        (section 14.3.10); the pending slot loads one cycle
+                                        later
+ISP beat to output                      a frame's warp starts after its estimate, about one frame
+                                        period after its ``s_isp_tuser`` beat when the resampler
+                                        has finished the previous frame; its first beat follows
+                                        after one tile fill
+======================================  ==========================================================
+
+13.3 Measured so far
+--------------------
+
+The top-level bench's eleven runs (``make bench``, Verilator, 08:27 UTC on 2026-12-21, on the RTL
+of that time) all printed ``BENCH PASS``. The workload run printed ``FIGURE
+out_samples_per_kcycle 972`` (bar: at least 664) and the largest ``FIGURE est_to_warp_cycles``
+over the runs was 1,085 (workload; bar: at most 2,000). The bench runs use frame and grid sizes
+smaller than the defaults; the workload run covers one full row of 60 tiles.
+
+13.4 Clamp
+----------
+
+The clamp limits the correction so that (a) every output tile maps inside the source frame and
+(b) every tile's luma and chroma source box, rounded out to 32-byte beats, fits one cache set,
+bank by bank (section 4.5). The worst geometry of the throughput bar is the largest box the
+clamp allows.
+
+14. Unit sections
+=================
+
+The following sections specify each group of units in detail: their behaviour, pipelines,
+internal formats and cycle counts. Their interfaces are those of ``units.rst``.
+
+- 14.1 Front end: block extractor, window fetch, source fetch and AXI read master.
+- 14.2 SAD array.
+- 14.3 Path estimator.
+- 14.4 Resampler.
+- 14.5 Control: APB registers, crossings and frame sequencer.
+
+.. include:: spec/front.rst
+
+.. include:: spec/sad.rst
+
+.. include:: spec/est.rst
+
+.. include:: spec/rsmp.rst
+
+.. include:: spec/control.rst
