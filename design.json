@@ -26,7 +26,8 @@
       "+test=skip",
       "+test=axi_errors",
       "+test=flat",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=slot"
     ]
   },
   "spec": "doc/specification.rst",

@@ -513,11 +513,39 @@ def case_apb_reset():
     return case
 
 
+def case_slot():
+    """Three frames that each move by (27.3, -6.8) quarter-scale pixels; output tiles 2 x 2,
+    3 x 1 and 1 x 2.
+
+    Search: the best candidate of every block is offset (59, 25), vector (27, -7). With
+    SAD_COLS = 12 the groups start at dx0 = 0, 12, ..., 60, so offset 59 is the last column of
+    its group (column 11); the match is not exact (a fractional motion), so column 11's
+    absolute differences reach the smallest SAD, and EST_SAD_MAX at the largest smallest SAD
+    makes a change of that SAD change the estimate. The first candidates of a block (dy 0,
+    group 0) are searched first: had they the SAD of another candidate, a tie would keep
+    them, and every vector would lie on the edge of the range.
+    Pending slot: the run holds output frame 0 until the search of frame 2 has ended, so that
+    frame 1's estimate is taken from the pending slot while frame 2 is estimated; frame 1's
+    tiles (3 x 1) differ from frame 2's (1 x 2)."""
+    rec = layout(SMALL)
+    q = lambda v: int(round(v * 65536))  # noqa: E731
+    frames = [scene.Frame(m, scene.KIND_TEXTURE, 65536, 0, q(3000.0 + 27.3 * (m + 1)), 0, 65536,
+                          q(2000.0 - 6.8 * (m + 1))) for m in range(-1, 3)]
+    case = Case("slot", rec, frames, 3)
+    case.frame_regs = [{"out_tx": 2, "out_ty": 2}, {"out_tx": 3, "out_ty": 1}, {"out_tx": 1, "out_ty": 2}]
+    for j in range(3):
+        case.tight_thresholds(j, 0)
+        case.estimate(j)
+        case.output(j)
+    return case
+
+
 CASES = {
     "workload": case_workload, "geometry": case_geometry, "buffers": case_buffers,
     "core_reset": case_core_reset, "reset_alone": case_reset_alone,
     "reset_edges": case_reset_edges, "stall": case_stall, "skip": case_skip,
     "axi_errors": case_axi_errors, "flat": case_flat, "apb_reset": case_apb_reset,
+    "slot": case_slot,
 }
 
 

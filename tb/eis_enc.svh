@@ -9,6 +9,7 @@ bit     enc_compare = 1'b1;     // compare the data with the model
 int     enc_duty = 100;         // chance in percent of m_enc_tready high in a cycle
 longint enc_low_from = -1;      // m_enc_tready low from this cycle ...
 longint enc_low_to = -1;        // ... to this one
+bit     enc_hold = 1'b0;        // m_enc_tready low while set (set and cleared by a run)
 longint enc_first [0:MAX_OUT-1];
 longint enc_last [0:MAX_OUT-1];
 longint enc_tile_first [0:60*135-1];
@@ -29,6 +30,7 @@ initial begin
 end
 
 function automatic bit enc_ready_next(longint c);
+  if (enc_hold) return 1'b0;
   if (c >= enc_low_from && c <= enc_low_to) return 1'b0;
   if (enc_duty >= 100) return 1'b1;
   return rand_range(0, 99) < enc_duty;

@@ -9,6 +9,7 @@ int     est_seen = 0;               // estimates checked (index into est_frame)
 bit     est_check = 1'b1;           // compare the estimates with the model
 int     est_latency_max = 0;
 longint est_cycle [0:MAX_EST-1];    // cycle at which each estimate was seen
+int     est_lat [0:MAX_EST-1];      // EST_LATENCY[15:0] of each estimate
 int     irq_frame_done = 0;
 int     irq_skip = 0;
 int     irq_axi_err = 0;
@@ -48,6 +49,7 @@ task automatic check_estimate();
   f = sext({27'd0, fhi[4:0], flo}, 37);
   n = est_seen;
   est_cycle[n < MAX_EST ? n : MAX_EST - 1] = cyc;
+  est_lat[n < MAX_EST ? n : MAX_EST - 1] = lat & 16'hFFFF;
   $display("estimate %0d at cycle %0d: A %0d B %0d C %0d D %0d E %0d F %0d, ident %0d, inliers %0d of %0d valid, latency %0d cycles",
            n, cyc, sext(a, 25), sext(b, 25), c, sext(d, 25), sext(e, 25), f, (st >> 3) & 1, inl & 255, (inl >> 8) & 255, lat & 16'hFFFF);
   if ((lat & 16'hFFFF) > est_latency_max) est_latency_max = lat & 16'hFFFF;
@@ -252,6 +254,12 @@ task automatic run_workload();
   if (ar_q_in_window == 0) error("the search of the next frame made no reads during the measured row");
   $display("FIGURE out_samples_per_kcycle %0d", (samples * 1000) / (last - first + 1));
   wait_est(5, 2000000);
+  // Frames 3 and 4 search a 4 x 3 grid and fit it with a refit: the path estimator's
+  // specification (cycles from the last vector write) gives 1,084 cycles to est_done for a
+  // 4 x 3 grid, and u_frame counts one more for the pending-slot load.
+  for (int n = 3; n <= 4; n++) begin
+    if (est_lat[n] != 1085) error($sformatf("EST_LATENCY of estimate %0d (4 x 3 grid) is %0d cycles, the specification gives 1,085", n, est_lat[n]));
+  end
   end_checks();
 endtask
 
@@ -750,6 +758,18 @@ task automatic run_axi_errors();
   apb_expect(R_IRQ_STATUS, IRQ_AXI_ERR, 0, "IRQ_STATUS.AXI_ERR after its clear");
   apb_read(R_STRAY_COUNT, d);
   if ((d & 16'hFFFF) != 1) error($sformatf("STRAY_COUNT %0d after one stray beat", d & 16'hFFFF));
+  // STRAY_COUNT saturates at 0xFFFF (ports and registers): 65,536 more stray beats, one a
+  // cycle while the block is idle, leave it at 0xFFFF, not wrapped.
+  stage = "axi_errors: STRAY_COUNT saturation";
+  mem_inject_strays(65536);
+  while (strays_taken < 65537) begin
+    @(posedge core_clk);
+    if (cyc > max_cycles - 1000) fail_now($sformatf("only %0d of 65,537 stray beats taken", strays_taken));
+  end
+  wait_pclk(20);
+  apb_read(R_STRAY_COUNT, d);
+  $display("STRAY_COUNT 0x%04x after %0d stray beats", d & 16'hFFFF, strays_taken);
+  if ((d & 16'hFFFF) != 16'hFFFF) error($sformatf("STRAY_COUNT 0x%04x after 65,537 stray beats, expected 0xFFFF (saturated)", d & 16'hFFFF));
   end_checks();
 endtask
 
@@ -815,6 +835,46 @@ task automatic run_apb_reset();
   end_checks();
 endtask
 
+// -------------------------------------------------------------------------------------
+// slot: every frame moves by (27.3, -6.8) quarter-scale pixels, so the best candidate of
+// every block is offset (59, 25), the last column of its group, with an equal SAD nowhere
+// in the block's first candidates; the estimates equal the model's with EST_SAD_MAX at the
+// largest smallest SAD. Output frame 0 is held, with its last beats not taken, until the
+// search of frame 2 has ended (RELEASE: the copy of frame 1 released); frame 1's estimate,
+// pending meanwhile, is then taken while frame 2 is estimated, and frame 1's warp uses its
+// own tiles (3 x 1), not frame 2's (1 x 2).
+// -------------------------------------------------------------------------------------
+task automatic run_slot();
+  longint hold_from;
+  longint hold_to;
+  stage = "slot";
+  start_run();
+  fork
+    run_frames(0, n_frames - 1, cyc + 10);
+    begin
+      // Hold output frame 0 with 8 beats left.
+      while (!(enc_n == 0 && enc_beat >= frame_tiles(0) * 192 - 8)) @(posedge core_clk);
+      enc_hold = 1'b1;
+      hold_from = cyc;
+      // The search of frame 2 ends: the copy of frame 1 is released.
+      while (!(((last_release >> 16) & 1) == 1 && ((last_release >> 8) & 255) == 1)) begin
+        @(posedge core_clk);
+        if (cyc - hold_from > 4 * frame_period) fail_now("the copy of frame 1 was never released");
+      end
+      if (est_seen != 2) error($sformatf("%0d estimates seen when the search of frame 2 ended, expected 2", est_seen));
+      if (enc_n != 0) error("output frame 0 ended while it was held");
+      enc_hold = 1'b0;
+      hold_to = cyc;
+      $display("output frame 0 held from cycle %0d to %0d (the copy of frame 1 released)", hold_from, hold_to);
+    end
+  join
+  wait_est(n_est, 3 * frame_period);
+  wait_out_frames(n_out, 3 * frame_period);
+  $display("output frame 1 from cycle %0d; estimate 2 seen at cycle %0d", enc_first[1], est_cycle[2]);
+  apb_expect(R_SKIP_COUNT, -1, 0, "SKIP_COUNT");
+  end_checks();
+endtask
+
 task automatic run_test();
   case (test_name)
     "workload": run_workload();
@@ -828,6 +888,7 @@ task automatic run_test();
     "axi_errors": run_axi_errors();
     "flat": run_flat();
     "apb_reset": run_apb_reset();
+    "slot": run_slot();
     default: fail_now({"unknown test ", test_name});
   endcase
 endtask

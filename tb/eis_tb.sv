@@ -34,6 +34,26 @@
 // m_enc_tready held too briefly), the estimate comparison (a frame setting not written for
 // every frame), apb_irq in reset (gate-level runs from all ones, before the check waited for
 // the reset to act once), and the apb_prdata check (on the design; tb/pending).
+// Seen to fail on mutants of the design applied by hand to a copy of rtl/ (build/mut/): the
+// STRAY_COUNT saturation check of axi_errors (the saturation compare of the counter with bit 5
+// read as 0: 0x0001 after 65,537 stray beats); the EST_LATENCY check of workload (a division
+// started at every instruction of the estimator's sequencer: 1,635 cycles); and in slot the
+// estimate comparison (column 11's absolute difference of byte 2 with bit 4 read as 0; the
+// read sequencer's first row base at 256 instead of 0 at a block start) and the output
+// comparison (the pending slot's tile count loaded in every cycle but the est_done cycle).
+//
+// Known survivors of sign-off's mutants check (each run by hand on a copy of rtl/ in
+// build/mut/: every run passes), with the reason, from reading the RTL, why no input shows
+// them at the ports:
+// - eis_sad_seq.v, bit 7 of dy_base's next value inverted (all but reset): the bit then
+//   alternates every cycle, and dy_base is read only at the end of a group of 16 steps after a
+//   block start, which always falls on the same phase, where the value is the right one.
+// - eis_rsmp_box.v, 'k == 3'd0' inverted in fld_y: the luma y fields are then loaded in steps
+//   1 to 4 of the chroma x axis instead of step 0; the bounds they take change only at the end
+//   of step 4, and nothing reads the fields before the tile's box is issued.
+// - eis_est_pass.v, vr stuck at 1 for col_b: col_b then follows the prediction column in every
+//   cycle; that column changes only with vr, so col_b is the same in every cycle in which
+//   drop_col is used (with drop_v).
 module eis_tb;
 
   // -------------------------------------------------------------------------------------
