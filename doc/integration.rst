@@ -160,76 +160,87 @@ script (``flow/pdn.tcl``, ``make pdn``) writes the map as ``bumps.tsv`` (pad cen
 the die's lower-left corner) and the feed points of the sign-off IR analysis as
 ``power_sources.toml``, three points along each strap under each pad, in its stage folder;
 ``make power-sources`` copies the feed points into ``signoff/eis.power.toml``, which the
-sign-off configuration reads. The copy now in the repository lists 60 pads.
+sign-off configuration reads. The copy now in the repository lists 70 pads.
 
 The map of the sign-off layout, copied from ``build/flow/pdn/bumps.tsv`` of its power-grid run
-(``make pdn`` on the SAD_COLS = 12 netlist; die 262.6 x 165.8 um); ``signoff/eis.power.toml``
-(``make power-sources``) holds the feed points of the same run. 60 pads, 30 a rail: 15 of each
-rail over the logic band, 6 over each macro group and 3 elsewhere over the north band.
+(``make pdn`` on the SAD_COLS = 12 netlist of the RTL of 09:08 UTC, 2026-12-21; die 263.2 x
+166.3 um); ``signoff/eis.power.toml`` (``make power-sources``) holds the feed points of the same
+run. 70 pads, 35 a rail: 15 of each rail over the logic band, 8 over each macro group and 4
+elsewhere over the north band.
 
 =====  ======  ======  ======  ========================================
 bump   net     x (um)  y (um)  over
 =====  ======  ======  ======  ========================================
-B01    VDD      28.31   20.39  south band (logic)
-B02    VSS      43.80   20.39  south band (logic)
-B03    VDD      68.80   20.39  south band (logic)
-B04    VSS      93.80   20.39  south band (logic)
-B05    VDD     118.80   20.39  south band (logic)
-B06    VSS     143.80   20.39  south band (logic)
-B07    VDD     168.80   20.39  south band (logic)
-B08    VSS     193.80   20.39  south band (logic)
-B09    VDD     218.80   20.39  south band (logic)
-B10    VSS     243.80   20.39  south band (logic)
-B11    VSS      18.80   45.39  south band (logic)
-B12    VDD      43.80   45.39  south band (logic)
-B13    VSS      68.80   45.39  south band (logic)
-B14    VDD      93.80   45.39  south band (logic)
-B15    VSS     118.80   45.39  south band (logic)
-B16    VDD     143.80   45.39  south band (logic)
-B17    VSS     168.80   45.39  south band (logic)
-B18    VDD     193.80   45.39  south band (logic)
-B19    VSS     218.80   45.39  south band (logic)
-B20    VDD     243.80   45.39  south band (logic)
-B21    VDD      28.31   70.39  south band (logic)
-B22    VSS      43.80   70.39  south band (logic)
-B23    VDD      68.80   70.39  south band (logic)
-B24    VSS      93.80   70.39  south band (logic)
-B25    VDD     118.80   70.39  south band (logic)
-B26    VSS     143.80   70.39  south band (logic)
-B27    VDD     168.80   70.39  south band (logic)
-B28    VSS     193.80   70.39  south band (logic)
-B29    VDD     218.80   70.39  south band (logic)
-B30    VSS     243.80   70.39  south band (logic)
-B31    VSS      18.80   95.39  north band
-B32    VDD      43.80   95.39  window group
-B33    VSS      68.80   95.39  window group
-B34    VDD      93.80   95.39  window group
-B35    VSS     118.80   95.39  window group
-B36    VDD     143.80   95.39  north band
-B37    VSS     168.80   95.39  cache group
-B38    VDD     193.80   95.39  cache group
-B39    VSS     218.80   95.39  cache group
-B40    VDD     243.80   95.39  cache group
-B41    VDD      28.31  120.39  north band
-B42    VSS      43.80  120.39  window group
-B43    VDD      68.80  120.39  window group
-B44    VSS      93.80  120.39  window group
-B45    VDD     118.80  120.39  window group
-B46    VSS     143.80  120.39  north band
-B47    VDD     168.80  120.39  cache group
-B48    VSS     193.80  120.39  cache group
-B49    VDD     218.80  120.39  cache group
-B50    VSS     243.80  120.39  cache group
-B51    VSS      18.80  145.39  north band
-B52    VDD      43.80  145.39  window group
-B53    VSS      68.80  145.39  window group
-B54    VDD      93.80  145.39  window group
-B55    VSS     118.80  145.39  window group
-B56    VDD     143.80  145.39  north band
-B57    VSS     168.80  145.39  cache group
-B58    VDD     193.80  145.39  cache group
-B59    VSS     218.80  145.39  cache group
-B60    VDD     243.80  145.39  cache group
+B01    VDD      28.31    8.16  south band (logic)
+B02    VSS      44.10    8.16  south band (logic)
+B03    VDD      69.10    8.16  south band (logic)
+B04    VSS      94.10    8.16  south band (logic)
+B05    VDD     119.10    8.16  south band (logic)
+B06    VSS     144.10    8.16  south band (logic)
+B07    VDD     169.10    8.16  south band (logic)
+B08    VSS     194.10    8.16  south band (logic)
+B09    VDD     219.10    8.16  south band (logic)
+B10    VSS     244.10    8.16  south band (logic)
+B11    VSS      19.10   33.16  south band (logic)
+B12    VDD      44.10   33.16  south band (logic)
+B13    VSS      69.10   33.16  south band (logic)
+B14    VDD      94.10   33.16  south band (logic)
+B15    VSS     119.10   33.16  south band (logic)
+B16    VDD     144.10   33.16  south band (logic)
+B17    VSS     169.10   33.16  south band (logic)
+B18    VDD     194.10   33.16  south band (logic)
+B19    VSS     219.10   33.16  south band (logic)
+B20    VDD     244.10   33.16  south band (logic)
+B21    VDD      28.31   58.16  south band (logic)
+B22    VSS      44.10   58.16  south band (logic)
+B23    VDD      69.10   58.16  south band (logic)
+B24    VSS      94.10   58.16  south band (logic)
+B25    VDD     119.10   58.16  south band (logic)
+B26    VSS     144.10   58.16  south band (logic)
+B27    VDD     169.10   58.16  south band (logic)
+B28    VSS     194.10   58.16  south band (logic)
+B29    VDD     219.10   58.16  south band (logic)
+B30    VSS     244.10   58.16  south band (logic)
+B31    VSS      19.10   83.16  north band
+B32    VDD      44.10   83.16  window group
+B33    VSS      69.10   83.16  window group
+B34    VDD      94.10   83.16  window group
+B35    VSS     119.10   83.16  window group
+B36    VDD     144.10   83.16  north band
+B37    VSS     169.10   83.16  cache group
+B38    VDD     194.10   83.16  cache group
+B39    VSS     219.10   83.16  cache group
+B40    VDD     244.10   83.16  cache group
+B41    VDD      28.31  108.16  north band
+B42    VSS      44.10  108.16  window group
+B43    VDD      69.10  108.16  window group
+B44    VSS      94.10  108.16  window group
+B45    VDD     119.10  108.16  window group
+B46    VSS     144.10  108.16  north band
+B47    VDD     169.10  108.16  cache group
+B48    VSS     194.10  108.16  cache group
+B49    VDD     219.10  108.16  cache group
+B50    VSS     244.10  108.16  cache group
+B51    VSS      19.10  133.16  north band
+B52    VDD      44.10  133.16  window group
+B53    VSS      69.10  133.16  window group
+B54    VDD      94.10  133.16  window group
+B55    VSS     119.10  133.16  window group
+B56    VDD     144.10  133.16  north band
+B57    VSS     169.10  133.16  cache group
+B58    VDD     194.10  133.16  cache group
+B59    VSS     219.10  133.16  cache group
+B60    VDD     244.10  133.16  cache group
+B61    VDD      28.31  158.16  north band
+B62    VSS      44.10  158.16  window group
+B63    VDD      69.10  158.16  window group
+B64    VSS      94.10  158.16  window group
+B65    VDD     119.10  158.16  window group
+B66    VSS     144.10  158.16  north band
+B67    VDD     169.10  158.16  cache group
+B68    VSS     194.10  158.16  cache group
+B69    VDD     219.10  158.16  cache group
+B70    VSS     244.10  158.16  cache group
 =====  ======  ======  ======  ========================================
 
 7.3 IR budget between levels
@@ -253,7 +264,8 @@ macro's Liberty power at the workload (the kit's views charge an energy on each 
 the clocks of idle bank sets are gated) and adds ``[power] macro_mw`` of its type to every
 instance; so ``macro_mw`` is the figure less the Liberty power, never below 0. It is one number a
 type, and the instances of a type differ in activity: it is taken against the instance with the
-least Liberty power, so that no instance counts less than its figure in the IR analysis.
+least Liberty power, so that no instance counts less than its figure in the IR analysis (within
+0.001 mW where the activity of a later run differs).
 
 Liberty power at the workload (``+test=workload``), from ``power/instances.tsv`` of the run
 ``signoff run signoff/eis.toml -j 8 --out build/signoff/full2`` (the layout of the RTL of
@@ -270,10 +282,15 @@ fakeram7_256x32    vector table 0.130              0.130        2       2 - 0.13
                                                                         to 1.871 (0.1297 measured)
 =================  ==============================  ===========  ======  ==============================
 
-Each macro's power in the IR analysis is then its Liberty power plus ``macro_mw``: 3.000 to
-3.001 mW for the cache set B banks, 3.064 mW for cache set A, 3.70 to 3.73 mW for the window
-banks, 4.000 mW for the block queue and 2.001 mW for the vector table. The window banks count up
-to 0.73 mW above the figure; the rows of the recorded run are in ``runs/signoff/macro_power.txt``.
+Each macro's power in the IR analysis is then its Liberty power plus ``macro_mw``. On the
+recorded run (``signoff run signoff/eis.toml -j 8 --record --out build/signoff/eis``, RTL of
+09:08 UTC; rows in ``runs/signoff/macro_power.txt``): 3.000 to 3.001 mW for the cache set B banks,
+3.064 mW for cache set A, 3.703 to 3.735 mW for the window banks, 3.999 mW for the block queue
+(its Liberty power fell by 0.001 mW from the run above) and 2.001 mW for the vector table; 60.0 mW
+for the 18 macros against the figures' 54 mW. The window banks count up to 0.735 mW above their
+figure. With these powers the recorded run's static drop is 1.05% on VDD and 1.10% on VSS, and at
+most 0.82% (VDD) and 0.89% (VSS) at any macro (``runs/signoff/ir.txt``, with a map of the drop over
+the die).
 
 8. Hand-off views
 =================

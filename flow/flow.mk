@@ -1,6 +1,6 @@
 # Revelstoke-EIS implementation flow, included by the top-level Makefile.
 #
-#   make synth       gatesyn at 888 ps               build/flow/synth/eis_top.v
+#   make synth       gatesyn at 888 ps               build/flow/synth/eis_top.v (stages for eqcheck)
 #   make floorplan   outline, macros, pins, taps     build/flow/floorplan/floorplan.{odb,def}
 #   make pdn         power grid                      build/flow/pdn/pdn.{odb,def}
 #   make scan        scan swap                       build/flow/scan/scan.{odb,def}
@@ -40,6 +40,7 @@ $(FLOW_DIR)/synth.stamp: FORCE
 
 $(FLOW_DIR)/synth/eis_top.v: $(FLOW_DIR)/synth.stamp
 	@mkdir -p $(@D)
+	@rm -rf $(@D)/stages
 	gatesyn flow/synth.tcl $(@D) $(SAD_COLS) $(FLOW_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-2]" $(@D)/synth.log | tail -3 || true
 	python3 flow/count_cells.py $@ > $(@D)/cell_count.txt

@@ -93,15 +93,30 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------------------------
 # Macro grids: M5 straps at 2.16 um over each macro join its M4 supply stripes (several via stacks on
-# every macro), and M6 straps join them to the core grid above.
+# every macro), and M6 straps join them to the core grid above (M7 straps too over the vector table).
 # ------------------------------------------------------------------------------------------------
-define_pdn_grid -macro -cells {fakeram_256x64 fakeram_256x128 fakeram7_256x32} -name macros \
+define_pdn_grid -macro -cells {fakeram_256x64 fakeram_256x128} -name macros \
     -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+
+# The vector table (fakeram7_256x32, 8.36 um wide) is narrower than the core's M7 pitch of 10.8 um,
+# and the core's M7 straps beside it are cut at its halo: with the grid above alone, its M6 straps
+# reached the core grid by one lengthened strap (PDN-0255), and sign-off's IR analysis ('signoff run
+# --only power,ir' on the first layout at SAD_COLS = 12) read 5.1% of drop on VDD at the macro. Its
+# own grid therefore carries M7 straps over the macro, which join the M8 mesh directly.
+define_pdn_grid -macro -cells {fakeram7_256x32} -name narrow_macros \
+    -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
+add_pdn_stripe -grid narrow_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid narrow_macros -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid narrow_macros -layer M7 -width 0.544 -spacing 0.128 -pitch 4.32 -offset 1.08
+add_pdn_connect -grid narrow_macros -layers {M4 M5}
+add_pdn_connect -grid narrow_macros -layers {M5 M6}
+add_pdn_connect -grid narrow_macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid narrow_macros -layers {M7 M8}
 
 pdngen -failed_via_report $out/pdn_failed_vias.rpt
 

@@ -9,6 +9,8 @@
 #   (same polarity).
 # - No scan flop here (the swap after the floorplan puts them in); DFFHQx4 is barred, as it has no
 #   scan twin.
+# - The design at its inner stages goes to OUT_DIR/stages (synthesize -stages): the hints of the
+#   equivalence check (flow/eqcheck.mk). They do not change the netlist.
 
 set out [lindex $argv 0]
 set sad_cols [lindex $argv 1]
@@ -36,7 +38,7 @@ if {$sad_cols ne "-"} {
 }
 read_sdc -read_dir /opt/signoff constraints/eis_func.sdc
 
-synthesize
+synthesize -stages $out/stages
 report_results > $out/results.rpt
 report_cell_usage > $out/cell_usage.rpt
 report_checks -path_count 40 -group_path_count 40 > $out/paths.rpt

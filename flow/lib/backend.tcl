@@ -302,7 +302,8 @@ proc backend::fanout_tree {port} {
             incr fanout
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match BUF* $master] || [string match INV* $master]} {
+            # Buffers and inverters, the clock inverters (CKINVDC) that repair may use among them.
+            if {[string match BUF* $master] || [string match INV* $master] || [string match CKINVDC* $master]} {
                 dict incr result buffers
                 if {$level + 1 > [dict get $result levels]} { dict set result levels [expr {$level + 1}] }
                 foreach o [$inst getITerms] {
