@@ -5,7 +5,7 @@
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all test help docs-check
+.PHONY: all test help docs-check signoff results readme-picture
 all: test
 
 # The specification documents must parse without a warning.
@@ -19,7 +19,27 @@ include tb/bench.mk
 include flow/flow.mk
 include flow/backend.mk
 
+# The whole sign-off of the layout that the flow built (one run at a time on this machine).
+SIGNOFF_ARGS ?= -j 8
+signoff: final
+	signoff run signoff/eis.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eis
+
+# Every result from the committed files: the flow from synthesis to the hand-off layout, the views,
+# the equivalence proofs, the whole sign-off, and the excerpts under runs/ (make results
+# SIGNOFF_ARGS="-j 8 --record" also rewrites runs/signoff.csv).
+results: final views eqcheck eqcheck-final signoff
+	$(MAKE) signoff-excerpt SIGNOFF_CMD="signoff run signoff/eis.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eis"
+	$(MAKE) readme-picture
+
+# The README's small layout picture, scaled from the routed picture by ImageMagick (generated).
+readme-picture: runs/signoff/layout.png
+	convert runs/signoff/layout.png -resize 640x -colors 64 runs/signoff/layout_small.png
+
 help:
 	@echo "make test      bench runs, then signoff design, bench, coverage and mutants"
 	@echo "make synth     synthesis at 0.888 ns"
 	@echo "make place     floorplan, power grid, scan swap and placement"
+	@echo "make final     clock tree, routing, ECO: the hand-off layout in build/backend/final"
+	@echo "make views     hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) in build/views"
+	@echo "make signoff   the whole sign-off of the final layout"
+	@echo "make results   every result from the committed files (flow, views, eqcheck, sign-off, runs/)"
