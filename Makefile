@@ -33,7 +33,7 @@ results: final views eqcheck eqcheck-final signoff
 
 # The README's small layout picture, scaled from the routed picture by ImageMagick (generated).
 readme-picture: runs/signoff/layout.png
-	convert runs/signoff/layout.png -resize 640x -colors 64 runs/signoff/layout_small.png
+	convert runs/signoff/layout.png -resize 640x -colors 64 -strip -define png:exclude-chunks=date,time runs/signoff/layout_small.png
 	grep -q '^layout_small.png' runs/signoff/layout.txt || echo "layout_small.png: the same picture scaled to 640 pixels wide with 64 colours by ImageMagick (make readme-picture), for the README." >> runs/signoff/layout.txt
 
 help:
