@@ -9,14 +9,22 @@ and reported only faults it could show with a failing case. The plan was then fi
 are part of this specification (``specification.rst``, ``interface.rst``, ``units.rst``). Later
 changes to the architecture were reviewed the same way (section 2).
 
-The column *state* says what exists in the repository now. "Not yet written" means that the
-script, run or check named in the row does not exist yet; "not yet run" means that it exists and
-no result of it is recorded. Bench runs are the runs of the top-level bench (``tb/eis_tb.sv``,
-runs in ``tb/eis_runs.svh``), named by their plusargs (``+test=<name>``); sign-off items are
-named by their check. "Passes" for a bench run means that it printed ``BENCH PASS`` in one
-``make bench`` of all eleven runs in Verilator at 08:27 UTC on 2026-12-21, on the RTL of that
-time; those runs use frame and grid sizes smaller than the defaults, set through the registers.
-Flow and sign-off results are those recorded in ``runs/place/`` (07:45 UTC).
+The column *state* says what exists in the repository now. "Not yet written" means that the script,
+run or check named in the row does not exist yet; "not yet run" means that it exists and no result
+of it is recorded. Bench runs are the runs of the top-level bench (``tb/eis_tb.sv``, runs in
+``tb/eis_runs.svh``), named by their plusargs (``+test=<name>``); sign-off items are named by their
+check. "Passes" for a bench run means that it printed ``BENCH PASS`` in the ``bench`` check of the
+recorded sign-off run ``signoff run signoff/eis.toml -j 8 --record --out build/signoff/eis`` (09:32
+to 10:13 UTC on 2026-12-21, on commit e99fd89, whose RTL is that of 09:08 UTC), which built the
+bench in Verilator and ran all twelve runs; those runs use frame and grid sizes smaller than the
+defaults, set through the registers. Sign-off results are those of the same run: verdict PASS in
+both modes, ``func`` and ``shift`` (``runs/signoff/verdict.txt``; its figures in
+``runs/signoff/figures.txt`` and ``runs/signoff.csv``). Placement results are those of
+``make place`` on the same RTL, in ``runs/place/`` (excerpts written at 09:41 UTC). In the same
+sign-off run the ``coverage`` check measured 99.0% of lines (2,391 of 2,415) and 98.7% of branches
+(1,259 of 1,276), and the ``mutants`` check caught 30 of 30 mutants over all the logic and 17 of 20
+in control logic; the three that survive are in ``eis_rsmp_box`` (the box's ``fld_y``),
+``eis_est_pass`` (``col_b``) and ``eis_sad_seq`` (``dy_base``).
 
 Every bench run also carries two assertions that several rows rely on: the memory model's 4 KB
 assertion (``addr mod 4096 + 32 (arlen + 1) <= 4096`` for every accepted AR) and the resampler's
@@ -53,7 +61,7 @@ wrongly.
        source rows lie across 4 KB boundaries.
      - Split in ``eis_wfetch`` and ``eis_rfetch_req``. ``+test=geometry`` passes, with 16 window,
        6 luma and 6 chroma bursts ending at a 4 KB boundary; the 4 KB assertion held in all
-       eleven runs.
+       twelve runs.
    * - O2
      - high
      - The resampler stepped in 1/64-pixel fractions: a 0.3 degree roll becomes 0 or 0.9
@@ -68,7 +76,7 @@ wrongly.
        sample compared with the model; the box assertions of the resampler in every run.
      - Stepping and box in ``eis_rsmp_step``, ``eis_rsmp_box``; assertions in
        ``eis_rsmp_addr`` and ``eis_rsmp_box``. ``+test=geometry`` passes; the box assertions
-       held in all eleven runs.
+       held in all twelve runs.
    * - O3
      - medium
      - In NV12 the CbCr plane interleaves Cb and Cr bytes. With bank = byte x mod 2 both
@@ -118,6 +126,8 @@ wrongly.
        discarded-beat count, no early AR, and the next output frame equal to the model.
      - Stray handling in ``eis_axi``; ``CTRL.STOP`` and ``STATUS.IDLE`` in ``eis_regs`` and
        ``eis_frame``. ``+test=core_reset`` passes (5 stray beats taken and counted).
+       ``+test=axi_errors`` passes; in it ``STRAY_COUNT`` stays at 0xffff after 65,537 stray
+       beats.
    * - L2
      - high
      - A reset of one domain alone broke the crossings: after a core reset the core ran on
@@ -150,7 +160,9 @@ wrongly.
        ``rst`` high (must be 0) and check that the handshake outputs change only at edges, in
        RTL and in gate simulation (sign-off ``gatesim``).
      - Port gates in ``eis_top`` and the units; ``eis_reset_sync`` synchronises both edges.
-       ``+test=reset_edges +seed=3`` passes in RTL; gate simulation not yet run.
+       ``+test=reset_edges +seed=3`` passes in RTL, and in gate simulation: the sign-off
+       ``gatesim`` check ran it, as every run, on the synthesised and on the final netlist,
+       each from three random starts and from all ones, and it passed in all eight.
    * - L4
      - medium
      - At the bar of 664 samples per 1,000 cycles only about 9,400 cycles of slack remain in a
@@ -164,6 +176,9 @@ wrongly.
        sets, latency at most 2,000 cycles). ``+test=skip``: low for 1.2 frame periods (exactly
        one skip, ``s_isp_tready`` unaffected).
      - Pending slot in ``eis_rsmp_slot``. ``+test=stall`` and ``+test=skip`` pass.
+       ``+test=slot`` passes: frame 1's estimate waits in the pending slot while output frame 0
+       is held, and is taken while frame 2 is estimated; frame 1's warp uses its own tiles.
+       The largest ``FIGURE est_to_warp_cycles`` over the twelve runs is 1,085 (workload).
    * - L5
      - medium
      - The sign-off limits let a wrong design pass: no bound on ``set_max_delay`` (5 ns on a
@@ -178,11 +193,15 @@ wrongly.
      - ``signoff validate signoff/eis.toml``; the sign-off ``sdc`` check with the committed SDC;
        the project's clock report against 350 ps and 80 ps.
      - Limits in ``signoff/eis.limits.toml`` (``max_delay_ns``, both goals);
-       ``signoff validate signoff/eis.toml``: valid (08:28 UTC). The sign-off ``sdc``,
-       ``constrained`` and ``exceptions`` checks pass on the placed layout
-       (``runs/place/early_signoff.txt``). ``SAD_COLS`` = 12 in ``eis_top``, recorded there at
-       49,766 logic cells at synthesis. Clock report script written
-       (``flow/clock_report.py``); no result recorded.
+       ``signoff validate signoff/eis.toml``: valid (08:28 UTC). In the recorded sign-off run
+       the ``sdc`` (23 of 23 items), ``constrained`` (19 of 19) and ``exceptions`` (3 of 3)
+       checks pass on the routed layout in both modes: 18 exceptions with a reason each, 2,900
+       excepted and 53,154 timed endpoints, ``max_delays_ns`` 0.888; both goals pass (972
+       samples per 1,000 cycles, at least 664; 1,085 cycles, at most 2,000). ``SAD_COLS`` = 12
+       in ``eis_top``: 51,784 logic cells at synthesis (``runs/place/synth_cell_count.txt``;
+       sign-off figure ``logic_cells``). The project's clock report on the routed layout
+       (``runs/signoff/clock_report.txt``): insertion at most 271.5 ps at SS (limit 350 ps),
+       skew 57.1 ps over all 11,752 ``core_clk`` sinks at SS (limit 80 ps).
    * - B1
      - high
      - The first floorplan stacked ``u_blkq`` (84 um tall) under the 84 um window band: 168 um
@@ -192,9 +211,16 @@ wrongly.
        ``s_isp_*`` pins (specification, section 9).
      - Floorplan script; sign-off ``placement`` and ``macros`` checks; global route at the
        channel mouths.
-     - Floorplan script ``flow/floorplan.tcl``. The sign-off ``placement`` check passes on the
-       placed layout, taps only (``runs/place/early_signoff.txt``); ``macros`` check and global
-       route at the channel mouths not yet run.
+     - Floorplan script ``flow/floorplan.tcl``. In the recorded sign-off run the ``placement``
+       check (4 of 4 items: all instances placed, inside the die, legal, taps) and the
+       ``macros`` check (15 of 15: inside, on the grid, no overlap, supply, LEF, Liberty and
+       model of each macro type) pass on the routed layout. The trial global route of ``make place``
+       (``runs/place/place_congestion.txt``) ends with no overflow on any layer (10.7% of the
+       resources used); its tightest area, (112.9, 159.6) to (115.1, 161.9) um at 119% of what
+       detailed routing can fill, lies over ``u_win_a3`` at the north edge, not at a channel
+       mouth, and 0.3% of the die is above 100%. The report gives no figure for each channel
+       mouth. The routed layout has no open net and no routing violation (sign-off
+       ``routing``).
    * - B2
      - high
      - Macro power counted twice: the kit's views charge 1.345 pJ at each clock edge (3.03 mW
@@ -205,9 +231,16 @@ wrongly.
        the idle sets' clocks are gated (specification, section 11).
      - Sign-off ``power``: each macro's row in ``power/instances.tsv`` against 3, 4 and 2 mW;
        then sign-off ``ir``.
-     - Clock gates of the idle sets in ``eis_top``. The macros' Liberty power at the workload
-       from one sign-off run, and the ``macro_mw`` values set from it, are in the integration
-       notes, section 7.4; no complete sign-off report is recorded yet.
+     - Clock gates of the idle sets in ``eis_top``; ``macro_mw`` per macro type from the
+       macros' Liberty power at the workload (integration notes, section 7.4). Recorded
+       sign-off run, each macro's Liberty power from ``power/instances.tsv`` plus its type's
+       ``macro_mw`` (``runs/signoff/macro_power.txt``): block queue 3.999 mW (figure 4),
+       vector table 2.001 mW (figure 2), cache set B 3.000 to 3.001 mW and cache set A
+       3.064 mW (figure 3), window banks 3.703 to 3.735 mW (figure 3); 60.0 mW for the 18
+       macros against 54 mW. Sign-off takes one ``macro_mw`` per macro type, set against the
+       ``fakeram_256x64`` instance with the least Liberty power (a cache set B bank); the
+       window banks, whose Liberty power is higher, are therefore counted at 3.70 to 3.74 mW,
+       over their 3 mW figure. Total power 93.75 mW (sign-off ``power``, workload, TT).
    * - B3
      - medium
      - Each macro group draws about 3 W/mm2; with one feed point per 50 um bump pitch the
@@ -218,7 +251,12 @@ wrongly.
      - Sign-off ``ir`` with the bump map as ``power.sources``; ``ir_drop_pct`` per rail and the
        voltage map at both groups.
      - Power-grid script ``flow/pdn.tcl``; bump map in the integration notes, section 7.2, and
-       feed points in ``signoff/eis.power.toml``. No sign-off ``ir`` result recorded yet.
+       feed points in ``signoff/eis.power.toml``. Recorded sign-off ``ir`` check
+       (``runs/signoff/ir.txt``; static, macros at the powers of B2): ``ir_drop_pct``
+       1.045% on VDD and 1.105% on VSS (limit 3%), both at clock buffers in the west of the
+       logic band. At the macros: window group 0.48 to 0.75% (VDD) and 0.44 to 0.67% (VSS);
+       cache group 0.46 to 0.73% (VDD) and 0.37 to 0.89% (VSS); block queue 0.82% and 0.69%;
+       vector table 0.39% and 0.29%. The file holds a map of the drop over the die per rail.
    * - B4
      - medium
      - The trunk from the southwest clock pin to the centre (about 200 um, about 65 ps at SS) on
@@ -227,8 +265,12 @@ wrongly.
        buffers may be SLVT (counted in the 28%); clock wires estimated on M5's resistance
        (specification, section 10).
      - Clock tree at SS; the project's clock report per sink group.
-     - Clock tree script ``flow/clock.tcl`` and report script ``flow/clock_report.py``; no
-       result recorded.
+     - Clock tree script ``flow/clock.tcl`` and report script ``flow/clock_report.py``. On the
+       routed layout of the recorded sign-off run (``runs/signoff/clock_report.txt``), insertion
+       at SS per sink group: flops 271.5 ps, ``fakeram_256x64`` 227.5 ps,
+       ``fakeram_256x128`` 219.9 ps, ``fakeram7_256x32`` 226.4 ps (limit 350 ps); skew over all
+       ``core_clk`` sinks 57.1 ps (limit 80 ps); the macros' lead on the flops 35.7 to 43.2 ps
+       (planned 30 to 50 ps). ``apb_pclk``: 107.4 ps.
    * - B5
      - low
      - The unit table summed to 48,500 cells; hold, clock and repair cells add 3,500 to 7,500
@@ -236,16 +278,22 @@ wrongly.
      - The 50,000 cells are counted at synthesis; the floorplan allows 15% more for cells the
        flow adds (specification, section 9).
      - Cell count and area after synthesis with scan, and after routing (sign-off figures).
-     - Synthesis: 45,585 standard cells (``runs/place/synth_cell_count.txt``); placement with
-       scan: 49,072 cells, 8,020.8 um2 (``runs/place/place_summary.txt``). After routing: not
-       yet recorded.
+     - Synthesis: 51,897 standard cells, 51,784 of them logic cells (all but buffers and
+       ties), 12,549 registers (``runs/place/synth_cell_count.txt``; sign-off figures
+       ``synth_cells`` and ``logic_cells``). Placement with scan: 55,436 cells with 5,956
+       physical cells and 18 macros, 9,091.4 um2 (``runs/place/place_summary.txt``). After
+       routing (``runs/signoff/cell_report.txt``): 58,550 standard cells (taps, filler and
+       decap cells left out), 9,476.2 um2, 6,653 (12.8%) more than at synthesis; utilisation
+       53.99% of the 41,937.9 um2 core; hold buffers 2,835 cells, 2.51% of cell area (limit
+       10%); SLVT 8.01% of cells (limit 28%).
 
 The same review recomputed the following and found them within budget: the reference read
 (about 670 ps of 888 ps with the 10% macro derate and the macro clock 30 ps early), the cache
 read, hold into the macros at the FF corner, the port budgets, the estimator (about 1,000 to
 1,800 of 2,000 cycles), the tile fill (900 to 1,600 cycles of 2,313 at the bar), 9,360 cycles a
-block at N = 8, the window bank map, the vector field widths and the block-queue gap. These are
-estimates of the review, not measurements.
+block at N = 8 (6,240 at the chosen N = 12; specification, section 13.1), the window bank map,
+the vector field widths and the block-queue gap. These are estimates of the review, not
+measurements.
 
 2. Review of later changes to the plan
 ======================================
@@ -286,7 +334,8 @@ Their fixes are part of ``units.rst`` (sections 2, 3, 5.3 and 6) and of this spe
        outputs are gated by the registered reset ``rst``, an ordinary synchronous path timed
        with the port budgets (``units.rst`` section 2).
      - ``+test=reset_edges +seed=3`` (as for L3).
-     - As for L3. ``+test=reset_edges +seed=3`` passes in RTL.
+     - As for L3. ``+test=reset_edges +seed=3`` passes in RTL and in gate simulation
+       (sign-off ``gatesim``).
    * - 3
      - high
      - A frame could capture half-updated 40-bit buffer addresses: software writes

@@ -159,8 +159,11 @@ Module names, instances and the signals between the units are in ``units.rst`` s
 
 The size of the SAD array is set by ``SAD_COLS`` (N), planned at 8; 6 to 10 and 12 are
 accepted (N = 11 fails the aligner's window, section 4.3). The value is chosen after the first
-synthesis to bring the total nearest 50,000 cells: ``eis_top`` sets N = 12, which its header
-records at 49,766 logic cells at synthesis. The cell estimates above are the plan's, at N = 8.
+synthesis to bring the total nearest 50,000 cells: ``eis_top`` sets N = 12. At N = 12 the
+synthesis whose netlist the recorded sign-off run read (``make synth``, RTL of 09:08 UTC on
+2026-12-21; section 13.3) gave 51,784 logic cells (all standard cells but buffers and ties) and 51,897
+standard cells (``runs/place/synth_cell_count.txt``; sign-off figures ``logic_cells`` and
+``synth_cells``). The cell estimates above are the plan's, at N = 8.
 
 3.2 Pipeline of one frame
 -------------------------
@@ -652,9 +655,10 @@ listed. Clock gates take ``scan_en`` on their test enable.
 13. Throughput and latency budgets
 ==================================
 
-The figures in this section are budgets computed from the plan, not measurements. The measured
-figures come from the bench's FIGURE lines and from sign-off, and the run that makes each is
-named where it is quoted (README and ``runs/``).
+The figures in sections 13.1 and 13.2 are budgets computed from the plan, not measurements,
+except where a unit bench's measurement is named. The measured figures of the block come from
+the bench's FIGURE lines and from sign-off; section 13.3 names the run that made them, and
+``runs/`` holds its excerpts.
 
 13.1 Throughput
 ---------------
@@ -687,11 +691,10 @@ search cycles a block                   65 x ceil(65 / N) x 16 plus a short fill
 search cycles a frame                   192 x 6,240 = 1,198,080 at N = 12 (about 6% of the frame
                                         period; 1,797,120 at N = 8)
 search of a grid row                    16 x 6,240 = 99,840 cycles at N = 12, against the lines
-                                        between two
-                                        grid rows: at the default pitch of 46 lines, 30 lines of
-                                        at most about 31,600 cycles each (594 lines in a frame
-                                        period); with a smaller pitch the ISP stream may wait
-                                        (``s_isp_tready`` low)
+                                        between two grid rows: at the default pitch of 46 lines,
+                                        30 lines of at most about 31,600 cycles each (594 lines
+                                        in a frame period); with a smaller pitch the ISP stream
+                                        may wait (``s_isp_tready`` low)
 window fetch                            at most 320 beats a block (80 rows of at most 4 beats),
                                         fetched up to two blocks ahead of a 6,240-cycle search;
                                         the window fetch's unit bench measured about 1,850 cycles
@@ -728,11 +731,61 @@ ISP beat to output                      a frame's warp starts after its estimate
 13.3 Measured so far
 --------------------
 
-The top-level bench's eleven runs (``make bench``, Verilator, 08:27 UTC on 2026-12-21, on the RTL
-of that time) all printed ``BENCH PASS``. The workload run printed ``FIGURE
-out_samples_per_kcycle 972`` (bar: at least 664) and the largest ``FIGURE est_to_warp_cycles``
-over the runs was 1,085 (workload; bar: at most 2,000). The bench runs use frame and grid sizes
-smaller than the defaults; the workload run covers one full row of 60 tiles.
+The top-level bench's twelve runs all printed ``BENCH PASS`` in the ``bench`` check of the
+recorded sign-off run ``signoff run signoff/eis.toml -j 8 --record --out build/signoff/eis``
+(Verilator, 09:32 to 10:13 UTC on 2026-12-21, on commit e99fd89, whose RTL is that of
+09:08 UTC). The workload run printed ``FIGURE out_samples_per_kcycle 972`` (sign-off figure
+``bench_out_samples_per_kcycle``; bar: at least 664), and the largest ``FIGURE
+est_to_warp_cycles`` over the runs was 1,085 (``bench_max_est_to_warp_cycles``, in the workload
+run; bar: at most 2,000); the smallest was 425 (``+test=flat``, identity motion). Sign-off's
+``goals`` check passes on both (``runs/signoff.csv``, ``runs/signoff/figures.txt``). The bench
+runs use frame and grid sizes smaller than the defaults; the workload run covers one full row of
+60 tiles.
+
+The same run gave ``SIGNOFF PASS`` in both modes, ``func`` and ``shift``
+(``runs/signoff/verdict.txt``), with these figures of the routed layout:
+
+======================================  ==========================================================
+item                                    measured (file)
+======================================  ==========================================================
+setup slack, func                       +52.1 ps at SS, +174.7 ps at TT, +221.1 ps at FF; no
+                                        failing end (``runs/signoff/slack.txt``)
+setup slack, shift                      +585.4 ps at SS, +660.4 ps at TT, +703.1 ps at FF
+                                        (``runs/signoff/slack.txt``)
+hold slack, func and shift              +9.5 ps at SS, +7.8 ps at TT, +1.8 ps at FF; no failing
+                                        end (``runs/signoff/slack.txt``)
+clock insertion, ``core_clk`` at SS     flops 271.5 ps; ``fakeram_256x64`` 227.5 ps,
+                                        ``fakeram_256x128`` 219.9 ps, ``fakeram7_256x32`` 226.4 ps
+                                        (limit 350 ps; ``runs/signoff/clock_report.txt``)
+clock skew, ``core_clk`` at SS          57.1 ps over all 11,752 sinks, flops and macros (limit
+                                        80 ps); macros 35.7 to 43.2 ps ahead of the flops' mean
+                                        (planned 30 to 50 ps)
+``apb_pclk`` at SS                      insertion 107.4 ps, skew 3.7 ps
+static IR drop                          VDD 1.045% (7.31 mV), VSS 1.105% (7.73 mV) (limit 3%); at
+                                        most 0.82% (VDD) and 0.89% (VSS) at a macro
+                                        (``runs/signoff/ir.txt``)
+die                                     263.196 x 166.32 um, 43,774.8 um2
+                                        (``runs/signoff/figures.txt``)
+core                                    258.876 x 162.0 um, 41,937.9 um2
+utilisation                             53.99% of the core: cells, taps and macros
+                                        (``runs/signoff/cell_report.txt``)
+cells                                   51,897 standard cells at synthesis, 51,784 of them logic
+                                        cells (``runs/place/synth_cell_count.txt``); 58,550 after
+                                        routing, taps, filler and decap cells left out,
+                                        9,476.2 um2; 18 macros, 12,991.4 um2
+                                        (``runs/signoff/cell_report.txt``)
+hold buffers                            2,835 cells, 2.51% of cell area (limit 10%)
+SLVT cells                              4,688, 8.01% of cells (limit 28%)
+power at the workload                   93.75 mW (mode func, TT): macros 60.0 mW, clock 8.0 mW,
+                                        leakage 2.5 mW (``runs/signoff/ir.txt``,
+                                        ``runs/signoff.csv``); each macro in
+                                        ``runs/signoff/macro_power.txt``
+======================================  ==========================================================
+
+Sign-off takes one ``macro_mw`` per macro type, set against the instance with the least Liberty
+power (integration notes, section 7.4). The window banks, whose Liberty power at the workload is
+higher than that of the cache banks, are therefore counted at 3.70 to 3.74 mW each in the power
+and IR analysis, over their 3 mW figure (``runs/signoff/macro_power.txt``).
 
 13.4 Clamp
 ----------

@@ -195,7 +195,8 @@ its AR hand-shake and a light stream of source-fetch reads sharing the master, a
 windows at stride 1,056 took 58,992 cycles (about 1,840 a window) with a search time of 0 to
 200 cycles a window; the first window of a frame was complete 1,956 to 2,153 cycles after
 ``frm_start``; with an immediate search the largest interval between two ``wf_win_ready``
-pulses was 2,010 cycles, against 9,360 cycles of search a block at ``SAD_COLS`` = 8.
+pulses was 2,010 cycles, against 6,240 cycles of search a block at ``SAD_COLS`` = 12, the
+value ``eis_top`` sets (9,360 at 8).
 
 Settings the window fetch relies on
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
