@@ -70,6 +70,9 @@ for cell in result.each_cell():
         print(f"gds: ERROR: orphan cell {cell.name}")
         errors += 1
 
-result.write(out_file)
+# No creation and modification times in the library header, so that a rebuild gives the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(out_file, options)
 print(f"gds: wrote {out_file} ({errors} errors)")
 sys.exit(errors)
