@@ -72,7 +72,11 @@ early sign-off of that placement in both modes, [early_signoff.txt](runs/place/e
 
 ### Open and weak points
 
-- Hold at FF passes by 1.8 ps; the flow repairs hold with a 2 ps margin.
+- Hold at FF passes by 1.8 ps, on top of the 10 ps hold uncertainty; the ECO stage repairs hold
+  with a 2 ps margin. A 12 ps margin was tried (`make final` with `repair_routed_timing
+  -hold_margin 12` in `flow/eco.tcl`, 2026-12-21 about 10:20 UTC, not signed off): the stage's
+  own hold WNS rose from 5.8 to 12.8 ps, but hold buffers went from 2,835 to 5,596 (2.5% to 4.6%
+  of cell area), so it was not taken.
 - Sign-off takes one `macro_mw` per macro type. It is set against the instance with the least
   Liberty power, so no instance counts less than its figure, and the window banks count 0.70 to
   0.74 mW over their 3 mW (60.0 mW for the 18 macros against 54 mW); see
