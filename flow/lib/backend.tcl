@@ -322,7 +322,7 @@ proc backend::fanout_tree {port} {
 }
 
 # ------------------------------------------------------------------------------------------------
-# Routing helpers
+# Routing procedures
 # ------------------------------------------------------------------------------------------------
 
 # The nets of the hand-built clock trunk and SRAM branches, which keep M6 and M7 (flow/clock.tcl):
