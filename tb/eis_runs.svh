@@ -20,6 +20,10 @@ bit     axi_err_allowed = 1'b0;
 bit     stray_allowed = 1'b0;
 int     ctrl_run = 1;               // CTRL value of the run (ENABLE)
 int     last_release = 0;
+int     skip_release = -1;          // RELEASE read after the first RELEASE cause seen at or
+                                    // after the first SKIP cause (-1: none yet)
+longint skip_release_cycle = -1;    // cycle of that read
+longint skip_seen_cycle = -1;       // cycle at which the first SKIP cause was read
 
 function automatic longint sext(longint v, int bits);
   longint m;
@@ -89,6 +93,7 @@ task automatic poll_events();
   if (st & IRQ_EST_DONE) check_estimate();
   if (st & IRQ_FRAME_DONE) irq_frame_done++;
   if (st & IRQ_SKIP) begin
+    if (irq_skip == 0) skip_seen_cycle = cyc;
     irq_skip++;
     if (!skip_allowed) error("cause SKIP raised where no warp is skipped");
   end
@@ -99,6 +104,10 @@ task automatic poll_events();
   if (st & IRQ_RELEASE) begin
     irq_release++;
     apb_read(R_RELEASE, last_release);
+    if (irq_skip > 0 && skip_release < 0) begin
+      skip_release = last_release;
+      skip_release_cycle = cyc;
+    end
   end
   if (st & IRQ_STRAY) begin
     irq_stray++;
@@ -692,11 +701,30 @@ endtask
 // -------------------------------------------------------------------------------------
 // skip: m_enc_tready low for 1.2 frame periods while frame 1 is part-way out: exactly one
 // warp skipped (frame 2), counted, one SKIP cause; s_isp_tready unaffected (no stall).
+// The skipped frame is released when it is replaced (ports and registers, sections 5.9, 6
+// and 7; integration notes, section 5): the first RELEASE cause seen at or after the SKIP
+// cause must come with RELEASE[7:0] equal to the skipped frame's tag and RELEASE[16] set.
+// m_enc_tready is held low from the start of the low time until that RELEASE has been read
+// (at least to the end of the low time), so that output frame 1 cannot end, and release its
+// own tag, between the skip and the read.
 // -------------------------------------------------------------------------------------
 task automatic run_skip();
   int d;
+  int skip_tag;
+  bit is_out;
   stage = "skip";
   skip_allowed = 1'b1;
+  // The skipped frame's tag: the first estimate whose frame is not among the output frames
+  // (no search is skipped, so the n-th frame started has tag n).
+  skip_tag = -1;
+  for (int n = 0; n < n_est && skip_tag < 0; n++) begin
+    is_out = 1'b0;
+    for (int k = 0; k < n_out; k++) begin
+      if (out_frame[k] == est_frame[n]) is_out = 1'b1;
+    end
+    if (!is_out) skip_tag = n;
+  end
+  if (skip_tag < 0) fail_now("the case has no skipped warp");
   start_run();
   fork
     run_frames(0, n_frames - 1, cyc + 10);
@@ -705,8 +733,27 @@ task automatic run_skip();
       enc_duty = 3;
       enc_low_from = est_cycle[1] + (frame_period * 85) / 100;
       enc_low_to = enc_low_from + (frame_period * 12) / 10;
+      wait_until(enc_low_from);
+      enc_hold = 1'b1;
+      while (irq_skip == 0 && cyc <= enc_low_to + frame_period) @(posedge core_clk);
+      if (irq_skip == 0) begin
+        error("no SKIP cause while output frame 1 was held");
+      end else begin
+        while (skip_release < 0 && cyc - skip_seen_cycle <= 4000) @(posedge core_clk);
+        if (skip_release < 0) begin
+          error($sformatf("no RELEASE cause within 4,000 cycles of the SKIP cause (cycle %0d)", skip_seen_cycle));
+        end else begin
+          $display("SKIP cause read at cycle %0d, RELEASE 0x%08x read at cycle %0d after its cause, output frame %0d held at beat %0d",
+                   skip_seen_cycle, skip_release, skip_release_cycle, enc_n, enc_beat);
+          if ((skip_release & 255) != skip_tag || ((skip_release >> 16) & 1) != 1)
+            error($sformatf("RELEASE 0x%08x after the skip, expected source tag %0d (the skipped frame) and bit 16 set",
+                            skip_release, skip_tag));
+        end
+      end
+      if (!(enc_n == 1 && enc_beat > 0)) error("output frame 1 was not part-way out while the skip's release was read");
       wait (cyc > enc_low_to);
       enc_duty = 100;
+      enc_hold = 1'b0;
     end
   join
   wait_est(n_est, 3 * frame_period);

@@ -41,6 +41,12 @@
 // estimate comparison (column 11's absolute difference of byte 2 with bit 4 read as 0; the
 // read sequencer's first row base at 256 instead of 0 at a block start) and the output
 // comparison (the pending slot's tile count loaded in every cycle but the est_done cycle).
+// The skipped frame's release check of skip (the first RELEASE cause at or after the SKIP
+// cause, with m_enc_tready held, shows the skipped frame's tag) fails on two copies of rtl/
+// in build/relchk/, built with the Verilator command of tb/bench.mk: in eis_rsmp_slot.v the
+// release on a skip removed ('if (drop)' read as 0: no RELEASE cause within 4,000 cycles of
+// the SKIP cause), and the skip's release given the active frame's tag (RELEASE 0x00010201,
+// expected source tag 2); it passes on rtl/ (RELEASE 0x00010202).
 //
 // Known survivors of sign-off's mutants check (each run by hand on a copy of rtl/ in
 // build/mut/: every run passes), with the reason, from reading the RTL, why no input shows
