@@ -361,10 +361,13 @@ Their fixes are part of ``units.rst`` (sections 2, 3, 5.3 and 6) and of this spe
      - Frame tags of the active and pending parameter slots (``FRAME_TAGS``) and release events
        (``RELEASE`` and cause RELEASE): a buffer may be rewritten only after its frame's
        release (interface specification, section 7).
-     - ``+test=buffers``: frame tags and releases against the frames sent. The release of a
-       skipped warp is not checked by a run (``+test=skip`` checks the skip and its count).
+     - ``+test=buffers``: frame tags and releases against the frames sent. ``+test=skip``: the
+       skip, its count, and the release of the skipped frame with its tag (``RELEASE`` read after
+       the cause, with the encoder held so that no other release comes between).
      - ``FRAME_TAGS`` and ``RELEASE`` in ``eis_regs``, ``eis_frame`` and ``eis_rsmp_slot``.
-       ``+test=buffers`` passes. Weakness: a frame whose search is skipped gets no tag, so
+       ``+test=buffers`` and ``+test=skip`` pass (``make bench``, 2026-12-21 about 10:50 UTC; the
+       skip release check fails on a copy of the RTL without the release on skip). Weakness: a
+       frame whose search is skipped gets no tag, so
        software keeps its table from tags to buffers with ``SKIP_COUNT[31:16]``.
    * - 5
      - medium

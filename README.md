@@ -94,8 +94,8 @@ early sign-off of that placement in both modes, [early_signoff.txt](runs/place/e
   die changes.
 - Liberty views are written for the functional mode only.
 - The bench runs use frame and grid sizes smaller than the defaults (set through the registers);
-  the workload run covers a full row of 60 tiles. No run checks the release of a skipped warp,
-  a tag wrap-around or counter saturation other than STRAY_COUNT.
+  the workload run covers a full row of 60 tiles. No run checks a tag wrap-around, counter
+  saturation other than STRAY_COUNT, or a skip in the same cycle as the active frame's last beat.
 - A frame shorter than its grid leaves the search waiting until a core reset.
 - u_regs (5,935 cells) and u_frame (1,835) are over the plan's estimates (3,500 and 1,000).
 
