@@ -44,3 +44,9 @@ fails = "bench:run/test=flat"
 [[fault]]
 patch = "tests/faults/tile_expect.patch"
 fails = "bench:run/test=geometry"
+
+# The encoder beat assembly of eis_rsmp_out, where the mutants check draws no mutant
+# ([[mutants.keep]] above): two bytes of each beat swapped must fail the workload run.
+[[fault]]
+patch = "tests/faults/rsmp_out_byte_order.patch"
+fails = "bench:run/test=workload"

@@ -83,7 +83,10 @@ early sign-off of that placement in both modes, [early_signoff.txt](runs/place/e
   [doc/integration.rst](doc/integration.rst) section 7.4.
 - Three mutants of the control draw survive (noted in `tb/eis_tb.sv` with the reason no port
   shows them); the mutants check cannot draw inside `eis_rsmp_out`, whose beat assembly its Yosys
-  netlist misreads (`[[mutants.keep]]` in `signoff/eis.toml`, reason starting 'tool:').
+  netlist misreads (`[[mutants.keep]]` in `signoff/eis.toml`, reason starting 'tool:'). Standing
+  in: two planted faults there, the ungated `m_enc_tvalid` and a byte-order swap in the beat
+  assembly, which sign-off's faults check requires the bench to catch
+  (`signoff run signoff/eis.toml --only faults`, 2026-12-21 about 10:40 UTC: 9 of 9 caught).
 - The rtl check rests 205 of 39,205 compare points on random cycles rather than proof; eqcheck
   runs with `control_rule: off` (two clocks) and reads x in the RTL as 'don't care' (three array
   reads that can pass the end of a three-entry or 13-entry array in `eis_rsmp_out.v` and
