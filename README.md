@@ -28,8 +28,12 @@ review or a failing test, written in its commit. The whole sign-off passes on it
 `signoff run signoff/eis.toml -j 8 --record --out build/signoff/eis` (2026-12-21, 09:32 to 10:13
 UTC) gave **SIGNOFF PASS** in both modes, func and shift, with nothing on the pending list; its
 figures are in [runs/signoff.csv](runs/signoff.csv), its excerpts in [runs/signoff/](runs/signoff/),
-and the layout it read was built by the flow at commit `e99fd89`, whose RTL, bench and
-constraints equal those of `0cb4d2d` plus the bench's twelfth run (`b5e2e42`).
+and the layout it read was built by the flow at commit `e99fd89`, whose RTL and constraints equal
+those of `0cb4d2d` (the run's 51 source inputs were compared by hash). Since that run only bench
+checks, a planted fault, documents and a byte-reproducible GDS header were added; those were run
+with `.ci/run` (that is, `make test`) on a clean clone of `68986c5` with an empty HOME (design,
+bench, coverage and mutants pass) and `signoff run signoff/eis.toml --only faults`, and the
+flow rebuilt at `03992b7` gave a final DEF byte-identical to the one signed off.
 
 ### Targets against measured results
 
