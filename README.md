@@ -49,7 +49,7 @@ Each figure is from the sign-off run above (`e99fd89`) unless another run is nam
 | static IR drop <= 3% per rail (bump map as feed points) | VDD 1.05%, VSS 1.10% | sign-off ir, [ir.txt](runs/signoff/ir.txt) |
 | hold buffers < 10% of cell area | 2.51% (2,835 buffers) | [cell_report.txt](runs/signoff/cell_report.txt) |
 | SLVT <= 28% of cells | 8.01% | cell report |
-| outline 1.6:1, starting utilisation 52% | core 258.9 x 162.0 um (1.60:1), die 263.2 x 166.3 um; 53.99% after routing (cells, taps, macros) | cell report, runs/signoff.csv |
+| outline 1.6:1, starting utilisation 52% | core 258.9 x 162.0 um (1.60:1), die 263.2 x 166.3 um; 51.9% at the floorplan (synthesised cells with their scan twins, and macros), 53.99% after routing (cells, taps, macros) | `make floorplan` log (build/flow/floorplan), cell report |
 | signals on M1-M7, M8/M9 power | routing check passes with top_layer M7, top_supply_layer M9 | sign-off routing |
 | about 50,000 logic cells at synthesis (ceiling 100,000) | 51,784 logic cells at SAD_COLS 12 (51,897 synthesised cells) | [synth_cell_count.txt](runs/place/synth_cell_count.txt) |
 | 4K60: >= 664 output samples per 1,000 cycles at 400-cycle reads | 972 | bench workload, `FIGURE out_samples_per_kcycle` |
