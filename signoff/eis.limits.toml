@@ -103,3 +103,11 @@ min = 664
 [[goal]]
 figure = "bench_max_est_to_warp_cycles"   # last motion vector written to new parameters in the resampler,
 max = 2000                                # the largest over every run that completes an estimate
+
+# Outline, fixed at RTL freeze: a 1.6:1 rectangle whose core holds the frozen netlist's cells, with
+# their scan twins, and the 18 macros at 52% starting utilisation (core about 258.8 x 161.7 um),
+# and a pin margin of eight rows on each side (die about 263.1 x 166.1 um, 43,700 um2). The bound
+# leaves about 1% for the rounding to rows and sites and for small changes after the freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 44200
