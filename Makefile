@@ -1,5 +1,6 @@
 # Revelstoke-EIS: top-level make file.
-# The bench targets live in tb/bench.mk and the implementation flow in flow/flow.mk.
+# The tools and their options live in tools/tools.mk, the bench targets in tb/bench.mk and the
+# implementation flow in flow/flow.mk.
 # build/ holds every result; each stage saves its database there.
 
 BUILD ?= build
@@ -15,6 +16,7 @@ docs-check:
 	@echo "docs-check: all documents parse"
 test: docs-check
 
+include tools/tools.mk
 include tb/bench.mk
 include flow/flow.mk
 include flow/backend.mk
@@ -27,7 +29,7 @@ signoff: final
 # Every result from the committed files: the flow from synthesis to the hand-off layout, the views,
 # the equivalence proofs, the whole sign-off, and the excerpts under runs/ (make results
 # SIGNOFF_ARGS="-j 8 --record" also rewrites runs/signoff.csv).
-results: final views eqcheck eqcheck-final signoff
+results: final views equiv equiv-final signoff
 	$(MAKE) signoff-excerpt SIGNOFF_CMD="signoff run signoff/eis.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eis"
 	$(MAKE) readme-picture
 
@@ -43,4 +45,4 @@ help:
 	@echo "make final     clock tree, routing, ECO: the hand-off layout in build/backend/final"
 	@echo "make views     hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) in build/views"
 	@echo "make signoff   the whole sign-off of the final layout"
-	@echo "make results   every result from the committed files (flow, views, eqcheck, sign-off, runs/)"
+	@echo "make results   every result from the committed files (flow, views, equivalence, sign-off, runs/)"

@@ -21,10 +21,9 @@ BUILD ?= build
 THREADS ?= 8
 FLOW_DIR ?= $(BUILD)/flow
 BACKEND_DIR := $(BUILD)/backend
-BACKEND_LIB := flow/setup.tcl flow/lib/eis.tcl flow/lib/backend.tcl
+BACKEND_LIB := flow/setup.tcl flow/lib/eis.tcl flow/lib/backend.tcl $(PNR_HOOKS)
 BACKEND_SDC := constraints/eis_func.sdc constraints/eis_shift.sdc
 BACKEND_STAMP := sh flow/stamp.sh
-BACKEND_LAYPNR := laypnr -threads $(THREADS) -exit
 PLACE_ODB ?= $(FLOW_DIR)/place/place.odb
 SCAN_CHAINS ?= $(FLOW_DIR)/place/scan_chains.txt
 CLOCK_DIR := $(BACKEND_DIR)/clock
@@ -47,14 +46,14 @@ $(BACKEND_DIR)/clock.stamp: FORCE $(PLACE_ODB)
 
 $(CLOCK_DIR)/clock.odb: $(BACKEND_DIR)/clock.stamp
 	@mkdir -p $(@D)
-	EIS_IN=$(PLACE_ODB) EIS_OUT=$(@D) $(BACKEND_LAYPNR) flow/clock.tcl > $(@D)/clock.log 2>&1 || { tail -30 $(@D)/clock.log; exit 1; }
+	EIS_IN=$(PLACE_ODB) EIS_OUT=$(@D) $(PNR) flow/clock.tcl > $(@D)/clock.log 2>&1 || { tail -30 $(@D)/clock.log; exit 1; }
 	@grep "^eis: clock:" $(@D)/clock.log
 
 # ---- reports ----------------------------------------------------------------------------------
 clock-report: $(REPORT_STAGE).odb
 	@for c in SS TT FF; do \
 	  EIS_IN=$(REPORT_STAGE).odb EIS_CORNER=$$c EIS_RC=$(REPORT_RC) EIS_FILE=$(dir $(REPORT_STAGE))arrivals_$$c.txt \
-	    laypnr -threads 4 -exit flow/clock_arrivals.tcl > $(dir $(REPORT_STAGE))arrivals_$$c.log 2>&1 || { tail -20 $(dir $(REPORT_STAGE))arrivals_$$c.log; exit 1; }; \
+	    $(PNR_REPORT) flow/clock_arrivals.tcl > $(dir $(REPORT_STAGE))arrivals_$$c.log 2>&1 || { tail -20 $(dir $(REPORT_STAGE))arrivals_$$c.log; exit 1; }; \
 	done
 	python3 flow/clock_report.py --out $(dir $(REPORT_STAGE))clock_report.txt \
 	  SS=$(dir $(REPORT_STAGE))arrivals_SS.txt TT=$(dir $(REPORT_STAGE))arrivals_TT.txt FF=$(dir $(REPORT_STAGE))arrivals_FF.txt
@@ -64,7 +63,7 @@ util-report: $(REPORT_STAGE).odb
 
 # ---- scan chain flush -------------------------------------------------------------------------
 scan-flush: $(REPORT_STAGE).odb
-	python3 tests/scan_flush/run_flush.py --odb $(REPORT_STAGE).odb --chains $(SCAN_CHAINS) \
+	EIS_PNR="$(PNR_REPORT)" EIS_SIM="$(SIM_NETLIST)" python3 tests/scan_flush/run_flush.py --odb $(REPORT_STAGE).odb --chains $(SCAN_CHAINS) \
 	  --out $(dir $(REPORT_STAGE))scan_flush
 
 # ---- routing and ECO --------------------------------------------------------------------------
@@ -73,7 +72,7 @@ $(BACKEND_DIR)/route.stamp: FORCE $(CLOCK_DIR)/clock.odb
 
 $(ROUTE_DIR)/route.odb: $(BACKEND_DIR)/route.stamp
 	@mkdir -p $(@D)
-	EIS_IN=$(CLOCK_DIR)/clock.odb EIS_OUT=$(@D) $(BACKEND_LAYPNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
+	EIS_IN=$(CLOCK_DIR)/clock.odb EIS_OUT=$(@D) $(PNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
 	@grep "^eis: route" $(@D)/route.log
 
 $(BACKEND_DIR)/eco.stamp: FORCE $(ROUTE_DIR)/route.odb
@@ -81,7 +80,7 @@ $(BACKEND_DIR)/eco.stamp: FORCE $(ROUTE_DIR)/route.odb
 
 $(ECO_DIR)/eco.odb: $(BACKEND_DIR)/eco.stamp
 	@mkdir -p $(@D)
-	EIS_IN=$(ROUTE_DIR)/route.odb EIS_OUT=$(@D) $(BACKEND_LAYPNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	EIS_IN=$(ROUTE_DIR)/route.odb EIS_OUT=$(@D) $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
 	@grep "^eis: eco" $(@D)/eco.log
 
 # The hand-off layout is the ECO stage's output: database, DEF, GDS, netlist and SPEF by corner.
@@ -95,7 +94,7 @@ final: $(ECO_DIR)/eco.odb
 
 # ---- the project's checks, each seen to fail on a bad input ------------------------------------
 backend-checks: $(REPORT_STAGE).odb
-	python3 flow/check_checks.py --stage $(REPORT_STAGE) --chains $(SCAN_CHAINS) --out $(BACKEND_DIR)/check_checks
+	EIS_PNR="$(PNR_REPORT)" EIS_SIM="$(SIM_NETLIST)" python3 flow/check_checks.py --stage $(REPORT_STAGE) --chains $(SCAN_CHAINS) --out $(BACKEND_DIR)/check_checks
 
 backend-clean:
 	rm -rf $(BACKEND_DIR)
@@ -114,7 +113,7 @@ signoff-excerpt:
 	python3 flow/signoff_excerpt.py $(SIGNOFF_RUN) --command "$(SIGNOFF_CMD)" --out runs/signoff
 	@for c in SS TT FF; do \
 	  EIS_IN=$(ECO_DIR)/eco.odb EIS_CORNER=$$c EIS_RC=extract EIS_FILE=$(EXCERPT_DIR)/arrivals_$$c.txt \
-	    laypnr -threads 4 -exit flow/clock_arrivals.tcl > $(EXCERPT_DIR)/arrivals_$$c.log 2>&1 || { tail -20 $(EXCERPT_DIR)/arrivals_$$c.log; exit 1; }; \
+	    $(PNR_REPORT) flow/clock_arrivals.tcl > $(EXCERPT_DIR)/arrivals_$$c.log 2>&1 || { tail -20 $(EXCERPT_DIR)/arrivals_$$c.log; exit 1; }; \
 	done
 	python3 flow/clock_report.py --out $(EXCERPT_DIR)/clock_report.txt \
 	  SS=$(EXCERPT_DIR)/arrivals_SS.txt TT=$(EXCERPT_DIR)/arrivals_TT.txt FF=$(EXCERPT_DIR)/arrivals_FF.txt
@@ -128,5 +127,5 @@ signoff-excerpt:
 	echo "layout.png: the routed layout $(ECO_DIR)/eco.def, the layout of $(SIGNOFF_RUN) ($(SIGNOFF_CMD)), drawn by openroad read_def and save_image (flow/picture.tcl, make signoff-excerpt); supply nets hidden" > runs/signoff/layout.txt
 
 # Equivalence checks and the hand-off views.
-include flow/eqcheck.mk
+include flow/equiv.mk
 include flow/views.mk

@@ -132,7 +132,7 @@ foreach b [lrange $trunk 0 end-1] { lappend trunk_nets [eis::pin_net $b/Y] }
 create_ndr -name EIS_CLK_TRUNK -width {M6:M7 0.16} -spacing {M6:M7 0.144}
 foreach net $trunk_nets {
     assign_ndr -ndr EIS_CLK_TRUNK -net $net
-    set_net_routing -layers M6-M7 [get_nets $net]
+    pnr::net_layers $net M6-M7
 }
 
 # ------------------------------------------------------------------------------------------------
@@ -176,7 +176,7 @@ foreach gate $gates {
 # A buffer put in before a load may hand its net's rule on to the new net: the branches drop it.
 foreach net $branch_nets {
     [$block findNet $net] setNonDefaultRule NULL
-    set_net_routing -layers M6-M7 [get_nets $net]
+    pnr::net_layers $net M6-M7
 }
 
 set fh [open $out/trunk.rpt w]
@@ -195,8 +195,7 @@ close $fh
 # Trees
 # ------------------------------------------------------------------------------------------------
 set apb_net [[backend::port_net apb_pclk] getName]
-clock_tree_synthesis -clk_nets [list $root_net $apb_net] \
-    -buf_list $tree_cells -root_buf [lindex $tree_cells end] -max_skew 0 -no_gate_clones
+pnr::clock_trees [list $root_net $apb_net] $tree_cells [lindex $tree_cells end]
 eis::msg "clock nets marked: [backend::mark_clock_nets core_clk] of core_clk, [backend::mark_clock_nets apb_pclk] of apb_pclk"
 set_propagated_clock [all_clocks]
 detailed_placement

@@ -30,7 +30,7 @@ switch -- $rc {
     global { estimate_parasitics -global_routing }
     extract {
         # Layout faults (metal of two nets touching) are counted by the routing stage's checks.
-        extract_parasitics -for_timing -ext_model_file $eis_platform/rcx_patterns.rules -allow_connection_faults
+        pnr::extract $eis_platform/rcx_patterns.rules
     }
     default { error "clock_arrivals: EIS_RC is $rc, not placement, global or extract" }
 }

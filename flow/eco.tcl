@@ -35,8 +35,8 @@ set ::clock_tree_built 1
 eis::read_func_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $eis_signal_layers -clock $eis_clock_layers
-foreach net [backend::trunk_nets] { set_net_routing -layers M6-M7 [get_nets $net] }
-extract_parasitics -for_timing -ext_model_file $rules -allow_connection_faults
+foreach net [backend::trunk_nets] { pnr::net_layers $net M6-M7 }
+pnr::extract $rules
 eis::report_stage $out eco_before
 
 # 2. Lead of the SRAM clocks, edited inside an incremental route
@@ -91,15 +91,14 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # 4. Repair on extracted parasitics
-repair_routed_timing -hold_margin 2 -extract_args [list -ext_model_file $rules -allow_connection_faults] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+pnr::repair_routed 2 $rules 1 [list -bottom_routing_layer M2 -top_routing_layer M7]
 
 # 5. Fill, checks, hand-off files
 filler_placement [backend::filler_cells]
 global_connect
 density_fill -rules flow/fill_asap7.json
 check_placement
-set opens [check_wiring]
+set opens [pnr::wiring_faults]
 drt::check_drc -output_file $out/eco_check_drc.rpt
 set markers [backend::count_markers $out/eco_check_drc.rpt]
 set antennas [check_antennas -report_file $out/eco_antenna.rpt]
@@ -108,7 +107,7 @@ eis::msg "eco: wiring faults $opens, design rule markers $markers, antenna viola
 eis::save $out/eco.odb $out/eco.def
 write_verilog -remove_cells [backend::physical_cells] $out/eco.v
 eis::report_to $out/eco.wire.rpt report_wire_length -summary -global_route -detailed_route
-extract_parasitics -for_timing -ext_model_file $rules -allow_connection_faults
+pnr::extract $rules
 write_spef $out/eco.spef
 eis::report_stage $out eco
 eis::clock_report $out/eco_clock.rpt

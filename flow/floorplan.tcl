@@ -63,7 +63,7 @@ set rows [expr {int(ceil($core_h / $row_h))}]
 set sites [expr {int(ceil($core_w / $site_w))}]
 initialize_floorplan -site $eis_site -rows $rows -sites $sites -core_space $margin
 source $eis_platform/openRoad/make_tracks.tcl
-align_tracks
+pnr::align_tracks
 set_routing_layers -signal $eis_signal_layers -clock $eis_clock_layers
 
 lassign [eis::core_box] cx0 cy0 cx1 cy1

@@ -20,10 +20,9 @@ THREADS ?= 8
 FLOW_DIR := $(BUILD)/flow
 SAD_COLS ?= -
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
-FLOW_LIB := flow/setup.tcl flow/lib/eis.tcl
+FLOW_LIB := flow/setup.tcl flow/lib/eis.tcl $(PNR_HOOKS)
 FLOW_SDC := constraints/eis_func.sdc constraints/eis_shift.sdc
 STAMP := sh flow/stamp.sh
-LAYPNR := laypnr -threads $(THREADS) -exit
 
 .PHONY: synth floorplan pdn scan place early picture power-sources flow-clean FORCE
 FORCE:
@@ -36,13 +35,13 @@ place: $(FLOW_DIR)/place/place.odb
 
 # ---- synthesis ---------------------------------------------------------------------------------
 $(FLOW_DIR)/synth.stamp: FORCE
-	@$(STAMP) $@ "SAD_COLS=$(SAD_COLS) $(FLOW_RTL)" $(FLOW_RTL) flow/synth.tcl flow/setup.tcl $(FLOW_SDC)
+	@$(STAMP) $@ "SAD_COLS=$(SAD_COLS) $(FLOW_RTL)" $(FLOW_RTL) $(SYNTH_SCRIPT) flow/setup.tcl $(FLOW_SDC)
 
 $(FLOW_DIR)/synth/eis_top.v: $(FLOW_DIR)/synth.stamp
 	@mkdir -p $(@D)
-	@rm -rf $(@D)/stages
-	gatesyn flow/synth.tcl $(@D) $(SAD_COLS) $(FLOW_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-	@grep -E "FLOW-04[0-2]" $(@D)/synth.log | tail -3 || true
+	@rm -rf $(@D)/$(SYNTH_HINTS)
+	$(SYNTH) $(@D) $(SAD_COLS) $(FLOW_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -E "$(SYNTH_NOTES)" $(@D)/synth.log | tail -3 || true
 	python3 flow/count_cells.py $@ > $(@D)/cell_count.txt
 	@cat $(@D)/cell_count.txt
 
@@ -52,21 +51,21 @@ $(FLOW_DIR)/floorplan.stamp: FORCE $(FLOW_DIR)/synth/eis_top.v
 
 $(FLOW_DIR)/floorplan/floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 	@mkdir -p $(@D)
-	EIS_NETLIST=$(FLOW_DIR)/synth/eis_top.v EIS_OUT=$(@D) $(LAYPNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
+	EIS_NETLIST=$(FLOW_DIR)/synth/eis_top.v EIS_OUT=$(@D) $(PNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
 
 $(FLOW_DIR)/pdn.stamp: FORCE $(FLOW_DIR)/floorplan/floorplan.odb
 	@$(STAMP) $@ pdn $(FLOW_DIR)/floorplan/floorplan.odb flow/pdn.tcl $(FLOW_LIB)
 
 $(FLOW_DIR)/pdn/pdn.odb: $(FLOW_DIR)/pdn.stamp
 	@mkdir -p $(@D)
-	EIS_IN=$(FLOW_DIR)/floorplan/floorplan.odb EIS_OUT=$(@D) $(LAYPNR) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -30 $(@D)/pdn.log; exit 1; }
+	EIS_IN=$(FLOW_DIR)/floorplan/floorplan.odb EIS_OUT=$(@D) $(PNR) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -30 $(@D)/pdn.log; exit 1; }
 
 $(FLOW_DIR)/scan.stamp: FORCE $(FLOW_DIR)/pdn/pdn.odb
 	@$(STAMP) $@ scan $(FLOW_DIR)/pdn/pdn.odb flow/scan.tcl $(FLOW_LIB) $(FLOW_SDC)
 
 $(FLOW_DIR)/scan/scan.odb: $(FLOW_DIR)/scan.stamp
 	@mkdir -p $(@D)
-	EIS_IN=$(FLOW_DIR)/pdn/pdn.odb EIS_OUT=$(@D) $(LAYPNR) flow/scan.tcl > $(@D)/scan.log 2>&1 || { tail -30 $(@D)/scan.log; exit 1; }
+	EIS_IN=$(FLOW_DIR)/pdn/pdn.odb EIS_OUT=$(@D) $(PNR) flow/scan.tcl > $(@D)/scan.log 2>&1 || { tail -30 $(@D)/scan.log; exit 1; }
 
 # ---- placement -------------------------------------------------------------------------------
 $(FLOW_DIR)/place.stamp: FORCE $(FLOW_DIR)/scan/scan.odb
@@ -74,7 +73,7 @@ $(FLOW_DIR)/place.stamp: FORCE $(FLOW_DIR)/scan/scan.odb
 
 $(FLOW_DIR)/place/place.odb: $(FLOW_DIR)/place.stamp
 	@mkdir -p $(@D)
-	EIS_IN=$(FLOW_DIR)/scan/scan.odb EIS_OUT=$(@D) $(LAYPNR) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
+	EIS_IN=$(FLOW_DIR)/scan/scan.odb EIS_OUT=$(@D) $(PNR) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
 	@cat $(@D)/place.summary
 
 # ---- early sign-off and pictures --------------------------------------------------------------

@@ -34,7 +34,7 @@ source flow/scan_stitch.tcl
 
 estimate_parasitics -placement
 repair_design
-repair_tie_fanout -separation 1.0
+pnr::repair_tie_fanout 1.0
 detailed_placement
 estimate_parasitics -placement
 eis::report_stage $out place_repair_design

@@ -46,7 +46,7 @@ set_propagated_clock [all_clocks]
 # 2. Layers
 set_routing_layers -signal $eis_signal_layers -clock $eis_clock_layers
 set trunk [backend::trunk_nets]
-foreach net $trunk { set_net_routing -layers M6-M7 [get_nets $net] }
+foreach net $trunk { pnr::net_layers $net M6-M7 }
 eis::msg "clock trunk and SRAM branches kept on M6 and M7: [llength $trunk] nets"
 
 # 3. Global route and repair on it
@@ -78,8 +78,7 @@ if {$until eq "global"} {
 
 # 5. Detailed route and repair on extracted parasitics
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-repair_routed_timing -hold_margin 2 -extract_args [list -ext_model_file $rules] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+pnr::repair_routed 2 $rules 0 [list -bottom_routing_layer M2 -top_routing_layer M7]
 
 # 6. Fillers and metal fill
 filler_placement [backend::filler_cells]
@@ -88,7 +87,7 @@ density_fill -rules flow/fill_asap7.json
 
 # 7. Checks
 check_placement
-set opens [check_wiring]
+set opens [pnr::wiring_faults]
 drt::check_drc -output_file $out/route_check_drc.rpt
 set markers [backend::count_markers $out/route_check_drc.rpt]
 set antennas [check_antennas -report_file $out/route_antenna.rpt]
@@ -101,7 +100,7 @@ eis::report_to $out/route.wire.rpt report_wire_length -summary -global_route -de
 # A fault of the layout (metal of two nets touching, RCX-0572) would make extraction keep nothing;
 # it is allowed here so that the stage still reports timing, and the faults are counted by the
 # design rule check above (route.checks), which sign-off's routing check does not pass.
-extract_parasitics -for_timing -ext_model_file $rules -allow_connection_faults
+pnr::extract $rules
 write_spef $out/route.spef
 eis::report_stage $out route
 eis::clock_report $out/route_clock.rpt

@@ -25,7 +25,7 @@ views: $(ECO_DIR)/eco.odb
 	@if grep -q set_driving_cell $(VIEWS_DIR)/in/eis_func_views.sdc; then echo "views: a set_driving_cell line is left"; exit 1; fi
 	@for c in $(VIEW_CORNERS); do \
 	  EIS_IN=$(ECO_DIR)/eco.odb EIS_SPEF=$(ECO_DIR)/eco.spef EIS_SDC=$(VIEWS_DIR)/in/eis_func_views.sdc \
-	    EIS_CORNER=$$c EIS_OUT=$(VIEWS_DIR) laypnr -threads 4 -exit flow/views.tcl > $(VIEWS_DIR)/logs/views_$$c.log 2>&1 \
+	    EIS_CORNER=$$c EIS_OUT=$(VIEWS_DIR) $(PNR_REPORT) flow/views.tcl > $(VIEWS_DIR)/logs/views_$$c.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/logs/views_$$c.log; exit 1; }; \
 	  grep "^eis: " $(VIEWS_DIR)/logs/views_$$c.log | grep -v stage; \
 	done

@@ -3,7 +3,7 @@
 #   make bench        builds the bench in Verilator (as sign-off does) and runs every run of
 #                     design.json; logs in build/bench/run.NAME.log, summary at the end; fails
 #                     if a run fails that tb/pending does not list (eis:bench:run/NAME)
-#   make bench-poppy  the same runs in poppy (four-state), logs in build/bench/poppy.NAME.log
+#   make bench-4state the same runs in the four-state simulator, logs in build/bench/4state.NAME.log
 #   make cases        regenerates tests/cases/top/ from the chain model (model/gen_top_cases.py)
 #   make scene-check  the bench's scene functions against model/scene.py
 #   make test         make bench, then sign-off's design, bench, coverage and mutants checks
@@ -26,7 +26,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
                    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
                    --x-initial unique --x-assign unique -O1 -j 4
 
-.PHONY: bench bench-poppy cases scene-check test
+.PHONY: bench bench-4state cases scene-check test
 
 $(BENCH_DIR)/models/fakeram%.v: $(BENCH_KIT)/fakeram%.v
 	@mkdir -p $(@D)
@@ -60,21 +60,21 @@ bench: $(BENCH_DIR)/obj/bench
 	elif [ $$open = 1 ]; then echo "bench: every run passes but those open in tb/pending"; \
 	else echo "bench: all runs pass"; fi
 
-bench-poppy: $(BENCH_MODELS)
+bench-4state: $(BENCH_MODELS)
 	@fail=0; open=0; for r in $(BENCH_RUNS); do \
 	  args="+test=$$(echo $$r | tr ':' ' ')"; name=$$(echo $$r | tr ':' '_'); \
-	  poppy sim -I tb --top eis_tb --threads 4 $(BENCH_RTL) $(BENCH_MODELS) tb/eis_tb.sv $$args +period_ns=$(BENCH_PERIOD) \
-	    > $(BENCH_DIR)/poppy.$$name.log 2>&1; \
-	  last=$$(grep -v '^FIGURE' $(BENCH_DIR)/poppy.$$name.log | grep -v '^ *$$' | tail -1); \
+	  $(SIM_BENCH) $(BENCH_RTL) $(BENCH_MODELS) tb/eis_tb.sv $$args +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_DIR)/4state.$$name.log 2>&1; \
+	  last=$$(grep -v '^FIGURE' $(BENCH_DIR)/4state.$$name.log | grep -v '^ *$$' | tail -1); \
 	  printf '%-28s %s\n' "$$args" "$$last"; \
 	  key="eis:bench:run/$$(echo $$args | sed 's/+//g; s/ /,/g')"; \
 	  if [ "$$last" != "BENCH PASS" ]; then \
 	    if grep -q "^$$key " tb/pending 2>/dev/null; then open=1; echo "    open in tb/pending: $$key"; else fail=1; fi; \
 	  fi; \
 	done; \
-	if [ $$fail = 1 ]; then echo "bench-poppy: some runs fail"; exit 1; \
-	elif [ $$open = 1 ]; then echo "bench-poppy: every run passes but those open in tb/pending"; \
-	else echo "bench-poppy: all runs pass"; fi
+	if [ $$fail = 1 ]; then echo "bench-4state: some runs fail"; exit 1; \
+	elif [ $$open = 1 ]; then echo "bench-4state: every run passes but those open in tb/pending"; \
+	else echo "bench-4state: all runs pass"; fi
 
 cases:
 	python3 model/gen_top_cases.py

@@ -8,6 +8,9 @@ namespace eval eis {
     variable corners ""
 }
 
+# The place-and-route tool's own commands and options, behind the procedures of namespace pnr.
+source tools/pnr.tcl
+
 # ------------------------------------------------------------------------------------------------
 # Messages, stages and saving
 # ------------------------------------------------------------------------------------------------
@@ -636,5 +639,5 @@ proc eis::report_stage {dir name} {
         -endpoint_path_count 1 -sort_by_slack -format end -digits 1
     eis::report_to $dir/$name.hold.rpt report_checks -path_delay min -group_path_count 30 \
         -endpoint_path_count 1 -sort_by_slack -format end -digits 1
-    report_failing_paths -format tsv -max_count 500 -file $dir/$name.failing.tsv
+    pnr::failing_paths $dir/$name.failing.tsv
 }

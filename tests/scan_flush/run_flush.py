@@ -22,6 +22,7 @@ Usage: run_flush.py --odb STAGE.odb --chains scan_chains.txt --out DIR [--break 
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -60,6 +61,14 @@ class FlushError(Exception):
     pass
 
 
+def tool_command(name):
+    """The command in environment variable NAME (set by make scan-flush from tools/tools.mk)."""
+    text = os.environ.get(name, "").strip()
+    if not text:
+        raise FlushError(f"the environment variable {name} is not set: run make scan-flush")
+    return text
+
+
 def run(cmd, log, env=None):
     with open(log, "w") as fh:
         proc = subprocess.run(cmd, cwd=ROOT, stdout=fh, stderr=subprocess.STDOUT, env=env)
@@ -69,10 +78,10 @@ def run(cmd, log, env=None):
 def write_netlist(odb, chains, out, brk):
     netlist = os.path.join(out, "netlist.v")
     env = dict(os.environ, EIS_IN=odb, EIS_NETLIST=netlist, EIS_CHAINS=chains, EIS_BREAK=brk or "")
-    rc = run(["laypnr", "-threads", "4", "-exit", "tests/scan_flush/write_netlist.tcl"],
-             os.path.join(out, "write_netlist.log"), env)
+    pnr = shlex.split(tool_command("EIS_PNR"))
+    rc = run(pnr + ["tests/scan_flush/write_netlist.tcl"], os.path.join(out, "write_netlist.log"), env)
     if rc != 0 or not os.path.isfile(netlist):
-        raise FlushError(f"laypnr could not write the netlist (exit {rc}); see {out}/write_netlist.log")
+        raise FlushError(f"place and route could not write the netlist (exit {rc}); see {out}/write_netlist.log")
     return netlist
 
 
@@ -215,8 +224,9 @@ def main(argv):
             fh.write("\n".join([os.path.abspath(models), os.path.abspath(netlist),
                                 os.path.join(HERE, "scan_flush_tb.sv")]) + "\n")
         log = os.path.join(args.out, "sim.log")
-        rc = run(["poppy", "sim", "-f", files, "--top", "scan_flush_tb", "-I", os.path.abspath(args.out),
-                  "-nospecify", "--timescale", "1ns/1ps", "--threads", "4", "--seed", str(args.seed)], log)
+        sim = [word.format(files=files, top="scan_flush_tb", include=os.path.abspath(args.out), seed=args.seed)
+               for word in shlex.split(tool_command("EIS_SIM"))]
+        rc = run(sim, log)
         with open(log) as fh:
             text = fh.read()
     except FlushError as err:
@@ -227,12 +237,12 @@ def main(argv):
             print(line)
     m = re.search(r"^(\d+) passed, (\d+) failed$", text, re.M)
     if not m:
-        print(f"scan_flush: FAIL: the bench printed no closing line (poppy exit {rc}); see {log}", file=sys.stderr)
+        print(f"scan_flush: FAIL: the bench printed no closing line (simulator exit {rc}); see {log}", file=sys.stderr)
         return 1
     passed, failed = int(m.group(1)), int(m.group(2))
     print(f"{passed} passed, {failed} failed")
     if rc != 0 or failed != 0 or passed != len(lengths):
-        print(f"scan_flush: FAIL (poppy exit {rc}); see {log}", file=sys.stderr)
+        print(f"scan_flush: FAIL (simulator exit {rc}); see {log}", file=sys.stderr)
         return 1
     return 0
 

@@ -1,5 +1,5 @@
 # Revelstoke-EIS synthesis (gatesyn script), at the functional clock of 888 ps from the first run.
-# Run as: gatesyn flow/synth.tcl OUT_DIR SAD_COLS RTL_FILES...
+# Run as: gatesyn tools/synth.tcl OUT_DIR SAD_COLS RTL_FILES... (SYNTH in tools/tools.mk)
 # (SAD_COLS "-" keeps the RTL's default.) Writes OUT_DIR/eis_top.v and reports beside it.
 #
 # - The ASAP7 SS libraries, LVT first (registers and clock buffers), then SLVT for the paths that need
@@ -10,7 +10,7 @@
 # - No scan flop here (the swap after the floorplan puts them in); DFFHQx4 is barred, as it has no
 #   scan twin.
 # - The design at its inner stages goes to OUT_DIR/stages (synthesize -stages): the hints of the
-#   equivalence check (flow/eqcheck.mk). They do not change the netlist.
+#   equivalence check (tools/equiv.sh). They do not change the netlist.
 
 set out [lindex $argv 0]
 set sad_cols [lindex $argv 1]
