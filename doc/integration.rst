@@ -311,11 +311,11 @@ reads).
    * - ``eis_top.def``
      - the routed block as DEF (the layout that sign-off reads)
    * - ``eis_top.lef``
-     - abstract of the block (laypnr ``write_abstract_lef``): outline, signal pins on their edges
+     - abstract of the block (place and route, ``write_abstract_lef``): outline, signal pins on their edges
        and layers, obstructions on the routing layers, and the M9 straps as the supply pins
    * - ``eis_top_SS.lib``, ``eis_top_TT.lib``, ``eis_top_FF.lib``
-     - timing views of the block in functional mode (laypnr ``write_timing_model``), one laypnr
-       session a corner (``flow/views.tcl``), from ``constraints/eis_func.sdc`` without its
+     - timing views of the block in functional mode (place and route, ``write_timing_model``), one
+       place-and-route session a corner (``flow/views.tcl``), from ``constraints/eis_func.sdc`` without its
        ``set_driving_cell`` lines and with the hand-off SPEF; with several corners in one session
        a view can take another corner's clock-to-output, and a driving cell on the clock port would
        be counted into every arc

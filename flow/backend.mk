@@ -10,7 +10,7 @@
 #   make final           the hand-off layout: build/backend/final/eis_top.{odb,def,gds,v,spef}
 #   make backend-checks  the project's own checks on bad inputs: each must fail (flow/check_checks.py)
 #   make signoff-excerpt commit-ready excerpts of a sign-off run in runs/signoff/ (flow/signoff_excerpt.py)
-#   make eqcheck, eqcheck-final, eqcheck-fault   equivalence with the RTL (flow/eqcheck.mk)
+#   make equiv, equiv-final, equiv-fault   equivalence with the RTL (flow/equiv.mk)
 #   make views           the hand-off views in build/views/ (flow/views.mk)
 #
 # Each stage saves its database under build/backend/STAGE/ and is redone only when the content of

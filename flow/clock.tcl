@@ -1,4 +1,4 @@
-# Revelstoke-EIS clock trees (laypnr), on the placement with its scan chains (architecture plan,
+# Revelstoke-EIS clock trees (place and route), on the placement with its scan chains (architecture plan,
 # section 5; design review B4). Then timing repair with the port budgets that follow the tree.
 #
 # core_clk enters at the southwest corner of the die, far from its sinks:
@@ -21,8 +21,8 @@
 #    its SRAMs over the registers' mean mid arrival at SS to lead_min..lead_max (30 to 50 ps: it
 #    helps the one-cycle macro reads and the hold of the macros' inputs).
 # 3. Trees: the tree builder balances the register tree from the root and apb_pclk's tree from its
-#    pin on the south edge, with BUFx12f; -max_skew 0 builds no skew on purpose and makes
-#    repair_timing keep the trees. Clock wires are estimated on M5's values (eis::set_wire_values).
+#    pin on the south edge, with BUFx12f; no skew is built on purpose, and repair_timing keeps the
+#    trees (pnr::clock_trees). Clock wires are estimated on M5's values (eis::set_wire_values).
 #    Every net of the hand-built clock wiring is marked as a clock net in the database.
 # 4. The constraints are read again with ::clock_tree_built set, so that the port budgets count from
 #    the registers' mean arrival; setup is repaired at SS, hold at SS and FF (scan_en left free, so

@@ -1,4 +1,4 @@
-# Revelstoke-EIS clock arrivals (laypnr): the early and late arrival of core_clk and apb_pclk at
+# Revelstoke-EIS clock arrivals (place and route): the early and late arrival of core_clk and apb_pclk at
 # every clock sink (register and SRAM clock pins) of a saved stage, at one corner, in one session
 # (one corner loaded at a time, as sign-off times them). flow/clock_report.py reads the files.
 #

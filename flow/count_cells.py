@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cell count of a synthesised netlist of eis_top (flat structural Verilog from gatesyn).
+"""Cell count of a synthesised netlist of eis_top (flat structural Verilog from synthesis).
 
 Usage: python3 flow/count_cells.py NETLIST
 

@@ -1,5 +1,5 @@
-# Revelstoke-EIS ECO (laypnr), on the routed database: the last fixes, timed on extracted
-# parasitics, then routed again where they touched (the ECO round of 'signoff help closing').
+# Revelstoke-EIS ECO (place and route), on the routed database: the last fixes, timed on extracted
+# parasitics, then routed again where they touched (the ECO round of sign-off's notes on closing).
 #
 #   1. timing set-up as after the tree, parasitics extracted from the routed wires
 #   2. the SRAMs' clock lead on the routes: each clock gate whose SRAMs lead the registers' mean
@@ -9,7 +9,7 @@
 #   3. (fillers and metal fill taken out before the edits, inside an incremental global route) the
 #      new pads placed legally, with every other cell locked; the touched nets routed again
 #      (detailed route around the standing wires)
-#   4. timing repair on extracted parasitics with rerouting (repair_routed_timing): setup at SS,
+#   4. timing repair on extracted parasitics with rerouting (pnr::repair_routed): setup at SS,
 #      hold at SS and FF
 #   5. fillers and metal fill again, the checks of the routing stage, and the hand-off files:
 #      database, DEF, netlist, SPEF, GDS (flow/gds.py), the stage and clock reports

@@ -1,4 +1,4 @@
-# Revelstoke-EIS floorplan (laypnr): outline, macros, pins, taps and blockages, from the data flow
+# Revelstoke-EIS floorplan (place and route): outline, macros, pins, taps and blockages, from the data flow
 # (architecture plan, section 4, with design review finding B1 applied).
 #
 #  north: m_axi_* pins over the AXI master

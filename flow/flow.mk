@@ -1,6 +1,6 @@
 # Revelstoke-EIS implementation flow, included by the top-level Makefile.
 #
-#   make synth       gatesyn at 888 ps               build/flow/synth/eis_top.v (stages for eqcheck)
+#   make synth       synthesis at 888 ps             build/flow/synth/eis_top.v (hints for equivalence)
 #   make floorplan   outline, macros, pins, taps     build/flow/floorplan/floorplan.{odb,def}
 #   make pdn         power grid                      build/flow/pdn/pdn.{odb,def}
 #   make scan        scan swap                       build/flow/scan/scan.{odb,def}

@@ -1,4 +1,4 @@
-# Revelstoke-EIS: a PNG of a saved layout (openroad draws it; laypnr draws nothing).
+# Revelstoke-EIS: a PNG of a saved layout (openroad draws it; the place-and-route tool draws nothing).
 # Run as: QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 # Inputs (environment): EIS_DEF (the layout), EIS_PNG (the picture), and optional EIS_PNG_WIDTH
 # (pixels) and EIS_PNG_AREA ({x0 y0 x1 y1} in microns, for a detail). The supply nets and the

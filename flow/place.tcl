@@ -1,4 +1,4 @@
-# Revelstoke-EIS placement (laypnr), on the floorplan with its power grid and scan flops.
+# Revelstoke-EIS placement (place and route), on the floorplan with its power grid and scan flops.
 #
 #   1. port buffers (sign-off wants a buffer at each port that switches)
 #   2. timing-driven global placement, with room for routes

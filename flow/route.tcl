@@ -1,4 +1,4 @@
-# Revelstoke-EIS routing (laypnr), on the clock stage's database.
+# Revelstoke-EIS routing (place and route), on the clock stage's database.
 #
 #   1. timing set-up as after the tree: propagated clocks, constraints read again with
 #      ::clock_tree_built set (port budgets from the registers' mean arrival), SS and FF scenes
@@ -11,7 +11,7 @@
 #   4. antennas: checked (the ASAP7 technology LEF has no antenna rules, so the check counts none)
 #      and repaired if any are found
 #   5. detailed route, then timing repair on extracted parasitics with rerouting
-#      (repair_routed_timing)
+#      (pnr::repair_routed)
 #   6. filler and decap cells in the gaps of the rows; metal fill on M2 to M7 by the project's
 #      rules (flow/fill_asap7.json: the kit has no fill rules; shapes 0.1 um wide, 0.5 to 2 um
 #      long, 0.1 um apart and 0.3 um from every other shape)

@@ -1,5 +1,5 @@
-# Revelstoke-EIS scan chains, stitched by location after the first global placement (laypnr, odb
-# edits; laypnr has no scan commands). Architecture plan, section 5: one clock domain a chain,
+# Revelstoke-EIS scan chains, stitched by location after the first global placement (odb edits;
+# the place-and-route tool has no scan commands). Architecture plan, section 5: one clock domain a chain,
 # chains 0 to 7 on core_clk and chain 8 on apb_pclk; the reset synchronisers stay out of the chains
 # and are listed; clock gates take scan_en on their test enable (in the RTL).
 #
@@ -20,9 +20,9 @@
 # clock domain or from a port): sign-off's crossings check would see the first stage feed the scan
 # output. Such a flop at the end of a chain changes place with the flop before it.
 #
-# Use: sourced in a laypnr step with the design loaded and the functional constraints read, after
+# Use: sourced in a layout step with the design loaded and the functional constraints read, after
 # global placement (flow/place.tcl); scan_stitch_out names the folder for the chain list. Run alone
-# (laypnr flow/scan_stitch.tcl with EIS_IN and EIS_OUT set) it loads a placed database, takes the
+# ($(PNR) flow/scan_stitch.tcl with EIS_IN and EIS_OUT set) it loads a placed database, takes the
 # chains that are there apart, stitches them again and saves EIS_OUT/stitch.odb and stitch.def.
 #
 # Writes scan_chains.txt (each chain, flop by flop, with its clock and length) and

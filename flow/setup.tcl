@@ -1,5 +1,5 @@
 # Revelstoke-EIS implementation set-up: design names, kit views and settings that every step shares.
-# Sourced by the synthesis script (gatesyn) and by every layout step (laypnr). Plain variables only.
+# Sourced by the synthesis script and by every layout step. Plain variables only.
 
 set eis_top eis_top
 

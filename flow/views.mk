@@ -5,7 +5,7 @@
 #                 constraints of both modes (as committed, and the functional ones as read on the final
 #                 layout), and MANIFEST.txt, which lists each file with its size and SHA-256
 #
-# Each timing view comes from a laypnr session of its own (flow/views.tcl), from the functional
+# Each timing view comes from a place-and-route session of its own (flow/views.tcl), from the functional
 # constraints without their set_driving_cell lines (build/views/in/eis_func_views.sdc).
 
 VIEWS_DIR := $(BUILD)/views

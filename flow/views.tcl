@@ -1,4 +1,4 @@
-# Revelstoke-EIS hand-off views (laypnr): the timing view of one corner, and at the slow corner also
+# Revelstoke-EIS hand-off views (place and route): the timing view of one corner, and at the slow corner also
 # the LEF abstract and the constraints as read on the final layout. One session a corner: with
 # several corners loaded, a view can take another corner's clock-to-output (the fast view the slow
 # one), which would hide hold at the top.

@@ -298,12 +298,14 @@ Monitors check, in every cycle, that each record equals the ``cfg_*`` of its tak
 
 Runs (from the repository root):
 
-- ``poppy sim -f tb/unit/regs_tb.f --top regs_tb --seed N`` for N = 1 to 12: BENCH PASS each.
+- the four-state simulator on ``tb/unit/regs_tb.f`` (top ``regs_tb``) at seeds 1 to 12: BENCH PASS
+  each.
 - ``verilator --binary --timing --top-module regs_tb -f tb/unit/regs_tb.f``, then the binary
   with ``+verilator+seed+N +verilator+rand+reset+2`` for N = 1 to 10, with
   ``+verilator+rand+reset+1`` and with no option: BENCH PASS each.
 
-Each of these changes to a copy of the RTL made the bench print BENCH FAIL (poppy, seed 1):
+Each of these changes to a copy of the RTL made the bench print BENCH FAIL (four-state simulator,
+seed 1):
 ``IRQ_STATUS`` set without the ``armed`` qualifier (case 9); ``frm_take`` without ``cfg_stop``
 (monitor, case 7); ``cfg_need`` set during ``rst`` (case 8); configuration writes allowed while
 pending (cases 3 and 8); the latency counter started one lower (case 4); events during an
@@ -325,9 +327,9 @@ every phase), counter saturation, and tag wrap-around.
 14.5.11 Size
 ~~~~~~~~~~~~
 
-``gatesyn --top eis_regs --same-polarity`` with the LVT slow-corner libraries, periods of
-0.888 ns and 10 ns: 5,935 cells, 1,766 of them registers, 1,810 inverters on the flops' QN
-outputs; with ``--clock-gating --clock-gate ICGx1_ASAP7_75t_L``, 4,935 cells. The same for
+Synthesis of ``eis_regs`` alone, each register kept at its own polarity, with the LVT slow-corner
+libraries, periods of 0.888 ns and 10 ns: 5,935 cells, 1,766 of them registers, 1,810 inverters
+on the flops' QN outputs; with clock gates inferred (``ICGx1_ASAP7_75t_L``), 4,935 cells. The same for
 ``eis_frame``: 1,835 cells, 563 registers. Against the plan (3,500 and 1,000 cells): the shadow
 set, the core's committed set and the record are 437 bits each, and the snapshot and the held
 estimate 306 and 191 bits; every such bit costs a flop, its load multiplexer and an inverter.

@@ -190,7 +190,7 @@ window's last write.
 Window fetch throughput
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-In ``tb/unit/wfetch_tb.sv`` (seed 1, poppy), with every read returned 300 to 400 cycles after
+In ``tb/unit/wfetch_tb.sv`` (seed 1, four-state simulator), with every read returned 300 to 400 cycles after
 its AR hand-shake and a light stream of source-fetch reads sharing the master, a frame of 16 x 2
 windows at stride 1,056 took 58,992 cycles (about 1,840 a window) with a search time of 0 to
 200 cycles a window; the first window of a frame was complete 1,956 to 2,153 cycles after
@@ -313,11 +313,11 @@ Front-end unit benches
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each bench prints ``BENCH PASS`` as its last line when every check held, and ``BENCH FAIL``
-otherwise; its header lists its checks. Commands, from the repository root::
+otherwise; its header lists its checks. Each bench runs in the four-state simulator from its
+file list (``tb/unit/axi_tb.f``, ``tb/unit/wfetch_tb.f``, ``tb/unit/blkx_tb.f``) with its top
+(``axi_tb``, ``wfetch_tb``, ``blkx_tb``), seed 1 and ``+seed=1``, and in Verilator, from the
+repository root::
 
-    poppy sim -f tb/unit/axi_tb.f --top axi_tb --seed 1 +seed=1
-    poppy sim -f tb/unit/wfetch_tb.f --top wfetch_tb --seed 1 +seed=1
-    poppy sim -f tb/unit/blkx_tb.f --top blkx_tb --seed 1 +seed=1
     verilator --binary --timing --timescale 1ns/1ps --top-module axi_tb -Mdir build/front/vl_axi -f tb/unit/axi_tb.f
     build/front/vl_axi/Vaxi_tb +seed=1
 
@@ -362,7 +362,7 @@ for 18,603 cycles with TVALID high over those two frames, seed 1); a core reset 
 a cycle with a beat due (no beat taken in reset), then a whole frame; 13 grid rows checked.
 
 Each bench was run to fail once on each of these changes of the RTL (a copy in the build
-folder; poppy, seed 1):
+folder; four-state simulator, seed 1):
 
 - ``eis_axi``: owner bit inverted at allocation; AR register reloaded before ARREADY; beat
   count stepping by 2; strays never dropped (the bench stops at its watchdog); ``m_axi_rready``
@@ -383,13 +383,13 @@ folder; poppy, seed 1):
 Front-end synthesis
 ~~~~~~~~~~~~~~~~~~~
 
-Each unit was synthesized alone with ``gatesyn --same-polarity`` on the ASAP7 LVT SS libraries
+Each unit was synthesized alone, each register kept at its own polarity, on the ASAP7 LVT SS libraries
 (AO, INVBUF, OA, SEQ, SIMPLE), a clock of 888 ps with 25 ps of uncertainty, and 300 ps of input
 and output delay on every port (the constraint file is a build-folder file; at the top the port
 budgets are those of the limits):
 
 ===============  ========  =========  ==========  ===================================================
-unit             cells     registers  budget      latest path (gatesyn FLOW-046)
+unit             cells     registers  budget      latest path (synthesis report)
 ===============  ========  =========  ==========  ===================================================
 ``eis_blkx``     1,041     357        1,500       stage-1 tuser register to the grid-row counter
 ``eis_wfetch``   1,687     193        1,500       ``raddr`` to ``wf_req_addr`` (second half of a
@@ -398,9 +398,9 @@ unit             cells     registers  budget      latest path (gatesyn FLOW-046)
                                                   ``rf_rsp_tag``
 ===============  ========  =========  ==========  ===================================================
 
-Each met 888 ps by gatesyn's layout estimate. ``eis_wfetch`` is over its budget by the lane
+Each met 888 ps by the layout estimate of synthesis. ``eis_wfetch`` is over its budget by the lane
 rotation (256 four-way selections) and ``eis_axi`` by the table (32 x 18 bits with write
 enables and a 32-way read) and the 256-bit input register with its enable. With
-``--clock-gating --clock-gate ICGx1_ASAP7_75t_L`` the counts were 935, 1,545 and 2,730. With
+clock gates inferred (``ICGx1_ASAP7_75t_L``) the counts were 935, 1,545 and 2,730. With
 150 ps of port delay in place of 300 ps the counts were 1,044, 1,670 and 3,359; earlier versions
-of ``eis_wfetch`` moved by up to 10% between such runs, since gatesyn trades area for timing.
+of ``eis_wfetch`` moved by up to 10% between such runs, since synthesis trades area for timing.

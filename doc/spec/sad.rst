@@ -242,14 +242,14 @@ each bank", are named ``win_a0_ce``, ``win_a0_we``, ``win_a0_addr[7:0]``,
 Synthesis
 ~~~~~~~~~
 
-``eis_sad`` was synthesized alone with gatesyn (default effort, ``set_thread_count 8``) on
+``eis_sad`` was synthesized alone (default effort, eight threads) on
 the ASAP7 LVT SS libraries (AO, INVBUF, OA, SEQ, SIMPLE), a clock of 888 ps with 25 ps of
 uncertainty, 260 ps of input delay on the window and block-queue read data, 200 ps on the
 other inputs and 300 ps of output delay (the constraint file is a build-folder file; at the
 top the port budgets are those of the limits):
 
 ===  ======  =========  =========================================================
-N    cells   registers  latest path (gatesyn FLOW-046)
+N    cells   registers  latest path (synthesis report)
 ===  ======  =========  =========================================================
 6    8,624   2,082      ``b_rot`` to a column input register (aligner)
 7    9,893   2,327      ``b_rot`` to a column input register (aligner)
@@ -259,7 +259,7 @@ N    cells   registers  latest path (gatesyn FLOW-046)
 12   13,957  3,524      ``q_first`` to a column accumulator
 ===  ======  =========  =========================================================
 
-Each met 888 ps by gatesyn's layout estimate. gatesyn joins the column input registers
+Each met 888 ps by the layout estimate of synthesis. Synthesis joins the column input registers
 that hold the same aligned byte (column c byte k and column c + 1 byte k - 1): the N = 8
 netlist has 184 flip-flops for them (16 + N - 1 bytes) instead of 16 N bytes. At N = 8 it
 also finds ``dx0 mod 8`` constant (0), and the aligner becomes a four-way word rotation.
@@ -279,26 +279,26 @@ match at dx = 0, and two low-contrast blocks of which one meets ``est_contrast_m
 exactly. Every vector word and address is compared with the model's, and the bench
 checks the handshakes listed in its header. Before the cases, a 2 x 1 frame with both
 windows waiting is cut off by a reset in the middle of its first block; the first case
-frame starts in the first cycle after that reset. Commands, from the repository root::
+frame starts in the first cycle after that reset. The bench runs in the four-state simulator from
+``tb/unit/sad_tb.f`` with top ``sad_tb`` and seed 5, at the default ``SAD_COLS`` and with
+``SAD_COLS`` set to 6, and in Verilator, from the repository root::
 
-    poppy sim -f tb/unit/sad_tb.f --top sad_tb --seed 5
-    poppy sim -f tb/unit/sad_tb.f --top sad_tb -G SAD_COLS=6 --seed 5
     verilator --binary --timing --top-module sad_tb -GSAD_COLS=8 -Mdir build/sad/vl8 -f tb/unit/sad_tb.f
     build/sad/vl8/Vsad_tb
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. The bench passed at N = 6, 7, 8, 9, 10
-and 12 in Verilator, at N = 6 and 8 in poppy, and in poppy on the netlists of the
+and 12 in Verilator, at N = 6 and 8 in the four-state simulator, and there on the netlists of the
 synthesis above at N = 6, 7, 8 and 12 (kit cell models, ``-nospecify``).
 
 The bench was run to fail once on each of these changes of the RTL (a copy in the build
-folder), with poppy at seed 3: tie rule ``<=`` in place of ``<`` (2 mismatches), contrast
+folder), in the four-state simulator at seed 3: tie rule ``<=`` in place of ``<`` (2 mismatches), contrast
 ``>`` in place of ``>=`` (1), no re-arming rule on ``blkx_row_ready`` (110), three
 unwritten vectors allowed in place of two (10, with the merge's overflow assertion), edge
 flag without dy = 64 (1), one sign left out of the accumulation (5), the window queue
 losing the new entry when a window arrives in the cycle a block takes one (38,172), at
 N = 8; the aligner without the dx0 mod 8 rotation at N = 6 (6). The last change passes
-at N = 8, where dx0 mod 8 is always 0. With registers starting at 0 (poppy
-``--x-initial 0``, under which the unchanged bench passes), the reset in mid-traffic was
+at N = 8, where dx0 mod 8 is always 0. With registers starting at 0 (a
+setting of the simulator, under which the unchanged bench passes), the reset in mid-traffic was
 seen to fail on each of: the window queue count without reset (2,249 mismatches), the
 count of unwritten vectors without reset (the frame-start assertion), and the read
 sequencer's active bit without reset (59,186).

@@ -1,4 +1,4 @@
-# Revelstoke-EIS flow library: the procedures that the layout steps share (laypnr Tcl and odb).
+# Revelstoke-EIS flow library: the procedures that the layout steps share (Tcl and odb).
 # Each step script sources flow/setup.tcl, then this file. Positions are in microns unless a name
 # ends in _dbu. Objects are always found by query (master, instance name, port name), never by index.
 
@@ -41,7 +41,7 @@ proc eis::env {name} {
     return $::env($name)
 }
 
-# Writes the stage's database (laypnr .odb) and a DEF of it (for openroad, pictures and sign-off).
+# Writes the stage's database (.odb) and a DEF of it (for openroad, pictures and sign-off).
 proc eis::save {odb def} {
     file mkdir [file dirname $odb]
     write_db $odb
@@ -355,7 +355,7 @@ proc eis::fill_taps {} {
 }
 
 # ------------------------------------------------------------------------------------------------
-# Scan swap (laypnr has no scan commands: an odb edit; the chains are stitched by flow/scan_stitch.tcl)
+# Scan swap (the place-and-route tool has no scan commands: an odb edit; the chains are stitched by flow/scan_stitch.tcl)
 # ------------------------------------------------------------------------------------------------
 
 # True if the instance is left out of the scan chains: the reset synchronisers and the first and
@@ -485,7 +485,7 @@ proc eis::pin_net {pin} {
 }
 
 # Clock arrival at a clock pin, in ps: {scene {min early max late}} for the rising edge of the
-# clock, read from report_arrival as signoff's at_mean_arrival reads it in laypnr.
+# clock, read from report_arrival as sign-off's at_mean_arrival reads it.
 proc eis::pin_clock_arrival {pin clock} {
     set head "($clock ^) r "
     set found {}

@@ -2,9 +2,9 @@
 // sequencer (eis_frame) and the two reset synchronisers wired as in eis_top.
 //
 // The bench is the APB master (apb_pclk, 10 ns) and plays the core units around u_frame
-// (core_clk, 0.888 ns, asynchronous to apb_pclk). Run from the repository root:
-//   poppy sim -f tb/unit/regs_tb.f --top regs_tb
-// or build with verilator --binary --timing from the same file list.
+// (core_clk, 0.888 ns, asynchronous to apb_pclk). Run from the repository root in the simulator
+// with the file list tb/unit/regs_tb.f and top regs_tb, or build with verilator --binary --timing
+// from the same file list.
 // It ends with BENCH PASS, or BENCH FAIL and $error.
 //
 // Monitors: every record equals the cfg_* of its take cycle; frm_take equals

@@ -3,7 +3,7 @@
 the stitched gate-level netlist in shift mode and compares it at scan_out (scan_flush_tb.sv).
 
 Steps, all in the output folder (nothing is written into the repository):
- 1. the netlist of the saved stage (laypnr, tests/scan_flush/write_netlist.tcl), optionally with one
+ 1. the netlist of the saved stage (place and route, tests/scan_flush/write_netlist.tcl), optionally with one
     chain broken on purpose (--break K:I joins SI of flop I of chain K to the SI net of flop I-1);
  2. cell models: the kit's combinational models (written for its RVT cells) copied under the
     names of the LVT and SLVT cells that the netlist uses; the sequential cells (DFFHQN, SDFH, ICG)
@@ -11,10 +11,13 @@ Steps, all in the output folder (nothing is written into the repository):
     buffers in zero-delay simulation cannot race the data; the SRAMs as empty shells (the chains
     do not pass through them);
  3. chains.svh with the chains' lengths from the stitch's chain list;
- 4. the bench in poppy, which exits 1 on a failed chain.
+ 4. the bench in the four-state simulator, which exits 1 on a failed chain.
 
-Every cell of the netlist must have a model, or the test fails. Exit 0 only if poppy ran, printed
-its closing line 'N passed, M failed' with M = 0 and N equal to the number of chains.
+Every cell of the netlist must have a model, or the test fails. Exit 0 only if the simulator ran,
+printed its closing line 'N passed, M failed' with M = 0 and N equal to the number of chains.
+The commands come from the environment: EIS_PNR (place and route, followed by the script) and
+EIS_SIM (the simulator, with {files}, {top}, {include} and {seed} filled in here), which make
+scan-flush sets from tools/tools.mk.
 
 Usage: run_flush.py --odb STAGE.odb --chains scan_chains.txt --out DIR [--break K:I] [--seed N]
 """

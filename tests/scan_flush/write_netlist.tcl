@@ -1,5 +1,5 @@
 # Revelstoke-EIS scan flush test: writes the Verilog netlist of a saved stage for the flush bench
-# (laypnr). Tap and fill cells, which have no logic, are left out.
+# (in place and route). Tap and fill cells, which have no logic, are left out.
 #
 # Inputs (environment): EIS_IN (.odb with stitched chains), EIS_NETLIST (file to write).
 # EIS_BREAK "K I" (optional, for the test of the test): the SI pin of flop I of chain K is joined to
