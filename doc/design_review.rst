@@ -3,11 +3,11 @@ Revelstoke-EIS: design review
 =====================================
 
 The architecture of the block was reviewed before design work began, against the Revelstoke-EIS
-Statement of Work and the architecture plan alone. Each review worked concrete cases through the
-plan (ordinary operation, prefix O; limits, errors and mode changes, prefix L; budgets, prefix B)
-and reported only faults it could show with a failing case. The plan was then fixed; the fixes
-are part of this specification (``specification.rst``, ``interface.rst``, ``units.rst``). Later
-changes to the architecture were reviewed the same way (section 2).
+Statement of Work and the first version of the specification alone. Each review worked concrete
+cases through the specification (ordinary operation, prefix O; limits, errors and mode changes,
+prefix L; budgets, prefix B) and reported only faults it could show with a failing case. The
+specification was then fixed; the fixes are part of it (``specification.rst``, ``interface.rst``,
+``units.rst``). Later changes to the architecture were reviewed the same way (section 2).
 
 The column *state* says what exists in the repository now. "Not yet written" means that the script,
 run or check named in the row does not exist yet; "not yet run" means that it exists and no result
@@ -30,8 +30,8 @@ Every bench run also carries two assertions that several rows rely on: the memor
 assertion (``addr mod 4096 + 32 (arlen + 1) <= 4096`` for every accepted AR) and the resampler's
 box assertion (no sample of a tile reads outside the source box fetched for that tile).
 
-1. Review of the architecture plan
-==================================
+1. Review of the first specification
+====================================
 
 Severity: *high*, the block fails its function or a port protocol in ordinary use; *medium*, it
 fails in a corner of use or a budget is exceeded; *low*, a margin is lost or a figure was counted
@@ -148,7 +148,7 @@ wrongly.
        at that edge the ISP, the NoC (AR and R) and the encoder each complete a transfer into
        logic that is in reset.
      - First fix: the four handshake outputs gated by the asynchronously asserted reset. The
-       later review of the plan (section 2, case 2) replaced it: the reset's assertion is also
+       later review of the specification (section 2, case 2) replaced it: the reset's assertion is also
        synchronised, and ``s_isp_tready``, ``m_axi_arvalid``, ``m_axi_rready`` and
        ``m_enc_tvalid`` are each the AND of their register and the inverse of the registered
        reset ``rst``. No handshake completes at an edge at which the logic behind the port is
@@ -295,11 +295,11 @@ block at N = 8 (6,240 at the chosen N = 12; specification, section 13.1), the wi
 the vector field widths and the block-queue gap. These are estimates of the review, not
 measurements.
 
-2. Review of later changes to the plan
-======================================
+2. Review of later changes to the specification
+===============================================
 
-The plan as a whole was reviewed again after the fixes of section 1. It found five more cases.
-Their fixes are part of ``units.rst`` (sections 2, 3, 5.3 and 6) and of this specification.
+The specification as a whole was reviewed again after the fixes of section 1. It found five more
+cases. Their fixes are part of ``units.rst`` (sections 2, 3, 5.3 and 6) and of this specification.
 
 .. list-table::
    :header-rows: 1

@@ -163,7 +163,7 @@ synthesis to bring the total nearest 50,000 cells: ``eis_top`` sets N = 12. At N
 synthesis whose netlist the recorded sign-off run read (``make synth``, RTL of 09:08 UTC on
 2026-12-21; section 13.3) gave 51,784 logic cells (all standard cells but buffers and ties) and 51,897
 standard cells (``runs/place/synth_cell_count.txt``; sign-off figures ``logic_cells`` and
-``synth_cells``). The cell estimates above are the plan's, at N = 8.
+``synth_cells``). The cell estimates above are estimates made before synthesis, at N = 8.
 
 3.2 Pipeline of one frame
 -------------------------
@@ -550,8 +550,8 @@ A rectangle of aspect 1.6:1 at 52% starting utilisation, cells and macros togeth
 area: about 7,500 um2 of standard cells (50,000 cells at synthesis) and 12,991 um2 of macros give
 a core of about 39,000 um2, about 250 x 156 um. The macros are a third of the core. The
 floorplan allows 15% more cell area than synthesis gives, for the cells the flow adds (hold,
-clock, repair); with that allowance the utilisation is about 55%. These figures are the plan's;
-the floorplan script sizes the outline from the synthesised netlist.
+clock, repair); with that allowance the utilisation is about 55%. These figures are estimates made
+before synthesis; the floorplan script sizes the outline from the synthesised netlist.
 
 9.2 Placement of macros and logic
 ---------------------------------
@@ -655,7 +655,7 @@ listed. Clock gates take ``scan_en`` on their test enable.
 13. Throughput and latency budgets
 ==================================
 
-The figures in sections 13.1 and 13.2 are budgets computed from the plan, not measurements,
+The figures in sections 13.1 and 13.2 are budgets computed from this specification, not measurements,
 except where a unit bench's measurement is named. The measured figures of the block come from
 the bench's FIGURE lines and from sign-off; section 13.3 names the run that made them, and
 ``runs/`` holds its excerpts.

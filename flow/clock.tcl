@@ -1,5 +1,5 @@
-# Revelstoke-EIS clock trees (place and route), on the placement with its scan chains (architecture plan,
-# section 5; design review B4). Then timing repair with the port budgets that follow the tree.
+# Revelstoke-EIS clock trees (place and route), on the placement with its scan chains (the
+# specification, section 10; design review B4). Then timing repair with the port budgets that follow the tree.
 #
 # core_clk enters at the southwest corner of the die, far from its sinks:
 #

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Revelstoke-EIS clock report: insertion delay and skew of the clock trees by sink group, at every
 corner, against the requirements' limits (insertion at most 350 ps to every flop and macro clock
-pin; skew at most 80 ps over all core_clk sinks) and the plan's lead of the SRAM clock pins over
-the registers' mean arrival (30 to 50 ps at SS; architecture plan, section 5).
+pin; skew at most 80 ps over all core_clk sinks) and the specification's lead of the SRAM clock
+pins over the registers' mean arrival (30 to 50 ps at SS; the specification, section 10).
 
 Input: one arrivals file per corner, written by flow/clock_arrivals.tcl, one line a clock sink:
 
@@ -32,7 +32,7 @@ SKEW_LIMIT_PS = 80.0
 LEAD_MIN_PS = 30.0
 LEAD_MAX_PS = 50.0
 CORNERS = ("SS", "TT", "FF")
-# Sink groups of core_clk and the number of clock pins each must have (architecture plan, 3.1);
+# Sink groups of core_clk and the number of clock pins each must have (the specification, 4.1);
 # the flops' count is only required to be above zero.
 CORE_GROUPS = {"flops": None, "fakeram_256x64": 16, "fakeram_256x128": 1, "fakeram7_256x32": 1}
 OTHER_CLOCKS = {"apb_pclk": {"flops": None}}

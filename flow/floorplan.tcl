@@ -1,5 +1,5 @@
 # Revelstoke-EIS floorplan (place and route): outline, macros, pins, taps and blockages, from the data flow
-# (architecture plan, section 4, with design review finding B1 applied).
+# (the specification, section 9, with design review finding B1 applied).
 #
 #  north: m_axi_* pins over the AXI master
 #  +------+----+--------------------------+-----------+--------------------------+
@@ -168,7 +168,7 @@ foreach ch $channels {
 }
 
 # ------------------------------------------------------------------------------------------------
-# Pins by interface edge (requirements, targets; architecture plan, section 1).
+# Pins by interface edge (requirements, targets; the specification, section 9.2).
 # ------------------------------------------------------------------------------------------------
 lassign [eis::die_box] dx0 dy0 dx1 dy1
 

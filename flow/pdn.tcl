@@ -1,4 +1,4 @@
-# Revelstoke-EIS power grid (pdngen), on the floorplan (architecture plan, section 5; design
+# Revelstoke-EIS power grid (pdngen), on the floorplan (the specification, section 11; design
 # review B3).
 #
 #   M1, M2  rails along the cell rows (VDD and VSS alternate)

@@ -1,5 +1,5 @@
 # Revelstoke-EIS scan swap (odb edits), after the floorplan and power grid, before placement,
-# so that placed timing includes the scan flops (architecture plan, section 5). Each DFFHQN becomes
+# so that placed timing includes the scan flops (the specification, section 12). Each DFFHQN becomes
 # its SDFH twin (ASAP7 scan flops have QN only); the synchronisers stay plain and are listed. The
 # chains are stitched by location after global placement (flow/place.tcl).
 #

@@ -1,5 +1,5 @@
 # Revelstoke-EIS scan chains, stitched by location after the first global placement (odb edits;
-# the place-and-route tool has no scan commands). Architecture plan, section 5: one clock domain a chain,
+# the place-and-route tool has no scan commands). The specification, section 12: one clock domain a chain,
 # chains 0 to 7 on core_clk and chain 8 on apb_pclk; the reset synchronisers stay out of the chains
 # and are listed; clock gates take scan_en on their test enable (in the RTL).
 #

@@ -330,6 +330,6 @@ every phase), counter saturation, and tag wrap-around.
 Synthesis of ``eis_regs`` alone, each register kept at its own polarity, with the LVT slow-corner
 libraries, periods of 0.888 ns and 10 ns: 5,935 cells, 1,766 of them registers, 1,810 inverters
 on the flops' QN outputs; with clock gates inferred (``ICGx1_ASAP7_75t_L``), 4,935 cells. The same for
-``eis_frame``: 1,835 cells, 563 registers. Against the plan (3,500 and 1,000 cells): the shadow
+``eis_frame``: 1,835 cells, 563 registers. Against the estimates of section 3.1 (3,500 and 1,000 cells): the shadow
 set, the core's committed set and the record are 437 bits each, and the snapshot and the held
 estimate 306 and 191 bits; every such bit costs a flop, its load multiplexer and an inverter.

@@ -14,8 +14,8 @@ Three units sit between the block's input ports and the SAD array:
 
 Their signals are those of the unit interfaces, sections 2 to 5; this section gives their
 behaviour, pipelines and cycle counts, and lists at its end what they add to or narrow in the
-unit interfaces. The sources are the architecture plan, sections 1, 2, 3.1, 3.2 and 3.6, and the
-design review, findings O1, O4, L1 and L3.
+unit interfaces. The sources are sections 2, 3, 4 and 8 of this specification and the design
+review, findings O1, O4, L1 and L3.
 
 Block extractor
 ~~~~~~~~~~~~~~~
@@ -293,7 +293,7 @@ AXI read master ports
 ``p_req_addr[39:0]``, ``p_req_len[7:0]``, ``p_req_tag[15:0]``, ``p_rsp_valid``,
 ``p_rsp_ready``, ``p_rsp_data[255:0]``, ``p_rsp_tag[15:0]``, ``p_rsp_beat[7:0]``,
 ``p_rsp_last``, ``p_rsp_err``, ``p_busy``; the ``m_axi_ar*`` and ``m_axi_r*`` ports of the
-architecture plan, section 1; ``axi_stray``, ``axi_err``.
+interface specification, section 2.1; ``axi_stray``, ``axi_err``.
 
 Additions to and narrowings of the unit interfaces
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

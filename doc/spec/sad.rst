@@ -263,7 +263,7 @@ Each met 888 ps by the layout estimate of synthesis. Synthesis joins the column 
 that hold the same aligned byte (column c byte k and column c + 1 byte k - 1): the N = 8
 netlist has 184 flip-flops for them (16 + N - 1 bytes) instead of 16 N bytes. At N = 8 it
 also finds ``dx0 mod 8`` constant (0), and the aligner becomes a four-way word rotation.
-The planned budget is 18,000 cells at N = 8.
+The estimate of section 3.1 is 18,000 cells at N = 8.
 
 Unit bench
 ~~~~~~~~~~

@@ -66,7 +66,7 @@ proc eis::read_libs {corner} {
     foreach f $::eis_macro_libs { read_liberty $f }
 }
 
-# Wire values: the platform's layer values; clock wires on M5 (architecture plan, section 5).
+# Wire values: the platform's layer values; clock wires on M5 (the specification, section 10).
 proc eis::set_wire_values {} {
     source $::eis_platform/setRC.tcl
     set_wire_rc -clock -layer M5

@@ -1,6 +1,6 @@
 // Revelstoke-EIS scan chain flush test, on the stitched gate-level netlist of eis_top.
 //
-// Shift mode (architecture plan, section 1): scan_en = 1 and both clock pins pulse together at
+// Shift mode (the specification, section 12): scan_en = 1 and both clock pins pulse together at
 // 100 MHz. Each chain k takes a pseudo-random bit sequence at scan_in[k], one bit an edge; after
 // edge e, scan_out[k] must show the bit that entered L_k edges earlier, inverted L_k times, since
 // every ASAP7 scan flop passes the chain on from its QN:

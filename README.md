@@ -104,7 +104,8 @@ early sign-off of that placement in both modes, [early_signoff.txt](runs/place/e
   the workload run covers a full row of 60 tiles. No run checks a tag wrap-around, counter
   saturation other than STRAY_COUNT, or a skip in the same cycle as the active frame's last beat.
 - A frame shorter than its grid leaves the search waiting until a core reset.
-- u_regs (5,935 cells) and u_frame (1,835) are over the plan's estimates (3,500 and 1,000).
+- u_regs (5,935 cells) and u_frame (1,835) are over the specification's estimates (section 3.1:
+  3,500 and 1,000).
 
 ## Test command
 
