@@ -1,22 +1,4 @@
-// eis_axi: AXI4 read master of Revelstoke-EIS.
-//
-// Two requesters, the window fetch (wf) and the source fetch (rf), share one AXI4 read port
-// (256-bit R channel, 40-bit addresses). Requests are granted round-robin when both are
-// valid. Each accepted request takes a free entry of a 32-entry outstanding table; the entry
-// index is the ARID. R beats are routed by RID to the owner of the entry with the owner's tag
-// and the beat index within the burst; the entry is freed by the beat that carries RLAST. The
-// table keeps tag bits 13:0 (both requesters use at most 14 bits) and returns bits 15:14 as 0.
-// A beat whose RID has no valid entry (after a core reset), or is the ID of the AR not yet
-// accepted by the interconnect, is accepted, discarded and reported by a one-cycle axi_stray
-// pulse. A beat with RRESP not OKAY still goes to its owner, with
-// p_rsp_err set, and gives a one-cycle axi_err pulse.
-//
-// Pipeline: AR fields are held in output registers until ARREADY (one request at most every
-// two cycles). R beats are captured in one input register; m_axi_rready is high only while
-// that register is empty, so the R channel takes at most one beat every two cycles. The register
-// loads only while rready is high, which is never in the cycle of a hand-shake with a requester;
-// so p_rsp_data holds a delivered beat in the cycle of its hand-shake and in the cycle after it
-// (the window fetch uses that second cycle). Bursts are at most 8 beats (p_req_len <= 7).
+// AXI read master: the window fetch's and the source fetch's reads on the block's AXI4 read port.
 module eis_axi (
     input  wire         clk,
     input  wire         rst,

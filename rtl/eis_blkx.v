@@ -1,19 +1,4 @@
-// eis_blkx: block extractor of Revelstoke-EIS.
-//
-// Takes the quarter-scale luma stream from the ISP scaler (64 bits, 8 pixels a beat, tlast at
-// the end of each line, tuser on the first beat of a frame) and writes the 16 block rows of
-// each block of the current grid row into the block queue: block c of grid row rg spans
-// x = grid_x0 + c grid_px .. +15 and lines grid_y0 + rg grid_py .. +15; its row b goes to
-// address 16 c + b as one 128-bit word {second beat, first beat} (grid_x0 and grid_px are
-// multiples of 8, so a block row is two whole beats). Lines outside the grid are dropped.
-//
-// Pipeline: the stream is registered at the port (stage 1); the tuser beat in stage 1 gives
-// blkx_sof, and frm_take is sampled in that cycle (1: capture the frame, 0: accept and discard
-// it). The grid fields are latched from cfg_* in the same cycle. Queue writes leave from
-// registers (stage 2). After the last line of a grid row the queue is busy until sad_row_done;
-// blkx_row_ready is high from the cycle after the row's last write until sad_row_done. On the
-// first line of the next captured grid row, s_isp_tready falls while the queue is busy; at most
-// two beats of that line are taken before it falls, and they lie left of grid_x0 (>= 32).
+// Block extractor: unpacks the ISP stream into the 16-pixel block rows of the block queue.
 module eis_blkx (
     input  wire         clk,
     input  wire         rst,

@@ -1,6 +1,4 @@
-// Integrated clock gate: gclk follows clk in cycles where en (or test_en) was high before the
-// rising edge. The enable is latched while clk is low inside the kit cell ICGx1_ASAP7_75t_L.
-// test_en is tied to scan_en so that every gated register shifts in scan mode.
+// Clock gate: the kit's integrated clock gate cell, with scan_en as its test enable.
 module eis_clk_gate (
   input  wire clk,
   input  wire en,

@@ -1,7 +1,4 @@
-// Path estimator (u_est). Accumulates the normal-equation sums as vectors are written,
-// and after the frame's last vector fits the affine motion, drops outlier blocks in one
-// pass over the vector table, refits, filters the camera path and clamps the correction.
-// Specification: doc/spec/est.rst.
+// Path estimator: fits the affine motion, filters the camera path and clamps the correction.
 module eis_est (
     input  wire        clk,
     input  wire        rst,

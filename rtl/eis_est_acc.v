@@ -1,6 +1,4 @@
 // Normal-equation sums of the path estimator.
-// Two stages: grid coordinates and signs, then products and accumulation. One vector a cycle.
-// in_sub = 1 subtracts the vector (refit drop), 0 adds it (vector write).
 module eis_est_acc (
     input  wire               clk,
     input  wire               rst,

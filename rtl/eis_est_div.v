@@ -1,9 +1,4 @@
 // Iterative divider of the path estimator: one quotient bit a cycle.
-// q = sign(num) * floor(|num| * 2^sh / den), 26 magnitude bits. When the quotient does
-// not fit (|num| * 2^sh >= den * 2^26, den = 0 included) q = 0 and ovf is set.
-// q and ovf hold from the end of a division to the next start.
-// The start cycle takes |num| shifted by sh into the partial remainder and the low bits; one
-// cycle compares the remainder with the divisor (overflow); 26 cycles give the quotient bits.
 module eis_est_div (
     input  wire               clk,
     input  wire               rst,

@@ -1,11 +1,4 @@
 // Pipelined multiplier and accumulator of the path estimator.
-// acc = acc (+/-) ((x * y) >>> sh), or acc = (x * y) >>> sh; x signed 32 bits, y signed 18 bits,
-// sh one of 0, 1, 5 and 16, carried down the pipeline as a 2-bit code.
-// The operands come from the sequencer's operand registers, which hold in the issue cycle and
-// the cycle after it (a product is issued at most every second cycle). One 32 x 10 array
-// serves both halves of y: stage 1 takes x times the low 9 bits of y in the issue cycle and x
-// times the high 9 bits in the next; stage 2 adds them into the 50-bit product; stage 3 is the
-// 44-bit accumulator. A product reaches the accumulator four cycles after its issue cycle.
 module eis_est_mul (
     input  wire               clk,
     input  wire               rst,

@@ -1,11 +1,4 @@
-// Residual pass of the path estimator: reads the vector table once, one entry a cycle,
-// row by row, and sends every used block whose residual or minimum SAD is too large
-// to the sums as a subtraction.
-// The fitted displacement (Q.20 quarter-scale pixels) at grid column c, row r is stepped
-// from the start value loaded before the pass: pred = base + 2c * step_c + 2r * step_r.
-// Rows are read alternately left to right and right to left.
-// The prediction steps in the cycle in which the entry's word arrives (two cycles after
-// its address), so the address counter runs two entries ahead of it.
+// Residual pass of the path estimator: drops the outlier blocks from the sums.
 module eis_est_pass (
     input  wire               clk,
     input  wire               rst,

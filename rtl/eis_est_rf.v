@@ -1,6 +1,4 @@
-// Register file of the path estimator: 20 words of 32 bits, one read port, one write port.
-// Words 0 to 7 hold the state kept across frames (corrections and filter variances); words
-// 8 to 19 are temporaries. A core reset clears every word.
+// Register file of the path estimator: 20 words of 32 bits.
 module eis_est_rf (
     input  wire        clk,
     input  wire        rst,

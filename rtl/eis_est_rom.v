@@ -1,7 +1,4 @@
-// Sequencer ROM of the path estimator: the program of one estimate (specification section
-// 14.3.10). Word: op[34:30], dst[29:25], source a[24:19], source b[18:13], shift or
-// flag[12:8], branch target[7:0]. Register words r0 to r19; K* are constants, S_* the sums,
-// F_* the record fields; OUTF, PBX and PBY are the F register and the pass start values.
+// Sequencer ROM of the path estimator: the program of one estimate.
 module eis_est_rom (
     input  wire [7:0]  pc,
     output reg  [34:0] ins

@@ -1,9 +1,4 @@
-// Sequencer of the path estimator: program counter, operand selection, arithmetic unit,
-// flags, and the issue of products, divisions and the residual pass.
-// Each instruction takes a read cycle (operands into registers), a second read cycle when
-// source b is a register, and an execute cycle; an instruction that needs the multiplier
-// pipeline empty, the divider idle or the residual pass finished stays in its execute cycle
-// until it is.
+// Sequencer of the path estimator: runs the program of the ROM.
 module eis_est_seq (
     input  wire               clk,
     input  wire               rst,

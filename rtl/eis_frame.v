@@ -1,20 +1,4 @@
-// Frame sequencer.
-// - Frame acceptance: frm_take answers blkx_sof in the same cycle; a frame is taken only while
-//   the committed configuration is valid, enabled and not stopped.
-// - Next-frame record: rec_* is loaded from cfg_* at the edge that ends the blkx_sof cycle of a
-//   taken frame. A taken frame waits until the previous frame's search has ended.
-// - frm_start: a function of registers only; it is high in the single cycle in which a record
-//   waits and no search is running. rec_* and frm_tag hold the started frame in that cycle.
-//   A record taken in the frm_start cycle replaces rec_* only at the edge that ends it.
-// - A waiting record that a newer frame replaces is never started: it gets no tag and is
-//   counted as a skipped search.
-// - Frame tags count the frames started since the core reset, starting at 0.
-// - est_latency counts from sad_frame_done to the load of the resampler's pending slot, the
-//   edge that ends the est_done cycle.
-// - Events for the interrupt causes are registered pulses: bit 0 frame done, 1 skip (warp or
-//   search), 2 AXI error response, 3 estimate done, 4 release, 5 stray R beat.
-// The record registers rec_* carry no reset: they are read only at frm_start, which follows a
-// load of them.
+// Frame sequencer: frame acceptance, settings records, frame starts and tags, event counts.
 module eis_frame (
   input  wire        clk,
   input  wire        rst,

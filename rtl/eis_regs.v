@@ -1,40 +1,4 @@
 // APB registers and the crossings between apb_pclk and core_clk.
-//
-// APB side (pclk, prst):
-// - APB3 slave with no wait states outside reset; apb_pready is low while prst is high and in
-//   the cycle after (prst_q), in which the shadow registers take their defaults. busy_q, the
-//   APB reset level for the core, falls three cycles after prst.
-// - Read data and the address decode are registered while the transfer waits for its access
-//   phase, so that prdata comes from a register.
-// - Configuration is written into the shadow registers. CTRL.COMMIT, or a request of the core
-//   (cfg_need) while SHADOW_VALID is set, starts a hand-over: xreq rises and stays high until
-//   xack is seen, and the shadow is held (configuration writes fail with pslverr) until xack
-//   is seen low again (COMMIT_PENDING).
-// - Status crosses as a four-phase snapshot: the core loads snap_c and raises s_req; the APB
-//   side copies snap_c into the status registers on the rising edge of the synchronised
-//   request and acknowledges by following it.
-// - Interrupt causes arrive as four-phase levels c_req; each rising edge of a synchronised
-//   level sets its IRQ_STATUS bit, and c_ack follows the level. After prst the edge logic
-//   loads once without setting a cause (armed).
-//
-// Core side (clk, rst):
-// - cfg_* load from the shadow in one cycle when the synchronised xreq is high, xack is low and
-//   the APB side is not in reset; that load sets cfg_valid and xack. cfg_valid is cleared by
-//   rst and while the synchronised APB reset level is high. cfg_need asks for the shadow set
-//   while cfg_valid is clear; it is low during rst, so that no hand-over starts toward a core
-//   that is in reset.
-// - Each cause is a sticky level set by its event; the synchronised acknowledge clears it, and
-//   events during the acknowledge wait in c_pend until the acknowledge falls.
-// - The snapshot request follows the inverse of its synchronised acknowledge; snap_c loads at
-//   the edge at which s_req rises. s_req and snap_c are not reset by rst, so that a core reset
-//   never changes snap_c while the APB side may be sampling it; s_req is held low, and snap_c
-//   unchanged, while the synchronised APB reset level is high.
-//
-// Crossings (each through eis_sync, two flops a bit):
-//   APB to core: xreq, ctrl_stop, busy_q (APB reset level), c_ack[5:0], s_ack; qualified
-//   data: shadow to cfg_*.
-//   Core to APB: xack, cfg_need, cfg_valid, frm_idle, c_req[5:0], s_req; qualified data:
-//   snap_c.
 module eis_regs (
   // APB
   input  wire        pclk,

@@ -1,6 +1,4 @@
-// Reset synchroniser: two flops in series on the domain clock. rst_out is high while the
-// second flop holds 0. Assertion and release both take two edges of clk, so every register
-// reset by rst_out, and every output gated by it, changes only at an edge of clk.
+// Reset synchroniser: two flops in series on the domain clock.
 module eis_reset_sync (
   input  wire clk,
   input  wire rst_in_n,

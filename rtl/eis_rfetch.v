@@ -1,7 +1,4 @@
-// Source fetch (u_rfetch). Turns each tile box that the resampler hands over into AXI reads on
-// the rf_* requester port of the AXI master (rows split at 4 KB boundaries, 32-byte beats) and
-// writes the returned beats into the cache set being filled, through the resampler's bank
-// ports. Latches the frame's source bases and strides at rsmp_frame_start.
+// Source fetch: reads each tile's source box over AXI into the cache set being filled.
 module eis_rfetch (
   input  wire         clk,
   input  wire         rst,

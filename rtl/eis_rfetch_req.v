@@ -1,15 +1,4 @@
-// Source fetch request sequencer. For each tile box from the resampler it issues the AXI reads
-// of the luma box, then of the chroma box, one request a row (BL or BC beats), split in two at a
-// 4 KB boundary. A row's start address is y0 x stride + base + x bytes: y0 x stride is formed in
-// row_addr by a serial shift-and-add (13 cycles a plane), base and x bytes are added in two more
-// cycles, then each row adds the stride. The request fields follow from row_addr, the row and
-// whether the second part of a split row is due. The request tag carries what the write side
-// needs: plane, row parity, set, the row's first word in its banks and the beat offset of the
-// request within the row:
-//   tag[13] plane (0 luma, 1 chroma), tag[12] row parity, tag[11] set, tag[10:3] row word,
-//   tag[2:0] beat offset; tag[15:14] are 0.
-// The box is done when every request is issued and every beat written (outstanding count 0).
-// The resampler holds the box fields and box_set unchanged from box_valid until box_done.
+// Request sequencer of the source fetch: the AXI reads of a tile's luma and chroma boxes.
 module eis_rfetch_req (
   input  wire        clk,
   input  wire        rst,

@@ -1,10 +1,4 @@
-// Source fetch write side. Writes each R beat (32 bytes of one box row) into the cache in two
-// cycles while the beat is offered: bytes 0-15 in the first cycle, bytes 16-31 in the second,
-// in which the beat is accepted (rsp_ready is high every second cycle of a beat). Each half goes
-// to the two banks of the row's parity: the even columns (luma pixels, or chroma Cb/Cr pairs) to
-// column parity 0, the odd ones to column parity 1, as one word each, at word = row word +
-// 2 x beat in the row + half (unit interfaces section 7). The AXI master holds a beat's data and
-// tag while it waits for rsp_ready.
+// Write side of the source fetch: writes the returned beats into the cache banks.
 module eis_rfetch_wr (
   input  wire         clk,
   input  wire         rst,

@@ -1,8 +1,4 @@
-// Resampler (u_rsmp). Holds the pending parameter slot and the active set, walks the output
-// tiles of a frame, hands each tile's source box to the source fetch (u_rfetch) for the idle
-// cache set while the active set is read, interpolates one sample a cycle on a hit and sends
-// 64 x 16 luma plus 64 x 8 interleaved CbCr a tile on the encoder stream. Drives all eight
-// cache-bank ports. Its specification is the resampler section of the specification.
+// Resampler: warps the source frame into the output tiles of the encoder stream.
 module eis_rsmp (
   input  wire         clk,
   input  wire         rst,

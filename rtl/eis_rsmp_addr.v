@@ -1,13 +1,4 @@
-// Resampler address pipeline: turns a sample's box-relative integer position (rx, ry) into the
-// four bank addresses of its 2 x 2 neighbourhood (unit interfaces section 7) and the element
-// each bank supplies. Two register stages: (b) the row words of both row parities and the
-// column words, (c) the four bank addresses, which drive the cache banks.
-//   bank 2 py + px holds row parity py and column (luma pixel, chroma pair) parity px;
-//   the column of parity px is rx + rx[0] for px = 0 and rx | 1 for px = 1 (rows alike);
-//   word = base + (row >> 1) 2 W + (col >> 4) for luma (W = beats a row, base 0),
-//   word = CB + (row >> 1) 2 W + (col >> 3) for chroma (W = chroma beats a row);
-//   element: luma byte (col >> 1) & 7, chroma byte 2 ((col >> 1) & 3) + (Cr).
-// Per cache set it keeps the box geometry, taken when the box is handed to the source fetch.
+// Address pipeline of the resampler: the bank addresses of each sample's 2 x 2 neighbourhood.
 module eis_rsmp_addr (
   input  wire        clk,
   input  wire        rst,

@@ -1,6 +1,4 @@
-// Resampler cache-bank ports. Drives the eight banks of the source cache (index 4 set + bank,
-// set A = 0, B = 1): the source fetch's writes go to the set being filled, the address
-// pipeline's reads to the set being read, in the same cycle. ce is driven only on an access.
+// Cache-bank ports of the resampler: the source fetch's writes and the reads of the eight banks.
 module eis_rsmp_bank (
   input  wire         clk,
   input  wire         rst,

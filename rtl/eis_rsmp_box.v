@@ -1,31 +1,4 @@
-// Resampler box unit: walks the tiles of a frame (row of tiles by row of tiles) with the frame's
-// warp, computes each tile's source boxes for luma and chroma, hands the box to the source fetch
-// when the tile's cache set is free, and loads the tile's start positions into the stepper.
-//
-// One 37-bit adder, sequenced; every value is a Q.22 integer. Registers: the luma origin of
-// the current tile (ox, oy) and of the current row of tiles (lrx, lry), the chroma constants
-// kx = (A + B - 2^22) >>> 2 and ky = (D + E - 2^22) >>> 2, one partial sum v, and the bounds.
-// The chroma origin of a tile is (ox >>> 1) + kx, (oy >>> 1) + ky: ox is the luma sum at an
-// even column and row (multiples of 64 and 16), so this equals A u + B v + Cc exactly.
-//
-//   P_INIT   frame start: kx, ky
-//   P_BND    for each axis (x, y: luma; u, v: chroma) and bound (lo, hi), five steps:
-//            v = base; v += [c] (C << nc); v -= [c] C; v += [r] (R << nr); bound = v - [r] R
-//            where base is ox, oy, (ox >>> 1) + kx or (oy >>> 1) + ky; C, R are the column and
-//            row steps (A, B for x and u; D, E for y and v); nc = 6, nr = 4 for luma (63 C,
-//            15 R: the far tile corner), nc = 5, nr = 3 for chroma (31 C, 7 R); [c] is C < 0
-//            for the lower bound and C > 0 for the upper one ([r] alike): so the bounds are the
-//            floors of the smallest and largest of the four tile corners.
-//            Each axis's box fields are registered in the first step of the next axis.
-//   P_FLD    the last axis's fields; then the chroma region base CB
-//   P_ISSUE  wait until the tile's set is free: box_valid
-//   P_WAITC  wait until the stepper has left the luma rows of its current tile (chroma_free)
-//   P_RELL   load the luma start position relative to the box, O - (x0, y0) << 22
-//   P_HOLD   offer the tile; the stepper takes it once its box is filled
-//   P_RELC   load the chroma start position relative to the chroma box
-//   P_ADV    advance the origin: next tile (+64 A, +64 D) or next row of tiles (+16 B, +16 E)
-// The box fields stay unchanged from box_valid until the stepper takes the tile, which is after
-// the source fetch has reported the box complete.
+// Box unit of the resampler: walks the tiles of a frame and computes their source boxes.
 module eis_rsmp_box (
   input  wire        clk,
   input  wire        rst,

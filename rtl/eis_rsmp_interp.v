@@ -1,14 +1,4 @@
-// Resampler interpolator. The cycle after a bank access, the read words of the set being read
-// are selected (set select), each bank's element is taken (byte select) and the four bytes are
-// put in neighbourhood order (2 x 2 swap by the parities of rx and ry) into the input register.
-// Then, one register stage each:
-//   m0 = wx (p10 - p00), m1 = wx (p11 - p01)
-//   h0 = 64 p00 + m0, h1 = 64 p01 + m1
-//   dv = h1 - h0
-//   pv = wy dv
-//   out = (64 h0 + pv + 2048) >> 12
-// h0, h1 lie in 0 .. 16320 and the final sum in 0 .. 2^20 - 1, so products and sums are kept
-// modulo 2^14 (m, h) and 2^20 (pv, the sum): the bits kept are exact.
+// Interpolator of the resampler: bilinear interpolation of one sample a cycle.
 module eis_rsmp_interp (
   input  wire         clk,
   input  wire         rst,

@@ -1,8 +1,4 @@
-// Resampler output buffer and tile packer. Eight samples make a beat (sample k of the beat in
-// bits 8k+7:8k), written byte by byte into the buffer entry at the write pointer; a full beat
-// waits in the three-entry buffer for the encoder stream. m_enc_tlast marks
-// the last beat of a tile, m_enc_tuser the first beat of a frame. frame_done pulses in the cycle
-// after the frame's last beat is accepted. m_enc_tvalid is the AND of its register and ~rst.
+// Output buffer and tile packer of the resampler: samples into beats of the encoder stream.
 module eis_rsmp_out (
   input  wire        clk,
   input  wire        rst,

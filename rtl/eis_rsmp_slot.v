@@ -1,12 +1,4 @@
-// Resampler parameter slots: the pending slot (one estimate, tagged with its frame) and the
-// active set of the frame being warped.
-// - est_done loads the pending slot one cycle later. If the slot is full and is not being taken
-//   in the same cycle, the older estimate is dropped: skip pulses and its tag is released.
-// - take (rsmp_frame_start) moves the pending slot into the active set while no frame is active.
-//   It is a function of registers and rst only; the pending record (pend_*) is valid in that
-//   cycle.
-// - frame_done (last beat of the frame accepted) ends the active frame and releases its tag.
-// - A release that meets a skip release in the same cycle waits one cycle in rel_hold.
+// Parameter slots of the resampler: the pending estimate and the active set.
 module eis_rsmp_slot (
   input  wire        clk,
   input  wire        rst,

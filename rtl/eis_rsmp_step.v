@@ -1,14 +1,4 @@
-// Resampler stepper: issues one sample a cycle of the tile in hand, in output order (16 luma
-// rows of 64, then 8 chroma rows of 64 bytes, Cb and Cr of a pair at the pair's position).
-// Positions are box-relative Q10.22 values, stepped by exact additions of A, D along a row and
-// B, E from row to row, so each equals the direct sum of the warp less the box origin. The box
-// unit loads the start positions: the luma one (row_lx, row_ly) once the stepper has left the
-// luma rows of its current tile (chroma_free), the chroma one (row_cx, row_cy) after the tile
-// is taken; the row registers then step from row to row.
-// A sample is issued only while the output buffer has room for it (credits: one per sample,
-// eight back for each beat that leaves). Also keeps, per cache set, whether it holds a filled
-// box (filled) and whether it may not be written (set_busy: from the box's hand-over to the
-// source fetch until the last read of its tile).
+// Stepper of the resampler: issues the samples of a tile, one a cycle.
 module eis_rsmp_step (
   input  wire        clk,
   input  wire        rst,

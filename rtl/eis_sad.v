@@ -1,22 +1,4 @@
-// eis_sad: SAD array (instance u_sad).
-//
-// Searches each block of the frame's grid over the 65 x 65 candidates of its
-// 80 x 80 reference window and writes one vector word a block to the vector
-// table.  SAD_COLS (N) candidate columns work on N horizontal offsets at once;
-// a block takes 65 x ceil(65 / N) x 16 read cycles (9,360 at N = 8).
-//
-// Pipeline, one reference row a cycle:
-//   seq     step counters (eis_sad_seq)
-//   A       bank and block-queue addresses on the macro pins
-//   B       macro read data -> set select and aligner (eis_sad_align) -> column
-//           input registers; block-queue data -> current-row register
-//   C1..C3  column stages (eis_sad_col): difference, carry-save tree,
-//           carry-save accumulation
-//   merge   one candidate a cycle (eis_sad_merge), then the vector write
-//
-// The unit drives the ports of the eight window banks: the window fetch's writes
-// (wf_wr_*) go to the set being filled in the cycle they arrive, the array's reads
-// to the set being searched.  Each bank's ce is high only on an access.
+// SAD array: searches each block's reference window and writes its vector to the vector table.
 module eis_sad #(
     parameter SAD_COLS = 8
 ) (

@@ -1,11 +1,4 @@
-// eis_sad_align: set select and byte aligner of the SAD array (combinational).
-//
-// The four banks of the searched set deliver 32 contiguous window bytes from an
-// 8-byte boundary; bank b's word is bytes 8b..8b+7 of the 32-byte concatenation
-// {rd3, rd2, rd1, rd0}.  Output byte p is concatenation byte (rot + p) mod 32,
-// p = 0 .. 16 + SAD_COLS - 2, where rot = 8 (base mod 4) + dx0 mod 8 puts window
-// byte dx0 at p = 0.  This lies on the one-cycle path from the macro clock to the
-// column input registers: a two-input set select and a five-level rotator.
+// Set select and byte aligner of the SAD array.
 module eis_sad_align #(
     parameter SAD_COLS = 8
 ) (

@@ -1,17 +1,4 @@
-// eis_sad_col: one candidate column of the SAD array.
-//
-// Registers its 16 reference bytes, then three pipeline stages:
-//   1. difference d = ref - cur for each byte (9 bits); keeps x = d[7:0] xor the
-//      sign and the sign s, so that |d| = x + s;
-//   2. carry-save tree: the 16 values x and 14 of the signs reduced by six levels
-//      of full adders (3:2) to two words whose sum is the row's SAD; each sign
-//      enters at bit 0 of a carry word, which is free after the shift;
-//   3. carry-save accumulation of 16 rows: two levels of full adders take the
-//      two accumulator words, the two row words and the last two signs.
-// No stage has a carry chain.  The column SAD (at most 65,280) is
-// sad_s + sad_c modulo 2^16; the merge adds the two words.  Every word of the
-// tree is at most the row's SAD (at most 4,080), so 12 bits hold it exactly.
-// acc_en and acc_first are the tags of the row words in stage 3.
+// One candidate column of the SAD array.
 module eis_sad_col (
     input  wire         clk,
     input  wire [127:0] ref_row,

@@ -1,15 +1,4 @@
-// eis_sad_merge: best-match merge and vector output of the SAD array.
-//
-// When a group's SADs are complete (load), the N column sums (carry-save pairs)
-// are copied into a shift register and taken one a cycle, column 0 (smallest
-// dx) first, so the candidates are compared in the order (dy, dx).  The scan
-// stage adds each pair (sad_s + sad_c) into the candidate register; the
-// compare stage updates the block result.  A candidate with dx > 64 is
-// skipped.  The first candidate of a block sets the best and the largest SAD;
-// later ones replace the best only with a strictly smaller SAD and the largest
-// only with a strictly larger one.  After the last group of the block
-// (blk_fin) the result moves to the final register (f_*) and then to the
-// output register (o_*), which writes the vector table while est_busy is low.
+// Best-match merge and vector output of the SAD array.
 module eis_sad_merge #(
     parameter SAD_COLS = 8
 ) (

@@ -1,17 +1,4 @@
-// eis_sad_seq: read sequencer of the SAD array.
-//
-// Steps through one block search: for dy = 0..64, for groups dx0 = 0, N, 2N, ...
-// (the last group is partial), for reference rows j = 0..15, one step a cycle,
-// 65 x ceil(65/N) x 16 steps a block.  Each step registers the access stage
-// (a_*): the four window-bank addresses of the 32 bytes that hold row dy + j from
-// byte 8 (dx0 div 8), the byte rotation of the aligner, the block-queue address
-// and the tags of the step.  can_start is high while idle and one step before
-// the last; a start given then (one cycle after the decision) takes effect in
-// the cycle of the last step, so blocks follow each other without a gap.
-//
-// Window word i = 10 r + w (row r, 8-byte word w) is in bank i mod 4 at address
-// i div 4.  With base = 10 (dy + j) + dx0 div 8, bank b holds word
-// base + ((b - base) mod 4): address base div 4, plus 1 when b < base mod 4.
+// Read sequencer of the SAD array.
 module eis_sad_seq #(
     parameter SAD_COLS = 8
 ) (

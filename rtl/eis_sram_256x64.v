@@ -1,5 +1,4 @@
 // Single-port 256 x 64 SRAM wrapper around the kit macro fakeram_256x64.
-// rd is valid in the cycle after an access with ce = 1 and we = 0; ce is driven only on an access.
 module eis_sram_256x64 (
   input  wire        clk,
   input  wire        ce,

@@ -1,7 +1,4 @@
-// Two-flop synchroniser: each of the W bits is synchronised on its own to the clock clk.
-// Only a level that holds for at least two cycles of clk, such as the request or acknowledge
-// of a four-phase handshake, may pass through it; a bus whose bits must arrive together
-// crosses as qualified data instead. The flops carry no reset: q follows d two edges later.
+// Two-flop synchroniser: each bit synchronised on its own to clk.
 module eis_sync #(
   parameter W = 1
 ) (

@@ -1,15 +1,4 @@
 // Revelstoke-EIS top level: the electronic image stabilizer block.
-// Instantiates the reset synchronisers, the APB registers, the frame sequencer, the seven
-// data-path units, the 18 SRAM wrappers and the clock gates of the memory groups, and holds
-// the glue: the port gates of the four core handshake outputs, the port selection of the
-// block queue and of the vector table, and the enables of the memory clock gates.
-// Unit ports that differ from the unit interfaces: u_sad has one port group per window bank
-// (win_a0_* .. win_b3_*); u_rsmp drives the cache banks as vectors indexed 4 x set + bank and
-// reports its slots (rsmp_act_*, rsmp_pend_*) and releases (rsmp_rel, rsmp_rel_tag); u_blkx
-// latches the grid from cfg_* at its frame start; u_rfetch has its own busy level
-// (rfetch_busy) and takes neither rf_rsp_last nor rf_rsp_err.
-// SAD_COLS = 12: of the accepted counts (6 to 10 and 12) it comes nearest 50,000 logic cells at
-// synthesis (49,766 logic cells; the count for each value is in the README).
 module eis_top #(
   parameter SAD_COLS = 12
 ) (

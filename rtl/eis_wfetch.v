@@ -1,26 +1,4 @@
-// eis_wfetch: window fetch of Revelstoke-EIS.
-//
-// For each block of a frame, in search order (grid row by grid row, column by column), reads
-// the 80 x 80 reference window from the previous frame's quarter-scale copy: 80 rows of 3 or
-// 4 aligned 32-byte beats. Row r of the window of block (c, rg) starts at byte
-//   ref_base + (by - 32 + r) x ref_stride + (bx - 32),  bx = grid_x0 + c grid_px,
-//                                                       by = grid_y0 + rg grid_py.
-// The rows of a window are requested in the order 0..79 and those of the next window in the
-// order 79..0, so that one address register and one adder serve every step. A row whose burst
-// would cross a 4 KB boundary is split there into two requests. Each request carries the tag
-// {000, set, 10 r, first beat}; the byte offset q of the window's rows within a beat is kept
-// per set. Responses in any order therefore land in the right place: each response beat is
-// written, in the cycle after it arrives, as up to four window words (word i = 10 r + w,
-// w = 0..9, to bank i mod 4 at address i div 4) into the set being filled; wf_win_ready
-// follows the last beat of a window. At most two sets are filled ahead of the search; a set is
-// filled again only after sad_win_free.
-//
-// Response path: the tag fields of a beat are registered at its hand-shake and the beat's data
-// is taken from wf_rsp_data in the next cycle (u_axi holds it then); the bank writes leave in
-// that cycle. wf_rsp_ready is always high.
-//
-// The fields of a frame are latched at frm_start; the first window of a frame is requested
-// only after it. At most 16 requests of this unit are outstanding.
+// Window fetch: reads each block's 80 x 80 reference window into the idle window set.
 module eis_wfetch (
     input  wire         clk,
     input  wire         rst,
