@@ -1,8 +1,4 @@
-# Revelstoke-EIS: top-level make file.
-# The tools and their options live in tools/tools.mk, the bench targets in tb/bench.mk and the
-# implementation flow in flow/flow.mk.
-# build/ holds every result; each stage saves its database there.
-
+# Every result goes under build/ (which may be a link); each stage saves its database there.
 BUILD ?= build
 THREADS ?= 8
 
@@ -39,10 +35,35 @@ readme-picture: runs/signoff/layout.png
 	grep -q '^layout_small.png' runs/signoff/layout.txt || echo "layout_small.png: the same picture scaled to 640 pixels wide with 64 colours by ImageMagick (make readme-picture), for the README." >> runs/signoff/layout.txt
 
 help:
-	@echo "make test      bench runs, then signoff design, bench, coverage and mutants"
-	@echo "make synth     synthesis at 0.888 ns"
-	@echo "make place     floorplan, power grid, scan swap and placement"
-	@echo "make final     clock tree, routing, ECO: the hand-off layout in build/backend/final"
-	@echo "make views     hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) in build/views"
-	@echo "make signoff   the whole sign-off of the final layout"
-	@echo "make results   every result from the committed files (flow, views, equivalence, sign-off, runs/)"
+	@echo "make test            docs-check and bench, then sign-off's design, bench, coverage and mutants checks"
+	@echo "make docs-check      the specification documents parse without a warning"
+	@echo "make tools-check     the tools that make test needs are installed (tools/tools.mk)"
+	@echo "make bench           the top-level bench in Verilator, every run of design.json (build/bench/run.NAME.log)"
+	@echo "make bench-4state    the same runs in the four-state simulator (build/bench/4state.NAME.log)"
+	@echo "make cases           regenerate tests/cases/top/ from the chain model (model/gen_top_cases.py)"
+	@echo "make scene-check     the bench's scene functions against model/scene.py"
+	@echo "make synth           synthesis at 0.888 ns: build/flow/synth/eis_top.v (SAD_COLS=N overrides the RTL's)"
+	@echo "make floorplan       outline, macros, pins, taps: build/flow/floorplan/"
+	@echo "make pdn             power grid and bump map: build/flow/pdn/"
+	@echo "make scan            scan swap: build/flow/scan/"
+	@echo "make place           placement, scan stitch, repair: build/flow/place/"
+	@echo "make early           sign-off --early on the placement, both modes (build/signoff/eis.early)"
+	@echo "make picture         PNG of the placement: build/flow/place/place.png"
+	@echo "make power-sources   copy the bump map's feed points to signoff/eis.power.toml"
+	@echo "make clock           clock trees and repair: build/backend/clock/"
+	@echo "make backend-route   global and detailed routing, fill, GDS: build/backend/route/"
+	@echo "make eco             last fixes on the routed layout: build/backend/eco/"
+	@echo "make final           the hand-off layout: build/backend/final/eis_top.{odb,def,gds,v,spef}"
+	@echo "make clock-report    insertion and skew by sink group at SS, TT and FF (of REPORT_STAGE)"
+	@echo "make util-report     utilisation, hold-buffer and SLVT shares (of REPORT_STAGE)"
+	@echo "make scan-flush      chain flush test on REPORT_STAGE's netlist (tests/scan_flush/)"
+	@echo "make backend-checks  the project's back-end checks on bad inputs: each must fail"
+	@echo "make equiv           equivalence of the synthesised netlist with the RTL (build/equiv/synth)"
+	@echo "make equiv-final     equivalence of the hand-off netlist, functional mode (build/equiv/final)"
+	@echo "make equiv-fault     the equivalence check must fail on a netlist with a planted fault"
+	@echo "make views           hand-off views (GDS, DEF, LEF, Liberty by corner, netlist, SPEF, SDC, MANIFEST.txt) in build/views"
+	@echo "make signoff         the whole sign-off of the final layout"
+	@echo "make signoff-excerpt excerpts of a sign-off run in runs/signoff/"
+	@echo "make results         every result from the committed files (flow, views, equivalence, sign-off, runs/)"
+	@echo "make readme-picture  the README's small layout picture"
+	@echo "REPORT_STAGE defaults to the clock stage; REPORT_STAGE=build/backend/eco/eco REPORT_RC=extract reads the ECO stage."

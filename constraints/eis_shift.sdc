@@ -1,11 +1,7 @@
-# Revelstoke-EIS (eis_top), mode shift: scan shift, both clock pins pulsing at 100 MHz, scan_en = 1.
-# Times in ps and loads in fF, the units of the ASAP7 cell libraries.
-# Figures from the sign-off limits of level eis: core_clk and apb_pclk 10,000 ps (asynchronous),
-# uncertainty 25 ps setup and 10 ps hold, port budgets from the mean clock arrival at the registers.
-
 # ---------------------------------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------------------------------
+# Times in ps and loads in fF (the ASAP7 libraries' units); the figures are the sign-off limits'.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 25 [get_clocks {core_clk apb_pclk}]

@@ -1,22 +1,3 @@
-# Revelstoke-EIS implementation flow after placement, included by the top-level Makefile after
-# flow/flow.mk (whose placement it starts from).
-#
-#   make clock           clock trees and repair          build/backend/clock/clock.{odb,def}
-#   make clock-report    insertion and skew by sink group at SS, TT and FF (flow/clock_report.py)
-#   make util-report     utilisation, hold-buffer and SLVT shares (flow/util_report.py)
-#   make scan-flush      chain flush test on the clock stage's netlist (tests/scan_flush/)
-#   make backend-route   global and detailed routing, fill, GDS   build/backend/route/
-#   make eco             last fixes on the routed database          build/backend/eco/
-#   make final           the hand-off layout: build/backend/final/eis_top.{odb,def,gds,v,spef}
-#   make backend-checks  the project's own checks on bad inputs: each must fail (flow/check_checks.py)
-#   make signoff-excerpt commit-ready excerpts of a sign-off run in runs/signoff/ (flow/signoff_excerpt.py)
-#   make equiv, equiv-final, equiv-fault   equivalence with the RTL (flow/equiv.mk)
-#   make views           the hand-off views in build/views/ (flow/views.mk)
-#
-# Each stage saves its database under build/backend/STAGE/ and is redone only when the content of
-# its inputs changes (flow/stamp.sh). The reports, the flush and the checks read REPORT_STAGE
-# (default the clock stage; REPORT_STAGE=build/backend/eco/eco REPORT_RC=extract after the ECO).
-
 BUILD ?= build
 THREADS ?= 8
 FLOW_DIR ?= $(BUILD)/flow
@@ -30,7 +11,8 @@ CLOCK_DIR := $(BACKEND_DIR)/clock
 ROUTE_DIR := $(BACKEND_DIR)/route
 ECO_DIR := $(BACKEND_DIR)/eco
 FINAL_DIR := $(BACKEND_DIR)/final
-# The stage whose layout the reports read: the clock stage until routing is run, then the last.
+# The stage whose layout the reports, the flush and the checks read: the clock stage by default;
+# REPORT_STAGE=build/backend/eco/eco REPORT_RC=extract after the ECO.
 REPORT_STAGE ?= $(CLOCK_DIR)/clock
 REPORT_RC ?= placement
 

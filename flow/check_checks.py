@@ -1,28 +1,5 @@
 #!/usr/bin/env python3
-"""Revelstoke-EIS: each of the project's own back-end checks must fail on a bad input. This runs them
-on inputs spoiled on purpose, made from a real stage's files in the output folder, and passes only
-if every one of them fails with the reason it was spoiled for:
-
-clock report (flow/clock_report.py, on the stage's arrivals_SS/TT/FF.txt):
-  - FF's file not given                         -> "no arrivals file given for corner FF"
-  - TT's file missing on disk                   -> "no arrivals file"
-  - the fakeram7_256x32 line taken out of SS     -> "no sink of group fakeram7_256x32"
-  - a line that does not parse added to SS      -> "unparsed line"
-  - one register's arrival at SS 400 ps later   -> "insertion"
-  - one register's arrival at TT 100 ps later   -> "skew over all sinks"
-cell report (flow/util_report.py, on the stage's DEF):
-  - no DEF                                      -> "missing DEF"
-  - one component's master unknown              -> "is in no LEF"
-  - a component line cut short                  -> "unparsed component"
-  - 30% of the cells moved to their SLVT twin    -> "SLVT cells"
-  - 20% of the cells renamed and sized as hold buffers -> "hold buffers"
-scan flush (tests/scan_flush/run_flush.py, on the stage's database and chain list):
-  - chain 3 broken at flop 700 (flop 699 skipped) -> "chain 3: .* FAIL"
-
-Usage: check_checks.py --stage DIR/STAGE --chains scan_chains.txt --out DIR
-(STAGE.odb and STAGE.def, and arrivals_*.txt beside them, from make clock-report.)
-Prints one line a case and the closing line 'N passed, M failed'; exits 1 if any case passed its check.
-"""
+"""Each of the project's back-end checks must fail, with its reason, on an input spoiled on purpose."""
 
 import argparse
 import os
@@ -130,7 +107,8 @@ def util_cases(def_path, out):
 
 
 def main(argv):
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    # Prints one line a case and the closing line 'N passed, M failed'; exits 1 if a case passed.
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--stage", required=True, help="DIR/STAGE: STAGE.odb, STAGE.def and arrivals_*.txt in DIR")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--out", required=True)

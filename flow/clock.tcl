@@ -1,51 +1,15 @@
-# Revelstoke-EIS clock trees (place and route), on the placement with its scan chains (the
-# specification, section 10; design review B4). Then timing repair with the port budgets that follow the tree.
-#
-# core_clk enters at the southwest corner of the die, far from its sinks:
-#
-#   core_clk pin -- T1 -- ... -- Tn-1 --+-- root (BUFx16f) -- register tree (tree builder, BUFx12f)
-#   (trunk: M6/M7, double width and     |
-#    double spacing, a buffer about     +-- [lead pads] -- branch buffers -- clock gate u_cg_* --
-#    every trunk_step um)                    (M6/M7, one chain a gate)       one driver a pair of
-#                                                                            banks -- SRAM clock pins
-#
-# 1. Trunk: BUFx16f buffers placed by this script on the way from the pin east along the south side
-#    of the core, then north to the root, the centre of the core_clk registers. Its nets keep M6 and
-#    M7 with a rule of double width and double spacing (EIS_CLK_TRUNK; see below for the width).
-# 2. SRAM branches: the six clock gates of the memory groups leave the trunk at the root, each on a
-#    chain of its own (a BUFx16f every branch_step um at most, on M6 and M7).
-#    Each gate stands beside the SRAM clock pins nearest the root and is sized to ICGx4; the pins of
-#    a facing pair of banks share a channel and get one BUFx16f driver there (an SRAM clock pin is a
-#    load of 25 fF, more than a gate drives quickly). The branches skip the register tree's depth,
-#    so the SRAMs arrive early; SLVT BUFx2 pads in front of each gate's chain then set the lead of
-#    its SRAMs over the registers' mean mid arrival at SS to lead_min..lead_max (30 to 50 ps: it
-#    helps the one-cycle macro reads and the hold of the macros' inputs).
-# 3. Trees: the tree builder balances the register tree from the root and apb_pclk's tree from its
-#    pin on the south edge, with BUFx12f; no skew is built on purpose, and repair_timing keeps the
-#    trees (pnr::clock_trees). Clock wires are estimated on M5's values (eis::set_wire_values).
-#    Every net of the hand-built clock wiring is marked as a clock net in the database.
-# 4. The constraints are read again with ::clock_tree_built set, so that the port budgets count from
-#    the registers' mean arrival; setup is repaired at SS, hold at SS and FF (scan_en left free, so
-#    that the shift paths get hold repair too).
-# 5. Checks: the scan_en buffer tree reaches every scan flop's and clock gate's SE pin, no net of it
-#    drives more than 64 pins.
-#
-# The clock cells' threshold flavour is EIS_CLOCK_VT (L or SL; default L, the flavour of the rest of
-# the design). Runs of this script on the first placements put the registers' mean arrival at SS at
-# about 255 ps with LVT and 227 ps with SLVT, under the 350 ps limit either way, so the SLVT cells are
-# kept for the lead pads alone.
-#
-# Inputs (environment): EIS_IN (placement .odb), EIS_OUT (stage folder), EIS_CLOCK_VT (optional).
-# Outputs: EIS_OUT/clock.odb and clock.def; trunk.rpt (the hand-built buffers), clock_lead.rpt (the
-# SRAM lead by round and at the end), scan_en_tree.rpt, and the reports of eis::report_stage.
-
 source flow/setup.tcl
 source flow/lib/eis.tcl
 source flow/lib/backend.tcl
+# Clock trees on the placement (the specification, section 10; design review B4), then timing repair
+# with the port budgets that follow the trees.
 eis::begin clock
 
 set in [eis::env EIS_IN]
 set out [eis::env EIS_OUT]
+# EIS_CLOCK_VT: the clock cells' flavour, L (default) or SL. On the first placements the registers'
+# mean arrival at SS was about 255 ps with LVT and 227 ps with SLVT, both under the 350 ps limit, so
+# SLVT is kept for the lead pads alone.
 set vt [expr {[info exists ::env(EIS_CLOCK_VT)] && $::env(EIS_CLOCK_VT) ne "" ? $::env(EIS_CLOCK_VT) : "L"}]
 set_thread_count 8
 eis::load_scenes $in
@@ -87,7 +51,13 @@ if {[llength $gate_pins] != 6} { error "clock: expected the six clock gates u_cg
 # ------------------------------------------------------------------------------------------------
 # Root and trunk. The root is the centre of the core_clk registers; the trunk runs from the pin
 # east along the south side of the core, then north to the root (the pin is at the southwest
-# corner, the registers' centre east and north of it), with a buffer every trunk_step um.
+# corner, the registers' centre east and north of it), with a buffer every trunk_step um:
+#
+#   core_clk pin -- T1 -- ... -- Tn-1 --+-- root (BUFx16f) -- register tree (tree builder, BUFx12f)
+#   (trunk: M6/M7, double width and     |
+#    double spacing)                    +-- [lead pads] -- branch buffers -- clock gate u_cg_* --
+#                                            (M6/M7, one chain a gate)       one driver a pair of
+#                                                                            banks -- SRAM clock pins
 # ------------------------------------------------------------------------------------------------
 set root [eis::sink_centre core_clk]
 lassign $root rx ry
@@ -138,6 +108,11 @@ foreach net $trunk_nets {
 # ------------------------------------------------------------------------------------------------
 # SRAM branches: from the root, one chain of buffers to each clock gate, a buffer every
 # branch_step um at most on the way north, then east or west; one driver a cluster of SRAM pins.
+# Each gate stands beside the SRAM clock pins nearest the root and is sized to ICGx4; the pins of a
+# facing pair of banks share a channel and one driver (an SRAM clock pin is a load of 25 fF). The
+# branches skip the register tree's depth, so the SRAMs arrive early; the lead pads below then set
+# their lead over the registers to lead_min..lead_max (it helps the one-cycle macro reads and the
+# hold of the macros' inputs).
 # ------------------------------------------------------------------------------------------------
 set branch_heads {}
 set branch_bufs {}
@@ -192,7 +167,8 @@ foreach b $branch_bufs {
 close $fh
 
 # ------------------------------------------------------------------------------------------------
-# Trees
+# Trees: the register tree from the root and apb_pclk's tree from its pin, with no skew built on
+# purpose, so that repair keeps them; every net of the hand-built wiring is marked a clock net.
 # ------------------------------------------------------------------------------------------------
 set apb_net [[backend::port_net apb_pclk] getName]
 pnr::clock_trees [list $root_net $apb_net] $tree_cells [lindex $tree_cells end]
@@ -237,7 +213,9 @@ foreach b [concat $trunk $branch_bufs] { set_dont_touch [get_cells $b] }
 detailed_placement
 
 # ------------------------------------------------------------------------------------------------
-# Repair with the port budgets that follow the tree: setup at SS, hold at SS and FF.
+# Repair with the port budgets that follow the tree (constraints read again with
+# ::clock_tree_built set, so that they count from the registers' mean arrival): setup at SS, hold
+# at SS and FF, with scan_en left free so that the shift paths get hold repair too.
 # ------------------------------------------------------------------------------------------------
 set ::clock_tree_built 1
 eis::read_func_constraints

@@ -1,19 +1,8 @@
-# Revelstoke-EIS clock arrivals (place and route): the early and late arrival of core_clk and apb_pclk at
-# every clock sink (register and SRAM clock pins) of a saved stage, at one corner, in one session
-# (one corner loaded at a time, as sign-off times them). flow/clock_report.py reads the files.
-#
-# Inputs (environment):
-#   EIS_IN       the stage's .odb (clock tree built)
-#   EIS_CORNER   SS, TT or FF (the cells' Liberty; the SRAMs have one view, derated in the SDC)
-#   EIS_RC       placement (estimated from the placement, clock wires on M5's values),
-#                global (estimated from the global routes in the database) or
-#                extract (extracted from the routed wires with the platform's rules)
-#   EIS_FILE     the arrivals file to write
-# The file has one line a sink: corner clock group pin early_ps late_ps (flow/lib/backend.tcl).
-
 source flow/setup.tcl
 source flow/lib/eis.tcl
 source flow/lib/backend.tcl
+# The early and late arrival of core_clk and apb_pclk at every clock sink of a saved stage, at one
+# corner (EIS_CORNER) a session, as sign-off times them; one line a sink, for flow/clock_report.py.
 eis::begin clock_arrivals
 
 set in [eis::env EIS_IN]
@@ -25,6 +14,7 @@ set_thread_count 4
 eis::load_stage $in $corner
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+# EIS_RC: estimated from the placement or the global routes, or extracted from the routed wires.
 switch -- $rc {
     placement { estimate_parasitics -placement }
     global { estimate_parasitics -global_routing }

@@ -1,27 +1,5 @@
 #!/usr/bin/env python3
-"""Revelstoke-EIS clock report: insertion delay and skew of the clock trees by sink group, at every
-corner, against the requirements' limits (insertion at most 350 ps to every flop and macro clock
-pin; skew at most 80 ps over all core_clk sinks) and the specification's lead of the SRAM clock
-pins over the registers' mean arrival (30 to 50 ps at SS; the specification, section 10).
-
-Input: one arrivals file per corner, written by flow/clock_arrivals.tcl, one line a clock sink:
-
-    corner clock group pin early_ps late_ps
-
-(comment lines start with '#'). The groups of core_clk are flops (standard-cell registers) and the
-three SRAM macros: fakeram_256x64 (16 pins), fakeram_256x128 (1) and fakeram7_256x32 (1).
-
-Figures, in ps, from the timer's propagated clock with the SDC's derates (5% on cells and nets):
-- insertion: the largest late arrival in the group (derated, the bound that the limit is held to);
-- mid: midway between a pin's early and late arrival (the derates taken out again);
-- skew: the largest less the smallest mid arrival in the group (or over all core_clk sinks);
-- lead: the registers' mean mid arrival less the group's mean mid arrival.
-
-The report fails (exit 1) on a missing corner file, a missing group or pin count other than the
-expected, a line that does not parse, a corner other than the file's, or a figure over its limit.
-
-Usage: clock_report.py [--lead-corner SS] [--out FILE] SS=arrivals_SS.txt TT=... FF=...
-"""
+"""Clock report: insertion, skew and the SRAMs' lead by sink group at each corner, against limits."""
 
 import argparse
 import os
@@ -43,7 +21,8 @@ class ReportError(Exception):
 
 
 def read_arrivals(path, corner):
-    """Returns {clock: {group: [(pin, early, late)]}} from one corner's file."""
+    """Returns {clock: {group: [(pin, early, late)]}} from one corner's file (flow/clock_arrivals.tcl):
+    lines 'corner clock group pin early_ps late_ps', comment lines starting with '#'."""
     if not os.path.isfile(path):
         raise ReportError(f"{corner}: no arrivals file {path}")
     found = {}
@@ -71,6 +50,10 @@ def read_arrivals(path, corner):
     return found
 
 
+# Figures in ps, from the timer's propagated clock with the SDC's derates: insertion, the largest
+# late arrival (the bound that the limit is held to); mid, midway between a pin's early and late
+# arrival (the derates taken out again); skew, the largest less the smallest mid; lead (in
+# report), the registers' mean mid less the group's mean mid.
 def stats(entries):
     mids = [(e + l) / 2.0 for _, e, l in entries]
     return {
@@ -151,7 +134,9 @@ def report(files, lead_corner):
 
 
 def main(argv):
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    # Exit 1 on a missing corner file or group, a wrong pin count, an unparsed line, a corner other
+    # than the file's, or a figure over its limit.
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("files", nargs="+", help="CORNER=FILE for each of SS, TT and FF")
     parser.add_argument("--lead-corner", default="SS", choices=CORNERS)
     parser.add_argument("--out", help="also write the report to this file")

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Cell count of a synthesised netlist of eis_top (flat structural Verilog from synthesis).
-
-Usage: python3 flow/count_cells.py NETLIST
-
-Prints the count of each kind and the headline figure: logic cells, that is all standard cells but
-buffers and tie cells (the planned 50,000 is counted so), and the share of SLVT cells.
-"""
+"""Cell count of a synthesised netlist by kind; logic cells are all standard cells but buffers and ties."""
 import re
 import sys
 from collections import Counter
@@ -31,6 +25,7 @@ def kind(cell):
 
 
 def main():
+    # count_cells.py NETLIST
     text = open(sys.argv[1]).read()
     cells = Counter()
     kinds = Counter()

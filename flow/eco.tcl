@@ -1,24 +1,8 @@
-# Revelstoke-EIS ECO (place and route), on the routed database: the last fixes, timed on extracted
-# parasitics, then routed again where they touched (the ECO round of sign-off's notes on closing).
-#
-#   1. timing set-up as after the tree, parasitics extracted from the routed wires
-#   2. the SRAMs' clock lead on the routes: each clock gate whose SRAMs lead the registers' mean
-#      arrival at SS by less than lead_min loses a lead pad (clk_lead*, flow/clock.tcl) in front of
-#      its branch, and one that leads by more than lead_max gets one, where that brings the lead
-#      nearer the range by the delay that a pad has on the routed wires
-#   3. (fillers and metal fill taken out before the edits, inside an incremental global route) the
-#      new pads placed legally, with every other cell locked; the touched nets routed again
-#      (detailed route around the standing wires)
-#   4. timing repair on extracted parasitics with rerouting (pnr::repair_routed): setup at SS,
-#      hold at SS and FF
-#   5. fillers and metal fill again, the checks of the routing stage, and the hand-off files:
-#      database, DEF, netlist, SPEF, GDS (flow/gds.py), the stage and clock reports
-#
-# Inputs (environment): EIS_IN (routed .odb), EIS_OUT (stage folder).
-
 source flow/setup.tcl
 source flow/lib/eis.tcl
 source flow/lib/backend.tcl
+# The last fixes on the routed layout, timed on extracted parasitics, then routed again where they
+# touched (the ECO round of sign-off's notes on closing).
 eis::begin eco
 
 set in [eis::env EIS_IN]
@@ -39,7 +23,10 @@ foreach net [backend::trunk_nets] { pnr::net_layers $net M6-M7 }
 pnr::extract $rules
 eis::report_stage $out eco_before
 
-# 2. Lead of the SRAM clocks, edited inside an incremental route
+# 2. Lead of the SRAM clocks, edited inside an incremental route (fillers and metal fill taken out
+# first): a gate whose SRAMs lead the registers' mean arrival at SS by less than lead_min loses a
+# lead pad, one that leads by more than lead_max gets one, where that brings the lead nearer the
+# range by the delay that a pad has on the routed wires
 remove_fillers
 eis::msg "metal fill shapes removed: [backend::remove_fill]"
 global_route -start_incremental
@@ -90,10 +77,11 @@ check_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-# 4. Repair on extracted parasitics
+# 4. Repair on extracted parasitics with rerouting: setup at SS, hold at SS and FF
 pnr::repair_routed 2 $rules 1 [list -bottom_routing_layer M2 -top_routing_layer M7]
 
-# 5. Fill, checks, hand-off files
+# 5. Fill, the checks of the routing stage, and the hand-off files (database, DEF, netlist, SPEF,
+# GDS by KLayout) with the stage and clock reports
 filler_placement [backend::filler_cells]
 global_connect
 density_fill -rules flow/fill_asap7.json

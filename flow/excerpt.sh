@@ -1,9 +1,7 @@
 #!/bin/sh
-# Copies short excerpts of the flow's placement run into runs/place/: the placed layout picture,
-# the synthesis cell count, the placed slack summary and cell count, the worst paths, and the
-# early sign-off verdict of each check. Every file names the run it comes from.
-# Usage: sh flow/excerpt.sh [BUILD]   (BUILD defaults to build; run `make place picture early` first)
 set -e
+# Excerpts of the placement run in runs/place/, each naming the run it comes from; the argument is
+# the build folder (default build), after make place picture early.
 B=${1:-build}
 F=$B/flow
 R=runs/place

@@ -1,24 +1,7 @@
-# Revelstoke-EIS floorplan (place and route): outline, macros, pins, taps and blockages, from the data flow
-# (the specification, section 9, with design review finding B1 applied).
-#
-#  north: m_axi_* pins over the AXI master
-#  +------+----+--------------------------+-----------+--------------------------+
-#  | blkq | ch | window banks, 2 x 4       | AXI       | source cache, 2 x 4      |
-#  | MY   |    | [MY ch R0][MY ch R0]      | master,   | [MY ch R0][MY ch R0]     |  north band:
-#  |(pins |    | set A above, set B below  | fetch     | set A above, set B below |  two macro rows
-#  | east)|    | channels open south       | units     | channels open south      |
-#  +------+----+--------------------------+-----------+--------------------------+
-#  | block   SAD array: aligner at the channel  |vec| estimator | resampler         |  south band:
-#  | extract mouths, columns side by side       |   |           | output buffer     |  logic
-#  |         frame sequencer, APB registers (south)                                 | east: m_enc_*
-#  +--------------------------------------------------------------------------------+
-#  SW corner: core_clk; south: core_rst_n, scan_*, apb_*; west below the north band: s_isp_*
-#
-# Inputs (environment): EIS_NETLIST (synthesised netlist), EIS_OUT (stage folder).
-# Output: EIS_OUT/floorplan.odb and floorplan.def, and a report of the outline.
-
 source flow/setup.tcl
 source flow/lib/eis.tcl
+# Outline, macros, pins, taps and blockages, from the data flow (the specification, section 9, with
+# design review finding B1).
 eis::begin floorplan
 
 set netlist [eis::env EIS_NETLIST]

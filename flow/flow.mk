@@ -1,27 +1,12 @@
-# Revelstoke-EIS implementation flow, included by the top-level Makefile.
-#
-#   make synth       synthesis at 888 ps             build/flow/synth/eis_top.v (hints for equivalence)
-#   make floorplan   outline, macros, pins, taps     build/flow/floorplan/floorplan.{odb,def}
-#   make pdn         power grid                      build/flow/pdn/pdn.{odb,def}
-#   make scan        scan swap                       build/flow/scan/scan.{odb,def}
-#   make place       placement, stitch, repair       build/flow/place/place.{odb,def}
-#   make early       signoff --early on the placement (both modes), report in build/signoff/eis.early
-#   make picture     PNG of the placement            build/flow/place/place.png
-#   make power-sources   the bump map's feed points for sign-off's IR analysis: signoff/eis.power.toml
-#
-# The stages after placement (clock trees, routing, ECO, the hand-off views) are in flow/backend.mk.
-#
-# Each stage saves its database under build/flow/STAGE/ and is redone only when the content of its
-# inputs changes: a stamp file holds the SHA-256 of the inputs (flow/stamp.sh) and is rewritten only
-# when that hash changes. SAD_COLS (6 to 10 or 12) overrides the RTL's column count.
-
 BUILD ?= build
 THREADS ?= 8
 FLOW_DIR := $(BUILD)/flow
+# SAD_COLS (6 to 10 or 12) overrides the RTL's column count.
 SAD_COLS ?= -
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
 FLOW_LIB := flow/setup.tcl flow/lib/eis.tcl $(PNR_HOOKS)
 FLOW_SDC := constraints/eis_func.sdc constraints/eis_shift.sdc
+# A stage is redone only when the content of its inputs changes (the stamp holds their SHA-256).
 STAMP := sh flow/stamp.sh
 
 .PHONY: synth floorplan pdn scan place early picture power-sources flow-clean FORCE

@@ -1,14 +1,3 @@
-# Revelstoke-EIS GDS: the routed DEF streamed with the kit's cell layouts into one GDS (KLayout).
-#
-#   klayout -zz -r flow/gds.py -rd in_def=STAGE.def -rd out_gds=STAGE.gds -rd top=eis_top
-#
-# The layer map is the platform's KLayout technology (asap7.lyt); the LEF files (technology, the
-# LVT and SLVT cells, the three SRAM macros) are given here by absolute path, since the .lyt's own
-# paths count from the DEF's folder. The cells' layouts come from the kit's LVT and SLVT GDS. The
-# SRAM macros have no layout in the kit (their LEF abstract only), so they are the one group of
-# cells allowed to stay empty; any other empty cell is an error, and so is an orphan cell.
-# Exit status: the number of errors (0 on success).
-
 import os
 import re
 import sys
@@ -23,7 +12,11 @@ cell_gds = [os.path.join(platform, "gds", name) for name in (
     "asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds")]
 allowed_empty = re.compile(r"^fakeram")
 
-# in_def, out_gds and top are set by klayout's -rd options.
+# klayout -zz -r flow/gds.py -rd in_def=STAGE.def -rd out_gds=STAGE.gds [-rd top=eis_top]. The layer
+# map is the platform's KLayout technology; the LEFs are given by absolute path, since the .lyt's
+# own paths count from the DEF's folder. The SRAM macros have no layout in the kit, so they are the
+# one group of cells allowed to stay empty; any other empty cell, or an orphan, is an error. Exit
+# status: the number of errors.
 in_def = globals().get("in_def", "")
 out_file = globals().get("out_gds", "")
 design = globals().get("top", "eis_top")

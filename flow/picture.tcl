@@ -1,8 +1,4 @@
-# Revelstoke-EIS: a PNG of a saved layout (openroad draws it; the place-and-route tool draws nothing).
-# Run as: QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
-# Inputs (environment): EIS_DEF (the layout), EIS_PNG (the picture), and optional EIS_PNG_WIDTH
-# (pixels) and EIS_PNG_AREA ({x0 y0 x1 y1} in microns, for a detail). The supply nets and the
-# taps are hidden so that the cells show.
+# A PNG of a saved layout, drawn by openroad (QT_QPA_PLATFORM=offscreen openroad -no_init -exit).
 source flow/setup.tcl
 read_lef $eis_tech_lef
 foreach f $eis_cell_lefs { read_lef $f }
@@ -10,7 +6,9 @@ foreach f $eis_macro_lefs { read_lef $f }
 read_def $::env(EIS_DEF)
 set args [list -width 1600]
 if {[info exists ::env(EIS_PNG_WIDTH)]} { set args [list -width $::env(EIS_PNG_WIDTH)] }
+# EIS_PNG_AREA {x0 y0 x1 y1} in microns draws a detail.
 if {[info exists ::env(EIS_PNG_AREA)]} { lappend args -area $::env(EIS_PNG_AREA) }
+# The supply nets are hidden so that the cells show.
 foreach option {{Nets/Power false} {Nets/Ground false}} {
     lappend args -display_option $option
 }

@@ -1,16 +1,3 @@
-# Revelstoke-EIS placement (place and route), on the floorplan with its power grid and scan flops.
-#
-#   1. port buffers (sign-off wants a buffer at each port that switches)
-#   2. timing-driven global placement, with room for routes
-#   3. scan chains stitched by location (flow/scan_stitch.tcl, sourced here)
-#   4. electrical repair (slew, load, fan-out; scan_en gets its buffer tree here)
-#   5. setup repair at the slow corner in functional mode (5% derates, 10% on the macros, 25 ps
-#      setup uncertainty, from constraints/eis_func.sdc), then legal placement
-#   6. checks and reports: legal placement, the power grid's connections, slack, worst paths,
-#      failing ends, cells, and a trial global route for congestion
-#
-# Inputs (environment): EIS_IN (scan .odb), EIS_OUT (stage folder).
-
 source flow/setup.tcl
 source flow/lib/eis.tcl
 eis::begin place
@@ -26,12 +13,16 @@ eis::load_stage $in SS
 # buffers and the repairs find room near their loads.
 set density 0.55
 
+# A buffer at each port (sign-off wants one at each port that switches), then timing-driven global
+# placement with room for routes.
 buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -density $density
 
+# Scan chains stitched by location after the first global placement.
 set scan_stitch_out $out
 source flow/scan_stitch.tcl
 
+# Electrical repair (slew, load, fan-out; scan_en gets its buffer tree here).
 estimate_parasitics -placement
 repair_design
 pnr::repair_tie_fanout 1.0
@@ -39,6 +30,7 @@ detailed_placement
 estimate_parasitics -placement
 eis::report_stage $out place_repair_design
 
+# Setup repair at SS in functional mode (constraints/eis_func.sdc), then legal placement.
 repair_timing -setup
 detailed_placement
 improve_placement

@@ -1,33 +1,3 @@
-# Revelstoke-EIS scan chains, stitched by location after the first global placement (odb edits;
-# the place-and-route tool has no scan commands). The specification, section 12: one clock domain a chain,
-# chains 0 to 7 on core_clk and chain 8 on apb_pclk; the reset synchronisers stay out of the chains
-# and are listed; clock gates take scan_en on their test enable (in the RTL).
-#
-# The scan flops (SDFH, swapped in by flow/scan.tcl after the floorplan) are found by master and
-# their clock by the timer. Each chain:
-#   scan_in[k] (through its port buffer) -> SI of the first flop, QN of each flop -> SI of the
-#   next, QN of the last -> scan_out[k] (through its port buffer).
-# ASAP7's scan flop has only QN, so every stage inverts: a chain of L flops shows at scan_out the
-# bit shifted in L edges earlier, inverted L times (tests/scan_flush/ accounts for it).
-#
-# Order by location: the core_clk flops are cut by x into eight strips of equal count (the chains'
-# lengths differ by one flop at most); each chain runs north through the west half of its strip
-# and south through the east half, so that it starts and ends near the south edge, where the scan
-# ports are. Within a half the flops are taken in bands band_height um tall, west to east and east
-# to west in turn. The apb_pclk flops form chain 8 in the same way.
-#
-# A chain does not end on a synchroniser's first stage (a flop whose D comes straight from another
-# clock domain or from a port): sign-off's crossings check would see the first stage feed the scan
-# output. Such a flop at the end of a chain changes place with the flop before it.
-#
-# Use: sourced in a layout step with the design loaded and the functional constraints read, after
-# global placement (flow/place.tcl); scan_stitch_out names the folder for the chain list. Run alone
-# ($(PNR) flow/scan_stitch.tcl with EIS_IN and EIS_OUT set) it loads a placed database, takes the
-# chains that are there apart, stitches them again and saves EIS_OUT/stitch.odb and stitch.def.
-#
-# Writes scan_chains.txt (each chain, flop by flop, with its clock and length) and
-# scan_excluded.txt (the flops left out, with the reason) into the folder.
-
 # Sourced inside a step, the step has read the set-up and the flow library already (reading them
 # again would reset the step's own state).
 if {[info procs ::eis::msg] eq ""} {
@@ -154,7 +124,12 @@ proc scan_stitch::serpentine {flops band} {
     return $order
 }
 
-# Stitches the chains and writes the lists into the folder. Returns the chains' lengths.
+# Stitches the chains and writes the lists into the folder (scan_chains.txt, each chain flop by flop
+# with its clock and length; scan_excluded.txt, the flops left out). Returns the chains' lengths.
+# One clock domain a chain (the specification, section 12): scan_in[k] (through its port buffer) ->
+# SI of the first flop, QN of each flop -> SI of the next, QN of the last -> scan_out[k]. The kit's
+# scan flop has QN only, so a chain of L flops shows at scan_out the bit shifted in L edges
+# earlier, inverted L times (the scan flush test accounts for it).
 proc scan_stitch::run {dir} {
     variable band_height
     variable core_chains
@@ -185,7 +160,9 @@ proc scan_stitch::run {dir} {
         }
     }
 
-    # Chains: eight strips of equal count for core_clk, one for apb_pclk.
+    # Chains: eight strips of equal count for core_clk (their lengths differ by one flop at most), one
+    # for apb_pclk; each runs north through the west half of its strip and south through the east
+    # half, so that it starts and ends near the south edge, where the scan ports are.
     set chains {}
     set core [lsort -integer -index 1 [dict get $groups core_clk]]
     set n [llength $core]
@@ -195,7 +172,9 @@ proc scan_stitch::run {dir} {
     }
     lappend chains [list apb_pclk [scan_stitch::serpentine [dict get $groups apb_pclk] $band]]
 
-    # No chain ends on a synchroniser's first stage.
+    # No chain ends on a synchroniser's first stage (a flop whose D comes straight from another clock
+    # domain or a port), which sign-off's crossings check would see feed the scan output: such a
+    # flop changes place with the flop before it.
     set moved 0
     for {set k 0} {$k < [llength $chains]} {incr k} {
         lassign [lindex $chains $k] clk order
@@ -283,7 +262,9 @@ proc scan_stitch::run {dir} {
     return $lengths
 }
 
-# Run alone: load a placed database, stitch again, repair the new wiring's drive and save.
+# Sourced in a layout step after global placement (flow/place.tcl; scan_stitch_out names the folder).
+# Run alone: load a placed database (EIS_IN), stitch again, repair the new wiring's drive and save
+# EIS_OUT/stitch.odb and stitch.def.
 if {[[ord::get_db] getChip] in {NULL ""}} {
     eis::begin scan_stitch
     set in [eis::env EIS_IN]

@@ -1,5 +1,4 @@
-# Revelstoke-EIS implementation set-up: design names, kit views and settings that every step shares.
-# Sourced by the synthesis script and by every layout step. Plain variables only.
+# Design names, kit views and settings that synthesis and every layout step share (variables only).
 
 set eis_top eis_top
 

@@ -1,21 +1,5 @@
 #!/usr/bin/env python3
-"""Revelstoke-EIS: commit-ready excerpts of a sign-off run, written to runs/signoff/.
-
-Reads the run's folder (report.json and the timing, power and ir reports that signoff leaves there)
-and writes, each file headed by the command and the run that produced it:
-
-- verdict.txt    the verdict, every check's status, and the first lines of each item that did not pass
-- slack.txt      setup and hold slack per mode and corner: worst slack and total negative slack over
-                 the timed ends (from each session's sta.tsv), and signoff's own figures
-- ir.txt         static drop per supply net, and the power figures of the run
-- macro_power.txt  each SRAM macro's row of power/instances.tsv, against the requirements' instance
-                 figures (3 mW a fakeram_256x64, 4 mW the fakeram_256x128, 2 mW the fakeram7_256x32)
-- figures.txt    every figure of the run
-
-Fails (exit 1) on a missing report.json or a missing timing session.
-
-Usage: signoff_excerpt.py RUN_DIR --command 'signoff run ...' [--out runs/signoff]
-"""
+"""Commit-ready excerpts of a sign-off run: verdict, slack, IR, macro power and figures."""
 
 import argparse
 import csv

@@ -1,8 +1,7 @@
 #!/bin/sh
-# Content stamp of a flow stage: flow/stamp.sh STAMP TEXT FILE...
-# Writes STAMP (the SHA-256 of TEXT and of the files' contents) only when that hash differs from the
-# one it holds, so that make redoes a stage only when the content of its inputs changes.
 set -e
+# STAMP TEXT FILE...: STAMP holds the SHA-256 of TEXT and the files' contents, and is written only
+# when that hash changes, so that make redoes a stage only when its inputs' content changes.
 stamp=$1
 text=$2
 shift 2

@@ -1,25 +1,5 @@
 #!/usr/bin/env python3
-"""Revelstoke-EIS cell report of a layout: core utilisation, the hold buffers' share of cell area
-and the SLVT share of cells, against the requirements' limits (hold buffers under 10% of cell area;
-SLVT at most 28% of cells).
-
-Input: the stage's DEF and the LEF files that give the cells' and macros' sizes (by default the
-ASAP7 cell LEFs of both flavours and the three SRAM macros' LEFs, from the installed platform).
-
-Figures:
-- core_um2: the bounding box of the placement rows;
-- cell_um2 and cells: standard cells, without taps, filler and decap cells (physical cells);
-- utilisation_pct: cells, taps and macros over the core (sign-off's figure; filler and decap cells
-  left out); cells_macros_pct the same without the taps;
-- hold_pct: the buffers that hold repair added (instances named holdN, a buffer master) over
-  cell_um2;
-- slvt_pct: standard cells of an SLVT master (name ending _SL) over cells.
-
-Fails (exit 1) on a missing DEF or LEF, a component whose master no LEF has, a component or row
-line that does not parse, a DEF without rows or components, or a figure over its limit.
-
-Usage: util_report.py [--lef FILE]... [--out FILE] STAGE.def
-"""
+"""Cell report of a layout: utilisation, hold buffers' share of cell area, SLVT share of cells."""
 
 import argparse
 import os
@@ -118,6 +98,10 @@ def read_def(path):
     return units, rows, comps
 
 
+# core_um2: the rows' bounding box; cell_um2 and cells: standard cells without taps, filler and
+# decap cells; utilisation_pct: cells, taps and macros over the core (sign-off's figure);
+# cells_macros_pct the same without the taps; hold_pct: buffers named holdN over cell_um2 (limit
+# under 10%); slvt_pct: cells of an SLVT master over cells (limit 28%).
 def report(def_path, lefs):
     masters, sites = read_lefs(lefs)
     units, rows, comps = read_def(def_path)
@@ -181,7 +165,9 @@ def report(def_path, lefs):
 
 
 def main(argv):
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    # Exit 1 on a missing DEF or LEF, an unknown master, an unparsed line, a DEF without rows or
+    # components, or a figure over its limit.
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", help="LEF file (repeat); default: the platform's")
     parser.add_argument("--out", help="also write the report to this file")

@@ -1,18 +1,11 @@
-# Revelstoke-EIS hand-off views, included by flow/backend.mk.
-#
-#   make views    build/views/: the hand-off layout's GDS, DEF, netlist and SPEF (copies of the ECO
-#                 stage's), the LEF abstract, a Liberty timing view for each corner (SS, TT, FF), the
-#                 constraints of both modes (as committed, and the functional ones as read on the final
-#                 layout), and MANIFEST.txt, which lists each file with its size and SHA-256
-#
-# Each timing view comes from a place-and-route session of its own (flow/views.tcl), from the functional
-# constraints without their set_driving_cell lines (build/views/in/eis_func_views.sdc).
-
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 
 .PHONY: views
 
+# Copies of the ECO stage's GDS, DEF, netlist and SPEF, the LEF abstract, a Liberty view a corner
+# (each from a session of its own, from the functional constraints without set_driving_cell), the
+# constraints of both modes, and MANIFEST.txt with each file's size and SHA-256.
 views: $(ECO_DIR)/eco.odb
 	@mkdir -p $(VIEWS_DIR)/in $(VIEWS_DIR)/logs
 	cp $(ECO_DIR)/eco.gds $(VIEWS_DIR)/eis_top.gds

@@ -1,19 +1,7 @@
-# Revelstoke-EIS hand-off views (place and route): the timing view of one corner, and at the slow corner also
-# the LEF abstract and the constraints as read on the final layout. One session a corner: with
-# several corners loaded, a view can take another corner's clock-to-output (the fast view the slow
-# one), which would hide hold at the top.
-#
-# The timing view is written from the functional constraints without their set_driving_cell lines
-# (EIS_SDC, made by flow/views.mk): write_timing_model counts a driving cell of the clock port into
-# every arc. The clock trees are propagated and the port budgets count from the registers' mean
-# arrival (::clock_tree_built), with the parasitics of the hand-off SPEF.
-#
-# Inputs (environment): EIS_IN (final .odb), EIS_SPEF (its SPEF), EIS_SDC (functional constraints
-# without driving cells), EIS_CORNER (SS, TT or FF), EIS_OUT (the views folder).
-# Outputs: EIS_OUT/eis_top_<corner>.lib; at SS also eis_top.lef and eis_top_func_flat.sdc.
-
 source flow/setup.tcl
 source flow/lib/eis.tcl
+# The timing view of one corner, one session a corner (with several corners loaded a view can take
+# another corner's clock-to-output); at SS also the LEF abstract and the constraints as read.
 eis::begin views
 
 set in [eis::env EIS_IN]
@@ -28,6 +16,7 @@ file mkdir $out
 eis::read_libs $corner
 read_db $in
 set ::clock_tree_built 1
+# EIS_SDC lacks the set_driving_cell lines, which write_timing_model would count into every arc.
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 eis::set_wire_values

@@ -1,19 +1,4 @@
-"""Chain model of eis_top: block search, path estimate and warp of each captured frame.
-
-Composes the bit-exact unit models (model/sad.py, model/est.py, model/rsmp.py, each with the
-interface of the unit interfaces, section 8) on the procedural frames of model/scene.py.
-Integers only. Used by model/gen_top_cases.py to write the expected results of the top-level
-bench.
-
-For a captured ISP frame j with record rec (the register fields of the unit interfaces,
-section 3):
-- each grid block (bx, by) = (grid_x0 + c grid_px, grid_y0 + r grid_py) of the quarter-scale
-  frame j is searched in the 80 x 80 window at (bx - 32, by - 32) of the quarter-scale copy
-  named by REF_BASE (frame j - 1 in every run of the bench);
-- the vector table (entry 16 r + c) goes to the estimator, whose path state runs from the
-  last core reset;
-- the warp of frame j maps its full-resolution luma and CbCr planes into the output tiles.
-"""
+"""Chain model of eis_top: block search, path estimate and warp of each captured frame."""
 
 import os
 import sys
@@ -24,6 +9,13 @@ import est  # noqa: E402
 import rsmp  # noqa: E402
 import sad  # noqa: E402
 
+# The bit-exact unit models (sad, est, rsmp: the interfaces of the unit interfaces, section 8) on the
+# procedural frames of model/scene.py, in integers only; model/gen_top_cases.py writes the bench's
+# expected results with it. For a captured frame j with record rec (the register fields of the unit
+# interfaces, section 3): each grid block of the quarter-scale frame j is searched in the 80 x 80
+# window at (bx - 32, by - 32) of the copy named by REF_BASE (frame j - 1 in every run of the
+# bench); the vector table goes to the estimator, whose path state runs from the last core reset;
+# the warp of frame j maps its full-resolution planes into the output tiles.
 SAD_COLS = 8
 
 

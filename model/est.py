@@ -1,8 +1,4 @@
-"""Bit-exact reference model of the path estimator (u_est, module eis_est).
-
-Written from the estimator's section of the specification (doc/spec/est.rst, section 14.3).
-Integers only. Every step below names the subsection that defines it.
-"""
+"""Bit-exact reference model of the path estimator (eis_est), from the specification, section 14.3."""
 
 QW = 26            # quotient magnitude bits of the divider (14.3.4)
 MASK32 = (1 << 32) - 1

@@ -1,16 +1,4 @@
-"""Generator of the estimator's unit-bench cases (tests/cases/est/frames.hex).
-
-Run from the repository root: python3 model/est_cases.py
-The output is generated: edit this file, not the hex file.
-
-Each frame is a block of 320 32-bit words (read by tb/unit/est_tb.sv with $readmemh):
-  word 0        control: bit 0 core reset before the frame, bit 1 the last frame, bit 2 core
-                reset 600 cycles after sad_frame_done (the estimate is cut off: no est_done)
-  words 1..23   the record fields (FIELDS below), then the frame tag
-  words 24..35  expected outputs (EXPECT below), then the case number
-  words 64..319 the vector table: entry i at word 64 + i (entries outside the grid unused)
-The expected outputs come from model/est.py.
-"""
+"""Generator of the estimator's unit-bench cases in tests/cases/est/frames.hex."""
 
 import math
 import os
@@ -26,6 +14,11 @@ FIELDS = ("grid_cols", "grid_rows", "grid_px", "grid_py", "est_sad_max", "est_re
           "src_c_base_lo", "src_c_base_hi", "src_y_stride", "src_c_stride", "tag")
 EXPECT = ("ident", "a", "b", "c_lo", "c_hi", "d", "e", "f_lo", "f_hi", "inliers", "valid",
           "case")
+# Each frame is a block of 320 32-bit words (read by tb/unit/est_tb.sv with $readmemh): word 0
+# control (bit 0 core reset before the frame, bit 1 the last frame, bit 2 core reset 600 cycles
+# after sad_frame_done: no est_done); words 1..23 the record fields (FIELDS), then the frame tag;
+# words 24..35 the expected outputs (EXPECT, from model/est.py), then the case number; words 64..319
+# the vector table, entry i at word 64 + i. The file is generated: edit this script, not it.
 BLOCK = 320
 
 DEFAULT = {

@@ -1,27 +1,4 @@
-"""Generate the SAD array unit-bench cases in tests/cases/sad/ from model/sad.py.
-
-Run from the repository root:  python3 model/gen_sad_cases.py
-The files it writes say that they are generated; edit this script, not them.
-
-Cases (three frames, nine blocks, in search order):
-  frame 0, grid 3 x 2, contrast 256
-    0 texture, exact match at dx 37, dy 20 (vector 5, -12)
-    1 flat scene: pixels 100 or 101 in window and block (contrast rule: invalid)
-    2 tie: exact copies at (dy, dx) = (20, 10), (20, 13), (20, 50), (45, 2): (20, 10) wins
-    3 edge: exact match at dx 64, dy 64 (last, partial group; window row 79)
-    4 noisy match near dx 5, dy 61 (non-zero minimum)
-    5 edge: match with noise at dx 0, dy 33
-  frame 1, grid 2 x 1, contrast = the larger max - min of its two low-contrast
-    blocks, so one block meets the bar exactly (valid) and the other falls short
-  frame 2, grid 1 x 1, contrast 0: texture, exact match at dx 31, dy 47;
-    its row 0 follows frame 1's row 0 (same row index)
-
-Files (hex, one word a line; comment lines start with //):
-  cfg.hex  frame count, then per frame: columns, rows, contrast
-  cur.hex  per block, 16 block-queue words (128 bits), rows 0..15
-  win.hex  per block, 800 window words (64 bits), word i = 10 r + w
-  vec.hex  per block, the expected 32-bit vector word
-"""
+"""Generator of the SAD array's unit-bench cases in tests/cases/sad/."""
 
 import os
 import random
@@ -57,6 +34,13 @@ def noisy(blk, rng, amp):
     return [[clamp(p + rng.randint(-amp, amp)) for p in row] for row in blk]
 
 
+# Three frames, nine blocks, in search order. Frame 0, grid 3 x 2, contrast 256: 0 texture, exact
+# match at dx 37, dy 20 (vector 5, -12); 1 flat (pixels 100 or 101: contrast rule, invalid); 2 tie of
+# exact copies at (dy, dx) = (20, 10), (20, 13), (20, 50), (45, 2), where (20, 10) wins; 3 exact
+# match at dx 64, dy 64 (last, partial group; window row 79); 4 noisy match near dx 5, dy 61; 5 match
+# with noise at dx 0, dy 33. Frame 1, grid 2 x 1, contrast the larger max - min of its two
+# low-contrast blocks (one meets the bar exactly, the other falls short). Frame 2, grid 1 x 1,
+# contrast 0: texture, exact match at dx 31, dy 47; its row 0 follows frame 1's row 0.
 def make_blocks(rng):
     blocks = []
     # frame 0
@@ -85,6 +69,10 @@ def make_blocks(rng):
     return blocks
 
 
+# Files (hex, one word a line; comment lines start with //, and say the file is generated): cfg.hex,
+# the frame count, then per frame columns, rows, contrast; cur.hex, per block 16 block-queue words
+# (128 bits), rows 0..15; win.hex, per block 800 window words (64 bits), word i = 10 r + w; vec.hex,
+# per block the expected 32-bit vector word.
 def main():
     rng = random.Random(20261221)
     blocks = make_blocks(rng)

@@ -1,18 +1,4 @@
-"""Generator of the top-level bench's cases (tests/cases/top/NAME/).
-
-Run from the repository root: python3 model/gen_top_cases.py [NAME ...]
-The files it writes are generated: edit this file, not them. Each run's story (the ISP frames
-sent, which are captured, where the core resets, which frames are warped) is the one that the
-run's task in tb/eis_runs.svh follows.
-
-Files of a case (all $readmemh text, 64-bit words):
-- setup.hex: {key[63:56], index[55:44], value[43:0]} words, ended by a zero word; the keys
-  are listed in tb/eis_setup.svh.
-- frames.hex: 16 words a frame of the scene (model/scene.py Frame.words), frame -1 first.
-- est.hex: 8 words an estimate: A, B, C, D, E, F (two's complement), ident, and
-  inliers | valid << 8 | 1 << 16 (inliers given) | 1 << 17 (valid given).
-- tiles.hex: the beats of every output frame in order, 192 a tile, tiles in output order.
-"""
+"""Generator of the top-level bench's cases in tests/cases/top/NAME/ (arguments: the NAMEs, or all)."""
 
 import math
 import os
@@ -192,6 +178,12 @@ class Case:
         tiles = eis.warp(self.frame(j), self.results[j], self.rec_of(j))
         self.outputs.append((j, tiles))
 
+    # The files of a case, all $readmemh text of 64-bit words, generated (edit this script, not them):
+    # setup.hex, {key[63:56], index[55:44], value[43:0]} words ended by a zero word (keys at load_case
+    # in tb/eis_setup.svh); frames.hex, 16 words a frame (scene.Frame.words), frame -1 first; est.hex,
+    # 8 words an estimate: A to F (two's complement), ident, and inliers | valid << 8 | 1 << 16
+    # (inliers given) | 1 << 17 (valid given); tiles.hex, the beats of every output frame, 192 a
+    # tile, tiles in output order. Each case's story is the one its task in tb/eis_runs.svh follows.
     def write(self):
         folder = os.path.join(OUT, self.name)
         os.makedirs(folder, exist_ok=True)

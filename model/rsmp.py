@@ -1,26 +1,10 @@
-"""Bit-exact reference model of the resampler (eis_rsmp) and its source fetch (eis_rfetch).
+"""Bit-exact reference model of the resampler (eis_rsmp) and its source fetch (eis_rfetch)."""
 
-Integers only. The warp parameters are the Q.22 integers of the unit interfaces
-(section 5.4): a, b, d, e signed Q2.22, c, f signed Q14.22.
-
-An output luma sample (x, y) maps to xs = a x + b y + c, ys = d x + e y + f. The
-hardware steps these sums incrementally with 22 fractional bits; every addition is
-exact, so the model evaluates the sums directly and gets the same integers. The
-integer part is the floor (arithmetic shift by 22), the weights are the top 6
-fractional bits, and the bilinear result is
-
-    h0 = 64 p00 + wx (p10 - p00)
-    h1 = 64 p01 + wx (p11 - p01)
-    out = (64 h0 + wy (h1 - h0) + 2048) >> 12
-
-which equals the rounded sum of the four products with weights (64 - wx)(64 - wy),
-wx (64 - wy), (64 - wx) wy and wx wy over 4096.
-
-A chroma pair (u, v) maps to us = a u + b v + cc, vs = d u + e v + fc with
-cc = (c >> 1) + ((a + b - 2^22) >> 2) and fc = (f >> 1) + ((d + e - 2^22) >> 2).
-Cb and Cr of a pair share its position.
-"""
-
+# The warp parameters are the Q.22 integers of the unit interfaces (section 5.4): a, b, d, e signed
+# Q2.22, c, f signed Q14.22. An output luma sample (x, y) maps to xs = a x + b y + c,
+# ys = d x + e y + f; the hardware steps these sums with exact additions, so the model evaluates them
+# directly and gets the same integers. The integer part is the floor, the weights the top 6
+# fractional bits.
 FRAC = 22
 ONE = 1 << FRAC
 
@@ -32,7 +16,8 @@ BEATS_PER_TILE = 192
 
 
 def chroma_offsets(params):
-    """Return (cc, fc): the chroma plane's constant terms."""
+    """Return (cc, fc): the chroma plane's constant terms. A chroma pair (u, v) maps to
+    us = a u + b v + cc, vs = d u + e v + fc; Cb and Cr of a pair share its position."""
     a = params["a"]
     b = params["b"]
     c = params["c"]
@@ -45,7 +30,9 @@ def chroma_offsets(params):
 
 
 def interpolate(p00, p10, p01, p11, wx, wy):
-    """Bilinear interpolation with 6-bit weights, rounded as the interpolator does."""
+    """Bilinear interpolation with 6-bit weights, rounded as the interpolator does: the rounded sum
+    of the four products with weights (64 - wx)(64 - wy), wx (64 - wy), (64 - wx) wy and wx wy over
+    4096."""
     h0 = 64 * p00 + wx * (p10 - p00)
     h1 = 64 * p01 + wx * (p11 - p01)
     return (64 * h0 + wy * (h1 - h0) + 2048) >> 12

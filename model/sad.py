@@ -1,21 +1,4 @@
-"""Bit-exact reference of one block search of the SAD array (unit u_sad).
-
-The search compares the 16 x 16 current block with every 16 x 16 candidate of the
-80 x 80 reference window at offsets dx, dy = 0..64 (vector dx - 32, dy - 32).
-Integers only.
-
-Order and tie rule: the array takes the candidates in groups of n_cols horizontal
-offsets (dx0 = 0, n_cols, 2 n_cols, ..., candidates with dx > 64 ignored), for
-dy = 0..64.  Within a group the columns are merged in increasing dx, so the
-candidates are seen in the order (dy, dx) whatever n_cols is.  A later candidate
-replaces the best only with a strictly smaller SAD, so a tie keeps the candidate
-that comes first in (dy, dx) order.
-
-Contrast rule: the vector is valid when the largest SAD of the block minus the
-smallest is at least contrast_min.
-
-Edge flag: the best candidate has dx or dy equal to 0 or 64 (|vector| = 32).
-"""
+"""Bit-exact reference of one block search of the SAD array (eis_sad), in integers."""
 
 SEARCH = 65          # offsets 0..64 in each direction
 BLOCK = 16           # block size in pixels
@@ -24,7 +7,9 @@ RANGE = 32           # vector = offset - RANGE
 
 
 def candidate_order(n_cols):
-    """Yield (dy, dx) in the order the array merges them for n_cols columns."""
+    """Yield (dy, dx) in the order the array merges them for n_cols columns: groups of n_cols
+    offsets dx0 = 0, n_cols, ... (dx > 64 left out) for dy = 0..64, each group in increasing dx,
+    which is the order (dy, dx) whatever n_cols is."""
     if n_cols < 1:
         raise ValueError("n_cols must be at least 1")
     for dy in range(SEARCH):
@@ -50,7 +35,10 @@ def search_block(cur, win, n_cols, contrast_min):
     """Search one block.
 
     cur: 16 rows of 16 pixels (0..255); win: 80 rows of 80 pixels.
-    Returns (valid, dx, dy, min_sad, edge, max_sad) with dx, dy in -32..32.
+    Returns (valid, dx, dy, min_sad, edge, max_sad) with dx, dy in -32..32. A later candidate
+    replaces the best only with a strictly smaller SAD, so a tie keeps the first in (dy, dx)
+    order; valid when the largest SAD less the smallest is at least contrast_min; edge when the
+    best offset is 0 or 64 in x or y (|vector| = 32).
     """
     if len(cur) != BLOCK or any(len(r) != BLOCK for r in cur):
         raise ValueError("cur must be 16 rows of 16 pixels")

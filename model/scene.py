@@ -1,24 +1,4 @@
-"""Procedural frames of the top-level bench, in integer arithmetic only.
-
-The bench (tb/eis_scene.svh) computes the same functions, so that neither the ISP stream, nor
-the memory behind the AXI port, nor the model needs a stored picture. Every function here has
-an equal in that file; a change to one is a change to both.
-
-- texture(X, Y): a smooth textured scene. X and Y are quarter-scale pixel positions in Q16.
-  A lattice of pseudo-random bytes, 4 quarter-scale pixels apart, interpolated bilinearly with
-  8-bit weights.
-- A frame's motion is an affine map in Q16, (a, b, c, d, e, f): the quarter-scale pixel (x, y)
-  shows the scene at (a x + b y + c, d x + e y + f) (a = e = 65536 for no zoom or rotation).
-- Quarter-scale frame: q_pixel(m, x, y). Full-resolution luma: luma(m, x, y), the same scene at
-  four times the resolution, so that q_pixel(m, x, y) = luma(m, 4 x, 4 y).
-- Full-resolution CbCr (NV12, interleaved): chroma(m, u, v) -> (cb, cr), a ramp in u and v that
-  moves with the frame number and wraps at 256.
-- A flat scene (kind 1) is 128 everywhere in luma; its chroma is the ramp.
-- A scene with an object (kind 2) is the textured scene in which a rectangle of the
-  quarter-scale frame, (ox0, oy0) to (ox1, oy1) exclusive, shows the scene moved by (odx, ody)
-  (Q16 quarter-scale pixels): a moving object whose blocks are outliers of the frame's motion.
-  In full resolution the rectangle is four times as large.
-"""
+"""Procedural frames of the top-level bench, in integers; tb/eis_scene.svh has an equal of each."""
 
 MASK32 = 0xFFFFFFFF
 
@@ -40,7 +20,8 @@ def hash8(i, j):
 
 
 def texture(X, Y):
-    """The scene at (X, Y), quarter-scale pixels in Q16; 0..255."""
+    """The scene at (X, Y), quarter-scale pixels in Q16; 0..255: a lattice of pseudo-random bytes,
+    4 quarter-scale pixels apart, interpolated bilinearly with 8-bit weights."""
     gx = X >> 18
     gy = Y >> 18
     fx = (X >> 10) & 255
@@ -55,7 +36,14 @@ def texture(X, Y):
 
 
 class Frame:
-    """One frame of the scene: its kind, its motion (a..f, Q16) and its number m (for the ramp)."""
+    """One frame of the scene: its kind, its motion (a..f, Q16) and its number m (for the ramp).
+
+    The quarter-scale pixel (x, y) shows the scene at (a x + b y + c, d x + e y + f); luma is the
+    same scene at four times the resolution, so that q_pixel(x, y) = luma(4 x, 4 y); chroma is a
+    ramp in u and v that moves with m. A flat frame (kind 1) is 128 in luma; in a frame with an
+    object (kind 2) the quarter-scale rectangle (ox0, oy0) to (ox1, oy1), exclusive, shows the scene
+    moved by (odx, ody), a moving object whose blocks are outliers of the frame's motion.
+    """
 
     def __init__(self, m, kind, a, b, c, d, e, f, obj=(0, 0, 0, 0, 0, 0)):
         self.m, self.kind = m, kind

@@ -1,12 +1,4 @@
-"""Writes sample points of the scene functions for the bench's scene check (make scene-check).
-
-usage: python3 model/scene_check.py FOLDER
-
-FOLDER/frames.hex holds frames of every kind (model/scene.py), FOLDER/expect.txt lines
-'m x y q_pixel luma chroma_byte' at random points; tb/eis_scene_check.sv computes the same
-with tb/eis_scene.svh and prints SCENE PASS only if every value is equal. The check fails on
-a changed line of expect.txt (seen once: one q_pixel value raised by 1 gave one mismatch).
-"""
+"""Writes sample points of the scene functions for the bench's scene check (make scene-check)."""
 import os
 import random
 import sys
@@ -14,6 +6,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import scene  # noqa: E402
 
+# scene_check.py FOLDER: FOLDER/frames.hex, frames of every kind; FOLDER/expect.txt, lines
+# 'm x y q_pixel luma chroma_byte' at random points, which tb/eis_scene_check.sv must match (it
+# failed once on one q_pixel value raised by 1).
 folder = sys.argv[1]
 rng = random.Random(1)
 frames = []

@@ -1,7 +1,4 @@
-# Revelstoke-EIS sign-off configuration (level eis, the whole block, flat).
-# The specification's limits are in the locked signoff/eis.limits.toml; the implementation's
-# modes, files, macros and inserted logic in signoff/eis.flow.toml. This file holds what the
-# function checks need beyond design.json.
+# The locked limits and the implementation part; this file adds what the function checks need.
 include = ["signoff/eis.limits.toml", "signoff/eis.flow.toml"]
 design = "design.json"
 

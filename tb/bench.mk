@@ -1,19 +1,3 @@
-# Top-level bench of eis_top, included by the top Makefile.
-#
-#   make bench        builds the bench in Verilator (as sign-off does) and runs every run of
-#                     design.json; logs in build/bench/run.NAME.log, summary at the end; fails
-#                     if a run fails that tb/pending does not list (eis:bench:run/NAME)
-#   make bench-4state the same runs in the four-state simulator, logs in build/bench/4state.NAME.log
-#   make cases        regenerates tests/cases/top/ from the chain model (model/gen_top_cases.py)
-#   make scene-check  the bench's scene functions against model/scene.py
-#   make test         make bench, then sign-off's design, bench, coverage and mutants checks
-#                     (report in build/signoff-function)
-#
-# The kit's models that the bench needs at run time are copied into build/bench/models/:
-# the fakeram models with the write corrected (the kit's model ORs a write into the old word,
-# as sign-off also corrects it), and the clock gate cell, ICGx1_ASAP7_75t_L, from the kit's
-# RVT model with its timing checks left out.
-
 BENCH_DIR := $(BUILD)/bench
 BENCH_RTL = $(sort $(wildcard rtl/*.v))
 BENCH_TB := tb/eis_tb.sv $(wildcard tb/eis_*.svh)
@@ -28,6 +12,9 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
 
 .PHONY: bench bench-4state cases scene-check test
 
+# The kit's models, copied for the bench's run: the fakeram models with the write corrected (the
+# kit's model ORs a write into the old word, as sign-off also corrects it), and the clock gate cell
+# from the kit's RVT model without its timing checks.
 $(BENCH_DIR)/models/fakeram%.v: $(BENCH_KIT)/fakeram%.v
 	@mkdir -p $(@D)
 	sed -E 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' $< > $@
@@ -42,7 +29,8 @@ $(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS)
 	  $(BENCH_RTL) $(BENCH_MODELS) tb/eis_tb.sv -o bench > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep -m 10 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 
-# Each run's plusargs are the words of its entry in design.json, with +period_ns added last.
+# Each run's plusargs are the words of its entry in design.json, with +period_ns added last; a
+# failing run that tb/pending lists (eis:bench:run/NAME) is reported as open.
 bench: $(BENCH_DIR)/obj/bench
 	@fail=0; open=0; for r in $(BENCH_RUNS); do \
 	  args="+test=$$(echo $$r | tr ':' ' ')"; name=$$(echo $$r | tr ':' '_'); \

@@ -1,6 +1,4 @@
-// APB3 driver and register tasks (unit interfaces, section 6; ports and
-// registers, section 4).
-// Included into eis_tb. Only the main process calls these tasks.
+// APB3 driver and register tasks of the top-level bench; only its main process calls them.
 
 localparam int R_ID = 12'h000;
 localparam int R_CTRL = 12'h004;

@@ -1,7 +1,4 @@
-// Encoder stream monitor (ports and registers, section 3.3): drives m_enc_tready by a pattern,
-// checks each beat against the model's tiles of the expected output frame, m_enc_tlast on
-// beat 191 of each tile, m_enc_tuser on the first beat of each frame, and that a beat offered
-// stays stable until it is taken. Included into eis_tb.
+// Encoder stream monitor of the top-level bench.
 
 int     enc_n = 0;              // output frame expected next (index into out_frame)
 int     enc_beat = 0;           // beats of that frame taken so far
@@ -22,6 +19,9 @@ bit     enc_prev_ready = 1'b0;
 logic [65:0] enc_prev_word = 66'd0;
 bit     enc_was_reset = 1'b0;
 
+// Drives m_enc_tready by a pattern and checks each beat against the model's tiles of the expected
+// output frame, m_enc_tlast on beat 191 of each tile, m_enc_tuser on the first beat of each
+// frame, and that a beat offered stays stable until it is taken.
 initial begin
   for (int i = 0; i < MAX_OUT; i++) begin
     enc_first[i] = -1;

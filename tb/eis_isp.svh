@@ -1,7 +1,4 @@
-// ISP stream driver (ports and registers, section 3.1): quarter-scale frames of q_w x q_h
-// pixels, 8 pixels a beat, s_isp_tlast on the last beat of each line, s_isp_tuser on the
-// first beat of a frame, line_gap idle cycles after each line. Frames are queued with the
-// cycle at which each may start. Included into eis_tb.
+// ISP stream driver of the top-level bench.
 
 localparam int ISP_QUEUE = 64;
 
@@ -22,6 +19,9 @@ longint isp_stall [0:MAX_FRAMES-1];         // cycles with s_isp_tvalid high and
 int     isp_last_tuser = -1;    // last frame whose first beat was accepted
 int     isp_frames_sent = 0;
 
+// Quarter-scale frames of q_w x q_h pixels, 8 pixels a beat, s_isp_tlast on the last beat of each
+// line, s_isp_tuser on the first beat of a frame, line_gap idle cycles after each line; frames are
+// queued with the cycle at which each may start.
 initial begin
   for (int i = 0; i < MAX_FRAMES; i++) begin
     isp_tuser_cycle[i] = -1;

@@ -1,13 +1,4 @@
-// AXI4 read memory (ports and registers, sections 3.2 and 5.1 to
-// 5.4). The contents are
-// computed from the scene: each frame's buffers (the quarter-scale copy named by its
-// REF_BASE, its luma and CbCr planes) hold the procedural frames of tb/eis_scene.svh.
-// Each burst is answered mem_latency cycles after it is accepted; due bursts are served in a
-// random order, beat by beat, so that bursts return out of order and interleaved across RIDs.
-// Checks on every AR: 32-byte beats (arsize 5), INCR, arcache 0011, arprot 000, 32-byte
-// aligned, 1 to 8 beats, no 4 KB crossing, an ID with no burst outstanding, stable while not
-// ready, inside one buffer of a frame whose first beat has been accepted, and buffers of a
-// kind read in frame order. Included into eis_tb.
+// AXI4 read memory of the top-level bench.
 
 localparam int MAX_BURSTS = 64;
 localparam int MAX_BUFS = 3 * MAX_FRAMES;
@@ -106,6 +97,8 @@ function automatic int find_buf(longint addr, longint bytes);
   return -1;
 endfunction
 
+// The contents are computed from the scene: each frame's buffers (the quarter-scale copy named by
+// its REF_BASE, its luma and CbCr planes) hold the procedural frames of tb/eis_scene.svh.
 function automatic logic [255:0] mem_beat(int b, longint addr);
   logic [255:0] d;
   longint off;
@@ -136,6 +129,10 @@ task automatic mem_inject_errors(longint c, int gap);
   mem_err_next = 0;
 endtask
 
+// Checks on every AR: 32-byte beats (arsize 5), INCR, arcache 0011, arprot 000, 32-byte aligned,
+// 1 to 8 beats, no 4 KB crossing, an ID with no burst outstanding, stable while not ready, inside
+// one buffer of a frame whose first beat has been accepted, and buffers of a kind read in frame
+// order.
 task automatic mem_accept_ar();
   longint addr;
   int len;
@@ -210,6 +207,8 @@ task automatic mem_drop_all();
   first_ar_cycle = -1;
 endtask
 
+// Each burst is answered mem_latency cycles after it is accepted; due bursts are served in a random
+// order, beat by beat, so that bursts return out of order and interleaved across RIDs.
 function automatic int pick_due();
   int n;
   int pick;

@@ -1,6 +1,4 @@
-// The runs of the top-level bench, one task each, chosen by +test=NAME. Each follows the
-// story of its case in model/gen_top_cases.py: which ISP frames are sent, captured and warped,
-// and where the resets fall. Included into eis_tb.
+// The runs of the top-level bench, one task each, chosen by +test=NAME.
 
 // -------------------------------------------------------------------------------------
 // Events seen through IRQ_STATUS, and the estimates

@@ -1,5 +1,4 @@
-// Procedural frames of the bench: the same integer functions as model/scene.py.
-// Included into eis_tb. A change here is a change there.
+// Procedural frames of the bench: the integer functions of model/scene.py, changed together.
 
 localparam int KIND_TEXTURE = 0;
 localparam int KIND_FLAT = 1;

@@ -1,5 +1,4 @@
-// Check of the bench's scene functions (tb/eis_scene.svh) against model/scene.py: reads the
-// points written by model/scene_check.py from the current folder (make scene-check).
+// Check of the bench's scene functions against model/scene.py (make scene-check).
 module eis_scene_check;
   `include "eis_scene.svh"
   int fd;

@@ -1,15 +1,10 @@
-"""Writes a run-time copy of the kit's clock gate model for the bench (tb/bench.mk).
-
-usage: python3 tb/kit_icg.py KIT_SEQ_MODEL.v OUT.v
-
-Takes ICGx1_ASAP7_75t_R and its latch primitive from the kit's RVT sequential cell models,
-names it ICGx1_ASAP7_75t_L (the cell that eis_clk_gate instantiates; the flavours behave
-alike), drops its timing checks and drives the delayed copies of its inputs directly, as a
-simulator without timing checks would. The copy lives in the build folder only.
-"""
+"""Writes the bench's run-time copy of the kit's clock gate model (tb/bench.mk)."""
 import re
 import sys
 
+# kit_icg.py KIT_SEQ_MODEL.v OUT.v: ICGx1_ASAP7_75t_R and its latch primitive from the kit's RVT
+# models, named ICGx1_ASAP7_75t_L (the cell that eis_clk_gate instantiates; the flavours behave
+# alike), without timing checks, its inputs' delayed copies driven directly.
 src = open(sys.argv[1]).read()
 prim = re.search(r"primitive altos_latch\b.*?endprimitive", src, re.S).group(0)
 mod = re.search(r"module ICGx1_ASAP7_75t_R\b.*?endmodule", src, re.S).group(0)

@@ -1,7 +1,4 @@
-# Place-and-route hooks: laypnr's own commands, and its own options on OpenROAD's commands, behind
-# procedures that the layout scripts call (flow/lib/eis.tcl sources this file). The commands are
-# called by their full names, since some procedures here share their names.
-
+# laypnr's own commands and options, called by their full names (some procedures share them).
 namespace eval pnr {}
 
 # Tracks in step with the rows, after make_tracks.

@@ -1,6 +1,3 @@
-# The tools of synthesis, place and route, simulation and equivalence, with their options. The top
-# Makefile includes this file before the flow's make files, which use only these variables.
-
 # Synthesis: $(SYNTH) OUT_DIR SAD_COLS RTL... writes OUT_DIR/eis_top.v, reports, and the hints of
 # the equivalence check in OUT_DIR/$(SYNTH_HINTS); make synth shows the log lines $(SYNTH_NOTES).
 SYNTH_SCRIPT := tools/synth.tcl

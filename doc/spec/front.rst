@@ -313,7 +313,7 @@ Front-end unit benches
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each bench prints ``BENCH PASS`` as its last line when every check held, and ``BENCH FAIL``
-otherwise; its header lists its checks. Each bench runs in the four-state simulator from its
+otherwise; its checks are listed below. Each bench runs in the four-state simulator from its
 file list (``tb/unit/axi_tb.f``, ``tb/unit/wfetch_tb.f``, ``tb/unit/blkx_tb.f``) with its top
 (``axi_tb``, ``wfetch_tb``, ``blkx_tb``), seed 1 and ``+seed=1``, and in Verilator, from the
 repository root::

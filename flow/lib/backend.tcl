@@ -1,8 +1,4 @@
-# Revelstoke-EIS flow library, stages after placement: the procedures that the scan stitch, clock
-# tree, routing and ECO steps share (Tcl and odb). Each step sources flow/setup.tcl, then
-# flow/lib/eis.tcl (the reading, geometry and report procedures of the whole flow), then this file.
-# Positions are in microns, times in ps (the units of the ASAP7 libraries). Objects are found by
-# query (master, instance name, port name, clock), never by index.
+# Procedures of the stages after placement; positions in microns, times in ps.
 
 namespace eval backend {}
 

@@ -1,6 +1,4 @@
-# Revelstoke-EIS flow library: the procedures that the layout steps share (Tcl and odb).
-# Each step script sources flow/setup.tcl, then this file. Positions are in microns unless a name
-# ends in _dbu. Objects are always found by query (master, instance name, port name), never by index.
+# Procedures that the layout steps share; positions in microns unless a name ends in _dbu.
 
 namespace eval eis {
     variable stage ""

@@ -1,27 +1,4 @@
-// axi_tb: unit bench of eis_axi, the AXI4 read master.
-//
-// Two requester models issue random bursts (1 to 8 beats, 32-byte aligned, inside one 4 KB
-// page) with random gaps, and take responses with random ready. A memory model accepts AR with
-// random ARREADY and returns every burst after a random latency (20 to 400 cycles), beats of
-// different bursts interleaved and out of order, with random RVALID gaps; some beats carry
-// SLVERR. The bench checks:
-//   - every beat reaches the requester that issued the burst, with its tag, its beat index, its
-//     data (a function of the address) and RLAST on the last beat; p_rsp_err on error beats;
-//   - AR: ARVALID stays high and the AR fields stable until ARREADY; no burst crosses 4 KB
-//     (addr mod 4096 + 32 (arlen + 1) <= 4096); ARSIZE, ARBURST, ARCACHE, ARPROT constants;
-//     no ARID is reused while its burst is in flight;
-//   - round-robin: when both requesters wait at a grant, the grant goes to the one that did not
-//     have the last grant;
-//   - p_busy equals "this requester has bursts outstanding";
-//   - axi_err pulses once per error beat delivered;
-//   - p_rsp_data still holds a delivered beat in the cycle after its hand-shake;
-//   - no AR or R handshake while rst is high;
-//   - a beat whose RID is that of the AR still waiting for ARREADY is discarded as a stray;
-//   - after a core reset in mid-traffic (more than 16 bursts outstanding), the beats of the old
-//     bursts that still arrive are accepted and discarded, one axi_stray pulse each; after a
-//     second reset (old bursts dropped, as the NoC port does) a request in the first cycle after
-//     the reset ends is served.
-// Prints "BENCH PASS" as its last line when every check held.
+// Unit bench of the AXI read master (eis_axi).
 `timescale 1ns/1ps
 
 module axi_tb;

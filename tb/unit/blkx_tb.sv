@@ -1,25 +1,4 @@
-// blkx_tb: unit bench of eis_blkx, the block extractor.
-//
-// An ISP model sends frames of quarter-scale luma (pixel = hash of frame, x, y), 8 pixels a
-// beat, tlast at the end of each line and tuser on the first beat, with random TVALID gaps.
-// frm_take answers each blkx_sof as the frame's entry says (one frame is refused). Frames
-// follow each other without a pause. A model of the SAD array keeps the block queue
-// (256 x 128 bits), applies blkx_bq_* writes, takes the captured frames in order, and while
-// blkx_row_ready is high checks the grid row word by word, then gives sad_row_done after a
-// random search time.
-// Checks:
-//   - each grid row r of a captured frame arrives in order with blkx_row_idx = r, and word
-//     16 c + b holds pixels bx .. bx + 15 of line by + b (bx = x0 + c px, by = y0 + r py),
-//     every word written since the last sad_row_done;
-//   - no queue write between blkx_row_ready and sad_row_done; blkx_row_ready falls after
-//     sad_row_done;
-//   - a refused frame gives no write and no row;
-//   - one blkx_sof per frame, on its tuser beat;
-//   - s_isp_tready falls while the queue is busy (slow search), also at the first grid row of
-//     a frame that follows a frame still being searched, and the stream still completes;
-//   - no beat is accepted while rst is high; after a core reset in mid-frame the rest of that
-//     frame is dropped and the next frame is captured.
-// Prints "BENCH PASS" as its last line when every check held.
+// Unit bench of the block extractor (eis_blkx).
 `timescale 1ns/1ps
 
 module blkx_tb;

@@ -1,25 +1,4 @@
-// Unit bench of the path estimator (eis_est, instance dut). Files: tb/unit/est_tb.f.
-//
-// The frames come from tests/cases/est/frames.hex, written by model/est_cases.py from the
-// reference model model/est.py (block layout in that generator). For each frame the bench:
-//   - applies a core reset when the frame's control word asks for one (a new case), and
-//     then gives the frame's frm_start in the first cycle after the reset ends;
-//   - pulses frm_start with the frame's record (a scrambled record is on the inputs at all
-//     other times), then writes the frame's vector table entries in grid order
-//     (16 x row + column), one every 1 to 4 cycles, holding each write while est_busy is
-//     high, into a behavioural 256 x 32 vector table; the table's port is the estimator's
-//     read port while est_busy is high, as in eis_top;
-//   - pulses sad_frame_done one cycle after the last write, then pulses frm_start for the
-//     next frame 3 cycles later, while the estimate runs (that record must not reach it);
-//   - waits for est_done and compares every output with the model in that cycle: est_ident,
-//     A..F, inliers, valid count, tag and the passed record fields;
-//   - prints the cycles from the last vector write to est_done and fails above 1,999
-//     (2,000 cycles to the pending-slot load, which takes one more cycle).
-// A frame may instead be cut off by a core reset 600 cycles after sad_frame_done: no est_done
-// may come, and est_busy must be low after the reset.
-// Checks at every cycle: no estimator read outside est_busy; vec_rd carries the table word
-// only in the cycle after a read (other cycles give a fixed wrong word); est_done one cycle
-// wide. Prints FIGURE est_cycles_max N and ends with BENCH PASS or BENCH FAIL.
+// Unit bench of the path estimator (eis_est).
 `timescale 1ns/1ps
 
 module est_tb;

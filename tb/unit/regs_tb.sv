@@ -1,42 +1,4 @@
-// Unit bench of the APB registers and the clock-domain crossings (eis_regs), with the frame
-// sequencer (eis_frame) and the two reset synchronisers wired as in eis_top.
-//
-// The bench is the APB master (apb_pclk, 10 ns) and plays the core units around u_frame
-// (core_clk, 0.888 ns, asynchronous to apb_pclk). Run from the repository root in the simulator
-// with the file list tb/unit/regs_tb.f and top regs_tb, or build with verilator --binary --timing
-// from the same file list.
-// It ends with BENCH PASS, or BENCH FAIL and $error.
-//
-// Monitors: every record equals the cfg_* of its take cycle; frm_take equals
-// cfg_valid & cfg_enable & ~cfg_stop; apb_pready is 0 while prst is high; apb_pslverr is 0
-// outside the last cycle of an access.
-//
-// Cases, in order:
-//   1. power-on; APB access (ID) started in the first pclk cycle after apb_presetn rises;
-//      apb_pready low while the APB side is in reset; defaults of every configuration register.
-//   2. read-back of every configuration register; writes to read-only and unmapped addresses
-//      and reads of unmapped addresses end with pslverr and change nothing.
-//   3. commit: a configuration write while the hand-over is pending ends with pslverr; COMMIT
-//      reads 1 while pending; after it, every cfg_* equals the programmed shadow; STATUS.
-//   4. frames: frm_take, rec_* = cfg_* of the cycle of the tuser beat, frm_start and tags, a
-//      search skip (SKIP_COUNT, SKIP cause), releases, est_latency, EST_* status, STATUS.IDLE,
-//      IRQ_ENABLE and apb_irq, W1C.
-//   5. two AXI error pulses four core cycles apart set one cause; three stray pulses count 3.
-//   6. a commit while tuser beats arrive on every core cycle: every record equals the cfg_*
-//      of the cycle before its load, so a load at the edge of a frame's tuser beat acts from
-//      the next frame.
-//   7. CTRL.STOP reaches the core (frm_take = 0) and returns.
-//   8. core reset alone, in mid-traffic (events in flight, hand-over of the snapshot running):
-//      no cause is set; no handshake of the core side leaves its reset value; the core asks for
-//      the configuration again and receives the committed shadow without a commit; a tuser
-//      beat in the first core cycle after the reset ends is discarded; tags restart at 0.
-//   9. APB reset alone, in mid-traffic (a cause in flight): no cause is set after it; the
-//      configuration registers return to their defaults and SHADOW_VALID to 0; the core clears
-//      cfg_valid, discards new frames, and still starts the frame it had taken; an access in
-//      the first pclk cycle after the reset ends completes with the right data; a new commit
-//      restores cfg_valid.
-//  10. a commit as the first access after an APB reset: one hand-over, cfg_valid set when
-//      COMMIT reads 0.
+// Unit bench of the APB registers and crossings (eis_regs) with the frame sequencer (eis_frame).
 /* verilator lint_off INITIALDLY */
 /* verilator lint_off ZERODLY */
 `timescale 1ns/1ps

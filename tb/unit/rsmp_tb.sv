@@ -1,19 +1,4 @@
-// Unit bench of the resampler (eis_rsmp, instance dut) and the source fetch (eis_rfetch).
-//
-// Run one case a run: +case=NAME, NAME one of identity, rotation, chroma, row4k, backpressure,
-// mixed, frames. The case's settings and expected encoder beats come from tests/cases/rsmp/NAME.par
-// and NAME.hex, written by model/rsmp_cases.py from the reference model model/rsmp.py.
-//
-// Around the two units: eight behavioural 256 x 64 cache banks (read data valid only in the
-// cycle after a read; other cycles give random words), and a memory model on the rf_* port of
-// the AXI master that returns every burst's beats in order, the first 400 cycles after the
-// request is accepted, at most one beat every two cycles (as the master's R input register),
-// in order or (case mixed) out of order and interleaved. The source pictures are procedural (the same functions as the
-// generator's). The R channel is taken from the source fetch for 320 cycles in every 9,360 to
-// stand for the window fetch's bursts. Checks: every beat against the model, tlast on beat 192
-// of each tile, tuser on the first beat of a frame, stream stability under back-pressure, no
-// burst across 4 KB, every read inside the source planes, frame start/done, skip and release
-// pulses and tags. Prints FIGURE lines and ends with BENCH PASS or BENCH FAIL.
+// Unit bench of the resampler (eis_rsmp) and the source fetch (eis_rfetch), one +case=NAME a run.
 `timescale 1ns/1ps
 
 module rsmp_tb;

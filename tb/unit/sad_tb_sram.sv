@@ -1,7 +1,4 @@
-// Behavioural single-port SRAM for the SAD array's unit bench.
-// Same ports as the eis_sram_* wrappers. rd holds the word read at the last
-// edge with ce = 1 and we = 0, and is unknown after any other edge, so a unit
-// that uses rd outside the cycle after a read sees x (in a four-state run).
+// Behavioural single-port SRAM of the SAD array's unit bench, with the eis_sram_* ports.
 module sad_tb_sram #(
     parameter W = 64
 ) (
@@ -18,6 +15,8 @@ module sad_tb_sram #(
         if (ce && we) begin
             mem[addr] <= wd;
         end
+        // rd is unknown after any edge but a read's, so a unit that uses it outside the cycle
+        // after a read sees x (in a four-state run).
         if (ce && !we) begin
             rd <= mem[addr];
         end else begin

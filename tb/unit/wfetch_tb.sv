@@ -1,27 +1,4 @@
-// wfetch_tb: unit bench of eis_wfetch with eis_axi and a memory model.
-//
-// The memory holds a reference image whose byte at address A is a hash of A, so a byte read
-// from the wrong address, row, frame buffer or lane is seen. The memory model accepts AR with
-// random ARREADY and returns each burst 300 to 400 cycles later, beats of different bursts
-// interleaved and out of order, with random RVALID gaps. A model of the SAD array keeps the two
-// window sets (4 banks x 256 words each), applies the wf_wr_* writes, and at each wf_win_ready
-// checks the whole 80 x 80 window word by word, then frees the set after a random search time.
-// A light stream of source-fetch requests shares the AXI master.
-// Checks:
-//   - every window word i = 10 r + w holds bytes ref_base + (by - 32 + r) stride + bx - 32 +
-//     8 w .. +7 of its own frame's buffer, in bank i mod 4 at address i div 4, and was written;
-//   - windows come in search order, in sets A, B, A, B, ...; no write reaches a set that the SAD
-//     model holds; no more than two sets are filled ahead;
-//   - AR: ARVALID held and fields stable until ARREADY, no burst crosses 4 KB, constant fields;
-//     every window-fetch request lies in the current frame's buffer (the base changes each
-//     frame);
-//   - frames with stride 4224 (rows crossing 4 KB boundaries, split into two requests), with
-//     grid_x0 and grid_px giving every 8-byte offset within a beat (3- and 4-beat rows);
-//   - a core reset in mid-frame with bursts outstanding: the old bursts' beats that still arrive
-//     are discarded (one axi_stray each) and the next frame is fetched correctly;
-//   - the window interval with a fast search is at most 9,360 cycles (the search time of a
-//     block at SAD_COLS = 8).
-// Prints "BENCH PASS" as its last line when every check held.
+// Unit bench of the window fetch (eis_wfetch) with the AXI read master and a memory model.
 `timescale 1ns/1ps
 
 module wfetch_tb;

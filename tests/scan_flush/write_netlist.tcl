@@ -1,17 +1,12 @@
-# Revelstoke-EIS scan flush test: writes the Verilog netlist of a saved stage for the flush bench
-# (in place and route). Tap and fill cells, which have no logic, are left out.
-#
-# Inputs (environment): EIS_IN (.odb with stitched chains), EIS_NETLIST (file to write).
-# EIS_BREAK "K I" (optional, for the test of the test): the SI pin of flop I of chain K is joined to
-# the SI net of flop I-1, so that the chain skips flop I-1 and is one flop shorter than its list
-# says; EIS_CHAINS names the chain list (flow/scan_stitch.tcl's scan_chains.txt) to find them.
-
+# The Verilog netlist of a saved stage for the flush bench, without tap and fill cells.
 source flow/setup.tcl
 source flow/lib/eis.tcl
 source flow/lib/backend.tcl
 eis::read_libs SS
 read_db [eis::env EIS_IN]
 
+# EIS_BREAK "K I", the test of the test: the SI pin of flop I of chain K joins the SI net of flop
+# I-1, so that the chain skips flop I-1 and is one flop shorter than its list (EIS_CHAINS) says.
 if {[info exists ::env(EIS_BREAK)] && $::env(EIS_BREAK) ne ""} {
     lassign $::env(EIS_BREAK) k i
     if {$i < 1} { error "write_netlist: EIS_BREAK needs a flop index of 1 or more" }

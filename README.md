@@ -85,11 +85,11 @@ early sign-off of that placement in both modes, [early_signoff.txt](runs/place/e
   Liberty power, so no instance counts less than its figure, and the window banks count 0.70 to
   0.74 mW over their 3 mW (60.0 mW for the 18 macros against 54 mW); see
   [doc/integration.rst](doc/integration.rst) section 7.4.
-- Three mutants of the control draw survive (noted in `tb/eis_tb.sv` with the reason no port
-  shows them); the mutants check cannot draw inside `eis_rsmp_out`, whose beat assembly its Yosys
-  netlist misreads (`[[mutants.keep]]` in `signoff/eis.toml`, reason starting 'tool:'). Standing
-  in: two planted faults there, the ungated `m_enc_tvalid` and a byte-order swap in the beat
-  assembly, which sign-off's faults check requires the bench to catch
+- Three mutants of the control draw survive (noted in [tb/README.rst](tb/README.rst) with the
+  reason no port shows them); the mutants check cannot draw inside `eis_rsmp_out`, whose beat
+  assembly its Yosys netlist misreads (`[[mutants.keep]]` in `signoff/eis.toml`, reason starting
+  'tool:'). Standing in: two planted faults there, the ungated `m_enc_tvalid` and a byte-order
+  swap in the beat assembly, which sign-off's faults check requires the bench to catch
   (`signoff run signoff/eis.toml --only faults`, 2026-12-21 about 10:40 UTC: 9 of 9 caught).
 - The rtl check rests 205 of 39,205 compare points on random cycles rather than proof; the
   equivalence check runs without its control rule (two clocks) and reads x in the RTL as 'don't
@@ -136,7 +136,7 @@ KLayout, Python 3 with docutils, and the ASAP7 kit in `$FLOW_HOME/platforms/asap
 | folder | what |
 |---|---|
 | `rtl/` | Verilog, one module a file; `eis_top.v` is the top |
-| `tb/` | top-level bench (`eis_tb.sv`, runs in `eis_runs.svh`), unit benches in `tb/unit/` |
+| `tb/` | top-level bench (`eis_tb.sv`, runs in `eis_runs.svh`, notes in [tb/README.rst](tb/README.rst)), unit benches in `tb/unit/` |
 | `model/` | bit-exact reference model (Python) and the generators of `tests/cases/` |
 | `tests/` | generated cases, planted faults, the scan flush test |
 | `constraints/` | one SDC per mode (`eis_func.sdc`, `eis_shift.sdc`), in ps and fF |
