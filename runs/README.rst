@@ -1,0 +1,95 @@
+Runs
+====
+
+This folder keeps the runs of the block: what was run, on which commit, what came out and what it
+decided.
+
+- ``runs.csv``: the table of the runs, one row a run, in the order of their start time.
+- ``records/``: a short record of each run in the table, named by its ``run`` column
+  (``records/<run>.rst``): what was run, on which commit, what came out, what it decided, and the
+  source of each figure.
+- ``place/``: excerpts of the placement (``make place``, ``make early``), written by
+  ``flow/excerpt.sh``; the history of this folder holds each committed placement.
+- ``signoff/`` and ``signoff.csv``: excerpts and the recorded figures of the signed-off run
+  (``make signoff``, ``make signoff-excerpt``).
+
+All times are UTC. The runs listed so far are of 2026-12-21.
+
+The table
+---------
+
+Columns of ``runs.csv``:
+
+run
+  ``YYYYMMDD-HHMM-name``: the date and the time the run started (or, where no start is kept, the
+  time of its earliest surviving file), and a short name. ``sad8`` and ``sad12``: 8 or 12 columns
+  of the SAD array (``SAD_COLS``).
+commit
+  The commit whose files the run read. For a sign-off run this is checked by comparing the source
+  files that its report hashes (its ``inputs``) with the files of each commit. ``none (...)``: the
+  hashed files equal those of no commit (the record names the nearest). ``not kept``: no surviving
+  file ties the run to its sources.
+stage reached
+  The last flow stage or sign-off verdict of the run.
+WNS (ps)
+  Worst setup slack. Flow stages: the stage summary's ``setup_wns_ps``, functional mode with
+  ``scan_en`` free, worst of the corners that the stage loads (placement: SS; routing and ECO: SS,
+  TT and FF), 25 ps setup uncertainty, 5% derates (``flow/lib/eis.tcl``). Sign-off runs: the
+  worst setup slack over both modes and the SS, TT and FF corners (``setup_slack_ns``; in every
+  sign-off row here it is at func, SS).
+TNS (ps)
+  Sum of the negative setup slacks: the stage summary's ``setup_tns_ps``, or the sign-off excerpt
+  ``slack.txt``. ``0 (no negative slack)``: the source gives no TNS, and every mode and corner has
+  a worst setup slack of at least 0.
+hold WNS (ps)
+  Worst hold slack, 10 ps hold uncertainty. Flow stages: ``hold_wns_ps`` of the stage summary
+  (placement rows are before the clock tree and the hold repair). Sign-off runs:
+  ``hold_slack_ns``, the worst over modes and corners (at FF in every sign-off row here).
+overflow
+  Placement rows: the total overflow of the trial global route of the placement (the
+  ``Total`` row, ``Max H / Max V / Total`` columns, of its congestion report, kept as
+  ``runs/place/place_congestion.txt``). The routing and ECO stages keep no congestion report and
+  their logs print no overflow figure, and sign-off reports none: ``not kept`` there.
+DRC count
+  Routing and ECO rows: the design rule markers of the router's check after fill (``drc_markers``
+  of the stage's ``route.checks`` or ``eco.checks``). Sign-off rows: the violations of sign-off's
+  DRC deck (``drc_violations``; the deck runs on 92 of the die's 459 windows, and markers in the
+  rules that stock blocks also break are counted apart and not judged), or, where the run had no
+  ``drc`` group, the ``rules`` item of its ``routing`` group, as the cell says.
+area (um2)
+  As the source gives it, named in the cell: ``cell``, the standard-cell area without macros,
+  taps, fill and decap cells (``area_um2`` of a stage summary, ``cell_um2`` of the cell report,
+  ``cell_area_um2`` of sign-off); ``core``, the core area (cell report ``core_um2`` or the
+  floorplan log); ``die``, sign-off's ``die_area_um2``, or the width and height of the DEF's
+  ``DIEAREA`` in um where that is all that is kept.
+
+``not kept``: no committed file and no surviving log gives the figure. ``not run``: the run did
+not compute it (no routing, or the group was not run). No figure is estimated or rebuilt.
+
+Sources
+-------
+
+Each record names the source of each figure: a committed file at a commit (``git show
+COMMIT:path``), or a log of the build folder in which the run wrote. The logs of the runs of
+2026-12-21 are cited as "log of the earlier build, ``<stage>/<file>``, written HH:MM UTC", the
+path taken inside that build folder; a later run's logs are cited the same way, with the date. A
+build folder is not part of the repository and a later run of the same stage writes over it, so a
+log is cited for a run only where its time, and its cell count or column count, place it in that
+run. Logs are quoted a few lines at most and never committed.
+
+Adding a run
+------------
+
+The table covers the runs up to commit 1685ddc. Later runs are added by these rules:
+
+1. A run gets a row when it gives a figure that the repository cites (README, ``doc/``, a
+   comment or a commit message), or when it decides something: a setting or a change taken or
+   dropped, or a failure that leads to a change. Failed runs are kept.
+2. The row is appended in the order of the start time, with the columns above; a cell that no
+   file gives is ``not kept``, never an estimate.
+3. The run's record, ``records/<run>.rst``, says in a few lines: what was run (the command or
+   stage, and the settings that differ from the committed flow), on which commit, what came out
+   (figures, each with its source), and what it decided and why. Where no file gives the reason,
+   the record says that it does not say.
+4. The row, the record and the run's committed excerpts (if any) go in one commit, whose message
+   names the run.
