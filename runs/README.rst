@@ -93,3 +93,21 @@ The table covers the runs up to commit 1685ddc. Later runs are added by these ru
    the record says that it does not say.
 4. The row, the record and the run's committed excerpts (if any) go in one commit, whose message
    names the run.
+
+Records
+-------
+
+=========================================  =======================================================
+run                                        what
+=========================================  =======================================================
+``20261221-0639-route-sad8``               first routed layout (8 columns); its clock report fails
+                                           on the vector table's clock lead
+``20261221-0649-route-sad8-older-clock``   routing of an older clock-tree database; the router
+                                           draws the wide trunk rule at least width (DRT-9973)
+``20261221-0651-place-sad8``               first placement (8 columns), committed at d749db0
+``20261221-0656-trunk-rule-trial-1``       clock-trunk rule trial: one Rect Only marker; dropped
+``20261221-0713-trunk-rule-trial-2``       clock-trunk rule trial: no marker; taken into the flow
+``20261221-0718-final-sad8``               first final layout built by the make targets (8
+                                           columns)
+``20261221-0719-signoff-sad8-six-groups``  sign-off of six groups: FAIL, 725 unlisted crossings
+=========================================  =======================================================

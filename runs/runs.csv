@@ -1,0 +1,8 @@
+run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area (um2)
+20261221-0639-route-sad8,not kept,routing (routed DEF and GDS),not kept,not kept,not kept,not kept,not kept,die 256.824 x 162.270 um
+20261221-0649-route-sad8-older-clock,not kept,routing,22.4,0.0,7.7,not kept,0,cell 8346.8
+20261221-0651-place-sad8,d749db0,placement; early sign-off PARTIAL,67.7,0.0,-2.7,0,not run,cell 8020.8
+20261221-0656-trunk-rule-trial-1,not kept,routing,23.4,0.0,6.9,not kept,1,cell 8355.6
+20261221-0713-trunk-rule-trial-2,not kept,ECO,36.3,0.0,6.0,not kept,0,cell 8337.1
+20261221-0718-final-sad8,not kept,final layout (ECO) and its reports,36.3,0.0,6.0,not kept,0,cell 8337.1; core 39883.0
+20261221-0719-signoff-sad8-six-groups,none (constraints match no commit),sign-off of 6 groups: FAIL (crossings),45.0,0 (no negative slack),6.0,not kept,0 (routing check; DRC deck not run),die 41674.8; cell 8337.1
