@@ -110,4 +110,9 @@ run                                        what
 ``20261221-0718-final-sad8``               first final layout built by the make targets (8
                                            columns)
 ``20261221-0719-signoff-sad8-six-groups``  sign-off of six groups: FAIL, 725 unlisted crossings
+``20261221-0749-signoff-sad12-whole-1``    first whole sign-off (12 columns): FAIL
+``20261221-0810-signoff-power-ir``         power and IR of the same layout: FAIL, 5.06% VDD drop
+                                           at the vector table
+``20261221-0828-signoff-sad12-whole-2``    second whole sign-off (12 columns, 85edfb0): FAIL in
+                                           coverage and record
 =========================================  =======================================================

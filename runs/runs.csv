@@ -6,3 +6,6 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261221-0713-trunk-rule-trial-2,not kept,ECO,36.3,0.0,6.0,not kept,0,cell 8337.1
 20261221-0718-final-sad8,not kept,final layout (ECO) and its reports,36.3,0.0,6.0,not kept,0,cell 8337.1; core 39883.0
 20261221-0719-signoff-sad8-six-groups,none (constraints match no commit),sign-off of 6 groups: FAIL (crossings),45.0,0 (no negative slack),6.0,not kept,0 (routing check; DRC deck not run),die 41674.8; cell 8337.1
+20261221-0749-signoff-sad12-whole-1,none (sources nearest 85edfb0),whole sign-off: FAIL,35.6,0 (no negative slack),6.8,not kept,0,die 43534.2; cell 9354.1
+20261221-0810-signoff-power-ir,none (sources nearest 85edfb0),sign-off of power and ir: FAIL (ir),not run,not run,not run,not kept,not run,not kept
+20261221-0828-signoff-sad12-whole-2,85edfb0,whole sign-off: FAIL (coverage; record),28.9,0 (no negative slack),5.3,not kept,0,die 43525.2; cell 9341.4
