@@ -115,4 +115,6 @@ run                                        what
                                            at the vector table
 ``20261221-0828-signoff-sad12-whole-2``    second whole sign-off (12 columns, 85edfb0): FAIL in
                                            coverage and record
+``20261221-0930-place-sad12``              placement at 12 columns, committed at e99fd89
+``20261221-0932-signoff-e99fd89``          whole sign-off with ``--record``: SIGNOFF PASS
 =========================================  =======================================================

@@ -9,3 +9,5 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261221-0749-signoff-sad12-whole-1,none (sources nearest 85edfb0),whole sign-off: FAIL,35.6,0 (no negative slack),6.8,not kept,0,die 43534.2; cell 9354.1
 20261221-0810-signoff-power-ir,none (sources nearest 85edfb0),sign-off of power and ir: FAIL (ir),not run,not run,not run,not kept,not run,not kept
 20261221-0828-signoff-sad12-whole-2,85edfb0,whole sign-off: FAIL (coverage; record),28.9,0 (no negative slack),5.3,not kept,0,die 43525.2; cell 9341.4
+20261221-0930-place-sad12,e99fd89,placement; early sign-off PARTIAL,70.7,0.0,-2.2,0,not run,cell 9091.4; core 41938
+20261221-0932-signoff-e99fd89,e99fd89,whole sign-off with --record: PASS,52.1,0.0,1.8,not kept,0,die 43774.8; cell 9476.2
