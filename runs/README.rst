@@ -117,4 +117,7 @@ run                                        what
                                            coverage and record
 ``20261221-0930-place-sad12``              placement at 12 columns, committed at e99fd89
 ``20261221-0932-signoff-e99fd89``          whole sign-off with ``--record``: SIGNOFF PASS
+``20261221-1020-eco-hold-margin-12``       ECO with a 12 ps hold margin: not taken
+``20261221-1023-rebuild-03992b7``          flow rebuilt at 03992b7: final DEF byte-identical to
+                                           the signed-off one
 =========================================  =======================================================

@@ -11,3 +11,5 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261221-0828-signoff-sad12-whole-2,85edfb0,whole sign-off: FAIL (coverage; record),28.9,0 (no negative slack),5.3,not kept,0,die 43525.2; cell 9341.4
 20261221-0930-place-sad12,e99fd89,placement; early sign-off PARTIAL,70.7,0.0,-2.2,0,not run,cell 9091.4; core 41938
 20261221-0932-signoff-e99fd89,e99fd89,whole sign-off with --record: PASS,52.1,0.0,1.8,not kept,0,die 43774.8; cell 9476.2
+20261221-1020-eco-hold-margin-12,not kept,ECO (make final); not signed off,not kept,not kept,12.8,not kept,not kept,not kept
+20261221-1023-rebuild-03992b7,03992b7,final layout (placement to ECO),43.0,0.0,5.8,not kept,0,cell 9476.2
