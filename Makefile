@@ -14,12 +14,14 @@ test: docs-check
 
 include tools/tools.mk
 include tb/bench.mk
+include tools/fourstate.mk
+include tests/fourstate/fourstate.mk
 include flow/flow.mk
 include flow/backend.mk
 
 # The whole sign-off of the layout that the flow built (one run at a time on this machine).
 SIGNOFF_ARGS ?= -j 8
-signoff: final
+signoff: final fourstate-rtl fourstate-final fourstate-fault
 	signoff run signoff/eis.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eis
 
 # Every result from the committed files: the flow from synthesis to the hand-off layout, the views,
@@ -62,7 +64,10 @@ help:
 	@echo "make equiv-final     equivalence of the hand-off netlist, functional mode (build/equiv/final)"
 	@echo "make equiv-fault     the equivalence check must fail on a netlist with a planted fault"
 	@echo "make views           hand-off views (GDS, DEF, LEF, Liberty by corner, netlist, SPEF, SDC, MANIFEST.txt) in build/views"
-	@echo "make signoff         the whole sign-off of the final layout"
+	@echo "make fourstate-rtl   control outputs known after each reset alone, RTL (tests/fourstate/)"
+	@echo "make fourstate-final the same on the hand-off netlist, with a transfer comparison against the RTL"
+	@echo "make fourstate-fault the four-state bench must fail on a planted bad input"
+	@echo "make signoff         the four-state runs, then the whole sign-off of the final layout"
 	@echo "make signoff-excerpt excerpts of a sign-off run in runs/signoff/"
 	@echo "make results         every result from the committed files (flow, views, equivalence, sign-off, runs/)"
 	@echo "make readme-picture  the README's small layout picture"
