@@ -14,7 +14,6 @@ test: docs-check
 
 include tools/tools.mk
 include tb/bench.mk
-include tools/fourstate.mk
 include tests/fourstate/fourstate.mk
 include flow/flow.mk
 include flow/backend.mk
