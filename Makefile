@@ -17,10 +17,11 @@ include tb/bench.mk
 include tests/fourstate/fourstate.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/checks.mk
 
 # The whole sign-off of the layout that the flow built (one run at a time on this machine).
 SIGNOFF_ARGS ?= -j 8
-signoff: final fourstate-rtl fourstate-final fourstate-fault
+signoff: power-sources-check final fourstate-rtl fourstate-final fourstate-fault
 	signoff run signoff/eis.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eis
 
 # Every result from the committed files: the flow from synthesis to the hand-off layout, the views,
@@ -66,7 +67,12 @@ help:
 	@echo "make fourstate-rtl   control outputs known after each reset alone, RTL (tests/fourstate/)"
 	@echo "make fourstate-final the same on the hand-off netlist, with a transfer comparison against the RTL"
 	@echo "make fourstate-fault the four-state bench must fail on a planted bad input"
-	@echo "make signoff         the four-state runs, then the whole sign-off of the final layout"
+	@echo "make place-checks    constraints, macro placement and supplies of the placed design, both modes"
+	@echo "make targets-check   the placed design held to the floorplan and scan targets"
+	@echo "make power-sources-check  the committed bump map equals the one the power-grid step writes"
+	@echo "make checks-bad      each of the checks above must fail on its bad inputs"
+	@echo "make ci              what CI runs: test, place with its checks, equivalence, early sign-off"
+	@echo "make signoff         bump-map check, the four-state runs, then the whole sign-off of the final layout"
 	@echo "make signoff-excerpt excerpts of a sign-off run in runs/signoff/"
 	@echo "make results         every result from the committed files (flow, views, equivalence, sign-off, runs/)"
 	@echo "make readme-picture  the README's small layout picture"

@@ -75,4 +75,4 @@ scene-check:
 	(cd $(BENCH_DIR)/scene && ./obj/check > check.log); grep -i 'scene\|mismatch' $(BENCH_DIR)/scene/check.log; grep -q '^SCENE PASS' $(BENCH_DIR)/scene/check.log
 
 test: bench
-	signoff run signoff/eis.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff-function
+	signoff run signoff/eis.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function

@@ -1,0 +1,63 @@
+# Checks of the placement and of the bump map, each with a target that must fail on its bad inputs; the CI sequence.
+
+CHECKS_DIR := $(FLOW_DIR)/place_checks
+CHECKS_ODB := $(FLOW_DIR)/place/place.odb
+EARLY_DIR := $(BUILD)/signoff-early
+
+.PHONY: place-checks place-checks-bad targets-check targets-check-bad power-sources-check \
+        power-sources-check-bad checks-bad ci ci-early
+
+# Constraints of each mode (objects that an SDC command names but the design lacks; unconstrained
+# endpoints), then the macros' placement and the supply connections.
+place-checks: $(CHECKS_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	@rc=0; for run in func:sdc,endpoints shift:sdc,endpoints layout:macros,supply; do \
+	  name=$${run%%:*}; checks=$$(echo $${run#*:} | tr , ' '); mode=$$name; [ $$name = layout ] && mode=func; \
+	  EIS_IN=$(CHECKS_ODB) EIS_OUT=$(CHECKS_DIR)/$$name.rpt EIS_MODE=$$mode EIS_CHECKS="$$checks" \
+	    $(PNR) flow/place_checks.tcl > $(CHECKS_DIR)/$$name.log 2>&1 || rc=1; \
+	  grep '^place-checks:' $(CHECKS_DIR)/$$name.log || { tail -20 $(CHECKS_DIR)/$$name.log; rc=1; }; \
+	done; \
+	if [ $$rc -ne 0 ]; then echo "place-checks: FAIL (logs in $(CHECKS_DIR))"; exit 1; fi
+
+place-checks-bad: $(CHECKS_ODB)
+	python3 flow/place_checks_bad.py --pnr "$(PNR_ONE)" --jobs $(THREADS) --odb $(CHECKS_ODB) --out $(CHECKS_DIR)/bad
+
+# Floorplan, pins, macros, scan chains and layers against the specification's targets.
+targets-check: $(CHECKS_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	python3 flow/targets_check.py --def $(FLOW_DIR)/place/place.def --start-def $(FLOW_DIR)/scan/scan.def \
+	  --chains $(FLOW_DIR)/place/scan_chains.txt --out $(CHECKS_DIR)/targets.rpt
+
+targets-check-bad: $(CHECKS_ODB)
+	python3 flow/targets_check.py --def $(FLOW_DIR)/place/place.def --start-def $(FLOW_DIR)/scan/scan.def \
+	  --chains $(FLOW_DIR)/place/scan_chains.txt --cases tests/cases/targets/cases.tsv
+
+# The committed bump map (signoff/eis.power.toml) against what the power-grid step writes for the
+# current die; a prerequisite of make signoff.
+power-sources-check: $(FLOW_DIR)/pdn/pdn.odb
+	python3 flow/power_sources_check.py $(FLOW_DIR)/pdn/power_sources.toml signoff/eis.power.toml
+
+power-sources-check-bad: $(FLOW_DIR)/pdn/pdn.odb
+	@mkdir -p $(CHECKS_DIR)
+	@if python3 flow/power_sources_check.py $(FLOW_DIR)/pdn/power_sources.toml \
+	    tests/cases/power_sources/eis.power.stale.toml > $(CHECKS_DIR)/power_sources_bad.txt; then \
+	  cat $(CHECKS_DIR)/power_sources_bad.txt; echo "power-sources-check-bad: the check passed on a stale copy"; exit 1; fi; \
+	cat $(CHECKS_DIR)/power_sources_bad.txt; \
+	if grep -q 'FAIL VDD: 3 feed points only in tests/cases/power_sources/eis.power.stale.toml' $(CHECKS_DIR)/power_sources_bad.txt; \
+	then echo "power-sources-check-bad: 1 passed, 0 failed"; \
+	else echo "power-sources-check-bad: failed without the expected message"; exit 1; fi
+
+checks-bad: place-checks-bad targets-check-bad power-sources-check-bad
+
+# Sign-off's early checks (constraints and taps) on the placement, both modes.
+ci-early: $(CHECKS_ODB)
+	signoff run signoff/eis.toml --early $(FLOW_DIR)/place/place.def --out $(EARLY_DIR)
+
+# What .ci/run runs: the bench and sign-off's function and lock checks, the flow to placement with
+# its checks and their bad inputs, the equivalence of the synthesised netlist, and early sign-off.
+ci:
+	$(MAKE) test
+	$(MAKE) place
+	$(MAKE) place-checks targets-check power-sources-check checks-bad
+	$(MAKE) eqcheck
+	$(MAKE) ci-early
