@@ -6,10 +6,11 @@ SYNTH_HINTS := stages
 SYNTH_NOTES := FLOW-04[0-2]
 
 # Place and route: $(PNR) SCRIPT runs one layout step (the flow's stages, THREADS threads);
-# $(PNR_REPORT) SCRIPT one report or view (four threads). The layout scripts reach the tool's own
+# $(PNR_REPORT) SCRIPT one report or view (four threads); $(PNR_ONE) SCRIPT a check on one thread. The layout scripts reach the tool's own
 # commands through the procedures of $(PNR_HOOKS).
 PNR = laypnr -threads $(THREADS) -exit
 PNR_REPORT := laypnr -threads 4 -exit
+PNR_ONE := laypnr -threads 1 -exit
 PNR_HOOKS := tools/pnr.tcl
 
 # Simulation in four states. $(SIM_BENCH) FILES... PLUSARGS runs the top-level bench (top eis_tb,
