@@ -59,5 +59,5 @@ ci:
 	$(MAKE) test
 	$(MAKE) place
 	$(MAKE) place-checks targets-check power-sources-check checks-bad
-	$(MAKE) eqcheck
+	$(MAKE) equiv
 	$(MAKE) ci-early
