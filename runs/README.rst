@@ -120,4 +120,11 @@ run                                        what
 ``20261221-1020-eco-hold-margin-12``       ECO with a 12 ps hold margin: not taken
 ``20261221-1023-rebuild-03992b7``          flow rebuilt at 03992b7: final DEF byte-identical to
                                            the signed-off one
+``20261221-1108-rebuild-5880c70``          flow rebuilt before the tools moved: final DEF
+                                           byte-identical to the signed-off one; hold by group
+``20261221-1114-rebuild-tools-move``       flow rebuilt after the move into ``tools/``: the same
+                                           netlist and DEFs
+``20261221-1144-ci-clean-clone``           ``.ci/run`` with the flow to placement: passes in 11
+                                           minutes
+``20261221-1144-eco-hold-margin-6``        ECO with a 6 ps hold margin: FF hold +7.9 ps; taken
 =========================================  =======================================================

@@ -13,3 +13,7 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261221-0932-signoff-e99fd89,e99fd89,whole sign-off with --record: PASS,52.1,0.0,1.8,not kept,0,die 43774.8; cell 9476.2
 20261221-1020-eco-hold-margin-12,not kept,ECO (make final); not signed off,not kept,not kept,12.8,not kept,not kept,not kept
 20261221-1023-rebuild-03992b7,03992b7,final layout (placement to ECO),43.0,0.0,5.8,not kept,0,cell 9476.2
+20261221-1108-rebuild-5880c70,5880c70,final layout (ECO); sign-off slack PASS,52.1,0.0,1.8,not kept,0,cell 9476.2
+20261221-1114-rebuild-tools-move,f2c0ad1 and 585d5c0,final layout (ECO),43.0,0.0,5.8,not kept,0,cell 9476.2
+20261221-1144-ci-clean-clone,da28694,placement; early sign-off PARTIAL,70.7,0.0,not run,0,not run,cell 9091.4
+20261221-1144-eco-hold-margin-6,585d5c0 with the ECO hold margin at 6 ps,final layout (ECO); sign-off slack PASS,52.3,0.0,7.9,not kept,0,cell 9540.1
