@@ -299,7 +299,10 @@ measurements.
 ===============================================
 
 The specification as a whole was reviewed again after the fixes of section 1. It found five more
-cases. Their fixes are part of ``units.rst`` (sections 2, 3, 5.3 and 6) and of this specification.
+cases (1 to 5). Their fixes are part of ``units.rst`` (sections 2, 3, 5.3 and 6) and of this
+specification. A review of the signed-off run found two more (6 and 7), each fixed in the RTL
+after the freeze with a bench run that fails on the frozen RTL (commit 0cb4d2d) and passes after
+the fix.
 
 .. list-table::
    :header-rows: 1
@@ -380,3 +383,26 @@ cases. Their fixes are part of ``units.rst`` (sections 2, 3, 5.3 and 6) and of t
        frames start again.
      - ``cfg_valid`` cleared in the core while the APB side is in reset (``eis_regs``).
        ``+test=apb_reset`` passes.
+   * - 6
+     - high
+     - An ISP frame that ends before the last line of its grid (a frame cut short at a sensor
+       mode change) left its search waiting for a grid row that never came: the next frame's
+       rows then never matched the awaited row, the block extractor held ``s_isp_tready`` low
+       on the next grid row, and the block stopped until a core reset.
+     - The next frame's ``s_isp_tuser`` beat ends a cut frame: cause CUT (``IRQ_STATUS`` bit
+       6); no estimate; a waiting record is dropped as a skipped search; a running search is
+       stopped (no further window or block, the work under way completes, then the window
+       sets, the estimator's sums and the queued row of the cut frame are cleared, and the
+       copy of the frame before is released as at any search end); the next frame proceeds as
+       usual (specification, section 7.4; interface specification, sections 3.1, 5.14, 6
+       and 7).
+     - ``+test=stall``: three frames cut short while output frame 3 is part-way out, one
+       during the search of its first grid row with reads outstanding, one whose record waits,
+       one during its window reads; the whole frame after them gets tag 6 and its estimate
+       and output equal the model's; ``SKIP_COUNT``, ``RELEASE`` and the cause CUT are
+       checked, and no other run may raise CUT.
+     - Stopped search in ``eis_frame``, ``eis_blkx``, ``eis_wfetch``, ``eis_sad`` and
+       ``eis_est``; cause CUT in ``eis_regs``. ``+test=stall`` fails on the frozen RTL (a
+       copy of 0cb4d2d's ``rtl/`` built with the same bench): ``BENCH FAIL the search of cut
+       frame 4 did not end: no release of the copy of frame 3 within 40,000 cycles``; it
+       passes with the fix (``make bench``, 2026-12-21 about 11:35 UTC).

@@ -193,7 +193,8 @@ and the same budgets apply, except for the scan ports.
      - 1
      - core
      - 0 while in reset (gated by ``rst``) and in the first cycle after. Then high except while
-       the block extractor waits for the search of the previous grid row (section 3.1).
+       the block extractor waits for the search of the previous grid row, or for the stopped
+       search of a cut frame to end (section 3.1).
      - ISP: 320 ps
    * - ``s_isp_tlast``
      - in
@@ -369,10 +370,17 @@ of ``Q_SIZE.width / 8`` beats. ``s_isp_tuser`` is high on the first beat of a fr
   the grid, are accepted before ``s_isp_tready`` falls. This is the only back-pressure on the ISP
   stream: encoder back-pressure and AXI latency reach ``s_isp_tready`` only through the pace of
   the search.
-- The ISP must deliver every line of the grid before the next ``s_isp_tuser`` beat:
+- A captured frame is complete once the last line of its last grid row has been accepted:
   ``GRID_ORIGIN.y0 + (rows - 1) GRID_PITCH.py + 16`` lines, each reaching past the grid's last
-  column. A ``s_isp_tuser`` beat before the captured frame's last grid line is a protocol error
-  of the stream; the block's output is then not specified until the next core reset.
+  column; the lines after it may be fewer than ``Q_SIZE.height``. A captured frame whose last
+  grid line has not been accepted when the next ``s_isp_tuser`` beat is accepted is a cut frame
+  (the ISP cut it short, as at a sensor mode change). That beat ends it, wherever it falls,
+  also within a line: the block raises the cause CUT, makes no estimate and no warp of the cut
+  frame, and starts the new frame as usual (section 6). If the block extractor holds a complete
+  grid row of the cut frame, it drops it; the first line of the new frame's first grid row then
+  waits (``s_isp_tready`` low, as above) until the cut frame's search has stopped. Until the
+  next ``s_isp_tuser`` beat arrives, a frame that lacks lines simply waits for them
+  (``STATUS.IDLE`` stays 0).
 
 3.2 AXI4 read master (``m_axi_*``)
 ----------------------------------
@@ -523,7 +531,9 @@ register; the snapshot copies show the core's reset values once the next snapsho
      - 0 ``FRAME_DONE`` (last beat of a frame sent), 1 ``SKIP`` (a warp was skipped),
        2 ``AXI_ERR`` (an R beat with an error response), 3 ``EST_DONE`` (an estimate reached
        the pending slot), 4 ``RELEASE`` (a buffer was released; see ``RELEASE``), 5 ``STRAY``
-       (an R beat with no table entry was discarded). Writing 1 clears a bit.
+       (an R beat with no table entry was discarded), 6 ``CUT`` (a captured frame was cut
+       short by the next ``s_isp_tuser`` beat before its last grid line; sections 3.1 and 6).
+       Writing 1 clears a bit.
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -534,7 +544,8 @@ register; the snapshot copies show the core's reset values once the next snapsho
      - RO
      - 0
      - 15:0 warps skipped (pending estimate replaced); 31:16 searches skipped (captured frame
-       replaced before its search began). Both saturate at 0xFFFF; cleared by a core reset.
+       replaced, or cut short, before its search began). Both saturate at 0xFFFF; cleared by a
+       core reset.
    * - 0x018
      - ``STRAY_COUNT``
      - RO
@@ -730,9 +741,9 @@ arrives; after that they show the core's values.
 4.3 Programming rules
 ---------------------
 
-The block is specified only for settings that meet these rules. With other settings its output,
-and its progress, are not specified: for example a grid row that the ISP frame does not complete
-leaves the search waiting, and ``STATUS.IDLE`` is then reached only through a core reset.
+The block is specified only for settings that meet these rules. With other settings its output
+is not specified: for example a grid that reaches below the lines the ISP sends makes every
+frame a cut frame (section 3.1), so that no frame is estimated or warped.
 
 - Every window lies inside the quarter-scale frame: ``x0 >= 32``, ``y0 >= 32``,
   ``x0 + (columns - 1) px + 48 <= Q width``, ``y0 + (rows - 1) py + 48 <= Q height``.
@@ -921,6 +932,17 @@ order of the two reads is free; both halves belong to one estimate if no estimat
 between them, as when software reads them after the cause ``EST_DONE`` and well before the next
 frame's estimate.
 
+5.14 Cut frames against frame starts
+------------------------------------
+
+- A frame cut in the cycle in which its own search starts (its record waited until then): the
+  search starts, gets its tag, and is stopped at once.
+- A frame cut while the stopped search of an earlier cut frame has not ended: its record has
+  not started, so it is dropped as a skipped search; the stopped search ends as before.
+- The frame whose ``s_isp_tuser`` beat cuts a frame is captured by the usual rule; its record
+  waits until the stopped search has ended, and its search starts in the cycle after.
+- Several cut frames before the APB side takes the cause set CUT once (section 5.12).
+
 6. Frames at the ports
 ======================
 
@@ -937,6 +959,18 @@ frame's estimate.
   source buffers are released (cause RELEASE).
 - The first frame started after a core reset is searched against the quarter-scale copy named by
   its ``REF_BASE``, whatever that buffer holds.
+- A cut frame (section 3.1) raises the cause CUT and gets no estimate: the estimator's camera
+  path stays as the last estimate left it, and no warp or ``m_enc_tuser`` comes of the frame. If
+  its search had not started, the frame is dropped as a skipped search: no tag,
+  ``SKIP_COUNT[31:16]``, cause SKIP. If its search had started (the frame has a tag), the search
+  stops: no further window is read and no further block is searched; the reads and block
+  searches under way complete, their vectors are discarded, and the search ends, at most one
+  block search (6,240 cycles at ``SAD_COLS`` = 12) after the cut, or later by the remaining
+  time of the previous frame's estimate, which holds the vector writes, and by the read latency
+  of the window reads under way. The next captured frame's search then starts, and its
+  search, estimate and warp are those of any frame (the frame after a cut frame is searched
+  against the quarter-scale copy named by its ``REF_BASE``, whatever that buffer holds). The
+  output of earlier frames is not affected.
 
 7. Buffer rotation and release
 ==============================
@@ -958,6 +992,14 @@ belongs to no started frame and raises no release.
 A frame whose search is skipped (section 6) gets no tag and no release: no unit has read its
 buffers, which are free at once. The software counts such frames by ``SKIP_COUNT[31:16]`` and
 keeps its table from frame tags to buffers in step with it.
+
+A cut frame whose search had started (section 6) keeps its tag. When its stopped search ends,
+the quarter-scale copy of the frame started before it is released (``RELEASE[15:8]``, cause
+RELEASE), as at the end of any search; its own copy is the reference of the next frame started
+and is released when that frame's search ends. Its source buffers are read by no unit and get no
+release of their own: they are free at once, and under the release rule above they are also
+free once ``RELEASE[7:0]`` shows a frame started later. After the cause CUT, software tells the
+two kinds of cut frame apart by ``SKIP_COUNT[31:16]``.
 
 ``FRAME_TAGS`` shows the tags of the frames whose source buffers the resampler still holds
 (active and pending slots). Source buffers are released in tag order, except that a skipped warp

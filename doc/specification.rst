@@ -444,7 +444,8 @@ The search of a captured frame starts (``frm_start``) once the search of the pre
 ended (``sad_frame_done``). The frame then gets its tag: an 8-bit count of the frames started
 since the core reset, the first 0. A captured frame whose search has not started when a newer
 frame is captured is replaced by it: it gets no tag, no unit has read its buffers, and it is
-counted (``SKIP_COUNT[31:16]``) and raises the cause SKIP.
+counted (``SKIP_COUNT[31:16]``) and raises the cause SKIP. A captured frame cut short before its search starts is
+dropped in the same way (section 7.4).
 
 7.2 Estimate, pending slot and skip
 -----------------------------------
@@ -468,6 +469,38 @@ A frame's buffers are released when no unit will read them again:
 
 Each release raises the cause RELEASE. Software rewrites a buffer only after its release
 (interface specification, section 7).
+
+7.4 Frames shorter than their grid
+----------------------------------
+
+An ISP frame can end before the last line of its grid, for example when the sensor changes mode.
+The next frame's ``s_isp_tuser`` beat ends such a frame (a cut frame): the block extractor
+detects it in that beat's ``blkx_sof`` cycle, as a frame start while the captured frame has not
+reached the end of its last grid row, and signals ``blkx_cut``. The block then:
+
+- raises the cause CUT (``IRQ_STATUS`` bit 6);
+- makes no estimate of the cut frame: no ``est_done``, no pending slot, no warp; the estimator's
+  camera path stays as the last estimate left it;
+- if the cut frame's record still waits for the previous search, drops it as a skipped search
+  (no tag, ``SKIP_COUNT[31:16]``, cause SKIP), as when a newer frame replaces it;
+- otherwise stops the cut frame's search (``frm_abort``): the window fetch issues no further
+  request and the SAD array starts no further block; the reads and blocks under way complete,
+  and their vectors are written to the table (and overwritten by the next frame). When both
+  units are idle, ``frm_flush`` ends the search: it clears the window fetch's set state, the SAD
+  array's queue of windows and the estimator's sums, releases the quarter-scale copy of the
+  frame started before (as any search end, section 7.3), and lets the next record start;
+- drops a complete grid row of the cut frame held in the block queue when the stopped search
+  (or the dropped record) has been dealt with (``frm_cut_busy`` low), or when the blocks under
+  way finish that row.
+
+The cut frame keeps the tag it got at its start; its source buffers are read by no unit and get
+no release of their own. The frame that cut it is captured as usual, its search starts after
+the stopped search has ended, and its estimate and warp are those of any frame. A stopped search
+ends at most one block search after the cut (6,240 cycles at ``SAD_COLS`` = 12), or later by the
+remainder of the previous frame's estimate (at most 2,000 cycles), which holds the vector
+writes, and by the latency of the window reads under way. The bench's ``stall`` run cuts three
+frames in this way while an earlier frame is output and checks the whole frame that follows
+against the model (section 14.5.9 and the interface specification, sections 3.1, 5.14 and 6).
 
 8. Clocks, resets and crossings
 ===============================

@@ -131,12 +131,34 @@ signal                     from -> to    meaning
 ``rsmp_frame_start``       rsmp->frame   pulse: the resampler took the pending slot
 ``rsmp_frame_done``        rsmp->frame   pulse: last beat of a frame's last tile accepted
 ``rsmp_skip``              rsmp->frame   pulse: a pending estimate was replaced (skip)
+``blkx_cut``               blkx->frame   in the ``blkx_sof`` cycle: that frame start cuts
+                                         short a captured frame whose grid is not
+                                         complete
+``frm_abort``              frame->units  pulse, the cycle after a cut of a frame whose
+                                         search runs or starts: the window fetch and
+                                         the SAD array start no further window or block
+``sad_idle``               sad->frame    level: no block to start, every vector written
+``wf_idle``                wf->frame     level (window fetch): no request to issue or
+                                         outstanding, no window write to come
+``frm_flush``              frame->units  pulse: the stopped search ends (both units
+                                         idle); the window fetch, the SAD array and the
+                                         estimator clear their frame state and sums
+``frm_cut_busy``           frame->blkx   level: from the cycle after a cut until the cut
+                                         frame's search, if any, has ended
 =========================  ============  ===============================================
 
 ``frm_start`` for frame k+1 is given once frame k's search is finished (``sad_frame_done``) and a
 captured record is waiting. A captured frame whose search has not begun when a newer frame is
 captured is replaced; the replaced frame is counted (``search_skip``, ``SKIP_COUNT[31:16]``).
 It gets no tag and no release event: its buffers are never read.
+
+A captured frame cut short by the next frame start (``blkx_cut``) gives no estimate. If its record
+still waits, it is dropped as above. If its search runs, or starts in that cycle, ``frm_abort``
+stops it: the window fetch issues no further request and the SAD array starts no further block;
+the reads and blocks under way complete; when both units are idle, ``frm_flush`` ends the search
+(as ``sad_frame_done`` does for the release of the previous frame's copy) and clears the
+estimator's sums, and the next record may start. The block extractor drops a queued grid row of
+the cut frame when ``frm_cut_busy`` falls (specification, section 14.5.9).
 
 5. Unit-to-unit data interfaces
 ===============================
@@ -253,9 +275,9 @@ addr     name                type  fields
                                    1 COMMIT_PENDING, 2 CFG_VALID (core), 3 EST_IDENT (last
                                    estimate), 4 SHADOW_VALID
 0x00C    IRQ_STATUS          W1C   0 FRAME_DONE, 1 SKIP, 2 AXI_ERR, 3 EST_DONE, 4 RELEASE,
-                                   5 STRAY
+                                   5 STRAY, 6 CUT
 0x010    IRQ_ENABLE          RW    same bits; apb_irq = OR(IRQ_STATUS & IRQ_ENABLE)
-0x014    SKIP_COUNT          RO    15:0 warps skipped, 31:16 searches skipped
+0x014    SKIP_COUNT          RO    15:0 warps skipped, 31:16 searches skipped (replaced or cut)
 0x018    STRAY_COUNT         RO    15:0 discarded R beats
 0x01C    FRAME_TAGS          RO    7:0 active tag, 8 active valid, 23:16 pending tag, 24 pending
                                    valid

@@ -129,6 +129,7 @@ class Case:
         self.bases = buffer_bases(n_frames, rec)
         self.ref_strides = [rec["ref_stride"]] * n_frames
         self.frame_regs = [{} for _ in range(n_frames)]    # record fields set per frame
+        self.cut_lines = {}     # ISP frame -> lines sent, for a frame that the ISP cuts short
         self.estimates = []     # (ISP frame, result)
         self.outputs = []       # (ISP frame, tiles)
         self.chain = eis.Chain()
@@ -200,6 +201,8 @@ class Case:
             put(3, j, b["y"])
             put(4, j, b["c"])
             put(8, j, self.ref_strides[j])
+        for j, lines in sorted(self.cut_lines.items()):
+            put(10, j, lines)
         # A register that any frame sets is written for every frame.
         static = dict(registers(self.rec))
         varied = sorted({addr for j in range(self.n_frames)
@@ -431,18 +434,27 @@ def case_reset_edges():
 
 
 def case_stall():
-    """Four frames of 4 x 2 tiles; m_enc_tready slowed, then low for 20,000 cycles."""
+    """Four frames of 4 x 2 tiles; m_enc_tready slowed, then low for 20,000 cycles. Then three
+    frames that the ISP cuts short and a whole one, sent while frame 3 (4 x 3 tiles) is output:
+    frame 4 ends after 60 lines, inside the gap after grid row 0 (rows at lines 32 and 232), so
+    its search stops with row 0 under way; frames 5 and 6 end after 16 and 8 lines, before grid
+    row 0; frame 7 is whole. Frames 4 to 6 give no estimate and leave the estimator's path as
+    it was: frame 7 is estimated from frame 3's state, searched against the quarter-scale copy
+    that its REF_BASE names (frame 6's)."""
     rec = layout(SMALL, out_tx=4, out_ty=2)
     rng = random.Random(17)
-    frames = motion_frames(4, rng)
-    case = Case("stall", rec, frames, 4)
+    frames = motion_frames(8, rng)
+    case = Case("stall", rec, frames, 8)
     # Frames 2 and 3 have other output tiles: the pending estimate of frame 2 arrives while
     # frame 1 is warped and must not change frame 1's tiles.
-    case.frame_regs = [{}, {}, {"out_tx": 3, "out_ty": 1}, {"out_tx": 2, "out_ty": 3}]
-    # EST_CONTRAST just above the smallest contrast of any block: that block is invalid.
+    case.frame_regs = [{}, {}, {"out_tx": 3, "out_ty": 1}, {"out_tx": 4, "out_ty": 3}, {}, {}, {},
+                       {"out_tx": 3, "out_ty": 2}]
+    case.cut_lines = {4: 60, 5: 16, 6: 8}
+    # EST_CONTRAST just above the smallest contrast of any block of frames 0 to 3: that block
+    # is invalid.
     case.rec["est_contrast_min"] = contrast_edge(case, range(4))
     print(f"  stall: EST_CONTRAST {case.rec['est_contrast_min']}")
-    for j in range(4):
+    for j in (0, 1, 2, 3, 7):
         case.estimate(j)
         case.output(j)
     return case

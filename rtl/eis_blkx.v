@@ -11,6 +11,9 @@ module eis_blkx (
     // frame start hand-shake with u_frame
     output wire         blkx_sof,
     input  wire         frm_take,
+    // cut frames: a frame start that ends a captured frame whose grid is not complete
+    output wire         blkx_cut,
+    input  wire         frm_cut_busy,
     // grid settings, latched at an accepted frame start
     input  wire [12:0]  cfg_grid_x0,
     input  wire [12:0]  cfg_grid_y0,
@@ -79,6 +82,8 @@ module eis_blkx (
     reg [4:0]  cols_q;
     reg [3:0]  rows_q;
     reg        qbusy;      // the queue holds a grid row not yet searched
+    reg        qown;       // that row was captured in the current frame
+    reg        qcut;       // that row belongs to a cut frame: freed when the cut has ended
     reg        row_ready_q;
     reg [3:0]  row_idx_q;
     reg        we2;
@@ -92,6 +97,13 @@ module eis_blkx (
     wire line_end = v1 & ~u1 & cap & l1;
     wire row_end  = line_end & (ls == L_ROW) & (br == 4'd15);
     wire hold     = in_row & (br == 4'd0) & qbusy;
+    // A frame start while the captured frame's grid is not complete cuts that frame. A queued
+    // row of the cut frame is withdrawn at once (blkx_row_ready falls) and the queue is freed
+    // when the cut has ended (frm_cut_busy low: the frame sequencer has dropped the frame's
+    // record or the SAD array has finished the blocks under way), unless the SAD array
+    // finishes the row before (sad_row_done).
+    wire cut      = sof & cap & (ls != L_DONE);
+    wire qfree    = sad_row_done | (qcut & ~frm_cut_busy);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -100,6 +112,8 @@ module eis_blkx (
             ls <= L_DONE;
             half <= 1'b0;
             qbusy <= 1'b0;
+            qown <= 1'b0;
+            qcut <= 1'b0;
             row_ready_q <= 1'b0;
             we2 <= 1'b0;
         end else begin
@@ -142,10 +156,20 @@ module eis_blkx (
             end
             if (row_end) begin
                 qbusy <= 1'b1;
-            end else if (sad_row_done) begin
+            end else if (qfree) begin
                 qbusy <= 1'b0;
             end
-            row_ready_q <= qbusy & ~sad_row_done;
+            if (sof) begin
+                qown <= 1'b0;
+            end else if (row_end) begin
+                qown <= 1'b1;
+            end
+            if (qfree) begin
+                qcut <= 1'b0;
+            end else if (cut & qbusy & qown) begin
+                qcut <= 1'b1;
+            end
+            row_ready_q <= qbusy & ~qcut & ~sad_row_done & ~(cut & qown);
         end
     end
 
@@ -205,9 +229,11 @@ module eis_blkx (
     assign blkx_bq_wd     = wd2;
     assign blkx_row_ready = row_ready_q;
     assign blkx_row_idx   = row_idx_q;
+    assign blkx_cut       = cut;
 
     // assertion
     always @(posedge clk) assert (!(!rst && take_lo && qbusy)) else $error("eis_blkx: block row while the queue is busy");
+    always @(posedge clk) assert (!(!rst && qcut && !qbusy)) else $error("eis_blkx: cut row marked in an empty queue");
     always @(posedge clk) assert (!(!rst && sof && l1)) else $error("eis_blkx: line of one beat");
     always @(posedge clk) assert (!(!rst && sof && frm_take && (cfg_grid_x0[2:0] != 3'd0 || cfg_grid_px[2:0] != 3'd0))) else $error("eis_blkx: grid_x0 or grid_px not a multiple of 8");
     always @(posedge clk) assert (!(!rst && sof && frm_take && (cfg_grid_x0 < 13'd32 || cfg_grid_px < 8'd16 || cfg_grid_py < 8'd16))) else $error("eis_blkx: grid origin or pitch below its least value");

@@ -30,6 +30,8 @@ module eis_est (
     input  wire [7:0]  sad_vec_addr,
     input  wire [31:0] sad_vec_wd,
     input  wire        sad_frame_done,
+    // end of a stopped search: its vectors leave the sums
+    input  wire        frm_flush,
     // vector table reads
     output wire        est_busy,
     output wire        est_vec_re,
@@ -253,7 +255,7 @@ module eis_est (
     eis_est_acc u_acc (
         .clk      (clk),
         .rst      (rst),
-        .clr      (seq_done),
+        .clr      (seq_done | (frm_flush & ~busy)),
         .in_v     (wr_used | drop_v),
         .in_sub   (drop_v),
         .in_col   (drop_v ? drop_col : sad_vec_addr[3:0]),

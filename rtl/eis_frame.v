@@ -38,6 +38,13 @@ module eis_frame (
   output wire        frm_take,
   output wire        frm_start,
   output wire [7:0]  frm_tag,
+  // cut frames
+  input  wire        blkx_cut,
+  input  wire        sad_idle,
+  input  wire        wf_idle,
+  output wire        frm_abort,
+  output wire        frm_flush,
+  output wire        frm_cut_busy,
   // next-frame record
   output reg  [39:0] rec_src_y_base,
   output reg  [39:0] rec_src_c_base,
@@ -82,7 +89,7 @@ module eis_frame (
   input  wire        rfetch_busy,
   // status
   output reg         frm_idle,
-  output reg  [5:0]  frm_irq_ev,
+  output reg  [6:0]  frm_irq_ev,
   output reg  [15:0] frm_skip_warp,
   output reg  [15:0] frm_skip_search,
   output reg  [15:0] frm_stray_count,
@@ -104,12 +111,19 @@ module eis_frame (
   reg        search_seen;
   wire       take_now;
   wire       skip_search;
+  wire       cut_drop;
+  wire       cut_stop;
 
   assign frm_take = cfg_valid & cfg_enable & ~cfg_stop;
   assign take_now = blkx_sof & frm_take;
   assign frm_start = wait_valid & ~search_busy;
   assign frm_tag = tag_next;
-  assign skip_search = take_now & wait_valid & search_busy;
+  // A cut frame (blkx_cut, in the blkx_sof cycle of the next frame) whose record still waits is
+  // dropped like a frame replaced before its search: no tag, a skipped search. A cut frame whose
+  // search runs, or starts in that cycle, has its search stopped (cut_stop).
+  assign cut_drop = blkx_cut & wait_valid & search_busy;
+  assign cut_stop = blkx_cut & ~cut_drop;
+  assign skip_search = wait_valid & search_busy & (take_now | blkx_cut);
 
   always @(posedge clk) begin
     if (take_now) begin
@@ -148,7 +162,7 @@ module eis_frame (
       wait_valid <= 1'b0;
     end else if (take_now) begin
       wait_valid <= 1'b1;
-    end else if (frm_start) begin
+    end else if (frm_start | cut_drop) begin
       wait_valid <= 1'b0;
     end
   end
@@ -158,8 +172,44 @@ module eis_frame (
       search_busy <= 1'b0;
     end else if (frm_start) begin
       search_busy <= 1'b1;
-    end else if (sad_frame_done) begin
+    end else if (sad_frame_done | frm_flush) begin
       search_busy <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Stopped search of a cut frame: frm_abort, one cycle after the cut, stops the window fetch
+  // and the SAD array starting more; they finish the reads and blocks under way. From the
+  // next cycle on (ab_run) the frame sequencer waits for both to be idle (idle_q, registered:
+  // it reflects the cycle after frm_abort at the earliest); frm_flush then clears their frame
+  // state and the estimator's sums, and the search ends. frm_cut_busy is high from the cycle
+  // after any cut until that frame's search, if any, has ended; the block extractor frees a
+  // queued row of the cut frame when it falls.
+  // ---------------------------------------------------------------------------------------
+  reg        ab_go;
+  reg        ab_run;
+  reg        cut_q;
+  reg        idle_q;
+
+  assign frm_abort = ab_go;
+  assign frm_flush = ab_run & idle_q;
+  assign frm_cut_busy = cut_q | ab_run;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      ab_go <= 1'b0;
+      ab_run <= 1'b0;
+      cut_q <= 1'b0;
+      idle_q <= 1'b0;
+    end else begin
+      ab_go <= cut_stop;
+      cut_q <= blkx_cut;
+      idle_q <= sad_idle & wf_idle;
+      if (ab_go) begin
+        ab_run <= 1'b1;
+      end else if (frm_flush) begin
+        ab_run <= 1'b0;
+      end
     end
   end
 
@@ -235,7 +285,7 @@ module eis_frame (
   // ---------------------------------------------------------------------------------------
   wire ref_release;
 
-  assign ref_release = sad_frame_done & search_busy & search_seen;
+  assign ref_release = (sad_frame_done | frm_flush) & search_busy & search_seen;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -287,7 +337,7 @@ module eis_frame (
   // ---------------------------------------------------------------------------------------
   always @(posedge clk) begin
     if (rst) begin
-      frm_irq_ev <= 6'd0;
+      frm_irq_ev <= 7'd0;
     end else begin
       frm_irq_ev[0] <= rsmp_frame_done;
       frm_irq_ev[1] <= rsmp_skip | skip_search;
@@ -295,6 +345,7 @@ module eis_frame (
       frm_irq_ev[3] <= est_done;
       frm_irq_ev[4] <= rsmp_rel | ref_release;
       frm_irq_ev[5] <= axi_stray;
+      frm_irq_ev[6] <= blkx_cut;
     end
   end
 
@@ -312,5 +363,14 @@ module eis_frame (
 
   // assertion
   always @(posedge clk) assert (!(!rst && est_done && !lat_run)) else $error("eis_frame: est_done with no estimate outstanding");
+
+  // assertion
+  always @(posedge clk) assert (!(!rst && blkx_cut && !wait_valid && !search_busy)) else $error("eis_frame: cut frame with neither a waiting record nor a search");
+
+  // assertion
+  always @(posedge clk) assert (!(!rst && cut_stop && (ab_go || ab_run))) else $error("eis_frame: search stopped while a stopped search has not ended");
+
+  // assertion
+  always @(posedge clk) assert (!(!rst && frm_flush && sad_frame_done)) else $error("eis_frame: frame done while a stopped search ends");
 
 endmodule

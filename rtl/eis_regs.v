@@ -49,7 +49,7 @@ module eis_regs (
   output reg  [15:0] cfg_clamp_lin,
   // core status and events
   input  wire        frm_idle,
-  input  wire [5:0]  frm_irq_ev,
+  input  wire [6:0]  frm_irq_ev,
   input  wire [15:0] frm_skip_warp,
   input  wire [15:0] frm_skip_search,
   input  wire [15:0] frm_stray_count,
@@ -131,10 +131,10 @@ module eis_regs (
   reg         ctrl_stop;
   reg         shadow_valid;
   reg         shadow_dirty;
-  reg  [5:0]  irq_en;
-  reg  [5:0]  irq_st;
+  reg  [6:0]  irq_en;
+  reg  [6:0]  irq_st;
   reg         xreq;
-  reg  [5:0]  c_ack;
+  reg  [6:0]  c_ack;
   reg         armed;
   reg         s_ack;
   reg  [SNAP_W-1:0] snap_p;
@@ -150,7 +150,7 @@ module eis_regs (
   wire        need_p;
   wire        cfg_valid_p;
   wire        idle_p;
-  wire [5:0]  c_req_p;
+  wire [6:0]  c_req_p;
   wire        s_req_p;
 
   wire        pending;
@@ -160,7 +160,7 @@ module eis_regs (
   wire        cfg_busy_err;
   wire        commit_wr;
   wire        send;
-  wire [5:0]  cause_set;
+  wire [6:0]  cause_set;
   wire [9:0]  word;
 
   // prst_q: the APB reset level one cycle late. The shadow takes its defaults on it, so that
@@ -186,7 +186,7 @@ module eis_regs (
   assign wr_ok = access & pwrite & ~err_q & ~ro_q & ~cfg_busy_err;
   assign commit_wr = access & pwrite & (word == 10'h001) & pwdata[8];
   assign send = ~pending & (commit_wr | (need_p & shadow_valid & ~shadow_dirty));
-  assign cause_set = c_req_p & ~c_ack & {6{armed}};
+  assign cause_set = c_req_p & ~c_ack & {7{armed}};
   // apb_prdata is 0 outside the access cycles of a read: rd_q is loaded in the setup cycle of a
   // read (0 for a write) and cleared at the edge that ends the access.
   assign prdata = rd_q;
@@ -219,11 +219,11 @@ module eis_regs (
       end
       10'h003: begin
         map_rw = 1'b1;
-        rd_mux = {26'd0, irq_st};
+        rd_mux = {25'd0, irq_st};
       end
       10'h004: begin
         map_rw = 1'b1;
-        rd_mux = {26'd0, irq_en};
+        rd_mux = {25'd0, irq_en};
       end
       10'h005: begin
         map_ro = 1'b1;
@@ -511,13 +511,13 @@ module eis_regs (
   always @(posedge pclk) begin
     if (prst) begin
       ctrl_stop <= 1'b0;
-      irq_en <= 6'd0;
+      irq_en <= 7'd0;
     end else begin
       if (wr_ok & (word == 10'h001)) begin
         ctrl_stop <= pwdata[1];
       end
       if (wr_ok & (word == 10'h004)) begin
-        irq_en <= pwdata[5:0];
+        irq_en <= pwdata[6:0];
       end
     end
   end
@@ -557,7 +557,7 @@ module eis_regs (
 
   always @(posedge pclk) begin
     if (prst) begin
-      c_ack <= 6'd0;
+      c_ack <= 7'd0;
       armed <= 1'b0;
     end else begin
       c_ack <= c_req_p;
@@ -567,9 +567,9 @@ module eis_regs (
 
   always @(posedge pclk) begin
     if (prst) begin
-      irq_st <= 6'd0;
+      irq_st <= 7'd0;
     end else if (wr_ok & (word == 10'h003)) begin
-      irq_st <= (irq_st & ~pwdata[5:0]) | cause_set;
+      irq_st <= (irq_st & ~pwdata[6:0]) | cause_set;
     end else begin
       irq_st <= irq_st | cause_set;
     end
@@ -606,12 +606,12 @@ module eis_regs (
   wire        xreq_c;
   wire        stop_c;
   wire        prst_c;
-  wire [5:0]  c_ack_c;
+  wire [6:0]  c_ack_c;
   wire        s_ack_c;
   reg         xack;
   reg         cfg_need;
-  reg  [5:0]  c_req;
-  reg  [5:0]  c_pend;
+  reg  [6:0]  c_req;
+  reg  [6:0]  c_pend;
   reg         s_req;
   reg  [SNAP_W-1:0] snap_c;
 
@@ -633,7 +633,7 @@ module eis_regs (
     .q   (prst_c)
   );
 
-  eis_sync #(.W(6)) u_sync_cack (
+  eis_sync #(.W(7)) u_sync_cack (
     .clk (clk),
     .d   (c_ack),
     .q   (c_ack_c)
@@ -669,7 +669,7 @@ module eis_regs (
     .q   (idle_p)
   );
 
-  eis_sync #(.W(6)) u_sync_creq (
+  eis_sync #(.W(7)) u_sync_creq (
     .clk (pclk),
     .d   (c_req),
     .q   (c_req_p)
@@ -758,8 +758,8 @@ module eis_regs (
   // Interrupt causes: sticky levels, cleared by the acknowledge.
   always @(posedge clk) begin
     if (rst) begin
-      c_req <= 6'd0;
-      c_pend <= 6'd0;
+      c_req <= 7'd0;
+      c_pend <= 7'd0;
     end else begin
       c_req <= ~c_ack_c & (c_req | c_pend | frm_irq_ev);
       c_pend <= c_ack_c & (c_pend | frm_irq_ev);

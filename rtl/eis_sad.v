@@ -10,6 +10,10 @@ module eis_sad #(
     input  wire [3:0]    rec_grid_rows,
     input  wire [15:0]   rec_est_contrast_min,
     output wire          sad_frame_done,
+    // stopped search of a cut frame
+    input  wire          frm_abort,
+    input  wire          frm_flush,
+    output wire          sad_idle,
     // block extractor and block queue
     input  wire          blkx_row_ready,
     input  wire [3:0]    blkx_row_idx,
@@ -117,7 +121,7 @@ module eis_sad #(
 
     assign nb_last_col = (nb_col == last_col);
     assign nb_last_row = (nb_row == last_row);
-    assign start = frm_open & row_ok & (wq_n != 2'd0) & (vec_owed != 2'd2) & can_start & ~launch;
+    assign start = frm_open & ~frm_abort & row_ok & (wq_n != 2'd0) & (vec_owed != 2'd2) & can_start & ~launch;
     assign wq_push = wf_win_ready;
     assign wq_pop = start;
 
@@ -139,6 +143,9 @@ module eis_sad #(
             frm_open <= 1'b1;
             nb_col <= 4'd0;
             nb_row <= 4'd0;
+        end else if (frm_abort) begin
+            // a stopped search starts no more blocks; the blocks under way complete
+            frm_open <= 1'b0;
         end else if (start) begin
             run_row <= nb_row;
             if (!nb_last_col) begin
@@ -182,6 +189,9 @@ module eis_sad #(
     always @(posedge clk) begin
         if (rst) begin
             wq_n <= 2'd0;
+        end else if (frm_flush) begin
+            // the end of a stopped search drops the windows not searched
+            wq_n <= 2'd0;
         end else if (wq_push & ~wq_pop) begin
             wq_n <= wq_n + 2'd1;
         end else if (wq_pop & ~wq_push) begin
@@ -218,6 +228,9 @@ module eis_sad #(
             launch_rowend <= nb_last_col;
         end
     end
+
+    // idle: no block to start and every vector written
+    assign sad_idle = ~frm_open & (vec_owed == 2'd0);
 
     // blocks started whose vector is not yet written: at most two
     always @(posedge clk) begin
@@ -467,5 +480,9 @@ module eis_sad #(
     always @(posedge clk) assert (!(!rst && frm_start && (rec_grid_cols == 5'd0 || rec_grid_cols > 5'd16 || rec_grid_rows == 4'd0 || rec_grid_rows > 4'd12))) else $error("eis_sad: grid outside 1..16 columns, 1..12 rows");
     // assertion
     always @(posedge clk) assert (!(!rst && frm_start && (frm_open || vec_owed != 2'd0))) else $error("eis_sad: frame start before the last frame's vectors are written");
+    // assertion
+    always @(posedge clk) assert (!(!rst && frm_abort && !frm_open)) else $error("eis_sad: search stopped with no frame open");
+    // assertion
+    always @(posedge clk) assert (!(!rst && frm_flush && !sad_idle)) else $error("eis_sad: search ended with a block under way");
 
 endmodule

@@ -157,7 +157,13 @@ module eis_top #(
   wire        rfetch_busy;
 
   wire        frm_idle;
-  wire [5:0]  frm_irq_ev;
+  wire [6:0]  frm_irq_ev;
+  wire        blkx_cut;
+  wire        frm_cut_busy;
+  wire        frm_abort;
+  wire        frm_flush;
+  wire        sad_idle;
+  wire        wf_idle;
   wire [15:0] frm_skip_warp;
   wire [15:0] frm_skip_search;
   wire [15:0] frm_stray_count;
@@ -441,6 +447,12 @@ module eis_top #(
     .frm_take             (frm_take),
     .frm_start            (frm_start),
     .frm_tag              (frm_tag),
+    .blkx_cut             (blkx_cut),
+    .sad_idle             (sad_idle),
+    .wf_idle              (wf_idle),
+    .frm_abort            (frm_abort),
+    .frm_flush            (frm_flush),
+    .frm_cut_busy         (frm_cut_busy),
     .rec_src_y_base       (rec_src_y_base),
     .rec_src_c_base       (rec_src_c_base),
     .rec_src_y_stride     (rec_src_y_stride),
@@ -506,6 +518,8 @@ module eis_top #(
     .s_isp_tuser    (s_isp_tuser),
     .blkx_sof       (blkx_sof),
     .frm_take       (frm_take),
+    .blkx_cut       (blkx_cut),
+    .frm_cut_busy   (frm_cut_busy),
     .cfg_grid_x0    (cfg_grid_x0),
     .cfg_grid_y0    (cfg_grid_y0),
     .cfg_grid_px    (cfg_grid_px),
@@ -535,6 +549,9 @@ module eis_top #(
     .rec_grid_py    (rec_grid_py),
     .rec_grid_cols  (rec_grid_cols),
     .rec_grid_rows  (rec_grid_rows),
+    .frm_abort      (frm_abort),
+    .frm_flush      (frm_flush),
+    .wf_idle        (wf_idle),
     .wf_req_valid   (wf_req_valid),
     .wf_req_ready   (wf_req_ready),
     .wf_req_addr    (wf_req_addr),
@@ -576,6 +593,9 @@ module eis_top #(
     .rec_grid_cols        (rec_grid_cols),
     .rec_grid_rows        (rec_grid_rows),
     .rec_est_contrast_min (rec_est_contrast_min),
+    .frm_abort            (frm_abort),
+    .frm_flush            (frm_flush),
+    .sad_idle             (sad_idle),
     .blkx_row_ready       (blkx_row_ready),
     .blkx_row_idx         (blkx_row_idx),
     .sad_row_done         (sad_row_done),
@@ -676,6 +696,7 @@ module eis_top #(
     .sad_vec_addr         (sad_vec_addr),
     .sad_vec_wd           (sad_vec_wd),
     .sad_frame_done       (sad_frame_done),
+    .frm_flush            (frm_flush),
     .est_busy             (est_busy),
     .est_vec_re           (est_vec_re),
     .est_vec_addr         (est_vec_addr),

@@ -12,6 +12,10 @@ module eis_wfetch (
     input  wire [7:0]   rec_grid_py,
     input  wire [4:0]   rec_grid_cols,
     input  wire [3:0]   rec_grid_rows,
+    // stopped search of a cut frame
+    input  wire         frm_abort,
+    input  wire         frm_flush,
+    output wire         wf_idle,
     // requests to the AXI master
     output wire         wf_req_valid,
     input  wire         wf_req_ready,
@@ -184,15 +188,24 @@ module eis_wfetch (
                     end
                 end
             endcase
-            if (start && !nset) begin
-                set_busy[0] <= 1'b1;
-            end else if (sad_win_free && !sad_win_set) begin
-                set_busy[0] <= 1'b0;
+            // A stopped search issues no more requests; the outstanding ones complete.
+            if (frm_abort) begin
+                st <= S_IDLE;
             end
-            if (start && nset) begin
-                set_busy[1] <= 1'b1;
-            end else if (sad_win_free && sad_win_set) begin
-                set_busy[1] <= 1'b0;
+            // Its end frees both sets (the SAD array has finished every block).
+            if (frm_flush) begin
+                set_busy <= 2'b00;
+            end else begin
+                if (start && !nset) begin
+                    set_busy[0] <= 1'b1;
+                end else if (sad_win_free && !sad_win_set) begin
+                    set_busy[0] <= 1'b0;
+                end
+                if (start && nset) begin
+                    set_busy[1] <= 1'b1;
+                end else if (sad_win_free && sad_win_set) begin
+                    set_busy[1] <= 1'b0;
+                end
             end
             if (req_acc && !rsp_end) begin
                 out_cnt <= out_cnt + 5'd1;
@@ -369,6 +382,9 @@ module eis_wfetch (
     assign wf_win_ready = win_ready_q;
     assign wf_win_set   = win_set_q;
 
+    // Idle: no request to issue, none outstanding, no write or window hand-over to come.
+    assign wf_idle = (st == S_IDLE) & (out_cnt == 5'd0) & ~a_valid & ~win_ready_q;
+
     // assertion
     always @(posedge clk) assert (!(!rst && frm_start && st != S_IDLE)) else $error("eis_wfetch: frm_start while a frame is being fetched");
     always @(posedge clk) assert (!(!rst && frm_start && (rec_grid_cols == 5'd0 || rec_grid_cols > 5'd16 || rec_grid_rows == 4'd0 || rec_grid_rows > 4'd12))) else $error("eis_wfetch: grid size out of range");
@@ -376,5 +392,6 @@ module eis_wfetch (
     always @(posedge clk) assert (!(!rst && a_valid && cnt_cur == 9'd0)) else $error("eis_wfetch: beat for a set that expects none");
     always @(posedge clk) assert (!(!rst && sad_win_free && !set_busy[sad_win_set])) else $error("eis_wfetch: sad_win_free for a free set");
     always @(posedge clk) assert (!(!rst && wf_rsp_valid && (wf_rsp_tag[15:13] != 3'd0 || wf_rsp_beat[7:2] != 6'd0))) else $error("eis_wfetch: response tag or beat out of range");
+    always @(posedge clk) assert (!(!rst && frm_flush && !wf_idle)) else $error("eis_wfetch: search ended with reads outstanding");
 
 endmodule

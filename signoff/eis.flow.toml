@@ -86,12 +86,12 @@ reason = "the APB reset level (busy_q: prst, prst_q and prst_q2 registered, on a
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.xreq", "u_regs.ctrl_stop", "u_regs.c_ack", "u_regs.s_ack"]
-reason = "APB-side flops into the core, each bit through its own two-flop synchroniser (u_sync_xreq, u_sync_stop, u_sync_cack, u_sync_sack): the four-phase configuration request, the CTRL.STOP level, and the acknowledges of the six interrupt-cause levels and of the status snapshot request; each is a level that holds until the other side answers (specification, sections 14.5.5 to 14.5.8)"
+reason = "APB-side flops into the core, each bit through its own two-flop synchroniser (u_sync_xreq, u_sync_stop, u_sync_cack, u_sync_sack): the four-phase configuration request, the CTRL.STOP level, and the acknowledges of the seven interrupt-cause levels and of the status snapshot request; each is a level that holds until the other side answers (specification, sections 14.5.5 to 14.5.8)"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.xack", "u_regs.cfg_need", "u_regs.cfg_valid", "u_frame.frm_idle", "u_regs.c_req", "u_regs.s_req"]
-reason = "core-side flops into the APB side, each bit through its own two-flop synchroniser (u_sync_xack, u_sync_need, u_sync_cfgv, u_sync_idle, u_sync_creq, u_sync_sreq): the configuration acknowledge and request, the live CFG_VALID and IDLE levels (frm_idle is a register of u_frame), the six sticky interrupt-cause levels and the status snapshot request (specification, sections 14.5.5 to 14.5.9)"
+reason = "core-side flops into the APB side, each bit through its own two-flop synchroniser (u_sync_xack, u_sync_need, u_sync_cfgv, u_sync_idle, u_sync_creq, u_sync_sreq): the configuration acknowledge and request, the live CFG_VALID and IDLE levels (frm_idle is a register of u_frame), the seven sticky interrupt-cause levels and the status snapshot request (specification, sections 14.5.5 to 14.5.9)"
 
 [[crossing]]
 scheme = "qualified"

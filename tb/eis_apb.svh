@@ -44,7 +44,8 @@ localparam int IRQ_AXI_ERR = 32'h4;
 localparam int IRQ_EST_DONE = 32'h8;
 localparam int IRQ_RELEASE = 32'h10;
 localparam int IRQ_STRAY = 32'h20;
-localparam int IRQ_ALL = 32'h3F;
+localparam int IRQ_CUT = 32'h40;
+localparam int IRQ_ALL = 32'h7F;
 
 longint apb_accesses = 0;
 

@@ -72,7 +72,9 @@ always @(posedge core_clk) begin
       isp_x = 0;
       isp_y = isp_y + 1;
       isp_gap = line_gap;
-      if (isp_y >= q_h) begin
+      // A frame that the case cuts short (frm_lines below q_h) ends after that many lines; the
+      // next frame's s_isp_tuser follows.
+      if (isp_y >= frm_lines[isp_cur]) begin
         isp_busy = 1'b0;
         isp_end_cycle[isp_cur] = cyc;
         isp_frames_sent++;

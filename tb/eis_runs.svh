@@ -13,7 +13,10 @@ int     irq_skip = 0;
 int     irq_axi_err = 0;
 int     irq_release = 0;
 int     irq_stray = 0;
+int     irq_cut = 0;
+longint cut_seen_cycle = -1;        // cycle at which the first CUT cause was read
 bit     skip_allowed = 1'b0;
+bit     cut_allowed = 1'b0;
 bit     axi_err_allowed = 1'b0;
 bit     stray_allowed = 1'b0;
 int     ctrl_run = 1;               // CTRL value of the run (ENABLE)
@@ -110,6 +113,11 @@ task automatic poll_events();
   if (st & IRQ_STRAY) begin
     irq_stray++;
     if (!stray_allowed) error("cause STRAY raised where no stray beat was given");
+  end
+  if (st & IRQ_CUT) begin
+    if (irq_cut == 0) cut_seen_cycle = cyc;
+    irq_cut++;
+    if (!cut_allowed) error("cause CUT raised where no frame was cut short");
   end
   apb_write(R_IRQ_STATUS, st);
 endtask
@@ -671,12 +679,89 @@ endtask
 // -------------------------------------------------------------------------------------
 // stall: m_enc_tready low for 20,000 cycles around the arrival of the next estimate while a
 // frame is part-way out: no tile mixes two parameter sets, every latency at most 2,000.
+// Then three frames cut short by the ISP, sent while output frame 3 is part-way out (ports and
+// registers, section 6): frame 4 ends after frm_lines[4] lines, in the gap after grid row 0,
+// and frame 5's first beat, sent once AXI reads are outstanding, ends its search while the
+// SAD array searches row 0; frame 5 is cut by frame 6's first beat before that stopped search
+// has ended, so its record is dropped as a skipped search; frame 6 starts its search when the
+// stopped search ends (RELEASE shows the copy of frame 3) and is cut by frame 7's first beat
+// while its window reads are outstanding. Frame 7 is whole: it gets tag 6, and its estimate
+// and output equal the model's. No estimate comes of frames 4 to 6; the cause CUT is raised
+// (and no other run raises it).
 // -------------------------------------------------------------------------------------
+
+// Bursts of window reads outstanding at the memory.
+function automatic int q_bursts_outstanding();
+  int n;
+  n = 0;
+  for (int i = 0; i < MAX_BURSTS; i++) begin
+    if (ob_used[i] && ob_buf[i] >= 0) begin
+      if (buf_kind[ob_buf[i]] == BUF_Q) n++;
+    end
+  end
+  return n;
+endfunction
+
+task automatic run_cut_frames();
+  longint start;
+  stage = "stall: cut frames";
+  // Output frame 3 part-way out.
+  while (!(enc_n == 3 && enc_beat > 0)) begin
+    @(posedge core_clk);
+    if (cyc > max_cycles - 1000) fail_now("output frame 3 never started");
+  end
+  if (frm_lines[4] >= q_h || frm_lines[5] >= q_h || frm_lines[6] >= q_h) fail_now("the case cuts no frame short");
+  skip_allowed = 1'b1;
+  cut_allowed = 1'b1;
+  isp_send(4, cyc);
+  wait_tuser(4, 200000);
+  program_bases(5);
+  commit(ctrl_run);
+  wait_isp_done(4, 200000);
+  // Frame 5's first beat (the cut of frame 4) while reads are outstanding.
+  start = cyc;
+  while (outstanding < 2) begin
+    @(posedge core_clk);
+    if (cyc - start > 20000) fail_now("no AXI reads outstanding after ISP frame 4");
+  end
+  isp_send(5, cyc);
+  isp_send(6, 0);
+  wait_tuser(5, 200000);
+  $display("frame 4 cut at cycle %0d: %0d bursts outstanding, output frame 3 at beat %0d", cyc, outstanding, enc_beat);
+  program_bases(6);
+  commit(ctrl_run);
+  wait_tuser(6, 200000);
+  program_bases(7);
+  commit(ctrl_run);
+  // The stopped search of frame 4 ends (the copy of frame 3 released) and frame 6's search
+  // starts; frame 7's first beat cuts frame 6 while its window reads are outstanding.
+  start = cyc;
+  while (((last_release >> 8) & 255) != 3) begin
+    @(posedge core_clk);
+    if (cyc - start > 40000) fail_now("the search of cut frame 4 did not end: no release of the copy of frame 3 within 40,000 cycles");
+  end
+  while (q_bursts_outstanding() < 2) begin
+    @(posedge core_clk);
+    if (cyc - start > 40000) fail_now("the search of cut frame 6 never had window reads outstanding");
+  end
+  isp_send(7, cyc);
+  wait_tuser(7, 200000);
+  $display("frame 6 cut at cycle %0d: %0d bursts outstanding, %0d of them window reads, output frame 3 at beat %0d",
+           cyc, outstanding, q_bursts_outstanding(), enc_beat);
+  $display("ISP frames 4, 5, 6 (%0d, %0d, %0d lines) from cycles %0d, %0d, %0d; frame 7 from cycle %0d",
+           frm_lines[4], frm_lines[5], frm_lines[6], isp_tuser_cycle[4], isp_tuser_cycle[5], isp_tuser_cycle[6], isp_tuser_cycle[7]);
+  if (enc_n != 3) error("the cut frames did not arrive while output frame 3 was part-way out");
+endtask
+
 task automatic run_stall();
+  int d;
   stage = "stall";
   start_run();
   fork
-    run_frames(0, n_frames - 1, cyc + 10);
+    begin
+      run_frames(0, 3, cyc + 10);
+      run_cut_frames();
+    end
     begin
       // Slow the output of frame 1, and hold tready low around the arrival of estimate 2.
       wait (est_seen >= 2);
@@ -689,10 +774,23 @@ task automatic run_stall();
       enc_duty = 100;
     end
   join
+  stage = "stall: frame 7";
   wait_est(n_est, 3 * frame_period);
   wait_out_frames(n_out, 3 * frame_period);
   if (est_latency_max > 2000) error($sformatf("an estimate took %0d cycles to the pending slot", est_latency_max));
-  apb_expect(R_SKIP_COUNT, -1, 0, "SKIP_COUNT");
+  // No warp skipped; one search skipped: the record of cut frame 5.
+  apb_expect(R_SKIP_COUNT, -1, 32'h0001_0000, "SKIP_COUNT");
+  if (irq_skip == 0) error("no SKIP cause for the dropped record of cut frame 5");
+  // The cause CUT, first read after frame 5's first beat (the cut of frame 4), not before.
+  if (irq_cut == 0) error("no CUT cause for the frames cut short");
+  else if (cut_seen_cycle < isp_tuser_cycle[5]) error("cause CUT read before the frame after the cut frame started");
+  // Tags: frames 0 to 4 got tags 0 to 4, frame 5 none, frame 6 tag 5, frame 7 tag 6. Frame 7's
+  // source buffers were released last, and the quarter-scale copy of frame 6 (tag 5) when
+  // frame 7's search ended.
+  wait_until(cyc + 2000);
+  apb_read(R_RELEASE, d);
+  if ((d & 255) != 6 || ((d >> 8) & 255) != 5 || ((d >> 16) & 1) != 1)
+    error($sformatf("RELEASE 0x%08x after frame 7, expected source tag 6 and copy tag 5", d));
   end_checks();
 endtask
 

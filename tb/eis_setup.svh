@@ -38,6 +38,7 @@ longint frm_ref_base [0:MAX_FRAMES-1];
 longint frm_y_base [0:MAX_FRAMES-1];
 longint frm_c_base [0:MAX_FRAMES-1];
 int     frm_ref_stride [0:MAX_FRAMES-1];
+int     frm_lines [0:MAX_FRAMES-1];    // lines the ISP sends of each frame
 int     n_frame_regs = 0;
 int     frame_reg_frame [0:MAX_FRAME_REGS-1];
 int     frame_reg_addr [0:MAX_FRAME_REGS-1];
@@ -81,6 +82,8 @@ endfunction
 //   key 9  a register of one frame: index = frame << 8 | address >> 2, value[31:0] = data;
 //          written with that frame's buffers (SRC_STRIDE, GRID_COUNT and OUT_TILES may
 //          change from frame to frame)
+//   key 10 lines of ISP frame index, where the ISP cuts that frame short (a frame shorter
+//          than its grid); other frames have Q height lines
 task automatic load_case();
   int i;
   int key;
@@ -89,6 +92,7 @@ task automatic load_case();
   for (i = 0; i < MAX_SETUP; i++) setup_words[i] = 64'd0;
   for (i = 0; i < P_COUNT; i++) param[i] = -1;
   for (i = 0; i < MAX_FRAMES; i++) frm_ref_stride[i] = -1;
+  for (i = 0; i < MAX_FRAMES; i++) frm_lines[i] = -1;
   $readmemh({case_dir, "/setup.hex"}, setup_words);
   $readmemh({case_dir, "/frames.hex"}, frame_words);
   $readmemh({case_dir, "/est.hex"}, est_words);
@@ -111,6 +115,7 @@ task automatic load_case();
       6: out_frame[idx] = int'(value);
       7: est_frame[idx] = int'(value);
       8: frm_ref_stride[idx] = int'(value);
+      10: frm_lines[idx] = int'(value);
       9: begin
         frame_reg_frame[n_frame_regs] = idx >> 8;
         frame_reg_addr[n_frame_regs] = (idx & 255) << 2;
@@ -137,6 +142,7 @@ task automatic load_case();
   tile_count = out_tx * out_ty;
   for (i = 0; i < MAX_FRAMES; i++) begin
     if (frm_ref_stride[i] < 0) frm_ref_stride[i] = int'(param[P_REF_STRIDE]);
+    if (frm_lines[i] < 0) frm_lines[i] = q_h;
     frm_src_y_stride[i] = int'(param[P_SRC_Y_STRIDE]);
     frm_src_c_stride[i] = int'(param[P_SRC_C_STRIDE]);
     frm_out_tx[i] = out_tx;

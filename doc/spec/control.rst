@@ -201,7 +201,7 @@ since ``u_est`` gives them only in the ``est_done`` cycle. ``STATUS.IDLE`` and
 
 Events (``frm_irq_ev``, registered in ``u_frame``): 0 ``rsmp_frame_done``; 1 ``rsmp_skip`` or a
 search skip; 2 ``axi_err``; 3 ``est_done``; 4 ``rsmp_rel`` or a quarter-scale release; 5
-``axi_stray``.
+``axi_stray``; 6 ``blkx_cut`` (a frame cut short).
 
 Core side, per cause: ``c_req <= ~c_ack_c & (c_req | c_pend | ev)`` and
 ``c_pend <= c_ack_c & (c_pend | ev)``, both cleared by ``rst``. Events while the acknowledge is
@@ -224,14 +224,14 @@ source                      destination             scheme
 ``xreq`` (APB)              core                    synchroniser ``u_sync_xreq``
 ``ctrl_stop`` (APB)         core ``cfg_stop``       synchroniser ``u_sync_stop``
 ``busy_q`` (APB reset)      core                    synchroniser ``u_sync_prst``
-``c_ack[5:0]`` (APB)        core                    synchroniser ``u_sync_cack`` (6 bits, each
+``c_ack[6:0]`` (APB)        core                    synchroniser ``u_sync_cack`` (7 bits, each
                                                     bit its own handshake)
 ``s_ack`` (APB)             core                    synchroniser ``u_sync_sack``
 ``xack`` (core)             APB                     synchroniser ``u_sync_xack``
 ``cfg_need`` (core)         APB                     synchroniser ``u_sync_need``
 ``cfg_valid`` (core)        APB                     synchroniser ``u_sync_cfgv``
 ``frm_idle`` (core)         APB                     synchroniser ``u_sync_idle``
-``c_req[5:0]`` (core)       APB                     synchroniser ``u_sync_creq``
+``c_req[6:0]`` (core)       APB                     synchroniser ``u_sync_creq``
 ``s_req`` (core)            APB                     synchroniser ``u_sync_sreq``
 ``sh_*`` shadow set (APB)   core ``cfg_*``,         qualified: loaded by ``load``, from
                             ``cfg_enable``          ``u_sync_xreq`` and ``u_sync_prst``
@@ -252,12 +252,28 @@ Every source of a synchroniser is a flop of its own domain. The paths are bounde
   ends that cycle and sets ``wait_valid``.
 - ``frm_start = wait_valid & ~search_busy``, from registers: high for one cycle; ``rec_*`` and
   ``frm_tag`` hold the started frame in it. ``search_busy`` is set by ``frm_start`` and cleared by
-  ``sad_frame_done``. A frame taken in the ``frm_start`` cycle waits for the next search.
+  ``sad_frame_done``, or by ``frm_flush`` at the end of a stopped search. A frame taken in the ``frm_start`` cycle waits for the next search.
 - A frame taken while a record waits and a search runs replaces the waiting record: it is
   counted (``frm_skip_search``, cause SKIP) and never gets a tag.
+- Cut frames (specification, section 7.4). ``blkx_cut`` comes in a ``blkx_sof`` cycle. With a
+  record waiting and a search running (``cut_drop``), the waiting record is the cut frame's: it
+  is dropped (``wait_valid`` cleared, unless the new frame is taken in the same cycle and loads
+  the record) and counted as a skipped search, once, also when the new frame is taken. Otherwise
+  (``cut_stop``: the cut frame's search runs, or starts in that cycle) ``ab_go`` rises for one
+  cycle: it is ``frm_abort``. From the next cycle ``ab_run`` is high until ``frm_flush =
+  ab_run & idle_q``, where ``idle_q`` is ``sad_idle & wf_idle`` registered; since ``idle_q``
+  in the first ``ab_run`` cycle reflects the ``frm_abort`` cycle, in which the SAD array still
+  has its frame open, the flush comes only after both units have acted on the abort.
+  ``frm_flush`` clears ``search_busy`` and ``ab_run`` and, like ``sad_frame_done``, releases the
+  copy of the frame started before. ``frm_cut_busy = cut_q | ab_run`` (``cut_q``: ``blkx_cut``
+  registered) is high from the cycle after any cut until the stopped search, if any, has ended.
+  The event of cause 6 is ``blkx_cut``. Assertions report a cut with neither a waiting record
+  nor a search, a stop while a stopped search has not ended, and ``frm_flush`` with
+  ``sad_frame_done``.
 - ``frm_tag`` is the count of frames started since ``rst``, from 0, modulo 256.
-- Release of the quarter-scale copy: when a search ends (``sad_frame_done``) and another frame was
-  started before it since ``rst``, ``frm_rel_ref_tag`` becomes the searched frame's tag less one.
+- Release of the quarter-scale copy: when a search ends (``sad_frame_done``, or ``frm_flush``
+  for a stopped search) and another frame was started before it since ``rst``,
+  ``frm_rel_ref_tag`` becomes the searched frame's tag less one.
   Release of source buffers: ``frm_rel_src_tag`` takes ``rsmp_rel_tag`` at ``rsmp_rel``. Either
   sets ``frm_rel_seen`` and the cause RELEASE.
 - Estimate latency: ``lat_count`` is 2 in the cycle after ``sad_frame_done`` and counts up to

@@ -79,7 +79,9 @@ sxu, sxv   gx u, gx v            18 s    47,616
 syu, syv   gy u, gy v            18 s    35,712
 =========  ====================  ======  ==================================================
 
-The sums are exact (no bound is reached). They are cleared by the core reset and at the end of
+The sums are exact (no bound is reached). They are cleared by the core reset, at ``frm_flush``
+while no estimate runs (the end of a stopped search: the vectors of a cut frame are dropped, and
+no estimate is made of it; the camera path is unchanged), and at the end of
 each estimate (at the end of the ``est_done`` cycle). The accumulator takes one vector a cycle in
 two stages (grid coordinates with the factors negated for a subtraction; products and sums), so
 a write needs no hold.

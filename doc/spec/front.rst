@@ -84,6 +84,22 @@ busy. An assertion reports a block row that would be taken while the queue is bu
 Writes to the queue therefore fall only between ``sad_row_done`` and the next
 ``blkx_row_ready``, as section 5.1 of the unit interfaces requires.
 
+Cut frames
+^^^^^^^^^^
+
+A frame start (``blkx_sof``) while the frame being captured has not reached the end of its last
+grid row (the line state is not "done") cuts that frame short: ``blkx_cut`` is high in the
+``blkx_sof`` cycle, a function of registers (stage 1 and the line state). The new frame starts
+as any frame. A second flag marks whether the queued row was captured in the current frame; if
+the queue is busy with a row of the cut frame, that row is marked: ``blkx_row_ready`` falls at
+the edge that ends the ``blkx_sof`` cycle, so that the SAD array starts no block on it, and the
+queue stays busy (the SAD array may still be reading it for a block under way) until
+``frm_cut_busy`` from the frame sequencer is low, that is until the cut frame's record has been
+dropped or its stopped search has ended (specification, section 7.4), or until ``sad_row_done``
+if the blocks under way finish that row. The first line of the new frame's first grid row waits
+for it under the queue interlock above. A queued row of the previous frame is not touched. An
+assertion reports a marked row in an empty queue.
+
 Settings the block extractor relies on
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -96,7 +112,8 @@ Block extractor ports
 ^^^^^^^^^^^^^^^^^^^^^
 
 ``clk``, ``rst``; ``s_isp_tdata[63:0]``, ``s_isp_tvalid``, ``s_isp_tready``, ``s_isp_tlast``,
-``s_isp_tuser``; ``blkx_sof``, ``frm_take``; ``cfg_grid_x0[12:0]``, ``cfg_grid_y0[12:0]``,
+``s_isp_tuser``; ``blkx_sof``, ``frm_take``, ``blkx_cut``, ``frm_cut_busy``;
+``cfg_grid_x0[12:0]``, ``cfg_grid_y0[12:0]``,
 ``cfg_grid_px[7:0]``, ``cfg_grid_py[7:0]``, ``cfg_grid_cols[4:0]``, ``cfg_grid_rows[3:0]``;
 ``blkx_bq_we``, ``blkx_bq_addr[7:0]``, ``blkx_bq_wd[127:0]``, ``blkx_row_ready``,
 ``blkx_row_idx[3:0]``, ``sad_row_done``.
@@ -187,6 +204,18 @@ loaded with 240 or 320 (80 rows of 3 or 4 beats) at the start of the fill, count
 written; ``wf_win_ready`` with ``wf_win_set`` is a one-cycle pulse in the cycle after the
 window's last write.
 
+Stopped search
+^^^^^^^^^^^^^^
+
+``frm_abort`` (the frame sequencer's pulse after the frame being searched was cut short;
+specification, section 7.4) sends the request state machine back to idle: no further request
+is issued, and no further set is taken. The requests already accepted complete; their beats
+are written into their set as usual. ``wf_idle`` is high while the state machine is idle, no
+request is outstanding, no write is in the response register and no ``wf_win_ready`` is due.
+``frm_flush``, which the frame sequencer gives once this unit and the SAD array are idle, frees
+both sets; a window left part-filled is never announced, and the next fill reloads its set's
+counter. An assertion reports ``frm_flush`` while the unit is not idle.
+
 Window fetch throughput
 ^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -204,8 +233,8 @@ Settings the window fetch relies on
 ``ref_base`` a multiple of 8, ``ref_stride`` a multiple of 32, ``grid_x0 >= 32``,
 ``grid_y0 >= 32``, 1 to 16 columns and 1 to 12 rows (assertions report others at
 ``frm_start``), and ``frm_start`` only while the unit has issued every window of the previous
-frame (it follows ``sad_frame_done``, which needs every window; an assertion reports an early
-one). The unit reads whatever the addresses give: keeping each window inside the reference
+frame, or after a stopped search has ended (it follows ``sad_frame_done``, which needs every
+window, or ``frm_flush``; an assertion reports an early one). The unit reads whatever the addresses give: keeping each window inside the reference
 buffer is the settings' task.
 
 Window fetch ports
@@ -213,7 +242,8 @@ Window fetch ports
 
 ``clk``, ``rst``; ``frm_start``, ``rec_ref_base[39:0]``, ``rec_ref_stride[15:0]``,
 ``rec_grid_x0[12:0]``, ``rec_grid_y0[12:0]``, ``rec_grid_px[7:0]``, ``rec_grid_py[7:0]``,
-``rec_grid_cols[4:0]``, ``rec_grid_rows[3:0]``; the requester ports ``wf_req_*`` and
+``rec_grid_cols[4:0]``, ``rec_grid_rows[3:0]``; ``frm_abort``, ``frm_flush``, ``wf_idle``; the
+requester ports ``wf_req_*`` and
 ``wf_rsp_*`` of section 5.5 of the unit interfaces; ``wf_wr_en``, ``wf_wr_set``,
 ``wf_wr_bank[3:0]``, ``wf_wr_addr0..3[7:0]``, ``wf_wr_data0..3[63:0]``, ``wf_win_ready``,
 ``wf_win_set``, ``sad_win_free``, ``sad_win_set``. ``wf_busy`` comes from the AXI master.

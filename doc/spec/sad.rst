@@ -196,6 +196,17 @@ cycle in the cycle after the block's last read of that set (the cycle of its rea
 the window fetch may write the set from that cycle on. ``sad_win_set`` has a meaning only
 with ``sad_win_free``.
 
+Stopped search. ``frm_abort`` (a pulse from the frame sequencer, the cycle after the next
+frame start cut the frame short; specification, section 7.4) closes the frame: no block
+starts in that cycle or after it. The blocks already started complete as usual: their reads,
+``sad_win_free``, ``sad_row_done`` when a row's last block is among them, and their vector
+writes (which the estimator drops). ``sad_idle`` is high while no frame is open and no started
+block's vector is unwritten; the frame sequencer waits for it (and for the window fetch) and
+then gives ``frm_flush``, at which the unit empties its queue of waiting windows. The next
+``frm_start`` follows in the cycle after at the earliest; ``sad_frame_done`` is not given for
+a stopped frame. Assertions report ``frm_abort`` with no frame open and ``frm_flush`` while a
+block is under way.
+
 Window bank ports. For each set X in {A, B} and bank k:
 
 - ``win_xk_ce`` = read of set X in this cycle, or ``wf_wr_en`` with ``wf_wr_set`` = X and
@@ -237,7 +248,8 @@ The ports are those of section 5 of the unit interfaces, with ``clk`` (``core_cl
 ``rst``. The window bank ports, which the unit interfaces give only as "ce, we, addr, wd for
 each bank", are named ``win_a0_ce``, ``win_a0_we``, ``win_a0_addr[7:0]``,
 ``win_a0_wd[63:0]`` and the read data input ``win_a0_rd[63:0]``, likewise for ``a1`` to
-``a3`` and ``b0`` to ``b3``. The block-queue read data input is ``bq_rd[127:0]``.
+``a3`` and ``b0`` to ``b3``. The block-queue read data input is ``bq_rd[127:0]``. The stopped
+search adds the inputs ``frm_abort`` and ``frm_flush`` and the output ``sad_idle``.
 
 Synthesis
 ~~~~~~~~~

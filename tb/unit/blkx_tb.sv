@@ -31,7 +31,7 @@ module blkx_tb;
         .clk(clk), .rst(rst),
         .s_isp_tdata(tdata), .s_isp_tvalid(tvalid), .s_isp_tready(tready),
         .s_isp_tlast(tlast), .s_isp_tuser(tuser),
-        .blkx_sof(blkx_sof), .frm_take(frm_take),
+        .blkx_sof(blkx_sof), .frm_take(frm_take), .blkx_cut(), .frm_cut_busy(1'b0),
         .cfg_grid_x0(cfg_grid_x0), .cfg_grid_y0(cfg_grid_y0), .cfg_grid_px(cfg_grid_px),
         .cfg_grid_py(cfg_grid_py), .cfg_grid_cols(cfg_grid_cols), .cfg_grid_rows(cfg_grid_rows),
         .blkx_bq_we(bq_we), .blkx_bq_addr(bq_addr), .blkx_bq_wd(bq_wd),

@@ -93,6 +93,7 @@ module est_tb;
         .sad_vec_addr         (sad_vec_addr),
         .sad_vec_wd           (sad_vec_wd),
         .sad_frame_done       (sad_frame_done),
+        .frm_flush            (1'b0),
         .est_busy             (est_busy),
         .est_vec_re           (est_vec_re),
         .est_vec_addr         (est_vec_addr),

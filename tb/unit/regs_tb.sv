@@ -142,7 +142,7 @@ module regs_tb;
   wire        frm_start;
   wire [7:0]  frm_tag;
   wire        frm_idle;
-  wire [5:0]  frm_irq_ev;
+  wire [6:0]  frm_irq_ev;
   wire [15:0] frm_skip_warp;
   wire [15:0] frm_skip_search;
   wire [15:0] frm_stray_count;
@@ -259,6 +259,12 @@ module regs_tb;
     .frm_take             (frm_take),
     .frm_start            (frm_start),
     .frm_tag              (frm_tag),
+    .blkx_cut             (1'b0),
+    .sad_idle             (1'b1),
+    .wf_idle              (1'b1),
+    .frm_abort            (),
+    .frm_flush            (),
+    .frm_cut_busy         (),
     .rec_src_y_base       (rec_src_y_base),
     .rec_src_c_base       (rec_src_c_base),
     .rec_src_y_stride     (rec_src_y_stride),

@@ -101,6 +101,7 @@ module sad_tb;
         .rec_grid_rows(rec_grid_rows),
         .rec_est_contrast_min(rec_est_contrast_min),
         .sad_frame_done(sad_frame_done),
+        .frm_abort(1'b0), .frm_flush(1'b0), .sad_idle(),
         .blkx_row_ready(blkx_row_ready),
         .blkx_row_idx(blkx_row_idx),
         .sad_row_done(sad_row_done),

@@ -76,6 +76,7 @@ module wfetch_tb;
         .frm_start(frm_start), .rec_ref_base(rec_ref_base), .rec_ref_stride(rec_ref_stride),
         .rec_grid_x0(rec_grid_x0), .rec_grid_y0(rec_grid_y0), .rec_grid_px(rec_grid_px),
         .rec_grid_py(rec_grid_py), .rec_grid_cols(rec_grid_cols), .rec_grid_rows(rec_grid_rows),
+        .frm_abort(1'b0), .frm_flush(1'b0), .wf_idle(),
         .wf_req_valid(wf_req_valid), .wf_req_ready(wf_req_ready), .wf_req_addr(wf_req_addr),
         .wf_req_len(wf_req_len), .wf_req_tag(wf_req_tag),
         .wf_rsp_valid(wf_rsp_valid), .wf_rsp_ready(wf_rsp_ready), .wf_rsp_data(wf_rsp_data),

@@ -104,7 +104,10 @@ early sign-off of that placement in both modes, [early_signoff.txt](runs/place/e
 - The bench runs use frame and grid sizes smaller than the defaults (set through the registers);
   the workload run covers a full row of 60 tiles. No run checks a tag wrap-around, counter
   saturation other than STRAY_COUNT, or a skip in the same cycle as the active frame's last beat.
-- A frame shorter than its grid leaves the search waiting until a core reset.
+- A frame shorter than its grid is ended by the next frame's `s_isp_tuser` (cause CUT,
+  specification section 7.4); the frame after it is searched against the quarter-scale copy
+  that its `REF_BASE` names, which the ISP wrote only in part, and a frame that lacks lines
+  with no next frame still waits for them.
 - u_regs (5,935 cells) and u_frame (1,835) are over the specification's estimates (section 3.1:
   3,500 and 1,000).
 
