@@ -58,6 +58,8 @@ int apb_addr_q = 0;
 int apb_wdata_q = 0;
 int apb_rdata_q = 0;
 bit apb_err_q = 1'b0;
+logic apb_irq_q = 1'b0;     // apb_irq in the cycle in which the last access completed
+int irq_en_model = 0;       // IRQ_ENABLE as written (0 after an APB reset)
 
 // The driver changes the bus 1 ns after a rising edge of apb_pclk and samples apb_pready,
 // apb_prdata and apb_pslverr at the falling edge, half a cycle before the edge that ends the
@@ -85,6 +87,7 @@ initial begin
     end
     apb_rdata_q = apb_prdata;
     apb_err_q = apb_pslverr;
+    apb_irq_q = apb_irq;
     if ($isunknown(apb_pslverr)) error($sformatf("apb_pslverr unknown at access to 0x%03x", apb_addr_q));
     if (!apb_wr_q && $isunknown(apb_prdata)) error($sformatf("apb_prdata unknown (%b) at read of 0x%03x", apb_prdata, apb_addr_q));
     @(posedge apb_pclk);
@@ -117,7 +120,12 @@ task automatic apb_write(input int addr, input int data);
   bit err;
   apb_access(1'b1, addr, data, rd, err);
   if (err) error($sformatf("APB write of 0x%08x to 0x%03x: pslverr", data, addr));
+  if (!err && addr == R_IRQ_ENABLE) irq_en_model = data & IRQ_ALL;
 endtask
+
+always @(posedge apb_pclk) begin
+  if (prst_model) irq_en_model = 0;
+end
 
 task automatic apb_write_err(input int addr, input int data);
   int rd;

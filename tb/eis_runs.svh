@@ -88,7 +88,13 @@ endtask
 // Read IRQ_STATUS once, act on its causes and clear them.
 task automatic poll_events();
   int st;
+  bit irq_at_read;
   apb_read(R_IRQ_STATUS, st);
+  // apb_irq in the access cycle is OR(IRQ_STATUS & IRQ_ENABLE) of the cycle whose IRQ_STATUS
+  // the read returns (ports and registers, section 3.5).
+  irq_at_read = apb_irq_q;
+  if (irq_at_read !== ((st & irq_en_model) != 0))
+    error($sformatf("apb_irq %b while IRQ_STATUS reads 0x%08x with IRQ_ENABLE 0x%08x", irq_at_read, st, irq_en_model));
   if (st == 0) return;
   if ((st & ~IRQ_ALL) != 0) error($sformatf("IRQ_STATUS 0x%08x has reserved bits set", st));
   if (st & IRQ_EST_DONE) check_estimate();
