@@ -406,3 +406,23 @@ the fix.
        copy of 0cb4d2d's ``rtl/`` built with the same bench): ``BENCH FAIL the search of cut
        frame 4 did not end: no release of the copy of frame 3 within 40,000 cycles``; it
        passes with the fix (``make bench``, 2026-12-21 about 11:35 UTC).
+   * - 7
+     - low
+     - Three array reads could pass the end of their arrays: the head of the three-entry beat
+       buffer in ``eis_rsmp_out`` (data and flags, read at a 2-bit pointer) and bit ``k`` of
+       the 13-bit y0 in ``eis_rfetch_req`` (4-bit index). No input reaches the bad index, but
+       the read gives x in simulation, and the equivalence proof holds only by reading x as
+       "don't care".
+     - The beat buffer's head is a case with one item per entry and entry 0 as the default;
+       y0 is widened to 16 bits with zeros above bit 12 before the bit is read. Assertions in
+       both modules report a pointer at 3 and an index above 12 in a multiply step
+       (specification, section 14.4).
+     - ``make index-check`` (in ``make test``): the index bench passes with no case, and each
+       case of ``tests/cases/index/`` (the index forced past the end for one cycle) must stop
+       it with its assertion; the twelve bench runs.
+     - ``make index-check`` passes (2026-12-21 about 12:20 UTC): ``rd_ptr_3`` and ``wr_ptr_3``
+       stopped by ``eis_rsmp_out: beat buffer pointer past the third entry``, ``k_13`` by
+       ``eis_rfetch_req: row multiplier bit index past bit 12``; the twelve runs pass. On the
+       frozen RTL (the index bench built with 0cb4d2d's two modules) no case is stopped:
+       ``k_13`` ends with ``BENCH PASS`` (the read past bit 12 goes unseen), ``rd_ptr_3``
+       with ``BENCH FAIL`` on beat 2 (data x in the four-state simulator, 0 in Verilator).

@@ -56,6 +56,7 @@ module eis_rfetch_req (
   wire [2:0]  nb;
   wire [6:0]  nrows;
   wire [12:0] ny0;
+  wire [15:0] ny0_k;
   wire [13:0] xbyte;
   wire [39:0] nbase;
   wire [15:0] nstride;
@@ -70,6 +71,9 @@ module eis_rfetch_req (
   assign nb = plane ? box_c_beats : box_y_beats;
   assign nrows = plane ? box_c_rows : box_y_rows;
   assign ny0 = plane ? box_c_y0 : box_y_y0;
+  // ny0 widened to the 16 values of the bit index k, the bits above 12 zero, so that the read
+  // ny0_k[k] can never pass the end (k counts 12 down to 0 in S_MUL; an assertion below).
+  assign ny0_k = {3'd0, ny0};
   assign xbyte = plane ? {box_c_x0, 1'b0} : {1'b0, box_y_x0};
   assign nbase = plane ? c_base : y_base;
   assign nstride = plane ? c_stride : y_stride;
@@ -148,7 +152,7 @@ module eis_rfetch_req (
         row_addr <= 40'd0;
       end
       S_MUL: begin
-        row_addr <= {row_addr[38:0], 1'b0} + (ny0[k] ? {24'd0, nstride} : 40'd0);
+        row_addr <= {row_addr[38:0], 1'b0} + (ny0_k[k] ? {24'd0, nstride} : 40'd0);
         k <= k - 4'd1;
       end
       S_BASE: begin
@@ -197,5 +201,8 @@ module eis_rfetch_req (
 
   // assertion
   always @(posedge clk) assert (!(!rst && box_valid && (state != S_IDLE))) else $error("eis_rfetch_req: a box handed over while the previous one is not complete");
+
+  // assertion
+  always @(posedge clk) assert (!(!rst && (state == S_MUL) && (k > 4'd12))) else $error("eis_rfetch_req: row multiplier bit index past bit 12");
 
 endmodule

@@ -30,7 +30,8 @@ module eis_rsmp_out (
   wire        push;
   wire [2:0]  flags;
   wire [1:0]  count_next;
-  wire [2:0]  head_flag;
+  reg  [63:0] head_data;
+  reg  [2:0]  head_flag;
 
   assign push = o_v & (asm_cnt == 3'd7);
   assign flags = {o_frame_last, o_tile_end, (asm_cnt == 3'd0) ? o_frame_first : asm_user};
@@ -61,7 +62,6 @@ module eis_rsmp_out (
   end
 
   assign beat_pop = m_enc_tvalid & m_enc_tready;
-  assign head_flag = buf_flag[rd_ptr];
   assign count_next = count + {1'b0, push} - {1'b0, beat_pop};
 
   always @(posedge clk) begin
@@ -82,8 +82,27 @@ module eis_rsmp_out (
     end
   end
 
+  // Head of the beat buffer: one case item per entry, entry 0 the default, so that no read
+  // passes the end of the three entries (rd_ptr counts 0, 1, 2; an assertion below).
+  always @(*) begin
+    case (rd_ptr)
+      2'd1: begin
+        head_data = buf_data[1];
+        head_flag = buf_flag[1];
+      end
+      2'd2: begin
+        head_data = buf_data[2];
+        head_flag = buf_flag[2];
+      end
+      default: begin
+        head_data = buf_data[0];
+        head_flag = buf_flag[0];
+      end
+    endcase
+  end
+
   assign m_enc_tvalid = tvalid_q & ~rst;
-  assign m_enc_tdata = buf_data[rd_ptr];
+  assign m_enc_tdata = head_data;
   assign m_enc_tuser = head_flag[0];
   assign m_enc_tlast = head_flag[1];
 
@@ -97,5 +116,8 @@ module eis_rsmp_out (
 
   // assertion
   always @(posedge clk) assert (!(!rst && o_v && (count == 2'd3))) else $error("eis_rsmp_out: sample for a full beat buffer");
+
+  // assertion
+  always @(posedge clk) assert (!(!rst && ((rd_ptr == 2'd3) || (wr_ptr == 2'd3)))) else $error("eis_rsmp_out: beat buffer pointer past the third entry");
 
 endmodule

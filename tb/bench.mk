@@ -10,7 +10,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
                    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
                    --x-initial unique --x-assign unique -O1 -j 4
 
-.PHONY: bench bench-4state cases scene-check test
+.PHONY: bench bench-4state cases scene-check index-check test
 
 # The kit's models, copied for the bench's run: the fakeram models with the write corrected (the
 # kit's model ORs a write into the old word, as sign-off also corrects it), and the clock gate cell
@@ -74,5 +74,31 @@ scene-check:
 	  --top-module eis_scene_check tb/eis_scene_check.sv -o check > $(BENCH_DIR)/scene/build.log 2>&1
 	(cd $(BENCH_DIR)/scene && ./obj/check > check.log); grep -i 'scene\|mismatch' $(BENCH_DIR)/scene/check.log; grep -q '^SCENE PASS' $(BENCH_DIR)/scene/check.log
 
-test: bench
+INDEX_DIR := $(BUILD)/index
+INDEX_CASES := $(sort $(wildcard tests/cases/index/*.case))
+
+$(INDEX_DIR)/obj/index: tb/unit/index_tb.sv rtl/eis_rsmp_out.v rtl/eis_rfetch_req.v
+	@mkdir -p $(INDEX_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --Mdir $(INDEX_DIR)/obj --top-module index_tb -f tb/unit/index_tb.f -o index \
+	  > $(INDEX_DIR)/build.log 2>&1 || { grep -m 10 '%Error' $(INDEX_DIR)/build.log; exit 1; }
+
+# The array-index assertions of eis_rsmp_out and eis_rfetch_req: passes only if the bench passes with no case and every case stops it with its assertion.
+index-check: $(INDEX_DIR)/obj/index
+	@fail=0; \
+	$(INDEX_DIR)/obj/index > $(INDEX_DIR)/none.log 2>&1; \
+	last=$$(grep -v '^- ' $(INDEX_DIR)/none.log | tail -1); \
+	echo "index-check: no case: $$last"; \
+	[ "$$last" = "BENCH PASS" ] || fail=1; \
+	[ -n "$(INDEX_CASES)" ] || { echo "index-check: no case in tests/cases/index"; fail=1; }; \
+	for c in $(INDEX_CASES); do \
+	  n=$$(basename $$c .case); exp=$$(cat tests/cases/index/$$n.expect); rc=0; \
+	  $(INDEX_DIR)/obj/index +case=$$c > $(INDEX_DIR)/$$n.log 2>&1 || rc=$$?; \
+	  if [ $$rc -ne 0 ] && grep 'Assertion failed' $(INDEX_DIR)/$$n.log | grep -q -F "$$exp"; then \
+	    echo "index-check: $$n: stopped by the assertion: $$(grep -m 1 'Assertion failed' $(INDEX_DIR)/$$n.log)"; \
+	  else echo "index-check: $$n: not stopped by the assertion '$$exp' (exit $$rc, $(INDEX_DIR)/$$n.log)"; fail=1; fi; \
+	done; \
+	if [ $$fail = 1 ]; then echo "index-check: fails"; exit 1; else echo "index-check: passes"; fi
+
+test: bench index-check
 	signoff run signoff/eis.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
