@@ -426,3 +426,6 @@ the fix.
        frozen RTL (the index bench built with 0cb4d2d's two modules) no case is stopped:
        ``k_13`` ends with ``BENCH PASS`` (the read past bit 12 goes unseen), ``rd_ptr_3``
        with ``BENCH FAIL`` on beat 2 (data x in the four-state simulator, 0 in Verilator).
+       The reference for the equivalence proof no longer names x at these reads, and the
+       proof of the synthesised netlist without the "don't care" reading of x gave
+       EQUIVALENT (2026-12-21 about 11:55 UTC, RTL of 14c384d).
