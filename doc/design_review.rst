@@ -429,3 +429,17 @@ the fix.
        The reference for the equivalence proof no longer names x at these reads, and the
        proof of the synthesised netlist without the "don't care" reading of x gave
        EQUIVALENT (2026-12-21 about 11:55 UTC, RTL of 14c384d).
+   * - 8
+     - low
+     - ``m_enc_tlast`` and ``m_enc_tuser`` come from the flags of the head of the beat buffer,
+       which had no reset: after the power-on reset they were unknown until the three entries
+       had been written, about 8,400 core cycles, while ``m_enc_tvalid`` was low.
+     - The flags of the three entries are reset with the core (``eis_rsmp_out``); the data are
+       not. Interface specification, section 3.3: ``m_enc_tlast`` and ``m_enc_tuser`` are 0
+       from the reset until the first beat.
+     - ``make fourstate-rtl`` and ``make fourstate-final`` (``tests/fourstate/``): the nine
+       control outputs sampled every cycle after both resets, the core reset alone and the APB
+       reset alone, in mid-traffic; run by ``make signoff``.
+     - On the frozen RTL and on the netlist built from it, ``fourstate-rtl`` and
+       ``fourstate-final`` fail with ``m_enc_tlast unknown (x) at 64.824 ns (core_clk cycle 73,
+       phase both)``; with the fix ``fourstate-rtl`` passes (2026-12-21 about 12:35 UTC).

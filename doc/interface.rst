@@ -429,6 +429,8 @@ chroma sample is sited at the centre of its 2 x 2 group of luma samples.
 
 From the cycle ``m_enc_tvalid`` rises until the transfer, ``m_enc_tvalid`` stays high and
 ``m_enc_tdata``, ``m_enc_tlast`` and ``m_enc_tuser`` stay unchanged, as AXI4-Stream requires.
+While the core is in reset and after it, until the first beat is offered, ``m_enc_tlast`` and
+``m_enc_tuser`` are 0; ``m_enc_tdata`` is undefined while ``m_enc_tvalid`` is low.
 Beats leave an output buffer of three beats. While the resampler waits for a cache fill and the
 buffer is empty, ``m_enc_tvalid`` is low between beats; the encoder sees only a gap. The first
 tile of each frame waits for its source fill (about 700 cycles).

@@ -51,12 +51,20 @@ module eis_rsmp_out (
     end
   end
 
-  // Beat buffer.
+  // Beat buffer. The data are not reset; the flags are, so that m_enc_tlast and m_enc_tuser are
+  // known from the reset on.
   always @(posedge clk) begin
     if (o_v) begin
       buf_data[wr_ptr][8 * asm_cnt +: 8] <= o_byte;
     end
-    if (push) begin
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      buf_flag[0] <= 3'd0;
+      buf_flag[1] <= 3'd0;
+      buf_flag[2] <= 3'd0;
+    end else if (push) begin
       buf_flag[wr_ptr] <= flags;
     end
   end
