@@ -1,4 +1,4 @@
-# Generated (make pdn power-sources): IR feed points on M9 straps under 70 bump pads, in um.
+# Generated (make pdn power-sources): IR feed points on M9 straps under 60 bump pads, in um.
 [power]
-sources.VDD = [["M9", 28.310, 2.827], ["M9", 28.310, 8.160], ["M9", 28.310, 13.493], ["M9", 76.630, 2.827], ["M9", 76.630, 8.160], ["M9", 76.630, 13.493], ["M9", 65.830, 2.827], ["M9", 65.830, 8.160], ["M9", 65.830, 13.493], ["M9", 119.830, 2.827], ["M9", 119.830, 8.160], ["M9", 119.830, 13.493], ["M9", 170.086, 2.827], ["M9", 170.086, 8.160], ["M9", 170.086, 13.493], ["M9", 224.086, 2.827], ["M9", 224.086, 8.160], ["M9", 224.086, 13.493], ["M9", 213.286, 2.827], ["M9", 213.286, 8.160], ["M9", 213.286, 13.493], ["M9", 44.230, 27.827], ["M9", 44.230, 33.160], ["M9", 44.230, 38.493], ["M9", 98.230, 27.827], ["M9", 98.230, 33.160], ["M9", 98.230, 38.493], ["M9", 87.430, 27.827], ["M9", 87.430, 33.160], ["M9", 87.430, 38.493], ["M9", 150.530, 27.827], ["M9", 150.530, 33.160], ["M9", 150.530, 38.493], ["M9", 191.686, 27.827], ["M9", 191.686, 33.160], ["M9", 191.686, 38.493], ["M9", 245.686, 27.827], ["M9", 245.686, 33.160], ["M9", 245.686, 38.493], ["M9", 28.310, 52.827], ["M9", 28.310, 58.160], ["M9", 28.310, 63.493], ["M9", 76.630, 52.827], ["M9", 76.630, 58.160], ["M9", 76.630, 63.493], ["M9", 65.830, 52.827], ["M9", 65.830, 58.160], ["M9", 65.830, 63.493], ["M9", 119.830, 52.827], ["M9", 119.830, 58.160], ["M9", 119.830, 63.493], ["M9", 170.086, 52.827], ["M9", 170.086, 58.160], ["M9", 170.086, 63.493], ["M9", 224.086, 52.827], ["M9", 224.086, 58.160], ["M9", 224.086, 63.493], ["M9", 213.286, 52.827], ["M9", 213.286, 58.160], ["M9", 213.286, 63.493], ["M9", 44.230, 77.827], ["M9", 44.230, 83.160], ["M9", 44.230, 88.493], ["M9", 98.230, 77.827], ["M9", 98.230, 83.160], ["M9", 98.230, 88.493], ["M9", 87.430, 77.827], ["M9", 87.430, 83.160], ["M9", 87.430, 88.493], ["M9", 150.530, 77.827], ["M9", 150.530, 83.160], ["M9", 150.530, 88.493], ["M9", 191.686, 77.827], ["M9", 191.686, 83.160], ["M9", 191.686, 88.493], ["M9", 245.686, 77.827], ["M9", 245.686, 83.160], ["M9", 245.686, 88.493], ["M9", 28.310, 102.827], ["M9", 28.310, 108.160], ["M9", 28.310, 113.493], ["M9", 76.630, 102.827], ["M9", 76.630, 108.160], ["M9", 76.630, 113.493], ["M9", 65.830, 102.827], ["M9", 65.830, 108.160], ["M9", 65.830, 113.493], ["M9", 119.830, 102.827], ["M9", 119.830, 108.160], ["M9", 119.830, 113.493], ["M9", 170.086, 102.827], ["M9", 170.086, 108.160], ["M9", 170.086, 113.493], ["M9", 224.086, 102.827], ["M9", 224.086, 108.160], ["M9", 224.086, 113.493], ["M9", 213.286, 102.827], ["M9", 213.286, 108.160], ["M9", 213.286, 113.493], ["M9", 44.230, 127.827], ["M9", 44.230, 133.160], ["M9", 44.230, 138.493], ["M9", 98.230, 127.827], ["M9", 98.230, 133.160], ["M9", 98.230, 138.493], ["M9", 87.430, 127.827], ["M9", 87.430, 133.160], ["M9", 87.430, 138.493], ["M9", 150.530, 127.827], ["M9", 150.530, 133.160], ["M9", 150.530, 138.493], ["M9", 191.686, 127.827], ["M9", 191.686, 133.160], ["M9", 191.686, 138.493], ["M9", 245.686, 127.827], ["M9", 245.686, 133.160], ["M9", 245.686, 138.493], ["M9", 28.310, 152.827], ["M9", 28.310, 158.160], ["M9", 28.310, 163.493], ["M9", 76.630, 152.827], ["M9", 76.630, 158.160], ["M9", 76.630, 163.493], ["M9", 65.830, 152.827], ["M9", 65.830, 158.160], ["M9", 65.830, 163.493], ["M9", 119.830, 152.827], ["M9", 119.830, 158.160], ["M9", 119.830, 163.493], ["M9", 170.086, 152.827], ["M9", 170.086, 158.160], ["M9", 170.086, 163.493], ["M9", 224.086, 152.827], ["M9", 224.086, 158.160], ["M9", 224.086, 163.493], ["M9", 213.286, 152.827], ["M9", 213.286, 158.160], ["M9", 213.286, 163.493]]
-sources.VSS = [["M9", 51.830, 2.827], ["M9", 51.830, 8.160], ["M9", 51.830, 13.493], ["M9", 41.030, 2.827], ["M9", 41.030, 8.160], ["M9", 41.030, 13.493], ["M9", 95.030, 2.827], ["M9", 95.030, 8.160], ["M9", 95.030, 13.493], ["M9", 147.330, 2.827], ["M9", 147.330, 8.160], ["M9", 147.330, 13.493], ["M9", 199.286, 2.827], ["M9", 199.286, 8.160], ["M9", 199.286, 13.493], ["M9", 188.486, 2.827], ["M9", 188.486, 8.160], ["M9", 188.486, 13.493], ["M9", 242.486, 2.827], ["M9", 242.486, 8.160], ["M9", 242.486, 13.493], ["M9", 25.110, 27.827], ["M9", 25.110, 33.160], ["M9", 25.110, 38.493], ["M9", 73.430, 27.827], ["M9", 73.430, 33.160], ["M9", 73.430, 38.493], ["M9", 62.630, 27.827], ["M9", 62.630, 33.160], ["M9", 62.630, 38.493], ["M9", 125.730, 27.827], ["M9", 125.730, 33.160], ["M9", 125.730, 38.493], ["M9", 116.630, 27.827], ["M9", 116.630, 33.160], ["M9", 116.630, 38.493], ["M9", 166.886, 27.827], ["M9", 166.886, 33.160], ["M9", 166.886, 38.493], ["M9", 220.886, 27.827], ["M9", 220.886, 33.160], ["M9", 220.886, 38.493], ["M9", 51.830, 52.827], ["M9", 51.830, 58.160], ["M9", 51.830, 63.493], ["M9", 41.030, 52.827], ["M9", 41.030, 58.160], ["M9", 41.030, 63.493], ["M9", 95.030, 52.827], ["M9", 95.030, 58.160], ["M9", 95.030, 63.493], ["M9", 147.330, 52.827], ["M9", 147.330, 58.160], ["M9", 147.330, 63.493], ["M9", 199.286, 52.827], ["M9", 199.286, 58.160], ["M9", 199.286, 63.493], ["M9", 188.486, 52.827], ["M9", 188.486, 58.160], ["M9", 188.486, 63.493], ["M9", 242.486, 52.827], ["M9", 242.486, 58.160], ["M9", 242.486, 63.493], ["M9", 25.110, 77.827], ["M9", 25.110, 83.160], ["M9", 25.110, 88.493], ["M9", 73.430, 77.827], ["M9", 73.430, 83.160], ["M9", 73.430, 88.493], ["M9", 62.630, 77.827], ["M9", 62.630, 83.160], ["M9", 62.630, 88.493], ["M9", 125.730, 77.827], ["M9", 125.730, 83.160], ["M9", 125.730, 88.493], ["M9", 116.630, 77.827], ["M9", 116.630, 83.160], ["M9", 116.630, 88.493], ["M9", 166.886, 77.827], ["M9", 166.886, 83.160], ["M9", 166.886, 88.493], ["M9", 220.886, 77.827], ["M9", 220.886, 83.160], ["M9", 220.886, 88.493], ["M9", 51.830, 102.827], ["M9", 51.830, 108.160], ["M9", 51.830, 113.493], ["M9", 41.030, 102.827], ["M9", 41.030, 108.160], ["M9", 41.030, 113.493], ["M9", 95.030, 102.827], ["M9", 95.030, 108.160], ["M9", 95.030, 113.493], ["M9", 147.330, 102.827], ["M9", 147.330, 108.160], ["M9", 147.330, 113.493], ["M9", 199.286, 102.827], ["M9", 199.286, 108.160], ["M9", 199.286, 113.493], ["M9", 188.486, 102.827], ["M9", 188.486, 108.160], ["M9", 188.486, 113.493], ["M9", 242.486, 102.827], ["M9", 242.486, 108.160], ["M9", 242.486, 113.493], ["M9", 25.110, 127.827], ["M9", 25.110, 133.160], ["M9", 25.110, 138.493], ["M9", 73.430, 127.827], ["M9", 73.430, 133.160], ["M9", 73.430, 138.493], ["M9", 62.630, 127.827], ["M9", 62.630, 133.160], ["M9", 62.630, 138.493], ["M9", 125.730, 127.827], ["M9", 125.730, 133.160], ["M9", 125.730, 138.493], ["M9", 116.630, 127.827], ["M9", 116.630, 133.160], ["M9", 116.630, 138.493], ["M9", 166.886, 127.827], ["M9", 166.886, 133.160], ["M9", 166.886, 138.493], ["M9", 220.886, 127.827], ["M9", 220.886, 133.160], ["M9", 220.886, 138.493], ["M9", 51.830, 152.827], ["M9", 51.830, 158.160], ["M9", 51.830, 163.493], ["M9", 41.030, 152.827], ["M9", 41.030, 158.160], ["M9", 41.030, 163.493], ["M9", 95.030, 152.827], ["M9", 95.030, 158.160], ["M9", 95.030, 163.493], ["M9", 147.330, 152.827], ["M9", 147.330, 158.160], ["M9", 147.330, 163.493], ["M9", 199.286, 152.827], ["M9", 199.286, 158.160], ["M9", 199.286, 163.493], ["M9", 188.486, 152.827], ["M9", 188.486, 158.160], ["M9", 188.486, 163.493], ["M9", 242.486, 152.827], ["M9", 242.486, 158.160], ["M9", 242.486, 163.493]]
+sources.VDD = [["M9", 28.310, 15.057], ["M9", 28.310, 20.390], ["M9", 28.310, 25.723], ["M9", 76.630, 15.057], ["M9", 76.630, 20.390], ["M9", 76.630, 25.723], ["M9", 65.830, 15.057], ["M9", 65.830, 20.390], ["M9", 65.830, 25.723], ["M9", 119.830, 15.057], ["M9", 119.830, 20.390], ["M9", 119.830, 25.723], ["M9", 169.762, 15.057], ["M9", 169.762, 20.390], ["M9", 169.762, 25.723], ["M9", 223.762, 15.057], ["M9", 223.762, 20.390], ["M9", 223.762, 25.723], ["M9", 212.962, 15.057], ["M9", 212.962, 20.390], ["M9", 212.962, 25.723], ["M9", 44.230, 40.057], ["M9", 44.230, 45.390], ["M9", 44.230, 50.723], ["M9", 98.230, 40.057], ["M9", 98.230, 45.390], ["M9", 98.230, 50.723], ["M9", 87.430, 40.057], ["M9", 87.430, 45.390], ["M9", 87.430, 50.723], ["M9", 150.314, 40.057], ["M9", 150.314, 45.390], ["M9", 150.314, 50.723], ["M9", 191.362, 40.057], ["M9", 191.362, 45.390], ["M9", 191.362, 50.723], ["M9", 245.362, 40.057], ["M9", 245.362, 45.390], ["M9", 245.362, 50.723], ["M9", 28.310, 65.057], ["M9", 28.310, 70.390], ["M9", 28.310, 75.723], ["M9", 76.630, 65.057], ["M9", 76.630, 70.390], ["M9", 76.630, 75.723], ["M9", 65.830, 65.057], ["M9", 65.830, 70.390], ["M9", 65.830, 75.723], ["M9", 119.830, 65.057], ["M9", 119.830, 70.390], ["M9", 119.830, 75.723], ["M9", 169.762, 65.057], ["M9", 169.762, 70.390], ["M9", 169.762, 75.723], ["M9", 223.762, 65.057], ["M9", 223.762, 70.390], ["M9", 223.762, 75.723], ["M9", 212.962, 65.057], ["M9", 212.962, 70.390], ["M9", 212.962, 75.723], ["M9", 44.230, 90.057], ["M9", 44.230, 95.390], ["M9", 44.230, 100.723], ["M9", 98.230, 90.057], ["M9", 98.230, 95.390], ["M9", 98.230, 100.723], ["M9", 87.430, 90.057], ["M9", 87.430, 95.390], ["M9", 87.430, 100.723], ["M9", 150.314, 90.057], ["M9", 150.314, 95.390], ["M9", 150.314, 100.723], ["M9", 191.362, 90.057], ["M9", 191.362, 95.390], ["M9", 191.362, 100.723], ["M9", 245.362, 90.057], ["M9", 245.362, 95.390], ["M9", 245.362, 100.723], ["M9", 28.310, 115.057], ["M9", 28.310, 120.390], ["M9", 28.310, 125.723], ["M9", 76.630, 115.057], ["M9", 76.630, 120.390], ["M9", 76.630, 125.723], ["M9", 65.830, 115.057], ["M9", 65.830, 120.390], ["M9", 65.830, 125.723], ["M9", 119.830, 115.057], ["M9", 119.830, 120.390], ["M9", 119.830, 125.723], ["M9", 169.762, 115.057], ["M9", 169.762, 120.390], ["M9", 169.762, 125.723], ["M9", 223.762, 115.057], ["M9", 223.762, 120.390], ["M9", 223.762, 125.723], ["M9", 212.962, 115.057], ["M9", 212.962, 120.390], ["M9", 212.962, 125.723], ["M9", 44.230, 140.057], ["M9", 44.230, 145.390], ["M9", 44.230, 150.723], ["M9", 98.230, 140.057], ["M9", 98.230, 145.390], ["M9", 98.230, 150.723], ["M9", 87.430, 140.057], ["M9", 87.430, 145.390], ["M9", 87.430, 150.723], ["M9", 150.314, 140.057], ["M9", 150.314, 145.390], ["M9", 150.314, 150.723], ["M9", 191.362, 140.057], ["M9", 191.362, 145.390], ["M9", 191.362, 150.723], ["M9", 245.362, 140.057], ["M9", 245.362, 145.390], ["M9", 245.362, 150.723]]
+sources.VSS = [["M9", 41.030, 15.057], ["M9", 41.030, 20.390], ["M9", 41.030, 25.723], ["M9", 95.030, 15.057], ["M9", 95.030, 20.390], ["M9", 95.030, 25.723], ["M9", 147.114, 15.057], ["M9", 147.114, 20.390], ["M9", 147.114, 25.723], ["M9", 198.962, 15.057], ["M9", 198.962, 20.390], ["M9", 198.962, 25.723], ["M9", 188.162, 15.057], ["M9", 188.162, 20.390], ["M9", 188.162, 25.723], ["M9", 242.162, 15.057], ["M9", 242.162, 20.390], ["M9", 242.162, 25.723], ["M9", 25.110, 40.057], ["M9", 25.110, 45.390], ["M9", 25.110, 50.723], ["M9", 73.430, 40.057], ["M9", 73.430, 45.390], ["M9", 73.430, 50.723], ["M9", 62.630, 40.057], ["M9", 62.630, 45.390], ["M9", 62.630, 50.723], ["M9", 125.514, 40.057], ["M9", 125.514, 45.390], ["M9", 125.514, 50.723], ["M9", 116.630, 40.057], ["M9", 116.630, 45.390], ["M9", 116.630, 50.723], ["M9", 166.562, 40.057], ["M9", 166.562, 45.390], ["M9", 166.562, 50.723], ["M9", 220.562, 40.057], ["M9", 220.562, 45.390], ["M9", 220.562, 50.723], ["M9", 41.030, 65.057], ["M9", 41.030, 70.390], ["M9", 41.030, 75.723], ["M9", 95.030, 65.057], ["M9", 95.030, 70.390], ["M9", 95.030, 75.723], ["M9", 147.114, 65.057], ["M9", 147.114, 70.390], ["M9", 147.114, 75.723], ["M9", 198.962, 65.057], ["M9", 198.962, 70.390], ["M9", 198.962, 75.723], ["M9", 188.162, 65.057], ["M9", 188.162, 70.390], ["M9", 188.162, 75.723], ["M9", 242.162, 65.057], ["M9", 242.162, 70.390], ["M9", 242.162, 75.723], ["M9", 25.110, 90.057], ["M9", 25.110, 95.390], ["M9", 25.110, 100.723], ["M9", 73.430, 90.057], ["M9", 73.430, 95.390], ["M9", 73.430, 100.723], ["M9", 62.630, 90.057], ["M9", 62.630, 95.390], ["M9", 62.630, 100.723], ["M9", 125.514, 90.057], ["M9", 125.514, 95.390], ["M9", 125.514, 100.723], ["M9", 116.630, 90.057], ["M9", 116.630, 95.390], ["M9", 116.630, 100.723], ["M9", 166.562, 90.057], ["M9", 166.562, 95.390], ["M9", 166.562, 100.723], ["M9", 220.562, 90.057], ["M9", 220.562, 95.390], ["M9", 220.562, 100.723], ["M9", 41.030, 115.057], ["M9", 41.030, 120.390], ["M9", 41.030, 125.723], ["M9", 95.030, 115.057], ["M9", 95.030, 120.390], ["M9", 95.030, 125.723], ["M9", 147.114, 115.057], ["M9", 147.114, 120.390], ["M9", 147.114, 125.723], ["M9", 198.962, 115.057], ["M9", 198.962, 120.390], ["M9", 198.962, 125.723], ["M9", 188.162, 115.057], ["M9", 188.162, 120.390], ["M9", 188.162, 125.723], ["M9", 242.162, 115.057], ["M9", 242.162, 120.390], ["M9", 242.162, 125.723], ["M9", 25.110, 140.057], ["M9", 25.110, 145.390], ["M9", 25.110, 150.723], ["M9", 73.430, 140.057], ["M9", 73.430, 145.390], ["M9", 73.430, 150.723], ["M9", 62.630, 140.057], ["M9", 62.630, 145.390], ["M9", 62.630, 150.723], ["M9", 125.514, 140.057], ["M9", 125.514, 145.390], ["M9", 125.514, 150.723], ["M9", 116.630, 140.057], ["M9", 116.630, 145.390], ["M9", 116.630, 150.723], ["M9", 166.562, 140.057], ["M9", 166.562, 145.390], ["M9", 166.562, 150.723], ["M9", 220.562, 140.057], ["M9", 220.562, 145.390], ["M9", 220.562, 150.723]]
