@@ -89,6 +89,19 @@ eis::msg [format "bank channels %.2f um, bank groups %.2f um wide" $channel $gro
 # the pins at the bottom of an upper bank and at the top of a lower one then keep a way in.
 set row_gap 1.08
 set band_top [expr {$cy1}]
+# place_macro puts the macros' pins on the M4 tracks, which can lift a macro by part of a track
+# pitch; where that takes the upper row past the core's north edge, the band comes down a pitch at
+# a time until it fits.
+set wx0 [expr {$cx0 + $blkq_w + $blkq_channel}]
+set m4_step [eis::um [lindex [[[eis::block] findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] 2]]
+while {1} {
+    place_macro -macro_name [$win(a0) getName] -location [list $wx0 [expr {$band_top - $bank_h}]] -orientation MY
+    set top [eis::um [[$win(a0) getBBox] yMax]]
+    $win(a0) setPlacementStatus PLACED
+    if {$top <= $cy1 + 1e-6} break
+    set band_top [expr {$band_top - $m4_step}]
+}
+if {$band_top < $cy1} { eis::msg [format "north band top %.3f um, %.3f um below the core's edge (M4 tracks)" $band_top [expr {$cy1 - $band_top}]] }
 set upper_y [expr {$band_top - $bank_h}]
 set lower_y [expr {$upper_y - $row_gap - $bank_h}]
 set band_bottom $lower_y
@@ -99,7 +112,6 @@ eis::place_fixed $blkq $cx0 [expr {$band_top - $blkq_h}] MY
 
 # Window group: set A in the upper row, set B below it; bank i of both sets shares a channel, so
 # that the set select of each 64-bit lane sits at one channel mouth, facing the SAD array's aligner.
-set wx0 [expr {$cx0 + $blkq_w + $blkq_channel}]
 set x $wx0
 foreach {l r} {0 1 2 3} {
     eis::place_facing_pair $win(a$l) $win(a$r) $x $upper_y $channel
