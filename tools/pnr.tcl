@@ -30,11 +30,11 @@ proc pnr::extract {rules} {
 
 # Timing repair on extracted parasitics (rules file), the touched nets routed again (detailed_route
 # options route_args) and extracted again; allow_faults 1 lets the extraction go on over faults of
-# the layout.
-proc pnr::repair_routed {hold_margin rules allow_faults route_args} {
+# the layout; setup_margin is the setup slack to aim for (default 0).
+proc pnr::repair_routed {hold_margin rules allow_faults route_args {setup_margin 0}} {
     set extract [list -ext_model_file $rules]
     if {$allow_faults} { lappend extract -allow_connection_faults }
-    ::repair_routed_timing -hold_margin $hold_margin -extract_args $extract -route_args $route_args
+    ::repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extract -route_args $route_args
 }
 
 # Opens and other wiring faults by metal alone; returns their count.
