@@ -17,3 +17,6 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261221-1114-rebuild-tools-move,f2c0ad1 and 585d5c0,final layout (ECO),43.0,0.0,5.8,not kept,0,cell 9476.2
 20261221-1144-ci-clean-clone,da28694,placement; early sign-off PARTIAL,70.7,0.0,not run,0,not run,cell 9091.4
 20261221-1144-eco-hold-margin-6,585d5c0 with the ECO hold margin at 6 ps,final layout (ECO); sign-off slack PASS,52.3,0.0,7.9,not kept,0,cell 9540.1
+20261221-1223-final-review-rtl,9f317d9,final layout (ECO); placement check FAIL,38.6,0.0,8.1,not kept,0,cell 9428.1; core 41711
+20261221-1229-final-floorplan-fix,c03bb26,final layout (ECO),14.2,0.0,8.2,not kept,0,cell 9409.9
+20261221-1234-eco-setup-margin-30,c03bb26 with an ECO setup margin of 30 ps,final layout (ECO),28.7,0.0,8.2,not kept,0,cell 9410.2
