@@ -127,7 +127,7 @@ run                                        what
 ``20261221-1144-ci-clean-clone``           ``.ci/run`` with the flow to placement: passes in 11
                                            minutes
 ``20261221-1144-eco-hold-margin-6``        ECO with a 6 ps hold margin: FF hold +7.9 ps; taken
-``20261221-1223-final-review-rtl``          first layout of the reviewed RTL: nine macros 12 nm
+``20261221-1223-final-review-rtl``         first layout of the reviewed RTL: nine macros 12 nm
                                            outside the core
 ``20261221-1229-final-floorplan-fix``      north band brought down a track pitch: checks pass;
                                            ECO setup 14.2 ps
