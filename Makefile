@@ -2,14 +2,16 @@
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all test help docs-check signoff results readme-picture
+.PHONY: all test help docs-check final-checks signoff results readme-picture
 all: test
 
 # The specification documents must parse without a warning.
+DOCS := $(addprefix doc/,specification.rst interface.rst design_review.rst integration.rst units.rst) \
+        $(wildcard doc/spec/*.rst tb/README.rst tools/README.rst tests/*/README.rst runs/README.rst runs/records/*.rst)
 docs-check:
-	cd doc && for f in specification interface design_review integration units; do \
-	  python3 -m docutils --halt=warning $$f.rst /dev/null || { echo "docs-check: $$f.rst does not parse"; exit 1; }; done
-	@echo "docs-check: all documents parse"
+	@for f in $(DOCS); do \
+	  python3 -m docutils --halt=warning $$f /dev/null || { echo "docs-check: $$f does not parse"; exit 1; }; done
+	@echo "docs-check: all $(words $(DOCS)) documents parse"
 test: docs-check
 
 include tools/tools.mk
@@ -21,7 +23,13 @@ include flow/checks.mk
 
 # The whole sign-off of the layout that the flow built (one run at a time on this machine).
 SIGNOFF_ARGS ?= -j 8
-signoff: power-sources-check final fourstate-rtl fourstate-final fourstate-fault
+# The project's own checks of the hand-off layout: equivalence with the RTL, scan flush, clock report
+# (insertion, skew, the SRAMs' lead), utilisation, hold-buffer and SLVT shares.
+final-checks: final
+	$(MAKE) equiv-final
+	$(MAKE) scan-flush clock-report util-report REPORT_STAGE=$(BUILD)/backend/eco/eco REPORT_RC=extract
+
+signoff: power-sources-check final final-checks fourstate-rtl fourstate-final fourstate-fault
 	signoff run signoff/eis.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eis
 
 # Every result from the committed files: the flow from synthesis to the hand-off layout, the views,
@@ -72,7 +80,8 @@ help:
 	@echo "make power-sources-check  the committed bump map equals the one the power-grid step writes"
 	@echo "make checks-bad      each of the checks above must fail on its bad inputs"
 	@echo "make ci              what CI runs: test, place with its checks, equivalence, early sign-off"
-	@echo "make signoff         bump-map check, the four-state runs, then the whole sign-off of the final layout"
+	@echo "make final-checks    equivalence, scan flush, clock report and utilisation of the hand-off layout"
+	@echo "make signoff         bump-map check, final-checks, the four-state runs, then the whole sign-off"
 	@echo "make signoff-excerpt excerpts of a sign-off run in runs/signoff/"
 	@echo "make results         every result from the committed files (flow, views, equivalence, sign-off, runs/)"
 	@echo "make readme-picture  the README's small layout picture"
