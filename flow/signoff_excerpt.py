@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Commit-ready excerpts of a sign-off run: verdict, slack, IR, macro power and figures."""
+"""Commit-ready excerpts of a sign-off run: verdict, slack, hold by group, IR, macro power and figures."""
 
 import argparse
 import csv
@@ -99,6 +99,64 @@ def write_slack(report, args, run_dir, path):
         for key in sorted(figures):
             if key.startswith(("setup_slack", "hold_slack", "period", "clock_", "port_skew")):
                 fh.write(f"{key} {figures[key]}\n")
+
+
+HOLD_GROUPS = ["input port", "output port", "macro input", "macro output", "synchroniser", "scan input", "register"]
+
+
+def hold_group(end, start):
+    """The group of a hold end: ports, SRAM macro pins, a reset or crossing synchroniser's stage,
+    a scan input (SI or SE of a scan flop), else a register's data input."""
+    if "/" not in end:
+        return "output port"
+    if "/" not in start:
+        return "input port"
+    if "u_mem/" in end:
+        return "macro input"
+    if "u_mem/" in start:
+        return "macro output"
+    if "u_sync" in end or end.startswith("u_rst_"):
+        return "synchroniser"
+    if end.endswith(("/SI", "/SE")):
+        return "scan input"
+    return "register"
+
+
+def write_hold_groups(report, args, run_dir, path):
+    """The worst hold end of each group, for every mode and corner (each session's sta.tsv)."""
+    sessions = sorted(glob.glob(os.path.join(run_dir, "timing", "*", "*", "sta.tsv")))
+    if not sessions:
+        sys.exit(f"signoff_excerpt: no timing session in {run_dir}/timing")
+    with open(path, "w") as fh:
+        header(fh, "worst hold slack by group of ends, per mode and corner, ps (each session's sta.tsv)", args, run_dir)
+        fh.write("# groups: " + ", ".join(HOLD_GROUPS) + " (flow/signoff_excerpt.py, hold_group)\n")
+        fh.write(f"{'mode':6s} {'corner':6s} {'group':13s} {'ends':>6s} {'worst':>8s}  end <- start\n")
+        for sta in sessions:
+            corner_dir = os.path.dirname(sta)
+            mode = os.path.basename(os.path.dirname(corner_dir))
+            corner = os.path.basename(corner_dir)
+            worst = {}
+            count = {}
+            with open(sta) as f:
+                for line in f:
+                    if not line.startswith("slack\tmin\t"):
+                        continue
+                    part = line.rstrip("\n").split("\t")
+                    if len(part) < 7:
+                        sys.exit(f"signoff_excerpt: unreadable hold line in {sta}: {line.strip()}")
+                    slack = float(part[4])
+                    group = hold_group(part[5], part[6])
+                    count[group] = count.get(group, 0) + 1
+                    if group not in worst or slack < worst[group][0]:
+                        worst[group] = (slack, part[5], part[6])
+            if not worst:
+                sys.exit(f"signoff_excerpt: no hold end in {sta}")
+            for group in HOLD_GROUPS:
+                if group not in worst:
+                    fh.write(f"{mode:6s} {corner:6s} {group:13s} {0:6d} {'-':>8s}\n")
+                    continue
+                slack, end, start = worst[group]
+                fh.write(f"{mode:6s} {corner:6s} {group:13s} {count[group]:6d} {1000.0 * slack:8.1f}  {end} <- {start}\n")
 
 
 def write_ir(report, args, run_dir, path):
@@ -201,6 +259,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     write_verdict(report, args, args.run_dir, os.path.join(args.out, "verdict.txt"))
     write_slack(report, args, args.run_dir, os.path.join(args.out, "slack.txt"))
+    write_hold_groups(report, args, args.run_dir, os.path.join(args.out, "hold_groups.txt"))
     write_ir(report, args, args.run_dir, os.path.join(args.out, "ir.txt"))
     write_macro_power(report, args, args.run_dir, os.path.join(args.out, "macro_power.txt"))
     write_figures(report, args, args.run_dir, os.path.join(args.out, "figures.txt"))
