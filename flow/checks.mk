@@ -32,20 +32,29 @@ targets-check-bad: $(CHECKS_ODB)
 	python3 flow/targets_check.py --def $(FLOW_DIR)/place/place.def --start-def $(FLOW_DIR)/scan/scan.def \
 	  --chains $(FLOW_DIR)/place/scan_chains.txt --cases tests/cases/targets/cases.tsv
 
-# The committed bump map (signoff/eis.power.toml) against what the power-grid step writes for the
-# current die; a prerequisite of make signoff.
+# The committed bump map (signoff/eis.power.toml) and the bump table of the integration notes
+# against what the power-grid step writes for the current die; a prerequisite of make signoff.
 power-sources-check: $(FLOW_DIR)/pdn/pdn.odb
 	python3 flow/power_sources_check.py $(FLOW_DIR)/pdn/power_sources.toml signoff/eis.power.toml
+	python3 flow/bump_table.py --check $(FLOW_DIR)/pdn/bumps.tsv doc/integration.rst
 
+# Each check on its stale copy: it must fail, with the expected message.
 power-sources-check-bad: $(FLOW_DIR)/pdn/pdn.odb
 	@mkdir -p $(CHECKS_DIR)
-	@if python3 flow/power_sources_check.py $(FLOW_DIR)/pdn/power_sources.toml \
+	@failed=0; \
+	if python3 flow/power_sources_check.py $(FLOW_DIR)/pdn/power_sources.toml \
 	    tests/cases/power_sources/eis.power.stale.toml > $(CHECKS_DIR)/power_sources_bad.txt; then \
-	  cat $(CHECKS_DIR)/power_sources_bad.txt; echo "power-sources-check-bad: the check passed on a stale copy"; exit 1; fi; \
-	cat $(CHECKS_DIR)/power_sources_bad.txt; \
-	if grep -q 'FAIL VDD: 3 feed points only in tests/cases/power_sources/eis.power.stale.toml' $(CHECKS_DIR)/power_sources_bad.txt; \
-	then echo "power-sources-check-bad: 1 passed, 0 failed"; \
-	else echo "power-sources-check-bad: failed without the expected message"; exit 1; fi
+	  cat $(CHECKS_DIR)/power_sources_bad.txt; echo "power-sources-check-bad: the check passed on a stale copy of the feed points"; failed=$$((failed + 1)); \
+	else cat $(CHECKS_DIR)/power_sources_bad.txt; \
+	  grep -qE 'FAIL VDD: [0-9]+ feed points only in tests/cases/power_sources/eis.power.stale.toml' $(CHECKS_DIR)/power_sources_bad.txt || \
+	  { echo "power-sources-check-bad: the feed points check failed without the expected message"; failed=$$((failed + 1)); }; fi; \
+	if python3 flow/bump_table.py --check $(FLOW_DIR)/pdn/bumps.tsv \
+	    tests/cases/power_sources/integration.stale.rst > $(CHECKS_DIR)/bump_table_bad.txt; then \
+	  cat $(CHECKS_DIR)/bump_table_bad.txt; echo "power-sources-check-bad: the check passed on a stale bump table"; failed=$$((failed + 1)); \
+	else cat $(CHECKS_DIR)/bump_table_bad.txt; \
+	  grep -q 'FAIL bump table of tests/cases/power_sources/integration.stale.rst (70 pads) differs from the map' $(CHECKS_DIR)/bump_table_bad.txt || \
+	  { echo "power-sources-check-bad: the bump table check failed without the expected message"; failed=$$((failed + 1)); }; fi; \
+	echo "power-sources-check-bad: $$((2 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
 checks-bad: place-checks-bad targets-check-bad power-sources-check-bad
 

@@ -69,9 +69,11 @@ picture: $(FLOW_DIR)/place/place.png
 $(FLOW_DIR)/place/place.png: $(FLOW_DIR)/place/place.odb flow/picture.tcl
 	EIS_DEF=$(FLOW_DIR)/place/place.def EIS_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 
-# The feed points of the bump map (written by the power-grid step) as sign-off's [power] sources.
+# The feed points of the bump map (written by the power-grid step) as sign-off's [power] sources,
+# then the map as the bump table of the integration notes.
 power-sources: $(FLOW_DIR)/pdn/pdn.odb
 	cp $(FLOW_DIR)/pdn/power_sources.toml signoff/eis.power.toml
+	python3 flow/bump_table.py $(FLOW_DIR)/pdn/bumps.tsv doc/integration.rst
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
