@@ -80,9 +80,10 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 # 4. Repair on extracted parasitics with rerouting: setup at SS, hold at SS and FF. The hold margin
 #    is 6 ps: this session, with three corners, takes one reference register for the port budgets and
 #    sees the input ports' hold up to 4 ps better at FF than sign-off, which takes one a corner
-#    (runs/records/20261221-1144-eco-hold-margin-6.rst). The setup margin is 30 ps at SS
-#    (runs/records/20261221-1234-eco-setup-margin-30.rst).
-pnr::repair_routed 6 $rules 1 [list -bottom_routing_layer M2 -top_routing_layer M7] 30
+#    (runs/records/20261221-1144-eco-hold-margin-6.rst). The setup margin is 70 ps at SS, where the
+#    repair stops gaining (runs/records/20261221-1234-eco-setup-margin-30.rst,
+#    runs/records/20261221-1312-eco-setup-margins.rst).
+pnr::repair_routed 6 $rules 1 [list -bottom_routing_layer M2 -top_routing_layer M7] 70
 
 # 5. Fill, the checks of the routing stage, and the hand-off files (database, DEF, netlist, SPEF,
 # GDS by KLayout) with the stage and clock reports
