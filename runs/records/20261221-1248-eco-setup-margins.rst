@@ -1,13 +1,13 @@
-20261221-1312-eco-setup-margins
+20261221-1248-eco-setup-margins
 ===============================
 
 The ECO's setup margin raised in three steps, on the layout of
 ``20261221-1229-final-floorplan-fix``: 70 ps taken.
 
 :Run: ``make final THREADS=4`` on a clean clone of 8795130 with the ECO's setup margin at 50 ps
-   (a whole rebuild, 13:09 to 13:12 UTC), then at 70 ps and at 100 ps (the ECO stage alone, 13:13
-   and 13:15 UTC). The whole sign-off of the 30 ps layout (``20261221-1238-signoff-margin-30``)
-   was running at the time and gave setup +35.4 ps at SS.
+   (a whole rebuild, 12:48 to 12:51 UTC), then at 70 ps and at 100 ps (the ECO stage alone, 12:53
+   and 12:54 UTC). The whole sign-off of the 30 ps layout (``20261221-1238-signoff-margin-30``)
+   was running at the time; it gave setup +35.4 ps at SS.
 :Commit: 8795130 with the margin changed in ``flow/eco.tcl``.
 :Results: - 50 ps: setup WNS 48.6 ps, hold WNS 8.1 ps; cell area 9,411.9 um2 (30 ps: 28.7 ps,
      8.2 ps, 9,410.2 um2); SLVT 8.5% (the runs' logs).
