@@ -42,13 +42,27 @@ def shift_one_register(lines, corner, ps):
     return out
 
 
+def spoil_path(lines, group, kind, check, field, value):
+    """The path file's lines with one field of the line of group, kind and check set to value."""
+    out = []
+    for line in lines:
+        words = line.split()
+        if len(words) == 11 and words[1:4] == [group, kind, check]:
+            words[field] = value
+            line = " ".join(words) + "\n"
+        out.append(line)
+    return out
+
+
 def clock_cases(stage_dir, out):
     files = {c: os.path.join(stage_dir, f"arrivals_{c}.txt") for c in ("SS", "TT", "FF")}
-    for c, path in files.items():
+    paths = {c: os.path.join(stage_dir, f"paths_{c}.txt") for c in ("SS", "FF")}
+    for path in list(files.values()) + list(paths.values()):
         if not os.path.isfile(path):
             raise SystemExit(f"check_checks: missing {path}: run make clock-report first")
     ss, tt = lines_of(files["SS"]), lines_of(files["TT"])
-    report = ["python3", "flow/clock_report.py"]
+    paths_ss, paths_ff = lines_of(paths["SS"]), lines_of(paths["FF"])
+    report = ["python3", "flow/clock_report.py", "--paths", f"SS={paths['SS']}", "--paths", f"FF={paths['FF']}"]
     cases = []
     cases.append(("clock report, FF not given", report + [f"SS={files['SS']}", f"TT={files['TT']}"],
                   r"no arrivals file given for corner FF"))
@@ -66,6 +80,23 @@ def clock_cases(stage_dir, out):
     bad = write(f"{out}/arrivals_TT_skew.txt", shift_one_register(tt, "TT", 100.0))
     cases.append(("clock report, skew over 80 ps", report + [f"SS={files['SS']}", f"TT={bad}", f"FF={files['FF']}"],
                   r"skew over all sinks .* over 80"))
+    arrivals = [f"SS={files['SS']}", f"TT={files['TT']}", f"FF={files['FF']}"]
+    base = ["python3", "flow/clock_report.py"] + arrivals
+    bad = write(f"{out}/paths_SS_negative.txt", spoil_path(paths_ss, "window_banks", "read", "setup", 6, "-3.000"))
+    cases.append(("clock report, window bank read with negative setup slack",
+                  base + ["--paths", f"SS={bad}", "--paths", f"FF={paths['FF']}"],
+                  r"window_banks read setup at SS: slack -3\.0 ps below 0"))
+    bad = write(f"{out}/paths_FF_nopath.txt", [" ".join(l.split()[:4] + ["0", "0"] + ["-"] * 5) + "\n"
+                                               if l.split()[1:4] == ["source_cache", "read", "hold"] else l for l in paths_ff])
+    cases.append(("clock report, no source cache read found at FF",
+                  base + ["--paths", f"SS={paths['SS']}", "--paths", f"FF={bad}"],
+                  r"source_cache read hold at FF: no path found"))
+    bad = write(f"{out}/paths_SS_unparsed.txt", spoil_path(paths_ss, "vector_table", "input", "hold", 6, "fast"))
+    cases.append(("clock report, unparsed path line",
+                  base + ["--paths", f"SS={bad}", "--paths", f"FF={paths['FF']}"],
+                  r"unparsed line: SS vector_table input hold"))
+    cases.append(("clock report, no FF paths given", base + ["--paths", f"SS={paths['SS']}"],
+                  r"no paths file given for corner FF"))
     return cases
 
 

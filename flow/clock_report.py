@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Clock report: insertion, skew and the SRAMs' lead by sink group at each corner, against limits."""
+"""Clock report: insertion, skew and the SRAMs' lead by sink group at each corner, and the worst
+one-cycle paths at the SRAM macros by group (setup at SS, hold at FF and SS), against limits."""
 
 import argparse
 import os
@@ -14,6 +15,19 @@ CORNERS = ("SS", "TT", "FF")
 # the flops' count is only required to be above zero.
 CORE_GROUPS = {"flops": None, "fakeram_256x64": 16, "fakeram_256x128": 1, "fakeram7_256x32": 1}
 OTHER_CLOCKS = {"apb_pclk": {"flops": None}}
+# Macro groups of the path files (flow/lib/macro_paths.tcl, macro_paths::groups): the number of macros
+# each must have (the specification, 4.1) and the paths reported. The reads of the window banks and
+# of the source cache are the two one-cycle reads on which the clock tree's skew lands (the
+# specification, 10); every group's inputs are timed.
+PATH_GROUPS = {
+    "window_banks": (8, ("read", "input")),
+    "source_cache": (8, ("read", "input")),
+    "block_queue": (1, ("input",)),
+    "vector_table": (1, ("input",)),
+}
+# The checks of each corner's path file, in the order of the report's rows.
+PATH_CHECKS = (("SS", "setup"), ("FF", "hold"), ("SS", "hold"))
+SLACK_MIN_PS = 0.0
 
 
 class ReportError(Exception):
@@ -77,7 +91,108 @@ def check_groups(corner, clock, groups, expected, misses):
             raise ReportError(f"{corner}: {clock} reaches sinks of an unknown group {group}")
 
 
-def report(files, lead_corner):
+def read_paths(path, corner):
+    """Returns (pins, rows) from one corner's path file (flow/lib/macro_paths.tcl, macro_paths::write):
+    pins {group: [clock pin]} from lines 'corner group pin PIN', rows {(group, kind, check): row} from
+    lines 'corner group kind check ends others slack gain skew startpoint endpoint', where a row with
+    no end has '-' for the figures and names."""
+    if not os.path.isfile(path):
+        raise ReportError(f"{corner}: no paths file {path}")
+    pins = {}
+    rows = {}
+    with open(path) as fh:
+        for number, line in enumerate(fh, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            words = text.split()
+            where = f"{path}:{number}"
+            if len(words) < 3 or words[1] not in PATH_GROUPS:
+                raise ReportError(f"{where}: unparsed line: {text}")
+            if words[0] != corner:
+                raise ReportError(f"{where}: corner {words[0]} in the file of corner {corner}")
+            group, kind = words[1], words[2]
+            if kind == "pin":
+                if len(words) != 4:
+                    raise ReportError(f"{where}: unparsed line: {text}")
+                pins.setdefault(group, []).append(words[3])
+                continue
+            if len(words) != 11 or kind not in PATH_GROUPS[group][1] or words[3] not in ("setup", "hold"):
+                raise ReportError(f"{where}: unparsed line: {text}")
+            check = words[3]
+            try:
+                ends, others = int(words[4]), int(words[5])
+                figures = [None if w == "-" else float(w) for w in words[6:9]]
+            except ValueError:
+                raise ReportError(f"{where}: unparsed line: {text}")
+            slack, gain, skew = figures
+            if ends < 0 or others < 0 or others > ends or (ends > 0) != (slack is not None) or \
+                    (ends == 0 and words[9:] != ["-", "-"]) or (gain is None) != (skew is None):
+                raise ReportError(f"{where}: unparsed line: {text}")
+            if (group, kind, check) in rows:
+                raise ReportError(f"{where}: a second line for {group} {kind} {check}")
+            rows[(group, kind, check)] = {"ends": ends, "others": others, "slack": slack, "gain": gain,
+                                          "skew": skew, "start": words[9], "end": words[10]}
+    return pins, rows
+
+
+def ps_text(value, width):
+    return f"{'-':>{width}}" if value is None else f"{value:{width}.1f}"
+
+
+def path_report(path_files, arrivals, lines, misses):
+    """The rows of the one-cycle macro paths: for each group, path and (corner, check) of PATH_CHECKS,
+    the worst slack with its clock gain and skew and the group's lead at that corner (from the
+    corner's arrivals: the registers' mean mid arrival less that of the group's clock pins)."""
+    lines.append("# One-cycle paths at the SRAM macros (flow/lib/macro_paths.tcl, macro_paths::write), worst slack by group, ps:")
+    lines.append("# read: macro clock pin to capture register (window banks through the aligner into the SAD")
+    lines.append("# columns, source cache through the 2 x 2 select into the interpolator); input: register to the")
+    lines.append("# macros' address, data and enable pins. ends: path ends; clk_gain: the part of the slack that the")
+    lines.append("# clock arrivals give as timed (capture less launch for setup, launch less capture for hold);")
+    lines.append("# skew: capture less launch clock pin's mid arrival (positive helps setup, negative hold);")
+    lines.append(f"# lead: as above, of the group's clock pins at the row's corner. limit: slack >= {SLACK_MIN_PS:.0f}.")
+    lines.append(f"{'group':12} {'path':5} {'corner':6} {'check':5} {'ends':>5} {'slack':>7} {'clk_gain':>8} {'skew':>6} {'lead':>6}  worst path")
+    parsed = {}
+    for corner in sorted({c for c, _ in PATH_CHECKS}):
+        if corner not in path_files:
+            raise ReportError(f"no paths file given for corner {corner}")
+        parsed[corner] = read_paths(path_files[corner], corner)
+    leads = {}
+    for corner, (pins, rows) in parsed.items():
+        core = arrivals[corner]["core_clk"]
+        by_pin = {pin: (e, l) for group in CORE_GROUPS if group != "flops" for pin, e, l in core[group]}
+        reg_mean = stats(core["flops"])["mid_mean"]
+        for group, (count, kinds) in PATH_GROUPS.items():
+            found = pins.get(group, [])
+            if len(found) != count:
+                raise ReportError(f"{corner}: {path_files[corner]} names {len(found)} clock pins of {group}, expected {count}")
+            missing = [p for p in found if p not in by_pin]
+            if missing:
+                raise ReportError(f"{corner}: clock pin {missing[0]} of {group} is no macro sink of core_clk in the arrivals")
+            s = stats([(p,) + by_pin[p] for p in found])
+            leads[(corner, group)] = reg_mean - s["mid_mean"]
+    for group, (count, kinds) in PATH_GROUPS.items():
+        for kind in kinds:
+            for corner, check in PATH_CHECKS:
+                rows = parsed[corner][1]
+                if (group, kind, check) not in rows:
+                    raise ReportError(f"{corner}: {path_files[corner]} has no line for {group} {kind} {check}")
+                r = rows[(group, kind, check)]
+                name = f"{group} {kind} {check} at {corner}"
+                worst = "-" if r["ends"] == 0 else f"{r['start']} -> {r['end']}"
+                lines.append(f"{group:12} {kind:5} {corner:6} {check:5} {r['ends']:5d} {ps_text(r['slack'], 7)} "
+                             f"{ps_text(r['gain'], 8)} {ps_text(r['skew'], 6)} {leads[(corner, group)]:6.1f}  {worst}")
+                if r["ends"] == 0:
+                    misses.append(f"{name}: no path found")
+                    continue
+                if r["slack"] < SLACK_MIN_PS:
+                    misses.append(f"{name}: slack {r['slack']:.1f} ps below {SLACK_MIN_PS:.0f} ({worst})")
+                if r["others"]:
+                    where = "at no capture register of the group" if kind == "read" else "at no register"
+                    misses.append(f"{name}: {r['others']} of {r['ends']} path ends {'end' if kind == 'read' else 'start'} {where}")
+
+
+def report(files, lead_corner, path_files):
     lines = []
     misses = []
     lines.append("# Revelstoke-EIS clock report (generated by flow/clock_report.py), ps.")
@@ -86,10 +201,12 @@ def report(files, lead_corner):
     lines.append(f"# limits: insertion <= {INSERTION_LIMIT_PS:.0f}, skew over all core_clk sinks <= {SKEW_LIMIT_PS:.0f}, "
                  f"SRAM lead {LEAD_MIN_PS:.0f} to {LEAD_MAX_PS:.0f} at {lead_corner}")
     lines.append(f"{'corner':6} {'clock':8} {'group':16} {'pins':>6} {'insertion':>9} {'mid_min':>8} {'mid_mean':>8} {'mid_max':>8} {'skew':>6} {'lead':>6}")
+    arrivals = {}
     for corner in CORNERS:
         if corner not in files:
             raise ReportError(f"no arrivals file given for corner {corner}")
         data = read_arrivals(files[corner], corner)
+        arrivals[corner] = data
         if "core_clk" not in data:
             raise ReportError(f"{corner}: no core_clk sinks")
         core = data["core_clk"]
@@ -125,6 +242,7 @@ def report(files, lead_corner):
         unknown = set(data) - {"core_clk"} - set(OTHER_CLOCKS)
         if unknown:
             raise ReportError(f"{corner}: sinks of unknown clocks {sorted(unknown)}")
+    path_report(path_files, arrivals, lines, misses)
     if misses:
         lines.append("# FAIL")
         lines.extend(f"# miss: {m}" for m in misses)
@@ -133,24 +251,32 @@ def report(files, lead_corner):
     return lines, misses
 
 
+def corner_files(items):
+    files = {}
+    for item in items:
+        if "=" not in item:
+            raise ReportError(f"argument {item} is not CORNER=FILE")
+        corner, path = item.split("=", 1)
+        if corner not in CORNERS:
+            raise ReportError(f"unknown corner {corner} in {item}")
+        files[corner] = path
+    return files
+
+
 def main(argv):
     # Exit 1 on a missing corner file or group, a wrong pin count, an unparsed line, a corner other
-    # than the file's, or a figure over its limit.
+    # than the file's, a group or path without a line or without a path, or a figure over its limit.
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("files", nargs="+", help="CORNER=FILE for each of SS, TT and FF")
+    parser.add_argument("files", nargs="*", help="CORNER=FILE of the arrivals for each of SS, TT and FF")
+    parser.add_argument("--paths", action="append", default=[], metavar="CORNER=FILE",
+                        help="the macro paths of SS and of FF (flow/clock_arrivals.tcl, EIS_PATHS)")
     parser.add_argument("--lead-corner", default="SS", choices=CORNERS)
     parser.add_argument("--out", help="also write the report to this file")
     args = parser.parse_args(argv)
-    files = {}
     try:
-        for item in args.files:
-            if "=" not in item:
-                raise ReportError(f"argument {item} is not CORNER=FILE")
-            corner, path = item.split("=", 1)
-            if corner not in CORNERS:
-                raise ReportError(f"unknown corner {corner} in {item}")
-            files[corner] = path
-        lines, misses = report(files, args.lead_corner)
+        files = corner_files(args.files)
+        path_files = corner_files(args.paths)
+        lines, misses = report(files, args.lead_corner, path_files)
     except ReportError as err:
         print(f"clock_report: FAIL: {err}", file=sys.stderr)
         return 1

@@ -1,0 +1,148 @@
+# Procedures of the clock report's one-cycle paths at the SRAM macros (flow/clock_arrivals.tcl);
+# times in ps. They read a timed stage and change nothing in it.
+
+namespace eval macro_paths {}
+
+# The SRAM macro groups of core_clk (the specification, 4.1), each found by its master and the
+# hierarchy name of its instances: {group master instance_pattern capture_pattern}. capture_pattern
+# names the registers that the group's one-cycle reads must reach, for the two reads on which the
+# clock tree's skew lands (the specification, 10): the window banks through the aligner into the SAD
+# columns, the source cache through the 2 x 2 select into the interpolator; {} where the reads are
+# not reported.
+set macro_paths::groups {
+    window_banks fakeram_256x64  u_win_* u_sad.g_col*
+    source_cache fakeram_256x64  u_src_* u_rsmp.u_interp.*
+    block_queue  fakeram_256x128 *       {}
+    vector_table fakeram7_256x32 *       {}
+}
+
+# The macros of each group: a dict {group {sta_cell ...}}, in the order of macro_paths::groups. A
+# macro in no group or in two is an error.
+proc macro_paths::group_cells {} {
+    set found {}
+    foreach {group master pattern capture} $::macro_paths::groups { dict set found $group {} }
+    foreach inst [eis::macros] {
+        set name [$inst getName]
+        set hits {}
+        foreach {group master pattern capture} $::macro_paths::groups {
+            if {[[$inst getMaster] getName] eq $master && [string match $pattern $name]} { lappend hits $group }
+        }
+        if {[llength $hits] != 1} { error "macro_paths: macro $name ([[$inst getMaster] getName]) is in [llength $hits] groups: $hits" }
+        dict lappend found [lindex $hits 0] [get_cells $name]
+    }
+    return $found
+}
+
+# The register clock pin of an STA instance, or {} if it is no register or macro.
+proc macro_paths::clock_pin_of {sta_inst} {
+    return [lindex [get_pins -quiet -of_objects $sta_inst -filter "is_register_clock == 1"] 0]
+}
+
+# The worst of the given timing paths (find_timing_paths, one a path end) and how many there are,
+# with each end checked by a test on it: {ends others slack gain skew start end}, times in ps, where
+# others counts the ends that fail the test (the command `test` with the path end appended); of the
+# worst path, gain is the part of the slack that the clock arrivals give (capture less launch
+# arrival for setup, launch less capture for hold, as timed, with the reconvergence credit) and skew
+# the capture less the launch clock pin's mid arrival (midway between early and late); both - where
+# the worst path starts at no register. {0 0} if there is no path.
+proc macro_paths::worst_path {path_ends check test} {
+    if {![llength $path_ends]} { return {0 0} }
+    set others 0
+    set worst ""
+    foreach pe $path_ends {
+        if {![{*}$test $pe]} { incr others }
+        if {$worst eq "" || [$pe slack] < [$worst slack]} { set worst $pe }
+    }
+    set start [get_property $worst startpoint]
+    set gain -
+    set skew -
+    if {[macro_paths::starts_at_register $worst]} {
+        set launch_pin [get_full_name [macro_paths::clock_pin_of [$start instance]]]
+        set launch [backend::pin_arrival $launch_pin core_clk ""]
+        set capture_pin [get_full_name [get_property $worst endpoint_clock_pin]]
+        set capture_at [backend::pin_arrival $capture_pin core_clk ""]
+        if {![llength $launch] || ![llength $capture_at]} { error "macro_paths: no arrival of core_clk at $launch_pin or $capture_pin" }
+        set capture [expr {[$worst target_clk_delay] * 1e12}]
+        set crpr [expr {[$worst check_crpr] * 1e12}]
+        if {$check eq "setup"} {
+            set gain [format %.3f [expr {$capture - [lindex $launch 1] + $crpr}]]
+        } else {
+            set gain [format %.3f [expr {[lindex $launch 0] - $capture + $crpr}]]
+        }
+        set skew [format %.3f [expr {([tcl::mathop::+ {*}$capture_at] - [tcl::mathop::+ {*}$launch]) / 2.0}]]
+    }
+    return [list [llength $path_ends] $others [format %.3f [expr {[$worst slack] * 1e12}]] $gain $skew \
+        [get_full_name $start] [get_full_name [get_property $worst endpoint]]]
+}
+
+# Whether a path end's endpoint is a register's data pin whose instance name matches a pattern.
+proc macro_paths::ends_in {pattern pe} {
+    set inst [[get_property $pe endpoint] instance]
+    return [expr {[string match $pattern [get_full_name $inst]] && [llength [macro_paths::clock_pin_of $inst]]}]
+}
+
+# Whether a path end starts at a register (or macro) clocked by a register clock pin.
+proc macro_paths::starts_at_register {pe} {
+    set start [get_property $pe startpoint]
+    if {[$start instance] in {NULL ""}} { return 0 }
+    return [expr {[llength [macro_paths::clock_pin_of [$start instance]]] > 0}]
+}
+
+# The worst path to each end of the paths from (-from) or to (-to) the given pins, for a setup or
+# hold check; no path if there is no pin.
+proc macro_paths::find_paths {side pins check} {
+    if {![llength $pins]} { return {} }
+    return [find_timing_paths $side $pins -path_delay [dict get {setup max hold min} $check] \
+        -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+}
+
+# One line of macro_paths::write from the result of macro_paths::worst_path.
+proc macro_paths::put_path {fh corner group kind check result} {
+    if {[lindex $result 0] == 0} {
+        puts $fh "$corner $group $kind $check 0 0 - - - - -"
+        return
+    }
+    puts $fh [join [concat [list $corner $group $kind $check] $result]]
+}
+
+# Writes the worst one-cycle paths at the SRAM macros of each group at one corner, for the given
+# checks (setup, hold), one line a group, path and check:
+#   corner group read|input check ends others slack_ps clk_gain_ps skew_ps startpoint endpoint
+# read: from the macros' clock pins to the capture registers (others: ends elsewhere); input: from
+# registers to the macros' address, data and enable pins (others: ends that start elsewhere). Each
+# group's macro clock pins come first, one a line: corner group pin PIN. A group without a path is
+# written with 0 ends and - for the figures. Returns the number of path lines.
+proc macro_paths::write {file corner checks} {
+    set cells [macro_paths::group_cells]
+    set fh [open $file w]
+    puts $fh "# One-cycle paths at the SRAM macros, worst slack by group, corner $corner (generated by flow/lib/macro_paths.tcl)."
+    puts $fh "# corner group pin PIN"
+    puts $fh "# corner group read|input check ends others slack_ps clk_gain_ps skew_ps startpoint endpoint"
+    set n 0
+    foreach {group master pattern capture} $::macro_paths::groups {
+        set macros [dict get $cells $group]
+        set clock_pins {}
+        set input_pins {}
+        foreach cell $macros {
+            set clk [macro_paths::clock_pin_of $cell]
+            if {![llength $clk]} { error "macro_paths: macro [get_full_name $cell] has no clock pin" }
+            lappend clock_pins $clk
+            puts $fh "$corner $group pin [get_full_name $clk]"
+            foreach pin [get_pins -of_objects $cell -filter "direction == input && is_register_clock == 0"] {
+                lappend input_pins $pin
+            }
+        }
+        foreach check $checks {
+            if {$capture ne ""} {
+                set ends [macro_paths::find_paths -from $clock_pins $check]
+                macro_paths::put_path $fh $corner $group read $check [macro_paths::worst_path $ends $check [list macro_paths::ends_in $capture]]
+                incr n
+            }
+            set ends [macro_paths::find_paths -to $input_pins $check]
+            macro_paths::put_path $fh $corner $group input $check [macro_paths::worst_path $ends $check macro_paths::starts_at_register]
+            incr n
+        }
+    }
+    close $fh
+    return $n
+}
