@@ -16,7 +16,7 @@ FINAL_DIR := $(BACKEND_DIR)/final
 REPORT_STAGE ?= $(CLOCK_DIR)/clock
 REPORT_RC ?= placement
 
-.PHONY: clock clock-report util-report scan-flush backend-route eco final backend-checks backend-clean FORCE
+.PHONY: clock clock-report clock-report-bad util-report scan-flush backend-route eco final backend-checks backend-clean FORCE
 
 clock: $(CLOCK_DIR)/clock.odb
 backend-route: $(ROUTE_DIR)/route.odb
@@ -44,6 +44,12 @@ clock-report: $(REPORT_STAGE).odb
 	python3 flow/clock_report.py --out $(dir $(REPORT_STAGE))clock_report.txt \
 	  SS=$(dir $(REPORT_STAGE))arrivals_SS.txt TT=$(dir $(REPORT_STAGE))arrivals_TT.txt FF=$(dir $(REPORT_STAGE))arrivals_FF.txt \
 	  --paths SS=$(dir $(REPORT_STAGE))paths_SS.txt --paths FF=$(dir $(REPORT_STAGE))paths_FF.txt
+
+# The clock report on its cases (tests/cases/clock_report/cases.tsv), which need no layout: the
+# reference must pass, and each bad input (a negative slack, a path group with no path, an unparsed
+# line, a read that ends at no capture register, a missing corner) must fail with its message.
+clock-report-bad:
+	python3 flow/clock_report.py --cases tests/cases/clock_report/cases.tsv
 
 util-report: $(REPORT_STAGE).odb
 	python3 flow/util_report.py --out $(dir $(REPORT_STAGE))util_report.txt $(REPORT_STAGE).def

@@ -263,6 +263,50 @@ def corner_files(items):
     return files
 
 
+def run_cases(table):
+    """Each row of the table (tests/cases/clock_report/cases.tsv: case, arguments, expected message)
+    runs the report; a row whose message is PASS must pass, every other must fail with its message.
+    Prints one line a case and 'N passed, M failed'; returns 1 if any case went otherwise."""
+    import contextlib
+    import io
+    import re
+    import shlex
+    if not os.path.isfile(table):
+        print(f"clock_report: no case table {table}")
+        return 1
+    passed = failed = 0
+    with open(table) as fh:
+        for number, line in enumerate(fh, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.rstrip("\n").split("\t")
+            if len(words) != 3:
+                print(f"clock_report: {table}:{number}: 3 fields wanted, {len(words)} found")
+                return 1
+            name, arguments, expected = words
+            out = io.StringIO()
+            with contextlib.redirect_stdout(out), contextlib.redirect_stderr(out):
+                code = main(shlex.split(arguments))
+            text = out.getvalue()
+            if expected == "PASS":
+                ok = code == 0 and "# PASS" in text
+                said = "passes as it must" if ok else f"NOT passed (exit {code})"
+            else:
+                hit = [l for l in text.splitlines() if re.search(expected, l)]
+                ok = code == 1 and bool(hit)
+                said = f"fails as it must ({hit[0].strip()})" if ok else f"NOT caught (exit {code}; expected /{expected}/)"
+            print(f"clock_report case {name}: {said}")
+            if not ok:
+                print(text[-2000:])
+            passed += ok
+            failed += not ok
+    if passed + failed == 0:
+        print(f"clock_report: no case in {table}")
+        return 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
 def main(argv):
     # Exit 1 on a missing corner file or group, a wrong pin count, an unparsed line, a corner other
     # than the file's, a group or path without a line or without a path, or a figure over its limit.
@@ -272,7 +316,10 @@ def main(argv):
                         help="the macro paths of SS and of FF (flow/clock_arrivals.tcl, EIS_PATHS)")
     parser.add_argument("--lead-corner", default="SS", choices=CORNERS)
     parser.add_argument("--out", help="also write the report to this file")
+    parser.add_argument("--cases", help="a table of cases (tests/cases/clock_report/cases.tsv), each run as it says")
     args = parser.parse_args(argv)
+    if args.cases:
+        return run_cases(args.cases)
     try:
         files = corner_files(args.files)
         path_files = corner_files(args.paths)
