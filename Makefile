@@ -24,7 +24,8 @@ include flow/checks.mk
 # The whole sign-off of the layout that the flow built (one run at a time on this machine).
 SIGNOFF_ARGS ?= -j 8
 # The project's own checks of the hand-off layout: equivalence with the RTL, scan flush, clock report
-# (insertion, skew, the SRAMs' lead), utilisation, hold-buffer and SLVT shares.
+# (insertion, skew, the SRAMs' lead, the one-cycle paths at the SRAMs), utilisation, hold-buffer and
+# SLVT shares.
 final-checks: final
 	$(MAKE) equiv-final
 	$(MAKE) scan-flush clock-report util-report REPORT_STAGE=$(BUILD)/backend/eco/eco REPORT_RC=extract

@@ -655,7 +655,14 @@ query (``flow/``).
 - A project script (``flow/clock_report.py``, ``make clock-report``) reports insertion delay
   and skew per sink group (flops, ``fakeram_256x64``, ``fakeram_256x128``,
   ``fakeram7_256x32``) at SS, TT and FF; the sign-off command's own clock figures count
-  registers only.
+  registers only. The same report gives, per macro group (window banks, source cache, block
+  queue, vector table, found by master and instance name, ``flow/lib/macro_paths.tcl``), the
+  worst slack of the one-cycle paths at the macros: the two reads above, from the macro clock
+  pin to the capture registers (the SAD columns; the interpolator), and the paths from registers
+  into the macros' address, data and enable pins; setup at SS, hold at FF and at SS, each with
+  the group's lead and the worst path's clock skew. It fails on a negative slack, a group
+  without a path, a read that ends outside its capture registers or an unparsed line, and is
+  seen to fail on such inputs (``make clock-report-bad``, ``tests/cases/clock_report/``).
 
 11. Power
 =========

@@ -56,6 +56,8 @@ power-sources-check-bad: $(FLOW_DIR)/pdn/pdn.odb
 	  { echo "power-sources-check-bad: the bump table check failed without the expected message"; failed=$$((failed + 1)); }; fi; \
 	echo "power-sources-check-bad: $$((2 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# Every check above on its bad inputs, and the clock report on its cases (flow/backend.mk), which
+# need no layout.
 checks-bad: place-checks-bad targets-check-bad power-sources-check-bad clock-report-bad
 
 # Sign-off's early checks (constraints and taps) on the placement, both modes.

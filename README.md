@@ -120,7 +120,8 @@ twelve runs run (`make bench`), then sign-off's lock, design, bench, coverage an
 (`signoff run signoff/eis.toml --only lock,design,bench,coverage,mutants --out
 build/signoff-function`). Then it builds the flow to placement (`make place`) and runs the
 placement checks with their bad inputs (`make place-checks targets-check power-sources-check
-checks-bad`, described in `flow/checks.mk`), the equivalence of the synthesised netlist with the
+checks-bad`, described in `flow/checks.mk`; `checks-bad` also runs the clock report on its cases,
+`make clock-report-bad`), the equivalence of the synthesised netlist with the
 RTL (`make eqcheck`) and sign-off's early checks on the placement (`make ci-early`). `.ci/run` on a
 clean clone of `c7fe2ae`, held to 4 cores (2026-12-21, 11:23 UTC): 1,022 s in all, of which
 `make test` 718 s (mutants 462 s), `make place` 42 s, the checks and their bad inputs 24 s,
