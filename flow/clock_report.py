@@ -120,6 +120,8 @@ def read_paths(path, corner):
             if len(words) != 11 or kind not in PATH_GROUPS[group][1] or words[3] not in ("setup", "hold"):
                 raise ReportError(f"{where}: unparsed line: {text}")
             check = words[3]
+            if (corner, check) not in PATH_CHECKS:
+                raise ReportError(f"{where}: a {check} line in the file of corner {corner}, which reports no {check}")
             try:
                 ends, others = int(words[4]), int(words[5])
                 figures = [None if w == "-" else float(w) for w in words[6:9]]
