@@ -32,10 +32,10 @@ final-checks: final
 signoff: power-sources-check final final-checks fourstate-rtl fourstate-final fourstate-fault
 	signoff run signoff/eis.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eis
 
-# Every result from the committed files: the flow from synthesis to the hand-off layout, the views,
+# Every result from the committed files: the flow from synthesis to the hand-off layout, the views and their check,
 # the equivalence proofs, the whole sign-off, and the excerpts under runs/ (make results
 # SIGNOFF_ARGS="-j 8 --record" also rewrites runs/signoff.csv).
-results: final views equiv equiv-final signoff
+results: final views view-check equiv equiv-final signoff
 	$(MAKE) signoff-excerpt SIGNOFF_CMD="signoff run signoff/eis.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eis"
 	$(MAKE) readme-picture
 
@@ -71,7 +71,9 @@ help:
 	@echo "make equiv           equivalence of the synthesised netlist with the RTL (build/equiv/synth)"
 	@echo "make equiv-final     equivalence of the hand-off netlist, functional mode (build/equiv/final)"
 	@echo "make equiv-fault     the equivalence check must fail on a netlist with a planted fault"
-	@echo "make views           hand-off views (GDS, DEF, LEF, Liberty by corner, netlist, SPEF, SDC, MANIFEST.txt) in build/views"
+	@echo "make views           hand-off views in build/views: GDS, DEF, LEF, netlist, SPEF, Liberty and SDC by mode and corner, README.txt, MANIFEST.txt"
+	@echo "make view-check      each Liberty view and hand-off SDC against the flat final layout, by port group (build/views/check)"
+	@echo "make view-check-bad  the view checks must fail on views with one arc changed (tests/cases/views/)"
 	@echo "make fourstate-rtl   control outputs known after each reset alone, RTL (tests/fourstate/)"
 	@echo "make fourstate-final the same on the hand-off netlist, with a transfer comparison against the RTL"
 	@echo "make fourstate-fault the four-state bench must fail on a planted bad input"

@@ -6,8 +6,14 @@ VIEW_RUNS := $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(m)_$(c)))
 VIEW_SCRIPTS := flow/views.tcl flow/view_refs.tcl flow/view_sdc.py flow/view_lib.py flow/view_readme.py \
                 flow/setup.tcl flow/lib/eis.tcl flow/lib/backend.tcl $(PNR_HOOKS)
 VIEW_SOURCE := the final layout ($(ECO_DIR)/eco.odb) with its extracted parasitics ($(ECO_DIR)/eco.spef)
+# The view check's tolerance, ps, on every port's setup and hold slack, the view's against the flat
+# layout's: a Liberty pin holds its net as one capacitance, so that a driver outside sees the whole
+# wire where the flat layout shields its far end; on this layout the longest port nets (two scan
+# inputs) differ by up to 5.2 ps and every other port by 3.1 ps at most.
+VIEW_TOLERANCE_PS := 6
+VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 
-.PHONY: views
+.PHONY: views view-check view-check-bad
 
 views: $(VIEWS_DIR)/MANIFEST.txt
 
@@ -56,3 +62,38 @@ $(VIEWS_DIR)/MANIFEST.txt: $(ECO_DIR)/eco.odb $(VIEW_SCRIPTS) $(BACKEND_SDC)
 	    printf '%s %s %s\n' $$f $$(wc -c < $$f) $$(sha256sum $$f | cut -d' ' -f1); \
 	  done; } > MANIFEST.txt.new && mv MANIFEST.txt.new MANIFEST.txt
 	@cat $(VIEWS_DIR)/MANIFEST.txt
+
+# The views against the flat layout, at each corner and mode (flow/view_check.tcl, flow/view_check.py):
+# 1. the hand-off SDC against the committed one on the flat layout: equal slack at every input; at the
+#    outputs the numbers give the outside no share of the block's clock tree, so the slack may only
+#    fall (by the tree's common early-late spread, which the report gives);
+# 2. each Liberty view, as the one cell of a wrapper, against the flat layout, both with the hand-off
+#    SDC less the reset inputs' bounds that ignore clock latency (a view folds the block's clock
+#    latency into its arcs and cannot carry them): setup and hold slack at every port within
+#    VIEW_TOLERANCE_PS. The clock ports' own slack is that of the block's inner paths, which a view
+#    leaves out: they are listed, not compared.
+# Fails if any corner or mode fails; the tables are in $(VIEW_CHECK_DIR).
+view-check: $(VIEWS_DIR)/MANIFEST.txt
+	@rm -rf $(VIEW_CHECK_DIR)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@failed=0; for run in $(VIEW_RUNS); do \
+	  m=$${run%_*}; c=$${run#*_}; d=$(VIEW_CHECK_DIR)/$$run; mkdir -p $$d; \
+	  python3 flow/view_check.py prepare --netlist $(VIEWS_DIR)/eis_top.v --sdc $(VIEWS_DIR)/eis_top_$$run.sdc \
+	    --out-v $$d/wrapper.v --out-flat-sdc $$d/flat.sdc --out-wrapper-sdc $$d/wrapper.sdc || exit 1; \
+	  for side in committed:constraints/eis_$$m.sdc:flat handoff:$(VIEWS_DIR)/eis_top_$$run.sdc:flat flat:$$d/flat.sdc:flat model:$$d/wrapper.sdc:model; do \
+	    name=$${side%%:*}; rest=$${side#*:}; sdc=$${rest%:*}; kind=$${rest##*:}; \
+	    EIS_SIDE=$$kind EIS_CORNER=$$c EIS_MODE=$$m EIS_SDC=$$sdc EIS_FILE=$$d/$$name.txt \
+	      EIS_IN=$(ECO_DIR)/eco.odb EIS_SPEF=$(ECO_DIR)/eco.spef EIS_LIB=$(VIEWS_DIR)/eis_top_$$run.lib \
+	      EIS_WRAPPER=$$d/wrapper.v EIS_WRAPPER_TOP=eis_view_wrapper \
+	      $(PNR_REPORT) flow/view_check.tcl > $$d/$$name.log 2>&1 || { tail -20 $$d/$$name.log; exit 1; }; \
+	  done; \
+	  python3 flow/view_check.py compare --rule sdc --flat $$d/committed.txt --model $$d/handoff.txt --tolerance 0.5 \
+	    --label "hand-off SDC $$m $$c" --out $$d/sdc.txt > /dev/null || failed=$$((failed + 1)); \
+	  python3 flow/view_check.py compare --rule view --flat $$d/flat.txt --model $$d/model.txt --tolerance $(VIEW_TOLERANCE_PS) \
+	    --label "view $$m $$c" --out $$d/view.txt > /dev/null || failed=$$((failed + 1)); \
+	  grep -h "^# \(PASS\|FAIL\)" $$d/sdc.txt $$d/view.txt; \
+	done; \
+	python3 flow/view_check.py summary --dir $(VIEW_CHECK_DIR) --runs "$(VIEW_RUNS)" --out $(VIEW_CHECK_DIR)/summary.txt; \
+	echo "view-check: $$((2 * $(words $(VIEW_RUNS)) - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+include tests/cases/views/views.mk
