@@ -1,31 +1,99 @@
 VIEWS_DIR := $(BUILD)/views
+VIEWS_IN := $(VIEWS_DIR)/in
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_RUNS := $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(m)_$(c)))
+VIEW_SCRIPTS := flow/views.tcl flow/view_refs.tcl flow/view_sdc.py flow/view_lib.py flow/view_readme.py \
+                flow/setup.tcl flow/lib/eis.tcl flow/lib/backend.tcl $(PNR_HOOKS)
+VIEW_SOURCE := the final layout ($(ECO_DIR)/eco.odb) with its extracted parasitics ($(ECO_DIR)/eco.spef)
+# The view check's tolerance, ps, on every port's setup and hold slack, the view's against the flat
+# layout's: a Liberty pin holds its net as one capacitance, so that a driver outside sees the whole
+# wire where the flat layout shields its far end; on this layout the longest port nets (two scan
+# inputs) differ by up to 5.2 ps and every other port by 3.1 ps at most.
+VIEW_TOLERANCE_PS := 6
+VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 
-.PHONY: views
+.PHONY: views view-check view-check-bad
 
-# Copies of the ECO stage's GDS, DEF, netlist and SPEF, the LEF abstract, a Liberty view a corner
-# (each from a session of its own, from the functional constraints without set_driving_cell), the
-# constraints of both modes, and MANIFEST.txt with each file's size and SHA-256.
-views: $(ECO_DIR)/eco.odb
-	@mkdir -p $(VIEWS_DIR)/in $(VIEWS_DIR)/logs
+views: $(VIEWS_DIR)/MANIFEST.txt
+
+# The hand-off views from the ECO stage's layout, one session of the place-and-route tool for each
+# corner and mode:
+# - a Liberty view (flow/views.tcl) from the mode's SDC without its set_driving_cell lines, which
+#   write_timing_model would count into every arc, its clock tree arcs checked or completed against
+#   the flat latencies of the same session (flow/view_lib.py);
+# - the mode's SDC as handed over (flow/view_refs.tcl, flow/view_sdc.py): the committed one with its
+#   port budgets as numbers from that corner's clock arrival, so that it needs no helper;
+# and copies of the GDS, DEF, netlist and SPEF, the LEF abstract (at SS), README.txt with this
+# layout's figures, and MANIFEST.txt with each file's size and SHA-256.
+$(VIEWS_DIR)/MANIFEST.txt: $(ECO_DIR)/eco.odb $(VIEW_SCRIPTS) $(BACKEND_SDC)
+	@rm -rf $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_IN) $(VIEWS_DIR)/logs
 	cp $(ECO_DIR)/eco.gds $(VIEWS_DIR)/eis_top.gds
 	cp $(ECO_DIR)/eco.def $(VIEWS_DIR)/eis_top.def
 	cp $(ECO_DIR)/eco.v $(VIEWS_DIR)/eis_top.v
 	cp $(ECO_DIR)/eco.spef $(VIEWS_DIR)/eis_top.spef
-	cp constraints/eis_func.sdc $(VIEWS_DIR)/eis_top_func.sdc
-	cp constraints/eis_shift.sdc $(VIEWS_DIR)/eis_top_shift.sdc
-	sed '/^set_driving_cell /d' constraints/eis_func.sdc > $(VIEWS_DIR)/in/eis_func_views.sdc
-	@if grep -q set_driving_cell $(VIEWS_DIR)/in/eis_func_views.sdc; then echo "views: a set_driving_cell line is left"; exit 1; fi
-	@for c in $(VIEW_CORNERS); do \
-	  EIS_IN=$(ECO_DIR)/eco.odb EIS_SPEF=$(ECO_DIR)/eco.spef EIS_SDC=$(VIEWS_DIR)/in/eis_func_views.sdc \
-	    EIS_CORNER=$$c EIS_OUT=$(VIEWS_DIR) $(PNR_REPORT) flow/views.tcl > $(VIEWS_DIR)/logs/views_$$c.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/logs/views_$$c.log; exit 1; }; \
-	  grep "^eis: " $(VIEWS_DIR)/logs/views_$$c.log | grep -v stage; \
+	@for m in $(VIEW_MODES); do \
+	  sed '/^set_driving_cell /d' constraints/eis_$$m.sdc > $(VIEWS_IN)/eis_$${m}_views.sdc; \
+	  if grep -q set_driving_cell $(VIEWS_IN)/eis_$${m}_views.sdc; then echo "views: a set_driving_cell line is left in $$m"; exit 1; fi; \
 	done
+	@for run in $(VIEW_RUNS); do \
+	  m=$${run%_*}; c=$${run#*_}; \
+	  EIS_IN=$(ECO_DIR)/eco.odb EIS_SPEF=$(ECO_DIR)/eco.spef EIS_SDC=$(VIEWS_IN)/eis_$${m}_views.sdc \
+	    EIS_CORNER=$$c EIS_MODE=$$m EIS_LIB=$(VIEWS_IN)/eis_top_$$run.raw.lib EIS_ARRIVALS=$(VIEWS_IN)/latency_$$run.txt \
+	    EIS_LEF=$(VIEWS_DIR)/eis_top.lef $(PNR_REPORT) flow/views.tcl > $(VIEWS_DIR)/logs/views_$$run.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/logs/views_$$run.log; exit 1; }; \
+	  grep "^eis: " $(VIEWS_DIR)/logs/views_$$run.log | grep -v "begins"; \
+	  python3 flow/view_lib.py --lib $(VIEWS_IN)/eis_top_$$run.raw.lib --latencies $(VIEWS_IN)/latency_$$run.txt \
+	    --corner $$c --mode $$m --source "$(VIEW_SOURCE)" --out $(VIEWS_DIR)/eis_top_$$run.lib || exit 1; \
+	  EIS_IN=$(ECO_DIR)/eco.odb EIS_SPEF=$(ECO_DIR)/eco.spef EIS_SDC=constraints/eis_$$m.sdc EIS_CORNER=$$c EIS_MODE=$$m \
+	    EIS_WRITTEN=$(VIEWS_IN)/read_$$run.sdc EIS_REFS=$(VIEWS_IN)/refs_$$run.txt \
+	    $(PNR_REPORT) flow/view_refs.tcl > $(VIEWS_DIR)/logs/view_refs_$$run.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/logs/view_refs_$$run.log; exit 1; }; \
+	  grep "^eis: " $(VIEWS_DIR)/logs/view_refs_$$run.log | grep -v "begins"; \
+	  python3 flow/view_sdc.py --sdc constraints/eis_$$m.sdc --refs $(VIEWS_IN)/refs_$$run.txt --corner $$c --mode $$m \
+	    --source "$(VIEW_SOURCE)" --out $(VIEWS_DIR)/eis_top_$$run.sdc || exit 1; \
+	done
+	python3 flow/view_readme.py --views $(VIEWS_DIR) --runs "$(VIEW_RUNS)" --source "$(VIEW_SOURCE)" --out $(VIEWS_DIR)/README.txt
 	@cd $(VIEWS_DIR) && { echo "# Hand-off views of eis_top (generated by flow/views.mk): file, bytes, SHA-256"; \
-	  for f in eis_top.gds eis_top.def eis_top.lef eis_top.v eis_top.spef \
-	    $(foreach c,$(VIEW_CORNERS),eis_top_$(c).lib) eis_top_func.sdc eis_top_shift.sdc eis_top_func_flat.sdc; do \
+	  for f in README.txt eis_top.gds eis_top.def eis_top.lef eis_top.v eis_top.spef \
+	    $(foreach r,$(VIEW_RUNS),eis_top_$(r).lib) $(foreach r,$(VIEW_RUNS),eis_top_$(r).sdc); do \
 	    [ -s $$f ] || { echo "views: $$f is missing or empty" >&2; exit 1; }; \
 	    printf '%s %s %s\n' $$f $$(wc -c < $$f) $$(sha256sum $$f | cut -d' ' -f1); \
-	  done; } > MANIFEST.txt
+	  done; } > MANIFEST.txt.new && mv MANIFEST.txt.new MANIFEST.txt
 	@cat $(VIEWS_DIR)/MANIFEST.txt
+
+# The views against the flat layout, at each corner and mode (flow/view_check.tcl, flow/view_check.py):
+# 1. the hand-off SDC against the committed one on the flat layout: equal slack at every input; at the
+#    outputs the numbers give the outside no share of the block's clock tree, so the slack may only
+#    fall (by the tree's common early-late spread, which the report gives);
+# 2. each Liberty view, as the one cell of a wrapper, against the flat layout, both with the hand-off
+#    SDC less the reset inputs' bounds that ignore clock latency (a view folds the block's clock
+#    latency into its arcs and cannot carry them): setup and hold slack at every port within
+#    VIEW_TOLERANCE_PS. The clock ports' own slack is that of the block's inner paths, which a view
+#    leaves out: they are listed, not compared.
+# Fails if any corner or mode fails; the tables are in $(VIEW_CHECK_DIR).
+view-check: $(VIEWS_DIR)/MANIFEST.txt
+	@rm -rf $(VIEW_CHECK_DIR)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@failed=0; for run in $(VIEW_RUNS); do \
+	  m=$${run%_*}; c=$${run#*_}; d=$(VIEW_CHECK_DIR)/$$run; mkdir -p $$d; \
+	  python3 flow/view_check.py prepare --netlist $(VIEWS_DIR)/eis_top.v --sdc $(VIEWS_DIR)/eis_top_$$run.sdc \
+	    --out-v $$d/wrapper.v --out-flat-sdc $$d/flat.sdc --out-wrapper-sdc $$d/wrapper.sdc || exit 1; \
+	  for side in committed:constraints/eis_$$m.sdc:flat handoff:$(VIEWS_DIR)/eis_top_$$run.sdc:flat flat:$$d/flat.sdc:flat model:$$d/wrapper.sdc:model; do \
+	    name=$${side%%:*}; rest=$${side#*:}; sdc=$${rest%:*}; kind=$${rest##*:}; \
+	    EIS_SIDE=$$kind EIS_CORNER=$$c EIS_MODE=$$m EIS_SDC=$$sdc EIS_FILE=$$d/$$name.txt \
+	      EIS_IN=$(ECO_DIR)/eco.odb EIS_SPEF=$(ECO_DIR)/eco.spef EIS_LIB=$(VIEWS_DIR)/eis_top_$$run.lib \
+	      EIS_WRAPPER=$$d/wrapper.v EIS_WRAPPER_TOP=eis_view_wrapper \
+	      $(PNR_REPORT) flow/view_check.tcl > $$d/$$name.log 2>&1 || { tail -20 $$d/$$name.log; exit 1; }; \
+	  done; \
+	  python3 flow/view_check.py compare --rule sdc --flat $$d/committed.txt --model $$d/handoff.txt --tolerance 0.5 \
+	    --label "hand-off SDC $$m $$c" --out $$d/sdc.txt > /dev/null || failed=$$((failed + 1)); \
+	  python3 flow/view_check.py compare --rule view --flat $$d/flat.txt --model $$d/model.txt --tolerance $(VIEW_TOLERANCE_PS) \
+	    --label "view $$m $$c" --out $$d/view.txt > /dev/null || failed=$$((failed + 1)); \
+	  grep -h "^# \(PASS\|FAIL\)" $$d/sdc.txt $$d/view.txt; \
+	done; \
+	python3 flow/view_check.py summary --dir $(VIEW_CHECK_DIR) --runs "$(VIEW_RUNS)" --out $(VIEW_CHECK_DIR)/summary.txt; \
+	echo "view-check: $$((2 * $(words $(VIEW_RUNS)) - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+include tests/cases/views/views.mk
