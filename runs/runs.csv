@@ -22,3 +22,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261221-1234-eco-setup-margin-30,c03bb26 with an ECO setup margin of 30 ps,final layout (ECO),28.7,0.0,8.2,not kept,0,cell 9410.2
 20261221-1238-signoff-margin-30,db09c63,whole sign-off with --record (csv not committed): PASS,35.4,0.0,8.1,not kept,0,die 43543.1; cell 9410.2
 20261221-1248-eco-setup-margins,8795130 with ECO setup margins of 50 / 70 / 100 ps,final layout (ECO),48.6 / 69.0 / 70.2,0.0,8.1 / 7.8 / 5.6,not kept,0,cell 9411.9 / 9411.3 / 9429.5
+20261221-1320-signoff-margin-70,c217973,whole sign-off with --record: PASS,75.5,0.0,7.7,not kept,0,die 43543.1; cell 9411.3
