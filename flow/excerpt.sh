@@ -18,7 +18,7 @@ cp $F/place/place.png $R/place.png
 { echo "# $head $F/place/place.grt.rpt (make place): trial global route of the placement"; \
   sed -n '/GRT-0096/,/Total wirelength/p' $F/place/place.grt.rpt; } > $R/place_congestion.txt
 { echo "# $head $F/place/scan_chains.txt and $F/scan/scan_excluded.txt (make place)"; \
-  awk '!/^#/{n[$1]++} END{for (k in n) printf "chain %s: %d flops\n", k, n[k]}' $F/place/scan_chains.txt | sort -k2n; \
+  awk '/^chain /{printf "chain %s: %s, %d flops\n", $2, $3, $4; c++} END{if (!c) exit 1}' $F/place/scan_chains.txt; \
   echo "left out of the chains (reset and crossing synchronisers):"; grep -v '^#' $F/scan/scan_excluded.txt; } > $R/scan_chains.txt
 python3 - "$B/signoff/eis.early/report.json" "$head" > $R/early_signoff.txt <<'PY'
 import json, sys
