@@ -5,7 +5,7 @@ CHECKS_ODB := $(FLOW_DIR)/place/place.odb
 EARLY_DIR := $(BUILD)/signoff-early
 
 .PHONY: place-checks place-checks-bad targets-check targets-check-bad power-sources-check \
-        power-sources-check-bad checks-bad ci ci-early
+        power-sources-check-bad pin-table pin-table-check pin-table-check-bad checks-bad ci ci-early
 
 # Constraints of each mode (objects that an SDC command names but the design lacks; unconstrained
 # endpoints), then the macros' placement and the supply connections.
@@ -56,9 +56,27 @@ power-sources-check-bad: $(FLOW_DIR)/pdn/pdn.odb
 	  { echo "power-sources-check-bad: the bump table check failed without the expected message"; failed=$$((failed + 1)); }; fi; \
 	echo "power-sources-check-bad: $$((2 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# The integration notes' pin table (ports by edge and layer) from the placement's DEF: written by
+# pin-table, compared by pin-table-check (in CI and make signoff); the check must fail on a stale table.
+pin-table: $(CHECKS_ODB)
+	python3 flow/pin_table.py $(FLOW_DIR)/place/place.def doc/integration.rst
+
+pin-table-check: $(CHECKS_ODB)
+	python3 flow/pin_table.py --check $(FLOW_DIR)/place/place.def doc/integration.rst
+
+pin-table-check-bad: $(CHECKS_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	@if python3 flow/pin_table.py --check $(FLOW_DIR)/place/place.def tests/cases/pin_table/stale.rst \
+	    > $(CHECKS_DIR)/pin_table_bad.txt; then \
+	  cat $(CHECKS_DIR)/pin_table_bad.txt; echo "pin-table-check-bad: the check passed on a stale pin table"; exit 1; fi; \
+	cat $(CHECKS_DIR)/pin_table_bad.txt; \
+	grep -q 'FAIL: the pin table of tests/cases/pin_table/stale.rst differs' $(CHECKS_DIR)/pin_table_bad.txt || \
+	  { echo "pin-table-check-bad: the check failed without the expected message"; exit 1; }; \
+	echo "pin-table-check-bad: the check fails on the stale table, as it must"
+
 # Every check above on its bad inputs, and the clock report on its cases (flow/backend.mk), which
 # need no layout.
-checks-bad: place-checks-bad targets-check-bad power-sources-check-bad clock-report-bad
+checks-bad: place-checks-bad targets-check-bad power-sources-check-bad pin-table-check-bad clock-report-bad
 
 # Sign-off's early checks (constraints and taps) on the placement, both modes.
 ci-early: $(CHECKS_ODB)
@@ -69,6 +87,6 @@ ci-early: $(CHECKS_ODB)
 ci:
 	$(MAKE) test
 	$(MAKE) place
-	$(MAKE) place-checks targets-check power-sources-check checks-bad
+	$(MAKE) place-checks targets-check power-sources-check pin-table-check checks-bad
 	$(MAKE) equiv
 	$(MAKE) ci-early
