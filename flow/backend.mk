@@ -16,7 +16,7 @@ FINAL_DIR := $(BACKEND_DIR)/final
 REPORT_STAGE ?= $(CLOCK_DIR)/clock
 REPORT_RC ?= placement
 
-.PHONY: clock clock-report clock-report-bad util-report scan-flush backend-route eco final backend-checks backend-clean FORCE
+.PHONY: clock clock-report clock-report-bad util-report power-shift scan-flush backend-route eco final backend-checks backend-clean FORCE
 
 clock: $(CLOCK_DIR)/clock.odb
 backend-route: $(ROUTE_DIR)/route.odb
@@ -124,3 +124,12 @@ signoff-excerpt:
 # Equivalence checks and the hand-off views.
 include flow/equiv.mk
 include flow/views.mk
+
+# ---- power in scan shift mode -------------------------------------------------------------------
+# An estimate for the integration notes at the typical corner (sign-off's power corner): every net
+# toggling at half the clock rate; the functional mode's power is sign-off's.
+power-shift: $(ECO_DIR)/eco.odb
+	EIS_IN=$(ECO_DIR)/eco.odb EIS_SPEF=$(ECO_DIR)/eco.spef EIS_CORNER=TT EIS_ACTIVITY=0.5 \
+	  EIS_FILE=$(ECO_DIR)/power_shift_TT.rpt $(PNR_REPORT) flow/power_shift.tcl > $(ECO_DIR)/power_shift_TT.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/power_shift_TT.log; exit 1; }
+	grep '^eis: shift mode' $(ECO_DIR)/power_shift_TT.log
