@@ -118,7 +118,7 @@ wrongly.
        on an old RID, or a new ARID 0 takes the old burst's data. "Reset only when idle" cannot
        be met in traffic.
      - The SoC resets this master's NoC port with ``core_rst_n``, so the NoC drops the reads in
-       flight (integration notes, section 3). After release the master also accepts, discards
+       flight (integration notes, section 4). After release the master also accepts, discards
        and counts any R beat whose RID has no table entry (``STRAY_COUNT``, cause STRAY).
        ``CTRL.STOP`` and a live ``STATUS.IDLE`` give an orderly stop.
      - ``+test=core_reset``: core reset for 10 cycles with at least 16 bursts outstanding,
@@ -232,7 +232,7 @@ wrongly.
      - Sign-off ``power``: each macro's row in ``power/instances.tsv`` against 3, 4 and 2 mW;
        then sign-off ``ir``.
      - Clock gates of the idle sets in ``eis_top``; ``macro_mw`` per macro type from the
-       macros' Liberty power at the workload (integration notes, section 7.4). Recorded
+       macros' Liberty power at the workload (integration notes, section 10.5). Recorded
        sign-off run, each macro's Liberty power from ``power/instances.tsv`` plus its type's
        ``macro_mw`` (``runs/signoff/macro_power.txt``): block queue 3.999 mW (figure 4),
        vector table 2.001 mW (figure 2), cache set B 3.000 to 3.001 mW and cache set A
@@ -247,10 +247,10 @@ wrongly.
        static drop projects to about 5%, over the 3% limit.
      - Each bump pad feeds over its footprint on the M9 straps; denser M8/M9 straps over the
        two macro groups; several via stacks on every macro (specification, section 11;
-       integration notes, section 7).
+       integration notes, section 10).
      - Sign-off ``ir`` with the bump map as ``power.sources``; ``ir_drop_pct`` per rail and the
        voltage map at both groups.
-     - Power-grid script ``flow/pdn.tcl``; bump map in the integration notes, section 7.2, and
+     - Power-grid script ``flow/pdn.tcl``; bump map in the integration notes, section 10.3, and
        feed points in ``signoff/eis.power.toml``. Recorded sign-off ``ir`` check
        (``runs/signoff/ir.txt``; static, macros at the powers of B2): ``ir_drop_pct``
        1.045% on VDD and 1.105% on VSS (limit 3%), both at clock buffers in the west of the

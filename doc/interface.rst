@@ -796,7 +796,7 @@ low): no beat can belong to that burst yet.
 After a core reset the first new bursts take ARID 0, 1, ... again. A beat of an old read that
 arrives after its RID has been given to a new burst cannot be told from the new burst's data:
 it would be taken as the new burst's. The block therefore relies on the SoC resetting the NoC
-port with ``core_rst_n``, which drops the old reads (integration notes, section 3); the stray
+port with ``core_rst_n``, which drops the old reads (integration notes, section 4); the stray
 count is a second guard for beats that arrive before new reads start.
 
 5.3 4 KB boundary
@@ -1030,7 +1030,7 @@ is released when it is replaced, which may be one cycle before the active frame'
   values taken before the reset; the next one carries the core's reset values.
 - R beats of reads sent before the reset, if the NoC still delivers them, are discarded and
   counted (section 5.2); the SoC resets the NoC port with ``core_rst_n``, so that the NoC drops
-  them (integration notes, section 3).
+  them (integration notes, section 4).
 - First access after release: in the first ``core_clk`` cycle after ``rst`` falls,
   ``s_isp_tready`` and ``m_axi_rready`` are still 0; from the second cycle they are high (an ISP
   beat is accepted and discarded until a frame is captured; an R beat is accepted as a stray).

@@ -673,7 +673,7 @@ query (``flow/``).
 - Static IR drop at most 3% per rail at the typical corner, from the feed points to every cell
   and macro supply pin. The feed points are the SoC's bump pads, VDD and VSS in a checkerboard
   of 25 um pitch (pads of one rail at most 50 um apart), each feeding the M9 straps of its net
-  under its footprint; the bump map is in the integration notes, section 7.2.
+  under its footprint; the bump map is in the integration notes, section 10.3.
 - Macro power for the IR analysis: 3 mW for each ``fakeram_256x64``, 4 mW for the
   ``fakeram_256x128`` and 2 mW for the ``fakeram7_256x32``, 54 mW for the 18 macros. These are
   each instance's total. The kit's views charge 1.345 pJ at each clock edge (3.03 mW at
@@ -823,7 +823,7 @@ power at the workload                   93.75 mW (mode func, TT): macros 60.0 mW
 ======================================  ==========================================================
 
 Sign-off takes one ``macro_mw`` per macro type, set against the instance with the least Liberty
-power (integration notes, section 7.4). The window banks, whose Liberty power at the workload is
+power (integration notes, section 10.5). The window banks, whose Liberty power at the workload is
 higher than that of the cache banks, are therefore counted at 3.70 to 3.74 mW each in the power
 and IR analysis, over their 3 mW figure (``runs/signoff/macro_power.txt``).
 

@@ -196,7 +196,7 @@ def main():
         text, notes = complete(text, latencies, args.corner, args.mode, args.source)
         head = (f"  /* Timing view of eis_top, mode {args.mode}, corner {args.corner}: written by write_timing_model on"
                 f" {args.source}\n     (flow/views.tcl), its clock tree arcs checked or completed by flow/view_lib.py;"
-                " see the integration notes, section 'Hand-off views'. */\n")
+                " see the integration notes, section 'Hand-off views and constraints'. */\n")
         text = text[:m.end()] + head + text[m.end():]
     except (LibError, OSError, ValueError) as err:
         print(f"view_lib: FAIL: {args.lib}: {err}", file=sys.stderr)
