@@ -25,18 +25,20 @@ include flow/checks.mk
 SIGNOFF_ARGS ?= -j 8
 # The project's own checks of the hand-off layout: equivalence with the RTL, scan flush, clock report
 # (insertion, skew, the SRAMs' lead, the one-cycle paths at the SRAMs), utilisation, hold-buffer and
-# SLVT shares.
+# SLVT shares, and the hand-off views against the flat layout.
 final-checks: final
 	$(MAKE) equiv-final
 	$(MAKE) scan-flush clock-report util-report REPORT_STAGE=$(BUILD)/backend/eco/eco REPORT_RC=extract
+	$(MAKE) views
+	$(MAKE) view-check
 
-signoff: power-sources-check final final-checks fourstate-rtl fourstate-final fourstate-fault
+signoff: power-sources-check pin-table-check final final-checks fourstate-rtl fourstate-final fourstate-fault
 	signoff run signoff/eis.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eis
 
 # Every result from the committed files: the flow from synthesis to the hand-off layout, the views and their check,
 # the equivalence proofs, the whole sign-off, and the excerpts under runs/ (make results
 # SIGNOFF_ARGS="-j 8 --record" also rewrites runs/signoff.csv).
-results: final views view-check equiv equiv-final signoff
+results: final views view-check equiv equiv-final signoff power-shift
 	$(MAKE) signoff-excerpt SIGNOFF_CMD="signoff run signoff/eis.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eis"
 	$(MAKE) readme-picture
 
@@ -68,6 +70,8 @@ help:
 	@echo "make clock-report    insertion and skew by sink group at SS, TT and FF, and the one-cycle macro paths (of REPORT_STAGE)"
 	@echo "make clock-report-bad the clock report must fail on each of its bad inputs (tests/cases/clock_report/)"
 	@echo "make util-report     utilisation, hold-buffer and SLVT shares (of REPORT_STAGE)"
+	@echo "make power-shift     power estimate in scan shift mode at TT on the ECO stage (build/backend/eco/power_shift_TT.rpt)"
+	@echo "make pin-table       write the integration notes' pin table from the placement (pin-table-check compares it)"
 	@echo "make scan-flush      chain flush test on REPORT_STAGE's netlist (tests/scan_flush/)"
 	@echo "make backend-checks  the project's back-end checks on bad inputs: each must fail"
 	@echo "make equiv           equivalence of the synthesised netlist with the RTL (build/equiv/synth)"
