@@ -160,10 +160,10 @@ Module names, instances and the signals between the units are in ``units.rst`` s
 The size of the SAD array is set by ``SAD_COLS`` (N), planned at 8; 6 to 10 and 12 are
 accepted (N = 11 fails the aligner's window, section 4.3). The value is chosen after the first
 synthesis to bring the total nearest 50,000 cells: ``eis_top`` sets N = 12. At N = 12 the
-synthesis whose netlist the recorded sign-off run read (``make synth``, RTL of 09:08 UTC on
-2026-12-21; section 13.3) gave 51,784 logic cells (all standard cells but buffers and ties) and 51,897
-standard cells (``runs/place/synth_cell_count.txt``; sign-off figures ``logic_cells`` and
-``synth_cells``). The cell estimates above are estimates made before synthesis, at N = 8.
+synthesis whose netlist the recorded sign-off run read (``make synth`` at commit c217973, the
+RTL after its review; section 13.3) gave 50,384 logic cells (all standard cells but buffers and
+ties) and 50,544 standard cells (``runs/place/synth_cell_count.txt``; sign-off figures
+``logic_cells`` and ``synth_cells``); the frozen RTL of 09:08 UTC had given 51,784 and 51,897. The cell estimates above are estimates made before synthesis, at N = 8.
 
 3.2 Pipeline of one frame
 -------------------------
@@ -772,15 +772,15 @@ ISP beat to output                      a frame's warp starts after its estimate
 --------------------
 
 The top-level bench's twelve runs all printed ``BENCH PASS`` in the ``bench`` check of the
-recorded sign-off run ``signoff run signoff/eis.toml -j 8 --record --out build/signoff/eis``
-(Verilator, 09:32 to 10:13 UTC on 2026-12-21, on commit e99fd89, whose RTL is that of
-09:08 UTC). The workload run printed ``FIGURE out_samples_per_kcycle 972`` (sign-off figure
+recorded sign-off run ``20261221-1320-signoff-margin-70`` (``make signoff`` from an empty build
+folder at commit c217973; ``signoff run signoff/eis.toml -j 8 --record --out
+build/signoff/eis``, 13:24 to 14:00 UTC on 2026-12-21; record in ``runs/records/``). The
+workload run printed ``FIGURE out_samples_per_kcycle 972`` (sign-off figure
 ``bench_out_samples_per_kcycle``; bar: at least 664), and the largest ``FIGURE
 est_to_warp_cycles`` over the runs was 1,085 (``bench_max_est_to_warp_cycles``, in the workload
-run; bar: at most 2,000); the smallest was 425 (``+test=flat``, identity motion). Sign-off's
-``goals`` check passes on both (``runs/signoff.csv``, ``runs/signoff/figures.txt``). The bench
-runs use frame and grid sizes smaller than the defaults; the workload run covers one full row of
-60 tiles.
+run; bar: at most 2,000). Sign-off's ``goals`` check passes on both (``runs/signoff.csv``,
+``runs/signoff/figures.txt``). The bench runs use frame and grid sizes smaller than the
+defaults; the workload run covers one full row of 60 tiles. @@FULLFRAME@@
 
 The same run gave ``SIGNOFF PASS`` in both modes, ``func`` and ``shift``
 (``runs/signoff/verdict.txt``), with these figures of the routed layout:
@@ -788,35 +788,39 @@ The same run gave ``SIGNOFF PASS`` in both modes, ``func`` and ``shift``
 ======================================  ==========================================================
 item                                    measured (file)
 ======================================  ==========================================================
-setup slack, func                       +52.1 ps at SS, +174.7 ps at TT, +221.1 ps at FF; no
+setup slack, func                       +75.5 ps at SS, +222.2 ps at TT, +255.9 ps at FF; no
                                         failing end (``runs/signoff/slack.txt``)
-setup slack, shift                      +585.4 ps at SS, +660.4 ps at TT, +703.1 ps at FF
+setup slack, shift                      +593.2 ps at SS, +666.7 ps at TT, +708.6 ps at FF
                                         (``runs/signoff/slack.txt``)
-hold slack, func and shift              +9.5 ps at SS, +7.8 ps at TT, +1.8 ps at FF; no failing
-                                        end (``runs/signoff/slack.txt``)
-clock insertion, ``core_clk`` at SS     flops 271.5 ps; ``fakeram_256x64`` 227.5 ps,
-                                        ``fakeram_256x128`` 219.9 ps, ``fakeram7_256x32`` 226.4 ps
+hold slack, func and shift              +23.6 ps at SS, +12.1 ps at TT, +7.7 ps at FF; no failing
+                                        end (``runs/signoff/slack.txt``; by group of ends in
+                                        ``runs/signoff/hold_groups.txt``)
+clock insertion, ``core_clk`` at SS     flops 265.2 ps; ``fakeram_256x64`` 225.2 ps,
+                                        ``fakeram_256x128`` 219.0 ps, ``fakeram7_256x32`` 224.6 ps
                                         (limit 350 ps; ``runs/signoff/clock_report.txt``)
-clock skew, ``core_clk`` at SS          57.1 ps over all 11,752 sinks, flops and macros (limit
-                                        80 ps); macros 35.7 to 43.2 ps ahead of the flops' mean
+clock skew, ``core_clk`` at SS          52.7 ps over all 11,763 sinks, flops and macros (limit
+                                        80 ps); macros 31.0 to 38.7 ps ahead of the flops' mean
                                         (planned 30 to 50 ps)
-``apb_pclk`` at SS                      insertion 107.4 ps, skew 3.7 ps
-static IR drop                          VDD 1.045% (7.31 mV), VSS 1.105% (7.73 mV) (limit 3%); at
-                                        most 0.82% (VDD) and 0.89% (VSS) at a macro
+``apb_pclk`` at SS                      insertion 110.2 ps, skew 4.7 ps
+one-cycle macro reads                   window banks into the SAD columns +185.2 ps setup at SS,
+                                        +203.8 ps hold at FF; source cache into the interpolator
+                                        +318.0 ps and +206.1 ps (``runs/signoff/clock_report.txt``)
+static IR drop                          VDD 1.438% (10.1 mV), VSS 1.108% (7.76 mV) (limit 3%); at
+                                        most 0.87% (VDD) and 0.91% (VSS) at a macro
                                         (``runs/signoff/ir.txt``)
-die                                     263.196 x 166.32 um, 43,774.8 um2
-                                        (``runs/signoff/figures.txt``)
-core                                    258.876 x 162.0 um, 41,937.9 um2
-utilisation                             53.99% of the core: cells, taps and macros
+die                                     262.656 x 165.78 um, 43,543.1 um2 (goal at most 44,200;
+                                        ``runs/signoff/figures.txt``)
+core                                    258.336 x 161.46 um, 41,710.9 um2
+utilisation                             54.13% of the core: cells, taps and macros
                                         (``runs/signoff/cell_report.txt``)
-cells                                   51,897 standard cells at synthesis, 51,784 of them logic
-                                        cells (``runs/place/synth_cell_count.txt``); 58,550 after
+cells                                   50,544 standard cells at synthesis, 50,384 of them logic
+                                        cells (``runs/place/synth_cell_count.txt``); 57,806 after
                                         routing, taps, filler and decap cells left out,
-                                        9,476.2 um2; 18 macros, 12,991.4 um2
+                                        9,411.3 um2; 18 macros, 12,991.4 um2
                                         (``runs/signoff/cell_report.txt``)
-hold buffers                            2,835 cells, 2.51% of cell area (limit 10%)
-SLVT cells                              4,688, 8.01% of cells (limit 28%)
-power at the workload                   93.75 mW (mode func, TT): macros 60.0 mW, clock 8.0 mW,
+hold buffers                            3,322 cells, 2.89% of cell area (limit 10%)
+SLVT cells                              5,012, 8.67% of cells (limit 28%)
+power at the workload                   93.5 mW (mode func, TT): macros 60.0 mW, clock 7.7 mW,
                                         leakage 2.5 mW (``runs/signoff/ir.txt``,
                                         ``runs/signoff.csv``); each macro in
                                         ``runs/signoff/macro_power.txt``
