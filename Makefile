@@ -6,7 +6,7 @@ THREADS ?= 8
 all: test
 
 # The specification documents must parse without a warning.
-DOCS := $(addprefix doc/,specification.rst interface.rst design_review.rst integration.rst units.rst) \
+DOCS := $(addprefix doc/,specification.rst interface.rst design_review.rst integration.rst units.rst status.rst) \
         $(wildcard doc/spec/*.rst tb/README.rst tools/README.rst tests/*/README.rst runs/README.rst runs/records/*.rst)
 docs-check:
 	@for f in $(DOCS); do \
