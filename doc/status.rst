@@ -70,7 +70,7 @@ comes from (records in ``runs/records/``, one a run, and the table ``runs/runs.c
   that lacks lines with no next frame still waits for them.
 - **Estimator.** The clamp's fallback zeroes all linear terms of the correction at once, and the
   constant-position Kalman filter follows a pan only through the clamp. A frame whose search is
-  skipped gets no tag and no release (``SKIP_COUNT[31:16]`` counts it; interface specification).
+  skipped gets no tag and no release (``SKIP_COUNT[31:16]`` counts it; ``interface.rst``).
 - **Unit sizes.** At the frozen RTL ``0cb4d2d``, ``u_regs`` (5,935 cells) and ``u_frame``
   (1,835) were over the specification's estimates (section 3.1: 3,500 and 1,000); not counted
   again on the RTL after its review.
