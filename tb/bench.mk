@@ -67,6 +67,32 @@ bench-4state: $(BENCH_MODELS)
 cases:
 	python3 model/gen_top_cases.py
 
+# The full-frame run (not one of design.json's runs, not in make test): the register defaults,
+# 3840 x 2160 output, two whole output frames at 60 frames a second with the next frame's search
+# running, every beat compared with the model's. model/gen_fullframe.py writes the case
+# (tests/cases/top/fullframe/) and the expected beats (FULLFRAME_DIR/tiles.hex, about 53 MB, never
+# committed) with FULLFRAME_JOBS worker processes; the run's log is FULLFRAME_DIR/run.log.
+# FULLFRAME_ARGS adds plusargs (+max_cycles=N for a slice, which ends in the watchdog's BENCH FAIL).
+FULLFRAME_DIR := $(BUILD)/fullframe
+FULLFRAME_JOBS ?= 4
+FULLFRAME_ARGS ?=
+FULLFRAME_MODEL := model/gen_fullframe.py model/gen_top_cases.py model/eis.py model/est.py \
+                   model/rsmp.py model/sad.py model/scene.py
+
+.PHONY: fullframe
+$(FULLFRAME_DIR)/tiles.hex: $(FULLFRAME_MODEL)
+	@mkdir -p $(@D)
+	python3 model/gen_fullframe.py --tiles $@ --jobs $(FULLFRAME_JOBS) > $(FULLFRAME_DIR)/gen.log 2>&1 \
+	  || { tail -20 $(FULLFRAME_DIR)/gen.log; exit 1; }
+
+fullframe: $(BENCH_DIR)/obj/bench $(FULLFRAME_DIR)/tiles.hex
+	@$(BENCH_DIR)/obj/bench +test=fullframe +tiles=$(FULLFRAME_DIR)/tiles.hex +period_ns=$(BENCH_PERIOD) \
+	  $(FULLFRAME_ARGS) > $(FULLFRAME_DIR)/run.log 2>&1; \
+	grep -E '^(FIGURE|output frame|frame_cycles|estimate|ERROR)' $(FULLFRAME_DIR)/run.log; \
+	grep -o 'walltime [0-9.]* s' $(FULLFRAME_DIR)/run.log; \
+	last=$$(grep -v '^- ' $(FULLFRAME_DIR)/run.log | grep -v '^FIGURE' | grep -v '^ *$$' | tail -1); \
+	echo "fullframe: $$last ($(FULLFRAME_DIR)/run.log)"; [ "$$last" = "BENCH PASS" ]
+
 scene-check:
 	@mkdir -p $(BENCH_DIR)/scene
 	python3 model/scene_check.py $(BENCH_DIR)/scene

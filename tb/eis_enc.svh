@@ -36,6 +36,51 @@ function automatic bit enc_ready_next(longint c);
   return rand_range(0, 99) < enc_duty;
 endfunction
 
+// Beat idx of the expected output frames (counted from the first beat of output frame 0): from
+// tile_beats, or with +tiles=FILE the next word of FILE, which holds the beats in output order,
+// one hexadecimal word a line after comment lines that start with //.
+bit tiles_bad = 1'b0;
+function automatic logic [63:0] expected_beat(longint idx);
+  string line;
+  logic [63:0] w;
+  if (tiles_fd == 0) return tile_beats[idx];
+  if (tiles_bad) return 64'd0;
+  if (idx != tiles_read) begin
+    tiles_bad = 1'b1;
+    error($sformatf("beat %0d compared out of the order of %s (next word %0d)", idx, tiles_file, tiles_read));
+    return 64'd0;
+  end
+  while (1) begin
+    if ($fgets(line, tiles_fd) == 0) begin
+      tiles_bad = 1'b1;
+      error($sformatf("%s ends after %0d beats", tiles_file, tiles_read));
+      return 64'd0;
+    end
+    if (line.len() >= 2 && line.substr(0, 1) == "//") continue;
+    if ($sscanf(line, "%h", w) != 1) begin
+      tiles_bad = 1'b1;
+      error($sformatf("%s: word %0d is not a hexadecimal word", tiles_file, tiles_read));
+      return 64'd0;
+    end
+    tiles_read++;
+    return w;
+  end
+endfunction
+
+// With +tiles=FILE: every word of FILE was compared, and no word is left.
+function automatic void check_tiles_file_end();
+  string line;
+  if (tiles_fd == 0 || tiles_bad) return;
+  if (tiles_read != out_base[n_out]) error($sformatf("%0d beats of %s compared, the output frames have %0d", tiles_read, tiles_file, out_base[n_out]));
+  while ($fgets(line, tiles_fd) != 0) begin
+    if (line.len() >= 2 && line.substr(0, 1) == "//") continue;
+    if (line.len() > 1) begin
+      error($sformatf("%s has more words than the %0d beats of the output frames", tiles_file, out_base[n_out]));
+      break;
+    end
+  end
+endfunction
+
 // The next output frame expected is number n of the case's list.
 task automatic enc_expect(int n);
   enc_n = n;
@@ -100,7 +145,7 @@ always @(posedge core_clk) begin
         error($sformatf("m_enc_tuser is %b on beat %0d of output frame %0d", m_enc_tuser, enc_beat, enc_n));
       if (m_enc_tlast !== (beat == 191))
         error($sformatf("m_enc_tlast is %b on beat %0d of tile %0d", m_enc_tlast, beat, tile));
-      expected = tile_beats[out_base[enc_n] + tile * 192 + beat];
+      expected = expected_beat(out_base[enc_n] + tile * 192 + beat);
       if (enc_compare && m_enc_tdata !== expected) begin
         enc_mismatches++;
         if (enc_mismatches <= 8)

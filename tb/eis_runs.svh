@@ -1024,6 +1024,112 @@ task automatic run_slot();
   end_checks();
 endtask
 
+// -------------------------------------------------------------------------------------
+// fullframe (make fullframe; not one of design.json's runs): the register defaults, 3840 x 2160
+// output in 60 x 135 tiles, the 16 x 12 grid, 400-cycle reads, m_enc_tready high. Frames 0 to 2
+// back to back set up the camera path (one tile each); frames 3 to 5 at the frame period, one
+// line every frame_period / Q height cycles. Output frames 3 and 4 are the measured frames,
+// each warped at the largest turn and translation the clamp allows while the next frame is
+// searched; every beat is compared with the model's (+tiles=FILE). Prints the three figures
+// (the worse of the two measured frames) and fails on a missed bar.
+// -------------------------------------------------------------------------------------
+localparam longint FRAME_BUDGET = 64'd18_750_000;   // cycles a frame at 60 frames/s, 1.125 GHz
+
+task automatic run_fullframe();
+  longint t0;
+  longint first;
+  longint last;
+  longint span;
+  longint samples;
+  longint rate;
+  longint q_reads;
+  longint worst_span;
+  longint worst_rate;
+  int tiles;
+  stage = "fullframe";
+  if (tiles_fd == 0) fail_now("the run fullframe needs +tiles=FILE, the expected beats (make fullframe writes them)");
+  start_run();
+  // Frames 0 to 2 back to back; after each first beat the next frame's settings are committed.
+  for (int j = 0; j < 3; j++) begin
+    isp_send(j, cyc + 10);
+    wait_tuser(j, 4000000);
+    program_bases(j + 1);
+    commit(ctrl_run);
+  end
+  wait_isp_done(2, 4000000);
+  // Frames 3 to 5 at the frame period.
+  line_gap = int'(frame_period / q_h) - q_w / 8;
+  t0 = cyc + 10;
+  $display("frames 3 to %0d from cycle %0d, one every %0d cycles, lines every %0d cycles",
+           n_frames - 1, t0, frame_period, line_gap + q_w / 8);
+  fork
+    begin
+      for (int j = 3; j < n_frames; j++) begin
+        isp_send(j, t0 + longint'(j - 3) * frame_period);
+        wait_tuser(j, frame_period + 4000000);
+        if (j + 1 < n_frames) begin
+          program_bases(j + 1);
+          commit(ctrl_run);
+        end
+      end
+    end
+    begin
+      worst_span = 0;
+      worst_rate = -1;
+      for (int n = 3; n <= 4; n++) begin
+        stage = $sformatf("fullframe: output frame %0d", n);
+        while (!(enc_n == n && enc_beat > 0)) begin
+          @(posedge core_clk);
+          if (cyc > max_cycles - 1000) fail_now($sformatf("output frame %0d never started", n));
+        end
+        q_reads = ar_q_in_window;
+        ar_window_open = 1'b1;
+        wait_out_frames(n + 1, 2 * frame_period);
+        ar_window_open = 1'b0;
+        q_reads = ar_q_in_window - q_reads;
+        first = enc_first[n];
+        last = enc_last[n];
+        span = last - first + 1;
+        tiles = frame_tiles(n);
+        samples = longint'(tiles) * 1536;
+        rate = (samples * 1000) / span;
+        $display("output frame %0d (ISP frame %0d): %0d tiles, %0d samples from cycle %0d to %0d: %0d cycles, %0d samples per 1,000 cycles; %0d window reads of ISP frame %0d's search meanwhile",
+                 n, out_frame[n], tiles, samples, first, last, span, rate, q_reads, out_frame[n] + 1);
+        if (tiles != 60 * 135) error($sformatf("output frame %0d has %0d tiles, not 60 x 135", n, tiles));
+        if (q_reads == 0) error($sformatf("the search of ISP frame %0d made no window read while output frame %0d was warped", out_frame[n] + 1, n));
+        if (span > worst_span) worst_span = span;
+        if (worst_rate < 0 || rate < worst_rate) worst_rate = rate;
+      end
+    end
+  join
+  stage = "fullframe: frame 5";
+  wait_est(n_est, 2 * frame_period);
+  wait_out_frames(n_out, 2 * frame_period);
+  $display("FIGURE out_samples_per_kcycle %0d", worst_rate);
+  $display("FIGURE frame_cycles %0d", worst_span);
+  $display("FIGURE frame_budget_cycles %0d", FRAME_BUDGET);
+  $display("FIGURE frame_margin_cycles %0d", FRAME_BUDGET - worst_span);
+  $display("frame_cycles %0d against %0d at 60 frames/s and 1.125 GHz: margin %0d cycles (%0.1f%% of the frame period)",
+           worst_span, FRAME_BUDGET, FRAME_BUDGET - worst_span, 100.0 * real'(FRAME_BUDGET - worst_span) / real'(FRAME_BUDGET));
+  if (worst_rate < 664) error($sformatf("%0d output samples per 1,000 cycles, below the 664 of 4K60", worst_rate));
+  if (worst_span > FRAME_BUDGET) error($sformatf("an output frame took %0d cycles, over the %0d of a frame at 60 frames/s", worst_span, FRAME_BUDGET));
+  if (est_latency_max > 2000) error($sformatf("an estimate took %0d cycles to the pending slot, over 2,000", est_latency_max));
+  // Every frame fits the 16 x 12 grid with a refit and keeps its linear terms: the path
+  // estimator's specification (cycles from the last vector write) gives 1,264 cycles to
+  // est_done, and u_frame counts one more for the pending-slot load.
+  for (int n = 0; n < n_est && n < MAX_EST; n++) begin
+    if (est_lat[n] != 1265) error($sformatf("EST_LATENCY of estimate %0d (16 x 12 grid) is %0d cycles, the specification gives 1,265", n, est_lat[n]));
+  end
+  // At the frame period the search keeps up with the ISP stream: frames 3 to 5 never wait.
+  for (int j = 3; j < n_frames; j++) begin
+    if (isp_stall[j] != 0) error($sformatf("s_isp_tready held ISP frame %0d, sent at the frame period, for %0d cycles", j, isp_stall[j]));
+  end
+  apb_expect(R_SKIP_COUNT, -1, 0, "SKIP_COUNT");
+  check_tiles_file_end();
+  $display("reads: %0d window, %0d luma, %0d chroma bursts", reads_of_kind[BUF_Q], reads_of_kind[BUF_Y], reads_of_kind[BUF_C]);
+  end_checks();
+endtask
+
 task automatic run_test();
   case (test_name)
     "workload": run_workload();
@@ -1038,6 +1144,7 @@ task automatic run_test();
     "flat": run_flat();
     "apb_reset": run_apb_reset();
     "slot": run_slot();
+    "fullframe": run_fullframe();
     default: fail_now({"unknown test ", test_name});
   endcase
 endtask

@@ -30,6 +30,9 @@ localparam int P_COUNT = 18;
 logic [63:0] setup_words [0:MAX_SETUP-1];
 logic [63:0] est_words [0:8*MAX_EST-1];
 logic [63:0] tile_beats [0:MAX_TILE_BEATS-1];
+string  tiles_file = "";        // +tiles=FILE: the expected beats, read from FILE as they are compared
+int     tiles_fd = 0;
+longint tiles_read = 0;         // words of FILE read so far
 
 int     n_regs = 0;
 int     reg_addr [0:MAX_REGS-1];
@@ -69,7 +72,8 @@ function automatic int frame_tiles(int n);
   return frm_out_tx[out_frame[n]] * frm_out_ty[out_frame[n]];
 endfunction
 
-// Reads tests/cases/top/NAME/ (written by model/gen_top_cases.py). setup.hex holds 64-bit words
+// Reads tests/cases/top/NAME/ (written by model/gen_top_cases.py, or model/gen_fullframe.py for
+// fullframe, whose expected beats come from +tiles=FILE instead of tiles.hex). setup.hex holds 64-bit words
 // {key[63:56], index[55:44], value[43:0]}, ended by a zero word:
 //   key 1  a register setting: index = byte address, value[31:0] = data
 //   key 2  REF_BASE of frame index (the buffer that holds quarter-scale frame index - 1)
@@ -96,7 +100,12 @@ task automatic load_case();
   $readmemh({case_dir, "/setup.hex"}, setup_words);
   $readmemh({case_dir, "/frames.hex"}, frame_words);
   $readmemh({case_dir, "/est.hex"}, est_words);
-  $readmemh({case_dir, "/tiles.hex"}, tile_beats);
+  if (tiles_file == "") begin
+    $readmemh({case_dir, "/tiles.hex"}, tile_beats);
+  end else begin
+    tiles_fd = $fopen(tiles_file, "r");
+    if (tiles_fd == 0) fail_now({"cannot open the expected beats ", tiles_file});
+  end
   for (i = 0; i < MAX_SETUP; i++) begin
     if ($isunknown(setup_words[i]) || setup_words[i] == 64'd0) break;
     key = int'(setup_words[i][63:56]);
@@ -166,6 +175,6 @@ task automatic load_case();
     out_base[i + 1] = out_base[i] + longint'(frame_tiles(i)) * 192;
   if ($isunknown(frame_words[0])) fail_now({"no frames read from ", case_dir, "/frames.hex"});
   if (n_est > 0 && $isunknown(est_words[0])) fail_now({"no estimates read from ", case_dir, "/est.hex"});
-  if (n_out > 0 && $isunknown(tile_beats[out_base[n_out] - 1]))
+  if (tiles_file == "" && n_out > 0 && $isunknown(tile_beats[out_base[n_out] - 1]))
     fail_now({"too few beats in ", case_dir, "/tiles.hex"});
 endtask

@@ -309,6 +309,7 @@ module eis_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("mem_latency=%d", mem_latency)) mem_latency = 400;
     if (!$value$plusargs("trace_id=%d", trace_id)) trace_id = -1;
+    if (!$value$plusargs("tiles=%s", tiles_file)) tiles_file = "";
     if (test_name == "reset_alone") apb_idle_check = 1'b1;
     if ($test$plusargs("apb_idle_check=0")) apb_idle_check = 1'b0;
     rng = 32'h9E3779B9 ^ seed;
