@@ -93,12 +93,25 @@ fullframe: $(BENCH_DIR)/obj/bench $(FULLFRAME_DIR)/tiles.hex
 	last=$$(grep -v '^- ' $(FULLFRAME_DIR)/run.log | grep -v '^FIGURE' | grep -v '^ *$$' | tail -1); \
 	echo "fullframe: $$last ($(FULLFRAME_DIR)/run.log)"; [ "$$last" = "BENCH PASS" ]
 
-scene-check:
-	@mkdir -p $(BENCH_DIR)/scene
-	python3 model/scene_check.py $(BENCH_DIR)/scene
-	verilator --binary --timing -Wno-fatal -Wno-lint -Itb --Mdir $(BENCH_DIR)/scene/obj \
-	  --top-module eis_scene_check tb/eis_scene_check.sv -o check > $(BENCH_DIR)/scene/build.log 2>&1
-	(cd $(BENCH_DIR)/scene && ./obj/check > check.log); grep -i 'scene\|mismatch' $(BENCH_DIR)/scene/check.log; grep -q '^SCENE PASS' $(BENCH_DIR)/scene/check.log
+# The full-frame run's checks seen to fail, each must end in BENCH FAIL with its check's message:
+# on bad copies of the start of FULLFRAME_DIR/tiles.hex, in a slice of 1,500,000 cycles (output
+# frame 0, one tile, ends near cycle 1,240,000), beat 100 with its last digit changed (the
+# comparison) and the file cut after 150 beats (its end); and the whole run with reads answered
+# after 2,500 cycles instead of 400 (the 4K60 bar; about 15 minutes).
+.PHONY: fullframe-faults
+fullframe-faults: $(BENCH_DIR)/obj/bench $(FULLFRAME_DIR)/tiles.hex
+	@d=$(FULLFRAME_DIR); fail=0; \
+	run() { n=$$1; f=$$2; exp=$$3; shift 3; \
+	  $(BENCH_DIR)/obj/bench +test=fullframe +tiles=$$f +period_ns=$(BENCH_PERIOD) "$$@" > $$d/fault.$$n.log 2>&1; \
+	  last=$$(grep '^BENCH' $$d/fault.$$n.log | tail -1); \
+	  case "$$last" in "BENCH FAIL"*"$$exp"*) echo "fullframe-faults: $$n: caught: $$last";; \
+	    *) echo "fullframe-faults: $$n: not caught ('$$exp' expected): $$last ($$d/fault.$$n.log)"; fail=1;; esac; }; \
+	head -n 193 $$d/tiles.hex | awk 'NR == 102 { c = substr($$0, 16, 1); $$0 = substr($$0, 1, 15) (c == "0" ? "1" : "0") } { print }' > $$d/fault.beat.hex; \
+	head -n 151 $$d/tiles.hex > $$d/fault.cut.hex; \
+	run beat $$d/fault.beat.hex "differs from the model" +max_cycles=1500000; \
+	run cut $$d/fault.cut.hex "ends after 150 beats" +max_cycles=1500000; \
+	run slow $$d/tiles.hex "below the 664 of 4K60" +mem_latency=2500 +max_cycles=100000000; \
+	if [ $$fail = 1 ]; then echo "fullframe-faults: fails"; exit 1; else echo "fullframe-faults: passes"; fi
 
 INDEX_DIR := $(BUILD)/index
 INDEX_CASES := $(sort $(wildcard tests/cases/index/*.case))

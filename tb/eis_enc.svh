@@ -146,7 +146,7 @@ always @(posedge core_clk) begin
       if (m_enc_tlast !== (beat == 191))
         error($sformatf("m_enc_tlast is %b on beat %0d of tile %0d", m_enc_tlast, beat, tile));
       expected = expected_beat(out_base[enc_n] + tile * 192 + beat);
-      if (enc_compare && m_enc_tdata !== expected) begin
+      if (enc_compare && !tiles_bad && m_enc_tdata !== expected) begin
         enc_mismatches++;
         if (enc_mismatches <= 8)
           $display("mismatch: output frame %0d (ISP frame %0d) tile %0d (%0d, %0d) beat %0d: 0x%016x, model 0x%016x",

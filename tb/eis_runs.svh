@@ -1049,6 +1049,14 @@ task automatic run_fullframe();
   stage = "fullframe";
   if (tiles_fd == 0) fail_now("the run fullframe needs +tiles=FILE, the expected beats (make fullframe writes them)");
   start_run();
+  // A line of progress every 5,000,000 cycles, written out at once (the run takes minutes).
+  fork
+    forever begin
+      wait_core(5000000);
+      $display("cycle %0d: output frame %0d at beat %0d, %0d estimates, %0d ISP frames sent", cyc, enc_n, enc_beat, est_seen, isp_frames_sent);
+      $fflush();
+    end
+  join_none
   // Frames 0 to 2 back to back; after each first beat the next frame's settings are committed.
   for (int j = 0; j < 3; j++) begin
     isp_send(j, cyc + 10);
@@ -1095,7 +1103,10 @@ task automatic run_fullframe();
         rate = (samples * 1000) / span;
         $display("output frame %0d (ISP frame %0d): %0d tiles, %0d samples from cycle %0d to %0d: %0d cycles, %0d samples per 1,000 cycles; %0d window reads of ISP frame %0d's search meanwhile",
                  n, out_frame[n], tiles, samples, first, last, span, rate, q_reads, out_frame[n] + 1);
+        $fflush();
         if (tiles != 60 * 135) error($sformatf("output frame %0d has %0d tiles, not 60 x 135", n, tiles));
+        if (rate < 664) error($sformatf("output frame %0d: %0d output samples per 1,000 cycles, below the 664 of 4K60", n, rate));
+        if (span > FRAME_BUDGET) error($sformatf("output frame %0d took %0d cycles, over the %0d of a frame at 60 frames/s", n, span, FRAME_BUDGET));
         if (q_reads == 0) error($sformatf("the search of ISP frame %0d made no window read while output frame %0d was warped", out_frame[n] + 1, n));
         if (span > worst_span) worst_span = span;
         if (worst_rate < 0 || rate < worst_rate) worst_rate = rate;
@@ -1111,8 +1122,6 @@ task automatic run_fullframe();
   $display("FIGURE frame_margin_cycles %0d", FRAME_BUDGET - worst_span);
   $display("frame_cycles %0d against %0d at 60 frames/s and 1.125 GHz: margin %0d cycles (%0.1f%% of the frame period)",
            worst_span, FRAME_BUDGET, FRAME_BUDGET - worst_span, 100.0 * real'(FRAME_BUDGET - worst_span) / real'(FRAME_BUDGET));
-  if (worst_rate < 664) error($sformatf("%0d output samples per 1,000 cycles, below the 664 of 4K60", worst_rate));
-  if (worst_span > FRAME_BUDGET) error($sformatf("an output frame took %0d cycles, over the %0d of a frame at 60 frames/s", worst_span, FRAME_BUDGET));
   if (est_latency_max > 2000) error($sformatf("an estimate took %0d cycles to the pending slot, over 2,000", est_latency_max));
   // Every frame fits the 16 x 12 grid with a refit and keeps its linear terms: the path
   // estimator's specification (cycles from the last vector write) gives 1,264 cycles to
@@ -1126,7 +1135,7 @@ task automatic run_fullframe();
   end
   apb_expect(R_SKIP_COUNT, -1, 0, "SKIP_COUNT");
   check_tiles_file_end();
-  $display("reads: %0d window, %0d luma, %0d chroma bursts", reads_of_kind[BUF_Q], reads_of_kind[BUF_Y], reads_of_kind[BUF_C]);
+  $display("reads: %0d window, %0d luma, %0d chroma bursts; the run ends at cycle %0d", reads_of_kind[BUF_Q], reads_of_kind[BUF_Y], reads_of_kind[BUF_C], cyc);
   end_checks();
 endtask
 
