@@ -134,4 +134,6 @@ run                                        what
 ``20261221-1234-eco-setup-margin-30``      ECO aiming at 30 ps of setup: 28.7 ps; taken
 ``20261221-1238-signoff-margin-30``        whole sign-off of the reviewed RTL: PASS, setup +35.4 ps
 ``20261221-1248-eco-setup-margins``        ECO setup margins of 50, 70 and 100 ps: 70 taken
+``20261221-1357-fullframe``                full-frame bench run at 60 frames/s: 1,000 samples per
+                                           1,000 cycles, 12,441,593 cycles a frame; PASS
 =========================================  =======================================================

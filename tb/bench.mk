@@ -97,7 +97,7 @@ fullframe: $(BENCH_DIR)/obj/bench $(FULLFRAME_DIR)/tiles.hex
 # on bad copies of the start of FULLFRAME_DIR/tiles.hex, in a slice of 1,500,000 cycles (output
 # frame 0, one tile, ends near cycle 1,240,000), beat 100 with its last digit changed (the
 # comparison) and the file cut after 150 beats (its end); and the whole run with reads answered
-# after 2,500 cycles instead of 400 (the 4K60 bar; about 15 minutes).
+# after 2,500 cycles instead of 400 (the 4K60 bar; about 12 minutes).
 .PHONY: fullframe-faults
 fullframe-faults: $(BENCH_DIR)/obj/bench $(FULLFRAME_DIR)/tiles.hex
 	@d=$(FULLFRAME_DIR); fail=0; \
