@@ -136,4 +136,6 @@ run                                        what
 ``20261221-1248-eco-setup-margins``        ECO setup margins of 50, 70 and 100 ps: 70 taken
 ``20261221-1320-signoff-margin-70``        whole sign-off from an empty build: PASS, setup
                                            +75.5 ps, hold +7.7 ps at FF
+``20261221-1357-fullframe``                full-frame bench run at 60 frames/s: 1,000 samples per
+                                           1,000 cycles, 12,441,593 cycles a frame; PASS
 =========================================  =======================================================

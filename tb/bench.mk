@@ -67,12 +67,51 @@ bench-4state: $(BENCH_MODELS)
 cases:
 	python3 model/gen_top_cases.py
 
-scene-check:
-	@mkdir -p $(BENCH_DIR)/scene
-	python3 model/scene_check.py $(BENCH_DIR)/scene
-	verilator --binary --timing -Wno-fatal -Wno-lint -Itb --Mdir $(BENCH_DIR)/scene/obj \
-	  --top-module eis_scene_check tb/eis_scene_check.sv -o check > $(BENCH_DIR)/scene/build.log 2>&1
-	(cd $(BENCH_DIR)/scene && ./obj/check > check.log); grep -i 'scene\|mismatch' $(BENCH_DIR)/scene/check.log; grep -q '^SCENE PASS' $(BENCH_DIR)/scene/check.log
+# The full-frame run (not one of design.json's runs, not in make test): the register defaults,
+# 3840 x 2160 output, two whole output frames at 60 frames a second with the next frame's search
+# running, every beat compared with the model's. model/gen_fullframe.py writes the case
+# (tests/cases/top/fullframe/) and the expected beats (FULLFRAME_DIR/tiles.hex, about 53 MB, never
+# committed) with FULLFRAME_JOBS worker processes; the run's log is FULLFRAME_DIR/run.log.
+# FULLFRAME_ARGS adds plusargs (+max_cycles=N for a slice, which ends in the watchdog's BENCH FAIL).
+FULLFRAME_DIR := $(BUILD)/fullframe
+FULLFRAME_JOBS ?= 4
+FULLFRAME_ARGS ?=
+FULLFRAME_MODEL := model/gen_fullframe.py model/gen_top_cases.py model/eis.py model/est.py \
+                   model/rsmp.py model/sad.py model/scene.py
+
+.PHONY: fullframe
+$(FULLFRAME_DIR)/tiles.hex: $(FULLFRAME_MODEL)
+	@mkdir -p $(@D)
+	python3 model/gen_fullframe.py --tiles $@ --jobs $(FULLFRAME_JOBS) > $(FULLFRAME_DIR)/gen.log 2>&1 \
+	  || { tail -20 $(FULLFRAME_DIR)/gen.log; exit 1; }
+
+fullframe: $(BENCH_DIR)/obj/bench $(FULLFRAME_DIR)/tiles.hex
+	@$(BENCH_DIR)/obj/bench +test=fullframe +tiles=$(FULLFRAME_DIR)/tiles.hex +period_ns=$(BENCH_PERIOD) \
+	  $(FULLFRAME_ARGS) > $(FULLFRAME_DIR)/run.log 2>&1; \
+	grep -E '^(FIGURE|output frame|frame_cycles|estimate|ERROR)' $(FULLFRAME_DIR)/run.log; \
+	grep -o 'walltime [0-9.]* s' $(FULLFRAME_DIR)/run.log; \
+	last=$$(grep -v '^- ' $(FULLFRAME_DIR)/run.log | grep -v '^FIGURE' | grep -v '^ *$$' | tail -1); \
+	echo "fullframe: $$last ($(FULLFRAME_DIR)/run.log)"; [ "$$last" = "BENCH PASS" ]
+
+# The full-frame run's checks seen to fail, each must end in BENCH FAIL with its check's message:
+# on bad copies of the start of FULLFRAME_DIR/tiles.hex, in a slice of 1,500,000 cycles (output
+# frame 0, one tile, ends near cycle 1,240,000), beat 100 with its last digit changed (the
+# comparison) and the file cut after 150 beats (its end); and the whole run with reads answered
+# after 2,500 cycles instead of 400 (the 4K60 bar; about 12 minutes).
+.PHONY: fullframe-faults
+fullframe-faults: $(BENCH_DIR)/obj/bench $(FULLFRAME_DIR)/tiles.hex
+	@d=$(FULLFRAME_DIR); fail=0; \
+	run() { n=$$1; f=$$2; exp=$$3; shift 3; \
+	  $(BENCH_DIR)/obj/bench +test=fullframe +tiles=$$f +period_ns=$(BENCH_PERIOD) "$$@" > $$d/fault.$$n.log 2>&1; \
+	  last=$$(grep '^BENCH' $$d/fault.$$n.log | tail -1); \
+	  case "$$last" in "BENCH FAIL"*"$$exp"*) echo "fullframe-faults: $$n: caught: $$last";; \
+	    *) echo "fullframe-faults: $$n: not caught ('$$exp' expected): $$last ($$d/fault.$$n.log)"; fail=1;; esac; }; \
+	head -n 193 $$d/tiles.hex | awk 'NR == 102 { c = substr($$0, 16, 1); $$0 = substr($$0, 1, 15) (c == "0" ? "1" : "0") } { print }' > $$d/fault.beat.hex; \
+	head -n 151 $$d/tiles.hex > $$d/fault.cut.hex; \
+	run beat $$d/fault.beat.hex "differs from the model" +max_cycles=1500000; \
+	run cut $$d/fault.cut.hex "ends after 150 beats" +max_cycles=1500000; \
+	run slow $$d/tiles.hex "below the 664 of 4K60" +mem_latency=2500 +max_cycles=100000000; \
+	if [ $$fail = 1 ]; then echo "fullframe-faults: fails"; exit 1; else echo "fullframe-faults: passes"; fi
 
 INDEX_DIR := $(BUILD)/index
 INDEX_CASES := $(sort $(wildcard tests/cases/index/*.case))
