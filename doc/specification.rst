@@ -756,12 +756,13 @@ last vector to warp                     at most 2,000 cycles from the write of t
                                         (``FIGURE est_to_warp_cycles``; ``EST_LATENCY``); the
                                         largest over every run that completes an estimate counts
 estimator, by step                      about 1,000 to 1,800 cycles (estimate of the design
-                                        review). The estimator's unit bench measured 1,272 cycles
+                                        review). The estimator's unit bench measures 1,264 cycles
                                         from the last vector write to ``est_done`` for the 16 x 12
-                                        grid with a refit, 1,274 with outliers dropped and 1,419
+                                        grid with a refit, also with outliers dropped, and 1,414
                                         when the clamp runs twice, the largest of its cases
-                                        (section 14.3.10); the pending slot loads one cycle
-                                        later
+                                        (section 14.3.10); the pending slot
+                                        loads one cycle later (1,265 in the full-frame run,
+                                        section 13.3)
 ISP beat to output                      a frame's warp starts after its estimate, about one frame
                                         period after its ``s_isp_tuser`` beat when the resampler
                                         has finished the previous frame; its first beat follows
@@ -780,7 +781,18 @@ workload run printed ``FIGURE out_samples_per_kcycle 972`` (sign-off figure
 est_to_warp_cycles`` over the runs was 1,085 (``bench_max_est_to_warp_cycles``, in the workload
 run; bar: at most 2,000). Sign-off's ``goals`` check passes on both (``runs/signoff.csv``,
 ``runs/signoff/figures.txt``). The bench runs use frame and grid sizes smaller than the
-defaults; the workload run covers one full row of 60 tiles. @@FULLFRAME@@
+defaults; the workload run covers one full row of 60 tiles.
+
+The full-frame run (``make fullframe``, outside CI; record ``20261221-1357-fullframe``, 13:57
+to 14:05 UTC on 2026-12-21, commit 56cbdfd, whose RTL is that of c217973) runs the register
+defaults: two whole 3840 x 2160 output frames, the 16 x 12 grid, reads answered after 400
+cycles, frames at 60 a second, the warp at the largest turn that the clamp allows (3.147 degrees
+with the translation at its limit), each output frame warped while the next frame is searched.
+It printed ``FIGURE out_samples_per_kcycle 1000`` over each whole output frame (12,441,600
+samples in 12,441,593 cycles, against the 18,750,000 cycles that 60 frames a second give: 33.6%
+of the frame period to spare) and ``FIGURE est_to_warp_cycles 1265`` for every estimate; every
+output beat and every estimate equalled the model's. It leaves out encoder back-pressure, other
+read latencies, zoom and shear, resets and errors (``tb/README.rst``). @@FULLFRAME@@
 
 The same run gave ``SIGNOFF PASS`` in both modes, ``func`` and ``shift``
 (``runs/signoff/verdict.txt``), with these figures of the routed layout:

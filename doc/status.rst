@@ -63,7 +63,10 @@ comes from (records in ``runs/records/``, one a run, and the table ``runs/runs.c
 - **Bench.** The CI runs use frame and grid sizes smaller than the defaults (set through the
   registers); the workload run covers a full row of 60 tiles. No run checks a tag wrap-around,
   counter saturation other than ``STRAY_COUNT``, or a skip in the same cycle as the active
-  frame's last beat. No run yet covers a whole 3840 x 2160 frame.
+  frame's last beat. The full-frame run (``make fullframe``, outside CI,
+  record ``20261221-1357-fullframe``) covers two whole 3840 x 2160 frames at the register
+  defaults, and leaves out encoder back-pressure, other read latencies, zoom and shear, resets
+  and errors (``tb/README.rst``).
 - **Cut frames.** A frame shorter than its grid is ended by the next frame's ``s_isp_tuser``
   (cause CUT, specification section 7.4); the frame after it is searched against the
   quarter-scale copy that its ``REF_BASE`` names, which the ISP wrote only in part, and a frame

@@ -804,7 +804,7 @@ endtask
 // skip: m_enc_tready low for 1.2 frame periods while frame 1 is part-way out: exactly one
 // warp skipped (frame 2), counted, one SKIP cause; s_isp_tready unaffected (no stall).
 // The skipped frame is released when it is replaced (ports and registers, sections 5.9, 6
-// and 7; integration notes, section 5): the first RELEASE cause seen at or after the SKIP
+// and 7; integration notes, section 7): the first RELEASE cause seen at or after the SKIP
 // cause must come with RELEASE[7:0] equal to the skipped frame's tag and RELEASE[16] set.
 // m_enc_tready is held low from the start of the low time until that RELEASE has been read
 // (at least to the end of the low time), so that output frame 1 cannot end, and release its

@@ -30,7 +30,7 @@ hold up to 4.5 ps optimistic at two far scan inputs; hold at FF passes by 7.7 ps
 of the control draw survive and none can be drawn in `eis_rsmp_out` (a 'tool:' keep, with planted
 faults standing in); the rtl check rests 206 of 39,253 points on random cycles; DRC samples 92 of
 459 windows; the shift-mode power is an estimate;
-no run has yet measured the throughput over a whole 3840 x 2160 frame.
+the full-frame run leaves out encoder back-pressure, other read latencies, zoom and resets.
 
 ## Targets against measured results
 
@@ -50,8 +50,8 @@ unless another run is named; records in [runs/records/](runs/records/).
 | outline 1.6:1, starting utilisation 52%; die goal <= 44,200 um2 | core 258.336 x 161.46 um (1.60:1), die 262.656 x 165.78 um = 43,543 um2; 54.1% after routing | figures.txt, cell report |
 | signals on M1-M7, M8/M9 power | routing check passes with top_layer M7, top_supply_layer M9 | [verdict.txt](runs/signoff/verdict.txt) |
 | about 50,000 logic cells at synthesis | 50,384 logic cells (SAD_COLS 12) | [synth_cell_count.txt](runs/place/synth_cell_count.txt) |
-| 4K60 sustained: >= 664 output samples per 1,000 cycles at 400-cycle reads | 972 over one row of 60 tiles (bench `workload`) | bench, `FIGURE out_samples_per_kcycle` |
-| last motion vector to new parameters <= 2,000 cycles | 1,085 at most over the bench runs | bench, `FIGURE est_to_warp_cycles` |
+| 4K60 sustained: >= 664 output samples per 1,000 cycles at 400-cycle reads | 972 over one row of 60 tiles (bench `workload`, CI); 1,000 over each of two whole 3840 x 2160 frames at the clamp's largest turn: 12,441,593 cycles a frame against 18,750,000 for 60 frames a second (`make fullframe`, run `20261221-1357-fullframe`) | bench, `FIGURE out_samples_per_kcycle` |
+| last motion vector to new parameters <= 2,000 cycles | 1,085 at most over the CI bench runs; 1,265 at the full frame's 16 x 12 grid (run `20261221-1357-fullframe`) | bench, `FIGURE est_to_warp_cycles` |
 | macro power 3 / 4 / 2 mW per instance in the IR analysis | 3.000-3.736 (256x64), 4.002 (256x128), 2.001 (256x32) mW | [macro_power.txt](runs/signoff/macro_power.txt) |
 | bench: lines and branches >= 90%, mutants 26 of 30 and 14 of 20 | 99.1% lines, 98.8% branches; 30 of 30 and 17 of 20 caught | [figures.txt](runs/signoff/figures.txt) |
 
