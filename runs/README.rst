@@ -136,6 +136,10 @@ run                                        what
 ``20261221-1248-eco-setup-margins``        ECO setup margins of 50, 70 and 100 ps: 70 taken
 ``20261221-1320-signoff-margin-70``        whole sign-off from an empty build: PASS, setup
                                            +75.5 ps, hold +7.7 ps at FF
+``20261221-1332-clock-report-paths``       clock report with the one-cycle macro paths: all
+                                           positive, the lead helps reads and inputs
+``20261221-1342-views``                    Liberty views and SDC of both modes: view against
+                                           flat within 5.2 ps
 ``20261221-1357-fullframe``                full-frame bench run at 60 frames/s: 1,000 samples per
                                            1,000 cycles, 12,441,593 cycles a frame; PASS
 =========================================  =======================================================

@@ -23,3 +23,6 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261221-1238-signoff-margin-30,db09c63,whole sign-off with --record (csv not committed): PASS,35.4,0.0,8.1,not kept,0,die 43543.1; cell 9410.2
 20261221-1248-eco-setup-margins,8795130 with ECO setup margins of 50 / 70 / 100 ps,final layout (ECO),48.6 / 69.0 / 70.2,0.0,8.1 / 7.8 / 5.6,not kept,0,cell 9411.9 / 9411.3 / 9429.5
 20261221-1320-signoff-margin-70,c217973,whole sign-off with --record: PASS,75.5,0.0,7.7,not kept,0,die 43543.1; cell 9411.3
+20261221-1332-clock-report-paths,64cfa0e,clock report on the ECO layout of c217973: PASS,not run,not run,not run,not run,not run,not run
+20261221-1342-views,fd131d0,views and view check on the ECO layout of c217973: PASS,not run,not run,not run,not run,not run,not run
+20261221-1357-fullframe,56cbdfd,full-frame bench run (RTL): BENCH PASS,not run,not run,not run,not run,not run,not run
