@@ -142,4 +142,6 @@ run                                        what
                                            flat within 5.2 ps
 ``20261221-1357-fullframe``                full-frame bench run at 60 frames/s: 1,000 samples per
                                            1,000 cycles, 12,441,593 cycles a frame; PASS
+``20261221-1412-ci-clean-clone``           ``.ci/run`` after the hand-off work: passes in 10
+                                           minutes
 =========================================  =======================================================

@@ -26,3 +26,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261221-1332-clock-report-paths,64cfa0e,clock report on the ECO layout of c217973: PASS,not run,not run,not run,not run,not run,not run
 20261221-1342-views,fd131d0,views and view check on the ECO layout of c217973: PASS,not run,not run,not run,not run,not run,not run
 20261221-1357-fullframe,56cbdfd,full-frame bench run (RTL): BENCH PASS,not run,not run,not run,not run,not run,not run
+20261221-1412-ci-clean-clone,4e480ff,placement; early sign-off PARTIAL,56.8,0.0,not run,0,not run,cell 9003.0

@@ -61,7 +61,8 @@ unless another run is named; records in [runs/records/](runs/records/).
 the top-level bench and sign-off's lock, design, bench, coverage and mutants checks (`make test`),
 then the flow to placement with the project's placement, floorplan, bump-map and pin-table checks
 and their bad inputs, the equivalence of the synthesised netlist with the RTL, and sign-off's early
-checks (details in [doc/status.rst](doc/status.rst), section 4).
+checks (details in [doc/status.rst](doc/status.rst), section 4). On a clean clone of `4e480ff`
+with an empty HOME it passed in 10 min 12 s (run `20261221-1412-ci-clean-clone`).
 
 ## Where things are
 
