@@ -2,7 +2,7 @@
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all test help docs-check final-checks signoff results readme-picture
+.PHONY: all test help docs-check final-checks signoff release results readme-picture
 all: test
 
 # The specification documents must parse without a warning.
@@ -35,6 +35,17 @@ final-checks: final
 signoff: power-sources-check pin-table-check final final-checks fourstate-rtl fourstate-final fourstate-fault
 	signoff run signoff/eis.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eis
 
+# The release: the whole sign-off with --record, then sign-off's release bars (nothing may be open),
+# and the release run's verdict in runs/signoff/release_verdict.txt (flow/signoff_excerpt.py).
+RELEASE_RUN := $(BUILD)/signoff/release
+release:
+	$(MAKE) signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) --record"
+	signoff run signoff/eis.toml --release $(SIGNOFF_ARGS) --out $(RELEASE_RUN)
+	@mkdir -p $(BUILD)/backend/excerpt/release
+	python3 flow/signoff_excerpt.py $(RELEASE_RUN) --command "signoff run signoff/eis.toml --release $(SIGNOFF_ARGS) --out $(RELEASE_RUN)" \
+	  --out $(BUILD)/backend/excerpt/release
+	cp $(BUILD)/backend/excerpt/release/verdict.txt runs/signoff/release_verdict.txt
+
 # Every result from the committed files: the flow from synthesis to the hand-off layout, the views and their check,
 # the equivalence proofs, the whole sign-off, and the excerpts under runs/ (make results
 # SIGNOFF_ARGS="-j 8 --record" also rewrites runs/signoff.csv).
@@ -54,6 +65,7 @@ help:
 	@echo "make bench           the top-level bench in Verilator, every run of design.json (build/bench/run.NAME.log)"
 	@echo "make bench-4state    the same runs in the four-state simulator (build/bench/4state.NAME.log)"
 	@echo "make cases           regenerate tests/cases/top/ from the chain model (model/gen_top_cases.py)"
+	@echo "make release         make signoff with --record, then sign-off's release bars; runs/signoff/release_verdict.txt"
 	@echo "make fullframe       two whole 3840 x 2160 frames at the register defaults, outside CI (tb/README.rst; about 10 minutes)"
 	@echo "make scene-check     the bench's scene functions against model/scene.py"
 	@echo "make synth           synthesis at 0.888 ns: build/flow/synth/eis_top.v (SAD_COLS=N overrides the RTL's)"

@@ -12,9 +12,14 @@ comes from (records in ``runs/records/``, one a run, and the table ``runs/runs.c
 1. Closed
 =========
 
+- **Release 1.0** is commit ``6e5b249`` (tag ``v1.0``): on a fresh clone of it with an empty
+  build folder, ``make signoff`` gave SIGNOFF PASS in both modes with every project script
+  passing, and ``signoff run signoff/eis.toml --release`` gave SIGNOFF PASS (run
+  ``20261221-1424-release-1.0``, 14:24 to 15:42 UTC on 2026-12-21).
 - **Sign-off.** ``make signoff`` from an empty build folder at commit ``c217973`` (run
   ``20261221-1320-signoff-margin-70``, 13:20 to 14:00 UTC on 2026-12-21) gave SIGNOFF PASS in both
-  modes, ``func`` and ``shift``, with nothing on the pending list: setup +75.5 ps at SS, hold
+  modes, ``func`` and ``shift``, with nothing on the pending list, and the release run repeated it
+  with the same figures: setup +75.5 ps at SS, hold
   +7.7 ps at FF and +23.6 ps at SS, every hold end at or above zero (by group of ends in
   ``runs/signoff/hold_groups.txt``), die 43,543 um2 against the goal of at most 44,200 um2. Before
   the sign-off, ``make signoff`` runs the project's own checks of the hand-off layout: the bump

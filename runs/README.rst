@@ -11,7 +11,9 @@ decided.
 - ``place/``: excerpts of the placement (``make place``, ``make early``), written by
   ``flow/excerpt.sh``; the history of this folder holds each committed placement.
 - ``signoff/`` and ``signoff.csv``: excerpts and the recorded figures of the signed-off run
-  (``make signoff``, ``make signoff-excerpt``).
+  (``make signoff``, ``make signoff-excerpt``); ``signoff/release_verdict.txt``, the verdict of
+  the release run (``signoff run signoff/eis.toml --release``, written by
+  ``flow/signoff_excerpt.py``).
 
 All times are UTC. The runs listed so far are of 2026-12-21.
 
@@ -144,4 +146,6 @@ run                                        what
                                            1,000 cycles, 12,441,593 cycles a frame; PASS
 ``20261221-1412-ci-clean-clone``           ``.ci/run`` after the hand-off work: passes in 10
                                            minutes
+``20261221-1424-release-1.0``              release 1.0 from a fresh clone: make signoff and
+                                           ``--release`` both PASS
 =========================================  =======================================================

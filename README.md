@@ -17,9 +17,13 @@ the vector table between the SAD array and the estimator, `core_clk` at the sout
 
 ## Status
 
-The figures below come from run `20261221-1320-signoff-margin-70`: `make signoff` from an empty
-build folder at commit `c217973` gave **SIGNOFF PASS** in both modes, func and shift, with nothing
-on the pending list. Release 1.0 is not yet made.
+**Release 1.0 is commit `6e5b249` (tag `v1.0`).** On a fresh clone of it with an empty build
+folder, `make signoff` (14:24 to 15:08 UTC on 2026-12-21, 43.7 minutes) ran every project script
+to a pass and gave **SIGNOFF PASS** in both modes, func and shift; then `signoff run
+signoff/eis.toml --release` (15:08 to 15:42, 33.7 minutes) gave **SIGNOFF PASS** with the release
+bars (run `20261221-1424-release-1.0`; [release_verdict.txt](runs/signoff/release_verdict.txt),
+[verdict.txt](runs/signoff/verdict.txt)). Nothing is on the pending list. `make release`, added after
+the tag, repeats both runs.
 
 Closed: the whole sign-off passes on the RTL after its review, with the project's own checks of
 the hand-off layout, the hand-off views and the integration notes
@@ -34,8 +38,10 @@ the full-frame run leaves out encoder back-pressure, other read latencies, zoom 
 
 ## Targets against measured results
 
-Figures from run `20261221-1320-signoff-margin-70` (`make signoff` at `c217973`, SIGNOFF PASS)
-unless another run is named; records in [runs/records/](runs/records/).
+Figures from the release run `20261221-1424-release-1.0` (`make signoff` on a fresh clone of
+`6e5b249`, SIGNOFF PASS; the same figures and a byte-identical final DEF as run
+`20261221-1320-signoff-margin-70` at `c217973`) unless another run is named; records in
+[runs/records/](runs/records/).
 
 | target (requirements) | measured | source |
 |---|---|---|
