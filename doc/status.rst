@@ -57,7 +57,8 @@ comes from (records in ``runs/records/``, one a run, and the table ``runs/runs.c
 - **Mutants.** Three mutants of the control draw survive (noted in ``tb/README.rst`` with the
   reason no port shows them); the mutants check cannot draw inside ``eis_rsmp_out``, whose beat
   assembly its Yosys netlist misreads (``[[mutants.keep]]`` in ``signoff/eis.toml``, reason
-  starting 'tool:'). Standing in: two planted faults there, which sign-off's faults check
+  starting 'tool:'; tried again without it on signoff 1.6d, run ``20261221-1544-mutants-keep-retry``:
+  the unmutated RTL still fails as the check's netlist reads it). Standing in: two planted faults there, which sign-off's faults check
   requires the bench to catch (9 of 9 caught in run ``20261221-1320-signoff-margin-70``).
 - **Proofs.** Sign-off's rtl check rests 206 of 39,253 compare points on 20,000 random cycles
   rather than proof; the equivalence check runs without its control rule (two clocks).

@@ -148,4 +148,6 @@ run                                        what
                                            minutes
 ``20261221-1424-release-1.0``              release 1.0 from a fresh clone: make signoff and
                                            ``--release`` both PASS
+``20261221-1544-mutants-keep-retry``       mutants check without the 'tool:' keep: still
+                                           fails on the unmutated RTL; keep kept
 =========================================  =======================================================
