@@ -53,7 +53,7 @@ Figures from the release run `20261221-1424-release-1.0` (`make signoff` on a fr
 | one-cycle reads, macro clock to capture register | window banks to SAD columns +185.2 ps setup SS, +203.8 ps hold FF; source cache to interpolator +318.0 / +206.1 ps; macro inputs hold >= +18.6 ps FF | clock report |
 | static IR drop <= 3% per rail (bump map as feed points) | VDD 1.44%, VSS 1.11% (1.56% / 1.89% left for the levels above) | [ir.txt](runs/signoff/ir.txt) |
 | hold buffers < 10% of cell area; SLVT <= 28% of cells | 2.89% (3,322 buffers); 8.67% | [cell_report.txt](runs/signoff/cell_report.txt) |
-| outline 1.6:1, starting utilisation 52%; die goal <= 44,200 um2 | core 258.336 x 161.46 um (1.60:1), die 262.656 x 165.78 um = 43,543 um2; 54.1% after routing | figures.txt, cell report |
+| outline 1.6:1, starting utilisation 52%; die goal <= 44,200 um2 | core 258.336 x 161.46 um (1.60:1), die 262.656 x 165.78 um = 43,543 um2; 52.0% at the floorplan (synthesised cells with their scan twins, and macros), 54.1% after routing | floorplan log, figures.txt, cell report |
 | signals on M1-M7, M8/M9 power | routing check passes with top_layer M7, top_supply_layer M9 | [verdict.txt](runs/signoff/verdict.txt) |
 | about 50,000 logic cells at synthesis | 50,384 logic cells (SAD_COLS 12) | [synth_cell_count.txt](runs/place/synth_cell_count.txt) |
 | 4K60 sustained: >= 664 output samples per 1,000 cycles at 400-cycle reads | 972 over one row of 60 tiles (bench `workload`, CI); 1,000 over each of two whole 3840 x 2160 frames at the clamp's largest turn: 12,441,593 cycles a frame against 18,750,000 for 60 frames a second (`make fullframe`, run `20261221-1357-fullframe`) | bench, `FIGURE out_samples_per_kcycle` |
