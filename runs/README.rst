@@ -150,4 +150,5 @@ run                                        what
                                            ``--release`` both PASS
 ``20261221-1544-mutants-keep-retry``       mutants check without the 'tool:' keep: still
                                            fails on the unmutated RTL; keep kept
+``20261221-1549-ci-clean-clone``           ``.ci/run`` after release 1.0: passes in 9 minutes
 =========================================  =======================================================

@@ -29,3 +29,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261221-1412-ci-clean-clone,4e480ff,placement; early sign-off PARTIAL,56.8,0.0,not run,0,not run,cell 9003.0
 20261221-1424-release-1.0,6e5b249,whole sign-off with --record and then --release: PASS and PASS,75.5,0.0,7.7,not kept,0,die 43543.1; cell 9411.3
 20261221-1544-mutants-keep-retry,6e5b249 without the mutants keep,sign-off mutants check alone: ERROR,not run,not run,not run,not run,not run,not run
+20261221-1549-ci-clean-clone,a15f0ec,placement; early sign-off PARTIAL,56.8,0.0,not run,0,not run,cell 9003.0

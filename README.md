@@ -67,8 +67,8 @@ Figures from the release run `20261221-1424-release-1.0` (`make signoff` on a fr
 the top-level bench and sign-off's lock, design, bench, coverage and mutants checks (`make test`),
 then the flow to placement with the project's placement, floorplan, bump-map and pin-table checks
 and their bad inputs, the equivalence of the synthesised netlist with the RTL, and sign-off's early
-checks (details in [doc/status.rst](doc/status.rst), section 4). On a clean clone of `4e480ff`
-with an empty HOME it passed in 10 min 12 s (run `20261221-1412-ci-clean-clone`).
+checks (details in [doc/status.rst](doc/status.rst), section 4). On a clean clone of `a15f0ec`
+with an empty HOME it passed in 9 min 9 s (run `20261221-1549-ci-clean-clone`).
 
 ## Where things are
 
