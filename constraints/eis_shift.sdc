@@ -84,23 +84,25 @@ set_output_delay {*}$apb_ref -min 0 [get_ports {scan_out[8]}]
 # ---------------------------------------------------------------------------------------------
 # Asynchronous inputs and clock-domain crossings: bounded to one core period, no hold check
 # ---------------------------------------------------------------------------------------------
+# Both levels read this file: the bound is one period of the 1.25 GHz grade's core clock (800 ps),
+# within the 888 ps of the 1.125 GHz level.
 # The resets come from the SoC's reset controller at no set time: each is named to its domain's clock
 # so that the timer traces it, and the bounds that follow hold it like a crossing.
 set_input_delay {*}$core_ref 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_ref 0 [get_ports apb_presetn]
 # core_rst_n is asynchronous to core_clk; it reaches only the first flop of u_rst_core (2-flop synchroniser).
-set_max_delay 888 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 800 -ignore_clock_latency -from [get_ports core_rst_n]
 # Hold of core_rst_n at the synchroniser is not defined: the input is asynchronous.
 set_false_path -hold -from [get_ports core_rst_n]
 # apb_presetn is asynchronous to apb_pclk; it reaches only the first flop of u_rst_apb (2-flop synchroniser).
-set_max_delay 888 -ignore_clock_latency -from [get_ports apb_presetn]
+set_max_delay 800 -ignore_clock_latency -from [get_ports apb_presetn]
 # Hold of apb_presetn at the synchroniser is not defined: the input is asynchronous.
 set_false_path -hold -from [get_ports apb_presetn]
 # core_clk to apb_pclk: synchronised four-phase requests and acknowledges, and status held stable under them.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # core_clk to apb_pclk: the clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # apb_pclk to core_clk: synchronised four-phase requests and acknowledges, and the shadow set held stable under them.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 # apb_pclk to core_clk: the clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]

@@ -5,7 +5,7 @@ FLOW_DIR := $(BUILD)/flow
 SAD_COLS ?= -
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
 FLOW_LIB := flow/setup.tcl flow/lib/eis.tcl $(PNR_HOOKS)
-FLOW_SDC := constraints/eis_func.sdc constraints/eis_shift.sdc
+FLOW_SDC := constraints/eis_func.sdc constraints/eis_func_1250.sdc constraints/eis_shift.sdc
 # A stage is redone only when the content of its inputs changes (the stamp holds their SHA-256).
 STAMP := sh flow/stamp.sh
 

@@ -30,7 +30,7 @@ detailed_placement
 estimate_parasitics -placement
 eis::report_stage $out place_repair_design
 
-# Setup repair at SS in functional mode (constraints/eis_func.sdc), then legal placement.
+# Setup repair at SS in functional mode (the layout's functional SDC, eis_func_sdc in flow/setup.tcl), then legal placement.
 repair_timing -setup
 detailed_placement
 improve_placement

@@ -2,6 +2,10 @@
 
 set eis_top eis_top
 
+# The functional-mode constraints that synthesis and the layout are built against: the 1.25 GHz grade's
+# (800 ps), so that one layout signs off at both levels (eis_func.sdc, 888 ps, is level eis's).
+set eis_func_sdc constraints/eis_func_1250.sdc
+
 # ASAP7 kit views, read where the installed flow keeps them (nothing is copied into the repository).
 set eis_platform $::env(FLOW_HOME)/platforms/asap7
 set eis_lib_dir $eis_platform/lib/NLDM

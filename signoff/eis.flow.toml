@@ -1,27 +1,6 @@
-# The bump map's feed points ([power] sources), written by make pdn power-sources.
+# The implementation part that both levels share (the one layout): files, macros, inserted scan, allowed
+# ports and crossings. The bump map's feed points ([power] sources), written by make pdn power-sources.
 include = "signoff/eis.power.toml"
-
-# Power and IR drop: the activity of the bench's workload run. The requirements' macro figures (3 mW
-# each fakeram_256x64, 4 mW the fakeram_256x128, 2 mW the fakeram7_256x32) are each instance's total;
-# sign-off adds macro_mw to the Liberty power of each instance, so macro_mw is the figure less the
-# Liberty power that sign-off measured at the workload, never below 0, taken against the instance of
-# each type with the least Liberty power (so that no instance counts less than its figure, within
-# 0.001 mW where a later run's activity differs). Run and
-# arithmetic: doc/integration.rst, section 7.4.
-[power]
-workload = "test=workload"
-macro_mw.fakeram_256x64 = 2.206
-macro_mw.fakeram_256x128 = 1.207
-macro_mw.fakeram7_256x32 = 1.871
-
-# Functional mode first (the main mode), then scan shift.
-[[mode]]
-name = "func"
-sdc = ["constraints/eis_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/eis_shift.sdc"]
 
 [files]
 synth = "build/flow/synth/eis_top.v"
@@ -59,8 +38,9 @@ reason = "the APB slave decodes word addresses apb_paddr[11:2]; the byte offset 
 # ------------------------------------------------------------------------------------------------
 # Clock-domain crossings and asynchronous inputs (specification, section 14.5.8: every signal from
 # one domain into the other is in u_regs; the resets enter through their own synchronisers).
-# core_clk and apb_pclk are asynchronous; each path is bounded to 0.888 ns by set_max_delay in
-# constraints/eis_func.sdc. Names are the flat netlist's registers.
+# core_clk and apb_pclk are asynchronous; each path is bounded by set_max_delay to one core period of
+# the level: 0.888 ns in constraints/eis_func.sdc, 0.800 ns in constraints/eis_func_1250.sdc and in the
+# shared constraints/eis_shift.sdc. Names are the flat netlist's registers.
 # ------------------------------------------------------------------------------------------------
 
 [[crossing]]

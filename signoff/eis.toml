@@ -1,49 +1,27 @@
-# The locked limits and the implementation part; this file adds what the function checks need.
-include = ["signoff/eis.limits.toml", "signoff/eis.flow.toml"]
+# Level eis: the block at the requirements' 1.125 GHz core clock (0.888 ns). The locked limits, the
+# shared implementation part (one layout for both levels) and the shared function settings; this file
+# adds what belongs to the level: its design file, its modes' constraints and its power figures.
+include = ["signoff/eis.limits.toml", "signoff/eis.flow.toml", "signoff/eis.function.toml"]
 design = "design.json"
 
-[[mutants.keep]]
-module = "eis_rsmp_out"
-reason = "tool: the Yosys netlist of the mutants check writes the beat assembly buf_data[wr_ptr][8 * asm_cnt +: 8] <= o_byte as a part-select of the 8-bit byte at a negative offset, which Verilator reads as zeros: with no mutant on, every output byte but byte 0 was 0 (mutants/bench0/test=workload.log). The module is simulated as written."
+# Power and IR drop: the activity of the bench's workload run. The requirements' macro figures (3 mW
+# each fakeram_256x64, 4 mW the fakeram_256x128, 2 mW the fakeram7_256x32) are each instance's total;
+# sign-off adds macro_mw to the Liberty power of each instance, so macro_mw is the figure less the
+# Liberty power that sign-off measured at the workload, never below 0, taken against the instance of
+# each type with the least Liberty power (so that no instance counts less than its figure, within
+# 0.001 mW where a later run's activity differs). Run and
+# arithmetic: doc/integration.rst, section 7.4.
+[power]
+workload = "test=workload"
+macro_mw.fakeram_256x64 = 2.206
+macro_mw.fakeram_256x128 = 1.207
+macro_mw.fakeram7_256x32 = 1.871
 
-# Faults the top-level bench must catch, each planted in a copy of the project (tests/faults/).
-# The four port gates of the ports and registers specification, section 2.2 (each removed in the unit and at the
-# top), a gate on the raw core_rst_n (a change between clock edges), a wrong AR attribute, and
-# one expected word of the model changed.
-[[fault]]
-patch = "tests/faults/isp_gate.patch"
-fails = "bench:run/test=reset_edges,seed=3"
+# Functional mode first (the main mode) at 888 ps, then scan shift (shared with level eis_1250).
+[[mode]]
+name = "func"
+sdc = ["constraints/eis_func.sdc"]
 
-[[fault]]
-patch = "tests/faults/enc_gate.patch"
-fails = "bench:run/test=reset_edges,seed=3"
-
-[[fault]]
-patch = "tests/faults/rready_gate.patch"
-fails = "bench:run/test=reset_edges,seed=3"
-
-[[fault]]
-patch = "tests/faults/ar_gate.patch"
-fails = "bench:run/test=reset_edges,seed=3"
-
-[[fault]]
-patch = "tests/faults/async_gate.patch"
-fails = "bench:run/test=reset_edges,seed=3"
-
-[[fault]]
-patch = "tests/faults/arcache.patch"
-fails = "bench:run/test=flat"
-
-[[fault]]
-patch = "tests/faults/est_expect.patch"
-fails = "bench:run/test=flat"
-
-[[fault]]
-patch = "tests/faults/tile_expect.patch"
-fails = "bench:run/test=geometry"
-
-# The encoder beat assembly of eis_rsmp_out, where the mutants check draws no mutant
-# ([[mutants.keep]] above): two bytes of each beat swapped must fail the workload run.
-[[fault]]
-patch = "tests/faults/rsmp_out_byte_order.patch"
-fails = "bench:run/test=workload"
+[[mode]]
+name = "shift"
+sdc = ["constraints/eis_shift.sdc"]
