@@ -27,7 +27,7 @@ if {$sad_cols ne "-"} {
 } else {
     read_rtl -top $eis_top $rtl
 }
-read_sdc -read_dir /opt/signoff constraints/eis_func.sdc
+read_sdc -read_dir /opt/signoff $eis_func_sdc
 
 # The inner stages are the equivalence check's hints (tools/equiv.sh); they do not change the netlist.
 synthesize -stages $out/stages
