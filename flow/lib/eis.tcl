@@ -76,13 +76,14 @@ proc eis::set_wire_values {} {
 # The functional-mode constraints for the layout steps. The SDC holds scan_en at 0 by case analysis,
 # as sign-off does; the steps leave it free so that paths through the scan inputs of the flops and the
 # test enables of the clock gates are repaired too (both values are then timed).
-# The port scan_en itself is a constant in each sign-off mode (0 in func, 1 in shift), so its own paths
-# into the enables are no path of either mode; left timed here they read as 800 ps crossings into the
-# APB side and as setup misses at the clock gates' test enables, which repair would chase for nothing.
+# The port scan_en stays timed on core_clk (its 300 ps budget), which gives it a buffer tree that reaches
+# every core-side enable within the period. Its paths into the APB side's enables (chain 8) read as
+# core-to-APB crossings bounded at one core period, which no sign-off mode has (scan_en is a constant
+# in each), so they are left out here.
 proc eis::read_func_constraints {} {
     read_sdc $::eis_func_sdc
     unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
+    set_false_path -from [get_ports scan_en] -to [get_clocks apb_pclk]
 }
 
 proc eis::bar_cells {} {
