@@ -26,7 +26,20 @@ foreach net $trunk { pnr::net_layers $net M6-M7 }
 eis::msg "clock trunk and SRAM branches kept on M6 and M7: [llength $trunk] nets"
 
 # 3. Global route, repair on it (setup at SS, hold at SS and FF), legal placement, global route again
-global_route -congestion_report_file $out/route_congestion.rpt
+# Each global route's resources, use and overflow by layer go to a report of their own; its total
+# overflow (horizontal / vertical / total congested edges) goes to the log and the stage's summary.
+proc route_overflow {file} {
+    set fh [open $file r]
+    set text [read $fh]
+    close $fh
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text -> h v t]} {
+        error "route: no total overflow line in $file"
+    }
+    return [list $h $v $t]
+}
+eis::report_to $out/route_global.grt.rpt global_route -verbose -congestion_report_file $out/route_congestion.rpt
+lassign [route_overflow $out/route_global.grt.rpt] h v t
+eis::msg "route: first global route overflow H $h / V $v / total $t"
 estimate_parasitics -global_routing
 eis::report_stage $out route_global_before_repair
 repair_design
@@ -34,7 +47,9 @@ repair_timing -setup
 repair_timing -hold -hold_margin 2
 detailed_placement
 check_placement
-global_route -congestion_report_file $out/route_congestion2.rpt
+eis::report_to $out/route_global2.grt.rpt global_route -verbose -congestion_report_file $out/route_congestion2.rpt
+lassign [route_overflow $out/route_global2.grt.rpt] h v t
+eis::msg "route: global route after repair overflow H $h / V $v / total $t"
 estimate_parasitics -global_routing
 eis::report_stage $out route_global
 
