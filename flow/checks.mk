@@ -8,10 +8,12 @@ EARLY_DIR := $(BUILD)/signoff-early
         power-sources-check-bad pin-table pin-table-check pin-table-check-bad checks-bad ci ci-early
 
 # Constraints of each mode (objects that an SDC command names but the design lacks; unconstrained
-# endpoints), then the macros' placement and the supply connections.
+# endpoints): the functional mode of level eis (func, 888 ps) and of level eis_1250 (func_1250,
+# 800 ps), and scan shift, which both levels share; then the macros' placement and the supply
+# connections.
 place-checks: $(CHECKS_ODB)
 	@mkdir -p $(CHECKS_DIR)
-	@rc=0; for run in func:sdc,endpoints shift:sdc,endpoints layout:macros,supply; do \
+	@rc=0; for run in func:sdc,endpoints func_1250:sdc,endpoints shift:sdc,endpoints layout:macros,supply; do \
 	  name=$${run%%:*}; checks=$$(echo $${run#*:} | tr , ' '); mode=$$name; [ $$name = layout ] && mode=func; \
 	  EIS_IN=$(CHECKS_ODB) EIS_OUT=$(CHECKS_DIR)/$$name.rpt EIS_MODE=$$mode EIS_CHECKS="$$checks" \
 	    $(PNR) flow/place_checks.tcl > $(CHECKS_DIR)/$$name.log 2>&1 || rc=1; \

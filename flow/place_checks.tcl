@@ -15,6 +15,13 @@ namespace eval place_checks {
     # pins of the kit's SRAMs on a vertical edge, the right way up.
     variable channel_min 8.0
     variable orients {R0 MY}
+    # The modes that the timing checks read, each with its constraints: the functional mode of level
+    # eis (core_clk 888 ps), that of level eis_1250 (800 ps), and scan shift, which both levels share.
+    variable mode_sdc {
+        func      constraints/eis_func.sdc
+        func_1250 constraints/eis_func_1250.sdc
+        shift     constraints/eis_shift.sdc
+    }
 }
 
 proc place_checks::line {text} {
@@ -134,7 +141,8 @@ proc place_checks::endpoints {mode} {
         return
     }
     set ends [llength [sta::endpoints]]
-    place_checks::line "endpoints: mode $mode, $ends timing endpoints, none unconstrained; no input or output without a delay, no unclocked register"
+    set period [format %.0f [expr {[sta::time_ui_sta [get_property [get_clocks core_clk] period]] * 1e12}]]
+    place_checks::line "endpoints: mode $mode (core_clk $period ps), $ends timing endpoints, none unconstrained; no input or output without a delay, no unclocked register"
 }
 
 # ------------------------------------------------------------------------------------------------
@@ -347,7 +355,7 @@ proc place_checks::supply {out} {
 # ------------------------------------------------------------------------------------------------
 
 # EIS_IN: the placed database; EIS_OUT: the report file; EIS_CHECKS: the checks to run; EIS_MODE: the
-# mode whose SDC the timing checks read. The bad inputs of tests/cases/place_checks/ come in by
+# mode whose SDC the timing checks read (func, func_1250 or shift; place_checks::mode_sdc). The bad inputs of tests/cases/place_checks/ come in by
 # EIS_SDC_EXTRA (an SDC read after the mode's own) and EIS_SPOIL (a step run on the loaded design).
 # The report ends in one line of counts; the exit code is 1 if any check failed.
 set in [eis::env EIS_IN]
@@ -359,7 +367,9 @@ set spoil [place_checks::env_or EIS_SPOIL ""]
 foreach c $checks {
     if {$c ni {sdc endpoints macros supply}} { error "place_checks: no check '$c'" }
 }
-if {$mode ni {func shift}} { error "place_checks: no mode '$mode'" }
+if {![dict exists $place_checks::mode_sdc $mode]} {
+    error "place_checks: no mode '$mode' (modes: [join [dict keys $place_checks::mode_sdc] {, }])"
+}
 
 set timed [expr {"sdc" in $checks || "endpoints" in $checks}]
 if {$timed} { eis::read_libs SS }
@@ -369,9 +379,9 @@ if {$spoil ne ""} {
     source $spoil
 }
 if {$timed} {
-    set sdc [list constraints/eis_$mode.sdc]
+    set sdc [list [dict get $place_checks::mode_sdc $mode]]
     if {$extra ne ""} {
-        place_checks::line "bad input: $extra read after constraints/eis_$mode.sdc"
+        place_checks::line "bad input: $extra read after [lindex $sdc 0]"
         lappend sdc $extra
     }
     place_checks::read_constraints $sdc
