@@ -33,7 +33,8 @@ $(CLOCK_DIR)/clock.odb: $(BACKEND_DIR)/clock.stamp
 
 # ---- reports ----------------------------------------------------------------------------------
 # Clock arrivals at every sink at SS, TT and FF, and at SS and FF the worst one-cycle paths at the
-# SRAM macros by group (arrivals_*.txt, paths_*.txt), then the report of both against the limits.
+# SRAM macros by group at both sign-off levels, each with its functional constraints (eis at 888 ps,
+# eis_1250 at 800 ps) (arrivals_*.txt, paths_*.txt), then the report of both against the limits.
 clock-report: $(REPORT_STAGE).odb
 	@rm -f $(dir $(REPORT_STAGE))paths_*.txt
 	@for c in SS TT FF; do \
@@ -46,8 +47,9 @@ clock-report: $(REPORT_STAGE).odb
 	  --paths SS=$(dir $(REPORT_STAGE))paths_SS.txt --paths FF=$(dir $(REPORT_STAGE))paths_FF.txt
 
 # The clock report on its cases (tests/cases/clock_report/cases.tsv), which need no layout: the
-# reference must pass, and each bad input (a negative slack, a path group with no path, an unparsed
-# line, a read that ends at no capture register, a missing corner) must fail with its message.
+# reference must pass, and each bad input (a negative slack at both levels or at 800 ps alone, a path
+# group with no path, an unparsed line, a read that ends at no capture register, a missing corner, a
+# missing 800 ps section, a level timed at another period) must fail with its message.
 clock-report-bad:
 	python3 flow/clock_report.py --cases tests/cases/clock_report/cases.tsv
 

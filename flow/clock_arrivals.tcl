@@ -5,7 +5,10 @@ source flow/lib/macro_paths.tcl
 # The early and late arrival of core_clk and apb_pclk at every clock sink of a saved stage, at one
 # corner (EIS_CORNER) a session, as sign-off times them; one line a sink, for flow/clock_report.py.
 # At SS and FF also the worst one-cycle paths at the SRAM macros by group (EIS_PATHS): setup at SS,
-# hold at FF and at SS, where the macros' lead is the largest.
+# hold at FF and at SS, where the macros' lead is the largest, each at both sign-off levels (eis,
+# 888 ps; eis_1250, 800 ps), with each level's functional constraints. The arrivals are timed once,
+# with the layout's functional constraints: the levels' constraints differ only in core_clk's period
+# and in the bounds of the crossings and resets, which move no clock arrival.
 eis::begin clock_arrivals
 
 set in [eis::env EIS_IN]
@@ -33,9 +36,8 @@ eis::msg "$n clock sinks written to $file ($corner, parasitics: $rc)"
 set checks [dict get {SS {setup hold} TT {} FF {hold}} $corner]
 if {[llength $checks]} {
     set paths [eis::env EIS_PATHS]
-    # Functional mode as sign-off times it: scan_en at 0 (the stage was read with it free).
-    set_case_analysis 0 [get_ports scan_en]
     set n [macro_paths::write $paths $corner $checks]
-    eis::msg "$n macro path lines written to $paths ($corner: [join $checks {, }])"
+    set levels [dict keys $macro_paths::levels]
+    eis::msg "$n macro path lines written to $paths ($corner: [join $checks {, }]; levels [join $levels {, }])"
 }
 eis::end

@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
 """Clock report: insertion, skew and the SRAMs' lead by sink group at each corner, and the worst
-one-cycle paths at the SRAM macros by group (setup at SS, hold at FF and SS), against limits."""
+one-cycle paths at the SRAM macros by group (setup at SS, hold at FF and SS) at each sign-off level's
+clock period, against limits."""
 
 import argparse
+import json
 import os
 import sys
+import tomllib
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 INSERTION_LIMIT_PS = 350.0
 SKEW_LIMIT_PS = 80.0
@@ -28,6 +33,37 @@ PATH_GROUPS = {
 # The checks of each corner's path file, in the order of the report's rows.
 PATH_CHECKS = (("SS", "setup"), ("FF", "hold"), ("SS", "hold"))
 SLACK_MIN_PS = 0.0
+# The sign-off levels whose functional constraints time the macro paths, in the order of the rows:
+# each level's configuration names its functional mode's SDC and its design file, which gives
+# core_clk's period. Every path file must hold a section of each, timed with that SDC at that period.
+LEVEL_FILES = ("signoff/eis.toml", "signoff/eis_1250.toml")
+
+
+def read_levels():
+    """Returns {level: (sdc, period_ps)} from the level files (LEVEL_FILES, relative to the repository)."""
+    levels = {}
+    for name in LEVEL_FILES:
+        path = os.path.join(ROOT, name)
+        level = os.path.splitext(os.path.basename(name))[0]
+        try:
+            with open(path, "rb") as fh:
+                config = tomllib.load(fh)
+        except (OSError, tomllib.TOMLDecodeError) as err:
+            raise ReportError(f"level {level}: cannot read {name}: {err}")
+        funcs = [m for m in config.get("mode", []) if m.get("name") == "func"]
+        if len(funcs) != 1 or not isinstance(funcs[0].get("sdc"), list) or len(funcs[0]["sdc"]) != 1:
+            raise ReportError(f"level {level}: {name} has no func mode with one SDC")
+        design = config.get("design")
+        try:
+            with open(os.path.join(ROOT, design)) as fh:
+                clocks = json.load(fh)["clocks"]
+            periods = [c["period_ns"] for c in clocks if c.get("port") == "core_clk"]
+        except (OSError, TypeError, KeyError, ValueError) as err:
+            raise ReportError(f"level {level}: cannot read the design file {design} of {name}: {err}")
+        if len(periods) != 1:
+            raise ReportError(f"level {level}: the design file {design} gives no period of core_clk")
+        levels[level] = (funcs[0]["sdc"][0], float(periods[0]) * 1000.0)
+    return levels
 
 
 class ReportError(Exception):
@@ -91,15 +127,19 @@ def check_groups(corner, clock, groups, expected, misses):
             raise ReportError(f"{corner}: {clock} reaches sinks of an unknown group {group}")
 
 
-def read_paths(path, corner):
+def read_paths(path, corner, levels):
     """Returns (pins, rows) from one corner's path file (flow/lib/macro_paths.tcl, macro_paths::write):
-    pins {group: [clock pin]} from lines 'corner group pin PIN', rows {(group, kind, check): row} from
-    lines 'corner group kind check ends others slack gain skew startpoint endpoint', where a row with
-    no end has '-' for the figures and names."""
+    pins {group: [clock pin]} from lines 'corner group pin PIN'; each level's section opens with
+    'corner level LEVEL period_ps SDC', and rows {(level, group, kind, check): row} come from its lines
+    'corner group kind check ends others slack gain skew startpoint endpoint', where a row with no end
+    has '-' for the figures and names. Every level of levels must have its section, timed with its
+    SDC at its period."""
     if not os.path.isfile(path):
         raise ReportError(f"{corner}: no paths file {path}")
     pins = {}
     rows = {}
+    seen = []
+    level = None
     with open(path) as fh:
         for number, line in enumerate(fh, 1):
             text = line.strip()
@@ -107,6 +147,27 @@ def read_paths(path, corner):
                 continue
             words = text.split()
             where = f"{path}:{number}"
+            if len(words) >= 2 and words[1] == "level":
+                if words[0] != corner:
+                    raise ReportError(f"{where}: corner {words[0]} in the file of corner {corner}")
+                try:
+                    if len(words) != 5:
+                        raise ValueError
+                    period = float(words[3])
+                except ValueError:
+                    raise ReportError(f"{where}: unparsed line: {text}")
+                level, sdc = words[2], words[4]
+                if level not in levels:
+                    raise ReportError(f"{where}: a section of level {level}, which is none of {', '.join(levels)}")
+                if level in seen:
+                    raise ReportError(f"{where}: a second section of level {level}")
+                want_sdc, want_period = levels[level]
+                if sdc != want_sdc:
+                    raise ReportError(f"{where}: level {level} timed with {sdc}, not its {want_sdc}")
+                if abs(period - want_period) > 0.001:
+                    raise ReportError(f"{where}: level {level} timed at a core_clk period of {period:g} ps, not its {want_period:g} ps")
+                seen.append(level)
+                continue
             if len(words) < 3 or words[1] not in PATH_GROUPS:
                 raise ReportError(f"{where}: unparsed line: {text}")
             if words[0] != corner:
@@ -122,6 +183,8 @@ def read_paths(path, corner):
             check = words[3]
             if (corner, check) not in PATH_CHECKS:
                 raise ReportError(f"{where}: a {check} line in the file of corner {corner}, which reports no {check}")
+            if level is None:
+                raise ReportError(f"{where}: a path line before the first level's section: {text}")
             try:
                 ends, others = int(words[4]), int(words[5])
                 figures = [None if w == "-" else float(w) for w in words[6:9]]
@@ -131,10 +194,13 @@ def read_paths(path, corner):
             if ends < 0 or others < 0 or others > ends or (ends > 0) != (slack is not None) or \
                     (ends == 0 and words[9:] != ["-", "-"]) or (gain is None) != (skew is None):
                 raise ReportError(f"{where}: unparsed line: {text}")
-            if (group, kind, check) in rows:
-                raise ReportError(f"{where}: a second line for {group} {kind} {check}")
-            rows[(group, kind, check)] = {"ends": ends, "others": others, "slack": slack, "gain": gain,
-                                          "skew": skew, "start": words[9], "end": words[10]}
+            if (level, group, kind, check) in rows:
+                raise ReportError(f"{where}: a second line for {group} {kind} {check} at level {level}")
+            rows[(level, group, kind, check)] = {"ends": ends, "others": others, "slack": slack, "gain": gain,
+                                                 "skew": skew, "start": words[9], "end": words[10]}
+    for level, (sdc, period) in levels.items():
+        if level not in seen:
+            raise ReportError(f"{corner}: {path} has no section of level {level} ({period:g} ps, {sdc})")
     return pins, rows
 
 
@@ -143,22 +209,26 @@ def ps_text(value, width):
 
 
 def path_report(path_files, arrivals, lines, misses):
-    """The rows of the one-cycle macro paths: for each group, path and (corner, check) of PATH_CHECKS,
-    the worst slack with its clock gain and skew and the group's lead at that corner (from the
+    """The rows of the one-cycle macro paths: for each group, path, (corner, check) of PATH_CHECKS and
+    level, the worst slack with its clock gain and skew and the group's lead at that corner (from the
     corner's arrivals: the registers' mean mid arrival less that of the group's clock pins)."""
-    lines.append("# One-cycle paths at the SRAM macros (flow/lib/macro_paths.tcl, macro_paths::write), worst slack by group, ps:")
+    levels = read_levels()
+    lines.append("# One-cycle paths at the SRAM macros (flow/lib/macro_paths.tcl, macro_paths::write), worst slack by group, ps,")
+    lines.append("# at each sign-off level, timed with its functional constraints:")
+    for level, (sdc, period) in levels.items():
+        lines.append(f"#   level {level}: core_clk {period:g} ps ({sdc})")
     lines.append("# read: macro clock pin to capture register (window banks through the aligner into the SAD")
     lines.append("# columns, source cache through the 2 x 2 select into the interpolator); input: register to the")
     lines.append("# macros' address, data and enable pins. ends: path ends; clk_gain: the part of the slack that the")
     lines.append("# clock arrivals give as timed (capture less launch for setup, launch less capture for hold);")
     lines.append("# skew: capture less launch clock pin's mid arrival (positive helps setup, negative hold);")
-    lines.append(f"# lead: as above, of the group's clock pins at the row's corner. limit: slack >= {SLACK_MIN_PS:.0f}.")
-    lines.append(f"{'group':12} {'path':5} {'corner':6} {'check':5} {'ends':>5} {'slack':>7} {'clk_gain':>8} {'skew':>6} {'lead':>6}  worst path")
+    lines.append(f"# lead: as above, of the group's clock pins at the row's corner. limit: slack >= {SLACK_MIN_PS:.0f} at every level.")
+    lines.append(f"{'group':12} {'path':5} {'corner':6} {'check':5} {'level':8} {'period':>6} {'ends':>5} {'slack':>7} {'clk_gain':>8} {'skew':>6} {'lead':>6}  worst path")
     parsed = {}
     for corner in sorted({c for c, _ in PATH_CHECKS}):
         if corner not in path_files:
             raise ReportError(f"no paths file given for corner {corner}")
-        parsed[corner] = read_paths(path_files[corner], corner)
+        parsed[corner] = read_paths(path_files[corner], corner, levels)
     leads = {}
     for corner, (pins, rows) in parsed.items():
         core = arrivals[corner]["core_clk"]
@@ -177,21 +247,23 @@ def path_report(path_files, arrivals, lines, misses):
         for kind in kinds:
             for corner, check in PATH_CHECKS:
                 rows = parsed[corner][1]
-                if (group, kind, check) not in rows:
-                    raise ReportError(f"{corner}: {path_files[corner]} has no line for {group} {kind} {check}")
-                r = rows[(group, kind, check)]
-                name = f"{group} {kind} {check} at {corner}"
-                worst = "-" if r["ends"] == 0 else f"{r['start']} -> {r['end']}"
-                lines.append(f"{group:12} {kind:5} {corner:6} {check:5} {r['ends']:5d} {ps_text(r['slack'], 7)} "
-                             f"{ps_text(r['gain'], 8)} {ps_text(r['skew'], 6)} {leads[(corner, group)]:6.1f}  {worst}")
-                if r["ends"] == 0:
-                    misses.append(f"{name}: no path found")
-                    continue
-                if r["slack"] < SLACK_MIN_PS:
-                    misses.append(f"{name}: slack {r['slack']:.1f} ps below {SLACK_MIN_PS:.0f} ({worst})")
-                if r["others"]:
-                    where = "at no capture register of the group" if kind == "read" else "at no register"
-                    misses.append(f"{name}: {r['others']} of {r['ends']} path ends {'end' if kind == 'read' else 'start'} {where}")
+                for level, (sdc, period) in levels.items():
+                    if (level, group, kind, check) not in rows:
+                        raise ReportError(f"{corner}: {path_files[corner]} has no line for {group} {kind} {check} at level {level}")
+                    r = rows[(level, group, kind, check)]
+                    name = f"{group} {kind} {check} at {corner}"
+                    at = f"at level {level} ({period:g} ps)"
+                    worst = "-" if r["ends"] == 0 else f"{r['start']} -> {r['end']}"
+                    lines.append(f"{group:12} {kind:5} {corner:6} {check:5} {level:8} {period:6g} {r['ends']:5d} {ps_text(r['slack'], 7)} "
+                                 f"{ps_text(r['gain'], 8)} {ps_text(r['skew'], 6)} {leads[(corner, group)]:6.1f}  {worst}")
+                    if r["ends"] == 0:
+                        misses.append(f"{name}: no path found {at}")
+                        continue
+                    if r["slack"] < SLACK_MIN_PS:
+                        misses.append(f"{name}: slack {r['slack']:.1f} ps below {SLACK_MIN_PS:.0f} {at} ({worst})")
+                    if r["others"]:
+                        where = "at no capture register of the group" if kind == "read" else "at no register"
+                        misses.append(f"{name}: {r['others']} of {r['ends']} path ends {'end' if kind == 'read' else 'start'} {where}, {at}")
 
 
 def report(files, lead_corner, path_files):
@@ -202,6 +274,9 @@ def report(files, lead_corner, path_files):
     lines.append("# lead: registers' mean mid arrival less the group's mean mid arrival.")
     lines.append(f"# limits: insertion <= {INSERTION_LIMIT_PS:.0f}, skew over all core_clk sinks <= {SKEW_LIMIT_PS:.0f}, "
                  f"SRAM lead {LEAD_MIN_PS:.0f} to {LEAD_MAX_PS:.0f} at {lead_corner}")
+    lines.append("# These figures hold at every sign-off level: the levels' functional constraints differ only in")
+    lines.append("# core_clk's period and in the bounds of the crossings and resets, and neither moves a clock")
+    lines.append("# arrival; they are timed once, with the layout's functional constraints, and checked once.")
     lines.append(f"{'corner':6} {'clock':8} {'group':16} {'pins':>6} {'insertion':>9} {'mid_min':>8} {'mid_mean':>8} {'mid_max':>8} {'skew':>6} {'lead':>6}")
     arrivals = {}
     for corner in CORNERS:
@@ -311,11 +386,12 @@ def run_cases(table):
 
 def main(argv):
     # Exit 1 on a missing corner file or group, a wrong pin count, an unparsed line, a corner other
-    # than the file's, a group or path without a line or without a path, or a figure over its limit.
+    # than the file's, a missing level section or one timed with another SDC or period, a group or
+    # path without a line or without a path, or a figure over its limit.
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("files", nargs="*", help="CORNER=FILE of the arrivals for each of SS, TT and FF")
     parser.add_argument("--paths", action="append", default=[], metavar="CORNER=FILE",
-                        help="the macro paths of SS and of FF (flow/clock_arrivals.tcl, EIS_PATHS)")
+                        help="the macro paths of SS and of FF, each with a section a level (flow/clock_arrivals.tcl, EIS_PATHS)")
     parser.add_argument("--lead-corner", default="SS", choices=CORNERS)
     parser.add_argument("--out", help="also write the report to this file")
     parser.add_argument("--cases", help="a table of cases (tests/cases/clock_report/cases.tsv), each run as it says")
