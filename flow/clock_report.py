@@ -39,6 +39,10 @@ SLACK_MIN_PS = 0.0
 LEVEL_FILES = ("signoff/eis.toml", "signoff/eis_1250.toml")
 
 
+class ReportError(Exception):
+    pass
+
+
 def read_levels():
     """Returns {level: (sdc, period_ps)} from the level files (LEVEL_FILES, relative to the repository)."""
     levels = {}
@@ -64,10 +68,6 @@ def read_levels():
             raise ReportError(f"level {level}: the design file {design} gives no period of core_clk")
         levels[level] = (funcs[0]["sdc"][0], float(periods[0]) * 1000.0)
     return levels
-
-
-class ReportError(Exception):
-    pass
 
 
 def read_arrivals(path, corner):
