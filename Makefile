@@ -2,7 +2,7 @@
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all test help docs-check final-checks signoff release results readme-picture
+.PHONY: all test help docs-check final-checks signoff release results readme-picture test-1250
 all: test
 
 # The specification documents must parse without a warning.
@@ -12,7 +12,12 @@ docs-check:
 	@for f in $(DOCS); do \
 	  python3 -m docutils --halt=warning $$f /dev/null || { echo "docs-check: $$f does not parse"; exit 1; }; done
 	@echo "docs-check: all $(words $(DOCS)) documents parse"
-test: docs-check
+test: docs-check test-1250
+
+# The speed grade's design file and bench at its 0.800 ns period (the same RTL and bench as level eis,
+# whose lock, design, bench, coverage and mutants checks make test runs from tb/bench.mk).
+test-1250:
+	signoff run signoff/eis_1250.toml --only lock,design,bench --out $(BUILD)/signoff-function-1250
 
 include tools/tools.mk
 include tb/bench.mk
@@ -32,25 +37,40 @@ final-checks: final
 	$(MAKE) views
 	$(MAKE) view-check
 
-signoff: power-sources-check pin-table-check final final-checks fourstate-rtl fourstate-final fourstate-fault
-	signoff run signoff/eis.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eis
+# The levels signed off on the one layout: eis at the requirements' 1.125 GHz (signoff/eis.toml) and
+# eis_1250, the 1.25 GHz speed grade (signoff/eis_1250.toml). One level's run at a time by default;
+# SIGNOFF_LEVELS_AT_ONCE=2 runs both together where memory allows (never with --record, whose two runs
+# would both rewrite runs/signoff.csv).
+LEVELS := eis eis_1250
+SIGNOFF_LEVELS_AT_ONCE ?= 1
 
-# The release: the whole sign-off with --record, then sign-off's release bars (nothing may be open),
-# and the release run's verdict in runs/signoff/release_verdict.txt (flow/signoff_excerpt.py).
-RELEASE_RUN := $(BUILD)/signoff/release
+signoff: power-sources-check pin-table-check final final-checks fourstate-rtl fourstate-final fourstate-fault
+	$(MAKE) -j $(SIGNOFF_LEVELS_AT_ONCE) $(addprefix signoff-level-,$(LEVELS))
+
+# One level's whole sign-off, into build/signoff/LEVEL.
+signoff-level-%:
+	signoff run signoff/$*.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$*
+
+# The release: the whole sign-off of both levels with --record (one after the other), then sign-off's
+# release bars of each level (nothing may be open), and each release run's verdict in
+# runs/signoff/LEVEL/release_verdict.txt (flow/signoff_excerpt.py).
 release:
-	$(MAKE) signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) --record"
-	signoff run signoff/eis.toml --release $(SIGNOFF_ARGS) --out $(RELEASE_RUN)
-	@mkdir -p $(BUILD)/backend/excerpt/release
-	python3 flow/signoff_excerpt.py $(RELEASE_RUN) --command "signoff run signoff/eis.toml --release $(SIGNOFF_ARGS) --out $(RELEASE_RUN)" \
-	  --out $(BUILD)/backend/excerpt/release
-	cp $(BUILD)/backend/excerpt/release/verdict.txt runs/signoff/release_verdict.txt
+	$(MAKE) signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) --record" SIGNOFF_LEVELS_AT_ONCE=1
+	$(MAKE) -j $(SIGNOFF_LEVELS_AT_ONCE) $(addprefix release-level-,$(LEVELS))
+
+release-level-%:
+	signoff run signoff/$*.toml --release $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release_$*
+	@mkdir -p $(BUILD)/backend/excerpt/release_$* runs/signoff/$*
+	python3 flow/signoff_excerpt.py $(BUILD)/signoff/release_$* --level $* \
+	  --command "signoff run signoff/$*.toml --release $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release_$*" \
+	  --out $(BUILD)/backend/excerpt/release_$*
+	cp $(BUILD)/backend/excerpt/release_$*/verdict.txt runs/signoff/$*/release_verdict.txt
 
 # Every result from the committed files: the flow from synthesis to the hand-off layout, the views and their check,
 # the equivalence proofs, the whole sign-off, and the excerpts under runs/ (make results
 # SIGNOFF_ARGS="-j 8 --record" also rewrites runs/signoff.csv).
 results: final views view-check equiv equiv-final signoff power-shift
-	$(MAKE) signoff-excerpt SIGNOFF_CMD="signoff run signoff/eis.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eis"
+	$(MAKE) signoff-excerpt
 	$(MAKE) readme-picture
 
 # The README's small layout picture, scaled from the routed picture by ImageMagick (generated).
@@ -65,7 +85,7 @@ help:
 	@echo "make bench           the top-level bench in Verilator, every run of design.json (build/bench/run.NAME.log)"
 	@echo "make bench-4state    the same runs in the four-state simulator (build/bench/4state.NAME.log)"
 	@echo "make cases           regenerate tests/cases/top/ from the chain model (model/gen_top_cases.py)"
-	@echo "make release         make signoff with --record, then sign-off's release bars; runs/signoff/release_verdict.txt"
+	@echo "make release         make signoff with --record, then sign-off's release bars of each level; runs/signoff/LEVEL/release_verdict.txt"
 	@echo "make fullframe       two whole 3840 x 2160 frames at the register defaults, outside CI (tb/README.rst; about 10 minutes)"
 	@echo "make scene-check     the bench's scene functions against model/scene.py"
 	@echo "make synth           synthesis at 0.888 ns: build/flow/synth/eis_top.v (SAD_COLS=N overrides the RTL's)"
@@ -73,7 +93,7 @@ help:
 	@echo "make pdn             power grid and bump map: build/flow/pdn/"
 	@echo "make scan            scan swap: build/flow/scan/"
 	@echo "make place           placement, scan stitch, repair: build/flow/place/"
-	@echo "make early           sign-off --early on the placement, both modes (build/signoff/eis.early)"
+	@echo "make early           sign-off --early on the placement, both modes, each level (build/signoff/LEVEL.early)"
 	@echo "make picture         PNG of the placement: build/flow/place/place.png"
 	@echo "make power-sources   copy the bump map's feed points to signoff/eis.power.toml"
 	@echo "make clock           clock trees and repair: build/backend/clock/"
@@ -96,13 +116,15 @@ help:
 	@echo "make fourstate-rtl   control outputs known after each reset alone, RTL (tests/fourstate/)"
 	@echo "make fourstate-final the same on the hand-off netlist, with a transfer comparison against the RTL"
 	@echo "make fourstate-fault the four-state bench must fail on a planted bad input"
-	@echo "make place-checks    constraints, macro placement and supplies of the placed design, both modes"
+	@echo "make place-checks    constraints, macro placement and supplies of the placed design: func at 888 and 800 ps, shift"
 	@echo "make targets-check   the placed design held to the floorplan and scan targets"
 	@echo "make power-sources-check  the committed bump map equals the one the power-grid step writes"
 	@echo "make checks-bad      each of the checks above must fail on its bad inputs"
 	@echo "make ci              what CI runs: test, place with its checks, equivalence, early sign-off"
 	@echo "make final-checks    equivalence, scan flush, clock report and utilisation of the hand-off layout"
-	@echo "make signoff         bump-map check, final-checks, the four-state runs, then the whole sign-off"
+	@echo "make signoff         bump-map check, final-checks, the four-state runs, then the whole sign-off of each level (eis, eis_1250)"
+	@echo "make signoff-level-L the whole sign-off of level L alone (build/signoff/L)"
+	@echo "make test-1250       the 1.25 GHz grade's lock, design and bench checks"
 	@echo "make signoff-excerpt excerpts of a sign-off run in runs/signoff/"
 	@echo "make results         every result from the committed files (flow, views, equivalence, sign-off, runs/)"
 	@echo "make readme-picture  the README's small layout picture"

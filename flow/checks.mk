@@ -80,9 +80,10 @@ pin-table-check-bad: $(CHECKS_ODB)
 # need no layout.
 checks-bad: place-checks-bad targets-check-bad power-sources-check-bad pin-table-check-bad clock-report-bad
 
-# Sign-off's early checks (constraints and taps) on the placement, both modes.
+# Sign-off's early checks (constraints and taps) on the placement, both modes, at each level.
 ci-early: $(CHECKS_ODB)
 	signoff run signoff/eis.toml --early $(FLOW_DIR)/place/place.def --out $(EARLY_DIR)
+	signoff run signoff/eis_1250.toml --early $(FLOW_DIR)/place/place.def --out $(EARLY_DIR)_1250
 
 # What .ci/run runs: the bench and sign-off's function and lock checks, the flow to placement with
 # its checks and their bad inputs, the equivalence of the synthesised netlist, and early sign-off.

@@ -63,7 +63,8 @@ $(FLOW_DIR)/place/place.odb: $(FLOW_DIR)/place.stamp
 
 # ---- early sign-off and pictures --------------------------------------------------------------
 early: $(FLOW_DIR)/place/place.odb
-	signoff run signoff/eis.toml --early $(FLOW_DIR)/place/place.def
+	signoff run signoff/eis.toml --early $(FLOW_DIR)/place/place.def --out $(BUILD)/signoff/eis.early
+	signoff run signoff/eis_1250.toml --early $(FLOW_DIR)/place/place.def --out $(BUILD)/signoff/eis_1250.early
 
 picture: $(FLOW_DIR)/place/place.png
 $(FLOW_DIR)/place/place.png: $(FLOW_DIR)/place/place.odb flow/picture.tcl

@@ -9,7 +9,12 @@ import os
 import sys
 import tomllib
 
-MACRO_MW = {"fakeram_256x64": 3.0, "fakeram_256x128": 4.0, "fakeram7_256x32": 2.0}
+# Each macro instance's power figure by level, mW: the requirements' at 1.125 GHz (level eis), and the
+# same scaled with the clock for the 1.25 GHz grade (level eis_1250; signoff/eis_1250.toml).
+MACRO_MW_BY_LEVEL = {
+    "eis": {"fakeram_256x64": 3.0, "fakeram_256x128": 4.0, "fakeram7_256x32": 2.0},
+    "eis_1250": {"fakeram_256x64": 3.33, "fakeram_256x128": 4.44, "fakeram7_256x32": 2.22},
+}
 
 
 def header(fh, what, args, run_dir):
@@ -212,6 +217,7 @@ def write_macro_power(report, args, run_dir, path):
     """Each macro's row of power/instances.tsv (the Liberty power of the instance at the workload, in W)
     plus the [power] macro_mw that sign-off adds to each instance of its type, against the figure."""
     tsv = os.path.join(run_dir, "power", "instances.tsv")
+    figures = MACRO_MW_BY_LEVEL[args.level]
     with open(args.config, "rb") as f:
         macro_mw = tomllib.load(f).get("power", {}).get("macro_mw", {})
     with open(path, "w") as fh:
@@ -223,15 +229,15 @@ def write_macro_power(report, args, run_dir, path):
             return
         with open(tsv) as f:
             reader = csv.DictReader([l for l in f if not l.startswith("#")], delimiter="\t")
-            rows = [r for r in reader if r.get("cell") in MACRO_MW]
+            rows = [r for r in reader if r.get("cell") in figures]
         fh.write(f"{'instance':18s} {'cell':18s} {'liberty':>8s} {'macro_mw':>8s} {'total':>8s} {'figure':>7s} {'total-figure':>12s}\n")
         for row in sorted(rows, key=lambda r: (r["cell"], r["instance"])):
             cell = row["cell"]
             liberty = 1000.0 * float(row["total_w"])
             extra = float(macro_mw.get(cell, 0.0))
             total = liberty + extra
-            fh.write(f"{row['instance']:18s} {cell:18s} {liberty:8.3f} {extra:8.3f} {total:8.3f} {MACRO_MW[cell]:7.1f}"
-                     f" {total - MACRO_MW[cell]:+12.3f}\n")
+            fh.write(f"{row['instance']:18s} {cell:18s} {liberty:8.3f} {extra:8.3f} {total:8.3f} {figures[cell]:7.2f}"
+                     f" {total - figures[cell]:+12.3f}\n")
         missing = 18 - len(rows)
         if missing:
             fh.write(f"# {missing} of the 18 macros have no row\n")
@@ -249,9 +255,12 @@ def main():
     ap.add_argument("run_dir")
     ap.add_argument("--command", required=True, help="the signoff command line that made the run")
     ap.add_argument("--out", default="runs/signoff")
-    ap.add_argument("--config", default="signoff/eis.flow.toml", help="the file that holds [power] macro_mw")
+    ap.add_argument("--level", required=True, choices=sorted(MACRO_MW_BY_LEVEL), help="the level that the run signed off")
+    ap.add_argument("--config", help="the file that holds [power] macro_mw (default signoff/LEVEL.toml)")
     ap.add_argument("--volts", default="0.7", help="the supply of the power corner (TT: 0.7 V)")
     args = ap.parse_args()
+    if not args.config:
+        args.config = f"signoff/{args.level}.toml"
     path = os.path.join(args.run_dir, "report.json")
     if not os.path.exists(path):
         sys.exit(f"signoff_excerpt: no {path}")
