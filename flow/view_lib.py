@@ -183,7 +183,7 @@ def main():
     ap.add_argument("--lib", required=True, help="the view as write_timing_model wrote it")
     ap.add_argument("--latencies", required=True, help="flow/views.tcl's clock latencies of the same session")
     ap.add_argument("--corner", required=True, choices=("SS", "TT", "FF"))
-    ap.add_argument("--mode", required=True, choices=("func", "shift"))
+    ap.add_argument("--mode", required=True, choices=("func", "func1250", "shift"))
     ap.add_argument("--source", required=True, help="what the view was written from, for its comments")
     ap.add_argument("--out", required=True)
     args = ap.parse_args()

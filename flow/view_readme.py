@@ -15,11 +15,19 @@ eis_top.def              the routed block as DEF (the layout that sign-off reads
 eis_top.lef              abstract (write_abstract_lef): outline, signal pins, obstructions, M9 straps as supply pins
 eis_top.v                the final netlist, scan chains stitched, the kit's SRAM macros as instances
 eis_top.spef             parasitics extracted from the routed wires (one set of RC rules serves every corner)
-eis_top_MODE_CORNER.lib  Liberty view of the block as one cell, mode func or shift, corner SS, TT or FF, each
-                         written in a session of its own, with min/max_clock_tree_path arcs on both clock pins
+eis_top_MODE_CORNER.lib  Liberty view of the block as one cell, mode func, func1250 or shift (below), corner SS,
+                         TT or FF, each written in a session of its own, with min/max_clock_tree_path arcs on both
+                         clock pins
 eis_top_MODE_CORNER.sdc  the mode's constraints with the port budgets as numbers from the clock ports at that
                          corner; standalone (no helper), driving cells and loads as committed
 MANIFEST.txt             size and SHA-256 of each file"""
+
+# What each mode's views are for: the sign-off level and the committed SDC that they come from.
+MODE_USE = {
+    "func": "functional mode at 1.125 GHz (core_clk 888 ps), the released grade (sign-off level eis)",
+    "func1250": "functional mode at 1.25 GHz (core_clk 800 ps), the faster grade (sign-off level eis_1250)",
+    "shift": "scan shift at 100 MHz on both clocks, the same for both grades (crossing and reset bounds 800 ps)",
+}
 
 
 def read_latency(path):
@@ -53,9 +61,17 @@ def main():
     ap = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     ap.add_argument("--views", required=True)
     ap.add_argument("--runs", required=True)
+    ap.add_argument("--modes", required=True, help="MODE:SDC pairs, the committed SDC of each mode")
     ap.add_argument("--source", required=True)
     ap.add_argument("--out", required=True)
     args = ap.parse_args()
+    modes = []
+    for pair in args.modes.split():
+        mode, _, sdc = pair.partition(":")
+        if mode not in MODE_USE or not sdc:
+            print(f"view_readme: FAIL: mode and SDC {pair!r}: not one of {', '.join(MODE_USE)} with its SDC", file=sys.stderr)
+            return 1
+        modes.append(f"{mode:<9} {MODE_USE[mode]};\n{'':<10}from {sdc}")
     insertion = []
     budget = []
     try:
@@ -69,10 +85,10 @@ def main():
                 regs = [(e + l) / 2 for g, e, l in derated if g == "flops"]
                 if not regs or clock not in refs:
                     raise ValueError(f"{run}: no registers or no reference arrival of {clock}")
-                insertion.append(f"{mode:<5} {corner:<6} {clock:<8} {min(e for _, e, _ in nominal):>9.1f}"
+                insertion.append(f"{mode:<8} {corner:<6} {clock:<8} {min(e for _, e, _ in nominal):>9.1f}"
                                  f" {max(l for _, _, l in nominal):>9.1f} {min(e for _, e, _ in derated):>9.1f}"
                                  f" {max(l for _, _, l in derated):>9.1f} {sum(regs) / len(regs):>9.1f}")
-                budget.append(f"{mode:<5} {corner:<6} {clock:<8} {refs[clock][0]:>9.1f} {refs[clock][1]:>9.1f}")
+                budget.append(f"{mode:<8} {corner:<6} {clock:<8} {refs[clock][0]:>9.1f} {refs[clock][1]:>9.1f}")
     except (OSError, ValueError, KeyError) as err:
         print(f"view_readme: FAIL: {err}", file=sys.stderr)
         return 1
@@ -83,19 +99,23 @@ def main():
         "",
         FILES,
         "",
+        "Modes (MODE in the file names above):",
+        "",
+    ] + modes + [
+        "",
         "Clock insertion by mode and corner, rising edge, ps, as the views were written (no driving cell at the",
         "clock port): arc min/max, the views' min/max_clock_tree_path at zero slew (nominal, least and largest",
         "over all register and SRAM clock pins); der min/max, the same with the SDC's 5% early and late derates",
         "(10% on the SRAMs); reg mean, the registers' mean arrival with derates, midway between early and late.",
         "",
-        f"{'mode':<5} {'corner':<6} {'clock':<8} {'arc min':>9} {'arc max':>9} {'der min':>9} {'der max':>9} {'reg mean':>9}",
+        f"{'mode':<8} {'corner':<6} {'clock':<8} {'arc min':>9} {'arc max':>9} {'der min':>9} {'der max':>9} {'reg mean':>9}",
     ] + insertion + [
         "",
         "Arrival from which the SDC's port budgets count, ps, with the committed driving cell at the clock port:",
         "the clock's rising edge at the register nearest the registers' mean arrival, early and late. Input -max",
         "and output -min delays count from the late one, input -min and output -max delays from the early one.",
         "",
-        f"{'mode':<5} {'corner':<6} {'clock':<8} {'early':>9} {'late':>9}",
+        f"{'mode':<8} {'corner':<6} {'clock':<8} {'early':>9} {'late':>9}",
     ] + budget
     with open(args.out, "w") as fh:
         fh.write("\n".join(text) + "\n")

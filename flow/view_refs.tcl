@@ -16,7 +16,7 @@ set mode [eis::env EIS_MODE]
 set written [eis::env EIS_WRITTEN]
 set refs [eis::env EIS_REFS]
 if {$corner ni {SS TT FF}} { error "view_refs: EIS_CORNER is $corner, not SS, TT or FF" }
-if {$mode ni {func shift}} { error "view_refs: EIS_MODE is $mode, not func or shift" }
+if {$mode ni {func func1250 shift}} { error "view_refs: EIS_MODE is $mode, not func, func1250 or shift" }
 set_thread_count 4
 file mkdir [file dirname $written] [file dirname $refs]
 

@@ -119,7 +119,7 @@ def main():
     ap.add_argument("--sdc", required=True, help="the committed SDC of the mode")
     ap.add_argument("--refs", required=True, help="flow/view_refs.tcl's reference arrivals")
     ap.add_argument("--corner", required=True, choices=("SS", "TT", "FF"))
-    ap.add_argument("--mode", required=True, choices=("func", "shift"))
+    ap.add_argument("--mode", required=True, choices=("func", "func1250", "shift"))
     ap.add_argument("--source", required=True, help="what the arrivals were read on, for the header")
     ap.add_argument("--out", required=True)
     args = ap.parse_args()

@@ -17,7 +17,7 @@ set mode [eis::env EIS_MODE]
 set lib [eis::env EIS_LIB]
 set arrivals [eis::env EIS_ARRIVALS]
 if {$corner ni {SS TT FF}} { error "views: EIS_CORNER is $corner, not SS, TT or FF" }
-if {$mode ni {func shift}} { error "views: EIS_MODE is $mode, not func or shift" }
+if {$mode ni {func func1250 shift}} { error "views: EIS_MODE is $mode, not func, func1250 or shift" }
 set_thread_count 4
 file mkdir [file dirname $lib] [file dirname $arrivals]
 
