@@ -6,8 +6,8 @@
            the wrapper
   compare  compares the port slacks of two runs of flow/view_check.tcl by port group:
            --rule view: a view against the flat layout, both with the same SDC; every timed port
-           within the tolerance, clock ports listed but not compared (their slack is that of the
-           block's inner paths, which a view leaves out)
+           within its own tolerance (below), clock ports listed but not compared (their slack is that
+           of the block's inner paths, which a view leaves out)
            --rule sdc: the flat layout with the hand-off SDC against the committed one; every input
            within the tolerance, and no output's slack above the committed one's (nor a clock port's,
            whose slack is the worst of the block's paths, output paths among them)
@@ -16,6 +16,34 @@
 Both sides of a view comparison read the same SDC (port delays as numbers from the clock ports, driving
 cells and loads as committed), so that a difference of setup slack at an input is a difference of the
 view's setup time there, and one at an output a difference of its clock-to-output delay (hold likewise).
+
+The tolerance of the view rule, port by port and check by check (setup, hold), from what a view cannot
+carry:
+
+  tol = rounding + |dD_data| + S_data * |dS_data| + |dD_clock| + S_clock * |dS_clock|
+
+- rounding (make's VIEW_ROUNDING_PS): the view's tables hold two-decimal numbers and the timer
+  interpolates linearly between their index points; this is all where the view carries everything.
+- A Liberty pin holds its net as one capacitance. The SDC's driving cell outside the block then drives
+  the whole wire as a lump, where on the flat layout the wire's resistance shields its far end, so that
+  the driving cell's delay and output slew differ. dD and dS are those differences (wrapper less flat)
+  of the driving cell at the path's input port (data) and at its clock port (clock, for the launch or
+  capture clock), read from both sides' worst path of the port (flow/view_check.tcl), computed by the
+  timer from the port net's extracted resistance and capacitance on the flat side and from the view's
+  pin capacitance in the wrapper. A different slew at a pin moves every arc that is indexed by it: S is
+  the largest slope of the view's own tables at that port along that pin's slew, over the index
+  segments between the two sides' slews. At an output the outside load sits at the far end of the port
+  net on both sides (the view's tables are indexed by it), so dD_data and dS_data are 0 there.
+- At an input that also reaches an output through the block (the related pin of a combinational arc
+  of the view: apb_psel, apb_penable and apb_pwrite), the view's hold checks allow for such inputs
+  switching together where they meet in a gate, which can switch that gate sooner than one input
+  alone; the flat layout times each with its own driving cell. There the view may read hold lower by
+  up to the largest cell delay of the flat side's worst hold path from that input (no gate switches
+  sooner than in no time), on top of the tolerance.
+
+The resets' bounds that ignore clock latency (set_max_delay -ignore_clock_latency from a port) cannot be
+carried at all: the view folds the block's clock latency into its arcs. Both sides leave them out
+(prepare) and time the reset inputs as clocked inputs.
 """
 
 import argparse
@@ -133,11 +161,319 @@ def read_slacks(path):
 
 
 OUTPUT_GROUPS = {name for name, _ in GROUPS if name.endswith("_out")}
+CHECKS = ("setup", "hold")
+
+
+def read_paths(path):
+    """{(port, check): {"data": (pin, slew, delay) or None, "clock": (pin, slew, delay) or None,
+    "stage": largest cell delay or None, "load": an output's load or None}} from flow/view_check.tcl's
+    file of worst paths."""
+    if not os.path.isfile(path):
+        raise CheckError(f"no worst paths {path}")
+    found = {}
+    with open(path) as fh:
+        for number, line in enumerate(fh, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            words = text.split()
+            if len(words) != 6 or words[1] not in CHECKS or words[2] not in ("data", "clock", "stage", "load"):
+                raise CheckError(f"{path}:{number}: unparsed line: {text}")
+            port, check, kind, pin, slew, delay = words
+            entry = found.setdefault((port, check), {"data": None, "clock": None, "stage": None, "load": None})
+            try:
+                if kind in ("stage", "load"):
+                    entry[kind] = None if delay == "-" else float(delay)
+                else:
+                    if entry[kind] is not None:
+                        raise CheckError(f"{path}:{number}: a second {kind} port on the path of {port} {check}")
+                    entry[kind] = (pin, float(slew), float(delay))
+            except ValueError:
+                raise CheckError(f"{path}:{number}: unparsed line: {text}")
+    if not found:
+        raise CheckError(f"{path}: no path")
+    return found
+
+
+def group_end(text, start):
+    """Index just past the brace that closes the group whose opening brace is at start."""
+    depth = 0
+    i = start
+    while i < len(text):
+        c = text[i]
+        if c == "/" and text.startswith("/*", i):
+            i = text.index("*/", i) + 2
+            continue
+        if c == '"':
+            i = text.index('"', i + 1) + 1
+            continue
+        if c == "{":
+            depth += 1
+        elif c == "}":
+            depth -= 1
+            if depth == 0:
+                return i + 1
+        i += 1
+    raise CheckError("a Liberty group is not closed")
+
+
+def read_view(path):
+    """The view's arcs as (pin, related pin, timing_type, [(axes, indexes, rows)]), axes naming each
+    table's variables; a table without a template ('scalar') has no axis."""
+    if not os.path.isfile(path):
+        raise CheckError(f"no view {path}")
+    text = open(path).read()
+    templates = {}
+    for m in re.finditer(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{", text):
+        body = text[m.end():group_end(text, m.end() - 1)]
+        axes = [v for _, v in sorted(re.findall(r"variable_(\d)\s*:\s*(\w+)\s*;", body))]
+        indexes = [[float(x) for x in v.split(",")] for _, v in sorted(re.findall(r'index_(\d)\s*\(\s*"([^"]*)"', body))]
+        if len(axes) != len(indexes):
+            raise CheckError(f"{path}: template {m.group(1)} has {len(axes)} variables and {len(indexes)} indexes")
+        templates[m.group(1)] = (axes, indexes)
+    arcs = []
+    for m in re.finditer(r'\bpin\s*\(\s*"?([^"\s)]+)"?\s*\)\s*\{', text):
+        body = text[m.end():group_end(text, m.end() - 1)]
+        for g in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+            group = body[g.end():group_end(body, g.end() - 1)]
+            related = re.search(r'related_pin\s*:\s*"([^"]*)"', group)
+            kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", group)
+            tables = []
+            for tab in re.finditer(r"\b(\w+)\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(([^)]*)\)", group):
+                rows = [[float(x) for x in r.split(",")] for r in re.findall(r'"([^"]*)"', tab.group(3))]
+                if tab.group(2) == "scalar":
+                    tables.append(([], [], rows))
+                    continue
+                if tab.group(2) not in templates:
+                    raise CheckError(f"{path}: pin {m.group(1)}: no template {tab.group(2)}")
+                axes, indexes = templates[tab.group(2)]
+                if len(indexes) == 2 and (len(rows) != len(indexes[0]) or any(len(r) != len(indexes[1]) for r in rows)):
+                    raise CheckError(f"{path}: pin {m.group(1)}: a table of {tab.group(2)} does not fit its indexes")
+                tables.append((axes, indexes, rows))
+            arcs.append((m.group(1), related.group(1) if related else None, kind.group(1) if kind else None, tables))
+    if not arcs:
+        raise CheckError(f"{path}: no timing arc")
+    return arcs
+
+
+def segments(index, lo, hi):
+    """Indices j of the segments [index[j], index[j+1]] that the interval [lo, hi] meets (beyond the
+    ends the timer extends the end segments)."""
+    found = [j for j in range(len(index) - 1) if index[j] <= hi and index[j + 1] >= lo]
+    if lo < index[0]:
+        found.append(0)
+    if hi > index[-1]:
+        found.append(len(index) - 2)
+    return sorted(set(found))
+
+
+def slope(tables, axis, lo, hi):
+    """Largest slope, ps per ps, of the tables along the named axis over the segments between lo and hi,
+    in every row of the other axis."""
+    best = 0.0
+    for axes, indexes, rows in tables:
+        if axis not in axes or len(indexes[axes.index(axis)]) < 2:
+            continue
+        k = axes.index(axis)
+        index = indexes[k]
+        for j in segments(index, lo, hi):
+            step = index[j + 1] - index[j]
+            if len(axes) == 1:
+                pairs = [(rows[0][j], rows[0][j + 1])]
+            elif k == 0:
+                pairs = [(rows[j][i], rows[j + 1][i]) for i in range(len(rows[j]))]
+            else:
+                pairs = [(row[j], row[j + 1]) for row in rows]
+            for a, b in pairs:
+                best = max(best, abs(b - a) / step)
+    return best
+
+
+def interpolation(tables, axis, x):
+    """Largest error, ps, of the timer's linear interpolation at x along the named axis: (x - x0)(x1 - x)/2
+    times the second derivative, estimated from the change of slope between the segment of x and its
+    neighbours, in every row of the other axis (0 at an index point or beyond the ends)."""
+    worst = 0.0
+    for axes, indexes, rows in tables:
+        if axis not in axes or len(indexes[axes.index(axis)]) < 3:
+            continue
+        k = axes.index(axis)
+        index = indexes[k]
+        j = next((i for i in range(len(index) - 1) if index[i] <= x <= index[i + 1]), None)
+        if j is None:
+            continue
+        if len(axes) == 1:
+            lines = [rows[0]]
+        elif k == 0:
+            lines = [[rows[i][c] for i in range(len(rows))] for c in range(len(rows[0]))]
+        else:
+            lines = rows
+        span = (x - index[j]) * (index[j + 1] - x) / 2
+        for line in lines:
+            slopes = [(line[i + 1] - line[i]) / (index[i + 1] - index[i]) for i in range(len(index) - 1)]
+            second = 0.0
+            for n in (j - 1, j + 1):
+                if 0 <= n < len(slopes):
+                    lo, hi = min(n, j), max(n, j)
+                    second = max(second, abs(slopes[hi] - slopes[lo]) / ((index[hi + 1] - index[lo]) / 2))
+            worst = max(worst, span * second)
+    return worst
+
+
+CHECK_AXES = {"data": "constrained_pin_transition", "clock": "related_pin_transition"}
+LOAD_AXIS = "total_output_net_capacitance"
+DELAY_AXIS = "input_net_transition"
+
+
+def port_tolerance(port, direction, check, flat_path, view_path, arcs, clocks, rounding):
+    """(tolerance, allowance, terms): the tolerance either way, the further allowance below (pass-through
+    inputs' hold), and the terms of the formula, for one port and check."""
+    terms = {"dD_data": 0.0, "S_data": 0.0, "dS_data": 0.0, "dD_clock": 0.0, "S_clock": 0.0, "dS_clock": 0.0,
+             "E": 0.0}
+    for kind in ("data", "clock"):
+        f, v = flat_path[kind], view_path[kind]
+        if direction == "output" and kind == "data":
+            if f is not None or v is not None:
+                if f is None or v is None or f[0] != v[0]:
+                    raise CheckError(f"{port} {check}: the worst paths start at different inputs ({f} against {v})")
+                # An input-to-output path: the input's driving cell sees its port net as at an input.
+            else:
+                continue
+        if f is None and v is None:
+            continue
+        if f is None or v is None or f[0] != v[0]:
+            raise CheckError(f"{port} {check}: the {kind} port of the worst path differs between the sides"
+                             f" ({f} against {v})")
+        lo, hi = sorted((f[1], v[1]))
+        terms[f"dD_{kind}"] = abs(v[2] - f[2])
+        terms[f"dS_{kind}"] = hi - lo
+        if direction == "input":
+            tables = [t for pin, rel, _, tabs in arcs if pin == port and rel in clocks for t in tabs]
+            axis = CHECK_AXES[kind]
+            if kind == "data":
+                through = [t for pin, rel, kind_, tabs in arcs if rel == port and kind_ == "combinational" for t in tabs]
+                s = max(slope(tables, axis, lo, hi), slope(through, DELAY_AXIS, lo, hi))
+                e = max(interpolation(tables, axis, v[1]), interpolation(through, DELAY_AXIS, v[1]))
+            else:
+                s = slope(tables, axis, lo, hi)
+                e = interpolation(tables, axis, v[1])
+        else:
+            # An output's arcs from the path's clock or input, indexed by that pin's slew and the load.
+            tables = [t for pin, rel, _, tabs in arcs if pin == port and rel == f[0] for t in tabs]
+            s = slope(tables, DELAY_AXIS, lo, hi)
+            e = interpolation(tables, DELAY_AXIS, v[1])
+            if view_path["load"] is not None:
+                e += interpolation(tables, LOAD_AXIS, view_path["load"])
+        terms[f"S_{kind}"] = s
+        terms["E"] += e
+    tolerance = (rounding + terms["E"] + terms["dD_data"] + terms["S_data"] * terms["dS_data"]
+                 + terms["dD_clock"] + terms["S_clock"] * terms["dS_clock"])
+    allowance = 0.0
+    passes_through = any(rel == port and kind_ == "combinational" for _, rel, kind_, _ in arcs)
+    if direction == "input" and check == "hold" and passes_through:
+        if flat_path["stage"] is None:
+            raise CheckError(f"{port} hold: no cell delay on the flat side's worst hold path")
+        allowance = flat_path["stage"]
+    terms["J"] = allowance
+    return tolerance, allowance, terms
+
+
+def compare_view(flat_path, model_path, flat_paths, model_paths, view, rounding, label, out, ports_out):
+    """The view rule: each timed port and check within its own tolerance (port_tolerance). Writes the
+    table by port group (out) and the table by port (ports_out); True if it passes."""
+    flat = read_slacks(flat_path)
+    other = read_slacks(model_path)
+    if set(flat) != set(other):
+        only_flat = sorted(set(flat) - set(other))
+        only_other = sorted(set(other) - set(flat))
+        raise CheckError(f"{label}: the ports differ: only in {flat_path} {only_flat[:5]}, only in {model_path} {only_other[:5]}")
+    fpaths = read_paths(flat_paths)
+    vpaths = read_paths(model_paths)
+    arcs = read_view(view)
+    clocks = {"core_clk", "apb_pclk"}
+    misses = []
+    rows = {}
+    port_lines = [f"# {label}: by port and check, ps: slack of the flat layout and with the view, their"
+                  " difference, the tolerance either way and the further allowance below, and the terms of"
+                  " the tolerance (flow/view_check.py)",
+                  "# port check flat view diff tol allowance E dD_data S_data dS_data dD_clock S_clock dS_clock"]
+    for port in sorted(flat):
+        fdir, fs, fh_ = flat[port]
+        odir, os_, oh = other[port]
+        if fdir != odir:
+            misses.append(f"{port}: direction {fdir} against {odir}")
+        group = group_of(port)
+        for check, f, o in (("setup", fs, os_), ("hold", fh_, oh)):
+            row = rows.setdefault((group, check), {"ports": 0, "timed": 0, "worst": None, "tol": None, "margin": None})
+            row["ports"] += 1
+            if group == "clocks":
+                row["listed"] = True
+                continue
+            if math.isinf(f) and math.isinf(o):
+                continue
+            if math.isinf(f) != math.isinf(o):
+                misses.append(f"{port} {check}: timed on one side only ({f} against {o})")
+                continue
+            for side, paths in (("flat", fpaths), ("view", vpaths)):
+                if (port, check) not in paths:
+                    raise CheckError(f"{label}: no worst path of {port} {check} on the {side} side")
+            tol, allowance, terms = port_tolerance(port, fdir, check, fpaths[(port, check)], vpaths[(port, check)],
+                                                   arcs, clocks, rounding)
+            row["timed"] += 1
+            diff = o - f
+            margin = (tol + allowance + diff) if diff < 0 else (tol - diff)
+            if row["worst"] is None or abs(diff) > abs(row["worst"][0]):
+                row["worst"] = (diff, port, f, o)
+            if row["tol"] is None or tol + allowance > row["tol"][0]:
+                row["tol"] = (tol + allowance, port)
+            if row["margin"] is None or margin < row["margin"][0]:
+                row["margin"] = (margin, port, tol, allowance)
+            port_lines.append(f"{port} {check} {f:.3f} {o:.3f} {diff:+.3f} {tol:.3f} {allowance:.3f} "
+                              + " ".join(f"{terms[k]:.3f}" for k in ("E", "dD_data", "S_data", "dS_data", "dD_clock",
+                                                                    "S_clock", "dS_clock")))
+            if margin < 0:
+                bound = f"-{tol + allowance:.2f} to +{tol:.2f}" if allowance else f"{tol:.2f}"
+                misses.append(f"{port} {check}: {o:.2f} ps against {f:.2f} ps ({diff:+.2f} ps, tolerance {bound} ps)")
+    head = (f"# {label}: slack with the view less slack of the flat layout, by port group, ps; each port within its"
+            f" own tolerance ({rounding} ps of rounding and the driving cells' change at the lumped port nets;"
+            " flow/view_check.py), the largest in the group and the port with the least margin")
+    lines = [head,
+             f"{'group':<9} {'check':<6} {'ports':>5} {'timed':>5} {'largest':>8} {'port':<18} {'tol max':>8}"
+             f" {'margin':>7} {'tol':>6}  port (least margin)"]
+    largest = 0.0
+    order = [g for g, _ in GROUPS]
+    for (group, check), row in sorted(rows.items(), key=lambda kv: (order.index(kv[0][0]), kv[0][1] != "setup")):
+        if row.get("listed"):
+            lines.append(f"{group:<9} {check:<6} {row['ports']:>5} {'-':>5} {'-':>8} {'-':<18} {'-':>8} {'-':>7} {'-':>6}"
+                         "  not compared: the block's inner paths")
+            continue
+        if row["worst"] is None:
+            lines.append(f"{group:<9} {check:<6} {row['ports']:>5} {0:>5} {'-':>8} {'-':<18} {'-':>8} {'-':>7} {'-':>6}"
+                         "  none timed on either side")
+            continue
+        diff, port, _, _ = row["worst"]
+        largest = max(largest, abs(diff))
+        margin, mport, mtol, mallow = row["margin"]
+        tol_text = f"{mtol:.2f}" + (f"+{mallow:.1f}" if mallow else "")
+        lines.append(f"{group:<9} {check:<6} {row['ports']:>5} {row['timed']:>5} {diff:>+8.2f} {port:<18}"
+                     f" {row['tol'][0]:>8.2f} {margin:>7.2f} {tol_text:>6}  {mport}")
+    verdict = "PASS" if not misses else "FAIL"
+    lines.append(f"# {verdict} {label}: largest difference {largest:.2f} ps, {len(misses)} beyond the tolerance")
+    lines += [f"# miss: {m}" for m in misses[:50]]
+    if len(misses) > 50:
+        lines.append(f"# ... and {len(misses) - 50} more")
+    text = "\n".join(lines) + "\n"
+    with open(out, "w") as fh:
+        fh.write(text)
+    with open(ports_out, "w") as fh:
+        fh.write("\n".join(port_lines) + "\n")
+    print(text, end="")
+    return not misses
 
 
 def compare(flat_path, model_path, tolerance, rule, label, out):
-    """Writes the table of one comparison; True if it passes. 'flat' is the reference side, 'other'
-    the view (rule view) or the hand-off SDC (rule sdc)."""
+    """Writes the table of the sdc rule's comparison; True if it passes. 'flat' is the reference side,
+    'other' the hand-off SDC."""
     flat = read_slacks(flat_path)
     other = read_slacks(model_path)
     if set(flat) != set(other):
@@ -248,7 +584,12 @@ def main():
     c.add_argument("--rule", required=True, choices=("view", "sdc"))
     c.add_argument("--flat", required=True, help="the reference side's port slacks")
     c.add_argument("--model", required=True, help="the other side's port slacks")
-    c.add_argument("--tolerance", type=float, required=True, help="ps")
+    c.add_argument("--tolerance", type=float, help="ps (rule sdc)")
+    c.add_argument("--rounding", type=float, help="ps, the tolerance's part where the view carries everything (rule view)")
+    c.add_argument("--flat-paths", help="the flat side's worst paths by port (rule view)")
+    c.add_argument("--model-paths", help="the wrapper's worst paths by port (rule view)")
+    c.add_argument("--view", help="the Liberty view under check (rule view)")
+    c.add_argument("--ports-out", help="the table by port (rule view)")
     c.add_argument("--label", required=True)
     c.add_argument("--out", required=True)
     m = sub.add_parser("summary")
@@ -264,6 +605,14 @@ def main():
         if args.what == "summary":
             summary(args.dir, args.runs.split(), args.out)
             return 0
+        if args.rule == "view":
+            for name in ("rounding", "flat_paths", "model_paths", "view", "ports_out"):
+                if getattr(args, name) is None:
+                    raise CheckError(f"rule view needs --{name.replace('_', '-')}")
+            return 0 if compare_view(args.flat, args.model, args.flat_paths, args.model_paths, args.view,
+                                     args.rounding, args.label, args.out, args.ports_out) else 1
+        if args.tolerance is None:
+            raise CheckError("rule sdc needs --tolerance")
         return 0 if compare(args.flat, args.model, args.tolerance, args.rule, args.label, args.out) else 1
     except (CheckError, OSError, ValueError) as err:
         print(f"view_check: FAIL: {err}", file=sys.stderr)

@@ -15,11 +15,11 @@ VIEW_RUN_SDCS := $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(m)_$(c)
 VIEW_SCRIPTS := flow/views.tcl flow/view_refs.tcl flow/view_sdc.py flow/view_lib.py flow/view_readme.py \
                 flow/setup.tcl flow/lib/eis.tcl flow/lib/backend.tcl $(PNR_HOOKS)
 VIEW_SOURCE := the final layout ($(ECO_DIR)/eco.odb) with its extracted parasitics ($(ECO_DIR)/eco.spef)
-# The view check's tolerance, ps, on every port's setup and hold slack, the view's against the flat
-# layout's: a Liberty pin holds its net as one capacitance, so that a driver outside sees the whole
-# wire where the flat layout shields its far end; on this layout the longest port nets (two scan
-# inputs) differ by up to 5.2 ps and every other port by 3.1 ps at most.
-VIEW_TOLERANCE_PS := 6
+# The view check's tolerance is computed port by port from what a view cannot carry (flow/view_check.py,
+# the integration notes, section 'Hand-off views and constraints'); VIEW_ROUNDING_PS is its part where the
+# view carries everything: the two-decimal numbers of the view's tables and the linear interpolation
+# between their index points.
+VIEW_ROUNDING_PS := 0.5
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 
 .PHONY: views view-check view-check-bad
@@ -79,10 +79,13 @@ $(VIEWS_DIR)/MANIFEST.txt: $(ECO_DIR)/eco.odb $(VIEW_SCRIPTS) $(BACKEND_SDC)
 #    fall (by the tree's common early-late spread, which the report gives);
 # 2. each Liberty view, as the one cell of a wrapper, against the flat layout, both with the hand-off
 #    SDC less the reset inputs' bounds that ignore clock latency (a view folds the block's clock
-#    latency into its arcs and cannot carry them): setup and hold slack at every port within
-#    VIEW_TOLERANCE_PS. The clock ports' own slack is that of the block's inner paths, which a view
-#    leaves out: they are listed, not compared.
-# Fails if any corner or mode fails; the tables are in $(VIEW_CHECK_DIR).
+#    latency into its arcs and cannot carry them): setup and hold slack at every port within that
+#    port's tolerance, computed from what the view cannot carry (flow/view_check.py: VIEW_ROUNDING_PS,
+#    the SDC's driving cells at the lumped port nets, and the inputs that pass through the block).
+#    The clock ports' own slack is that of the block's inner paths, which a view leaves out: they are
+#    listed, not compared.
+# Fails if any corner or mode fails; the tables are in $(VIEW_CHECK_DIR) (view.txt by port group,
+# view_ports.txt by port with the terms of each tolerance).
 view-check: $(VIEWS_DIR)/MANIFEST.txt
 	@rm -rf $(VIEW_CHECK_DIR)
 	@mkdir -p $(VIEW_CHECK_DIR)
@@ -92,15 +95,17 @@ view-check: $(VIEWS_DIR)/MANIFEST.txt
 	    --out-v $$d/wrapper.v --out-flat-sdc $$d/flat.sdc --out-wrapper-sdc $$d/wrapper.sdc || exit 1; \
 	  for side in committed:$$committed:flat handoff:$(VIEWS_DIR)/eis_top_$$run.sdc:flat flat:$$d/flat.sdc:flat model:$$d/wrapper.sdc:model; do \
 	    name=$${side%%:*}; rest=$${side#*:}; sdc=$${rest%:*}; kind=$${rest##*:}; \
-	    EIS_SIDE=$$kind EIS_CORNER=$$c EIS_MODE=$$m EIS_SDC=$$sdc EIS_FILE=$$d/$$name.txt \
+	    EIS_SIDE=$$kind EIS_CORNER=$$c EIS_MODE=$$m EIS_SDC=$$sdc EIS_FILE=$$d/$$name.txt EIS_PATHS=$$d/$$name.paths \
 	      EIS_IN=$(ECO_DIR)/eco.odb EIS_SPEF=$(ECO_DIR)/eco.spef EIS_LIB=$(VIEWS_DIR)/eis_top_$$run.lib \
 	      EIS_WRAPPER=$$d/wrapper.v EIS_WRAPPER_TOP=eis_view_wrapper \
 	      $(PNR_REPORT) flow/view_check.tcl > $$d/$$name.log 2>&1 || { tail -20 $$d/$$name.log; exit 1; }; \
 	  done; \
 	  python3 flow/view_check.py compare --rule sdc --flat $$d/committed.txt --model $$d/handoff.txt --tolerance 0.5 \
 	    --label "hand-off SDC $$m $$c" --out $$d/sdc.txt > /dev/null || failed=$$((failed + 1)); \
-	  python3 flow/view_check.py compare --rule view --flat $$d/flat.txt --model $$d/model.txt --tolerance $(VIEW_TOLERANCE_PS) \
-	    --label "view $$m $$c" --out $$d/view.txt > /dev/null || failed=$$((failed + 1)); \
+	  python3 flow/view_check.py compare --rule view --flat $$d/flat.txt --model $$d/model.txt \
+	    --flat-paths $$d/flat.paths --model-paths $$d/model.paths --view $(VIEWS_DIR)/eis_top_$$run.lib \
+	    --rounding $(VIEW_ROUNDING_PS) --label "view $$m $$c" --out $$d/view.txt --ports-out $$d/view_ports.txt \
+	    > /dev/null || failed=$$((failed + 1)); \
 	  grep -h "^# \(PASS\|FAIL\)" $$d/sdc.txt $$d/view.txt; \
 	done; \
 	python3 flow/view_check.py summary --dir $(VIEW_CHECK_DIR) --runs "$(VIEW_RUNS)" --out $(VIEW_CHECK_DIR)/summary.txt; \

@@ -1,7 +1,9 @@
 # The view checks on bad inputs (cases.tsv): each case changes one arc of a view that make views wrote
 # (bad_view.py) and runs one check on the copy: the view against the flat layout (flow/view_check.py),
 # or the completion of the clock tree arcs (flow/view_lib.py) on the view as the timer wrote it. A
-# case passes when the check ends as the case says (fail or pass) and its output holds the case's text.
+# change given against the tolerance (tol+X, tol-X) is resolved by bad_case.py from the comparison of
+# the good view at the same corner and mode, which runs first (once a view, in good_RUN). A case passes
+# when the check ends as the case says (fail or pass) and its output holds the case's text.
 VIEW_BAD_DIR := $(VIEWS_DIR)/bad
 VIEW_CASES := tests/cases/views/cases.tsv
 
@@ -9,33 +11,56 @@ view-check-bad: $(VIEWS_DIR)/MANIFEST.txt
 	@rm -rf $(VIEW_BAD_DIR)
 	@mkdir -p $(VIEW_BAD_DIR)
 	@passed=0; failed=0; \
-	while IFS='	' read -r name run check pin related type change outcome text; do \
+	while IFS='	' read -r name run check pin related type slack change outcome text; do \
 	  case "$$name" in ''|'#'*) continue;; esac; \
-	  m=$${run%_*}; c=$${run#*_}; d=$(VIEW_BAD_DIR)/$$name; mkdir -p $$d; \
-	  if [ $$check = view ]; then src=$(VIEWS_DIR)/eis_top_$$run.lib; else src=$(VIEWS_IN)/eis_top_$$run.raw.lib; fi; \
-	  python3 tests/cases/views/bad_view.py --lib $$src --pin "$$pin" --related "$$related" --type $$type \
-	    --change $$change --out $$d/bad.lib || { failed=$$((failed + 1)); continue; }; \
+	  m=$${run%_*}; c=$${run#*_}; d=$(VIEW_BAD_DIR)/$$name; g=$(VIEW_BAD_DIR)/good_$$run; mkdir -p $$d; \
 	  if [ $$check = view ]; then \
-	    python3 flow/view_check.py prepare --netlist $(VIEWS_DIR)/eis_top.v --sdc $(VIEWS_DIR)/eis_top_$$run.sdc \
-	      --out-v $$d/wrapper.v --out-flat-sdc $$d/flat.sdc --out-wrapper-sdc $$d/wrapper.sdc > $$d/out.txt 2>&1 && \
-	    for side in flat model; do \
-	      sdc=$$d/flat.sdc; [ $$side = model ] && sdc=$$d/wrapper.sdc; \
-	      EIS_SIDE=$$side EIS_CORNER=$$c EIS_MODE=$$m EIS_SDC=$$sdc EIS_FILE=$$d/$$side.txt \
-	        EIS_IN=$(ECO_DIR)/eco.odb EIS_SPEF=$(ECO_DIR)/eco.spef EIS_LIB=$$d/bad.lib \
-	        EIS_WRAPPER=$$d/wrapper.v EIS_WRAPPER_TOP=eis_view_wrapper \
-	        $(PNR_REPORT) flow/view_check.tcl > $$d/$$side.log 2>&1 || { tail -5 $$d/$$side.log; exit 1; }; \
-	    done; \
-	    python3 flow/view_check.py compare --rule view --flat $$d/flat.txt --model $$d/model.txt \
-	      --tolerance $(VIEW_TOLERANCE_PS) --label "bad case $$name" --out $$d/view.txt >> $$d/out.txt 2>&1; rc=$$?; \
+	    if [ ! -f $$g/view_ports.txt ]; then \
+	      mkdir -p $$g; \
+	      python3 flow/view_check.py prepare --netlist $(VIEWS_DIR)/eis_top.v --sdc $(VIEWS_DIR)/eis_top_$$run.sdc \
+	        --out-v $$g/wrapper.v --out-flat-sdc $$g/flat.sdc --out-wrapper-sdc $$g/wrapper.sdc > $$g/prepare.txt 2>&1 \
+	        || { cat $$g/prepare.txt; exit 1; }; \
+	      for side in flat model; do \
+	        sdc=$$g/flat.sdc; [ $$side = model ] && sdc=$$g/wrapper.sdc; \
+	        EIS_SIDE=$$side EIS_CORNER=$$c EIS_MODE=$$m EIS_SDC=$$sdc EIS_FILE=$$g/$$side.txt EIS_PATHS=$$g/$$side.paths \
+	          EIS_IN=$(ECO_DIR)/eco.odb EIS_SPEF=$(ECO_DIR)/eco.spef EIS_LIB=$(VIEWS_DIR)/eis_top_$$run.lib \
+	          EIS_WRAPPER=$$g/wrapper.v EIS_WRAPPER_TOP=eis_view_wrapper \
+	          $(PNR_REPORT) flow/view_check.tcl > $$g/$$side.log 2>&1 || { tail -5 $$g/$$side.log; exit 1; }; \
+	      done; \
+	      python3 flow/view_check.py compare --rule view --flat $$g/flat.txt --model $$g/model.txt \
+	        --flat-paths $$g/flat.paths --model-paths $$g/model.paths --view $(VIEWS_DIR)/eis_top_$$run.lib \
+	        --rounding $(VIEW_ROUNDING_PS) --label "good view $$run" --out $$g/view.txt --ports-out $$g/view_ports.txt \
+	        > /dev/null 2>&1 || { echo "view-check-bad: the good view $$run does not pass:"; cat $$g/view.txt; exit 1; }; \
+	    fi; \
+	    resolved=$$(python3 tests/cases/views/bad_case.py --ports $$g/view_ports.txt --pin "$$pin" --type $$type \
+	      --check $$slack --change "$$change") || { failed=$$((failed + 1)); continue; }; \
+	    set -- $$resolved; port=$$1; delta=$$2; shift 2; note="$$*"; \
+	    python3 tests/cases/views/bad_view.py --lib $(VIEWS_DIR)/eis_top_$$run.lib --pin "$$port" --related "$$related" \
+	      --type $$type --change $$delta --out $$d/bad.lib > $$d/out.txt 2>&1 || { cat $$d/out.txt; failed=$$((failed + 1)); continue; }; \
+	    EIS_SIDE=model EIS_CORNER=$$c EIS_MODE=$$m EIS_SDC=$$g/wrapper.sdc EIS_FILE=$$d/model.txt EIS_PATHS=$$d/model.paths \
+	      EIS_LIB=$$d/bad.lib EIS_WRAPPER=$$g/wrapper.v EIS_WRAPPER_TOP=eis_view_wrapper \
+	      $(PNR_REPORT) flow/view_check.tcl > $$d/model.log 2>&1 || { tail -5 $$d/model.log; exit 1; }; \
+	    python3 flow/view_check.py compare --rule view --flat $$g/flat.txt --model $$d/model.txt \
+	      --flat-paths $$g/flat.paths --model-paths $$d/model.paths --view $$d/bad.lib \
+	      --rounding $(VIEW_ROUNDING_PS) --label "bad case $$name" --out $$d/view.txt --ports-out $$d/view_ports.txt \
+	      >> $$d/out.txt 2>&1; rc=$$?; \
+	    desc="$$port $$type changed by $$delta ps ($$note)"; \
 	  else \
+	    port=$$pin; \
+	    python3 tests/cases/views/bad_view.py --lib $(VIEWS_IN)/eis_top_$$run.raw.lib --pin "$$pin" --related "$$related" \
+	      --type $$type --change $$change --out $$d/bad.lib > $$d/out.txt 2>&1 || { cat $$d/out.txt; failed=$$((failed + 1)); continue; }; \
 	    python3 flow/view_lib.py --lib $$d/bad.lib --latencies $(VIEWS_IN)/latency_$$run.txt --corner $$c --mode $$m \
-	      --source "a bad copy of the view" --out $$d/completed.lib > $$d/out.txt 2>&1; rc=$$?; \
+	      --source "a bad copy of the view" --out $$d/completed.lib >> $$d/out.txt 2>&1; rc=$$?; \
+	    desc="$$pin $$type $$change"; \
 	  fi; \
+	  want=$$(printf '%s' "$$text" | sed "s|@PIN|$$port|g"); \
 	  got=pass; [ $$rc -ne 0 ] && got=fail; \
-	  if [ $$got = $$outcome ] && grep -qF "$$text" $$d/out.txt; then \
-	    echo "view-check-bad: $$name: the check ended '$$got' as expected: $$(grep -F "$$text" $$d/out.txt | head -1)"; passed=$$((passed + 1)); \
+	  if [ $$got = $$outcome ] && grep -qF -- "$$want" $$d/out.txt; then \
+	    echo "view-check-bad: $$name ($$run, $$desc): ended '$$got' as expected: $$(grep -F -- "$$want" $$d/out.txt | head -1)"; \
+	    passed=$$((passed + 1)); \
 	  else \
-	    echo "view-check-bad: $$name: the check ended '$$got', expected '$$outcome' with '$$text'; its output:"; cat $$d/out.txt; failed=$$((failed + 1)); \
+	    echo "view-check-bad: $$name ($$run, $$desc): ended '$$got', expected '$$outcome' with '$$want'; its output:"; \
+	    cat $$d/out.txt; failed=$$((failed + 1)); \
 	  fi; \
 	done < $(VIEW_CASES); \
 	echo "view-check-bad: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
