@@ -20,10 +20,14 @@ view's setup time there, and one at an output a difference of its clock-to-outpu
 The tolerance of the view rule, port by port and check by check (setup, hold), from what a view cannot
 carry:
 
-  tol = rounding + |dD_data| + S_data * |dS_data| + |dD_clock| + S_clock * |dS_clock|
+  tol = rounding + E + |dD_data| + S_data * |dS_data| + |dD_clock| + S_clock * |dS_clock|
 
-- rounding (make's VIEW_ROUNDING_PS): the view's tables hold two-decimal numbers and the timer
-  interpolates linearly between their index points; this is all where the view carries everything.
+- rounding (make's VIEW_ROUNDING_PS): the view's tables hold two-decimal numbers, and what the terms
+  below leave out; this is all where the view carries everything.
+- E: the timer interpolates linearly between the index points of the view's tables. At the wrapper's
+  slews and load x, between index points x0 and x1, the error is at most (x - x0)(x1 - x)/2 times the
+  second derivative, estimated from the change of slope to the neighbouring segments (interpolation),
+  summed over the axes of the port's arcs.
 - A Liberty pin holds its net as one capacitance. The SDC's driving cell outside the block then drives
   the whole wire as a lump, where on the flat layout the wire's resistance shields its far end, so that
   the driving cell's delay and output slew differ. dD and dS are those differences (wrapper less flat)
