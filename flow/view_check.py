@@ -334,6 +334,9 @@ def port_tolerance(port, direction, check, flat_path, view_path, arcs, clocks, r
     inputs' hold), and the terms of the formula, for one port and check."""
     terms = {"dD_data": 0.0, "S_data": 0.0, "dS_data": 0.0, "dD_clock": 0.0, "S_clock": 0.0, "dS_clock": 0.0,
              "E": 0.0}
+    if direction == "input" and (flat_path["data"] is None or view_path["data"] is None):
+        raise CheckError(f"{port} {check}: a worst path from the input without its driving cell's line"
+                         f" ({flat_path['data']} against {view_path['data']})")
     for kind in ("data", "clock"):
         f, v = flat_path[kind], view_path[kind]
         if direction == "output" and kind == "data":
