@@ -281,7 +281,7 @@ module eis_est (
 
     // register file
     wire        rf_we;
-    wire [4:0]  rf_wa;
+    wire [19:0] rf_wsel;
     wire [31:0] rf_wd;
     wire [4:0]  rf_ra;
     wire [31:0] rf_rd;
@@ -295,21 +295,21 @@ module eis_est (
     wire [30:0] w19;
 
     eis_est_rf u_rf (
-        .clk (clk),
-        .rst (rst),
-        .we  (rf_we),
-        .wa  (rf_wa),
-        .wd  (rf_wd),
-        .ra  (rf_ra),
-        .rd  (rf_rd),
-        .w3  (w3),
-        .w4  (w4),
-        .w8  (w8),
-        .w11 (w11),
-        .w15 (w15),
-        .w16 (w16),
-        .w18 (w18),
-        .w19 (w19)
+        .clk  (clk),
+        .rst  (rst),
+        .we   (rf_we),
+        .wsel (rf_wsel),
+        .wd   (rf_wd),
+        .ra   (rf_ra),
+        .rd   (rf_rd),
+        .w3   (w3),
+        .w4   (w4),
+        .w8   (w8),
+        .w11  (w11),
+        .w15  (w15),
+        .w16  (w16),
+        .w18  (w18),
+        .w19  (w19)
     );
 
     // multiplier
@@ -425,7 +425,7 @@ module eis_est (
         .f_otx      (run_otx),
         .f_oty      (run_oty),
         .rf_we      (rf_we),
-        .rf_wa      (rf_wa),
+        .rf_wsel    (rf_wsel),
         .rf_wd      (rf_wd),
         .rf_ra      (rf_ra),
         .rf_rd      (rf_rd),

@@ -3,7 +3,7 @@ module eis_est_rf (
     input  wire        clk,
     input  wire        rst,
     input  wire        we,
-    input  wire [4:0]  wa,
+    input  wire [19:0] wsel,   // one-hot: the word that we writes
     input  wire [31:0] wd,
     input  wire [4:0]  ra,     // 20 to 31 read 0
     output wire [31:0] rd,
@@ -25,7 +25,7 @@ module eis_est_rf (
             always @(posedge clk) begin
                 if (rst) begin
                     mem[i] <= 32'd0;
-                end else if (we && (wa == i)) begin
+                end else if (we && wsel[i]) begin
                     mem[i] <= wd;
                 end
             end

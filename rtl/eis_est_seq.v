@@ -35,7 +35,7 @@ module eis_est_seq (
     input  wire [7:0]         f_oty,
     // register file
     output wire               rf_we,
-    output wire [4:0]         rf_wa,
+    output wire [19:0]        rf_wsel,    // one-hot: the word that rf_we writes
     output reg  [31:0]        rf_wd,
     output wire [4:0]         rf_ra,
     input  wire [31:0]        rf_rd,
@@ -186,26 +186,85 @@ module eis_est_seq (
         end
     endfunction
 
-    // execute-cycle decode
-    // the program counter holds through the read and execute cycles, and so does the word
-    wire [4:0] op  = rom_ins[34:30];
-    wire [4:0] dst = rom_ins[29:25];
-    wire [4:0] sh  = rom_ins[12:8];
-    wire [7:0] tgt = rom_ins[7:0];
-    wire       ex  = (state == S_EXEC);
+    // execute controls, decoded from the ROM word in the read cycle and registered, so that the
+    // execute cycle starts from registers: the program counter, and so the word, holds through
+    // the read and execute cycles, and an instruction has at least one read cycle
+    wire [4:0] rom_op  = rom_ins[34:30];
+    wire [4:0] rom_dst = rom_ins[29:25];
+    wire [4:0] rom_sh  = rom_ins[12:8];
+    wire       rom_alu = (rom_op >= OP_ADD) && (rom_op <= OP_ABS);
+    wire       rom_wr  = rom_alu || (rom_op == OP_RACC) || (rom_op == OP_RQ);
+
+    // branch flags (they change only in execute cycles, so the read cycle sees the execute's)
+    reg rom_flag;
+    always @(*) begin
+        case (rom_sh[2:0])
+            3'd0:    rom_flag = f_ovf;
+            3'd2:    rom_flag = f_pass;
+            3'd3:    rom_flag = f_ident;
+            3'd4:    rom_flag = f_linz;
+            3'd7:    rom_flag = 1'b1;
+            default: rom_flag = 1'b0;
+        endcase
+    end
+
+    localparam [2:0] R_SUM = 3'd0;
+    localparam [2:0] R_SHL = 3'd1;
+    localparam [2:0] R_SHR = 3'd2;
+    localparam [2:0] R_MAX = 3'd3;
+    localparam [2:0] R_MIN = 3'd4;
+
+    reg [2:0]  rom_res;
+    always @(*) begin
+        case (rom_op)
+            OP_SHL:  rom_res = R_SHL;
+            OP_SHR:  rom_res = R_SHR;
+            OP_MAX:  rom_res = R_MAX;
+            OP_MIN:  rom_res = R_MIN;
+            default: rom_res = R_SUM;
+        endcase
+    end
+
+    reg        x_add;         // the adder adds (else it subtracts: subtract, compare, branch)
+    reg        x_abs;         // absolute value of source a
+    reg [2:0]  x_res;         // the arithmetic unit's result
+    reg [4:0]  x_sh;          // shift, flag or product shift field
+    reg [19:0] x_wsel;        // one-hot: the register file word that the instruction writes
+    reg        x_racc;        // the written word is the accumulator
+    reg        x_rq;          // the written word is the quotient
+    reg        x_mul;         // issues a product
+    reg [1:0]  x_mul_op;
+    reg        x_ldd;         // loads the divisor
+    reg        x_ldda;        // from the accumulator
+    reg        x_div;         // starts a division
+    reg        x_diva;        // of the accumulator
+    reg        x_wait_mul;    // waits for the multiplier
+    reg        x_wait_div;    // waits for the divider
+    reg        x_pass;        // starts the residual pass and waits for its end
+    reg        x_blt;         // branches if source a is less than source b
+    reg        x_bf;          // branches (its flag is set)
+    reg [7:0]  x_tgt;
+    reg        x_outf;        // writes output F
+    reg        x_pbx;         // writes the pass start value of x
+    reg        x_pby;         // writes the pass start value of y
+    reg        x_set_pass;
+    reg        x_set_ident;
+    reg        x_set_linz;
+    reg        x_done;
+
+    wire       ex = (state == S_EXEC);
 
     // one 33-bit adder serves add, subtract, compare (min, max, branch) and absolute value
-    wire        sub_op = (op != OP_ADD);
-    wire [32:0] ax     = (op == OP_ABS) ? 33'd0 : {opa[31], opa};
-    wire [32:0] ay     = (op == OP_ABS) ? {opa[31], opa} : {opb[31], opb};
-    wire        inv    = (op == OP_ABS) ? opa[31] : sub_op;
-    wire [32:0] sum    = ax + (inv ? ~ay : ay) + {32'd0, inv};
-    wire        lt     = sum[32];
+    wire [32:0] ax  = x_abs ? 33'd0 : {opa[31], opa};
+    wire [32:0] ay  = x_abs ? {opa[31], opa} : {opb[31], opb};
+    wire        inv = x_abs ? opa[31] : ~x_add;
+    wire [32:0] sum = ax + (inv ? ~ay : ay) + {32'd0, inv};
+    wire        lt  = sum[32];
 
     // the program shifts left by 4, 6, 8, 16 or 17 bits and right by 1, 4, 5 or 22 bits
     reg [31:0] shl;
     always @(*) begin
-        case (sh)
+        case (x_sh)
             5'd4:    shl = {opa[27:0], 4'd0};
             5'd6:    shl = {opa[25:0], 6'd0};
             5'd8:    shl = {opa[23:0], 8'd0};
@@ -216,7 +275,7 @@ module eis_est_seq (
 
     reg [31:0] shr;
     always @(*) begin
-        case (sh)
+        case (x_sh)
             5'd1:    shr = {{1{opa[31]}}, opa[31:1]};
             5'd4:    shr = {{4{opa[31]}}, opa[31:4]};
             5'd5:    shr = {{5{opa[31]}}, opa[31:5]};
@@ -226,81 +285,51 @@ module eis_est_seq (
 
     reg [31:0] alu;
     always @(*) begin
-        case (op)
-            OP_SHL:  alu = shl;
-            OP_SHR:  alu = shr;
-            OP_MAX:  alu = lt ? opb : opa;
-            OP_MIN:  alu = lt ? opa : opb;
+        case (x_res)
+            R_SHL:   alu = shl;
+            R_SHR:   alu = shr;
+            R_MAX:   alu = lt ? opb : opa;
+            R_MIN:   alu = lt ? opa : opb;
             default: alu = sum[31:0];
         endcase
     end
 
-    wire is_alu  = (op >= OP_ADD) && (op <= OP_ABS);
-    wire is_mul  = (op == OP_MUL) || (op == OP_MAC) || (op == OP_MSU);
-
     // whether the execute cycle ends this cycle
-    reg stall;
-    always @(*) begin
-        case (op)
-            OP_RACC: stall = mul_busy;
-            OP_LDD:  stall = div_busy;
-            OP_LDDA: stall = div_busy | mul_busy;
-            OP_DIV:  stall = div_busy;
-            OP_DIVA: stall = div_busy | mul_busy;
-            OP_RQ:   stall = div_busy;
-            OP_PASS: stall = ~launched | pass_busy;
-            OP_DONE: stall = mul_busy;
-            default: stall = 1'b0;
-        endcase
-    end
-
-    wire adv = ex & ~stall;
-
-    // branch flags
-    reg flag;
-    always @(*) begin
-        case (sh[2:0])
-            3'd0:    flag = f_ovf;
-            3'd2:    flag = f_pass;
-            3'd3:    flag = f_ident;
-            3'd4:    flag = f_linz;
-            3'd7:    flag = 1'b1;
-            default: flag = 1'b0;
-        endcase
-    end
-
-    wire taken = ((op == OP_BLT) && lt) || ((op == OP_BF) && flag);
+    wire stall = (x_wait_mul & mul_busy) | (x_wait_div & div_busy) | (x_pass & (~launched | pass_busy));
+    wire adv   = ex & ~stall;
+    wire taken = (x_blt & lt) | x_bf;
 
     // register file writes
-    wire wr_op = is_alu || (op == OP_RACC) || (op == OP_RQ);
-    assign rf_we = adv & wr_op & (dst < 5'd20);
-    assign rf_wa = dst;
+    assign rf_we   = adv;
+    assign rf_wsel = x_wsel;
     always @(*) begin
-        case (op)
-            OP_RACC: rf_wd = acc[31:0];
-            OP_RQ:   rf_wd = div_q;
-            default: rf_wd = alu;
-        endcase
+        if (x_racc) begin
+            rf_wd = acc[31:0];
+        end else if (x_rq) begin
+            rf_wd = div_q;
+        end else begin
+            rf_wd = alu;
+        end
     end
 
     // multiplier issue
-    assign mul_v  = adv & is_mul;
-    assign mul_op = (op == OP_MUL) ? 2'd0 : ((op == OP_MAC) ? 2'd1 : 2'd2);
+    assign mul_v  = adv & x_mul;
+    assign mul_op = x_mul_op;
     assign mul_x  = opa;
     assign mul_y  = opb[17:0];
-    assign mul_sh = sh;
+    assign mul_sh = x_sh;
 
     // divider
-    assign div_ld    = adv & ((op == OP_LDD) || (op == OP_LDDA));
-    assign div_den   = (op == OP_LDDA) ? acc[39:0] : {{8{opa[31]}}, opa};
-    assign div_start = adv & ((op == OP_DIV) || (op == OP_DIVA));
-    assign div_num   = (op == OP_DIVA) ? acc : {{12{opa[31]}}, opa};
-    assign div_sh    = sh;
+    assign div_ld    = adv & x_ldd;
+    assign div_den   = x_ldda ? acc[39:0] : {{8{opa[31]}}, opa};
+    assign div_start = adv & x_div;
+    assign div_num   = x_diva ? acc : {{12{opa[31]}}, opa};
+    assign div_sh    = x_sh;
 
     // residual pass
-    assign pass_ld_x  = adv & is_alu & (dst == PBX);
-    assign pass_ld_y  = adv & is_alu & (dst == PBY);
-    assign pass_start = ex & (op == OP_PASS) & ~launched;
+    assign pass_ld_x  = adv & x_pbx;
+    assign pass_ld_y  = adv & x_pby;
+    assign pass_start = ex & x_pass & ~launched;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -315,6 +344,32 @@ module eis_est_seq (
             launched <= 1'b0;
             done     <= 1'b0;
             out_f    <= 37'd0;
+            x_add       <= 1'b0;
+            x_abs       <= 1'b0;
+            x_res       <= R_SUM;
+            x_sh        <= 5'd0;
+            x_wsel      <= 20'd0;
+            x_racc      <= 1'b0;
+            x_rq        <= 1'b0;
+            x_mul       <= 1'b0;
+            x_mul_op    <= 2'd0;
+            x_ldd       <= 1'b0;
+            x_ldda      <= 1'b0;
+            x_div       <= 1'b0;
+            x_diva      <= 1'b0;
+            x_wait_mul  <= 1'b0;
+            x_wait_div  <= 1'b0;
+            x_pass      <= 1'b0;
+            x_blt       <= 1'b0;
+            x_bf        <= 1'b0;
+            x_tgt       <= 8'd0;
+            x_outf      <= 1'b0;
+            x_pbx       <= 1'b0;
+            x_pby       <= 1'b0;
+            x_set_pass  <= 1'b0;
+            x_set_ident <= 1'b0;
+            x_set_linz  <= 1'b0;
+            x_done      <= 1'b0;
         end else begin
             done <= 1'b0;
             case (state)
@@ -332,34 +387,60 @@ module eis_est_seq (
                     opa   <= pick_a(rom_sa, rf_rd);
                     opb   <= pick_b(rom_sb);
                     state <= (rom_sb < 6'd20) ? S_READB : S_EXEC;
+                    x_add       <= (rom_op == OP_ADD);
+                    x_abs       <= (rom_op == OP_ABS);
+                    x_res       <= rom_res;
+                    x_sh        <= rom_sh;
+                    x_wsel      <= rom_wr ? (20'd1 << rom_dst) : 20'd0;
+                    x_racc      <= (rom_op == OP_RACC);
+                    x_rq        <= (rom_op == OP_RQ);
+                    x_mul       <= (rom_op == OP_MUL) || (rom_op == OP_MAC) || (rom_op == OP_MSU);
+                    x_mul_op    <= (rom_op == OP_MUL) ? 2'd0 : ((rom_op == OP_MAC) ? 2'd1 : 2'd2);
+                    x_ldd       <= (rom_op == OP_LDD) || (rom_op == OP_LDDA);
+                    x_ldda      <= (rom_op == OP_LDDA);
+                    x_div       <= (rom_op == OP_DIV) || (rom_op == OP_DIVA);
+                    x_diva      <= (rom_op == OP_DIVA);
+                    x_wait_mul  <= (rom_op == OP_RACC) || (rom_op == OP_LDDA) || (rom_op == OP_DIVA) || (rom_op == OP_DONE);
+                    x_wait_div  <= (rom_op == OP_LDD) || (rom_op == OP_LDDA) || (rom_op == OP_DIV) || (rom_op == OP_DIVA) || (rom_op == OP_RQ);
+                    x_pass      <= (rom_op == OP_PASS);
+                    x_blt       <= (rom_op == OP_BLT);
+                    x_bf        <= (rom_op == OP_BF) && rom_flag;
+                    x_tgt       <= rom_ins[7:0];
+                    x_outf      <= (rom_op == OP_RACC) && (rom_dst == OUTF);
+                    x_pbx       <= rom_alu && (rom_dst == PBX);
+                    x_pby       <= rom_alu && (rom_dst == PBY);
+                    x_set_pass  <= (rom_op == OP_SETF) && (rom_sh[2:0] == 3'd2);
+                    x_set_ident <= (rom_op == OP_SETF) && (rom_sh[2:0] == 3'd3);
+                    x_set_linz  <= (rom_op == OP_SETF) && (rom_sh[2:0] == 3'd4);
+                    x_done      <= (rom_op == OP_DONE);
                 end
                 S_READB: begin
                     opb   <= rf_rd;
                     state <= S_EXEC;
                 end
                 default: begin
-                    if (op == OP_PASS) begin
+                    if (x_pass) begin
                         launched <= ~adv;
                     end
                     if (adv) begin
                         state <= S_READ;
-                        pc    <= taken ? tgt : (pc + 8'd1);
-                        if ((op == OP_RACC) && (dst == OUTF)) begin
+                        pc    <= taken ? x_tgt : (pc + 8'd1);
+                        if (x_outf) begin
                             out_f <= acc[36:0];
                         end
-                        if ((op == OP_RQ) && div_ovf) begin
+                        if (x_rq && div_ovf) begin
                             f_ovf <= 1'b1;
                         end
-                        if ((op == OP_SETF) && (sh[2:0] == 3'd2)) begin
+                        if (x_set_pass) begin
                             f_pass <= 1'b1;
                         end
-                        if ((op == OP_SETF) && (sh[2:0] == 3'd3)) begin
+                        if (x_set_ident) begin
                             f_ident <= 1'b1;
                         end
-                        if ((op == OP_SETF) && (sh[2:0] == 3'd4)) begin
+                        if (x_set_linz) begin
                             f_linz <= 1'b1;
                         end
-                        if (op == OP_DONE) begin
+                        if (x_done) begin
                             state <= S_IDLE;
                             done  <= 1'b1;
                         end
