@@ -37,7 +37,7 @@ module eis_est_seq (
     output wire               rf_we,
     output wire [19:0]        rf_wsel,    // one-hot: the word that rf_we writes
     output reg  [31:0]        rf_wd,
-    output wire [4:0]         rf_ra,
+    output reg  [4:0]         rf_ra,
     input  wire [31:0]        rf_rd,
     // multiplier
     output wire               mul_v,
@@ -96,7 +96,9 @@ module eis_est_seq (
     localparam [1:0] S_EXEC  = 2'd2;
 
     reg [1:0]  state;
-    reg [7:0]  pc;
+    reg [7:0]  pc;            // 0 while idle
+    reg [5:0]  src_a;         // sources of the instruction at pc, from the start of its read cycle
+    reg [5:0]  src_b;
     reg [31:0] opa;
     reg [31:0] opb;
     reg        f_ovf;         // flag 0: a division overflowed
@@ -105,18 +107,38 @@ module eis_est_seq (
     reg        f_linz;        // flag 4: the linear corrections were cleared
     reg        launched;      // PASS: the residual pass was started
 
+    // the word at pc (decoded in the read cycle), and the sources of the two words that can
+    // follow it, pc + 1 and the branch target, which load src_a and src_b when it ends
     wire [34:0] rom_ins;
+    wire [34:0] seq_ins;
+    wire [34:0] tgt_ins;
+    reg  [7:0]  x_tgt;        // branch target of the instruction at pc (a registered decode)
+    wire [7:0]  pc_seq = pc + 8'd1;
 
     eis_est_rom u_rom (
         .pc  (pc),
         .ins (rom_ins)
     );
 
+    eis_est_rom u_rom_seq (
+        .pc  (pc_seq),
+        .ins (seq_ins)
+    );
+
+    eis_est_rom u_rom_tgt (
+        .pc  (x_tgt),
+        .ins (tgt_ins)
+    );
+
     wire [5:0] rom_sa = rom_ins[24:19];
     wire [5:0] rom_sb = rom_ins[18:13];
+    wire [5:0] seq_sa = seq_ins[24:19];
+    wire [5:0] seq_sb = seq_ins[18:13];
+    wire [5:0] tgt_sa = tgt_ins[24:19];
+    wire [5:0] tgt_sb = tgt_ins[18:13];
 
-    // one read port: source a in the read cycle; a register as source b in a second read cycle
-    assign rf_ra = (state == S_READB) ? rom_sb[4:0] : rom_sa[4:0];
+    // one read port (rf_ra, a register): source a in the read cycle; a register as source b in
+    // a second read cycle
 
     // operand selection. Source a reads the register file, the sums n, sx, sy, sxx and sxy,
     // the record fields other than the grid counts, and the constants 0, 2 and 128; source b
@@ -243,7 +265,6 @@ module eis_est_seq (
     reg        x_pass;        // starts the residual pass and waits for its end
     reg        x_blt;         // branches if source a is less than source b
     reg        x_bf;          // branches (its flag is set)
-    reg [7:0]  x_tgt;
     reg        x_outf;        // writes output F
     reg        x_pbx;         // writes the pass start value of x
     reg        x_pby;         // writes the pass start value of y
@@ -335,6 +356,9 @@ module eis_est_seq (
         if (rst) begin
             state    <= S_IDLE;
             pc       <= 8'd0;
+            src_a    <= 6'd0;
+            src_b    <= 6'd0;
+            rf_ra    <= 5'd0;
             opa      <= 32'd0;
             opb      <= 32'd0;
             f_ovf    <= 1'b0;
@@ -375,7 +399,9 @@ module eis_est_seq (
             case (state)
                 S_IDLE: begin
                     if (go) begin
-                        pc    <= 8'd0;
+                        src_a   <= rom_sa;
+                        src_b   <= rom_sb;
+                        rf_ra   <= rom_sa[4:0];
                         f_ovf   <= 1'b0;
                         f_pass  <= 1'b0;
                         f_ident <= 1'b0;
@@ -384,9 +410,10 @@ module eis_est_seq (
                     end
                 end
                 S_READ: begin
-                    opa   <= pick_a(rom_sa, rf_rd);
-                    opb   <= pick_b(rom_sb);
-                    state <= (rom_sb < 6'd20) ? S_READB : S_EXEC;
+                    opa   <= pick_a(src_a, rf_rd);
+                    opb   <= pick_b(src_b);
+                    rf_ra <= src_b[4:0];
+                    state <= (src_b < 6'd20) ? S_READB : S_EXEC;
                     x_add       <= (rom_op == OP_ADD);
                     x_abs       <= (rom_op == OP_ABS);
                     x_res       <= rom_res;
@@ -424,7 +451,10 @@ module eis_est_seq (
                     end
                     if (adv) begin
                         state <= S_READ;
-                        pc    <= taken ? x_tgt : (pc + 8'd1);
+                        pc    <= taken ? x_tgt : pc_seq;
+                        src_a <= taken ? tgt_sa : seq_sa;
+                        src_b <= taken ? tgt_sb : seq_sb;
+                        rf_ra <= taken ? tgt_sa[4:0] : seq_sa[4:0];
                         if (x_outf) begin
                             out_f <= acc[36:0];
                         end
@@ -442,6 +472,7 @@ module eis_est_seq (
                         end
                         if (x_done) begin
                             state <= S_IDLE;
+                            pc    <= 8'd0;
                             done  <= 1'b1;
                         end
                     end
