@@ -49,22 +49,26 @@ module eis_est_mul (
     wire signed [49:0] el = {{8{pl[41]}}, pl};
     wire signed [49:0] eh = {ph, 9'd0};
 
+    // the last stage's controls, decoded here: load or subtract, and the shift one-hot
     reg        v2;
-    reg [1:0]  op2;
-    reg [1:0]  sh2;
+    reg        ld2;       // acc = p
+    reg        sub2;      // acc = acc - p
+    reg [3:0]  sh2;       // bit 0: 0 bits, 1: 1 bit, 2: 5 bits, 3: 16 bits
     reg signed [49:0] prod;
 
     always @(posedge clk) begin
         if (rst) begin
             v2   <= 1'b0;
-            op2  <= 2'd0;
-            sh2  <= 2'd0;
+            ld2  <= 1'b0;
+            sub2 <= 1'b0;
+            sh2  <= 4'd0;
             prod <= 50'sd0;
         end else begin
             v2 <= v1;
             if (v1) begin
-                op2  <= op1;
-                sh2  <= sh1;
+                ld2  <= (op1 == 2'd0);
+                sub2 <= (op1 == 2'd2);
+                sh2  <= 4'd1 << sh1;
                 prod <= el + eh;
             end
         end
@@ -72,22 +76,17 @@ module eis_est_mul (
 
     // stage 3: shift and accumulate
     // the program shifts products right by 0, 1, 5 or 16 bits only
-    reg signed [43:0] term;
-    always @(*) begin
-        case (sh2)
-            2'd1:    term = prod[44:1];
-            2'd2:    term = prod[48:5];
-            2'd3:    term = {{10{prod[49]}}, prod[49:16]};
-            default: term = prod[43:0];
-        endcase
-    end
-    wire signed [43:0] base = (op2 == 2'd0) ? 44'sd0 : acc;
+    wire signed [43:0] term = ({44{sh2[0]}} & prod[43:0]) |
+                              ({44{sh2[1]}} & prod[44:1]) |
+                              ({44{sh2[2]}} & prod[48:5]) |
+                              ({44{sh2[3]}} & {{10{prod[49]}}, prod[49:16]});
+    wire signed [43:0] base = ld2 ? 44'sd0 : acc;
 
     always @(posedge clk) begin
         if (rst) begin
             acc <= 44'sd0;
         end else if (v2) begin
-            if (op2 == 2'd2) begin
+            if (sub2) begin
                 acc <= base - term;
             end else begin
                 acc <= base + term;
