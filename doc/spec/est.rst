@@ -132,8 +132,10 @@ Its operands are the sequencer's operand registers, which hold in the issue cycl
 (an instruction takes at least two cycles, so products are issued at most every second cycle). One 32 x 10
 array takes ``x`` times the low 9 bits of ``y`` (unsigned) in the issue cycle and ``x`` times the
 high 9 bits (signed) in the next, each into a register; the next stage adds them into the 50-bit
-product register; the last stage shifts it and loads (``acc = p``), adds to or subtracts from the
-44-bit accumulator ``acc``: ``acc`` holds the result at the end of the fourth cycle. Sums of
+product register, and registers the last stage's controls already decoded (the shift as a
+one-hot code, load and subtract as flags); the last stage shifts it and loads (``acc = p``), adds
+to or subtracts from the 44-bit accumulator ``acc``: ``acc`` holds the result at the end of the
+fourth cycle. Sums of
 products in this section are exact in ``acc``; a value written to a 32-bit word is ``acc`` modulo
 2^32 (two's complement), which the bounds above keep exact.
 
@@ -265,7 +267,16 @@ program of the sequencer ROM (``eis_est_rom``, 227 words) once. Units:
 Each instruction takes a cycle to read its operands into the operand registers (source a, and
 source b unless it is a register), a second read cycle when source b is a register (the
 register file has one read port), and a cycle to execute; the program counter, and so the ROM
-word, holds through all of them. A move from the
+word, holds through all of them. What the execute cycle needs is decoded from the word in the
+first read cycle and registered there: adder mode and result select, the shift field, the
+register file's write select (one-hot), the multiplier, divider and pass controls, the waits,
+the branch with its target (a flag test is made in the read cycle: the flags change only in
+execute cycles) and the flag sets. The read cycle itself starts from registers too: when an
+instruction ends, the source fields of the next one, from the word at pc + 1 or at the branch
+target (two more copies of the ROM), load the source registers and the register file's read
+address; pc is 0 while the sequencer is idle, so the start takes those of word 0. None of this
+adds a cycle: the counts below are those of the sequencer that decoded the word in the execute
+cycle. A move from the
 accumulator, a divisor load, a division start, a move from the divider, the pass and the last
 instruction wait in the execute cycle for the unit they need. A division runs while the next
 numerator's products are formed. The program, in order:
