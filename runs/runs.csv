@@ -30,3 +30,10 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261221-1424-release-1.0,6e5b249,whole sign-off with --record and then --release: PASS and PASS,75.5,0.0,7.7,not kept,0,die 43543.1; cell 9411.3
 20261221-1544-mutants-keep-retry,6e5b249 without the mutants keep,sign-off mutants check alone: ERROR,not run,not run,not run,not run,not run,not run
 20261221-1549-ci-clean-clone,a15f0ec,placement; early sign-off PARTIAL,56.8,0.0,not run,0,not run,cell 9003.0
+20261221-1656-base-800,none (c910392 without its scan_en line),final layout (ECO); sign-off timing at 800 ps PARTIAL (8 of 8 pass),53.7,0 (no negative slack),8.0,not kept,not kept,cell 9532.6
+20261221-1703-scan-en-untimed,c910392,clock stage: stopped (scan_en tree fan-out 66),23.9,0.0,not kept,not run,not run,not kept
+20261221-1706-base-800-scan-en,0baca4c,final layout (ECO) and clock report PASS,50.0,0.0,6.3,0,0,cell 9454.8; die 262.980 x 166.050
+20261221-1710-signoff-1250-base,0baca4c (eis_1250.toml of 2532349),whole sign-off of eis_1250: FAIL (record),56.1,0 (no negative slack),6.0,not kept,0,die 43668; cell 9454.8
+20261221-1724-base-800-frozen-outline,0834314,final layout (ECO) and clock report PASS,48.2,0.0,6.7,0,0,cell 9492.0; core 41711
+20261221-1737-lock-pending-rows,503effd with scratch pending rows,signoff lock: FAIL with a row of eis; PASS with a row of eis_1250,not run,not run,not run,not run,not run,not run
+20261221-1809-synth-derate,9d03f09 and 9d03f09 with a synthesis derate (not kept),clock stage (both),18.0 / 19.5,0.0,5.0 / 5.1,not run,not run,cell 9373.9 / 9426.8
