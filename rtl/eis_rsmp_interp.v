@@ -44,25 +44,26 @@ module eis_rsmp_interp (
   reg  [5:0]   e_wx;
   reg  [5:0]   e_wy;
   reg  [2:0]   e_flags;
-  // horizontal products
+  // differences
   reg          m_v;
   reg  [7:0]   m_a0;
-  reg  [7:0]   m_a1;
-  reg  [13:0]  m_p0;
-  reg  [13:0]  m_p1;
+  reg  [8:0]   m_d0;
+  reg  [8:0]   m_c;
+  reg  [9:0]   m_ee;
+  reg  [5:0]   m_wx;
   reg  [5:0]   m_wy;
   reg  [2:0]   m_flags;
-  // horizontal
+  // top row and vertical difference
   reg          g_v;
   reg  [13:0]  g_h0;
-  reg  [13:0]  g_h1;
+  reg  [14:0]  g_dv;
   reg  [5:0]   g_wy;
   reg  [2:0]   g_flags;
-  // vertical difference
+  // vertical partial products
   reg          h_v;
   reg  [13:0]  h_h0;
-  reg  [14:0]  h_dv;
-  reg  [5:0]   h_wy;
+  reg  [17:0]  h_pl;
+  reg  [17:0]  h_ph;
   reg  [2:0]   h_flags;
   // vertical product
   reg          i_v;
@@ -84,10 +85,12 @@ module eis_rsmp_interp (
   wire [7:0]   row1_l;
   wire [7:0]   row1_r;
   wire [8:0]   d0;
-  wire [8:0]   d1;
+  wire [8:0]   c0;
+  wire [9:0]   ee;
   wire signed [13:0] prod0;
-  wire signed [13:0] prod1;
-  wire signed [19:0] prodv;
+  wire signed [14:0] prode;
+  wire signed [17:0] prodl;
+  wire signed [17:0] prodh;
   wire [19:0]  acc;
 
   always @(posedge clk) begin
@@ -153,39 +156,48 @@ module eis_rsmp_interp (
     e_flags <= q_flags;
   end
 
+  // The bilinear sum 64 h0 + wy (h1 - h0), with h0 = 64 p00 + wx (p10 - p00) and
+  // h1 = 64 p01 + wx (p11 - p01), taken as h1 - h0 = 64 (p01 - p00) + wx ((p11 - p01) - (p10 - p00)),
+  // so that h0 and the vertical difference are formed side by side, each from differences
+  // registered a stage before; the product by wy is taken in two parts, by its low and its high
+  // three bits, one stage before their sum.
   assign d0 = {1'b0, e_p10} - {1'b0, e_p00};
-  assign d1 = {1'b0, e_p11} - {1'b0, e_p01};
-  assign prod0 = $signed({1'b0, e_wx}) * $signed(d0);
-  assign prod1 = $signed({1'b0, e_wx}) * $signed(d1);
+  assign c0 = {1'b0, e_p01} - {1'b0, e_p00};
+  assign ee = {2'b00, e_p11} + {2'b00, e_p00} - {2'b00, e_p01} - {2'b00, e_p10};
 
   always @(posedge clk) begin
     m_a0 <= e_p00;
-    m_a1 <= e_p01;
-    m_p0 <= prod0;
-    m_p1 <= prod1;
+    m_d0 <= d0;
+    m_c <= c0;
+    m_ee <= ee;
+    m_wx <= e_wx;
     m_wy <= e_wy;
     m_flags <= e_flags;
   end
 
+  assign prod0 = $signed({1'b0, m_wx}) * $signed(m_d0);
+  assign prode = $signed({1'b0, m_wx}) * $signed(m_ee);
+
   always @(posedge clk) begin
-    g_h0 <= {m_a0, 6'd0} + m_p0;
-    g_h1 <= {m_a1, 6'd0} + m_p1;
+    g_h0 <= {m_a0, 6'd0} + prod0;
+    g_dv <= {m_c, 6'd0} + prode;
     g_wy <= m_wy;
     g_flags <= m_flags;
   end
 
+  assign prodl = $signed({1'b0, g_wy[2:0]}) * $signed(g_dv);
+  assign prodh = $signed({1'b0, g_wy[5:3]}) * $signed(g_dv);
+
   always @(posedge clk) begin
     h_h0 <= g_h0;
-    h_dv <= {1'b0, g_h1} - {1'b0, g_h0};
-    h_wy <= g_wy;
+    h_pl <= prodl;
+    h_ph <= prodh;
     h_flags <= g_flags;
   end
 
-  assign prodv = $signed({1'b0, h_wy}) * $signed(h_dv);
-
   always @(posedge clk) begin
     i_h0 <= h_h0;
-    i_pv <= prodv;
+    i_pv <= {h_ph[16:0], 3'd0} + {{2{h_pl[17]}}, h_pl};
     i_flags <= h_flags;
   end
 
