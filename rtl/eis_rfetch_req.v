@@ -53,13 +53,13 @@ module eis_rfetch_req (
   reg  [7:0]  wb;
   reg         second;
   reg  [9:0]  outstanding;
-  wire [2:0]  nb;
-  wire [6:0]  nrows;
-  wire [12:0] ny0;
-  wire [15:0] ny0_k;
-  wire [13:0] xbyte;
-  wire [39:0] nbase;
-  wire [15:0] nstride;
+  // the box fields, base and stride of the plane being fetched, loaded as the plane begins
+  reg  [2:0]  nb;
+  reg  [6:0]  nrows;
+  reg  [12:0] ybits;
+  reg  [13:0] xbyte;
+  reg  [39:0] nbase;
+  reg  [15:0] nstride;
   wire [7:0]  reach;
   wire [7:0]  first_beats;
   wire        split;
@@ -67,16 +67,6 @@ module eis_rfetch_req (
   wire        fire;
   wire        last_row;
   wire        row_end;
-
-  assign nb = plane ? box_c_beats : box_y_beats;
-  assign nrows = plane ? box_c_rows : box_y_rows;
-  assign ny0 = plane ? box_c_y0 : box_y_y0;
-  // ny0 widened to the 16 values of the bit index k, the bits above 12 zero, so that the read
-  // ny0_k[k] can never pass the end (k counts 12 down to 0 in S_MUL; an assertion below).
-  assign ny0_k = {3'd0, ny0};
-  assign xbyte = plane ? {box_c_x0, 1'b0} : {1'b0, box_y_x0};
-  assign nbase = plane ? c_base : y_base;
-  assign nstride = plane ? c_stride : y_stride;
 
   // A row splits when it would run past the next 4 KB boundary; room = its beats before it.
   assign reach = {1'b0, row_addr[11:5]} + {5'd0, nb};
@@ -150,9 +140,17 @@ module eis_rfetch_req (
         plane <= 1'b0;
         k <= 4'd12;
         row_addr <= 40'd0;
+        nb <= box_y_beats;
+        nrows <= box_y_rows;
+        ybits <= box_y_y0;
+        xbyte <= {1'b0, box_y_x0};
+        nbase <= y_base;
+        nstride <= y_stride;
       end
       S_MUL: begin
-        row_addr <= {row_addr[38:0], 1'b0} + (ny0_k[k] ? {24'd0, nstride} : 40'd0);
+        // y0 x stride, bit k of y0 (in ybits[12]) first, k counting 12 down to 0
+        row_addr <= {row_addr[38:0], 1'b0} + (ybits[12] ? {24'd0, nstride} : 40'd0);
+        ybits <= {ybits[11:0], 1'b0};
         k <= k - 4'd1;
       end
       S_BASE: begin
@@ -179,6 +177,12 @@ module eis_rfetch_req (
             plane <= 1'b1;
             k <= 4'd12;
             row_addr <= 40'd0;
+            nb <= box_c_beats;
+            nrows <= box_c_rows;
+            ybits <= box_c_y0;
+            xbyte <= {box_c_x0, 1'b0};
+            nbase <= c_base;
+            nstride <= c_stride;
           end
         end
       end
@@ -204,5 +208,9 @@ module eis_rfetch_req (
 
   // assertion
   always @(posedge clk) assert (!(!rst && (state == S_MUL) && (k > 4'd12))) else $error("eis_rfetch_req: row multiplier bit index past bit 12");
+
+  // assertion: the plane's base and stride are taken from y_base .. c_stride as a box begins and
+  // as its chroma plane begins, so a frame's record may only arrive between boxes
+  always @(posedge clk) assert (!(!rst && frame_start && ((state != S_IDLE) || box_valid))) else $error("eis_rfetch_req: frame start while a box is fetched");
 
 endmodule
