@@ -89,14 +89,22 @@ module eis_wfetch (
     reg [1:0]  q_a;        // q of the window in set A (the same for all its rows)
     reg [1:0]  q_b;
 
-    // One 40-bit adder on raddr for every address step. The windows of a frame are fetched with
+    // One adder on raddr for every address step. The windows of a frame are fetched with
     // alternating row order, so the last row of one window is one column step (grid_px) away
     // from the first row of the next: no second address register is needed.
+    // A step is at most 16 bits, added or subtracted: the low 16 bits take the step, and bits
+    // 39:16 become raddr's, one more or one less, chosen by the carry out of the low part and
+    // the sign (raddr + step, or raddr - step as raddr + ~step + 1, both modulo 2^40).
     wire        add_row = (st == S_ROW) | (st == S_INITY) | (st == S_DOWN);
     wire        add_neg = (st == S_BACK) | ((st == S_ROW) & dir);
-    wire [39:0] add_bp  = add_row ? {24'd0, stride_q} : ((st == S_INITX) ? {27'd0, xoff_q} : {32'd0, px_q});
-    wire [39:0] add_b   = add_neg ? ~add_bp : add_bp;
-    wire [39:0] sum     = raddr + add_b + {39'd0, add_neg};
+    wire [15:0] add_bp  = add_row ? stride_q : ((st == S_INITX) ? {3'd0, xoff_q} : {8'd0, px_q});
+    wire [15:0] add_b   = add_neg ? ~add_bp : add_bp;
+    wire [16:0] sum_lo  = {1'b0, raddr[15:0]} + {1'b0, add_b} + {16'd0, add_neg};
+    wire [23:0] hi_inc  = raddr[39:16] + 24'd1;
+    wire [23:0] hi_dec  = raddr[39:16] - 24'd1;
+    wire        hi_step = sum_lo[16] ^ add_neg;
+    wire [23:0] sum_hi  = hi_step ? (add_neg ? hi_dec : hi_inc) : raddr[39:16];
+    wire [39:0] sum     = {sum_hi, sum_lo[15:0]};
 
     // Row request: 3 beats, or 4 when the row starts in the last 8 bytes of a beat.
     wire [1:0] rq    = raddr[4:3];

@@ -142,7 +142,12 @@ Address arithmetic
 ^^^^^^^^^^^^^^^^^^
 
 All addresses come from one 40-bit adder on one register, ``raddr`` (byte s of the current
-row). At ``frm_start`` ``raddr`` is loaded with ``ref_base``; then ``grid_x0 - 32`` is added
+row). Each step is at most 16 bits (``ref_stride``, ``grid_x0 - 32`` or ``grid_px``), added or
+subtracted (as ``raddr + ~step + 1``): the adder takes the step in the low 16 bits, and bits
+39:16 are raddr's own, one more or one less, chosen by the carry out of the low part and the
+sign; the upper part plus 1 and minus 1 are formed from ``raddr`` beside the low part, so that
+no carry runs through all 40 bits in one cycle (at 800 ps the 40-bit carry behind the step's
+choice was the unit's latest path). The sums are those of one 40-bit adder, modulo 2^40. At ``frm_start`` ``raddr`` is loaded with ``ref_base``; then ``grid_x0 - 32`` is added
 once and ``ref_stride`` ``grid_y0 - 32`` times, one addition a cycle, which gives row 0 of the
 first window. The rows of the first window of a frame are requested in the order 0 .. 79
 (``raddr`` steps by ``+ref_stride``), those of the next window in the order 79 .. 0
