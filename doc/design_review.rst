@@ -443,3 +443,155 @@ the fix.
      - On the frozen RTL and on the netlist built from it, ``fourstate-rtl`` and
        ``fourstate-final`` fail with ``m_enc_tlast unknown (x) at 64.824 ns (core_clk cycle 73,
        phase both)``; with the fix ``fourstate-rtl`` passes (2026-12-21 about 12:35 UTC).
+
+3. Review of the 1.25 GHz speed grade
+=====================================
+
+The plan of a faster bin of the same die (one layout built to a 0.800 ns core clock, signed off as
+level ``eis`` at 0.888 ns and as level ``eis_1250`` at 0.800 ns; specification, section 15) was
+reviewed against the released figures before the work (rows G1 to G4). The RTL changes that
+followed are rows R1 and up, each with the report that called for it: the released RTL built
+against the 800 ps SDC, timed after the clock tree at SS with propagated clocks, scan flops, clock
+gates, 5% derates and 25 ps uncertainty (``runs/baseline_800/clock_stage_ends.txt``, run
+``20261221-1724-base-800-frozen-outline``), sign-off's own timing of the same RTL at 800 ps
+(``runs/baseline_800/signoff_ends.txt``, run ``20261221-1710-signoff-1250-base``) and the clock
+report at both clocks (``runs/baseline_800/clock_report.txt``). No RTL change adds a cycle at a
+port or to the estimate: the locked bench checks ``EST_LATENCY`` exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 27 27 20 16
+
+   * - case
+     - sev.
+     - failing case
+     - fix
+     - test or run
+     - state
+   * - G1
+     - high
+     - The list of paths to fix came from the ideal-clock placement; with the tree, the SRAMs'
+       clock lead takes setup from every register-to-macro-input path: ``u_axi.h_id`` into the
+       source cache's ``addr_in``, +70.3 ps at SS at 888 ps on the released layout, comes to about
+       -18 ps at 800 ps.
+     - The ends to fix are taken from the propagated-clock timing and the clock report; the
+       cache write (enable, set, address and data) leaves a register of the source fetch beside
+       the cache group (row R4); the lead stays (30 to 50 ps), since it gives the macro inputs
+       their hold at FF.
+     - The clock report's macro-input rows at 800 ps; sign-off of ``eis_1250``.
+     - See R4 for the figures before and after.
+   * - G2
+     - high
+     - The locked bench checks ``EST_LATENCY`` exactly (1,085 cycles at the 4 x 3 grid, 1,265
+       at 16 x 12); any estimator cycle added by a timing fix fails both levels. The headroom
+       was counted from 1,265, where 1,415 is the specified largest.
+     - The estimator's fixes add no cycle: its decodes are registered in the operand-read cycle
+       of the instruction before (rows R1 to R3).
+     - The twelve bench runs (``FIGURE est_to_warp_cycles``) and ``make fullframe`` on the
+       changed RTL.
+     - ``make bench``: 1,085 in the workload run, every run as before; ``make fullframe``:
+       1,265 cycles for every estimate, 12,441,593 cycles a frame (rows R1 to R3).
+   * - G3
+     - high
+     - The shift SDC bounded the crossings and resets at 888 ps; the grade's ``max_delay_ns``
+       (0.800) is the longest ``set_max_delay`` of any mode, so its constraints check would fail
+       in shift.
+     - Every SDC that the grade reads bounds them at 800 ps: ``constraints/eis_func_1250.sdc``
+       and the shared ``constraints/eis_shift.sdc`` (800 ps is within level ``eis``'s 888).
+     - Sign-off of ``eis_1250``, shift mode (``sdc``, ``constrained``).
+     - Passes in run ``20261221-1710-signoff-1250-base`` (``sdc`` 23 of 23,
+       ``max_delays_ns`` 0.8).
+   * - G4
+     - high
+     - A locked pending row ``*`` would let the released level be listed, so ``make signoff``
+       could end OPEN on the 1.125 GHz bin.
+     - The locked row is ``eis_1250:*``; nothing of ``eis`` can be listed but rows whose reason
+       starts 'tool:'.
+     - ``signoff lock`` with a row of ``eis`` (must fail) and one of ``eis_1250`` (must pass).
+     - Run ``20261221-1737-lock-pending-rows``: LOCK FAIL with ``eis:slack``, LOCK PASS with
+       ``eis_1250:slack``.
+   * - R1
+     - medium
+     - The estimator sequencer's program-counter decode fed the register file's write enables
+       and the pass unit's controls in the execute cycle: ``u_est.u_seq.pc[0]`` into
+       ``u_est.u_rf.mem[6][29]`` +21.6 ps, into ``u_est.u_pass.cur_y[1]`` +22.7 ps, ``pc[3]``
+       into ``u_est.u_div.rem[2]`` +29.6 ps after the clock tree at 800 ps; sign-off's worst end
+       of the released RTL at 800 ps (``u_est.u_seq.pc[3]`` into ``u_est.u_rf.mem[3][5]``,
+       +53.7 ps after the ECO, 638 register-file ends under +100 ps).
+     - The execute controls (adder mode, result select, shift field, flag sets, branch and
+       target, multiplier, divider and pass controls, waits) are decoded from the ROM word in
+       the operand-read cycle and registered; the register file takes a one-hot write select
+       (specification, sections 14.3.5 and 14.3.10).
+     - Unit bench ``tb/unit/est_tb.sv``, ``make bench``, ``make equiv``, the clock stage at
+       800 ps.
+     - ``u_est.u_rf`` from +21.6 to +85.1 ps at the clock stage; unit bench 28 frames with the
+       same cycles (1,264, 1,414 at most, 1,084); bench and equivalence pass.
+   * - R2
+     - medium
+     - The next instruction's sources and read address came from the program counter through
+       the ROM in the operand-read cycle: ``u_est.u_seq.pc[1]`` into ``u_est.u_seq.opb[15]``
+       +34.5 ps, into ``opa[4]`` +42.6 ps after the clock tree.
+     - The sources and the read address are registers, loaded when an instruction ends from
+       two more ROM reads (the word at pc + 1 and at the branch target); pc is 0 while idle, so
+       a start takes word 0's sources.
+     - As R1.
+     - ``u_est.u_seq`` from +34.5 to +69.9 ps at the clock stage; the same tests pass.
+   * - R3
+     - low
+     - The multiplier's last stage decoded its shift and load/subtract controls in front of its
+       accumulator: ``u_est.u_mul.sh2[0]`` into ``u_est.u_mul.acc[33]`` +48.4 ps.
+     - The product stage registers the last stage's controls already decoded (a one-hot shift
+       and the load and subtract flags).
+     - As R1.
+     - +54.2 ps (+52.3 in the last run, where the path starts at the one-hot select).
+   * - R4
+     - high
+     - G1 as measured: the source cache's write address came from ``u_axi.h_id`` through the
+       outstanding table's read (``ent_tag``, ``ent_beat``), the source fetch's address sums and
+       the bank port's choice: ``u_src_b3.u_mem/addr_in[5]`` +16.1 ps after the clock tree at
+       800 ps (the block's worst end there); in the clock report of the routed layout the
+       source-cache inputs +67.8 ps at 800 ps, of which the clock arrivals take 68.2 ps.
+     - A register of ``eis_rfetch_wr`` holds the cache write (enable, set, row parity, address,
+       both 64-bit words) and drives it one cycle after the beat's half; the written-beat count
+       moves with it, so the end of a box's fill (``rf_box_done``, ``rf_busy``) follows the
+       delayed write; ``rf_rsp_ready`` and the stray and error counts are unchanged
+       (specification, section 14.1). The lead stays.
+     - The bench, ``tb/unit/rsmp_tb.sv`` (one cycle more a frame, the same samples per 1,000
+       cycles), the set read/write assertion of ``eis_rsmp_bank``, the clock report's
+       source-cache input rows, ``make fullframe``.
+     - Source-cache inputs from +59.1 to +195.7 ps at SS at 800 ps on the routed layout of the
+       change alone; hold at FF +18.5 ps; lead 39.4 ps. Bench 972 and 1,085; full frame as
+       before.
+   * - R5
+     - medium
+     - The interpolator's vertical step read a weight with a fan-out of 20 in front of an adder
+       chain: ``u_rsmp.u_interp.h_wy[2]`` into ``i_pv[19]`` +23.3 ps after the clock tree, and
+       ``m_p0[13]`` +26.6 ps (a difference in front of a 6-bit product).
+     - h0 and the vertical difference dv = 64 (p01 - p00) + wx ((p11 - p01) - (p10 - p00)) are
+       formed side by side from differences registered a stage before, and the product by wy is
+       taken in two 3-bit parts a stage before their sum: the same five stages and the same
+       result in every cycle (specification, section 14.4).
+     - The bench and ``tb/unit/rsmp_tb.sv``; a comparison with the released module over 20,000,000
+       random cycles, outside the repository, with no difference (a bounded proof did not end in
+       20 minutes and is not counted).
+     - +33.8 ps after the clock tree with the change alone; on its routed layout +48.2 ps
+       against +58.8 ps before: the change is kept for the clock stage, where the end was.
+   * - R6
+     - medium
+     - The source fetch chose the plane's box fields, base and stride in front of its 40-bit row
+       address adder: ``u_rfetch.u_req.row_addr[27]`` +31.2 ps, ``outstanding[8]`` +31.6 ps
+       after the clock tree.
+     - The plane's fields are loaded into registers as each plane begins, and y0 into a shift
+       register whose top bit a multiply step adds; an assertion reports a frame start during a
+       box (specification, section 14.1).
+     - ``make index-check``, ``tb/unit/rsmp_tb.sv``, the bench, ``make fullframe``.
+     - +37.3 and +55.2 ps after the clock tree with the change alone.
+   * - R7
+     - low
+     - The window fetch's read address took a state decode and a step choice in front of a
+       40-bit adder: ``u_wfetch.raddr[23]`` +31.7 ps after the clock tree.
+     - The step (at most 16 bits) is added in the low 16 bits; bits 39:16 are taken from raddr,
+       raddr + 1 or raddr - 1 by the low carry and the step's sign (specification,
+       section 14.1).
+     - ``tb/unit/wfetch_tb.sv``, the bench.
+     - +53.3 ps after the clock tree with the change alone.
