@@ -6,7 +6,9 @@ Revelstoke-EIS is the electronic image stabilizer of a 4K security-camera SoC. E
 measures the camera's motion from a quarter-scale copy of the image, estimates a smooth camera
 path, and writes a stabilised 3840 x 2160 frame, cropped from a larger source frame, to the video
 encoder. It is one flat block, ``eis_top``, in ASAP7 at a core clock of 1.125 GHz (period
-0.888 ns), planned at about 50,000 standard cells and 18 SRAM macros.
+0.888 ns), planned at about 50,000 standard cells and 18 SRAM macros. The same die is also a
+faster speed grade at 1.25 GHz (0.800 ns): one layout, built to the faster clock and signed off at
+both (section 15).
 
 This document is the specification of the block: what it does, its units and pipeline, its
 memories, number formats, frame sequencing, clocks and resets, floorplan, clocking and power, and
@@ -23,6 +25,7 @@ its throughput and latency budgets. It is completed by:
 - ``design_review.rst`` (Revelstoke-EIS: design review): the review findings, their fixes and
   the test or run named for each.
 - The unit sections of section 14, one for each group of units.
+- Section 15: the 1.25 GHz speed grade of the same die.
 
 The requirements are those of the Revelstoke-EIS Statement of Work; they hold where this
 specification is silent or differs.
@@ -570,8 +573,10 @@ All crossings between the domains are in ``u_regs``; each synchronised bit passe
   once and a reset of either side sets none.
 - **Live control.** ``CTRL.STOP`` crosses through a synchroniser without a commit.
 
-Every crossing path and every asynchronous input is bounded to one core period (0.888 ns) by
-``set_max_delay`` (``max_delay_ns`` of the sign-off limits).
+Every crossing path and every asynchronous input is bounded to one core period by
+``set_max_delay`` (``max_delay_ns`` of the sign-off limits): 0.888 ns in the functional constraints
+of the 1.125 GHz grade, 0.800 ns in those of the 1.25 GHz grade and in the shared scan-shift
+constraints (section 15).
 
 9. Floorplan
 ============
@@ -872,3 +877,45 @@ internal formats and cycle counts. Their interfaces are those of ``units.rst``.
 .. include:: spec/rsmp.rst
 
 .. include:: spec/control.rst
+
+15. The 1.25 GHz speed grade
+============================
+
+A second bin of the same die. One layout is built to a 1.25 GHz core clock (``core_clk`` 0.800 ns)
+and signed off twice: as level ``eis`` at the requirements' 1.125 GHz (``signoff/eis.toml``,
+``constraints/eis_func.sdc``, 888 ps) and as level ``eis_1250`` at 1.25 GHz
+(``signoff/eis_1250.toml`` with ``design_1250.json``, ``constraints/eis_func_1250.sdc``, 800 ps).
+Both levels read the same RTL, bench, netlist and GDS, and share ``constraints/eis_shift.sdc``.
+
+- **Unchanged:** the function, cycle for cycle where this specification fixes it (the bench checks
+  ``EST_LATENCY`` exactly); the ports and their budgets in ps (480, 320, 400 ps and 4 ns, counted
+  from the mean clock arrival at the registers); 25 ps setup and 10 ps hold uncertainty; 5% derates
+  and 10% on the macros; APB and scan shift at 100 MHz; insertion at most 350 ps and skew at most
+  80 ps; the macro clock lead of 30 to 50 ps; hold buffers under 10% of cell area; SLVT at most
+  28% of cells; signals on M1 to M7; static drop at most 3% per rail.
+- **Crossings and resets:** bounded to one period of the faster clock, 800 ps, in every SDC that
+  the grade reads, the shared shift SDC included (within the 888 ps of level ``eis``); the
+  functional SDC of level ``eis`` keeps 888 ps.
+- **Outline:** the die of release 1.0, fixed with its RTL (598 rows of 4,784 sites; core 258.336 x
+  161.46 um, die 262.656 x 165.78 um), so that the bump map, the pin table and the SoC's footprint
+  are the same for both grades; the starting utilisation of the grade's netlist in it is reported
+  by the floorplan step and held to 52% by ``make targets-check``.
+- **Throughput and latency** are counted in cycles, so their bars stay: at least 664 output
+  samples per 1,000 cycles and at most 2,000 cycles from the last vector to new parameters. At
+  1.25 GHz, 4K60 needs 597 samples per 1,000 cycles (20,833,333 cycles a frame).
+- **Macro power for the IR analysis** scales with the clock: 3.33 mW for each
+  ``fakeram_256x64``, 4.44 mW for the ``fakeram_256x128`` and 2.22 mW for the
+  ``fakeram7_256x32`` (the requirements' 3, 4 and 2 mW at 1.125 GHz); ``macro_mw`` of the grade is
+  each figure less the Liberty power at the workload at 0.800 ns, as in section 11.
+- **RTL changes for the faster clock.** Each was called for by the propagated-clock timing of the
+  released RTL built at 800 ps (after the clock tree, and sign-off's own) or by the clock report,
+  and none adds a cycle at a port or to the estimate (design review, section 3, rows R1 to R7):
+  the estimator's execute controls, next sources and read address decoded a cycle ahead and
+  registered, and the multiplier's last-stage controls likewise (section 14.3); the source cache's
+  write registered beside the cache group, one cycle after the beat's half, with the end of a
+  box's fill following it (section 14.1; design review G1); the interpolator's vertical step
+  rebalanced over the same five stages (section 14.4); the source fetch's plane fields held in
+  registers, and the window fetch's read address added in a low and a high part (section 14.1).
+- **Layout:** the layout's steps read the 800 ps SDC (``eis_func_sdc`` in ``flow/setup.tcl``);
+  ``make signoff`` signs off both levels on the one GDS, and the clock report gives the one-cycle
+  macro paths at both periods.
