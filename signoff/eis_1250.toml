@@ -9,13 +9,14 @@ design = "design_1250.json"
 # scale with the clock: 3.33 mW each fakeram_256x64, 4.44 mW the fakeram_256x128, 2.22 mW the
 # fakeram7_256x32 (the requirements' 3, 4 and 2 mW at 1.125 GHz, times 1.25 / 1.125). As at level eis,
 # macro_mw is the figure less the Liberty power that sign-off measured at the workload, never below 0,
-# taken against the instance of each type with the least Liberty power (0.867, 3.084 and 0.130 mW at
-# the 0.800 ns workload in run 20261221-1710-signoff-1250-base). Run and arithmetic: doc/integration.rst,
-# section on the speed grade.
+# taken against the instance of each type with the least Liberty power at the 0.800 ns workload:
+# 0.867, 3.090 and 0.130 mW on the layout of the grade's RTL (run 20261221-1823-signoff-rtl-try), so
+# that each instance counts its figure within 0.002 mW. Run and arithmetic: doc/integration.rst,
+# section 12.
 [power]
 workload = "test=workload"
 macro_mw.fakeram_256x64 = 2.464
-macro_mw.fakeram_256x128 = 1.356
+macro_mw.fakeram_256x128 = 1.351
 macro_mw.fakeram7_256x32 = 2.091
 
 # Functional mode first (the main mode) at 800 ps, then scan shift (shared with level eis; its
