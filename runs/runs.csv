@@ -36,4 +36,7 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261221-1710-signoff-1250-base,0baca4c (eis_1250.toml of 2532349),whole sign-off of eis_1250: FAIL (record),56.1,0 (no negative slack),6.0,not kept,0,die 43668; cell 9454.8
 20261221-1724-base-800-frozen-outline,0834314,final layout (ECO) and clock report PASS,48.2,0.0,6.7,0,0,cell 9492.0; core 41711
 20261221-1737-lock-pending-rows,503effd with scratch pending rows,signoff lock: FAIL with a row of eis; PASS with a row of eis_1250,not run,not run,not run,not run,not run,not run
-20261221-1809-synth-derate,9d03f09 and 9d03f09 with a synthesis derate (not kept),clock stage (both),18.0 / 19.5,0.0,5.0 / 5.1,not run,not run,cell 9373.9 / 9426.8
+20261221-1757-synth-derate,9d03f09 and 9d03f09 with a synthesis derate (not kept),clock stage (both),18.0 / 19.5,0.0,5.0 / 5.1,not run,not run,cell 9373.9 / 9426.8
+20261221-1800-final-est,9d03f09,final layout (ECO) and the project's final checks PASS,63.3,0.0,8.1,0,0,cell 9538.0
+20261221-1813-final-grade-rtl,2665708,final layout (ECO) and the project's final checks PASS; bench and full frame PASS,68.6,0.0,7.6,0,0,cell 9692.3
+20261221-1823-signoff-rtl-try,2665708 (eis_1250.toml of ab9b901),sign-off timing / power / IR of eis_1250 and timing of eis: PARTIAL (all run checks pass),66.9 (eis_1250) / 154.9 (eis),0 (no negative slack),7.3,not run,not run,not kept

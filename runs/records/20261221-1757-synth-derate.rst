@@ -1,10 +1,10 @@
-20261221-1809-synth-derate
+20261221-1757-synth-derate
 ==========================
 
 A trial of synthesis with a late derate 5% over the layout's (1.10 against the SDC's 1.05, on cells
 and nets, in the synthesis script only), against the same RTL without it, both to the clock stage.
 
-:Run: ``make clock THREADS=4`` in two build folders side by side, 18:09 to about 18:13 UTC: one at
+:Run: ``make clock THREADS=4`` in two build folders side by side, 17:57:07 to 17:58:28 UTC: one at
    9d03f09 (the estimator's registered decodes merged), one at 9d03f09 with the two derate lines
    in ``tools/synth.tcl`` (not committed).
 :Commit: 9d03f09, and 9d03f09 with the derate lines.
