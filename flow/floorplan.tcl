@@ -42,17 +42,8 @@ set site_w [eis::um [$site getWidth]]
 set row_h [eis::um [$site getHeight]]
 # Margin between core and die: room for the pins' wires to turn into the core.
 set margin [expr {8 * $row_h}]
-# The outline is fixed at the RTL freeze: the netlist frozen for release 1.0 gave 598 rows of 4,784
-# sites (core 258.336 x 161.46 um) by the sizing above, and both speed grades are that one die, so the
-# bump map, the pin table and the SoC's footprint stay. The sizing above is kept to report what the
-# current netlist would ask for; the starting utilisation in the fixed core is reported below and held
-# to 52% by the targets check.
-set freeze_rows 598
-set freeze_sites 4784
-eis::msg [format "the netlist alone would give %d rows of %d sites; the outline frozen with the RTL is %d rows of %d sites" \
-    [expr {int(ceil($core_h / $row_h))}] [expr {int(ceil($core_w / $site_w))}] $freeze_rows $freeze_sites]
-set rows $freeze_rows
-set sites $freeze_sites
+set rows [expr {int(ceil($core_h / $row_h))}]
+set sites [expr {int(ceil($core_w / $site_w))}]
 initialize_floorplan -site $eis_site -rows $rows -sites $sites -core_space $margin
 source $eis_platform/openRoad/make_tracks.tcl
 pnr::align_tracks
