@@ -797,7 +797,8 @@ It printed ``FIGURE out_samples_per_kcycle 1000`` over each whole output frame (
 samples in 12,441,593 cycles, against the 18,750,000 cycles that 60 frames a second give: 33.6%
 of the frame period to spare) and ``FIGURE est_to_warp_cycles 1265`` for every estimate; every
 output beat and every estimate equalled the model's. It leaves out encoder back-pressure, other
-read latencies, zoom and shear, resets and errors (``tb/README.rst``). @@FULLFRAME@@
+read latencies, zoom and shear, resets and errors (``tb/README.rst``). On the RTL of the 1.25 GHz grade (section 15) the
+same run gave the same three figures (run ``20261221-1813-final-grade-rtl``, 18:17 to 18:31 UTC).
 
 The same run gave ``SIGNOFF PASS`` in both modes, ``func`` and ``shift``
 (``runs/signoff/verdict.txt``), with these figures of the routed layout:
@@ -896,10 +897,12 @@ Both levels read the same RTL, bench, netlist and GDS, and share ``constraints/e
 - **Crossings and resets:** bounded to one period of the faster clock, 800 ps, in every SDC that
   the grade reads, the shared shift SDC included (within the 888 ps of level ``eis``); the
   functional SDC of level ``eis`` keeps 888 ps.
-- **Outline:** the die of release 1.0, fixed with its RTL (598 rows of 4,784 sites; core 258.336 x
-  161.46 um, die 262.656 x 165.78 um), so that the bump map, the pin table and the SoC's footprint
-  are the same for both grades; the starting utilisation of the grade's netlist in it is reported
-  by the floorplan step and held to 52% by ``make targets-check``.
+- **Outline:** one die for both grades, sized as in section 9.1 from the grade's netlist at 52%
+  starting utilisation (core 259.85 x 162.54 um, die 264.168 x 166.86 um = 44,079 um2 against the
+  goal of at most 44,200 um2); the bump map and the pin table of the integration notes are written
+  from it. In the outline of release 1.0 (core 258.336 x 161.46 um) the grade's netlist would
+  start at 52.59% (run ``20261221-1849-ci-clean-clone``), outside the 0.5 points that
+  ``make targets-check`` allows.
 - **Throughput and latency** are counted in cycles, so their bars stay: at least 664 output
   samples per 1,000 cycles and at most 2,000 cycles from the last vector to new parameters. At
   1.25 GHz, 4K60 needs 597 samples per 1,000 cycles (20,833,333 cycles a frame).
