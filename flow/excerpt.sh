@@ -20,11 +20,14 @@ cp $F/place/place.png $R/place.png
 { echo "# $head $F/place/scan_chains.txt and $F/scan/scan_excluded.txt (make place)"; \
   awk '/^chain /{printf "chain %s: %s, %d flops\n", $2, $3, $4; c++} END{if (!c) exit 1}' $F/place/scan_chains.txt; \
   echo "left out of the chains (reset and crossing synchronisers):"; grep -v '^#' $F/scan/scan_excluded.txt; } > $R/scan_chains.txt
-python3 - "$B/signoff/eis.early/report.json" "$head" > $R/early_signoff.txt <<'PY'
+for level in eis eis_1250; do
+out=$R/early_signoff.txt
+[ $level = eis ] || out=$R/early_signoff_1250.txt
+python3 - "$B/signoff/$level.early/report.json" "$head" "$level" > $out <<'PY'
 import json, sys
-path, head = sys.argv[1], sys.argv[2]
+path, head, level = sys.argv[1], sys.argv[2], sys.argv[3]
 r = json.load(open(path))
-print(f"# {head} {path} (make early: signoff run signoff/eis.toml --early on the placed DEF, both modes)")
+print(f"# {head} {path} (make early: signoff run signoff/{level}.toml --early on the placed DEF, both modes)")
 print("verdict:", r.get("verdict"))
 for name, c in r.get("checks", {}).items():
     items = c.get("items", [])
@@ -37,4 +40,5 @@ for name, c in r.get("checks", {}).items():
         print(f"    note: {n[:200]}")
 print("figures:", ", ".join(f"{k}={v}" for k, v in r.get("figures", {}).items()))
 PY
+done
 echo "excerpts in $R"
