@@ -10,10 +10,16 @@ decided.
   source of each figure.
 - ``place/``: excerpts of the placement (``make place``, ``make early``), written by
   ``flow/excerpt.sh``; the history of this folder holds each committed placement.
-- ``signoff/`` and ``signoff.csv``: excerpts and the recorded figures of the signed-off run
-  (``make signoff``, ``make signoff-excerpt``); ``signoff/release_verdict.txt``, the verdict of
-  the release run (``signoff run signoff/eis.toml --release``, written by
-  ``flow/signoff_excerpt.py``).
+- ``signoff/`` and ``signoff.csv``: excerpts and the recorded figures of the signed-off runs
+  (``make signoff``, ``make signoff-excerpt``): ``signoff/eis/`` and ``signoff/eis_1250/`` hold
+  each level's verdict, slack, hold by group of ends, IR, macro power and figures, and
+  ``release_verdict.txt``, the verdict of its release run (``signoff run signoff/LEVEL.toml
+  --release``, written by ``flow/signoff_excerpt.py``); ``signoff/`` itself holds what both
+  levels share: the clock report, the cell report and the layout picture.
+- ``baseline_800/``: the released RTL of 1.0 built against the 800 ps constraints of the 1.25 GHz
+  grade: its worst setup ends by unit after the clock tree and in sign-off's timing
+  (``flow/ends_by_unit.py``), and its clock report at both periods; the reasons for the grade's
+  RTL changes (design review, section 3).
 
 All times are UTC. The runs listed so far are of 2026-12-21.
 
