@@ -157,4 +157,30 @@ run                                        what
 ``20261221-1544-mutants-keep-retry``       mutants check without the 'tool:' keep: still
                                            fails on the unmutated RTL; keep kept
 ``20261221-1549-ci-clean-clone``           ``.ci/run`` after release 1.0: passes in 9 minutes
+``20261221-1656-base-800``                 released RTL built at 800 ps with the release's layout
+                                           constraints: sign-off timing +53.7 ps
+``20261221-1703-scan-en-untimed``          clock stage with scan_en untimed: its tree too deep;
+                                           not taken
+``20261221-1706-base-800-scan-en``         scan_en timed but not into the APB side: ECO +50.0 ps;
+                                           taken
+``20261221-1710-signoff-1250-base``        whole sign-off of eis_1250 on the released RTL: 29
+                                           pass, record not yet written
+``20261221-1724-base-800-frozen-outline``  released RTL at 800 ps in the release outline: the
+                                           reference ends of the RTL changes
+``20261221-1737-lock-pending-rows``        lock with a pending row of each level: eis fails,
+                                           eis_1250 passes
+``20261221-1757-synth-derate``             synthesis derate 5% over the layout's: +1.5 ps after
+                                           the tree; not taken
+``20261221-1800-final-est``                final checks on the estimator's change: ECO +63.3 ps
+``20261221-1813-final-grade-rtl``          final checks, bench and full frame on the grade's whole
+                                           RTL
+``20261221-1823-signoff-rtl-try``          sign-off timing, power and IR before the release:
+                                           eis_1250 +66.9 ps
+``20261221-1841-release-stopped``          first release run, stopped when CI failed on the
+                                           outline
+``20261221-1849-ci-clean-clone``           CI FAIL: 52.59% starting utilisation in the release 1.0
+                                           outline
+``20261221-1909-release-1.1``              release 1.1 from a fresh clone: both levels SIGNOFF
+                                           PASS, then --release PASS
+``20261221-1910-ci-clean-clone``           CI on the release commit: passes in 13 minutes
 =========================================  =======================================================
