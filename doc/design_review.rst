@@ -479,7 +479,8 @@ port or to the estimate: the locked bench checks ``EST_LATENCY`` exactly.
        the cache group (row R4); the lead stays (30 to 50 ps), since it gives the macro inputs
        their hold at FF.
      - The clock report's macro-input rows at 800 ps; sign-off of ``eis_1250``.
-     - See R4 for the figures before and after.
+     - See R4; both levels SIGNOFF PASS in run ``20261221-1909-release-1.1`` (setup +61.4 ps
+       at SS at 800 ps).
    * - G2
      - high
      - The locked bench checks ``EST_LATENCY`` exactly (1,085 cycles at the 4 x 3 grid, 1,265
@@ -560,8 +561,9 @@ port or to the estimate: the locked bench checks ``EST_LATENCY`` exactly.
        cycles), the set read/write assertion of ``eis_rsmp_bank``, the clock report's
        source-cache input rows, ``make fullframe``.
      - Source-cache inputs from +59.1 to +195.7 ps at SS at 800 ps on the routed layout of the
-       change alone; hold at FF +18.5 ps; lead 39.4 ps. Bench 972 and 1,085; full frame as
-       before.
+       change alone; on the release layout (run ``20261221-1909-release-1.1``) +125.8 ps, hold
+       at FF +19.6 ps, lead 46.2 ps, against +67.8 ps on the released RTL at 800 ps. Bench 972
+       and 1,085; full frame as before.
    * - R5
      - medium
      - The interpolator's vertical step read a weight with a fan-out of 20 in front of an adder

@@ -777,77 +777,82 @@ ISP beat to output                      a frame's warp starts after its estimate
 13.3 Measured so far
 --------------------
 
-The top-level bench's twelve runs all printed ``BENCH PASS`` in the ``bench`` check of the
-recorded sign-off run ``20261221-1320-signoff-margin-70`` (``make signoff`` from an empty build
-folder at commit c217973; ``signoff run signoff/eis.toml -j 8 --record --out
-build/signoff/eis``, 13:24 to 14:00 UTC on 2026-12-21; record in ``runs/records/``). The
-workload run printed ``FIGURE out_samples_per_kcycle 972`` (sign-off figure
-``bench_out_samples_per_kcycle``; bar: at least 664), and the largest ``FIGURE
-est_to_warp_cycles`` over the runs was 1,085 (``bench_max_est_to_warp_cycles``, in the workload
-run; bar: at most 2,000). Sign-off's ``goals`` check passes on both (``runs/signoff.csv``,
-``runs/signoff/figures.txt``). The bench runs use frame and grid sizes smaller than the
+The top-level bench's twelve runs all printed ``BENCH PASS`` in the ``bench`` check of both
+levels' recorded sign-off runs in the release run ``20261221-1909-release-1.1`` (``make release``
+on a fresh clone of commit dfd152c with an empty build folder, 19:09 UTC on 2026-12-21; record in
+``runs/records/``), at 0.888 ns and at 0.800 ns. The workload run printed ``FIGURE
+out_samples_per_kcycle 972`` (sign-off figure ``bench_out_samples_per_kcycle``; bar: at least
+664), and the largest ``FIGURE est_to_warp_cycles`` over the runs was 1,085
+(``bench_max_est_to_warp_cycles``, in the workload run; bar: at most 2,000), the figures of
+release 1.0. Sign-off's ``goals`` check passes on both at both levels (``runs/signoff.csv``,
+``runs/signoff/LEVEL/figures.txt``). The bench runs use frame and grid sizes smaller than the
 defaults; the workload run covers one full row of 60 tiles.
 
-The full-frame run (``make fullframe``, outside CI; record ``20261221-1357-fullframe``, 13:57
-to 14:05 UTC on 2026-12-21, commit 56cbdfd, whose RTL is that of c217973) runs the register
-defaults: two whole 3840 x 2160 output frames, the 16 x 12 grid, reads answered after 400
-cycles, frames at 60 a second, the warp at the largest turn that the clamp allows (3.147 degrees
-with the translation at its limit), each output frame warped while the next frame is searched.
-It printed ``FIGURE out_samples_per_kcycle 1000`` over each whole output frame (12,441,600
-samples in 12,441,593 cycles, against the 18,750,000 cycles that 60 frames a second give: 33.6%
-of the frame period to spare) and ``FIGURE est_to_warp_cycles 1265`` for every estimate; every
-output beat and every estimate equalled the model's. It leaves out encoder back-pressure, other
-read latencies, zoom and shear, resets and errors (``tb/README.rst``). On the RTL of the 1.25 GHz grade (section 15) the
-same run gave the same three figures (run ``20261221-1813-final-grade-rtl``, 18:17 to 18:31 UTC).
+The full-frame run (``make fullframe``, outside CI) runs the register defaults: two whole
+3840 x 2160 output frames, the 16 x 12 grid, reads answered after 400 cycles, frames at 60 a
+second, the warp at the largest turn that the clamp allows (3.147 degrees with the translation at
+its limit), each output frame warped while the next frame is searched. On the RTL of release 1.1
+(run ``20261221-1813-final-grade-rtl``, 18:17 to 18:31 UTC) it printed ``FIGURE
+out_samples_per_kcycle 1000`` over each whole output frame (12,441,600 samples in 12,441,593
+cycles, against the 18,750,000 cycles that 60 frames a second give at 1.125 GHz and 20,833,333 at
+1.25 GHz) and ``FIGURE est_to_warp_cycles 1265`` for every estimate, the figures of release 1.0
+(record ``20261221-1357-fullframe``); every output beat and every estimate equalled the model's.
+It leaves out encoder back-pressure, other read latencies, zoom and shear, resets and errors
+(``tb/README.rst``).
 
-The same run gave ``SIGNOFF PASS`` in both modes, ``func`` and ``shift``
-(``runs/signoff/verdict.txt``), with these figures of the routed layout:
+The release run gave ``SIGNOFF PASS`` at both levels in both modes, ``func`` and ``shift``
+(``runs/signoff/eis/verdict.txt``, ``runs/signoff/eis_1250/verdict.txt``), with these figures of
+the routed layout:
 
 ======================================  ==========================================================
 item                                    measured (file)
 ======================================  ==========================================================
-setup slack, func                       +75.5 ps at SS, +222.2 ps at TT, +255.9 ps at FF; no
-                                        failing end (``runs/signoff/slack.txt``)
-setup slack, shift                      +593.2 ps at SS, +666.7 ps at TT, +708.6 ps at FF
-                                        (``runs/signoff/slack.txt``)
-hold slack, func and shift              +23.6 ps at SS, +12.1 ps at TT, +7.7 ps at FF; no failing
-                                        end (``runs/signoff/slack.txt``; by group of ends in
-                                        ``runs/signoff/hold_groups.txt``)
-clock insertion, ``core_clk`` at SS     flops 265.2 ps; ``fakeram_256x64`` 225.2 ps,
-                                        ``fakeram_256x128`` 219.0 ps, ``fakeram7_256x32`` 224.6 ps
+setup slack, func                       level ``eis`` (888 ps): +149.4 ps at SS, +223.8 ps at TT,
+                                        +260.9 ps at FF; level ``eis_1250`` (800 ps): +61.4 ps at
+                                        SS, +135.8 ps at TT, +172.9 ps at FF; no failing end
+                                        (``runs/signoff/LEVEL/slack.txt``)
+setup slack, shift                      +489.7 ps at SS, +566.5 ps at TT, +610.4 ps at FF
+hold slack, func and shift              +22.9 ps at SS, +12.9 ps at TT, +6.5 ps at FF at both
+                                        levels; no failing end (by group of ends in
+                                        ``runs/signoff/LEVEL/hold_groups.txt``)
+clock insertion, ``core_clk`` at SS     flops 279.3 ps; ``fakeram_256x64`` 234.1 ps,
+                                        ``fakeram_256x128`` 223.0 ps, ``fakeram7_256x32`` 226.4 ps
                                         (limit 350 ps; ``runs/signoff/clock_report.txt``)
-clock skew, ``core_clk`` at SS          52.7 ps over all 11,763 sinks, flops and macros (limit
-                                        80 ps); macros 31.0 to 38.7 ps ahead of the flops' mean
+clock skew, ``core_clk`` at SS          56.0 ps over all 12,084 sinks, flops and macros (limit
+                                        80 ps); macros 43.1 to 46.4 ps ahead of the flops' mean
                                         (planned 30 to 50 ps)
-``apb_pclk`` at SS                      insertion 110.2 ps, skew 4.7 ps
-one-cycle macro reads                   window banks into the SAD columns +185.2 ps setup at SS,
-                                        +203.8 ps hold at FF; source cache into the interpolator
-                                        +318.0 ps and +206.1 ps (``runs/signoff/clock_report.txt``)
-static IR drop                          VDD 1.438% (10.1 mV), VSS 1.108% (7.76 mV) (limit 3%); at
-                                        most 0.87% (VDD) and 0.91% (VSS) at a macro
-                                        (``runs/signoff/ir.txt``)
-die                                     262.656 x 165.78 um, 43,543.1 um2 (goal at most 44,200;
-                                        ``runs/signoff/figures.txt``)
-core                                    258.336 x 161.46 um, 41,710.9 um2
-utilisation                             54.13% of the core: cells, taps and macros
+``apb_pclk`` at SS                      insertion 107.2 ps, skew 3.3 ps
+one-cycle macro reads                   window banks into the SAD columns +169.9 ps (888 ps) and
+                                        +81.9 ps (800 ps) setup at SS, +194.8 ps hold at FF;
+                                        source cache into the interpolator +322.3 / +234.3 ps and
+                                        +197.4 ps (``runs/signoff/clock_report.txt``)
+static IR drop                          level ``eis``: VDD 1.10%, VSS 1.18%; level ``eis_1250``
+                                        (macros at 3.33 / 4.44 / 2.22 mW): VDD 1.22%, VSS 1.31%
+                                        (limit 3%; ``runs/signoff/LEVEL/ir.txt``)
+die                                     264.168 x 166.86 um, 44,079 um2 (goal at most 44,200;
+                                        ``runs/signoff/LEVEL/figures.txt``)
+core                                    259.848 x 162.54 um, 42,235.7 um2
+utilisation                             51.9% at the floorplan (section 9.1), 54.0% of the core
+                                        after routing: cells, taps and macros
                                         (``runs/signoff/cell_report.txt``)
-cells                                   50,544 standard cells at synthesis, 50,384 of them logic
-                                        cells (``runs/place/synth_cell_count.txt``); 57,806 after
-                                        routing, taps, filler and decap cells left out,
-                                        9,411.3 um2; 18 macros, 12,991.4 um2
+cells                                   51,320 standard cells at synthesis at 0.800 ns, 51,183 of
+                                        them logic cells (``runs/place/synth_cell_count.txt``);
+                                        58,133 after routing, taps, filler and decap cells left
+                                        out, 9,642.1 um2; 18 macros, 12,991.4 um2
                                         (``runs/signoff/cell_report.txt``)
-hold buffers                            3,322 cells, 2.89% of cell area (limit 10%)
-SLVT cells                              5,012, 8.67% of cells (limit 28%)
-power at the workload                   93.5 mW (mode func, TT): macros 60.0 mW, clock 7.7 mW,
-                                        leakage 2.5 mW (``runs/signoff/ir.txt``,
-                                        ``runs/signoff.csv``); each macro in
-                                        ``runs/signoff/macro_power.txt``
+hold buffers                            3,440 cells, 2.95% of cell area (limit 10%)
+SLVT cells                              3,588, 6.17% of cells (limit 28%)
+power at the workload                   level ``eis``: 94.4 mW (func, TT), macros 60.0 mW, clock
+                                        7.9 mW, leakage 2.4 mW; level ``eis_1250``: 104.7 mW,
+                                        macros 66.6 mW, clock 8.7 mW; each macro in
+                                        ``runs/signoff/LEVEL/macro_power.txt``
 ======================================  ==========================================================
 
 Sign-off takes one ``macro_mw`` per macro type, set against the instance with the least Liberty
 power (integration notes, section 10.5). The window banks, whose Liberty power at the workload is
 higher than that of the cache banks, are therefore counted at 3.70 to 3.74 mW each in the power
-and IR analysis, over their 3 mW figure (``runs/signoff/macro_power.txt``).
+and IR analysis, over their 3 mW figure (``runs/signoff/eis/macro_power.txt``), and at 4.11 to 4.14 mW
+against 3.33 mW at level ``eis_1250``.
 
 13.4 Clamp
 ----------
