@@ -42,4 +42,5 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261221-1823-signoff-rtl-try,2665708 (eis_1250.toml of ab9b901),sign-off timing / power / IR of eis_1250 and timing of eis: PARTIAL (all run checks pass),66.9 (eis_1250) / 154.9 (eis),0 (no negative slack),7.3,not run,not run,not kept
 20261221-1841-release-stopped,01447f9,final layout and the project's final checks; sign-off of eis stopped,68.6,0.0,7.6,0,0,cell 9692.3
 20261221-1849-ci-clean-clone,240cf14,CI FAIL (targets-check: starting utilisation 52.59%),not run,not run,not run,not kept,not run,not kept
+20261221-1909-release-1.1,dfd152c,make signoff with --record and then --release: PASS and PASS at both levels,149.4 (eis) / 61.4 (eis_1250),0 (no negative slack),6.5,0,0,die 44079.1; cell 9642.1
 20261221-1910-ci-clean-clone,dfd152c,placement; early sign-off PARTIAL (both levels); CI PASS,52.1,0.0,-2.9,0,not run,cell 9244.4

@@ -18,7 +18,8 @@ Sign-off's timing, power and IR of both levels, and its function checks, on the 
    - eis: setup +154.9 ps (func, SS), hold +7.3 ps at FF; shift +499.5 ps.
    - The Liberty power of each macro type's least instance at the 0.800 ns workload: 0.867, 3.090
      and 0.130 mW (``power/instances.tsv``).
-   - Function checks: coverage passed; mutants and gatesim as in the release run (the run was
-     stopped once the release run had passed them).
+   - Function checks (to 18:49): SIGNOFF PARTIAL, coverage, gatesim and mutants passed; 99.2% of
+     lines, 98.8% of branches; mutants 29 of 30 over all (the survivor: ``u_est.u_rf.we`` stuck at
+     1, ``rtl/eis_est_rf.v``) and 17 of 20 in control logic (the three survivors of release 1.0).
 :Decided: ``macro_mw`` of the ``fakeram_256x128`` at eis_1250 set to 1.351 mW (01447f9); the
    release run starts from 01447f9.
