@@ -9,7 +9,9 @@ prefix L; budgets, prefix B) and reported only faults it could show with a faili
 specification was then fixed; the fixes are part of it (``specification.rst``, ``interface.rst``,
 ``units.rst``). Later changes to the architecture were reviewed the same way (section 2).
 
-The column *state* says what exists in the repository now. "Not yet written" means that the script,
+The column *state* says what exists in the repository now; rows of sections 1 and 2 cite the runs
+of release 1.0, whose excerpts stand in the history of ``runs/signoff/`` (release 1.1 keeps one
+folder a level there). "Not yet written" means that the script,
 run or check named in the row does not exist yet; "not yet run" means that it exists and no result
 of it is recorded. Bench runs are the runs of the top-level bench (``tb/eis_tb.sv``, runs in
 ``tb/eis_runs.svh``), named by their plusargs (``+test=<name>``); sign-off items are named by their
@@ -18,8 +20,8 @@ recorded sign-off run ``signoff run signoff/eis.toml -j 8 --record --out build/s
 to 10:13 UTC on 2026-12-21, on commit e99fd89, whose RTL is that of 09:08 UTC), which built the
 bench in Verilator and ran all twelve runs; those runs use frame and grid sizes smaller than the
 defaults, set through the registers. Sign-off results are those of the same run: verdict PASS in
-both modes, ``func`` and ``shift`` (``runs/signoff/verdict.txt``; its figures in
-``runs/signoff/figures.txt`` and ``runs/signoff.csv``). Placement results are those of
+both modes, ``func`` and ``shift`` (``runs/signoff/verdict.txt``, ``runs/signoff/figures.txt``
+and ``runs/signoff.csv`` as committed at e99fd89). Placement results are those of
 ``make place`` on the same RTL, in ``runs/place/`` (excerpts written at 09:41 UTC). In the same
 sign-off run the ``coverage`` check measured 99.0% of lines (2,391 of 2,415) and 98.7% of branches
 (1,259 of 1,276), and the ``mutants`` check caught 30 of 30 mutants over all the logic and 17 of 20
@@ -234,7 +236,7 @@ wrongly.
      - Clock gates of the idle sets in ``eis_top``; ``macro_mw`` per macro type from the
        macros' Liberty power at the workload (integration notes, section 10.5). Recorded
        sign-off run, each macro's Liberty power from ``power/instances.tsv`` plus its type's
-       ``macro_mw`` (``runs/signoff/macro_power.txt``): block queue 3.999 mW (figure 4),
+       ``macro_mw`` (``runs/signoff/macro_power.txt`` at e99fd89): block queue 3.999 mW (figure 4),
        vector table 2.001 mW (figure 2), cache set B 3.000 to 3.001 mW and cache set A
        3.064 mW (figure 3), window banks 3.703 to 3.735 mW (figure 3); 60.0 mW for the 18
        macros against 54 mW. Sign-off takes one ``macro_mw`` per macro type, set against the
@@ -252,7 +254,7 @@ wrongly.
        voltage map at both groups.
      - Power-grid script ``flow/pdn.tcl``; bump map in the integration notes, section 10.3, and
        feed points in ``signoff/eis.power.toml``. Recorded sign-off ``ir`` check
-       (``runs/signoff/ir.txt``; static, macros at the powers of B2): ``ir_drop_pct``
+       (``runs/signoff/ir.txt`` at e99fd89; static, macros at the powers of B2): ``ir_drop_pct``
        1.045% on VDD and 1.105% on VSS (limit 3%), both at clock buffers in the west of the
        logic band. At the macros: window group 0.48 to 0.75% (VDD) and 0.44 to 0.67% (VSS);
        cache group 0.46 to 0.73% (VDD) and 0.37 to 0.89% (VSS); block queue 0.82% and 0.69%;

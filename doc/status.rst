@@ -12,67 +12,98 @@ comes from (records in ``runs/records/``, one a run, and the table ``runs/runs.c
 1. Closed
 =========
 
-- **Release 1.0** is commit ``6e5b249`` (tag ``v1.0``): on a fresh clone of it with an empty
-  build folder, ``make signoff`` gave SIGNOFF PASS in both modes with every project script
-  passing, and ``signoff run signoff/eis.toml --release`` gave SIGNOFF PASS (run
-  ``20261221-1424-release-1.0``, 14:24 to 15:42 UTC on 2026-12-21).
-- **Sign-off.** ``make signoff`` from an empty build folder at commit ``c217973`` (run
-  ``20261221-1320-signoff-margin-70``, 13:20 to 14:00 UTC on 2026-12-21) gave SIGNOFF PASS in both
-  modes, ``func`` and ``shift``, with nothing on the pending list, and the release run repeated it
-  with the same figures: setup +75.5 ps at SS, hold
-  +7.7 ps at FF and +23.6 ps at SS, every hold end at or above zero (by group of ends in
-  ``runs/signoff/hold_groups.txt``), die 43,543 um2 against the goal of at most 44,200 um2. Before
-  the sign-off, ``make signoff`` runs the project's own checks of the hand-off layout: the bump
-  map and the pin table against the layout, the equivalence of the final netlist with the RTL,
-  the scan flush of every chain, the clock report (insertion, skew, lead and the one-cycle macro
-  paths), the cell report (utilisation, hold-buffer and SLVT shares), the hand-off views against
-  the flat layout, and the four-state runs of the RTL and the final netlist with their bad input.
-- **RTL after its freeze** (the design review table, ``doc/design_review.rst``, rows of the
-  review of the frozen RTL): frames cut short by the ISP end at the next ``s_isp_tuser`` (cause
-  CUT, ``+test=stall``); the three array reads that could pass the end of their arrays are
-  bounded and asserted (``make index-check``); the encoder stream's ``tlast`` and ``tuser`` are
-  known after reset (the four-state runs, ``tests/fourstate/``).
-- **Hand-off.** Liberty views of both modes at SS, TT and FF with the clock insertion of both
-  clocks, standalone SDC per mode and corner, LEF, GDS, netlist, SPEF (``make views``, checked by
-  ``make view-check``); the integration notes (``doc/integration.rst``).
+- **Release 1.1** is commit ``dfd152c``: one layout signed off as two speed grades of the same
+  die. On a fresh clone of it with an empty build folder, ``make release`` (run
+  ``20261221-1909-release-1.1``) ran ``make signoff`` with ``--record`` (19:09 to 20:22 UTC
+  on 2026-12-21): the flow to the hand-off layout, every project script passing, then the whole
+  sign-off of level ``eis`` (``signoff/eis.toml``, 1.125 GHz), SIGNOFF PASS, and of level
+  ``eis_1250`` (``signoff/eis_1250.toml``, 1.25 GHz), SIGNOFF PASS; then ``signoff run --release``
+  of both levels side by side (20:22 to 20:54), SIGNOFF PASS for each. Nothing is on the
+  pending list.
+- **Level eis** (core_clk 888 ps): setup +149.4 ps at SS (func), +489.7 ps (shift); hold +6.5 ps
+  at FF and +22.9 ps at SS, every group of ends at or above zero
+  (``runs/signoff/eis/hold_groups.txt``); IR drop 1.10% (VDD) and 1.18% (VSS); power 94.4 mW at
+  the workload; die 264.168 x 166.86 um, 44,079 um2 (goal at most 44,200 um2).
+- **Level eis_1250** (core_clk 800 ps): setup +61.4 ps at SS (func), +489.7 ps (shift); hold
+  +6.5 ps at FF and +22.9 ps at SS, every group of ends at or above zero
+  (``runs/signoff/eis_1250/hold_groups.txt``); IR drop 1.22% (VDD) and 1.31% (VSS) with the
+  macros at 3.33, 4.44 and 2.22 mW; power 104.7 mW at the workload; the same die.
+- **Project checks of the hand-off layout** (``make signoff`` runs them first): the bump map and
+  the pin table against the layout, the equivalence of the final netlist with the RTL, the scan
+  flush of every chain, the clock report at both periods (insertion 279.3 ps and skew 56.0 ps at
+  SS, lead 43.1 to 46.4 ps; the one-cycle macro reads +81.9 ps and +234.3 ps at 800 ps), the cell
+  report (hold buffers 2.95% of cell area, SLVT 6.17% of cells), the views against the flat
+  layout, and the four-state runs of the RTL and the final netlist with their bad input.
+- **RTL changes of the 1.25 GHz grade** (design review, section 3): each called for by the
+  propagated-clock timing of the released RTL built at 800 ps (``runs/baseline_800/``), none adding
+  a cycle: the estimator's decodes registered a cycle ahead (R1 to R3), the source cache's write
+  registered beside the cache group (R4, the review's G1: source-cache inputs from +67.8 to
+  +125.8 ps at 800 ps), the interpolator rebalanced (R5), the source fetch's plane registers (R6),
+  the window fetch's split address adder (R7). The bench's twelve runs give the released figures
+  (972 samples a kcycle, 1,085 cycles), and ``make fullframe`` 12,441,593 cycles a frame and 1,265
+  cycles for every estimate (run ``20261221-1813-final-grade-rtl``). After the clock tree the
+  release layout's setup WNS at SS at 800 ps is +26.4 ps (``runs/signoff/clock_stage_ends.txt``).
+- **Release 1.0** is commit ``6e5b249`` (1.125 GHz, its own layout and die of 43,543 um2): on a
+  fresh clone of it, ``make signoff`` gave SIGNOFF PASS and ``signoff run signoff/eis.toml
+  --release`` SIGNOFF PASS (run ``20261221-1424-release-1.0``). It is rebuilt by ``git checkout
+  6e5b249`` and ``make signoff`` from an empty build folder.
+- **Hand-off.** Liberty views of three modes (``func`` at 888 ps, ``func1250`` at 800 ps,
+  ``shift``) at SS, TT and FF with the clock insertion of both clocks, standalone SDC per mode and
+  corner, LEF, GDS, netlist, SPEF (``make views``); ``make view-check`` compares each view with the
+  flat layout within a tolerance computed for each port from what a view cannot carry (integration
+  notes, section 11.4); the integration notes, with a section on the grade (section 12).
 
 2. Open and weak points
 =======================
 
-- **Liberty views.** The views cannot carry the reset inputs' bounds that ignore clock latency;
-  at ``scan_in[6]`` and ``scan_in[7]``, whose nets run far, they read hold up to 4.5 ps better
-  than the flat layout. The view check's tolerance (6 ps) was set after its largest difference
-  (5.2 ps) was seen. Integration notes, section 11.
-- **Hold margin.** The worst hold end at FF is +7.7 ps, at a scan input, on top of the 10 ps hold
-  uncertainty; the ECO stage repairs hold with a 6 ps margin. The project's clock report reads the
-  macro inputs' hold 2 to 5 ps above sign-off's; sign-off's figures are the ones to use.
+- **Hold margin.** The worst hold end at FF is +6.5 ps at both levels (a scan input of the
+  estimator, on top of the 10 ps hold uncertainty); the worst macro input at FF +11.8 ps (the
+  block queue's data, sign-off) and +19.0 ps in the project's clock report, whose timer reads the
+  macro inputs' hold higher than sign-off's; sign-off's figures are the ones to use.
+- **Setup after the clock tree.** At 800 ps the release layout's worst ends after the tree are
+  +26.4 ps (the AR address register ``u_axi.ar_addr_q``) and +31.7 to +33.4 ps (the estimator's
+  pass, divider, multiplier and accumulators, the resampler's box); routing and the ECO take the
+  layout to +48.6 ps and sign-off reads +61.4 ps. Synthesis builds each path just fast enough
+  for its aim and spends the rest on area, and its estimate counts the port budgets from the clock
+  source, so it puts the encoder outputs 37 ps short (FLOW-040, FLOW-046) and aims the inner paths
+  at that; a virtual clock for the port budgets in synthesis was not tried. A synthesis derate 5%
+  over the layout's gave 1.5 ps after the tree (run ``20261221-1757-synth-derate``).
+- **RTL changes measured on one layout each.** Small RTL changes move unrelated ends by tens of ps
+  from one synthesis to the next, so a single before-and-after figure per end is weak evidence;
+  the interpolator's change (R5) read better after the tree and worse after the ECO on its own
+  layout. Its equality with the released module rests on the bench and 20,000,000 random cycles
+  run outside the repository; a bounded proof did not end.
+- **Liberty views.** The view check's hold allowance at ``apb_psel``, ``apb_penable`` and
+  ``apb_pwrite`` (up to 45.5 ps), which pass through the block to ``apb_pslverr``, rests on an
+  inferred cause (the views allow for inputs switching together); the views cannot carry the
+  resets' bounds that ignore clock latency; a view with a wrong pin capacitance would widen its own
+  tolerance (integration notes, section 11.4).
 - **Macro power in the IR analysis.** Sign-off takes one ``macro_mw`` per macro type, set against
-  the instance with the least Liberty power, so the window banks count up to 0.74 mW over their
-  3 mW (60.0 mW for the 18 macros against 54 mW; integration notes, section 10.5).
-- **IR drop.** 1.44% (VDD) and 1.11% (VSS) of the 3% per rail inside the block, with the bump
-  map of 60 pads that the power-grid step writes for the current die (it was 70 pads and 1.05% /
-  1.10% on the die signed off before the review); what is left for the levels above is in the
-  integration notes, section 10.4. The shift mode's power is an estimate of the project's
-  (``make power-shift``), not a sign-off figure.
-- **Mutants.** Three mutants of the control draw survive (noted in ``tb/README.rst`` with the
-  reason no port shows them); the mutants check cannot draw inside ``eis_rsmp_out``, whose beat
-  assembly its Yosys netlist misreads (``[[mutants.keep]]`` in ``signoff/eis.toml``, reason
-  starting 'tool:'; tried again without it on signoff 1.6d, run ``20261221-1544-mutants-keep-retry``:
-  the unmutated RTL still fails as the check's netlist reads it). Standing in: two planted faults there, which sign-off's faults check
-  requires the bench to catch (9 of 9 caught in run ``20261221-1320-signoff-margin-70``).
-- **Proofs.** Sign-off's rtl check rests 206 of 39,253 compare points on 20,000 random cycles
-  rather than proof; the equivalence check runs without its control rule (two clocks).
-- **DRC** ran on 92 of the die's 459 windows (sign-off's sampling at this size); ASAP7's
-  technology LEF has no antenna rules, so the antenna check has nothing to judge. The macros
-  have a typical timing view only (10% derate in the SDC), so paths at the macros are estimates
-  at SS and FF.
-- **Bench.** The CI runs use frame and grid sizes smaller than the defaults (set through the
-  registers); the workload run covers a full row of 60 tiles. No run checks a tag wrap-around,
-  counter saturation other than ``STRAY_COUNT``, or a skip in the same cycle as the active
-  frame's last beat. The full-frame run (``make fullframe``, outside CI,
-  record ``20261221-1357-fullframe``) covers two whole 3840 x 2160 frames at the register
-  defaults, and leaves out encoder back-pressure, other read latencies, zoom and shear, resets
-  and errors (``tb/README.rst``).
+  the instance with the least Liberty power, so the window banks count up to 0.73 mW over their
+  figure; at level ``eis`` the block queue counts 3.997 mW, 0.003 mW under its 4 mW, as its Liberty
+  power at the workload fell from 2.793 to 2.790 mW with the grade's RTL (``macro_mw`` of level
+  ``eis`` kept as released); at level ``eis_1250`` it counts 4.432 mW, 0.008 mW under its
+  4.44 mW (integration notes, section 10.5).
+- **Mutants.** 29 of 30 over all and 17 of 20 in control logic are caught. The new survivor is
+  ``u_est.u_rf.we`` stuck at 1 (``rtl/eis_est_rf.v``): the one-hot write select of row R1 holds
+  its word through the instruction, and the write at the instruction's end gives the final value,
+  so earlier writes of partial results show only to a read of that word before the end, which no
+  bench run makes (not proved). The three control survivors of release 1.0 remain (noted in
+  ``tb/README.rst``). The mutants check cannot draw inside ``eis_rsmp_out`` (a 'tool:' keep, with
+  two planted faults standing in, 9 of 9 faults caught).
+- **Proofs.** Sign-off's rtl check rests some compare points on 20,000 random cycles rather than
+  proof; the equivalence check runs without its control rule (two clocks).
+- **DRC** ran on 92 of the die's windows (sign-off's sampling at this size); ASAP7's technology
+  LEF has no antenna rules. The macros have a typical timing view only (10% derate in the SDC).
+- **Bench.** The CI runs use frame and grid sizes smaller than the defaults; the workload run
+  covers a full row of 60 tiles. No run checks a tag wrap-around, counter saturation other than
+  ``STRAY_COUNT``, or a skip in the same cycle as the active frame's last beat. The full-frame run
+  (``make fullframe``, outside CI) covers two whole frames at the register defaults, and leaves
+  out encoder back-pressure, other read latencies, zoom and shear, resets and errors
+  (``tb/README.rst``). The bench is that of release 1.0, locked; both levels run it, at 0.888 and
+  0.800 ns.
+- **Shift-mode power** (integration notes, section 10.2) is an estimate of the project's, not a
+  sign-off figure, and was not made again for this layout.
 - **Cut frames.** A frame shorter than its grid is ended by the next frame's ``s_isp_tuser``
   (cause CUT, specification section 7.4); the frame after it is searched against the
   quarter-scale copy that its ``REF_BASE`` names, which the ISP wrote only in part, and a frame
@@ -82,15 +113,15 @@ comes from (records in ``runs/records/``, one a run, and the table ``runs/runs.c
   skipped gets no tag and no release (``SKIP_COUNT[31:16]`` counts it; ``interface.rst``).
 - **Unit sizes.** At the frozen RTL ``0cb4d2d``, ``u_regs`` (5,935 cells) and ``u_frame``
   (1,835) were over the specification's estimates (section 3.1: 3,500 and 1,000); not counted
-  again on the RTL after its review.
+  again since.
 - **Style.** The requirements hold no paragraph headed 'Style.'; the repository follows the rule
   that an RTL file begins with one short sentence and other files have no header block.
 
 3. The column count and the cell count
 ======================================
 
-Logic cells (all standard cells but buffers and ties) of synthesis at 0.888 ns
-(``tools/synth.tcl``, ``flow/count_cells.py``), by column count of the SAD array:
+Logic cells (all standard cells but buffers and ties) of synthesis at 0.888 ns, and at 0.800 ns
+for release 1.1 (``tools/synth.tcl``, ``flow/count_cells.py``), by column count of the SAD array:
 
 =====================================================  ======  ======  ======  ======  ======  ==========
 SAD_COLS                                               6       7       8       9       10      12
@@ -98,6 +129,7 @@ SAD_COLS                                               6       7       8       9
 first synthesis sweep, RTL of 07:07 UTC (build only)   43,126  44,281  45,423  46,574  47,914  **49,766**
 frozen RTL ``0cb4d2d`` (``build/sweep/nN``, 10:25)                                     47,642  **51,784**
 RTL after its review, ``c217973`` (13:20 UTC)                                                  **50,384**
+release 1.1, ``dfd152c``, at 0.800 ns (19:09 UTC)                                              **51,183**
 =====================================================  ======  ======  ======  ======  ======  ==========
 
 12 came nearest 50,000 at the first synthesis and is still the nearest; it sets 6,240 cycles a
@@ -110,16 +142,18 @@ SS); the placement excerpts in ``runs/place/`` now are those of the hand-off lay
 
 ``.ci/run`` installs what it uses and runs ``make tools-check`` and ``make ci``: the documents
 parse, the top-level bench's twelve runs (Verilator), sign-off's lock, design, bench, coverage
-and mutants checks, then from an empty build folder the flow to placement, the placement checks
-(constraints matching nothing, unconstrained endpoints, macro placement, supply connections),
+and mutants checks of level ``eis`` and the lock, design and bench checks of level ``eis_1250``,
+then from an empty build folder the flow to placement, the placement checks of func at 888 and
+800 ps and shift (constraints matching nothing, unconstrained endpoints, macro placement, supply
+connections),
 the floorplan and scan targets, the bump map and the pin table against the layout, every check
 of the project's on its bad inputs, the equivalence of the synthesised netlist with the RTL, and
-sign-off's early checks on the placement. Run times are in the records of the CI runs
+sign-off's early checks of both levels on the placement. Run times are in the records of the CI runs
 (``runs/records/``).
 
 ``make results`` rebuilds every result from the committed files: synthesis, floorplan, power
 grid, scan, placement, clock tree, routing, ECO and the hand-off layout, the views and their
-check, the equivalence proofs, the whole sign-off and the excerpts in ``runs/``. Each stage saves
+check, the equivalence proofs, the whole sign-off of both levels and the excerpts in ``runs/``. Each stage saves
 its database under ``build/`` and is redone only when its inputs' content changes (``flow/stamp.sh``).
 ``build/`` may be a link to a folder elsewhere; it is never committed. ``make help`` lists the
 stages.
