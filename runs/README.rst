@@ -183,4 +183,5 @@ run                                        what
 ``20261221-1909-release-1.1``              release 1.1 from a fresh clone: both levels SIGNOFF
                                            PASS, then --release PASS
 ``20261221-1910-ci-clean-clone``           CI on the release commit: passes in 13 minutes
+``20261221-2109-ci-clean-clone``           CI after the release's excerpts: passes in 10 minutes
 =========================================  =======================================================

@@ -78,8 +78,9 @@ and the lock, design and bench checks of level `eis_1250` (`make test`), then th
 placement with the project's placement checks (func at 888 and 800 ps, shift), floorplan,
 bump-map and pin-table checks and their bad inputs, the equivalence of the synthesised netlist
 with the RTL, and sign-off's early checks of both levels (details in
-[doc/status.rst](doc/status.rst), section 4). On a clean clone of `dfd152c` with an empty HOME it
-passed in 13 min 22 s (run `20261221-1910-ci-clean-clone`).
+[doc/status.rst](doc/status.rst), section 4). On a clean clone of `796852c` with an empty HOME it
+passed in 10 min 6 s (run `20261221-2109-ci-clean-clone`), and on the release commit `dfd152c` in
+13 min 22 s (run `20261221-1910-ci-clean-clone`, beside the release run).
 
 ## Where things are
 
