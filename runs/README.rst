@@ -184,4 +184,6 @@ run                                        what
                                            PASS, then --release PASS
 ``20261221-1910-ci-clean-clone``           CI on the release commit: passes in 13 minutes
 ``20261221-2109-ci-clean-clone``           CI after the release's excerpts: passes in 10 minutes
+``20261221-2136-mutants-keep-retry``       mutants check without the 'tool:' keep, on release
+                                           1.1's RTL: still fails unmutated; keep kept
 =========================================  =======================================================

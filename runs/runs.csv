@@ -45,3 +45,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261221-1909-release-1.1,dfd152c,make signoff with --record and then --release: PASS and PASS at both levels,149.4 (eis) / 61.4 (eis_1250),0 (no negative slack),6.5,0,0,die 44079.1; cell 9642.1
 20261221-1910-ci-clean-clone,dfd152c,placement; early sign-off PARTIAL (both levels); CI PASS,52.1,0.0,-2.9,0,not run,cell 9244.4
 20261221-2109-ci-clean-clone,796852c,placement; early sign-off PARTIAL (both levels); CI PASS,52.1,0.0,-2.9,0,not run,cell 9244.4
+20261221-2136-mutants-keep-retry,75e35b4 (keep removed in a copy),mutants check only: ERROR (unmutated RTL fails as the check reads it),not run,not run,not run,not run,not run,not run
