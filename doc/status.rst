@@ -102,8 +102,9 @@ comes from (records in ``runs/records/``, one a run, and the table ``runs/runs.c
   out encoder back-pressure, other read latencies, zoom and shear, resets and errors
   (``tb/README.rst``). The bench is that of release 1.0, locked; both levels run it, at 0.888 and
   0.800 ns.
-- **Shift-mode power** (integration notes, section 10.2) is an estimate of the project's, not a
-  sign-off figure, and was not made again for this layout.
+- **Shift-mode power** (integration notes, section 10.2), 14.3 mW on the release 1.1 layout (run
+  ``20261221-2137-power-shift``), is an estimate of the project's at an assumed activity, not a
+  sign-off figure.
 - **Cut frames.** A frame shorter than its grid is ended by the next frame's ``s_isp_tuser``
   (cause CUT, specification section 7.4); the frame after it is searched against the
   quarter-scale copy that its ``REF_BASE`` names, which the ISP wrote only in part, and a frame

@@ -186,4 +186,6 @@ run                                        what
 ``20261221-2109-ci-clean-clone``           CI after the release's excerpts: passes in 10 minutes
 ``20261221-2136-mutants-keep-retry``       mutants check without the 'tool:' keep, on release
                                            1.1's RTL: still fails unmutated; keep kept
+``20261221-2137-power-shift``              shift-mode power estimate on the release 1.1 layout:
+                                           14.3 mW at TT
 =========================================  =======================================================

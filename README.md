@@ -42,8 +42,8 @@ since synthesis spends spare time on area; the view check's hold allowance at th
 that pass through to `apb_pslverr` rests on an inferred cause; the block queue counts 0.003 and
 0.008 mW under its macro figure at the two levels; mutants 29 of 30 (a new survivor in the
 estimator's register file) and 17 of 20; the rtl check rests some compare points on random
-cycles; DRC samples 92 of the die's windows; the shift-mode power is an estimate made on the
-release 1.0 layout; the full-frame run leaves out back-pressure, other latencies, zoom and resets.
+cycles; DRC samples 92 of the die's windows; the shift-mode power (14.3 mW on the release 1.1
+layout) is the project's estimate, not a sign-off figure; the full-frame run leaves out back-pressure, other latencies, zoom and resets.
 
 ## Targets against measured results
 
