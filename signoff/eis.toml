@@ -8,13 +8,14 @@ design = "design.json"
 # each fakeram_256x64, 4 mW the fakeram_256x128, 2 mW the fakeram7_256x32) are each instance's total;
 # sign-off adds macro_mw to the Liberty power of each instance, so macro_mw is the figure less the
 # Liberty power that sign-off measured at the workload, never below 0, taken against the instance of
-# each type with the least Liberty power (so that no instance counts less than its figure, within
-# 0.001 mW where a later run's activity differs). Run and
-# arithmetic: doc/integration.rst, section 7.4.
+# each type with the least Liberty power, so that no instance counts less than its figure (within
+# 0.001 mW where a later run's activity differs). The fakeram_256x128 (the block queue) takes its
+# Liberty power on the release 1.1 layout, 2.790 mW (run 20261221-1909-release-1.1): 4 - 2.790.
+# Runs and arithmetic: doc/integration.rst, section 10.5.
 [power]
 workload = "test=workload"
 macro_mw.fakeram_256x64 = 2.206
-macro_mw.fakeram_256x128 = 1.207
+macro_mw.fakeram_256x128 = 1.210
 macro_mw.fakeram7_256x32 = 1.871
 
 # Functional mode first (the main mode) at 888 ps, then scan shift (shared with level eis_1250).
