@@ -36,3 +36,38 @@ survivors-check:
 	    *) echo "survivors-check: $$n: mutant not caught ('BENCH FAIL $$exp' expected): '$$last' ($$d/run_mut.log)"; fail=1;; esac; \
 	done; \
 	if [ $$fail = 1 ]; then echo "survivors-check: fails"; exit 1; else echo "survivors-check: passes"; fi
+
+# The proof that the survivor sad_seq changes no output of eis_sad_seq, under any inputs, from a
+# start of zeros (SAD_COLS = 12, the top's): the miter tests/survivors/sad_seq_equiv.sv of rtl/'s
+# module and the patched one, each with its registers on a port st (state_port.py), by temporal
+# induction in Yosys's sat. It passes only if the proof ends in success, and only if the same proof
+# fails on the bad case tests/cases/survivors/sad_seq_start.patch (the survivor with its start
+# value not inverted, which shows at the ports).
+SURVIVORS_PROOF_DIR := $(SURVIVORS_DIR)/proof_sad_seq
+SURVIVORS_SAD_REGS := act j dx0 dy rd_base dy_base set col rowend
+SURVIVORS_SAT := sat -verify -tempinduct -prove-asserts -set-init-zero -seq 1 -maxsteps 20 sad_seq_equiv
+
+.PHONY: survivors-proof
+survivors-proof:
+	@d=$(SURVIVORS_PROOF_DIR); rm -rf $$d; mkdir -p $$d/mut $$d/bad; fail=0; \
+	cp -r rtl $$d/mut/rtl; cp -r rtl $$d/bad/rtl; \
+	patch -s -p1 -d $$d/mut < tests/survivors/sad_seq.patch \
+	  && patch -s -p1 -d $$d/bad < tests/survivors/sad_seq.patch \
+	  && patch -s -p1 -d $$d/bad < tests/cases/survivors/sad_seq_start.patch \
+	  || { echo "survivors-proof: a patch does not apply"; exit 1; }; \
+	python3 tests/survivors/state_port.py rtl/eis_sad_seq.v $$d/rtl.v sad_seq_rtl $(SURVIVORS_SAD_REGS) > /dev/null \
+	  && python3 tests/survivors/state_port.py $$d/mut/rtl/eis_sad_seq.v $$d/mut.v sad_seq_mut $(SURVIVORS_SAD_REGS) > /dev/null \
+	  && python3 tests/survivors/state_port.py $$d/bad/rtl/eis_sad_seq.v $$d/bad.v sad_seq_mut $(SURVIVORS_SAD_REGS) > /dev/null \
+	  || { echo "survivors-proof: the copies with the state port cannot be made"; exit 1; }; \
+	for v in mut bad; do \
+	  yosys -q -l $$d/$$v.log -p "read_verilog $$d/rtl.v $$d/$$v.v; read_verilog -formal tests/survivors/sad_seq_equiv.sv; \
+	    hierarchy -top sad_seq_equiv; proc; flatten; chformal -lower; opt_clean; $(SURVIVORS_SAT)" > /dev/null 2>&1; \
+	  echo $$? > $$d/$$v.rc; \
+	done; \
+	if [ "$$(cat $$d/mut.rc)" = 0 ] && grep -q 'Induction step proven: SUCCESS!' $$d/mut.log; then \
+	  echo "survivors-proof: sad_seq: proved: the survivor changes no output of eis_sad_seq ($$d/mut.log)"; \
+	else echo "survivors-proof: sad_seq: not proved (exit $$(cat $$d/mut.rc), $$d/mut.log)"; fail=1; fi; \
+	if [ "$$(cat $$d/bad.rc)" != 0 ] && grep -q 'proof did fail' $$d/bad.log; then \
+	  echo "survivors-proof: sad_seq_start (bad case): the proof fails, as it must: $$(grep -m 1 'model found' $$d/bad.log)"; \
+	else echo "survivors-proof: sad_seq_start (bad case): the proof does not fail (exit $$(cat $$d/bad.rc), $$d/bad.log)"; fail=1; fi; \
+	if [ $$fail = 1 ]; then echo "survivors-proof: fails"; exit 1; else echo "survivors-proof: passes"; fi
