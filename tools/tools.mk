@@ -24,7 +24,7 @@ SIM_NETLIST := poppy sim -f {files} --top {top} -I {include} -nospecify --timesc
 EQUIV := sh tools/equiv.sh
 
 # The tools that make test needs, each on the PATH; a missing one fails.
-TOOLS_NEEDED := verilator poppy signoff gatesyn laypnr eqcheck
+TOOLS_NEEDED := verilator yosys poppy signoff gatesyn laypnr eqcheck
 
 .PHONY: tools-check eqcheck eqcheck-final eqcheck-fault bench-poppy
 tools-check:
