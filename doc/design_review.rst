@@ -26,7 +26,10 @@ and ``runs/signoff.csv`` as committed at e99fd89). Placement results are those o
 sign-off run the ``coverage`` check measured 99.0% of lines (2,391 of 2,415) and 98.7% of branches
 (1,259 of 1,276), and the ``mutants`` check caught 30 of 30 mutants over all the logic and 17 of 20
 in control logic; the three that survive are in ``eis_rsmp_box`` (the box's ``fld_y``),
-``eis_est_pass`` (``col_b``) and ``eis_sad_seq`` (``dy_base``).
+``eis_est_pass`` (``col_b``) and ``eis_sad_seq`` (``dy_base``). They survive at release 1.1 too,
+with a fourth in ``eis_est_rf`` (``we``); each has a unit bench in ``tests/survivors/`` that
+catches it, and the one in ``eis_sad_seq`` a proof that it changes no output of its unit
+(``make survivors-check``, ``make survivors-proof``).
 
 Every bench run also carries two assertions that several rows rely on: the memory model's 4 KB
 assertion (``addr mod 4096 + 32 (arlen + 1) <= 4096`` for every accepted AR) and the resampler's

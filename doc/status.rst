@@ -84,13 +84,21 @@ comes from (records in ``runs/records/``, one a run, and the table ``runs/runs.c
   power at the workload fell from 2.793 to 2.790 mW with the grade's RTL (``macro_mw`` of level
   ``eis`` kept as released); at level ``eis_1250`` it counts 4.432 mW, 0.008 mW under its
   4.44 mW (integration notes, section 10.5).
-- **Mutants.** 29 of 30 over all and 17 of 20 in control logic are caught. The new survivor is
-  ``u_est.u_rf.we`` stuck at 1 (``rtl/eis_est_rf.v``): the one-hot write select of row R1 holds
-  its word through the instruction, and the write at the instruction's end gives the final value,
-  so earlier writes of partial results show only to a read of that word before the end, which no
-  bench run makes (not proved). The three control survivors of release 1.0 remain (noted in
-  ``tb/README.rst``). The mutants check cannot draw inside ``eis_rsmp_out`` (a 'tool:' keep, with
-  two planted faults standing in, 9 of 9 faults caught).
+- **Mutants.** Sign-off's mutants check, which runs the locked top-level bench alone, catches 29
+  of 30 over all and 17 of 20 in control logic (run ``20261221-1909-release-1.1``). The survivors:
+  ``u_est.u_rf.we`` stuck at 1 (new with release 1.1's register file: the one-hot write select of
+  row R1 holds its word through the instruction, so the mutant writes partial results before the
+  final one, and from reading the RTL no instruction reads its destination before it ends), and
+  the three control survivors of release 1.0 in ``eis_est_pass``, ``eis_rsmp_box`` and
+  ``eis_sad_seq`` (``tb/README.rst``). Each now has a unit bench in ``tests/survivors/`` that
+  catches it (``make survivors-check``, in ``make test``); those of the three control survivors
+  catch them only through a rule that the RTL defines and the specification leaves open (a held
+  field, a load cycle, an internal register), since the three show at no port of the top. The
+  ``eis_sad_seq`` survivor is proved to change no output of its unit under any inputs
+  (``make survivors-proof``); the others' equivalence at the top rests on reading the RTL and on
+  the unit runs, not on proof. The mutants check cannot draw inside ``eis_rsmp_out`` (a 'tool:'
+  keep, tried again without it in run ``20261221-2136-mutants-keep-retry``: the unmutated RTL
+  still fails as the check reads it; two planted faults stand in, 9 of 9 faults caught).
 - **Proofs.** Sign-off's rtl check rests some compare points on 20,000 random cycles rather than
   proof; the equivalence check runs without its control rule (two clocks).
 - **DRC** ran on 92 of the die's windows (sign-off's sampling at this size); ASAP7's technology

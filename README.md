@@ -40,8 +40,9 @@ hold at FF passes by 6.5 ps (at a scan input) at both levels; after the clock tr
 at 800 ps are +26.4 ps (the AR address register) and +32 to +33 ps (estimator, resampler box),
 since synthesis spends spare time on area; the view check's hold allowance at three APB inputs
 that pass through to `apb_pslverr` rests on an inferred cause; the block queue counts 0.003 and
-0.008 mW under its macro figure at the two levels; mutants 29 of 30 (a new survivor in the
-estimator's register file) and 17 of 20; the rtl check rests some compare points on random
+0.008 mW under its macro figure at the two levels; mutants 29 of 30 and 17 of 20 in sign-off (each of
+the four survivors caught by a unit bench in `tests/survivors/`, one proved to change no output of
+its unit); the rtl check rests some compare points on random
 cycles; DRC samples 92 of the die's windows; the shift-mode power (14.3 mW on the release 1.1
 layout) is the project's estimate, not a sign-off figure; the full-frame run leaves out back-pressure, other latencies, zoom and resets.
 
