@@ -80,10 +80,11 @@ comes from (records in ``runs/records/``, one a run, and the table ``runs/runs.c
   tolerance (integration notes, section 11.4).
 - **Macro power in the IR analysis.** Sign-off takes one ``macro_mw`` per macro type, set against
   the instance with the least Liberty power, so the window banks count up to 0.73 mW over their
-  figure; at level ``eis`` the block queue counts 3.997 mW, 0.003 mW under its 4 mW, as its Liberty
-  power at the workload fell from 2.793 to 2.790 mW with the grade's RTL (``macro_mw`` of level
-  ``eis`` kept as released); at level ``eis_1250`` it counts 4.432 mW, 0.008 mW under its
-  4.44 mW (integration notes, section 10.5).
+  figure at level ``eis`` (0.81 mW at ``eis_1250``; integration notes, section 10.5). In the
+  release run the block queue counted 0.003 / 0.008 mW under its 4 / 4.44 mW; its ``macro_mw``
+  was raised after the release (commit ``4afd356``), and the whole sign-off of both levels on
+  the same layout passed with it counting 4.000 / 4.440 mW (run
+  ``20261221-2138-signoff-macro-mw``).
 - **Mutants.** Sign-off's mutants check, which runs the locked top-level bench alone, catches 29
   of 30 over all and 17 of 20 in control logic (run ``20261221-1909-release-1.1``). The survivors:
   ``u_est.u_rf.we`` stuck at 1 (new with release 1.1's register file: the one-hot write select of

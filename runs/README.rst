@@ -15,7 +15,10 @@ decided.
   each level's verdict, slack, hold by group of ends, IR, macro power and figures, and
   ``release_verdict.txt``, the verdict of its release run (``signoff run signoff/LEVEL.toml
   --release``, written by ``flow/signoff_excerpt.py``); ``signoff/`` itself holds what both
-  levels share: the clock report, the cell report and the layout picture.
+  levels share: the clock report, the cell report, the layout picture and the shift-mode power
+  estimate (``power_shift_TT.txt``); ``signoff/post_release/LEVEL/`` the verdict, macro power and
+  IR of each level's whole sign-off after the release with the block queue's ``macro_mw`` raised
+  (run ``20261221-2138-signoff-macro-mw``).
 - ``baseline_800/``: the released RTL of 1.0 built against the 800 ps constraints of the 1.25 GHz
   grade: its worst setup ends by unit after the clock tree and in sign-off's timing
   (``flow/ends_by_unit.py``), and its clock report at both periods; the reasons for the grade's
@@ -188,4 +191,6 @@ run                                        what
                                            1.1's RTL: still fails unmutated; keep kept
 ``20261221-2137-power-shift``              shift-mode power estimate on the release 1.1 layout:
                                            14.3 mW at TT
+``20261221-2138-signoff-macro-mw``         whole sign-off of both levels with the block queue's
+                                           macro_mw raised: PASS and PASS
 =========================================  =======================================================

@@ -39,8 +39,7 @@ section on the grade. Open and weak points, each in [doc/status.rst](doc/status.
 hold at FF passes by 6.5 ps (at a scan input) at both levels; after the clock tree the worst ends
 at 800 ps are +26.4 ps (the AR address register) and +32 to +33 ps (estimator, resampler box),
 since synthesis spends spare time on area; the view check's hold allowance at three APB inputs
-that pass through to `apb_pslverr` rests on an inferred cause; the block queue counts 0.003 and
-0.008 mW under its macro figure at the two levels; mutants 29 of 30 and 17 of 20 in sign-off (each of
+that pass through to `apb_pslverr` rests on an inferred cause; mutants 29 of 30 and 17 of 20 in sign-off (each of
 the four survivors caught by a unit bench in `tests/survivors/`, one proved to change no output of
 its unit); the rtl check rests some compare points on random
 cycles; DRC samples 92 of the die's windows; the shift-mode power (14.3 mW on the release 1.1
@@ -62,7 +61,7 @@ Figures from the release run `20261221-1909-release-1.1` (`make release` on a fr
 | one-cycle reads, macro clock to capture register | window banks to SAD columns +169.9 ps setup SS; source cache to interpolator +322.3 ps; hold at FF +194.8 / +197.4 ps | +81.9 and +234.3 ps setup SS; hold as at `eis` | clock report |
 | macro inputs, register to address/data/enable | setup >= +213.8 ps SS; hold >= +19.0 ps FF (project report), +11.8 ps (sign-off, macro inputs) | setup >= +125.8 ps SS (source cache, +67.8 before the grade's change) | clock report, hold_groups.txt |
 | static IR drop <= 3% per rail, macros at 3 / 4 / 2 mW (3.33 / 4.44 / 2.22 mW at 1.25 GHz) | VDD 1.10%, VSS 1.18% | VDD 1.22%, VSS 1.31% | [eis](runs/signoff/eis/ir.txt), [eis_1250](runs/signoff/eis_1250/ir.txt) |
-| macro power per instance in the IR analysis | 2.001 (256x32), 3.997 (256x128), 3.000-3.729 (256x64) mW | 2.221 (256x32), 4.432 (256x128), 3.331-4.140 (256x64) mW | macro_power.txt of each level |
+| macro power per instance in the IR analysis | 2.001 (256x32), 3.997 (256x128; 4.000 after the release, run `20261221-2138-signoff-macro-mw`), 3.000-3.729 (256x64) mW | 2.221 (256x32), 4.432 (256x128; 4.440 after the release), 3.331-4.140 (256x64) mW | macro_power.txt of each level, [post_release](runs/signoff/post_release/) |
 | hold buffers < 10% of cell area; SLVT <= 28% of cells | 2.95% (3,440 buffers); 6.17% | the same cells | [cell_report.txt](runs/signoff/cell_report.txt) |
 | outline 1.6:1, starting utilisation 52%; die goal <= 44,200 um2 | core 259.848 x 162.54 um (1.60:1), die 264.168 x 166.86 um = 44,079 um2; 51.9% at the floorplan, 54.0% after routing | one die | floorplan log, figures.txt, cell report |
 | signals on M1-M7, M8/M9 power | routing check passes with top_layer M7, top_supply_layer M9 | the same | verdict.txt of each level |
