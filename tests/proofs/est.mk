@@ -1,0 +1,27 @@
+# The estimator's proofs (tests/proofs/README.rst): eis_est_mul alone, and eis_est with every
+# module under it, each against release 1.0's module (est_proof.sh). A target passes only if
+# the proof on rtl/ succeeds and the same proof on its bad case (a patch of the current unit
+# that changes its ports' behaviour) fails with a model or without a closing induction; a proof
+# that cannot run (exit 2) fails the target.
+EST_MUL_BAD ?= tests/cases/proofs/est_mul_sub.patch
+EST_BAD ?= tests/cases/proofs/est_blt.patch
+
+# $(call est_proof,UNIT,TARGET,BAD PATCH)
+define est_proof
+	@fail=0; \
+	tests/proofs/est_proof.sh $(1) $(PROOFS_DIR)/$(1); rc=$$?; \
+	[ $$rc = 0 ] || { echo "$(2): not proved on rtl/ (exit $$rc)"; fail=1; }; \
+	tests/proofs/est_proof.sh $(1) $(PROOFS_DIR)/$(1)_bad $(3); rc=$$?; \
+	if [ $$rc = 1 ]; then echo "$(2): bad case $(3): the proof fails, as it must"; \
+	else echo "$(2): bad case $(3): the proof does not fail (exit $$rc)"; fail=1; fi; \
+	if [ $$fail = 1 ]; then echo "$(2): fails"; exit 1; else echo "$(2): passes"; fi
+endef
+
+.PHONY: proof-est-mul proof-est
+proof-est-mul:
+	$(call est_proof,est_mul,proof-est-mul,$(EST_MUL_BAD))
+
+proof-est:
+	$(call est_proof,est,proof-est,$(EST_BAD))
+
+rtl-proofs: proof-est-mul proof-est

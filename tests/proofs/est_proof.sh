@@ -1,0 +1,158 @@
+#!/usr/bin/env bash
+# Proof that a unit of the estimator equals release 1.0's, cycle for cycle at its ports.
+#
+# Usage: est_proof.sh UNIT DIR [PATCH]
+#
+# UNIT is est_mul (eis_est_mul alone) or est (eis_est, with every module under it). Release 1.0's
+# files are taken from commit 6e5b249 with git show and renamed r10_* (est_release.py); the
+# current files are those of rtl/, or of a copy of rtl/ with PATCH applied. Each copy is read,
+# flattened into one module and given its registers (and the wires named below) as output ports
+# (Yosys 'expose'); est_miter.py writes the miter, which asserts equal outputs, equal registers
+# and the unit's invariant (tests/proofs/UNIT_invariant.vh) in every cycle; Yosys's sat proves it
+# by temporal induction from a start of zeros, under any inputs (rst included).
+#
+# Exit 0: proved (the induction step succeeds). Exit 1: not proved (sat finds a model in the
+# base case or no induction length up to the bound closes). Exit 2: the proof cannot run (a
+# missing commit, file or tool, a patch that does not apply or changes nothing, a crash, a
+# time-out); never a pass.
+set -u
+
+R10=6e5b249
+MAXSTEPS=12
+TIMEOUT=600
+
+unit=${1:-}
+dir=${2:-}
+patch=${3:-}
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+
+die() { echo "est_proof: $unit: $*"; exit 2; }
+
+[ -n "$unit" ] && [ -n "$dir" ] || { echo "usage: est_proof.sh UNIT DIR [PATCH]"; exit 2; }
+
+# Per unit: the files, the top, the wires exposed besides the registers, the operators cut in
+# the current copy (each fed with release 1.0's result; their operands, wires exposed in both
+# copies or registers, must be among the wires asserted equal, and their lines must be the same
+# text in both releases), and the registers left to the invariant.
+case $unit in
+    est_mul)
+        files="eis_est_mul"
+        top=eis_est_mul
+        cuts="pp"
+        operands="in_x ysel"
+        operand_regs=""
+        cut_lines="eis_est_mul:pp"
+        r10_extra=""
+        excepts="sh2"
+        ;;
+    est)
+        files="eis_est eis_est_seq eis_est_rf eis_est_mul eis_est_div eis_est_pass eis_est_acc eis_est_rom"
+        top=eis_est
+        cuts="u_mul.pp u_acc.txx u_acc.txy u_acc.tyy u_acc.txu u_acc.tyu u_acc.txv u_acc.tyv"
+        operands="u_mul.in_x u_mul.ysel"
+        operand_regs="u_acc.gx1 u_acc.gy1 u_acc.gxn1 u_acc.gyn1 u_acc.dxn1 u_acc.dyn1"
+        cut_lines="eis_est_mul:pp eis_est_acc:txx eis_est_acc:txy eis_est_acc:tyy eis_est_acc:txu eis_est_acc:tyu eis_est_acc:txv eis_est_acc:tyv"
+        r10_extra="u_seq.rom_ins"
+        excepts="u_seq.pc u_mul.sh2"
+        ;;
+    *)
+        echo "est_proof: unknown unit '$unit' (est_mul or est)"; exit 2;;
+esac
+
+for tool in git yosys python3 patch timeout; do
+    command -v $tool > /dev/null || die "$tool not found"
+done
+invariant=$here/${unit}_invariant.vh
+[ -f "$invariant" ] || die "$invariant missing"
+
+rm -rf "$dir"
+mkdir -p "$dir/r10" "$dir/cur/rtl" || die "cannot make $dir"
+
+# release 1.0's files, from the history of this clone
+git -C "$root" cat-file -e "$R10^{commit}" 2> /dev/null \
+    || die "commit $R10 (release 1.0) is not in this clone; release 1.0's module cannot be taken"
+for f in $files; do
+    git -C "$root" show "$R10:rtl/$f.v" > "$dir/r10/$f.v" 2> /dev/null || die "git show $R10:rtl/$f.v fails"
+done
+
+# the current files, patched for a bad case
+for f in $files; do
+    cp "$root/rtl/$f.v" "$dir/cur/rtl/$f.v" || die "rtl/$f.v missing"
+done
+if [ -n "$patch" ]; then
+    [ -f "$patch" ] || die "$patch missing"
+    patch -s -p1 -f -d "$dir/cur" -i "$(cd "$(dirname "$patch")" && pwd)/$(basename "$patch")" > "$dir/patch.log" 2>&1 || die "$patch does not apply ($dir/patch.log)"
+    changed=0
+    for f in $files; do
+        cmp -s "$root/rtl/$f.v" "$dir/cur/rtl/$f.v" || changed=1
+    done
+    [ $changed = 1 ] || die "$patch changes none of the unit's files"
+fi
+
+# an operator is cut only where both releases hold the same line for it
+for c in $cut_lines; do
+    f=${c%%:*}
+    w=${c#*:}
+    a=$(grep -E "^\s*wire\b.*\b$w\s*=" "$dir/r10/$f.v")
+    b=$(grep -E "^\s*wire\b.*\b$w\s*=" "$dir/cur/rtl/$f.v")
+    [ -n "$a" ] && [ "$a" = "$b" ] || die "the line of $w in $f.v is not the same in both releases"
+done
+
+r10_list=()
+cur_list=()
+for f in $files; do
+    r10_list+=("$dir/r10/$f.v")
+    cur_list+=("$dir/cur/rtl/$f.v")
+done
+python3 "$here/est_release.py" r10_ "$dir/r10.v" "${r10_list[@]}" > "$dir/release.log" \
+    && python3 "$here/est_release.py" "" "$dir/cur.v" "${cur_list[@]}" >> "$dir/release.log" \
+    || die "the copies cannot be made ($(tail -1 "$dir/release.log"))"
+
+# Each copy flattened, with its registers and the named wires as output ports. proc -norom
+# keeps the ROM a case statement (as a memory, its words would be registers that the proof
+# starts at zero); no memory may be left.
+sel() { local s=""; for w in "$@"; do s="$s w:$w"; done; echo "$s"; }
+copy() {
+    local name=$1 src=$2 exp=$3 cut=$4
+    local cutcmd=""
+    [ -n "$cut" ] && cutcmd="expose -cut $cut;"
+    yosys -q -l "$dir/$name.copy.log" -p "read_verilog $src; hierarchy -top $5; proc -norom; flatten; \
+        hierarchy -top $5; opt_clean; select -assert-none t:\$mem* t:\$meminit*; write_json $dir/$name.unit.json; \
+        expose -dff; expose $exp; $cutcmd write_json $dir/$name.json; write_rtlil $dir/$name.il" > /dev/null 2>&1
+}
+copy r10 "$dir/r10.v" "$(sel $cuts $operands $r10_extra)" "" "r10_$top" \
+    || die "release 1.0's copy cannot be read ($dir/r10.copy.log)"
+copy cur "$dir/cur.v" "$(sel $operands)" "$(sel $cuts)" "$top" \
+    || die "the current copy cannot be read ($dir/cur.copy.log)"
+
+cp "$invariant" "$dir/invariant.vh"
+python3 "$here/est_miter.py" ${unit}_equiv "$dir/miter.sv" invariant.vh "$dir/r10" "$dir/cur" \
+    --except $excepts --cut $cuts --operands $operands $operand_regs > "$dir/miter.log" || die "the miter cannot be written ($(tail -1 "$dir/miter.log"))"
+
+start=$(date +%s)
+(cd "$dir" && timeout $TIMEOUT yosys -q -l sat.log -p "read_rtlil r10.il; read_rtlil cur.il; \
+    read_verilog -formal miter.sv; hierarchy -top ${unit}_equiv; proc; flatten; chformal -lower; opt_clean; \
+    opt -fast; sat -verify -tempinduct -prove-asserts -set-init-zero -maxsteps $MAXSTEPS ${unit}_equiv" > /dev/null 2>&1)
+rc=$?
+secs=$(( $(date +%s) - start ))
+summary=$(sed 's/^est_miter: [^:]*: //' "$dir/miter.log")
+if [ $rc = 0 ] && grep -q 'Induction step proven: SUCCESS!' "$dir/sat.log"; then
+    len=$(grep -c 'Induction step failed' "$dir/sat.log")
+    echo "est_proof: $unit: proved, induction length $((len + 1)), ${secs} s ($summary; $dir/sat.log)"
+    exit 0
+fi
+if [ $rc = 124 ]; then
+    die "timed out after $TIMEOUT s ($dir/sat.log)"
+fi
+if [ $rc != 0 ] && grep -q 'proof did fail' "$dir/sat.log"; then
+    if grep -q 'model found' "$dir/sat.log"; then
+        n=$(grep -o '^\[base case [0-9]*\]' "$dir/sat.log" | tail -1 | tr -dc 0-9)
+        why="sat finds a model in base case $n (a run of $n cycles from the start of zeros)"
+    else
+        why="no induction length up to $MAXSTEPS closes"
+    fi
+    echo "est_proof: $unit: not proved, $why, ${secs} s ($dir/sat.log)"
+    exit 1
+fi
+die "the prover ends without a result (exit $rc, $dir/sat.log)"
