@@ -12,7 +12,7 @@ docs-check:
 	@for f in $(DOCS); do \
 	  python3 -m docutils --halt=warning $$f /dev/null || { echo "docs-check: $$f does not parse"; exit 1; }; done
 	@echo "docs-check: all $(words $(DOCS)) documents parse"
-test: docs-check test-1250 survivors-check survivors-proof
+test: docs-check test-1250 survivors-check survivors-proof rtl-proofs
 
 # The speed grade's design file and bench at its 0.800 ns period (the same RTL and bench as level eis,
 # whose lock, design, bench, coverage and mutants checks make test runs from tb/bench.mk).
@@ -23,6 +23,7 @@ include tools/tools.mk
 include tb/bench.mk
 include tests/fourstate/fourstate.mk
 include tests/survivors/survivors.mk
+include tests/proofs/proofs.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk

@@ -4,7 +4,8 @@
 # Usage: est_proof.sh UNIT DIR [PATCH]
 #
 # UNIT is est_mul (eis_est_mul alone) or est (eis_est, with every module under it). Release 1.0's
-# files are taken from commit 6e5b249 with git show and renamed r10_* (est_release.py); the
+# files are the committed copies of commit 6e5b249's (tests/cases/proofs/release_1.0/, written by
+# release_copies.sh), renamed r10_* (est_release.py); the
 # current files are those of rtl/, or of a copy of rtl/ with PATCH applied. Each copy is read,
 # flattened into one module and given its registers (and the wires named below) as output ports
 # (Yosys 'expose'); est_miter.py writes the miter, which asserts equal outputs, equal registers
@@ -13,11 +14,10 @@
 #
 # Exit 0: proved (the induction step succeeds). Exit 1: not proved (sat finds a model in the
 # base case or no induction length up to the bound closes). Exit 2: the proof cannot run (a
-# missing commit, file or tool, a patch that does not apply or changes nothing, a crash, a
+# missing file or tool, a patch that does not apply or changes nothing, a crash, a
 # time-out); never a pass.
 set -u
 
-R10=6e5b249
 MAXSTEPS=12
 TIMEOUT=600
 
@@ -60,7 +60,7 @@ case $unit in
         echo "est_proof: unknown unit '$unit' (est_mul or est)"; exit 2;;
 esac
 
-for tool in git yosys python3 patch timeout; do
+for tool in yosys python3 patch timeout; do
     command -v $tool > /dev/null || die "$tool not found"
 done
 invariant=$here/${unit}_invariant.vh
@@ -69,11 +69,10 @@ invariant=$here/${unit}_invariant.vh
 rm -rf "$dir"
 mkdir -p "$dir/r10" "$dir/cur/rtl" || die "cannot make $dir"
 
-# release 1.0's files, from the history of this clone
-git -C "$root" cat-file -e "$R10^{commit}" 2> /dev/null \
-    || die "commit $R10 (release 1.0) is not in this clone; release 1.0's module cannot be taken"
+# release 1.0's files: the committed copies of commit 6e5b249's (tests/proofs/release_copies.sh)
 for f in $files; do
-    git -C "$root" show "$R10:rtl/$f.v" > "$dir/r10/$f.v" 2> /dev/null || die "git show $R10:rtl/$f.v fails"
+    cp "$root/tests/cases/proofs/release_1.0/$f.v" "$dir/r10/$f.v" 2> /dev/null \
+        || die "tests/cases/proofs/release_1.0/$f.v missing (tests/proofs/release_copies.sh writes it)"
 done
 
 # the current files, patched for a bad case
