@@ -193,4 +193,6 @@ run                                        what
                                            14.3 mW at TT
 ``20261221-2138-signoff-macro-mw``         whole sign-off of both levels with the block queue's
                                            macro_mw raised: PASS and PASS
+``20261221-2254-ci-clean-clone``           CI with the survivors' benches and the proofs: passes
+                                           in 12 minutes
 =========================================  =======================================================
