@@ -10,6 +10,8 @@
 PROOFS_DIR := $(BUILD)/proofs
 PROOFS_R10 := 6e5b249
 PROOFS_SAT := sat -verify -tempinduct -prove-asserts -set-assumes -set-init-zero -seq 1 -maxsteps 20
+# a proof or bad case not decided in this time fails (seconds)
+PROOFS_TIMEOUT := 120
 
 # $(call proofs_run,NAME,RTL FILE,BAD PATCH,REGISTERS OF RTL/,REGISTERS OF RELEASE 1.0)
 define proofs_run
@@ -27,12 +29,13 @@ define proofs_run
 	  && python3 tests/proofs/rfetch_wfetch_state_port.py $$d/r10.v $$d/old.v $(1)_old pstate $(5) > /dev/null \
 	  || { echo "$(1)-proof: the copies with the state port cannot be made"; exit 1; }; \
 	for v in new bad; do \
-	  yosys -q -l $$d/$$v.log -p "read_verilog $$d/$$v.v $$d/old.v; read_verilog -formal tests/proofs/$(1)_equiv.sv; \
+	  timeout $(PROOFS_TIMEOUT) yosys -q -l $$d/$$v.log -p "read_verilog $$d/$$v.v $$d/old.v; read_verilog -formal tests/proofs/$(1)_equiv.sv; \
 	    hierarchy -top $(1)_equiv; proc; flatten; chformal -lower; opt_clean; $(PROOFS_SAT) $(1)_equiv" > /dev/null 2>&1; \
 	  echo $$? > $$d/$$v.rc; \
 	done; \
 	if [ "$$(cat $$d/new.rc)" = 0 ] && grep -q 'Induction step proven: SUCCESS!' $$d/new.log; then \
 	  echo "$(1)-proof: proved: the miter $(1)_equiv holds, rtl/$(2) against release 1.0 ($$d/new.log)"; \
+	elif [ "$$(cat $$d/new.rc)" = 124 ]; then echo "$(1)-proof: undecided: no answer in $(PROOFS_TIMEOUT) s ($$d/new.log)"; fail=1; \
 	else echo "$(1)-proof: not proved (exit $$(cat $$d/new.rc), $$d/new.log)"; fail=1; fi; \
 	if [ "$$(cat $$d/bad.rc)" != 0 ] && grep -q 'model found for base case' $$d/bad.log; then \
 	  echo "$(1)-proof: bad case $(3): the proof fails, as it must: $$(grep -m 1 'model found' $$d/bad.log)"; \
@@ -46,7 +49,7 @@ PROOFS_WFETCH_REGS := st stride_q px_q py_q cols_q rows_q xoff_q raddr dir lc co
   win_ready_q win_set_q
 PROOFS_REQ_REGS := y_base c_base y_stride c_stride state plane k row_addr row wb second outstanding
 
-.PHONY: wfetch-proof rfetch-req-proof rfetch-wr-proof rtl-proofs
+.PHONY: wfetch-proof rfetch-req-proof rfetch-wr-proof rsmp-interp-proof rtl-proofs
 
 # The window fetch (release 1.1's read address adder in a low and a high part): every register
 # and every output equal in every cycle, under any inputs.
@@ -63,5 +66,11 @@ rfetch-req-proof:
 # the cache write and beat_written equal release 1.0's one cycle later.
 rfetch-wr-proof:
 	$(call proofs_run,rfetch_wr,eis_rfetch_wr.v,rfetch_wr_half.patch,ph,ph)
+
+# The resampler's interpolator (release 1.1's vertical step over the same five stages): the
+# outputs equal in every cycle, under any inputs. Undecided: the induction has found no answer
+# within the time-out (tests/proofs/README.rst), so this target fails and is not in rtl-proofs.
+rsmp-interp-proof:
+	$(call proofs_run,rsmp_interp,eis_rsmp_interp.v,rsmp_interp_high_shift.patch,,)
 
 rtl-proofs: wfetch-proof rfetch-req-proof rfetch-wr-proof
