@@ -529,9 +529,11 @@ port or to the estimate: the locked bench checks ``EST_LATENCY`` exactly.
        the operand-read cycle and registered; the register file takes a one-hot write select
        (specification, sections 14.3.5 and 14.3.10).
      - Unit bench ``tb/unit/est_tb.sv``, ``make bench``, ``make equiv``, the clock stage at
-       800 ps.
+       800 ps; ``make proof-est`` (``tests/proofs/``): ``eis_est``'s outputs equal release
+       1.0's in every cycle under any inputs, by induction.
      - ``u_est.u_rf`` from +21.6 to +85.1 ps at the clock stage; unit bench 28 frames with the
-       same cycles (1,264, 1,414 at most, 1,084); bench and equivalence pass.
+       same cycles (1,264, 1,414 at most, 1,084); bench and equivalence pass; proved (R1 to R3
+       within ``eis_est``).
    * - R2
      - medium
      - The next instruction's sources and read address came from the program counter through
@@ -548,8 +550,8 @@ port or to the estimate: the locked bench checks ``EST_LATENCY`` exactly.
        accumulator: ``u_est.u_mul.sh2[0]`` into ``u_est.u_mul.acc[33]`` +48.4 ps.
      - The product stage registers the last stage's controls already decoded (a one-hot shift
        and the load and subtract flags).
-     - As R1.
-     - +54.2 ps (+52.3 in the last run, where the path starts at the one-hot select).
+     - As R1; ``make proof-est-mul``: ``eis_est_mul`` equal to release 1.0's at its ports.
+     - +54.2 ps (+52.3 in the last run, where the path starts at the one-hot select); proved.
    * - R4
      - high
      - G1 as measured: the source cache's write address came from ``u_axi.h_id`` through the
@@ -564,7 +566,8 @@ port or to the estimate: the locked bench checks ``EST_LATENCY`` exactly.
        (specification, section 14.1). The lead stays.
      - The bench, ``tb/unit/rsmp_tb.sv`` (one cycle more a frame, the same samples per 1,000
        cycles), the set read/write assertion of ``eis_rsmp_bank``, the clock report's
-       source-cache input rows, ``make fullframe``.
+       source-cache input rows, ``make fullframe``; ``make rfetch-wr-proof``: the same cache
+       writes as release 1.0's one cycle later, ``rf_rsp_ready`` equal in every cycle.
      - Source-cache inputs from +59.1 to +195.7 ps at SS at 800 ps on the routed layout of the
        change alone; on the release layout (run ``20261221-1909-release-1.1``) +125.8 ps, hold
        at FF +19.6 ps, lead 46.2 ps, against +67.8 ps on the released RTL at 800 ps. Bench 972
@@ -578,9 +581,10 @@ port or to the estimate: the locked bench checks ``EST_LATENCY`` exactly.
        formed side by side from differences registered a stage before, and the product by wy is
        taken in two 3-bit parts a stage before their sum: the same five stages and the same
        result in every cycle (specification, section 14.4).
-     - The bench and ``tb/unit/rsmp_tb.sv``; a comparison with the released module over 20,000,000
-       random cycles, outside the repository, with no difference (a bounded proof did not end in
-       20 minutes and is not counted).
+     - The bench and ``tb/unit/rsmp_tb.sv``; ``make rsmp-interp-compare``: a comparison with
+       the released module over 20,000,000 random cycles, with no difference (first run outside
+       the repository, now in ``make test``); the induction proof (``make rsmp-interp-proof``)
+       is undecided and not counted.
      - +33.8 ps after the clock tree with the change alone; on its routed layout +48.2 ps
        against +58.8 ps before: the change is kept for the clock stage, where the end was.
    * - R6
@@ -591,8 +595,10 @@ port or to the estimate: the locked bench checks ``EST_LATENCY`` exactly.
      - The plane's fields are loaded into registers as each plane begins, and y0 into a shift
        register whose top bit a multiply step adds; an assertion reports a frame start during a
        box (specification, section 14.1).
-     - ``make index-check``, ``tb/unit/rsmp_tb.sv``, the bench, ``make fullframe``.
-     - +37.3 and +55.2 ps after the clock tree with the change alone.
+     - ``make index-check``, ``tb/unit/rsmp_tb.sv``, the bench, ``make fullframe``;
+       ``make rfetch-req-proof``: the unit's outputs equal release 1.0's under two rules of its
+       port protocol, one of them checked by no test (``tests/proofs/README.rst``).
+     - +37.3 and +55.2 ps after the clock tree with the change alone; proved under the rules.
    * - R7
      - low
      - The window fetch's read address took a state decode and a step choice in front of a
@@ -600,5 +606,6 @@ port or to the estimate: the locked bench checks ``EST_LATENCY`` exactly.
      - The step (at most 16 bits) is added in the low 16 bits; bits 39:16 are taken from raddr,
        raddr + 1 or raddr - 1 by the low carry and the step's sign (specification,
        section 14.1).
-     - ``tb/unit/wfetch_tb.sv``, the bench.
-     - +53.3 ps after the clock tree with the change alone.
+     - ``tb/unit/wfetch_tb.sv``, the bench; ``make wfetch-proof``: every register and output
+       equal to release 1.0's in every cycle, under any inputs.
+     - +53.3 ps after the clock tree with the change alone; proved.

@@ -43,6 +43,16 @@ comes from (records in ``runs/records/``, one a run, and the table ``runs/runs.c
   (972 samples a kcycle, 1,085 cycles), and ``make fullframe`` 12,441,593 cycles a frame and 1,265
   cycles for every estimate (run ``20261221-1813-final-grade-rtl``). After the clock tree the
   release layout's setup WNS at SS at 800 ps is +26.4 ps (``runs/signoff/clock_stage_ends.txt``).
+- **The RTL changes of release 1.1 against release 1.0, by proof** (``tests/proofs/``, ``make
+  rtl-proofs``, in ``make test``): by induction from a start of zeros, with each proof seen to
+  fail on its bad case, ``eis_est`` (rows R1 to R3) and ``eis_est_mul`` (R3) have outputs equal
+  to release 1.0's in every cycle under any inputs, ``eis_wfetch`` (R7) every register and
+  output; ``eis_rfetch_req`` (R6) equal outputs under two rules of its port protocol;
+  ``eis_rfetch_wr`` (R4) the same cache writes one cycle later. The interpolator (R5) is
+  compared on 20,000,000 random cycles (``make rsmp-interp-compare``); its proof is undecided.
+- **Survivors of the mutants check**: each of the four has a unit bench that catches it
+  (``tests/survivors/``, ``make survivors-check``), and the one in ``eis_sad_seq`` a proof that
+  it changes no output of its unit (``make survivors-proof``).
 - **Release 1.0** is commit ``6e5b249`` (1.125 GHz, its own layout and die of 43,543 um2): on a
   fresh clone of it, ``make signoff`` gave SIGNOFF PASS and ``signoff run signoff/eis.toml
   --release`` SIGNOFF PASS (run ``20261221-1424-release-1.0``). It is rebuilt by ``git checkout
@@ -71,8 +81,16 @@ comes from (records in ``runs/records/``, one a run, and the table ``runs/runs.c
 - **RTL changes measured on one layout each.** Small RTL changes move unrelated ends by tens of ps
   from one synthesis to the next, so a single before-and-after figure per end is weak evidence;
   the interpolator's change (R5) read better after the tree and worse after the ECO on its own
-  layout. Its equality with the released module rests on the bench and 20,000,000 random cycles
-  run outside the repository; a bounded proof did not end.
+  layout. Its equality with the released module rests on the bench and on 20,000,000 random
+  cycles (``make rsmp-interp-compare``): its induction proof is undecided (no solver tried
+  decided the step wx x - wx y = wx (x - y) within minutes; ``tests/proofs/README.rst``).
+- **Proofs of the RTL changes, limits.** ``eis_rfetch_req`` (R6) equals release 1.0's only under
+  two rules of its port protocol, and no test checks the first (the box fields held until the
+  sequencer is idle); the proofs cover the units, not ``eis_top``; the cache write of R4 has no
+  cycle-equal boundary short of the resampler (one cycle more a frame, as specified); in a cycle
+  of reset release 1.0 writes a beat that arrives and release 1.1 drops it, which matters only
+  if a read beat can arrive during a core reset. The proofs read the RTL through Yosys's front
+  end, two-valued.
 - **Liberty views.** The view check's hold allowance at ``apb_psel``, ``apb_penable`` and
   ``apb_pwrite`` (up to 45.5 ps), which pass through the block to ``apb_pslverr``, rests on an
   inferred cause (the views allow for inputs switching together); the views cannot carry the
@@ -153,6 +171,8 @@ SS); the placement excerpts in ``runs/place/`` now are those of the hand-off lay
 ``.ci/run`` installs what it uses and runs ``make tools-check`` and ``make ci``: the documents
 parse, the top-level bench's twelve runs (Verilator), sign-off's lock, design, bench, coverage
 and mutants checks of level ``eis`` and the lock, design and bench checks of level ``eis_1250``,
+the unit benches of the mutants check's survivors and the survivor proof (``tests/survivors/``),
+the proofs of the RTL changes and the interpolator's random comparison (``tests/proofs/``),
 then from an empty build folder the flow to placement, the placement checks of func at 888 and
 800 ps and shift (constraints matching nothing, unconstrained endpoints, macro placement, supply
 connections),

@@ -31,19 +31,32 @@ PASS** for each ([eis](runs/signoff/eis/release_verdict.txt),
 rebuild it with `git checkout 6e5b249` and `make signoff` from an empty build folder; its run and
 figures are in [runs/records/20261221-1424-release-1.0.rst](runs/records/20261221-1424-release-1.0.rst).
 
+Since the release, main adds tests and one sign-off setting, no change to the RTL or the
+layout: the block queue's `macro_mw` raised so that it counts its whole figure (whole sign-off of
+both levels on the release layout: SIGNOFF PASS, run `20261221-2138-signoff-macro-mw`), unit
+benches for the survivors of the mutants check, and proofs of the RTL changes.
+
 Closed: both levels signed off on one GDS; the RTL changes of the faster grade, each called for
 by the propagated-clock timing of the released RTL at 800 ps and none adding a cycle
-([design review](doc/design_review.rst), section 3); hand-off views of both grades with a view
-check whose tolerance is computed per port from what a view cannot carry; the integration notes'
-section on the grade. Open and weak points, each in [doc/status.rst](doc/status.rst) section 2:
-hold at FF passes by 6.5 ps (at a scan input) at both levels; after the clock tree the worst ends
-at 800 ps are +26.4 ps (the AR address register) and +32 to +33 ps (estimator, resampler box),
-since synthesis spends spare time on area; the view check's hold allowance at three APB inputs
-that pass through to `apb_pslverr` rests on an inferred cause; mutants 29 of 30 and 17 of 20 in sign-off (each of
-the four survivors caught by a unit bench in `tests/survivors/`, one proved to change no output of
-its unit); the rtl check rests some compare points on random
-cycles; DRC samples 92 of the die's windows; the shift-mode power (14.3 mW on the release 1.1
-layout) is the project's estimate, not a sign-off figure; the full-frame run leaves out back-pressure, other latencies, zoom and resets.
+([design review](doc/design_review.rst), section 3), proved by induction to keep release 1.0's
+function at the ports of the estimator, the window fetch and the source fetch (its request side
+under two stated port rules, its cache write a cycle later by design), the interpolator compared
+on 20,000,000 random cycles ([tests/proofs](tests/proofs/README.rst)); hand-off views of both
+grades with a view check whose tolerance is computed per port from what a view cannot carry; the
+integration notes' section on the grade; a unit bench that catches each survivor of the mutants
+check, and a proof that one of them changes no output of its unit
+([tests/survivors](tests/survivors/README.rst)).
+
+Open and weak points, each in [doc/status.rst](doc/status.rst) section 2: hold at FF passes by
+6.5 ps (at a scan input) at both levels; after the clock tree the worst ends at 800 ps are
++26.4 ps (the AR address register) and +32 to +33 ps (estimator, resampler box), since synthesis
+spends spare time on area; the view check's hold allowance at three APB inputs that pass through
+to `apb_pslverr` rests on an inferred cause; the interpolator's proof is undecided, and one port
+rule that the source fetch's proof assumes is checked by no test; sign-off's mutants check
+catches 29 of 30 and 17 of 20 (three of the four survivors show at no port of the top); the rtl
+check rests some compare points on random cycles; DRC samples 92 of the die's windows; the
+shift-mode power (14.3 mW on the release 1.1 layout) is the project's estimate, not a sign-off
+figure; the full-frame run leaves out back-pressure, other latencies, zoom and resets.
 
 ## Targets against measured results
 
@@ -74,7 +87,8 @@ Figures from the release run `20261221-1909-release-1.1` (`make release` on a fr
 
 `make ci`, which `.ci/run` calls on a clean clone after installing what it uses: the documents,
 the top-level bench and sign-off's lock, design, bench, coverage and mutants checks of level `eis`
-and the lock, design and bench checks of level `eis_1250` (`make test`), then the flow to
+and the lock, design and bench checks of level `eis_1250`, the survivors' unit benches and the
+proofs (`make test`), then the flow to
 placement with the project's placement checks (func at 888 and 800 ps, shift), floorplan,
 bump-map and pin-table checks and their bad inputs, the equivalence of the synthesised netlist
 with the RTL, and sign-off's early checks of both levels (details in
