@@ -597,7 +597,8 @@ port or to the estimate: the locked bench checks ``EST_LATENCY`` exactly.
        box (specification, section 14.1).
      - ``make index-check``, ``tb/unit/rsmp_tb.sv``, the bench, ``make fullframe``;
        ``make rfetch-req-proof``: the unit's outputs equal release 1.0's under two rules of its
-       port protocol, one of them checked by no test (``tests/proofs/README.rst``).
+       port protocol, which the bench's runs check (``make rfetch-req-rules``, the unit's
+       assertion; ``tests/proofs/README.rst``).
      - +37.3 and +55.2 ps after the clock tree with the change alone; proved under the rules.
    * - R7
      - low

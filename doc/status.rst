@@ -85,8 +85,8 @@ comes from (records in ``runs/records/``, one a run, and the table ``runs/runs.c
   cycles (``make rsmp-interp-compare``): its induction proof is undecided (no solver tried
   decided the step wx x - wx y = wx (x - y) within minutes; ``tests/proofs/README.rst``).
 - **Proofs of the RTL changes, limits.** ``eis_rfetch_req`` (R6) equals release 1.0's only under
-  two rules of its port protocol, and no test checks the first (the box fields held until the
-  sequencer is idle); the proofs cover the units, not ``eis_top``; the cache write of R4 has no
+  two rules of its port protocol, which the bench's runs check (``make rfetch-req-rules`` and
+  the unit's assertion) but no proof covers for the resampler; the proofs cover the units, not ``eis_top``; the cache write of R4 has no
   cycle-equal boundary short of the resampler (one cycle more a frame, as specified); in a cycle
   of reset release 1.0 writes a beat that arrives and release 1.1 drops it, which matters only
   if a read beat can arrive during a core reset. The proofs read the RTL through Yosys's front

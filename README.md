@@ -51,8 +51,8 @@ Open and weak points, each in [doc/status.rst](doc/status.rst) section 2: hold a
 6.5 ps (at a scan input) at both levels; after the clock tree the worst ends at 800 ps are
 +26.4 ps (the AR address register) and +32 to +33 ps (estimator, resampler box), since synthesis
 spends spare time on area; the view check's hold allowance at three APB inputs that pass through
-to `apb_pslverr` rests on an inferred cause; the interpolator's proof is undecided, and one port
-rule that the source fetch's proof assumes is checked by no test; sign-off's mutants check
+to `apb_pslverr` rests on an inferred cause; the interpolator's proof is undecided, and the port
+rules that the source fetch's proof assumes are checked on the bench's runs, not proved; sign-off's mutants check
 catches 29 of 30 and 17 of 20 (three of the four survivors show at no port of the top); the rtl
 check rests some compare points on random cycles; DRC samples 92 of the die's windows; the
 shift-mode power (14.3 mW on the release 1.1 layout) is the project's estimate, not a sign-off
