@@ -172,7 +172,8 @@ SS); the placement excerpts in ``runs/place/`` now are those of the hand-off lay
 parse, the top-level bench's twelve runs (Verilator), sign-off's lock, design, bench, coverage
 and mutants checks of level ``eis`` and the lock, design and bench checks of level ``eis_1250``,
 the unit benches of the mutants check's survivors and the survivor proof (``tests/survivors/``),
-the proofs of the RTL changes and the interpolator's random comparison (``tests/proofs/``),
+the proofs of the RTL changes, the interpolator's random comparison and the check of the source
+fetch's port rule on the bench's runs (``tests/proofs/``),
 then from an empty build folder the flow to placement, the placement checks of func at 888 and
 800 ps and shift (constraints matching nothing, unconstrained endpoints, macro placement, supply
 connections),

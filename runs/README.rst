@@ -195,4 +195,8 @@ run                                        what
                                            macro_mw raised: PASS and PASS
 ``20261221-2254-ci-clean-clone``           CI with the survivors' benches and the proofs: passes
                                            in 12 minutes
+``20261221-2339-ci-clean-clone``           CI with the fetch units' proofs and the interpolator's
+                                           comparison: passes in 12 minutes
+``20261221-2357-ci-clean-clone``           CI with the source fetch's port-rule check: passes in
+                                           14 minutes
 =========================================  =======================================================

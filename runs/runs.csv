@@ -49,3 +49,5 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261221-2137-power-shift,dfd152c,power estimate in shift mode on the release 1.1 layout: 14.3 mW at TT,not run,not run,not run,not run,not run,not run
 20261221-2138-signoff-macro-mw,4afd356,whole sign-off of both levels after the release (block queue macro_mw): PASS and PASS,149.4 (eis) / 61.4 (eis_1250),0 (no negative slack),6.5,not run (layout unchanged),0,die 44079.1
 20261221-2254-ci-clean-clone,1ec0a62,placement; early sign-off PARTIAL (both levels); survivors and proofs pass; CI PASS,52.1,0.0,-2.9,0,not run,cell 9244.4
+20261221-2339-ci-clean-clone,f188afa,placement; early sign-off PARTIAL (both levels); survivors and proofs pass; CI PASS,52.1,0.0,-2.9,0,not run,cell 9244.4
+20261221-2357-ci-clean-clone,6570e49,placement; early sign-off PARTIAL (both levels); survivors proofs and rules pass; CI PASS,52.1,0.0,-2.9,0,not run,cell 9244.4

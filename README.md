@@ -87,13 +87,14 @@ Figures from the release run `20261221-1909-release-1.1` (`make release` on a fr
 
 `make ci`, which `.ci/run` calls on a clean clone after installing what it uses: the documents,
 the top-level bench and sign-off's lock, design, bench, coverage and mutants checks of level `eis`
-and the lock, design and bench checks of level `eis_1250`, the survivors' unit benches and the
-proofs (`make test`), then the flow to
+and the lock, design and bench checks of level `eis_1250`, the survivors' unit benches, the
+proofs of the RTL changes, the interpolator's comparison and the source fetch's port-rule check
+(`make test`), then the flow to
 placement with the project's placement checks (func at 888 and 800 ps, shift), floorplan,
 bump-map and pin-table checks and their bad inputs, the equivalence of the synthesised netlist
 with the RTL, and sign-off's early checks of both levels (details in
-[doc/status.rst](doc/status.rst), section 4). On a clean clone of `796852c` with an empty HOME it
-passed in 10 min 6 s (run `20261221-2109-ci-clean-clone`), and on the release commit `dfd152c` in
+[doc/status.rst](doc/status.rst), section 4). On a clean clone of `6570e49` with an empty HOME it
+passed in 13 min 46 s (run `20261221-2357-ci-clean-clone`), and on the release commit `dfd152c` in
 13 min 22 s (run `20261221-1910-ci-clean-clone`, beside the release run).
 
 ## Where things are
