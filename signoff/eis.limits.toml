@@ -111,3 +111,12 @@ max = 2000                                # the largest over every run that comp
 [[goal]]
 figure = "die_area_um2"
 max = 44200
+
+# Standard-cell power: the clock tree, the registers and the logic, the macros left out (their
+# views charge a fixed energy at each clock edge). Sign-off's power groups over the bench's workload
+# run at core_clk 0.888 ns. Release 1.1 measured 34.4 mW (clock tree 7.9, registers 20.2, logic
+# 6.3); the bound is 70% of it, rounded down.
+[[goal]]
+figure = "cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 24.0

@@ -114,3 +114,12 @@ max = 2000                                # the largest over every run that comp
 [[goal]]
 figure = "die_area_um2"
 max = 44200
+
+# Standard-cell power: the clock tree, the registers and the logic, the macros left out (their
+# views charge a fixed energy at each clock edge). Sign-off's power groups over the bench's workload
+# run at core_clk 0.800 ns. Release 1.1 measured 38.1 mW (clock tree 8.7, registers 22.4, logic
+# 7.0); the bound is 70% of it, rounded down.
+[[goal]]
+figure = "cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 26.6
