@@ -2,6 +2,9 @@
 module eis_blkx (
     input  wire         clk,
     input  wire         rst,
+    // scan shift: the test enable of the unit's clock gates; 0 (func mode) where a bench leaves it
+    // unconnected
+    input  wire         scan_en = 1'b0,
     // ISP quarter-scale luma stream
     input  wire [63:0]  s_isp_tdata,
     input  wire         s_isp_tvalid,

@@ -2,6 +2,9 @@
 module eis_est (
     input  wire        clk,
     input  wire        rst,
+    // scan shift: the test enable of the unit's clock gates; 0 (func mode) where a bench leaves it
+    // unconnected
+    input  wire        scan_en = 1'b0,
     // frame start: the record of the frame whose search begins
     input  wire        frm_start,
     input  wire [7:0]  frm_tag,

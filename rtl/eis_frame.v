@@ -2,6 +2,9 @@
 module eis_frame (
   input  wire        clk,
   input  wire        rst,
+  // scan shift: the test enable of the unit's clock gates; 0 (func mode) where a bench leaves it
+  // unconnected
+  input  wire        scan_en = 1'b0,
   // committed configuration
   input  wire        cfg_valid,
   input  wire        cfg_enable,

@@ -17,6 +17,9 @@ module eis_regs (
   // core
   input  wire        clk,
   input  wire        rst,
+  // scan shift: the test enable of the unit's clock gates; 0 (func mode) where a bench leaves it
+  // unconnected
+  input  wire        scan_en = 1'b0,
   output reg         cfg_valid,
   output reg         cfg_enable,
   output wire        cfg_stop,

@@ -2,6 +2,9 @@
 module eis_rfetch (
   input  wire         clk,
   input  wire         rst,
+  // scan shift: the test enable of the unit's clock gates; 0 (func mode) where a bench leaves it
+  // unconnected
+  input  wire         scan_en = 1'b0,
   // from the resampler
   input  wire         rsmp_frame_start,
   input  wire [39:0]  rsmp_src_y_base,

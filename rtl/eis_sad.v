@@ -4,6 +4,9 @@ module eis_sad #(
 ) (
     input  wire          clk,
     input  wire          rst,
+    // scan shift: the test enable of the unit's clock gates; 0 (func mode) where a bench leaves it
+    // unconnected
+    input  wire          scan_en = 1'b0,
     // frame sequencer
     input  wire          frm_start,
     input  wire [4:0]    rec_grid_cols,

@@ -351,6 +351,7 @@ module eis_top #(
     .irq                  (apb_irq),
     .clk                  (core_clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .cfg_valid            (cfg_valid),
     .cfg_enable           (cfg_enable),
     .cfg_stop             (cfg_stop),
@@ -413,6 +414,7 @@ module eis_top #(
   eis_frame u_frame (
     .clk                  (core_clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .cfg_valid            (cfg_valid),
     .cfg_enable           (cfg_enable),
     .cfg_stop             (cfg_stop),
@@ -511,6 +513,7 @@ module eis_top #(
   eis_blkx u_blkx (
     .clk            (core_clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .s_isp_tdata    (s_isp_tdata),
     .s_isp_tvalid   (s_isp_tvalid),
     .s_isp_tready   (blkx_tready),
@@ -540,6 +543,7 @@ module eis_top #(
   eis_wfetch u_wfetch (
     .clk            (core_clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .frm_start      (frm_start),
     .rec_ref_base   (rec_ref_base),
     .rec_ref_stride (rec_ref_stride),
@@ -589,6 +593,7 @@ module eis_top #(
   ) u_sad (
     .clk                  (core_clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .frm_start            (frm_start),
     .rec_grid_cols        (rec_grid_cols),
     .rec_grid_rows        (rec_grid_rows),
@@ -670,6 +675,7 @@ module eis_top #(
   eis_est u_est (
     .clk                  (core_clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .frm_start            (frm_start),
     .frm_tag              (frm_tag),
     .rec_src_y_base       (rec_src_y_base),
@@ -728,6 +734,7 @@ module eis_top #(
   eis_rsmp u_rsmp (
     .clk                  (core_clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .est_done             (est_done),
     .est_tag              (est_tag),
     .est_a                (est_a),
@@ -797,6 +804,7 @@ module eis_top #(
   eis_rfetch u_rfetch (
     .clk               (core_clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .rsmp_frame_start  (rsmp_frame_start),
     .rsmp_src_y_base   (rsmp_src_y_base),
     .rsmp_src_c_base   (rsmp_src_c_base),
@@ -845,6 +853,7 @@ module eis_top #(
   eis_axi u_axi (
     .clk           (core_clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .wf_req_valid  (wf_req_valid),
     .wf_req_ready  (wf_req_ready),
     .wf_req_addr   (wf_req_addr),

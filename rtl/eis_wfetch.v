@@ -2,6 +2,9 @@
 module eis_wfetch (
     input  wire         clk,
     input  wire         rst,
+    // scan shift: the test enable of the unit's clock gates; 0 (func mode) where a bench leaves it
+    // unconnected
+    input  wire         scan_en = 1'b0,
     // frame start and the settings record of the frame being searched
     input  wire         frm_start,
     input  wire [39:0]  rec_ref_base,
