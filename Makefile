@@ -24,6 +24,7 @@ include tb/bench.mk
 include tests/fourstate/fourstate.mk
 include tests/survivors/survivors.mk
 include tests/proofs/proofs.mk
+include runs/power/duty.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk

@@ -1,0 +1,113 @@
+#!/usr/bin/env python3
+"""Write a copy of the elaborated eis_top with a load counter on every register bank.
+
+Reads Yosys's JSON and Verilog of the flattened design (proc, memory, opt_dff: every register
+bank is one $dff-type cell) and writes the Verilog with, for each bank, a counter of the clock
+edges at which it loads (its enable, or its synchronous reset where the reset does not wait for the
+enable), and a counter of its clock's edges; at the end of the simulation each bank prints one
+line:  DUTY <bank> <type> <bits> <clock> <loads> <edges>.
+Generated code; run by runs/power/duty.mk.
+"""
+import json
+import sys
+
+
+def bit_names(module, deep):
+    """Map each net bit to a Verilog expression that names it: public names first, then the
+    name with the most hierarchy levels (deep, for a register's own name) or the fewest."""
+    names = {}
+    def key(kv):
+        dots = kv[0].count(".")
+        return (kv[1].get("hide_name", 0), -dots if deep else dots, kv[0])
+    for name, net in sorted(module["netnames"].items(), key=key):
+        offset = net.get("offset", 0)
+        upto = net.get("upto", 0)
+        width = len(net["bits"])
+        for i, b in enumerate(net["bits"]):
+            if isinstance(b, str) or b in names:
+                continue
+            index = (offset + width - 1 - i) if upto else (offset + i)
+            ref = "\\" + name + " "
+            names[b] = ref if width == 1 and offset == 0 and not upto else ref + "[%d]" % index
+    return names
+
+
+def bank_name(names, cell, cname):
+    """The register's name in the RTL: its Q net's name without Yosys's decorations."""
+    raw = names.get(cell["connections"]["Q"][0], cname).strip()
+    raw = raw.lstrip("\\").replace("\\", "").replace(" ", "")
+    raw = raw.lstrip("$")
+    # memories mapped to registers: $\u_x.mem$rdreg... or u_x.mem[3]$...: keep the memory and word
+    raw = raw.split("$")[0] if not raw.startswith("$") else raw
+    return raw.replace('"', "") or cname
+
+
+def expr(names, bits):
+    if len(bits) != 1:
+        raise SystemExit("duty_probe: a control of width %d" % len(bits))
+    b = bits[0]
+    if b in ("0", "1"):
+        return "1'b" + b
+    if b not in names:
+        raise SystemExit("duty_probe: net bit %s has no name" % b)
+    return names[b]
+
+
+def active(names, cell, port, pol_param):
+    e = expr(names, cell["connections"][port])
+    pol = int(str(cell["parameters"][pol_param]), 2) if isinstance(cell["parameters"][pol_param], str) else cell["parameters"][pol_param]
+    return "(%s)" % e if pol else "(!%s)" % e
+
+
+def main():
+    js, vin, vout = sys.argv[1:4]
+    # further nets to count (a busy or valid state that could open a gate): NAME, high at an edge
+    nets = sys.argv[4:]
+    module = json.load(open(js))["modules"]["eis_top"]
+    names = bit_names(module, False)
+    own = bit_names(module, True)
+    lines = []
+    clocks = {}
+    count = 0
+    for cname, cell in sorted(module["cells"].items()):
+        t = cell["type"]
+        if t not in ("$dff", "$dffe", "$sdff", "$sdffe", "$sdffce", "$adff", "$adffe"):
+            continue
+        width = len(cell["connections"]["Q"])
+        clk = expr(names, cell["connections"]["CLK"])
+        # the bank's name: the first public name of its Q bits
+        qname = bank_name(own, cell, cname)
+        if t in ("$dff", "$sdff", "$adff"):
+            load = "1'b1"
+        elif t == "$sdffe":
+            load = "%s | %s" % (active(names, cell, "EN", "EN_POLARITY"), active(names, cell, "SRST", "SRST_POLARITY"))
+        else:
+            load = active(names, cell, "EN", "EN_POLARITY")
+        ck = clocks.setdefault(clk, "duty_edges_%d" % len(clocks))
+        lines.append("  longint duty_n%d = 0;" % count)
+        lines.append("  always @(posedge %s) if (%s) duty_n%d <= duty_n%d + 1;" % (clk, load, count, count))
+        lines.append('  final $display("DUTY %s %s %d %s %%0d %%0d", duty_n%d, %s);' % (qname.replace('"', ''), t, width, clk.strip().lstrip("\\"), count, ck))
+        count += 1
+    for net in nets:
+        bits = [b for n, v in module["netnames"].items() if n == net for b in v["bits"]]
+        if len(bits) != 1:
+            raise SystemExit("duty_probe: net %s: %d bits (one is counted)" % (net, len(bits)))
+        clk = [k for k, v in clocks.items() if v == "duty_edges_0"][0]
+        lines.append("  longint duty_n%d = 0;" % count)
+        lines.append("  always @(posedge %s) if (%s) duty_n%d <= duty_n%d + 1;" % (clk, names[bits[0]], count, count))
+        lines.append('  final $display("DUTY %s net 1 %s %%0d %%0d", duty_n%d, duty_edges_0);' % (net, clk.strip().lstrip("\\"), count))
+        count += 1
+    head = []
+    for clk, ck in clocks.items():
+        head.append("  longint %s = 0;" % ck)
+        head.append("  always @(posedge %s) %s <= %s + 1;" % (clk, ck, ck))
+    text = open(vin).read()
+    start = text.index("module eis_top")
+    end = text.index("endmodule", start)
+    text = text[:end] + "\n".join(head + lines) + "\n" + text[end:]
+    open(vout, "w").write(text)
+    print("duty_probe: %d banks, %d clocks" % (count, len(clocks)))
+
+
+if __name__ == "__main__":
+    main()
