@@ -1,0 +1,37 @@
+# Power by unit of release 1.1: the tables runs/power/unit_power_LEVEL.rst and .tsv of both levels,
+# written by runs/power/unit_power.py from the sign-off outputs of run 20261221-1909-release-1.1
+# (commit dfd152c), and the generator's cases. Run from the repository's top folder, either as
+#   make -f runs/power/power.mk power-tables power-tables-check
+# or with `include runs/power/power.mk` in the top Makefile.
+
+# The release run's sign-off folders, one per level (kept outside the repository).
+POWER_SIGNOFF ?= /var/cache/eis-rel11/signoff
+POWER_RUN := 20261221-1909-release-1.1
+POWER_COMMIT := dfd152c
+POWER_LEVELS := eis eis_1250
+POWER_ARGS = --run $(POWER_RUN) --commit $(POWER_COMMIT)
+
+.PHONY: power-tables power-tables-check
+power-tables: $(addprefix power-table-,$(POWER_LEVELS))
+
+# One level's table: fails when a group's sum differs from sign-off's figure by more than 0.5%.
+power-table-%:
+	python3 runs/power/unit_power.py $(POWER_SIGNOFF)/$* $(POWER_ARGS) --out runs/power/unit_power_$*
+
+# The generator must fail on each case of tests/cases/power/cases.tsv, with the case's message; a
+# case that passes, or fails with another message (a missing sign-off folder, say), fails the check.
+power-tables-check:
+	@tab=$$(printf '\t'); failed=0; count=0; \
+	while IFS="$$tab" read -r name table expect; do \
+	  case "$$name" in ''|'#'*) continue;; esac; \
+	  count=$$((count + 1)); \
+	  out=$$(python3 runs/power/unit_power.py $(POWER_SIGNOFF)/eis $(POWER_ARGS) --instances "$$table" \
+	    --out "$${TMPDIR:-/tmp}/power-tables-check-$$name" 2>&1); rc=$$?; \
+	  if [ $$rc -eq 0 ]; then echo "power-tables-check: $$name: FAIL: the generator passed"; failed=1; \
+	  elif printf '%s\n' "$$out" | grep -q -E -e "$$expect"; then \
+	    echo "power-tables-check: $$name: fails as it must (exit $$rc): $$(printf '%s\n' "$$out" | grep -E -e "$$expect" | head -1)"; \
+	  else printf '%s\n' "$$out"; echo "power-tables-check: $$name: FAIL: exit $$rc, but not with: $$expect"; failed=1; fi; \
+	done < tests/cases/power/cases.tsv; \
+	if [ $$count -eq 0 ]; then echo "power-tables-check: FAIL: no case"; exit 1; fi; \
+	if [ $$failed -ne 0 ]; then exit 1; fi; \
+	echo "power-tables-check: PASS ($$count cases fail as they must)"
