@@ -25,6 +25,7 @@ include tests/fourstate/fourstate.mk
 include tests/survivors/survivors.mk
 include tests/proofs/proofs.mk
 include runs/power/duty.mk
+include runs/power/power.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
