@@ -346,6 +346,40 @@ module eis_sad #(
     reg          b_blkend;
     reg          b_rowend;
     reg  [127:0] cur_q;
+    // column stages: tags of the column input, difference and tree registers
+    reg          i_v;
+    reg          i_first;
+    reg          i_last;
+    reg          d_v;
+    reg          d_first;
+    reg          d_last;
+    reg          q_v;
+    reg          q_first;
+    reg          q_last;
+    reg          acc_done;
+
+    // ------------------------------------------------------------------
+    // clock gates of the pipeline (step 2 of the clock gating: the array's stages load only while
+    // valid data may enter or leave them; the valid bits a_v, b_v, i_v, d_v, q_v stay ungated)
+    // ------------------------------------------------------------------
+    // The columns' stages: ref_q takes its row in the cycle of b_v, x_q and s_q in the cycle of
+    // i_v, rs_q to rsg_q in that of d_v, the accumulators in that of q_v.
+    wire cols_busy;
+    // The array's own stage registers: the read data stage's tags take theirs with a_v, cur_q
+    // and the i stage's with b_v, the d stage's with i_v, the q stage's with d_v; each is read
+    // in the cycle after.
+    wire cg_pipe_en;
+    wire gclk_pipe;
+
+    assign cols_busy = b_v | i_v | d_v | q_v;
+    assign cg_pipe_en = a_v | cols_busy;
+
+    eis_clk_gate u_cg_pipe (
+        .clk     (clk),
+        .en      (cg_pipe_en),
+        .test_en (scan_en),
+        .gclk    (gclk_pipe)
+    );
 
     always @(posedge clk) begin
         if (rst) begin
@@ -361,6 +395,9 @@ module eis_sad #(
 
     always @(posedge clk) begin
         b_set <= a_set;
+    end
+
+    always @(posedge gclk_pipe) begin
         b_rot <= a_rot;
         b_first <= a_first;
         b_last <= a_last;
@@ -389,24 +426,13 @@ module eis_sad #(
         .row(ref_row)
     );
 
-    always @(posedge clk) begin
+    always @(posedge gclk_pipe) begin
         cur_q <= bq_rd;
     end
 
     // ------------------------------------------------------------------
     // column stages: tags of the column input, difference and tree registers
     // ------------------------------------------------------------------
-    reg i_v;
-    reg i_first;
-    reg i_last;
-    reg d_v;
-    reg d_first;
-    reg d_last;
-    reg q_v;
-    reg q_first;
-    reg q_last;
-    reg acc_done;
-
     always @(posedge clk) begin
         if (rst) begin
             i_v <= 1'b0;
@@ -421,7 +447,7 @@ module eis_sad #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gclk_pipe) begin
         i_first <= b_first;
         i_last <= b_last;
         d_first <= i_first;
@@ -438,6 +464,8 @@ module eis_sad #(
         for (c = 0; c < SAD_COLS; c = c + 1) begin : g_col
             eis_sad_col u_col (
                 .clk(clk),
+                .scan_en(scan_en),
+                .busy(cols_busy),
                 .ref_row(ref_row[8*c+127:8*c]),
                 .cur_row(cur_q),
                 .acc_en(q_v),
@@ -455,6 +483,7 @@ module eis_sad #(
         .SAD_COLS(SAD_COLS)
     ) u_merge (
         .clk(clk),
+        .scan_en(scan_en),
         .rst(rst),
         .frm_start(frm_start),
         .last_col(last_col),

@@ -1,6 +1,11 @@
 // One candidate column of the SAD array.
 module eis_sad_col (
     input  wire         clk,
+    // scan shift: the test enable of the column's clock gate; 0 (func mode) where left unconnected
+    input  wire         scan_en = 1'b0,
+    // the column's stages hold or take valid data: the input row (ref_q) is loaded, or a stage
+    // (ref_q, x_q and s_q, rs_q to rsg_q, the accumulator) holds a valid row
+    input  wire         busy,
     input  wire [127:0] ref_row,
     input  wire [127:0] cur_row,
     input  wire         acc_en,
@@ -174,7 +179,21 @@ module eis_sad_col (
     assign cg0 = {fa_g0[30:16], rsg_q[0]};
     assign fa_h0 = fa16(sg0, cg0, {4'd0, rc_q});
 
-    always @(posedge clk) begin
+    // Clock gate of the whole column (298 pipeline bits and the 32 accumulator bits), open while
+    // any stage takes or holds valid data; the stages' valid bits are the array's (ungated).
+    wire cg_col_en;
+    wire gclk_col;
+
+    assign cg_col_en = busy;
+
+    eis_clk_gate u_cg_col (
+        .clk     (clk),
+        .en      (cg_col_en),
+        .test_en (scan_en),
+        .gclk    (gclk_col)
+    );
+
+    always @(posedge gclk_col) begin
         ref_q <= ref_row;
         x_q <= x_d;
         s_q <= s_d;
@@ -183,7 +202,7 @@ module eis_sad_col (
         rsg_q <= s_q[15:14];
     end
 
-    always @(posedge clk) begin
+    always @(posedge gclk_col) begin
         if (acc_en) begin
             acc_s <= fa_h0[15:0];
             acc_c <= {fa_h0[30:16], rsg_q[1]};

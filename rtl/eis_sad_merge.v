@@ -3,6 +3,8 @@ module eis_sad_merge #(
     parameter SAD_COLS = 8
 ) (
     input  wire                    clk,
+    // scan shift: the test enable of the merge's clock gates; 0 (func mode) where left unconnected
+    input  wire                    scan_en = 1'b0,
     input  wire                    rst,
     input  wire                    frm_start,
     input  wire [3:0]              last_col,
@@ -87,6 +89,36 @@ module eis_sad_merge #(
     assign blk_last_col = (m_col == last_col);
     assign blk_last_row = (m_row == last_row);
 
+    // Clock gates (step 1 of the clock gating: each bank keeps its own load condition; the valid
+    // and control bits sc_act, cq_ok, cq_fin, blk_fin, f_v, o_v stay ungated).
+    // The group's scan: open from the load through the scan (sc_act) to the last compare (cq_ok),
+    // for the column sums res_s and res_c, the scan position sc_* and the block's best and
+    // largest SAD (whose own condition, the smaller-SAD test, stays the banks' own: a compare
+    // result is too late for a gate's enable).
+    wire cg_scan_en;
+    wire gclk_scan;
+    // The block result: open while a result enters the final register (blk_fin) or waits there
+    // (f_v), for the final and output registers' data.
+    wire cg_res_en;
+    wire gclk_res;
+
+    assign cg_scan_en = load | sc_act | cq_ok;
+    assign cg_res_en = blk_fin | f_v;
+
+    eis_clk_gate u_cg_scan (
+        .clk     (clk),
+        .en      (cg_scan_en),
+        .test_en (scan_en),
+        .gclk    (gclk_scan)
+    );
+
+    eis_clk_gate u_cg_res (
+        .clk     (clk),
+        .en      (cg_res_en),
+        .test_en (scan_en),
+        .gclk    (gclk_res)
+    );
+
     // group position, advanced at each load
     always @(posedge clk) begin
         if (rst | frm_start) begin
@@ -124,7 +156,7 @@ module eis_sad_merge #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gclk_scan) begin
         if (load) begin
             sc_k <= 4'd0;
             sc_dx <= m_dx0;
@@ -138,7 +170,7 @@ module eis_sad_merge #(
     end
 
     // column sums: loaded together, shifted toward column 0
-    always @(posedge clk) begin
+    always @(posedge gclk_scan) begin
         if (load) begin
             res_s <= sads_s;
             res_c <= sads_c;
@@ -157,7 +189,7 @@ module eis_sad_merge #(
     end
 
     // compare stage: best and largest SAD of the block
-    always @(posedge clk) begin
+    always @(posedge gclk_scan) begin
         if (cq_ok) begin
             if (cq_init | cand_lt) begin
                 best <= cq_sad;
@@ -201,7 +233,7 @@ module eis_sad_merge #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gclk_res) begin
         if (blk_fin) begin
             f_min <= best;
             f_diff <= largest - best;
@@ -229,7 +261,7 @@ module eis_sad_merge #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gclk_res) begin
         if (f_v & o_free) begin
             o_word <= {f_valid, f_vx, f_vy, f_min, f_edge};
             o_addr <= f_addr;
