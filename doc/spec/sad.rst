@@ -241,6 +241,66 @@ pass to the banks as they arrive. After ``rst`` the unit waits for ``frm_start``
 takes in the first cycle after ``rst`` falls. Data registers (column pipeline, record
 fields) are not reset; they are loaded before use.
 
+Clock gates
+~~~~~~~~~~~
+
+Release 1.2 gates the array's clock in four groups, each an ``eis_clk_gate`` (test enable
+``scan_en``, a port of ``eis_sad``, ``eis_sad_col`` and ``eis_sad_merge`` that is 0 where a bench
+leaves it unconnected). No gated bank has a reset, so no enable needs ``rst``; the valid and
+control bits (``a_v``, ``b_v``, ``i_v``, ``d_v``, ``q_v``, ``acc_done``, ``b_blkend``,
+``b_rowend``, ``sc_act``, ``cq_ok``, ``cq_fin``, ``blk_fin``, ``f_v``, ``o_v``) and ``b_set``
+(the port ``sad_win_set``) stay on the free clock, and so do the read sequencer's registers and
+the frame and block records of the unit top.
+
+==============  =================================  ======  =====================================  ====
+gate            banks                              bits    enable                                 step
+==============  =================================  ======  =====================================  ====
+``u_cg_col``    in each of the N columns:          330     ``busy`` = ``cols_busy`` =             2
+(N of them)     ``ref_q``, ``x_q``, ``s_q``,       each    ``b_v | i_v | d_v | q_v``
+                ``rs_q``, ``rc_q``, ``rsg_q``;
+                ``acc_s``, ``acc_c`` keep their
+                own ``acc_en``
+``u_cg_pipe``   unit top: ``cur_q``, ``b_rot``,    141     ``a_v | cols_busy``                    2
+                ``b_first``, ``b_last``, ``i_*``,
+                ``d_*``, ``q_first``, ``q_last``
+``u_cg_scan``   merge: ``res_s``, ``res_c``,       450     ``load | sc_act | cq_ok``              1
+                ``sc_k``, ``sc_dx``, ``sc_dy``,    (N=12)
+                ``sc_blk0``, ``sc_lastgrp``,
+                ``best``, ``largest``,
+                ``best_dx``, ``best_dy``
+``u_cg_res``    merge: ``f_min``, ``f_diff``,      96      ``blk_fin | f_v``                      1
+                ``f_dx``, ``f_dy``, ``f_addr``,
+                ``f_lastfrm``, ``o_word``,
+                ``o_addr``, ``o_lastfrm``
+==============  =================================  ======  =====================================  ====
+
+Step 2 (the columns and the unit top's stage registers, free-running in release 1.1): a stage
+loads in every cycle in which valid data may enter it or leave it. A column's input row enters
+``ref_q`` with ``b_v``, leaves it into ``x_q`` and ``s_q`` with ``i_v``, then into ``rs_q`` to
+``rsg_q`` with ``d_v`` and into the accumulators with ``q_v``, so the column's gate is open in
+the cycles of ``b_v``, ``i_v``, ``d_v`` and ``q_v``; the unit top's tags enter the read data
+stage with ``a_v`` and leave the q stage with ``q_v``, so its gate adds ``a_v``. Both enables are
+ORs of valid bits (registers): one or two gate levels. With the gate closed a stage holds its
+last row where release 1.1 would load one that no valid bit marks, which no port shows.
+
+Step 1 (the merge): each bank keeps its own load condition under the gate. The best and largest
+SAD load on the smaller-SAD and larger-SAD compares (``cq_init | cand_lt``, ``cq_init |
+cand_gt``), which come too late for a gate's enable at 800 ps; their gate opens instead on the
+scan's state, from a group's ``load`` through the scan (``sc_act``) to its last compare
+(``cq_ok``), and the compares stay the banks' own conditions. The block result's gate opens while
+a result enters the final register (``blk_fin``) or waits there (``f_v``), which covers the
+output register's load (``f_v`` and the register free).
+
+Every port is equal to release 1.1's in every cycle (no data port is left free):
+``make gates-sad-proof`` proves it at N = 12 in three parts, one column, the unit top and the
+merge, against release 1.1's modules (tests/proofs/README.rst, 'The SAD array's clock gates').
+
+Measured open duty (``make power-duty`` on commit 3f2f0e4, run ``gates-sad 3f2f0e4``, the
+workload run of the top-level bench, 261,467 edges of ``core_clk`` at level ``eis``; the same
+counts at ``eis_1250``): each ``u_cg_col`` 0.859 (224,676 edges; columns 0 and 11 counted),
+``u_cg_pipe`` 0.859 (224,688), ``u_cg_scan`` 0.743 (194,220), ``u_cg_res`` 0.0003 (72). The
+read sequencer's ``act`` is high in 224,640. Each enable is seen both high and low.
+
 Ports
 ~~~~~
 
@@ -302,14 +362,23 @@ block takes its window. Before the cases, a 2 x 1 frame with both
 windows waiting is cut off by a reset in the middle of its first block; the first case
 frame starts in the first cycle after that reset. The bench runs in the four-state simulator from
 ``tb/unit/sad_tb.f`` with top ``sad_tb`` and seed 5, at the default ``SAD_COLS`` and with
-``SAD_COLS`` set to 6, and in Verilator, from the repository root::
+``SAD_COLS`` set to 6, and in Verilator, from the repository root. Since release 1.2 the unit
+holds clock gates, so both runs add ``rtl/eis_clk_gate.v`` and the bench's copy of the kit's
+clock gate model (``build/bench/models/ICGx1_ASAP7_75t_L.v``, written by ``make bench``) to the
+file list::
 
-    verilator --binary --timing --top-module sad_tb -GSAD_COLS=8 -Mdir build/sad/vl8 -f tb/unit/sad_tb.f
+    verilator --binary --timing --top-module sad_tb -GSAD_COLS=8 -Mdir build/sad/vl8 -f tb/unit/sad_tb.f \
+      rtl/eis_clk_gate.v build/bench/models/ICGx1_ASAP7_75t_L.v
     build/sad/vl8/Vsad_tb
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. The bench passed at N = 6, 7, 8, 9, 10
 and 12 in Verilator, at N = 6 and 8 in the four-state simulator, and there on the netlists of the
-synthesis above at N = 6, 7, 8 and 12 (kit cell models, ``-nospecify``).
+synthesis above at N = 6, 7, 8 and 12 (kit cell models, ``-nospecify``). With the clock gates
+(commit 54b02b6) it passed at N = 8 and 12 in Verilator and at N = 8 and 6 in the four-state
+simulator (seed 5), with the same figures as release 1.1's RTL in the same runs
+(``sad_block_cycles``, ``sad_tail_cycles``, ``sad_bench_cycles``); at N = 12 in Verilator it
+failed on each bad case of the gates' proofs (a column gate opened a cycle late: 1 mismatch; the
+top's stage gate without ``a_v``: 7; the scan gate without the group's load: 3).
 
 The bench was run to fail once on each of these changes of the RTL (a copy in the build
 folder), in the four-state simulator at seed 3: tie rule ``<=`` in place of ``<`` (2 mismatches), contrast
