@@ -12,7 +12,7 @@ docs-check:
 	@for f in $(DOCS); do \
 	  python3 -m docutils --halt=warning $$f /dev/null || { echo "docs-check: $$f does not parse"; exit 1; }; done
 	@echo "docs-check: all $(words $(DOCS)) documents parse"
-test: docs-check test-1250 survivors-check survivors-proof rtl-proofs rsmp-interp-compare rfetch-req-rules
+test: docs-check test-1250 survivors-check survivors-proof rtl-proofs gate-proofs rsmp-interp-compare rfetch-req-rules
 
 # The speed grade's design file and bench at its 0.800 ns period (the same RTL and bench as level eis,
 # whose lock, design, bench, coverage and mutants checks make test runs from tb/bench.mk).
