@@ -64,6 +64,18 @@ module eis_est (
 
     reg        busy;
 
+    // Clock gate of the two record copies (cur_* and run_*, 608 bits): open in the cycles that
+    // load one of them (frm_start, sad_frame_done) and at reset; each copy keeps its own enable.
+    wire cg_rec_en = rst | frm_start | sad_frame_done;
+    wire gclk_rec;
+
+    eis_clk_gate u_cg_rec (
+        .clk     (clk),
+        .en      (cg_rec_en),
+        .test_en (scan_en),
+        .gclk    (gclk_rec)
+    );
+
     // record of the frame being searched (latched at frm_start)
     reg [7:0]  cur_tag;
     reg [39:0] cur_y_base;
@@ -87,7 +99,7 @@ module eis_est (
     reg [15:0] cur_rl;
     reg [15:0] cur_clamp;
 
-    always @(posedge clk) begin
+    always @(posedge gclk_rec) begin
         if (rst) begin
             cur_tag       <= 8'd0;
             cur_y_base    <= 40'd0;
@@ -158,7 +170,7 @@ module eis_est (
     reg [15:0] run_rl;
     reg [15:0] run_clamp;
 
-    always @(posedge clk) begin
+    always @(posedge gclk_rec) begin
         if (rst) begin
             run_tag       <= 8'd0;
             run_y_base    <= 40'd0;
@@ -258,6 +270,9 @@ module eis_est (
     eis_est_acc u_acc (
         .clk      (clk),
         .rst      (rst),
+        .run      (busy),
+        .scan_en  (scan_en),
+        .flush    (frm_flush),
         .clr      (seq_done | (frm_flush & ~busy)),
         .in_v     (wr_used | drop_v),
         .in_sub   (drop_v),
@@ -300,6 +315,8 @@ module eis_est (
     eis_est_rf u_rf (
         .clk  (clk),
         .rst  (rst),
+        .run  (busy),
+        .scan_en (scan_en),
         .we   (rf_we),
         .wsel (rf_wsel),
         .wd   (rf_wd),
@@ -327,6 +344,8 @@ module eis_est (
     eis_est_mul u_mul (
         .clk   (clk),
         .rst   (rst),
+        .run   (busy),
+        .scan_en (scan_en),
         .in_v  (mul_v),
         .in_op (mul_op),
         .in_x  (mul_x),
@@ -349,6 +368,8 @@ module eis_est (
     eis_est_div u_div (
         .clk    (clk),
         .rst    (rst),
+        .run    (busy),
+        .scan_en (scan_en),
         .ld_den (div_ld),
         .den_in (div_den),
         .start  (div_start),
@@ -368,6 +389,8 @@ module eis_est (
     eis_est_pass u_pass (
         .clk       (clk),
         .rst       (rst),
+        .run       (busy),
+        .scan_en   (scan_en),
         .ld_x      (pass_ld_x),
         .ld_y      (pass_ld_y),
         .ld_d      (rf_wd),
@@ -398,6 +421,8 @@ module eis_est (
     eis_est_seq u_seq (
         .clk        (clk),
         .rst        (rst),
+        .run        (busy),
+        .scan_en    (scan_en),
         .go         (go),
         .done       (seq_done),
         .ident      (seq_ident),

@@ -2,6 +2,9 @@
 module eis_est_acc (
     input  wire               clk,
     input  wire               rst,
+    input  wire               run,        // the estimate runs (eis_est's busy): opens the clock gate
+    input  wire               scan_en = 1'b0, // scan shift: the clock gate's test enable
+    input  wire               flush,      // a stopped search's vectors leave the sums (a superset of clr outside run)
     input  wire               clr,        // clear every sum (end of an estimate)
     input  wire               in_v,       // a vector to add or subtract
     input  wire               in_sub,
@@ -62,6 +65,18 @@ module eis_est_acc (
         end
     end
 
+    // Clock gate of the sums (181 bits): open while an estimate runs (the clear at its end
+    // included), at a flush, in the cycle after a vector enters, and at reset.
+    wire cg_sum_en = rst | run | flush | v1;
+    wire gclk_sum;
+
+    eis_clk_gate u_cg_sum (
+        .clk     (clk),
+        .en      (cg_sum_en),
+        .test_en (scan_en),
+        .gclk    (gclk_sum)
+    );
+
     // stage 2: the products and the accumulation
     wire signed [9:0]  txx = gxn1 * gx1;
     wire signed [9:0]  txy = gxn1 * gy1;
@@ -71,7 +86,7 @@ module eis_est_acc (
     wire signed [11:0] txv = gx1 * dyn1;
     wire signed [11:0] tyv = gy1 * dyn1;
 
-    always @(posedge clk) begin
+    always @(posedge gclk_sum) begin
         if (rst || clr) begin
             s_n  <= 9'd0;
             s_x  <= 12'sd0;

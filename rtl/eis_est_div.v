@@ -2,6 +2,8 @@
 module eis_est_div (
     input  wire               clk,
     input  wire               rst,
+    input  wire               run,        // the estimate runs (eis_est's busy): opens the clock gate
+    input  wire               scan_en = 1'b0, // scan shift: the clock gate's test enable
     input  wire               ld_den,     // load the divisor
     input  wire [39:0]        den_in,
     input  wire               start,      // start one division
@@ -39,7 +41,19 @@ module eis_est_div (
     wire        ge   = ~diff[41];
     wire        fits = (rem < den);
 
-    always @(posedge clk) begin
+    // Clock gate of every register of the divider: open while an estimate runs, while a division
+    // runs, and at reset.
+    wire cg_div_en = rst | run | (state != S_IDLE);
+    wire gclk_div;
+
+    eis_clk_gate u_cg_div (
+        .clk     (clk),
+        .en      (cg_div_en),
+        .test_en (scan_en),
+        .gclk    (gclk_div)
+    );
+
+    always @(posedge gclk_div) begin
         if (rst) begin
             den <= 40'd0;
         end else if (ld_den) begin
@@ -47,7 +61,7 @@ module eis_est_div (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gclk_div) begin
         if (rst) begin
             state <= S_IDLE;
             neg   <= 1'b0;

@@ -2,6 +2,8 @@
 module eis_est_mul (
     input  wire               clk,
     input  wire               rst,
+    input  wire               run,        // the estimate runs (eis_est's busy): opens the clock gate
+    input  wire               scan_en = 1'b0, // scan shift: the clock gate's test enable
     input  wire               in_v,       // issue one product
     input  wire [1:0]         in_op,      // 0: acc = p, 1: acc = acc + p, 2: acc = acc - p
     input  wire [31:0]        in_x,       // held in the issue cycle and the next
@@ -14,6 +16,7 @@ module eis_est_mul (
     // stage 1: the two partial products, low half first
     reg        hi1;       // the low partial product is in pl; the high one is taken now
     reg        v1;
+    reg        v2;        // the product is in prod (stage 2)
     reg [1:0]  op1;
     reg [1:0]  sh1;       // 0: 0 bits, 1: 1 bit, 2: 5 bits, 3: 16 bits
     reg signed [41:0] pl;
@@ -23,17 +26,38 @@ module eis_est_mul (
     wire signed [9:0]  ysel = hi1 ? {in_y[17], in_y[17:9]} : {1'b0, in_y[8:0]};
     wire signed [41:0] pp   = $signed(in_x) * ysel;
 
+    // Clock gate of the data registers (all but the valid bits hi1, v1, v2): open while an
+    // estimate runs, while a product is in the pipeline, and at reset; each bank keeps its enable.
+    wire cg_mul_en = rst | run | hi1 | v1 | v2;
+    wire gclk_mul;
+
+    eis_clk_gate u_cg_mul (
+        .clk     (clk),
+        .en      (cg_mul_en),
+        .test_en (scan_en),
+        .gclk    (gclk_mul)
+    );
+
+    // the valid bits, ungated
     always @(posedge clk) begin
         if (rst) begin
             hi1 <= 1'b0;
             v1  <= 1'b0;
+            v2  <= 1'b0;
+        end else begin
+            hi1 <= in_v;
+            v1  <= hi1;
+            v2  <= v1;
+        end
+    end
+
+    always @(posedge gclk_mul) begin
+        if (rst) begin
             op1 <= 2'd0;
             sh1 <= 2'd0;
             pl  <= 42'sd0;
             ph  <= 41'sd0;
         end else begin
-            hi1 <= in_v;
-            v1  <= hi1;
             if (in_v) begin
                 op1 <= in_op;
                 sh1 <= shc;
@@ -50,21 +74,18 @@ module eis_est_mul (
     wire signed [49:0] eh = {ph, 9'd0};
 
     // the last stage's controls, decoded here: load or subtract, and the shift one-hot
-    reg        v2;
     reg        ld2;       // acc = p
     reg        sub2;      // acc = acc - p
     reg [3:0]  sh2;       // bit 0: 0 bits, 1: 1 bit, 2: 5 bits, 3: 16 bits
     reg signed [49:0] prod;
 
-    always @(posedge clk) begin
+    always @(posedge gclk_mul) begin
         if (rst) begin
-            v2   <= 1'b0;
             ld2  <= 1'b0;
             sub2 <= 1'b0;
             sh2  <= 4'd0;
             prod <= 50'sd0;
         end else begin
-            v2 <= v1;
             if (v1) begin
                 ld2  <= (op1 == 2'd0);
                 sub2 <= (op1 == 2'd2);
@@ -82,7 +103,7 @@ module eis_est_mul (
                               ({44{sh2[3]}} & {{10{prod[49]}}, prod[49:16]});
     wire signed [43:0] base = ld2 ? 44'sd0 : acc;
 
-    always @(posedge clk) begin
+    always @(posedge gclk_mul) begin
         if (rst) begin
             acc <= 44'sd0;
         end else if (v2) begin

@@ -2,6 +2,8 @@
 module eis_est_pass (
     input  wire               clk,
     input  wire               rst,
+    input  wire               run,        // the estimate runs (eis_est's busy): opens the clock gate
+    input  wire               scan_en = 1'b0, // scan shift: the clock gate's test enable
     input  wire               ld_x,       // load the start value of x
     input  wire               ld_y,       // load the start value of y
     input  wire [31:0]        ld_d,
@@ -30,10 +32,26 @@ module eis_est_pass (
     reg       arun;
     reg [3:0] acol;
     reg [3:0] arow;
+    reg       va;
+    reg       vr;
+    reg       vb;
 
     wire      a_end = arow[0] ? (acol == 4'd0) : (acol == cols1);
 
-    always @(posedge clk) begin
+    // Clock gate of the address, prediction and stage b registers (all but the valid bits va, vr,
+    // vb and the stage c outputs): open while an estimate runs, while the pass runs, and at reset;
+    // each bank keeps its enable.
+    wire cg_pass_en = rst | run | arun | va | vr | vb;
+    wire gclk_pass;
+
+    eis_clk_gate u_cg_pass (
+        .clk     (clk),
+        .en      (cg_pass_en),
+        .test_en (scan_en),
+        .gclk    (gclk_pass)
+    );
+
+    always @(posedge gclk_pass) begin
         if (rst) begin
             arun     <= 1'b0;
             acol     <= 4'd0;
@@ -64,8 +82,6 @@ module eis_est_pass (
     end
 
     // va: the cycle of the table access; vr: the cycle in which vec_rd is valid
-    reg va;
-    reg vr;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -91,7 +107,7 @@ module eis_est_pass (
     wire [31:0]       nx    = cur_x + ax + {31'd0, p_neg};
     wire [31:0]       ny    = cur_y + ay + {31'd0, p_neg};
 
-    always @(posedge clk) begin
+    always @(posedge gclk_pass) begin
         if (rst) begin
             pcol  <= 4'd0;
             prow  <= 4'd0;
@@ -134,7 +150,6 @@ module eis_est_pass (
     wire signed [33:0] ly   = py - thr1;
 
     // stage b: the vector word, registered from the table, with its bounds
-    reg               vb;
     reg [31:0]        wd_b;
     reg [3:0]         col_b;
     reg [3:0]         row_b;
@@ -145,7 +160,14 @@ module eis_est_pass (
 
     always @(posedge clk) begin
         if (rst) begin
-            vb    <= 1'b0;
+            vb <= 1'b0;
+        end else begin
+            vb <= vr;
+        end
+    end
+
+    always @(posedge gclk_pass) begin
+        if (rst) begin
             wd_b  <= 32'd0;
             col_b <= 4'd0;
             row_b <= 4'd0;
@@ -154,7 +176,6 @@ module eis_est_pass (
             hi_yb <= 14'sd0;
             lo_yb <= 14'sd0;
         end else begin
-            vb <= vr;
             if (vr) begin
                 wd_b  <= vec_rd;
                 col_b <= pcol;

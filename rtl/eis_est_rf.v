@@ -2,6 +2,8 @@
 module eis_est_rf (
     input  wire        clk,
     input  wire        rst,
+    input  wire        run,        // the estimate runs (eis_est's busy): opens the clock gate
+    input  wire        scan_en = 1'b0, // scan shift: the clock gate's test enable
     input  wire        we,
     input  wire [19:0] wsel,   // one-hot: the word that we writes
     input  wire [31:0] wd,
@@ -19,10 +21,22 @@ module eis_est_rf (
 
     reg [31:0] mem [0:19];
 
+    // Clock gate of the 20 words (640 bits): open while an estimate runs (every write is in an
+    // execute cycle of the sequencer, within busy) and at reset; each word keeps its write enable.
+    wire cg_rf_en = rst | run;
+    wire gclk_rf;
+
+    eis_clk_gate u_cg_rf (
+        .clk     (clk),
+        .en      (cg_rf_en),
+        .test_en (scan_en),
+        .gclk    (gclk_rf)
+    );
+
     genvar i;
     generate
         for (i = 0; i < 20; i = i + 1) begin : g_word
-            always @(posedge clk) begin
+            always @(posedge gclk_rf) begin
                 if (rst) begin
                     mem[i] <= 32'd0;
                 end else if (we && wsel[i]) begin

@@ -2,6 +2,8 @@
 module eis_est_seq (
     input  wire               clk,
     input  wire               rst,
+    input  wire               run,        // the estimate runs (eis_est's busy): opens the clock gate
+    input  wire               scan_en = 1'b0, // scan shift: the clock gate's test enable
     input  wire               go,         // start the program at address 0
     output reg                done,       // pulse: the program ended (DONE)
     output wire               ident,      // identity motion was used
@@ -352,7 +354,19 @@ module eis_est_seq (
     assign pass_ld_y  = adv & x_pby;
     assign pass_start = ex & x_pass & ~launched;
 
-    always @(posedge clk) begin
+    // Clock gate of every register of the sequencer: open while an estimate runs (the program
+    // starts at go, within busy, and ends with done, before busy falls) and at reset.
+    wire cg_seq_en = rst | run;
+    wire gclk_seq;
+
+    eis_clk_gate u_cg_seq (
+        .clk     (clk),
+        .en      (cg_seq_en),
+        .test_en (scan_en),
+        .gclk    (gclk_seq)
+    );
+
+    always @(posedge gclk_seq) begin
         if (rst) begin
             state    <= S_IDLE;
             pc       <= 8'd0;
