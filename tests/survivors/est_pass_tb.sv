@@ -29,6 +29,7 @@ module est_pass_tb;
 
     logic        clk = 1'b0;
     logic        rst = 1'b1;
+    logic        run = 1'b0;
     logic        ld_x = 1'b0;
     logic        ld_y = 1'b0;
     logic [31:0] ld_d = 32'd0;
@@ -56,6 +57,7 @@ module est_pass_tb;
     eis_est_pass dut (
         .clk       (clk),
         .rst       (rst),
+        .run       (run),
         .ld_x      (ld_x),
         .ld_y      (ld_y),
         .ld_d      (ld_d),
@@ -428,6 +430,10 @@ module est_pass_tb;
         rst = 1'b0;
         for (int p = 1; p <= PASSES && fails == 0; p++) begin
             setup_pass(p);
+            // run (the estimator's busy, which opens the pass's clock gate) is high from before
+            // the start values are loaded until the pass has ended, low between passes and
+            // after a core reset, as in the estimator
+            run = 1'b1;
             repeat ($urandom_range(0, 5)) tick();
             ld_x = 1'b1;
             ld_d = 32'(bx);
@@ -447,6 +453,7 @@ module est_pass_tb;
                 // a core reset while the pass runs clears it
                 repeat ($urandom_range(0, 60)) tick();
                 rst = 1'b1;
+                run = 1'b0;
                 tick();
                 rst = 1'b0;
             end
@@ -458,6 +465,7 @@ module est_pass_tb;
                     fail("busy still high 400 cycles after the start");
                 end
             end
+            run = 1'b0;
             repeat ($urandom_range(0, 3)) tick();
         end
         $display("- %0d passes started, %0d entries read: %0d used, %0d dropped; %0d entries at a threshold",
@@ -469,5 +477,27 @@ module est_pass_tb;
         end
         $finish;
     end
+
+endmodule
+
+// The kit's integrated clock gate cell, which rtl/eis_clk_gate.v instantiates, modelled for this
+// bench (the kit's model is not in the repository): a latch, open while CLK is low, takes
+// ENA | SE, and GCLK is CLK and the latch's output.
+module ICGx1_ASAP7_75t_L (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+    reg en_l;
+
+    always @(*) begin
+        if (!CLK) begin
+            en_l = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & en_l;
 
 endmodule

@@ -1,4 +1,5 @@
 // Unit bench of the estimator's register file (eis_est_rf): a word changes only when we is high and its bit of wsel is set.
+// The words' clock gate is opened by run (the estimator's busy), high in every write as in the estimator.
 `timescale 1ns/1ps
 
 module est_rf_tb;
@@ -7,6 +8,7 @@ module est_rf_tb;
 
     logic        clk = 1'b0;
     logic        rst = 1'b1;
+    logic        run = 1'b1;
     logic        we = 1'b0;
     logic [19:0] wsel = 20'd0;
     logic [31:0] wd = 32'd0;
@@ -20,6 +22,7 @@ module est_rf_tb;
     eis_est_rf dut (
         .clk  (clk),
         .rst  (rst),
+        .run  (run),
         .we   (we),
         .wsel (wsel),
         .wd   (wd),
@@ -38,6 +41,7 @@ module est_rf_tb;
     logic [31:0] ref_mem [0:19];
     int          writes = 0;
     int          held = 0;
+    int          closed = 0;
     int          fails = 0;
 
     task automatic fail(input string what, input int word, input logic [31:0] got, input logic [31:0] exp, input int cyc);
@@ -80,6 +84,9 @@ module est_rf_tb;
             wsel = ($urandom_range(0, 7) == 0) ? 20'd0 : (20'd1 << $urandom_range(0, 19));
             we   = ($urandom_range(0, 2) == 0);
             wd   = $urandom();
+            // run (the estimator's busy, which opens the words' clock gate) is high in every
+            // write and low in about one of four other cycles
+            run  = we | ($urandom_range(0, 3) != 0);
             @(posedge clk);
             for (int i = 0; i < 20; i++) begin
                 if (we && wsel[i]) begin
@@ -88,6 +95,7 @@ module est_rf_tb;
             end
             if (we && wsel != 20'd0) writes++;
             if (!we && wsel != 20'd0) held++;
+            if (!run) closed++;
             #0.1;
             check_all(c);
             if (fails > 0) begin
@@ -105,11 +113,34 @@ module est_rf_tb;
             end
             check_all(CYCLES + 1);
         end
-        $display("- %0d cycles: %0d writes, %0d cycles with a word selected and we low", CYCLES, writes, held);
+        $display("- %0d cycles: %0d writes, %0d cycles with a word selected and we low, %0d with run low (the gate closed)",
+                 CYCLES, writes, held, closed);
         if (fails == 0) begin
             $display("BENCH PASS");
         end
         $finish;
     end
+
+endmodule
+
+// The kit's integrated clock gate cell, which rtl/eis_clk_gate.v instantiates, modelled for this
+// bench (the kit's model is not in the repository): a latch, open while CLK is low, takes
+// ENA | SE, and GCLK is CLK and the latch's output.
+module ICGx1_ASAP7_75t_L (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+    reg en_l;
+
+    always @(*) begin
+        if (!CLK) begin
+            en_l = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & en_l;
 
 endmodule
