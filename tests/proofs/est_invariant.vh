@@ -113,3 +113,14 @@
         assert (!r10_u_mul_v2 || (cur_u_mul_sub2 == (r10_u_mul_op2 == 2'd2)));
         assert (!r10_u_mul_v2 || (cur_u_mul_sh2 == (4'd1 << r10_u_mul_sh2)));
     end
+
+    // The clock gates of the current copy (written as enables): a gated register holds while
+    // its gate's enable is low, where release 1.0's may load. Three relations of the registers
+    // (asserted equal in both copies) show those loads unreachable (gates_est_invariant.vh):
+    // out of the idle state the sequencer runs within busy and started, with done low; done
+    // comes with busy and started set and the sequencer idle; the pass's vec_re only with va.
+    always @(*) begin
+        assert (st_idle || (r10_est_busy && r10_started && !r10_u_seq_done));
+        assert (!r10_u_seq_done || (r10_est_busy && r10_started && st_idle));
+        assert (!r10_u_pass_vec_re || r10_u_pass_va);
+    end

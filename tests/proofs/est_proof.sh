@@ -6,7 +6,11 @@
 # UNIT is est_mul (eis_est_mul alone) or est (eis_est, with every module under it). Release 1.0's
 # files are the committed copies of commit 6e5b249's (tests/cases/proofs/release_1.0/, written by
 # release_copies.sh), renamed r10_* (est_release.py); the
-# current files are those of rtl/, or of a copy of rtl/ with PATCH applied. Each copy is read,
+# current files are those of rtl/, or of a copy of rtl/ with PATCH applied, copied by
+# gates_as_enables.py, which writes each clock gate as the enable that it is in func mode (the
+# test enable scan_en, which release 1.0 does not have, is then unread and taken off the ports;
+# eis_est_mul alone is proved with its gate's input run held at 1, the gate open: its arithmetic;
+# the gates themselves are proved against release 1.1 by gates_est_proof.sh). Each copy is read,
 # flattened into one module and given its registers (and the wires named below) as output ports
 # (Yosys 'expose'); est_miter.py writes the miter, which asserts equal outputs, equal registers
 # and the unit's invariant (tests/proofs/UNIT_invariant.vh) in every cycle; Yosys's sat proves it
@@ -45,6 +49,7 @@ case $unit in
         cut_lines="eis_est_mul:pp"
         r10_extra=""
         excepts="sh2"
+        ties="scan_en run"
         ;;
     est)
         files="eis_est eis_est_seq eis_est_rf eis_est_mul eis_est_div eis_est_pass eis_est_acc eis_est_rom"
@@ -55,6 +60,7 @@ case $unit in
         cut_lines="eis_est_mul:pp eis_est_acc:txx eis_est_acc:txy eis_est_acc:tyy eis_est_acc:txu eis_est_acc:tyu eis_est_acc:txv eis_est_acc:tyv"
         r10_extra="u_seq.rom_ins"
         excepts="u_seq.pc u_mul.sh2"
+        ties="scan_en"
         ;;
     *)
         echo "est_proof: unknown unit '$unit' (est_mul or est)"; exit 2;;
@@ -105,7 +111,8 @@ for f in $files; do
     cur_list+=("$dir/cur/rtl/$f.v")
 done
 python3 "$here/est_release.py" r10_ "$dir/r10.v" "${r10_list[@]}" > "$dir/release.log" \
-    && python3 "$here/est_release.py" "" "$dir/cur.v" "${cur_list[@]}" >> "$dir/release.log" \
+    && python3 "$here/gates_as_enables.py" "$dir/cur_en.v" "" "${cur_list[@]}" >> "$dir/release.log" \
+    && python3 "$here/est_release.py" "" "$dir/cur.v" "$dir/cur_en.v" >> "$dir/release.log" \
     || die "the copies cannot be made ($(tail -1 "$dir/release.log"))"
 
 # Each copy flattened, with its registers and the named wires as output ports. proc -norom
@@ -116,8 +123,16 @@ copy() {
     local name=$1 src=$2 exp=$3 cut=$4
     local cutcmd=""
     [ -n "$cut" ] && cutcmd="expose -cut $cut;"
+    # the current copy's inputs that release 1.0 does not have: scan_en left unread, run held at 1
+    local tiecmd=""
+    if [ $name = cur ]; then
+        for p in $ties; do
+            tiecmd="$tiecmd select -assert-count 1 w:$p; delete -port w:$p;"
+            [ $p = run ] && tiecmd="$tiecmd connect -set run 1'b1;"
+        done
+    fi
     yosys -q -l "$dir/$name.copy.log" -p "read_verilog $src; hierarchy -top $5; proc -norom; flatten; \
-        hierarchy -top $5; opt_clean; select -assert-none t:\$mem* t:\$meminit*; write_json $dir/$name.unit.json; \
+        hierarchy -top $5; $tiecmd opt_clean; select -assert-none t:\$mem* t:\$meminit*; write_json $dir/$name.unit.json; \
         expose -dff; expose $exp; $cutcmd write_json $dir/$name.json; write_rtlil $dir/$name.il" > /dev/null 2>&1
 }
 copy r10 "$dir/r10.v" "$(sel $cuts $operands $r10_extra)" "" "r10_$top" \
