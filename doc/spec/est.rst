@@ -308,9 +308,10 @@ by the layout estimate of synthesis with 1 to 12 ps to spare (the multiplier's a
 sums, the divider's step and the write of a pass start value are the longest paths). The largest
 parts are the register file (about 1,900 cells), the multiplier, the accumulator, the sequencer,
 the residual pass and the two copies of the record (622 register bits). A register bit with a
-load enable costs two to three cells (flip-flop, output inverter, enable and reset gate);
-gating the clocks of the two record copies and of the register file's words would save about
-1,000 cells, and needs a test-enable input.
+load enable costs two to three cells (flip-flop, output inverter, enable and reset gate).
+These figures are of release 1.1's RTL; the clock gates of section 14.3.12 stop the clocks of
+the record copies, the register file and most other banks while the estimator is idle, and each
+bank keeps its own load enable under its gate.
 
 14.3.11 Tests
 ~~~~~~~~~~~~~
@@ -365,3 +366,140 @@ than three cycles later).
 Not tested here: ``sad_frame_done`` while an estimate runs (an assertion in ``eis_est``
 reports it); vector writes outside the grid (ignored); ``est_min_inliers`` below 3 with fewer
 than 3 used blocks (the solve then fails on ``det = 0``).
+
+14.3.12 Clock gates
+~~~~~~~~~~~~~~~~~~~
+
+The estimator works about 1,085 cycles a frame and is idle the rest of the time (busy in 5,396
+of the 261,467 cycles of the bench's workload run). Seven clock gates stop the clocks of 2,110 of
+its 2,189 register bits while it is idle. Each gate is an instance of ``eis_clk_gate``, named
+``u_cg_<group>``. It sits in the module that holds the registers it gates, since a gated clock
+drives only processes of its own module. Its test enable is ``scan_en``, which ``eis_est`` passes
+down to each sub-module (a port with the default 0). The shared enable term is ``run``, the top's
+``busy`` register, which each sub-module takes as an input. ``busy`` is set from the cycle after
+``sad_frame_done`` through the ``est_done`` cycle. Every enable includes ``rst``, so that every
+bank gets its synchronous reset.
+
+All gates are of step 1 (banks under an enable): in every cycle in which release 1.1 loads a
+register behind a gate, that gate is open. Each bank keeps its own narrower load enable under the
+gated clock, and none needs a new one. So the next-state function is release 1.1's, and every
+port of ``eis_est`` equals release 1.1's in every cycle: no data port is left free.
+
+==============  ================  ============================================  =====  ===================================  ======
+gate            module            banks                                         bits   enable (``cg_<group>_en``)           duty
+==============  ================  ============================================  =====  ===================================  ======
+``u_cg_rec``    ``eis_est``       the search record ``cur_*`` (loads at         608    ``rst | frm_start |``                0.0002
+                                  ``frm_start``) and the estimate record               ``sad_frame_done``
+                                  ``run_*`` (at ``sad_frame_done`` while
+                                  idle)
+``u_cg_rf``     ``eis_est_rf``    the 20 words                                  640    ``rst | run``                        0.021
+``u_cg_seq``    ``eis_est_seq``   every register of the sequencer (state,       193    ``rst | run``                        0.021
+                                  pc, sources, operands, flags, ``out_f``,
+                                  execute controls)
+``u_cg_mul``    ``eis_est_mul``   ``op1``, ``sh1``, ``pl``, ``ph``, ``ld2``,    187    ``rst | run | hi1 | v1 | v2``        0.021
+                                  ``sub2``, ``sh2``, ``prod``, ``acc``
+``u_cg_div``    ``eis_est_div``   every register of the divider                 115    ``rst | run | (state != S_IDLE)``    0.021
+``u_cg_pass``   ``eis_est_pass``  address (``arun``, ``acol``, ``arow``,        186    ``rst | run | arun | va | vr |``     0.021
+                                  ``vec_re``, ``vec_addr``), prediction                ``vb``
+                                  (``pcol``, ``prow``, ``cur_x``, ``cur_y``)
+                                  and stage b (``wd_b``, ``col_b``,
+                                  ``row_b``, the four bounds)
+``u_cg_sum``    ``eis_est_acc``   the twelve sums                               181    ``rst | run | flush | v1``           0.021
+==============  ================  ============================================  =====  ===================================  ======
+
+Duty is the fraction of the ``core_clk`` edges at which the enable is high, measured by ``make
+power-duty`` over the bench's workload run at level ``eis`` (0.888 ns), on the RTL of commit
+``ca0258d``, run of 2026-12-22 named ``gates-est``. The counts are 48, 5,434 (five gates) and
+5,470 of 261,467 edges. At level ``eis_1250`` (0.800 ns) they are 51, 5,437 and 5,473 of
+261,618. Every enable is seen both high and low. ``flush`` is ``frm_flush``: a stopped search's
+vectors leave the sums while the estimator is idle. ``sad_vec_we`` is not in ``cg_sum_en``,
+since a vector reaches the sums one cycle later, with ``v1``.
+
+Left ungated (79 bits, each of them loaded in every cycle or needed in idle cycles): ``busy``,
+``started``, ``valid_cnt``; the sums' first stage (``v1``, ``sub1``, the six factors, 40
+bits); the multiplier's valid bits ``hi1``, ``v1`` and ``v2``; the pass's valid bits ``va``,
+``vr`` and ``vb``, and its stage c outputs ``drop_v``, ``drop_col``, ``drop_row``, ``drop_dx``
+and ``drop_dy`` (23 bits).
+
+Every enable is formed from registers through at most two gate levels, so that it arrives
+before the gate-to-leaf insertion at 800 ps:
+
+- ``frm_start`` and ``frm_flush`` are ANDs of two registers in ``u_frame``;
+- ``sad_frame_done`` is a register of ``u_sad.u_merge``;
+- ``state != S_IDLE`` is an OR of two register bits.
+
+The pass's drop decision (the compare result that ``drop_v`` registers) feeds no enable: the
+pass's gate opens on ``busy`` and the pass's own valid bits. The results that the outputs hold
+between estimates hold under a closed gate, as they did under their own enables: A, B, D and E in
+register words, C in ``acc``, F in ``out_f``, the inliers in the sums, and the record fields
+handed to ``u_rsmp`` in ``run_*``.
+
+Proof (``make gates-est-proof``, ``tests/proofs/gates_est.mk``)
+    ``gates_est_proof.sh`` copies ``eis_est`` and every module under it, from ``rtl/`` and
+    from release 1.1 (``tests/cases/proofs/release_1.1/``), each through
+    ``gates_as_enables.py``, which writes every clock gate as the enable it is in func mode.
+    It leaves out the modules' one-line assertions, flattens each copy, and everts every
+    register into its value (an input) and its next value (an output).
+    ``gates_est_miter.py`` checks that the two copies have the same 174 registers (2,334
+    bits, counted as the netlist names them), and writes the miter. In the miter, both copies
+    read one state.
+    Yosys's ``sat`` proves, for every state and every input, three claims:
+
+    - In every state that meets the invariant ``gates_est_invariant.vh``, the 22 outputs are
+      equal, every next value is equal, and release 1.1's next state meets the invariant again.
+    - With ``rst`` high, from any state, every next value is equal and meets the invariant.
+
+    So both copies hold equal registers and drive equal outputs in every cycle after any
+    reset, under any inputs. The invariant holds three relations of release 1.1:
+
+    - Out of the idle state, the sequencer runs with ``busy`` and ``started`` set and ``done``
+      low.
+    - ``done`` comes with ``busy`` and ``started`` set and the sequencer idle.
+    - The pass's ``vec_re`` is set only with ``va``.
+
+    These relations make every load under a closed gate unreachable: each register file write,
+    product issue, divisor load, division start and pass start comes in an execute cycle, and
+    so while ``busy`` is set. The proof takes 17 s.
+    Bad cases that it rejects with a model:
+
+    - ``tests/cases/proofs/gates_est_rf_no_reset.patch``: the register file's gate without
+      ``rst``. The model is a reset with ``busy`` low, and the words keep their values.
+    - ``tests/cases/proofs/gates_est_sum_no_flush.patch``: the sums' gate without ``flush``.
+      The model is a flush while idle, which does not clear the sums.
+
+    The target was seen to fail on a bad case that changes only a comment. The test enable
+    (scan shift) is outside the proof.
+
+The proofs against release 1.0 (``make proof-est-mul``, ``make proof-est``) read the same copy
+of ``rtl/`` through ``gates_as_enables.py``. The current copy's ``scan_en``, which release 1.0
+does not have, comes off its ports. ``eis_est_mul`` alone is proved with ``run`` held at 1 (its
+arithmetic, the gate open). The invariant of ``eis_est`` gains the three relations above. Both
+proofs pass, in 1 and 41 s, and their bad cases still fail.
+
+The proofs against release 1.0 had stopped at the miter since ``scan_en`` was added to
+``eis_est``: the two copies' ports differed.
+
+Runs on this RTL (2026-12-22, ``BUILD=/var/cache/eis-wt-est``):
+
+- ``make bench``: all twelve runs pass, with the figures unchanged (``workload``: 972 samples a
+  kcycle, 1,085 cycles).
+- The unit bench ``tb/unit/est_tb.f``, with ``rtl/eis_clk_gate.v`` and the bench's copy of the
+  kit's gate cell added to the file list: ``BENCH PASS`` in Verilator, in the four-state
+  simulator, and in the four-state simulator from random two-state starts of ``eis_est``
+  (seeds 1 to 3). The cycles of every frame are the same as release 1.1's (``FIGURE
+  est_cycles_max 1414``).
+- ``make fourstate-rtl`` (the top-level four-state bench after each reset): ``FOURSTATE PASS``,
+  with port digest ``ccc67f81``, the same AR and encoder transfers in the same cycles as the
+  runs of release 1.1's RTL.
+- ``make survivors-check`` passes for ``est_rf`` and ``est_pass``. Their benches now drive
+  ``run`` as the estimator does, so that the gate closes in their runs.
+
+Estimated saving, from the duties and the cost of an idle register:
+
+- An idle register costs about 1.39 uW at its clock pin and 0.5 uW in the clock tree's leaves,
+  at 1.125 GHz. The estimate is 2,110 bits x 0.979 x 1.89 uW, about 3.9 mW at level ``eis``,
+  and about 4.3 mW at ``eis_1250``.
+- The seven gate cells and their enables cost a few uW. The banks keep their load
+  multiplexers, since each has a narrower enable than its gate.
+- This is an estimate, not sign-off's figure: no synthesis or sign-off power run was made on
+  this RTL.
