@@ -483,6 +483,8 @@ Runs on this RTL (2026-12-22, ``BUILD=/var/cache/eis-wt-est``):
 
 - ``make bench``: all twelve runs pass, with the figures unchanged (``workload``: 972 samples a
   kcycle, 1,085 cycles).
+- ``make fullframe``: ``BENCH PASS``, 12,441,593 cycles a frame and ``FIGURE
+  est_to_warp_cycles 1265``, as for release 1.1.
 - The unit bench ``tb/unit/est_tb.f``, with ``rtl/eis_clk_gate.v`` and the bench's copy of the
   kit's gate cell added to the file list: ``BENCH PASS`` in Verilator, in the four-state
   simulator, and in the four-state simulator from random two-state starts of ``eis_est``
