@@ -391,9 +391,22 @@ module eis_regs (
   end
 
   // ---------------------------------------------------------------------------------------
-  // Shadow registers: defaults on prst_q; writes only while no hand-over is pending.
+  // Shadow registers: defaults on prst_q; writes only while no hand-over is pending. They sit
+  // behind the clock gate u_cg_shadow, open for the defaults and for an accepted write.
   // ---------------------------------------------------------------------------------------
-  always @(posedge pclk) begin
+  wire cg_shadow_en;
+  wire gclk_shadow;
+
+  assign cg_shadow_en = prst_q | wr_ok;
+
+  eis_clk_gate u_cg_shadow (
+    .clk     (pclk),
+    .en      (cg_shadow_en),
+    .test_en (scan_en),
+    .gclk    (gclk_shadow)
+  );
+
+  always @(posedge gclk_shadow) begin
     if (prst_q) begin
       sh_enable <= 1'b0;
       sh_src_y_base <= 40'd0;
@@ -423,7 +436,7 @@ module eis_regs (
       sh_kf_q_l <= 16'h0040;
       sh_kf_r_l <= 16'h0400;
       sh_clamp_lin <= 16'h0400;
-    end else if (wr_ok) begin
+    end else begin
       case (word)
         10'h001: begin
           if (~pending) begin
@@ -589,17 +602,33 @@ module eis_regs (
   // ---------------------------------------------------------------------------------------
   // Status snapshot, APB copy
   // ---------------------------------------------------------------------------------------
+  // snap_p sits behind the clock gate u_cg_snap_p, open for the reset and as the request rises.
   wire [SNAP_W-1:0] snap_c_w;
+  wire              cg_snap_p_en;
+  wire              gclk_snap_p;
+
+  assign cg_snap_p_en = prst | (s_req_p & ~s_ack);
+
+  eis_clk_gate u_cg_snap_p (
+    .clk     (pclk),
+    .en      (cg_snap_p_en),
+    .test_en (scan_en),
+    .gclk    (gclk_snap_p)
+  );
 
   always @(posedge pclk) begin
     if (prst) begin
       s_ack <= 1'b0;
-      snap_p <= {SNAP_W{1'b0}};
     end else begin
       s_ack <= s_req_p;
-      if (s_req_p & ~s_ack) begin
-        snap_p <= snap_c_w;
-      end
+    end
+  end
+
+  always @(posedge gclk_snap_p) begin
+    if (prst) begin
+      snap_p <= {SNAP_W{1'b0}};
+    end else begin
+      snap_p <= snap_c_w;
     end
   end
 
@@ -724,38 +753,49 @@ module eis_regs (
   end
 
   // Committed configuration: loaded in one cycle from the held shadow. No reset: it is used
-  // only while cfg_valid, which is set by the load.
-  always @(posedge clk) begin
-    if (load) begin
-      cfg_enable <= sh_enable;
-      cfg_src_y_base <= sh_src_y_base;
-      cfg_src_c_base <= sh_src_c_base;
-      cfg_src_y_stride <= sh_src_y_stride;
-      cfg_src_c_stride <= sh_src_c_stride;
-      cfg_src_w <= sh_src_w;
-      cfg_src_h <= sh_src_h;
-      cfg_ref_base <= sh_ref_base;
-      cfg_ref_stride <= sh_ref_stride;
-      cfg_q_w <= sh_q_w;
-      cfg_q_h <= sh_q_h;
-      cfg_grid_x0 <= sh_grid_x0;
-      cfg_grid_y0 <= sh_grid_y0;
-      cfg_grid_px <= sh_grid_px;
-      cfg_grid_py <= sh_grid_py;
-      cfg_grid_cols <= sh_grid_cols;
-      cfg_grid_rows <= sh_grid_rows;
-      cfg_out_tx <= sh_out_tx;
-      cfg_out_ty <= sh_out_ty;
-      cfg_est_contrast_min <= sh_est_contrast_min;
-      cfg_est_sad_max <= sh_est_sad_max;
-      cfg_est_resid_max <= sh_est_resid_max;
-      cfg_est_min_inliers <= sh_est_min_inliers;
-      cfg_kf_q_t <= sh_kf_q_t;
-      cfg_kf_r_t <= sh_kf_r_t;
-      cfg_kf_q_l <= sh_kf_q_l;
-      cfg_kf_r_l <= sh_kf_r_l;
-      cfg_clamp_lin <= sh_clamp_lin;
-    end
+  // only while cfg_valid, which is set by the load. It sits behind the clock gate u_cg_cfg,
+  // open in the load cycle only.
+  wire cg_cfg_en;
+  wire gclk_cfg;
+
+  assign cg_cfg_en = load;
+
+  eis_clk_gate u_cg_cfg (
+    .clk     (clk),
+    .en      (cg_cfg_en),
+    .test_en (scan_en),
+    .gclk    (gclk_cfg)
+  );
+
+  always @(posedge gclk_cfg) begin
+    cfg_enable <= sh_enable;
+    cfg_src_y_base <= sh_src_y_base;
+    cfg_src_c_base <= sh_src_c_base;
+    cfg_src_y_stride <= sh_src_y_stride;
+    cfg_src_c_stride <= sh_src_c_stride;
+    cfg_src_w <= sh_src_w;
+    cfg_src_h <= sh_src_h;
+    cfg_ref_base <= sh_ref_base;
+    cfg_ref_stride <= sh_ref_stride;
+    cfg_q_w <= sh_q_w;
+    cfg_q_h <= sh_q_h;
+    cfg_grid_x0 <= sh_grid_x0;
+    cfg_grid_y0 <= sh_grid_y0;
+    cfg_grid_px <= sh_grid_px;
+    cfg_grid_py <= sh_grid_py;
+    cfg_grid_cols <= sh_grid_cols;
+    cfg_grid_rows <= sh_grid_rows;
+    cfg_out_tx <= sh_out_tx;
+    cfg_out_ty <= sh_out_ty;
+    cfg_est_contrast_min <= sh_est_contrast_min;
+    cfg_est_sad_max <= sh_est_sad_max;
+    cfg_est_resid_max <= sh_est_resid_max;
+    cfg_est_min_inliers <= sh_est_min_inliers;
+    cfg_kf_q_t <= sh_kf_q_t;
+    cfg_kf_r_t <= sh_kf_r_t;
+    cfg_kf_q_l <= sh_kf_q_l;
+    cfg_kf_r_l <= sh_kf_r_l;
+    cfg_clamp_lin <= sh_clamp_lin;
   end
 
   // Interrupt causes: sticky levels, cleared by the acknowledge.
@@ -780,7 +820,20 @@ module eis_regs (
   reg  [7:0]  eh_inliers;
   reg  [7:0]  eh_valid;
 
-  always @(posedge clk) begin
+  // The held estimate sits behind the clock gate u_cg_est, open at est_done and in reset.
+  wire cg_est_en;
+  wire gclk_est;
+
+  assign cg_est_en = est_done | rst;
+
+  eis_clk_gate u_cg_est (
+    .clk     (clk),
+    .en      (cg_est_en),
+    .test_en (scan_en),
+    .gclk    (gclk_est)
+  );
+
+  always @(posedge gclk_est) begin
     if (rst) begin
       eh_ident <= 1'b0;
       eh_a <= 25'd0;
@@ -791,7 +844,7 @@ module eis_regs (
       eh_f <= 37'd0;
       eh_inliers <= 8'd0;
       eh_valid <= 8'd0;
-    end else if (est_done) begin
+    end else begin
       eh_ident <= est_ident;
       eh_a <= est_a;
       eh_b <= est_b;
@@ -815,13 +868,24 @@ module eis_regs (
     end
   end
 
-  always @(posedge clk) begin
-    if (~s_req & ~s_ack_c & ~prst_c) begin
-      snap_c <= {eh_ident, eh_f, eh_e, eh_d, eh_c, eh_b, eh_a, eh_valid, eh_inliers,
-                 frm_lat_max, frm_lat_last, frm_rel_seen, frm_rel_ref_tag, frm_rel_src_tag,
-                 rsmp_pend_valid, rsmp_pend_tag, rsmp_act_valid, rsmp_act_tag,
-                 frm_stray_count, frm_skip_search, frm_skip_warp};
-    end
+  // snap_c sits behind the clock gate u_cg_snap, open in the cycles where it loads.
+  wire cg_snap_en;
+  wire gclk_snap;
+
+  assign cg_snap_en = ~s_req & ~s_ack_c & ~prst_c;
+
+  eis_clk_gate u_cg_snap (
+    .clk     (clk),
+    .en      (cg_snap_en),
+    .test_en (scan_en),
+    .gclk    (gclk_snap)
+  );
+
+  always @(posedge gclk_snap) begin
+    snap_c <= {eh_ident, eh_f, eh_e, eh_d, eh_c, eh_b, eh_a, eh_valid, eh_inliers,
+               frm_lat_max, frm_lat_last, frm_rel_seen, frm_rel_ref_tag, frm_rel_src_tag,
+               rsmp_pend_valid, rsmp_pend_tag, rsmp_act_valid, rsmp_act_tag,
+               frm_stray_count, frm_skip_search, frm_skip_warp};
   end
 
 endmodule
