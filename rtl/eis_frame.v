@@ -112,6 +112,9 @@ module eis_frame (
   reg [7:0]  tag_search;
   reg        started;
   reg        search_seen;
+  reg        lat_run;
+  reg [15:0] lat_count;
+  reg        lat_new;
   wire       take_now;
   wire       skip_search;
   wire       cut_drop;
@@ -128,36 +131,47 @@ module eis_frame (
   assign cut_stop = blkx_cut & ~cut_drop;
   assign skip_search = wait_valid & search_busy & (take_now | blkx_cut);
 
-  always @(posedge clk) begin
-    if (take_now) begin
-      rec_src_y_base <= cfg_src_y_base;
-      rec_src_c_base <= cfg_src_c_base;
-      rec_src_y_stride <= cfg_src_y_stride;
-      rec_src_c_stride <= cfg_src_c_stride;
-      rec_src_w <= cfg_src_w;
-      rec_src_h <= cfg_src_h;
-      rec_ref_base <= cfg_ref_base;
-      rec_ref_stride <= cfg_ref_stride;
-      rec_q_w <= cfg_q_w;
-      rec_q_h <= cfg_q_h;
-      rec_grid_x0 <= cfg_grid_x0;
-      rec_grid_y0 <= cfg_grid_y0;
-      rec_grid_px <= cfg_grid_px;
-      rec_grid_py <= cfg_grid_py;
-      rec_grid_cols <= cfg_grid_cols;
-      rec_grid_rows <= cfg_grid_rows;
-      rec_out_tx <= cfg_out_tx;
-      rec_out_ty <= cfg_out_ty;
-      rec_est_contrast_min <= cfg_est_contrast_min;
-      rec_est_sad_max <= cfg_est_sad_max;
-      rec_est_resid_max <= cfg_est_resid_max;
-      rec_est_min_inliers <= cfg_est_min_inliers;
-      rec_kf_q_t <= cfg_kf_q_t;
-      rec_kf_r_t <= cfg_kf_r_t;
-      rec_kf_q_l <= cfg_kf_q_l;
-      rec_kf_r_l <= cfg_kf_r_l;
-      rec_clamp_lin <= cfg_clamp_lin;
-    end
+  // The record sits behind the clock gate u_cg_rec, open in the take cycle only.
+  wire cg_rec_en;
+  wire gclk_rec;
+
+  assign cg_rec_en = take_now;
+
+  eis_clk_gate u_cg_rec (
+    .clk     (clk),
+    .en      (cg_rec_en),
+    .test_en (scan_en),
+    .gclk    (gclk_rec)
+  );
+
+  always @(posedge gclk_rec) begin
+    rec_src_y_base <= cfg_src_y_base;
+    rec_src_c_base <= cfg_src_c_base;
+    rec_src_y_stride <= cfg_src_y_stride;
+    rec_src_c_stride <= cfg_src_c_stride;
+    rec_src_w <= cfg_src_w;
+    rec_src_h <= cfg_src_h;
+    rec_ref_base <= cfg_ref_base;
+    rec_ref_stride <= cfg_ref_stride;
+    rec_q_w <= cfg_q_w;
+    rec_q_h <= cfg_q_h;
+    rec_grid_x0 <= cfg_grid_x0;
+    rec_grid_y0 <= cfg_grid_y0;
+    rec_grid_px <= cfg_grid_px;
+    rec_grid_py <= cfg_grid_py;
+    rec_grid_cols <= cfg_grid_cols;
+    rec_grid_rows <= cfg_grid_rows;
+    rec_out_tx <= cfg_out_tx;
+    rec_out_ty <= cfg_out_ty;
+    rec_est_contrast_min <= cfg_est_contrast_min;
+    rec_est_sad_max <= cfg_est_sad_max;
+    rec_est_resid_max <= cfg_est_resid_max;
+    rec_est_min_inliers <= cfg_est_min_inliers;
+    rec_kf_q_t <= cfg_kf_q_t;
+    rec_kf_r_t <= cfg_kf_r_t;
+    rec_kf_q_l <= cfg_kf_q_l;
+    rec_kf_r_l <= cfg_kf_r_l;
+    rec_clamp_lin <= cfg_clamp_lin;
   end
 
   always @(posedge clk) begin
@@ -216,7 +230,27 @@ module eis_frame (
     end
   end
 
-  always @(posedge clk) begin
+  // ---------------------------------------------------------------------------------------
+  // Tags, estimate latency, releases and counters sit behind the clock gate u_cg_stat, open in
+  // reset and in every cycle in which one of them may load: a frame start, a search's end
+  // (sad_frame_done, frm_flush), an estimate outstanding or just ended (lat_run, lat_new), a
+  // release, a skipped warp, a frame start of the stream or a cut (which a skipped search needs)
+  // and a stray beat.
+  // ---------------------------------------------------------------------------------------
+  wire cg_stat_en;
+  wire gclk_stat;
+
+  assign cg_stat_en = rst | frm_start | sad_frame_done | frm_flush | lat_run | lat_new
+                      | rsmp_rel | rsmp_skip | blkx_sof | blkx_cut | axi_stray;
+
+  eis_clk_gate u_cg_stat (
+    .clk     (clk),
+    .en      (cg_stat_en),
+    .test_en (scan_en),
+    .gclk    (gclk_stat)
+  );
+
+  always @(posedge gclk_stat) begin
     if (rst) begin
       tag_next <= 8'd0;
     end else if (frm_start) begin
@@ -226,7 +260,7 @@ module eis_frame (
 
   // Tag of the frame being searched, and whether another frame was started before it since
   // the reset (search_seen: its quarter-scale copy is the reference of the frame searched).
-  always @(posedge clk) begin
+  always @(posedge gclk_stat) begin
     if (rst) begin
       tag_search <= 8'd0;
       started <= 1'b0;
@@ -244,11 +278,7 @@ module eis_frame (
   // 0xFFFF. lat_count holds j + 1 in cycle S + j. The largest value is updated in the cycle
   // after the last one, from registers.
   // ---------------------------------------------------------------------------------------
-  reg        lat_run;
-  reg [15:0] lat_count;
-  reg        lat_new;
-
-  always @(posedge clk) begin
+  always @(posedge gclk_stat) begin
     if (rst) begin
       lat_run <= 1'b0;
       lat_count <= 16'd0;
@@ -264,17 +294,21 @@ module eis_frame (
 
   always @(posedge clk) begin
     if (rst) begin
-      frm_lat_last <= 16'd0;
       lat_new <= 1'b0;
     end else begin
       lat_new <= est_done & lat_run;
-      if (est_done & lat_run) begin
-        frm_lat_last <= lat_count;
-      end
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge gclk_stat) begin
+    if (rst) begin
+      frm_lat_last <= 16'd0;
+    end else if (est_done & lat_run) begin
+      frm_lat_last <= lat_count;
+    end
+  end
+
+  always @(posedge gclk_stat) begin
     if (rst) begin
       frm_lat_max <= 16'd0;
     end else if (lat_new & (frm_lat_last > frm_lat_max)) begin
@@ -290,7 +324,7 @@ module eis_frame (
 
   assign ref_release = (sad_frame_done | frm_flush) & search_busy & search_seen;
 
-  always @(posedge clk) begin
+  always @(posedge gclk_stat) begin
     if (rst) begin
       frm_rel_src_tag <= 8'd0;
       frm_rel_ref_tag <= 8'd0;
@@ -311,7 +345,7 @@ module eis_frame (
   // ---------------------------------------------------------------------------------------
   // Counters (16 bits, saturating)
   // ---------------------------------------------------------------------------------------
-  always @(posedge clk) begin
+  always @(posedge gclk_stat) begin
     if (rst) begin
       frm_skip_warp <= 16'd0;
     end else if (rsmp_skip & (frm_skip_warp != 16'hFFFF)) begin
@@ -319,7 +353,7 @@ module eis_frame (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge gclk_stat) begin
     if (rst) begin
       frm_skip_search <= 16'd0;
     end else if (skip_search & (frm_skip_search != 16'hFFFF)) begin
@@ -327,7 +361,7 @@ module eis_frame (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge gclk_stat) begin
     if (rst) begin
       frm_stray_count <= 16'd0;
     end else if (axi_stray & (frm_stray_count != 16'hFFFF)) begin
