@@ -155,14 +155,6 @@ module eis_axi (
         end
     end
 
-    always @(posedge clk) begin
-        if (alloc) begin
-            ar_addr_q <= wf_acc ? wf_req_addr : rf_req_addr;
-            ar_len_q <= wf_acc ? wf_req_len : rf_req_len;
-            ar_id_q <= free_idx_q;
-        end
-    end
-
     assign m_axi_araddr  = ar_addr_q;
     assign m_axi_arlen   = ar_len_q;
     assign m_axi_arsize  = 3'd5;
@@ -233,6 +225,31 @@ module eis_axi (
     assign rf_rsp_err   = h_err;
 
     // ------------------------------------------------------------------
+    // The AR fields and the outstanding table's owner, tag and beat fields sit behind the clock
+    // gate u_cg_table, open when a request is accepted (alloc) and while the input register
+    // holds a beat (h_valid: a beat handed over steps its entry's beat count).
+    // ------------------------------------------------------------------
+    wire cg_table_en;
+    wire gclk_table;
+
+    assign cg_table_en = alloc | h_valid;
+
+    eis_clk_gate u_cg_table (
+        .clk     (clk),
+        .en      (cg_table_en),
+        .test_en (scan_en),
+        .gclk    (gclk_table)
+    );
+
+    always @(posedge gclk_table) begin
+        if (alloc) begin
+            ar_addr_q <= wf_acc ? wf_req_addr : rf_req_addr;
+            ar_len_q <= wf_acc ? wf_req_len : rf_req_len;
+            ar_id_q <= free_idx_q;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Table updates: allocation at the free index, beat count and release on delivery.
     // The two never name the same entry (one is free, the other valid).
     // ------------------------------------------------------------------
@@ -250,7 +267,7 @@ module eis_axi (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gclk_table) begin
         for (i = 0; i < 32; i = i + 1) begin
             if (alloc && free_idx_q == i[4:0]) begin
                 ent_owner[i] <= rf_acc;
