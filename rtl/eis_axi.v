@@ -201,14 +201,26 @@ module eis_axi (
         end
     end
 
-    // The input register loads only while it is empty (rready_q high implies h_valid low).
-    always @(posedge clk) begin
-        if (rready_q) begin
-            h_id <= m_axi_rid;
-            h_data <= m_axi_rdata;
-            h_resp <= m_axi_rresp;
-            h_last <= m_axi_rlast;
-        end
+    // The input register loads only at an R hand-shake (r_acc: it is empty, rready_q high implies
+    // h_valid low), behind the clock gate u_cg_rdata. Outside the cycles where h_valid is high
+    // and the cycle after a hand-over to the owner, it holds the last beat.
+    wire cg_rdata_en;
+    wire gclk_rdata;
+
+    assign cg_rdata_en = r_acc;
+
+    eis_clk_gate u_cg_rdata (
+        .clk     (clk),
+        .en      (cg_rdata_en),
+        .test_en (scan_en),
+        .gclk    (gclk_rdata)
+    );
+
+    always @(posedge gclk_rdata) begin
+        h_id <= m_axi_rid;
+        h_data <= m_axi_rdata;
+        h_resp <= m_axi_rresp;
+        h_last <= m_axi_rlast;
     end
 
     assign wf_rsp_valid = h_wf;

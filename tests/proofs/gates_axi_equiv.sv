@@ -498,23 +498,31 @@ module gates_axi_equiv (
         .\ent_beat[31] (old_ent_beat_31_)
     );
 
+    // a hand-shake (rf_rsp_valid and rf_rsp_ready) in the cycle before
+    reg shake_rf_rsp_valid = 1'b0;
+    always @(posedge clk) shake_rf_rsp_valid <= new_rf_rsp_valid & rf_rsp_ready;
+
+    // a hand-shake (wf_rsp_valid and wf_rsp_ready) in the cycle before
+    reg shake_wf_rsp_valid = 1'b0;
+    always @(posedge clk) shake_wf_rsp_valid <= new_wf_rsp_valid & wf_rsp_ready;
+
     always @(*) begin
         // the claim: the unit's outputs (data outputs under their valid)
         assert (new_wf_req_ready == old_wf_req_ready);
         assert (new_wf_rsp_valid == old_wf_rsp_valid);
-        assert (new_wf_rsp_data == old_wf_rsp_data);
-        assert (new_wf_rsp_tag == old_wf_rsp_tag);
-        assert (new_wf_rsp_beat == old_wf_rsp_beat);
-        assert (new_wf_rsp_last == old_wf_rsp_last);
-        assert (new_wf_rsp_err == old_wf_rsp_err);
+        if (new_wf_rsp_valid | shake_wf_rsp_valid) assert (new_wf_rsp_data == old_wf_rsp_data);
+        if (new_wf_rsp_valid | shake_wf_rsp_valid) assert (new_wf_rsp_tag == old_wf_rsp_tag);
+        if (new_wf_rsp_valid | shake_wf_rsp_valid) assert (new_wf_rsp_beat == old_wf_rsp_beat);
+        if (new_wf_rsp_valid | shake_wf_rsp_valid) assert (new_wf_rsp_last == old_wf_rsp_last);
+        if (new_wf_rsp_valid | shake_wf_rsp_valid) assert (new_wf_rsp_err == old_wf_rsp_err);
         assert (new_wf_busy == old_wf_busy);
         assert (new_rf_req_ready == old_rf_req_ready);
         assert (new_rf_rsp_valid == old_rf_rsp_valid);
-        assert (new_rf_rsp_data == old_rf_rsp_data);
-        assert (new_rf_rsp_tag == old_rf_rsp_tag);
-        assert (new_rf_rsp_beat == old_rf_rsp_beat);
-        assert (new_rf_rsp_last == old_rf_rsp_last);
-        assert (new_rf_rsp_err == old_rf_rsp_err);
+        if (new_rf_rsp_valid | shake_rf_rsp_valid) assert (new_rf_rsp_data == old_rf_rsp_data);
+        if (new_rf_rsp_valid | shake_rf_rsp_valid) assert (new_rf_rsp_tag == old_rf_rsp_tag);
+        if (new_rf_rsp_valid | shake_rf_rsp_valid) assert (new_rf_rsp_beat == old_rf_rsp_beat);
+        if (new_rf_rsp_valid | shake_rf_rsp_valid) assert (new_rf_rsp_last == old_rf_rsp_last);
+        if (new_rf_rsp_valid | shake_rf_rsp_valid) assert (new_rf_rsp_err == old_rf_rsp_err);
         assert (new_rf_busy == old_rf_busy);
         assert (new_m_axi_araddr == old_m_axi_araddr);
         assert (new_m_axi_arlen == old_m_axi_arlen);
@@ -539,10 +547,6 @@ module gates_axi_equiv (
         assert (new_last_wf_q == old_last_wf_q);
         assert (new_rready_q == old_rready_q);
         assert (new_h_valid == old_h_valid);
-        assert (new_h_id == old_h_id);
-        assert (new_h_data == old_h_data);
-        assert (new_h_resp == old_h_resp);
-        assert (new_h_last == old_h_last);
         assert (new_stray_q == old_stray_q);
         assert (new_err_q == old_err_q);
         assert (new_ent_tag_0_ == old_ent_tag_0_);
@@ -609,6 +613,10 @@ module gates_axi_equiv (
         assert (new_ent_beat_29_ == old_ent_beat_29_);
         assert (new_ent_beat_30_ == old_ent_beat_30_);
         assert (new_ent_beat_31_ == old_ent_beat_31_);
+        if (new_h_valid) assert (new_h_id == old_h_id);
+        if (new_h_valid) assert (new_h_data == old_h_data);
+        if (new_h_valid) assert (new_h_resp == old_h_resp);
+        if (new_h_valid) assert (new_h_last == old_h_last);
     end
 
 endmodule
