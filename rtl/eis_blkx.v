@@ -57,7 +57,29 @@ module eis_blkx (
         end
     end
 
-    always @(posedge clk) begin
+    // ------------------------------------------------------------------
+    // Clock gate of the pipeline: the port register (u1, l1, d1), the frame, line and beat
+    // state loaded under v1, the held first beat (lo), the row index and the write register
+    // (addr2, wd2) sit behind u_cg_pipe. It is open in every cycle in which a beat arrives
+    // (hs: stage 1 loads at the hand-shake) or stage 1 holds one (v1: the state, lo and the
+    // write register load from it). The valid bits (v1, we2) and the control
+    // registers under rst stay on clk. Outside the gate's open cycles d1, u1 and l1 hold the
+    // last beat (read only under v1), and addr2 and wd2 the last write (blkx_bq_addr and
+    // blkx_bq_wd are free while blkx_bq_we is low).
+    // ------------------------------------------------------------------
+    wire cg_pipe_en;
+    wire gclk_pipe;
+
+    assign cg_pipe_en = hs | v1;
+
+    eis_clk_gate u_cg_pipe (
+        .clk     (clk),
+        .en      (cg_pipe_en),
+        .test_en (scan_en),
+        .gclk    (gclk_pipe)
+    );
+
+    always @(posedge gclk_pipe) begin
         u1 <= s_isp_tuser;
         l1 <= s_isp_tlast;
         d1 <= s_isp_tdata;
@@ -176,7 +198,7 @@ module eis_blkx (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gclk_pipe) begin
         if (sof) begin
             x0b_q <= cfg_grid_x0[12:3];
             pxb_q <= cfg_grid_px[7:3];
@@ -216,13 +238,13 @@ module eis_blkx (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gclk_pipe) begin
         if (row_end) begin
             row_idx_q <= rg;
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gclk_pipe) begin
         addr2 <= {c[3:0], br};
         wd2 <= {d1, lo};
     end
