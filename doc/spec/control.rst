@@ -320,6 +320,12 @@ Runs (from the repository root):
   with ``+verilator+seed+N +verilator+rand+reset+2`` for N = 1 to 10, with
   ``+verilator+rand+reset+1`` and with no option: BENCH PASS each.
 
+Since release 1.2 the units hold clock gates (14.5.12), and the locked file list names neither
+the gate's wrapper nor the kit's cell: each run adds ``rtl/eis_clk_gate.v`` and the bench's copy
+of the kit's ``ICGx1_ASAP7_75t_L`` model (``BUILD/bench/models/ICGx1_ASAP7_75t_L.v``, which
+``make bench`` writes) after ``-f tb/unit/regs_tb.f``. With them, on commit ce249a9 of release
+1.2's gates (2026-12-22), every run above printed BENCH PASS.
+
 Each of these changes to a copy of the RTL made the bench print BENCH FAIL (four-state simulator,
 seed 1):
 ``IRQ_STATUS`` set without the ``armed`` qualifier (case 9); ``frm_take`` without ``cfg_stop``
@@ -349,3 +355,77 @@ on the flops' QN outputs; with clock gates inferred (``ICGx1_ASAP7_75t_L``), 4,9
 ``eis_frame``: 1,835 cells, 563 registers. Against the estimates of section 3.1 (3,500 and 1,000 cells): the shadow
 set, the core's committed set and the record are 437 bits each, and the snapshot and the held
 estimate 306 and 191 bits; every such bit costs a flop, its load multiplexer and an inverter.
+
+14.5.12 Clock gates
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 (architecture, section 8) puts the register banks of ``eis_regs`` and ``eis_frame``
+that are idle most of the workload behind clock gates, each an ``eis_clk_gate`` (the kit's
+integrated clock gate, test enable ``scan_en``) in the module that holds the banks. All are of
+step 1: the gate's enable covers every load of the banks behind it, so the next-state function
+and every port are those of release 1.1 in every cycle; a bank whose enable equals the gate's
+has lost its load multiplexer. A bank with a synchronous reset has ``rst`` (or ``prst``) in its
+gate's enable. The synchronisers (``eis_sync``) and the APB decode, interrupt and hand-over
+registers stay on their clocks.
+
+=============  ========  ==========================================  ====================================  =========
+gate           clock     banks (bits)                                enable                                open duty
+=============  ========  ==========================================  ====================================  =========
+u_cg_shadow    apb_pclk  the shadow set ``sh_*`` (422)               ``prst_q | wr_ok``                    0.0053
+u_cg_snap_p    apb_pclk  ``snap_p`` (306)                            ``prst | (s_req_p & ~s_ack)``         0.167
+u_cg_cfg       core_clk  the committed set ``cfg_*`` (422; 396 read  ``load``                              0.00002
+                         by the units)
+u_cg_est       core_clk  the held estimate ``eh_*`` (191)            ``est_done | rst``                    0.00016
+u_cg_snap      core_clk  ``snap_c`` (306)                            ``~s_req & ~s_ack_c & ~prst_c``       0.0148
+u_cg_rec       core_clk  the record ``rec_*`` (421; 395 read)        ``take_now``                          0.00002
+u_cg_stat      core_clk  ``tag_next``, ``tag_search``, ``started``,  ``cg_stat_en`` (below)                0.0209
+                         ``search_seen``, ``lat_run``,
+                         ``lat_count``, ``frm_lat_last``,
+                         ``frm_lat_max``, ``frm_rel_*``,
+                         ``frm_skip_*``, ``frm_stray_count`` (132)
+=============  ========  ==========================================  ====================================  =========
+
+The first five are in ``eis_regs``, the last two in ``eis_frame``. The open duty is the fraction
+of the clock's edges in the bench's workload run at which the gate passes an edge, counted as the
+edges of the gated clock by ``make power-duty`` on commit ce249a9 (level ``eis``, 0.888 ns:
+261,467 ``core_clk`` and 23,218 ``apb_pclk`` edges; u_cg_cfg 6 edges, u_cg_est 43, u_cg_snap
+3,870, u_cg_rec 5, u_cg_stat 5,453, u_cg_shadow 123, u_cg_snap_p 3,874; at ``eis_1250``,
+0.800 ns, the same but u_cg_snap 0.0133 and u_cg_shadow 0.0059). Every gate was seen both open
+and closed in that run. The bit counts in
+parentheses are the RTL's; the elaboration drops the 26 bits of ``cfg_q_w`` and ``cfg_q_h``, and of
+``rec_q_w`` and ``rec_q_h``, that no unit reads.
+
+``cg_stat_en = rst | frm_start | sad_frame_done | frm_flush | lat_run | lat_new | rsmp_rel |
+rsmp_skip | blkx_sof | blkx_cut | axi_stray``: each term is a register (``sad_frame_done``,
+``rsmp_rel``, ``rsmp_skip`` and ``axi_stray`` are registers of their units) or a function of
+two or three registers, and together they cover every load of the banks behind the gate (a skipped
+search needs ``blkx_sof`` or ``blkx_cut``, a quarter-scale release a search's end, a step of the
+latency count ``lat_run``). ``lat_new`` has its own process on ``core_clk``, since it must fall
+while the gate is closed. Every enable of the table comes from registers through at most three
+gate levels (``load``: an AND of three registers; ``take_now``: ``blkx_sof``, an AND of two
+registers, and the three ``cfg_*`` flags; ``est_done``: the sequencer's registered end pulse), well ahead of the
+gates' lead over their registers' clock; the two APB gates' enables come from the APB inputs
+at 100 MHz.
+
+The gates save little on ``apb_pclk``, whose rate is a ninth of ``core_clk``'s; on ``core_clk`` the banks
+behind the five gates are 1,472 bits of the two units, almost idle in the workload.
+
+Proofs (``make gates-regs-proof``, ``make gates-frame-proof``; ``tests/proofs/gates_regs.mk``
+and ``gates_frame.mk``): each unit of ``rtl/``, its gates written as the enables that they are in
+func mode (``tests/proofs/gates_as_enables.py``), against release 1.1's module
+(``tests/cases/proofs/release_1.1/``), flattened with every register on a port; the miter
+(``tests/proofs/gates_regs_equiv.sv``, ``gates_frame_equiv.sv``, written by
+``gates_regs_miter.py``) asserts every output and every register equal in every cycle, and
+Yosys's ``sat -tempinduct`` proves it from a start of zeros with every input free in every cycle
+(``rst`` and ``prst`` included; the one-line assertions of the modules left out). In the proof
+both clocks step together, which covers any order of their edges since every register is
+compared with its own copy and the next-state functions are compared as functions. Results
+(2026-12-22, this branch's build folder): ``eis_regs`` with its synchronisers proved at
+induction length 1 (34 outputs, 82 registers), 18 s for the proof and its bad case;
+``eis_frame`` proved at length 1 (43 outputs, 13 registers besides the output registers), 4 s.
+Bad cases: ``tests/cases/proofs/gates_regs_est_reset.patch`` (u_cg_est without ``rst``) and
+``gates_frame_stat_reset.patch`` (u_cg_stat without ``rst``): each proof then finds a model of
+its base case at step 2 (a reset after a load leaves the bank unreset).
+
+Not shown: the gates' timing and the scan shift mode (test enable 1) are sign-off's; the proofs
+say nothing of the simulator's unknown values, which the unit bench's four-state runs cover.

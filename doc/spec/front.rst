@@ -118,6 +118,41 @@ Block extractor ports
 ``blkx_bq_we``, ``blkx_bq_addr[7:0]``, ``blkx_bq_wd[127:0]``, ``blkx_row_ready``,
 ``blkx_row_idx[3:0]``, ``sad_row_done``.
 
+Clock gates
+^^^^^^^^^^^
+
+Release 1.2 (architecture, section 8) gates the extractor's pipeline, which release 1.1 clocked
+on every edge, from its valid state (step 2): the gate ``u_cg_pipe`` (an ``eis_clk_gate``, test
+enable ``scan_en``) clocks the port register (``d1``, ``u1``, ``l1``: 66 bits), the write
+register (``addr2``, ``wd2``: 136 bits) and the state loaded under ``v1`` (the latched grid
+fields, the line, beat and column counters, ``lo`` and the row index: 146 bits), 348 bits in
+all. Its enable is ``hs | v1``: open at the edge at which the port takes a beat (stage 1 loads)
+and while stage 1 holds one (the state, ``lo`` and the write register load from it). The valid
+bits ``v1`` and ``we2`` and the registers under ``rst`` (``tready_q``, ``cap``, the line state,
+the queue flags) stay on ``clk``. Outside the open cycles ``d1``, ``u1`` and ``l1`` hold the last
+beat (the unit reads them only under ``v1``), and ``addr2`` and ``wd2`` the last write:
+``blkx_bq_addr`` and ``blkx_bq_wd`` may then differ from release 1.1's while ``blkx_bq_we`` is
+low, when the block queue's port takes the SAD array's address (``eis_top``) and no data. Every
+other output equals release 1.1's in every cycle.
+
+The enable is shallow: ``hs`` is ``s_isp_tvalid`` (input delay 320 ps) and two registers, ``v1``
+a register. Open duty in the bench's workload run (``make power-duty`` on commit ce249a9, edges
+of the gated clock): 0.0826 at ``eis`` (21,596 of 261,467 edges) and 0.0825 at ``eis_1250``;
+release 1.1's ``v1`` was high 0.080 of the edges (run 20261222-0205-power-duty). Open and closed
+were both seen. The enable takes ``hs``, not ``s_isp_tvalid``: the ISP may hold TVALID high for
+long while the queue interlock holds ``s_isp_tready`` low.
+
+Proof (``make gates-blkx-proof``, ``tests/proofs/gates_blkx.mk``): ``rtl/``'s module, the gate
+written as its enable (``tests/proofs/gates_as_enables.py``), against release 1.1's
+(``tests/cases/proofs/release_1.1/``); the miter ``tests/proofs/gates_blkx_equiv.sv`` (written
+by ``gates_regs_miter.py``) asserts in every cycle every output equal, ``blkx_bq_addr`` and
+``blkx_bq_wd`` where ``blkx_bq_we`` is high, and every register equal but the five data
+registers of the pipeline; Yosys's ``sat -tempinduct`` proves it from a start of zeros under any
+inputs (the unit's assertions left out), the induction starting at length 3 (the pipeline's depth
+of two stages plus one): proved at length 4, 3 s (2026-12-22). Bad case
+``tests/cases/proofs/gates_blkx_pipe_late.patch``, the gate opened one cycle late (enable
+``v1``): the proof finds a model of its base case at step 2.
+
 Window fetch
 ~~~~~~~~~~~~
 
@@ -303,10 +338,15 @@ In the cycle after a beat enters the register it is looked up by RID:
   ``axi_stray`` pulses for one cycle in the next.
 
 ``axi_err`` pulses for one cycle after each beat with RRESP not OKAY that is handed to its
-owner. ``p_rsp_data`` is the same wire for both requesters. The input register loads only
-while ``m_axi_rready`` is high, which is never so in the cycle of a hand-shake with a
-requester; ``p_rsp_data`` therefore holds a delivered beat in the cycle of its hand-shake and
-in the cycle after it. The window fetch uses the second cycle (its bank writes leave then).
+owner. ``p_rsp_data`` is the same wire for both requesters. The input register loads only at
+an R hand-shake (``m_axi_rvalid`` and ``m_axi_rready``), which never falls in the cycle of a
+hand-shake with a requester; ``p_rsp_data`` therefore holds a delivered beat in the cycle of its
+hand-shake and in the cycle after it. The window fetch uses the second cycle (its bank writes
+leave then). In release 1.1 the register loaded in every cycle while ``m_axi_rready`` was high;
+release 1.2 loads it at the hand-shake only (Clock gates, below), so ``p_rsp_data``,
+``p_rsp_tag``, ``p_rsp_beat``, ``p_rsp_last`` and ``p_rsp_err`` may differ from release 1.1's
+in the cycles where ``p_rsp_valid`` is low and the cycle before held no hand-shake of that
+requester: the cycles where the interface leaves them free.
 
 Busy, reset
 ^^^^^^^^^^^
@@ -330,6 +370,51 @@ AXI read master ports
 ``p_rsp_last``, ``p_rsp_err``, ``p_busy``; the ``m_axi_ar*`` and ``m_axi_r*`` ports of the
 interface specification, section 2.1; ``axi_stray``, ``axi_err``.
 
+Clock gates
+^^^^^^^^^^^
+
+Two gates (``eis_clk_gate``, test enable ``scan_en``) in ``eis_axi``:
+
+==========  ==========================================  =====================  ===========
+gate        banks (bits)                                enable                 open duty
+==========  ==========================================  =====================  ===========
+u_cg_table  the AR fields ``ar_addr_q``, ``ar_len_q``,  ``alloc | h_valid``    0.1437
+            ``ar_id_q`` (53) and the table's owner,
+            tag and beat fields (32 + 448 + 96)
+u_cg_rdata  the input register ``h_id``, ``h_data``,    ``r_acc``              0.0830
+            ``h_resp``, ``h_last`` (264)
+==========  ==========================================  =====================  ===========
+
+``u_cg_table`` is of step 1: it is open when a request is accepted and while the input register
+holds a beat (a beat handed over steps its entry's count or frees it); each bank keeps its own
+load condition under it, and the next-state function is release 1.1's. ``ent_valid`` (32 bits,
+reset) stays on ``clk``. ``u_cg_rdata`` loads the input register at an R hand-shake only, in
+place of every cycle with ``m_axi_rready`` high (0.872 of the edges in release 1.1's workload
+run, run 20261222-0205-power-duty), without its multiplexer; ``h_valid`` and ``rready_q`` stay on ``clk``. The AXI read port
+(``m_axi_*``), ``p_req_ready``, ``p_rsp_valid``, ``p_busy``, ``axi_stray`` and ``axi_err`` equal
+release 1.1's in every cycle; the response fields where the interface fixes them (above).
+
+Open duty: the edges of the gated clock over all edges of ``core_clk`` in the bench's workload
+run (``make power-duty`` on commit ce249a9; level ``eis``: 37,585 and 21,707 of 261,467 edges;
+the same at ``eis_1250``). Both gates were seen open and closed.
+
+Enable timing: ``alloc`` comes from registers of this unit and the requesters' valid (a
+compare of registers in each); ``r_acc`` is ``m_axi_rvalid``, an input with 480 ps of input
+delay, and two registers: at 0.800 ns it leaves about 320 ps, less the gate's lead over its
+registers' clock, to reach the gate, a path that sign-off's timing must show (the input
+register's data paths from the port had the same budget).
+
+Proof (``make gates-axi-proof``, ``tests/proofs/gates_axi.mk``): ``rtl/``'s module, the gates
+written as their enables, against release 1.1's; the miter ``tests/proofs/gates_axi_equiv.sv``
+asserts in every cycle every output equal, each requester's response fields where its
+``p_rsp_valid`` is high or in the cycle after its hand-shake, every register equal but the input
+register's four, and those equal while ``h_valid`` is high (the invariant that makes the
+induction close: without it, the induction was undecided after 120 s). Proved at induction
+length 2 (the input register's depth plus one), 32 s with both bad cases (2026-12-22). Bad cases:
+``tests/cases/proofs/gates_axi_table_beat.patch`` (``u_cg_table`` open at ``alloc`` only, so no
+beat count steps: a model at base case step 4) and ``gates_axi_rdata_late.patch`` (``u_cg_rdata``
+opened one cycle late, at ``h_valid``: a model at step 2).
+
 Additions to and narrowings of the unit interfaces
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -342,7 +427,9 @@ Additions to and narrowings of the unit interfaces
 - ``u_axi``: tags of at most 14 bits (``p_req_tag[15:14]`` = 0); bursts of at most 8 beats;
   ``p_rsp_beat`` is 0..7 (bits 7:3 are 0); the R channel
   takes at most one beat every two cycles; ``p_rsp_data`` holds a delivered beat for one more
-  cycle (above); ``axi_stray`` and ``axi_err`` are one-cycle pulses one cycle after the beat.
+  cycle (above), and the response fields are free otherwise while ``p_rsp_valid`` is low;
+  ``axi_stray`` and ``axi_err`` are one-cycle pulses one cycle after the beat.
+- ``u_blkx``: ``blkx_bq_addr`` and ``blkx_bq_wd`` are free while ``blkx_bq_we`` is low.
 
 Front-end unit benches
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -356,7 +443,12 @@ repository root::
     verilator --binary --timing --timescale 1ns/1ps --top-module axi_tb -Mdir build/front/vl_axi -f tb/unit/axi_tb.f
     build/front/vl_axi/Vaxi_tb +seed=1
 
-(and likewise for ``wfetch_tb`` and ``blkx_tb``).
+(and likewise for ``wfetch_tb`` and ``blkx_tb``). Since release 1.2 ``eis_axi`` and ``eis_blkx``
+hold clock gates, which the locked file lists do not name: each run adds ``rtl/eis_clk_gate.v``
+and the bench's copy of the kit's ``ICGx1_ASAP7_75t_L`` model
+(``BUILD/bench/models/ICGx1_ASAP7_75t_L.v``, written by ``make bench``) after the file list.
+With them, on commit ce249a9 (2026-12-22), the three benches printed BENCH PASS in both
+simulators.
 
 ``tb/unit/axi_tb.sv``: two requester models and an AXI memory model with random ARREADY, random
 latency (20 to 400 cycles), interleaved and out-of-order beats, RVALID gaps and SLVERR on some

@@ -1,6 +1,7 @@
 # Proofs of the clock gates of release 1.2 in the control and front units (u_regs here; u_frame,
 # u_axi and u_blkx in gates_frame.mk, gates_axi.mk and gates_blkx.mk, which use gates_ctl_proof
-# below). tests/proofs/README.rst tells what each proves.
+# below). doc/spec/control.rst (14.5.12) and doc/spec/front.rst (the Clock gates of the block
+# extractor and of the AXI read master) tell what each proves.
 #
 # A proof of unit U compares rtl/'s module with release 1.1's (the committed copies in
 # tests/cases/proofs/release_1.1/): both copied by gates_as_enables.py (rtl/'s with every clock
