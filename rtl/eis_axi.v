@@ -237,14 +237,15 @@ module eis_axi (
     assign rf_rsp_err   = h_err;
 
     // ------------------------------------------------------------------
-    // The AR fields and the outstanding table's owner, tag and beat fields sit behind the clock
-    // gate u_cg_table, open when a request is accepted (alloc) and while the input register
-    // holds a beat (h_valid: a beat handed over steps its entry's beat count).
+    // The AR fields and the outstanding table (valid, owner, tag and beat fields) sit behind the
+    // clock gate u_cg_table, open when a request is accepted (alloc), while the input register
+    // holds a beat (h_valid: a beat handed over steps its entry's beat count or frees it) and in
+    // reset (the valid bits' reset).
     // ------------------------------------------------------------------
     wire cg_table_en;
     wire gclk_table;
 
-    assign cg_table_en = alloc | h_valid;
+    assign cg_table_en = alloc | h_valid | rst;
 
     eis_clk_gate u_cg_table (
         .clk     (clk),
@@ -265,7 +266,7 @@ module eis_axi (
     // Table updates: allocation at the free index, beat count and release on delivery.
     // The two never name the same entry (one is free, the other valid).
     // ------------------------------------------------------------------
-    always @(posedge clk) begin
+    always @(posedge gclk_table) begin
         if (rst) begin
             ent_valid <= 32'd0;
         end else begin

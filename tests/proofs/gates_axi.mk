@@ -10,12 +10,12 @@ GATES_AXI_MITER := --free h_id:h_valid h_data:h_valid h_resp:h_valid h_last:h_va
 
 .PHONY: gates-axi-proof gates-axi-miter
 
-# u_axi: the AR fields and the outstanding table's owner, tag and beat fields (u_cg_table, step 1)
+# u_axi: the AR fields and the outstanding table (u_cg_table, step 1)
 # and the R input register (u_cg_rdata, loaded at the R hand-shake only): every output equal in
 # every cycle, the response fields where the interface fixes them (above); every register but the
 # input register's data equal.
 gates-axi-proof:
-	$(call gates_ctl_proof,axi,$(GATES_AXI_FILES),gates_axi_table_beat.patch gates_axi_rdata_late.patch,$(GATES_AXI_MITER),)
+	$(call gates_ctl_proof,axi,$(GATES_AXI_FILES),gates_axi_table_reset.patch gates_axi_table_beat.patch gates_axi_rdata_late.patch,$(GATES_AXI_MITER),)
 
 gates-axi-miter:
 	$(call gates_ctl_miter,axi,$(GATES_AXI_FILES),$(GATES_AXI_MITER))
