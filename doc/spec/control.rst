@@ -323,7 +323,7 @@ Runs (from the repository root):
 Since release 1.2 the units hold clock gates (14.5.12), and the locked file list names neither
 the gate's wrapper nor the kit's cell: each run adds ``rtl/eis_clk_gate.v`` and the bench's copy
 of the kit's ``ICGx1_ASAP7_75t_L`` model (``BUILD/bench/models/ICGx1_ASAP7_75t_L.v``, which
-``make bench`` writes) after ``-f tb/unit/regs_tb.f``. With them, on commit ce249a9 of release
+``make bench`` writes) after ``-f tb/unit/regs_tb.f``. With them, on commit 6a6967d of release
 1.2's gates (2026-12-22), every run above printed BENCH PASS.
 
 Each of these changes to a copy of the RTL made the bench print BENCH FAIL (four-state simulator,
@@ -387,7 +387,7 @@ u_cg_stat      core_clk  ``tag_next``, ``tag_search``, ``started``,  ``cg_stat_e
 
 The first five are in ``eis_regs``, the last two in ``eis_frame``. The open duty is the fraction
 of the clock's edges in the bench's workload run at which the gate passes an edge, counted as the
-edges of the gated clock by ``make power-duty`` on commit ce249a9 (level ``eis``, 0.888 ns:
+edges of the gated clock by ``make power-duty`` on commit 6a6967d (level ``eis``, 0.888 ns:
 261,467 ``core_clk`` and 23,218 ``apb_pclk`` edges; u_cg_cfg 6 edges, u_cg_est 43, u_cg_snap
 3,870, u_cg_rec 5, u_cg_stat 5,453, u_cg_shadow 123, u_cg_snap_p 3,874; at ``eis_1250``,
 0.800 ns, the same but u_cg_snap 0.0133 and u_cg_shadow 0.0059). Every gate was seen both open

@@ -136,7 +136,7 @@ low, when the block queue's port takes the SAD array's address (``eis_top``) and
 other output equals release 1.1's in every cycle.
 
 The enable is shallow: ``hs`` is ``s_isp_tvalid`` (input delay 320 ps) and two registers, ``v1``
-a register. Open duty in the bench's workload run (``make power-duty`` on commit ce249a9, edges
+a register. Open duty in the bench's workload run (``make power-duty`` on commit 6a6967d, edges
 of the gated clock): 0.0826 at ``eis`` (21,596 of 261,467 edges) and 0.0825 at ``eis_1250``;
 release 1.1's ``v1`` was high 0.080 of the edges (run 20261222-0205-power-duty). Open and closed
 were both seen. The enable takes ``hs``, not ``s_isp_tvalid``: the ISP may hold TVALID high for
@@ -375,31 +375,32 @@ Clock gates
 
 Two gates (``eis_clk_gate``, test enable ``scan_en``) in ``eis_axi``:
 
-==========  ==========================================  =====================  ===========
-gate        banks (bits)                                enable                 open duty
-==========  ==========================================  =====================  ===========
-u_cg_table  the AR fields ``ar_addr_q``, ``ar_len_q``,  ``alloc | h_valid``    0.1437
-            ``ar_id_q`` (53) and the table's owner,
-            tag and beat fields (32 + 448 + 96)
-u_cg_rdata  the input register ``h_id``, ``h_data``,    ``r_acc``              0.0830
+==========  ==========================================  =========================  ===========
+gate        banks (bits)                                enable                     open duty
+==========  ==========================================  =========================  ===========
+u_cg_table  the AR fields ``ar_addr_q``, ``ar_len_q``,  ``alloc | h_valid | rst``  0.1439
+            ``ar_id_q`` (53) and the table's valid,
+            owner, tag and beat fields (32 + 32 + 448
+            + 96)
+u_cg_rdata  the input register ``h_id``, ``h_data``,    ``r_acc``                  0.0830
             ``h_resp``, ``h_last`` (264)
-==========  ==========================================  =====================  ===========
+==========  ==========================================  =========================  ===========
 
-``u_cg_table`` is of step 1: it is open when a request is accepted and while the input register
-holds a beat (a beat handed over steps its entry's count or frees it); each bank keeps its own
-load condition under it, and the next-state function is release 1.1's. ``ent_valid`` (32 bits,
-reset) stays on ``clk``. ``u_cg_rdata`` loads the input register at an R hand-shake only, in
+``u_cg_table`` is of step 1: it is open when a request is accepted, while the input register
+holds a beat (a beat handed over steps its entry's count or frees it) and in reset (the valid
+bits' reset); each bank keeps its own load condition under it, and the next-state function is
+release 1.1's. ``u_cg_rdata`` loads the input register at an R hand-shake only, in
 place of every cycle with ``m_axi_rready`` high (0.872 of the edges in release 1.1's workload
 run, run 20261222-0205-power-duty), without its multiplexer; ``h_valid`` and ``rready_q`` stay on ``clk``. The AXI read port
 (``m_axi_*``), ``p_req_ready``, ``p_rsp_valid``, ``p_busy``, ``axi_stray`` and ``axi_err`` equal
 release 1.1's in every cycle; the response fields where the interface fixes them (above).
 
 Open duty: the edges of the gated clock over all edges of ``core_clk`` in the bench's workload
-run (``make power-duty`` on commit ce249a9; level ``eis``: 37,585 and 21,707 of 261,467 edges;
+run (``make power-duty`` on commit 6a6967d; level ``eis``: 37,623 and 21,707 of 261,467 edges;
 the same at ``eis_1250``). Both gates were seen open and closed.
 
 Enable timing: ``alloc`` comes from registers of this unit and the requesters' valid (a
-compare of registers in each); ``r_acc`` is ``m_axi_rvalid``, an input with 480 ps of input
+compare of registers in each), ``rst`` is a register of the reset synchroniser; ``r_acc`` is ``m_axi_rvalid``, an input with 480 ps of input
 delay, and two registers: at 0.800 ns it leaves about 320 ps, less the gate's lead over its
 registers' clock, to reach the gate, a path that sign-off's timing must show (the input
 register's data paths from the port had the same budget).
@@ -410,10 +411,12 @@ asserts in every cycle every output equal, each requester's response fields wher
 ``p_rsp_valid`` is high or in the cycle after its hand-shake, every register equal but the input
 register's four, and those equal while ``h_valid`` is high (the invariant that makes the
 induction close: without it, the induction was undecided after 120 s). Proved at induction
-length 2 (the input register's depth plus one), 32 s with both bad cases (2026-12-22). Bad cases:
-``tests/cases/proofs/gates_axi_table_beat.patch`` (``u_cg_table`` open at ``alloc`` only, so no
-beat count steps: a model at base case step 4) and ``gates_axi_rdata_late.patch`` (``u_cg_rdata``
-opened one cycle late, at ``h_valid``: a model at step 2).
+length 2 (the input register's depth plus one), 42 s with the three bad cases (2026-12-22). Bad
+cases: ``tests/cases/proofs/gates_axi_table_reset.patch`` (``u_cg_table`` without ``rst``, so the
+valid bits miss their reset: a model at base case step 3), ``gates_axi_table_beat.patch``
+(``u_cg_table`` closed while the input register holds a beat, so no beat count steps: a model
+at step 4) and ``gates_axi_rdata_late.patch`` (``u_cg_rdata`` opened one cycle late, at
+``h_valid``: a model at step 2).
 
 Additions to and narrowings of the unit interfaces
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,7 +450,7 @@ repository root::
 hold clock gates, which the locked file lists do not name: each run adds ``rtl/eis_clk_gate.v``
 and the bench's copy of the kit's ``ICGx1_ASAP7_75t_L`` model
 (``BUILD/bench/models/ICGx1_ASAP7_75t_L.v``, written by ``make bench``) after the file list.
-With them, on commit ce249a9 (2026-12-22), the three benches printed BENCH PASS in both
+With them, on commit 6a6967d (2026-12-22), the three benches printed BENCH PASS in both
 simulators.
 
 ``tb/unit/axi_tb.sv``: two requester models and an AXI memory model with random ARREADY, random
