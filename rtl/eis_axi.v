@@ -155,14 +155,6 @@ module eis_axi (
         end
     end
 
-    always @(posedge clk) begin
-        if (alloc) begin
-            ar_addr_q <= wf_acc ? wf_req_addr : rf_req_addr;
-            ar_len_q <= wf_acc ? wf_req_len : rf_req_len;
-            ar_id_q <= free_idx_q;
-        end
-    end
-
     assign m_axi_araddr  = ar_addr_q;
     assign m_axi_arlen   = ar_len_q;
     assign m_axi_arsize  = 3'd5;
@@ -209,14 +201,26 @@ module eis_axi (
         end
     end
 
-    // The input register loads only while it is empty (rready_q high implies h_valid low).
-    always @(posedge clk) begin
-        if (rready_q) begin
-            h_id <= m_axi_rid;
-            h_data <= m_axi_rdata;
-            h_resp <= m_axi_rresp;
-            h_last <= m_axi_rlast;
-        end
+    // The input register loads only at an R hand-shake (r_acc: it is empty, rready_q high implies
+    // h_valid low), behind the clock gate u_cg_rdata. Outside the cycles where h_valid is high
+    // and the cycle after a hand-over to the owner, it holds the last beat.
+    wire cg_rdata_en;
+    wire gclk_rdata;
+
+    assign cg_rdata_en = r_acc;
+
+    eis_clk_gate u_cg_rdata (
+        .clk     (clk),
+        .en      (cg_rdata_en),
+        .test_en (scan_en),
+        .gclk    (gclk_rdata)
+    );
+
+    always @(posedge gclk_rdata) begin
+        h_id <= m_axi_rid;
+        h_data <= m_axi_rdata;
+        h_resp <= m_axi_rresp;
+        h_last <= m_axi_rlast;
     end
 
     assign wf_rsp_valid = h_wf;
@@ -233,10 +237,36 @@ module eis_axi (
     assign rf_rsp_err   = h_err;
 
     // ------------------------------------------------------------------
+    // The AR fields and the outstanding table (valid, owner, tag and beat fields) sit behind the
+    // clock gate u_cg_table, open when a request is accepted (alloc), while the input register
+    // holds a beat (h_valid: a beat handed over steps its entry's beat count or frees it) and in
+    // reset (the valid bits' reset).
+    // ------------------------------------------------------------------
+    wire cg_table_en;
+    wire gclk_table;
+
+    assign cg_table_en = alloc | h_valid | rst;
+
+    eis_clk_gate u_cg_table (
+        .clk     (clk),
+        .en      (cg_table_en),
+        .test_en (scan_en),
+        .gclk    (gclk_table)
+    );
+
+    always @(posedge gclk_table) begin
+        if (alloc) begin
+            ar_addr_q <= wf_acc ? wf_req_addr : rf_req_addr;
+            ar_len_q <= wf_acc ? wf_req_len : rf_req_len;
+            ar_id_q <= free_idx_q;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Table updates: allocation at the free index, beat count and release on delivery.
     // The two never name the same entry (one is free, the other valid).
     // ------------------------------------------------------------------
-    always @(posedge clk) begin
+    always @(posedge gclk_table) begin
         if (rst) begin
             ent_valid <= 32'd0;
         end else begin
@@ -250,7 +280,7 @@ module eis_axi (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gclk_table) begin
         for (i = 0; i < 32; i = i + 1) begin
             if (alloc && free_idx_q == i[4:0]) begin
                 ent_owner[i] <= rf_acc;
