@@ -92,10 +92,14 @@ def main():
         bits = [b for n, v in module["netnames"].items() if n == net for b in v["bits"]]
         if len(bits) != 1:
             raise SystemExit("duty_probe: net %s: %d bits (one is counted)" % (net, len(bits)))
-        clk = [k for k, v in clocks.items() if v == "duty_edges_0"][0]
+        # counted at core_clk's edges (the port's net), whatever clock the banks met first
+        core = [k for k in clocks if k.strip().lstrip("\\") == "core_clk"]
+        if not core:
+            raise SystemExit("duty_probe: no bank on core_clk")
+        clk = core[0]
         lines.append("  longint duty_n%d = 0;" % count)
         lines.append("  always @(posedge %s) if (%s) duty_n%d <= duty_n%d + 1;" % (clk, names[bits[0]], count, count))
-        lines.append('  final $display("DUTY %s net 1 %s %%0d %%0d", duty_n%d, duty_edges_0);' % (net, clk.strip().lstrip("\\"), count))
+        lines.append('  final $display("DUTY %s net 1 %s %%0d %%0d", duty_n%d, %s);' % (net, clk.strip().lstrip("\\"), count, clocks[clk]))
         count += 1
     head = []
     for clk, ck in clocks.items():
