@@ -58,6 +58,7 @@ module eis_rfetch (
   eis_rfetch_req u_req (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .frame_start  (rsmp_frame_start),
     .src_y_base   (rsmp_src_y_base),
     .src_c_base   (rsmp_src_c_base),

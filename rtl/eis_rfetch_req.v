@@ -2,6 +2,9 @@
 module eis_rfetch_req (
   input  wire        clk,
   input  wire        rst,
+  // scan shift: the test enable of the unit's clock gate; 0 (func mode) where a bench leaves it
+  // unconnected
+  input  wire        scan_en = 1'b0,
   // frame record
   input  wire        frame_start,
   input  wire [39:0] src_y_base,
@@ -67,6 +70,8 @@ module eis_rfetch_req (
   wire        fire;
   wire        last_row;
   wire        row_end;
+  wire        cg_req_en;
+  wire        gclk_req;
 
   // A row splits when it would run past the next 4 KB boundary; room = its beats before it.
   assign reach = {1'b0, row_addr[11:5]} + {5'd0, nb};
@@ -82,7 +87,22 @@ module eis_rfetch_req (
   assign last_row = (row == nrows - 7'd1);
   assign row_end = fire & (~split | second);
 
-  always @(posedge clk) begin
+  // Clock gate of the frame record and the datapath: open at a frame start, at a box's hand-over
+  // and while a box is fetched (S_MUL to S_REQ); closed while idle without a box and in S_WAIT. The
+  // datapath's loads in S_IDLE (the next box's fields, base and stride, taken in every idle cycle
+  // in release 1.1) thus happen only while the gate is open: in the cycle of the hand-over, the
+  // last one before S_MUL, and at a frame start; while idle without a box, req_addr, req_len and
+  // req_tag are free (req_valid is low).
+  assign cg_req_en = frame_start | box_valid | (state == S_MUL) | (state == S_BASE) | (state == S_ROW) | (state == S_REQ);
+
+  eis_clk_gate u_cg_req (
+    .clk     (clk),
+    .en      (cg_req_en),
+    .test_en (scan_en),
+    .gclk    (gclk_req)
+  );
+
+  always @(posedge gclk_req) begin
     if (frame_start) begin
       y_base <= src_y_base;
       c_base <= src_c_base;
@@ -134,7 +154,7 @@ module eis_rfetch_req (
   end
 
   // Datapath.
-  always @(posedge clk) begin
+  always @(posedge gclk_req) begin
     case (state)
       S_IDLE: begin
         plane <= 1'b0;

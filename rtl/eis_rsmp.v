@@ -132,6 +132,7 @@ module eis_rsmp (
   eis_rsmp_slot u_slot (
     .clk                  (clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .est_done             (est_done),
     .est_tag              (est_tag),
     .est_a                (est_a),
@@ -172,6 +173,7 @@ module eis_rsmp (
   eis_rsmp_box u_box (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .take        (rsmp_frame_start),
     .pend_c      (pend_c),
     .pend_f      (pend_f),
@@ -208,6 +210,7 @@ module eis_rsmp (
   eis_rsmp_step u_step (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .act_a         (act_a),
     .act_b         (act_b),
     .act_d         (act_d),
@@ -312,6 +315,7 @@ module eis_rsmp (
   eis_rsmp_interp u_interp (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .c_v           (c_v),
     .c_set         (c_set),
     .c_byte0       (c_byte0),
@@ -335,6 +339,7 @@ module eis_rsmp (
   eis_rsmp_out u_out (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .o_v           (o_v),
     .o_byte        (o_byte),
     .o_tile_end    (o_tile_end),

@@ -2,6 +2,9 @@
 module eis_rsmp_box (
   input  wire        clk,
   input  wire        rst,
+  // scan shift: the test enable of the unit's clock gate; 0 (func mode) where a bench leaves it
+  // unconnected
+  input  wire        scan_en = 1'b0,
   // frame start: the pending slot's constant terms
   input  wire        take,
   input  wire [36:0] pend_c,
@@ -101,6 +104,8 @@ module eis_rsmp_box (
   wire        fld_y;
   wire        fld_u;
   wire        fld_v;
+  wire        cg_box_en;
+  wire        gclk_box;
 
   assign sa = {{12{act_a[24]}}, act_a};
   assign sb = {{12{act_b[24]}}, act_b};
@@ -233,6 +238,18 @@ module eis_rsmp_box (
   assign ld_cx = (ph == P_RELC) & (k == 3'd1);
   assign ld_cy = (ph == P_RELC) & (k == 3'd3);
 
+  // Clock gate of every bank but the phase and step count: open at a frame's take and in the
+  // phases that compute (P_INIT, P_BND, P_FLD, P_RELC, P_ADV), closed while the unit is idle or
+  // waits (P_IDLE, P_ISSUE, P_WAITC, P_HOLD) and in P_RELL, where only the stepper loads.
+  assign cg_box_en = take | (ph == P_INIT) | (ph == P_BND) | (ph == P_FLD) | (ph == P_RELC) | (ph == P_ADV);
+
+  eis_clk_gate u_cg_box (
+    .clk     (clk),
+    .en      (cg_box_en),
+    .test_en (scan_en),
+    .gclk    (gclk_box)
+  );
+
   // Sequencing.
   always @(posedge clk) begin
     if (rst) begin
@@ -310,7 +327,7 @@ module eis_rsmp_box (
   end
 
   // Axis and bound of P_BND.
-  always @(posedge clk) begin
+  always @(posedge gclk_box) begin
     if (take) begin
       ax <= 2'd0;
       bd <= 1'b0;
@@ -323,7 +340,7 @@ module eis_rsmp_box (
   end
 
   // Tile counters and set.
-  always @(posedge clk) begin
+  always @(posedge gclk_box) begin
     if (take) begin
       tx <= 6'd0;
       ty <= 8'd0;
@@ -340,7 +357,7 @@ module eis_rsmp_box (
   end
 
   // Results of the adder.
-  always @(posedge clk) begin
+  always @(posedge gclk_box) begin
     if (take) begin
       lrx <= pend_c;
       ox <= pend_c;
@@ -405,7 +422,7 @@ module eis_rsmp_box (
   assign fld_u = (ph == P_BND) & (ax == 2'd3) & ~bd & (k == 3'd0);
   assign fld_v = (ph == P_FLD) & (k == 3'd0);
 
-  always @(posedge clk) begin
+  always @(posedge gclk_box) begin
     if (fld_x) begin
       box_y_x0 <= {lo[12:5], 5'd0};
       box_y_beats <= yb_full[2:0];

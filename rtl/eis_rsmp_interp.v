@@ -2,6 +2,9 @@
 module eis_rsmp_interp (
   input  wire         clk,
   input  wire         rst,
+  // scan shift: the test enable of the unit's clock gate; 0 (func mode) where a bench leaves it
+  // unconnected
+  input  wire         scan_en = 1'b0,
   // access stage
   input  wire         c_v,
   input  wire         c_set,
@@ -92,6 +95,21 @@ module eis_rsmp_interp (
   wire signed [17:0] prodl;
   wire signed [17:0] prodh;
   wire [19:0]  acc;
+  wire         cg_interp_en;
+  wire         gclk_interp;
+
+  // Clock gate of the pipeline's data (every stage but its valid bits, which stay on the free
+  // clock): open while a valid sample is at the input or in any stage, so that each stage loads
+  // in every cycle in which a valid sample enters it; closed when the pipeline is empty, where
+  // the data stages hold and the outputs but o_v are free (qualified by o_v).
+  assign cg_interp_en = c_v | q_v | e_v | m_v | g_v | h_v | i_v;
+
+  eis_clk_gate u_cg_interp (
+    .clk     (clk),
+    .en      (cg_interp_en),
+    .test_en (scan_en),
+    .gclk    (gclk_interp)
+  );
 
   always @(posedge clk) begin
     if (rst) begin
@@ -101,7 +119,7 @@ module eis_rsmp_interp (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge gclk_interp) begin
     q_set <= c_set;
     q_byte0 <= c_byte0;
     q_byte1 <= c_byte1;
@@ -146,7 +164,7 @@ module eis_rsmp_interp (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge gclk_interp) begin
     e_p00 <= top_l;
     e_p10 <= top_r;
     e_p01 <= bot_l;
@@ -165,7 +183,7 @@ module eis_rsmp_interp (
   assign c0 = {1'b0, e_p01} - {1'b0, e_p00};
   assign ee = {2'b00, e_p11} + {2'b00, e_p00} - {2'b00, e_p01} - {2'b00, e_p10};
 
-  always @(posedge clk) begin
+  always @(posedge gclk_interp) begin
     m_a0 <= e_p00;
     m_d0 <= d0;
     m_c <= c0;
@@ -178,7 +196,7 @@ module eis_rsmp_interp (
   assign prod0 = $signed({1'b0, m_wx}) * $signed(m_d0);
   assign prode = $signed({1'b0, m_wx}) * $signed(m_ee);
 
-  always @(posedge clk) begin
+  always @(posedge gclk_interp) begin
     g_h0 <= {m_a0, 6'd0} + prod0;
     g_dv <= {m_c, 6'd0} + prode;
     g_wy <= m_wy;
@@ -188,14 +206,14 @@ module eis_rsmp_interp (
   assign prodl = $signed({1'b0, g_wy[2:0]}) * $signed(g_dv);
   assign prodh = $signed({1'b0, g_wy[5:3]}) * $signed(g_dv);
 
-  always @(posedge clk) begin
+  always @(posedge gclk_interp) begin
     h_h0 <= g_h0;
     h_pl <= prodl;
     h_ph <= prodh;
     h_flags <= g_flags;
   end
 
-  always @(posedge clk) begin
+  always @(posedge gclk_interp) begin
     i_h0 <= h_h0;
     i_pv <= {h_ph[16:0], 3'd0} + {{2{h_pl[17]}}, h_pl};
     i_flags <= h_flags;
@@ -203,7 +221,7 @@ module eis_rsmp_interp (
 
   assign acc = {i_h0, 6'd0} + i_pv + 20'd2048;
 
-  always @(posedge clk) begin
+  always @(posedge gclk_interp) begin
     o_byte <= acc[19:12];
     o_tile_end <= i_flags[0];
     o_frame_first <= i_flags[1];

@@ -2,6 +2,9 @@
 module eis_rsmp_out (
   input  wire        clk,
   input  wire        rst,
+  // scan shift: the test enable of the unit's clock gate; 0 (func mode) where a bench leaves it
+  // unconnected
+  input  wire        scan_en = 1'b0,
   // samples
   input  wire        o_v,
   input  wire [7:0]  o_byte,
@@ -32,9 +35,22 @@ module eis_rsmp_out (
   wire [1:0]  count_next;
   reg  [63:0] head_data;
   reg  [2:0]  head_flag;
+  wire        cg_out_en;
+  wire        gclk_out;
 
   assign push = o_v & (asm_cnt == 3'd7);
   assign flags = {o_frame_last, o_tile_end, (asm_cnt == 3'd0) ? o_frame_first : asm_user};
+
+  // Clock gate of the beat buffer (data and flags) and of the beat's user flag: open with each
+  // sample and in reset (the flags are reset), closed while no sample arrives.
+  assign cg_out_en = o_v | rst;
+
+  eis_clk_gate u_cg_out (
+    .clk     (clk),
+    .en      (cg_out_en),
+    .test_en (scan_en),
+    .gclk    (gclk_out)
+  );
 
   // Sample count within the beat.
   always @(posedge clk) begin
@@ -45,7 +61,7 @@ module eis_rsmp_out (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge gclk_out) begin
     if (o_v & (asm_cnt == 3'd0)) begin
       asm_user <= o_frame_first;
     end
@@ -53,13 +69,13 @@ module eis_rsmp_out (
 
   // Beat buffer. The data are not reset; the flags are, so that m_enc_tlast and m_enc_tuser are
   // known from the reset on.
-  always @(posedge clk) begin
+  always @(posedge gclk_out) begin
     if (o_v) begin
       buf_data[wr_ptr][8 * asm_cnt +: 8] <= o_byte;
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge gclk_out) begin
     if (rst) begin
       buf_flag[0] <= 3'd0;
       buf_flag[1] <= 3'd0;

@@ -2,6 +2,9 @@
 module eis_rsmp_slot (
   input  wire        clk,
   input  wire        rst,
+  // scan shift: the test enable of the unit's clock gate; 0 (func mode) where a bench leaves it
+  // unconnected
+  input  wire        scan_en = 1'b0,
   // estimator
   input  wire        est_done,
   input  wire [7:0]  est_tag,
@@ -53,9 +56,22 @@ module eis_rsmp_slot (
   reg         rel_hold;
   reg  [7:0]  rel_hold_tag;
   wire        drop;
+  wire        cg_slot_en;
+  wire        gclk_slot;
 
   assign take = pend_valid & ~act_valid & ~rst;
   assign drop = est_done & pend_valid & ~take;
+
+  // Clock gate of the slot contents (the pending slot's and the active set's parameters): open in
+  // the cycles of an estimate and of a take, the only cycles in which they load.
+  assign cg_slot_en = est_done | take;
+
+  eis_clk_gate u_cg_slot (
+    .clk     (clk),
+    .en      (cg_slot_en),
+    .test_en (scan_en),
+    .gclk    (gclk_slot)
+  );
 
   // Pending slot.
   always @(posedge clk) begin
@@ -68,7 +84,7 @@ module eis_rsmp_slot (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge gclk_slot) begin
     if (est_done) begin
       pend_tag <= est_tag;
       pend_a <= est_a;
@@ -97,7 +113,7 @@ module eis_rsmp_slot (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge gclk_slot) begin
     if (take) begin
       act_tag <= pend_tag;
       act_a <= pend_a;

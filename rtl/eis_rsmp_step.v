@@ -2,6 +2,9 @@
 module eis_rsmp_step (
   input  wire        clk,
   input  wire        rst,
+  // scan shift: the test enable of the unit's clock gate; 0 (func mode) where a bench leaves it
+  // unconnected
+  input  wire        scan_en = 1'b0,
   // active set
   input  wire [24:0] act_a,
   input  wire [24:0] act_b,
@@ -70,6 +73,8 @@ module eis_rsmp_step (
   wire [31:0] sb;
   wire [31:0] sd;
   wire [31:0] se;
+  wire        cg_step_en;
+  wire        gclk_step;
 
   assign sa = {{7{act_a[24]}}, act_a};
   assign sb = {{7{act_b[24]}}, act_b};
@@ -85,6 +90,18 @@ module eis_rsmp_step (
   assign sum_x = (rowstep ? (plane ? row_cx : row_lx) : cur_x) + (rowstep ? sb : sa);
   assign sum_y = (rowstep ? (plane ? row_cy : row_ly) : cur_y) + (rowstep ? se : sd);
 
+  // Clock gate of the positions, the sample counters and the tile's flags: open while a tile is in
+  // hand (every issue), while one is offered (its take) and while the box unit loads a row start;
+  // closed between tiles.
+  assign cg_step_en = busy | tile_ready | ld_lx | ld_ly | ld_cx | ld_cy;
+
+  eis_clk_gate u_cg_step (
+    .clk     (clk),
+    .en      (cg_step_en),
+    .test_en (scan_en),
+    .gclk    (gclk_step)
+  );
+
   // Tile in hand.
   always @(posedge clk) begin
     if (rst) begin
@@ -96,7 +113,7 @@ module eis_rsmp_step (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge gclk_step) begin
     if (tile_take) begin
       cur_x <= row_lx;
       cur_y <= row_ly;
@@ -136,7 +153,7 @@ module eis_rsmp_step (
   end
 
   // Row start positions: loaded by the box unit, stepped at the end of each row.
-  always @(posedge clk) begin
+  always @(posedge gclk_step) begin
     if (ld_lx) begin
       row_lx <= ld_val;
     end else if (issue & row_end & ~plane) begin

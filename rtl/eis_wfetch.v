@@ -131,6 +131,21 @@ module eis_wfetch (
     wire rsp_end  = wf_rsp_valid & wf_rsp_last;
     wire [8:0] beats_win = n4 ? 9'd320 : 9'd240;
 
+    // Clock gate of the frame fields, the address register, the loop count, the windows' q and the
+    // sets' beat counts: open at a frame start, in every state but S_IDLE and S_WAIT, at a window's
+    // start, with each beat written and in reset (the beat counts are reset); closed while the unit
+    // is idle or waits for a free set with no beat to write.
+    // (cg_wfetch_en is assigned below, after a_valid.)
+    wire cg_wfetch_en;
+    wire gclk_wfetch;
+
+    eis_clk_gate u_cg_wfetch (
+        .clk     (clk),
+        .en      (cg_wfetch_en),
+        .test_en (scan_en),
+        .gclk    (gclk_wfetch)
+    );
+
     always @(posedge clk) begin
         if (rst) begin
             st <= S_IDLE;
@@ -226,9 +241,9 @@ module eis_wfetch (
         end
     end
 
-    // Address register, loop count, row counters and frame fields (no reset needed: each is
-    // loaded before it is used).
-    always @(posedge clk) begin
+    // Address register, loop count and frame fields (no reset needed: each is loaded before it is
+    // used).
+    always @(posedge gclk_wfetch) begin
         case (st)
             S_IDLE: begin
                 if (frm_start) begin
@@ -247,8 +262,6 @@ module eis_wfetch (
                 raddr <= sum;
             end
             S_WAIT: begin
-                nrow <= 7'd0;
-                irow5 <= dir ? 9'd395 : 9'd0;
                 if (start && !nset) begin
                     q_a <= rq;
                 end
@@ -259,8 +272,6 @@ module eis_wfetch (
             S_ROW: begin
                 if (row_done && nrow != 7'd79) begin
                     raddr <= sum;
-                    nrow <= nrow + 7'd1;
-                    irow5 <= dir ? (irow5 - 9'd5) : (irow5 + 9'd5);
                 end
             end
             S_NEXTB: begin
@@ -284,6 +295,24 @@ module eis_wfetch (
                     raddr <= sum;
                     lc <= lc - 13'd1;
                 end
+            end
+        endcase
+    end
+
+    // Row counters of the window (on the free clock: they load in every cycle of S_WAIT).
+    always @(posedge clk) begin
+        case (st)
+            S_WAIT: begin
+                nrow <= 7'd0;
+                irow5 <= dir ? 9'd395 : 9'd0;
+            end
+            S_ROW: begin
+                if (row_done && nrow != 7'd79) begin
+                    nrow <= nrow + 7'd1;
+                    irow5 <= dir ? (irow5 - 9'd5) : (irow5 + 9'd5);
+                end
+            end
+            default: begin
             end
         endcase
     end
@@ -344,6 +373,8 @@ module eis_wfetch (
         a_en <= r_en;
     end
 
+    assign cg_wfetch_en = rst | frm_start | a_valid | start | ((st != S_IDLE) & (st != S_WAIT));
+
     assign wf_wr_en    = a_valid;
     assign wf_wr_set   = a_set;
     assign wf_wr_bank  = a_en & {4{a_valid}};
@@ -368,12 +399,10 @@ module eis_wfetch (
     reg        win_ready_q;
     reg        win_set_q;
 
-    always @(posedge clk) begin
+    always @(posedge gclk_wfetch) begin
         if (rst) begin
             cnt_a <= 9'd0;
             cnt_b <= 9'd0;
-            win_ready_q <= 1'b0;
-            win_set_q <= 1'b0;
         end else begin
             if (start && !nset) begin
                 cnt_a <= beats_win;
@@ -385,6 +414,14 @@ module eis_wfetch (
             end else if (a_valid && a_set) begin
                 cnt_b <= cnt_b - 9'd1;
             end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            win_ready_q <= 1'b0;
+            win_set_q <= 1'b0;
+        end else begin
             win_ready_q <= a_valid & (cnt_cur == 9'd1);
             win_set_q <= a_set;
         end
