@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# Proof of one unit's clock gates against release 1.1's module (tests/proofs/README.rst, section
+# 'Clock gates of the resampler and the fetch units'), and of its bad case.
+#
+# Usage: gates_rsmp_proof.sh NAME DIR FILE MODULE PATCH match
+#        gates_rsmp_proof.sh NAME DIR FILE MODULE PATCH miter MITER.sv "REGS OF RTL/" "REGS OF 1.1"
+#
+# FILE is the unit's file in rtl/ (e.g. eis_rsmp_box.v) and MODULE its module. Both copies are
+# written by gates_as_enables.py: rtl/'s as MODULE_new, with each clock gate written as the enable
+# that it is in func mode, and release 1.1's (tests/cases/proofs/release_1.1/FILE) as MODULE_old;
+# the modules' own one-line assertions are left out, so that the proof holds under any inputs.
+#
+# match: a register-matched proof, for a gate whose banks keep their next-state function (step 1).
+#   Yosys's equiv_make pairs every named signal of both copies (ports, registers and named wires;
+#   the new copy's scan_en, which no longer drives anything, is taken off its ports), equiv_miter
+#   asserts in every cycle that each pair is equal, and sat -tempinduct proves that from a start
+#   of zeros: the induction step assumes every pair equal in the cycle before, so it is the
+#   register-matched claim that both copies have the same next state and the same outputs.
+# miter: a proof with the miter MITER.sv (module NAME_equiv, instances of MODULE_new and
+#   MODULE_old), each copy with the registers named on one more output port pstate
+#   (rfetch_wfetch_state_port.py), for a gate that leaves data free where they are not qualified.
+#
+# The same proof is run on rtl/ with PATCH (tests/cases/proofs/) applied. Prints 'proved' and
+# exits 0 only when the proof on rtl/ succeeds and the one on the bad case fails with a model of
+# its base case; a missing file or tool, a patch that does not apply or changes nothing in FILE,
+# a crash or a proof undecided in GATES_PROOF_TIMEOUT seconds (default 300) fail (exit 1).
+set -u
+name=$1; dir=$2; file=$3; module=$4; patch=$5; mode=$6
+miter=${7:-}; regs_new=${8:-}; regs_old=${9:-}
+timeout_s=${GATES_PROOF_TIMEOUT:-300}
+old_src=tests/cases/proofs/release_1.1/$file
+say() { echo "$name: $*"; }
+rm -rf "$dir"; mkdir -p "$dir/bad"
+start=$(date +%s)
+for f in rtl/$file "$old_src" tests/cases/proofs/$patch tests/proofs/gates_as_enables.py ${miter:+$miter}; do
+  [ -f "$f" ] || { say "$f missing"; say "fails"; exit 1; }
+done
+command -v yosys > /dev/null || { say "yosys missing"; say "fails"; exit 1; }
+cp -r rtl "$dir/bad/rtl"
+patch -s -p1 -d "$dir/bad" < tests/cases/proofs/$patch || { say "$patch does not apply"; say "fails"; exit 1; }
+if cmp -s rtl/$file "$dir/bad/rtl/$file"; then say "$patch changes nothing in rtl/$file"; say "fails"; exit 1; fi
+
+copy() { # copy SRC SUFFIX OUT REGS
+  python3 tests/proofs/gates_as_enables.py "$3.ge.v" "$2" "$1" > /dev/null || return 1
+  if [ "$mode" = miter ]; then
+    python3 tests/proofs/rfetch_wfetch_state_port.py "$3.ge.v" "$3" "${module}$2" pstate $4 > /dev/null || return 1
+  else
+    python3 tests/proofs/rfetch_wfetch_state_port.py "$3.ge.v" "$3" "${module}$2" pstate > /dev/null || return 1
+  fi
+}
+copy rtl/$file _new "$dir/new.v" "$regs_new" && copy "$dir/bad/rtl/$file" _new "$dir/bad.v" "$regs_new" \
+  && copy "$old_src" _old "$dir/old.v" "$regs_old" || { say "the copies cannot be made"; say "fails"; exit 1; }
+
+sat="sat -verify -tempinduct -prove-asserts -set-assumes -set-init-zero -seq 1 -maxsteps 20"
+for v in new bad; do
+  if [ "$mode" = match ]; then
+    script="read_verilog -sv $dir/$v.v $dir/old.v; proc; memory; opt_clean;
+      delete -port ${module}_new/scan_en; equiv_make ${module}_old ${module}_new equiv;
+      equiv_miter -trigger -assert miter equiv; hierarchy -top miter; flatten; opt_clean; $sat miter"
+  else
+    script="read_verilog -sv $dir/$v.v $dir/old.v; read_verilog -formal $miter;
+      hierarchy -top ${name//-/_}_equiv; proc; memory; flatten; chformal -lower; opt_clean; $sat ${name//-/_}_equiv"
+  fi
+  t0=$(date +%s)
+  timeout "$timeout_s" yosys -q -l "$dir/$v.log" -p "$script" > /dev/null 2>&1
+  echo $? > "$dir/$v.rc"; echo $(( $(date +%s) - t0 )) > "$dir/$v.secs"
+done
+fail=0
+rc=$(cat "$dir/new.rc")
+if [ "$rc" = 0 ] && grep -q 'Induction step proven: SUCCESS!' "$dir/new.log"; then
+  say "proved: rtl/$file against release 1.1 ($mode, $(grep -c 'Induction step failed' "$dir/new.log") failed induction steps before it, $(cat "$dir/new.secs") s, $dir/new.log)"
+elif [ "$rc" = 124 ]; then say "undecided: no answer in $timeout_s s ($dir/new.log)"; fail=1
+else say "not proved (exit $rc, $dir/new.log)"; fail=1; fi
+rc=$(cat "$dir/bad.rc")
+if [ "$rc" != 0 ] && [ "$rc" != 124 ] && grep -q 'model found for base case' "$dir/bad.log"; then
+  say "bad case $patch: the proof fails, as it must: model found for base case $(grep -o '\[base case [0-9]*\]' "$dir/bad.log" | tail -1 | grep -o '[0-9]*') ($(cat "$dir/bad.secs") s)"
+else say "bad case $patch: the proof does not fail with a model of the base case (exit $rc, $dir/bad.log)"; fail=1; fi
+say "$(( $(date +%s) - start )) s"
+if [ $fail = 1 ]; then say "fails"; exit 1; fi
+say "passes"
