@@ -1,7 +1,8 @@
 # The proofs of the fetch and interpolator units changed by release 1.1 (tests/proofs/README.rst).
 # Each proof NAME has a miter tests/proofs/NAME_equiv.sv of module NAME_new (rtl/'s) and NAME_old
 # (release 1.0's, the committed copy of commit 6e5b249's in tests/cases/proofs/release_1.0/), each
-# copied with its registers on a port pstate by rfetch_wfetch_state_port.py, and a bad case
+# copied with its registers on a port pstate by rfetch_wfetch_state_port.py (rtl/'s after
+# gates_as_enables.py, which writes each clock gate as its enable), and a bad case
 # tests/cases/proofs/*.patch of rtl/'s unit that changes its ports' behaviour. A proof target
 # passes only when Yosys's temporal induction proves the miter, and only when the same proof
 # fails on the bad case with a model of its base case (a real difference from the start of
@@ -21,8 +22,10 @@ define proofs_run
 	cp -r rtl $$d/bad/rtl; \
 	patch -s -p1 -d $$d/bad < tests/cases/proofs/$(3) || { echo "$(1)-proof: $(3) does not apply"; exit 1; }; \
 	if cmp -s rtl/$(2) $$d/bad/rtl/$(2); then echo "$(1)-proof: $(3) changes nothing in rtl/$(2)"; exit 1; fi; \
-	python3 tests/proofs/rfetch_wfetch_state_port.py rtl/$(2) $$d/new.v $(1)_new pstate $(4) > /dev/null \
-	  && python3 tests/proofs/rfetch_wfetch_state_port.py $$d/bad/rtl/$(2) $$d/bad.v $(1)_new pstate $(4) > /dev/null \
+	python3 tests/proofs/gates_as_enables.py $$d/ge_new.v _ge rtl/$(2) > /dev/null \
+	  && python3 tests/proofs/gates_as_enables.py $$d/ge_bad.v _ge $$d/bad/rtl/$(2) > /dev/null \
+	  && python3 tests/proofs/rfetch_wfetch_state_port.py $$d/ge_new.v $$d/new.v $(1)_new pstate $(4) > /dev/null \
+	  && python3 tests/proofs/rfetch_wfetch_state_port.py $$d/ge_bad.v $$d/bad.v $(1)_new pstate $(4) > /dev/null \
 	  && python3 tests/proofs/rfetch_wfetch_state_port.py $$d/r10.v $$d/old.v $(1)_old pstate $(5) > /dev/null \
 	  || { echo "$(1)-proof: the copies with the state port cannot be made"; exit 1; }; \
 	for v in new bad; do \

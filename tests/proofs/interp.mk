@@ -1,6 +1,8 @@
 # The random comparison of the interpolator (row R5) with release 1.0's module, whose proof is
 # undecided (tests/proofs/README.rst): rsmp_interp_compare_tb.sv in Verilator, on rtl/ and on the
-# bad case rsmp_interp_high_shift.patch, for RSMP_INTERP_CYCLES cycles. It passes only if the run on
+# bad case rsmp_interp_high_shift.patch, for RSMP_INTERP_CYCLES cycles. rtl/'s module is read as
+# gates_as_enables.py's copy (its clock gate written as its enable, the module's name kept), and
+# the byte and flags are compared where o_v is high (release 1.2 leaves them free while it is low). It passes only if the run on
 # rtl/ ends in BENCH PASS and the run on the bad case in BENCH FAIL with 'outputs differ'.
 RSMP_INTERP_CYCLES ?= 20000000
 RSMP_INTERP_DIR := $(PROOFS_DIR)/rsmp_interp_compare
@@ -17,6 +19,8 @@ rsmp-interp-compare:
 	patch -s -p1 -d $$d/bad < tests/cases/proofs/rsmp_interp_high_shift.patch || { echo "rsmp-interp-compare: the bad case does not apply"; exit 1; }; \
 	for v in rtl bad; do \
 	  if [ $$v = rtl ]; then src=rtl/eis_rsmp_interp.v; else src=$$d/bad/rtl/eis_rsmp_interp.v; fi; \
+	  python3 tests/proofs/gates_as_enables.py $$d/interp_$$v.v "" $$src > /dev/null \
+	    || { echo "rsmp-interp-compare: gates_as_enables.py fails on $$src"; exit 1; }; src=$$d/interp_$$v.v; \
 	  $(RSMP_INTERP_VERILATOR) --Mdir $$d/obj_$$v --top-module rsmp_interp_compare_tb $$src $$d/r10.v tests/proofs/rsmp_interp_compare_tb.sv \
 	    -o bench > $$d/build_$$v.log 2>&1 || { echo "rsmp-interp-compare: build on $$v fails ($$d/build_$$v.log)"; exit 1; }; \
 	  t0=$$(date +%s); $$d/obj_$$v/bench +cycles=$(RSMP_INTERP_CYCLES) > $$d/run_$$v.log 2>&1; \

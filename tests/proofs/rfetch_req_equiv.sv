@@ -145,7 +145,13 @@ module rfetch_req_equiv (
         assert (o_new[0] == o_old[0]);
         assert (!o_old[0] || (o_new[64:1] == o_old[64:1]));
         assert (o_new[67:65] == o_old[67:65]);
-        assert (s_new[278:93] == s_old);
+        // (release 1.2's datapath takes the next box's plane, k and row address only at the
+        // hand-over, where release 1.0 takes them in every idle cycle: equal out of S_IDLE)
+        assert (s_new[278:164] == s_old[185:71]);
+        assert (s_new[118:93] == s_old[25:0]);
+        if (state != 3'd0) begin
+            assert (s_new[163:119] == s_old[70:26]);
+        end
         if (state != 3'd0) begin
             assert (nb == (plane ? box_c_beats : box_y_beats));
             assert (nrows == (plane ? box_c_rows : box_y_rows));

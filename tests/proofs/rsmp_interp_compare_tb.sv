@@ -1,10 +1,15 @@
-// Random comparison of the resampler's interpolator with its release 1.0 module: every output equal in every cycle.
+// Random comparison of the resampler's interpolator with its release 1.0 module: o_v equal in every
+// cycle, the sample's byte and flags in every cycle where o_v is high.
 `timescale 1ns/1ps
 
 // Both modules get the same inputs in every cycle: the access stage's controls and weights and
 // the two sets' read words, drawn at random with the extremes of each field (bytes 0 and 255,
-// weights 0, 1, 62 and 63) often, and a reset in about one cycle of 5,000. Every output of the
-// two is compared after every rising edge; +cycles=N sets the run's length (default 20,000,000).
+// weights 0, 1, 62 and 63) often, and a reset in about one cycle of 5,000; c_v is low in about one
+// cycle of 8 and, from about one cycle of 500 on, for 1 to 24 cycles in a row, so that the
+// pipeline empties and release 1.2's clock gate (rtl/'s copy is gates_as_enables.py's, the gate
+// written as its enable) closes. After every rising edge o_v of the two is compared, and the byte
+// and flags where o_v is high (release 1.2 leaves them free while it is low); +cycles=N sets the
+// run's length (default 20,000,000).
 // A test, not a proof: the proof of the same claim is undecided (tests/proofs/README.rst).
 module rsmp_interp_compare_tb;
 
@@ -96,13 +101,15 @@ module rsmp_interp_compare_tb;
     longint samples = 0;
     longint resets = 0;
     logic   failed = 1'b0;
+    int     idle = 0;
+    longint idle_cycles = 0;
 
     initial begin
         void'($value$plusargs("cycles=%d", cycles));
         repeat (2) @(posedge clk);
         for (longint c = 0; c < cycles; c++) begin
             #0.1;
-            if (o_new !== o_old) begin
+            if ((o_new[0] !== o_old[0]) || (o_old[0] && (o_new !== o_old))) begin
                 $display("BENCH FAIL outputs differ at cycle %0d: o_byte %0d (release 1.0: %0d), {frame_last, frame_first, tile_end, v} %b (release 1.0: %b)",
                          c, o_new[8:1], o_old[8:1], {o_new[11:9], o_new[0]}, {o_old[11:9], o_old[0]});
                 failed = 1'b1;
@@ -111,7 +118,12 @@ module rsmp_interp_compare_tb;
             if (o_new[0]) samples++;
             rst = ($urandom_range(0, 4999) == 0);
             if (rst) resets++;
-            c_v = ($urandom_range(0, 7) != 0);
+            if ((idle == 0) && ($urandom_range(0, 499) == 0)) idle = $urandom_range(1, 24);
+            c_v = (idle == 0) && ($urandom_range(0, 7) != 0);
+            if (idle != 0) begin
+                idle--;
+                idle_cycles++;
+            end
             c_set = $urandom_range(0, 1);
             c_byte0 = 3'($urandom());
             c_byte1 = 3'($urandom());
@@ -129,7 +141,7 @@ module rsmp_interp_compare_tb;
             @(posedge clk);
         end
         if (!failed) begin
-            $display("- %0d cycles compared, %0d output samples, %0d resets", cycles, samples, resets);
+            $display("- %0d cycles compared, %0d output samples, %0d resets, %0d cycles in idle stretches", cycles, samples, resets, idle_cycles);
             $display("BENCH PASS");
         end
         $finish;
