@@ -87,13 +87,14 @@ module eis_rfetch_req (
   assign last_row = (row == nrows - 7'd1);
   assign row_end = fire & (~split | second);
 
-  // Clock gate of the frame record and the datapath: open at a frame start, at a box's hand-over
-  // and while a box is fetched (S_MUL to S_REQ); closed while idle without a box and in S_WAIT. The
+  // Clock gate of the frame record and the datapath: open at a frame start, at a box's hand-over,
+  // in S_MUL, S_BASE and S_ROW and at each accepted request (fire); closed while idle without a
+  // box, while a request waits for its acceptance and in S_WAIT. The
   // datapath's loads in S_IDLE (the next box's fields, base and stride, taken in every idle cycle
   // in release 1.1) thus happen only while the gate is open: in the cycle of the hand-over, the
   // last one before S_MUL, and at a frame start; while idle without a box, req_addr, req_len and
   // req_tag are free (req_valid is low).
-  assign cg_req_en = frame_start | box_valid | (state == S_MUL) | (state == S_BASE) | (state == S_ROW) | (state == S_REQ);
+  assign cg_req_en = frame_start | box_valid | (state == S_MUL) | (state == S_BASE) | (state == S_ROW) | fire;
 
   eis_clk_gate u_cg_req (
     .clk     (clk),

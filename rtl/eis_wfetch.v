@@ -132,9 +132,10 @@ module eis_wfetch (
     wire [8:0] beats_win = n4 ? 9'd320 : 9'd240;
 
     // Clock gate of the frame fields, the address register, the loop count, the windows' q and the
-    // sets' beat counts: open at a frame start, in every state but S_IDLE and S_WAIT, at a window's
-    // start, with each beat written and in reset (the beat counts are reset); closed while the unit
-    // is idle or waits for a free set with no beat to write.
+    // sets' beat counts: open at a frame start, in the address steps (S_INITX, S_INITY, S_NEXTB,
+    // S_BACK, S_DOWN), at each accepted row request (req_acc), at a window's start, with each beat
+    // written and in reset (the beat counts are reset); closed while the unit is idle, waits for a
+    // free set or for a request's acceptance, with no beat to write.
     // (cg_wfetch_en is assigned below, after a_valid.)
     wire cg_wfetch_en;
     wire gclk_wfetch;
@@ -373,7 +374,7 @@ module eis_wfetch (
         a_en <= r_en;
     end
 
-    assign cg_wfetch_en = rst | frm_start | a_valid | start | ((st != S_IDLE) & (st != S_WAIT));
+    assign cg_wfetch_en = rst | frm_start | a_valid | start | req_acc | ((st != S_IDLE) & (st != S_WAIT) & (st != S_ROW));
 
     assign wf_wr_en    = a_valid;
     assign wf_wr_set   = a_set;
