@@ -249,6 +249,7 @@ module eis_rsmp (
   eis_rsmp_addr u_addr (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .box_valid     (rsmp_box_valid),
     .box_set       (rsmp_box_set),
     .box_y_beats   (box_y_beats),

@@ -2,6 +2,9 @@
 module eis_rsmp_addr (
   input  wire        clk,
   input  wire        rst,
+  // scan shift: the test enable of the unit's clock gate; 0 (func mode) where a bench leaves it
+  // unconnected
+  input  wire        scan_en = 1'b0,
   // box geometry, taken at box_valid for set box_set
   input  wire        box_valid,
   input  wire        box_set,
@@ -74,8 +77,23 @@ module eis_rsmp_addr (
   wire [7:0]  m1;
   wire [9:0]  lim_x;
   wire [9:0]  lim_y;
+  wire        cg_addr_en;
+  wire        gclk_addr;
 
-  always @(posedge clk) begin
+  // Clock gate of the box geometry and of the data of stages b and c (their valid bits b_v and c_v
+  // stay on the free clock): open at a box's hand-over and while a valid sample enters stage b
+  // (s_v) or stage c (b_v); closed otherwise, where the stages hold and the outputs but c_v and
+  // rd_done are free (qualified by c_v).
+  assign cg_addr_en = box_valid | s_v | b_v;
+
+  eis_clk_gate u_cg_addr (
+    .clk     (clk),
+    .en      (cg_addr_en),
+    .test_en (scan_en),
+    .gclk    (gclk_addr)
+  );
+
+  always @(posedge gclk_addr) begin
     if (box_valid) begin
       geo_bl[box_set] <= box_y_beats;
       geo_hl[box_set] <= box_y_rows;
@@ -102,7 +120,7 @@ module eis_rsmp_addr (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge gclk_addr) begin
     b_m0 <= m0 + base;
     b_m1 <= m1 + base;
     if (s_plane) begin
@@ -135,7 +153,7 @@ module eis_rsmp_addr (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge gclk_addr) begin
     c_addr0 <= b_m0 + {3'd0, b_c0w};
     c_addr1 <= b_m0 + {3'd0, b_c1w};
     c_addr2 <= b_m1 + {3'd0, b_c0w};
