@@ -16,9 +16,11 @@
 #   asserts in every cycle that each pair is equal, and sat -tempinduct proves that from a start
 #   of zeros: the induction step assumes every pair equal in the cycle before, so it is the
 #   register-matched claim that both copies have the same next state and the same outputs.
-# miter: a proof with the miter MITER.sv (module NAME_equiv, instances of MODULE_new and
-#   MODULE_old), each copy with the registers named on one more output port pstate
+# miter: a proof with the miter MITER.sv (module NAME_equiv, with '-' read as '_'; instances of
+#   MODULE_new and MODULE_old), each copy with the registers named on one more output port pstate
 #   (rfetch_wfetch_state_port.py), for a gate that leaves data free where they are not qualified.
+#   With the register lists given as 'expose', each copy's registers are instead output ports of
+#   their own (Yosys's expose -dff, after memory: a memory word W[i] is the port \W[i]).
 #
 # The same proof is run on rtl/ with PATCH (tests/cases/proofs/) applied. Prints 'proved' and
 # exits 0 only when the proof on rtl/ succeeds and the one on the bad case fails with a model of
@@ -42,7 +44,7 @@ if cmp -s rtl/$file "$dir/bad/rtl/$file"; then say "$patch changes nothing in rt
 
 copy() { # copy SRC SUFFIX OUT REGS
   python3 tests/proofs/gates_as_enables.py "$3.ge.v" "$2" "$1" > /dev/null || return 1
-  if [ "$mode" = miter ]; then
+  if [ "$mode" = miter ] && [ "$4" != expose ]; then
     python3 tests/proofs/rfetch_wfetch_state_port.py "$3.ge.v" "$3" "${module}$2" pstate $4 > /dev/null || return 1
   else
     python3 tests/proofs/rfetch_wfetch_state_port.py "$3.ge.v" "$3" "${module}$2" pstate > /dev/null || return 1
@@ -58,7 +60,9 @@ for v in new bad; do
       delete -port ${module}_new/scan_en; equiv_make ${module}_old ${module}_new equiv;
       equiv_miter -trigger -assert miter equiv; hierarchy -top miter; flatten; opt_clean; $sat miter"
   else
-    script="read_verilog -sv $dir/$v.v $dir/old.v; read_verilog -formal $miter;
+    expose=""
+    [ "$regs_new" = expose ] && expose="hierarchy; proc; memory; opt_clean; expose -dff;"
+    script="read_verilog -sv $dir/$v.v $dir/old.v; $expose read_verilog -formal $miter;
       hierarchy -top ${name//-/_}_equiv; proc; memory; flatten; chformal -lower; opt_clean; $sat ${name//-/_}_equiv"
   fi
   t0=$(date +%s)
