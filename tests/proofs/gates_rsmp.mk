@@ -3,7 +3,8 @@
 # gates_rsmp_proof.sh on one unit of eis_rsmp: its copy of rtl/ by gates_as_enables.py (each
 # gate written as its enable) against release 1.1's copy (tests/cases/proofs/release_1.1/), and
 # the same proof on the unit's bad case tests/cases/proofs/gates_rsmp_*.patch, which it must reject
-# with a model of its base case. Step 1 units are proved register-matched (match); the
+# with a model of its base case. Step 1 units are proved register-matched (match), the output
+# buffer with the miter gates_rsmp_out.sv (its sample data free where o_v is low); the
 # interpolator and the address pipeline (step 2) with the miters gates_rsmp_interp.sv and
 # gates_rsmp_addr.sv, their data compared where qualified.
 GATES_PROOF_SH := tests/proofs/gates_rsmp_proof.sh
@@ -26,10 +27,12 @@ gates-rsmp-proof-box:
 gates-rsmp-proof-step:
 	@bash $(GATES_PROOF_SH) $@ $(PROOFS_DIR)/gates_rsmp_step eis_rsmp_step.v eis_rsmp_step gates_rsmp_step_take.patch match
 
-# The output buffer's gate u_cg_out (step 1): bad case, the gate without the reset (the beat
-# flags miss it).
+# The output buffer's gate u_cg_out (step 1), with the miter gates_rsmp_out.sv: every output
+# (m_enc_tdata included) and register equal in every cycle, with the sample's byte and flags equal
+# only where o_v is high; bad case, the gate without the reset (the beat flags miss it).
 gates-rsmp-proof-out:
-	@bash $(GATES_PROOF_SH) $@ $(PROOFS_DIR)/gates_rsmp_out eis_rsmp_out.v eis_rsmp_out gates_rsmp_out_rst.patch match
+	@bash $(GATES_PROOF_SH) $@ $(PROOFS_DIR)/gates_rsmp_out eis_rsmp_out.v eis_rsmp_out gates_rsmp_out_rst.patch \
+	  miter tests/proofs/gates_rsmp_out.sv expose expose
 
 # The interpolator's gate u_cg_interp (step 2): o_v equal in every cycle, the byte and flags where
 # o_v is high; bad case, the pipeline opened one cycle late (the gate without c_v).

@@ -1,23 +1,38 @@
 // Miter of the resampler's interpolator with its clock gate (written as its enable by
-// gates_as_enables.py) and release 1.1's module, which loads every stage in every cycle. The claim:
-// o_v equal in every cycle, and the sample's byte and flags equal in every cycle where o_v is high
-// (they are free while it is low). Register list: GATES_INTERP_REGS in tests/proofs/gates_rsmp.mk.
+// gates_as_enables.py) and release 1.1's module, which loads every stage in every cycle. Each copy
+// has inputs of its own but clk, rst and c_v: the access stage's fields are assumed equal only
+// where c_v is high and the read words only where the read stage's q_v is high (the cycle after
+// the read), since upstream the address pipeline leaves them free otherwise. The claim: o_v equal
+// in every cycle, and the sample's byte and flags equal in every cycle where o_v is high (they are
+// free while it is low). Register list: GATES_INTERP_REGS in tests/proofs/gates_rsmp.mk.
 module gates_rsmp_proof_interp_equiv (
     input wire clk,
     input wire rst,
     input wire c_v,
-    input wire c_set,
-    input wire [2:0] c_byte0,
-    input wire [2:0] c_byte1,
-    input wire c_rx0,
-    input wire c_ry0,
-    input wire [5:0] c_wx,
-    input wire [5:0] c_wy,
-    input wire c_tile_end,
-    input wire c_frame_first,
-    input wire c_frame_last,
-    input wire [255:0] rd_a,
-    input wire [255:0] rd_b
+    input wire c_set_new,
+    input wire [2:0] c_byte0_new,
+    input wire [2:0] c_byte1_new,
+    input wire c_rx0_new,
+    input wire c_ry0_new,
+    input wire [5:0] c_wx_new,
+    input wire [5:0] c_wy_new,
+    input wire c_tile_end_new,
+    input wire c_frame_first_new,
+    input wire c_frame_last_new,
+    input wire [255:0] rd_a_new,
+    input wire [255:0] rd_b_new,
+    input wire c_set_old,
+    input wire [2:0] c_byte0_old,
+    input wire [2:0] c_byte1_old,
+    input wire c_rx0_old,
+    input wire c_ry0_old,
+    input wire [5:0] c_wx_old,
+    input wire [5:0] c_wy_old,
+    input wire c_tile_end_old,
+    input wire c_frame_first_old,
+    input wire c_frame_last_old,
+    input wire [255:0] rd_a_old,
+    input wire [255:0] rd_b_old
 );
 
     wire o_v_new;
@@ -37,18 +52,18 @@ module gates_rsmp_proof_interp_equiv (
         .clk (clk),
         .rst (rst),
         .c_v (c_v),
-        .c_set (c_set),
-        .c_byte0 (c_byte0),
-        .c_byte1 (c_byte1),
-        .c_rx0 (c_rx0),
-        .c_ry0 (c_ry0),
-        .c_wx (c_wx),
-        .c_wy (c_wy),
-        .c_tile_end (c_tile_end),
-        .c_frame_first (c_frame_first),
-        .c_frame_last (c_frame_last),
-        .rd_a (rd_a),
-        .rd_b (rd_b),
+        .c_set (c_set_new),
+        .c_byte0 (c_byte0_new),
+        .c_byte1 (c_byte1_new),
+        .c_rx0 (c_rx0_new),
+        .c_ry0 (c_ry0_new),
+        .c_wx (c_wx_new),
+        .c_wy (c_wy_new),
+        .c_tile_end (c_tile_end_new),
+        .c_frame_first (c_frame_first_new),
+        .c_frame_last (c_frame_last_new),
+        .rd_a (rd_a_new),
+        .rd_b (rd_b_new),
         .o_v (o_v_new),
         .o_byte (o_byte_new),
         .o_tile_end (o_tile_end_new),
@@ -61,18 +76,18 @@ module gates_rsmp_proof_interp_equiv (
         .clk (clk),
         .rst (rst),
         .c_v (c_v),
-        .c_set (c_set),
-        .c_byte0 (c_byte0),
-        .c_byte1 (c_byte1),
-        .c_rx0 (c_rx0),
-        .c_ry0 (c_ry0),
-        .c_wx (c_wx),
-        .c_wy (c_wy),
-        .c_tile_end (c_tile_end),
-        .c_frame_first (c_frame_first),
-        .c_frame_last (c_frame_last),
-        .rd_a (rd_a),
-        .rd_b (rd_b),
+        .c_set (c_set_old),
+        .c_byte0 (c_byte0_old),
+        .c_byte1 (c_byte1_old),
+        .c_rx0 (c_rx0_old),
+        .c_ry0 (c_ry0_old),
+        .c_wx (c_wx_old),
+        .c_wy (c_wy_old),
+        .c_tile_end (c_tile_end_old),
+        .c_frame_first (c_frame_first_old),
+        .c_frame_last (c_frame_last_old),
+        .rd_a (rd_a_old),
+        .rd_b (rd_b_old),
         .o_v (o_v_old),
         .o_byte (o_byte_old),
         .o_tile_end (o_tile_end_old),
@@ -162,6 +177,26 @@ module gates_rsmp_proof_interp_equiv (
     wire [19:0] i_pv_old;
     wire [2:0] i_flags_old;
     assign {q_v_old, e_v_old, m_v_old, g_v_old, h_v_old, i_v_old, q_set_old, q_byte0_old, q_byte1_old, q_rx0_old, q_ry0_old, q_wx_old, q_wy_old, q_flags_old, e_p00_old, e_p10_old, e_p01_old, e_p11_old, e_wx_old, e_wy_old, e_flags_old, m_a0_old, m_d0_old, m_c_old, m_ee_old, m_wx_old, m_wy_old, m_flags_old, g_h0_old, g_dv_old, g_wy_old, g_flags_old, h_h0_old, h_pl_old, h_ph_old, h_flags_old, i_h0_old, i_pv_old, i_flags_old} = s_old;
+
+    // The inputs: the fields equal where c_v is high, the read words where q_v is high.
+    always @(*) begin
+        if (c_v) begin
+            assume (c_set_new == c_set_old);
+            assume (c_byte0_new == c_byte0_old);
+            assume (c_byte1_new == c_byte1_old);
+            assume (c_rx0_new == c_rx0_old);
+            assume (c_ry0_new == c_ry0_old);
+            assume (c_wx_new == c_wx_old);
+            assume (c_wy_new == c_wy_old);
+            assume (c_tile_end_new == c_tile_end_old);
+            assume (c_frame_first_new == c_frame_first_old);
+            assume (c_frame_last_new == c_frame_last_old);
+        end
+        if (q_v_old) begin
+            assume (rd_a_new == rd_a_old);
+            assume (rd_b_new == rd_b_old);
+        end
+    end
 
     // The claim, and the invariant that makes it inductive: the valid bits equal, and each stage's
     // data equal while its valid bit is high (a stage with a valid sample was loaded, in both
