@@ -242,6 +242,34 @@ frame, or after a stopped search has ended (it follows ``sad_frame_done``, which
 window, or ``frm_flush``; an assertion reports an early one). The unit reads whatever the addresses give: keeping each window inside the reference
 buffer is the settings' task.
 
+Clock gates
+^^^^^^^^^^^
+
+Release 1.2 puts the window fetch's frame fields, address and counts behind one clock gate,
+``u_wfetch.u_cg_wfetch`` (``eis_clk_gate``, test enable ``scan_en``), step 1: its enable covers
+every load of the banks behind it and each bank keeps its own load condition, so the unit's next
+state and every output are release 1.1's in every cycle.
+
+- Banks, 130 bits: ``stride_q``, ``px_q``, ``py_q``, ``cols_q``, ``rows_q``, ``xoff_q`` (loaded
+  at ``frm_start``), ``raddr``, ``dir``, ``lc``, ``q_a``, ``q_b`` and the sets' beat counts
+  ``cnt_a``, ``cnt_b`` (reset).
+- Enable ``cg_wfetch_en = rst | frm_start | a_valid | start | req_acc``, or ``st`` in
+  ``S_INITX``, ``S_INITY``, ``S_NEXTB``, ``S_BACK`` or ``S_DOWN``: closed while the unit is idle,
+  waits for a free set (``S_WAIT``) or for a row request's acceptance, with no beat to write.
+  ``req_acc`` is ``wf_req_valid & wf_req_ready``, the AXI master's grant (about eight gate levels
+  from registers); sign-off times it against the gate's lead. With the whole of ``S_ROW`` in its
+  place the duty was 0.280 (run of commit 10e52ce).
+- Duty 0.044 of the core clock edges in the bench's workload run at level ``eis`` (``make
+  power-duty``, run of commit cf009cc; the same at ``eis_1250``); seen both high and low.
+- Left on the free clock: the state and set flags, the row counters ``nrow`` and ``irow5`` (they
+  load in every cycle of ``S_WAIT``), the response stage and ``win_ready_q``, ``win_set_q``.
+
+Proof against release 1.1's module: ``make gates-wfetch-proof`` (``tests/proofs/gates_rsmp.rst``).
+Unit bench with the gate: ``tb/unit/wfetch_tb.f`` with ``rtl/eis_clk_gate.v`` and the bench's
+copy of the kit's clock-gate model (``BUILD/bench/models/ICGx1_ASAP7_75t_L.v``) added on the
+command line; on 2026-12-22 (commit cf009cc) it passed in Verilator and in the four-state
+simulator (seed 1).
+
 Window fetch ports
 ^^^^^^^^^^^^^^^^^^
 
