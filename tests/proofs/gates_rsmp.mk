@@ -1,5 +1,5 @@
-# Proofs of the resampler's clock gates against release 1.1's modules (tests/proofs/README.rst,
-# section 'Clock gates of the resampler and the fetch units'). Each target runs
+# Proofs of the resampler's clock gates against release 1.1's modules (tests/proofs/gates_rsmp.rst).
+# Each target runs
 # gates_rsmp_proof.sh on one unit of eis_rsmp: its copy of rtl/ by gates_as_enables.py (each
 # gate written as its enable) against release 1.1's copy (tests/cases/proofs/release_1.1/), and
 # the same proof on the unit's bad case tests/cases/proofs/gates_rsmp_*.patch, which it must reject

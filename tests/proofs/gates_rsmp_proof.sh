@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Proof of one unit's clock gates against release 1.1's module (tests/proofs/README.rst, section
-# 'Clock gates of the resampler and the fetch units'), and of its bad case.
+# Proof of one unit's clock gates against release 1.1's module (tests/proofs/gates_rsmp.rst), and
+# of its bad case.
 #
 # Usage: gates_rsmp_proof.sh NAME DIR FILE MODULE PATCH match
 #        gates_rsmp_proof.sh NAME DIR FILE MODULE PATCH miter MITER.sv "REGS OF RTL/" "REGS OF 1.1"

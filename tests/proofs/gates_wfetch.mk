@@ -1,6 +1,5 @@
 # Proof of the window fetch's clock gate u_wfetch.u_cg_wfetch against release 1.1's module
-# (tests/proofs/README.rst, section 'Clock gates of the resampler and the fetch units'):
-# register-matched (step 1), with gates_rsmp_proof.sh; bad case
+# (tests/proofs/gates_rsmp.rst): register-matched (step 1), with gates_rsmp_proof.sh; bad case
 # tests/cases/proofs/gates_wfetch_rst.patch, the gate without the reset (the beat counts miss it).
 
 .PHONY: gates-wfetch-proof
