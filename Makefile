@@ -1,6 +1,8 @@
 # Every result goes under build/ (which may be a link); each stage saves its database there.
 BUILD ?= build
 THREADS ?= 8
+# The layout and synthesis scripts take their thread count from EIS_THREADS (flow/setup.tcl).
+export EIS_THREADS = $(THREADS)
 
 .PHONY: all test help docs-check final-checks signoff release results readme-picture test-1250
 all: test

@@ -10,7 +10,7 @@ set out [eis::env EIS_OUT]
 set rules $eis_platform/rcx_patterns.rules
 set lead_min 30.0
 set lead_max 50.0
-set_thread_count 8
+set_thread_count $::eis_threads
 
 # 1. Timing set-up on the routed wires
 eis::load_scenes $in

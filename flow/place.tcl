@@ -4,7 +4,7 @@ eis::begin place
 
 set in [eis::env EIS_IN]
 set out [eis::env EIS_OUT]
-set_thread_count 8
+set_thread_count $::eis_threads
 eis::load_stage $in SS
 
 # Placement density: the cells take about a third of the room outside the macros and their

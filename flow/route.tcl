@@ -9,7 +9,7 @@ set out [eis::env EIS_OUT]
 # routability in minutes); EIS_FINAL names a folder that also gets eis_top.def and eis_top.gds.
 set until [expr {[info exists ::env(EIS_ROUTE_UNTIL)] ? $::env(EIS_ROUTE_UNTIL) : ""}]
 set rules $eis_platform/rcx_patterns.rules
-set_thread_count 8
+set_thread_count $::eis_threads
 
 # 1. Timing set-up as after the tree: constraints read again with ::clock_tree_built set (port
 # budgets from the registers' mean arrival), SS, TT and FF scenes

@@ -269,7 +269,7 @@ if {[[ord::get_db] getChip] in {NULL ""}} {
     eis::begin scan_stitch
     set in [eis::env EIS_IN]
     set out [eis::env EIS_OUT]
-    set_thread_count 8
+    set_thread_count $::eis_threads
     eis::load_stage $in SS
     file mkdir $out
     scan_stitch::run $out

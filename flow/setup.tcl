@@ -2,6 +2,10 @@
 
 set eis_top eis_top
 
+# Threads of every layout step and of synthesis: EIS_THREADS from the environment (make passes
+# THREADS), 8 when unset.
+set eis_threads [expr {[info exists ::env(EIS_THREADS)] && $::env(EIS_THREADS) ne "" ? $::env(EIS_THREADS) : 8}]
+
 # The functional-mode constraints that synthesis and the layout are built against: the 1.25 GHz grade's
 # (800 ps), so that one layout signs off at both levels (eis_func.sdc, 888 ps, is level eis's).
 set eis_func_sdc constraints/eis_func_1250.sdc
