@@ -4,7 +4,7 @@ set sad_cols [lindex $argv 1]
 set rtl [lrange $argv 2 end]
 
 source flow/setup.tcl
-set_thread_count 8
+set_thread_count $::eis_threads
 
 # LVT first (registers and clock buffers), SLVT for the paths that need it, the macros last (the
 # first library sets the units, ps and fF).
