@@ -11,7 +11,7 @@ set out [eis::env EIS_OUT]
 # mean arrival at SS was about 255 ps with LVT and 227 ps with SLVT, both under the 350 ps limit, so
 # SLVT is kept for the lead pads alone.
 set vt [expr {[info exists ::env(EIS_CLOCK_VT)] && $::env(EIS_CLOCK_VT) ne "" ? $::env(EIS_CLOCK_VT) : "L"}]
-set_thread_count 8
+set_thread_count $::eis_threads
 eis::load_scenes $in
 
 set trunk_cell [backend::cell BUFx16f $vt]
@@ -28,11 +28,22 @@ set trunk_step 90.0
 set lead_min 30.0
 set lead_max 50.0
 
+# Level L of the register tree: the register clock gates and the free buffers, one cell above each
+# group of registers. The gates' sizes and the free buffers' cells, by rising drive.
+set gate_sizes [lmap c {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} { backend::cell $c $vt }]
+set free_sizes [lmap c {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f} { backend::cell $c $vt }]
+# The free registers are grouped by place under one free buffer each, about free_group registers a
+# group: the size of a SAD column's gated group (about 300 registers), within the range of the
+# register gates' groups (100 to 2,300), so that the trees below level L are alike in depth.
+set free_group 400
+
 set block [eis::block]
 set core_net [backend::port_net core_clk]
 
 # ------------------------------------------------------------------------------------------------
-# Sinks of core_clk on the port's net: the registers' clock pins and the clock gates' CLK pins.
+# Sinks of core_clk on the port's net: the free registers' clock pins and the clock gates' CLK
+# pins. The gates fall into two classes by what their outputs reach (backend::gate_classes): macro
+# gates (SRAM clock pins: the macro sets' gates) and register gates (register clock pins).
 # ------------------------------------------------------------------------------------------------
 set gate_pins {}
 set register_pins {}
@@ -44,9 +55,61 @@ foreach pin [get_pins -of_objects [get_nets [$core_net getName]]] {
         lappend register_pins $pin
     }
 }
-set gates [lmap p $gate_pins { get_full_name [$p instance] }]
-eis::msg "core_clk: [llength $register_pins] register clock pins and [llength $gate_pins] clock gates on the port's net"
-if {[llength $gate_pins] != 6} { error "clock: expected the six clock gates u_cg_* on core_clk, found $gates" }
+set classes [backend::gate_classes]
+set gates [dict get $classes macro]
+set reg_gates [dict get $classes register]
+set on_port [lsort [lmap p $gate_pins { get_full_name [$p instance] }]]
+# (The database escapes the brackets of some names, which the timer's names leave bare.)
+if {$on_port ne [lsort [string map {\\ ""} [concat $gates $reg_gates]]]} {
+    error "clock: the clock gates on core_clk's net ($on_port) are not all the gates of the design ([concat $gates $reg_gates])"
+}
+if {![llength $gates]} { error "clock: no clock gate reaches an SRAM clock pin" }
+eis::msg "core_clk: [llength $register_pins] free register clock pins, [llength $gates] macro gates and [llength $reg_gates] register gates on the port's net"
+
+# ------------------------------------------------------------------------------------------------
+# Level L. Each register gate moves to the centre of its registers. The free registers are split
+# into groups by place (k-means on their clock pins' places, k = free registers / free_group), and
+# each group gets a free buffer at its centre, which takes their clock pins off the port's net.
+# Gates and free buffers start one size below their largest; they are sized on their trees' load
+# once the trees stand.
+# ------------------------------------------------------------------------------------------------
+set level_cells {}
+set gated_nets {}
+foreach gate $reg_gates {
+    set sinks [dict get [backend::gate_reach $gate] registers]
+    lassign [backend::iterms_centre $sinks] gx gy
+    set inst [backend::inst $gate]
+    $inst setLocation [eis::dbu $gx] [eis::dbu $gy]
+    backend::size_gate $gate [lindex $gate_sizes end-1]
+    lappend gated_nets [eis::pin_net $gate/GCLK]
+    dict set level_cells $gate [list gate [llength $sinks]]
+}
+set free_iterms {}
+foreach p $register_pins {
+    set inst [backend::inst [get_full_name [$p instance]]]
+    lappend free_iterms [$inst findITerm [get_property $p lib_pin_name]]
+}
+set k [expr {max(1, int(round([llength $free_iterms] / double($free_group))))}]
+set free_nets {}
+foreach cluster [backend::kmeans_clusters $free_iterms $k] {
+    set pins [lmap iterm $cluster { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    set b [backend::name_of [insert_buffer -buffer_cell [lindex $free_sizes end-1] -load_pins $pins \
+        -location [backend::iterms_centre $cluster] -buffer_name clk_free -net_name clk_free]]
+    lappend free_nets [eis::pin_net $b/Y]
+    dict set level_cells $b [list free [llength $cluster]]
+}
+set level_pins {}
+set gated_count 0
+dict for {c v} $level_cells {
+    lassign $v kind count
+    if {$kind eq "gate"} {
+        lappend level_pins [get_pins $c/CLK]
+        incr gated_count $count
+    } else {
+        lappend level_pins [get_pins $c/A]
+    }
+}
+eis::msg "level L: [llength $reg_gates] register gates over $gated_count registers, [llength $free_nets] free buffers over [llength $free_iterms] registers"
 
 # ------------------------------------------------------------------------------------------------
 # Root and trunk. The root is the centre of the core_clk registers; the trunk runs from the pin
@@ -77,8 +140,9 @@ for {set i 1} {$i <= $n} {incr i} {
 }
 eis::msg [format "trunk from the pin at (%.1f, %.1f) to the root at (%.1f, %.1f): %.0f um, %d buffers" $px $py $rx $ry $length $n]
 
-# The root buffer takes the registers; the clock gates stay on the port's net for now.
-set root_buf [backend::name_of [insert_buffer -buffer_cell $trunk_cell -load_pins $register_pins \
+# The root buffer takes level L (the register gates and the free buffers); the macro gates stay on
+# the port's net for now.
+set root_buf [backend::name_of [insert_buffer -buffer_cell $trunk_cell -load_pins $level_pins \
     -location $root -buffer_name clk_root -net_name clk_root]]
 set root_net [eis::pin_net $root_buf/Y]
 
@@ -171,7 +235,48 @@ close $fh
 # purpose, so that repair keeps them; every net of the hand-built wiring is marked a clock net.
 # ------------------------------------------------------------------------------------------------
 set apb_net [[backend::port_net apb_pclk] getName]
-pnr::clock_trees [list $root_net $apb_net] $tree_cells [lindex $tree_cells end]
+# The trees below level L first, each gated and free net listed so that each gets its own tree;
+# then the tree from the root to level L, built on those trees as they stand, so that its balance
+# takes in each branch's delay below level L.
+pnr::clock_trees [concat $gated_nets $free_nets [list $apb_net]] $tree_cells [lindex $tree_cells end]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------------------------
+# Level L sized on the trees' load, at SS: each register gate takes the smallest size whose delay
+# (clock in to gated clock out) lies within size_tolerance ps of the least of its sizes; then each
+# free buffer takes the cell whose delay comes nearest the gates' mean delay, so that a free
+# branch and a gated branch reach their trees alike.
+# ------------------------------------------------------------------------------------------------
+set size_tolerance 3.0
+set gate_delays {}
+foreach gate $reg_gates {
+    set delays {}
+    foreach cell $gate_sizes {
+        backend::size_gate $gate $cell
+        lappend delays [backend::clock_cell_delay $gate CLK GCLK core_clk ss]
+    }
+    set least [tcl::mathfunc::min {*}$delays]
+    foreach cell $gate_sizes d $delays {
+        if {$d <= $least + $size_tolerance} { backend::size_gate $gate $cell; lappend gate_delays $d; break }
+    }
+}
+set gate_delay [expr {[llength $gate_delays] ? [tcl::mathop::+ {*}$gate_delays] / double([llength $gate_delays]) : 0.0}]
+dict for {c v} $level_cells {
+    if {[lindex $v 0] ne "free"} continue
+    set best ""
+    set best_off 1e9
+    foreach cell $free_sizes {
+        backend::size_gate $c $cell
+        set off [expr {abs([backend::clock_cell_delay $c A Y core_clk ss] - $gate_delay)}]
+        if {$off < $best_off} { set best_off $off; set best $cell }
+    }
+    backend::size_gate $c $best
+}
+
+# Level L keeps these sizes: the tree from the root balances around them.
+foreach c [dict keys $level_cells] { set_dont_touch [get_cells $c] }
+pnr::clock_trees [list $root_net] $tree_cells [lindex $tree_cells end]
 eis::msg "clock nets marked: [backend::mark_clock_nets core_clk] of core_clk, [backend::mark_clock_nets apb_pclk] of apb_pclk"
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -208,7 +313,7 @@ for {set round 0} {$round < 10} {incr round} {
 close $fh
 
 # The trunk and the branch stay as built.
-foreach b [concat $trunk $branch_bufs] { set_dont_touch [get_cells $b] }
+foreach b [concat $trunk $branch_bufs [dict keys $level_cells]] { set_dont_touch [get_cells $b] }
 
 detailed_placement
 
@@ -242,8 +347,9 @@ dict for {k v} $tree { puts $fh "$k $v" }
 puts $fh "scan_flops $scan_flops"
 close $fh
 set se_pins [expr {[dict exists $tree pins SE] ? [dict get $tree pins SE] : 0}]
-if {$se_pins != $scan_flops + [llength $gates]} {
-    error "clock: scan_en reaches $se_pins SE pins through its tree, expected [expr {$scan_flops + [llength $gates]}] (scan flops and clock gates)"
+set all_gates [expr {[llength $gates] + [llength $reg_gates]}]
+if {$se_pins != $scan_flops + $all_gates} {
+    error "clock: scan_en reaches $se_pins SE pins through its tree, expected [expr {$scan_flops + $all_gates}] (scan flops, macro gates and register gates)"
 }
 if {[dict get $tree largest_fanout] > 64} {
     error "clock: a net of the scan_en tree drives [dict get $tree largest_fanout] pins (at most 64)"
@@ -257,6 +363,59 @@ foreach gate $gates {
 }
 puts $fh [format "final registers %d %7.1f" [lindex [dict get $leads ""] 1] [lindex [dict get $leads ""] 0]]
 close $fh
+
+# ------------------------------------------------------------------------------------------------
+# Level L as built (gates.rpt): each register gate with its gated net, cell, place and register
+# count, each free buffer likewise; at SS the cell's delay and its registers' mean, least and
+# largest mid arrival; then the gated and free registers' means and the spread of the level-L
+# branches (largest less least mean).
+# ------------------------------------------------------------------------------------------------
+set fh [open $out/gates.rpt w]
+puts $fh "# Level L of core_clk's register tree (generated by flow/clock.tcl): register gates and free buffers."
+puts $fh "# Times at SS in ps (propagated clock, derates included, mid of early and late): delay of the cell;"
+puts $fh "# mean, least and largest arrival at its registers' clock pins."
+puts $fh [format "# %-5s %-44s %-22s %7s %7s %5s %-28s %6s %7s %7s %7s" kind cell master x y regs net delay mean least largest]
+set means {gate {} free {}}
+foreach c [lsort [dict keys $level_cells]] {
+    lassign [dict get $level_cells $c] kind count
+    set inst [backend::inst $c]
+    lassign [backend::inst_centre $inst] x y
+    if {$kind eq "gate"} {
+        set out_pin GCLK
+        set in_pin CLK
+        set iterms [dict get [backend::gate_reach $c] registers]
+    } else {
+        set out_pin Y
+        set in_pin A
+        set iterms {}
+        set todo [list [[$inst findITerm Y] getNet]]
+        while {[llength $todo]} {
+            set net [lindex $todo 0]
+            set todo [lrange $todo 1 end]
+            foreach it [$net getITerms] {
+                if {![$it isInputSignal]} continue
+                set m [[$it getInst] getMaster]
+                if {[string match BUF* [$m getName]] || [string match INV* [$m getName]]} {
+                    lappend todo [[[$it getInst] findITerm Y] getNet]
+                } else {
+                    lappend iterms $it
+                }
+            }
+        }
+    }
+    lassign [backend::iterm_arrivals $iterms core_clk ss] mean least largest
+    dict lappend means $kind $mean
+    puts $fh [format "%-7s %-44s %-22s %7.1f %7.1f %5d %-28s %6.1f %7.1f %7.1f %7.1f" $kind $c [[$inst getMaster] getName] $x $y \
+        [llength $iterms] [eis::pin_net $c/$out_pin] [backend::clock_cell_delay $c $in_pin $out_pin core_clk ss] $mean $least $largest]
+}
+set all_means [concat [dict get $means gate] [dict get $means free]]
+set gm [expr {[llength [dict get $means gate]] ? [tcl::mathop::+ {*}[dict get $means gate]] / double([llength [dict get $means gate]]) : 0.0}]
+set fm [expr {[llength [dict get $means free]] ? [tcl::mathop::+ {*}[dict get $means free]] / double([llength [dict get $means free]]) : 0.0}]
+set spread [expr {[tcl::mathfunc::max {*}$all_means] - [tcl::mathfunc::min {*}$all_means]}]
+puts $fh [format "branches: %d gated, %d free; mean of the gated branches' means %.1f ps, of the free %.1f ps; spread of the branches' means %.1f ps" \
+    [llength [dict get $means gate]] [llength [dict get $means free]] $gm $fm $spread]
+close $fh
+eis::msg [format "level L: gated branches' mean %.1f ps, free %.1f ps, spread of the branches' means %.1f ps at SS" $gm $fm $spread]
 eis::report_to $out/clock.skew.rpt report_clock_skew
 eis::save $out/clock.odb $out/clock.def
 eis::end

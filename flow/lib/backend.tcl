@@ -93,7 +93,7 @@ proc backend::write_arrivals {file clocks scene corner} {
     puts $fh "# corner clock group pin early_ps late_ps"
     set n 0
     foreach clock $clocks {
-        foreach sink [backend::clock_sinks $clock] {
+        foreach sink [backend::clock_sinks_split $clock] {
             lassign $sink pin group
             set t [backend::pin_arrival $pin $clock $scene]
             if {![llength $t]} {
@@ -504,7 +504,191 @@ proc backend::remove_fill {} {
     return $n
 }
 
-# The clock gates (ICG) of the design by name.
+# What a clock gate's output reaches through buffers and inverters: a dict with macros (the macro
+# clock pins, odb iterms), registers (the registers' clock pins, odb iterms) and others (any other
+# input pin, such as a logic cell's or another gate's).
+proc backend::gate_reach {gate} {
+    set result [dict create macros {} registers {} others {}]
+    set todo [list [[[backend::inst $gate] findITerm GCLK] getNet]]
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        if {$net in {NULL ""}} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set name [$master getName]
+            if {[$master isBlock]} {
+                dict lappend result macros $iterm
+            } elseif {[string match BUF* $name] || [string match INV* $name] || [string match CKINVDC* $name]} {
+                foreach o [$inst getITerms] {
+                    if {[$o isOutputSignal] && [$o getNet] ni {NULL ""}} { lappend todo [$o getNet] }
+                }
+            } elseif {[regexp {^(SDF|DFF)} $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+                dict lappend result registers $iterm
+            } else {
+                dict lappend result others $iterm
+            }
+        }
+    }
+    return $result
+}
+
+# The clock gates in two classes, found by what their outputs reach: macro gates (SRAM clock pins
+# alone) and register gates (register clock pins alone), each a sorted list of names in a dict
+# {macro {...} register {...}}. A gate that reaches both, neither, or any other pin is an error.
+proc backend::gate_classes {} {
+    set classes [dict create macro {} register {}]
+    foreach inst [eis::clock_gates] {
+        set gate [$inst getName]
+        set reach [backend::gate_reach $gate]
+        set m [llength [dict get $reach macros]]
+        set r [llength [dict get $reach registers]]
+        set o [llength [dict get $reach others]]
+        if {$o} {
+            set first [lindex [dict get $reach others] 0]
+            error "backend: clock gate $gate reaches $o pins that are no register or macro clock pin, first [[$first getInst] getName]/[[$first getMTerm] getName]"
+        }
+        if {$m && !$r} {
+            dict lappend classes macro $gate
+        } elseif {$r && !$m} {
+            dict lappend classes register $gate
+        } else {
+            error "backend: clock gate $gate reaches $m macro clock pins and $r register clock pins (one kind wanted)"
+        }
+    }
+    dict set classes macro [lsort [dict get $classes macro]]
+    dict set classes register [lsort [dict get $classes register]]
+    return $classes
+}
+
+# The macro clock gates (those whose outputs reach SRAM clock pins) by name.
 proc backend::gate_names {} {
-    return [lsort [lmap g [eis::clock_gates] { $g getName }]]
+    return [dict get [backend::gate_classes] macro]
+}
+
+# The register clock gates (those whose outputs reach register clock pins) by name.
+proc backend::register_gate_names {} {
+    return [dict get [backend::gate_classes] register]
+}
+
+# Whether a register's clock pin (odb iterm) lies behind a clock gate: its net's driver is followed
+# back through buffers and inverters to a clock gate (1) or to anything else, such as a port (0).
+# The answers are kept by net in the array backend::gated_net.
+array set backend::gated_net {}
+proc backend::behind_gate {iterm} {
+    set net [$iterm getNet]
+    set seen {}
+    while {$net ni {NULL ""}} {
+        set name [$net getName]
+        if {[info exists backend::gated_net($name)]} { set answer $backend::gated_net($name); break }
+        lappend seen $name
+        set driver ""
+        foreach it [$net getITerms] {
+            if {[$it isOutputSignal]} { set driver [$it getInst]; break }
+        }
+        if {$driver eq ""} { set answer 0; break }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { set answer 1; break }
+        if {!([string match BUF* $master] || [string match INV* $master] || [string match CKINVDC* $master])} { set answer 0; break }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {![info exists answer]} { set answer 0 }
+    foreach name $seen { set backend::gated_net($name) $answer }
+    return $answer
+}
+
+# The clock sinks of a clock as backend::clock_sinks gives them, with the registers split into the
+# groups gated_flops (behind a clock gate) and free_flops (on the ungated tree).
+proc backend::clock_sinks_split {clock} {
+    array unset backend::gated_net
+    array set backend::gated_net {}
+    set found {}
+    foreach sink [backend::clock_sinks $clock] {
+        lassign $sink pin group
+        if {$group eq "flops"} {
+            set parts [split $pin /]
+            set iterm [[backend::inst [join [lrange $parts 0 end-1] /]] findITerm [lindex $parts end]]
+            set group [expr {[backend::behind_gate $iterm] ? "gated_flops" : "free_flops"}]
+        }
+        lappend found [list $pin $group]
+    }
+    return $found
+}
+
+# Splits pins (odb iterms) into k groups by place: k-means on the pins' centres, started from k
+# pins spread evenly through the list sorted by x, ten rounds at most. Returns the groups
+# that hold a pin, each a list of iterms.
+proc backend::kmeans_clusters {iterms k} {
+    set points {}
+    foreach iterm $iterms { lappend points [backend::iterm_centre $iterm] }
+    set n [llength $points]
+    if {$n == 0} { return {} }
+    set k [expr {min($k, $n)}]
+    set order [lsort -real -index 0 $points]
+    set centres {}
+    for {set c 0} {$c < $k} {incr c} {
+        lappend centres [lindex $order [expr {int(($c + 0.5) * $n / $k)}]]
+    }
+    set assign [lrepeat $n 0]
+    for {set round 0} {$round < 10} {incr round} {
+        set changed 0
+        for {set i 0} {$i < $n} {incr i} {
+            lassign [lindex $points $i] x y
+            set best 0
+            set best_d 1e18
+            for {set c 0} {$c < $k} {incr c} {
+                lassign [lindex $centres $c] cx cy
+                set d [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
+                if {$d < $best_d} { set best_d $d; set best $c }
+            }
+            if {[lindex $assign $i] != $best} { lset assign $i $best; incr changed }
+        }
+        set sx [lrepeat $k 0.0]
+        set sy [lrepeat $k 0.0]
+        set sn [lrepeat $k 0]
+        for {set i 0} {$i < $n} {incr i} {
+            set c [lindex $assign $i]
+            lassign [lindex $points $i] x y
+            lset sx $c [expr {[lindex $sx $c] + $x}]
+            lset sy $c [expr {[lindex $sy $c] + $y}]
+            lset sn $c [expr {[lindex $sn $c] + 1}]
+        }
+        for {set c 0} {$c < $k} {incr c} {
+            if {[lindex $sn $c]} {
+                lset centres $c [list [expr {[lindex $sx $c] / [lindex $sn $c]}] [expr {[lindex $sy $c] / [lindex $sn $c]}]]
+            }
+        }
+        if {$round > 0 && !$changed} break
+    }
+    set groups [lrepeat $k {}]
+    for {set i 0} {$i < $n} {incr i} {
+        set c [lindex $assign $i]
+        lset groups $c [concat [lindex $groups $c] [list [lindex $iterms $i]]]
+    }
+    return [lsearch -all -inline -not -exact $groups {}]
+}
+
+# Delay of a cell on the clock at one scene, in ps: the mid arrival (midway between early and
+# late) of the rising edge at its output pin less that at its input pin; {} where the timer has none.
+proc backend::clock_cell_delay {cell in out clock scene} {
+    set a [backend::pin_arrival $cell/$in $clock $scene]
+    set b [backend::pin_arrival $cell/$out $clock $scene]
+    if {![llength $a] || ![llength $b]} { return {} }
+    return [expr {([lindex $b 0] + [lindex $b 1] - [lindex $a 0] - [lindex $a 1]) / 2.0}]
+}
+
+# Mean mid arrival of a clock at a list of pins (odb iterms) at one scene, and the least and
+# largest: {mean least largest}, in ps.
+proc backend::iterm_arrivals {iterms clock scene} {
+    set mids {}
+    foreach iterm $iterms {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set t [backend::pin_arrival $pin $clock $scene]
+        if {![llength $t]} { error "backend: no arrival of $clock at $pin" }
+        lappend mids [expr {([lindex $t 0] + [lindex $t 1]) / 2.0}]
+    }
+    if {![llength $mids]} { return {} }
+    return [list [expr {[tcl::mathop::+ {*}$mids] / double([llength $mids])}] [tcl::mathfunc::min {*}$mids] [tcl::mathfunc::max {*}$mids]]
 }
