@@ -49,7 +49,8 @@ clock-report: $(REPORT_STAGE).odb
 # The clock report on its cases (tests/cases/clock_report/cases.tsv), which need no layout: the
 # reference must pass, and each bad input (a negative slack at both levels or at 800 ps alone, a path
 # group with no path, an unparsed line, a read that ends at no capture register, a missing corner, a
-# missing 800 ps section, a level timed at another period) must fail with its message.
+# missing 800 ps section, a level timed at another period, a clock gate's enable missing setup at 800 ps) must fail
+# with its message.
 clock-report-bad:
 	python3 flow/clock_report.py --cases tests/cases/clock_report/cases.tsv
 

@@ -33,7 +33,7 @@ def shift_one_register(lines, corner, ps):
     done = False
     for line in lines:
         words = line.split()
-        if not done and len(words) == 6 and words[0] == corner and words[2] == "flops":
+        if not done and len(words) == 6 and words[0] == corner and words[2] in ("gated_flops", "free_flops"):
             words[4] = f"{float(words[4]) + ps:.3f}"
             words[5] = f"{float(words[5]) + ps:.3f}"
             line = " ".join(words) + "\n"

@@ -16,10 +16,12 @@ SKEW_LIMIT_PS = 80.0
 LEAD_MIN_PS = 30.0
 LEAD_MAX_PS = 50.0
 CORNERS = ("SS", "TT", "FF")
-# Sink groups of core_clk and the number of clock pins each must have (the specification, 4.1);
-# the flops' count is only required to be above zero.
-CORE_GROUPS = {"flops": None, "fakeram_256x64": 16, "fakeram_256x128": 1, "fakeram7_256x32": 1}
-OTHER_CLOCKS = {"apb_pclk": {"flops": None}}
+# Sink groups of core_clk and the number of clock pins each must have (the specification, 4.1):
+# the registers behind a register clock gate (gated_flops) and those on the ungated tree
+# (free_flops), each only required to be above zero, and the SRAM macros by type.
+FLOP_GROUPS = ("gated_flops", "free_flops")
+CORE_GROUPS = {"gated_flops": None, "free_flops": None, "fakeram_256x64": 16, "fakeram_256x128": 1, "fakeram7_256x32": 1}
+OTHER_CLOCKS = {"apb_pclk": {"free_flops": None}}
 # Macro groups of the path files (flow/lib/macro_paths.tcl, macro_paths::groups): the number of macros
 # each must have (the specification, 4.1) and the paths reported. The reads of the window banks and
 # of the source cache are the two one-cycle reads on which the clock tree's skew lands (the
@@ -30,6 +32,9 @@ PATH_GROUPS = {
     "block_queue": (1, ("input",)),
     "vector_table": (1, ("input",)),
 }
+# The clock gates' enables (ENA pins) of each class of gates, in every level's section of the path
+# files: the worst setup at SS and hold at FF and SS, as for the macro paths.
+GATE_GROUPS = {"register_gates": ("enable",), "macro_gates": ("enable",)}
 # The checks of each corner's path file, in the order of the report's rows.
 PATH_CHECKS = (("SS", "setup"), ("FF", "hold"), ("SS", "hold"))
 SLACK_MIN_PS = 0.0
@@ -116,6 +121,11 @@ def stats(entries):
     }
 
 
+def flops(groups):
+    """All registers of a clock: the entries of its register groups (FLOP_GROUPS) together."""
+    return [entry for group in FLOP_GROUPS for entry in groups.get(group, [])]
+
+
 def check_groups(corner, clock, groups, expected, misses):
     for group, count in expected.items():
         if group not in groups:
@@ -168,17 +178,18 @@ def read_paths(path, corner, levels):
                     raise ReportError(f"{where}: level {level} timed at a core_clk period of {period:g} ps, not its {want_period:g} ps")
                 seen.append(level)
                 continue
-            if len(words) < 3 or words[1] not in PATH_GROUPS:
+            kinds = {**{g: k for g, (_, k) in PATH_GROUPS.items()}, **GATE_GROUPS}
+            if len(words) < 3 or words[1] not in kinds:
                 raise ReportError(f"{where}: unparsed line: {text}")
             if words[0] != corner:
                 raise ReportError(f"{where}: corner {words[0]} in the file of corner {corner}")
             group, kind = words[1], words[2]
             if kind == "pin":
-                if len(words) != 4:
+                if len(words) != 4 or group not in PATH_GROUPS:
                     raise ReportError(f"{where}: unparsed line: {text}")
                 pins.setdefault(group, []).append(words[3])
                 continue
-            if len(words) != 11 or kind not in PATH_GROUPS[group][1] or words[3] not in ("setup", "hold"):
+            if len(words) != 11 or kind not in kinds[group] or words[3] not in ("setup", "hold"):
                 raise ReportError(f"{where}: unparsed line: {text}")
             check = words[3]
             if (corner, check) not in PATH_CHECKS:
@@ -232,8 +243,8 @@ def path_report(path_files, arrivals, lines, misses):
     leads = {}
     for corner, (pins, rows) in parsed.items():
         core = arrivals[corner]["core_clk"]
-        by_pin = {pin: (e, l) for group in CORE_GROUPS if group != "flops" for pin, e, l in core[group]}
-        reg_mean = stats(core["flops"])["mid_mean"]
+        by_pin = {pin: (e, l) for group in CORE_GROUPS if group not in FLOP_GROUPS for pin, e, l in core[group]}
+        reg_mean = stats(flops(core))["mid_mean"]
         for group, (count, kinds) in PATH_GROUPS.items():
             found = pins.get(group, [])
             if len(found) != count:
@@ -264,6 +275,28 @@ def path_report(path_files, arrivals, lines, misses):
                     if r["others"]:
                         where = "at no capture register of the group" if kind == "read" else "at no register"
                         misses.append(f"{name}: {r['others']} of {r['ends']} path ends {'end' if kind == 'read' else 'start'} {where}, {at}")
+    lines.append("# The clock gates' enables (ENA pins, the gate's clock-gating check against its CLK pin), worst slack by class of")
+    lines.append("# gates: register gates and macro gates; clk_gain and skew as above, the capture pin being the gate's CLK pin.")
+    for group, kinds in GATE_GROUPS.items():
+        for kind in kinds:
+            for corner, check in PATH_CHECKS:
+                rows = parsed[corner][1]
+                for level, (sdc, period) in levels.items():
+                    if (level, group, kind, check) not in rows:
+                        raise ReportError(f"{corner}: {path_files[corner]} has no line for {group} {kind} {check} at level {level}")
+                    r = rows[(level, group, kind, check)]
+                    name = f"{group} {kind} {check} at {corner}"
+                    at = f"at level {level} ({period:g} ps)"
+                    worst = "-" if r["ends"] == 0 else f"{r['start']} -> {r['end']}"
+                    lines.append(f"{group:14} {kind:6} {corner:6} {check:5} {level:8} {period:6g} {r['ends']:5d} {ps_text(r['slack'], 7)} "
+                                 f"{ps_text(r['gain'], 8)} {ps_text(r['skew'], 6)}  {worst}")
+                    if r["ends"] == 0:
+                        misses.append(f"{name}: no path found {at}")
+                        continue
+                    if r["slack"] < SLACK_MIN_PS:
+                        misses.append(f"{name}: slack {r['slack']:.1f} ps below {SLACK_MIN_PS:.0f} {at} ({worst})")
+                    if r["others"]:
+                        misses.append(f"{name}: {r['others']} of {r['ends']} path ends start at no register, {at}")
 
 
 def report(files, lead_corner, path_files):
@@ -271,7 +304,8 @@ def report(files, lead_corner, path_files):
     misses = []
     lines.append("# Revelstoke-EIS clock report (generated by flow/clock_report.py), ps.")
     lines.append("# insertion: largest late arrival (derated); skew: largest less smallest mid arrival;")
-    lines.append("# lead: registers' mean mid arrival less the group's mean mid arrival.")
+    lines.append("# lead: registers' mean mid arrival less the group's mean mid arrival. flops: gated_flops and free_flops")
+    lines.append("# together (registers behind a register clock gate, and on the ungated tree).")
     lines.append(f"# limits: insertion <= {INSERTION_LIMIT_PS:.0f}, skew over all core_clk sinks <= {SKEW_LIMIT_PS:.0f}, "
                  f"SRAM lead {LEAD_MIN_PS:.0f} to {LEAD_MAX_PS:.0f} at {lead_corner}")
     lines.append("# These figures hold at every sign-off level: the levels' functional constraints differ only in")
@@ -288,21 +322,25 @@ def report(files, lead_corner, path_files):
             raise ReportError(f"{corner}: no core_clk sinks")
         core = data["core_clk"]
         check_groups(corner, "core_clk", core, CORE_GROUPS, misses)
-        reg = stats(core["flops"])
+        reg = stats(flops(core))
+        lines.append(f"{corner:6} {'core_clk':8} {'flops':16} {reg['count']:6d} {reg['insertion']:9.1f} {reg['mid_min']:8.1f} "
+                     f"{reg['mid_mean']:8.1f} {reg['mid_max']:8.1f} {reg['skew']:6.1f}")
         for group in CORE_GROUPS:
             s = stats(core[group])
             lead = reg["mid_mean"] - s["mid_mean"]
-            lead_text = "" if group == "flops" else f"{lead:6.1f}"
+            lead_text = "" if group in FLOP_GROUPS else f"{lead:6.1f}"
             lines.append(f"{corner:6} {'core_clk':8} {group:16} {s['count']:6d} {s['insertion']:9.1f} {s['mid_min']:8.1f} "
                          f"{s['mid_mean']:8.1f} {s['mid_max']:8.1f} {s['skew']:6.1f} {lead_text:>6}")
             if s["insertion"] > INSERTION_LIMIT_PS:
                 misses.append(f"{corner} core_clk {group}: insertion {s['insertion']:.1f} ps over {INSERTION_LIMIT_PS:.0f}")
-            if group != "flops" and corner == lead_corner and not (LEAD_MIN_PS <= lead <= LEAD_MAX_PS):
+            if group not in FLOP_GROUPS and corner == lead_corner and not (LEAD_MIN_PS <= lead <= LEAD_MAX_PS):
                 misses.append(f"{corner} core_clk {group}: lead {lead:.1f} ps outside {LEAD_MIN_PS:.0f} to {LEAD_MAX_PS:.0f}")
         everything = [entry for group in CORE_GROUPS for entry in core[group]]
         s = stats(everything)
         lines.append(f"{corner:6} {'core_clk':8} {'all':16} {s['count']:6d} {s['insertion']:9.1f} {s['mid_min']:8.1f} "
                      f"{s['mid_mean']:8.1f} {s['mid_max']:8.1f} {s['skew']:6.1f}")
+        gated, free = stats(core["gated_flops"]), stats(core["free_flops"])
+        lines.append(f"{corner:6} core_clk gated less free flops' mean mid arrival {gated['mid_mean'] - free['mid_mean']:.1f} ps")
         if s["skew"] > SKEW_LIMIT_PS:
             misses.append(f"{corner} core_clk: skew over all sinks {s['skew']:.1f} ps over {SKEW_LIMIT_PS:.0f}")
         for clock, expected in OTHER_CLOCKS.items():

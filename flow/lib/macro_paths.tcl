@@ -135,8 +135,11 @@ proc macro_paths::put_path {fh corner group kind check result} {
 # and one line a group, path and check, timed with that level's constraints:
 #   corner group read|input check ends others slack_ps clk_gain_ps skew_ps startpoint endpoint
 # read: from the macros' clock pins to the capture registers (others: ends elsewhere); input: from
-# registers to the macros' address, data and enable pins (others: ends that start elsewhere). A group
-# without a path is written with 0 ends and - for the figures. Returns the number of path lines.
+# registers to the macros' address, data and enable pins (others: ends that start elsewhere). Then, in
+# each level's section, the clock gates' enables as the groups register_gates and macro_gates:
+#   corner register_gates|macro_gates enable check ends others slack_ps clk_gain_ps skew_ps startpoint endpoint
+# (others: ends that start at no register). A group without a path is written with 0 ends and - for
+# the figures. Returns the number of path lines.
 proc macro_paths::write {file corner checks} {
     set cells [macro_paths::group_cells]
     set fh [open $file w]
@@ -159,6 +162,7 @@ proc macro_paths::write {file corner checks} {
             }
         }
     }
+    set gate_classes [backend::gate_classes]
     set n 0
     foreach {level sdc} $::macro_paths::levels {
         set period [macro_paths::use_level $level $sdc]
@@ -172,6 +176,16 @@ proc macro_paths::write {file corner checks} {
                 }
                 set ends [macro_paths::find_paths -to [dict get $input_pins $group] $check]
                 macro_paths::put_path $fh $corner $group input $check [macro_paths::worst_path $ends $check macro_paths::starts_at_register]
+                incr n
+            }
+        }
+        # The clock gates' enables (ENA), each class of gates as a group: the register gates and the
+        # macro gates, found by what their outputs reach (backend::gate_classes).
+        foreach {class group} {register register_gates macro macro_gates} {
+            set pins [lmap gate [dict get $gate_classes $class] { get_pins $gate/ENA }]
+            foreach check $checks {
+                set ends [macro_paths::find_paths -to $pins $check]
+                macro_paths::put_path $fh $corner $group enable $check [macro_paths::worst_path $ends $check macro_paths::starts_at_register]
                 incr n
             }
         }
