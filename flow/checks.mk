@@ -9,17 +9,30 @@ EARLY_DIR := $(BUILD)/signoff-early
 
 # Constraints of each mode (objects that an SDC command names but the design lacks; unconstrained
 # endpoints): the functional mode of level eis (func, 888 ps) and of level eis_1250 (func_1250,
-# 800 ps), and scan shift, which both levels share; then the macros' placement and the supply
-# connections.
+# 800 ps), and scan shift, which both levels share; shift mode at FF (every scan flop's SI timed, the
+# gates passing the clock with scan_en free; the shift hold WNS reported) and the hold buffers'
+# share of the cell area (shift_ff); then the macros' placement and the supply connections.
 place-checks: $(CHECKS_ODB)
 	@mkdir -p $(CHECKS_DIR)
-	@rc=0; for run in func:sdc,endpoints func_1250:sdc,endpoints shift:sdc,endpoints layout:macros,supply; do \
-	  name=$${run%%:*}; checks=$$(echo $${run#*:} | tr , ' '); mode=$$name; [ $$name = layout ] && mode=func; \
+	@rc=0; for run in func:sdc,endpoints func_1250:sdc,endpoints shift:sdc,endpoints shift_ff:shift_hold,hold_share layout:macros,supply; do \
+	  name=$${run%%:*}; checks=$$(echo $${run#*:} | tr , ' '); mode=$$name; [ $$name = layout ] && mode=func; [ $$name = shift_ff ] && mode=shift; \
 	  EIS_IN=$(CHECKS_ODB) EIS_OUT=$(CHECKS_DIR)/$$name.rpt EIS_MODE=$$mode EIS_CHECKS="$$checks" \
 	    $(PNR) flow/place_checks.tcl > $(CHECKS_DIR)/$$name.log 2>&1 || rc=1; \
 	  grep '^place-checks:' $(CHECKS_DIR)/$$name.log || { tail -20 $(CHECKS_DIR)/$$name.log; rc=1; }; \
 	done; \
 	if [ $$rc -ne 0 ]; then echo "place-checks: FAIL (logs in $(CHECKS_DIR))"; exit 1; fi
+
+# The shift-mode hold at FF and the hold buffers' share on the layout after the clock tree (clock
+# tree as built, hold repaired): every scan flop's SI timed, shift hold WNS at least 0 ps, hold
+# buffers under 10% of the cell area.
+CLOCK_CHECKS_ODB ?= $(BUILD)/backend/clock/clock.odb
+.PHONY: clock-checks
+clock-checks: $(CLOCK_CHECKS_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	@EIS_IN=$(CLOCK_CHECKS_ODB) EIS_OUT=$(CHECKS_DIR)/clock_shift_ff.rpt EIS_MODE=shift EIS_CHECKS="shift_hold hold_share" \
+	  EIS_PROPAGATED=1 EIS_HOLD_MIN=0 $(PNR) flow/place_checks.tcl > $(CHECKS_DIR)/clock_shift_ff.log 2>&1; rc=$$?; \
+	  grep '^place-checks:' $(CHECKS_DIR)/clock_shift_ff.log || tail -20 $(CHECKS_DIR)/clock_shift_ff.log; \
+	  if [ $$rc -ne 0 ]; then echo "clock-checks: FAIL (log in $(CHECKS_DIR)/clock_shift_ff.log)"; exit 1; fi
 
 place-checks-bad: $(CHECKS_ODB)
 	python3 flow/place_checks_bad.py --pnr "$(PNR_ONE)" --jobs $(THREADS) --odb $(CHECKS_ODB) --out $(CHECKS_DIR)/bad

@@ -17,6 +17,12 @@ namespace eval place_checks {
     variable orients {R0 MY}
     # The modes that the timing checks read, each with its constraints: the functional mode of level
     # eis (core_clk 888 ps), that of level eis_1250 (800 ps), and scan shift, which both levels share.
+    # Shift-mode hold at FF (shift_hold): the least slack at the scan flops' SI pins, in ps; 0 on a
+    # layout with its clock tree and hold repair (EIS_HOLD_MIN, the clock stage's checks), and
+    # unbounded at placement, before hold repair (the slack is reported there, the SI ends checked).
+    variable hold_min [expr {[info exists ::env(EIS_HOLD_MIN)] && $::env(EIS_HOLD_MIN) ne "" ? $::env(EIS_HOLD_MIN) : -1e9}]
+    # The hold buffers' share of the cell area (hold_share) stays under this percentage.
+    variable hold_share_max 10.0
     variable mode_sdc {
         func      constraints/eis_func.sdc
         func_1250 constraints/eis_func_1250.sdc
@@ -353,6 +359,64 @@ proc place_checks::supply {out} {
 }
 
 # ------------------------------------------------------------------------------------------------
+# Shift mode at FF: hold of the scan chains' shift paths (every scan flop's SI pin). The shift SDC
+# holds scan_en at 1, and the timer passes no edge through a clock gate whose test enable is held
+# at 1, so the registers behind the gates would go untimed; the check reads the shift SDC with
+# scan_en left free, as the flow's repair constraints do (the gates then pass the clock), and fails
+# if any scan flop's SI pin has no hold check or the worst hold slack is under hold_min.
+# ------------------------------------------------------------------------------------------------
+
+proc place_checks::shift_hold {} {
+    variable hold_min
+    set si {}
+    set flops 0
+    foreach inst [[eis::block] getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        incr flops
+        lappend si [get_pins "[$inst getName]/SI"]
+    }
+    if {!$flops} {
+        place_checks::fail shift_hold "the design holds no scan flop"
+        return
+    }
+    set ends [find_timing_paths -to $si -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set worst ""
+    foreach pe $ends {
+        if {$worst eq "" || [$pe slack] < [$worst slack]} { set worst $pe }
+    }
+    set untimed [expr {$flops - [llength $ends]}]
+    if {$untimed > 0} {
+        place_checks::fail shift_hold "$untimed of $flops scan flops have no hold check at SI in shift mode (their clock reaches them through no timed edge)"
+        return
+    }
+    set wns [expr {[$worst slack] * 1e12}]
+    set path "[get_full_name [get_property $worst startpoint]] -> [get_full_name [get_property $worst endpoint]]"
+    if {$wns < $hold_min} {
+        place_checks::fail shift_hold [format "shift hold WNS %.1f ps at FF under %.1f ps (%s)" $wns $hold_min $path]
+        return
+    }
+    set limit [expr {$hold_min < -1e6 ? "no limit before hold repair" : [format "limit %.1f ps" $hold_min]}]
+    place_checks::line [format "shift_hold: shift mode at FF, scan_en free, %d of %d scan flops' SI timed, hold WNS %.1f ps (%s); %s" \
+        [llength $ends] $flops $wns $path $limit]
+}
+
+# ------------------------------------------------------------------------------------------------
+# Hold buffers' share of the standard-cell area (eis::cell_summary: the cells that hold repair put
+# in), under hold_share_max percent.
+# ------------------------------------------------------------------------------------------------
+
+proc place_checks::hold_share {} {
+    variable hold_share_max
+    set cells [eis::cell_summary]
+    set pct [dict get $cells hold_area_pct]
+    if {$pct >= $hold_share_max} {
+        place_checks::fail hold_share "hold buffers take $pct% of the cell area ([dict get $cells hold_buffer] cells of [dict get $cells cells]), not under $hold_share_max%"
+        return
+    }
+    place_checks::line "hold_share: [dict get $cells hold_buffer] hold buffers, $pct% of the cell area ([dict get $cells area_um2] um2), under $hold_share_max%"
+}
+
+# ------------------------------------------------------------------------------------------------
 
 # EIS_IN: the placed database; EIS_OUT: the report file; EIS_CHECKS: the checks to run; EIS_MODE: the
 # mode whose SDC the timing checks read (func, func_1250 or shift; place_checks::mode_sdc). The bad inputs of tests/cases/place_checks/ come in by
@@ -365,14 +429,20 @@ set mode [place_checks::env_or EIS_MODE func]
 set extra [place_checks::env_or EIS_SDC_EXTRA ""]
 set spoil [place_checks::env_or EIS_SPOIL ""]
 foreach c $checks {
-    if {$c ni {sdc endpoints macros supply}} { error "place_checks: no check '$c'" }
+    if {$c ni {sdc endpoints macros supply shift_hold hold_share}} { error "place_checks: no check '$c'" }
 }
 if {![dict exists $place_checks::mode_sdc $mode]} {
     error "place_checks: no mode '$mode' (modes: [join [dict keys $place_checks::mode_sdc] {, }])"
 }
 
-set timed [expr {"sdc" in $checks || "endpoints" in $checks}]
-if {$timed} { eis::read_libs SS }
+# EIS_CORNER: the libraries' corner of the timing checks (SS; FF for shift_hold); EIS_PROPAGATED=1
+# times the clock tree as built (a layout after the clock stage), else the clocks are ideal.
+set corner [place_checks::env_or EIS_CORNER [expr {"shift_hold" in $checks ? "FF" : "SS"}]]
+set timed [expr {"sdc" in $checks || "endpoints" in $checks || "shift_hold" in $checks}]
+if {"shift_hold" in $checks && ($mode ne "shift" || $corner ne "FF")} {
+    error "place_checks: shift_hold runs in mode shift at corner FF (EIS_MODE, EIS_CORNER)"
+}
+if {$timed} { eis::read_libs $corner }
 read_db $in
 if {$spoil ne ""} {
     place_checks::line "bad input: $spoil"
@@ -384,9 +454,24 @@ if {$timed} {
         place_checks::line "bad input: $extra read after [lindex $sdc 0]"
         lappend sdc $extra
     }
-    place_checks::read_constraints $sdc
+    if {"shift_hold" in $checks} {
+        # The mode's SDC (its port budgets counted from the registers' mean arrival once the tree is
+        # built), scan_en then left free (the gates pass the clock), then a bad input's SDC.
+        set propagated [place_checks::env_or EIS_PROPAGATED 0]
+        if {$propagated} { set ::clock_tree_built 1 }
+        place_checks::read_constraints [lrange $sdc 0 0]
+        unset_case_analysis [get_ports scan_en]
+        if {$extra ne ""} { read_sdc $extra }
+        if {$propagated} { set_propagated_clock [all_clocks] }
+        eis::set_wire_values
+        estimate_parasitics -placement
+        place_checks::shift_hold
+    } else {
+        place_checks::read_constraints $sdc
+    }
     if {"endpoints" in $checks} { place_checks::endpoints $mode }
 }
+if {"hold_share" in $checks} { place_checks::hold_share }
 if {"macros" in $checks} { place_checks::macros }
 if {"supply" in $checks} { place_checks::supply $out }
 
