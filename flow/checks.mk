@@ -89,9 +89,20 @@ pin-table-check-bad: $(CHECKS_ODB)
 	  { echo "pin-table-check-bad: the check failed without the expected message"; exit 1; }; \
 	echo "pin-table-check-bad: the check fails on the stale table, as it must"
 
+# The cell count's classes of clock gates (flow/count_cells.py) on a netlist with a gate that
+# reaches both an SRAM and a register: the count must fail with its message.
+.PHONY: count-cells-bad
+count-cells-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if python3 flow/count_cells.py tests/cases/count_cells/gate_mixed.v > $(CHECKS_DIR)/count_cells_bad.txt 2>&1; then \
+	  cat $(CHECKS_DIR)/count_cells_bad.txt; echo "count-cells-bad: the count passed a gate of neither class"; exit 1; fi; \
+	grep -q 'FAIL: 1 clock gates reach neither SRAMs alone nor registers alone: .u_cg_mixed.u_icg' $(CHECKS_DIR)/count_cells_bad.txt || \
+	  { cat $(CHECKS_DIR)/count_cells_bad.txt; echo "count-cells-bad: the count failed without the expected message"; exit 1; }; \
+	echo "count-cells-bad: the count fails on the mixed gate, as it must"
+
 # Every check above on its bad inputs, and the clock report on its cases (flow/backend.mk), which
 # need no layout.
-checks-bad: place-checks-bad targets-check-bad power-sources-check-bad pin-table-check-bad clock-report-bad
+checks-bad: place-checks-bad targets-check-bad power-sources-check-bad pin-table-check-bad clock-report-bad count-cells-bad
 
 # Sign-off's early checks (constraints and taps) on the placement, both modes, at each level.
 ci-early: $(CHECKS_ODB)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Cell count of a synthesised netlist by kind; logic cells are all standard cells but buffers and ties."""
+"""Cell count of a synthesised netlist by kind; logic cells are all standard cells but buffers and ties; the clock
+gates by class (macro gates reach SRAM clock pins, register gates reach register clock pins)."""
 import re
 import sys
 from collections import Counter
@@ -24,8 +25,56 @@ def kind(cell):
     return 'logic'
 
 
+INSTANCE = re.compile(r'^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.]*)\s*\((.*?)\);', re.M | re.S)
+PIN = re.compile(r'\.(\w+)\(\s*([^()]*?)\s*\)')
+
+
+def gate_classes(text):
+    """The clock gates (ICG cells) in two classes by what their outputs reach through buffers and
+    inverters: {'macro': [...], 'register': [...]}; a gate that reaches both, neither or another
+    pin is listed under 'unclassed'."""
+    cells, loads = {}, {}
+    for m in INSTANCE.finditer(text):
+        cell, name, body = m.group(1), m.group(2), m.group(3)
+        if cell in KEYWORDS:
+            continue
+        pins = dict(PIN.findall(body))
+        cells[name] = (cell, pins)
+        for pin, net in pins.items():
+            if pin not in ('Y', 'GCLK', 'QN', 'Q') and net:
+                loads.setdefault(net, []).append((name, pin))
+    classes = {'macro': [], 'register': [], 'unclassed': []}
+    for name, (cell, pins) in cells.items():
+        if not cell.startswith('ICG'):
+            continue
+        reach = Counter()
+        todo, seen = [pins.get('GCLK')], set()
+        while todo:
+            net = todo.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for load, pin in loads.get(net, []):
+                lcell, lpins = cells[load]
+                if lcell.startswith(('BUF', 'HB', 'INV')):
+                    todo.append(lpins.get('Y'))
+                elif lcell.startswith('fakeram'):
+                    reach['macro'] += 1
+                elif lcell.startswith(('DFF', 'SDF')) and pin == 'CLK':
+                    reach['register'] += 1
+                else:
+                    reach['other'] += 1
+        if reach['macro'] and not reach['register'] and not reach['other']:
+            classes['macro'].append(name)
+        elif reach['register'] and not reach['macro'] and not reach['other']:
+            classes['register'].append(name)
+        else:
+            classes['unclassed'].append(f"{name} ({dict(reach)})")
+    return classes
+
+
 def main():
-    # count_cells.py NETLIST
+    # count_cells.py NETLIST; exit 1 if a clock gate is of neither class
     text = open(sys.argv[1]).read()
     cells = Counter()
     kinds = Counter()
@@ -47,7 +96,15 @@ def main():
     print(f'{"std_cells":12s} {std:8d}')
     print(f'{"logic_cells":12s} {logic:8d}   (all standard cells but buffers and ties)')
     print(f'{"slvt_pct":12s} {100.0 * slvt / max(std, 1):8.1f}')
+    classes = gate_classes(text)
+    print(f'{"macro_gate":13s} {len(classes["macro"]):7d}   (clock gates whose outputs reach SRAM clock pins)')
+    print(f'{"register_gate":13s} {len(classes["register"]):7d}   (clock gates whose outputs reach register clock pins)')
+    if classes['unclassed']:
+        print(f'count_cells: FAIL: {len(classes["unclassed"])} clock gates reach neither SRAMs alone nor registers alone: '
+              f'{", ".join(classes["unclassed"][:5])}', file=sys.stderr)
+        return 1
+    return 0
 
 
 if __name__ == '__main__':
-    main()
+    sys.exit(main())
