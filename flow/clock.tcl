@@ -7,10 +7,12 @@ eis::begin clock
 
 set in [eis::env EIS_IN]
 set out [eis::env EIS_OUT]
-# EIS_CLOCK_VT: the clock cells' flavour, L (default) or SL. On the first placements the registers'
-# mean arrival at SS was about 255 ps with LVT and 227 ps with SLVT, both under the 350 ps limit, so
-# SLVT is kept for the lead pads alone.
-set vt [expr {[info exists ::env(EIS_CLOCK_VT)] && $::env(EIS_CLOCK_VT) ne "" ? $::env(EIS_CLOCK_VT) : "L"}]
+# EIS_CLOCK_VT: the clock cells' flavour (trunk, branches, trees, level L), SL (default) or L. With the
+# register gates' level in the tree, a prototype netlist of 16 register gates gave at SS an insertion
+# of 320.8 ps with LVT and 293.3 ps with SLVT, the registers' spread 17.7 and 11.2 ps, at 10.1% SLVT
+# cells (clock report of the clock stage): SLVT keeps room under the 350 ps limit for larger gated
+# groups (release 1.1, without the level, kept LVT: about 255 ps).
+set vt [expr {[info exists ::env(EIS_CLOCK_VT)] && $::env(EIS_CLOCK_VT) ne "" ? $::env(EIS_CLOCK_VT) : "SL"}]
 set_thread_count $::eis_threads
 eis::load_scenes $in
 
@@ -116,9 +118,10 @@ eis::msg "level L: [llength $reg_gates] register gates over $gated_count registe
 # east along the south side of the core, then north to the root (the pin is at the southwest
 # corner, the registers' centre east and north of it), with a buffer every trunk_step um:
 #
-#   core_clk pin -- T1 -- ... -- Tn-1 --+-- root (BUFx16f) -- register tree (tree builder, BUFx12f)
-#   (trunk: M6/M7, double width and     |
-#    double spacing)                    +-- [lead pads] -- branch buffers -- clock gate u_cg_* --
+#   core_clk pin -- T1 -- ... -- Tn-1 --+-- root (BUFx16f) -- tree to level L -+-- register gate -- tree -- its registers
+#   (trunk: M6/M7, double width and     |   (tree builder, BUFx12f)             +-- free buffer --- tree -- its registers
+#    double spacing)                    |
+#                                       +-- [lead pads] -- branch buffers -- macro gate u_cg_* --
 #                                            (M6/M7, one chain a gate)       one driver a pair of
 #                                                                            banks -- SRAM clock pins
 # ------------------------------------------------------------------------------------------------
