@@ -573,44 +573,18 @@ proc backend::register_gate_names {} {
     return [dict get [backend::gate_classes] register]
 }
 
-# Whether a register's clock pin (odb iterm) lies behind a clock gate: its net's driver is followed
-# back through buffers and inverters to a clock gate (1) or to anything else, such as a port (0).
-# The answers are kept by net in the array backend::gated_net.
-array set backend::gated_net {}
-proc backend::behind_gate {iterm} {
-    set net [$iterm getNet]
-    set seen {}
-    while {$net ni {NULL ""}} {
-        set name [$net getName]
-        if {[info exists backend::gated_net($name)]} { set answer $backend::gated_net($name); break }
-        lappend seen $name
-        set driver ""
-        foreach it [$net getITerms] {
-            if {[$it isOutputSignal]} { set driver [$it getInst]; break }
-        }
-        if {$driver eq ""} { set answer 0; break }
-        set master [[$driver getMaster] getName]
-        if {[string match ICG* $master]} { set answer 1; break }
-        if {!([string match BUF* $master] || [string match INV* $master] || [string match CKINVDC* $master])} { set answer 0; break }
-        set net [[$driver findITerm A] getNet]
-    }
-    if {![info exists answer]} { set answer 0 }
-    foreach name $seen { set backend::gated_net($name) $answer }
-    return $answer
-}
-
 # The clock sinks of a clock as backend::clock_sinks gives them, with the registers split into the
 # groups gated_flops (behind a clock gate) and free_flops (on the ungated tree).
 proc backend::clock_sinks_split {clock} {
-    array unset backend::gated_net
-    array set backend::gated_net {}
+    array unset eis::gated_net
+    array set eis::gated_net {}
     set found {}
     foreach sink [backend::clock_sinks $clock] {
         lassign $sink pin group
         if {$group eq "flops"} {
             set parts [split $pin /]
             set iterm [[backend::inst [join [lrange $parts 0 end-1] /]] findITerm [lindex $parts end]]
-            set group [expr {[backend::behind_gate $iterm] ? "gated_flops" : "free_flops"}]
+            set group [expr {[eis::behind_gate $iterm] ? "gated_flops" : "free_flops"}]
         }
         lappend found [list $pin $group]
     }
