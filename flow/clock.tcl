@@ -45,7 +45,8 @@ set core_net [backend::port_net core_clk]
 # ------------------------------------------------------------------------------------------------
 # Sinks of core_clk on the port's net: the free registers' clock pins and the clock gates' CLK
 # pins. The gates fall into two classes by what their outputs reach (backend::gate_classes): macro
-# gates (SRAM clock pins: the macro sets' gates) and register gates (register clock pins).
+# gates (SRAM clock pins: the macro sets' gates) and register gates (register clock pins). A
+# register gate on apb_pclk's net (the APB side) gets a tree of its own below apb_pclk's.
 # ------------------------------------------------------------------------------------------------
 set gate_pins {}
 set register_pins {}
@@ -59,14 +60,21 @@ foreach pin [get_pins -of_objects [get_nets [$core_net getName]]] {
 }
 set classes [backend::gate_classes]
 set gates [dict get $classes macro]
-set reg_gates [dict get $classes register]
+set reg_gates {}
+set apb_gates {}
+set apb_port_net [backend::port_net apb_pclk]
+foreach gate [dict get $classes register] {
+    set clk_net [[[backend::inst $gate] findITerm CLK] getNet]
+    if {$clk_net eq $apb_port_net} { lappend apb_gates $gate } else { lappend reg_gates $gate }
+}
 set on_port [lsort [lmap p $gate_pins { get_full_name [$p instance] }]]
 # (The database escapes the brackets of some names, which the timer's names leave bare.)
 if {$on_port ne [lsort [string map {\\ ""} [concat $gates $reg_gates]]]} {
-    error "clock: the clock gates on core_clk's net ($on_port) are not all the gates of the design ([concat $gates $reg_gates])"
+    error "clock: the clock gates on core_clk's net ($on_port) are not the macro gates and the register gates of core_clk ([concat $gates $reg_gates]); apb_pclk's: $apb_gates"
 }
+set apb_gated_nets [lmap gate $apb_gates { eis::pin_net $gate/GCLK }]
 if {![llength $gates]} { error "clock: no clock gate reaches an SRAM clock pin" }
-eis::msg "core_clk: [llength $register_pins] free register clock pins, [llength $gates] macro gates and [llength $reg_gates] register gates on the port's net"
+eis::msg "core_clk: [llength $register_pins] free register clock pins, [llength $gates] macro gates and [llength $reg_gates] register gates on the port's net; [llength $apb_gates] register gates on apb_pclk's"
 
 # ------------------------------------------------------------------------------------------------
 # Level L. Each register gate moves to the centre of its registers. The free registers are split
@@ -238,10 +246,11 @@ close $fh
 # purpose, so that repair keeps them; every net of the hand-built wiring is marked a clock net.
 # ------------------------------------------------------------------------------------------------
 set apb_net [[backend::port_net apb_pclk] getName]
-# The trees below level L first, each gated and free net listed so that each gets its own tree;
-# then the tree from the root to level L, built on those trees as they stand, so that its balance
-# takes in each branch's delay below level L.
-pnr::clock_trees [concat $gated_nets $free_nets [list $apb_net]] $tree_cells [lindex $tree_cells end]
+# The trees below level L first, each gated and free net listed so that each gets its own tree
+# (the APB side's gated nets too); then the tree from the root to level L, and apb_pclk's from its
+# port, built on those trees as they stand, so that their balance takes in each branch's delay
+# below its gate or free buffer.
+pnr::clock_trees [concat $gated_nets $free_nets $apb_gated_nets] $tree_cells [lindex $tree_cells end]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -279,7 +288,7 @@ dict for {c v} $level_cells {
 
 # Level L keeps these sizes: the tree from the root balances around them.
 foreach c [dict keys $level_cells] { set_dont_touch [get_cells $c] }
-pnr::clock_trees [list $root_net] $tree_cells [lindex $tree_cells end]
+pnr::clock_trees [list $root_net $apb_net] $tree_cells [lindex $tree_cells end]
 eis::msg "clock nets marked: [backend::mark_clock_nets core_clk] of core_clk, [backend::mark_clock_nets apb_pclk] of apb_pclk"
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -350,7 +359,7 @@ dict for {k v} $tree { puts $fh "$k $v" }
 puts $fh "scan_flops $scan_flops"
 close $fh
 set se_pins [expr {[dict exists $tree pins SE] ? [dict get $tree pins SE] : 0}]
-set all_gates [expr {[llength $gates] + [llength $reg_gates]}]
+set all_gates [expr {[llength $gates] + [llength $reg_gates] + [llength $apb_gates]}]
 if {$se_pins != $scan_flops + $all_gates} {
     error "clock: scan_en reaches $se_pins SE pins through its tree, expected [expr {$scan_flops + $all_gates}] (scan flops, macro gates and register gates)"
 }

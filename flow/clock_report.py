@@ -22,6 +22,8 @@ CORNERS = ("SS", "TT", "FF")
 FLOP_GROUPS = ("gated_flops", "free_flops")
 CORE_GROUPS = {"gated_flops": None, "free_flops": None, "fakeram_256x64": 16, "fakeram_256x128": 1, "fakeram7_256x32": 1}
 OTHER_CLOCKS = {"apb_pclk": {"free_flops": None}}
+# Groups that a clock may have besides its expected ones (registers behind a gate on the APB side).
+OPTIONAL_GROUPS = {"apb_pclk": ("gated_flops",)}
 # Macro groups of the path files (flow/lib/macro_paths.tcl, macro_paths::groups): the number of macros
 # each must have (the specification, 4.1) and the paths reported. The reads of the window banks and
 # of the source cache are the two one-cycle reads on which the clock tree's skew lands (the
@@ -133,7 +135,7 @@ def check_groups(corner, clock, groups, expected, misses):
         if count is not None and len(groups[group]) != count:
             raise ReportError(f"{corner}: {clock} reaches {len(groups[group])} clock pins of {group}, expected {count}")
     for group in groups:
-        if group not in expected:
+        if group not in expected and group not in OPTIONAL_GROUPS.get(clock, ()):
             raise ReportError(f"{corner}: {clock} reaches sinks of an unknown group {group}")
 
 
@@ -276,7 +278,8 @@ def path_report(path_files, arrivals, lines, misses):
                         where = "at no capture register of the group" if kind == "read" else "at no register"
                         misses.append(f"{name}: {r['others']} of {r['ends']} path ends {'end' if kind == 'read' else 'start'} {where}, {at}")
     lines.append("# The clock gates' enables (ENA pins, the gate's clock-gating check against its CLK pin), worst slack by class of")
-    lines.append("# gates: register gates and macro gates; clk_gain and skew as above, the capture pin being the gate's CLK pin.")
+    lines.append("# gates: register gates and macro gates; clk_gain and skew as above, the capture pin being the gate's CLK pin")
+    lines.append("# (- where the worst enable starts at a port).")
     for group, kinds in GATE_GROUPS.items():
         for kind in kinds:
             for corner, check in PATH_CHECKS:
@@ -296,7 +299,7 @@ def path_report(path_files, arrivals, lines, misses):
                     if r["slack"] < SLACK_MIN_PS:
                         misses.append(f"{name}: slack {r['slack']:.1f} ps below {SLACK_MIN_PS:.0f} {at} ({worst})")
                     if r["others"]:
-                        misses.append(f"{name}: {r['others']} of {r['ends']} path ends start at no register, {at}")
+                        lines.append(f"#   {name} {at}: {r['others']} of {r['ends']} enables start at a port (timed against its budget)")
 
 
 def report(files, lead_corner, path_files):
@@ -347,7 +350,7 @@ def report(files, lead_corner, path_files):
             if clock not in data:
                 raise ReportError(f"{corner}: no {clock} sinks")
             check_groups(corner, clock, data[clock], expected, misses)
-            s = stats([entry for group in expected for entry in data[clock][group]])
+            s = stats([entry for group in data[clock] for entry in data[clock][group]])
             lines.append(f"{corner:6} {clock:8} {'all':16} {s['count']:6d} {s['insertion']:9.1f} {s['mid_min']:8.1f} "
                          f"{s['mid_mean']:8.1f} {s['mid_max']:8.1f} {s['skew']:6.1f}")
             if s["insertion"] > INSERTION_LIMIT_PS:

@@ -138,7 +138,7 @@ proc macro_paths::put_path {fh corner group kind check result} {
 # registers to the macros' address, data and enable pins (others: ends that start elsewhere). Then, in
 # each level's section, the clock gates' enables as the groups register_gates and macro_gates:
 #   corner register_gates|macro_gates enable check ends others slack_ps clk_gain_ps skew_ps startpoint endpoint
-# (others: ends that start at no register). A group without a path is written with 0 ends and - for
+# (others: ends that start at no register, such as an APB side's enable from its port). A group without a path is written with 0 ends and - for
 # the figures. Returns the number of path lines.
 proc macro_paths::write {file corner checks} {
     set cells [macro_paths::group_cells]
