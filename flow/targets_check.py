@@ -16,6 +16,7 @@ import util_report  # noqa: E402  (the LEF reader of the cell report)
 ASPECT = 1.6
 CORE_ASPECT_TOL = 0.01          # core width over height within 1% of 1.6
 DIE_ASPECT_TOL = 0.02           # the die adds the same margin on all four sides, which lowers its aspect
+DIE_AREA_MAX_UM2 = 44200.0      # the die's area at most (sign-off's goal die_area_um2; the specification, section 15)
 START_UTIL_PCT = 52.0
 START_UTIL_TOL = 0.5            # percentage points
 CLOCK_CORNER_UM = 10.0          # core_clk's pin centre within this distance of the southwest corner, in x and y
@@ -305,6 +306,10 @@ class Checks:
             faults.append(f"core aspect {core_aspect:.3f}:1, not within {100 * CORE_ASPECT_TOL:.0f}% of {ASPECT}:1 (requirements; specification, section 9.1)")
         if abs(die_aspect / ASPECT - 1) > DIE_ASPECT_TOL:
             faults.append(f"die aspect {die_aspect:.3f}:1, not within {100 * DIE_ASPECT_TOL:.0f}% of {ASPECT}:1")
+        die_area = (dx1 - dx0) * (dy1 - dy0)
+        notes.append(f"die area {die_area:.0f} um2 (at most {DIE_AREA_MAX_UM2:.0f})")
+        if die_area > DIE_AREA_MAX_UM2:
+            faults.append(f"die area {die_area:.0f} um2, over {DIE_AREA_MAX_UM2:.0f} um2 (sign-off's die_area_um2)")
         s = read_tcl_settings(self.args.floorplan, ["target_util", "aspect"])
         if abs(float(s["target_util"]) - START_UTIL_PCT / 100) > 1e-9:
             faults.append(f"floorplan setting target_util {s['target_util']}, not the specification's {START_UTIL_PCT / 100:.2f}")
