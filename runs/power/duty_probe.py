@@ -101,6 +101,12 @@ def main():
         lines.append("  always @(posedge %s) if (%s) duty_n%d <= duty_n%d + 1;" % (clk, names[bits[0]], count, count))
         lines.append('  final $display("DUTY %s net 1 %s %%0d %%0d", duty_n%d, %s);' % (net, clk.strip().lstrip("\\"), count, clocks[clk]))
         count += 1
+    # each clock gate's gated clock and the clock it comes from, for the tables' duties
+    for cname, cell in sorted(module["cells"].items()):
+        if cell["type"] == "eis_clk_gate":
+            g = expr(names, cell["connections"]["gclk"]).strip().lstrip("\\")
+            c = expr(names, cell["connections"]["clk"]).strip().lstrip("\\")
+            lines.append('  initial $display("GATE %s %s");' % (g, c))
     head = []
     for clk, ck in clocks.items():
         head.append("  longint %s = 0;" % ck)
