@@ -466,6 +466,43 @@ reset synchronisers are outside the chains. In functional mode ``scan_en`` is 0 
 ``scan_in`` is ignored. The chains are stitched into the netlist after placement; in the RTL
 ``scan_out`` is 0.
 
+3.7 Data free while unqualified
+-------------------------------
+
+Release 1.2 puts register banks behind clock gates (specification, section 10.1). Its claim
+is the function of release 1.1 at every port in every cycle, except data in the cycles where the
+interface leaves it free:
+
+- At the block's ports no port is left free: ``m_enc_tdata``, ``m_enc_tlast`` and
+  ``m_enc_tuser`` (the output buffer's registers, proved equal to release 1.1's in every cycle),
+  the AR fields, ``m_axi_rready``, ``s_isp_tready``, ``apb_prdata``, ``apb_pslverr`` and
+  ``apb_irq`` keep release 1.1's values in every cycle. ``m_enc_tdata`` stays undefined while
+  ``m_enc_tvalid`` is low as far as this specification goes (section 3.3).
+- Inside the block, between units (the unit interfaces), these data may differ from release
+  1.1's while their qualifier is low; no unit reads them then:
+
+  ==========================================  ===============================================
+  data                                        free while
+  ==========================================  ===============================================
+  ``u_axi``'s responses to the window and     that requester's ``p_rsp_valid`` is low, but for
+  source fetch (``p_rsp_data``, ``_tag``,     the cycle after a hand-shake with it, which holds
+  ``_beat``, ``_last``, ``_err``)             the beat as before
+  ``u_blkx``'s block queue write              ``blkx_bq_we`` is low
+  (``blkx_bq_addr``, ``blkx_bq_wd``)
+  ``u_rsmp``'s source cache addresses         the bank's ``src_ce`` bit is low
+  (``src_addr``, per bank)
+  ``u_rfetch``'s read request                 ``rf_req_valid`` is low and the request
+  (``rf_req_addr``, ``_len``, ``_tag``)       sequencer is idle
+  ==========================================  ===============================================
+
+  Within ``u_rsmp`` the interpolator's sample and flags (while ``o_v`` is low) and the address
+  pipeline's access fields (while ``c_v`` is low) are free too.
+
+Each is shown by the unit's proof against release 1.1's module (``tests/proofs/README.rst``):
+the unit's outputs equal in every cycle, data under its qualifier. That the block's ports
+follow from the units' claims is an argument over the unit proofs, not a proof of ``eis_top``;
+the bench's runs compare the ports with the model.
+
 4. Registers
 ============
 

@@ -651,23 +651,126 @@ query (``flow/``).
   clock pins are planned to receive the clock 30 to 50 ps before the mean arrival at the flops,
   inside the 80 ps: this helps the two one-cycle macro reads (reference banks through the
   aligner to the column registers; cache banks through the 2 x 2 select to the interpolator)
-  and the hold of the macro inputs.
-- Clock buffers may be SLVT; they count toward the 28% SLVT limit.
-- The clock gates (``eis_clk_gate``, the kit's ICG) of the macro groups sit in ``eis_top``; their
-  test enable is ``scan_en``.
+  and the hold of the macro inputs. The 80 ps hold the macro lead, the spread between the
+  branches below the register gates and free buffers (section 10.2), and the spread within a
+  branch.
+- Clock buffers may be SLVT; they count toward the 28% SLVT limit. Since release 1.2 the clock
+  cells are SLVT (the flow's default).
 - ``apb_pclk`` drives only the APB side of ``u_regs`` and ``u_rst_apb``; it has its own small
-  tree.
+  tree, built on the trees of its two gated nets.
 - A project script (``flow/clock_report.py``, ``make clock-report``) reports insertion delay
-  and skew per sink group (flops, ``fakeram_256x64``, ``fakeram_256x128``,
-  ``fakeram7_256x32``) at SS, TT and FF; the sign-off command's own clock figures count
-  registers only. The same report gives, per macro group (window banks, source cache, block
-  queue, vector table, found by master and instance name, ``flow/lib/macro_paths.tcl``), the
-  worst slack of the one-cycle paths at the macros: the two reads above, from the macro clock
-  pin to the capture registers (the SAD columns; the interpolator), and the paths from registers
-  into the macros' address, data and enable pins; setup at SS, hold at FF and at SS, each with
-  the group's lead and the worst path's clock skew. It fails on a negative slack, a group
-  without a path, a read that ends outside its capture registers or an unparsed line, and is
-  seen to fail on such inputs (``make clock-report-bad``, ``tests/cases/clock_report/``).
+  and skew per sink group (gated flops, free flops, all flops, ``fakeram_256x64``,
+  ``fakeram_256x128``, ``fakeram7_256x32``) at SS, TT and FF, and the worst enable setup (SS)
+  and hold (FF, SS) at the clock gates' enable pins, register gates and macro gates apart, at
+  both levels' periods; the sign-off command's own clock figures count registers only. The same
+  report gives, per macro group (window banks, source cache, block queue, vector table, found
+  by master and instance name, ``flow/lib/macro_paths.tcl``), the worst slack of the one-cycle
+  paths at the macros: the two reads above, from the macro clock pin to the capture registers
+  (the SAD columns; the interpolator), and the paths from registers into the macros' address,
+  data and enable pins; setup at SS, hold at FF and at SS, each with the group's lead and the
+  worst path's clock skew. It fails on a negative slack, a group without a path, a read that
+  ends outside its capture registers or an unparsed line, and is seen to fail on such inputs
+  (``make clock-report-bad``, ``tests/cases/clock_report/``).
+
+10.1 Clock gates
+----------------
+
+Every clock gate is an ``eis_clk_gate`` (the kit's integrated clock gate, a latch and an AND;
+test enable ``scan_en``) written in the RTL, named ``u_cg_*`` in the module whose registers it
+clocks, and each gated clock drives only processes of that module. The six macro gates of
+``eis_top`` (``u_cg_blkq``, ``u_cg_vec``, ``u_cg_win_a``, ``u_cg_win_b``, ``u_cg_src_a``,
+``u_cg_src_b``) run each macro set's clock only in cycles in which one of its banks is accessed
+(release 1.0). Release 1.2 adds 40 register gates, 38 on ``core_clk`` and two on ``apb_pclk``,
+in place of the enable multiplexers of groups of banks that idle most of the workload, and on
+the free-running pipelines while they hold no valid data. They are the saving of release 1.2's
+power bound (section 11): release 1.1 clocked every one of its 12,886 registers at every edge,
+about 1.39 uW each at 1.125 GHz (its clock pin) and some 0.5 uW of the tree's leaves, whether
+the register loaded or not (``runs/power/README.rst``, from the unit power and duty tables of
+release 1.1).
+
+Rules: a gate covers a group of banks of one unit that share an enable or a busy state and lie
+in one placement region, at least about 100 bits; a bank that loads almost every cycle stays
+ungated, as do the synchronisers and the valid bits of a gated pipeline; a synchronous reset
+opens the gate (the enable holds ``rst`` wherever a bank behind it has a reset); the enable comes
+from registers or shallow logic, since it must arrive earlier than the registers' clock by the
+gate-to-leaf insertion (section 10.2). Step 1: banks that load under an enable, each keeping its
+own narrower enable under the gate where it has one; the unit's next-state function is
+unchanged. Step 2: a pipeline that loaded at every edge, now loaded in every cycle in which valid
+data may enter or leave a stage; its data outputs are then free while their valid is low (the
+interface specification, section 'Data free while unqualified'). Each unit section lists its
+gates with their banks and enables (sections 14.1 to 14.5, 'Clock gates').
+
+Open duty: the gated clock's edges over its source clock's in the bench's workload run
+(``make power-duty``, run 20261222-0225-power-duty-gated on commit eeccbb2,
+``runs/power/duty_gated_eis.rst``; at level eis_1250 the duties agree to three places):
+
+=================================  ======  ======  ================================================  =========
+gate (unit)                        clock     bits  enable (opened by)                                open duty
+=================================  ======  ======  ================================================  =========
+u_est.u_cg_rec                     core       608  rst, frame start, search done                     0.0002
+u_est.u_rf.u_cg_rf                 core       640  rst, estimator busy                               0.0208
+u_est.u_seq.u_cg_seq               core       193  rst, busy                                         0.0208
+u_est.u_mul.u_cg_mul               core       187  rst, busy, the multiplier's stages valid          0.0208
+u_est.u_div.u_cg_div               core       115  rst, busy, the divider not idle                   0.0208
+u_est.u_pass.u_cg_pass             core       186  rst, busy, the pass's stages valid                0.0208
+u_est.u_acc.u_cg_sum               core       181  rst, busy, flush, first stage valid               0.0209
+u_sad.g_col[0..11].u_col.u_cg_col  core    12x330  a column stage holds or takes a valid row (step   0.8593
+                                                   2)
+u_sad.u_cg_pipe                    core       141  the array's stage a valid, or a column busy       0.8593
+                                                   (step 2)
+u_sad.u_merge.u_cg_scan            core       450  a group's load, the scan running, the last        0.7428
+                                                   compare
+u_sad.u_merge.u_cg_res             core        96  a block's end, the result stage valid             0.0003
+u_rsmp.u_slot.u_cg_slot            core       430  an estimate done, the slot taken                  0.0000
+u_rsmp.u_box.u_cg_box              core       354  a box taken, the box unit's loading states        0.0116
+u_rsmp.u_step.u_cg_step            core       207  busy, a tile ready, the four start loads          0.4018
+u_rsmp.u_addr.u_cg_addr            core       134  a box valid, stages s and b valid (step 2)        0.3702
+u_rsmp.u_interp.u_cg_interp        core       261  any of its seven stages valid (step 2)            0.3705
+u_rsmp.u_out.u_cg_out              core       202  rst, an output sample valid                       0.3702
+u_rfetch.u_req.u_cg_req            core       266  frame start, a box valid, the address states, a   0.0214
+                                                   request accepted
+u_wfetch.u_cg_wfetch               core       130  rst, frame start, a request accepted, the         0.0443
+                                                   address states
+u_regs.u_cg_cfg                    core       396  the hand-over's load                              0.0000
+u_regs.u_cg_est                    core       191  rst, an estimate done                             0.0002
+u_regs.u_cg_snap                   core       306  the status snapshot's request                     0.0148
+u_regs.u_cg_shadow                 apb        422  APB reset, an accepted register write             0.0053
+u_regs.u_cg_snap_p                 apb        306  APB reset, the snapshot's hand-over               0.1669
+u_frame.u_cg_rec                   core       395  a frame record taken                              0.0000
+u_frame.u_cg_stat                  core       132  rst and the tags', latency's and counters'        0.0209
+                                                   loads
+u_axi.u_cg_table                   core       661  rst, a request's acceptance, a beat held          0.1439
+u_axi.u_cg_rdata                   core       264  an R hand-shake (step 2)                          0.0830
+u_blkx.u_cg_pipe                   core       348  a stream hand-shake, stage 1 valid (step 2)       0.0826
+=================================  ======  ======  ================================================  =========
+
+The bits are those of the Yosys elaboration of the duty run (the netlist's registers behind
+each gate are listed in the tree run's report, ``gates.rpt``: 11,409 of the 12,066 ``core_clk``
+registers in release 1.2's first layout). The SAD columns, busy in 0.859 of the workload, are
+gated too: in a 4K60 frame the array searches about 0.12 of the time (integration notes, section
+10.6).
+
+10.2 Clock tree with gates
+--------------------------
+
+The register gates stand at one level of the register tree (level L), found by query (a gate
+whose output reaches register clock pins; one that reaches SRAM clock pins is a macro gate, which
+keeps its own branch from the root and its lead pads): each register gate is placed at its
+registers' centre, and the free registers of ``core_clk`` are split by place into groups of about
+400, each behind one free buffer at level L, so that every register sits below one level-L cell.
+The trees below level L are built first (every gated and free net listed in the tree run), then
+the level-L cells are sized on them (each gate the smallest ICG within 3 ps of the fastest; each
+free buffer of the delay nearest the gates' mean) and kept, then the tree from the root to level
+L is built on them, so that it balances the branches; the APB tree is built the same way on its
+two gated nets. A gate whose enable is tied high is never used as a delay cell: the timer passes
+no edge through it. The tree run's report ``gates.rpt`` lists every gated net with its gate,
+cell, place, register count and arrival at SS, and the free buffers.
+
+The flow's repair constraints leave ``scan_en`` free, so that the shift paths between gated banks
+get their hold repair before routing; sign-off's modes hold it by case analysis (0 in func, 1 in
+shift). The placement checks time shift mode at FF (every scan-in pin must have a hold check) and
+the hold buffers' share of the cell area at placement and after the clock tree
+(``make place-checks``, ``make clock-checks``).
 
 11. Power
 =========
@@ -684,6 +787,13 @@ query (``flow/``).
   each instance's total. The kit's views charge 1.345 pJ at each clock edge (3.03 mW at
   1.125 GHz if never gated), so the figure added in sign-off (``macro_mw``) is the total less the
   Liberty power at the workload, and never below 0. The clocks of idle sets are gated.
+- Standard-cell power (release 1.2): the clock tree, the registers and the logic together
+  (sign-off's ``cell_power_mw``, the macros left out) at most 24.0 mW at level ``eis`` and
+  26.6 mW at ``eis_1250``, over the bench's workload run as released (``test=workload``, the
+  whole run, each level's own period): 70% of release 1.1's 34.37 and 38.12 mW. The clock gates
+  of section 10.1 make the saving; ``runs/power/README.rst`` estimates it from release 1.1's
+  unit power and bank duty before the RTL changes. Shift power stays about as in release 1.1
+  (the gates pass the clock in shift).
 - Threshold voltages: LVT for everything; SLVT only where a path needs it, at most 28% of cells.
   Hold buffers take under 10% of cell area. Both are measured by a project script
   (``flow/util_report.py``, ``make util-report``).
