@@ -12,6 +12,8 @@ PNR = laypnr -threads $(THREADS) -exit
 PNR_REPORT := laypnr -threads 4 -exit
 PNR_ONE := laypnr -threads 1 -exit
 PNR_HOOKS := tools/pnr.tcl
+# Hooks of the timing sessions of the views and their check only (not a stamp input of the layout steps).
+PNR_TIMING_HOOKS := tools/pnr_timing.tcl
 
 # Simulation in four states. $(SIM_BENCH) FILES... PLUSARGS runs the top-level bench (top eis_tb,
 # includes from tb/). SIM_NETLIST runs a gate-level bench; the script that calls it fills in {files}
