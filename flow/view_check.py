@@ -7,7 +7,9 @@
   compare  compares the port slacks of two runs of flow/view_check.tcl by port group:
            --rule view: a view against the flat layout, both with the same SDC; every timed port
            within its own tolerance (below), clock ports listed but not compared (their slack is that
-           of the block's inner paths, which a view leaves out)
+           of the block's inner paths, which a view leaves out); with --joint-off-flat,
+           --joint-off-view and --joint-on-view the hand-off view may also read lower by the model
+           writer's measured share of joint switching beyond the flat timer's (below)
            --rule sdc: the flat layout with the hand-off SDC against the committed one; every input
            within the tolerance, and no output's slack above the committed one's (nor a clock port's,
            whose slack is the worst of the block's paths, output paths among them)
@@ -38,12 +40,29 @@ carry:
   the largest slope of the view's own tables at that port along that pin's slew, over the index
   segments between the two sides' slews. At an output the outside load sits at the far end of the port
   net on both sides (the view's tables are indexed by it), so dD_data and dS_data are 0 there.
-- At an input that also reaches an output through the block (the related pin of a combinational arc
-  of the view: apb_psel, apb_penable and apb_pwrite), the view's hold checks allow for such inputs
-  switching together where they meet in a gate, which can switch that gate sooner than one input
-  alone; the flat layout times each with its own driving cell. There the view may read hold lower by
-  up to the largest cell delay of the flat side's worst hold path from that input (no gate switches
-  sooner than in no time), on top of the tolerance.
+The timer counts the inputs of a gate that carry one signal as switching together (its joint-input
+treatment, on by default), which can switch that gate sooner than one input alone and so lowers hold
+slack. The model writer applies it on some paths more than the flat timing of the same layout does
+(on release 1.2's layout, the APB address inputs' hold paths into the shadow registers' write
+multiplexers), so the hand-off view may read lower there: on the safe side, and by the timer's own
+doing. The check carries this as a measured term, in two comparisons of each corner and mode:
+
+- The joint-off view (written in the same session with the treatment off, not handed off) against the
+  flat layout timed with it off: every port within its tolerance, either way, with no allowance. This
+  shows that the view carries everything else.
+- The hand-off view against the flat layout as timed (treatment on): every port within its tolerance,
+  and below the flat by at most X more, the model writer's joint share beyond the flat timer's, port
+  by port and check by check:
+
+    X = max(0, (s_view_j0 - s_view_j1) - (s_flat_j0 - s_flat_j1))
+
+  s_view_j0 and s_view_j1 are the slacks in the wrapper with the views of the timer's own files, with
+  the treatment off and on (the raw views, completed alike, never the hand-off file, so that a changed
+  arc of the hand-off view is not excused); s_flat_j0 and s_flat_j1 the flat layout's. A port where
+  any of the four is untimed gets no allowance. Above the flat, the view gets the tolerance alone.
+  This measured share replaces the earlier allowance of the largest cell delay at the three inputs
+  that pass through the block (apb_psel, apb_penable, apb_pwrite), which rested on an inferred cause:
+  their measured X is under 0.01 ps on release 1.2's layout.
 
 The resets' bounds that ignore clock latency (set_max_delay -ignore_clock_latency from a port) cannot be
 carried at all: the view folds the block's clock latency into its arcs. Both sides leave them out
@@ -330,8 +349,7 @@ DELAY_AXIS = "input_net_transition"
 
 
 def port_tolerance(port, direction, check, flat_path, view_path, arcs, clocks, rounding):
-    """(tolerance, allowance, terms): the tolerance either way, the further allowance below (pass-through
-    inputs' hold), and the terms of the formula, for one port and check."""
+    """(tolerance, terms): the tolerance either way and the terms of the formula, for one port and check."""
     terms = {"dD_data": 0.0, "S_data": 0.0, "dS_data": 0.0, "dD_clock": 0.0, "S_clock": 0.0, "dS_clock": 0.0,
              "E": 0.0}
     if direction == "input" and (flat_path["data"] is None or view_path["data"] is None):
@@ -375,25 +393,41 @@ def port_tolerance(port, direction, check, flat_path, view_path, arcs, clocks, r
         terms["E"] += e
     tolerance = (rounding + terms["E"] + terms["dD_data"] + terms["S_data"] * terms["dS_data"]
                  + terms["dD_clock"] + terms["S_clock"] * terms["dS_clock"])
-    allowance = 0.0
-    passes_through = any(rel == port and kind_ == "combinational" for _, rel, kind_, _ in arcs)
-    if direction == "input" and check == "hold" and passes_through:
-        if flat_path["stage"] is None:
-            raise CheckError(f"{port} hold: no cell delay on the flat side's worst hold path")
-        allowance = flat_path["stage"]
-    terms["J"] = allowance
-    return tolerance, allowance, terms
+    return tolerance, terms
 
 
-def compare_view(flat_path, model_path, flat_paths, model_paths, view, rounding, label, out, ports_out):
-    """The view rule: each timed port and check within its own tolerance (port_tolerance). Writes the
-    table by port group (out) and the table by port (ports_out); True if it passes."""
+def joint_share(port, check, flat, share):
+    """(X, f0, v0, v1): the model writer's share of joint switching beyond the flat timer's at one port and
+    check, X = max(0, (v0 - v1) - (f0 - f1)), with the slacks it is taken from; X is 0 where any of them
+    is untimed or no share files are given."""
+    if share is None:
+        return 0.0, math.nan, math.nan, math.nan
+    k = 1 if check == "setup" else 2
+    f1 = flat[port][k]
+    f0, v0, v1 = (share[name][port][k] for name in ("flat_j0", "view_j0", "view_j1"))
+    if any(math.isinf(x) for x in (f1, f0, v0, v1)):
+        return 0.0, f0, v0, v1
+    return max(0.0, (v0 - v1) - (f0 - f1)), f0, v0, v1
+
+
+def compare_view(flat_path, model_path, flat_paths, model_paths, view, rounding, label, out, ports_out,
+                 share_paths=None):
+    """The view rule: each timed port and check within its own tolerance (port_tolerance), and, where
+    share_paths names the slack files of the joint-off flat side and of the wrapper with the raw views
+    (flat_j0, view_j0, view_j1), below the flat by at most the measured joint share more (joint_share).
+    Writes the table by port group (out) and the table by port (ports_out); True if it passes."""
     flat = read_slacks(flat_path)
     other = read_slacks(model_path)
     if set(flat) != set(other):
         only_flat = sorted(set(flat) - set(other))
         only_other = sorted(set(other) - set(flat))
         raise CheckError(f"{label}: the ports differ: only in {flat_path} {only_flat[:5]}, only in {model_path} {only_other[:5]}")
+    share = None
+    if share_paths is not None:
+        share = {name: read_slacks(path) for name, path in share_paths.items()}
+        for name, path in share_paths.items():
+            if set(share[name]) != set(flat):
+                raise CheckError(f"{label}: the ports of {path} differ from those of {flat_path}")
     fpaths = read_paths(flat_paths)
     vpaths = read_paths(model_paths)
     arcs = read_view(view)
@@ -401,9 +435,12 @@ def compare_view(flat_path, model_path, flat_paths, model_paths, view, rounding,
     misses = []
     rows = {}
     port_lines = [f"# {label}: by port and check, ps: slack of the flat layout and with the view, their"
-                  " difference, the tolerance either way and the further allowance below, and the terms of"
-                  " the tolerance (flow/view_check.py)",
-                  "# port check flat view diff tol allowance E dD_data S_data dS_data dD_clock S_clock dS_clock"]
+                  " difference, the tolerance either way, the further allowance below (the measured joint"
+                  " share X, 0 without share files), the terms of the tolerance, and the slacks that X is"
+                  " taken from: flat layout with joint inputs off, wrapper with the raw views off and on"
+                  " (nan without share files; flow/view_check.py)",
+                  "# port check flat view diff tol allowance E dD_data S_data dS_data dD_clock S_clock dS_clock"
+                  " flat_j0 view_j0 view_j1"]
     for port in sorted(flat):
         fdir, fs, fh_ = flat[port]
         odir, os_, oh = other[port]
@@ -424,8 +461,9 @@ def compare_view(flat_path, model_path, flat_paths, model_paths, view, rounding,
             for side, paths in (("flat", fpaths), ("view", vpaths)):
                 if (port, check) not in paths:
                     raise CheckError(f"{label}: no worst path of {port} {check} on the {side} side")
-            tol, allowance, terms = port_tolerance(port, fdir, check, fpaths[(port, check)], vpaths[(port, check)],
-                                                   arcs, clocks, rounding)
+            tol, terms = port_tolerance(port, fdir, check, fpaths[(port, check)], vpaths[(port, check)],
+                                        arcs, clocks, rounding)
+            allowance, f0, v0, v1 = joint_share(port, check, flat, share)
             row["timed"] += 1
             diff = o - f
             margin = (tol + allowance + diff) if diff < 0 else (tol - diff)
@@ -437,13 +475,16 @@ def compare_view(flat_path, model_path, flat_paths, model_paths, view, rounding,
                 row["margin"] = (margin, port, tol, allowance)
             port_lines.append(f"{port} {check} {f:.3f} {o:.3f} {diff:+.3f} {tol:.3f} {allowance:.3f} "
                               + " ".join(f"{terms[k]:.3f}" for k in ("E", "dD_data", "S_data", "dS_data", "dD_clock",
-                                                                    "S_clock", "dS_clock")))
+                                                                    "S_clock", "dS_clock"))
+                              + f" {f0:.3f} {v0:.3f} {v1:.3f}")
             if margin < 0:
-                bound = f"-{tol + allowance:.2f} to +{tol:.2f}" if allowance else f"{tol:.2f}"
+                bound = f"-{tol + allowance:.2f} to +{tol:.2f}" if allowance >= 0.005 else f"{tol:.2f}"
                 misses.append(f"{port} {check}: {o:.2f} ps against {f:.2f} ps ({diff:+.2f} ps, tolerance {bound} ps)")
+    allowed = ("; below by the measured joint share X more ('tol' +X)" if share is not None
+               else "; no allowance")
     head = (f"# {label}: slack with the view less slack of the flat layout, by port group, ps; each port within its"
             f" own tolerance ({rounding} ps of rounding and the driving cells' change at the lumped port nets;"
-            " flow/view_check.py), the largest in the group and the port with the least margin")
+            f" flow/view_check.py){allowed}; the largest in the group and the port with the least margin")
     lines = [head,
              f"{'group':<9} {'check':<6} {'ports':>5} {'timed':>5} {'largest':>8} {'port':<18} {'tol max':>8}"
              f" {'margin':>7} {'tol':>6}  port (least margin)"]
@@ -461,7 +502,7 @@ def compare_view(flat_path, model_path, flat_paths, model_paths, view, rounding,
         diff, port, _, _ = row["worst"]
         largest = max(largest, abs(diff))
         margin, mport, mtol, mallow = row["margin"]
-        tol_text = f"{mtol:.2f}" + (f"+{mallow:.1f}" if mallow else "")
+        tol_text = f"{mtol:.2f}" + (f"+{mallow:.2f}" if mallow >= 0.005 else "")
         lines.append(f"{group:<9} {check:<6} {row['ports']:>5} {row['timed']:>5} {diff:>+8.2f} {port:<18}"
                      f" {row['tol'][0]:>8.2f} {margin:>7.2f} {tol_text:>6}  {mport}")
     verdict = "PASS" if not misses else "FAIL"
@@ -563,7 +604,7 @@ def summary(folder, runs, out):
     """The verdict line of each comparison, from the tables that compare wrote."""
     lines = ["# View check by corner and mode (generated by flow/view_check.py from the tables beside it)"]
     for run in runs:
-        for name in ("sdc", "view"):
+        for name in ("sdc", "view_j0", "view"):
             path = os.path.join(folder, run, f"{name}.txt")
             if not os.path.isfile(path):
                 raise CheckError(f"no table {path}")
@@ -597,6 +638,9 @@ def main():
     c.add_argument("--model-paths", help="the wrapper's worst paths by port (rule view)")
     c.add_argument("--view", help="the Liberty view under check (rule view)")
     c.add_argument("--ports-out", help="the table by port (rule view)")
+    c.add_argument("--joint-off-flat", help="port slacks of the flat layout with joint inputs off (rule view, hand-off)")
+    c.add_argument("--joint-off-view", help="port slacks with the raw view written with joint inputs off (rule view, hand-off)")
+    c.add_argument("--joint-on-view", help="port slacks with the raw view written with joint inputs on (rule view, hand-off)")
     c.add_argument("--label", required=True)
     c.add_argument("--out", required=True)
     m = sub.add_parser("summary")
@@ -616,8 +660,12 @@ def main():
             for name in ("rounding", "flat_paths", "model_paths", "view", "ports_out"):
                 if getattr(args, name) is None:
                     raise CheckError(f"rule view needs --{name.replace('_', '-')}")
+            given = [args.joint_off_flat, args.joint_off_view, args.joint_on_view]
+            if any(given) and not all(given):
+                raise CheckError("the joint share needs --joint-off-flat, --joint-off-view and --joint-on-view")
+            share = (dict(zip(("flat_j0", "view_j0", "view_j1"), given)) if all(given) else None)
             return 0 if compare_view(args.flat, args.model, args.flat_paths, args.model_paths, args.view,
-                                     args.rounding, args.label, args.out, args.ports_out) else 1
+                                     args.rounding, args.label, args.out, args.ports_out, share) else 1
         if args.tolerance is None:
             raise CheckError("rule sdc needs --tolerance")
         return 0 if compare(args.flat, args.model, args.tolerance, args.rule, args.label, args.out) else 1

@@ -1,12 +1,15 @@
 source flow/setup.tcl
 source flow/lib/eis.tcl
+source tools/pnr_timing.tcl
 # One side of the view check, at one corner and mode a session: the worst setup and hold slack at
 # every port, either of the flat final layout (EIS_SIDE flat: netlist, extracted parasitics) or of the
 # block as the library cell of its timing view inside a wrapper that only wires the ports through
 # (EIS_SIDE model). Both read the same hand-off SDC, whose port delays count from the clock ports;
 # flow/view_check.py compares the two. Beside the slacks (EIS_FILE), the ports' worst paths as the
 # tolerance needs them (EIS_PATHS): the delay and slew of the SDC's driving cells at the path's input
-# port and clock port, and the largest cell delay of the path.
+# port and clock port (and the largest cell delay of the path, for reading only). EIS_JOINT sets the timer's joint-input
+# treatment: 1 (its default: the inputs of a gate that carry one signal switch together) or 0 (each
+# alone), the latter for the flat side that the view written so is compared with.
 eis::begin view_check
 
 set side [eis::env EIS_SIDE]
@@ -15,7 +18,9 @@ set mode [eis::env EIS_MODE]
 set sdc [eis::env EIS_SDC]
 set file [eis::env EIS_FILE]
 set paths_file [eis::env EIS_PATHS]
+set joint [eis::env EIS_JOINT]
 if {$side ni {flat model}} { error "view_check: EIS_SIDE is $side, not flat or model" }
+if {$joint ni {0 1}} { error "view_check: EIS_JOINT is $joint, not 0 or 1" }
 if {$corner ni {SS TT FF}} { error "view_check: EIS_CORNER is $corner, not SS, TT or FF" }
 if {$mode ni {func func1250 shift}} { error "view_check: EIS_MODE is $mode, not func, func1250 or shift" }
 set_thread_count 4
@@ -40,6 +45,7 @@ if {$side eq "flat"} {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
 }
+pnr::joint_inputs $joint
 
 # One line a port: worst setup (max) and hold (min) slack of the paths that start or end there, ps;
 # INF where no path is timed.

@@ -1,12 +1,16 @@
 source flow/setup.tcl
 source flow/lib/eis.tcl
 source flow/lib/backend.tcl
+source tools/pnr_timing.tcl
 # The timing view of one corner and one mode, one session each (with several corners loaded a view
 # can take another corner's clock-to-output), on the final layout with its extracted parasitics, from
 # the mode's SDC without set_driving_cell (a driving cell on the clock port would be counted into
 # every arc). Beside the view: the clock latency at every sink as the timer reads it here, with the
 # SDC's derates and without them (for flow/view_lib.py, which checks and completes the view's clock
-# tree arcs); at SS in functional mode also the LEF abstract.
+# tree arcs); at SS in functional mode also the LEF abstract. For the view check only (not handed
+# off), the same view with the timer's joint-input treatment off (each input of a gate timed alone):
+# the view check compares it with the flat layout timed so, and takes the model writer's share of
+# joint switching from the two (flow/view_check.py).
 eis::begin views
 
 set in [eis::env EIS_IN]
@@ -16,10 +20,11 @@ set corner [eis::env EIS_CORNER]
 set mode [eis::env EIS_MODE]
 set lib [eis::env EIS_LIB]
 set arrivals [eis::env EIS_ARRIVALS]
+set lib_j0 [eis::env EIS_LIB_J0]
 if {$corner ni {SS TT FF}} { error "views: EIS_CORNER is $corner, not SS, TT or FF" }
 if {$mode ni {func func1250 shift}} { error "views: EIS_MODE is $mode, not func, func1250 or shift" }
 set_thread_count 4
-file mkdir [file dirname $lib] [file dirname $arrivals]
+file mkdir [file dirname $lib] [file dirname $arrivals] [file dirname $lib_j0]
 
 # The order of sign-off's timing sessions: parasitics, the SDC (whose port budgets count from the
 # clock arrival on these wires), propagated clocks, and the parasitics again for the SDC's loads.
@@ -35,6 +40,12 @@ read_spef $spef
 set name eis_top_${mode}_$corner
 write_timing_model -library_name $name -cell_name eis_top $lib
 eis::msg "timing view of mode $mode at corner $corner: $lib"
+# The same with joint inputs off (with the SDC's derates, which the latencies below then take away),
+# and the treatment on again for the rest of the session.
+pnr::joint_inputs 0
+write_timing_model -library_name $name -cell_name eis_top $lib_j0
+pnr::joint_inputs 1
+eis::msg "timing view of mode $mode at corner $corner with joint inputs off (view check only): $lib_j0"
 
 # Latency of both edges of a clock at a pin, ps: {rise_early rise_late fall_early fall_late}, each
 # edge counted from its own time in the clock's waveform; {} where the timer has none.
