@@ -4,7 +4,9 @@ the same view (flow/view_check.py's table by port): the port, when the case name
 (@GROUP: the group's port with the largest tolerance at the case's check), and the change of the arc
 in ps, when the case gives it against the tolerance (tol+X or tol-X): the change that moves the port's
 difference of slack, view less flat, from where the good view has it to X ps beyond (tol+X) or within
-(tol-X) its tolerance, on the side where it already lies. Prints the port and the change."""
+(tol-X) its bound, on the side where it already lies, or on the side that the case names (+tol+X
+above the flat, -tol+X below). The bound is the tolerance above the flat, and below it the tolerance
+and the allowance (the measured joint share) together. Prints the port and the change."""
 
 import argparse
 import re
@@ -32,7 +34,7 @@ def main():
     ap.add_argument("--pin", required=True, help="a port, or @GROUP")
     ap.add_argument("--type", required=True, help="timing_type of the arc that the case changes")
     ap.add_argument("--check", required=True, choices=("setup", "hold"))
-    ap.add_argument("--change", required=True, help="ps, or tol+X or tol-X")
+    ap.add_argument("--change", required=True, help="ps, or tol+X or tol-X, with + or - before it for a side")
     args = ap.parse_args()
     rows = {}
     with open(args.ports) as fh:
@@ -40,7 +42,7 @@ def main():
             if line.startswith("#") or not line.strip():
                 continue
             w = line.split()
-            if len(w) != 14:
+            if len(w) not in (14, 17):
                 print(f"bad_case: FAIL: {args.ports}:{number}: unparsed line", file=sys.stderr)
                 return 1
             rows[(w[0], w[1])] = (float(w[4]), float(w[5]), float(w[6]))
@@ -60,7 +62,7 @@ def main():
         print(f"bad_case: FAIL: {pin} {args.check} is not in {args.ports}", file=sys.stderr)
         return 1
     diff, tol, allow = rows[(pin, args.check)]
-    m = re.fullmatch(r"tol([+-][0-9.]+)", args.change)
+    m = re.fullmatch(r"([+-]?)tol([+-][0-9.]+)", args.change)
     if not m:
         try:
             change = float(args.change)
@@ -72,11 +74,15 @@ def main():
     if (args.type, args.check) not in EFFECT:
         print(f"bad_case: FAIL: no rule for a change of {args.type} at {args.check}", file=sys.stderr)
         return 1
-    side = 1.0 if diff >= 0 else -1.0
+    if m.group(1):
+        side = 1.0 if m.group(1) == "+" else -1.0
+    else:
+        side = 1.0 if diff >= 0 else -1.0
     bound = tol if side > 0 else tol + allow
-    target = side * (bound + float(m.group(1)))
+    target = side * (bound + float(m.group(2)))
     change = (target - diff) / EFFECT[(args.type, args.check)]
-    print(pin, f"{change:.3f}", f"difference {diff:+.2f} ps to {target:+.2f} ps, tolerance {tol:.2f} ps")
+    print(pin, f"{change:.3f}", f"difference {diff:+.2f} ps to {target:+.2f} ps, tolerance {tol:.2f} ps,"
+          f" allowance below {allow:.2f} ps")
     return 0
 
 

@@ -1,9 +1,11 @@
 # The view checks on bad inputs (cases.tsv): each case changes one arc of a view that make views wrote
-# (bad_view.py) and runs one check on the copy: the view against the flat layout (flow/view_check.py),
-# or the completion of the clock tree arcs (flow/view_lib.py) on the view as the timer wrote it. A
-# change given against the tolerance (tol+X, tol-X) is resolved by bad_case.py from the comparison of
-# the good view at the same corner and mode, which runs first (once a view, in good_RUN). A case passes
-# when the check ends as the case says (fail or pass) and its output holds the case's text.
+# (bad_view.py) and runs one check on the copy: the hand-off view against the flat layout, with the
+# joint share measured on the good raw views (view), the joint-off view against the flat layout timed
+# so (view_j0; flow/view_check.py), or the completion of the clock tree arcs (flow/view_lib.py) on the
+# view as the timer wrote it (lib). A change given against the tolerance (tol+X, tol-X, +tol+X,
+# -tol+X) is resolved by bad_case.py from the comparison of the good view at the same corner and mode,
+# which runs first (once a run, in good_RUN, with the sides of flow/views.mk). A case passes when the
+# check ends as the case says (fail or pass) and its output holds the case's text.
 VIEW_BAD_DIR := $(VIEWS_DIR)/bad
 VIEW_CASES := tests/cases/views/cases.tsv
 
@@ -14,36 +16,46 @@ view-check-bad: $(VIEWS_DIR)/MANIFEST.txt
 	while IFS='	' read -r name run check pin related type slack change outcome text; do \
 	  case "$$name" in ''|'#'*) continue;; esac; \
 	  m=$${run%_*}; c=$${run#*_}; d=$(VIEW_BAD_DIR)/$$name; g=$(VIEW_BAD_DIR)/good_$$run; mkdir -p $$d; \
-	  if [ $$check = view ]; then \
+	  if [ $$check = view ] || [ $$check = view_j0 ]; then \
 	    if [ ! -f $$g/view_ports.txt ]; then \
 	      mkdir -p $$g; \
 	      python3 flow/view_check.py prepare --netlist $(VIEWS_DIR)/eis_top.v --sdc $(VIEWS_DIR)/eis_top_$$run.sdc \
 	        --out-v $$g/wrapper.v --out-flat-sdc $$g/flat.sdc --out-wrapper-sdc $$g/wrapper.sdc > $$g/prepare.txt 2>&1 \
 	        || { cat $$g/prepare.txt; exit 1; }; \
-	      for side in flat model; do \
-	        sdc=$$g/flat.sdc; [ $$side = model ] && sdc=$$g/wrapper.sdc; \
-	        EIS_SIDE=$$side EIS_CORNER=$$c EIS_MODE=$$m EIS_SDC=$$sdc EIS_FILE=$$g/$$side.txt EIS_PATHS=$$g/$$side.paths \
-	          EIS_IN=$(ECO_DIR)/eco.odb EIS_SPEF=$(ECO_DIR)/eco.spef EIS_LIB=$(VIEWS_DIR)/eis_top_$$run.lib \
+	      d=$$g; for side in $(VIEW_MODEL_SIDES); do \
+	        set -- $$(echo $$side | tr : ' '); \
+	        EIS_SIDE=$$3 EIS_JOINT=$$4 EIS_CORNER=$$c EIS_MODE=$$m EIS_SDC=$$2 EIS_FILE=$$g/$$1.txt EIS_PATHS=$$g/$$1.paths \
+	          EIS_IN=$(ECO_DIR)/eco.odb EIS_SPEF=$(ECO_DIR)/eco.spef EIS_LIB=$$5 \
 	          EIS_WRAPPER=$$g/wrapper.v EIS_WRAPPER_TOP=eis_view_wrapper \
-	          $(PNR_REPORT) flow/view_check.tcl > $$g/$$side.log 2>&1 || { tail -5 $$g/$$side.log; exit 1; }; \
+	          $(PNR_REPORT) flow/view_check.tcl > $$g/$$1.log 2>&1 || { tail -5 $$g/$$1.log; exit 1; }; \
 	      done; \
-	      python3 flow/view_check.py compare --rule view --flat $$g/flat.txt --model $$g/model.txt \
-	        --flat-paths $$g/flat.paths --model-paths $$g/model.paths --view $(VIEWS_DIR)/eis_top_$$run.lib \
-	        --rounding $(VIEW_ROUNDING_PS) --label "good view $$run" --out $$g/view.txt --ports-out $$g/view_ports.txt \
+	      $(VIEW_COMPARE_J0) --model $$g/model_j0.txt --model-paths $$g/model_j0.paths --view $(VIEW_RAW_DIR)/eis_top_$${run}_j0.lib \
+	        --label "good joint-off view $$run" --out $$g/view_j0.txt --ports-out $$g/view_j0_ports.txt \
+	        > /dev/null 2>&1 || { echo "view-check-bad: the good joint-off view $$run does not pass:"; cat $$g/view_j0.txt; exit 1; }; \
+	      $(VIEW_COMPARE) --model $$g/model.txt --model-paths $$g/model.paths --view $(VIEWS_DIR)/eis_top_$$run.lib \
+	        --label "good view $$run" --out $$g/view.txt --ports-out $$g/view_ports.txt \
 	        > /dev/null 2>&1 || { echo "view-check-bad: the good view $$run does not pass:"; cat $$g/view.txt; exit 1; }; \
+	      d=$(VIEW_BAD_DIR)/$$name; \
 	    fi; \
-	    resolved=$$(python3 tests/cases/views/bad_case.py --ports $$g/view_ports.txt --pin "$$pin" --type $$type \
-	      --check $$slack --change "$$change") || { failed=$$((failed + 1)); continue; }; \
+	    if [ $$check = view ]; then good=$(VIEWS_DIR)/eis_top_$$run.lib; ports=$$g/view_ports.txt; \
+	    else good=$(VIEW_RAW_DIR)/eis_top_$${run}_j0.lib; ports=$$g/view_j0_ports.txt; fi; \
+	    resolved=$$(python3 tests/cases/views/bad_case.py --ports $$ports --pin "$$pin" --type $$type \
+	      --check $$slack --change="$$change") || { failed=$$((failed + 1)); continue; }; \
 	    set -- $$resolved; port=$$1; delta=$$2; shift 2; note="$$*"; \
-	    python3 tests/cases/views/bad_view.py --lib $(VIEWS_DIR)/eis_top_$$run.lib --pin "$$port" --related "$$related" \
+	    python3 tests/cases/views/bad_view.py --lib $$good --pin "$$port" --related "$$related" \
 	      --type $$type --change $$delta --out $$d/bad.lib > $$d/out.txt 2>&1 || { cat $$d/out.txt; failed=$$((failed + 1)); continue; }; \
-	    EIS_SIDE=model EIS_CORNER=$$c EIS_MODE=$$m EIS_SDC=$$g/wrapper.sdc EIS_FILE=$$d/model.txt EIS_PATHS=$$d/model.paths \
+	    EIS_SIDE=model EIS_JOINT=1 EIS_CORNER=$$c EIS_MODE=$$m EIS_SDC=$$g/wrapper.sdc EIS_FILE=$$d/model.txt EIS_PATHS=$$d/model.paths \
 	      EIS_LIB=$$d/bad.lib EIS_WRAPPER=$$g/wrapper.v EIS_WRAPPER_TOP=eis_view_wrapper \
 	      $(PNR_REPORT) flow/view_check.tcl > $$d/model.log 2>&1 || { tail -5 $$d/model.log; exit 1; }; \
-	    python3 flow/view_check.py compare --rule view --flat $$g/flat.txt --model $$d/model.txt \
-	      --flat-paths $$g/flat.paths --model-paths $$d/model.paths --view $$d/bad.lib \
-	      --rounding $(VIEW_ROUNDING_PS) --label "bad case $$name" --out $$d/view.txt --ports-out $$d/view_ports.txt \
-	      >> $$d/out.txt 2>&1; rc=$$?; \
+	    bad_d=$$d; d=$$g; \
+	    if [ $$check = view ]; then \
+	      $(VIEW_COMPARE) --model $$bad_d/model.txt --model-paths $$bad_d/model.paths --view $$bad_d/bad.lib \
+	        --label "bad case $$name" --out $$bad_d/view.txt --ports-out $$bad_d/view_ports.txt >> $$bad_d/out.txt 2>&1; rc=$$?; \
+	    else \
+	      $(VIEW_COMPARE_J0) --model $$bad_d/model.txt --model-paths $$bad_d/model.paths --view $$bad_d/bad.lib \
+	        --label "bad case $$name" --out $$bad_d/view.txt --ports-out $$bad_d/view_ports.txt >> $$bad_d/out.txt 2>&1; rc=$$?; \
+	    fi; \
+	    d=$$bad_d; \
 	    desc="$$port $$type changed by $$delta ps ($$note)"; \
 	  else \
 	    port=$$pin; \
