@@ -7,9 +7,9 @@ source tools/pnr_timing.tcl
 # (EIS_SIDE model). Both read the same hand-off SDC, whose port delays count from the clock ports;
 # flow/view_check.py compares the two. Beside the slacks (EIS_FILE), the ports' worst paths as the
 # tolerance needs them (EIS_PATHS): the delay and slew of the SDC's driving cells at the path's input
-# port and clock port (and the largest cell delay of the path, for reading only). EIS_JOINT sets the timer's joint-input
-# treatment: 1 (its default: the inputs of a gate that carry one signal switch together) or 0 (each
-# alone), the latter for the flat side that the view written so is compared with.
+# port and clock port (and the largest cell delay of the path, for reading only). EIS_JOINT sets the
+# timer's joint-input treatment: 1 (its default: the inputs of a gate that carry one signal switch
+# together) or 0 (each alone), the latter for the flat side that the joint-off view is compared with.
 eis::begin view_check
 
 set side [eis::env EIS_SIDE]
