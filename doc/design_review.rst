@@ -610,3 +610,136 @@ port or to the estimate: the locked bench checks ``EST_LATENCY`` exactly.
      - ``tb/unit/wfetch_tb.sv``, the bench; ``make wfetch-proof``: every register and output
        equal to release 1.0's in every cycle, under any inputs.
      - +53.3 ps after the clock tree with the change alone; proved.
+
+4. Review of the power recovery (release 1.2)
+=============================================
+
+The plan to cut the standard cells' power to 70% of release 1.1's by clock gating
+(specification, sections 10.1, 10.2 and 11) was reviewed against release 1.1's figures and
+sign-off's documentation before the work (rows P1 to P3 and the lesser points below). The
+RTL changes that followed are rows C1 to C5, each with the measurement that called for it: the
+power by unit of release 1.1 (``runs/power/unit_power_eis.rst``, from sign-off's
+``power/instances.tsv`` of run ``20261221-1909-release-1.1``) and the load duty of every
+register bank in the workload run (``runs/power/duty_eis.rst``, run
+``20261222-0205-power-duty``); ``runs/power/README.rst`` estimates the bar from them
+(about 21.2 mW against 24.0 at level eis). Each changed unit is proved against release 1.1's
+module (``make gate-proofs``, ``tests/proofs/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 27 27 20 16
+
+   * - case
+     - sev.
+     - failing case
+     - fix
+     - test or run
+     - state
+   * - P1
+     - high
+     - A gate per bank of eight bits or more, cloned beside each bank, puts hundreds of gates at
+       leaf level; with an own trunk, a net behind a gate gets a tree only if listed, and gated
+       branches are not balanced (72 gates on ASAP7: 84 ps of skew). With the macros 30 to 50
+       ps ahead, the flops have 30 to 50 ps of the 80 ps; a 298-flop SAD column needs a buffer
+       level below its gate. Late gated launches eat the +26.4 ps at 800 ps, port registers
+       leave sign-off's 5% window, ungated-to-gated paths lose hold at FF.
+     - 40 register gates, each on a group of 96 to 661 bits of one unit (specification, section
+       10.1); the gates at one level of the tree (level L), free registers through delay-matched
+       free buffers at that level, the trees below level L built first with every gated and free
+       net listed, the root's tree built on them (section 10.2); the clock report has gated and
+       free flops as groups.
+     - ``make clock-report`` at SS, TT and FF; ``gates.rpt`` of the tree run; sign-off's
+       clocks and timing at both levels; hold at FF.
+     - See the state row below the table (run ``20261222-0216-r12-first``).
+   * - P2
+     - medium
+     - In shift, ``scan_en`` = 1 holds every gate's test enable at 1, and the timer passes no
+       edge through such a gate: the flow leaves the gated registers' shift paths untimed, and
+       their hold at FF shows first in sign-off, with hold buffers added late.
+     - The flow's repair constraints leave ``scan_en`` free (as in release 1.1); sign-off's
+       modes hold it by case analysis; the placement checks time shift mode at FF and the
+       hold buffers' share at placement and after the clock tree.
+     - ``make place-checks``, ``make clock-checks`` (shift hold at FF, every scan-in pin with a
+       hold check, hold-buffer share) and their bad cases; sign-off's shift hold at FF; the
+       scan flush on the netlist.
+     - Scan flush 9 of 9 chains; shift hold in sign-off at both levels (run
+       ``20261222-0216-r12-first``).
+   * - P3
+     - medium
+     - Step 2 adds an enable where release 1.1 had none: a register-matched proof sees every such
+       bit differ while idle and cannot prove the unit; "data free where the interface allows"
+       contradicted "cycle-equal at every port"; the locked bench misses wake-up faults (valid
+       bits frozen under a gate return as ghost rows).
+     - Step-2 units proved by a sequential equivalence at the unit's boundary, outputs compared
+       where qualified, induction over the pipeline's depth plus one where needed; valid bits
+       ungated; the claim is equality at every port in every cycle except data free while
+       unqualified, listed in the interface specification (section 3.7: none at the block's
+       ports).
+     - ``make gate-proofs`` (15 proofs with their bad cases, among them a pipeline opened one
+       cycle late and a gate that misses its reset); the bench's twelve runs and the full-frame
+       run on the gated RTL.
+     - Proved unit by unit; the block's ports follow by argument, not by a proof of ``eis_top``.
+   * - C1
+     - -
+     - ``u_est`` (2,189 flops, 3.04 mW of registers, 1.38 mW of tree at level eis) loads at duty
+       0.000 to 0.006: it works about 1,085 cycles an estimate.
+     - Seven gates, one in each module of the estimator (rec, rf, seq, mul, div, pass, sum),
+       open while an estimate runs and at reset; each bank keeps its own enable (step 1).
+     - ``make gates-est-proof`` (register-matched, a three-line invariant, two bad cases), the
+       estimator's release 1.1 proofs on the gated copy, ``tb/unit/est_tb.sv``, the bench.
+     - Proved; gates open 0.021 of the workload.
+   * - C2
+     - -
+     - The twelve SAD columns (3,960 flops, 8.40 mW of registers) load at every edge though the
+       array searches in 0.859 of the workload's cycles (and about 0.12 of a 4K60 frame's); the
+       merge's 606 flops load at 0.466.
+     - A gate in each column and one on the array's stage registers, open while a stage holds or
+       takes a valid row (step 2); in the merge, a gate on the group's scan and one on the
+       block's result (step 1); the smaller-SAD compare feeds no enable.
+     - ``make gates-sad-proof`` (column, top, merge; each with its bad case), ``tb/unit/sad_tb.sv``
+       at N = 8 and 12, the bench, ``make fullframe``.
+     - Proved; columns open 0.859 of the workload.
+   * - C3
+     - -
+     - ``u_rsmp`` (1,622 flops, 2.30 mW of registers): slot, box unit and output buffer idle most
+       cycles, the stepper loads at 0.110, the interpolator and address pipeline run at every edge
+       with their input valid 0.370; ``u_rfetch.u_req`` loads at 0.212 and ``u_wfetch`` at
+       0.026.
+     - Eight gates: slot, box unit, stepper, output buffer, request sequencer and window fetch
+       (step 1); interpolator and address pipeline (step 2, valid bits ungated).
+     - ``make gates-rsmp-proof gates-rfetch-proof gates-wfetch-proof``, the release 1.1 fetch
+       proofs and the interpolator's random comparison on the gated copy,
+       ``tb/unit/rsmp_tb.sv``, ``wfetch_tb.sv``, ``index_tb.sv``, the bench, ``make
+       fullframe``.
+     - Proved; the request sequencer's and window fetch's enables are deeper than two gate
+       levels (the AXI master's grant), timed at the gates by sign-off.
+   * - C4
+     - -
+     - ``u_regs`` and ``u_frame`` hold configuration, record and status banks that load a few
+       times a frame (duty 0.000 to 0.046).
+     - Five gates in ``u_regs`` (three on ``core_clk``, two on ``apb_pclk``) and two in
+       ``u_frame`` (step 1); the synchronisers ungated.
+     - ``make gates-regs-proof gates-frame-proof``, ``tb/unit/regs_tb.sv`` (seeds 1 to 12), the
+       bench.
+     - Proved.
+   * - C5
+     - -
+     - ``u_axi``'s table (duty 0.014) and its R input register (loaded in 0.872 of the cycles
+       while empty), ``u_blkx``'s free pipeline (input valid 0.080).
+     - ``u_cg_table`` (step 1), ``u_cg_rdata`` (the R register loads at an R hand-shake only,
+       step 2), ``u_blkx.u_cg_pipe`` (step 2, valid bits ungated).
+     - ``make gates-axi-proof gates-blkx-proof`` (three and one bad cases),
+       ``tb/unit/axi_tb.sv``, ``blkx_tb.sv``, ``wfetch_tb.sv``, the bench.
+     - Proved; ``u_cg_rdata``'s enable starts at the port ``m_axi_rvalid``, timed at the gate by
+       sign-off.
+
+Lesser points taken into the plan and what became of them: the eis_1250 bar rounded down (26.6
+mW); the saving estimated from the enabled banks' duty before the RTL changes
+(``runs/power/README.rst``); banks that load almost every cycle stay ungated
+(``u_rfetch.u_wr``, the synchronisers, the valid bits); the compare-result enables are not used
+(the merge's gate opens on its scan state, the pass's on the estimator's busy); the SLVT and
+hold-buffer shares rise as the netlist shrinks (section 16 of the specification); coverage and
+mutants held to their bars; the locked pending row is the lock's; shift power stays about as
+released; a missed reset leaves a clean stale value, so the proofs (from any state that meets
+their invariants, with ``rst`` free in every cycle) and the bench's resets in mid-traffic catch
+it; ``macro_mw`` against the instance with the least Liberty power.
