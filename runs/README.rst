@@ -199,4 +199,9 @@ run                                        what
                                            comparison: passes in 12 minutes
 ``20261221-2357-ci-clean-clone``           CI with the source fetch's port-rule check: passes in
                                            14 minutes
+``20261222-0205-power-duty``               release 1.1's banks' load duty in the workload run:
+                                           the reason for each clock gate
+``20261222-0216-r12-first``                release 1.2's first layout and sign-off: every check
+                                           but ``record`` passes; cell power 21.8 / 24.2 mW
+``20261222-0225-power-duty-gated``         the open duty of every clock gate of release 1.2
 =========================================  =======================================================

@@ -51,3 +51,6 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261221-2254-ci-clean-clone,1ec0a62,placement; early sign-off PARTIAL (both levels); survivors and proofs pass; CI PASS,52.1,0.0,-2.9,0,not run,cell 9244.4
 20261221-2339-ci-clean-clone,f188afa,placement; early sign-off PARTIAL (both levels); survivors and proofs pass; CI PASS,52.1,0.0,-2.9,0,not run,cell 9244.4
 20261221-2357-ci-clean-clone,6570e49,placement; early sign-off PARTIAL (both levels); survivors proofs and rules pass; CI PASS,52.1,0.0,-2.9,0,not run,cell 9244.4
+20261222-0205-power-duty,f894c08,simulation (bank duty of the workload run),not run,not run,not run,not run,not run,not run
+20261222-0216-r12-first,c8a225b,sign-off of both levels (all but record pass),68.2,0.0,8.2,0,0,die 263.034 x 166.050 um; cell 9795.6
+20261222-0225-power-duty-gated,eeccbb2,simulation (gate duty of the workload run),not run,not run,not run,not run,not run,not run
