@@ -166,7 +166,7 @@ synthesis to bring the total nearest 50,000 cells: ``eis_top`` sets N = 12. At N
 synthesis whose netlist the recorded sign-off run read (``make synth`` at commit c217973, the
 RTL after its review; section 13.3) gave 50,384 logic cells (all standard cells but buffers and
 ties) and 50,544 standard cells (``runs/place/synth_cell_count.txt``; sign-off figures
-``logic_cells`` and ``synth_cells``); the frozen RTL of 09:08 UTC had given 51,784 and 51,897. The cell estimates above are estimates made before synthesis, at N = 8.
+``logic_cells`` and ``synth_cells``); the frozen RTL of 09:08 UTC had given 51,784 and 51,897. The cell estimates above are estimates made before synthesis, at N = 8. Release 1.1 synthesised 51,320 standard cells (51,183 logic cells); release 1.2, whose clock gates take the place of the enable multiplexers, 49,701 (49,545 logic cells) at the same N = 12, the largest accepted (section 16); nothing is padded to reach the planned 50,000.
 
 3.2 Pipeline of one frame
 -------------------------
@@ -1037,3 +1037,58 @@ Both levels read the same RTL, bench, netlist and GDS, and share ``constraints/e
 - **Layout:** the layout's steps read the 800 ps SDC (``eis_func_sdc`` in ``flow/setup.tcl``);
   ``make signoff`` signs off both levels on the one GDS, and the clock report gives the one-cycle
   macro paths at both periods.
+
+16. Power recovery by clock gating (release 1.2)
+================================================
+
+Both grades of the one die, as in section 15, with the standard cells' power at the bench's
+workload cut to at most 70% of release 1.1's: sign-off's ``cell_power_mw`` (clock tree +
+registers + logic) at most 24.0 mW at level ``eis`` and 26.6 mW at ``eis_1250``, from 34.37 and
+38.12 mW (section 11). The function at every port, the bench (``tb/`` as released), the 18
+macros, every other target and both levels' sign-off stay as released.
+
+- **Measured first** (``runs/power/README.rst``): in release 1.1 every one of the 12,886
+  registers was clocked at every edge, about 1.39 uW each at 1.125 GHz and 0.5 uW of the tree's
+  leaves; 8,099 of the 12,921 register bits of the RTL load under an enable at a mean duty of
+  0.129 in the workload run, and the SAD array, busy in 0.859 of its cycles, holds 3,706 bits
+  that load at every edge. The estimate from these tables before any RTL change was 21.2 mW at
+  level ``eis`` (13.2 mW saved).
+- **RTL:** 40 register clock gates (section 10.1; each unit's section lists its own): step 1 on
+  groups of banks that idle most of the workload, in place of their enable multiplexers or above
+  their own narrower enables, and step 2 on the free-running pipelines (the SAD columns and the
+  array's stage registers, the interpolator, the resampler's address pipeline, the block
+  extractor, the AXI master's R register), opened while valid data may enter or leave a stage,
+  their valid bits ungated. Each changed unit is proved against release 1.1's module
+  (``make gate-proofs``); the data free while unqualified are listed in the interface
+  specification (section 3.7; none at the block's ports).
+- **Size:** the enable multiplexers go: 49,701 standard cells at synthesis (49,545 logic cells,
+  12,886 registers, 46 clock gates), from release 1.1's 51,320 (51,183 logic cells), with
+  ``SAD_COLS`` at 12, its largest; the cell count is further below the planned 50,000 than
+  release 1.1's was above it, and nothing is added to make it up. The outline, sized again from
+  this netlist at 52% and 1.6:1 (section 9.1), is a core of 258.71 x 161.73 um and a die of
+  263.034 x 166.05 um = 43,677 um2 (the goal: at most 44,200); the bump map, the pin table and the
+  IR feed points follow it.
+- **Clock tree:** the register gates at one level with free buffers beside them (section 10.2);
+  insertion 262.3 ps and skew 62.6 ps over all ``core_clk`` sinks at SS, the gated and the free
+  flops' means 2.9 ps apart, the macros' lead 36.9 to 48.3 ps (run
+  ``20261222-0216-r12-first``, ``make clock-report``).
+- **Figures of the first sign-off of both levels** (run ``20261222-0216-r12-first``, commit
+  c8a225b; every check but ``record`` passed, which a changed netlist fails until it is recorded):
+
+  ======================================  ===================  ===================
+  figure                                  ``eis`` (888 ps)     ``eis_1250`` (800 ps)
+  ======================================  ===================  ===================
+  ``cell_power_mw`` (bound)               21.808 (24.0)        24.171 (26.6)
+  clock tree / registers / logic (mW)     4.752 / 10.499 /     5.266 / 11.640 /
+                                          6.557                7.265
+  release 1.1's (mW)                      34.372               38.116
+  ``power_mw`` (macros included)          81.79                90.76
+  setup slack, func, SS                   +157.5 ps            +69.5 ps
+  hold slack at FF (SS)                   +8.0 ps (+24.2)      +8.0 ps (+24.2)
+  static IR drop, worst rail              1.145%               1.270%
+  ======================================  ===================  ===================
+
+  The registers' power falls by half (20.15 to 10.50 mW at ``eis``) and the tree's by 40%
+  (7.88 to 4.75 mW); the logic rises a little (6.34 to 6.56 mW): the hold buffers that the
+  gated branches' paths need (7,251, 6.0% of the cell area, from 3,440 and 2.95%) outweigh the
+  enable multiplexers that went. The release run's figures are in the README.
