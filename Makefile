@@ -23,6 +23,17 @@ test-1250:
 
 include tools/tools.mk
 include tb/bench.mk
+# The index bench of tb/bench.mk (index-check) reads the locked file list tb/unit/index_tb.f, which
+# names eis_rsmp_out and eis_rfetch_req but not the clock-gate wrapper that release 1.2 put into
+# both; this rule, after tb/bench.mk's, builds the same bench with the wrapper and the bench's model
+# of the kit's gate cell added (make warns that it overrides that recipe).
+$(INDEX_DIR)/obj/index: tb/unit/index_tb.sv rtl/eis_rsmp_out.v rtl/eis_rfetch_req.v rtl/eis_clk_gate.v \
+                        $(BENCH_DIR)/models/ICGx1_ASAP7_75t_L.v
+	@mkdir -p $(INDEX_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --Mdir $(INDEX_DIR)/obj --top-module index_tb -f tb/unit/index_tb.f \
+	  rtl/eis_clk_gate.v $(BENCH_DIR)/models/ICGx1_ASAP7_75t_L.v -o index \
+	  > $(INDEX_DIR)/build.log 2>&1 || { grep -m 10 '%Error' $(INDEX_DIR)/build.log; exit 1; }
 include tests/fourstate/fourstate.mk
 include tests/survivors/survivors.mk
 include tests/proofs/proofs.mk
