@@ -1,22 +1,39 @@
-# Power by unit of release 1.1: the tables runs/power/unit_power_LEVEL.rst and .tsv of both levels,
-# written by runs/power/unit_power.py from the sign-off outputs of run 20261221-1909-release-1.1
-# (commit dfd152c), and the generator's cases. Run from the repository's top folder, either as
+# Power by unit: the tables runs/power/unit_power_LEVEL.rst and .tsv of both levels, written by
+# runs/power/unit_power.py from a sign-off run's level folders, and the generator's cases. Run from the
+# repository's top folder, either as
 #   make -f runs/power/power.mk power-tables power-tables-check
-# or with `include runs/power/power.mk` in the top Makefile.
+# or with `include runs/power/power.mk` in the top Makefile. The defaults are release 1.1's run
+# (20261221-1909-release-1.1, commit dfd152c); another run's tables take its folder, name, commit and
+# an output prefix, for release 1.2 (the tables unit_power_r12_LEVEL):
+#   make -f runs/power/power.mk power-tables POWER_SIGNOFF=/var/cache/eis-rel12/signoff \
+#     POWER_RUN=20261222-0306-release-1.2 POWER_COMMIT=ca5da3b POWER_RELEASE=1.2 \
+#     POWER_OUT=runs/power/unit_power_r12
+# or `make -f runs/power/power.mk power-tables-r12` with the R12_ variables below.
 
-# The release run's sign-off folders, one per level (kept outside the repository).
+# The run's sign-off folders, one per level (kept outside the repository).
 POWER_SIGNOFF ?= /var/cache/eis-rel11/signoff
-POWER_RUN := 20261221-1909-release-1.1
-POWER_COMMIT := dfd152c
+POWER_RUN ?= 20261221-1909-release-1.1
+POWER_COMMIT ?= dfd152c
+POWER_RELEASE ?= 1.1
+POWER_OUT ?= runs/power/unit_power
 POWER_LEVELS := eis eis_1250
-POWER_ARGS = --run $(POWER_RUN) --commit $(POWER_COMMIT)
+POWER_ARGS = --run $(POWER_RUN) --commit $(POWER_COMMIT) $(if $(filter-out 1.1,$(POWER_RELEASE)),--release $(POWER_RELEASE))
 
-.PHONY: power-tables power-tables-check
+# Release 1.2's run.
+R12_SIGNOFF ?= /var/cache/eis-rel12/signoff
+R12_RUN ?= 20261222-0306-release-1.2
+R12_COMMIT ?= ca5da3b
+
+.PHONY: power-tables power-tables-check power-tables-r12
 power-tables: $(addprefix power-table-,$(POWER_LEVELS))
+
+power-tables-r12:
+	$(MAKE) -f runs/power/power.mk power-tables POWER_SIGNOFF=$(R12_SIGNOFF) POWER_RUN=$(R12_RUN) \
+	  POWER_COMMIT=$(R12_COMMIT) POWER_RELEASE=1.2 POWER_OUT=runs/power/unit_power_r12
 
 # One level's table: fails when a group's sum differs from sign-off's figure by more than 0.5%.
 power-table-%:
-	python3 runs/power/unit_power.py $(POWER_SIGNOFF)/$* $(POWER_ARGS) --out runs/power/unit_power_$*
+	python3 runs/power/unit_power.py $(POWER_SIGNOFF)/$* $(POWER_ARGS) --out $(POWER_OUT)_$*
 
 # The generator must fail on each case of tests/cases/power/cases.tsv, with the case's message; a
 # case that passes, or fails with another message (a missing sign-off folder, say), fails the check.

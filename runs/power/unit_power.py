@@ -184,7 +184,8 @@ def expand(expr, buses):
 INSTANCES_HEADER = ['instance', 'cell', 'internal_w', 'switching_w', 'leakage_w', 'total_w']
 
 
-def read_instances(path):
+def read_instances(path, leakage=None):
+    """Each instance's cell and total power; each one's leakage too into `leakage` when it is given."""
     rows = {}
     with open(path, newline='') as handle:
         text = handle.read()
@@ -207,13 +208,15 @@ def read_instances(path):
             raise InputError(f'{path}: line {number} cannot be parsed: not a number: {line[:80]!r}') from None
         if any(value != value or abs(value) == float('inf') for value in values):
             raise InputError(f'{path}: line {number} cannot be parsed: not a finite number: {line[:80]!r}')
-        internal, switching, leakage, total = values
-        if abs(total - (internal + switching + leakage)) > 1e-6 * abs(total) + 1e-15:
+        internal, switching, leakage_value, total = values
+        if abs(total - (internal + switching + leakage_value)) > 1e-6 * abs(total) + 1e-15:
             raise InputError(f'{path}: line {number} cannot be parsed: total_w is not internal + switching + '
                              f'leakage: {line[:80]!r}')
         if fields[0] in rows:
             raise InputError(f'{path}: line {number}: instance {fields[0]} a second time')
         rows[fields[0]] = (fields[1], total)
+        if leakage is not None:
+            leakage[fields[0]] = leakage_value
     return rows
 
 
@@ -275,7 +278,8 @@ def unit_of(name, rows):
 
 def analyse(level_dir, instances_path, macro_mw):
     power_dir = os.path.join(level_dir, 'power')
-    power = read_instances(instances_path)
+    leakage = {}
+    power = read_instances(instances_path, leakage)
     clocks = read_clocks(os.path.join(power_dir, 'mode.sdc'))
     cells = {}
     libraries = liberty_paths(os.path.join(power_dir, 'power.tcl'))
@@ -355,6 +359,30 @@ def analyse(level_dir, instances_path, macro_mw):
                         nets = pins.get('GCLK', []) if lib['icg'] else outputs(name)
                         stack.extend((out, name, level + 1) for out in nets if out)
     clock_cells = {name for name in depth if all(net in clock_nets for net in outputs(name))}
+
+    # Clock gates: a register is behind a gate when its clock pin's net is reached from an integrated
+    # clock gate's GCLK through buffers and inverters, that is when a gate is above it in the tree; a
+    # register clock gate is one with registers below it (the others gate the macros' clocks). Each
+    # tree cell below a gate is listed with the nearest gate above it.
+    parent_of = {}
+    for parent, children in tree_children.items():
+        for child in children:
+            parent_of[child] = parent
+    icgs = {name for name in depth if cells[netlist[name][0]]['icg']}
+
+    def gate_above(name):
+        while name is not None:
+            if name in icgs:
+                return name
+            name = parent_of.get(name)
+        return None
+    flop_gate = {}
+    for parent, sinks in register_sinks.items():
+        gate = gate_above(parent)
+        for flop in sinks:
+            flop_gate[flop] = gate
+    register_gates = {gate for gate in flop_gate.values() if gate is not None}
+    cell_gate = {name: gate_above(parent_of.get(name)) for name in clock_cells}
     if clock_data_loads:
         problems.append(f'the clock reaches {len(clock_data_loads)} data pins, such as '
                         f'{clock_data_loads[0][0]}/{clock_data_loads[0][1]}')
@@ -393,7 +421,8 @@ def analyse(level_dir, instances_path, macro_mw):
 
     columns = sorted({int(m.group(1)) for m in map(COLUMN.match, netlist) if m})
     rows = unit_rows(columns)
-    table = {row: {'registers': 0, 'clock': 0.0, 'register_w': 0.0, 'logic': 0.0} for row in rows + [CLOCK_MACROS]}
+    table = {row: {'registers': 0, 'clock': 0.0, 'register_w': 0.0, 'logic': 0.0, 'gated': 0, 'gated_w': 0.0}
+             for row in rows + [CLOCK_MACROS]}
 
     # Registers by their hierarchical names.
     flops = sorted((name for name, k in kind.items() if k == 'register'), key=lambda n: (rows.index(unit_of(n, rows)), n))
@@ -403,6 +432,9 @@ def analyse(level_dir, instances_path, macro_mw):
         row = flop_row[name]
         table[row]['registers'] += 1
         table[row]['register_w'] += power[name][1]
+        if flop_gate.get(name) is not None:
+            table[row]['gated'] += 1
+            table[row]['gated_w'] += power[name][1]
         if row == TOP:
             prefix = name.split('.')[0] if '.' in name else name
             top_prefixes[prefix] = top_prefixes.get(prefix, 0) + 1
@@ -468,6 +500,7 @@ def analyse(level_dir, instances_path, macro_mw):
     backward, loops_b = reach_all(logic, pred, backward_bits)
     by_source = {}
     to_top = 0
+    logic_rows = {}
     for name in logic:
         found = counts(forward[name])
         if not found:
@@ -479,6 +512,7 @@ def analyse(level_dir, instances_path, macro_mw):
                 to_top += 1
         most = max(found.values())
         winners = [row for row in rows if found.get(row) == most]
+        logic_rows[name] = winners
         for row in winners:
             table[row]['logic'] += power[name][1] / len(winners)
     by_source_rows = {}
@@ -545,6 +579,9 @@ def analyse(level_dir, instances_path, macro_mw):
         'by_source_rows': by_source_rows, 'to_top': to_top, 'no_flop_w': no_flop_w,
         'loops': loops_f + loops_b, 'clock_cells': len(clock_cells),
         'libraries': libraries, 'rest': rest, 'named_logic': sum(1 for name in logic if '.' in name),
+        'register_gates': register_gates, 'macro_gates': icgs - register_gates, 'flop_gate': flop_gate,
+        'cell_gate': cell_gate, 'clock_cell_names': clock_cells, 'logic_rows': logic_rows, 'kind': kind,
+        'power': power, 'leakage': leakage, 'flop_row': flop_row, 'netlist_cells': {n: c for n, (c, _) in netlist.items()},
     }
 
 
@@ -590,8 +627,9 @@ def mw(value_w):
     return value_w * 1e3
 
 
-def table_lines(result):
-    """The rows of the table: (label, registers, clock, registers, logic, total in mW, uW a flop)."""
+def table_lines(result, split=False):
+    """The rows of the table: (label, registers, clock, registers, logic, total in mW, uW a flop), and
+    with `split` the registers behind a register clock gate and the free ones (count and mW of each)."""
     rows, table = result['rows'], result['table']
 
     def line(label, names):
@@ -600,8 +638,13 @@ def table_lines(result):
         register_w = sum(table[n]['register_w'] for n in names)
         logic = sum(table[n]['logic'] for n in names)
         per_flop = f'{register_w / registers * 1e6:.3f}' if registers else ''
-        return [label, str(registers), f'{mw(clock):.3f}', f'{mw(register_w):.3f}', f'{mw(logic):.3f}',
-                f'{mw(clock + register_w + logic):.3f}', per_flop]
+        values = [label, str(registers), f'{mw(clock):.3f}', f'{mw(register_w):.3f}', f'{mw(logic):.3f}',
+                  f'{mw(clock + register_w + logic):.3f}', per_flop]
+        if split:
+            gated = sum(table[n]['gated'] for n in names)
+            gated_w = sum(table[n]['gated_w'] for n in names)
+            values += [str(gated), f'{mw(gated_w):.3f}', str(registers - gated), f'{mw(register_w - gated_w):.3f}']
+        return values
 
     columns = [r for r in rows if COLUMN.match(r + '.')]
     rsmp = [r for r in rows if r == 'u_rsmp' or r.startswith('u_rsmp.')]
@@ -629,6 +672,7 @@ def table_lines(result):
 
 
 HEADINGS = ['unit', 'registers', 'clock mW', 'registers mW', 'logic mW', 'total mW', 'uW a register']
+SPLIT_HEADINGS = ['gated', 'gated mW', 'free', 'free mW']
 
 
 def rst_table(headings, lines, text_columns=(0,)):
@@ -648,6 +692,7 @@ def main(argv=None):
     parser.add_argument('--commit', required=True, help='the commit that the run signed off')
     parser.add_argument('--out', required=True, help='output prefix: writes PREFIX.rst and PREFIX.tsv')
     parser.add_argument('--instances', help='read this table in place of LEVEL_DIR/power/instances.tsv')
+    parser.add_argument('--release', default='1.1', help='the release named in the title (default 1.1)')
     args = parser.parse_args(argv)
     command = 'python3 runs/power/unit_power.py ' + ' '.join(argv if argv is not None else sys.argv[1:])
     try:
@@ -685,7 +730,8 @@ def main(argv=None):
             failed.append(f'{label}: the group sums to {ours:.4f} mW, sign-off\'s {figure} is {theirs:.4f} mW '
                           f'({100 * diff:+.2f}%, more than {100 * TOLERANCE:.1f}%)')
     # The table's columns add up to the groups.
-    lines = table_lines(result)
+    split = bool(result['register_gates'])
+    lines = table_lines(result, split)
     total = lines[-1]
     for index, group in ((2, 'clock'), (3, 'register'), (4, 'logic')):
         if abs(float(total[index]) - mw(groups.get(group, 0.0))) > 0.0015:
@@ -698,12 +744,30 @@ def main(argv=None):
             print(f'unit_power: FAIL: {problem}', file=sys.stderr)
         return 1
 
-    write_outputs(args, command, level, report, result, lines, check_lines, macro_mw_source)
+    write_outputs(args, command, level, report, result, lines, check_lines, macro_mw_source, split)
     print(f'unit_power: {level}: wrote {args.out}.rst and {args.out}.tsv')
     return 0
 
 
-def write_outputs(args, command, level, report, result, lines, check_lines, macro_mw_source):
+def gate_table(result, level):
+    """The register clock gates: the registers and tree cells below each, and their power."""
+    power, flop_gate, cell_gate = result['power'], result['flop_gate'], result['cell_gate']
+    lines = []
+    for gate in sorted(result['register_gates']):
+        flops = [name for name, above in flop_gate.items() if above == gate]
+        tree = [name for name, above in cell_gate.items() if above == gate]
+        lines.append([gate, re.sub(r'_ASAP7_75t_\w+$', '', power[gate][0]), str(len(flops)),
+                      f'{mw(sum(power[name][1] for name in flops)):.3f}', str(len(tree)),
+                      f'{mw(sum(power[name][1] for name in tree)):.3f}', f'{mw(power[gate][1]):.3f}'])
+    out = ['', f'.. table:: The register clock gates at {level}: the registers behind each and their power, the '
+           'tree cells below each (between its GCLK and the register clock pins) and theirs, and the gate\'s own '
+           'power, in mW.', '']
+    out += ['   ' + line for line in rst_table(['gate', 'cell', 'registers', 'registers mW', 'tree cells',
+                                                 'tree mW', 'gate mW'], lines, (0, 1))]
+    return out
+
+
+def write_outputs(args, command, level, report, result, lines, check_lines, macro_mw_source, split):
     clocks = ', '.join(f'{name} {period:.3f} ns' for name, (_, period) in sorted(result['clocks'].items()))
     tops = ', '.join(f'{prefix} ({count})' for prefix, count in sorted(result['top_prefixes'].items()))
     rests = '; '.join(f'{row}, the rest: ' + ', '.join(f'{label} ({count})' for label, count in sorted(parts.items()))
@@ -722,8 +786,9 @@ def write_outputs(args, command, level, report, result, lines, check_lines, macr
          'the figures of report.json.'),
         ('Groups', 'as sign-off forms them: a cell is clock tree when every output of it is on the clock '
          'network, the nets that the clock ports reach through buffers, inverters and the integrated clock '
-         'gates (CLK to GCLK) up to the register and macro clock pins, so that the macros\' clock gates count '
-         'as clock tree though each holds a latch; otherwise a cell with a flip-flop or latch is a register, '
+         'gates (CLK to GCLK) up to the register and macro clock pins, so that the '
+         + ('clock gates, of registers and of macros, count' if split else 'macros\' clock gates count')
+         + ' as clock tree though each holds a latch; otherwise a cell with a flip-flop or latch is a register, '
          'a memory is a macro, and every other cell is logic (fill, tap and decap cells have no Liberty and '
          f'no power). Macros: {macros}, their Liberty power plus the macro_mw of {macro_mw_source} on each, '
          'as sign-off adds it; they are outside the table.'),
@@ -732,7 +797,12 @@ def write_outputs(args, command, level, report, result, lines, check_lines, macr
         ('Registers', f'the {result["flops"]:,} flip-flops, each in the unit that is the longest prefix of its '
          'hierarchical instance name (the SAD columns are u_sad.g_col[N].u_col; a "rest" row holds what the '
          f'named sub-units do not: {rests}); the top level holds {tops}. "registers mW" is their own power, clock '
-         'pin included; "uW a register" is that divided by the count.'),
+         'pin included; "uW a register" is that divided by the count.'
+         + (f' "gated" counts the registers behind one of the {len(result["register_gates"])} register clock '
+            'gates (their clock pin\'s net is reached from the gate\'s GCLK through buffers and inverters) and '
+            '"gated mW" is their power; "free" counts the others, clocked on every edge of their clock, and '
+            f'"free mW" theirs. The other {len(result["macro_gates"])} gates drive only macro clock pins.'
+            if split else '')),
         ('Logic', f'the {result["logic_count"]:,} combinational cells (logic, repair and hold buffers, tie '
          f'cells; flat names, but for {result["named_logic"]} tie cells named after a register), each given to the unit whose registers it reaches most, walking forward from '
          'its outputs through combinational cells to register inputs (D, SI, SE), output ports, macro inputs '
@@ -743,12 +813,14 @@ def write_outputs(args, command, level, report, result, lines, check_lines, macr
          f'most ({sources}); {result["to_top"]} that no register drives either go to the top level.'
          + (f' {result["loops"]} edges that close a combinational loop were left out.' if result['loops'] else '')),
         ('Clock', f'the {result["clock_cells"]} cells of the clock tree (the buffers of the core_clk and apb_pclk '
-         'nets and the macros\' clock gates); the power of each goes to the units in proportion to the '
+         + ('nets, the register clock gates with the buffers below them, and the macros\' clock gates); the power'
+            if split else 'nets and the macros\' clock gates); the power')
+         + ' of each goes to the units in proportion to the '
          'register clock pins below it, driven directly or through the tree cells further down. Macro clock '
          'pins count for none, so the cells with no register below them, the macros\' branches and clock '
          'gates, form the row "clock tree, macro branches and clock gates".'),
     ]
-    title = f'Power by unit, release 1.1, level {level}'
+    title = f'Power by unit, release {args.release}, level {level}'
     rst = [title, '=' * len(title), '', generated, '']
     for name, text in rules:
         rst += [f':{name}: {text}']
@@ -756,7 +828,9 @@ def write_outputs(args, command, level, report, result, lines, check_lines, macr
     rst += ['   ' + line for line in rst_table(['group', 'sum here', 'figure', 'report.json', 'difference',
                                                'check'], check_lines, (0, 2, 5))]
     rst += ['', f'.. table:: Power by unit at level {level}, in mW (run {args.run}).', '']
-    rst += ['   ' + line for line in rst_table(HEADINGS, lines)]
+    rst += ['   ' + line for line in rst_table(HEADINGS + (SPLIT_HEADINGS if split else []), lines)]
+    if split:
+        rst += gate_table(result, level)
     tree_head = ['clock', 'level', 'cells', 'cell types', 'register pins', 'macro pins', 'mW']
     tree_lines = []
     for (clock, depth_), entry in sorted(result['levels'].items()):
@@ -775,8 +849,8 @@ def write_outputs(args, command, level, report, result, lines, check_lines, macr
         tsv.append(f'# {name}: {text}')
     for label, ours, figure, theirs, diff, verdict in check_lines:
         tsv.append(f'# Check: {label} {ours} mW, {figure} {theirs} mW, {diff} {verdict}')
-    tsv.append('\t'.join(['unit', 'registers', 'clock_mw', 'registers_mw', 'logic_mw', 'total_mw',
-                          'register_uw_each']))
+    tsv.append('\t'.join(['unit', 'registers', 'clock_mw', 'registers_mw', 'logic_mw', 'total_mw', 'register_uw_each']
+                         + (['gated_registers', 'gated_mw', 'free_registers', 'free_mw'] if split else [])))
     tsv += ['\t'.join(line) for line in lines]
     with open(args.out + '.tsv', 'w') as handle:
         handle.write('\n'.join(tsv) + '\n')
