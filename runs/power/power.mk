@@ -1,10 +1,10 @@
 # Power by unit: the tables runs/power/unit_power_LEVEL.rst and .tsv of both levels, written by
-# runs/power/unit_power.py from a sign-off run's level folders, and the generator's cases. Run from the
-# repository's top folder, either as
+# runs/power/unit_power.py from a sign-off run's level folders, and the generator's cases. Run
+# from the repository's top folder, either as
 #   make -f runs/power/power.mk power-tables power-tables-check
 # or with `include runs/power/power.mk` in the top Makefile. The defaults are release 1.1's run
-# (20261221-1909-release-1.1, commit dfd152c); another run's tables take its folder, name, commit and
-# an output prefix, for release 1.2 (the tables unit_power_r12_LEVEL):
+# (20261221-1909-release-1.1, commit dfd152c); another run's tables take its folder, name,
+# commit and an output prefix, for release 1.2 (the tables unit_power_r12_LEVEL):
 #   make -f runs/power/power.mk power-tables POWER_SIGNOFF=/var/cache/eis-rel12/signoff \
 #     POWER_RUN=20261222-0306-release-1.2 POWER_COMMIT=ca5da3b POWER_RELEASE=1.2 \
 #     POWER_OUT=runs/power/unit_power_r12
@@ -17,7 +17,9 @@ POWER_COMMIT ?= dfd152c
 POWER_RELEASE ?= 1.1
 POWER_OUT ?= runs/power/unit_power
 POWER_LEVELS := eis eis_1250
-POWER_ARGS = --run $(POWER_RUN) --commit $(POWER_COMMIT) $(if $(filter-out 1.1,$(POWER_RELEASE)),--release $(POWER_RELEASE))
+# Release 1.1's command, unchanged, names no release.
+POWER_RELEASE_ARG = $(if $(filter-out 1.1,$(POWER_RELEASE)),--release $(POWER_RELEASE))
+POWER_ARGS = --run $(POWER_RUN) --commit $(POWER_COMMIT) $(POWER_RELEASE_ARG)
 
 # Release 1.2's run.
 R12_SIGNOFF ?= /var/cache/eis-rel12/signoff
@@ -52,3 +54,47 @@ power-tables-check:
 	if [ $$count -eq 0 ]; then echo "power-tables-check: FAIL: no case"; exit 1; fi; \
 	if [ $$failed -ne 0 ]; then exit 1; fi; \
 	echo "power-tables-check: PASS ($$count cases fail as they must)"
+
+# The estimate of the average power over a whole 4K60 frame (runs/power/frame_power_LEVEL.rst),
+# written by runs/power/frame_power.py from a sign-off level folder of release 1.2 and the duty
+# logs of the workload run and the full-frame run of the same RTL (kept outside the repository).
+# An estimate, not a sign-off figure. At 1.125 GHz only: there is no full-frame duty run at
+# 0.800 ns yet; a level is added to FRAME_LEVELS with its own logs.
+FRAME_SIGNOFF ?= $(R12_SIGNOFF)
+FRAME_RUN ?= $(R12_RUN)
+FRAME_COMMIT ?= $(R12_COMMIT)
+FRAME_LEVELS := eis
+FRAME_WORKLOAD ?= /var/cache/eis-m12d/power_duty/workload_eis.log
+FRAME_WORKLOAD_RUN ?= run 20261222-0225-power-duty-gated, commit eeccbb2
+FRAME_FULL ?= /var/cache/eis-duty/fullframe_gated_eis.log
+FRAME_FULL_RUN ?= the full-frame case on the probed RTL of commit eeccbb2
+FRAME_NOTE ?= At 1.125 GHz only: level eis_1250 has no estimate, since there is no full-frame \
+  duty run at 0.800 ns.
+FRAME_ARGS = --run '$(FRAME_RUN)' --commit '$(FRAME_COMMIT)' --workload-run '$(FRAME_WORKLOAD_RUN)' \
+  --fullframe-run '$(FRAME_FULL_RUN)' --note '$(FRAME_NOTE)'
+
+.PHONY: power-frame power-frame-check
+power-frame: $(addprefix power-frame-,$(FRAME_LEVELS))
+
+power-frame-%:
+	python3 runs/power/frame_power.py $(FRAME_SIGNOFF)/$* $(FRAME_ARGS) --workload $(FRAME_WORKLOAD) \
+	  --fullframe $(FRAME_FULL) --out runs/power/frame_power_$*
+
+# The generator must fail on each case of tests/cases/power/frame_cases.tsv with the case's message;
+# a case that passes, or fails with another message, fails the check.
+power-frame-check:
+	@tab=$$(printf '\t'); failed=0; count=0; \
+	while IFS="$$tab" read -r name workload full expect; do \
+	  case "$$name" in ''|'#'*) continue;; esac; \
+	  count=$$((count + 1)); \
+	  [ "$$workload" = - ] && workload=$(FRAME_WORKLOAD); [ "$$full" = - ] && full=$(FRAME_FULL); \
+	  out=$$(python3 runs/power/frame_power.py $(FRAME_SIGNOFF)/eis $(FRAME_ARGS) --workload "$$workload" \
+	    --fullframe "$$full" --out "$${TMPDIR:-/tmp}/power-frame-check-$$name" 2>&1); rc=$$?; \
+	  if [ $$rc -eq 0 ]; then echo "power-frame-check: $$name: FAIL: the generator passed"; failed=1; \
+	  elif printf '%s\n' "$$out" | grep -q -E -e "$$expect"; then \
+	    echo "power-frame-check: $$name: fails as it must (exit $$rc): $$(printf '%s\n' "$$out" | grep -E -e "$$expect" | head -1)"; \
+	  else printf '%s\n' "$$out"; echo "power-frame-check: $$name: FAIL: exit $$rc, but not with: $$expect"; failed=1; fi; \
+	done < tests/cases/power/frame_cases.tsv; \
+	if [ $$count -eq 0 ]; then echo "power-frame-check: FAIL: no case"; exit 1; fi; \
+	if [ $$failed -ne 0 ]; then exit 1; fi; \
+	echo "power-frame-check: PASS ($$count cases fail as they must)"
