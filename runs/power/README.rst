@@ -1,5 +1,5 @@
-Power of release 1.1 by unit and register bank, and the estimate of release 1.2's bar
-====================================================================================
+Power by unit and register bank (releases 1.1 and 1.2), release 1.2's bar and a 4K60 frame's power
+==================================================================================================
 
 Release 1.2 cuts the standard cells' power (sign-off's ``cell_power_mw``: clock tree + registers +
 logic, over the bench's workload run as released) to at most 24.0 mW at level ``eis`` and
@@ -25,6 +25,35 @@ Files
    the encoder beats of the workload run differ from the model (Yosys misreads a part-select of
    ``eis_rsmp_out``, as sign-off's mutants check also finds); the bench's other checks pass and
    the counts are those of the RTL's control.
+
+``unit_power_r12_eis.rst``, ``unit_power_r12_eis_1250.rst`` (and ``.tsv``)
+   Power by unit of release 1.2, by the same generator, with each unit's registers split into
+   those behind a register clock gate (the clock pin's net reached from the gate's GCLK through
+   buffers and inverters) and the free ones, and a table of the 40 register clock gates (the
+   registers and tree cells below each and their power). From run 20261222-0216-r12-first
+   (commit 6909771, whose macro_mw they read): standard cells 21.808 mW at ``eis`` and
+   24.171 mW at ``eis_1250``, 12,137 of 12,886 registers behind a gate. ``make -f
+   runs/power/power.mk power-tables-r12`` writes them from the release run's folders
+   (``R12_SIGNOFF``, ``R12_RUN``, ``R12_COMMIT``; another run's tables take ``POWER_SIGNOFF``,
+   ``POWER_RUN``, ``POWER_COMMIT``, ``POWER_RELEASE`` and the output prefix ``POWER_OUT``).
+   The gated registers of each gate match the bits behind it in ``duty_gated_eis.rst`` but for
+   the interpolator's (251 registers, 261 bits) and the step unit's (192, 207), whose constant
+   bits synthesis removed.
+``frame_power_eis.rst``
+   Estimate, not a sign-off figure, of the average power over a whole 4K60 frame at level
+   ``eis``, written by ``frame_power.py`` (``make -f runs/power/power.mk power-frame``) from a
+   sign-off level folder of release 1.2, the duty log of the workload run and that of the
+   full-frame run of the same RTL (``make fullframe``'s case, 58.9 M cycles at 1.125 GHz). The
+   registers and the clock tree below each register clock gate scale with the gate's open duty
+   (full frame over workload), the SAD columns' logic with the array's busy duty
+   (``u_sad.u_seq.act``), leakage and the rest stay as in the workload; the macros take the
+   requirements' figures (3, 4 and 2 mW an instance, 54 mW). At 1.125 GHz only: there is no
+   full-frame duty run at 0.800 ns. From run 20261222-0216-r12-first and the duty logs of
+   commit eeccbb2's RTL (the release's): standard cells 21.808 mW in the workload, about
+   7.2 mW over a frame, about 61 mW with the macros. ``make -f runs/power/power.mk
+   power-frame-check`` runs its bad
+   cases (``tests/cases/power/frame_cases.tsv``: a log without GATE lines, a count above its
+   clock's edges, a gated clock above its source's, a log of other RTL).
 
 Where the power goes (level eis, run 20261221-1909-release-1.1)
 ----------------------------------------------------------------
