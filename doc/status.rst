@@ -12,14 +12,37 @@ comes from (records in ``runs/records/``, one a run, and the table ``runs/runs.c
 1. Closed
 =========
 
-- **Release 1.1** is commit ``dfd152c``: one layout signed off as two speed grades of the same
-  die. On a fresh clone of it with an empty build folder, ``make release`` (run
-  ``20261221-1909-release-1.1``) ran ``make signoff`` with ``--record`` (19:09 to 20:22 UTC
-  on 2026-12-21): the flow to the hand-off layout, every project script passing, then the whole
-  sign-off of level ``eis`` (``signoff/eis.toml``, 1.125 GHz), SIGNOFF PASS, and of level
-  ``eis_1250`` (``signoff/eis_1250.toml``, 1.25 GHz), SIGNOFF PASS; then ``signoff run --release``
-  of both levels side by side (20:22 to 20:54), SIGNOFF PASS for each. Nothing is on the
-  pending list.
+- **Release 1.2** is commit ``ca5da3b``: the power recovery by clock gating, one layout signed off
+  as both speed grades. On a fresh clone of it with an empty build folder, ``make release`` (run
+  ``20261222-0306-release-1.2``) ran ``make signoff`` with ``--record``: the flow to the hand-off
+  layout, every project script passing, then the whole sign-off of level ``eis`` and of level
+  ``eis_1250``; then ``signoff run --release`` of both levels side by side (verdicts in the README
+  and the run's record). Its standard cells draw 21.81 mW at level ``eis`` and 24.17 mW at
+  ``eis_1250`` at the bench's workload (``cell_power_mw``; bounds 24.0 and 26.6 mW; release 1.1
+  34.37 and 38.12 mW): the bound is met at the first attempt, nothing is on the pending list.
+- **Measured before the RTL changes** (``runs/power/``): release 1.1's power by unit, split into
+  tree, registers and logic (from sign-off's ``power/instances.tsv``, each group's sum equal to
+  sign-off's), and every register bank's load duty in the workload run; the estimate of the bar
+  from them (21.2 mW at ``eis``) came within 0.6 mW of the measured 21.81.
+- **RTL: 40 register clock gates** (specification, section 10.1; design review, section 4, rows
+  C1 to C5), step 1 on idle banks and step 2 on the free pipelines with their valid bits ungated,
+  each enable from registers or shallow logic (the worst enable setup at the gates +70.1 ps at
+  800 ps, from the port ``m_axi_rvalid``); each changed unit proved against release 1.1's module
+  by induction with its bad cases (``make gate-proofs``, 15 proofs); the locked bench's twelve runs
+  with its figures unchanged (972 samples a kcycle, 1,085 cycles), ``make fullframe`` (1,265
+  cycles), the unit benches of ``tb/unit`` in Verilator and the four-state simulator (with the
+  gate wrapper beside the locked file lists), the four-state runs of the RTL and the final
+  netlist with release 1.1's port digest.
+- **Layout** (run ``20261222-0216-r12-first``; the release's final DEF is byte-identical): die
+  263.034 x 166.050 um = 43,677 um2 from the netlist at 52%; the gates at one level of the tree
+  with free buffers (insertion 262.3 ps, skew 62.6 ps at SS, gated and free flops' means 2.9 ps
+  apart); setup +157.5 ps (``eis``) and +69.5 ps (``eis_1250``) at SS, hold +8.0 ps at FF; hold
+  buffers 6.0% of the cell area, SLVT 8.6% of cells; IR 1.15% and 1.27% (worst rail).
+- **Release 1.1** is commit ``dfd152c`` (run ``20261221-1909-release-1.1``: SIGNOFF PASS at both
+  levels, then ``--release`` PASS; setup +149.4 ps and +61.4 ps at SS, hold +6.5 ps at FF, die
+  44,079 um2, standard cells 34.37 and 38.12 mW). It is rebuilt by ``git checkout dfd152c`` and
+  ``make release`` (or ``make signoff``) from an empty build folder.
+- **Release 1.1's figures in detail** follow (run ``20261221-1909-release-1.1``).
 - **Level eis** (core_clk 888 ps): setup +149.4 ps at SS (func), +489.7 ps (shift); hold +6.5 ps
   at FF and +22.9 ps at SS, every group of ends at or above zero
   (``runs/signoff/eis/hold_groups.txt``); IR drop 1.10% (VDD) and 1.18% (VSS); power 94.4 mW at
