@@ -89,11 +89,50 @@ comes from (records in ``runs/records/``, one a run, and the table ``runs/runs.c
 2. Open and weak points
 =======================
 
-- **Hold margin.** The worst hold end at FF is +6.5 ps at both levels (a scan input of the
-  estimator, on top of the 10 ps hold uncertainty); the worst macro input at FF +11.8 ps (the
-  block queue's data, sign-off) and +19.0 ps in the project's clock report, whose timer reads the
-  macro inputs' hold higher than sign-off's; sign-off's figures are the ones to use.
-- **Setup after the clock tree.** At 800 ps the release layout's worst ends after the tree are
+Release 1.2 (its own points first):
+
+- **Clock gates, proofs.** Each gated unit is proved against release 1.1's module on a copy in
+  which each gate is written as the enable it is in func mode (``gates_as_enables.py``): the
+  proofs rest on that model of the kit's latch-based gate and leave scan shift out; the
+  equivalence of the netlist with the RTL covers the gates themselves with ``scan_en`` at 0. The
+  block's ports follow from the units' claims by argument, not by a proof of ``eis_top``; the
+  four-state runs of the final netlist give release 1.1's port digest, and the bench its figures.
+  Step-2 proofs compare data only under its valid: the data left free are listed in the interface
+  specification (section 3.7; none at the block's ports).
+- **Enables.** Two enables are deeper than two gate levels (the request sequencer's and the window
+  fetch's, through the AXI master's grant) and three start at a port (``m_axi_rvalid``,
+  ``s_isp_tvalid``, the APB side's); sign-off times them at the gates: the worst enable setup is
+  +70.1 ps at 800 ps (``m_axi_rvalid`` into ``u_axi.u_cg_rdata``).
+- **Tree.** The free buffers at the gates' level are matched to the gates' mean delay before the
+  tree above them is built, so the branches' means spread 20.7 ps at SS (``gates.rpt``); the free
+  groups are uneven (two groups of 353 and 304 registers on this netlist). ``make clock-checks``
+  (shift hold and hold-buffer share after the tree) is not in CI.
+- **Hold buffers** grew from 3,440 (2.95% of cell area) to 7,251 (6.0%), since the gated
+  branches' paths need them: they take part of the saving back in logic power (6.34 to 6.56 mW
+  at ``eis``).
+- **Locked unit benches.** The file lists of ``tb/unit`` (locked) do not name the gate wrapper;
+  each unit bench's run adds ``rtl/eis_clk_gate.v`` and the bench's model of the kit's gate cell
+  (the units' specification sections give the commands), and the top Makefile builds the index
+  bench so, in place of ``tb/bench.mk``'s rule (make warns that it overrides it).
+- **Power figures.** Sign-off measures the workload run only, which keeps the SAD array busy 86%
+  of its cycles; a whole 4K60 frame is estimated (about 7.2 mW of standard cells at ``eis``,
+  ``runs/power/frame_power_eis.rst``), at level ``eis`` only, with the data activity outside the
+  SAD columns kept at the workload's. Shift-mode power was not measured again for release 1.2.
+- **Mutants.** On release 1.2's RTL sign-off's mutants check catches 29 of 30 over all and 15 of
+  20 in control logic (bars 85% and 70%, run ``20261222-0216-r12-first``): six survivors, each
+  caught by a unit bench in ``tests/survivors/`` (``make survivors-check``); the two new ones
+  (``u_rsmp.u_slot.act_ty`` loading at every opening of its gate, ``u_est.run_tag`` at every
+  frame start) change their unit's outputs only in cases the top-level bench does not make (a
+  pending estimate dropped during a frame with a different tile-row count; a search stopped and
+  started again within one estimate).
+
+Carried from release 1.1:
+
+- **Hold margin.** The worst hold end at FF is +8.0 ps at both levels in release 1.2 (+6.5 ps in
+  release 1.1; on top of the 10 ps hold uncertainty).
+- **Setup after the clock tree.** In release 1.2 the worst end after the tree is +14.6 ps at
+  800 ps (the flow's clock stage; +68.2 ps after the ECO, +69.5 ps in sign-off). In release 1.1,
+  at 800 ps the release layout's worst ends after the tree were
   +26.4 ps (the AR address register ``u_axi.ar_addr_q``) and +31.7 to +33.4 ps (the estimator's
   pass, divider, multiplier and accumulators, the resampler's box); routing and the ECO take the
   layout to +48.6 ps and sign-off reads +61.4 ps. Synthesis builds each path just fast enough
@@ -114,11 +153,11 @@ comes from (records in ``runs/records/``, one a run, and the table ``runs/runs.c
   of reset release 1.0 writes a beat that arrives and release 1.1 drops it, which matters only
   if a read beat can arrive during a core reset. The proofs read the RTL through Yosys's front
   end, two-valued.
-- **Liberty views.** The view check's hold allowance at ``apb_psel``, ``apb_penable`` and
-  ``apb_pwrite`` (up to 45.5 ps), which pass through the block to ``apb_pslverr``, rests on an
-  inferred cause (the views allow for inputs switching together); the views cannot carry the
-  resets' bounds that ignore clock latency; a view with a wrong pin capacitance would widen its own
-  tolerance (integration notes, section 11.4).
+- **Liberty views.** Since release 1.2 the view check carries the timer's joint-input share
+  measured per port from raw views written beside the hand-off views (integration notes, section
+  11.4), in place of the stage-delay allowance at the three APB inputs that pass through to
+  ``apb_pslverr``; the views cannot carry the resets' bounds that ignore clock latency; a view with
+  a wrong pin capacitance would widen its own tolerance.
 - **Macro power in the IR analysis.** Sign-off takes one ``macro_mw`` per macro type, set against
   the instance with the least Liberty power, so the window banks count up to 0.73 mW over their
   figure at level ``eis`` (0.81 mW at ``eis_1250``; integration notes, section 10.5). In the
@@ -126,7 +165,7 @@ comes from (records in ``runs/records/``, one a run, and the table ``runs/runs.c
   was raised after the release (commit ``4afd356``), and the whole sign-off of both levels on
   the same layout passed with it counting 4.000 / 4.440 mW (run
   ``20261221-2138-signoff-macro-mw``).
-- **Mutants.** Sign-off's mutants check, which runs the locked top-level bench alone, catches 29
+- **Mutants (release 1.1).** Sign-off's mutants check, which runs the locked top-level bench alone, catches 29
   of 30 over all and 17 of 20 in control logic (run ``20261221-1909-release-1.1``). The survivors:
   ``u_est.u_rf.we`` stuck at 1 (new with release 1.1's register file: the one-hot write select of
   row R1 holds its word through the instruction, so the mutant writes partial results before the
