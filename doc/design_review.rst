@@ -29,7 +29,10 @@ in control logic; the three that survive are in ``eis_rsmp_box`` (the box's ``fl
 ``eis_est_pass`` (``col_b``) and ``eis_sad_seq`` (``dy_base``). They survive at release 1.1 too,
 with a fourth in ``eis_est_rf`` (``we``); each has a unit bench in ``tests/survivors/`` that
 catches it, and the one in ``eis_sad_seq`` a proof that it changes no output of its unit
-(``make survivors-check``, ``make survivors-proof``).
+(``make survivors-check``, ``make survivors-proof``). On release 1.2's gated RTL the check
+catches 29 of 30 and 15 of 20 (run ``20261222-0216-r12-first``): the four again, and two new
+ones, in ``eis_rsmp_slot`` (``act_ty``) and ``eis_est`` (``run_tag``), each with a unit bench
+that catches it (``tests/survivors/README.rst``).
 
 Every bench run also carries two assertions that several rows rely on: the memory model's 4 KB
 assertion (``addr mod 4096 + 32 (arlen + 1) <= 4096`` for every accepted AR) and the resampler's
