@@ -204,4 +204,6 @@ run                                        what
 ``20261222-0216-r12-first``                release 1.2's first layout and sign-off: every check
                                            but ``record`` passes; cell power 21.8 / 24.2 mW
 ``20261222-0225-power-duty-gated``         the open duty of every clock gate of release 1.2
+``20261222-0317-fullframe-r12``            the full-frame run on release 1.2's RTL: passes, with
+                                           release 1.1's figures
 =========================================  =======================================================
