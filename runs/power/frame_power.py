@@ -225,6 +225,9 @@ def estimate(level_dir, workload, fullframe):
             figure = next((value for size, value in MACRO_FIGURES if size in cell), None)
             if figure is None:
                 raise DutyError(f'macro {name} ({cell}): no figure in the requirements for its type')
+            # the figures are the requirements' at 1.125 GHz (0.888 ns); they scale with the clock
+            # (3.33, 4.44 and 2.22 mW at 0.800 ns, as the grade's IR analysis takes them)
+            figure = round(figure * 0.888 / workload['period'], 2)
             macros.setdefault(cell, [0, figure])[0] += 1
     return {'result': result, 'rows': rows, 'busy': (busy_work, busy_full, workload['nets'][BUSY_NET],
             fullframe['nets'][BUSY_NET]), 'sad': (sad_cells, sad_work, sad_frame), 'kept': kept, 'counts': counts,
@@ -340,7 +343,7 @@ def write(args, command, level, report, clocks, workload, fullframe, est):
         'as in the workload run: the free registers, the tree above the gates, the gates themselves and the '
         'macros\' branches (clocked on every edge in both runs), and all other logic, whose data activity the '
         'duty logs do not count.',
-        f':Macros: at the requirements\' figures for IR analysis, {", ".join(macro_lines)}: {macro_mw:g} mW, in '
+        f':Macros: at the requirements\' figures for IR analysis (3, 4 and 2 mW at 1.125 GHz, scaled with the clock), {", ".join(macro_lines)}: {macro_mw:g} mW, in '
         'place of the macro views\' power over the workload. The macros\' own clock gates have GATE lines but '
         'no counted bank behind them, so the logs give no macro access duty to scale by.',
         ':Runs: the workload run is the bench\'s ``+test=workload``; the full-frame run is the case of ``make '

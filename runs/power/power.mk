@@ -58,27 +58,31 @@ power-tables-check:
 # The estimate of the average power over a whole 4K60 frame (runs/power/frame_power_LEVEL.rst),
 # written by runs/power/frame_power.py from a sign-off level folder of release 1.2 and the duty
 # logs of the workload run and the full-frame run of the same RTL (kept outside the repository).
-# An estimate, not a sign-off figure. At 1.125 GHz only: there is no full-frame duty run at
-# 0.800 ns yet; a level is added to FRAME_LEVELS with its own logs.
+# An estimate, not a sign-off figure, at each level with the full-frame duty run at its period.
 FRAME_SIGNOFF ?= $(R12_SIGNOFF)
 FRAME_RUN ?= $(R12_RUN)
 FRAME_COMMIT ?= $(R12_COMMIT)
-FRAME_LEVELS := eis
-FRAME_WORKLOAD ?= /var/cache/eis-m12d/power_duty/workload_eis.log
+FRAME_LEVELS := eis eis_1250
+FRAME_WORKLOAD_eis ?= /var/cache/eis-m12d/power_duty/workload_eis.log
+FRAME_WORKLOAD_eis_1250 ?= /var/cache/eis-m12d/power_duty/workload_eis_1250.log
 FRAME_WORKLOAD_RUN ?= run 20261222-0225-power-duty-gated, commit eeccbb2
-FRAME_FULL ?= /var/cache/eis-duty/fullframe_gated_eis.log
-FRAME_FULL_RUN ?= the full-frame case on the probed RTL of commit eeccbb2
-FRAME_NOTE ?= At 1.125 GHz only: level eis_1250 has no estimate, since there is no full-frame \
-  duty run at 0.800 ns.
+FRAME_FULL_eis ?= /var/cache/eis-duty/fullframe_gated_eis.log
+FRAME_FULL_eis_1250 ?= /var/cache/eis-duty/fullframe_gated_eis_1250.log
+FRAME_FULL_RUN_eis ?= the full-frame case on the probed RTL of commit eeccbb2 at 0.888 ns (run 20261222-0301-fullframe-duty)
+FRAME_FULL_RUN_eis_1250 ?= the full-frame case on the probed RTL of commit eeccbb2 at 0.800 ns (run 20261222-0340-fullframe-duty-1250)
+FRAME_NOTE_eis ?= At 1.125 GHz the case sends a frame every 18,750,000 cycles, the 4K60 period.
+FRAME_NOTE_eis_1250 ?= At 1.25 GHz the case still sends a frame every 18,750,000 cycles, 10% more \
+  often than the 20,833,333 cycles of the 4K60 period at that clock, so the duties and the estimate \
+  are those of 66.7 frames a second, a little above the 60 of 4K60.
 FRAME_ARGS = --run '$(FRAME_RUN)' --commit '$(FRAME_COMMIT)' --workload-run '$(FRAME_WORKLOAD_RUN)' \
-  --fullframe-run '$(FRAME_FULL_RUN)' --note '$(FRAME_NOTE)'
+  --fullframe-run '$(FRAME_FULL_RUN_$*)' --note '$(FRAME_NOTE_$*)'
 
 .PHONY: power-frame power-frame-check
 power-frame: $(addprefix power-frame-,$(FRAME_LEVELS))
 
 power-frame-%:
-	python3 runs/power/frame_power.py $(FRAME_SIGNOFF)/$* $(FRAME_ARGS) --workload $(FRAME_WORKLOAD) \
-	  --fullframe $(FRAME_FULL) --out runs/power/frame_power_$*
+	python3 runs/power/frame_power.py $(FRAME_SIGNOFF)/$* $(FRAME_ARGS) --workload $(FRAME_WORKLOAD_$*) \
+	  --fullframe $(FRAME_FULL_$*) --out runs/power/frame_power_$*
 
 # The generator must fail on each case of tests/cases/power/frame_cases.tsv with the case's message;
 # a case that passes, or fails with another message, fails the check.
@@ -87,7 +91,7 @@ power-frame-check:
 	while IFS="$$tab" read -r name workload full expect; do \
 	  case "$$name" in ''|'#'*) continue;; esac; \
 	  count=$$((count + 1)); \
-	  [ "$$workload" = - ] && workload=$(FRAME_WORKLOAD); [ "$$full" = - ] && full=$(FRAME_FULL); \
+	  [ "$$workload" = - ] && workload=$(FRAME_WORKLOAD_eis); [ "$$full" = - ] && full=$(FRAME_FULL_eis); \
 	  out=$$(python3 runs/power/frame_power.py $(FRAME_SIGNOFF)/eis $(FRAME_ARGS) --workload "$$workload" \
 	    --fullframe "$$full" --out "$${TMPDIR:-/tmp}/power-frame-check-$$name" 2>&1); rc=$$?; \
 	  if [ $$rc -eq 0 ]; then echo "power-frame-check: $$name: FAIL: the generator passed"; failed=1; \
