@@ -206,4 +206,5 @@ run                                        what
 ``20261222-0225-power-duty-gated``         the open duty of every clock gate of release 1.2
 ``20261222-0317-fullframe-r12``            the full-frame run on release 1.2's RTL: passes, with
                                            release 1.1's figures
+``20261222-0328-ci-clean-clone``           CI on release 1.2's candidate: passes in 18 minutes
 =========================================  =======================================================
