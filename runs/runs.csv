@@ -55,4 +55,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261222-0216-r12-first,c8a225b,sign-off of both levels (all but record pass),68.2,0.0,8.2,0,0,die 263.034 x 166.050 um; cell 9795.6
 20261222-0225-power-duty-gated,eeccbb2,simulation (gate duty of the workload run),not run,not run,not run,not run,not run,not run
 20261222-0317-fullframe-r12,bcd66f5,simulation (full-frame run: BENCH PASS),not run,not run,not run,not run,not run,not run
-20261222-0328-ci-clean-clone,cc94075,placement; early sign-off PARTIAL (both levels); make test with the gate proofs; CI PASS,not kept,not kept,not kept,0,not run,not kept
+20261222-0328-ci-clean-clone,cc94075,placement; early sign-off PARTIAL (both levels); make test with the gate proofs; CI PASS,64.6,0.0,-2.7,0,not run,cell 9077.8
