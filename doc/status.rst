@@ -234,15 +234,19 @@ SS); the placement excerpts in ``runs/place/`` now are those of the hand-off lay
 parse, the top-level bench's twelve runs (Verilator), sign-off's lock, design, bench, coverage
 and mutants checks of level ``eis`` and the lock, design and bench checks of level ``eis_1250``,
 the unit benches of the mutants check's survivors and the survivor proof (``tests/survivors/``),
-the proofs of the RTL changes, the interpolator's random comparison and the check of the source
-fetch's port rule on the bench's runs (``tests/proofs/``),
+the proofs of release 1.1's RTL changes and of release 1.2's clock gates (``make gate-proofs``),
+the interpolator's random comparison and the check of the source fetch's port rule on the
+bench's runs (``tests/proofs/``), the index check of ``eis_rsmp_out`` and ``eis_rfetch_req``,
 then from an empty build folder the flow to placement, the placement checks of func at 888 and
 800 ps and shift (constraints matching nothing, unconstrained endpoints, macro placement, supply
 connections),
 the floorplan and scan targets, the bump map and the pin table against the layout, every check
 of the project's on its bad inputs, the equivalence of the synthesised netlist with the RTL, and
 sign-off's early checks of both levels on the placement. Run times are in the records of the CI runs
-(``runs/records/``).
+(``runs/records/``). The power tables (``runs/power/``) are written from a sign-off run's folder
+and the duty runs' logs, which stay outside the repository: ``make power-duty`` rebuilds the duty
+logs from the committed files, ``make -f runs/power/power.mk power-tables-r12 power-frame`` the
+tables from a release run's folder (``R12_SIGNOFF``).
 
 ``make results`` rebuilds every result from the committed files: synthesis, floorplan, power
 grid, scan, placement, clock tree, routing, ECO and the hand-off layout, the views and their
