@@ -28,3 +28,16 @@ power-duty: $(BENCH_MODELS)
 	  $(POWER_DUTY_DIR)/duty_eis.tsv $(POWER_DUTY_DIR)/duty_eis.rst
 	python3 runs/power/duty_table.py $(POWER_DUTY_DIR)/workload_eis_1250.log "$(POWER_DUTY_RUN), level eis_1250 (0.800 ns)" \
 	  $(POWER_DUTY_DIR)/duty_eis_1250.tsv $(POWER_DUTY_DIR)/duty_eis_1250.rst
+
+# The same counts over the full-frame run (make fullframe's case, two whole 3840 x 2160 frames, about
+# 59 million cycles: some 9 minutes a period in Verilator), at both levels' periods, for the estimate
+# of a whole 4K60 frame's power (runs/power/frame_power.py). The encoder beats differ from the model
+# on this elaboration as in the workload run; only the counts are used.
+.PHONY: power-duty-fullframe
+power-duty-fullframe: power-duty $(FULLFRAME_DIR)/tiles.hex
+	$(POWER_DUTY_DIR)/obj/bench +test=fullframe +tiles=$(FULLFRAME_DIR)/tiles.hex +period_ns=0.888 \
+	  > $(POWER_DUTY_DIR)/fullframe_eis.log 2>&1 || true
+	$(POWER_DUTY_DIR)/obj/bench +test=fullframe +tiles=$(FULLFRAME_DIR)/tiles.hex +period_ns=0.800 \
+	  > $(POWER_DUTY_DIR)/fullframe_eis_1250.log 2>&1 || true
+	@for l in eis eis_1250; do grep -q '^DUTY ' $(POWER_DUTY_DIR)/fullframe_$$l.log \
+	  || { echo "power-duty-fullframe: no DUTY line in $(POWER_DUTY_DIR)/fullframe_$$l.log"; exit 1; }; done

@@ -58,7 +58,9 @@ power-tables-check:
 # The estimate of the average power over a whole 4K60 frame (runs/power/frame_power_LEVEL.rst),
 # written by runs/power/frame_power.py from a sign-off level folder of release 1.2 and the duty
 # logs of the workload run and the full-frame run of the same RTL (kept outside the repository).
-# An estimate, not a sign-off figure, at each level with the full-frame duty run at its period.
+# An estimate, not a sign-off figure, at each level with the full-frame duty run at its period. The
+# logs' defaults are those of the runs named below; make power-duty power-duty-fullframe (duty.mk)
+# writes them again in $(BUILD)/power_duty (workload_LEVEL.log, fullframe_LEVEL.log).
 FRAME_SIGNOFF ?= $(R12_SIGNOFF)
 FRAME_RUN ?= $(R12_RUN)
 FRAME_COMMIT ?= $(R12_COMMIT)
