@@ -1,12 +1,12 @@
 Estimate of the power over a whole 4K60 frame, level eis
 ========================================================
 
-Generated file, do not edit: written by ``python3 runs/power/frame_power.py /var/cache/eis-12/signoff/eis --run 20261222-0216-r12-first --commit 6909771 --workload-run 'run 20261222-0225-power-duty-gated, commit eeccbb2' --fullframe-run 'the full-frame case on the probed RTL of commit eeccbb2' --note 'At 1.125 GHz only: level eis_1250 has no estimate, since there is no full-frame duty run at 0.800 ns.' --workload /var/cache/eis-m12d/power_duty/workload_eis.log --fullframe /var/cache/eis-duty/fullframe_gated_eis.log --out runs/power/frame_power_eis`` (``make -f runs/power/power.mk power-frame``) from the sign-off outputs of run 20261222-0216-r12-first (commit 6909771), level ``eis`` (core_clk 0.888 ns), in /var/cache/eis-12/signoff/eis, and the duty logs /var/cache/eis-m12d/power_duty/workload_eis.log (workload: run 20261222-0225-power-duty-gated, commit eeccbb2) and /var/cache/eis-duty/fullframe_gated_eis.log (full frame: the full-frame case on the probed RTL of commit eeccbb2).
+Generated file, do not edit: written by ``python3 runs/power/frame_power.py /var/cache/eis-rel12/signoff/eis --run 20261222-0306-release-1.2 --commit ca5da3b --workload-run 'run 20261222-0225-power-duty-gated, commit eeccbb2' --fullframe-run 'the full-frame case on the probed RTL of commit eeccbb2 at 0.888 ns (run 20261222-0301-fullframe-duty)' --note 'At 1.125 GHz the case sends a frame every 18,750,000 cycles, the 4K60 period.' --workload /var/cache/eis-m12d/power_duty/workload_eis.log --fullframe /var/cache/eis-duty/fullframe_gated_eis.log --out runs/power/frame_power_eis`` (``make -f runs/power/power.mk power-frame``) from the sign-off outputs of run 20261222-0306-release-1.2 (commit ca5da3b), level ``eis`` (core_clk 0.888 ns), in /var/cache/eis-rel12/signoff/eis, and the duty logs /var/cache/eis-m12d/power_duty/workload_eis.log (workload: run 20261222-0225-power-duty-gated, commit eeccbb2) and /var/cache/eis-duty/fullframe_gated_eis.log (full frame: the full-frame case on the probed RTL of commit eeccbb2 at 0.888 ns (run 20261222-0301-fullframe-duty)).
 
-This is an estimate, not a sign-off figure: sign-off measures the power over the bench's workload run only (report.json: cell_power_mw 21.808 mW, macro_power_mw 59.985 mW), and this scales that run's power of each cell by the duty that the full-frame run counts on the same RTL. At 1.125 GHz only: level eis_1250 has no estimate, since there is no full-frame duty run at 0.800 ns.
+This is an estimate, not a sign-off figure: sign-off measures the power over the bench's workload run only (report.json: cell_power_mw 21.808 mW, macro_power_mw 59.979 mW), and this scales that run's power of each cell by the duty that the full-frame run counts on the same RTL. At 1.125 GHz the case sends a frame every 18,750,000 cycles, the 4K60 period.
 
 :Method: each cell's power in power/instances.tsv (TT, the workload run) is split into leakage, kept, and internal plus switching power, which scales. The registers behind a register clock gate and the clock-tree cells between its GCLK and their clock pins scale by the gate's open duty in the full-frame run over that in the workload run (a gate's duty: its gated clock's edges over its source clock's, core_clk or apb_pclk). The SAD columns' logic (the 11,476 combinational cells that runs/power/unit_power.py gives to the columns, a shared cell by the columns' share) scales by the array's busy duty, ``u_sad.u_seq.act`` high at 224,640 of 261,467 edges in the workload run and 7,188,480 of 58,896,182 in the full-frame run. The rest is kept as in the workload run: the free registers, the tree above the gates, the gates themselves and the macros' branches (clocked on every edge in both runs), and all other logic, whose data activity the duty logs do not count.
-:Macros: at the requirements' figures for IR analysis, 1 fakeram7_256x32 at 2 mW, 1 fakeram_256x128 at 4 mW, 16 fakeram_256x64 at 3 mW: 54 mW, in place of the macro views' power over the workload. The macros' own clock gates have GATE lines but no counted bank behind them, so the logs give no macro access duty to scale by.
+:Macros: at the requirements' figures for IR analysis (3, 4 and 2 mW at 1.125 GHz, scaled with the clock), 1 fakeram7_256x32 at 2 mW, 1 fakeram_256x128 at 4 mW, 16 fakeram_256x64 at 3 mW: 54 mW, in place of the macro views' power over the workload. The macros' own clock gates have GATE lines but no counted bank behind them, so the logs give no macro access duty to scale by.
 :Runs: the workload run is the bench's ``+test=workload``; the full-frame run is the case of ``make fullframe`` (two whole 3840 x 2160 output frames). Both ran on the RTL as Yosys elaborates it; on that elaboration the encoder beats differ from the model (a known misreading of a part-select of eis_rsmp_out), so the runs' beat checks fail and only their counts are used. The full-frame run lasts 58,896,182 cycles: ISP frames 0 to 2 sent as fast as the block takes them as it starts (3,584,486 cycles, 6.1% of the run), then one frame every 18,750,000 cycles (the 4K60 frame period at 1.125 GHz) with two whole output frames; its counts cover the whole run, the start included.
 :Leaves out: the data activity of logic outside the SAD columns and of the free registers in the full frame (the resampler's and the fetch units' logic work more of the frame than in the workload); the start of the full-frame run in its duty; glitch and wire power that do not follow the duty; the macros' access duty.
 
@@ -21,8 +21,8 @@ This is an estimate, not a sign-off figure: sign-off measures the power over the
    clock tree above the gates, the gates and the macro branches  166 cells     kept                         1.565     1.565
    other logic                                                   35,795 cells  kept                         1.113     1.113
    standard cells                                                                                          21.808     7.193
-   macros (the requirements' figures)                            18 macros     figures                     59.985    54.000
-   block                                                                                                   81.794    61.193
+   macros (the requirements' figures)                            18 macros     figures                     59.979    54.000
+   block                                                                                                   81.788    61.193
    ============================================================  ============  =====================  ===========  ========
 
 .. table:: The register clock gates at level eis: registers and tree cells behind each, the open duty in the workload and the full-frame run, and their power (registers and tree, leakage included) in mW.

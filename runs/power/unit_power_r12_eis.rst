@@ -1,10 +1,10 @@
 Power by unit, release 1.2, level eis
 =====================================
 
-Generated file, do not edit: written by ``python3 runs/power/unit_power.py /var/cache/eis-12/signoff/eis --run 20261222-0216-r12-first --commit 6909771 --release 1.2 --out runs/power/unit_power_r12_eis`` (``make -f runs/power/power.mk power-tables``) from the sign-off outputs of run 20261222-0216-r12-first (commit 6909771), level ``eis`` (apb_pclk 10.000 ns, core_clk 0.888 ns), in /var/cache/eis-12/signoff/eis.
+Generated file, do not edit: written by ``python3 runs/power/unit_power.py /var/cache/eis-rel12/signoff/eis --run 20261222-0306-release-1.2 --commit ca5da3b --release 1.2 --out runs/power/unit_power_r12_eis`` (``make -f runs/power/power.mk power-tables``) from the sign-off outputs of run 20261222-0306-release-1.2 (commit ca5da3b), level ``eis`` (apb_pclk 10.000 ns, core_clk 0.888 ns), in /var/cache/eis-rel12/signoff/eis.
 
 :Source: power/instances.tsv of that run: the internal, switching and leakage power of each leaf cell at TT over the bench's workload run (test=workload), with the netlist it was computed on (layout/final.v), the Liberty files that its power step read, the clocks of power/mode.sdc, and the figures of report.json.
-:Groups: as sign-off forms them: a cell is clock tree when every output of it is on the clock network, the nets that the clock ports reach through buffers, inverters and the integrated clock gates (CLK to GCLK) up to the register and macro clock pins, so that the clock gates, of registers and of macros, count as clock tree though each holds a latch; otherwise a cell with a flip-flop or latch is a register, a memory is a macro, and every other cell is logic (fill, tap and decap cells have no Liberty and no power). Macros: 1 fakeram7_256x32, 1 fakeram_256x128, 16 fakeram_256x64, their Liberty power plus the macro_mw of signoff/eis.toml at 6909771 on each, as sign-off adds it; they are outside the table.
+:Groups: as sign-off forms them: a cell is clock tree when every output of it is on the clock network, the nets that the clock ports reach through buffers, inverters and the integrated clock gates (CLK to GCLK) up to the register and macro clock pins, so that the clock gates, of registers and of macros, count as clock tree though each holds a latch; otherwise a cell with a flip-flop or latch is a register, a memory is a macro, and every other cell is logic (fill, tap and decap cells have no Liberty and no power). Macros: 1 fakeram7_256x32, 1 fakeram_256x128, 16 fakeram_256x64, their Liberty power plus the macro_mw of signoff/eis.toml at ca5da3b on each, as sign-off adds it; they are outside the table.
 :Check: each group's sum against the figure of report.json, within 0.5% or the generator fails; clock tree, registers and logic together: 21.808 mW.
 :Registers: the 12,886 flip-flops, each in the unit that is the longest prefix of its hierarchical instance name (the SAD columns are u_sad.g_col[N].u_col; a "rest" row holds what the named sub-units do not: u_rsmp, the rest: u_rsmp.u_addr (136); u_sad, the rest: u_sad's own (205)); the top level holds u_rst_apb (2), u_rst_core (2). "registers mW" is their own power, clock pin included; "uW a register" is that divided by the count. "gated" counts the registers behind one of the 40 register clock gates (their clock pin's net is reached from the gate's GCLK through buffers and inverters) and "gated mW" is their power; "free" counts the others, clocked on every edge of their clock, and "free mW" theirs. The other 6 gates drive only macro clock pins.
 :Logic: the 47,271 combinational cells (logic, repair and hold buffers, tie cells; flat names, but for 12 tie cells named after a register), each given to the unit whose registers it reaches most, walking forward from its outputs through combinational cells to register inputs (D, SI, SE), output ports, macro inputs and clock-gate enables, and counting the distinct registers reached in each unit; a tie is split evenly among the tied units. 1,775 cells (0.417 mW) reach no register: 1,748 of them (those that drive only output ports, macro inputs or clock-gate enables) go by the same rule walking backward, to the unit whose registers drive them most (u_axi 576, u_blkx 319, u_rfetch 236, u_wfetch 223.5, u_rsmp.u_out 167.5, u_regs 74.5, u_rsmp 61, u_est 29, u_sad.u_seq 27.5, u_sad.u_merge 6.5, u_frame 6, top level 5, u_rsmp.u_box 5, u_sad 4, u_rsmp.u_interp 3.5, u_rsmp.u_slot 1, u_rsmp.u_step 1, u_sad.g_col[11].u_col 1, u_sad.g_col[3].u_col 1); 27 that no register drives either go to the top level.
@@ -18,12 +18,12 @@ Generated file, do not edit: written by ``python3 runs/power/unit_power.py /var/
    clock tree    4.7524  clock_power_mw               4.7524    +0.0000%  PASS
    registers    10.4988  sequential_power_mw         10.4988    +0.0000%  PASS
    logic         6.5569  combinational_power_mw       6.5569    +0.0000%  PASS
-   macros       59.9854  macro_power_mw              59.9854    +0.0000%  PASS
+   macros       59.9794  macro_power_mw              59.9794    +0.0000%  PASS
    pads          0.0000  pad_power_mw                 0.0000    +0.0000%  PASS
-   all          81.7935  power_mw                    81.7935    +0.0000%  PASS
+   all          81.7875  power_mw                    81.7875    +0.0000%  PASS
    ==========  ========  ======================  ===========  ==========  =====
 
-.. table:: Power by unit at level eis, in mW (run 20261222-0216-r12-first).
+.. table:: Power by unit at level eis, in mW (run 20261222-0306-release-1.2).
 
    ===========================================  =========  ========  ============  ========  ========  =============  =====  ========  ====  =======
    unit                                         registers  clock mW  registers mW  logic mW  total mW  uW a register  gated  gated mW  free  free mW
