@@ -102,3 +102,22 @@ eis_1250. Without the SAD columns (step 2) the estimate is about 22.7 mW: the co
 busy 86% of the workload, are a third of the margin. The enable multiplexers that the gates
 replace save a little logic besides; not counted here. This is an estimate from release 1.1's
 figures, not a measurement: the sign-off runs of release 1.2 measure it (runs/README.rst).
+
+Release 1.2, measured
+---------------------
+
+``unit_power_r12_eis.rst`` and ``unit_power_r12_eis_1250.rst`` (``make -f runs/power/power.mk
+power-tables-r12``) give release 1.2's power by unit from its release run
+``20261222-0306-release-1.2`` (commit ca5da3b), the registers split into those behind a register
+clock gate (12,137) and free ones (749), with a table of the 40 gates. ``duty_gated_eis.rst`` and
+``duty_gated_eis_1250.rst`` give every gate's open duty in the workload run (run
+``20261222-0225-power-duty-gated``). Sign-off measures 21.81 mW at level eis (clock tree 4.75,
+registers 10.50, logic 6.56) and 24.17 mW at eis_1250: the estimate above (21.2 mW) was 0.6 mW
+low, mostly in the logic, where the hold buffers that the gated branches need (7,251, from 3,440)
+outweigh the enable multiplexers that went.
+
+``frame_power_eis.rst`` and ``frame_power_eis_1250.rst`` (``make -f runs/power/power.mk
+power-frame``, from the release run's folders and the duty logs of the workload and the full-frame
+runs, ``make power-duty power-duty-fullframe``) estimate the power over a whole 4K60 frame: about
+7.2 mW of standard cells at eis and 8.0 mW at eis_1250. They are estimates, not sign-off figures:
+each file lists what it scales and what it keeps.
