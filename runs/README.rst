@@ -204,7 +204,10 @@ run                                        what
 ``20261222-0216-r12-first``                release 1.2's first layout and sign-off: every check
                                            but ``record`` passes; cell power 21.8 / 24.2 mW
 ``20261222-0225-power-duty-gated``         the open duty of every clock gate of release 1.2
+``20261222-0301-fullframe-duty``           the gates' and banks' counts over the full-frame run
+                                           at 0.888 ns, for the 4K60 frame estimate
 ``20261222-0317-fullframe-r12``            the full-frame run on release 1.2's RTL: passes, with
                                            release 1.1's figures
 ``20261222-0328-ci-clean-clone``           CI on release 1.2's candidate: passes in 18 minutes
+``20261222-0328-fullframe-duty-1250``      the same at 0.800 ns
 =========================================  =======================================================

@@ -56,3 +56,5 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261222-0225-power-duty-gated,eeccbb2,simulation (gate duty of the workload run),not run,not run,not run,not run,not run,not run
 20261222-0317-fullframe-r12,bcd66f5,simulation (full-frame run: BENCH PASS),not run,not run,not run,not run,not run,not run
 20261222-0328-ci-clean-clone,cc94075,placement; early sign-off PARTIAL (both levels); make test with the gate proofs; CI PASS,64.6,0.0,-2.7,0,not run,cell 9077.8
+20261222-0301-fullframe-duty,eeccbb2,simulation (gate and bank counts over the full-frame run; 0.888 ns),not run,not run,not run,not run,not run,not run
+20261222-0328-fullframe-duty-1250,eeccbb2,simulation (gate and bank counts over the full-frame run; 0.800 ns),not run,not run,not run,not run,not run,not run

@@ -1,7 +1,7 @@
 Estimate of the power over a whole 4K60 frame, level eis_1250
 =============================================================
 
-Generated file, do not edit: written by ``python3 runs/power/frame_power.py /var/cache/eis-rel12/signoff/eis_1250 --run 20261222-0306-release-1.2 --commit ca5da3b --workload-run 'run 20261222-0225-power-duty-gated, commit eeccbb2' --fullframe-run 'the full-frame case on the probed RTL of commit eeccbb2 at 0.800 ns (run 20261222-0340-fullframe-duty-1250)' --note 'At 1.25 GHz the case still sends a frame every 18,750,000 cycles, 10% more often than the 20,833,333 cycles of the 4K60 period at that clock, so the duties and the estimate are those of 66.7 frames a second, a little above the 60 of 4K60.' --workload /var/cache/eis-m12d/power_duty/workload_eis_1250.log --fullframe /var/cache/eis-duty/fullframe_gated_eis_1250.log --out runs/power/frame_power_eis_1250`` (``make -f runs/power/power.mk power-frame``) from the sign-off outputs of run 20261222-0306-release-1.2 (commit ca5da3b), level ``eis_1250`` (core_clk 0.800 ns), in /var/cache/eis-rel12/signoff/eis_1250, and the duty logs /var/cache/eis-m12d/power_duty/workload_eis_1250.log (workload: run 20261222-0225-power-duty-gated, commit eeccbb2) and /var/cache/eis-duty/fullframe_gated_eis_1250.log (full frame: the full-frame case on the probed RTL of commit eeccbb2 at 0.800 ns (run 20261222-0340-fullframe-duty-1250)).
+Generated file, do not edit: written by ``python3 runs/power/frame_power.py /var/cache/eis-rel12/signoff/eis_1250 --run 20261222-0306-release-1.2 --commit ca5da3b --workload-run 'run 20261222-0225-power-duty-gated, commit eeccbb2' --fullframe-run 'the full-frame case on the probed RTL of commit eeccbb2 at 0.800 ns (run 20261222-0328-fullframe-duty-1250)' --note 'At 1.25 GHz the case still sends a frame every 18,750,000 cycles, 10% more often than the 20,833,333 cycles of the 4K60 period at that clock, so the duties and the estimate are those of 66.7 frames a second, a little above the 60 of 4K60.' --workload /var/cache/eis-m12d/power_duty/workload_eis_1250.log --fullframe /var/cache/eis-duty/fullframe_gated_eis_1250.log --out runs/power/frame_power_eis_1250`` (``make -f runs/power/power.mk power-frame``) from the sign-off outputs of run 20261222-0306-release-1.2 (commit ca5da3b), level ``eis_1250`` (core_clk 0.800 ns), in /var/cache/eis-rel12/signoff/eis_1250, and the duty logs /var/cache/eis-m12d/power_duty/workload_eis_1250.log (workload: run 20261222-0225-power-duty-gated, commit eeccbb2) and /var/cache/eis-duty/fullframe_gated_eis_1250.log (full frame: the full-frame case on the probed RTL of commit eeccbb2 at 0.800 ns (run 20261222-0328-fullframe-duty-1250)).
 
 This is an estimate, not a sign-off figure: sign-off measures the power over the bench's workload run only (report.json: cell_power_mw 24.171 mW, macro_power_mw 66.568 mW), and this scales that run's power of each cell by the duty that the full-frame run counts on the same RTL. At 1.25 GHz the case still sends a frame every 18,750,000 cycles, 10% more often than the 20,833,333 cycles of the 4K60 period at that clock, so the duties and the estimate are those of 66.7 frames a second, a little above the 60 of 4K60.
 

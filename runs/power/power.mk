@@ -71,7 +71,7 @@ FRAME_WORKLOAD_RUN ?= run 20261222-0225-power-duty-gated, commit eeccbb2
 FRAME_FULL_eis ?= /var/cache/eis-duty/fullframe_gated_eis.log
 FRAME_FULL_eis_1250 ?= /var/cache/eis-duty/fullframe_gated_eis_1250.log
 FRAME_FULL_RUN_eis ?= the full-frame case on the probed RTL of commit eeccbb2 at 0.888 ns (run 20261222-0301-fullframe-duty)
-FRAME_FULL_RUN_eis_1250 ?= the full-frame case on the probed RTL of commit eeccbb2 at 0.800 ns (run 20261222-0340-fullframe-duty-1250)
+FRAME_FULL_RUN_eis_1250 ?= the full-frame case on the probed RTL of commit eeccbb2 at 0.800 ns (run 20261222-0328-fullframe-duty-1250)
 FRAME_NOTE_eis ?= At 1.125 GHz the case sends a frame every 18,750,000 cycles, the 4K60 period.
 FRAME_NOTE_eis_1250 ?= At 1.25 GHz the case still sends a frame every 18,750,000 cycles, 10% more \
   often than the 20,833,333 cycles of the 4K60 period at that clock, so the duties and the estimate \
