@@ -206,6 +206,9 @@ run                                        what
 ``20261222-0225-power-duty-gated``         the open duty of every clock gate of release 1.2
 ``20261222-0301-fullframe-duty``           the gates' and banks' counts over the full-frame run
                                            at 0.888 ns, for the 4K60 frame estimate
+``20261222-0306-release-1.2``              release 1.2: make release on a fresh clone of
+                                           ca5da3b, both levels SIGNOFF PASS and --release PASS
+                                           (the release runs again after a full disk)
 ``20261222-0317-fullframe-r12``            the full-frame run on release 1.2's RTL: passes, with
                                            release 1.1's figures
 ``20261222-0328-ci-clean-clone``           CI on release 1.2's candidate: passes in 18 minutes
