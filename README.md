@@ -32,6 +32,11 @@ and logic: `cell_power_mw`) draw **21.81 mW at `eis`** (bound 24.0, release 1.1 
 63.4% of release 1.1's, at the first attempt. Setup WNS at SS: **+157.5 ps** at 888 ps, **+69.5
 ps** at 800 ps; die **263.034 x 166.050 um = 43,677 um2**. Nothing is on the pending list.
 
+Since the release, main adds no change to the RTL, the flow, the constraints or the sign-off
+files: the build rule of the index bench with the gate wrapper beside its locked file list (CI
+stopped there on `ca5da3b`; run `20261222-0328-ci-clean-clone` passes with it), the power tables
+and the 4K60 frame estimates written from the release run, the records and the documents.
+
 **Release 1.1 is commit `dfd152c`** (run `20261221-1909-release-1.1`: SIGNOFF PASS at both levels
 and with `--release`; setup +149.4 / +61.4 ps, die 44,079 um2), and **release 1.0 is commit
 `6e5b249`** (1.125 GHz only, its own die of 43,543 um2; run `20261221-1424-release-1.0`). Each is
