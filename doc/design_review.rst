@@ -678,7 +678,7 @@ module (``make gate-proofs``, ``tests/proofs/README.rst``).
        ungated; the claim is equality at every port in every cycle except data free while
        unqualified, listed in the interface specification (section 3.7: none at the block's
        ports).
-     - ``make gate-proofs`` (15 proofs with their bad cases, among them a pipeline opened one
+     - ``make gate-proofs`` (16 proofs with their bad cases, among them a pipeline opened one
        cycle late and a gate that misses its reset); the bench's twelve runs and the full-frame
        run on the gated RTL.
      - Proved unit by unit; the block's ports follow by argument, not by a proof of ``eis_top``.

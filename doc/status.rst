@@ -28,7 +28,7 @@ comes from (records in ``runs/records/``, one a run, and the table ``runs/runs.c
   C1 to C5), step 1 on idle banks and step 2 on the free pipelines with their valid bits ungated,
   each enable from registers or shallow logic (the worst enable setup at the gates +70.1 ps at
   800 ps, from the port ``m_axi_rvalid``); each changed unit proved against release 1.1's module
-  by induction with its bad cases (``make gate-proofs``, 15 proofs); the locked bench's twelve runs
+  by induction with its bad cases (``make gate-proofs``, 16 proofs); the locked bench's twelve runs
   with its figures unchanged (972 samples a kcycle, 1,085 cycles), ``make fullframe`` (1,265
   cycles), the unit benches of ``tb/unit`` in Verilator and the four-state simulator (with the
   gate wrapper beside the locked file lists), the four-state runs of the RTL and the final

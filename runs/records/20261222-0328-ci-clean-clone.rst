@@ -9,7 +9,7 @@ used eight threads beside it.
 :Commit: cc94075.
 :Results: PASS, exit 0: ``make test`` (the documents, the bench's twelve runs, the index check
    with the gate wrapper beside its locked file list, sign-off's function checks of both levels,
-   the six survivors' unit benches and the survivor's proof, the release 1.1 proofs, the fifteen
+   the six survivors' unit benches and the survivor's proof, the release 1.1 proofs, the sixteen
    proofs of the clock gates, the interpolator's comparison and the port-rule check), the flow to
    placement with its checks and their bad inputs, the equivalence of the synthesised netlist and
    sign-off's early checks of both levels. An earlier clone of ca5da3b stopped at the index
