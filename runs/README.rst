@@ -213,4 +213,5 @@ run                                        what
                                            release 1.1's figures
 ``20261222-0328-ci-clean-clone``           CI on release 1.2's candidate: passes in 18 minutes
 ``20261222-0328-fullframe-duty-1250``      the same at 0.800 ns
+``20261222-0512-ci-clean-clone``           CI after release 1.2: passes in 16 minutes
 =========================================  =======================================================

@@ -59,3 +59,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261222-0301-fullframe-duty,eeccbb2,simulation (gate and bank counts over the full-frame run; 0.888 ns),not run,not run,not run,not run,not run,not run
 20261222-0328-fullframe-duty-1250,eeccbb2,simulation (gate and bank counts over the full-frame run; 0.800 ns),not run,not run,not run,not run,not run,not run
 20261222-0306-release-1.2,ca5da3b,sign-off and --release of both levels (PASS),68.2,0.0,8.2,0,0,die 263.034 x 166.050 um; cell 9795.6
+20261222-0512-ci-clean-clone,2452b88,placement; early sign-off PARTIAL (both levels); make test with the gate proofs; CI PASS,64.6,0.0,-2.7,0,not run,cell 9077.8

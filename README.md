@@ -106,7 +106,7 @@ placement with the project's placement checks (func at 888 and 800 ps, shift), f
 bump-map and pin-table checks and their bad inputs, the equivalence of the synthesised netlist
 with the RTL, and sign-off's early checks of both levels (details in
 [doc/status.rst](doc/status.rst), section 4). On a clean clone of `cc94075` with an empty HOME it
-passed in 18 min 29 s beside the release run (run `20261222-0328-ci-clean-clone`).
+passed in 18 min 29 s beside the release run (run `20261222-0328-ci-clean-clone`), and on `2452b88`, which records release 1.2, in 16 min 4 s (run `20261222-0512-ci-clean-clone`).
 
 ## Where things are
 
