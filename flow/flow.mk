@@ -54,7 +54,7 @@ $(FLOW_DIR)/scan/scan.odb: $(FLOW_DIR)/scan.stamp
 
 # ---- placement -------------------------------------------------------------------------------
 $(FLOW_DIR)/place.stamp: FORCE $(FLOW_DIR)/scan/scan.odb
-	@$(STAMP) $@ place $(FLOW_DIR)/scan/scan.odb flow/place.tcl flow/scan_stitch.tcl flow/lib/backend.tcl $(FLOW_LIB) $(FLOW_SDC)
+	@$(STAMP) $@ place $(FLOW_DIR)/scan/scan.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/lib/backend.tcl $(FLOW_LIB) $(FLOW_SDC)
 
 $(FLOW_DIR)/place/place.odb: $(FLOW_DIR)/place.stamp
 	@mkdir -p $(@D)

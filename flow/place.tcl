@@ -7,6 +7,11 @@ set out [eis::env EIS_OUT]
 set_thread_count $::eis_threads
 eis::load_stage $in SS
 
+# Spare cells (flow/spares.tcl). The revision wrapper's ties are kept, with their nets, before any
+# repair can merge, copy or move them.
+source flow/spares.tcl
+spares::keep_revision_ties
+
 # Placement density: the cells take about a third of the room outside the macros and their
 # halos (the placer's minimum feasible density read 0.34 on the first netlists). A target of 0.55,
 # a little under the platform's 0.60, keeps each region below full, so that the clock tree, the hold
@@ -27,6 +32,10 @@ estimate_parasitics -placement
 repair_design
 pnr::repair_tie_fanout 1.0
 detailed_placement
+
+# Spare cells on free sites, in clusters on a grid and at the control units, each revision tie with
+# its opposite tie beside it; after the stitch and the tie repair, whose clean-ups they must not meet.
+spares::insert $out
 estimate_parasitics -placement
 eis::report_stage $out place_repair_design
 

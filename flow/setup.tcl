@@ -70,3 +70,12 @@ set eis_clock_layers M4-M7
 # Registers left out of the scan chains and kept as plain flops (instance name patterns in the flat
 # netlist): the two reset synchronisers and the two-flop synchronisers of the clock-domain crossings.
 set eis_scan_exclude {u_rst_core.* u_rst_apb.* *u_sync*}
+
+# Spare cells for metal-only fixes (flow/spares.tcl): every spare instance and every net that ties
+# the spares' inputs is named by this one pattern, by which the flow's clean-ups and checks skip them.
+set eis_spare_pattern spare_*
+
+# The ID register's version byte: one kept tie cell a bit behind the register file's revision
+# wrapper (bit 0 tied high, bits 1 to 7 low: version 0x01), instances u_regs.u_rev.u_bit0 to u_bit7.
+# The placement keeps them and puts each bit's opposite tie beside it as a spare.
+set eis_revision_ties u_regs.u_rev.u_bit*

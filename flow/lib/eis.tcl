@@ -39,6 +39,12 @@ proc eis::env {name} {
     return $::env($name)
 }
 
+# True if an instance or net name is a spare's (eis_spare_pattern, flow/setup.tcl): the spare cells
+# for metal-only fixes and the nets that tie their inputs, which the clean-ups and checks skip.
+proc eis::is_spare {name} {
+    return [string match $::eis_spare_pattern [string map {\\ ""} $name]]
+}
+
 # Writes the stage's database (.odb) and a DEF of it (for openroad, pictures and sign-off).
 proc eis::save {odb def} {
     file mkdir [file dirname $odb]
@@ -618,10 +624,11 @@ proc eis::slack_summary {} {
 }
 
 # Cell counts by kind (physical: taps, fill and decap; hold_buffer: the hold repair's buffers, by
-# their names), standard-cell area, the share of SLVT cells (limit: 28% of cells) and the hold
-# buffers' share of the cell area (limit: 10%).
+# their names; spare: the spare cells, eis::is_spare, whatever their master), standard-cell area,
+# the share of SLVT cells (limit: 28% of cells) and the hold buffers' share of the cell area
+# (limit: 10%).
 proc eis::cell_summary {} {
-    set counts [dict create logic 0 buffer 0 hold_buffer 0 inverter 0 register 0 scan 0 tie 0 physical 0 gate 0 macro 0]
+    set counts [dict create logic 0 buffer 0 hold_buffer 0 inverter 0 register 0 scan 0 tie 0 spare 0 physical 0 gate 0 macro 0]
     set slvt 0
     set std 0
     set area 0.0
@@ -635,6 +642,10 @@ proc eis::cell_summary {} {
         set cell_area [expr {[eis::um [$m getWidth]] * [eis::um [$m getHeight]]}]
         set area [expr {$area + $cell_area}]
         if {[string match *_SL $name]} { incr slvt }
+        if {[eis::is_spare [$inst getName]]} {
+            dict incr counts spare
+            continue
+        }
         if {[string match hold* [$inst getName]]} {
             dict incr counts hold_buffer
             set hold_area [expr {$hold_area + $cell_area}]
