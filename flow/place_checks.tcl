@@ -363,15 +363,21 @@ proc place_checks::supply {out} {
 # holds scan_en at 1, and the timer passes no edge through a clock gate whose test enable is held
 # at 1, so the registers behind the gates would go untimed; the check reads the shift SDC with
 # scan_en left free, as the flow's repair constraints do (the gates then pass the clock), and fails
-# if any scan flop's SI pin has no hold check or the worst hold slack is under hold_min.
+# if any scan flop's SI pin has no hold check or the worst hold slack is under hold_min. Spare flops
+# (eis_spare_pattern, flow/setup.tcl) have SI tied and are in no chain: they are skipped, and counted.
 # ------------------------------------------------------------------------------------------------
 
 proc place_checks::shift_hold {} {
     variable hold_min
     set si {}
     set flops 0
+    set spares 0
     foreach inst [[eis::block] getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
+        if {[eis::is_spare [$inst getName]]} {
+            incr spares
+            continue
+        }
         incr flops
         lappend si [get_pins "[$inst getName]/SI"]
     }
@@ -396,8 +402,8 @@ proc place_checks::shift_hold {} {
         return
     }
     set limit [expr {$hold_min < -1e6 ? "no limit before hold repair" : [format "limit %.1f ps" $hold_min]}]
-    place_checks::line [format "shift_hold: shift mode at FF, scan_en free, %d of %d scan flops' SI timed, hold WNS %.1f ps (%s); %s" \
-        [llength $ends] $flops $wns $path $limit]
+    place_checks::line [format "shift_hold: shift mode at FF, scan_en free, %d of %d scan flops' SI timed (%d spare flops skipped), hold WNS %.1f ps (%s); %s" \
+        [llength $ends] $flops $spares $wns $path $limit]
 }
 
 # ------------------------------------------------------------------------------------------------

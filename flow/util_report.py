@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+from spare_names import SettingError, matches, spare_pattern
+
 HOLD_LIMIT_PCT = 10.0
 SLVT_LIMIT_PCT = 28.0
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -101,8 +103,14 @@ def read_def(path):
 # core_um2: the rows' bounding box; cell_um2 and cells: standard cells without taps, filler and
 # decap cells; utilisation_pct: cells, taps and macros over the core (sign-off's figure);
 # cells_macros_pct the same without the taps; hold_pct: buffers named holdN over cell_um2 (limit
-# under 10%); slvt_pct: cells of an SLVT master over cells (limit 28%).
+# under 10%); slvt_pct: cells of an SLVT master over cells (limit 28%); spare_cells and spare_um2:
+# the spare cells (instance names of flow/setup.tcl's eis_spare_pattern), which cells and cell_um2
+# include.
 def report(def_path, lefs):
+    try:
+        spare = spare_pattern()
+    except SettingError as err:
+        raise ReportError(str(err))
     masters, sites = read_lefs(lefs)
     units, rows, comps = read_def(def_path)
     x0 = y0 = float("inf")
@@ -117,7 +125,8 @@ def report(def_path, lefs):
         y1 = max(y1, oy / units + (ny - 1) * sy / units + h)
     core = (x1 - x0) * (y1 - y0)
     cell_area = tap_area = fill_area = macro_area = hold_area = 0.0
-    cells = slvt = holds = macros = 0
+    spare_area = 0.0
+    cells = slvt = holds = macros = spares = 0
     for name, master in comps:
         if master not in masters:
             raise ReportError(f"component {name}: master {master} is in no LEF")
@@ -135,6 +144,9 @@ def report(def_path, lefs):
             cell_area += area
             if master.endswith("_SL"):
                 slvt += 1
+            if matches(name, spare):
+                spares += 1
+                spare_area += area
             if HOLD_NAME.match(name) and master.startswith(("BUF", "HB")):
                 holds += 1
                 hold_area += area
@@ -155,6 +167,8 @@ def report(def_path, lefs):
         "hold_pct": 100.0 * hold_area / cell_area,
         "slvt_cells": slvt,
         "slvt_pct": 100.0 * slvt / cells,
+        "spare_cells": spares,
+        "spare_um2": spare_area,
     }
     misses = []
     if figures["hold_pct"] >= HOLD_LIMIT_PCT:
