@@ -351,6 +351,8 @@ eis::report_stage $out clock
 set tree [backend::fanout_tree scan_en]
 set scan_flops 0
 foreach inst [[eis::block] getInsts] {
+    # Spare flops (eis_spare_pattern) have SE tied and are in no chain.
+    if {[eis::is_spare [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
 }
 set fh [open $out/scan_en_tree.rpt w]

@@ -52,6 +52,8 @@ proc scan_stitch::remove_dead_buffers {} {
     while 1 {
         set dead {}
         foreach inst [$block getInsts] {
+            # Spare cells (eis_spare_pattern) drive nothing on purpose.
+            if {[eis::is_spare [$inst getName]]} continue
             set m [[$inst getMaster] getName]
             if {![string match BUF* $m] && ![string match INV* $m]} continue
             set out [$inst findITerm Y]
@@ -141,7 +143,10 @@ proc scan_stitch::run {dir} {
     set excluded {}
     foreach inst [$block getInsts] {
         set m [[$inst getMaster] getName]
-        if {[string match SDFH* $m]} {
+        if {[eis::is_spare [$inst getName]]} {
+            # Spare flops (eis_spare_pattern) stay out of the chains.
+            continue
+        } elseif {[string match SDFH* $m]} {
             set clk [eis::flop_clock $inst]
             if {![dict exists $groups $clk]} { error "scan_stitch: scan flop [$inst getName] is clocked by '$clk'" }
             lassign [backend::inst_centre $inst] x y
@@ -238,6 +243,8 @@ proc scan_stitch::run {dir} {
     # Tie cells that the scan outputs no longer use, and buffers left driving nothing.
     set ties 0
     foreach inst [$block getInsts] {
+        # Spare ties and the revision ties (eis_spare_pattern, eis_revision_ties) stay.
+        if {[eis::is_spare [$inst getName]] || [string match $::eis_revision_ties [string map {\\ ""} [$inst getName]]]} continue
         if {![string match TIE* [[$inst getMaster] getName]]} continue
         set net [[lindex [$inst getITerms] 0] getNet]
         foreach it [$inst getITerms] { if {[$it isOutputSignal]} { set net [$it getNet] } }
