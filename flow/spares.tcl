@@ -18,15 +18,15 @@ source flow/lib/backend.tcl
 
 namespace eval spares {
     # One cluster's mix, by type: the kit cell (LVT, the design's flavour for logic; sizes that a
-    # small fix uses) and the count. Inverters, two-input NAND and NOR and buffers are the cells
-    # that fixes take most (a polarity, a gating term, a delay or a split load): two of each.
-    # The flip-flop is the design's scan flop master (found by query in spares::flop_master).
+    # small fix uses) and the count. Inverters and two-input NANDs are the cells that fixes take
+    # most (a polarity, a gating term): two of each. The flip-flop is the design's scan flop master
+    # (found by query in spares::flop_master).
     variable mix {
         inv   INVx1    2
-        buf   BUFx2    2
+        buf   BUFx2    1
         nand2 NAND2x1  2
         nand3 NAND3x1  1
-        nor2  NOR2x1   2
+        nor2  NOR2x1   1
         nor3  NOR3x1   1
         ao21  AO21x1   1
         ao22  AO22x1   1
@@ -52,7 +52,8 @@ namespace eval spares {
         axi       {u_axi.}                       {}
     }
     # Grid clusters stand only on row pieces at least this long (um), which keeps them out of the
-    # 10 um channels between facing SRAM banks, whose rows serve the banks' own wires and buffers.
+    # channels between facing SRAM banks (rows 10 um long or less); each channel gets one cluster of
+    # its own at its middle, for the banks' interface logic and hold buffers there.
     variable min_row_piece 20.0
     # How far (um) a cell may be put from its target at most; the search widens row by row.
     variable search_um 30.0
@@ -319,7 +320,8 @@ proc spares::point_ok {x y min_piece blockages} {
 }
 
 # A regular grid of at least n points on the standard-cell rows: columns and rows of equal pitch
-# over the core, the points that fall off the rows dropped; the pitch shrinks until n points stand.
+# over the core, the points that fall off the rows dropped; the pitch starts at twice the square
+# root of the rows' area a point and shrinks by 3% a step until n points stand.
 # Returns {pitch_um {x y} ...} in dbu.
 proc spares::grid {n min_piece} {
     variable rows
@@ -333,7 +335,7 @@ proc spares::grid {n min_piece} {
         }
     }
     set blockages [spares::blockages]
-    set pitch [expr {sqrt($area / $n)}]
+    set pitch [expr {2.0 * sqrt($area / $n)}]
     while {$pitch > 1.0} {
         set nx [expr {max(1, int(round(($cx1 - $cx0) / $pitch)))}]
         set ny [expr {max(1, int(round(($cy1 - $cy0) / $pitch)))}]
@@ -351,6 +353,30 @@ proc spares::grid {n min_piece} {
         set pitch [expr {$pitch * 0.97}]
     }
     error "spares: no grid of $n points fits the rows"
+}
+
+# The channels between macros: the row pieces shorter than min_piece, grouped by their x extent
+# (one group a channel, at least min_rows rows); returns {x y rows} (dbu) of each channel's middle.
+proc spares::channels {min_piece {min_rows 20}} {
+    variable rows
+    variable row_h
+    variable row_y0
+    set groups {}
+    dict for {k pieces} $rows {
+        foreach p $pieces {
+            lassign $p p0 p1
+            if {$p1 - $p0 >= $min_piece} continue
+            dict lappend groups [list $p0 $p1] [expr {$row_y0 + $k * $row_h + $row_h / 2}]
+        }
+    }
+    set found {}
+    dict for {span ys} $groups {
+        if {[llength $ys] < $min_rows} continue
+        lassign $span p0 p1
+        set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+        lappend found [list [expr {($p0 + $p1) / 2}] $y [llength $ys]]
+    }
+    return [lsort -integer -index 0 $found]
 }
 
 # The centre (dbu) of the registers whose names start with one of the prefixes (and, if a clock is
@@ -518,17 +544,26 @@ proc spares::insert {dir} {
         lappend centres [list $name $x $y]
         eis::msg [format "spares: control cluster %s at (%.1f, %.1f), the centre of %d registers" $name [eis::um $x] [eis::um $y] $n]
     }
-    set n_grid [expr {max(1, $total - [llength $centres])}]
+    # One cluster in the middle of each channel between facing macros.
+    set channel_centres {}
+    foreach c [spares::channels $min_piece] {
+        lassign $c x y n
+        lappend channel_centres [list channel $x $y]
+        eis::msg [format "spares: channel cluster at (%.1f, %.1f), the middle of a channel of %d row pieces" [eis::um $x] [eis::um $y] $n]
+    }
+    set n_grid [expr {max(1, $total - [llength $centres] - [llength $channel_centres])}]
     lassign [spares::grid $n_grid $min_piece] px py points
     set k 0
     set grid_centres {}
     foreach p $points { lappend grid_centres [list grid {*}$p] }
-    eis::msg "spares: [llength $points] grid clusters at a pitch of $px x $py um and [llength $centres] control clusters; $per_cluster spares each; $logic logic cells"
+    eis::msg "spares: [llength $points] grid clusters at a pitch of $px x $py um, [llength $channel_centres] channel clusters and [llength $centres] control clusters; $per_cluster spares each; $logic logic cells"
 
     set clusters {}
-    foreach c [concat $grid_centres $centres] {
+    foreach c [concat $grid_centres $channel_centres $centres] {
         lassign $c why x y
-        set made [spares::cluster $k $x $y $flop $core_net $min_piece]
+        # Channel clusters stand on the channel's own short rows.
+        set piece [expr {$why eq "channel" ? 0 : $min_piece}]
+        set made [spares::cluster $k $x $y $flop $core_net $piece]
         lappend clusters [list $k $why $x $y $made]
         incr k
     }
