@@ -42,6 +42,7 @@ include runs/power/power.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
+include flow/spares.mk
 
 # The whole sign-off of the layout that the flow built (one run at a time on this machine).
 SIGNOFF_ARGS ?= -j 8
@@ -137,6 +138,8 @@ help:
 	@echo "make targets-check   the placed design held to the floorplan and scan targets"
 	@echo "make power-sources-check  the committed bump map equals the one the power-grid step writes"
 	@echo "make checks-bad      each of the checks above must fail on its bad inputs"
+	@echo "make spare-report    spare cells of the hand-off layout by type and cluster, distances, share (build/backend/final/spare_report.txt)"
+	@echo "make spare-report-bad the spare report must fail on each of its bad inputs (tests/cases/spares/)"
 	@echo "make ci              what CI runs: test, place with its checks, equivalence, early sign-off"
 	@echo "make final-checks    equivalence, scan flush, clock report and utilisation of the hand-off layout"
 	@echo "make signoff         bump-map check, final-checks, the four-state runs, then the whole sign-off of each level (eis, eis_1250)"

@@ -1,0 +1,21 @@
+# Spare cells and the revision ties in the layout: the spare report and the revision check on the
+# hand-off layout, and each on its bad inputs (tests/cases/spares/, tests/cases/revision_layout/).
+
+SPARE_DEF ?= $(FINAL_DIR)/eis_top.def
+
+.PHONY: spare-report spare-report-bad spare-report-cases
+
+# The spares by type and by cluster, the largest distance from a logic cell to the nearest spare of
+# each type, the share of the logic cells; fails on a cluster without a type of the mix, a floating
+# spare input, a spare output that drives anything, or a spare flop off core_clk's tree.
+spare-report: final
+	python3 flow/spare_report.py $(SPARE_DEF) --cell-count $(FLOW_DIR)/synth/cell_count.txt \
+	  --out $(dir $(SPARE_DEF))spare_report.txt
+
+# Each bad input must fail with its message, and the good excerpt must pass.
+spare-report-bad:
+	python3 flow/spare_report.py --cases tests/cases/spares/cases.tsv
+
+# Writes the DEF excerpts of the spare report's cases again (from flow/spares.tcl's mix).
+spare-report-cases:
+	python3 tests/cases/spares/gen_cases.py
