@@ -140,6 +140,8 @@ help:
 	@echo "make checks-bad      each of the checks above must fail on its bad inputs"
 	@echo "make spare-report    spare cells of the hand-off layout by type and cluster, distances, share (build/backend/final/spare_report.txt)"
 	@echo "make spare-report-bad the spare report must fail on each of its bad inputs (tests/cases/spares/)"
+	@echo "make revision-check  each revision bit's tie drives its net, its opposite tie beside it (REVISION_VERSION, default 0x01)"
+	@echo "make revision-check-bad the revision check must fail on each of its bad inputs (tests/cases/revision_layout/)"
 	@echo "make ci              what CI runs: test, place with its checks, equivalence, early sign-off"
 	@echo "make final-checks    equivalence, scan flush, clock report and utilisation of the hand-off layout"
 	@echo "make signoff         bump-map check, final-checks, the four-state runs, then the whole sign-off of each level (eis, eis_1250)"

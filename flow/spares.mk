@@ -2,8 +2,10 @@
 # hand-off layout, and each on its bad inputs (tests/cases/spares/, tests/cases/revision_layout/).
 
 SPARE_DEF ?= $(FINAL_DIR)/eis_top.def
+# The version byte that the revision ties must give (the ID register's 0x01 in this release).
+REVISION_VERSION ?= 0x01
 
-.PHONY: spare-report spare-report-bad spare-report-cases
+.PHONY: spare-report spare-report-bad spare-report-cases revision-check revision-check-bad revision-check-cases
 
 # The spares by type and by cluster, the largest distance from a logic cell to the nearest spare of
 # each type, the share of the logic cells; fails on a cluster without a type of the mix, a floating
@@ -19,3 +21,14 @@ spare-report-bad:
 # Writes the DEF excerpts of the spare report's cases again (from flow/spares.tcl's mix).
 spare-report-cases:
 	python3 tests/cases/spares/gen_cases.py
+
+# Each revision bit's tie of the version's value drives its net, with the opposite tie beside it.
+revision-check: final
+	python3 flow/revision_check.py $(SPARE_DEF) --version $(REVISION_VERSION) \
+	  --out $(dir $(SPARE_DEF))revision_check.txt
+
+revision-check-bad:
+	python3 flow/revision_check.py --cases tests/cases/revision_layout/cases.tsv
+
+revision-check-cases:
+	python3 tests/cases/revision_layout/gen_cases.py
