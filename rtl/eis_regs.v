@@ -201,6 +201,13 @@ module eis_regs (
   reg         map_ro;
   reg         map_rw;
   reg         map_cfg;
+  wire [7:0]  version;
+
+  // The ID register's version byte, one tie cell per bit, so that a metal-only revision can
+  // change it (rtl/eis_revision.v); bits 31:8 are constants.
+  eis_revision u_rev (
+    .version (version)
+  );
 
   always @(*) begin
     rd_mux = 32'd0;
@@ -210,7 +217,7 @@ module eis_regs (
     case (word)
       10'h000: begin
         map_ro = 1'b1;
-        rd_mux = 32'h4549_5301;
+        rd_mux = {24'h45_4953, version};
       end
       10'h001: begin
         map_rw = 1'b1;
