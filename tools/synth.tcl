@@ -22,10 +22,13 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# EIS_KIT_TIES: the revision wrapper (rtl/eis_revision.v) instantiates the kit's tie cells, one a
+# bit of the ID register's version byte, kept by their attribute; every other reader of the RTL
+# takes the same constants as assignments.
 if {$sad_cols ne "-"} {
-    read_rtl -top $eis_top -parameter SAD_COLS=$sad_cols $rtl
+    read_rtl -top $eis_top -define EIS_KIT_TIES=1 -parameter SAD_COLS=$sad_cols $rtl
 } else {
-    read_rtl -top $eis_top $rtl
+    read_rtl -top $eis_top -define EIS_KIT_TIES=1 $rtl
 }
 read_sdc -read_dir /opt/signoff $eis_func_sdc
 
