@@ -127,6 +127,8 @@ help:
 	@echo "make equiv           equivalence of the synthesised netlist with the RTL (build/equiv/synth)"
 	@echo "make equiv-final     equivalence of the hand-off netlist, functional mode (build/equiv/final)"
 	@echo "make equiv-fault     the equivalence check must fail on a netlist with a planted fault"
+	@echo "make revision-netlist the revision's eight tie cells in the synthesised netlist give 0x01, each read by its bit"
+	@echo "make revision-netlist-bad the revision check must pass its good case and fail each bad one (tests/cases/revision/)"
 	@echo "make views           hand-off views in build/views: GDS, DEF, LEF, netlist, SPEF, Liberty and SDC by mode and corner, README.txt, MANIFEST.txt"
 	@echo "make view-check      each Liberty view and hand-off SDC against the flat final layout, by port group (build/views/check)"
 	@echo "make view-check-bad  the view checks must fail on views with one arc changed (tests/cases/views/)"

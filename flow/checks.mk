@@ -100,9 +100,41 @@ count-cells-bad:
 	  { cat $(CHECKS_DIR)/count_cells_bad.txt; echo "count-cells-bad: the count failed without the expected message"; exit 1; }; \
 	echo "count-cells-bad: the count fails on the mixed gate, as it must"
 
+# The revision's tie cells in the synthesised netlist (flow/revision_netlist.py): u_regs.u_rev.u_bit0
+# to u_bit7, ties that give the version byte 0x01, each alone on its net and read by the ID
+# register's read path (REVISION_NETLIST names another netlist, REVISION_VERSION another byte).
+REVISION_NETLIST ?= $(FLOW_DIR)/synth/eis_top.v
+REVISION_VERSION ?= 0x01
+REVISION_CASES := $(sort $(wildcard tests/cases/revision/*.expect))
+.PHONY: revision-netlist revision-netlist-bad
+revision-netlist: $(REVISION_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	@python3 flow/revision_netlist.py $(REVISION_NETLIST) --version $(REVISION_VERSION) > $(CHECKS_DIR)/revision_netlist.txt 2>&1; \
+	rc=$$?; cat $(CHECKS_DIR)/revision_netlist.txt; exit $$rc
+
+# The same check on the small netlists of tests/cases/revision/ (tests/cases/revision/gen_cases.py):
+# good.v must pass, and each netlist with an .expect file must fail with the message it holds.
+revision-netlist-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@fail=0; \
+	if python3 flow/revision_netlist.py tests/cases/revision/good.v > $(CHECKS_DIR)/revision_good.txt 2>&1; then \
+	  echo "revision-netlist-bad: good: $$(tail -1 $(CHECKS_DIR)/revision_good.txt)"; \
+	else cat $(CHECKS_DIR)/revision_good.txt; echo "revision-netlist-bad: good: the check failed on the good netlist"; fail=1; fi; \
+	[ -n "$(REVISION_CASES)" ] || { echo "revision-netlist-bad: no case in tests/cases/revision"; fail=1; }; \
+	for e in $(REVISION_CASES); do \
+	  n=$$(basename $$e .expect); exp=$$(cat $$e); \
+	  if python3 flow/revision_netlist.py tests/cases/revision/$$n.v > $(CHECKS_DIR)/revision_$$n.txt 2>&1; then \
+	    cat $(CHECKS_DIR)/revision_$$n.txt; echo "revision-netlist-bad: $$n: the check passed a bad netlist"; fail=1; \
+	  elif grep -q -F "$$exp" $(CHECKS_DIR)/revision_$$n.txt; then \
+	    echo "revision-netlist-bad: $$n: fails as it must: $$exp"; \
+	  else cat $(CHECKS_DIR)/revision_$$n.txt; echo "revision-netlist-bad: $$n: failed without the message '$$exp'"; fail=1; fi; \
+	done; \
+	if [ $$fail = 1 ]; then echo "revision-netlist-bad: FAIL"; exit 1; else echo "revision-netlist-bad: passes"; fi
+
 # Every check above on its bad inputs, and the clock report on its cases (flow/backend.mk), which
 # need no layout.
-checks-bad: place-checks-bad targets-check-bad power-sources-check-bad pin-table-check-bad clock-report-bad count-cells-bad
+checks-bad: place-checks-bad targets-check-bad power-sources-check-bad pin-table-check-bad clock-report-bad count-cells-bad \
+            revision-netlist-bad
 
 # Sign-off's early checks (constraints and taps) on the placement, both modes, at each level.
 ci-early: $(CHECKS_ODB)
@@ -110,10 +142,11 @@ ci-early: $(CHECKS_ODB)
 	signoff run signoff/eis_1250.toml --early $(FLOW_DIR)/place/place.def --out $(EARLY_DIR)_1250
 
 # What .ci/run runs: the bench and sign-off's function and lock checks, the flow to placement with
-# its checks and their bad inputs, the equivalence of the synthesised netlist, and early sign-off.
+# its checks and their bad inputs, the equivalence of the synthesised netlist and its revision ties,
+# and early sign-off.
 ci:
 	$(MAKE) test
 	$(MAKE) place
 	$(MAKE) place-checks targets-check power-sources-check pin-table-check checks-bad
-	$(MAKE) equiv
+	$(MAKE) equiv revision-netlist
 	$(MAKE) ci-early
