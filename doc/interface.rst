@@ -540,7 +540,10 @@ register; the snapshot copies show the core's reset values once the next snapsho
      - ``ID``
      - RO
      - 0x4549_5301
-     - 31:0 block identifier ("EIS", version 1).
+     - 31:8 block identifier "EIS" (0x45_4953), constant. 7:0 version, 0x01 in this release.
+       The version byte is set in metal: eight tie cells, one a bit, each with its opposite
+       tie placed beside it as a spare, so that a metal-only revision changes it. Software
+       reads 0x4549_5301 from this release.
    * - 0x004
      - ``CTRL``
      - RW

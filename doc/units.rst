@@ -19,7 +19,9 @@ instance           module                   notes
 =================  =======================  =============================================
 ``u_rst_core``     ``eis_reset_sync``       core_rst_n to ``rst`` (2 flops, core_clk)
 ``u_rst_apb``      ``eis_reset_sync``       apb_presetn to ``prst`` (2 flops, apb_pclk)
-``u_regs``         ``eis_regs``             APB slave, shadow set, crossings
+``u_regs``         ``eis_regs``             APB slave, shadow set, crossings; ``u_rev``
+                                            (``eis_revision``): the ID register's version
+                                            byte, one tie cell a bit
 ``u_frame``        ``eis_frame``            frame sequencer, settings record, counters
 ``u_blkx``         ``eis_blkx``             block extractor (ISP stream)
 ``u_wfetch``       ``eis_wfetch``           window fetch
@@ -47,6 +49,17 @@ instantiates the kit cell directly (kit cells in RTL need no model). Each idle s
 cache banks is clock gated: the gates sit in ``eis_top`` (instances ``u_cg_win_a``, ``u_cg_win_b``,
 ``u_cg_src_a``, ``u_cg_src_b``, ``u_cg_blkq``, ``u_cg_vec``), enabled by the ``ce`` of any bank of
 that group; ``test_en`` is ``scan_en``.
+
+Revision: ``eis_revision`` (port ``version[7:0]``), instance ``u_rev`` in the register file
+(``u_regs``), gives bits 7:0 of the ``ID`` register (0x01). Each bit is one kept tie cell of the
+kit, the one that gives its value (``u_bit0`` a ``TIEHIx1_ASAP7_75t_L``, ``u_bit1`` to
+``u_bit7`` ``TIELOx1_ASAP7_75t_L``), so that the netlist holds eight tie cells
+``u_regs.u_rev.u_bit0`` to ``u_bit7``, each driving the read logic of its bit, and a metal-only
+revision can change the byte by moving a bit's load to the opposite tie placed beside it as a
+spare. The cells are instantiated only where the synthesis script defines ``EIS_KIT_TIES``;
+every other reader of the RTL (the benches, lint, coverage, mutants and the equivalence
+reference) reads the same constants as assignments, since the benches carry no model of the tie
+cells. The equivalence of the netlists with the RTL proves that the two forms agree.
 
 Synchronisers: ``eis_sync`` (ports ``clk, d, q``; two flops, parameter ``W`` bits, each bit
 independent). Reset synchronisers ``eis_reset_sync`` (ports ``clk, rst_in_n, rst_out``): two

@@ -5,7 +5,7 @@ This section specifies ``eis_regs`` (``u_regs``: the APB3 slave, the shadow set,
 snapshot, the interrupt causes and every crossing between ``apb_pclk`` and ``core_clk``),
 ``eis_frame`` (``u_frame``: frame acceptance, the next-frame record, frame start, tags, releases,
 the estimate latency and the counters), the wrappers (``eis_sram_256x128``,
-``eis_sram_256x64``, ``eis_sram_256x32``, ``eis_clk_gate``, ``eis_sync``,
+``eis_sram_256x64``, ``eis_sram_256x32``, ``eis_clk_gate``, ``eis_revision``, ``eis_sync``,
 ``eis_reset_sync``) and the glue of ``eis_top``. The ports and registers as software sees them
 are in the interface specification (sections 3.4, 3.5, 4, 5.10 to 5.13, 6 to 8); the unit
 signals are those of the unit interfaces, with the differences listed in 14.5.1.
@@ -66,6 +66,13 @@ Differences from the unit interfaces, taken from the units as written:
 - ``eis_clk_gate``: ports ``clk, en, test_en, gclk``; the kit cell ``ICGx1_ASAP7_75t_L`` as
   ``u_icg`` (``CLK``, ``ENA``, ``SE``, ``GCLK``; the Liberty cell is a latch on ``ENA | SE``
   open while ``CLK`` is low, and ``GCLK = CLK & latch``).
+- ``eis_revision``: port ``version[7:0]``, the ``ID`` register's bits 7:0 (0x01), instance
+  ``u_rev`` in ``eis_regs``. Each bit is one kept kit tie cell, ``u_bit0`` to ``u_bit7``: bit 0
+  a ``TIEHIx1_ASAP7_75t_L``, bits 1 to 7 ``TIELOx1_ASAP7_75t_L``. The cells stand under
+  ``EIS_KIT_TIES``, which only the synthesis script defines; without it (every bench, lint,
+  coverage, mutants and the equivalence reference) each bit is the same constant, assigned,
+  since the benches have no model of the tie cells. Synthesis keeps the eight cells, each
+  driving the read logic of its bit (``make revision-netlist`` checks it).
 - ``eis_sync``: parameter ``W``; two flops a bit (``meta``, ``stable``), no reset, no logic
   between them; ``q`` is the second flop.
 - ``eis_reset_sync``: two flops in series sample ``rst_in_n``; ``rst_out = ~second``. Assertion
@@ -106,7 +113,8 @@ Registers without a reset, and why:
 APB3 with ``apb_paddr[11:2]`` as the word address; ``apb_paddr[1:0]`` is ignored. In every
 cycle in which ``apb_psel`` is high and no access completes (the setup cycle, and access cycles
 with ``apb_pready`` low), ``u_regs`` registers the read data of the addressed register and its
-decode (mapped, read-only, configuration). ``apb_prdata`` is that register: it holds the read
+decode (mapped, read-only, configuration); the ``ID`` word is the constant 0x45_4953 above the
+version byte of ``u_rev``. ``apb_prdata`` is that register: it holds the read
 data in the access cycles of a read and is 0 at all other times (it loads 0 in the setup cycle of
 a write and clears at the edge that ends an access). In the access cycle:
 
@@ -325,6 +333,16 @@ the gate's wrapper nor the kit's cell: each run adds ``rtl/eis_clk_gate.v`` and 
 of the kit's ``ICGx1_ASAP7_75t_L`` model (``BUILD/bench/models/ICGx1_ASAP7_75t_L.v``, which
 ``make bench`` writes) after ``-f tb/unit/regs_tb.f``. With them, on commit 6a6967d of release
 1.2's gates (2026-12-22), every run above printed BENCH PASS.
+
+Since release 1.3 the register file holds the revision wrapper (14.5.2), which the locked list
+does not name either: each run also adds ``rtl/eis_revision.v`` (its constant form; no model is
+needed). With the three files added, on commit 4d1dc8b (2026-12-22, build folder
+``/var/cache/eis-rev/unit``), every run above printed BENCH PASS: the four-state simulator at
+seeds 1 to 12, and the Verilator binary at seeds 1 to 10 with ``+verilator+rand+reset+2``, with
+``+verilator+rand+reset+1`` and with no option. With ``rtl/eis_revision.v`` patched to version
+0x03 (``tests/cases/trial/version_0x03.patch``) the bench printed BENCH FAIL at seed 1 (four-state
+simulator): "ID right after reset: read 0x45495303, expected 0x45495301" (case 1) and "ID after a
+write" (case 2).
 
 Each of these changes to a copy of the RTL made the bench print BENCH FAIL (four-state simulator,
 seed 1):
