@@ -20,22 +20,23 @@
 # PROOFS_TIMEOUT (fetch.mk).
 GATES_R11_DIR := tests/cases/proofs/release_1.1
 
-# $(call gates_ctl_proof,UNIT,FILES,BAD PATCHES,MITER OPTIONS,SAT OPTIONS)
+# $(call gates_ctl_proof,UNIT,FILES,BAD PATCHES,MITER OPTIONS,SAT OPTIONS,ADDED FILES)
 # FILES: the unit's file and the files of the modules under it (without rtl/ and .v); BAD
-# PATCHES: one or more files of tests/cases/proofs/, each a bad case of its own.
+# PATCHES: one or more files of tests/cases/proofs/, each a bad case of its own; ADDED FILES:
+# modules under the unit that release 1.1 did not have, read on rtl/'s side only.
 define gates_ctl_proof
 	@d=$(PROOFS_DIR)/gates_$(1); rm -rf $$d; mkdir -p $$d; fail=0; start=$$(date +%s); \
 	for t in yosys python3 patch timeout; do command -v $$t > /dev/null || { echo "gates-$(1)-proof: $$t not found"; exit 1; }; done; \
-	for f in tests/proofs/gates_$(1)_equiv.sv $(foreach p,$(3),tests/cases/proofs/$(p)) $(foreach f,$(2),rtl/$(f).v $(GATES_R11_DIR)/$(f).v); do \
+	for f in tests/proofs/gates_$(1)_equiv.sv $(foreach p,$(3),tests/cases/proofs/$(p)) $(foreach f,$(2),rtl/$(f).v $(GATES_R11_DIR)/$(f).v) $(foreach f,$(6),rtl/$(f).v); do \
 	  [ -f $$f ] || { echo "gates-$(1)-proof: $$f missing"; exit 1; }; done; \
-	python3 tests/proofs/gates_as_enables.py $$d/new.v _new $(foreach f,$(2),rtl/$(f).v) > $$d/copies.log \
+	python3 tests/proofs/gates_as_enables.py $$d/new.v _new $(foreach f,$(2) $(6),rtl/$(f).v) > $$d/copies.log \
 	  && python3 tests/proofs/gates_as_enables.py $$d/old.v _old $(foreach f,$(2),$(GATES_R11_DIR)/$(f).v) >> $$d/copies.log \
 	  || { echo "gates-$(1)-proof: the copies cannot be made ($$(tail -1 $$d/copies.log))"; exit 1; }; \
 	bads=""; n=0; for p in $(3); do n=$$((n + 1)); b=bad$$n; bads="$$bads $$b"; mkdir -p $$d/$$b/rtl; cp -r rtl/. $$d/$$b/rtl; \
 	  patch -s -p1 -d $$d/$$b < tests/cases/proofs/$$p || { echo "gates-$(1)-proof: $$p does not apply"; exit 1; }; \
 	  changed=0; for f in $(2); do cmp -s rtl/$$f.v $$d/$$b/rtl/$$f.v || changed=1; done; \
 	  [ $$changed = 1 ] || { echo "gates-$(1)-proof: $$p changes none of the unit's files"; exit 1; }; \
-	  python3 tests/proofs/gates_as_enables.py $$d/$$b.v _new $(foreach f,$(2),$$d/$$b/rtl/$(f).v) >> $$d/copies.log \
+	  python3 tests/proofs/gates_as_enables.py $$d/$$b.v _new $(foreach f,$(2) $(6),$$d/$$b/rtl/$(f).v) >> $$d/copies.log \
 	    || { echo "gates-$(1)-proof: the copy of $$p cannot be made ($$(tail -1 $$d/copies.log))"; exit 1; }; \
 	done; \
 	for v in new old $$bads; do s=_new; [ $$v = old ] && s=_old; \
@@ -69,11 +70,11 @@ define gates_ctl_proof
 	if [ $$fail = 1 ]; then echo "gates-$(1)-proof: fails"; exit 1; else echo "gates-$(1)-proof: passes"; fi
 endef
 
-# $(call gates_ctl_miter,UNIT,MITER OPTIONS): write tests/proofs/gates_UNIT_equiv.sv from rtl/ (after
-# a change of the unit's registers or ports), through the same copies as the proof.
+# $(call gates_ctl_miter,UNIT,FILES,MITER OPTIONS,ADDED FILES): write tests/proofs/gates_UNIT_equiv.sv
+# from rtl/ (after a change of the unit's registers or ports), through the same copies as the proof.
 define gates_ctl_miter
 	@d=$(PROOFS_DIR)/gates_$(1)_miter; rm -rf $$d; mkdir -p $$d; \
-	python3 tests/proofs/gates_as_enables.py $$d/new.v _new $(foreach f,$(2),rtl/$(f).v) > /dev/null \
+	python3 tests/proofs/gates_as_enables.py $$d/new.v _new $(foreach f,$(2) $(4),rtl/$(f).v) > /dev/null \
 	  && python3 tests/proofs/gates_as_enables.py $$d/old.v _old $(foreach f,$(2),$(GATES_R11_DIR)/$(f).v) > /dev/null || exit 1; \
 	for v in new old; do s=_$$v; \
 	  sed -E -i '/^\s*always @\(posedge clk\) assert \(.*;\s*$$/d' $$d/$$v.v; \
@@ -85,6 +86,9 @@ define gates_ctl_miter
 endef
 
 GATES_REGS_FILES := eis_regs eis_sync
+# The revision wrapper of release 1.3 (its constant form: the proof's reader does not define
+# EIS_KIT_TIES), on rtl/'s side only.
+GATES_REGS_ADDED := eis_revision
 
 .PHONY: gates-regs-proof gates-regs-miter
 
@@ -92,9 +96,9 @@ GATES_REGS_FILES := eis_regs eis_sync
 # apb_pclk, the configuration set (u_cg_cfg), the held estimate (u_cg_est) and the core copy of the
 # snapshot (u_cg_snap) on core_clk: every output and every register equal in every cycle.
 gates-regs-proof:
-	$(call gates_ctl_proof,regs,$(GATES_REGS_FILES),gates_regs_est_reset.patch,,)
+	$(call gates_ctl_proof,regs,$(GATES_REGS_FILES),gates_regs_est_reset.patch,,,$(GATES_REGS_ADDED))
 
 gates-regs-miter:
-	$(call gates_ctl_miter,regs,$(GATES_REGS_FILES),)
+	$(call gates_ctl_miter,regs,$(GATES_REGS_FILES),,$(GATES_REGS_ADDED))
 
 GATE_PROOFS += gates-regs-proof
