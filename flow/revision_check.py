@@ -128,7 +128,7 @@ def check(def_path, lefs, version, max_gap):
             c = d["components"].get(inst)
             if c and c["x"] is not None:
                 far = max(far, abs(c["x"] - dcomp["x"]) + abs(c["y"] - dcomp["y"]))
-        lines.append(f"bit {bit} {wname} {wmaster} {sname} {smaster} {gap:.3f} {driver} {len(nets[driver][1])} {far:.2f}")
+        lines.append(f"bit {bit} {wname} {wmaster} {sname} {smaster} {max(gap, 0.0):.3f} {driver} {len(nets[driver][1])} {far:.2f}")
     return lines, faults
 
 

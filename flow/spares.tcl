@@ -585,6 +585,10 @@ proc spares::insert {dir} {
         if {[eis::is_spare [$net getName]]} { $net setDoNotTouch 1 }
     }
 
+    # Supply pins on VDD and VSS by the power grid's rules of connection (flow/pdn.tcl), kept in
+    # the database.
+    global_connect
+
     # Legal placement: the spares are fixed on free sites; the placer then has nothing to move.
     detailed_placement
     set moved 0.0
