@@ -9,6 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import util_report  # noqa: E402  (the LEF reader of the cell report)
+from spare_names import matches, spare_pattern  # noqa: E402  (the spares' name pattern of flow/setup.tcl)
 
 # Targets, from the specification (section 9: floorplan; section 12: test; section 8.1: clock domains)
 # and the requirements (outline 1.6:1, starting utilisation 52%, signals on M1 to M7, M8 and M9 for
@@ -583,7 +584,9 @@ class Checks:
                 faults.append(f"chain {k}: {len(breaks)} links not joined in the layout, first at {breaks[0]}")
             if inverted:
                 faults.append(f"chain {k}: {len(inverted)} links through an odd number of inverters, which the chain list does not count, first at {inverted[0]}")
-        scan_flops = {n for n, c in comps.items() if c[0].startswith("SDF")}
+        # Spare flops (eis_spare_pattern of flow/setup.tcl) stay out of the chains.
+        spare = spare_pattern()
+        scan_flops = {n for n, c in comps.items() if c[0].startswith("SDF") and not matches(n, spare)}
         missing = scan_flops - set(seen)
         if missing:
             faults.append(f"{len(missing)} scan flops are in no chain, first {sorted(missing)[0]}")
