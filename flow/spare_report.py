@@ -20,7 +20,7 @@ import sys
 import numpy as np
 
 import def_read
-from spare_names import SettingError, matches, spare_pattern
+from spare_names import SettingError, matches, revision_pattern, spare_pattern
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SPARES_TCL = os.path.join(ROOT, "flow", "spares.tcl")
@@ -94,7 +94,33 @@ def clock_on_tree(d, masters, drivers, net, port="core_clk", limit=64):
     return False
 
 
-def report(def_path, lefs, cell_count=None):
+def moves(d, placed_path, pattern, revision):
+    """The spares and revision ties of the placement (placed_path) against this layout: the largest
+    move (um, Manhattan) and its cell, and the faults: a spare of the placement missing here."""
+    try:
+        p = def_read.read_def(placed_path)
+    except def_read.DefError as err:
+        raise ReportError(str(err))
+    faults = []
+    far, who, count = 0.0, "-", 0
+    for name, comp in p["components"].items():
+        if not (matches(name, pattern) or matches(name, revision)):
+            continue
+        count += 1
+        now = d["components"].get(name)
+        if now is None:
+            faults.append(f"{name} of the placement {placed_path} is missing from this layout")
+            continue
+        if comp["x"] is None or now["x"] is None:
+            faults.append(f"{name} is not placed in {placed_path} or in this layout")
+            continue
+        move = abs(now["x"] - comp["x"]) + abs(now["y"] - comp["y"])
+        if move > far:
+            far, who = move, name
+    return count, far, who, faults
+
+
+def report(def_path, lefs, cell_count=None, placed=None):
     try:
         pattern = spare_pattern()
     except SettingError as err:
@@ -163,6 +189,15 @@ def report(def_path, lefs, cell_count=None):
                 if others:
                     faults.append(f"{name} ({master}): output {pin} drives {len(others)} pins on net {net}, first {others[0][0]} {others[0][1]}")
 
+    # Moves since the placement, and spares lost on the way.
+    if placed:
+        try:
+            revision = revision_pattern()
+        except SettingError as err:
+            raise ReportError(str(err))
+        count, far, who, lost = moves(d, placed, pattern, revision)
+        faults.extend(lost)
+
     # Clusters: every type of the mix.
     clusters = {}
     for name, (cluster, kind, master, centre) in spares.items():
@@ -187,18 +222,23 @@ def report(def_path, lefs, cell_count=None):
     lines.append(f"fix_spares_pct {100.0 * len(fix_spares) / max(logic_cells, 1):.2f}   (fix spares over the layout's logic cells)")
     if cell_count:
         lines.append(f"fix_spares_pct_synthesis {100.0 * len(fix_spares) / cell_count:.2f}   (over the synthesis count's {cell_count} logic cells)")
+    if placed:
+        lines.append(f"largest_move_um {far:.3f}   ({who}; of the {count} spares and revision ties of {placed}, since that placement)")
     lines.append("# type count largest_distance_um (from any logic cell to the nearest spare of the type)")
     cells = np.array(logic_xy)
     kinds = sorted({v[1] for v in spares.values()}, key=lambda t: (t not in mix, t))
     for t in kinds:
         pts = np.array([v[3] for v in spares.values() if v[1] == t])
+        if t not in mix:
+            lines.append(f"type {t:8s} {len(pts):5d}        -   (not a type of the mix: the clusters' input ties or the revision ties)")
+            continue
         best = np.full(len(cells), np.inf)
         for chunk in range(0, len(pts), 64):
             p = pts[chunk:chunk + 64]
             dist = np.abs(cells[:, None, 0] - p[None, :, 0]) + np.abs(cells[:, None, 1] - p[None, :, 1])
             best = np.minimum(best, dist.min(axis=1))
-        far = float(best.max()) if len(cells) else 0.0
-        lines.append(f"type {t:8s} {len(pts):5d} {far:8.1f}" + ("" if t in mix else "   (not a type of the mix)"))
+        reach = float(best.max()) if len(cells) else 0.0
+        lines.append(f"type {t:8s} {len(pts):5d} {reach:8.1f}")
     lines.append("# cluster K: spares, centre x y (um, mean of the spares' centres), spread (largest distance of a spare from it, um)")
     for k in sorted(clusters):
         xy = np.array([c for _, c in clusters[k]])
@@ -252,6 +292,7 @@ def main(argv):
     parser.add_argument("def_file", nargs="?")
     parser.add_argument("--lef", action="append", help="LEF file (repeat); default: the platform's cells and macros")
     parser.add_argument("--cell-count", help="the synthesis cell count (flow/count_cells.py's output) for the share")
+    parser.add_argument("--placed", help="the placement's DEF: the spares' largest move since, and a spare lost since fails")
     parser.add_argument("--out", help="also write the report to this file")
     parser.add_argument("--cases", help="a table of cases (tests/cases/spares/cases.tsv), each run as it says")
     args = parser.parse_args(argv)
@@ -270,7 +311,7 @@ def main(argv):
             if not m:
                 raise ReportError(f"{args.cell_count}: no logic_cells line")
             count = int(m.group(1))
-        lines, faults = report(args.def_file, lefs, count)
+        lines, faults = report(args.def_file, lefs, count, args.placed)
     except ReportError as err:
         print(f"spare_report: FAIL: {err}")
         return 1

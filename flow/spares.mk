@@ -8,11 +8,12 @@ REVISION_VERSION ?= 0x01
 .PHONY: spare-report spare-report-bad spare-report-cases revision-check revision-check-bad revision-check-cases
 
 # The spares by type and by cluster, the largest distance from a logic cell to the nearest spare of
-# each type, the share of the logic cells; fails on a cluster without a type of the mix, a floating
-# spare input, a spare output that drives anything, or a spare flop off core_clk's tree.
+# each type, the share of the logic cells, the largest move since the placement; fails on a cluster
+# without a type of the mix, a floating spare input, a spare output that drives anything, a spare
+# flop off core_clk's tree, or a spare of the placement missing from the layout.
 spare-report: final
 	python3 flow/spare_report.py $(SPARE_DEF) --cell-count $(FLOW_DIR)/synth/cell_count.txt \
-	  --out $(dir $(SPARE_DEF))spare_report.txt
+	  --placed $(FLOW_DIR)/place/place.def --out $(dir $(SPARE_DEF))spare_report.txt
 
 # Each bad input must fail with its message, and the good excerpt must pass.
 spare-report-bad:
