@@ -24,7 +24,7 @@ eco: $(ECO_DIR)/eco.odb
 
 # ---- clock trees ------------------------------------------------------------------------------
 $(BACKEND_DIR)/clock.stamp: FORCE $(PLACE_ODB)
-	@$(BACKEND_STAMP) $@ clock $(PLACE_ODB) flow/clock.tcl $(BACKEND_LIB) $(BACKEND_SDC)
+	@$(BACKEND_STAMP) $@ clock $(PLACE_ODB) $(dir $(PLACE_ODB))free_groups.txt flow/clock.tcl $(BACKEND_LIB) $(BACKEND_SDC)
 
 $(CLOCK_DIR)/clock.odb: $(BACKEND_DIR)/clock.stamp
 	@mkdir -p $(@D)

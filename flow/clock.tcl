@@ -34,10 +34,14 @@ set lead_max 50.0
 # group of registers. The gates' sizes and the free buffers' cells, by rising drive.
 set gate_sizes [lmap c {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} { backend::cell $c $vt }]
 set free_sizes [lmap c {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f} { backend::cell $c $vt }]
-# The free registers are grouped by place under one free buffer each, about free_group registers a
-# group: the size of a SAD column's gated group (about 300 registers), within the range of the
-# register gates' groups (100 to 2,300), so that the trees below level L are alike in depth.
-set free_group 400
+# The free registers are grouped by place under one free buffer each, about 400 registers a group
+# (the size of a SAD column's gated group, about 300 registers, within the range of the register
+# gates' groups, 100 to 2,300, so that the trees below level L are alike in depth). The scan stitch
+# formed the groups of the free scan flops and strung each group's flops in one piece of a chain
+# (free_groups.txt beside the placement database): the free buffers take those groups, so that a
+# scan link crosses from one branch to another only where a group ends. A free register that the
+# stitch did not group (a synchroniser, a spare flip-flop) joins the group whose centre lies nearest.
+set free_groups_file [file join [file dirname $in] free_groups.txt]
 
 set block [eis::block]
 set core_net [backend::port_net core_clk]
@@ -78,8 +82,8 @@ eis::msg "core_clk: [llength $register_pins] free register clock pins, [llength 
 
 # ------------------------------------------------------------------------------------------------
 # Level L. Each register gate moves to the centre of its registers. The free registers are split
-# into groups by place (k-means on their clock pins' places, k = free registers / free_group), and
-# each group gets a free buffer at its centre, which takes their clock pins off the port's net.
+# into the stitch's free groups (free_groups_file), and each group gets a free buffer at its centre,
+# which takes their clock pins off the port's net.
 # Gates and free buffers start one size below their largest; they are sized on their trees' load
 # once the trees stand.
 # ------------------------------------------------------------------------------------------------
@@ -99,9 +103,8 @@ foreach p $register_pins {
     set inst [backend::inst [get_full_name [$p instance]]]
     lappend free_iterms [$inst findITerm [get_property $p lib_pin_name]]
 }
-set k [expr {max(1, int(round([llength $free_iterms] / double($free_group))))}]
 set free_nets {}
-foreach cluster [backend::kmeans_clusters $free_iterms $k] {
+foreach cluster [backend::free_clusters $free_iterms $free_groups_file] {
     set pins [lmap iterm $cluster { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
     set b [backend::name_of [insert_buffer -buffer_cell [lindex $free_sizes end-1] -load_pins $pins \
         -location [backend::iterms_centre $cluster] -buffer_name clk_free -net_name clk_free]]
@@ -340,7 +343,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 eis::report_stage $out clock_before_repair
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+eis::with_delay_cells { repair_timing -hold -hold_margin 5 }
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -351,6 +354,8 @@ eis::report_stage $out clock
 set tree [backend::fanout_tree scan_en]
 set scan_flops 0
 foreach inst [[eis::block] getInsts] {
+    # Spare flip-flops have their scan enable tied, not on scan_en.
+    if {[eis::kept_idle [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
 }
 set fh [open $out/scan_en_tree.rpt w]

@@ -83,7 +83,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 #    (runs/records/20261221-1144-eco-hold-margin-6.rst). The setup margin is 70 ps at SS, where the
 #    repair stops gaining (runs/records/20261221-1234-eco-setup-margin-30.rst,
 #    runs/records/20261221-1248-eco-setup-margins.rst).
-pnr::repair_routed 6 $rules 1 [list -bottom_routing_layer M2 -top_routing_layer M7] 70
+eis::with_delay_cells { pnr::repair_routed 6 $rules 1 [list -bottom_routing_layer M2 -top_routing_layer M7] 70 }
 
 # 5. Fill, the checks of the routing stage, and the hand-off files (database, DEF, netlist, SPEF,
 # GDS by KLayout) with the stage and clock reports

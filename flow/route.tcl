@@ -44,7 +44,7 @@ estimate_parasitics -global_routing
 eis::report_stage $out route_global_before_repair
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 2
+eis::with_delay_cells { repair_timing -hold -hold_margin 2 }
 detailed_placement
 check_placement
 eis::report_to $out/route_global2.grt.rpt global_route -verbose -congestion_report_file $out/route_congestion2.rpt

@@ -9,6 +9,9 @@ source flow/lib/backend.tcl
 namespace eval scan_stitch {
     variable band_height 3.0
     variable core_chains 8
+    # About this many free registers (those on core_clk's net, behind no clock gate) form one free
+    # group; the clock stage puts one free buffer over each group (flow/clock.tcl, free_group).
+    variable free_group 400
 }
 
 # The net that a scan input port reaches the core by: the port's own net, or the output net of the
@@ -54,6 +57,7 @@ proc scan_stitch::remove_dead_buffers {} {
         foreach inst [$block getInsts] {
             set m [[$inst getMaster] getName]
             if {![string match BUF* $m] && ![string match INV* $m]} continue
+            if {[eis::kept_idle [$inst getName]]} continue
             set out [$inst findITerm Y]
             set net [$out getNet]
             if {$net ne "NULL" && $net ne ""} {
@@ -95,37 +99,109 @@ proc scan_stitch::first_stage {inst clock} {
     return 0
 }
 
-# Orders flops {inst x y} along a serpentine: north through the west half, south through the east
-# half, in bands of the given height taken west to east and east to west in turn.
-proc scan_stitch::serpentine {flops band} {
-    set flops [lsort -real -index 1 $flops]
-    set half [expr {[llength $flops] / 2}]
-    set west [lrange $flops 0 [expr {$half - 1}]]
-    set east [lrange $flops $half end]
+# The clock branch of a scan flop before the tree: the clock gate whose gated clock reaches the
+# flop's clock pin (followed back through buffers and inverters), or "" for a flop on a clock port's
+# net, behind no gate.
+proc scan_stitch::branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ni {NULL ""}} {
+        set driver ""
+        foreach it [$net getITerms] {
+            if {[$it isOutputSignal]} { set driver [$it getInst]; break }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return [$driver getName] }
+        if {!([string match BUF* $master] || [string match INV* $master])} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Orders the flops {inst x y} of one group in bands of the given height, west to east and east to
+# west in turn, starting at the end nearer the point {x y} (where the chain comes from).
+proc scan_stitch::group_order {flops band from} {
+    set ys [lmap f $flops { lindex $f 2 }]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set bands {}
+    foreach f $flops {
+        dict lappend bands [expr {int(([lindex $f 2] - $y0) / $band)}] $f
+    }
     set order {}
-    foreach part [list $west $east] dir {north south} {
-        if {![llength $part]} continue
-        set ys [lmap f $part { lindex $f 2 }]
-        set y0 [tcl::mathfunc::min {*}$ys]
-        set bands {}
-        foreach f $part {
-            dict lappend bands [expr {int(([lindex $f 2] - $y0) / $band)}] $f
-        }
-        set keys [lsort -integer [dict keys $bands]]
-        if {$dir eq "south"} { set keys [lreverse $keys] }
-        set flip 0
-        foreach k $keys {
-            set row [lsort -real -index 1 [dict get $bands $k]]
-            if {$flip} { set row [lreverse $row] }
-            lappend order {*}$row
-            set flip [expr {!$flip}]
-        }
+    set flip 0
+    foreach k [lsort -integer [dict keys $bands]] {
+        set row [lsort -real -index 1 [dict get $bands $k]]
+        if {$flip} { set row [lreverse $row] }
+        lappend order {*}$row
+        set flip [expr {!$flip}]
+    }
+    lassign $from fx fy
+    set first [lindex $order 0]
+    set last [lindex $order end]
+    if {abs([lindex $last 1] - $fx) + abs([lindex $last 2] - $fy) < abs([lindex $first 1] - $fx) + abs([lindex $first 2] - $fy)} {
+        set order [lreverse $order]
     }
     return $order
 }
 
+# Orders the flops of groups (a dict name -> list of {inst x y}) into one sequence: group after group,
+# each next group the one whose centre lies nearest the end of the sequence so far, starting from the
+# point {x y}; within a group by group_order. Returns {sequence group_names_in_order}.
+proc scan_stitch::groups_in_sequence {groups band from} {
+    set centres {}
+    dict for {name flops} $groups {
+        set sx 0.0
+        set sy 0.0
+        foreach f $flops { set sx [expr {$sx + [lindex $f 1]}]; set sy [expr {$sy + [lindex $f 2]}] }
+        dict set centres $name [list [expr {$sx / [llength $flops]}] [expr {$sy / [llength $flops]}]]
+    }
+    set sequence {}
+    set names {}
+    set at $from
+    while {[dict size $centres]} {
+        lassign $at ax ay
+        set best ""
+        set best_d 1e30
+        foreach name [lsort [dict keys $centres]] {
+            lassign [dict get $centres $name] cx cy
+            set d [expr {abs($cx - $ax) + abs($cy - $ay)}]
+            if {$d < $best_d} { set best_d $d; set best $name }
+        }
+        set order [scan_stitch::group_order [dict get $groups $best] $band $at]
+        lappend sequence {*}$order
+        lappend names $best
+        set at [lrange [lindex $order end] 1 2]
+        dict unset centres $best
+    }
+    return [list $sequence $names]
+}
+
+# Splits free flops {inst x y} into groups by place: k-means on their places, k = count / free_group
+# (at least 1), as the clock stage's free buffers take them. Returns a dict free<K> -> flops.
+proc scan_stitch::free_groups {flops} {
+    variable free_group
+    if {![llength $flops]} { return {} }
+    set k [expr {max(1, int(round([llength $flops] / double($free_group))))}]
+    set iterms [lmap f $flops { [lindex $f 0] findITerm CLK }]
+    set groups {}
+    set g 0
+    foreach cluster [backend::kmeans_clusters $iterms $k] {
+        set members {}
+        foreach iterm $cluster {
+            set inst [$iterm getInst]
+            lassign [backend::inst_centre $inst] x y
+            lappend members [list $inst [eis::dbu $x] [eis::dbu $y]]
+        }
+        dict set groups free$g $members
+        incr g
+    }
+    return $groups
+}
+
 # Stitches the chains and writes the lists into the folder (scan_chains.txt, each chain flop by flop
-# with its clock and length; scan_excluded.txt, the flops left out). Returns the chains' lengths.
+# with its clock and length; scan_groups.txt, the groups by clock branch in stitch order and the
+# count of links between groups; free_groups.txt, the free flops' groups for the clock stage;
+# scan_excluded.txt, the flops left out). Returns the chains' lengths.
 # One clock domain a chain (the specification, section 12): scan_in[k] (through its port buffer) ->
 # SI of the first flop, QN of each flop -> SI of the next, QN of the last -> scan_out[k]. The kit's
 # scan flop has QN only, so a chain of L flops shows at scan_out the bit shifted in L edges
@@ -160,17 +236,52 @@ proc scan_stitch::run {dir} {
         }
     }
 
-    # Chains: eight strips of equal count for core_clk (their lengths differ by one flop at most), one
-    # for apb_pclk; each runs north through the west half of its strip and south through the east
-    # half, so that it starts and ends near the south edge, where the scan ports are.
+    # Chains by clock branch. The core_clk scan flops fall into groups by the clock gate whose gated
+    # clock they take; the free ones (behind no gate) into groups by place, as the clock stage puts
+    # one free buffer over each (free_groups.txt hands it these groups). The groups are strung one
+    # after the other, each next the one whose centre lies nearest, from the corner of the scan
+    # ports, and the string is cut into eight chains of equal count (their lengths differ by one
+    # flop at most). A scan link (QN of one flop to SI of the next) then joins flops of two branches
+    # only where a group ends, so that nearly every link joins flops with the same clock arrival and
+    # needs no hold buffer; the branches' arrivals differ by up to about 20 ps. apb_pclk's flops
+    # form one chain, strung likewise.
+    set core_groups {}
+    set core_free {}
+    foreach f [dict get $groups core_clk] {
+        set gate [scan_stitch::branch [lindex $f 0]]
+        if {$gate eq ""} { lappend core_free $f } else { dict lappend core_groups $gate $f }
+    }
+    set free [scan_stitch::free_groups $core_free]
+    set core_groups [dict merge $core_groups $free]
+    set apb_groups {}
+    foreach f [dict get $groups apb_pclk] {
+        set gate [scan_stitch::branch [lindex $f 0]]
+        if {$gate eq ""} { set gate apb_free }
+        dict lappend apb_groups $gate $f
+    }
+    lassign [eis::port_centre "scan_in\[0\]"] px py
+    set from [list [eis::dbu $px] [eis::dbu $py]]
+    lassign [scan_stitch::groups_in_sequence $core_groups $band $from] core group_order
     set chains {}
-    set core [lsort -integer -index 1 [dict get $groups core_clk]]
     set n [llength $core]
     for {set k 0} {$k < $core_chains} {incr k} {
-        set strip [lrange $core [expr {$k * $n / $core_chains}] [expr {($k + 1) * $n / $core_chains - 1}]]
-        lappend chains [list core_clk [scan_stitch::serpentine $strip $band]]
+        lappend chains [list core_clk [lrange $core [expr {$k * $n / $core_chains}] [expr {($k + 1) * $n / $core_chains - 1}]]]
     }
-    lappend chains [list apb_pclk [scan_stitch::serpentine [dict get $groups apb_pclk] $band]]
+    lassign [scan_stitch::groups_in_sequence $apb_groups $band $from] apb apb_order
+    lappend chains [list apb_pclk $apb]
+
+    # The group of each flop, for the count of links that cross branches and for the clock stage.
+    set group_of {}
+    dict for {name flops} [dict merge $core_groups $apb_groups] {
+        foreach f $flops { dict set group_of [[lindex $f 0] getName] $name }
+    }
+    set fh [open $dir/free_groups.txt w]
+    puts $fh "# Free core_clk scan flops by group (generated by flow/scan_stitch.tcl): the clock stage puts one free buffer"
+    puts $fh "# over each group (flow/clock.tcl). Lines: 'GROUP INSTANCE'."
+    dict for {name flops} $free {
+        foreach f $flops { puts $fh "$name [[lindex $f 0] getName]" }
+    }
+    close $fh
 
     # No chain ends on a synchroniser's first stage (a flop whose D comes straight from another clock
     # domain or a port), which sign-off's crossings check would see feed the scan output: such a
@@ -235,10 +346,12 @@ proc scan_stitch::run {dir} {
     }
     close $fh
 
-    # Tie cells that the scan outputs no longer use, and buffers left driving nothing.
+    # Tie cells that the scan outputs no longer use, and buffers left driving nothing; spare cells
+    # and the revision ties (eis_spare_pattern, eis_revision_ties in flow/setup.tcl) stay.
     set ties 0
     foreach inst [$block getInsts] {
         if {![string match TIE* [[$inst getMaster] getName]]} continue
+        if {[eis::kept_idle [$inst getName]]} continue
         set net [[lindex [$inst getITerms] 0] getNet]
         foreach it [$inst getITerms] { if {[$it isOutputSignal]} { set net [$it getNet] } }
         if {$net eq "NULL" || $net eq "" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
@@ -248,6 +361,25 @@ proc scan_stitch::run {dir} {
         }
     }
     set dead [scan_stitch::remove_dead_buffers]
+
+    # Links that join flops of two groups (two branches of the clock tree).
+    set crossings 0
+    foreach chain $chains {
+        set prev ""
+        foreach f [lindex $chain 1] {
+            set g [dict get $group_of [[lindex $f 0] getName]]
+            if {$prev ne "" && $g ne $prev} { incr crossings }
+            set prev $g
+        }
+    }
+    eis::msg "scan: [dict size $core_groups] core_clk groups ([dict size $free] free), [dict size $apb_groups] apb_pclk groups; $crossings links cross from one group to another"
+    set fh [open $dir/scan_groups.txt w]
+    puts $fh "# Scan flops by clock branch (generated by flow/scan_stitch.tcl): 'group NAME COUNT' in stitch order, then 'crossings N'."
+    foreach name [concat $group_order $apb_order] {
+        puts $fh "group $name [llength [dict get [dict merge $core_groups $apb_groups] $name]]"
+    }
+    puts $fh "crossings $crossings"
+    close $fh
 
     set fh [open $dir/scan_excluded.txt w]
     puts $fh "# Flops left out of the scan chains (generated by flow/scan_stitch.tcl): the reset synchronisers"

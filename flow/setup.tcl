@@ -70,3 +70,14 @@ set eis_clock_layers M4-M7
 # Registers left out of the scan chains and kept as plain flops (instance name patterns in the flat
 # netlist): the two reset synchronisers and the two-flop synchronisers of the clock-domain crossings.
 set eis_scan_exclude {u_rst_core.* u_rst_apb.* *u_sync*}
+
+# Spare cells for metal-only fixes (instance and net name pattern), and the revision ties of the ID
+# register's version byte (one kept tie cell a bit): the clean-ups of idle cells and the scan checks
+# pass over both.
+set eis_spare_pattern spare_*
+set eis_revision_ties u_regs.u_rev.u_bit*
+
+# Delay cells for hold repair: the kit's hold buffers (HB1xp67 to HB4xp67, LVT), barred with the
+# other weak xp sizes everywhere else, are free while hold is repaired (eis::with_delay_cells): one
+# of them gives the delay of a string of two to four BUFx2 at the fast corner.
+set eis_hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

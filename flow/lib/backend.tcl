@@ -644,6 +644,52 @@ proc backend::kmeans_clusters {iterms k} {
     return [lsearch -all -inline -not -exact $groups {}]
 }
 
+# The free registers' clock pins (odb iterms) in the groups that the scan stitch formed (file of
+# 'GROUP INSTANCE' lines, '#' comments): each listed register in its group, each other register in
+# the group whose listed registers' centre lies nearest. Returns the groups, each a list of iterms.
+# A missing file, an unparsed line, or a listed register that is not among the pins is an error.
+proc backend::free_clusters {iterms file} {
+    set fh [open $file r]
+    set member {}
+    while {[gets $fh line] >= 0} {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {[llength $line] != 2} { close $fh; error "backend: unparsed line in $file: $line" }
+        dict set member [lindex $line 1] [lindex $line 0]
+    }
+    close $fh
+    set groups {}
+    set others {}
+    foreach iterm $iterms {
+        set name [string map {\\ ""} [[$iterm getInst] getName]]
+        if {[dict exists $member $name]} {
+            dict lappend groups [dict get $member $name] $iterm
+            dict unset member $name
+        } else {
+            lappend others $iterm
+        }
+    }
+    if {[dict size $member]} {
+        error "backend: [dict size $member] registers of $file are not free registers on the clock's net (first: [lindex [dict keys $member] 0])"
+    }
+    if {![dict size $groups]} {
+        # No free scan flop: the other free registers form one group.
+        return [expr {[llength $others] ? [list $others] : {}}]
+    }
+    set centres {}
+    dict for {g list} $groups { dict set centres $g [backend::iterms_centre $list] }
+    foreach iterm $others {
+        lassign [backend::iterm_centre $iterm] x y
+        set best ""
+        set best_d 1e30
+        dict for {g c} $centres {
+            set d [expr {abs([lindex $c 0] - $x) + abs([lindex $c 1] - $y)}]
+            if {$d < $best_d} { set best_d $d; set best $g }
+        }
+        dict lappend groups $best $iterm
+    }
+    return [dict values $groups]
+}
+
 # Delay of a cell on the clock at one scene, in ps: the mid arrival (midway between early and
 # late) of the rising edge at its output pin less that at its input pin; {} where the timer has none.
 proc backend::clock_cell_delay {cell in out clock scene} {

@@ -94,6 +94,21 @@ proc eis::bar_cells {} {
     if {[llength $cells]} { set_dont_use $cells }
 }
 
+# Runs a repair (a script, in the caller's scope) with the delay cells of eis_hold_delay_cells free,
+# and bars them again afterwards, also when the script fails.
+proc eis::with_delay_cells {script} {
+    set cells {}
+    foreach name $::eis_hold_delay_cells {
+        set found [get_lib_cells -quiet */$name]
+        if {![llength $found]} { error "eis: the libraries lack the delay cell $name" }
+        lappend cells {*}$found
+    }
+    unset_dont_use $cells
+    set code [catch {uplevel 1 $script} result options]
+    set_dont_use $cells
+    return -options $options $result
+}
+
 # Reads a saved stage with everything a timed step needs.
 proc eis::load_stage {odb corner} {
     set ::eis::corners $corner
@@ -369,6 +384,14 @@ proc eis::scan_excluded {name} {
         if {[string match $pattern $name]} { return 1 }
     }
     return 0
+}
+
+# True if the instance is a spare cell or a revision tie (eis_spare_pattern, eis_revision_ties),
+# which drive nothing or hold a constant on purpose: the clean-ups of idle cells keep them, and the
+# scan checks pass over them.
+proc eis::kept_idle {name} {
+    set name [string map {\\ ""} $name]
+    return [expr {[string match $::eis_spare_pattern $name] || [string match $::eis_revision_ties $name]}]
 }
 
 # Replaces one instance by a new one of another master with the same name, place and connections
