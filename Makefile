@@ -42,6 +42,7 @@ include runs/power/power.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
+include flow/hold.mk
 
 # The whole sign-off of the layout that the flow built (one run at a time on this machine).
 SIGNOFF_ARGS ?= -j 8
@@ -120,6 +121,8 @@ help:
 	@echo "make clock-report    insertion and skew by sink group at SS, TT and FF, and the one-cycle macro paths (of REPORT_STAGE)"
 	@echo "make clock-report-bad the clock report must fail on each of its bad inputs (tests/cases/clock_report/)"
 	@echo "make util-report     utilisation, hold-buffer and SLVT shares (of REPORT_STAGE)"
+	@echo "make hold-table      every hold buffer traced to its end, branch and slack before repair: HOLD_OUT/hold_table.rst (BUILD's final layout)"
+	@echo "make hold-table-bad  the hold-buffer table must fail on each of its bad inputs (tests/cases/hold_table/)"
 	@echo "make power-shift     power estimate in scan shift mode at TT on the ECO stage (build/backend/eco/power_shift_TT.rpt)"
 	@echo "make pin-table       write the integration notes' pin table from the placement (pin-table-check compares it)"
 	@echo "make scan-flush      chain flush test on REPORT_STAGE's netlist (tests/scan_flush/)"
