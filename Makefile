@@ -9,7 +9,7 @@ all: test
 
 # The specification documents must parse without a warning.
 DOCS := $(addprefix doc/,specification.rst interface.rst design_review.rst integration.rst units.rst status.rst) \
-        $(wildcard doc/spec/*.rst tb/README.rst tools/README.rst tests/*/README.rst runs/README.rst runs/records/*.rst)
+        $(wildcard doc/spec/*.rst tb/README.rst tools/README.rst tests/*/README.rst runs/README.rst runs/records/*.rst runs/hold/*.rst)
 docs-check:
 	@for f in $(DOCS); do \
 	  python3 -m docutils --halt=warning $$f /dev/null || { echo "docs-check: $$f does not parse"; exit 1; }; done

@@ -19,6 +19,10 @@ decided.
   estimate (``power_shift_TT.txt``); ``signoff/post_release/LEVEL/`` the verdict, macro power and
   IR of each level's whole sign-off after the release with the block queue's ``macro_mw`` raised
   (run ``20261221-2138-signoff-macro-mw``).
+- ``hold/``: hold-buffer tables (``make hold-table``, ``flow/hold.mk``): every hold buffer of a
+  layout traced to the end it was inserted for, by end pin class, launch and capture clock branch and
+  slack before repair, with the scan chains' links across branches; ``hold/hold_table_r12.rst`` is
+  release 1.2's final layout (``hold/README.rst``).
 - ``baseline_800/``: the released RTL of 1.0 built against the 800 ps constraints of the 1.25 GHz
   grade: its worst setup ends by unit after the clock tree and in sign-off's timing
   (``flow/ends_by_unit.py``), and its clock report at both periods; the reasons for the grade's
