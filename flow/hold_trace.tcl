@@ -21,7 +21,9 @@ source flow/lib/backend.tcl
 # what the buffers give, both by the same estimate.
 #
 # Environment: EIS_IN (the layout database), EIS_CHAINS (the scan chains of flow/scan_stitch.tcl),
-# EIS_FILE (the dump), EIS_BUILD (the build folder, named in the dump's header).
+# EIS_FILE (the dump), EIS_BUILD (the build folder, named in the dump's header); EIS_RC (optional):
+# extract (default) for a routed layout, placement for one without routes (the clock stage's), whose
+# "in_ext" timing is then estimated from the placement too (the dump's meta line rc_after says which).
 eis::begin hold_trace
 
 set in [eis::env EIS_IN]
@@ -29,6 +31,8 @@ set chains_file [eis::env EIS_CHAINS]
 set file [eis::env EIS_FILE]
 set build [eis::env EIS_BUILD]
 set rules $eis_platform/rcx_patterns.rules
+set rc [expr {[info exists ::env(EIS_RC)] && $::env(EIS_RC) ne "" ? $::env(EIS_RC) : "extract"}]
+if {$rc ni {extract placement}} { error "hold_trace: EIS_RC is $rc, not extract or placement" }
 set_thread_count 4
 
 namespace eval hold {
@@ -243,10 +247,10 @@ proc hold::slacks {ends scenes} {
 # ------------------------------------------------------------------------------------------------
 # Timing with the hold buffers in: extracted, then estimated from the placement
 # ------------------------------------------------------------------------------------------------
-pnr::extract $rules
+if {$rc eq "extract"} { pnr::extract $rules } else { estimate_parasitics -placement }
 lassign [eis::slack_summary] wns tns whs_in_ext
 set in_ext [hold::slacks $ends {ff ss}]
-eis::msg [format "buffers in, extracted: hold WNS %.1f ps" $whs_in_ext]
+eis::msg [format "buffers in, parasitics by $rc: hold WNS %.1f ps" $whs_in_ext]
 
 # Each branch's mean mid arrival of core_clk or apb_pclk at its registers' clock pins at FF, with
 # the buffers in and the wires extracted: {branch {kind count mean}}.
@@ -367,6 +371,7 @@ puts $fh "# branch NAME KIND REGISTERS MEAN_ARRIVAL_FF (ps, buffers in, extracte
 puts $fh "meta\tbuild\t$build"
 puts $fh "meta\tlayout\t$in"
 puts $fh "meta\tchains\t$chains_file"
+puts $fh "meta\trc_after\t[expr {$rc eq "extract" ? "extracted from the routed wires" : "estimated from the placement (no routes)"}]"
 puts $fh "meta\tscenes\tss tt ff (slacks at ff, before repair also at tt and ss, with the buffers in also at ss; branch arrivals at ff)"
 puts $fh "meta\tconstraints\t$eis_func_sdc with scan_en free (eis::read_func_constraints)"
 puts $fh [format "meta\thold_wns_in_ext_all_scenes\t%.2f" $whs_in_ext]

@@ -12,6 +12,9 @@ table.
 
 - ``hold_table_r12.rst``: release 1.2's final layout (7,251 hold buffers), run
   ``20261222-0605-hold-table-r12``, from the build of release 1.2 kept at ``/var/cache/eis-12``.
+- ``hold_table_r12_clock.rst``: the same build's clock stage (``backend/clock/clock.odb``, 4,234
+  hold buffers, no routes: every timing estimated from the placement, ``HOLD_RC=placement``), run
+  ``20261222-0615-hold-table-r12-clock``: where the buffers stood before routing.
 
 How it is made
 --------------
@@ -41,7 +44,9 @@ The committed table was made with::
 
     make hold-table BUILD=/var/cache/eis-12 HOLD_OUT=build/hold/r12 HOLD_RUN=20261222-0605-hold-table-r12
 
-and copied here. What the table does not give: TT is timed before repair only; the launch branch is
+and copied here; the clock stage's with ``HOLD_ODB=/var/cache/eis-12/backend/clock/clock.odb
+HOLD_RC=placement HOLD_OUT=build/hold/r12_clock HOLD_RUN=20261222-0615-hold-table-r12-clock``.
+What the table does not give: TT is timed before repair only; the launch branch is
 that of the worst path at FF before repair, and a buffer serving several ends is counted at the one
 with the least slack before repair (the table gives how many serve more than one); the branch means
 are at FF with the buffers in, and the clock stage's report (``backend/clock/gates.rpt``) gives them
