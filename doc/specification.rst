@@ -758,6 +758,9 @@ whose output reaches register clock pins; one that reaches SRAM clock pins is a 
 keeps its own branch from the root and its lead pads): each register gate is placed at its
 registers' centre, and the free registers of ``core_clk`` are split by place into groups of about
 400, each behind one free buffer at level L, so that every register sits below one level-L cell.
+The scan stitch forms the free groups (section 12) and hands them to the clock stage
+(``free_groups.txt`` of the placement); a free register that the stitch did not group (a
+synchroniser, a spare flip-flop) joins the group whose centre lies nearest.
 The trees below level L are built first (every gated and free net listed in the tree run), then
 the level-L cells are sized on them (each gate the smallest ICG within 3 ps of the fastest; each
 free buffer of the delay nearest the gates' mean) and kept, then the tree from the root to level
@@ -797,15 +800,35 @@ the hold buffers' share of the cell area at placement and after the clock tree
 - Threshold voltages: LVT for everything; SLVT only where a path needs it, at most 28% of cells.
   Hold buffers take under 10% of cell area. Both are measured by a project script
   (``flow/util_report.py``, ``make util-report``).
+- Hold repair (release 1.3): at the tree, global-route and ECO stages, with the kit's hold
+  buffers ``HB1xp67`` to ``HB4xp67`` (LVT) free while hold is repaired and barred everywhere else
+  (the other weak ``xp`` sizes stay barred): one of them gives the delay of a string of two to
+  four ``BUFx2`` at FF, in less area. The hold margins stay as measured: 5 ps at the tree, 2 ps
+  on the global routes and 6 ps after routing (the flow's session sees the input ports' hold up
+  to 4 ps better at FF than sign-off, run ``20261221-1144``; a block loses 4 to 6 ps of hold in
+  flat chip timing).
 
 12. Test
 ========
 
 Scan shift mode: ``scan_en`` = 1, both clock pins at 100 MHz. Flops are swapped to scan flops
-after the floorplan, and the chains are stitched by location after the first global placement,
-one clock domain a chain: chains 0 to 7 on ``core_clk``, chain 8 on ``apb_pclk``
-(``scan_in[8:0]``, ``scan_out[8:0]``). The reset synchronisers are left out of the chains and
-listed. Clock gates take ``scan_en`` on their test enable.
+after the floorplan, and the chains are stitched after the first global placement, one clock
+domain a chain: chains 0 to 7 on ``core_clk``, chain 8 on ``apb_pclk`` (``scan_in[8:0]``,
+``scan_out[8:0]``). The reset synchronisers are left out of the chains and listed. Clock gates
+take ``scan_en`` on their test enable.
+
+The chains follow the clock tree's branches (release 1.3). The stitch groups the scan flops by
+the clock gate whose gated clock they take (known from the netlist before the tree), and the free
+flops of ``core_clk`` by place (k-means, about 400 a group, the groups that the clock stage's free
+buffers then take); it strings the groups one after the other, each next group the one whose
+centre lies nearest the end of the string, from the scan ports' corner, orders each group's flops
+in bands from the end nearer the string, and cuts the string into eight chains of equal count.
+A scan link (QN to the next SI) then joins flops of two branches only where a group ends: 41 of
+the 12,827 core and APB links on the netlist of release 1.2, against 2,991 with chains stitched
+by placement band, which carried 3,935 of its 7,251 hold buffers, while the 9,836 links within one
+branch carried 335 (``runs/hold/hold_table_r12.rst``). Two flops of one branch share the clock
+path down to their gate or free buffer, so the timer's common-path credit takes back most of the
+derates on the link, and the branches' mean arrivals, 20 ps apart at SS, do not enter it.
 
 13. Throughput and latency budgets
 ==================================

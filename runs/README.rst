@@ -218,4 +218,10 @@ run                                        what
 ``20261222-0328-ci-clean-clone``           CI on release 1.2's candidate: passes in 18 minutes
 ``20261222-0328-fullframe-duty-1250``      the same at 0.800 ns
 ``20261222-0512-ci-clean-clone``           CI after release 1.2: passes in 16 minutes
+``20261222-0700-stitch-by-branch``         hold recovery 1: chains stitched by clock branch:
+                                           hold buffers 7,251 -> 3,992
+``20261222-0720-hold-delay-cells``         hold recovery 2: the kit's delay cells for hold
+                                           repair: 3,282 (kept)
+``20261222-0740-hold-once-routed``         hold recovery 3: no hold repair at the tree: 3,102
+                                           (not kept)
 =========================================  =======================================================
