@@ -172,6 +172,11 @@ def report(def_path, lefs, cell_count=None, placed=None):
     if not spares:
         raise ReportError(f"no instance matches {pattern}: the layout has no spare cells")
 
+    # A spare's net may not take an instance's name, which a Verilog netlist cannot hold.
+    for net in d["nets"]:
+        if matches(net, pattern) and net in d["components"]:
+            faults.append(f"net {net} has the name of an instance, which a Verilog netlist cannot hold")
+
     # Inputs tied, outputs open, flops clocked from core_clk's tree.
     for name, (cluster, kind, master, _) in sorted(spares.items()):
         for pin, direction in sorted(masters[master]["pins"].items()):

@@ -5,7 +5,8 @@
 #
 # Every instance and tie net made here is named by the pattern eis_spare_pattern (flow/setup.tcl):
 #   spare_c<K>_<type><N>   spare N of a type in cluster K (types: spares::mix)
-#   spare_c<K>_tiein       cluster K's tie-low cell, whose net (of the same name) ties the inputs
+#   spare_c<K>_tiein       cluster K's tie-low cell, whose net spare_c<K>_tie_lo ties the inputs
+#                          (a net never takes an instance's name: a Verilog netlist cannot hold both)
 #   spare_rev<i>_hi, _lo   the opposite tie of revision bit i, beside the wrapper's tie
 # The spares stand on legal sites found free at insertion and are fixed there (LOCKED), so that the
 # later steps legalise around them.
@@ -428,9 +429,8 @@ proc spares::cluster {k x y flop core_net min_piece} {
     set block [eis::block]
     lassign $::eis_tie_low tie_lo lo_pin
     lassign $::eis_tie_high tie_hi hi_pin
-    set name "spare_c${k}_tiein"
-    set tie [spares::new_inst $tie_lo $name]
-    set net [odb::dbNet_create $block $name]
+    set tie [spares::new_inst $tie_lo "spare_c${k}_tiein"]
+    set net [odb::dbNet_create $block "spare_c${k}_tie_lo"]
     spares::connect $tie $lo_pin $net
     spares::put [list $tie] $x $y $min_piece
     set made [list $tie]

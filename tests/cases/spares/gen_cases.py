@@ -32,7 +32,7 @@ def build():
              "u_logic_1": ("NAND2x1_ASAP7_75t_L", 40.0, 20.0)}
     nets = {"core_clk": [("PIN", "core_clk"), ("clkbuf_0", "A")],
             "clknet_0": [("clkbuf_0", "Y")],
-            "spare_c0_tiein": [("spare_c0_tiein", "L")],
+            "spare_c0_tie_lo": [("spare_c0_tiein", "L")],
             "n_0": [("u_logic_0", "Y"), ("u_logic_1", "A")]}
     comps["spare_c0_tiein"] = ("TIELOx1_ASAP7_75t_L", 10.0, 10.0)
     x = 10.5
@@ -45,7 +45,7 @@ def build():
             for pin, direction in sorted(masters[master]["pins"].items()):
                 if direction != "INPUT":
                     continue
-                nets["clknet_0" if pin == "CLK" and t == "dff" else "spare_c0_tiein"].append((name, pin))
+                nets["clknet_0" if pin == "CLK" and t == "dff" else "spare_c0_tie_lo"].append((name, pin))
     return comps, nets
 
 
@@ -74,15 +74,15 @@ def main():
 
     c, n = copy.deepcopy(comps), copy.deepcopy(nets)
     del c["spare_c0_xor20"]
-    n["spare_c0_tiein"] = [p for p in n["spare_c0_tiein"] if p[0] != "spare_c0_xor20"]
+    n["spare_c0_tie_lo"] = [p for p in n["spare_c0_tie_lo"] if p[0] != "spare_c0_xor20"]
     cases.append(("missing_type", c, n, "Bad input: cluster 0 without its exclusive OR"))
 
     c, n = copy.deepcopy(comps), copy.deepcopy(nets)
-    n["spare_c0_tiein"].remove(("spare_c0_nand20", "B"))
+    n["spare_c0_tie_lo"].remove(("spare_c0_nand20", "B"))
     cases.append(("input_no_net", c, n, "Bad input: input B of spare_c0_nand20 on no net"))
 
     c, n = copy.deepcopy(comps), copy.deepcopy(nets)
-    n["spare_c0_tiein"].remove(("spare_c0_tiein", "L"))
+    n["spare_c0_tie_lo"].remove(("spare_c0_tiein", "L"))
     cases.append(("input_no_driver", c, n, "Bad input: the cluster's tie net without its tie cell (no driver)"))
 
     c, n = copy.deepcopy(comps), copy.deepcopy(nets)
@@ -100,6 +100,10 @@ def main():
         del c[name]
     n = {k: [p for p in v if not p[0].startswith("spare_")] for k, v in n.items() if not k.startswith("spare_")}
     cases.append(("no_spares", c, n, "Bad input: a layout without spare cells"))
+
+    c, n = copy.deepcopy(comps), copy.deepcopy(nets)
+    n["spare_c0_tiein"] = n.pop("spare_c0_tie_lo")
+    cases.append(("net_named_as_inst", c, n, "Bad input: the cluster's tie net named as its tie cell, which a Verilog netlist cannot hold"))
 
     for name, c, n, note in cases:
         write(os.path.join(HERE, f"{name}.def"), c, n, note)
