@@ -166,7 +166,7 @@ synthesis to bring the total nearest 50,000 cells: ``eis_top`` sets N = 12. At N
 synthesis whose netlist the recorded sign-off run read (``make synth`` at commit c217973, the
 RTL after its review; section 13.3) gave 50,384 logic cells (all standard cells but buffers and
 ties) and 50,544 standard cells (``runs/place/synth_cell_count.txt``; sign-off figures
-``logic_cells`` and ``synth_cells``); the frozen RTL of 09:08 UTC had given 51,784 and 51,897. The cell estimates above are estimates made before synthesis, at N = 8. Release 1.1 synthesised 51,320 standard cells (51,183 logic cells); release 1.2, whose clock gates take the place of the enable multiplexers, 49,701 (49,545 logic cells) at the same N = 12, the largest accepted (section 16); nothing is padded to reach the planned 50,000.
+``logic_cells`` and ``synth_cells``); the frozen RTL of 09:08 UTC had given 51,784 and 51,897. The cell estimates above are estimates made before synthesis, at N = 8. Release 1.1 synthesised 51,320 standard cells (51,183 logic cells); release 1.2, whose clock gates take the place of the enable multiplexers, 49,701 (49,545 logic cells) at the same N = 12, the largest accepted (section 16); nothing is padded to reach the planned 50,000. The spare cells that the layout adds for metal-only fixes (section 17) are a layout provision, not RTL: they are not in the synthesised netlist, and the synthesis count and its comparison with the requirements' 50,000 are unchanged by them.
 
 3.2 Pipeline of one frame
 -------------------------
@@ -1115,3 +1115,144 @@ macros, every other target and both levels' sign-off stay as released.
   (7.88 to 4.75 mW); the logic rises a little (6.34 to 6.56 mW): the hold buffers that the
   gated branches' paths need (7,251, 6.0% of the cell area, from 3,440 and 2.95%) outweigh the
   enable multiplexers that went. The release run's figures are in the README.
+
+17. Metal-fix readiness: spare cells and the revision ties
+==========================================================
+
+A production die carries spare cells, so that a small fix after tape-out changes only metal and
+vias, and the ID register's version byte (bits 7:0, 0x01) is set by eight tie cells, so that such a
+fix can also give the die a new revision. The placement step puts both in (``flow/spares.tcl``,
+called by ``flow/place.tcl``); two checks on the hand-off layout find them
+(``make spare-report``, ``make revision-check``). The figures below are those of run
+``20261222-0627-spares`` (``runs/records/``).
+
+17.1 The mix of a cluster
+-------------------------
+
+Spares stand in clusters; every cluster holds every type, of the kit's LVT cells (the design's
+flavour for logic) in the sizes that a small fix uses:
+
+=========  ======================  =====  ========================================================
+type       cell                    count  why it is there
+=========  ======================  =====  ========================================================
+inv        ``INVx1``               2      a polarity: a condition or an enable turned over; with
+                                          NAND or NOR, any function
+buf        ``BUFx2``               1      a delay on a path that misses hold, a load split off, a
+                                          weak net driven again
+nand2      ``NAND2x1``             2      a gating or qualifying term of two signals, the cell
+                                          that fixes take most, with the inverter
+nand3      ``NAND3x1``             1      a term of three signals without a tree of two
+nor2       ``NOR2x1``              1      an OR term (a second way to set or clear)
+nor3       ``NOR3x1``              1      an OR term of three signals
+ao21       ``AO21x1``              1      a set or override term: (a and b) or c
+ao22       ``AO22x1``              1      a two-way select, or two qualified terms joined
+oa21       ``OA21x2``              1      a clear or qualifying term: (a or b) and c
+oa22       ``OA22x2``              1      two OR terms joined (product of sums)
+xor2       ``XOR2x1``              1      a compare, a parity, an inversion under control
+dff        the design's scan flop  1      a register: a pipeline stage, a held state, a
+           (``SDFHx1``)                   retimed signal
+tiehi,     ``TIEHIx1``,            1, 1   a constant for an input that a fix must force
+tielo      ``TIELOx1``
+=========  ======================  =====  ========================================================
+
+The flip-flop is the design's scan flop master (``flow/spares.tcl`` takes the master that most
+registers use), not a plain D flop: a register that a fix adds then has the clock-to-output,
+set-up and hold of the registers around it, and a later fix can put it into a scan chain by metal
+(its SI on a neighbour's QN, its SE on ``scan_en``), so that the added state is tested. While it is
+a spare its D, SI and SE are tied low and it is in no chain.
+
+17.2 Count and places
+---------------------
+
+The count is about 1% of the logic cells: 35 clusters of 16, 560 spares, 1.12% of the 49,824
+logic cells of the synthesis with the revision wrapper (1.10% of the 51,022 logic cells of the
+hand-off layout), and with each cluster's input tie and the eight opposite revision ties, 603
+cells of 66 um2 (0.70% of the hand-off layout's 9,506 um2 of standard cells). The clusters stand:
+
+- **on a grid** of 24 points over the standard-cell rows (a pitch of 28.8 x 32.4 um over the core;
+  the points that fall on a macro, its halo, a channel between facing banks or a channel's mouth
+  are dropped), so that no logic cell is far from a spare of every type;
+- **one in the middle of each of the five channels** between facing SRAM banks (the banks' read
+  and write logic, and the hold buffers in front of the macros' inputs, lie there; without these
+  clusters a cell there lay up to 117 um from a spare);
+- **one at the centre of each control unit's registers**, where fixes are most likely: the
+  estimator's sequencer (``u_est.u_seq``), the resampler's slots (``u_rsmp.u_slot``), its
+  control (the stepper and the tile boxes, ``u_rsmp.u_step`` and ``u_rsmp.u_box``), the register
+  file's ``core_clk`` side and its ``apb_pclk`` side (``u_regs``, split by the clock of each
+  register) and the AXI master (``u_axi``). The units are found by the instance names of their
+  registers in the flat netlist (its other cells carry generated names); the register file's
+  two sides are intermixed, so their clusters stand side by side.
+
+On the hand-off layout every logic cell lies within 47 to 49 um (Manhattan, between centres) of
+the nearest spare of each type (``make spare-report``); half of them lie within about 14.5 um of
+one, nine in ten within 25.5 um.
+
+Each spare goes to the free legal site nearest its cluster's centre (on a row piece of at least 20
+um for the grid and control clusters, on the channel's own rows for a channel cluster; no gap of a
+single site left beside it), the flip-flop first, and is fixed there (``LOCKED``), so that the
+later steps legalise the other cells around the spares and never move them: the spare report
+gives the largest move since the placement (0.000 um over the 611 spares and revision ties of the
+hand-off layout).
+
+17.3 Wiring
+-----------
+
+- **Inputs:** one tie-low cell a cluster (``spare_c<K>_tiein``) drives every input of the
+  cluster's spares on the net ``spare_c<K>_tie_lo``, the flip-flop's D, SI and SE too. A net never
+  takes an instance's name, which a Verilog netlist cannot hold.
+- **Outputs:** open, on no net.
+- **Clock:** each spare flip-flop's CLK is joined to ``core_clk``'s port net before the clock tree
+  is built, so that the clock stage takes it as a free register under a free buffer of level L
+  (section 10.2), like any other: the spare flip-flops are sinks of the clock report (692 free
+  flops, 35 of them spares) and their clock power is counted. A fix then needs only their data pins:
+  an unclocked register would stop the timer's constraint checks and could not be clocked in
+  metal.
+- **Power:** the spares' leakage and the spare flip-flops' clock power enter ``cell_power_mw``:
+  21.841 mW at level ``eis`` (bound 24.0), of which the 603 spares take 0.050 mW, nearly all at
+  the flip-flops' clock pins (sign-off's power check alone on the hand-off layout).
+- **Kept:** every spare but the flip-flops, and the tie nets, are under ``dont_touch``, which keeps
+  the repairs from sizing, buffering or removing them. The flip-flops are not (a flip-flop under
+  ``dont_touch`` stops the tree builder); they survive the flow (the spare report fails on a spare
+  of the placement that the hand-off layout lacks).
+- **Supply:** joined to VDD and VSS by the power grid's rules as they go in.
+- **Names:** ``spare_c<K>_<type><N>`` (spare N of a type in cluster K), ``spare_c<K>_tiein`` and
+  the net ``spare_c<K>_tie_lo``, and ``spare_rev<i>_hi`` or ``spare_rev<i>_lo``: all of one
+  pattern, ``eis_spare_pattern`` = ``spare_*`` in ``flow/setup.tcl``, defined once.
+
+17.4 What skips the spares
+--------------------------
+
+The spares go in after the scan stitch and the tie repair, so that neither meets them; both, and
+every check that counts scan flops or cells, still skip them by the one pattern (and the revision
+ties by ``eis_revision_ties``): the stitch's chains and its clean-ups of ties and of buffers that
+drive nothing, the clock stage's count of the scan flops that ``scan_en`` must reach, the
+placement checks' shift-hold check (the spare flops are counted and not timed; a scan flop that is
+no spare with its SI open still fails it), the scan targets' count of flops that must be in a
+chain, and the cell counts (``spare`` a class of its own in the stage summaries, the cell report
+and the cell count). Sign-off needs no entry for either: the spares are placed, tied, supplied and
+routed cells, and the spare flip-flops are clocked registers.
+
+17.5 The revision ties
+----------------------
+
+The register file's revision wrapper holds one kept tie cell a bit of the version byte,
+``u_regs.u_rev.u_bit0`` (tie high) to ``u_bit7`` (tie low): 0x01. Before any repair the
+placement puts each of them and its net under ``dont_touch``: the electrical repair would merge tie
+cells and the tie repair would give each load a copy of its own, and a net under ``dont_touch``
+stays whole. After the tie repair each wrapper tie moves to the free place nearest the centre of
+its loads, with its opposite tie (``spare_rev<i>_lo`` for bit 0, ``spare_rev<i>_hi`` for the
+others) abutting it on the same row, both fixed there. On the hand-off layout each pair abuts
+(gap 0.000 um) and each tie stands 0.27 to 0.43 um from its load, so that a metal fix that moves a
+bit's load from one tie to the other stays on the lowest layers. The value read stays
+0x4549_5301 in this release.
+
+``make revision-check`` finds the eight ties, each with its opposite tie on the same row at most
+0.5 um away, the tie of the version's value (``REVISION_VERSION``, 0x01 by default) driving a
+net with a load and the other driving nothing; after a metal-only revision it checks the new byte
+(``REVISION_VERSION=0x03``). ``make spare-report`` gives the spares by type and by cluster, the
+largest distance from any logic cell to the nearest spare of each type, the share of the logic
+cells and the largest move since the placement, and fails on a cluster without a type of the
+mix, a floating spare input, a spare output that drives anything, a spare flip-flop off
+``core_clk``'s tree, a spare lost since the placement, or a spare net that takes an instance's
+name. Each check fails on its bad inputs (``make spare-report-bad``, ``make
+revision-check-bad``; ``tests/cases/spares/``, ``tests/cases/revision_layout/``).
