@@ -49,12 +49,13 @@ include flow/spares.mk
 SIGNOFF_ARGS ?= -j 8
 # The project's own checks of the hand-off layout: equivalence with the RTL, scan flush, clock report
 # (insertion, skew, the SRAMs' lead, the one-cycle paths at the SRAMs), utilisation, hold-buffer and
-# SLVT shares, and the hand-off views against the flat layout.
+# SLVT shares, the hand-off views against the flat layout, the spare cells and the revision ties.
 final-checks: final
 	$(MAKE) equiv-final
 	$(MAKE) scan-flush clock-report util-report REPORT_STAGE=$(BUILD)/backend/eco/eco REPORT_RC=extract
 	$(MAKE) views
 	$(MAKE) view-check
+	$(MAKE) spare-report revision-check
 
 # The levels signed off on the one layout: eis at the requirements' 1.125 GHz (signoff/eis.toml) and
 # eis_1250, the 1.25 GHz speed grade (signoff/eis_1250.toml). One level's run at a time by default;
