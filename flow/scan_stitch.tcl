@@ -217,6 +217,8 @@ proc scan_stitch::run {dir} {
     set excluded {}
     foreach inst [$block getInsts] {
         set m [[$inst getMaster] getName]
+        # Spare flops (a database placed before, stitched again alone) stay out of the chains.
+        if {[eis::kept_idle [$inst getName]]} continue
         if {[string match SDFH* $m]} {
             set clk [eis::flop_clock $inst]
             if {![dict exists $groups $clk]} { error "scan_stitch: scan flop [$inst getName] is clocked by '$clk'" }
