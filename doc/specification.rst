@@ -1239,7 +1239,9 @@ The register file's revision wrapper holds one kept tie cell a bit of the versio
 ``u_regs.u_rev.u_bit0`` (tie high) to ``u_bit7`` (tie low): 0x01. Before any repair the
 placement puts each of them and its net under ``dont_touch``: the electrical repair would merge tie
 cells and the tie repair would give each load a copy of its own, and a net under ``dont_touch``
-stays whole. After the tie repair each wrapper tie moves to the free place nearest the centre of
+stays whole. (On the scan swap's database of run ``20261222-0627-spares``, global placement and
+the two repairs left 5 of the 8 ties after the electrical repair, one of them with 4 loads, and
+none after the tie repair; with the ties and nets kept, all 8, each with its one load.) After the tie repair each wrapper tie moves to the free place nearest the centre of
 its loads, with its opposite tie (``spare_rev<i>_lo`` for bit 0, ``spare_rev<i>_hi`` for the
 others) abutting it on the same row, both fixed there. On the hand-off layout each pair abuts
 (gap 0.000 um) and each tie stands 0.27 to 0.43 um from its load, so that a metal fix that moves a
