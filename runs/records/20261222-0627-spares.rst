@@ -26,8 +26,7 @@ hold recovery's stitch and delay cells.
 :Also run: a scratch layout script on that run's ``build/flow/scan/scan.odb`` (global placement,
    ``repair_design``, ``pnr::repair_tie_fanout 1.0``, counting the revision wrapper's ties and their
    loads after each), once without and once with ``spares::keep_revision_ties``: without, 5 of the
-   8 ties after the electrical repair (bit 3's tie with 4 loads, the others merged into it or
-   elsewhere) and none after the tie repair; with, all 8, each with its one load, after both.
+   8 ties after the electrical repair (those of bits 1, 2 and 4 gone, bit 3's with 4 loads) and none after the tie repair; with, all 8, each with its one load, after both.
 :Decided: kept: the spares cost no timing at the stages (placement +43.8 ps, tree +16.1 ps, ECO
    +67.4 ps) and no power beyond their flip-flops' clock pins. The first power run on commit
    17f5aa8's layout stopped at a Verilog netlist with a net and an instance of one name
