@@ -20,6 +20,7 @@ eis::read_func_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $eis_signal_layers -clock $eis_clock_layers
 foreach net [backend::trunk_nets] { pnr::net_layers $net M6-M7 }
+backend::fix_nets_low
 pnr::extract $rules
 eis::report_stage $out eco_before
 

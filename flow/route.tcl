@@ -24,6 +24,7 @@ set_routing_layers -signal $eis_signal_layers -clock $eis_clock_layers
 set trunk [backend::trunk_nets]
 foreach net $trunk { pnr::net_layers $net M6-M7 }
 eis::msg "clock trunk and SRAM branches kept on M6 and M7: [llength $trunk] nets"
+eis::msg "spare tie and revision nets kept on $eis_fix_layers: [backend::fix_nets_low] nets"
 
 # 3. Global route, repair on it (setup at SS, hold at SS and FF), legal placement, global route again
 # Each global route's resources, use and overflow by layer go to a report of their own; its total

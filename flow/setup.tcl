@@ -76,6 +76,9 @@ set eis_scan_exclude {u_rst_core.* u_rst_apb.* *u_sync*}
 # pass over both.
 set eis_spare_pattern spare_*
 set eis_revision_ties u_regs.u_rev.u_bit*
+# The layers of a metal-only fix: the spares' tie nets and the revision ties' nets are routed on
+# these alone, and a fix reroutes on them alone, so that the masks above stay as they are.
+set eis_fix_layers M2-M3
 
 # Delay cells for hold repair: the kit's hold buffers (HB1xp67 to HB4xp67, LVT), barred with the
 # other weak xp sizes everywhere else, are free while hold is repaired (eis::with_delay_cells): one

@@ -690,6 +690,30 @@ proc backend::free_clusters {iterms file} {
     return [dict values $groups]
 }
 
+# The nets that a metal-only fix rewires: the spare cells' input tie nets (eis_spare_pattern) and the
+# revision ties' output nets (eis_revision_ties). They are routed on the fix's layers alone
+# (eis_fix_layers), so that a fix that takes a pin off one of them changes no mask above those.
+proc backend::fix_nets {} {
+    set nets {}
+    foreach net [[eis::block] getNets] {
+        if {[eis::kept_idle [$net getName]]} { lappend nets [$net getName] }
+    }
+    foreach inst [[eis::block] getInsts] {
+        if {![string match $::eis_revision_ties [string map {\\ ""} [$inst getName]]]} continue
+        foreach it [$inst getITerms] {
+            if {[$it isOutputSignal] && [$it getNet] ni {NULL ""}} { lappend nets [[$it getNet] getName] }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+# Keeps the fix nets (backend::fix_nets) on the fix's layers; returns their count.
+proc backend::fix_nets_low {} {
+    set nets [backend::fix_nets]
+    foreach net $nets { pnr::net_layers $net $::eis_fix_layers }
+    return [llength $nets]
+}
+
 # Delay of a cell on the clock at one scene, in ps: the mid arrival (midway between early and
 # late) of the rising edge at its output pin less that at its input pin; {} where the timer has none.
 proc backend::clock_cell_delay {cell in out clock scene} {
