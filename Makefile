@@ -42,6 +42,7 @@ include runs/power/power.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
+include flow/metal_eco.mk
 
 # The whole sign-off of the layout that the flow built (one run at a time on this machine).
 SIGNOFF_ARGS ?= -j 8

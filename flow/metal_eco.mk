@@ -1,0 +1,48 @@
+# The metal-only ECO stage: a fix after hand-off that changes only the wiring on the fix's layers
+# (flow/metal_eco.tcl, flow/metal_eco_def.py; doc/integration.rst, section "Metal-only fixes").
+#
+#   make metal-eco METAL_ECO_FIX=FIX.tcl [METAL_ECO_IN=STEM] [METAL_ECO_LAYERS=M1-M3] [METAL_ECO_OUT=DIR]
+#
+# METAL_ECO_IN is the routed layout's stem (STEM.odb and STEM.def; default the hand-off layout),
+# METAL_ECO_FIX a Tcl file of edits by query (procedures of namespace fix in flow/metal_eco.tcl),
+# METAL_ECO_LAYERS the fix's routing layers (their vias with them; every layer above is kept), and
+# METAL_ECO_OUT the output folder: metal_eco.{odb,def,v,spef,gds}, the logs of the three sessions
+# (edit.log, route.log, finish.log) and of the comparison with the start DEF (compare.log).
+METAL_ECO_IN ?= $(BUILD)/backend/final/eis_top
+METAL_ECO_FIX ?=
+METAL_ECO_LAYERS ?= M1-M3
+METAL_ECO_OUT ?= $(BUILD)/metal_eco
+METAL_ECO_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+METAL_ECO_DEF = python3 flow/metal_eco_def.py --lef $(METAL_ECO_TECH_LEF) --layers $(METAL_ECO_LAYERS)
+METAL_ECO_ENV = EIS_OUT=$(METAL_ECO_OUT) EIS_FIX_LAYERS=$(METAL_ECO_LAYERS)
+
+.PHONY: metal-eco metal-eco-check-bad
+
+# The stage, session by session; each step's failure stops it with the end of its log.
+metal-eco:
+	@test -n "$(METAL_ECO_FIX)" || { echo "metal-eco: name the fix: METAL_ECO_FIX=FILE.tcl"; exit 1; }
+	@for f in $(METAL_ECO_IN).odb $(METAL_ECO_IN).def $(METAL_ECO_FIX); do \
+	  test -f $$f || { echo "metal-eco: missing input $$f"; exit 1; }; done
+	@rm -rf $(METAL_ECO_OUT) && mkdir -p $(METAL_ECO_OUT)
+	$(METAL_ECO_ENV) EIS_STEP=edit EIS_IN=$(METAL_ECO_IN).odb EIS_FIX=$(METAL_ECO_FIX) \
+	  $(PNR) flow/metal_eco.tcl > $(METAL_ECO_OUT)/edit.log 2>&1 || { tail -30 $(METAL_ECO_OUT)/edit.log; exit 1; }
+	@grep "^eis: metal_eco" $(METAL_ECO_OUT)/edit.log
+	$(METAL_ECO_DEF) hold $(METAL_ECO_OUT)/patched.def $(METAL_ECO_OUT)/touched.txt $(METAL_ECO_OUT)/held.def
+	$(METAL_ECO_ENV) EIS_STEP=route EIS_IN=$(METAL_ECO_OUT)/held.def \
+	  $(PNR) flow/metal_eco.tcl > $(METAL_ECO_OUT)/route.log 2>&1 || { tail -30 $(METAL_ECO_OUT)/route.log; exit 1; }
+	@grep "^eis: metal_eco" $(METAL_ECO_OUT)/route.log
+	$(METAL_ECO_DEF) splice $(METAL_ECO_OUT)/patched.def $(METAL_ECO_OUT)/routed.def $(METAL_ECO_OUT)/touched.txt \
+	  $(METAL_ECO_OUT)/spliced.def
+	$(METAL_ECO_DEF) fill-rules flow/fill_asap7.json $(METAL_ECO_OUT)/fill_rules.json
+	$(METAL_ECO_ENV) EIS_STEP=finish EIS_IN=$(METAL_ECO_OUT)/spliced.def EIS_FILL_RULES=$(METAL_ECO_OUT)/fill_rules.json \
+	  $(PNR) flow/metal_eco.tcl > $(METAL_ECO_OUT)/finish.log 2>&1 || { tail -30 $(METAL_ECO_OUT)/finish.log; exit 1; }
+	@grep "^eis: metal_eco\|^eis: metal_eco:" $(METAL_ECO_OUT)/finish.log
+	@$(METAL_ECO_DEF) compare $(METAL_ECO_IN).def $(METAL_ECO_OUT)/metal_eco.def $(METAL_ECO_OUT)/touched.txt \
+	  > $(METAL_ECO_OUT)/compare.log 2>&1; rc=$$?; cat $(METAL_ECO_OUT)/compare.log; \
+	  if [ $$rc -ne 0 ]; then echo "metal-eco: FAIL: the result differs from $(METAL_ECO_IN).def outside the fix"; exit 1; fi
+
+# The stage's comparison on its cases (tests/cases/metal_eco/cases.tsv): the good result must pass,
+# and each bad one (a held net's wire moved, a cell moved, fill on a kept layer changed, a touched
+# net on a kept layer, a net added outside the fix) must fail with its message.
+metal-eco-check-bad:
+	python3 flow/metal_eco_cases.py --lef $(METAL_ECO_TECH_LEF) tests/cases/metal_eco/cases.tsv
