@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+"""The metal-only ECO stage's comparison (flow/metal_eco_def.py compare) on its cases: each row of the
+table names a result DEF in the table's folder, compared with start.def and touched.txt of that folder on
+the fix layers M1-M3; PASS rows must pass, the others must fail with the message that the row gives
+(a regular expression). make metal-eco-check-bad."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+
+def main(argv):
+    ap = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    ap.add_argument("--lef", required=True, help="the technology LEF")
+    ap.add_argument("table", help="tests/cases/metal_eco/cases.tsv")
+    args = ap.parse_args(argv)
+    folder = os.path.dirname(args.table)
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "metal_eco_def.py")
+    wrong = 0
+    rows = 0
+    with open(args.table) as fh:
+        for line in fh:
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                print(f"metal-eco cases: unread row {line.strip()!r}")
+                return 1
+            case, final, expected = fields
+            rows += 1
+            run = subprocess.run([sys.executable, script, "--lef", args.lef, "--layers", "M1-M3", "compare",
+                                  os.path.join(folder, "start.def"), os.path.join(folder, final),
+                                  os.path.join(folder, "touched.txt")], capture_output=True, text=True)
+            text = run.stdout + run.stderr
+            if expected == "PASS":
+                ok = run.returncode == 0 and "compare PASS" in text
+            else:
+                ok = run.returncode != 0 and re.search(expected, text) is not None
+            print(f"metal-eco cases: {case}: {'as expected' if ok else 'NOT as expected'} "
+                  f"(exit {run.returncode}, expected {expected})")
+            if not ok:
+                wrong += 1
+                print(text)
+    if rows == 0:
+        print("metal-eco cases: the table has no case")
+        return 1
+    print(f"metal-eco cases: {rows - wrong} of {rows} as expected")
+    return 1 if wrong else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
