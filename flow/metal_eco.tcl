@@ -90,13 +90,18 @@ proc fix::centre {inst} {
     return [backend::inst_centre [backend::inst $inst]]
 }
 
-# The spare cells (instances named spare_*) whose master matches a pattern, nearest a point {x y}
+# The name pattern of the spare cells and of the nets that tie their inputs (spare_*).
+proc fix::spare_pattern {} {
+    return [expr {[info exists ::eis_spare_pattern] ? $::eis_spare_pattern : "spare_*"}]
+}
+
+# The spare cells (instances named by fix::spare_pattern) whose master matches a pattern, nearest a point {x y}
 # first: a list of {name master distance_um}.
 proc fix::spares {master_pattern at} {
     lassign $at x y
     set found {}
     foreach inst [[eis::block] getInsts] {
-        if {![string match spare_* [$inst getName]]} continue
+        if {![string match [fix::spare_pattern] [$inst getName]]} continue
         set master [[$inst getMaster] getName]
         if {![string match $master_pattern $master]} continue
         lassign [backend::inst_centre $inst] cx cy
@@ -138,6 +143,14 @@ proc fix::wire_length {name} {
     return [eis::um [$wire getLength]]
 }
 
+# The setup slack at a pin (INSTANCE/PIN) in ps (the SDC's unit), at SS on the extracted wires of the
+# start layout.
+proc fix::slack {pin} {
+    set s [get_property [get_pins $pin] slack_max]
+    if {$s eq "" || ![string is double $s]} { error "fix: no setup slack at $pin" }
+    return [expr {$s * 1.0}]
+}
+
 # Signal nets (no clock, supply or spare tie net, no port) whose routed wire lies on the fix's layers
 # alone and is at most max_um long, with at least two pins; nearest a point {x y} first (by their
 # driver's place): a list of {name length_um distance_um}.
@@ -148,7 +161,7 @@ proc fix::low_nets {at max_um} {
     foreach net [[eis::block] getNets] {
         if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
         set name [$net getName]
-        if {[string match spare_* $name] || [llength [$net getBTerms]]} continue
+        if {[string match [fix::spare_pattern] $name] || [llength [$net getBTerms]]} continue
         if {[llength [$net getITerms]] < 2} continue
         set len [fix::wire_length $name]
         if {$len <= 0 || $len > $max_um} continue
@@ -187,13 +200,24 @@ proc fix::reroute {name} {
     incr edits
     eis::msg "metal_eco: edit: net $name routed again ([format %.3f [fix::wire_length $name]] um on [join [fix::wire_layers $name] {, }])"
 }
+# Runs an edit with dont_touch lifted from an instance and a net for its span (spares and the
+# revision ties are kept so against the repairs of the flow), and sets it back.
+proc fix::unkept {edit inst net} {
+    set kept_inst [$inst isDoNotTouch]
+    set kept_net [$net isDoNotTouch]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    {*}$edit
+    $inst setDoNotTouch $kept_inst
+    $net setDoNotTouch $kept_net
+}
 proc fix::disconnect {pin} {
     variable edits
     set iterm [fix::iterm $pin]
     set net [$iterm getNet]
     if {$net in {NULL ""}} { error "fix: $pin is on no net" }
     fix::touch [$net getName]
-    $iterm disconnect
+    fix::unkept [list $iterm disconnect] [$iterm getInst] $net
     incr edits
     eis::msg "metal_eco: edit: $pin leaves net [$net getName]"
 }
@@ -202,7 +226,7 @@ proc fix::connect {pin name} {
     set iterm [fix::iterm $pin]
     if {[$iterm getNet] ni {NULL ""}} { error "fix: $pin is still on net [[$iterm getNet] getName]" }
     set net [fix::net $name]
-    $iterm connect $net
+    fix::unkept [list $iterm connect $net] [$iterm getInst] $net
     fix::touch $name
     incr edits
     eis::msg "metal_eco: edit: $pin joins net $name"
@@ -228,7 +252,12 @@ proc fix::new_net {name} {
 if {$step eq "edit"} {
     set in [eis::env EIS_IN]
     set fix_file [eis::env EIS_FIX]
+    # Timed at SS on the extracted wires, as after the tree, so that a fix can ask for slack.
     eis::load_stage $in SS
+    set ::clock_tree_built 1
+    eis::read_func_constraints
+    set_propagated_clock [all_clocks]
+    pnr::extract $eis_platform/rcx_patterns.rules
     set_routing_layers -signal $eis_signal_layers -clock $eis_clock_layers
     foreach net [backend::trunk_nets] { pnr::net_layers $net M6-M7 }
 
