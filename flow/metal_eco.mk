@@ -36,7 +36,7 @@ metal-eco:
 	$(METAL_ECO_DEF) fill-rules flow/fill_asap7.json $(METAL_ECO_OUT)/fill_rules.json
 	$(METAL_ECO_ENV) EIS_STEP=finish EIS_IN=$(METAL_ECO_OUT)/spliced.def EIS_FILL_RULES=$(METAL_ECO_OUT)/fill_rules.json \
 	  $(PNR) flow/metal_eco.tcl > $(METAL_ECO_OUT)/finish.log 2>&1 || { tail -30 $(METAL_ECO_OUT)/finish.log; exit 1; }
-	@grep "^eis: metal_eco\|^eis: metal_eco:" $(METAL_ECO_OUT)/finish.log
+	@grep "^eis: metal_eco" $(METAL_ECO_OUT)/finish.log
 	@$(METAL_ECO_DEF) compare $(METAL_ECO_IN).def $(METAL_ECO_OUT)/metal_eco.def $(METAL_ECO_OUT)/touched.txt \
 	  > $(METAL_ECO_OUT)/compare.log 2>&1; rc=$$?; cat $(METAL_ECO_OUT)/compare.log; \
 	  if [ $$rc -ne 0 ]; then echo "metal-eco: FAIL: the result differs from $(METAL_ECO_IN).def outside the fix"; exit 1; fi
