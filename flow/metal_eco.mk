@@ -41,9 +41,10 @@ metal-eco:
 	  > $(METAL_ECO_OUT)/compare.log 2>&1; rc=$$?; cat $(METAL_ECO_OUT)/compare.log; \
 	  if [ $$rc -ne 0 ]; then echo "metal-eco: FAIL: the result differs from $(METAL_ECO_IN).def outside the fix"; exit 1; fi
 
-# The stage's comparison on its cases (tests/cases/metal_eco/cases.tsv): the good result must pass,
+# The stage's comparison on its cases (tests/cases/metal_eco/cases.tsv): the good results must pass,
 # and each bad one (a held net's wire moved, a cell moved, fill on a kept layer changed, a touched
-# net on a kept layer, a net added outside the fix) must fail with its message.
+# net routed on a kept layer, a net added outside the fix, a touched net whose start wiring reached
+# a kept layer) must fail with its message.
 metal-eco-check-bad:
 	python3 flow/metal_eco_cases.py --lef $(METAL_ECO_TECH_LEF) tests/cases/metal_eco/cases.tsv
 

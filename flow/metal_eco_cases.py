@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """The metal-only ECO stage's comparison (flow/metal_eco_def.py compare) on its cases: each row of the
-table names a result DEF in the table's folder, compared with start.def and touched.txt of that folder on
-the fix layers M1-M3; PASS rows must pass, the others must fail with the message that the row gives
-(a regular expression). make metal-eco-check-bad."""
+table names a result DEF and a list of touched nets in the table's folder, compared with start.def of
+that folder on the fix layers M1-M3; PASS rows must pass, the others must fail with the message that
+the row gives (a regular expression). make metal-eco-check-bad."""
 
 import argparse
 import os
@@ -25,14 +25,14 @@ def main(argv):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 3:
+            if len(fields) != 4:
                 print(f"metal-eco cases: unread row {line.strip()!r}")
                 return 1
-            case, final, expected = fields
+            case, final, touched, expected = fields
             rows += 1
             run = subprocess.run([sys.executable, script, "--lef", args.lef, "--layers", "M1-M3", "compare",
                                   os.path.join(folder, "start.def"), os.path.join(folder, final),
-                                  os.path.join(folder, "touched.txt")], capture_output=True, text=True)
+                                  os.path.join(folder, touched)], capture_output=True, text=True)
             text = run.stdout + run.stderr
             if expected == "PASS":
                 ok = run.returncode == 0 and "compare PASS" in text

@@ -536,6 +536,12 @@ def cmd_compare(args, tech):
     # Touched nets: on the fix's layers, with their wire length by layer.
     report = []
     for name in sorted(touched):
+        if name in nets_a:
+            na = Net(nets_a[name], args.start)
+            sa, _ = wire_shapes(na, tech, ndr_a, via_a, args.start)
+            kept_a = shape_layers(sa, via_a) - set(fix)
+            if kept_a:
+                fault(f"touched net {name} had wire on {' '.join(sorted(kept_a))} in the start, kept layers that its new wiring changes")
         if name not in nets_b:
             if name in nets_a:
                 report.append(f"{name} removed")

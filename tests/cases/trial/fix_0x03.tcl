@@ -8,7 +8,9 @@
 #   3. A spare flip-flop's data input joined to a real net nearby (another such net); its scan input
 #      and scan enable stay on the spare tie net (scan enable held low, the scan input is never
 #      selected, so joining it would only load a net), and its output stays open.
-# The nets of edits 2 and 3 are functional nets (no scan input, clock or port among their pins), with
+# A spare is taken only if the tie net that its input leaves lies on the fix's layers alone: that net
+# is routed again, and wire of it on a kept layer would change that mask. The nets of edits 2 and 3
+# are functional nets (no scan input, clock or port among their pins), with
 # at least min_setup ps of setup slack at their driver and min_hold ps of hold slack at each sink,
 # at SS on the extracted wires of the start layout.
 set min_setup 100.0
@@ -53,6 +55,7 @@ set centre [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
 # 2. A spare buffer into a real net.
 set buf ""
 foreach spare [fix::spares BUF* $centre] {
+    if {![fix::on_fix_layers [fix::net_of [lindex $spare 0]/A]]} continue
     set net [trial_net [fix::centre [lindex $spare 0]] [list $bit_net]]
     if {$net ne ""} {
         set buf [lindex $spare 0]
@@ -71,6 +74,7 @@ foreach pin $sinks { fix::move $pin eco_trial_buf }
 # 3. A spare flip-flop's data input.
 set dff ""
 foreach spare [fix::spares SDF* $centre] {
+    if {![fix::on_fix_layers [fix::net_of [lindex $spare 0]/D]]} continue
     set net [trial_net [fix::centre [lindex $spare 0]] [list $bit_net $buf_net eco_trial_buf]]
     if {$net ne ""} {
         set dff [lindex $spare 0]
