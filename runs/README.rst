@@ -214,4 +214,14 @@ run                                        what
 ``20261222-0328-ci-clean-clone``           CI on release 1.2's candidate: passes in 18 minutes
 ``20261222-0328-fullframe-duty-1250``      the same at 0.800 ns
 ``20261222-0512-ci-clean-clone``           CI after release 1.2: passes in 16 minutes
+``20261222-0605-metal-eco-r12``            metal-only ECO on release 1.2's layout, five nets
+                                           rerouted: frozen and routing PASS; ``layers`` names
+                                           the kept masks
+``20261222-0615-trial-no-revision``        trial without the revision edit: spares need
+                                           dont_touch lifted; tie cell and tie net share names
+``20261222-0619-trial-tie-names``          whole trial: 8 checks pass, 4 stop on the shared
+                                           names
+``20261222-0641-metal-eco-trial-1``        trial: 11 checks pass, frozen fails on a rerouted tie
+                                           net's via on V3 and M4
+``20261222-0654-metal-eco-trial-2``        trial after that change: 12 of 12 checks pass
 =========================================  =======================================================

@@ -60,3 +60,8 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261222-0328-fullframe-duty-1250,eeccbb2,simulation (gate and bank counts over the full-frame run; 0.800 ns),not run,not run,not run,not run,not run,not run
 20261222-0306-release-1.2,ca5da3b,sign-off and --release of both levels (PASS),68.2,0.0,8.2,0,0,die 263.034 x 166.050 um; cell 9795.6
 20261222-0512-ci-clean-clone,2452b88,placement; early sign-off PARTIAL (both levels); make test with the gate proofs; CI PASS,64.6,0.0,-2.7,0,not run,cell 9077.8
+20261222-0605-metal-eco-r12,ce538e6,metal-only ECO on release 1.2's layout (5 nets rerouted); sign-off frozen and routing PASS,68.2,0.0,8.2,not kept,0,cell 9795.6
+20261222-0615-trial-no-revision,9158250,metal-only ECO trial without the revision edit; sign-off 8 pass; frozen equiv rtl ERROR and parasitics FAIL (tie net and tie cell share names),144.6,0 (no negative slack),7.8,not kept,0,cell 9903.5
+20261222-0619-trial-tie-names,9158250,metal-only ECO trial; sign-off 8 pass; frozen equiv rtl ERROR and parasitics FAIL (tie net and tie cell share names),152.3,0 (no negative slack),7.3,not kept,0,cell 9914.1
+20261222-0641-metal-eco-trial-1,a109a6f,metal-only ECO trial; sign-off 11 pass; frozen FAIL (a rerouted tie net's via on V3 and M4),160.1,0 (no negative slack),7.7,not kept,0,cell 9506.5
+20261222-0654-metal-eco-trial-2,45df717,metal-only ECO trial; sign-off frozen routing timing equiv rtl: 12 of 12 PASS,160.1,0 (no negative slack),7.7,not kept,0,cell 9506.5
