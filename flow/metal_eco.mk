@@ -23,6 +23,7 @@ metal-eco:
 	@test -n "$(METAL_ECO_FIX)" || { echo "metal-eco: name the fix: METAL_ECO_FIX=FILE.tcl"; exit 1; }
 	@for f in $(METAL_ECO_IN).odb $(METAL_ECO_IN).def $(METAL_ECO_FIX); do \
 	  test -f $$f || { echo "metal-eco: missing input $$f"; exit 1; }; done
+	@case "$(METAL_ECO_OUT)" in ""|.|./|/|..|../) echo "metal-eco: METAL_ECO_OUT=$(METAL_ECO_OUT) is no folder of its own"; exit 1;; esac
 	@rm -rf $(METAL_ECO_OUT) && mkdir -p $(METAL_ECO_OUT)
 	$(METAL_ECO_ENV) EIS_STEP=edit EIS_IN=$(METAL_ECO_IN).odb EIS_FIX=$(METAL_ECO_FIX) \
 	  $(PNR) flow/metal_eco.tcl > $(METAL_ECO_OUT)/edit.log 2>&1 || { tail -30 $(METAL_ECO_OUT)/edit.log; exit 1; }
