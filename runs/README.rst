@@ -224,6 +224,6 @@ run                                        what
 ``20261222-0641-metal-eco-trial-1``        trial: 11 checks pass, frozen fails on a rerouted tie
                                            net's via on V3 and M4
 ``20261222-0654-metal-eco-trial-2``        trial after that change: 12 of 12 checks pass
-``20261222-0707-trial-rtl-0x01``          the trial's result against the 0x01 RTL: rtl fails on
+``20261222-0707-trial-rtl-0x01``           the trial's result against the 0x01 RTL: rtl fails on
                                            ``u_regs.rd_q[1]`` alone
 =========================================  =======================================================
