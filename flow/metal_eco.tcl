@@ -32,6 +32,12 @@ if {![regexp {^M(\d)-M(\d)$} $fix_layers -> fix_low fix_high] || $fix_low > $fix
 set route_low M[expr {max(2, $fix_low)}]
 set route_high M$fix_high
 if {$fix_high < 2} { error "metal_eco: the fix's layers $fix_layers hold no signal routing layer" }
+# Where the flow keeps the spares' tie nets on layers of their own (eis_fix_layers, LOW-HIGH), a
+# fix must be able to route on all of them, or taking a spare's pin off its tie net changes a mask
+# that the fix keeps.
+if {[info exists ::eis_fix_layers] && [regexp {^M(\d)-M(\d)$} $::eis_fix_layers -> tie_low tie_high] && $tie_high > $fix_high} {
+    error "metal_eco: the spares' tie nets may lie up to M$tie_high (eis_fix_layers $::eis_fix_layers), above the fix's layers $fix_layers"
+}
 
 # ------------------------------------------------------------------------------------------------
 # The procedures that a fix file uses: queries, and edits that record the nets they touch
