@@ -7,12 +7,14 @@
 # METAL_ECO_FIX a Tcl file of edits by query (procedures of namespace fix in flow/metal_eco.tcl),
 # METAL_ECO_LAYERS the fix's routing layers (their vias with them; every layer above is kept), and
 # METAL_ECO_OUT the output folder: metal_eco.{odb,def,v,spef,gds}, the logs of the three sessions
-# (edit.log, route.log, finish.log) and of the comparison with the start DEF (compare.log).
+# (edit.log, route.log, finish.log), of the comparison with the start DEF (compare.log) and of the
+# mask check, the GDS against the start's STEM.gds layer by layer (gds_check.log).
 METAL_ECO_IN ?= $(BUILD)/backend/final/eis_top
 METAL_ECO_FIX ?=
 METAL_ECO_LAYERS ?= M1-M3
 METAL_ECO_OUT ?= $(BUILD)/metal_eco
 METAL_ECO_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+METAL_ECO_LYP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 METAL_ECO_DEF = python3 flow/metal_eco_def.py --lef $(METAL_ECO_TECH_LEF) --layers $(METAL_ECO_LAYERS)
 METAL_ECO_ENV = EIS_OUT=$(METAL_ECO_OUT) EIS_FIX_LAYERS=$(METAL_ECO_LAYERS)
 
@@ -21,7 +23,7 @@ METAL_ECO_ENV = EIS_OUT=$(METAL_ECO_OUT) EIS_FIX_LAYERS=$(METAL_ECO_LAYERS)
 # The stage, session by session; each step's failure stops it with the end of its log.
 metal-eco:
 	@test -n "$(METAL_ECO_FIX)" || { echo "metal-eco: name the fix: METAL_ECO_FIX=FILE.tcl"; exit 1; }
-	@for f in $(METAL_ECO_IN).odb $(METAL_ECO_IN).def $(METAL_ECO_FIX); do \
+	@for f in $(METAL_ECO_IN).odb $(METAL_ECO_IN).def $(METAL_ECO_IN).gds $(METAL_ECO_FIX); do \
 	  test -f $$f || { echo "metal-eco: missing input $$f"; exit 1; }; done
 	@case "$(METAL_ECO_OUT)" in ""|.|./|/|..|../) echo "metal-eco: METAL_ECO_OUT=$(METAL_ECO_OUT) is no folder of its own"; exit 1;; esac
 	@rm -rf $(METAL_ECO_OUT) && mkdir -p $(METAL_ECO_OUT)
@@ -41,13 +43,16 @@ metal-eco:
 	@$(METAL_ECO_DEF) compare $(METAL_ECO_IN).def $(METAL_ECO_OUT)/metal_eco.def $(METAL_ECO_OUT)/touched.txt \
 	  > $(METAL_ECO_OUT)/compare.log 2>&1; rc=$$?; cat $(METAL_ECO_OUT)/compare.log; \
 	  if [ $$rc -ne 0 ]; then echo "metal-eco: FAIL: the result differs from $(METAL_ECO_IN).def outside the fix"; exit 1; fi
+	@python3 flow/metal_eco_gds.py --lef $(METAL_ECO_TECH_LEF) --lyp $(METAL_ECO_LYP) --layers $(METAL_ECO_LAYERS) \
+	  $(METAL_ECO_IN).gds $(METAL_ECO_OUT)/metal_eco.gds > $(METAL_ECO_OUT)/gds_check.log 2>&1; rc=$$?; cat $(METAL_ECO_OUT)/gds_check.log; \
+	  if [ $$rc -ne 0 ]; then echo "metal-eco: FAIL: the GDS differs from $(METAL_ECO_IN).gds outside the fix's masks"; exit 1; fi
 
 # The stage's comparison on its cases (tests/cases/metal_eco/cases.tsv): the good results must pass,
 # and each bad one (a held net's wire moved, a cell moved, fill on a kept layer changed, a touched
 # net routed on a kept layer, a net added outside the fix, a touched net whose start wiring reached
 # a kept layer) must fail with its message.
 metal-eco-check-bad:
-	python3 flow/metal_eco_cases.py --lef $(METAL_ECO_TECH_LEF) tests/cases/metal_eco/cases.tsv
+	python3 flow/metal_eco_cases.py --lef $(METAL_ECO_TECH_LEF) --lyp $(METAL_ECO_LYP) tests/cases/metal_eco/cases.tsv
 
 # The trial (never released): the stage run once, with the fix tests/cases/trial/fix_0x03.tcl, on a
 # scratch copy of a routed layout that carries spares (TRIAL_START, default the hand-off layout), and
@@ -74,9 +79,9 @@ metal-eco-trial-rtl:
 	  || { tail -30 $(TRIAL_DIR)/synth/synth.log; exit 1; }
 
 metal-eco-trial: metal-eco-trial-rtl
-	@for f in $(TRIAL_START).odb $(TRIAL_START).def; do test -f $$f || { echo "metal-eco-trial: missing $$f"; exit 1; }; done
+	@for f in $(TRIAL_START).odb $(TRIAL_START).def $(TRIAL_START).gds; do test -f $$f || { echo "metal-eco-trial: missing $$f"; exit 1; }; done
 	rm -rf $(TRIAL_DIR)/start && mkdir -p $(TRIAL_DIR)/start
-	cp $(TRIAL_START).odb $(TRIAL_START).def $(TRIAL_DIR)/start/
+	cp $(TRIAL_START).odb $(TRIAL_START).def $(TRIAL_START).gds $(TRIAL_DIR)/start/
 	$(MAKE) metal-eco METAL_ECO_IN=$(TRIAL_DIR)/start/eis_top METAL_ECO_FIX=$(TRIAL_FIX) METAL_ECO_OUT=$(TRIAL_DIR)/metal_eco
 	$(MAKE) metal-eco-trial-signoff
 

@@ -2,22 +2,48 @@
 """The metal-only ECO stage's comparison (flow/metal_eco_def.py compare) on its cases: each row of the
 table names a result DEF and a list of touched nets in the table's folder, compared with start.def of
 that folder on the fix layers M1-M3; PASS rows must pass, the others must fail with the message that
-the row gives (a regular expression). make metal-eco-check-bad."""
+the row gives (a regular expression). A row whose DEF column reads gds:LAYER/DATATYPE checks the mask
+check (flow/metal_eco_gds.py) instead: a start GDS with one shape on M2 (20/0) and one on M4 (40/0),
+and a result with the named layer's shape moved, both written here into a temporary folder.
+make metal-eco-check-bad."""
 
 import argparse
 import os
 import re
 import subprocess
 import sys
+import tempfile
+
+
+def gds_pair(folder, moved):
+    """start.gds and final.gds in folder: a shape on 20/0 and on 40/0, the layer 'moved' shifted."""
+    try:
+        import pya
+    except ImportError:
+        import klayout.db as pya
+    paths = []
+    for name, shift in (("start.gds", 0), ("final.gds", 200)):
+        layout = pya.Layout()
+        layout.dbu = 0.001
+        top = layout.create_cell("eco_case")
+        for ld in ((20, 0), (40, 0)):
+            dx = shift if "%d/%d" % ld == moved else 0
+            top.shapes(layout.layer(*ld)).insert(pya.Box(1000 + dx, 1000, 3000 + dx, 1024))
+        path = os.path.join(folder, name)
+        layout.write(path)
+        paths.append(path)
+    return paths
 
 
 def main(argv):
     ap = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     ap.add_argument("--lef", required=True, help="the technology LEF")
+    ap.add_argument("--lyp", required=True, help="the platform's KLayout layer properties")
     ap.add_argument("table", help="tests/cases/metal_eco/cases.tsv")
     args = ap.parse_args(argv)
     folder = os.path.dirname(args.table)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "metal_eco_def.py")
+    gds_script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "metal_eco_gds.py")
     wrong = 0
     rows = 0
     with open(args.table) as fh:
@@ -30,12 +56,18 @@ def main(argv):
                 return 1
             case, final, touched, expected = fields
             rows += 1
-            run = subprocess.run([sys.executable, script, "--lef", args.lef, "--layers", "M1-M3", "compare",
-                                  os.path.join(folder, "start.def"), os.path.join(folder, final),
-                                  os.path.join(folder, touched)], capture_output=True, text=True)
+            if final.startswith("gds:"):
+                with tempfile.TemporaryDirectory() as tmp:
+                    start_gds, final_gds = gds_pair(tmp, final[4:])
+                    run = subprocess.run([sys.executable, gds_script, "--lef", args.lef, "--lyp", args.lyp,
+                                          "--layers", "M1-M3", start_gds, final_gds], capture_output=True, text=True)
+            else:
+                run = subprocess.run([sys.executable, script, "--lef", args.lef, "--layers", "M1-M3", "compare",
+                                      os.path.join(folder, "start.def"), os.path.join(folder, final),
+                                      os.path.join(folder, touched)], capture_output=True, text=True)
             text = run.stdout + run.stderr
             if expected == "PASS":
-                ok = run.returncode == 0 and "compare PASS" in text
+                ok = run.returncode == 0 and re.search(r"(compare|GDS check) PASS", text) is not None
             else:
                 ok = run.returncode != 0 and re.search(expected, text) is not None
             print(f"metal-eco cases: {case}: {'as expected' if ok else 'NOT as expected'} "

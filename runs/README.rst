@@ -226,4 +226,6 @@ run                                        what
 ``20261222-0654-metal-eco-trial-2``        trial after that change: 12 of 12 checks pass
 ``20261222-0707-trial-rtl-0x01``           the trial's result against the 0x01 RTL: rtl fails on
                                            ``u_regs.rd_q[1]`` alone
+``20261222-0724-metal-eco-gds``            mask check: only M1 to M3 and their vias differ in the
+                                           trial's GDS and the stand-in fix's
 =========================================  =======================================================
