@@ -9,8 +9,7 @@ the stand-in fix of release 1.2's layout.
    alone, quoted below); then ``make metal-eco THREADS=4`` with
    ``tests/cases/metal_eco/reroute_fix.tcl`` on the copy of release 1.2's layout of run
    ``20261222-0605-metal-eco-r12``, which now ends with the same check (07:29 to 07:31, 2 min 45 s).
-:Commit: the mask check as committed right after the run (the commit that adds
-   ``flow/metal_eco_gds.py``).
+:Commit: 5cb0a5f (the mask check as committed right after the run).
 :Results: - Trial (the check's output): 53 layer and datatype pairs compared; M2 (20/0) 33
      polygons, V1 (21/0) 5, V2 (25/0) 26, M3 (30/0) 41 differ; every other layer equal.
    - Stand-in fix (``gds_check.log``): M2 8, V2 8, M3 11 polygons differ; the other 50 equal; the
