@@ -44,6 +44,7 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/hold.mk
 include flow/spares.mk
+include flow/metal_eco.mk
 
 # The whole sign-off of the layout that the flow built (one run at a time on this machine).
 SIGNOFF_ARGS ?= -j 8
@@ -148,6 +149,9 @@ help:
 	@echo "make spare-report-bad the spare report must fail on each of its bad inputs (tests/cases/spares/)"
 	@echo "make revision-check  each revision bit's tie drives its net, its opposite tie beside it (REVISION_VERSION, default 0x01)"
 	@echo "make revision-check-bad the revision check must fail on each of its bad inputs (tests/cases/revision_layout/)"
+	@echo "make metal-eco METAL_ECO_FIX=F  a metal-only fix on M1-M3 of the hand-off layout, all else held (flow/metal_eco.mk): build/metal_eco/"
+	@echo "make metal-eco-check-bad        the metal-only ECO's comparison with its start on its cases (tests/cases/metal_eco/)"
+	@echo "make metal-eco-trial the trial fix (version 0x03, a spare buffer, a spare flop) and its sign-off (trial/eis.toml): build/trial/"
 	@echo "make ci              what CI runs: test, place with its checks, equivalence, early sign-off"
 	@echo "make final-checks    equivalence, scan flush, clock report and utilisation of the hand-off layout"
 	@echo "make signoff         bump-map check, final-checks, the four-state runs, then the whole sign-off of each level (eis, eis_1250)"

@@ -224,4 +224,18 @@ run                                        what
                                            repair: 3,282 (kept)
 ``20261222-0740-hold-once-routed``         hold recovery 3: no hold repair at the tree: 3,102
                                            (not kept)
+``20261222-0605-metal-eco-r12``            metal-only ECO on release 1.2's layout, five nets
+                                           rerouted: frozen and routing PASS; ``layers`` names
+                                           the kept masks
+``20261222-0615-trial-no-revision``        trial without the revision edit: spares need
+                                           dont_touch lifted; tie cell and tie net share names
+``20261222-0619-trial-tie-names``          whole trial: 8 checks pass, 4 stop on the shared
+                                           names
+``20261222-0641-metal-eco-trial-1``        trial: 11 checks pass, frozen fails on a rerouted tie
+                                           net's via on V3 and M4
+``20261222-0654-metal-eco-trial-2``        trial after that change: 12 of 12 checks pass
+``20261222-0707-trial-rtl-0x01``           the trial's result against the 0x01 RTL: rtl fails on
+                                           ``u_regs.rd_q[1]`` alone
+``20261222-0724-metal-eco-gds``            mask check: only M1 to M3 and their vias differ in the
+                                           trial's GDS and the stand-in fix's
 =========================================  =======================================================

@@ -64,3 +64,10 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261222-0700-stitch-by-branch,627102c (stitch only),routing and ECO (release 1.2 netlist; hold buffers 3992),46.2,0.0,6.9,0,0,cell 9555.8
 20261222-0720-hold-delay-cells,627102c,routing and ECO (release 1.2 netlist; hold buffers 3282),68.2,0.0,6.8,0,0,cell 9535.1
 20261222-0740-hold-once-routed,627102c with a scratch edit (not kept),routing and ECO (release 1.2 netlist; hold buffers 3102),64.8,0.0,7.2,0,0,cell 9510.0
+20261222-0605-metal-eco-r12,ce538e6,metal-only ECO on release 1.2's layout (5 nets rerouted); sign-off frozen and routing PASS,68.2,0.0,8.2,not kept,0,cell 9795.6
+20261222-0615-trial-no-revision,9158250,metal-only ECO trial without the revision edit; sign-off 8 pass; frozen equiv rtl ERROR and parasitics FAIL (tie net and tie cell share names),144.6,0 (no negative slack),7.8,not kept,0,cell 9903.5
+20261222-0619-trial-tie-names,9158250,metal-only ECO trial; sign-off 8 pass; frozen equiv rtl ERROR and parasitics FAIL (tie net and tie cell share names),152.3,0 (no negative slack),7.3,not kept,0,cell 9914.1
+20261222-0641-metal-eco-trial-1,a109a6f,metal-only ECO trial; sign-off 11 pass; frozen FAIL (a rerouted tie net's via on V3 and M4),160.1,0 (no negative slack),7.7,not kept,0,cell 9506.5
+20261222-0654-metal-eco-trial-2,45df717,metal-only ECO trial; sign-off frozen routing timing equiv rtl: 12 of 12 PASS,160.1,0 (no negative slack),7.7,not kept,0,cell 9506.5
+20261222-0707-trial-rtl-0x01,45df717,sign-off rtl of the trial's result against the 0x01 RTL: FAIL on u_regs.rd_q[1] alone (as it must),not run,not run,not run,not kept,not run,not run
+20261222-0724-metal-eco-gds,5cb0a5f,mask check of the trial's GDS and of the stand-in fix on release 1.2's layout: only M2 V1 V2 M3 differ (PASS),not run,not run,not run,not kept,not run,not run

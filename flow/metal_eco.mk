@@ -1,0 +1,91 @@
+# The metal-only ECO stage: a fix after hand-off that changes only the wiring on the fix's layers
+# (flow/metal_eco.tcl, flow/metal_eco_def.py; doc/integration.rst, section "Metal-only fixes").
+#
+#   make metal-eco METAL_ECO_FIX=FIX.tcl [METAL_ECO_IN=STEM] [METAL_ECO_LAYERS=M1-M3] [METAL_ECO_OUT=DIR]
+#
+# METAL_ECO_IN is the routed layout's stem (STEM.odb and STEM.def; default the hand-off layout),
+# METAL_ECO_FIX a Tcl file of edits by query (procedures of namespace fix in flow/metal_eco.tcl),
+# METAL_ECO_LAYERS the fix's routing layers (their vias with them; every layer above is kept), and
+# METAL_ECO_OUT the output folder: metal_eco.{odb,def,v,spef,gds}, the logs of the three sessions
+# (edit.log, route.log, finish.log), of the comparison with the start DEF (compare.log) and of the
+# mask check, the GDS against the start's STEM.gds layer by layer (gds_check.log).
+METAL_ECO_IN ?= $(BUILD)/backend/final/eis_top
+METAL_ECO_FIX ?=
+METAL_ECO_LAYERS ?= M1-M3
+METAL_ECO_OUT ?= $(BUILD)/metal_eco
+METAL_ECO_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+METAL_ECO_LYP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+METAL_ECO_DEF = python3 flow/metal_eco_def.py --lef $(METAL_ECO_TECH_LEF) --layers $(METAL_ECO_LAYERS)
+METAL_ECO_ENV = EIS_OUT=$(METAL_ECO_OUT) EIS_FIX_LAYERS=$(METAL_ECO_LAYERS)
+
+.PHONY: metal-eco metal-eco-check-bad
+
+# The stage, session by session; each step's failure stops it with the end of its log.
+metal-eco:
+	@test -n "$(METAL_ECO_FIX)" || { echo "metal-eco: name the fix: METAL_ECO_FIX=FILE.tcl"; exit 1; }
+	@for f in $(METAL_ECO_IN).odb $(METAL_ECO_IN).def $(METAL_ECO_IN).gds $(METAL_ECO_FIX); do \
+	  test -f $$f || { echo "metal-eco: missing input $$f"; exit 1; }; done
+	@case "$(METAL_ECO_OUT)" in ""|.|./|/|..|../) echo "metal-eco: METAL_ECO_OUT=$(METAL_ECO_OUT) is no folder of its own"; exit 1;; esac
+	@rm -rf $(METAL_ECO_OUT) && mkdir -p $(METAL_ECO_OUT)
+	$(METAL_ECO_ENV) EIS_STEP=edit EIS_IN=$(METAL_ECO_IN).odb EIS_FIX=$(METAL_ECO_FIX) \
+	  $(PNR) flow/metal_eco.tcl > $(METAL_ECO_OUT)/edit.log 2>&1 || { tail -30 $(METAL_ECO_OUT)/edit.log; exit 1; }
+	@grep "^eis: metal_eco" $(METAL_ECO_OUT)/edit.log
+	$(METAL_ECO_DEF) hold $(METAL_ECO_OUT)/patched.def $(METAL_ECO_OUT)/touched.txt $(METAL_ECO_OUT)/held.def
+	$(METAL_ECO_ENV) EIS_STEP=route EIS_IN=$(METAL_ECO_OUT)/held.def \
+	  $(PNR) flow/metal_eco.tcl > $(METAL_ECO_OUT)/route.log 2>&1 || { tail -30 $(METAL_ECO_OUT)/route.log; exit 1; }
+	@grep "^eis: metal_eco" $(METAL_ECO_OUT)/route.log
+	$(METAL_ECO_DEF) splice $(METAL_ECO_OUT)/patched.def $(METAL_ECO_OUT)/routed.def $(METAL_ECO_OUT)/touched.txt \
+	  $(METAL_ECO_OUT)/spliced.def
+	$(METAL_ECO_DEF) fill-rules flow/fill_asap7.json $(METAL_ECO_OUT)/fill_rules.json
+	$(METAL_ECO_ENV) EIS_STEP=finish EIS_IN=$(METAL_ECO_OUT)/spliced.def EIS_FILL_RULES=$(METAL_ECO_OUT)/fill_rules.json \
+	  $(PNR) flow/metal_eco.tcl > $(METAL_ECO_OUT)/finish.log 2>&1 || { tail -30 $(METAL_ECO_OUT)/finish.log; exit 1; }
+	@grep "^eis: metal_eco" $(METAL_ECO_OUT)/finish.log
+	@$(METAL_ECO_DEF) compare $(METAL_ECO_IN).def $(METAL_ECO_OUT)/metal_eco.def $(METAL_ECO_OUT)/touched.txt \
+	  > $(METAL_ECO_OUT)/compare.log 2>&1; rc=$$?; cat $(METAL_ECO_OUT)/compare.log; \
+	  if [ $$rc -ne 0 ]; then echo "metal-eco: FAIL: the result differs from $(METAL_ECO_IN).def outside the fix"; exit 1; fi
+	@python3 flow/metal_eco_gds.py --lef $(METAL_ECO_TECH_LEF) --lyp $(METAL_ECO_LYP) --layers $(METAL_ECO_LAYERS) \
+	  $(METAL_ECO_IN).gds $(METAL_ECO_OUT)/metal_eco.gds > $(METAL_ECO_OUT)/gds_check.log 2>&1; rc=$$?; cat $(METAL_ECO_OUT)/gds_check.log; \
+	  if [ $$rc -ne 0 ]; then echo "metal-eco: FAIL: the GDS differs from $(METAL_ECO_IN).gds outside the fix's masks"; exit 1; fi
+
+# The stage's comparison on its cases (tests/cases/metal_eco/cases.tsv): the good results must pass,
+# and each bad one (a held net's wire moved, a cell moved, fill on a kept layer changed, a touched
+# net routed on a kept layer, a net added outside the fix, a touched net whose start wiring reached
+# a kept layer) must fail with its message.
+metal-eco-check-bad:
+	python3 flow/metal_eco_cases.py --lef $(METAL_ECO_TECH_LEF) --lyp $(METAL_ECO_LYP) tests/cases/metal_eco/cases.tsv
+
+# The trial (never released): the stage run once, with the fix tests/cases/trial/fix_0x03.tcl, on a
+# scratch copy of a routed layout that carries spares (TRIAL_START, default the hand-off layout), and
+# sign-off's frozen, routing, timing, equivalence and rtl checks on its result by the scratch
+# configuration trial/eis.toml (level eis) into its own folder. The RTL that the fix implements is a
+# scratch copy of rtl/ with tests/cases/trial/version_0x03.patch applied (version byte 0x03), read by
+# the rtl check through a copy of design.json that names it, and synthesised for the equivalence check.
+TRIAL_DIR ?= $(BUILD)/trial
+TRIAL_START ?= $(BUILD)/backend/final/eis_top
+TRIAL_FIX := tests/cases/trial/fix_0x03.tcl
+TRIAL_PATCH ?= tests/cases/trial/version_0x03.patch
+TRIAL_RTL ?= rtl
+TRIAL_CHECKS ?= frozen,routing,timing,equiv,rtl
+.PHONY: metal-eco-trial metal-eco-trial-rtl metal-eco-trial-signoff
+
+metal-eco-trial-rtl:
+	@test -f $(TRIAL_PATCH) || { echo "metal-eco-trial: missing $(TRIAL_PATCH)"; exit 1; }
+	rm -rf $(TRIAL_DIR)/rtl $(TRIAL_DIR)/synth && mkdir -p $(TRIAL_DIR)/synth
+	cp -r $(TRIAL_RTL) $(TRIAL_DIR)/rtl
+	patch -d $(TRIAL_DIR) -p1 --no-backup-if-mismatch < $(TRIAL_PATCH)
+	sed 's|"rtl/\*\.v"|"$(TRIAL_DIR)/rtl/*.v"|' design.json > $(TRIAL_DIR)/design.json
+	@grep -q '"$(TRIAL_DIR)/rtl/\*\.v"' $(TRIAL_DIR)/design.json || { echo "metal-eco-trial: design.json names no rtl/*.v"; exit 1; }
+	$(SYNTH) $(TRIAL_DIR)/synth $(SAD_COLS) $$(ls $(TRIAL_DIR)/rtl/*.v | sort) > $(TRIAL_DIR)/synth/synth.log 2>&1 \
+	  || { tail -30 $(TRIAL_DIR)/synth/synth.log; exit 1; }
+
+metal-eco-trial: metal-eco-trial-rtl
+	@for f in $(TRIAL_START).odb $(TRIAL_START).def $(TRIAL_START).gds; do test -f $$f || { echo "metal-eco-trial: missing $$f"; exit 1; }; done
+	rm -rf $(TRIAL_DIR)/start && mkdir -p $(TRIAL_DIR)/start
+	cp $(TRIAL_START).odb $(TRIAL_START).def $(TRIAL_START).gds $(TRIAL_DIR)/start/
+	$(MAKE) metal-eco METAL_ECO_IN=$(TRIAL_DIR)/start/eis_top METAL_ECO_FIX=$(TRIAL_FIX) METAL_ECO_OUT=$(TRIAL_DIR)/metal_eco
+	$(MAKE) metal-eco-trial-signoff
+
+metal-eco-trial-signoff:
+	signoff run trial/eis.toml --only $(TRIAL_CHECKS) -j 4 --out $(TRIAL_DIR)/signoff \
+	  -D eco=$(TRIAL_DIR)/metal_eco -D start=$(TRIAL_DIR)/start/eis_top -D synth=$(TRIAL_DIR)/synth/eis_top.v \
+	  -D design=$(TRIAL_DIR)/design.json
