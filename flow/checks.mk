@@ -134,7 +134,7 @@ revision-netlist-bad:
 # Every check above on its bad inputs, and the clock report on its cases (flow/backend.mk), which
 # need no layout.
 checks-bad: place-checks-bad targets-check-bad power-sources-check-bad pin-table-check-bad clock-report-bad count-cells-bad \
-            revision-netlist-bad spare-report-bad revision-check-bad
+            revision-netlist-bad spare-report-bad revision-check-bad metal-eco-check-bad
 
 # Sign-off's early checks (constraints and taps) on the placement, both modes, at each level.
 ci-early: $(CHECKS_ODB)
