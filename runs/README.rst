@@ -22,7 +22,7 @@ decided.
 - ``hold/``: hold-buffer tables (``make hold-table``, ``flow/hold.mk``): every hold buffer of a
   layout traced to the end it was inserted for, by end pin class, launch and capture clock branch and
   slack before repair, with the scan chains' links across branches; ``hold/hold_table_r12.rst`` is
-  release 1.2's final layout (``hold/README.rst``).
+  release 1.2's final layout and ``hold/hold_table_r13.rst`` release 1.3's (``hold/README.rst``).
 - ``baseline_800/``: the released RTL of 1.0 built against the 800 ps constraints of the 1.25 GHz
   grade: its worst setup ends by unit after the clock tree and in sign-off's timing
   (``flow/ends_by_unit.py``), and its clock report at both periods; the reasons for the grade's
@@ -238,4 +238,6 @@ run                                        what
                                            ``u_regs.rd_q[1]`` alone
 ``20261222-0724-metal-eco-gds``            mask check: only M1 to M3 and their vias differ in the
                                            trial's GDS and the stand-in fix's
+``20261222-1419-hold-table-r13``           release 1.3's hold-buffer table: 3,049 buffers, 41
+                                           chain links across branches
 =========================================  =======================================================

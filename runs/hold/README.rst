@@ -15,6 +15,10 @@ table.
 - ``hold_table_r12_clock.rst``: the same build's clock stage (``backend/clock/clock.odb``, 4,234
   hold buffers, no routes: every timing estimated from the placement, ``HOLD_RC=placement``), run
   ``20261222-0615-hold-table-r12-clock``: where the buffers stood before routing.
+- ``hold_table_r13.rst``: release 1.3's final layout (3,049 hold buffers; 41 of the 12,827 chain
+  links cross branches, with 28 buffers on them, against 2,991 links and 3,935 buffers in release
+  1.2), run ``20261222-1419-hold-table-r13``, from a copy of the release run's build (commit
+  ``9f91928``) kept at ``/var/cache/eis-13``.
 
 How it is made
 --------------
@@ -40,12 +44,16 @@ How it is made
    whose counts do not match; ``make hold-table-bad`` runs it on the hand-written dumps of
    ``tests/cases/hold_table/``, the reference passing and each bad one failing with its message.
 
-The committed table was made with::
+The committed tables were made with::
 
     make hold-table BUILD=/var/cache/eis-12 HOLD_OUT=build/hold/r12 HOLD_RUN=20261222-0605-hold-table-r12
 
 and copied here; the clock stage's with ``HOLD_ODB=/var/cache/eis-12/backend/clock/clock.odb
-HOLD_RC=placement HOLD_OUT=build/hold/r12_clock HOLD_RUN=20261222-0615-hold-table-r12-clock``.
+HOLD_RC=placement HOLD_OUT=build/hold/r12_clock HOLD_RUN=20261222-0615-hold-table-r12-clock``;
+release 1.3's with ``build/`` a link to ``/var/cache/eis-13``::
+
+    make hold-table HOLD_OUT=build/hold/r13 HOLD_RUN=20261222-1419-hold-table-r13
+
 What the table does not give: TT is timed before repair only; the launch branch is
 that of the worst path at FF before repair, and a buffer serving several ends is counted at the one
 with the least slack before repair (the table gives how many serve more than one); the branch means
