@@ -157,7 +157,7 @@ help:
 	@echo "make signoff         bump-map check, final-checks, the four-state runs, then the whole sign-off of each level (eis, eis_1250)"
 	@echo "make signoff-level-L the whole sign-off of level L alone (build/signoff/L)"
 	@echo "make test-1250       the 1.25 GHz grade's lock, design and bench checks"
-	@echo "make signoff-excerpt excerpts of both levels' sign-off runs in runs/signoff/ (LEVEL/ each, the shared reports and picture)"
+	@echo "make signoff-excerpt excerpts of both levels' sign-off runs in runs/signoff/ (LEVEL/ each, the shared reports, spare report, revision check and picture)"
 	@echo "make results         every result from the committed files (flow, views, equivalence, sign-off, runs/)"
 	@echo "make readme-picture  the README's small layout picture"
 	@echo "REPORT_STAGE defaults to the clock stage; REPORT_STAGE=build/backend/eco/eco REPORT_RC=extract reads the ECO stage."

@@ -125,6 +125,10 @@ signoff-excerpt:
 	EIS_DEF=$(ECO_DIR)/eco.def EIS_PNG=runs/signoff/layout.png EIS_PNG_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(EXCERPT_DIR)/picture.log 2>&1
 	echo "layout.png: the routed layout $(ECO_DIR)/eco.def, the layout that $(foreach l,$(LEVELS),$(BUILD)/signoff/$(l)) signed off, drawn by openroad read_def and save_image (flow/picture.tcl, make signoff-excerpt); supply nets hidden" > runs/signoff/layout.txt
+	@for f in spare_report revision_check; do \
+	  test -f $(dir $(SPARE_DEF))$$f.txt || { echo "signoff-excerpt: FAIL: no $(dir $(SPARE_DEF))$$f.txt (make spare-report revision-check)"; exit 1; }; \
+	  { echo "# copied by make signoff-excerpt from $(dir $(SPARE_DEF))$$f.txt: the hand-off layout that $(foreach l,$(LEVELS),$(BUILD)/signoff/$(l)) signed off"; \
+	    cat $(dir $(SPARE_DEF))$$f.txt; } > runs/signoff/$$f.txt; done
 
 # Equivalence checks and the hand-off views.
 include flow/equiv.mk

@@ -15,8 +15,9 @@ decided.
   each level's verdict, slack, hold by group of ends, IR, macro power and figures, and
   ``release_verdict.txt``, the verdict of its release run (``signoff run signoff/LEVEL.toml
   --release``, written by ``flow/signoff_excerpt.py``); ``signoff/`` itself holds what both
-  levels share: the clock report, the cell report, the layout picture and the shift-mode power
-  estimate (``power_shift_TT.txt``); ``signoff/post_release/LEVEL/`` the verdict, macro power and
+  levels share: the clock report, the cell report, the spare report and the revision check of
+  the hand-off layout (``spare_report.txt``, ``revision_check.txt``), the layout picture and the
+  shift-mode power estimate (``power_shift_TT.txt``); ``signoff/post_release/LEVEL/`` the verdict, macro power and
   IR of each level's whole sign-off after the release with the block queue's ``macro_mw`` raised
   (run ``20261221-2138-signoff-macro-mw``).
 - ``hold/``: hold-buffer tables (``make hold-table``, ``flow/hold.mk``): every hold buffer of a
