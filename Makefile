@@ -89,10 +89,14 @@ release-level-%:
 
 # Every result from the committed files: the flow from synthesis to the hand-off layout, the views and their check,
 # the equivalence proofs, the whole sign-off, and the excerpts under runs/ (make results
-# SIGNOFF_ARGS="-j 8 --record" also rewrites runs/signoff.csv).
+# SIGNOFF_ARGS="-j 8 --record" also rewrites runs/signoff.csv); then the hand-off layout's
+# hold-buffer table (build/hold/handoff/hold_table.rst, whose copy for a release is
+# runs/hold/hold_table_rNN.rst) and the trial metal-only ECO with its sign-off (build/trial/).
 results: final views view-check equiv equiv-final signoff power-shift
 	$(MAKE) signoff-excerpt
 	$(MAKE) readme-picture
+	$(MAKE) hold-table HOLD_OUT=$(BUILD)/hold/handoff
+	$(MAKE) metal-eco-trial
 
 # The README's small layout picture, scaled from the routed picture by ImageMagick (generated).
 readme-picture: runs/signoff/layout.png

@@ -12,6 +12,35 @@ comes from (records in ``runs/records/``, one a run, and the table ``runs/runs.c
 1. Closed
 =========
 
+- **Release 1.3** is commit ``9f91928``: spare cells and the version byte in metal for a fix
+  after tape-out, a metal-only ECO stage with its trial, and the gated tree's hold buffers
+  recovered at their cause; one layout signed off as both speed grades. On a fresh clone of it,
+  ``make release`` (run ``20261222-1123-release-1.3``) gave SIGNOFF PASS with ``--release`` at
+  both levels; the same command on another fresh clone after the machine was replaced (run
+  ``20261222-1409-release-1.3-rebuild``) gave the same figures and the committed excerpts
+  (verdicts and times in the README and the runs' records). Standard cells 21.85 mW at
+  ``eis`` and 24.21 mW at ``eis_1250`` (bounds 24.0 and 26.6); setup +159.6 and +71.6 ps at SS;
+  hold +7.7 ps at FF in both modes; die 263.142 x 166.320 um = 43,766 um2. Nothing is on the
+  pending list; ``tb/`` is the lock's.
+- **Hold buffers** (design review, section 5, rows M5 and H1 to H3): release 1.2's 7,251 traced
+  to their ends (``runs/hold/hold_table_r12.rst``): 3,935 on the 2,991 scan links across clock
+  branches, 1,572 on paths from input ports. The chains stitched by clock branch (41 links across
+  branches) and the kit's hold cells in hold repair take release 1.3 to **3,049** buffers, 2.08%
+  of the cell area (release 1.1: 3,440, 2.95%), with the hold margins unchanged
+  (``runs/hold/hold_table_r13.rst``). A third attempt, no hold repair at the tree, saved 180 more
+  and was not kept.
+- **Spare cells** (specification, section 17; rows M1 and M2): 603 cells, 560 of a 14-type mix
+  in 35 clusters (grid, macro channels, control units), 1.12% of the synthesis's logic cells,
+  inserted after the stitch and the tie repair, tied, fixed in place; 35 spare flip-flops on
+  ``core_clk``'s tree, sinks of the clock report; the spare report and its bad inputs.
+- **Version byte in metal** (rows M2 and M4): eight kept ties in ``u_regs.u_rev``, each with its
+  opposite tie abutting it; ``make revision-netlist`` and ``make revision-check`` with their bad
+  inputs; the ID register reads 0x4549_5301, the bench and the equivalence unchanged.
+- **Metal-only ECO stage and trial** (integration notes, section 14; row M3): ``make metal-eco``
+  on the routed database with every untouched net held; the trial on a copy of release 1.3's
+  layout (version 0x03, a spare buffer into a net, a spare flip-flop's D joined) passed sign-off's
+  frozen (0 changes from V3 up), routing, timing, equiv and rtl checks, 12 of 12, with a scratch
+  configuration of level ``eis`` (run ``20261222-1419-metal-eco-trial-r13``). Not a release.
 - **Release 1.2** is commit ``ca5da3b``: the power recovery by clock gating, one layout signed off
   as both speed grades. On a fresh clone of it with an empty build folder, ``make release`` (run
   ``20261222-0306-release-1.2``) ran ``make signoff`` with ``--record``: the flow to the hand-off
@@ -89,7 +118,29 @@ comes from (records in ``runs/records/``, one a run, and the table ``runs/runs.c
 2. Open and weak points
 =======================
 
-Release 1.2 (its own points first):
+Release 1.3 (its own points first):
+
+- **Hold buffers, what is left.** Of release 1.3's 3,049, 2,226 end at a flop's D, mostly between
+  gated branches whose mean arrivals differ by about 10 ps at FF (``u_regs.u_cg_est`` into
+  ``u_regs.u_cg_snap``, 442; ``u_rsmp.u_slot.u_cg_slot`` into ``u_rfetch.u_req.u_cg_req``, 303);
+  710 sit on paths from input ports; 253 at macro inputs, against 10 in release 1.2, not traced
+  further. The branches' means were not matched closer than the tree gives (spread 18.6 ps at
+  SS), and the gated and free flops' means moved 6.2 ps apart at SS (2.9 in release 1.2).
+- **Spares.** The mix has one flip-flop a cluster, on ``core_clk``: a fix in the register file's
+  ``apb_pclk`` side that needs state has no spare flop on its clock. A fix takes a cluster's
+  tie net apart and routes it again whole (34 spare inputs on each), and the electrical repair
+  leaves those 35 tie nets as they are, since they are kept. Spares are fixed in place, and only
+  the flip-flops are left to the tree builder (every other spare and the tie nets are kept from
+  repair). The count, 1.12% of the logic cells, is the plan's "about 1%"; nothing measured how
+  many a real fix needs.
+- **Version byte.** The wrapper's kit tie cells are read by synthesis alone (a define of the
+  synthesis script); the bench and the four-state runs of the RTL see the same constants as
+  assignments, and the equivalence of the netlist with the RTL covers the ties.
+- **Metal-only trial.** One trial fix at level ``eis`` alone (``trial/eis.toml``), not at the
+  1.25 GHz grade; the trial configuration copies level ``eis``'s sections by hand (integration
+  notes, section 14.5, with the stage's other open points).
+
+Release 1.2:
 
 - **Clock gates, proofs.** Each gated unit is proved against release 1.1's module on a copy in
   which each gate is written as the enable it is in func mode (``gates_as_enables.py``): the
@@ -109,7 +160,7 @@ Release 1.2 (its own points first):
   (shift hold and hold-buffer share after the tree) is not in CI.
 - **Hold buffers** grew from 3,440 (2.95% of cell area) to 7,251 (6.0%), since the gated
   branches' paths need them: they take part of the saving back in logic power (6.34 to 6.56 mW
-  at ``eis``).
+  at ``eis``). Release 1.3 takes them to 3,049 (2.08%; logic 6.11 mW at ``eis``).
 - **Locked unit benches.** The file lists of ``tb/unit`` (locked) do not name the gate wrapper;
   each unit bench's run adds ``rtl/eis_clk_gate.v`` and the bench's model of the kit's gate cell
   (the units' specification sections give the commands), and the top Makefile builds the index
@@ -128,8 +179,8 @@ Release 1.2 (its own points first):
 
 Carried from release 1.1:
 
-- **Hold margin.** The worst hold end at FF is +8.0 ps at both levels in release 1.2 (+6.5 ps in
-  release 1.1; on top of the 10 ps hold uncertainty).
+- **Hold margin.** The worst hold end at FF is +7.7 ps at both levels in release 1.3 (+8.0 ps in
+  release 1.2, +6.5 ps in release 1.1; on top of the 10 ps hold uncertainty).
 - **Setup after the clock tree.** In release 1.2 the worst end after the tree is +14.6 ps at
   800 ps (the flow's clock stage; +68.2 ps after the ECO, +69.5 ps in sign-off). In release 1.1,
   at 800 ps the release layout's worst ends after the tree were
@@ -250,7 +301,10 @@ tables from a release run's folder (``R12_SIGNOFF``).
 
 ``make results`` rebuilds every result from the committed files: synthesis, floorplan, power
 grid, scan, placement, clock tree, routing, ECO and the hand-off layout, the views and their
-check, the equivalence proofs, the whole sign-off of both levels and the excerpts in ``runs/``. Each stage saves
+check, the equivalence proofs, the whole sign-off of both levels and the excerpts in ``runs/``,
+then the hand-off layout's hold-buffer table (``build/hold/handoff/``; the committed tables in
+``runs/hold/`` are copies of such tables) and the trial metal-only ECO with its sign-off
+(``build/trial/``). Each stage saves
 its database under ``build/`` and is redone only when its inputs' content changes (``flow/stamp.sh``).
 ``build/`` may be a link to a folder elsewhere; it is never committed. ``make help`` lists the
 stages.
