@@ -239,6 +239,15 @@ run                                        what
                                            ``u_regs.rd_q[1]`` alone
 ``20261222-0724-metal-eco-gds``            mask check: only M1 to M3 and their vias differ in the
                                            trial's GDS and the stand-in fix's
+``20261222-1123-release-1.3``              release 1.3: make release on a fresh clone of
+                                           9f91928, both levels --release PASS (recorded
+                                           figures and verdicts kept, not the log)
+``20261222-1409-release-1.3-rebuild``      the same on another fresh clone after the machine
+                                           was replaced: the same figures, the excerpts, times
 ``20261222-1419-hold-table-r13``           release 1.3's hold-buffer table: 3,049 buffers, 41
                                            chain links across branches
+``20261222-1419-metal-eco-trial-r13``      the trial on release 1.3's layout: 12 of 12 checks
+                                           pass, only M2, V1, V2, M3 changed
+``20261222-1455-ci-clean-clone``           CI after release 1.3: passes in 23 minutes beside
+                                           two sign-off runs
 =========================================  =======================================================

@@ -71,4 +71,8 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261222-0654-metal-eco-trial-2,45df717,metal-only ECO trial; sign-off frozen routing timing equiv rtl: 12 of 12 PASS,160.1,0 (no negative slack),7.7,not kept,0,cell 9506.5
 20261222-0707-trial-rtl-0x01,45df717,sign-off rtl of the trial's result against the 0x01 RTL: FAIL on u_regs.rd_q[1] alone (as it must),not run,not run,not run,not kept,not run,not run
 20261222-0724-metal-eco-gds,5cb0a5f,mask check of the trial's GDS and of the stand-in fix on release 1.2's layout: only M2 V1 V2 M3 differ (PASS),not run,not run,not run,not kept,not run,not run
+20261222-1123-release-1.3,9f91928,sign-off and --release of both levels (PASS; recorded figures only kept),159.6,0 (no negative slack),7.7,not kept,not kept,die 43765.8; cell 9507.47
+20261222-1409-release-1.3-rebuild,9f91928,sign-off and --release of both levels (PASS),159.6,0.0,7.7,0,0,die 263.142 x 166.320 um; cell 9507.5
 20261222-1419-hold-table-r13,9f91928,hold-buffer table of release 1.3's final layout (hold buffers 3049),not run,not run,8.2,not run,not run,not run
+20261222-1419-metal-eco-trial-r13,9f91928,metal-only ECO trial on release 1.3's layout; sign-off frozen routing timing equiv rtl: 12 of 12 PASS,159.6,0 (no negative slack),7.7,not kept,0,cell 9507.5
+20261222-1455-ci-clean-clone,5f2adfb,placement; early sign-off PARTIAL (both levels); make test and the bad inputs of the release 1.3 checks; CI PASS,43.8,0.0,-5.0,0,not run,cell 9184.8
