@@ -32,7 +32,8 @@ catches it, and the one in ``eis_sad_seq`` a proof that it changes no output of 
 (``make survivors-check``, ``make survivors-proof``). On release 1.2's gated RTL the check
 catches 29 of 30 and 15 of 20 (run ``20261222-0216-r12-first``): the four again, and two new
 ones, in ``eis_rsmp_slot`` (``act_ty``) and ``eis_est`` (``run_tag``), each with a unit bench
-that catches it (``tests/survivors/README.rst``).
+that catches it (``tests/survivors/README.rst``). On release 1.3's RTL it catches the same 29
+of 30 and 15 of 20, the same six surviving (run ``20261222-1409-release-1.3-rebuild``).
 
 Every bench run also carries two assertions that several rows rely on: the memory model's 4 KB
 assertion (``addr mod 4096 + 32 (arlen + 1) <= 4096`` for every accepted AR) and the resampler's
@@ -746,3 +747,145 @@ mutants held to their bars; the locked pending row is the lock's; shift power st
 released; a missed reset leaves a clean stale value, so the proofs (from any state that meets
 their invariants, with ``rst`` free in every cycle) and the bench's resets in mid-traffic catch
 it; ``macro_mw`` against the instance with the least Liberty power.
+
+5. Review of metal-fix readiness and hold recovery (release 1.3)
+================================================================
+
+The plan for release 1.3, spare cells, the version byte in metal, a metal-only ECO stage with a
+trial, and the gated tree's hold buffers recovered at their cause, was reviewed against release
+1.2's scripts and reports and sign-off's documentation before the work (rows M1 to M5). The rows H1
+to H3 are the changes tried from release 1.2's hold-buffer table (``runs/hold/hold_table_r12.rst``,
+run ``20261222-0605-hold-table-r12``), each with the run that judged it. Release 1.3's figures
+are those of its release runs on commit 9f91928 (``20261222-1123-release-1.3`` and
+``20261222-1409-release-1.3-rebuild``: SIGNOFF PASS at both levels, with ``--release`` too).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 27 27 20 16
+
+   * - case
+     - sev.
+     - failing case
+     - fix
+     - test or run
+     - state
+   * - M1
+     - high
+     - A spare scan flip-flop with its clock tied stops the released flow: the stitch takes every
+       scan flop into a chain by its clock and fails on one clocked by nothing; the clock stage
+       requires ``scan_en`` at every scan flop; the placement check fails on a scan input with
+       no hold check; sign-off's constraint checks report an unclocked register.
+     - Each spare flip-flop's clock pin is joined to ``core_clk``'s port net before the tree is
+       built and joins the nearest free group (specification, sections 10.2 and 17.3); its D,
+       SI and SE are tied low. The stitch, the clock stage's ``scan_en`` check, the shift-hold
+       check and the scan targets' count skip the spares by one name pattern
+       (``eis_spare_pattern``, ``spare_*``, in ``flow/setup.tcl``; section 17.4).
+     - ``make place-checks``, ``make clock-checks`` and ``make targets-check`` on the
+       spare-carrying layout (run ``20261222-0627-spares``); the clock report; sign-off's
+       ``constrained`` and ``clocks`` at both levels.
+     - Closed: the 35 spare flip-flops are sinks of the clock report (free flops) and clocked
+       registers in sign-off (``constrained`` 19 of 19, ``clocks`` 16 of 16 at both levels);
+       their clock pins drew 0.049 mW in run ``20261222-0627-spares``, inside
+       ``cell_power_mw`` (release 1.3: 21.845 mW at ``eis``, bound 24.0).
+   * - M2
+     - high
+     - The stitch deletes every tie that drives nothing and every buffer or inverter with an open
+       output, and the tie repair puts a copy of each tie beside its load: unused revision ties
+       and spare buffers and inverters are gone, or no longer side by side, before routing.
+     - The spares go in after the stitch and the tie repair (``flow/spares.tcl``, called by
+       ``flow/place.tcl``); both clean-ups skip the spares' pattern and the revision wrapper's
+       ties (``eis_revision_ties``); the spares but the flip-flops are kept from later repair.
+     - ``make spare-report`` and ``make revision-check`` on the hand-off layout (in ``make
+       final-checks``); ``make spare-report-bad`` and ``make revision-check-bad`` (in ``make
+       checks-bad``, run by CI), each failing on its bad inputs.
+     - Closed: 603 spares (560 of the mix in 35 clusters, 35 input ties, 8 opposite revision
+       ties), largest move since the placement 0.000 um; the eight revision bits each abut their
+       opposite tie (``runs/signoff/spare_report.txt``, ``revision_check.txt``).
+   * - M3
+     - high
+     - The frozen check with ``base_layers`` alone passes while the router moves neighbours and
+       the clock trunks on every layer up to M7; nothing times, routes or proves the trial, and a
+       spare-to-spare path exercises no real net.
+     - The metal-only stage (``make metal-eco``, ``flow/metal_eco.tcl``, ``flow/metal_eco.mk``)
+       holds every untouched net as special wiring in a scratch router session; the scratch
+       configuration ``trial/eis.toml`` (level ``eis``'s locked limits) keeps ``base_layers``,
+       ``clock_tree``, ``pins``, ``outline`` and every mask from V3 up; the trial moves revision
+       bit 1 to its high tie, puts a spare buffer into a real net and joins a spare flip-flop's
+       D to another.
+     - ``make metal-eco-trial`` on a copy of release 1.3's routed layout, sign-off's frozen,
+       routing, timing, equiv and rtl checks on it with its own ``--out`` (run
+       ``20261222-1419-metal-eco-trial-r13``); the stage's comparison on its bad cases (``make
+       metal-eco-check-bad``); the trial's result against the 0x01 RTL (run
+       ``20261222-0707-trial-rtl-0x01``, on the spare-cell work's layout).
+     - Closed: 12 of 12 checks pass on release 1.3's layout, the frozen check 18 of 18 with 0
+       changes from V3 up; only M2, V1, V2 and M3 differ in the GDS. Open points in the
+       integration notes, section 14.5.
+   * - M4
+     - medium
+     - A high and a low tie per revision bit inside the RTL wrapper leaves eight tie cells driving
+       nothing, against "every cell serves the function".
+     - The wrapper (``rtl/eis_revision.v``) holds one kept tie per bit, the one in use; the
+       flow places the opposite tie beside it as a spare (``spare_rev<i>_hi`` or ``_lo``).
+     - ``make revision-netlist`` on the synthesised netlist (the eight ties give 0x01, each read
+       by its bit) and ``make revision-netlist-bad``; ``make revision-check`` on the layout.
+     - Closed: the ID register reads 0x4549_5301; the bench and the equivalence pass unchanged.
+   * - M5
+     - medium
+     - Cutting the hold margin to save buffers: run ``20261221-1144`` with a 2 ps margin left
+       +1.8 ps at FF and saved 852 buffers, and a block loses 4 to 6 ps of hold in flat chip
+       timing, so hold would fail at integration while the count stays far above 3,440.
+     - The margins stay as measured (5 ps at the tree, 2 ps on the global routes, 6 ps after
+       routing; specification, section 11); the buffers come back at their cause (rows H1 and
+       H2).
+     - The hold-buffer tables of release 1.2 and 1.3 (``runs/hold/``, runs
+       ``20261222-0605-hold-table-r12`` and ``20261222-1419-hold-table-r13``); sign-off's hold
+       at FF in both modes.
+     - Closed: 3,049 hold buffers (2.1% of the cell area; release 1.2 7,251 and 6.05%, release
+       1.1 3,440 and 2.95%); hold +7.7 ps at FF in func and shift at both levels.
+   * - H1
+     - -
+     - Release 1.2's chains were stitched by placement band: 2,991 of the 12,827 scan links
+       joined flops of two clock branches and carried 3,935 of the 7,251 hold buffers, the 9,836
+       links within one branch 335.
+     - The stitch groups the scan flops by the clock gate whose clock they take and the free
+       flops by place (the clock stage's free groups), strings the groups and cuts the string
+       into eight equal chains, the scan ports unchanged (specification, section 12).
+     - Run ``20261222-0700-stitch-by-branch`` (release 1.2's netlist): 41 links across branches,
+       hold buffers 7,251 to 3,992; the scan flush of every chain; sign-off's shift timing.
+     - Kept. Release 1.3: 41 links across branches with 28 buffers on them; 528 buffers at scan
+       inputs in all (release 1.2: 4,300).
+   * - H2
+     - -
+     - The hold repair strung ``BUFx2`` cells (the weak sizes barred): the input ports' paths
+       (1,572 buffers in release 1.2, from ``m_axi_rdata`` and ``s_isp_tdata``) and the data
+       paths between gated branches need tens of ps each.
+     - The kit's hold buffers ``HB1xp67`` to ``HB4xp67`` (LVT) are free while hold is repaired
+       and barred everywhere else (specification, section 11).
+     - Run ``20261222-0720-hold-delay-cells``: 3,992 to 3,282 on release 1.2's netlist; hold
+       +6.8 ps after the ECO stage.
+     - Kept. Release 1.3: 3,045 of the 3,049 are hold cells; 710 buffers on paths launched at an
+       input port (release 1.2: 1,572).
+   * - H3
+     - -
+     - The tree's hold repair works on placement estimates; some of its buffers might not be
+       needed once routed.
+     - Hold repaired on the global routes and after routing only, none at the tree.
+     - Run ``20261222-0740-hold-once-routed`` (a scratch edit of the clock stage, not
+       committed): 3,102 buffers.
+     - Not kept: 180 buffers fewer (0.1% of the cell area) for a tree handed to the router
+       with 52 ps of hold missed and a shift-hold check left with nothing to pass.
+
+What still limits the count (``runs/hold/hold_table_r13.rst``): 2,226 of the 3,049 buffers end at
+a flop's D, mostly between gated branches whose mean arrivals differ by about 10 ps at FF
+(``u_regs.u_cg_est`` into ``u_regs.u_cg_snap``, 442; ``u_rsmp.u_slot.u_cg_slot`` into
+``u_rfetch.u_req.u_cg_req``, 303); 710 sit on paths from input ports; 253 at macro inputs, which
+release 1.2 did not have (10) and which were not traced further.
+
+Lesser points taken into the plan and what became of them: the 20.7 ps is the spread of all
+branch means at SS, free ones included (release 1.3's tree: 18.6 ps, ``gates.rpt`` of the clock
+stage); sign-off times scan inputs in func mode too, so the hold table goes by pin class and
+branch, not by mode; the free groups are formed after the stitch, so the stitch groups free
+registers by position; a configuration takes the locked limits of its own name, so the trial's
+is a scratch configuration of level ``eis`` (``trial/eis.toml``); the spares' leakage and the
+spare flip-flops' clock power enter ``cell_power_mw`` (0.050 mW in run
+``20261222-0627-spares``), judged against its bound; "trial" in place of "rehearsal".

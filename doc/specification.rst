@@ -1258,3 +1258,18 @@ mix, a floating spare input, a spare output that drives anything, a spare flip-f
 ``core_clk``'s tree, a spare lost since the placement, or a spare net that takes an instance's
 name. Each check fails on its bad inputs (``make spare-report-bad``, ``make
 revision-check-bad``; ``tests/cases/spares/``, ``tests/cases/revision_layout/``).
+
+17.6 On release 1.3's layout
+----------------------------
+
+The release runs of commit 9f91928 (``20261222-1123-release-1.3`` and
+``20261222-1409-release-1.3-rebuild``) give the same counts as run ``20261222-0627-spares``: 603
+spare cells, 560 of the mix in 35 clusters, 1.12% of the synthesis's 49,824 logic cells and 1.10%
+of the layout's 51,022; the largest move since the placement 0.000 um; every logic cell within
+47.2 um (NAND2) to 49.4 um (XOR2) of the nearest spare of each type; each cluster's spares within
+0.9 to 2.3 um of its centre; the eight revision pairs abutting, each tie 0.27 to 0.43 um from its
+load (``runs/signoff/spare_report.txt`` and ``revision_check.txt``, copied from the release
+build). The outline, sized from this netlist at 52% and 1.6:1 (section 9.1), is a core of 258.82 x
+162.00 um and a die of 263.142 x 166.320 um = 43,766 um2 (starting utilisation 51.9%; the goal:
+at most 44,200 um2); the bump map, the pin table and the IR feed points follow it. The release's
+sign-off figures are in the README.
