@@ -250,4 +250,6 @@ run                                        what
                                            pass, only M2, V1, V2, M3 changed
 ``20261222-1455-ci-clean-clone``           CI after release 1.3: passes in 23 minutes beside
                                            two sign-off runs
+``20261222-1556-ci-clean-clone``           CI on main with release 1.3's documents: passes in
+                                           21 minutes
 =========================================  =======================================================

@@ -76,3 +76,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261222-1419-hold-table-r13,9f91928,hold-buffer table of release 1.3's final layout (hold buffers 3049),not run,not run,8.2,not run,not run,not run
 20261222-1419-metal-eco-trial-r13,9f91928,metal-only ECO trial on release 1.3's layout; sign-off frozen routing timing equiv rtl: 12 of 12 PASS,159.6,0 (no negative slack),7.7,not kept,0,cell 9507.5
 20261222-1455-ci-clean-clone,5f2adfb,placement; early sign-off PARTIAL (both levels); make test and the bad inputs of the release 1.3 checks; CI PASS,43.8,0.0,-5.0,0,not run,cell 9184.8
+20261222-1556-ci-clean-clone,222a512,placement; early sign-off PARTIAL (both levels); make test and the bad inputs of the checks; CI PASS,43.8,0.0,-5.0,0,not run,cell 9184.8

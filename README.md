@@ -124,9 +124,9 @@ bump-map and pin-table checks and their bad inputs, the revision check of the sy
 netlist, the spare report, the revision check and the metal-only ECO's comparison on their bad
 inputs, the equivalence of the synthesised netlist with the RTL, and sign-off's early checks of
 both levels (details in [doc/status.rst](doc/status.rst), section 4). On a clean clone of
-`5f2adfb`, release 1.3's commit with the excerpt step, with an empty HOME it passed in 23 min 6 s
-beside two sign-off runs (run `20261222-1455-ci-clean-clone`); on `2452b88`, which records release
-1.2, in 16 min 4 s (run `20261222-0512-ci-clean-clone`).
+`222a512`, main with release 1.3's records and documents, with an empty HOME it passed in 20 min
+39 s (run `20261222-1556-ci-clean-clone`; the commits after it add records and this line), and on
+`5f2adfb` in 23 min 6 s beside two sign-off runs (run `20261222-1455-ci-clean-clone`).
 
 ## Where things are
 
