@@ -25,8 +25,8 @@ ran it.
 1. Review of the first specification
 ====================================
 
-The three readers took ordinary operation (O), limits, errors and mode changes (L), and budgets
-(B).
+The review hunted three kinds of failure across the whole design: ordinary operation (O),
+limits, errors and mode changes (L), and budgets (B).
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,7 @@ The three readers took ordinary operation (O), limits, errors and mode changes (
        cell ceiling stays at twice the estimate, since synthesis settings alone move the count
        by half. Skew and insertion are measured by the project's clock report, because
        sign-off's figures leave out the macro clock pins.
-     - ``signoff validate``; sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks;
+     - Sign-off's ``sdc``, ``constrained``, ``exceptions`` and ``goals`` checks;
        ``make clock-report`` against 350 ps and 80 ps.
    * - B1
      - high
