@@ -220,6 +220,10 @@ locked file, or because they lie in the history or in figures that were not kept
   commits, and the top-level specification landed with the top-level bench, after the top's
   RTL. Four commits change ``tools/`` together with other files, and one earlier commit message
   names the synthesis tool.
+- **Locked wording.** The comments of ``signoff/eis.toml`` and ``signoff/eis_1250.toml`` cite the
+  integration notes by file name and name the runs behind their power figures, and
+  ``tb/README.rst`` keeps its account of the checks run on mutated copies of the RTL. Both
+  folders are locked.
 - **Run table.** Several rows of ``runs/runs.csv`` read "not kept" where the run's build was not
   kept, and the area column gives the die area for some runs and the cell area for others.
 
