@@ -2,13 +2,17 @@
 Revelstoke-EIS: ports and registers
 =====================================
 
-This document specifies what is seen at the ports and registers of ``eis_top``: every port with
-its direction, width, clock, reset behaviour and timing budget; every register; and, wherever
-two requests can meet on one address or resource, the outcome or the statement that the order is
-free, so that the block can be checked against it. The unit interfaces inside the block are in
-``units.rst``; the behaviour of each unit is in ``specification.rst``. Where this document and
-``units.rst`` differ on a register or a field, ``units.rst`` holds and the difference is a fault
-of this document.
+``eis_top`` meets the SoC at four interfaces: the ISP's quarter-scale luma stream, an AXI4 read
+master towards DRAM, the stream of output tiles to the encoder, and an APB3 slave with one
+interrupt. Besides these it has two clocks, two resets and the scan ports. This document
+specifies what is seen at the ports and registers, so that the block can be verified against
+it: every port with its direction, width, clock, reset behaviour and timing budget, every
+register, and the outcome, or that the order is free, wherever two requests can meet on one
+address or resource.
+
+The unit interfaces inside the block are in the unit interfaces document, and the behaviour of
+each unit is in the specification. Where this document and the unit interfaces differ on a
+register or a field, the unit interfaces hold and the difference is a fault of this document.
 
 .. contents:: Sections
    :depth: 1
@@ -61,7 +65,8 @@ and the same budgets apply, except for the scan ports.
      - in
      - 1
      - --
-     - 1.125 GHz (period 0.888 ns); 100 MHz in scan shift. Pin at the southwest corner.
+     - 1.125 GHz (period 0.888 ns), or 1.25 GHz (0.800 ns) in the faster speed grade;
+       100 MHz in scan shift. Pin at the southwest corner.
      - driver ``BUFx8_ASAP7_75t_L``
    * - ``apb_pclk``
      - in
@@ -74,13 +79,13 @@ and the same budgets apply, except for the scan ports.
      - 1
      - async.
      - Active low, asserted asynchronously, synchronised to ``core_clk`` (two edges each way).
-     - set_max_delay 0.888 ns to the synchroniser
+     - set_max_delay of one core period to the synchroniser
    * - ``apb_presetn``
      - in
      - 1
      - async.
      - Active low, asserted asynchronously, synchronised to ``apb_pclk`` (two edges each way).
-     - set_max_delay 0.888 ns to the synchroniser
+     - set_max_delay of one core period to the synchroniser
    * - ``m_axi_araddr``
      - out
      - 40
@@ -316,10 +321,14 @@ port group     period       budget         inside the block
 ``scan_*``     10 ns        4 ns (shift)   5,975 ps
 =============  ===========  =============  ============================================
 
-These shares are before on-chip variation: the constraints derate cells and nets by 5% and the
-macros by 10%. Every port of a group is on the edge named in section 2.3. The crossing paths inside
-the block and the paths from the asynchronous reset inputs to their synchronisers are bounded to
-0.888 ns by ``set_max_delay``.
+These shares are before on-chip variation, since the constraints derate cells and nets by 5% and
+the macros by 10%. In the 1.25 GHz speed grade the budgets stay the same in ps, so the block's
+share of each ``core_clk`` budget is 88 ps smaller. Every port of a group is on the edge named in
+section 2.3.
+
+The crossing paths inside the block and the paths from the asynchronous reset inputs to their
+synchronisers are bounded by ``set_max_delay`` to one core period: 0.888 ns in functional mode
+at 1.125 GHz, and 0.800 ns at 1.25 GHz and in scan shift.
 
 2.2 Port gates
 --------------
@@ -332,8 +341,6 @@ The four handshake outputs ``s_isp_tready``, ``m_axi_arvalid``, ``m_axi_rready``
   completes into logic that is not yet in reset; its data are then lost with the reset (an AR
   accepted at such an edge is a read whose beats the block will discard as strays, section 5.2);
 - every handshake output changes only at a ``core_clk`` edge.
-
-``apb_pready`` is 0 while ``prst`` is high and in the first ``apb_pclk`` cycle after.
 
 2.3 Edges
 ---------
@@ -400,10 +407,10 @@ table, so no two outstanding bursts share an ID.
   different IDs may arrive in any order and interleaved, as AXI4 allows; beats of one ID arrive
   in order.
 
-The addresses read are, for a started frame with its record fields (``units.rst`` section 3):
+The addresses read are, for a started frame with its record fields (unit interfaces, section 3):
 
 - window rows: ``REF_BASE + (by - 32 + r) REF_STRIDE + (bx - 32) + 0..79``, rounded out to
-  32-byte beats, r = 0..79, for each block (bx, by) of the grid (``units.rst`` section 5.2);
+  32-byte beats, r = 0..79, for each block (bx, by) of the grid (unit interfaces, section 5.2);
 - source rows: rows of ``SRC_Y_BASE + y SRC_STRIDE.luma`` and ``SRC_C_BASE + v
   SRC_STRIDE.cbcr`` covering each tile's source box, rounded out to 32-byte beats.
 
@@ -462,24 +469,22 @@ A level on ``apb_pclk`` from a register: ``apb_irq = OR(IRQ_STATUS & IRQ_ENABLE)
 
 In scan shift mode (``scan_en`` = 1, both clocks at 100 MHz), chain i shifts from
 ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 7 on ``core_clk``, chain 8 on ``apb_pclk``. The
-reset synchronisers are outside the chains. In functional mode ``scan_en`` is 0 and
+reset and crossing synchronisers are outside the chains. In functional mode ``scan_en`` is 0 and
 ``scan_in`` is ignored. The chains are stitched into the netlist after placement; in the RTL
 ``scan_out`` is 0.
 
 3.7 Data free while unqualified
 -------------------------------
 
-Release 1.2 puts register banks behind clock gates (specification, section 10.1). Its claim
-is the function of release 1.1 at every port in every cycle, except data in the cycles where the
-interface leaves it free:
+Register banks behind clock gates (specification, section 10.1) keep their value in the cycles
+in which they are not loaded. Some data are therefore free while their qualifier is low:
 
-- At the block's ports no port is left free: ``m_enc_tdata``, ``m_enc_tlast`` and
-  ``m_enc_tuser`` (the output buffer's registers, proved equal to release 1.1's in every cycle),
-  the AR fields, ``m_axi_rready``, ``s_isp_tready``, ``apb_prdata``, ``apb_pslverr`` and
-  ``apb_irq`` keep release 1.1's values in every cycle. ``m_enc_tdata`` stays undefined while
-  ``m_enc_tvalid`` is low as far as this specification goes (section 3.3).
-- Inside the block, between units (the unit interfaces), these data may differ from release
-  1.1's while their qualifier is low; no unit reads them then:
+- At the block's ports no data are free. ``m_enc_tdata``, ``m_enc_tlast`` and ``m_enc_tuser``
+  (the output buffer's registers), the AR fields, ``m_axi_rready``, ``s_isp_tready``,
+  ``apb_prdata``, ``apb_pslverr`` and ``apb_irq`` have the values that this document specifies
+  in every cycle. ``m_enc_tdata`` is undefined while ``m_enc_tvalid`` is low (section 3.3).
+- Inside the block, between units, the data below may take any value while their qualifier is
+  low, and no unit reads them then:
 
   ==========================================  ===============================================
   data                                        free while
@@ -498,10 +503,10 @@ interface leaves it free:
   Within ``u_rsmp`` the interpolator's sample and flags (while ``o_v`` is low) and the address
   pipeline's access fields (while ``c_v`` is low) are free too.
 
-Each is shown by the unit's proof against release 1.1's module (``tests/proofs/README.rst``):
-the unit's outputs equal in every cycle, data under its qualifier. That the block's ports
-follow from the units' claims is an argument over the unit proofs, not a proof of ``eis_top``;
-the bench's runs compare the ports with the model.
+Each unit's proof (``tests/proofs/README.rst``) shows that its outputs equal those of the same
+unit without register gates in every cycle, data under their qualifier. That the block's ports
+follow from the units' claims is an argument over the unit proofs, not a proof of ``eis_top``.
+The testbench's runs compare the ports with the model.
 
 4. Registers
 ============
@@ -540,10 +545,9 @@ register; the snapshot copies show the core's reset values once the next snapsho
      - ``ID``
      - RO
      - 0x4549_5301
-     - 31:8 block identifier "EIS" (0x45_4953), constant. 7:0 version, 0x01 in this release.
-       The version byte is set in metal: eight tie cells, one a bit, each with its opposite
-       tie placed beside it as a spare, so that a metal-only revision changes it. Software
-       reads 0x4549_5301 from this release.
+     - 31:8 block identifier "EIS" (0x45_4953), constant. 7:0 version, 0x01. The version
+       byte is set in metal by eight tie cells, one a bit, each with its opposite tie placed
+       beside it as a spare, so that a metal-only revision can change it.
    * - 0x004
      - ``CTRL``
      - RW
@@ -796,7 +800,7 @@ frame a cut frame (section 3.1), so that no frame is estimated or warped.
   (the CbCr plane has half the source height).
 - The source is larger than the output: ``SRC_SIZE.width >= 64 OUT_TILES.across + 2`` and
   ``SRC_SIZE.height >= 16 OUT_TILES.rows + 2``, so that the estimator's clamp has a range for the
-  translation (section 14.3.9 of the specification).
+  translation (specification, section 14.3.9).
 - The fields keep the ranges of section 4.2 (grid origin and column pitch multiples of 8, pitches
   at least 16, at most 16 x 12 blocks, at most 60 x 135 tiles, even source sizes).
 
@@ -1063,9 +1067,10 @@ is released when it is replaced, which may be one cycle before the active frame'
   path restarts.
 - The APB-side registers keep their values; ``IRQ_STATUS`` keeps its bits and no cause is
   raised. The snapshot copies show the core's reset values after the next snapshot.
-- If ``SHADOW_VALID`` is 1, the APB side hands the shadow set to the core again (section 5.10;
-  at once if no configuration write was made since the last commit, else at the next commit), and the core captures frames from the first ``s_isp_tuser`` beat accepted
-  after the load. If ``SHADOW_VALID`` is 0 the core starts no frame until a commit.
+- If ``SHADOW_VALID`` is 1, the APB side hands the shadow set to the core again (section 5.10),
+  at once if no configuration write was made since the last commit, else at the next commit. The
+  core captures frames from the first ``s_isp_tuser`` beat accepted after the load. If
+  ``SHADOW_VALID`` is 0 the core starts no frame until a commit.
 - A snapshot of the status registers under way when the core reset comes completes with the
   values taken before the reset; the next one carries the core's reset values.
 - R beats of reads sent before the reset, if the NoC still delivers them, are discarded and
