@@ -536,8 +536,10 @@ Additions to and narrowings of the unit interfaces
 - ``u_wfetch`` takes ``frm_start`` and the ``rec_*`` fields above. ``wf_rsp_ready`` is always
   high, and its tag bits 15:13 are 0.
 - ``u_rfetch`` takes the frame's bases and strides from ``u_rsmp`` at ``rsmp_frame_start`` and
-  takes neither ``rf_rsp_last`` nor ``rf_rsp_err``. Its tag bits 15:14 are 0.
-- ``u_axi`` takes tags of at most 14 bits (``p_req_tag[15:14]`` = 0) and bursts of at most
+  takes neither ``rf_rsp_last`` nor ``rf_rsp_err``. Its tag bits 15:14 are 0. It reports its own
+  busy level ``rfetch_busy``, which ``u_frame`` uses for ``STATUS.IDLE``, beside the AXI master's
+  ``rf_busy``.
+- ``u_axi`` reports ``wf_busy`` and ``rf_busy``. It takes tags of at most 14 bits (``p_req_tag[15:14]`` = 0) and bursts of at most
   8 beats. ``p_rsp_beat`` is 0..7. The R channel takes at most one beat every two cycles.
   ``p_rsp_data`` holds a delivered beat for one more cycle, and the response fields are free
   otherwise while ``p_rsp_valid`` is low. ``axi_stray`` and ``axi_err`` are one-cycle pulses one
