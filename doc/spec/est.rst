@@ -158,19 +158,19 @@ cycle (``est_vec_re``, ``est_vec_addr``; the word ``vec_rd`` in the next cycle),
 rows from column 0 up, odd rows from column grid_cols - 1 down, so that the prediction moves by
 one step between any two entries. The fitted displacement of entry (r, c), Q.20 quarter-scale
 pixels, is ``px(r, c) = bx + 2c p1 + 2r p2`` with ``bx = p0 - ((grid_cols - 1) p1 + (grid_rows -
-1) p2)`` (32-bit words), exact and below 2^31 in magnitude; likewise ``py`` with q. The unit steps
+1) p2)`` (32-bit words), exact and below 2^31 in magnitude, and likewise ``py`` with q. The unit steps
 it (adds or subtracts 2 p1, or adds 2 p2 at a row end) in the cycle in which the entry's word
 arrives, two cycles behind the address.
 
 The residual is ``max(|u 2^20 - px|, |v 2^20 - py|)``. A *used* entry (valid and not edge) is
 dropped when its residual exceeds ``est_resid_max << 16`` (Q8.4 to Q.20) or its minimum SAD
-``w[16:1]`` exceeds ``est_sad_max``; a dropped entry is subtracted from the sums through the
+``w[16:1]`` exceeds ``est_sad_max``. A dropped entry is subtracted from the sums through the
 same accumulator. In hardware the comparison is made in whole quarter-scale pixels:
 ``u > floor((px + thr) / 2^20)`` or ``u < ceil((px - thr) / 2^20)``, which is the same test.
 
-Then the solve runs again on the remaining sums (the refit), with the same failure rules; there is
-no second pass. ``est_inliers`` is ``n`` at the end; ``est_valid_cnt`` is ``n`` before the pass
-(the used vectors). When the first solve fails there is no pass and both are ``n``.
+Then the solve runs again on the remaining sums (the refit), with the same failure rules. There
+is no second pass. ``est_inliers`` is ``n`` at the end, and ``est_valid_cnt`` is ``n`` before the
+pass (the used vectors). When the first solve fails there is no pass and both are ``n``.
 
 14.3.7 Frame motion
 ~~~~~~~~~~~~~~~~~~~
@@ -190,7 +190,7 @@ position of this frame to the previous one: content at p here was at p + m(p) th
 ~~~~~~~~~~~~~~~~~~
 
 The camera path is the sum of the frames' motions, one path value per parameter. Each is filtered
-by a scalar Kalman filter with a constant-position model; the correction of the frame is the
+by a scalar Kalman filter with a constant-position model, and the correction of the frame is the
 filtered path less the raw path. The unit keeps, per parameter, the difference
 ``e = (filtered path) - (raw path)`` (the correction: Q.18 pixels for c and f, Q.22 for a, b, d,
 e), and for each class (translation t: c, f; linear l: a, b, d, e) the variance ``P`` (Q.8 in

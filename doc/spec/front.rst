@@ -1,7 +1,8 @@
 14.1 Front end: block extractor, window fetch, source fetch and AXI read master
 -------------------------------------------------------------------------------
 
-Four units sit between the block's input ports and the two searched memories:
+Four units sit between the block's input ports and the memories that the SAD array and the
+resampler read:
 
 - the block extractor ``u_blkx`` (``rtl/eis_blkx.v``) takes the quarter-scale luma stream of the
   ISP scaler and fills the block queue ``u_blkq``, one grid row at a time;
@@ -162,9 +163,9 @@ All addresses come from one register, ``raddr`` (byte s of the current row), and
 step is at most 16 bits (``ref_stride``, ``grid_x0 - 32`` or ``grid_px``) and is added or
 subtracted (as ``raddr + ~step + 1``). The adder takes the step in the low 16 bits. Bits 39:16
 are ``raddr``'s own, plus 1 or minus 1, chosen by the carry out of the low part and the sign;
-the upper part plus 1 and minus 1 are formed from ``raddr`` beside the low part. This keeps a
-40-bit carry out of the cycle, which was the unit's latest path at 800 ps. The sums are those of
-a 40-bit adder, modulo 2^40.
+the upper part plus 1 and minus 1 are formed from ``raddr`` beside the low part. No carry then
+runs through all 40 bits in one cycle, which would be the unit's latest path at 800 ps. The sums
+are those of a 40-bit adder, modulo 2^40.
 
 At ``frm_start`` ``raddr`` is loaded with ``ref_base``. Then ``grid_x0 - 32`` is added once and
 ``ref_stride`` ``grid_y0 - 32`` times, one addition a cycle, which gives row 0 of the first
@@ -358,8 +359,9 @@ The write register of ``eis_rfetch_wr`` (enable, set, row parity, address and th
 words) takes each half's write in the cycle the half is offered. The write goes out on
 ``rf_wr_*`` from that register in the next cycle, and the resampler applies it in that cycle.
 The registers that drive the cache banks' address, data and enable pins therefore have no table
-read or address sum in front of them, only the bank port's choice between read and write. We
-need this because the banks' clock leads the registers by 30 to 50 ps (design review G1).
+read or address sum in front of them, only the bank port's choice between read and write. Paths
+into the banks lose the banks' clock lead of 30 to 50 ps, so we keep them short (design review
+G1).
 
 A beat counts as written (to ``outstanding``, and so to ``rf_busy`` and ``rf_box_done``) with
 its second half's write, one cycle after the beat is accepted. ``rf_box_done`` therefore comes at
