@@ -11,7 +11,7 @@ build/signoff/eis`` (13:24:30 to 13:59:58 UTC), 39.5 minutes in all.
 The verdict was SIGNOFF PASS in both modes, with 29 checks passed and frozen, antenna, rebuilt,
 levels and record not applicable. This closed the reviewed RTL. Every hold end is at or above zero
 at FF and SS, and the setup slack at SS is above that of the layout signed off before the review
-(+52.1 ps, ``20261221-0932-signoff-e99fd89``). This layout is the one handed over. Its excerpts were
+(+52.1 ps, ``20261221-0932-signoff-e99fd89``). This layout became release 1.0. Its excerpts were
 committed in ``runs/signoff/`` at c304e75, and the files named below are those of that commit.
 
 .. code-block:: text

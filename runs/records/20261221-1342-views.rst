@@ -1,25 +1,34 @@
-20261221-1342-views
+20261221-1342 views
 ===================
 
-The hand-off views of both modes and their check against the flat layout, first run: six Liberty
-views with the clock insertion of both clocks, six standalone SDC files, every comparison within
-its tolerance.
+The hand-off views of both modes and their check against the flat layout ran for the first time:
+``make views``, ``make view-check`` and ``make view-check-bad`` in a separate worktree at fd131d0
+(the views' commits before their merge into main, before c304e75), four threads, 13:42:47 to
+13:45:18 UTC (views 100 s, check 43 s, bad cases 8 s). They read a copy of the build of c217973,
+the layout of run ``20261221-1320-signoff-margin-70``. No flow stage was redone (every stage's
+stamp was unchanged).
 
-:Run: ``make views``, ``make view-check`` and ``make view-check-bad`` in a separate worktree at
-   fd131d0 (the views' commits before their merge), on a copy of the build of c217973 (the layout
-   of run ``20261221-1320-signoff-margin-70``), four threads; 13:42:47 to 13:45:18 UTC (views
-   100 s, check 43 s, bad cases 8 s). No flow stage was redone (every stage's stamp unchanged).
-:Commit: fd131d0 (merged into main before c304e75).
-:Results: - Insertion put into the views (nominal, no driving cell), ``core_clk`` least to
-     largest: 170.6 to 232.6 ps at SS, 131.4 to 174.2 at TT, 108.0 to 142.6 at FF; ``apb_pclk``
-     81.9 to 93.4, 62.4 to 71.6, 51.3 to 59.6 ps; the same in func and shift but for 0.7 to 2.2
-     ps on the falling edge of ``core_clk``.
-   - View against flat, largest difference of port slack: 5.20 ps at SS (``scan_in[7]`` setup),
-     4.79 at TT, 4.11 at FF; every group but the scan inputs within 3.1 ps; tolerance 6 ps.
-   - Hand-off SDC against the committed SDC on the flat layout: equal slack at every input;
-     output slack lower by up to 18.6 / 20.7 / 10.7 ps at SS / TT / FF (no clock reconvergence
-     credit from a register outside the block).
-   - ``make view-check-bad``: 4 of 4 cases as they must be (``tests/cases/views/``).
-:Decided: The views and SDC are handed over as written; their limits (the resets' bounds, the two
-   far scan inputs) are in the integration notes, section 11.2. ``make signoff`` now builds and
-   checks them before the sign-off.
+The run wrote six Liberty views with the clock insertion of both clocks and six standalone SDC
+files, and every comparison was within its tolerance. The hand-off SDC on the flat layout gives
+output slack lower than the committed SDC by up to 18.6, 20.7 and 10.7 ps at SS, TT and FF,
+because it takes no clock reconvergence credit from a register outside the block. The inputs'
+slack is equal. The views and SDC are handed over as written, and their limits (the resets'
+bounds, the two far scan inputs) are in the integration notes, section 11.2. ``make signoff`` now
+builds and checks them before the sign-off.
+
+=====================================  =================  =================  =================
+figure                                 SS                 TT                 FF
+=====================================  =================  =================  =================
+``core_clk`` insertion in the views    170.6 to 232.6 ps  131.4 to 174.2 ps  108.0 to 142.6 ps
+``apb_pclk`` insertion in the views    81.9 to 93.4 ps    62.4 to 71.6 ps    51.3 to 59.6 ps
+view against flat, largest difference  5.20 ps            4.79 ps            4.11 ps
+=====================================  =================  =================  =================
+
+The insertion is nominal, with no driving cell, given from the least to the largest, and the same
+in func and shift but for 0.7 to 2.2 ps on the falling edge of ``core_clk``. The largest
+difference of port slack between view and flat was at ``scan_in[7]`` (setup at SS). Every group
+but the scan inputs was within 3.1 ps, against a tolerance of 6 ps. ``make view-check-bad`` ended
+4 of 4 cases as they must (``tests/cases/views/``).
+
+Not checked: the views do not carry the limits that the integration notes, section 11.2, list
+(the resets' bounds, the two far scan inputs).
