@@ -24,10 +24,11 @@ clock lead of ``u_cg_vec``  28.3 ps  43.2 ps
 ==========================  =======  =======
 
 The clock stage gave setup WNS 35.1 ps and hold WNS 5.8 ps. Routing and the ECO stage both gave
-setup WNS 36.3 ps, TNS 0.0 ps and hold WNS 6.0 ps, with no design rule marker. After the ECO the layout had 51,700 cells and a cell area of
-8,337.1 um2, with no wiring fault and no antenna violation. The figures come from logs of the earlier build
-(``backend/trial_ndr2/clock.log``, ``route/route.summary``, ``route.checks``, ``route.log``,
-``eco/eco.summary``, ``eco.checks`` and ``eco_lead.rpt``).
+setup WNS 36.3 ps, TNS 0.0 ps and hold WNS 6.0 ps, with no design rule marker. After the ECO the
+layout had 51,700 cells and a cell area of 8,337.1 um2, with no wiring fault and no antenna
+violation. The figures come from logs of the earlier build (``backend/trial_ndr2/clock.log``,
+``route/route.summary``, ``route.checks``, ``route.log``, ``eco/eco.summary``, ``eco.checks`` and
+``eco_lead.rpt``).
 
 Not checked: the overflow is not kept, and the record does not keep whether the trial's settings
 are exactly those committed at 0d99b89.

@@ -1,17 +1,17 @@
 20261221-0930 place sad12
 =========================
 
-``make place`` ran at 12 SAD columns: synthesis (stage stamp 09:29 UTC), floorplan, power grid
+``make place`` ran at 12 SAD columns, with synthesis (stage stamp 09:29 UTC), floorplan, power grid
 and scan swap (09:30 UTC) and placement. ``make early`` (``signoff run signoff/eis.toml --early``
 on the placed DEF, both modes) ran from 09:34 to 09:41 UTC, and the excerpts in ``runs/place/``
-were written at 09:41 UTC. Commit e99fd89 holds the excerpts. The source files hashed in the
-early run's report (the two SDC files and ``design.json``) equal those of b5e2e42 and of every
-later commit.
+were written at 09:41 UTC. Commit e99fd89 holds the excerpts. The source files hashed in the early
+run's report (the two SDC files and ``design.json``) equal those of b5e2e42 and of every later
+commit.
 
 This is the placement of the signed-off layout (``20261221-0932-signoff-e99fd89``), and its
 excerpts replaced the 8-column ones in ``runs/place/``. The README (SAD_COLS and the cell count)
-gives the reason for 12 columns: 12 came nearest 50,000 logic cells at the first synthesis
-(49,766) and is still the nearest on the frozen RTL (51,784).
+gives the reason for 12 columns. 12 came nearest 50,000 logic cells at the first synthesis (49,766)
+and is still the nearest on the frozen RTL (51,784).
 
 .. code-block:: text
 

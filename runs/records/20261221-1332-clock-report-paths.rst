@@ -1,12 +1,12 @@
 20261221-1332 clock report paths
 ================================
 
-The clock report with the one-cycle paths at the SRAM macros ran for the first time on the
-hand-off layout: ``make clock-report REPORT_STAGE=build/backend/eco/eco REPORT_RC=extract`` in a
-separate worktree at 64cfa0e (the report's commits before their merge into main, before c304e75),
-13:32:53 to 13:33:24 UTC (31 s, four threads). It read a copy of the build of c217973 whose
-``eco.odb`` is byte-identical to the one that run ``20261221-1320-signoff-margin-70`` signed off.
-``make signoff-excerpt`` ran the same report again on that run's own build after the merge
+The clock report with the one-cycle paths at the SRAM macros ran for the first time on the hand-off
+layout, as ``make clock-report REPORT_STAGE=build/backend/eco/eco REPORT_RC=extract`` in a separate
+worktree at 64cfa0e (the report's commits before their merge into main, before c304e75), 13:32:53
+to 13:33:24 UTC (31 s, four threads). It read a copy of the build of c217973 whose ``eco.odb`` is
+byte-identical to the one that run ``20261221-1320-signoff-margin-70`` signed off. ``make
+signoff-excerpt`` ran the same report again on that run's own build after the merge
 (``runs/signoff/clock_report.txt``) and gave the same figures.
 
 Every group has paths and every slack is positive. The macros' lead helps both the reads and the

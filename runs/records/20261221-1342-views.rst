@@ -1,7 +1,7 @@
 20261221-1342 views
 ===================
 
-The hand-off views of both modes and their check against the flat layout ran for the first time:
+The hand-off views of both modes and their check against the flat layout ran for the first time, as
 ``make views``, ``make view-check`` and ``make view-check-bad`` in a separate worktree at fd131d0
 (the views' commits before their merge into main, before c304e75), four threads, 13:42:47 to
 13:45:18 UTC (views 100 s, check 43 s, bad cases 8 s). They read a copy of the build of c217973,

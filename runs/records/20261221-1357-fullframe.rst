@@ -2,13 +2,13 @@
 =======================
 
 ``make fullframe`` ran the top-level bench in Verilator (one thread) on 56cbdfd, 13:57:33 to
-14:05:25 UTC on 2026-12-21. It simulated 58,896,182 core cycles in 471.4 s (7 min 52 s wall,
-about 125,000 cycles a second): two whole 3840 x 2160 output frames at 60 frames a second, with
-the next frame's search running. Its expected beats were written at 13:37 UTC by
-``model/gen_fullframe.py --jobs 4`` as committed in 166afc2 and unchanged since (search 44 s,
-beats 72 s). The same run on 610ab7f (13:37:53 UTC, 9 min 20 s), which checks the bar only at its
-end and prints no progress, gave the same figures. ``make fullframe-faults`` ran beside it on
-56cbdfd, 13:57:35 to 14:09:51 UTC.
+14:05:25 UTC on 2026-12-21. It simulated 58,896,182 core cycles in 471.4 s (7 min 52 s wall, about
+125,000 cycles a second). They cover two whole 3840 x 2160 output frames at 60 frames a second,
+with the next frame's search running. Its expected beats were written at 13:37 UTC by
+``model/gen_fullframe.py --jobs 4`` as committed in 166afc2 and unchanged since (search 44 s, beats
+72 s). The same run on 610ab7f (13:37:53 UTC, 9 min 20 s), which checks the bar only at its end and
+prints no progress, gave the same figures. ``make fullframe-faults`` ran beside it on 56cbdfd,
+13:57:35 to 14:09:51 UTC.
 
 The block sustains 4K60 at the register defaults and the largest turn that the clamp allows, with
 a third of the frame period to spare. The interpolator's one sample a cycle sets the pace over

@@ -1,13 +1,25 @@
-20261221-1737-lock-pending-rows
+20261221-1737 lock pending rows
 ===============================
 
-The design review's G4: the locked pending list lets any item of level eis_1250 be listed and
-nothing of level eis but 'tool:' rows.
+This run checked the design review's G4, that the locked pending list lets any item of level
+eis_1250 be listed and nothing of level eis but 'tool:' rows. ``signoff lock`` ran in a scratch
+clone of main (not kept) at about 17:37 UTC on 2026-12-21, on 503effd with ``signoff/pending``
+holding one scratch row at a time.
 
-:Run: ``signoff lock`` in a scratch clone of main (not kept), with ``signoff/pending`` holding one
-   row at a time, 2026-12-21 about 17:37 UTC.
-:Commit: 503effd with the scratch rows.
-:Results: ``eis:slack`` (a row of eis): ``fail pending: 1 pending rows are not on the locked list:
-   eis:slack``, LOCK FAIL. ``eis_1250:slack``: LOCK PASS. ``eis:mutants`` with a reason starting
-   'tool:': LOCK PASS, noted as open as a fault of the command.
-:Decided: G4 holds as locked; the committed ``signoff/pending`` stays empty.
+A row of eis (``eis:slack``) failed the lock, a row of eis_1250 (``eis_1250:slack``) passed, and a
+row ``eis:mutants`` with a reason starting 'tool:' passed and was noted as open as a fault of the
+command. G4 holds as locked, and the committed ``signoff/pending`` stays empty.
+
+.. code-block:: text
+
+   fail pending: 1 pending rows are not on the locked list: eis:slack
+
+==========================  ==========
+pending row                 lock
+==========================  ==========
+``eis:slack``               LOCK FAIL
+``eis_1250:slack``          LOCK PASS
+``eis:mutants`` ('tool:')   LOCK PASS
+==========================  ==========
+
+Not checked: only the lock ran. No other check and no layout were run.
