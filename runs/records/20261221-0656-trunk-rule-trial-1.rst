@@ -1,13 +1,12 @@
 20261221-0656 trunk rule trial 1
 ================================
 
-We tried a non-default rule on the clock trunk nets (``EIS_CLK_TRUNK`` in the clock log). The
-clock stage (06:55 to 06:56 UTC) and the routing stage (06:56 to 06:57 UTC) ran into a trial
-folder (``backend/trial_ndr``) on a copy of the placement (``backend/snapshot``) with the cell
-counts of ``20261221-0651-place-sad8``. The routing log kept 23 nets of the trunk and the SRAM
-branches on M6 and M7 (19 in the second trial, with the same trunk). No other setting of the trial
-is kept. The commit is not kept (before
-0d99b89).
+We tried a non-default rule on the clock trunk nets (``EIS_CLK_TRUNK`` in the clock log). The clock
+stage (06:55 to 06:56 UTC) and the routing stage (06:56 to 06:57 UTC) ran into a trial folder
+(``backend/trial_ndr``) on a copy of the placement (``backend/snapshot``) with the cell counts of
+``20261221-0651-place-sad8``. The routing log kept 23 nets of the trunk and the SRAM branches on M6
+and M7 (19 in the second trial, with the same trunk). No other setting of the trial is kept. The
+commit is not kept (before 0d99b89).
 
 Routing left one Rect Only marker on M6 on net ``clk_macro5748``, a macro branch in the trial's
 trunk report, and the router stopped after 60 rounds. A finishing-route probe at 07:13 UTC on the

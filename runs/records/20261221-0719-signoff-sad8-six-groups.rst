@@ -6,11 +6,11 @@ final layout of ``20261221-0718-final-sad8``, 07:19 to 07:36 UTC. The command li
 and the groups are those that its report ran. The run has no commit. Its two SDC files, as
 hashed in its report, equal those of no commit, and its ``design.json`` equals that of 85edfb0.
 
-The verdict was FAIL in crossings, with 725 crossings that had no ``[[crossing]]`` entry, the
-reset synchronisers among them. The crossings had to be listed. In the next run that checked
-crossings (``20261221-0749-signoff-sad12-whole-1``) no crossing was unlisted, and the
-``[[crossing]]`` entries, each with its reason, were committed in ``signoff/eis.flow.toml`` at
-e99fd89. The record does not say when they were written.
+The verdict was FAIL in crossings, with 725 crossings that had no ``[[crossing]]`` entry. The
+crossings had to be listed. In the next run that checked crossings
+(``20261221-0749-signoff-sad12-whole-1``) no crossing was unlisted, and the ``[[crossing]]``
+entries, each with its reason, were committed in ``signoff/eis.flow.toml`` at e99fd89. The record
+does not say when they were written.
 
 .. code-block:: text
 

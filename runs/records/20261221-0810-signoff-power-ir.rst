@@ -8,11 +8,12 @@ UTC, on the same final DEF and synthesised netlist as ``20261221-0749-signoff-sa
 hashed in its report equal those of 85edfb0 but for ``rtl/eis_regs.v`` and ``tb/eis_tb.sv``,
 which also differ from those of the 07:49 run.
 
-The verdict was FAIL in ir, with a drop of 5.063% on VDD at the vector table (``u_vec.u_mem``)
-and 1.104% on VSS. With the grid of the other macros alone, the vector table's M6 straps reached
-the core grid by one lengthened strap (PDN-0255). The fix went into the power grid.
-``flow/pdn.tcl`` at e99fd89 gives the vector table (``fakeram7_256x32``) a grid of its own, with
-M7 straps over the macro that join the M8 mesh, and cites this run's 5.1% of drop on VDD.
+The verdict was FAIL in ir, with a drop of 5.063% on VDD at the vector table (``u_vec.u_mem``) and
+1.104% on VSS. The cause, as ``flow/pdn.tcl`` at e99fd89 gives it, is that with the grid of the
+other macros alone the vector table's M6 straps reached the core grid by one lengthened strap
+(PDN-0255). The fix went into the power grid. The same script gives the vector table
+(``fakeram7_256x32``) a grid of its own, with M7 straps over the macro that join the M8 mesh, and
+cites this run's 5.1% of drop on VDD.
 
 .. code-block:: text
 

@@ -12,9 +12,8 @@ The run wrote six Liberty views with the clock insertion of both clocks and six 
 files, and every comparison was within its tolerance. The hand-off SDC on the flat layout gives
 output slack lower than the committed SDC by up to 18.6, 20.7 and 10.7 ps at SS, TT and FF,
 because it takes no clock reconvergence credit from a register outside the block. The inputs'
-slack is equal. The views and SDC are handed over as written, and their limits (the resets'
-bounds, the two far scan inputs) are in the integration notes, section 11.2. ``make signoff`` now
-builds and checks them before the sign-off.
+slack is equal. The views and SDC are handed over as written, and ``make signoff`` now builds and
+checks them before the sign-off.
 
 =====================================  =================  =================  =================
 figure                                 SS                 TT                 FF
@@ -30,5 +29,5 @@ difference of port slack between view and flat was at ``scan_in[7]`` (setup at S
 but the scan inputs was within 3.1 ps, against a tolerance of 6 ps. ``make view-check-bad`` ended
 4 of 4 cases as they must (``tests/cases/views/``).
 
-Not checked: the views do not carry the limits that the integration notes, section 11.2, list
-(the resets' bounds, the two far scan inputs).
+Not checked: the limits of the views (the resets' bounds, the two far scan inputs), which the
+integration notes, section 11.2, list.

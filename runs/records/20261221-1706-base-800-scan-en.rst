@@ -7,10 +7,10 @@ final`` ran from 17:06:33 to 17:09:15 UTC, and ``make clock-report
 REPORT_STAGE=build/backend/eco/eco REPORT_RC=extract`` to 17:09:33. The route stage ran again at
 17:12 at 1347906 with the overflow lines of ``flow/route.tcl``, with the same result.
 
-The failing ``scan_en`` paths are gone and every stage closes. The layout constraint was taken
-(commit 0baca4c). The floorplan sized the core from the larger netlist, so the die grew to 262.980
-x 166.050 um and the bump map and the pin table no longer matched the committed ones. The outline
-is fixed at the released die next (run ``20261221-1724-base-800-frozen-outline``).
+The failing ``scan_en`` paths are gone and every stage has positive slack. The layout constraint
+was taken (commit 0baca4c). The floorplan sized the core from the larger netlist, so the die grew
+to 262.980 x 166.050 um and the bump map and the pin table no longer matched the committed ones.
+The outline is fixed at the released die next (run ``20261221-1724-base-800-frozen-outline``).
 
 ==========================  ============  ============
 figure                      before        after

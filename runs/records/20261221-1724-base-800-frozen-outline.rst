@@ -7,9 +7,9 @@ from 17:24:09 to 17:27:33 UTC, then ``make clock-report REPORT_STAGE=build/backe
 REPORT_RC=extract THREADS=4`` with the report at both clocks (to 17:29). The commit is 0834314,
 whose floorplan script was committed at 17:28 as the run read it.
 
-The layout fits the frozen outline at a starting utilisation of 52.1%. The netlist alone
-would have asked for 599 rows of 4,790 sites (``floorplan/floorplan.log``). The ends below, with
-sign-off's own timing of the same RTL (``runs/baseline_800/signoff_ends.txt``, run
+The layout fits the frozen outline at a starting utilisation of 52.1%. The netlist alone would have
+asked for 599 rows of 4,790 sites (``floorplan/floorplan.log``). The ends below, with sign-off's
+own timing of the same RTL (``runs/baseline_800/signoff_ends.txt``, run
 ``20261221-1710-signoff-1250-base``), are the reasons for the RTL changes of the grade (design
 review, section 3).
 

@@ -15,9 +15,9 @@ had positive slack. This RTL is the one released as 1.1.
 ===========  ==========  ========
 stage        setup WNS   hold WNS
 ===========  ==========  ========
-placement    +22.6 ps |
+placement    +22.6 ps
 clock stage  +27.4 ps    +5.3 ps
-routing      +27.4 ps |
+routing      +27.4 ps
 ECO          +68.6 ps    +7.6 ps
 ===========  ==========  ========
 

@@ -11,8 +11,8 @@ run signoff/eis.toml --only coverage,mutants,gatesim -j 4 --out build/signoff/tr
 
 Every check that ran passed. The Liberty power of each macro type's least instance at the 0.800 ns
 workload was 0.867, 3.090 and 0.130 mW (``power/instances.tsv``), so ``macro_mw`` of the
-``fakeram_256x128`` at eis_1250 was set to 1.351 mW (01447f9). The release run starts from
-01447f9. The function checks left one new survivor, ``u_est.u_rf.we`` stuck at 1
+``fakeram_256x128`` at eis_1250 was set to 1.351 mW (01447f9). The release run starts from 01447f9.
+The function checks left one survivor over all, ``u_est.u_rf.we`` stuck at 1
 (``rtl/eis_est_rf.v``).
 
 ==========================  ================  ================

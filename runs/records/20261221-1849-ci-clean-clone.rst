@@ -5,9 +5,9 @@
 to 18:58:25 UTC, after the grade's RTL changes.
 
 CI failed with exit 2 in ``make targets-check``. The grade's netlist no longer fits the outline
-frozen with the RTL of release 1.0 (commit 0834314) at the starting utilisation of 52%. The
-outline is sized from the netlist again (commit 322bc50), so the die changes, and the bump map and
-the pin table are written anew from it.
+frozen with the RTL of release 1.0 (commit 0834314) within 0.5 points of the starting utilisation
+of 52%. The outline is sized from the netlist again (commit 322bc50), so the die changes, and the
+bump map and the pin table are written anew from it.
 
 .. code-block:: text
 
