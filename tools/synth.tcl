@@ -1,4 +1,4 @@
-# gatesyn tools/synth.tcl OUT_DIR SAD_COLS RTL... (SAD_COLS - keeps the RTL's value)
+# A SAD_COLS of - keeps the RTL's own value.
 set out [lindex $argv 0]
 set sad_cols [lindex $argv 1]
 set rtl [lrange $argv 2 end]
@@ -6,25 +6,26 @@ set rtl [lrange $argv 2 end]
 source flow/setup.tcl
 set_thread_count $::eis_threads
 
-# LVT first (registers and clock buffers), SLVT for the paths that need it, the macros last (the
-# first library sets the units, ps and fF).
+# LIBRARIES
+# Read LVT first, because the first library sets the units (ps and fF).
 foreach f [eis_corner_libs SS] { read_liberty $f }
 foreach f $eis_macro_libs { read_liberty $f }
 read_lef $eis_tech_lef
 foreach f $eis_cell_lefs { read_lef $f }
 foreach f $eis_macro_lefs { read_lef $f }
 
-# No scan flop (the swap after the floorplan puts them in). Registers kept by name and polarity, so
-# that sign-off's rtl check pairs every register of the RTL with a flop holding its value.
+# CELL RULES
+# Registers keep their names and polarity, so that sign-off can pair every RTL register with its
+# flop. Scan flops are swapped in after the floorplan, not here.
 set_dont_use [get_lib_cells $eis_dont_use_synth]
 set_tie_cells -high $eis_tie_high -low $eis_tie_low
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# EIS_KIT_TIES: the revision wrapper (rtl/eis_revision.v) instantiates the kit's tie cells, one a
-# bit of the ID register's version byte, kept by their attribute; every other reader of the RTL
-# takes the same constants as assignments.
+# READ DESIGN
+# EIS_KIT_TIES makes rtl/eis_revision.v place one kit tie cell per bit of the version byte, to
+# leave the byte open to a metal-only change. Every other reader of the RTL sees plain constants.
 if {$sad_cols ne "-"} {
     read_rtl -top $eis_top -define EIS_KIT_TIES=1 -parameter SAD_COLS=$sad_cols $rtl
 } else {
@@ -32,7 +33,8 @@ if {$sad_cols ne "-"} {
 }
 read_sdc -read_dir /opt/signoff $eis_func_sdc
 
-# The inner stages are the equivalence check's hints (tools/equiv.sh); they do not change the netlist.
+# SYNTHESIZE AND REPORT
+# The stages folder holds the equivalence check's hints and does not change the netlist.
 synthesize -stages $out/stages
 report_results > $out/results.rpt
 report_cell_usage > $out/cell_usage.rpt
