@@ -1,13 +1,12 @@
-# Every result goes under build/ (which may be a link); each stage saves its database there.
+# BUILD SETTINGS
 BUILD ?= build
 THREADS ?= 8
-# The layout and synthesis scripts take their thread count from EIS_THREADS (flow/setup.tcl).
 export EIS_THREADS = $(THREADS)
 
 .PHONY: all test help docs-check final-checks signoff release results readme-picture test-1250
 all: test
 
-# The specification documents must parse without a warning.
+# DOCUMENTS AND TESTS
 DOCS := $(addprefix doc/,specification.rst interface.rst design_review.rst integration.rst units.rst status.rst) \
         $(wildcard doc/spec/*.rst tb/README.rst tools/README.rst tests/*/README.rst runs/README.rst runs/records/*.rst runs/hold/*.rst)
 docs-check:
@@ -16,17 +15,14 @@ docs-check:
 	@echo "docs-check: all $(words $(DOCS)) documents parse"
 test: docs-check test-1250 survivors-check survivors-proof rtl-proofs gate-proofs rsmp-interp-compare rfetch-req-rules
 
-# The speed grade's design file and bench at its 0.800 ns period (the same RTL and bench as level eis,
-# whose lock, design, bench, coverage and mutants checks make test runs from tb/bench.mk).
+# Speed grade checks
 test-1250:
 	signoff run signoff/eis_1250.toml --only lock,design,bench --out $(BUILD)/signoff-function-1250
 
 include tools/tools.mk
 include tb/bench.mk
-# The index bench of tb/bench.mk (index-check) reads the locked file list tb/unit/index_tb.f, which
-# names eis_rsmp_out and eis_rfetch_req but not the clock-gate wrapper that release 1.2 put into
-# both; this rule, after tb/bench.mk's, builds the same bench with the wrapper and the bench's model
-# of the kit's gate cell added (make warns that it overrides that recipe).
+# This rule overrides the index bench's recipe in tb/bench.mk, so make warns. The locked file list
+# tb/unit/index_tb.f lacks the clock-gate wrapper and its cell model, which are added here.
 $(INDEX_DIR)/obj/index: tb/unit/index_tb.sv rtl/eis_rsmp_out.v rtl/eis_rfetch_req.v rtl/eis_clk_gate.v \
                         $(BENCH_DIR)/models/ICGx1_ASAP7_75t_L.v
 	@mkdir -p $(INDEX_DIR)
@@ -46,11 +42,9 @@ include flow/hold.mk
 include flow/spares.mk
 include flow/metal_eco.mk
 
-# The whole sign-off of the layout that the flow built (one run at a time on this machine).
+# SIGN-OFF
 SIGNOFF_ARGS ?= -j 8
-# The project's own checks of the hand-off layout: equivalence with the RTL, scan flush, clock report
-# (insertion, skew, the SRAMs' lead, the one-cycle paths at the SRAMs), utilisation, hold-buffer and
-# SLVT shares, the hand-off views against the flat layout, the spare cells and the revision ties.
+# Checks of the hand-off layout
 final-checks: final
 	$(MAKE) equiv-final
 	$(MAKE) scan-flush clock-report util-report REPORT_STAGE=$(BUILD)/backend/eco/eco REPORT_RC=extract
@@ -58,23 +52,19 @@ final-checks: final
 	$(MAKE) view-check
 	$(MAKE) spare-report revision-check
 
-# The levels signed off on the one layout: eis at the requirements' 1.125 GHz (signoff/eis.toml) and
-# eis_1250, the 1.25 GHz speed grade (signoff/eis_1250.toml). One level's run at a time by default;
-# SIGNOFF_LEVELS_AT_ONCE=2 runs both together where memory allows (never with --record, whose two runs
-# would both rewrite runs/signoff.csv).
+# Levels are signed off one at a time by default. SIGNOFF_LEVELS_AT_ONCE=2 runs both where memory
+# allows, but never with --record, because both runs would rewrite runs/signoff.csv.
 LEVELS := eis eis_1250
 SIGNOFF_LEVELS_AT_ONCE ?= 1
 
 signoff: power-sources-check pin-table-check final final-checks fourstate-rtl fourstate-final fourstate-fault
 	$(MAKE) -j $(SIGNOFF_LEVELS_AT_ONCE) $(addprefix signoff-level-,$(LEVELS))
 
-# One level's whole sign-off, into build/signoff/LEVEL.
+# One level
 signoff-level-%:
 	signoff run signoff/$*.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$*
 
-# The release: the whole sign-off of both levels with --record (one after the other), then sign-off's
-# release bars of each level (nothing may be open), and each release run's verdict in
-# runs/signoff/LEVEL/release_verdict.txt (flow/signoff_excerpt.py).
+# RELEASE
 release:
 	$(MAKE) signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) --record" SIGNOFF_LEVELS_AT_ONCE=1
 	$(MAKE) -j $(SIGNOFF_LEVELS_AT_ONCE) $(addprefix release-level-,$(LEVELS))
@@ -87,22 +77,20 @@ release-level-%:
 	  --out $(BUILD)/backend/excerpt/release_$*
 	cp $(BUILD)/backend/excerpt/release_$*/verdict.txt runs/signoff/$*/release_verdict.txt
 
-# Every result from the committed files: the flow from synthesis to the hand-off layout, the views and their check,
-# the equivalence proofs, the whole sign-off, and the excerpts under runs/ (make results
-# SIGNOFF_ARGS="-j 8 --record" also rewrites runs/signoff.csv); then the hand-off layout's
-# hold-buffer table (build/hold/handoff/hold_table.rst, whose copy for a release is
-# runs/hold/hold_table_rNN.rst) and the trial metal-only ECO with its sign-off (build/trial/).
+# ALL RESULTS
+# Adding --record to SIGNOFF_ARGS also rewrites runs/signoff.csv.
 results: final views view-check equiv equiv-final signoff power-shift
 	$(MAKE) signoff-excerpt
 	$(MAKE) readme-picture
 	$(MAKE) hold-table HOLD_OUT=$(BUILD)/hold/handoff
 	$(MAKE) metal-eco-trial
 
-# The README's small layout picture, scaled from the routed picture by ImageMagick (generated).
+# README picture
 readme-picture: runs/signoff/layout.png
 	convert runs/signoff/layout.png -resize 640x -colors 64 -strip -define png:exclude-chunks=date,time runs/signoff/layout_small.png
 	grep -q '^layout_small.png' runs/signoff/layout.txt || echo "layout_small.png: the same picture scaled to 640 pixels wide with 64 colours by ImageMagick (make readme-picture), for the README." >> runs/signoff/layout.txt
 
+# HELP
 help:
 	@echo "make test            docs-check and bench, then sign-off's design, bench, coverage and mutants checks"
 	@echo "make docs-check      the specification documents parse without a warning"

@@ -11,8 +11,7 @@ CLOCK_DIR := $(BACKEND_DIR)/clock
 ROUTE_DIR := $(BACKEND_DIR)/route
 ECO_DIR := $(BACKEND_DIR)/eco
 FINAL_DIR := $(BACKEND_DIR)/final
-# The stage whose layout the reports, the flush and the checks read: the clock stage by default;
-# REPORT_STAGE=build/backend/eco/eco REPORT_RC=extract after the ECO.
+# Stage under report
 REPORT_STAGE ?= $(CLOCK_DIR)/clock
 REPORT_RC ?= placement
 
@@ -22,7 +21,7 @@ clock: $(CLOCK_DIR)/clock.odb
 backend-route: $(ROUTE_DIR)/route.odb
 eco: $(ECO_DIR)/eco.odb
 
-# ---- clock trees ------------------------------------------------------------------------------
+# CLOCK TREES
 $(BACKEND_DIR)/clock.stamp: FORCE $(PLACE_ODB)
 	@$(BACKEND_STAMP) $@ clock $(PLACE_ODB) $(dir $(PLACE_ODB))free_groups.txt flow/clock.tcl $(BACKEND_LIB) $(BACKEND_SDC)
 
@@ -31,10 +30,8 @@ $(CLOCK_DIR)/clock.odb: $(BACKEND_DIR)/clock.stamp
 	EIS_IN=$(PLACE_ODB) EIS_OUT=$(@D) $(PNR) flow/clock.tcl > $(@D)/clock.log 2>&1 || { tail -30 $(@D)/clock.log; exit 1; }
 	@grep "^eis: clock:" $(@D)/clock.log
 
-# ---- reports ----------------------------------------------------------------------------------
-# Clock arrivals at every sink at SS, TT and FF, and at SS and FF the worst one-cycle paths at the
-# SRAM macros by group at both sign-off levels, each with its functional constraints (eis at 888 ps,
-# eis_1250 at 800 ps) (arrivals_*.txt, paths_*.txt), then the report of both against the limits.
+# REPORTS
+# Clock arrivals and macro paths
 clock-report: $(REPORT_STAGE).odb
 	@rm -f $(dir $(REPORT_STAGE))paths_*.txt
 	@for c in SS TT FF; do \
@@ -46,23 +43,19 @@ clock-report: $(REPORT_STAGE).odb
 	  SS=$(dir $(REPORT_STAGE))arrivals_SS.txt TT=$(dir $(REPORT_STAGE))arrivals_TT.txt FF=$(dir $(REPORT_STAGE))arrivals_FF.txt \
 	  --paths SS=$(dir $(REPORT_STAGE))paths_SS.txt --paths FF=$(dir $(REPORT_STAGE))paths_FF.txt
 
-# The clock report on its cases (tests/cases/clock_report/cases.tsv), which need no layout: the
-# reference must pass, and each bad input (a negative slack at both levels or at 800 ps alone, a path
-# group with no path, an unparsed line, a read that ends at no capture register, a missing corner, a
-# missing 800 ps section, a level timed at another period, a clock gate's enable missing setup at 800 ps) must fail
-# with its message.
+# Clock report bad inputs
 clock-report-bad:
 	python3 flow/clock_report.py --cases tests/cases/clock_report/cases.tsv
 
 util-report: $(REPORT_STAGE).odb
 	python3 flow/util_report.py --out $(dir $(REPORT_STAGE))util_report.txt $(REPORT_STAGE).def
 
-# ---- scan chain flush -------------------------------------------------------------------------
+# SCAN CHAIN FLUSH
 scan-flush: $(REPORT_STAGE).odb
 	EIS_PNR="$(PNR_REPORT)" EIS_SIM="$(SIM_NETLIST)" python3 tests/scan_flush/run_flush.py --odb $(REPORT_STAGE).odb --chains $(SCAN_CHAINS) \
 	  --out $(dir $(REPORT_STAGE))scan_flush
 
-# ---- routing and ECO --------------------------------------------------------------------------
+# ROUTING AND ECO
 $(BACKEND_DIR)/route.stamp: FORCE $(CLOCK_DIR)/clock.odb
 	@$(BACKEND_STAMP) $@ route $(CLOCK_DIR)/clock.odb flow/route.tcl flow/gds.py flow/fill_asap7.json $(BACKEND_LIB) $(BACKEND_SDC)
 
@@ -79,7 +72,7 @@ $(ECO_DIR)/eco.odb: $(BACKEND_DIR)/eco.stamp
 	EIS_IN=$(ROUTE_DIR)/route.odb EIS_OUT=$(@D) $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
 	@grep "^eis: eco" $(@D)/eco.log
 
-# The hand-off layout is the ECO stage's output: database, DEF, GDS, netlist and SPEF by corner.
+# Hand-off layout
 final: $(ECO_DIR)/eco.odb
 	@mkdir -p $(FINAL_DIR)
 	cp $(ECO_DIR)/eco.odb $(FINAL_DIR)/eis_top.odb
@@ -88,7 +81,7 @@ final: $(ECO_DIR)/eco.odb
 	cp $(ECO_DIR)/eco.v $(FINAL_DIR)/eis_top.v
 	cp $(ECO_DIR)/eco.spef $(FINAL_DIR)/eis_top.spef
 
-# ---- the project's checks, each seen to fail on a bad input ------------------------------------
+# CHECKS ON BAD INPUTS
 backend-checks: $(REPORT_STAGE).odb
 	EIS_PNR="$(PNR_REPORT)" EIS_SIM="$(SIM_NETLIST)" python3 flow/check_checks.py --stage $(REPORT_STAGE) --chains $(SCAN_CHAINS) --out $(BACKEND_DIR)/check_checks
 
@@ -96,11 +89,9 @@ backend-clean:
 	rm -rf $(BACKEND_DIR)
 FORCE:
 
-# ---- excerpts of the sign-off runs for runs/signoff/ ---------------------------------------------
-# Each level's run (build/signoff/LEVEL, made by make signoff) into runs/signoff/LEVEL/; then the
-# layout's own excerpts, which both levels share: the clock and cell reports and the picture, made
-# here from the ECO stage as it stands (the layout that the runs read), with no prerequisite, so that
-# a source changed since the runs rebuilds nothing.
+# SIGN-OFF EXCERPTS
+# The excerpts have no prerequisite and read the ECO stage as it stands, so that a source changed
+# since the sign-off runs rebuilds nothing.
 EXCERPT_DIR := $(BACKEND_DIR)/excerpt
 .PHONY: signoff-excerpt
 signoff-excerpt:
@@ -130,13 +121,12 @@ signoff-excerpt:
 	  { echo "# copied by make signoff-excerpt from $(dir $(SPARE_DEF))$$f.txt: the hand-off layout that $(foreach l,$(LEVELS),$(BUILD)/signoff/$(l)) signed off"; \
 	    cat $(dir $(SPARE_DEF))$$f.txt; } > runs/signoff/$$f.txt; done
 
-# Equivalence checks and the hand-off views.
+# Equivalence and views
 include flow/equiv.mk
 include flow/views.mk
 
-# ---- power in scan shift mode -------------------------------------------------------------------
-# An estimate for the integration notes at the typical corner (sign-off's power corner): every net
-# toggling at half the clock rate; the functional mode's power is sign-off's.
+# SCAN SHIFT POWER
+# An estimate at TT with every net toggling at half the clock rate.
 power-shift: $(ECO_DIR)/eco.odb
 	EIS_IN=$(ECO_DIR)/eco.odb EIS_SPEF=$(ECO_DIR)/eco.spef EIS_CORNER=TT EIS_ACTIVITY=0.5 \
 	  EIS_FILE=$(ECO_DIR)/power_shift_TT.rpt $(PNR_REPORT) flow/power_shift.tcl > $(ECO_DIR)/power_shift_TT.log 2>&1 \

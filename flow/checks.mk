@@ -1,5 +1,3 @@
-# Checks of the placement and of the bump map, each with a target that must fail on its bad inputs; the CI sequence.
-
 CHECKS_DIR := $(FLOW_DIR)/place_checks
 CHECKS_ODB := $(FLOW_DIR)/place/place.odb
 EARLY_DIR := $(BUILD)/signoff-early
@@ -7,11 +5,8 @@ EARLY_DIR := $(BUILD)/signoff-early
 .PHONY: place-checks place-checks-bad targets-check targets-check-bad power-sources-check \
         power-sources-check-bad pin-table pin-table-check pin-table-check-bad checks-bad ci ci-early
 
-# Constraints of each mode (objects that an SDC command names but the design lacks; unconstrained
-# endpoints): the functional mode of level eis (func, 888 ps) and of level eis_1250 (func_1250,
-# 800 ps), and scan shift, which both levels share; shift mode at FF (every scan flop's SI timed, the
-# gates passing the clock with scan_en free; the shift hold WNS reported) and the hold buffers'
-# share of the cell area (shift_ff); then the macros' placement and the supply connections.
+# PLACEMENT CHECKS
+# Placed design checks
 place-checks: $(CHECKS_ODB)
 	@mkdir -p $(CHECKS_DIR)
 	@rc=0; for run in func:sdc,endpoints func_1250:sdc,endpoints shift:sdc,endpoints shift_ff:shift_hold,hold_share layout:macros,supply; do \
@@ -22,9 +17,7 @@ place-checks: $(CHECKS_ODB)
 	done; \
 	if [ $$rc -ne 0 ]; then echo "place-checks: FAIL (logs in $(CHECKS_DIR))"; exit 1; fi
 
-# The shift-mode hold at FF and the hold buffers' share on the layout after the clock tree (clock
-# tree as built, hold repaired): every scan flop's SI timed, shift hold WNS at least 0 ps, hold
-# buffers under 10% of the cell area.
+# Shift hold after clock trees
 CLOCK_CHECKS_ODB ?= $(BUILD)/backend/clock/clock.odb
 .PHONY: clock-checks
 clock-checks: $(CLOCK_CHECKS_ODB)
@@ -37,7 +30,7 @@ clock-checks: $(CLOCK_CHECKS_ODB)
 place-checks-bad: $(CHECKS_ODB)
 	python3 flow/place_checks_bad.py --pnr "$(PNR_ONE)" --jobs $(THREADS) --odb $(CHECKS_ODB) --out $(CHECKS_DIR)/bad
 
-# Floorplan, pins, macros, scan chains and layers against the specification's targets.
+# Floorplan and scan targets
 targets-check: $(CHECKS_ODB)
 	@mkdir -p $(CHECKS_DIR)
 	python3 flow/targets_check.py --def $(FLOW_DIR)/place/place.def --start-def $(FLOW_DIR)/scan/scan.def \
@@ -47,13 +40,12 @@ targets-check-bad: $(CHECKS_ODB)
 	python3 flow/targets_check.py --def $(FLOW_DIR)/place/place.def --start-def $(FLOW_DIR)/scan/scan.def \
 	  --chains $(FLOW_DIR)/place/scan_chains.txt --cases tests/cases/targets/cases.tsv
 
-# The committed bump map (signoff/eis.power.toml) and the bump table of the integration notes
-# against what the power-grid step writes for the current die; a prerequisite of make signoff.
+# BUMP MAP AND PIN TABLE
 power-sources-check: $(FLOW_DIR)/pdn/pdn.odb
 	python3 flow/power_sources_check.py $(FLOW_DIR)/pdn/power_sources.toml signoff/eis.power.toml
 	python3 flow/bump_table.py --check $(FLOW_DIR)/pdn/bumps.tsv doc/integration.rst
 
-# Each check on its stale copy: it must fail, with the expected message.
+# Stale copies must fail
 power-sources-check-bad: $(FLOW_DIR)/pdn/pdn.odb
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
@@ -71,8 +63,7 @@ power-sources-check-bad: $(FLOW_DIR)/pdn/pdn.odb
 	  { echo "power-sources-check-bad: the bump table check failed without the expected message"; failed=$$((failed + 1)); }; fi; \
 	echo "power-sources-check-bad: $$((2 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# The integration notes' pin table (ports by edge and layer) from the placement's DEF: written by
-# pin-table, compared by pin-table-check (in CI and make signoff); the check must fail on a stale table.
+# Pin table
 pin-table: $(CHECKS_ODB)
 	python3 flow/pin_table.py $(FLOW_DIR)/place/place.def doc/integration.rst
 
@@ -89,8 +80,8 @@ pin-table-check-bad: $(CHECKS_ODB)
 	  { echo "pin-table-check-bad: the check failed without the expected message"; exit 1; }; \
 	echo "pin-table-check-bad: the check fails on the stale table, as it must"
 
-# The cell count's classes of clock gates (flow/count_cells.py) on a netlist with a gate that
-# reaches both an SRAM and a register: the count must fail with its message.
+# NETLIST CHECKS
+# Mixed clock gate must fail
 .PHONY: count-cells-bad
 count-cells-bad:
 	@mkdir -p $(CHECKS_DIR)
@@ -100,9 +91,7 @@ count-cells-bad:
 	  { cat $(CHECKS_DIR)/count_cells_bad.txt; echo "count-cells-bad: the count failed without the expected message"; exit 1; }; \
 	echo "count-cells-bad: the count fails on the mixed gate, as it must"
 
-# The revision's tie cells in the synthesised netlist (flow/revision_netlist.py): u_regs.u_rev.u_bit0
-# to u_bit7, ties that give the version byte 0x01, each alone on its net and read by the ID
-# register's read path (REVISION_NETLIST names another netlist, REVISION_VERSION another byte).
+# Revision tie cells
 REVISION_NETLIST ?= $(FLOW_DIR)/synth/eis_top.v
 REVISION_VERSION ?= 0x01
 REVISION_CASES := $(sort $(wildcard tests/cases/revision/*.expect))
@@ -112,8 +101,7 @@ revision-netlist: $(REVISION_NETLIST)
 	@python3 flow/revision_netlist.py $(REVISION_NETLIST) --version $(REVISION_VERSION) > $(CHECKS_DIR)/revision_netlist.txt 2>&1; \
 	rc=$$?; cat $(CHECKS_DIR)/revision_netlist.txt; exit $$rc
 
-# The same check on the small netlists of tests/cases/revision/ (tests/cases/revision/gen_cases.py):
-# good.v must pass, and each netlist with an .expect file must fail with the message it holds.
+# Revision cases
 revision-netlist-bad:
 	@mkdir -p $(CHECKS_DIR)
 	@fail=0; \
@@ -131,19 +119,17 @@ revision-netlist-bad:
 	done; \
 	if [ $$fail = 1 ]; then echo "revision-netlist-bad: FAIL"; exit 1; else echo "revision-netlist-bad: passes"; fi
 
-# Every check above on its bad inputs, and the clock report on its cases (flow/backend.mk), which
-# need no layout.
+# ALL BAD INPUTS
 checks-bad: place-checks-bad targets-check-bad power-sources-check-bad pin-table-check-bad clock-report-bad count-cells-bad \
             revision-netlist-bad spare-report-bad revision-check-bad metal-eco-check-bad
 
-# Sign-off's early checks (constraints and taps) on the placement, both modes, at each level.
+# CI
+# Early sign-off
 ci-early: $(CHECKS_ODB)
 	signoff run signoff/eis.toml --early $(FLOW_DIR)/place/place.def --out $(EARLY_DIR)
 	signoff run signoff/eis_1250.toml --early $(FLOW_DIR)/place/place.def --out $(EARLY_DIR)_1250
 
-# What .ci/run runs: the bench and sign-off's function and lock checks, the flow to placement with
-# its checks and their bad inputs, the equivalence of the synthesised netlist and its revision ties,
-# and early sign-off.
+# CI sequence
 ci:
 	$(MAKE) test
 	$(MAKE) place

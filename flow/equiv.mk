@@ -3,16 +3,15 @@ EQ_HINTS := $(FLOW_DIR)/synth/$(SYNTH_HINTS)
 
 .PHONY: equiv equiv-final equiv-fault
 
-# $(EQUIV) exits 0 when the netlist equals the RTL, 1 on a difference, 2 with no answer, 3 and up
-# when it could not run; only 0 passes.
+# Synthesized netlist
 equiv: $(FLOW_DIR)/synth/eis_top.v
 	$(EQUIV) $(EQ_DIR)/synth $(FLOW_DIR)/synth/eis_top.v $(EQ_HINTS)
 
-# The hand-off netlist in functional mode: scan_en held at 0, the scan outputs left out.
+# Hand-off netlist, functional mode
 equiv-final: $(FLOW_DIR)/synth/eis_top.v $(ECO_DIR)/eco.odb
 	$(EQUIV) $(EQ_DIR)/final $(ECO_DIR)/eco.v $(EQ_HINTS) scan
 
-# One AND2x2 of the synthesised netlist made an OR2x2: passes only if the check finds it (exit 1).
+# Planted fault must differ
 equiv-fault: $(FLOW_DIR)/synth/eis_top.v
 	@rc=0; $(EQUIV) $(EQ_DIR)/fault $(FLOW_DIR)/synth/eis_top.v $(EQ_HINTS) fault || rc=$$?; \
 	cat $(EQ_DIR)/fault/fault.txt; \

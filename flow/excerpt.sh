@@ -1,7 +1,5 @@
 #!/bin/sh
 set -e
-# Excerpts of the placement run in runs/place/, each naming the run it comes from; the argument is
-# the build folder (default build), after make place picture early.
 B=${1:-build}
 F=$B/flow
 R=runs/place

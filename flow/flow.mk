@@ -1,12 +1,12 @@
 BUILD ?= build
 THREADS ?= 8
 FLOW_DIR := $(BUILD)/flow
-# SAD_COLS (6 to 10 or 12) overrides the RTL's column count.
+# A SAD_COLS of - keeps the RTL's column count.
 SAD_COLS ?= -
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
 FLOW_LIB := flow/setup.tcl flow/lib/eis.tcl $(PNR_HOOKS)
 FLOW_SDC := constraints/eis_func.sdc constraints/eis_func_1250.sdc constraints/eis_shift.sdc
-# A stage is redone only when the content of its inputs changes (the stamp holds their SHA-256).
+# A stage is redone only when the content of its inputs changes, not their time.
 STAMP := sh flow/stamp.sh
 
 .PHONY: synth floorplan pdn scan place early picture power-sources flow-clean FORCE
@@ -18,7 +18,7 @@ pdn: $(FLOW_DIR)/pdn/pdn.odb
 scan: $(FLOW_DIR)/scan/scan.odb
 place: $(FLOW_DIR)/place/place.odb
 
-# ---- synthesis ---------------------------------------------------------------------------------
+# SYNTHESIS
 $(FLOW_DIR)/synth.stamp: FORCE
 	@$(STAMP) $@ "SAD_COLS=$(SAD_COLS) $(FLOW_RTL)" $(FLOW_RTL) $(SYNTH_SCRIPT) flow/setup.tcl $(FLOW_SDC)
 
@@ -30,7 +30,7 @@ $(FLOW_DIR)/synth/eis_top.v: $(FLOW_DIR)/synth.stamp
 	python3 flow/count_cells.py $@ > $(@D)/cell_count.txt
 	@cat $(@D)/cell_count.txt
 
-# ---- floorplan, power grid, scan swap --------------------------------------------------------
+# FLOORPLAN, POWER GRID, SCAN SWAP
 $(FLOW_DIR)/floorplan.stamp: FORCE $(FLOW_DIR)/synth/eis_top.v
 	@$(STAMP) $@ floorplan $(FLOW_DIR)/synth/eis_top.v flow/floorplan.tcl $(FLOW_LIB) $(FLOW_SDC)
 
@@ -52,7 +52,7 @@ $(FLOW_DIR)/scan/scan.odb: $(FLOW_DIR)/scan.stamp
 	@mkdir -p $(@D)
 	EIS_IN=$(FLOW_DIR)/pdn/pdn.odb EIS_OUT=$(@D) $(PNR) flow/scan.tcl > $(@D)/scan.log 2>&1 || { tail -30 $(@D)/scan.log; exit 1; }
 
-# ---- placement -------------------------------------------------------------------------------
+# PLACEMENT
 $(FLOW_DIR)/place.stamp: FORCE $(FLOW_DIR)/scan/scan.odb
 	@$(STAMP) $@ place $(FLOW_DIR)/scan/scan.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/lib/backend.tcl $(FLOW_LIB) $(FLOW_SDC)
 
@@ -61,7 +61,7 @@ $(FLOW_DIR)/place/place.odb: $(FLOW_DIR)/place.stamp
 	EIS_IN=$(FLOW_DIR)/scan/scan.odb EIS_OUT=$(@D) $(PNR) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
 	@cat $(@D)/place.summary
 
-# ---- early sign-off and pictures --------------------------------------------------------------
+# EARLY SIGN-OFF AND PICTURES
 early: $(FLOW_DIR)/place/place.odb
 	signoff run signoff/eis.toml --early $(FLOW_DIR)/place/place.def --out $(BUILD)/signoff/eis.early
 	signoff run signoff/eis_1250.toml --early $(FLOW_DIR)/place/place.def --out $(BUILD)/signoff/eis_1250.early
@@ -70,8 +70,7 @@ picture: $(FLOW_DIR)/place/place.png
 $(FLOW_DIR)/place/place.png: $(FLOW_DIR)/place/place.odb flow/picture.tcl
 	EIS_DEF=$(FLOW_DIR)/place/place.def EIS_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 
-# The feed points of the bump map (written by the power-grid step) as sign-off's [power] sources,
-# then the map as the bump table of the integration notes.
+# Bump map feed points
 power-sources: $(FLOW_DIR)/pdn/pdn.odb
 	cp $(FLOW_DIR)/pdn/power_sources.toml signoff/eis.power.toml
 	python3 flow/bump_table.py $(FLOW_DIR)/pdn/bumps.tsv doc/integration.rst

@@ -1,13 +1,7 @@
-# The hold-buffer table: every hold buffer of a layout traced to the end pin it serves, with the end's
-# class, launch and capture clock branches and hold slack before and after repair, and the scan
-# chains' links across branches (runs/hold/README.rst).
-#   make hold-table BUILD=/path/to/build HOLD_OUT=folder [HOLD_ODB=layout.odb] [HOLD_CHAINS=chains.txt] [HOLD_RC=placement]
-# reads the build's final layout and scan chains (nothing is written there) and writes the dump
-# (hold_trace.txt), the session's log and the table (hold_table.rst) into HOLD_OUT. HOLD_RUN names
-# the run in the table's first line.
+# HOLD-BUFFER TABLE
 HOLD_ODB ?= $(BUILD)/backend/final/eis_top.odb
 HOLD_CHAINS ?= $(BUILD)/flow/place/scan_chains.txt
-# extract for a routed layout; placement for one without routes (HOLD_ODB=<build>/backend/clock/clock.odb).
+# Use placement for a layout without routes, such as the clock stage.
 HOLD_RC ?= extract
 HOLD_OUT ?= $(BUILD)/hold
 ifndef HOLD_RUN
@@ -15,8 +9,8 @@ HOLD_RUN := $(shell date -u +%Y%m%d-%H%M)-hold-table
 endif
 
 .PHONY: hold-table hold-table-bad
-# The layout and chains are read as they stand, with no rule that could rebuild them (a build may be
-# another's, read only); a missing one fails.
+# The layout and chains have no rule that could rebuild them, because the build read may be another
+# user's and read only. A missing file fails.
 hold-table:
 	@for f in $(HOLD_ODB) $(HOLD_CHAINS); do test -f $$f || { echo "hold-table: FAIL: no file $$f"; exit 1; }; done
 	@mkdir -p $(HOLD_OUT)
@@ -25,8 +19,6 @@ hold-table:
 	@grep "^eis: hold trace" $(HOLD_OUT)/hold_trace.log
 	python3 runs/hold/hold_table.py $(HOLD_OUT)/hold_trace.txt --run $(HOLD_RUN) --out $(HOLD_OUT)/hold_table.rst
 
-# The table's generator on its cases (tests/cases/hold_table/cases.tsv), which need no layout: the
-# reference must pass, each bad input (an unparsed line, a buffer that cannot be traced, ...) must
-# fail with its message.
+# Table bad inputs
 hold-table-bad:
 	python3 runs/hold/hold_table.py --cases tests/cases/hold_table/cases.tsv

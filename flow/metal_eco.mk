@@ -1,14 +1,5 @@
-# The metal-only ECO stage: a fix after hand-off that changes only the wiring on the fix's layers
-# (flow/metal_eco.tcl, flow/metal_eco_def.py; doc/integration.rst, section "Metal-only fixes").
-#
-#   make metal-eco METAL_ECO_FIX=FIX.tcl [METAL_ECO_IN=STEM] [METAL_ECO_LAYERS=M1-M3] [METAL_ECO_OUT=DIR]
-#
-# METAL_ECO_IN is the routed layout's stem (STEM.odb and STEM.def; default the hand-off layout),
-# METAL_ECO_FIX a Tcl file of edits by query (procedures of namespace fix in flow/metal_eco.tcl),
-# METAL_ECO_LAYERS the fix's routing layers (their vias with them; every layer above is kept), and
-# METAL_ECO_OUT the output folder: metal_eco.{odb,def,v,spef,gds}, the logs of the three sessions
-# (edit.log, route.log, finish.log), of the comparison with the start DEF (compare.log) and of the
-# mask check, the GDS against the start's STEM.gds layer by layer (gds_check.log).
+# METAL-ONLY ECO
+# METAL_ECO_IN is a layout stem with .odb, .def and .gds beside it.
 METAL_ECO_IN ?= $(BUILD)/backend/final/eis_top
 METAL_ECO_FIX ?=
 METAL_ECO_LAYERS ?= M1-M3
@@ -20,7 +11,7 @@ METAL_ECO_ENV = EIS_OUT=$(METAL_ECO_OUT) EIS_FIX_LAYERS=$(METAL_ECO_LAYERS)
 
 .PHONY: metal-eco metal-eco-check-bad
 
-# The stage, session by session; each step's failure stops it with the end of its log.
+# Edit, route, finish, compare
 metal-eco:
 	@test -n "$(METAL_ECO_FIX)" || { echo "metal-eco: name the fix: METAL_ECO_FIX=FILE.tcl"; exit 1; }
 	@for f in $(METAL_ECO_IN).odb $(METAL_ECO_IN).def $(METAL_ECO_IN).gds $(METAL_ECO_FIX); do \
@@ -47,19 +38,13 @@ metal-eco:
 	  $(METAL_ECO_IN).gds $(METAL_ECO_OUT)/metal_eco.gds > $(METAL_ECO_OUT)/gds_check.log 2>&1; rc=$$?; cat $(METAL_ECO_OUT)/gds_check.log; \
 	  if [ $$rc -ne 0 ]; then echo "metal-eco: FAIL: the GDS differs from $(METAL_ECO_IN).gds outside the fix's masks"; exit 1; fi
 
-# The stage's comparison on its cases (tests/cases/metal_eco/cases.tsv): the good results must pass,
-# and each bad one (a held net's wire moved, a cell moved, fill on a kept layer changed, a touched
-# net routed on a kept layer, a net added outside the fix, a touched net whose start wiring reached
-# a kept layer) must fail with its message.
+# Comparison bad inputs
 metal-eco-check-bad:
 	python3 flow/metal_eco_cases.py --lef $(METAL_ECO_TECH_LEF) --lyp $(METAL_ECO_LYP) tests/cases/metal_eco/cases.tsv
 
-# The trial (never released): the stage run once, with the fix tests/cases/trial/fix_0x03.tcl, on a
-# scratch copy of a routed layout that carries spares (TRIAL_START, default the hand-off layout), and
-# sign-off's frozen, routing, timing, equivalence and rtl checks on its result by the scratch
-# configuration trial/eis.toml (level eis) into its own folder. The RTL that the fix implements is a
-# scratch copy of rtl/ with tests/cases/trial/version_0x03.patch applied (version byte 0x03), read by
-# the rtl check through a copy of design.json that names it, and synthesised for the equivalence check.
+# TRIAL FIX
+# The trial runs on a scratch copy of the layout and of rtl/, so the hand-off layout and the RTL are
+# never changed by it. It is not a release.
 TRIAL_DIR ?= $(BUILD)/trial
 TRIAL_START ?= $(BUILD)/backend/final/eis_top
 TRIAL_FIX := tests/cases/trial/fix_0x03.tcl

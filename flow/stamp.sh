@@ -1,7 +1,6 @@
 #!/bin/sh
 set -e
-# STAMP TEXT FILE...: STAMP holds the SHA-256 of TEXT and the files' contents, and is written only
-# when that hash changes, so that make redoes a stage only when its inputs' content changes.
+# The stamp is rewritten only when the hash changes, so that make follows content, not time.
 stamp=$1
 text=$2
 shift 2

@@ -1,27 +1,21 @@
 VIEWS_DIR := $(BUILD)/views
 VIEWS_IN := $(VIEWS_DIR)/in
-# The views that only the view check reads, not handed off (not in MANIFEST.txt): each run's view as the
-# timer wrote it (_j1) and the same with the timer's joint-input treatment off (_j0), completed alike.
+# Raw views for the check only
 VIEW_RAW_DIR := $(VIEWS_DIR)/raw
 VIEW_CORNERS := SS TT FF
-# The modes of the views and the committed SDC of each: func is the released grade's functional mode
-# (sign-off level eis, core_clk 888 ps), func1250 the 1.25 GHz grade's (level eis_1250, 800 ps), shift
-# the scan shift mode that both levels share.
+# Modes and their SDC
 VIEW_MODES := func func1250 shift
 VIEW_SDC_func := constraints/eis_func.sdc
 VIEW_SDC_func1250 := constraints/eis_func_1250.sdc
 VIEW_SDC_shift := constraints/eis_shift.sdc
 VIEW_MODE_SDCS := $(foreach m,$(VIEW_MODES),$(m):$(VIEW_SDC_$(m)))
 VIEW_RUNS := $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(m)_$(c)))
-# Each run with its mode's committed SDC, RUN:SDC, for the loops of the recipes.
 VIEW_RUN_SDCS := $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(m)_$(c):$(VIEW_SDC_$(m))))
 VIEW_SCRIPTS := flow/views.tcl flow/view_refs.tcl flow/view_sdc.py flow/view_lib.py flow/view_readme.py \
                 flow/setup.tcl flow/lib/eis.tcl flow/lib/backend.tcl $(PNR_HOOKS) $(PNR_TIMING_HOOKS)
 VIEW_SOURCE := the final layout ($(ECO_DIR)/eco.odb) with its extracted parasitics ($(ECO_DIR)/eco.spef)
-# The view check's tolerance is computed port by port from what a view cannot carry (flow/view_check.py,
-# the integration notes, section 'Hand-off views and constraints'); VIEW_ROUNDING_PS is its part where the
-# view carries everything: the two-decimal numbers of the view's tables and the linear interpolation
-# between their index points.
+# The part of the tolerance left when a view carries everything, from the two-decimal table values
+# and the interpolation between index points.
 VIEW_ROUNDING_PS := 0.5
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 
@@ -29,18 +23,9 @@ VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 
 views: $(VIEWS_DIR)/MANIFEST.txt
 
-# The hand-off views from the ECO stage's layout, one session of the place-and-route tool for each
-# corner and mode:
-# - a Liberty view (flow/views.tcl) from the mode's SDC without its set_driving_cell lines, which
-#   write_timing_model would count into every arc, its clock tree arcs checked or completed against
-#   the flat latencies of the same session (flow/view_lib.py);
-# - for the view check only, in $(VIEW_RAW_DIR) and not handed off: the same view completed alike
-#   from the timer's file (_j1), and the view written in the same session with the timer's
-#   joint-input treatment off (_j0);
-# - the mode's SDC as handed over (flow/view_refs.tcl, flow/view_sdc.py): the committed one with its
-#   port budgets as numbers from that corner's clock arrival, so that it needs no helper;
-# and copies of the GDS, DEF, netlist and SPEF, the LEF abstract (at SS), README.txt with this
-# layout's figures, and MANIFEST.txt with each file's size and SHA-256.
+# HAND-OFF VIEWS
+# The Liberty views are written without the SDC's set_driving_cell lines, because
+# write_timing_model would fold the driver into every arc.
 $(VIEWS_DIR)/MANIFEST.txt: $(ECO_DIR)/eco.odb $(VIEW_SCRIPTS) $(BACKEND_SDC)
 	@rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_IN) $(VIEW_RAW_DIR) $(VIEWS_DIR)/logs
@@ -84,31 +69,9 @@ $(VIEWS_DIR)/MANIFEST.txt: $(ECO_DIR)/eco.odb $(VIEW_SCRIPTS) $(BACKEND_SDC)
 	  done; } > MANIFEST.txt.new && mv MANIFEST.txt.new MANIFEST.txt
 	@cat $(VIEWS_DIR)/MANIFEST.txt
 
-# The views against the flat layout, at each corner and mode (flow/view_check.tcl, flow/view_check.py):
-# 1. the hand-off SDC against the committed one on the flat layout: equal slack at every input; at the
-#    outputs the numbers give the outside no share of the block's clock tree, so the slack may only
-#    fall (by the tree's common early-late spread, which the report gives);
-# 2. the joint-off view ($(VIEW_RAW_DIR), the timer's joint-input treatment off, not handed off), as the
-#    one cell of a wrapper, against the flat layout timed with the treatment off, both with the hand-off
-#    SDC less the reset inputs' bounds that ignore clock latency (a view folds the block's clock latency
-#    into its arcs and cannot carry them): setup and hold slack at every port within that port's
-#    tolerance, either way, computed from what the view cannot carry (flow/view_check.py:
-#    VIEW_ROUNDING_PS, the SDC's driving cells at the lumped port nets), with no allowance;
-# 3. each hand-off Liberty view likewise against the flat layout as timed (treatment on): within the
-#    tolerance, and below the flat by at most the model writer's measured share of joint switching
-#    beyond the flat timer's more, port by port and check by check, taken from the raw views in the
-#    wrapper (_j0 and _j1) and the flat layout with the treatment off and on, never from the hand-off
-#    file (flow/view_check.py). This replaces the allowance of a whole stage delay at the inputs that
-#    pass through the block.
-#    The clock ports' own slack is that of the block's inner paths, which a view leaves out: they are
-#    listed, not compared.
-# Each side is a session of flow/view_check.tcl, NAME:SDC:SIDE:JOINT:LIB (LIB '-' on the flat side).
-# Fails if any corner or mode fails; the tables are in $(VIEW_CHECK_DIR) (view.txt and view_j0.txt by
-# port group, view_ports.txt and view_j0_ports.txt by port with the terms of each tolerance).
-# The sides of the view comparisons (shell variables run and d, the run's folder; also read by
-# view-check-bad), and the two comparisons, to which the caller adds --model, --model-paths, --view,
-# --label, --out and --ports-out: the joint-off view with no allowance, the hand-off view with the
-# measured joint share.
+# VIEW CHECK
+# The sides use the shell variables run and d of the recipe, and view-check-bad reads them too. Each
+# side is NAME:SDC:SIDE:JOINT:LIB, with LIB '-' on the flat side.
 VIEW_MODEL_SIDES = flat:$$d/flat.sdc:flat:1:- model:$$d/wrapper.sdc:model:1:$(VIEWS_DIR)/eis_top_$$run.lib \
   flat_j0:$$d/flat.sdc:flat:0:- model_j0:$$d/wrapper.sdc:model:1:$(VIEW_RAW_DIR)/eis_top_$${run}_j0.lib \
   model_j1:$$d/wrapper.sdc:model:1:$(VIEW_RAW_DIR)/eis_top_$${run}_j1.lib

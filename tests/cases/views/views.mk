@@ -1,11 +1,6 @@
-# The view checks on bad inputs (cases.tsv): each case changes one arc of a view that make views wrote
-# (bad_view.py) and runs one check on the copy: the hand-off view against the flat layout, with the
-# joint share measured on the good raw views (view), the joint-off view against the flat layout timed
-# so (view_j0; flow/view_check.py), or the completion of the clock tree arcs (flow/view_lib.py) on the
-# view as the timer wrote it (lib). A change given against the tolerance (tol+X, tol-X, +tol+X,
-# -tol+X) is resolved by bad_case.py from the comparison of the good view at the same corner and mode,
-# which runs first (once a run, in good_RUN, with the sides of flow/views.mk). A case passes when the
-# check ends as the case says (fail or pass) and its output holds the case's text.
+# VIEW CHECK BAD INPUTS
+# A change given against the tolerance (tol+X, tol-X, +tol+X, -tol+X) is resolved from the good
+# view's comparison at the same corner and mode, so that comparison runs first.
 VIEW_BAD_DIR := $(VIEWS_DIR)/bad
 VIEW_CASES := tests/cases/views/cases.tsv
 
