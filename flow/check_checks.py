@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Each of the project's back-end checks must fail, with its reason, on an input spoiled on purpose."""
+"""Each back-end check must fail, with its reason, on a spoiled input."""
 
 import argparse
 import os
@@ -43,7 +43,7 @@ def shift_one_register(lines, corner, ps):
 
 
 def spoil_path(lines, group, kind, check, field, value):
-    """The path file's lines with one field of the line of group, kind and check set to value."""
+    """Path file with one field changed"""
     out = []
     for line in lines:
         words = line.split()
@@ -138,7 +138,6 @@ def util_cases(def_path, out):
 
 
 def main(argv):
-    # Prints one line a case and the closing line 'N passed, M failed'; exits 1 if a case passed.
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--stage", required=True, help="DIR/STAGE: STAGE.odb, STAGE.def and arrivals_*.txt in DIR")
     parser.add_argument("--chains", required=True)

@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Clock report: insertion, skew and the SRAMs' lead by sink group at each corner, and the worst
-one-cycle paths at the SRAM macros by group (setup at SS, hold at FF and SS) at each sign-off level's
-clock period, against limits."""
+"""Clock insertion, skew and lead by sink group, and the one-cycle SRAM paths, against limits."""
 
 import argparse
 import json
@@ -16,33 +14,26 @@ SKEW_LIMIT_PS = 80.0
 LEAD_MIN_PS = 30.0
 LEAD_MAX_PS = 50.0
 CORNERS = ("SS", "TT", "FF")
-# Sink groups of core_clk and the number of clock pins each must have (the specification, 4.1):
-# the registers behind a register clock gate (gated_flops) and those on the ungated tree
-# (free_flops), each only required to be above zero, and the SRAM macros by type.
+# SINK GROUPS
+# The register groups need only be non-empty, while each macro group has a fixed pin count.
 FLOP_GROUPS = ("gated_flops", "free_flops")
 CORE_GROUPS = {"gated_flops": None, "free_flops": None, "fakeram_256x64": 16, "fakeram_256x128": 1, "fakeram7_256x32": 1}
 OTHER_CLOCKS = {"apb_pclk": {"free_flops": None}}
-# Groups that a clock may have besides its expected ones (registers behind a gate on the APB side).
+# Optional groups
 OPTIONAL_GROUPS = {"apb_pclk": ("gated_flops",)}
-# Macro groups of the path files (flow/lib/macro_paths.tcl, macro_paths::groups): the number of macros
-# each must have (the specification, 4.1) and the paths reported. The reads of the window banks and
-# of the source cache are the two one-cycle reads on which the clock tree's skew lands (the
-# specification, 10); every group's inputs are timed.
+# MACRO PATH GROUPS
 PATH_GROUPS = {
     "window_banks": (8, ("read", "input")),
     "source_cache": (8, ("read", "input")),
     "block_queue": (1, ("input",)),
     "vector_table": (1, ("input",)),
 }
-# The clock gates' enables (ENA pins) of each class of gates, in every level's section of the path
-# files: the worst setup at SS and hold at FF and SS, as for the macro paths.
+# Clock gate enables
 GATE_GROUPS = {"register_gates": ("enable",), "macro_gates": ("enable",)}
-# The checks of each corner's path file, in the order of the report's rows.
+# Checks by corner
 PATH_CHECKS = (("SS", "setup"), ("FF", "hold"), ("SS", "hold"))
 SLACK_MIN_PS = 0.0
-# The sign-off levels whose functional constraints time the macro paths, in the order of the rows:
-# each level's configuration names its functional mode's SDC and its design file, which gives
-# core_clk's period. Every path file must hold a section of each, timed with that SDC at that period.
+# Sign-off levels
 LEVEL_FILES = ("signoff/eis.toml", "signoff/eis_1250.toml")
 
 
@@ -51,7 +42,7 @@ class ReportError(Exception):
 
 
 def read_levels():
-    """Returns {level: (sdc, period_ps)} from the level files (LEVEL_FILES, relative to the repository)."""
+    """SDC and period by level"""
     levels = {}
     for name in LEVEL_FILES:
         path = os.path.join(ROOT, name)
@@ -78,8 +69,7 @@ def read_levels():
 
 
 def read_arrivals(path, corner):
-    """Returns {clock: {group: [(pin, early, late)]}} from one corner's file (flow/clock_arrivals.tcl):
-    lines 'corner clock group pin early_ps late_ps', comment lines starting with '#'."""
+    """Arrivals by clock and group"""
     if not os.path.isfile(path):
         raise ReportError(f"{corner}: no arrivals file {path}")
     found = {}
@@ -107,10 +97,8 @@ def read_arrivals(path, corner):
     return found
 
 
-# Figures in ps, from the timer's propagated clock with the SDC's derates: insertion, the largest
-# late arrival (the bound that the limit is held to); mid, midway between a pin's early and late
-# arrival (the derates taken out again); skew, the largest less the smallest mid; lead (in
-# report), the registers' mean mid less the group's mean mid.
+# Insertion is held to the largest late arrival. Skew and lead use the mid point of a pin's early
+# and late arrival, so that the derates cancel.
 def stats(entries):
     mids = [(e + l) / 2.0 for _, e, l in entries]
     return {
@@ -124,7 +112,7 @@ def stats(entries):
 
 
 def flops(groups):
-    """All registers of a clock: the entries of its register groups (FLOP_GROUPS) together."""
+    """All register sinks"""
     return [entry for group in FLOP_GROUPS for entry in groups.get(group, [])]
 
 
@@ -140,12 +128,7 @@ def check_groups(corner, clock, groups, expected, misses):
 
 
 def read_paths(path, corner, levels):
-    """Returns (pins, rows) from one corner's path file (flow/lib/macro_paths.tcl, macro_paths::write):
-    pins {group: [clock pin]} from lines 'corner group pin PIN'; each level's section opens with
-    'corner level LEVEL period_ps SDC', and rows {(level, group, kind, check): row} come from its lines
-    'corner group kind check ends others slack gain skew startpoint endpoint', where a row with no end
-    has '-' for the figures and names. Every level of levels must have its section, timed with its
-    SDC at its period."""
+    """Pins and rows of a path file"""
     if not os.path.isfile(path):
         raise ReportError(f"{corner}: no paths file {path}")
     pins = {}
@@ -222,9 +205,7 @@ def ps_text(value, width):
 
 
 def path_report(path_files, arrivals, lines, misses):
-    """The rows of the one-cycle macro paths: for each group, path, (corner, check) of PATH_CHECKS and
-    level, the worst slack with its clock gain and skew and the group's lead at that corner (from the
-    corner's arrivals: the registers' mean mid arrival less that of the group's clock pins)."""
+    """Macro path rows"""
     levels = read_levels()
     lines.append("# One-cycle paths at the SRAM macros (flow/lib/macro_paths.tcl, macro_paths::write), worst slack by group, ps,")
     lines.append("# at each sign-off level, timed with its functional constraints:")
@@ -382,9 +363,7 @@ def corner_files(items):
 
 
 def run_cases(table):
-    """Each row of the table (tests/cases/clock_report/cases.tsv: case, arguments, expected message)
-    runs the report; a row whose message is PASS must pass, every other must fail with its message.
-    Prints one line a case and 'N passed, M failed'; returns 1 if any case went otherwise."""
+    """Bad-input cases"""
     import contextlib
     import io
     import re
@@ -426,9 +405,6 @@ def run_cases(table):
 
 
 def main(argv):
-    # Exit 1 on a missing corner file or group, a wrong pin count, an unparsed line, a corner other
-    # than the file's, a missing level section or one timed with another SDC or period, a group or
-    # path without a line or without a path, or a figure over its limit.
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("files", nargs="*", help="CORNER=FILE of the arrivals for each of SS, TT and FF")
     parser.add_argument("--paths", action="append", default=[], metavar="CORNER=FILE",

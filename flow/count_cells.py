@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Cell count of a synthesised netlist by kind; logic cells are all standard cells but buffers, ties and spares; the
-clock gates by class (macro gates reach SRAM clock pins, register gates reach register clock pins). Spare cells (by
-the instance name pattern of flow/setup.tcl) are a class of their own: a layout provision, none in synthesis."""
+"""Cell count of a netlist by kind and clock gates by class"""
 import re
 import sys
 from collections import Counter
@@ -33,9 +31,7 @@ PIN = re.compile(r'\.(\w+)\(\s*([^()]*?)\s*\)')
 
 
 def gate_classes(text):
-    """The clock gates (ICG cells) in two classes by what their outputs reach through buffers and
-    inverters: {'macro': [...], 'register': [...]}; a gate that reaches both, neither or another
-    pin is listed under 'unclassed'."""
+    """Clock gates by class"""
     cells, loads = {}, {}
     for m in INSTANCE.finditer(text):
         cell, name, body = m.group(1), m.group(2), m.group(3)
@@ -77,7 +73,6 @@ def gate_classes(text):
 
 
 def main():
-    # count_cells.py NETLIST; exit 1 if a clock gate is of neither class
     text = open(sys.argv[1]).read()
     cells = Counter()
     kinds = Counter()

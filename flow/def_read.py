@@ -1,7 +1,4 @@
-"""A reader of a placed or routed DEF and of the LEF views that the spare report and the revision
-check need: components with their place, nets with their pins, ports, rows; masters with their size
-and the direction of each pin. It fails (DefError) on a missing file or section or a line it cannot
-parse."""
+"""DEF and LEF reader"""
 
 import os
 import re
@@ -21,7 +18,7 @@ def default_lefs():
 
 
 def read_lefs(paths):
-    """{master: {"size": (w, h), "class": CLASS, "pins": {pin: DIRECTION}}} (power pins left out)."""
+    """Masters without power pins"""
     masters = {}
     for path in paths:
         if not os.path.isfile(path):
@@ -66,8 +63,6 @@ ROW = re.compile(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP
 
 
 def _entries(lines, start):
-    """The ';'-ended entries of a section from line index start (after its header) to its END line,
-    and the index of the line after that END."""
     entries = []
     entry = []
     i = start
@@ -88,8 +83,7 @@ def _entries(lines, start):
 
 
 def read_def(path):
-    """{"units", "components": {name: {"master", "status", "x", "y", "orient"}}, "nets": {net: [(inst, pin)]},
-    "pins": {port: net}, "rows": [(x, y, orient, n, step)]} (PIN as inst for a port); positions in um."""
+    """Components, nets, pins and rows in um"""
     if not os.path.isfile(path):
         raise DefError(f"missing DEF {path}")
     with open(path) as fh:
@@ -160,7 +154,6 @@ def read_def(path):
 
 
 def connections(d):
-    """{(inst, pin): net} of every component pin on a net (PIN for a port)."""
     conn = {}
     for net, pins in d["nets"].items():
         for inst, pin in pins:
@@ -169,8 +162,7 @@ def connections(d):
 
 
 def pin_direction(d, masters, inst, pin):
-    """INPUT, OUTPUT or INOUT of an instance's pin; PORT_INPUT, PORT_OUTPUT or PORT_INOUT of a port
-    (inst PIN), whose input drives its net."""
+    """Pin or port direction"""
     if inst == "PIN":
         return "PORT_" + str(d["port_dir"].get(pin))
     comp = d["components"].get(inst)

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Worst setup ends by unit from an end report of the layout steps (STAGE.ends.rpt) or from the path
-report of a sign-off timing session (setup.rpt): each unit's worst end, its slack and how many of the
-listed ends lie under a margin. A unit is the instance path down to the named depth (u_est.u_mul),
-a macro pin's instance (u_src_a3), or the port."""
+"""Worst setup ends by unit"""
 
 import argparse
 import collections
@@ -26,8 +23,7 @@ def unit_of(end, depth):
 
 
 def read_ends(path):
-    """(group, end, slack in ps) from STAGE.ends.rpt (ps), a sign-off setup.rpt (ns) or a sign-off
-    sta.tsv (ns; every timed end's setup slack, group 'all')."""
+    """Ends with slack in ps"""
     rows = []
     group = None
     with open(path) as fh:

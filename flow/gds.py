@@ -4,19 +4,16 @@ import sys
 
 import pya
 
+# The LEFs are given by absolute path, because the .lyt's own paths count from the DEF's folder.
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 lefs = [os.path.join(platform, "lef", name) for name in (
     "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeram_256x64.lef", "fakeram_256x128.lef", "fakeram7_256x32.lef")]
 cell_gds = [os.path.join(platform, "gds", name) for name in (
     "asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds")]
+# The SRAM macros have no layout in the kit, so they are the only cells allowed to stay empty.
 allowed_empty = re.compile(r"^fakeram")
 
-# klayout -zz -r flow/gds.py -rd in_def=STAGE.def -rd out_gds=STAGE.gds [-rd top=eis_top]. The layer
-# map is the platform's KLayout technology; the LEFs are given by absolute path, since the .lyt's
-# own paths count from the DEF's folder. The SRAM macros have no layout in the kit, so they are the
-# one group of cells allowed to stay empty; any other empty cell, or an orphan, is an error. Exit
-# status: the number of errors.
 in_def = globals().get("in_def", "")
 out_file = globals().get("out_gds", "")
 design = globals().get("top", "eis_top")
@@ -40,7 +37,7 @@ options.lefdef_config.read_lef_with_def = False
 layout = pya.Layout()
 layout.read(in_def, options)
 top_index = layout.cell(design).cell_index()
-# The DEF reader makes a cell for each LEF master; their content comes from the GDS below.
+# Merge cell layouts
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_") and not cell.name.endswith("_DEF_FILL"):
         cell.clear()
@@ -63,7 +60,7 @@ for cell in result.each_cell():
         print(f"gds: ERROR: orphan cell {cell.name}")
         errors += 1
 
-# No creation and modification times in the library header, so that a rebuild gives the same file.
+# Header times are left out, so that a rebuild gives the same file.
 options = pya.SaveLayoutOptions()
 options.gds2_write_timestamps = False
 result.write(out_file, options)

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""The metal-only ECO stage's comparison (flow/metal_eco_def.py compare) on its cases: each row of the
-table names a result DEF and a list of touched nets in the table's folder, compared with start.def of
-that folder on the fix layers M1-M3; PASS rows must pass, the others must fail with the message that
-the row gives (a regular expression). A row whose DEF column reads gds:LAYER/DATATYPE checks the mask
-check (flow/metal_eco_gds.py) instead: a start GDS with one shape on M2 (20/0) and one on M4 (40/0),
-and a result with the named layer's shape moved, both written here into a temporary folder.
-make metal-eco-check-bad."""
+"""Metal-only ECO comparison and mask check on their cases."""
 
 import argparse
 import os
@@ -16,7 +10,7 @@ import tempfile
 
 
 def gds_pair(folder, moved):
-    """start.gds and final.gds in folder: a shape on 20/0 and on 40/0, the layer 'moved' shifted."""
+    """GDS pair with one layer moved"""
     try:
         import pya
     except ImportError:

@@ -1,23 +1,5 @@
 #!/usr/bin/env python3
-"""DEF work of the metal-only ECO stage (flow/metal_eco.tcl, run by flow/metal_eco.mk).
-
-  hold PATCHED TOUCHED OUT          every net that TOUCHED does not list becomes a special net whose
-                                    special wires are its routed shapes (rectangles and vias), so that the
-                                    router of the scratch session cannot move it; the touched nets stay
-                                    regular and unrouted
-  splice PATCHED ROUTED TOUCHED OUT the touched nets' wiring from the scratch session's DEF (ROUTED) put
-                                    into the patched DEF; each spliced net must keep its connections and
-                                    lie on the fix's layers
-  compare START FINAL TOUCHED       the stage's own check: an error if any cell, pin, supply net, held
-                                    net's connections or wiring, or fill on a kept layer differs from the
-                                    start DEF, or a touched net has wire off the fix's layers; prints the
-                                    touched nets' wire length by layer
-  fill-rules RULES LAYERS OUT       the metal fill rules of the layers named (the fix's layers) alone
-
-Every subcommand takes --lef (the technology LEF; layer order, widths and vias) and --layers LOW-HIGH
-(the fix's routing layers, default M1-M3; their cut layers between them belong to the fix, every
-layer above is kept). A line that the reader does not know is an error, never skipped.
-"""
+"""DEF work of the metal-only ECO stage."""
 
 import argparse
 import collections
@@ -30,7 +12,7 @@ class EcoError(Exception):
     pass
 
 
-# ---- the technology LEF: layers in order, default widths, vias --------------------------------------
+# TECHNOLOGY LEF
 
 class Tech:
     def __init__(self, path):
@@ -69,8 +51,7 @@ class Tech:
             raise EcoError(f"no layers or vias read from {path}")
 
     def split(self, span):
-        """The fix's layers (routing layers LOW to HIGH and the cut layers between them) and the kept
-        layers (every layer above HIGH)."""
+        """Fix and kept layers"""
         m = re.fullmatch(r"(\w+)-(\w+)", span)
         if not m or m.group(1) not in self.kind or m.group(2) not in self.kind:
             raise EcoError(f"layers {span!r}: not LOW-HIGH of the technology's routing layers")
@@ -80,15 +61,14 @@ class Tech:
         return self.layers[lo:hi + 1], self.layers[hi + 1:]
 
 
-# ---- the DEF: sections and their entries -----------------------------------------------------------
+# DEF SECTIONS
 
 SECTIONS = ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "BLOCKAGES", "FILLS", "SPECIALNETS", "NETS",
             "REGIONS", "GROUPS")
 
 
 class Def:
-    """A DEF as the text before, between and after its sections, and each section's entries (the
-    lines of one entry each, from its '- ' to its ';')."""
+    """DEF as sections and entries"""
 
     def __init__(self, path):
         self.path = path
@@ -154,7 +134,7 @@ class Def:
         raise EcoError(f"{self.path}: no section {name}")
 
     def header(self):
-        """The plain lines that describe the die (DIEAREA, ROW, TRACKS, UNITS, DESIGN), in order."""
+        """Die description lines"""
         keys = ("DESIGN", "UNITS", "DIEAREA", "ROW", "TRACKS")
         return [p.strip() for p in self.parts if isinstance(p, str) and p.split()[:1] and p.split()[0] in keys]
 
@@ -169,7 +149,7 @@ def entry_name(entry):
 
 
 class Net:
-    """A net entry: name, connections, other attributes, and its routing tokens."""
+    """Net entry"""
 
     def __init__(self, entry, where):
         t = tokens(entry)
@@ -208,7 +188,7 @@ class Net:
 
 
 def read_ndrs(d):
-    """Non-default rules of a DEF: {rule: {layer: width}}."""
+    """Non-default rule widths"""
     rules = {}
     for e in d.entries("NONDEFAULTRULES"):
         t = tokens(e)
@@ -221,7 +201,7 @@ def read_ndrs(d):
 
 
 def def_via_layers(d, tech):
-    """Layers of every via the DEF can use: the technology's and the DEF's own."""
+    """Via layers"""
     vias = dict(tech.via_layers)
     for e in d.entries("VIAS"):
         t = tokens(e)
@@ -236,11 +216,10 @@ def def_via_layers(d, tech):
     return vias
 
 
-# ---- regular wiring as shapes ----------------------------------------------------------------------
+# WIRING AS SHAPES
 
 def wire_shapes(net, tech, ndrs, vias, where):
-    """The shapes of a net's regular wiring: ('R', layer, x1, y1, x2, y2) rectangles (segments with their
-    end extensions, and patches) and ('V', via, x, y) vias, and the centre-line length by layer."""
+    """Net shapes and length by layer"""
     shapes = []
     length = collections.Counter()
     ndr = ndrs.get(net.ndr, {}) if net.ndr else {}
@@ -315,7 +294,6 @@ def wire_shapes(net, tech, ndrs, vias, where):
 
 
 def shape_layers(shapes, vias):
-    """Every layer (metal and cut) that a list of shapes lies on."""
     found = set()
     for s in shapes:
         if s[0] == "R":
@@ -325,7 +303,8 @@ def shape_layers(shapes, vias):
     return found
 
 
-# ---- hold: held nets as special wires ----------------------------------------------------------------
+# HOLD
+# Held nets become special wires, so that the router of the scratch session cannot move them.
 
 def read_list(path):
     with open(path) as fh:
@@ -344,8 +323,8 @@ def cmd_hold(args, tech):
     for e in d.entries("NETS"):
         net = Net(e, args.patched)
         if net.name in touched or net.name in special_names:
-            # touched nets stay regular (unrouted: the edit step destroyed their wires); the regular
-            # entries of the supply nets only add connections to the special nets of the same name
+            # Touched nets stay regular and unrouted. Supply nets' regular entries only add
+            # connections to their special nets.
             kept_regular.append(e)
             continue
         shapes, _ = wire_shapes(net, tech, ndrs, vias, args.patched)
@@ -374,7 +353,7 @@ def cmd_hold(args, tech):
           f"{len(touched)} touched nets left to route")
 
 
-# ---- splice: the routed touched nets into the patched DEF -------------------------------------------
+# SPLICE
 
 def cmd_splice(args, tech):
     fix, _ = tech.split(args.layers)
@@ -417,7 +396,7 @@ def cmd_splice(args, tech):
     print(f"metal_eco: spliced the wiring of {len(done)} touched nets into {args.out}")
 
 
-# ---- compare: the stage's own check -----------------------------------------------------------------
+# COMPARE
 
 def keyed(d, name, where):
     out = {}
@@ -468,7 +447,7 @@ def cmd_compare(args, tech):
                 fault(f"{what} {k} {state}: start '{a.get(k, '')[:120]}', final '{b.get(k, '')[:120]}'")
                 if len(faults) > 20:
                     break
-    # Fill: every kept layer's shapes exactly as they were.
+    # Fill on kept layers
     fa = collections.Counter()
     fb = collections.Counter()
     for e in start.entries("FILLS"):
@@ -483,7 +462,7 @@ def cmd_compare(args, tech):
         lost = sum((fa - fb).values())
         added = sum((fb - fa).values())
         fault(f"fill on the kept layers differs: {lost} shapes of the start missing, {added} added")
-    # Nets: every held net with its connections and wiring, shape for shape.
+    # Held nets
     ndr_a, ndr_b = read_ndrs(start), read_ndrs(final)
     via_a, via_b = def_via_layers(start, tech), def_via_layers(final, tech)
     nets_a = {entry_name(e): e for e in start.entries("NETS")}
@@ -498,8 +477,8 @@ def cmd_compare(args, tech):
             continue
         held += 1
         if name not in nets_b and name in supply_b:
-            # The regular entry of a supply net (pins that the database had joined to it one by one)
-            # may come back folded into the special net's own connections, such as ( * VDD ).
+            # A supply net's regular entry can come back folded into the special net's own
+            # connections, such as ( * VDD ), so it is matched against those.
             na = Net(e, args.start)
             have = set(supply_b[name].conns)
             lost = [c for c in na.conns if c not in have and ("*", c[1]) not in have and c[0] != "PIN"]
@@ -533,7 +512,7 @@ def cmd_compare(args, tech):
     for name in nets_b:
         if name not in nets_a and name not in touched:
             fault(f"net {name} added but not among the touched nets")
-    # Touched nets: on the fix's layers, with their wire length by layer.
+    # Touched nets
     report = []
     for name in sorted(touched):
         if name in nets_a:
@@ -572,7 +551,7 @@ def cmd_compare(args, tech):
           f"{' '.join(kept)} equal to {args.start}; {len(touched)} touched nets on {args.layers}")
 
 
-# ---- fill-rules: the fill rules of the fix's layers alone ------------------------------------------
+# FILL RULES
 
 def cmd_fill_rules(args, tech):
     fix, _ = tech.split(args.layers)

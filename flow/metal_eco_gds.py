@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""The metal-only ECO stage's mask check: the GDS of the result against the GDS of the start, layer by
-layer (KLayout, by XOR of each layer's shapes over the whole hierarchy). Layers of the fix's masks (the
-routing layers LOW to HIGH of --layers and the cut layers between them, as the platform's layer
-properties name them) may differ; every other layer and datatype must be equal shape for shape, or the
-check fails. Prints one line a layer that differs and a summary.
-
-  python3 flow/metal_eco_gds.py --lef TECH.lef --lyp LAYERS.lyp [--layers M1-M3] START.gds FINAL.gds
-"""
+"""Metal-only ECO mask check: every layer outside the fix equal by XOR."""
 
 import argparse
 import os
@@ -18,7 +11,7 @@ import metal_eco_def  # noqa: E402  (the technology's layer order)
 
 
 def lyp_names(path):
-    """{(layer, datatype): mask name} from the layer properties' names such as '20 / 0 M2 drawing'."""
+    """Mask names by layer and datatype"""
     names = {}
     with open(path) as fh:
         for m in re.finditer(r"<name>\s*(\d+)\s*/\s*(\d+)\s+(\S+)[^<]*</name>", fh.read()):

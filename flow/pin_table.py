@@ -12,8 +12,7 @@ EDGES = ("north", "east", "south", "west")
 
 
 def read_def(path):
-    """Returns (die (x0, y0, x1, y1) in DEF units, units per um, [(name, direction, layer, x, y)])
-    for the signal pins of the PINS section; supply pins are returned with their layers only."""
+    """Die, units and signal pins"""
     with open(path, encoding="utf-8") as fh:
         text = fh.read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
@@ -44,7 +43,7 @@ def read_def(path):
 
 def edge_of(die, x, y):
     x0, y0, x1, y1 = die
-    # The pin's centre lies on the die's edge or within half a pin of it.
+    # Edge of each pin
     near = {"north": y1 - y, "south": y - y0, "east": x1 - x, "west": x - x0}
     edge = min(near, key=near.get)
     if near[edge] > 100:
@@ -58,7 +57,7 @@ def split_name(name):
 
 
 def rows_of(die, units, signal):
-    """One row a port (a bus is one port): direction, edge, layers, pins and span along the edge."""
+    """Table rows by port"""
     groups = {}
     for name, direction, layer, x, y in signal:
         edge = edge_of(die, x, y)

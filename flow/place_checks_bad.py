@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the placement checks on each bad input of tests/cases/place_checks/: passes only if each fails as its case expects."""
+"""Placement checks must fail on each bad input of tests/cases/place_checks/."""
 
 import argparse
 import concurrent.futures

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compares the bump map's feed points of sign-off's IR analysis with those that the power-grid step writes for the current die."""
+"""Committed IR feed points against those of the power-grid step."""
 
 import argparse
 import sys

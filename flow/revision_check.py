@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Check of the revision ties in a placed or routed layout (DEF): each of the eight ties of the ID
-register's version byte (eis_revision_ties in flow/setup.tcl, u_regs.u_rev.u_bit0 to u_bit7) is found,
-with its opposite tie, the spare spare_rev<i>_hi or spare_rev<i>_lo, on the same row beside it (abutting,
-or at most --max-gap um apart); of each pair, the tie of the value that the version gives (0x01 unless
---version says otherwise) drives its bit's net, which has a load, and the other drives nothing. Exit 1
-with a 'revision_check: FAIL' line for each fault."""
+"""Revision tie pairs of the version byte in a placed or routed DEF."""
 
 import argparse
 import contextlib
@@ -17,8 +12,8 @@ import sys
 import def_read
 from spare_names import SettingError, matches, revision_pattern
 
-# The largest gap along the row between the two ties of a pair, in um: abutting is 0; a gap of a few
-# sites still lets a metal fix join the load to either tie on M1 and M2.
+# A gap of a few sites between the ties of a pair still lets a metal fix reach either tie on M1
+# and M2.
 MAX_GAP_UM = 0.5
 
 
@@ -88,7 +83,7 @@ def check(def_path, lefs, version, max_gap):
         if tie_value(smaster) != 1 - wvalue:
             faults.append(f"bit {bit}: {sname} is a {smaster}, not the opposite of {wname} ({wmaster})")
             continue
-        # Side by side: the same row, a gap of at most max_gap.
+        # Pair side by side
         if wcomp["x"] is None or scomp["x"] is None:
             faults.append(f"bit {bit}: {wname} or {sname} is not placed")
             continue
@@ -106,7 +101,7 @@ def check(def_path, lefs, version, max_gap):
         if gap > max_gap + 1e-6:
             faults.append(f"bit {bit}: {sname} stands {gap:.3f} um from {wname} on its row, over the limit of {max_gap} um")
             continue
-        # The tie of the version's value drives the bit's net, which has a load; the other drives nothing.
+        # Driving tie and idle tie
         nets = {}
         for name, master in ((wname, wmaster), (sname, smaster)):
             net = conn.get((name, output_pin(masters, master)))
@@ -121,7 +116,7 @@ def check(def_path, lefs, version, max_gap):
             faults.append(f"bit {bit}: {other} (value {1 - want}) drives {len(nets[other][1])} pins, first "
                           f"{nets[other][1][0][0]} {nets[other][1][0][1]}; version 0x{version:02x} wants value {want}")
             continue
-        # Distance from the driving tie to its loads (the length of a metal fix's wire).
+        # Distance to the loads
         dcomp = d["components"][driver]
         far = 0.0
         for inst, pin in nets[driver][1]:
@@ -133,8 +128,7 @@ def check(def_path, lefs, version, max_gap):
 
 
 def run_cases(table):
-    """Each row of the table (case, arguments, expected message or PASS) runs the check: a PASS row
-    must pass, every other must fail with its message."""
+    """Bad-input cases"""
     if not os.path.isfile(table):
         print(f"revision_check: no case table {table}")
         return 1

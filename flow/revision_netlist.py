@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
-"""The revision's tie cells in a flat netlist: the eight instances u_regs.u_rev.u_bit0 to u_bit7
-of rtl/eis_revision.v, each a tie cell whose value is its bit of the expected version byte
-(--version, 0x01 by default), each alone on its output net, and each net read by logic that
-reaches the D pin of the ID register's read-data flop of the same bit (u_regs.rd_q[N]) through
-combinational cells. A bit whose tie is missing, of the other value, shared, driving nothing or
-folded away from the read path fails the check.
-
-Pin directions and the cells that store or gate come from the Liberty files of flow/setup.tcl (the
-slow corner's cells and the macros), read through tclsh; --liberty names other files instead.
-
-    flow/revision_netlist.py NETLIST [--version 0x01] [--liberty FILE ...]
-
-Prints one line a bit and ends with 'revision-netlist: PASS' or 'revision-netlist: FAIL' (exit 1).
-"""
+"""Revision tie cells of the version byte in a flat netlist."""
 import argparse
 import gzip
 import re
@@ -23,7 +10,7 @@ from collections import defaultdict
 BITS = 8
 PREFIX = 'u_regs.u_rev.u_bit'
 READ_FLOP = 'u_regs.rd_q'
-# Combinational cells crossed from a tie to the read flop; the read path is a mux of a few levels.
+# Search depth to the read flop
 MAX_DEPTH = 12
 KEYWORDS = {'module', 'input', 'output', 'inout', 'wire', 'assign', 'endmodule', 'reg', 'supply0',
             'supply1'}
@@ -33,13 +20,12 @@ CONCAT = re.compile(r'\s*,\s*')
 
 
 def plain(name):
-    """An escaped Verilog name without its backslash and closing blank."""
     name = name.strip()
     return name[1:] if name.startswith('\\') else name
 
 
 def setup_libraries():
-    """The Liberty files of flow/setup.tcl: the cells' slow corner, then the macros."""
+    """Liberty files from setup"""
     script = 'source flow/setup.tcl\nputs [join [concat [eis_corner_libs SS] $eis_macro_libs] "\\n"]\n'
     out = subprocess.run(['tclsh'], input=script, capture_output=True, text=True)
     if out.returncode != 0 or not out.stdout.strip():
@@ -48,8 +34,7 @@ def setup_libraries():
 
 
 def read_liberty(files):
-    """{cell: {pin: direction}} and the set of cells that hold state or gate a clock (ff, latch,
-    statetable, clock_gating_integrated_cell, or a memory macro)."""
+    """Pin directions and state cells"""
     directions, sequential = {}, set()
     token = re.compile(r'\b(cell|pin|bus|direction|ff|latch|statetable|clock_gating_integrated_cell|memory)\b'
                        r'\s*(?:\(\s*"?([^")]*?)"?\s*\)|:\s*"?(\w+)"?)')
@@ -78,7 +63,7 @@ def read_liberty(files):
 
 
 def read_netlist(path):
-    """Instances {name: (cell, {pin: net})}, drivers {net: [(inst, pin)]}, loads {net: [(inst, pin)]}."""
+    """Instances, drivers and loads"""
     try:
         text = open(path).read()
     except OSError as err:
@@ -156,7 +141,7 @@ def main():
         if not loads[net]:
             failures.append(f'bit {bit}: {inst} drives nothing (net {net} has no load)')
             continue
-        # Forward through combinational cells to the read flop of this bit.
+        # Trace to the read flop
         target = f'{READ_FLOP}[{bit}]'
         frontier, visited, found, depth = [net], {net}, None, 0
         while frontier and found is None and depth < MAX_DEPTH:

@@ -9,8 +9,7 @@ import os
 import sys
 import tomllib
 
-# Each macro instance's power figure by level, mW: the requirements' at 1.125 GHz (level eis), and the
-# same scaled with the clock for the 1.25 GHz grade (level eis_1250; signoff/eis_1250.toml).
+# Macro power in mW. The eis_1250 figures are those of eis scaled with the clock.
 MACRO_MW_BY_LEVEL = {
     "eis": {"fakeram_256x64": 3.0, "fakeram_256x128": 4.0, "fakeram7_256x32": 2.0},
     "eis_1250": {"fakeram_256x64": 3.33, "fakeram_256x128": 4.44, "fakeram7_256x32": 2.22},
@@ -110,8 +109,7 @@ HOLD_GROUPS = ["input port", "output port", "macro input", "macro output", "sync
 
 
 def hold_group(end, start):
-    """The group of a hold end: ports, SRAM macro pins, a reset or crossing synchroniser's stage,
-    a scan input (SI or SE of a scan flop), else a register's data input."""
+    """Hold end group"""
     if "/" not in end:
         return "output port"
     if "/" not in start:
@@ -128,7 +126,7 @@ def hold_group(end, start):
 
 
 def write_hold_groups(report, args, run_dir, path):
-    """The worst hold end of each group, for every mode and corner (each session's sta.tsv)."""
+    """Worst hold end by group"""
     sessions = sorted(glob.glob(os.path.join(run_dir, "timing", "*", "*", "sta.tsv")))
     if not sessions:
         sys.exit(f"signoff_excerpt: no timing session in {run_dir}/timing")
@@ -165,8 +163,7 @@ def write_hold_groups(report, args, run_dir, path):
 
 
 def write_ir(report, args, run_dir, path):
-    """The ir check and the power figures, each macro's drop, and a map of the worst drop per bin of
-    about 13 x 14 um over the die for each supply net (the macro groups lie in the north band)."""
+    """IR drop and drop map"""
     figures = report.get("figures", {})
     volts = float(args.volts)
     with open(path, "w") as fh:
@@ -214,8 +211,7 @@ def write_ir(report, args, run_dir, path):
 
 
 def write_macro_power(report, args, run_dir, path):
-    """Each macro's row of power/instances.tsv (the Liberty power of the instance at the workload, in W)
-    plus the [power] macro_mw that sign-off adds to each instance of its type, against the figure."""
+    """Macro power against the figure"""
     tsv = os.path.join(run_dir, "power", "instances.tsv")
     figures = MACRO_MW_BY_LEVEL[args.level]
     with open(args.config, "rb") as f:

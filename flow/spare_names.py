@@ -1,5 +1,4 @@
-"""The names that flow/setup.tcl defines for the spare cells and the revision ties, read from it, so
-that the Python reports and checks use the one definition that the layout steps use."""
+"""Spare and revision tie names from flow/setup.tcl"""
 
 import fnmatch
 import os
@@ -13,7 +12,7 @@ class SettingError(Exception):
 
 
 def setting(name, path=SETUP):
-    """The value of 'set NAME VALUE' in flow/setup.tcl (one word); an error if it is missing."""
+    """One-word setting"""
     if not os.path.isfile(path):
         raise SettingError(f"missing settings file {path}")
     with open(path) as fh:
@@ -32,5 +31,5 @@ def revision_pattern():
 
 
 def matches(name, pattern):
-    """Glob match of an instance or net name (DEF escapes dropped), as Tcl's string match."""
+    """Glob match as in Tcl"""
     return fnmatch.fnmatchcase(name.replace("\\", ""), pattern)

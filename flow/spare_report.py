@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Spare-cell report of a placed or routed layout (DEF): the spares by type and by cluster, the largest
-distance from any logic cell to the nearest spare of each type, and the spares' count against the logic
-cells. Fails (exit 1, a 'spare_report: FAIL' line each) on a cluster without one of the mix's types, a
-spare with a floating input (on no net, or on a net with no driver), a spare whose output drives
-anything, a spare flip-flop whose clock pin is not on core_clk's tree, or a layout with no spare.
-
-Spares are the instances named by eis_spare_pattern (flow/setup.tcl); the mix of a cluster is read from
-flow/spares.tcl (variable mix). Names: spare_c<K>_<type><N> (spare N of a type in cluster K),
-spare_c<K>_tiein (the cluster's input tie), spare_rev<i>_hi or _lo (a revision bit's opposite tie)."""
+"""Spare-cell report of a placed or routed DEF by type and cluster."""
 
 import argparse
 import contextlib
@@ -24,11 +16,10 @@ from spare_names import SettingError, matches, revision_pattern, spare_pattern
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SPARES_TCL = os.path.join(ROOT, "flow", "spares.tcl")
-# Cells through which core_clk's tree runs from the port to a register: buffers, inverters and the
-# clock gates (their CLK pin).
+# Clock tree cells
 TREE_CELLS = ("BUF", "HB", "INV", "CKINV", "ICG")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-# Layout cells that are no logic in the synthesis count's sense (flow/count_cells.py).
+# Cells that are not logic
 NOT_LOGIC = re.compile(r"^(BUF|HB|TIE)")
 
 
@@ -37,7 +28,7 @@ class ReportError(Exception):
 
 
 def read_mix(path=SPARES_TCL):
-    """The types of a cluster's mix and their counts, from flow/spares.tcl's 'variable mix { ... }'."""
+    """Cluster mix"""
     if not os.path.isfile(path):
         raise ReportError(f"missing {path}")
     with open(path) as fh:
@@ -58,8 +49,7 @@ def read_mix(path=SPARES_TCL):
 
 
 def spare_kind(name, types):
-    """(cluster, type) of a spare's name: type is one of the mix's, 'tiein' or 'rev_hi'/'rev_lo'
-    (cluster None); None if the name follows no form."""
+    """Cluster and type of a spare"""
     plain = name.replace("\\", "")
     m = re.fullmatch(r"spare_rev(\d+)_(hi|lo)", plain)
     if m:
@@ -75,7 +65,6 @@ def spare_kind(name, types):
 
 
 def clock_on_tree(d, masters, drivers, net, port="core_clk", limit=64):
-    """True if the net is reached from the port through buffers, inverters and clock gates."""
     port_net = d["pins"].get(port)
     for _ in range(limit):
         if net is None:
@@ -95,8 +84,7 @@ def clock_on_tree(d, masters, drivers, net, port="core_clk", limit=64):
 
 
 def moves(d, placed_path, pattern, revision):
-    """The spares and revision ties of the placement (placed_path) against this layout: the largest
-    move (um, Manhattan) and its cell, and the faults: a spare of the placement missing here."""
+    """Moves since placement"""
     try:
         p = def_read.read_def(placed_path)
     except def_read.DefError as err:
@@ -132,7 +120,7 @@ def report(def_path, lefs, cell_count=None, placed=None):
     except def_read.DefError as err:
         raise ReportError(str(err))
     d["conn"] = def_read.connections(d)
-    # The driver of each net: an output pin of a component, or an input port.
+    # Net drivers
     drivers = {}
     for net, pins in d["nets"].items():
         for inst, pin in pins:
@@ -172,12 +160,12 @@ def report(def_path, lefs, cell_count=None, placed=None):
     if not spares:
         raise ReportError(f"no instance matches {pattern}: the layout has no spare cells")
 
-    # A spare's net may not take an instance's name, which a Verilog netlist cannot hold.
+    # A net named like an instance cannot be written to a Verilog netlist, so it is refused.
     for net in d["nets"]:
         if matches(net, pattern) and net in d["components"]:
             faults.append(f"net {net} has the name of an instance, which a Verilog netlist cannot hold")
 
-    # Inputs tied, outputs open, flops clocked from core_clk's tree.
+    # Spare connections
     for name, (cluster, kind, master, _) in sorted(spares.items()):
         for pin, direction in sorted(masters[master]["pins"].items()):
             net = d["conn"].get((name, pin))
@@ -194,7 +182,7 @@ def report(def_path, lefs, cell_count=None, placed=None):
                 if others:
                     faults.append(f"{name} ({master}): output {pin} drives {len(others)} pins on net {net}, first {others[0][0]} {others[0][1]}")
 
-    # Moves since the placement, and spares lost on the way.
+    # Moves and lost spares
     if placed:
         try:
             revision = revision_pattern()
@@ -203,7 +191,7 @@ def report(def_path, lefs, cell_count=None, placed=None):
         count, far, who, lost = moves(d, placed, pattern, revision)
         faults.extend(lost)
 
-    # Clusters: every type of the mix.
+    # Cluster mix
     clusters = {}
     for name, (cluster, kind, master, centre) in spares.items():
         if cluster is not None:
@@ -214,8 +202,7 @@ def report(def_path, lefs, cell_count=None, placed=None):
         if missing:
             faults.append(f"cluster {k} has no spare of type {', '.join(missing)}")
 
-    # Distances: from every logic cell (standard cells but spares and physical cells) to the nearest
-    # spare of each type, Manhattan, between centres.
+    # Distance to nearest spare
     lines = [f"# Spare cells of {def_path} (generated by flow/spare_report.py)"]
     fix_spares = [n for n, v in spares.items() if v[1] in mix]
     lines.append(f"# spares: instances named {pattern}; mix of a cluster from flow/spares.tcl: "
@@ -254,8 +241,7 @@ def report(def_path, lefs, cell_count=None, placed=None):
 
 
 def run_cases(table):
-    """Each row of the table (case, arguments, expected message or PASS) runs the report: a PASS row
-    must pass, every other must fail with its message."""
+    """Bad-input cases"""
     if not os.path.isfile(table):
         print(f"spare_report: no case table {table}")
         return 1

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the placed design and the flow's settings to the floorplan, test and layer targets of the specification."""
+"""Placed design and flow settings against the floorplan, scan and layer targets."""
 
 import argparse
 import fnmatch
@@ -8,21 +8,20 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import util_report  # noqa: E402  (the LEF reader of the cell report)
-from spare_names import matches, spare_pattern  # noqa: E402  (the spares' name pattern of flow/setup.tcl)
+import util_report  # noqa: E402
+from spare_names import matches, spare_pattern  # noqa: E402
 
-# Targets, from the specification (section 9: floorplan; section 12: test; section 8.1: clock domains)
-# and the requirements (outline 1.6:1, starting utilisation 52%, signals on M1 to M7, M8 and M9 for
-# power). Tolerances are this script's: the floorplan rounds the core up to whole rows and sites.
+# TARGETS
+# The tolerances allow for the core being rounded up to whole rows and sites.
 ASPECT = 1.6
-CORE_ASPECT_TOL = 0.01          # core width over height within 1% of 1.6
-DIE_ASPECT_TOL = 0.02           # the die adds the same margin on all four sides, which lowers its aspect
-DIE_AREA_MAX_UM2 = 44200.0      # the die's area at most (sign-off's goal die_area_um2; the specification, section 15)
+CORE_ASPECT_TOL = 0.01          # fraction of ASPECT
+DIE_ASPECT_TOL = 0.02           # the even die margin lowers the aspect
+DIE_AREA_MAX_UM2 = 44200.0      # sign-off's die_area_um2 goal
 START_UTIL_PCT = 52.0
 START_UTIL_TOL = 0.5            # percentage points
-CLOCK_CORNER_UM = 10.0          # core_clk's pin centre within this distance of the southwest corner, in x and y
-CHANNEL_MIN_UM = 8.0            # the floorplan's narrowest bank channel
-FRONT_REACH_UM = 30.0           # a macro this near in front of a pin edge closes a channel
+CLOCK_CORNER_UM = 10.0          # from the southwest corner, in x and y
+CHANNEL_MIN_UM = 8.0            # narrowest bank channel
+FRONT_REACH_UM = 30.0           # nearer macro closes a channel
 TOP_SIGNAL_LAYER = 7
 SUPPLY_LAYERS = {"M8", "M9"}
 MACRO_COUNTS = {"fakeram_256x64": 16, "fakeram_256x128": 1, "fakeram7_256x32": 1}
@@ -31,14 +30,14 @@ PIN_SIDES = [("core_clk", "southwest"), ("core_rst_n", "south"), ("m_axi_*", "no
 CHAINS = {k: "core_clk" for k in range(8)}
 CHAINS[8] = "apb_pclk"
 GROUPS = ["outline", "halo", "pins", "macros", "scan", "layers"]
-EPS = 0.0015                    # um: below the 1 nm grid of the database, above rounding
+EPS = 0.0015                    # um, under the 1 nm grid
 
 
 class CheckError(Exception):
     pass
 
 
-# ---- reading ---------------------------------------------------------------------------------------
+# READING
 
 def section(text, name):
     m = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
@@ -56,7 +55,7 @@ _DEFS = {}
 
 
 def read_def(path):
-    """The DEF's die, rows, components, pins, blockages, supply layers and nets (read once a run)."""
+    """DEF contents"""
     key = (os.path.abspath(path), os.path.getmtime(path)) if os.path.isfile(path) else None
     if key and key in _DEFS:
         return _DEFS[key]
@@ -153,7 +152,7 @@ def parse_def(path):
 
 
 def read_macro_pins(paths):
-    """{master: {"size": (w, h), "edges": set of edges of the signal pins in R0}} of the BLOCK masters."""
+    """Macro sizes and pin edges"""
     found = {}
     for path in paths:
         if not os.path.isfile(path):
@@ -191,7 +190,7 @@ def read_macro_pins(paths):
     return found
 
 
-# DEF orientation: how the edges of the master's R0 view land.
+# Edges by orientation
 ORIENT_EDGES = {
     "N": {"west": "west", "east": "east", "south": "south", "north": "north"},
     "FN": {"west": "east", "east": "west", "south": "south", "north": "north"},
@@ -215,7 +214,7 @@ def read_tcl_settings(path, names):
     return values
 
 
-# ---- geometry --------------------------------------------------------------------------------------
+# GEOMETRY
 
 def core_box(d, sites):
     if not d["rows"]:
@@ -246,7 +245,6 @@ def grow(b, m):
 
 
 def macros_of(d, masters, pins_of):
-    """{name: {"master", "box", "orient", "edge"}} of the macro components."""
     found = {}
     for name, (master, status, x, y, orient) in d["comps"].items():
         if master not in masters:
@@ -265,7 +263,7 @@ def macros_of(d, masters, pins_of):
 
 
 def in_front(m, macros, reach):
-    """The nearest macro in front of m's pin edge (east or west), overlapping it in y, within reach, and the gap."""
+    """Nearest macro in front of the pins"""
     b = m["box"]
     best = None
     for name, o in macros.items():
@@ -280,7 +278,7 @@ def in_front(m, macros, reach):
     return best
 
 
-# ---- checks ----------------------------------------------------------------------------------------
+# CHECKS
 
 class Checks:
     def __init__(self, args):
@@ -316,8 +314,8 @@ class Checks:
             faults.append(f"floorplan setting target_util {s['target_util']}, not the specification's {START_UTIL_PCT / 100:.2f}")
         if abs(float(s["aspect"]) - ASPECT) > 1e-9:
             faults.append(f"floorplan setting aspect {s['aspect']}, not the specification's {ASPECT}")
-        # Starting utilisation as the specification counts it (section 9.1): standard cells, here with
-        # their scan twins, and macros over the core; taps, filler and decap cells left out.
+        # Starting utilization counts standard cells with their scan twins and the macros, but no
+        # tap, filler or decap cells.
         for label, path in (("start", self.args.start_def), ("placed", self.args.defn)):
             sd = self.dfile(path)
             sx0, sy0, sx1, sy1 = core_box(sd, self.sites)
@@ -353,7 +351,7 @@ class Checks:
                         faults.append(f"a row ({r[0]:.3f}, {r[1]:.3f}) to ({r[2]:.3f}, {r[3]:.3f}) comes within the {halo} um halo of {name}")
         if near > 5:
             faults.append(f"{near} rows come within the halo of a macro in all")
-        # Channels: the gap in front of a pin edge up to the next macro; the bank rows share them.
+        # Bank channels
         channels = {}
         for name, m in macros.items():
             if m["edge"] not in ("east", "west"):
@@ -364,7 +362,7 @@ class Checks:
             o = macros[front[0]]["box"]
             b = m["box"]
             x0, x1 = (b[2], o[0]) if m["edge"] == "east" else (o[2], b[0])
-            # The mouth is the bottom of the lowest macro on either side of the channel.
+            # Channel mouth
             side = [q["box"][1] for q in macros.values() if abs(q["box"][2] - x0) < EPS or abs(q["box"][0] - x1) < EPS]
             channels[(round(x0, 3), round(x1, 3))] = min(side)
         soft = [b for kind, is_soft, b in d["blockages"] if kind == "placement" and is_soft]
@@ -445,8 +443,7 @@ class Checks:
                 continue
             front = in_front(m, macros, FRONT_REACH_UM)
             if m["master"] == "fakeram_256x64":
-                # Facing pairs: the pins face the pins of a bank at the same height across a channel that
-                # opens south (specification, section 9.2).
+                # Facing bank pairs
                 o = macros.get(front[0]) if front else None
                 if not o or o["master"] != m["master"] or abs(o["box"][1] - b[1]) > EPS or o["edge"] == m["edge"]:
                     faults.append(f"{name} ({orient}, pins {m['edge']}) does not face a bank's pins across a channel"
@@ -526,7 +523,7 @@ class Checks:
             return "a clock path of more than 16 cells"
 
         def parities(net, target, depth=8, odd=0):
-            """Inversion counts (0 or 1) with which the net reaches the target through buffers and inverters."""
+            """Inversion parities to the target"""
             found = set()
             for inst, pin in d["nets"].get(net, []):
                 if (inst, pin) == target:
@@ -567,7 +564,7 @@ class Checks:
                     wrong.append(f"{f} ({c})")
             if wrong:
                 faults.append(f"chain {k}: {len(wrong)} flops not clocked by {CHAINS.get(k)} in the netlist, first {wrong[0]}")
-            # The stitching in the layout's netlist: scan_in[k], QN to SI along the chain, scan_out[k].
+            # Stitching in the netlist
             breaks = []
             links = [(port_net.get(f"scan_in[{k}]"), (flops[0], "SI"))] if flops else []
             links += [(conn.get((a, "QN")), (b, "SI")) for a, b in zip(flops, flops[1:])]
@@ -584,7 +581,7 @@ class Checks:
                 faults.append(f"chain {k}: {len(breaks)} links not joined in the layout, first at {breaks[0]}")
             if inverted:
                 faults.append(f"chain {k}: {len(inverted)} links through an odd number of inverters, which the chain list does not count, first at {inverted[0]}")
-        # Spare flops (eis_spare_pattern of flow/setup.tcl) stay out of the chains.
+        # Spare flops stay unchained
         spare = spare_pattern()
         scan_flops = {n for n, c in comps.items() if c[0].startswith("SDF") and not matches(n, spare)}
         missing = scan_flops - set(seen)
@@ -643,7 +640,7 @@ class Checks:
 
 
 def run_cases(path, common):
-    """Each case of the table runs one group on its bad input; passes only if each fails with its message."""
+    """Bad-input cases"""
     import contextlib
     import io
     import shlex

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cell report of a layout: utilisation, hold buffers' share of cell area, SLVT share of cells."""
+"""Cell report: utilization, hold-buffer share of cell area and SLVT share of cells."""
 
 import argparse
 import os
@@ -24,7 +24,7 @@ class ReportError(Exception):
 
 
 def read_lefs(paths):
-    """{master: (width_um, height_um, is_block)} and {site: (width, height)}."""
+    """Master and site sizes"""
     masters = {}
     sites = {}
     for path in paths:
@@ -49,7 +49,7 @@ def read_lefs(paths):
                     else:
                         sites[name] = size
                 elif words[0] == "END" and len(words) >= 2 and words[1] == name:
-                    # A MACRO's CLASS may follow its SIZE; fix the block flag at the end.
+                    # CLASS may follow SIZE, so the block flag is set at the end.
                     if kind == "MACRO" and name in masters:
                         w, h, _ = masters[name]
                         masters[name] = (w, h, cls == "BLOCK")
@@ -100,12 +100,8 @@ def read_def(path):
     return units, rows, comps
 
 
-# core_um2: the rows' bounding box; cell_um2 and cells: standard cells without taps, filler and
-# decap cells; utilisation_pct: cells, taps and macros over the core (sign-off's figure);
-# cells_macros_pct the same without the taps; hold_pct: buffers named holdN over cell_um2 (limit
-# under 10%); slvt_pct: cells of an SLVT master over cells (limit 28%); spare_cells and spare_um2:
-# the spare cells (instance names of flow/setup.tcl's eis_spare_pattern), which cells and cell_um2
-# include.
+# Note that utilisation_pct counts taps, as sign-off does, and cells_macros_pct does not. Spare
+# cells are included in cells and cell_um2.
 def report(def_path, lefs):
     try:
         spare = spare_pattern()
@@ -179,8 +175,6 @@ def report(def_path, lefs):
 
 
 def main(argv):
-    # Exit 1 on a missing DEF or LEF, an unknown master, an unparsed line, a DEF without rows or
-    # components, or a figure over its limit.
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", help="LEF file (repeat); default: the platform's")

@@ -1,73 +1,5 @@
 #!/usr/bin/env python3
-"""View check: the block's Liberty views against the flat final layout, port by port.
-
-  prepare  writes the wrapper netlist (the block as one cell, every port wired through) from the
-           hand-off netlist's port list, and from a hand-off SDC the SDC of the flat side and that of
-           the wrapper
-  compare  compares the port slacks of two runs of flow/view_check.tcl by port group:
-           --rule view: a view against the flat layout, both with the same SDC; every timed port
-           within its own tolerance (below), clock ports listed but not compared (their slack is that
-           of the block's inner paths, which a view leaves out); with --joint-off-flat,
-           --joint-off-view and --joint-on-view the hand-off view may also read lower by the model
-           writer's measured share of joint switching beyond the flat timer's (below)
-           --rule sdc: the flat layout with the hand-off SDC against the committed one; every input
-           within the tolerance, and no output's slack above the committed one's (nor a clock port's,
-           whose slack is the worst of the block's paths, output paths among them)
-  summary  the verdict line of every comparison of every corner and mode
-
-Both sides of a view comparison read the same SDC (port delays as numbers from the clock ports, driving
-cells and loads as committed), so that a difference of setup slack at an input is a difference of the
-view's setup time there, and one at an output a difference of its clock-to-output delay (hold likewise).
-
-The tolerance of the view rule, port by port and check by check (setup, hold), from what a view cannot
-carry:
-
-  tol = rounding + E + |dD_data| + S_data * |dS_data| + |dD_clock| + S_clock * |dS_clock|
-
-- rounding (make's VIEW_ROUNDING_PS): the view's tables hold two-decimal numbers, and what the terms
-  below leave out; this is all where the view carries everything.
-- E: the timer interpolates linearly between the index points of the view's tables. At the wrapper's
-  slews and load x, between index points x0 and x1, the error is at most (x - x0)(x1 - x)/2 times the
-  second derivative, estimated from the change of slope to the neighbouring segments (interpolation),
-  summed over the axes of the port's arcs.
-- A Liberty pin holds its net as one capacitance. The SDC's driving cell outside the block then drives
-  the whole wire as a lump, where on the flat layout the wire's resistance shields its far end, so that
-  the driving cell's delay and output slew differ. dD and dS are those differences (wrapper less flat)
-  of the driving cell at the path's input port (data) and at its clock port (clock, for the launch or
-  capture clock), read from both sides' worst path of the port (flow/view_check.tcl), computed by the
-  timer from the port net's extracted resistance and capacitance on the flat side and from the view's
-  pin capacitance in the wrapper. A different slew at a pin moves every arc that is indexed by it: S is
-  the largest slope of the view's own tables at that port along that pin's slew, over the index
-  segments between the two sides' slews. At an output the outside load sits at the far end of the port
-  net on both sides (the view's tables are indexed by it), so dD_data and dS_data are 0 there.
-The timer counts the inputs of a gate that carry one signal as switching together (its joint-input
-treatment, on by default), which can switch that gate sooner than one input alone and so lowers hold
-slack. The model writer applies it on some paths more than the flat timing of the same layout does
-(on release 1.2's layout, the APB address inputs' hold paths into the shadow registers' write
-multiplexers), so the hand-off view may read lower there: on the safe side, and by the timer's own
-doing. The check carries this as a measured term, in two comparisons of each corner and mode:
-
-- The joint-off view (written in the same session with the treatment off, not handed off) against the
-  flat layout timed with it off: every port within its tolerance, either way, with no allowance. This
-  shows that the view carries everything else.
-- The hand-off view against the flat layout as timed (treatment on): every port within its tolerance,
-  and below the flat by at most X more, the model writer's joint share beyond the flat timer's, port
-  by port and check by check:
-
-    X = max(0, (s_view_j0 - s_view_j1) - (s_flat_j0 - s_flat_j1))
-
-  s_view_j0 and s_view_j1 are the slacks in the wrapper with the views of the timer's own files, with
-  the treatment off and on (the raw views, completed alike, never the hand-off file, so that a changed
-  arc of the hand-off view is not excused); s_flat_j0 and s_flat_j1 the flat layout's. A port where
-  any of the four is untimed gets no allowance. Above the flat, the view gets the tolerance alone.
-  This measured share replaces the earlier allowance of the largest cell delay at the three inputs
-  that pass through the block (apb_psel, apb_penable, apb_pwrite), which rested on an inferred cause:
-  their measured X is under 0.01 ps on release 1.2's layout.
-
-The resets' bounds that ignore clock latency (set_max_delay -ignore_clock_latency from a port) cannot be
-carried at all: the view folds the block's clock latency into its arcs. Both sides leave them out
-(prepare) and time the reset inputs as clocked inputs.
-"""
+"""View check: the block's Liberty views against the flat final layout, port by port."""
 
 import argparse
 import math
@@ -75,7 +7,7 @@ import os
 import re
 import sys
 
-# Port groups, by the interface: a port falls in the first group whose pattern matches.
+# Port groups, first match wins
 GROUPS = [
     ("axi_in", r"m_axi_(arready|rid\[\d+\]|rdata\[\d+\]|rresp\[\d+\]|rlast|rvalid)"),
     ("axi_out", r"m_axi_(araddr|arlen|arsize|arburst|arid|arcache|arprot)\[\d+\]|m_axi_(arvalid|rready)"),
@@ -92,15 +24,11 @@ GROUPS = [
     ("clocks", r"core_clk|apb_pclk"),
 ]
 
-# SDC lines that name objects inside the block, which the wrapper has not: the derates of the SRAM
-# macros' library cells. The design-wide 5% derates stay: the views' delay arcs (clock to output,
-# input to output) are nominal and take them at the wrapper as the flat layout's cells do, while the
-# views' setup and hold checks already hold the block's derated paths (checks are not derated).
+# Drop SDC lines that name objects inside the block, which the wrapper lacks. The design-wide 5%
+# derates stay, because the views' delay arcs are nominal and their checks are not derated.
 INNER = re.compile(r"get_lib_cells|get_pins|get_cells|get_nets")
-# Bounds from an input port that ignore clock latency (the asynchronous resets): a view folds the
-# block's clock latency into the input's setup arc, so that such a bound at the wrapper would count
-# from the block's pin instead of from the register. Both sides of the check leave them out and time
-# those inputs as clocked inputs.
+# Drop the reset bounds that ignore clock latency on both sides, because a view folds the clock
+# latency into its setup arc and cannot carry them. The resets are then timed as clocked inputs.
 UNCARRIED = re.compile(r"^\s*set_max_delay\b.*-ignore_clock_latency.*-from\s+\[get_ports\b")
 
 
@@ -116,7 +44,7 @@ def group_of(port):
 
 
 def netlist_ports(netlist, top):
-    """[(direction, range or '', name)] of the module top's port declarations."""
+    """Port declarations"""
     text = open(netlist).read()
     m = re.search(r"\bmodule\s+" + re.escape(top) + r"\b(.*?)\bendmodule\b", text, re.S)
     if not m:
@@ -160,7 +88,7 @@ def prepare(netlist, top, wrapper_top, out_v, sdc, out_flat, out_wrapper):
 
 
 def read_slacks(path):
-    """{port: (direction, setup, hold)}; inf where nothing is timed."""
+    """Port slacks, inf where untimed"""
     if not os.path.isfile(path):
         raise CheckError(f"no port slacks {path}")
     found = {}
@@ -188,9 +116,7 @@ CHECKS = ("setup", "hold")
 
 
 def read_paths(path):
-    """{(port, check): {"data": (pin, slew, delay) or None, "clock": (pin, slew, delay) or None,
-    "stage": largest cell delay or None, "load": an output's load or None}} from flow/view_check.tcl's
-    file of worst paths."""
+    """Worst paths by port and check"""
     if not os.path.isfile(path):
         raise CheckError(f"no worst paths {path}")
     found = {}
@@ -219,7 +145,6 @@ def read_paths(path):
 
 
 def group_end(text, start):
-    """Index just past the brace that closes the group whose opening brace is at start."""
     depth = 0
     i = start
     while i < len(text):
@@ -241,8 +166,7 @@ def group_end(text, start):
 
 
 def read_view(path):
-    """The view's arcs as (pin, related pin, timing_type, [(axes, indexes, rows)]), axes naming each
-    table's variables; a table without a template ('scalar') has no axis."""
+    """View arcs and tables"""
     if not os.path.isfile(path):
         raise CheckError(f"no view {path}")
     text = open(path).read()
@@ -280,8 +204,7 @@ def read_view(path):
 
 
 def segments(index, lo, hi):
-    """Indices j of the segments [index[j], index[j+1]] that the interval [lo, hi] meets (beyond the
-    ends the timer extends the end segments)."""
+    """Index segments met"""
     found = [j for j in range(len(index) - 1) if index[j] <= hi and index[j + 1] >= lo]
     if lo < index[0]:
         found.append(0)
@@ -291,8 +214,7 @@ def segments(index, lo, hi):
 
 
 def slope(tables, axis, lo, hi):
-    """Largest slope, ps per ps, of the tables along the named axis over the segments between lo and hi,
-    in every row of the other axis."""
+    """Largest slope in ps per ps"""
     best = 0.0
     for axes, indexes, rows in tables:
         if axis not in axes or len(indexes[axes.index(axis)]) < 2:
@@ -313,9 +235,9 @@ def slope(tables, axis, lo, hi):
 
 
 def interpolation(tables, axis, x):
-    """Largest error, ps, of the timer's linear interpolation at x along the named axis: (x - x0)(x1 - x)/2
-    times the second derivative, estimated from the change of slope between the segment of x and its
-    neighbours, in every row of the other axis (0 at an index point or beyond the ends)."""
+    """Interpolation error in ps"""
+    # The bound is (x - x0)(x1 - x)/2 times the second derivative, taken from the change of slope
+    # to the neighbouring segments.
     worst = 0.0
     for axes, indexes, rows in tables:
         if axis not in axes or len(indexes[axes.index(axis)]) < 3:
@@ -349,7 +271,10 @@ DELAY_AXIS = "input_net_transition"
 
 
 def port_tolerance(port, direction, check, flat_path, view_path, arcs, clocks, rounding):
-    """(tolerance, terms): the tolerance either way and the terms of the formula, for one port and check."""
+    """Port tolerance and its terms"""
+    # tol = rounding + E + |dD_data| + S_data * |dS_data| + |dD_clock| + S_clock * |dS_clock|, where dD
+    # and dS are the driving cell's delay and slew difference between the lumped view pin and the
+    # flat port net.
     terms = {"dD_data": 0.0, "S_data": 0.0, "dS_data": 0.0, "dD_clock": 0.0, "S_clock": 0.0, "dS_clock": 0.0,
              "E": 0.0}
     if direction == "input" and (flat_path["data"] is None or view_path["data"] is None):
@@ -361,7 +286,7 @@ def port_tolerance(port, direction, check, flat_path, view_path, arcs, clocks, r
             if f is not None or v is not None:
                 if f is None or v is None or f[0] != v[0]:
                     raise CheckError(f"{port} {check}: the worst paths start at different inputs ({f} against {v})")
-                # An input-to-output path: the input's driving cell sees its port net as at an input.
+                # Input-to-output path
             else:
                 continue
         if f is None and v is None:
@@ -383,7 +308,7 @@ def port_tolerance(port, direction, check, flat_path, view_path, arcs, clocks, r
                 s = slope(tables, axis, lo, hi)
                 e = interpolation(tables, axis, v[1])
         else:
-            # An output's arcs from the path's clock or input, indexed by that pin's slew and the load.
+            # Output arcs
             tables = [t for pin, rel, _, tabs in arcs if pin == port and rel == f[0] for t in tabs]
             s = slope(tables, DELAY_AXIS, lo, hi)
             e = interpolation(tables, DELAY_AXIS, v[1])
@@ -397,9 +322,9 @@ def port_tolerance(port, direction, check, flat_path, view_path, arcs, clocks, r
 
 
 def joint_share(port, check, flat, share):
-    """(X, f0, v0, v1): the model writer's share of joint switching beyond the flat timer's at one port and
-    check, X = max(0, (v0 - v1) - (f0 - f1)), with the slacks it is taken from; X is 0 where any of them
-    is untimed or no share files are given."""
+    """Measured joint-input share"""
+    # The model writer counts joint switching on more paths than the flat timer, so the hand-off view
+    # may read lower by X = max(0, (v0 - v1) - (f0 - f1)). X is 0 where any slack is untimed.
     if share is None:
         return 0.0, math.nan, math.nan, math.nan
     k = 1 if check == "setup" else 2
@@ -412,10 +337,7 @@ def joint_share(port, check, flat, share):
 
 def compare_view(flat_path, model_path, flat_paths, model_paths, view, rounding, label, out, ports_out,
                  share_paths=None):
-    """The view rule: each timed port and check within its own tolerance (port_tolerance), and, where
-    share_paths names the slack files of the joint-off flat side and of the wrapper with the raw views
-    (flat_j0, view_j0, view_j1), below the flat by at most the measured joint share more (joint_share).
-    Writes the table by port group (out) and the table by port (ports_out); True if it passes."""
+    """View rule"""
     flat = read_slacks(flat_path)
     other = read_slacks(model_path)
     if set(flat) != set(other):
@@ -520,8 +442,7 @@ def compare_view(flat_path, model_path, flat_paths, model_paths, view, rounding,
 
 
 def compare(flat_path, model_path, tolerance, rule, label, out):
-    """Writes the table of the sdc rule's comparison; True if it passes. 'flat' is the reference side,
-    'other' the hand-off SDC."""
+    """SDC rule"""
     flat = read_slacks(flat_path)
     other = read_slacks(model_path)
     if set(flat) != set(other):
@@ -601,7 +522,7 @@ def compare(flat_path, model_path, tolerance, rule, label, out):
 
 
 def summary(folder, runs, out):
-    """The verdict line of each comparison, from the tables that compare wrote."""
+    """Verdict lines"""
     lines = ["# View check by corner and mode (generated by flow/view_check.py from the tables beside it)"]
     for run in runs:
         for name in ("sdc", "view_j0", "view"):

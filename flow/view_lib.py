@@ -1,21 +1,13 @@
 #!/usr/bin/env python3
-"""Completes a timing view of the block written by write_timing_model: checks that each clock pin
-(core_clk, apb_pclk) carries its insertion as min_clock_tree_path and max_clock_tree_path arcs equal to
-the flat layout's (flow/views.tcl's latencies of the same session), adds an arc that is missing, and
-writes the insertion by sink group, with the SDC's derates and without, as comments on the pin.
-
-The timer writes the clock tree arcs without derates: the least and the largest latency over all the
-clock's sinks (register and SRAM clock pins), as tables over the slew at the pin. Here the table's
-first entry (zero slew, as the session had no driving cell) must equal the flat nominal least early
-and largest late latency of each edge within TOLERANCE_PS; a missing arc is written as a scalar one
-with the flat figures.
-"""
+"""Checks and completes the clock tree arcs of a timing view against the flat latencies."""
 
 import argparse
 import re
 import sys
 
 CLOCKS = ("core_clk", "apb_pclk")
+# The first table entry is at zero slew, because the session had no driving cell, so it is compared
+# with the flat nominal latency.
 TOLERANCE_PS = 0.5
 
 
@@ -24,7 +16,7 @@ class LibError(Exception):
 
 
 def read_latencies(path, corner, mode):
-    """{derate: {clock: {group: [(rise_early, rise_late, fall_early, fall_late)]}}}."""
+    """Latencies by derate, clock and group"""
     found = {}
     with open(path) as fh:
         for number, line in enumerate(fh, 1):
@@ -50,7 +42,6 @@ def read_latencies(path, corner, mode):
 
 
 def group_end(text, start):
-    """Index just past the brace that closes the group whose opening brace is at start."""
     depth = 0
     i = start
     while i < len(text):
@@ -72,7 +63,7 @@ def group_end(text, start):
 
 
 def templates(text):
-    """{name: first index_1 value} of the lu_table_templates."""
+    """First index of each template"""
     found = {}
     for m in re.finditer(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{", text):
         body = text[m.end():group_end(text, m.end() - 1)]
@@ -82,7 +73,7 @@ def templates(text):
 
 
 def clock_pin(text, clock):
-    """(start of the pin group's body, end of the group) of a clock pin of the cell."""
+    """Clock pin group span"""
     m = re.search(r'\bpin\s*\(\s*"?' + re.escape(clock) + r'"?\s*\)\s*\{', text)
     if not m:
         raise LibError(f"the view has no pin {clock}")
@@ -90,7 +81,7 @@ def clock_pin(text, clock):
 
 
 def tree_arcs(body, tables):
-    """{'min'|'max': (rise, fall)}: the first entry of each clock tree arc's tables."""
+    """Clock tree arcs at zero slew"""
     arcs = {}
     for m in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
         group = body[m.end():group_end(body, m.end() - 1)]
@@ -114,8 +105,7 @@ def tree_arcs(body, tables):
 
 
 def flat_figures(latencies, clock):
-    """Nominal least early and largest late latency of each edge over all sinks, and the text of the
-    comment: by group, with and without the SDC's derates."""
+    """Flat latencies and pin comment"""
     nominal = [t for times in latencies["none"][clock].values() for t in times]
     least = (min(t[0] for t in nominal), min(t[2] for t in nominal))
     largest = (max(t[1] for t in nominal), max(t[3] for t in nominal))
@@ -135,7 +125,7 @@ def flat_figures(latencies, clock):
 def complete(text, latencies, corner, mode, source):
     tables = templates(text)
     notes = []
-    # Clock pins from the last in the file to the first, so that inserts leave earlier offsets valid.
+    # Insert from the end of the file, so that earlier offsets stay valid.
     spans = sorted(((clock,) + clock_pin(text, clock) for clock in CLOCKS), key=lambda s: -s[1])
     for clock, start, end in spans:
         body = text[start:end]

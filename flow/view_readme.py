@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Writes README.txt of the hand-off views: which file is for what, and this layout's figures by corner
-and mode (clock insertion and the arrivals that the SDC's port budgets count from), read from the
-files that flow/views.tcl and flow/view_refs.tcl wrote beside the views."""
+"""Writes README.txt of the hand-off views with the layout's figures by corner and mode."""
 
 import argparse
 import os
@@ -22,7 +20,7 @@ eis_top_MODE_CORNER.sdc  the mode's constraints with the port budgets as numbers
                          corner; standalone (no helper), driving cells and loads as committed
 MANIFEST.txt             size and SHA-256 of each file"""
 
-# What each mode's views are for: the sign-off level and the committed SDC that they come from.
+# Modes and their sources
 MODE_USE = {
     "func": "functional mode at 1.125 GHz (core_clk 888 ps), the released grade (sign-off level eis)",
     "func1250": "functional mode at 1.25 GHz (core_clk 800 ps), the faster grade (sign-off level eis_1250)",
@@ -31,7 +29,7 @@ MODE_USE = {
 
 
 def read_latency(path):
-    """{derate: {clock: [(group, rise_early, rise_late)]}}."""
+    """Latencies by derate and clock"""
     found = {}
     with open(path) as fh:
         for line in fh:

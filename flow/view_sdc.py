@@ -1,22 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a mode's SDC for hand-off: the committed SDC with its port budgets as numbers, counted from
-the clock port at one corner, so that it needs no helper of the sign-off installation.
-
-The committed SDC takes each budget from the mean clock arrival at the block's registers: sign-off's
-at_mean_arrival gives '-clock CLOCK -reference_pin PIN', PIN being the register clock pin nearest the
-mean. The timer then counts an input's -max delay from PIN's late arrival and its -min delay from the
-early one; an output's -max delay (setup at the outside register) from PIN's early arrival and its
--min delay (hold) from the late one. Here each becomes a number against the clock's edge at its port:
-
-    input  -max D  ->  D + late        input  -min D  ->  D + early
-    output -max D  ->  D - early       output -min D  ->  D - late
-
-An output path's launch and PIN share the first stages of the tree, whose early-late difference the
-timer takes back (clock reconvergence pessimism) against PIN, not against a number: a number gives
-the outside no share of the block's own tree, so an output's slack is that credit lower (make view-check
-reports it by corner and mode). Every other line is copied as it stands; a line that names the
-helper in any other form stops the script.
-"""
+"""Writes a mode's hand-off SDC with the port budgets as numbers from the clock port."""
 
 import argparse
 import re
@@ -33,7 +16,7 @@ class ResolveError(Exception):
 
 
 def read_refs(path, corner, mode):
-    """{clock: (pin, early_ps, late_ps)} from flow/view_refs.tcl's file."""
+    """Reference pin arrivals"""
     refs = {}
     with open(path) as fh:
         for number, line in enumerate(fh, 1):
@@ -56,7 +39,11 @@ def read_refs(path, corner, mode):
 
 
 def resolve(sdc_path, refs, corner, mode):
-    """The resolved SDC's lines, and the count of port delays written as numbers."""
+    """Resolved SDC lines"""
+    # A budget counted from the reference pin becomes a number at the clock port:
+    #   input  -max D -> D + late     input  -min D -> D + early
+    #   output -max D -> D - early    output -min D -> D - late
+    # An output then gets no reconvergence credit from the block's tree, so its slack reads lower.
     out = []
     names = {}
     count = 0
