@@ -31,6 +31,7 @@ $(CLOCK_DIR)/clock.odb: $(BACKEND_DIR)/clock.stamp
 	@grep "^eis: clock:" $(@D)/clock.log
 
 # REPORTS
+
 # Clock arrivals and macro paths
 clock-report: $(REPORT_STAGE).odb
 	@rm -f $(dir $(REPORT_STAGE))paths_*.txt
@@ -90,6 +91,7 @@ backend-clean:
 FORCE:
 
 # SIGN-OFF EXCERPTS
+
 # The excerpts have no prerequisite and read the ECO stage as it stands, so that a source changed
 # since the sign-off runs rebuilds nothing.
 EXCERPT_DIR := $(BACKEND_DIR)/excerpt
@@ -126,6 +128,7 @@ include flow/equiv.mk
 include flow/views.mk
 
 # SCAN SHIFT POWER
+
 # An estimate at TT with every net toggling at half the clock rate.
 power-shift: $(ECO_DIR)/eco.odb
 	EIS_IN=$(ECO_DIR)/eco.odb EIS_SPEF=$(ECO_DIR)/eco.spef EIS_CORNER=TT EIS_ACTIVITY=0.5 \

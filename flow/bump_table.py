@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the integration notes' bump table from the power-grid step's bumps.tsv; --check compares them."""
+"""Integration notes bump table"""
 
 import argparse
 import re

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Each back-end check must fail, with its reason, on a spoiled input."""
+"""Back-end checks on spoiled inputs"""
 
 import argparse
 import os
@@ -43,7 +43,7 @@ def shift_one_register(lines, corner, ps):
 
 
 def spoil_path(lines, group, kind, check, field, value):
-    """Path file with one field changed"""
+    """Path file, one field changed"""
     out = []
     for line in lines:
         words = line.split()

@@ -6,6 +6,7 @@ EARLY_DIR := $(BUILD)/signoff-early
         power-sources-check-bad pin-table pin-table-check pin-table-check-bad checks-bad ci ci-early
 
 # PLACEMENT CHECKS
+
 # Placed design checks
 place-checks: $(CHECKS_ODB)
 	@mkdir -p $(CHECKS_DIR)
@@ -81,6 +82,7 @@ pin-table-check-bad: $(CHECKS_ODB)
 	echo "pin-table-check-bad: the check fails on the stale table, as it must"
 
 # NETLIST CHECKS
+
 # Mixed clock gate must fail
 .PHONY: count-cells-bad
 count-cells-bad:
@@ -124,6 +126,7 @@ checks-bad: place-checks-bad targets-check-bad power-sources-check-bad pin-table
             revision-netlist-bad spare-report-bad revision-check-bad metal-eco-check-bad
 
 # CI
+
 # Early sign-off
 ci-early: $(CHECKS_ODB)
 	signoff run signoff/eis.toml --early $(FLOW_DIR)/place/place.def --out $(EARLY_DIR)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock insertion, skew and lead by sink group, and the one-cycle SRAM paths, against limits."""
+"""Clock and macro path report"""
 
 import argparse
 import json
@@ -15,6 +15,7 @@ LEAD_MIN_PS = 30.0
 LEAD_MAX_PS = 50.0
 CORNERS = ("SS", "TT", "FF")
 # SINK GROUPS
+
 # The register groups need only be non-empty, while each macro group has a fixed pin count.
 FLOP_GROUPS = ("gated_flops", "free_flops")
 CORE_GROUPS = {"gated_flops": None, "free_flops": None, "fakeram_256x64": 16, "fakeram_256x128": 1, "fakeram7_256x32": 1}
@@ -128,7 +129,7 @@ def check_groups(corner, clock, groups, expected, misses):
 
 
 def read_paths(path, corner, levels):
-    """Pins and rows of a path file"""
+    """Path file pins and rows"""
     if not os.path.isfile(path):
         raise ReportError(f"{corner}: no paths file {path}")
     pins = {}

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cell count of a netlist by kind and clock gates by class"""
+"""Netlist cell count by kind"""
 import re
 import sys
 from collections import Counter

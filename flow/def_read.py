@@ -83,7 +83,7 @@ def _entries(lines, start):
 
 
 def read_def(path):
-    """Components, nets, pins and rows in um"""
+    """DEF contents in um"""
     if not os.path.isfile(path):
         raise DefError(f"missing DEF {path}")
     with open(path) as fh:

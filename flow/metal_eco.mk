@@ -1,4 +1,5 @@
 # METAL-ONLY ECO
+
 # METAL_ECO_IN is a layout stem with .odb, .def and .gds beside it.
 METAL_ECO_IN ?= $(BUILD)/backend/final/eis_top
 METAL_ECO_FIX ?=
@@ -43,6 +44,7 @@ metal-eco-check-bad:
 	python3 flow/metal_eco_cases.py --lef $(METAL_ECO_TECH_LEF) --lyp $(METAL_ECO_LYP) tests/cases/metal_eco/cases.tsv
 
 # TRIAL FIX
+
 # The trial runs on a scratch copy of the layout and of rtl/, so the hand-off layout and the RTL are
 # never changed by it. It is not a release.
 TRIAL_DIR ?= $(BUILD)/trial

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Metal-only ECO comparison and mask check on their cases."""
+"""Metal-only ECO check cases"""
 
 import argparse
 import os
@@ -10,7 +10,7 @@ import tempfile
 
 
 def gds_pair(folder, moved):
-    """GDS pair with one layer moved"""
+    """GDS pair, one layer moved"""
     try:
         import pya
     except ImportError:

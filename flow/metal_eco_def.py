@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""DEF work of the metal-only ECO stage."""
+"""Metal-only ECO DEF work"""
 
 import argparse
 import collections
@@ -16,10 +16,10 @@ class EcoError(Exception):
 
 class Tech:
     def __init__(self, path):
-        self.layers = []          # routing and cut layers, bottom to top
+        self.layers = []          # bottom to top
         self.kind = {}            # layer -> ROUTING or CUT
-        self.width = {}           # routing layer -> default width in DEF units (1000 a micron)
-        self.via_layers = {}      # via name -> list of its layers
+        self.width = {}           # DEF units, 1000 per um
+        self.via_layers = {}      # layers of each via
         layer = None
         via = None
         with open(path) as fh:
@@ -72,7 +72,7 @@ class Def:
 
     def __init__(self, path):
         self.path = path
-        self.parts = []           # list of str (plain lines) or (section name, [entries])
+        self.parts = []           # lines or section entries
         self.section = {}
         with open(path) as fh:
             lines = fh.read().split("\n")
@@ -219,7 +219,7 @@ def def_via_layers(d, tech):
 # WIRING AS SHAPES
 
 def wire_shapes(net, tech, ndrs, vias, where):
-    """Net shapes and length by layer"""
+    """Net shapes and lengths"""
     shapes = []
     length = collections.Counter()
     ndr = ndrs.get(net.ndr, {}) if net.ndr else {}
@@ -304,6 +304,7 @@ def shape_layers(shapes, vias):
 
 
 # HOLD
+
 # Held nets become special wires, so that the router of the scratch session cannot move them.
 
 def read_list(path):

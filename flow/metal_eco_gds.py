@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Metal-only ECO mask check: every layer outside the fix equal by XOR."""
+"""Metal-only ECO mask check"""
 
 import argparse
 import os
@@ -7,11 +7,11 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import metal_eco_def  # noqa: E402  (the technology's layer order)
+import metal_eco_def  # noqa: E402
 
 
 def lyp_names(path):
-    """Mask names by layer and datatype"""
+    """Mask names by layer"""
     names = {}
     with open(path) as fh:
         for m in re.finditer(r"<name>\s*(\d+)\s*/\s*(\d+)\s+(\S+)[^<]*</name>", fh.read()):

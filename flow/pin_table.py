@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the integration notes' pin table (ports by edge and layer) from a DEF; --check compares."""
+"""Integration notes pin table"""
 
 import argparse
 import re

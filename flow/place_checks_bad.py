@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placement checks must fail on each bad input of tests/cases/place_checks/."""
+"""Placement checks on bad inputs"""
 
 import argparse
 import concurrent.futures

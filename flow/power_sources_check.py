@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Committed IR feed points against those of the power-grid step."""
+"""IR feed point check"""
 
 import argparse
 import sys

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Revision tie pairs of the version byte in a placed or routed DEF."""
+"""Revision ties in the layout"""
 
 import argparse
 import contextlib

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Revision tie cells of the version byte in a flat netlist."""
+"""Revision ties in the netlist"""
 import argparse
 import gzip
 import re
@@ -10,7 +10,7 @@ from collections import defaultdict
 BITS = 8
 PREFIX = 'u_regs.u_rev.u_bit'
 READ_FLOP = 'u_regs.rd_q'
-# Search depth to the read flop
+# Read path search depth
 MAX_DEPTH = 12
 KEYWORDS = {'module', 'input', 'output', 'inout', 'wire', 'assign', 'endmodule', 'reg', 'supply0',
             'supply1'}
@@ -99,7 +99,7 @@ def main():
             d = directions[cell].get(p)
             if d is None:
                 raise SystemExit(f'revision-netlist: FAIL: pin {p} of {cell} ({name}) is not in the Liberty files')
-            # A bus pin may take a concatenation of nets.
+            # Concatenated bus nets
             for n in CONCAT.split(net.strip('{}')) if net.startswith('{') else [net]:
                 n = plain(n)
                 if n and not re.match(r"\d*'[bhd]", n):

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Commit-ready excerpts of a sign-off run: verdict, slack, hold by group, IR, macro power and figures."""
+"""Sign-off run excerpts"""
 
 import argparse
 import csv

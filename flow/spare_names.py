@@ -1,4 +1,4 @@
-"""Spare and revision tie names from flow/setup.tcl"""
+"""Spare and tie names"""
 
 import fnmatch
 import os

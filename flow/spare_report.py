@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare-cell report of a placed or routed DEF by type and cluster."""
+"""Spare cell report"""
 
 import argparse
 import contextlib
@@ -49,7 +49,7 @@ def read_mix(path=SPARES_TCL):
 
 
 def spare_kind(name, types):
-    """Cluster and type of a spare"""
+    """Spare cluster and type"""
     plain = name.replace("\\", "")
     m = re.fullmatch(r"spare_rev(\d+)_(hi|lo)", plain)
     if m:

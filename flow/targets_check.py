@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placed design and flow settings against the floorplan, scan and layer targets."""
+"""Floorplan and scan targets check"""
 
 import argparse
 import fnmatch
@@ -12,14 +12,15 @@ import util_report  # noqa: E402
 from spare_names import matches, spare_pattern  # noqa: E402
 
 # TARGETS
+
 # The tolerances allow for the core being rounded up to whole rows and sites.
 ASPECT = 1.6
 CORE_ASPECT_TOL = 0.01          # fraction of ASPECT
-DIE_ASPECT_TOL = 0.02           # the even die margin lowers the aspect
+DIE_ASPECT_TOL = 0.02           # even margin lowers aspect
 DIE_AREA_MAX_UM2 = 44200.0      # sign-off's die_area_um2 goal
 START_UTIL_PCT = 52.0
 START_UTIL_TOL = 0.5            # percentage points
-CLOCK_CORNER_UM = 10.0          # from the southwest corner, in x and y
+CLOCK_CORNER_UM = 10.0          # southwest corner distance
 CHANNEL_MIN_UM = 8.0            # narrowest bank channel
 FRONT_REACH_UM = 30.0           # nearer macro closes a channel
 TOP_SIGNAL_LAYER = 7
@@ -30,7 +31,7 @@ PIN_SIDES = [("core_clk", "southwest"), ("core_rst_n", "south"), ("m_axi_*", "no
 CHAINS = {k: "core_clk" for k in range(8)}
 CHAINS[8] = "apb_pclk"
 GROUPS = ["outline", "halo", "pins", "macros", "scan", "layers"]
-EPS = 0.0015                    # um, under the 1 nm grid
+EPS = 0.0015                    # under the 1 nm grid
 
 
 class CheckError(Exception):
@@ -263,7 +264,7 @@ def macros_of(d, masters, pins_of):
 
 
 def in_front(m, macros, reach):
-    """Nearest macro in front of the pins"""
+    """Macro in front of pins"""
     b = m["box"]
     best = None
     for name, o in macros.items():

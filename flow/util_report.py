@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cell report: utilization, hold-buffer share of cell area and SLVT share of cells."""
+"""Utilization and cell share report"""
 
 import argparse
 import os

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""View check: the block's Liberty views against the flat final layout, port by port."""
+"""Hand-off view check"""
 
 import argparse
 import math
@@ -116,7 +116,7 @@ CHECKS = ("setup", "hold")
 
 
 def read_paths(path):
-    """Worst paths by port and check"""
+    """Worst paths by port"""
     if not os.path.isfile(path):
         raise CheckError(f"no worst paths {path}")
     found = {}
@@ -214,7 +214,7 @@ def segments(index, lo, hi):
 
 
 def slope(tables, axis, lo, hi):
-    """Largest slope in ps per ps"""
+    """Largest slope, ps per ps"""
     best = 0.0
     for axes, indexes, rows in tables:
         if axis not in axes or len(indexes[axes.index(axis)]) < 2:

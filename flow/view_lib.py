@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks and completes the clock tree arcs of a timing view against the flat latencies."""
+"""Clock tree arcs of views"""
 
 import argparse
 import re
@@ -16,7 +16,7 @@ class LibError(Exception):
 
 
 def read_latencies(path, corner, mode):
-    """Latencies by derate, clock and group"""
+    """Latencies by derate and group"""
     found = {}
     with open(path) as fh:
         for number, line in enumerate(fh, 1):
@@ -81,7 +81,7 @@ def clock_pin(text, clock):
 
 
 def tree_arcs(body, tables):
-    """Clock tree arcs at zero slew"""
+    """Clock tree arcs, zero slew"""
     arcs = {}
     for m in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
         group = body[m.end():group_end(body, m.end() - 1)]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes README.txt of the hand-off views with the layout's figures by corner and mode."""
+"""Hand-off views README"""
 
 import argparse
 import os

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a mode's hand-off SDC with the port budgets as numbers from the clock port."""
+"""Hand-off SDC writer"""
 
 import argparse
 import re

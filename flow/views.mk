@@ -1,6 +1,6 @@
 VIEWS_DIR := $(BUILD)/views
 VIEWS_IN := $(VIEWS_DIR)/in
-# Raw views for the check only
+# Raw views for checking
 VIEW_RAW_DIR := $(VIEWS_DIR)/raw
 VIEW_CORNERS := SS TT FF
 # Modes and their SDC
@@ -24,6 +24,7 @@ VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 views: $(VIEWS_DIR)/MANIFEST.txt
 
 # HAND-OFF VIEWS
+
 # The Liberty views are written without the SDC's set_driving_cell lines, because
 # write_timing_model would fold the driver into every arc.
 $(VIEWS_DIR)/MANIFEST.txt: $(ECO_DIR)/eco.odb $(VIEW_SCRIPTS) $(BACKEND_SDC)
@@ -70,6 +71,7 @@ $(VIEWS_DIR)/MANIFEST.txt: $(ECO_DIR)/eco.odb $(VIEW_SCRIPTS) $(BACKEND_SDC)
 	@cat $(VIEWS_DIR)/MANIFEST.txt
 
 # VIEW CHECK
+
 # The sides use the shell variables run and d of the recipe, and view-check-bad reads them too. Each
 # side is NAME:SDC:SIDE:JOINT:LIB, with LIB '-' on the flat side.
 VIEW_MODEL_SIDES = flat:$$d/flat.sdc:flat:1:- model:$$d/wrapper.sdc:model:1:$(VIEWS_DIR)/eis_top_$$run.lib \
