@@ -1,22 +1,11 @@
 #!/usr/bin/env python3
-"""The hold-buffer table: reads the dump of flow/hold_trace.tcl (every hold buffer traced to the end
-pins it serves, each end with its class, clock branches and hold slack before and after repair, and
-the scan chains' links by branch) and writes the table as reStructuredText.
-
-Each buffer is counted once, at the end it was inserted for: of the end pins that its chain serves,
-the one with the least hold slack at FF before repair (ties: by name). Fails (exit 1) on a line it
-cannot parse, a buffer that cannot be traced (no driver, no end, or an end without its line), or
-counts that do not match the dump's own.
-
-  hold_table.py DUMP --run RUN [--out FILE]     the table
-  hold_table.py --cases tests/cases/hold_table/cases.tsv   its cases, each passing or failing as listed
-"""
+"""Hold-buffer table from the trace"""
 import argparse
 import os
 import statistics
 import sys
 
-MARGIN = 6.0  # ps: the flow's hold margin after routing (its ECO stage)
+MARGIN = 6.0  # ps, ECO hold margin
 CLASSES = ["scan", "data", "macro", "enable", "port", "other"]
 CLASS_NAMES = {
     "scan": "scan input (SI of a scan flop)",
@@ -45,8 +34,7 @@ def slack(text, where):
 
 
 def parse(path):
-    """The dump as dicts: meta, buffers {name: (master, driver, [ends])}, ends {pin: dict}, links
-    [dict], branches {name: (kind, count, mean)}, counts {what: n}."""
+    """Trace dump as dicts"""
     if not os.path.isfile(path):
         raise TableError(f"no dump {path}")
     meta, buffers, ends, links, branches, counts = {}, {}, {}, [], {}, {}
@@ -121,7 +109,7 @@ def fmt(value):
 
 
 def rst_table(header, rows):
-    """A grid-free 'simple' table of reStructuredText."""
+    """Simple reStructuredText table"""
     cols = list(zip(*([header] + rows))) if rows else [[h] for h in header]
     widths = [max(len(str(c)) for c in col) for col in cols]
     rule = "  ".join("=" * w for w in widths)
@@ -139,7 +127,8 @@ def pct(n, total):
 def build_table(dump, run):
     meta, buffers, ends, links, branches = parse(dump)
     total = len(buffers)
-    # The end each buffer was inserted for: the least slack at FF before repair among those it serves.
+    # Count each buffer once, at the end with the least FF slack before repair, because a buffer
+    # chain can serve several ends.
     target = {}
     for name, (master, driver, served) in buffers.items():
         target[name] = min(sorted(served), key=lambda e: key_slack(ends[e]["out_ff"]))
@@ -185,7 +174,7 @@ def build_table(dump, run):
     ])
     L.append("")
 
-    # By end class.
+    # By end class
     sec = "Buffers by end pin class"
     L += [sec, "-" * len(sec), ""]
     rows = []
@@ -207,7 +196,7 @@ def build_table(dump, run):
                  ", ".join(f"{k} {n}" for k, n in sorted(others.items(), key=lambda x: -x[1])) + ".")
         L.append("")
 
-    # Launch and capture branch.
+    # Launch and capture branch
     sec = "Launch branch against capture branch"
     L += [sec, "-" * len(sec), ""]
     same = diff = port = none = 0
@@ -282,7 +271,7 @@ def build_table(dump, run):
              "much from every hold path between them.")
     L.append("")
 
-    # Slack before repair by class.
+    # Slack before repair
     sec = "Hold slack before repair by end pin class"
     L += [sec, "-" * len(sec), ""]
     rows = []
@@ -323,7 +312,7 @@ def build_table(dump, run):
                  f"{sum(1 for _, n in gains if n >= 3)}.")
         L.append("")
 
-    # Scan chains.
+    # Scan chains
     sec = "Scan chain links across branches"
     L += [sec, "-" * len(sec), ""]
     by_chain = {}
@@ -370,7 +359,7 @@ def build_table(dump, run):
     ])
     L.append("")
 
-    # Cross-branch links by the branches' gap in mean arrival.
+    # Cross-branch links
     sec = "Links across branches by the gap between the branches' mean arrivals"
     L += [sec, "-" * len(sec), ""]
     bins = [(-1e9, -5.0, "capture earlier by 5 ps or more"), (-5.0, 0.0, "capture earlier by under 5 ps"),
@@ -401,7 +390,7 @@ def build_table(dump, run):
         L.append(f"Links between branches with no mean arrival: {unknown}.")
         L.append("")
 
-    # Branches.
+    # Branches
     sec = "Branches"
     L += [sec, "-" * len(sec), ""]
     cap_n, launch_n = {}, {}
@@ -446,9 +435,7 @@ def main(argv):
 
 
 def run_cases(table):
-    """Each row of the table (case, arguments, expected message) runs the generator; a row whose
-    message is PASS must pass, every other must fail with its message (a regular expression).
-    Returns 1 if any case went otherwise."""
+    """Bad-input cases"""
     import contextlib
     import io
     import re

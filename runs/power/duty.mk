@@ -1,9 +1,4 @@
-# Register banks' load duty in the bench's workload run (runs/power/README.rst): Yosys elaborates
-# rtl/ (proc, memory, flatten, opt_dff: one cell a register bank, its enable folded in),
-# runs/power/duty_probe.py adds a counter to every bank (and to the nets of POWER_DUTY_NETS), the
-# bench runs +test=workload on that copy at both levels' periods, and runs/power/duty_table.py
-# writes the tables. The copy is the RTL's function: the bench's verdict on it is in each table's
-# head.
+# REGISTER LOAD DUTY
 POWER_DUTY_DIR := $(BUILD)/power_duty
 POWER_DUTY_NETS ?= u_rsmp.u_interp.c_v u_blkx.v1 u_sad.u_seq.act
 POWER_DUTY_RUN ?= main
@@ -29,10 +24,9 @@ power-duty: $(BENCH_MODELS)
 	python3 runs/power/duty_table.py $(POWER_DUTY_DIR)/workload_eis_1250.log "$(POWER_DUTY_RUN), level eis_1250 (0.800 ns)" \
 	  $(POWER_DUTY_DIR)/duty_eis_1250.tsv $(POWER_DUTY_DIR)/duty_eis_1250.rst
 
-# The same counts over the full-frame run (make fullframe's case, two whole 3840 x 2160 frames, about
-# 59 million cycles: some 9 minutes a period in Verilator), at both levels' periods, for the estimate
-# of a whole 4K60 frame's power (runs/power/frame_power.py). The encoder beats differ from the model
-# on this elaboration as in the workload run; only the counts are used.
+# Full-frame counts
+# The run takes about 9 minutes per period. The encoder beats differ from the model on this
+# elaboration, so only the counts are used.
 .PHONY: power-duty-fullframe
 power-duty-fullframe: power-duty $(FULLFRAME_DIR)/tiles.hex
 	$(POWER_DUTY_DIR)/obj/bench +test=fullframe +tiles=$(FULLFRAME_DIR)/tiles.hex +period_ns=0.888 \

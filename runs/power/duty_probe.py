@@ -1,20 +1,11 @@
 #!/usr/bin/env python3
-"""Write a copy of the elaborated eis_top with a load counter on every register bank.
-
-Reads Yosys's JSON and Verilog of the flattened design (proc, memory, opt_dff: every register
-bank is one $dff-type cell) and writes the Verilog with, for each bank, a counter of the clock
-edges at which it loads (its enable, or its synchronous reset where the reset does not wait for the
-enable), and a counter of its clock's edges; at the end of the simulation each bank prints one
-line:  DUTY <bank> <type> <bits> <clock> <loads> <edges>.
-Generated code; run by runs/power/duty.mk.
-"""
+"""Load counters on every register bank"""
 import json
 import sys
 
 
 def bit_names(module, deep):
-    """Map each net bit to a Verilog expression that names it: public names first, then the
-    name with the most hierarchy levels (deep, for a register's own name) or the fewest."""
+    """Verilog name of each net bit"""
     names = {}
     def key(kv):
         dots = kv[0].count(".")
@@ -33,11 +24,11 @@ def bit_names(module, deep):
 
 
 def bank_name(names, cell, cname):
-    """The register's name in the RTL: its Q net's name without Yosys's decorations."""
+    """RTL register name"""
     raw = names.get(cell["connections"]["Q"][0], cname).strip()
     raw = raw.lstrip("\\").replace("\\", "").replace(" ", "")
     raw = raw.lstrip("$")
-    # memories mapped to registers: $\u_x.mem$rdreg... or u_x.mem[3]$...: keep the memory and word
+    # Memory words mapped to registers keep the memory and word.
     raw = raw.split("$")[0] if not raw.startswith("$") else raw
     return raw.replace('"', "") or cname
 
@@ -61,7 +52,7 @@ def active(names, cell, port, pol_param):
 
 def main():
     js, vin, vout = sys.argv[1:4]
-    # further nets to count (a busy or valid state that could open a gate): NAME, high at an edge
+    # Extra nets counted high at an edge
     nets = sys.argv[4:]
     module = json.load(open(js))["modules"]["eis_top"]
     names = bit_names(module, False)
@@ -75,7 +66,7 @@ def main():
             continue
         width = len(cell["connections"]["Q"])
         clk = expr(names, cell["connections"]["CLK"])
-        # the bank's name: the first public name of its Q bits
+        # Bank name
         qname = bank_name(own, cell, cname)
         if t in ("$dff", "$sdff", "$adff"):
             load = "1'b1"
@@ -92,7 +83,7 @@ def main():
         bits = [b for n, v in module["netnames"].items() if n == net for b in v["bits"]]
         if len(bits) != 1:
             raise SystemExit("duty_probe: net %s: %d bits (one is counted)" % (net, len(bits)))
-        # counted at core_clk's edges (the port's net), whatever clock the banks met first
+        # Count at core_clk, whatever clock the banks met first.
         core = [k for k in clocks if k.strip().lstrip("\\") == "core_clk"]
         if not core:
             raise SystemExit("duty_probe: no bank on core_clk")
@@ -101,7 +92,7 @@ def main():
         lines.append("  always @(posedge %s) if (%s) duty_n%d <= duty_n%d + 1;" % (clk, names[bits[0]], count, count))
         lines.append('  final $display("DUTY %s net 1 %s %%0d %%0d", duty_n%d, %s);' % (net, clk.strip().lstrip("\\"), count, clocks[clk]))
         count += 1
-    # each clock gate's gated clock and the clock it comes from, for the tables' duties
+    # Gated clock sources
     for cname, cell in sorted(module["cells"].items()):
         if cell["type"] == "eis_clk_gate":
             g = expr(names, cell["connections"]["gclk"]).strip().lstrip("\\")

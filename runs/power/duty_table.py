@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Load duty of every register bank in the bench's workload run, by unit.
-
-Reads the DUTY lines that the copy of eis_top written by runs/power/duty_probe.py prints (one per
-bank: name, Yosys cell type, bits, clock, loads, clock edges) and writes a TSV of the banks and a
-reStructuredText table by unit: bits that load under an enable (with their mean duty, weighted by
-bits), bits that load on every edge, and the bits of banks that idle in most cycles.
-Usage: duty_table.py RUN.log RUN_NAME OUT.tsv OUT.rst
-Fails when the log has no DUTY line, a line does not parse, or the run did not end in BENCH PASS or
-in the known mismatch of the encoder beats (see the table's head).
-"""
+"""Register load duty by unit"""
 import collections
 import sys
 
@@ -52,9 +43,8 @@ def main():
     if not last:
         raise SystemExit("duty_table: the run printed no BENCH verdict")
     free_kinds = ("$dff", "$sdff", "$adff")
-    # A bank behind a clock gate counts the edges of its gated clock; its duty is taken over the
-    # edges of core_clk, which every gated clock comes from, and the gated clock's edges over
-    # core_clk's are the gate's open duty.
+    # Take a gated bank's duty over core_clk's edges, not its gated clock's. The gated clock's
+    # edges over core_clk's give the gate's open duty.
     edges_of = {}
     for name, kind, bits, clock, loads, edges in banks:
         edges_of[clock] = edges
@@ -62,8 +52,8 @@ def main():
         raise SystemExit("duty_table: no bank on core_clk")
     gated = dict((c, e) for c, e in edges_of.items() if c not in ("core_clk", "apb_pclk"))
     for c in gated:
-        # a gated clock's source: the gate's clock as the probe printed it (the flattened net may
-        # carry another name of the same net); core_clk where the probe printed none
+        # The flattened net may carry another name of the gate's clock, so the source is
+        # matched by name and defaults to core_clk.
         src = parent.get(c, "core_clk")
         parent[c] = "apb_pclk" if "apb_pclk" in src else "core_clk"
     root = lambda c: c if c in ("core_clk", "apb_pclk") else parent[c]

@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
-"""Estimate of the average power over a whole 4K60 frame, from a sign-off level and two duty logs.
-
-Reads a sign-off level folder (power/instances.tsv over the bench's workload run, layout/final.v, the
-Liberty files and clocks of its power step, report.json), the duty log of the workload run and that
-of the full-frame run of the same RTL (the DUTY and GATE lines that the copy written by
-runs/power/duty_probe.py prints), and scales the workload's standard-cell power to the full-frame
-run: the registers behind each register clock gate and the clock-tree cells below it by the gate's
-open duty (full frame over workload), the SAD columns' logic by the array's busy duty, the rest as
-in the workload. Leakage is kept everywhere; only internal and switching power scale. The macros
-take the requirements' figures. Writes PREFIX.rst.
-Fails when a log has no DUTY or GATE line, a line does not parse, a count exceeds its clock's
-edges, the logs' banks or gates differ from each other or from the netlist's gates, a log's core
-period is not the level's, or the cells' power differs from report.json by more than 0.5%.
-"""
+"""Average power over a whole 4K60 frame"""
 import argparse
 import json
 import os
@@ -21,21 +8,21 @@ import shlex
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import unit_power  # noqa: E402  (the same folder: its readers and its attribution of cells to units)
+import unit_power  # noqa: E402
 
 BUSY_NET = 'u_sad.u_seq.act'
 SOURCES = ('core_clk', 'apb_pclk')
-# The requirements' figures for the macros (the IR analysis's estimates), in mW an instance.
+# Macro estimates, mW an instance
 MACRO_FIGURES = (('256x128', 4.0), ('256x64', 3.0), ('256x32', 2.0))
 TOLERANCE = 0.005
 
 
 class DutyError(Exception):
-    """A duty log that can't be used."""
+    """Unusable duty log"""
 
 
 def read_duty(path):
-    """The counts of one duty log: banks, the clocks' edges, the gates' sources, the counted nets."""
+    """Duty log counts"""
     banks = {}
     edges = {}
     gates = {}
@@ -96,12 +83,12 @@ def read_duty(path):
             raise DutyError(f'{path}: gated clock {clock} has banks but no GATE line')
     duty = {}
     for gate, source in gates.items():
-        # the gate's clock as the probe printed it may carry another name of the same net
+        # The printed clock may be another name of the same net.
         root = 'apb_pclk' if 'apb_pclk' in source else 'core_clk'
         if root not in edges:
             raise DutyError(f'{path}: gate {gate} on {root}, which no bank counts')
         if gate not in edges:
-            continue  # a macro set's gate: no register bank behind it, no count
+            continue  # macro gate, no bank
         if edges[gate] > edges[root]:
             raise DutyError(f'{path}: gated clock {gate} counts {edges[gate]} edges, more than the {edges[root]} '
                             f'of its source {root}')
@@ -115,7 +102,7 @@ def read_duty(path):
 
 
 def gate_clock(instance):
-    """The gated clock's name in the RTL for a gate instance of the netlist (PATH.u_cg_X.u_icg -> PATH.gclk_X)."""
+    """RTL gated clock of a gate"""
     match = re.match(r'^(?:(.*)\.)?u_cg_(\w+)\.u_icg$', instance)
     if not match:
         raise DutyError(f'clock gate {instance}: not named PATH.u_cg_NAME.u_icg, as the clock-gate wrapper is')
@@ -135,7 +122,7 @@ def estimate(level_dir, workload, fullframe):
     def dynamic(name):
         return power[name][1] - leakage[name]
 
-    # The two logs must be of the same RTL: the same banks, bits and clocks, the same gates.
+    # Both logs of one RTL
     work_banks = {name: (k, bits, clock) for name, (k, bits, clock, _) in workload['banks'].items()}
     full_banks = {name: (k, bits, clock) for name, (k, bits, clock, _) in fullframe['banks'].items()}
     if work_banks != full_banks:
@@ -145,7 +132,7 @@ def estimate(level_dir, workload, fullframe):
     if workload['gates'] != fullframe['gates']:
         raise DutyError('the two logs\' GATE lines differ: not the same RTL')
 
-    # Each register clock gate of the netlist against the logs' gated clocks.
+    # Register clock gates
     gates = {}
     for instance in sorted(result['register_gates']):
         clock = gate_clock(instance)
@@ -176,8 +163,7 @@ def estimate(level_dir, workload, fullframe):
                      'full_duty': d_full, 'work_w': work, 'frame_w': frame,
                      'registers_w': sum(power[n][1] for n in flops), 'tree_w': sum(power[n][1] for n in tree)})
 
-    # The SAD columns' logic, by the array's busy duty; a cell shared with other units scales by the
-    # columns' share of it.
+    # SAD columns by busy duty
     busy_work = workload['nets'][BUSY_NET][0] / workload['nets'][BUSY_NET][1]
     busy_full = fullframe['nets'][BUSY_NET][0] / fullframe['nets'][BUSY_NET][1]
     if busy_work == 0:
@@ -192,7 +178,7 @@ def estimate(level_dir, workload, fullframe):
             sad_work += power[name][1] * share
             sad_frame += (leakage[name] + dynamic(name) * busy_factor) * share
 
-    # What is kept as in the workload.
+    # Unscaled power
     kept = {'free registers': 0.0, 'clock tree above the gates, the gates and the macro branches': 0.0,
             'other logic': 0.0}
     counts = {key: 0 for key in kept}
@@ -225,8 +211,7 @@ def estimate(level_dir, workload, fullframe):
             figure = next((value for size, value in MACRO_FIGURES if size in cell), None)
             if figure is None:
                 raise DutyError(f'macro {name} ({cell}): no figure in the requirements for its type')
-            # the figures are the requirements' at 1.125 GHz (0.888 ns); they scale with the clock
-            # (3.33, 4.44 and 2.22 mW at 0.800 ns, as the grade's IR analysis takes them)
+            # The figures are given at 0.888 ns and scale with the clock period.
             figure = round(figure * 0.888 / workload['period'], 2)
             macros.setdefault(cell, [0, figure])[0] += 1
     return {'result': result, 'rows': rows, 'busy': (busy_work, busy_full, workload['nets'][BUSY_NET],

@@ -1,27 +1,16 @@
-# Power by unit: the tables runs/power/unit_power_LEVEL.rst and .tsv of both levels, written by
-# runs/power/unit_power.py from a sign-off run's level folders, and the generator's cases. Run
-# from the repository's top folder, either as
-#   make -f runs/power/power.mk power-tables power-tables-check
-# or with `include runs/power/power.mk` in the top Makefile. The defaults are release 1.1's run
-# (20261221-1909-release-1.1, commit dfd152c); another run's tables take its folder, name,
-# commit and an output prefix, for release 1.2 (the tables unit_power_r12_LEVEL):
-#   make -f runs/power/power.mk power-tables POWER_SIGNOFF=/var/cache/eis-rel12/signoff \
-#     POWER_RUN=20261222-0306-release-1.2 POWER_COMMIT=ca5da3b POWER_RELEASE=1.2 \
-#     POWER_OUT=runs/power/unit_power_r12
-# or `make -f runs/power/power.mk power-tables-r12` with the R12_ variables below.
-
-# The run's sign-off folders, one per level (kept outside the repository).
+# POWER BY UNIT
+# The sign-off folders are kept outside the repository.
 POWER_SIGNOFF ?= /var/cache/eis-rel11/signoff
 POWER_RUN ?= 20261221-1909-release-1.1
 POWER_COMMIT ?= dfd152c
 POWER_RELEASE ?= 1.1
 POWER_OUT ?= runs/power/unit_power
 POWER_LEVELS := eis eis_1250
-# Release 1.1's command, unchanged, names no release.
+# The default tables take no --release, to keep their recorded command.
 POWER_RELEASE_ARG = $(if $(filter-out 1.1,$(POWER_RELEASE)),--release $(POWER_RELEASE))
 POWER_ARGS = --run $(POWER_RUN) --commit $(POWER_COMMIT) $(POWER_RELEASE_ARG)
 
-# Release 1.2's run.
+# R12 table inputs
 R12_SIGNOFF ?= /var/cache/eis-rel12/signoff
 R12_RUN ?= 20261222-0306-release-1.2
 R12_COMMIT ?= ca5da3b
@@ -33,12 +22,11 @@ power-tables-r12:
 	$(MAKE) -f runs/power/power.mk power-tables POWER_SIGNOFF=$(R12_SIGNOFF) POWER_RUN=$(R12_RUN) \
 	  POWER_COMMIT=$(R12_COMMIT) POWER_RELEASE=1.2 POWER_OUT=runs/power/unit_power_r12
 
-# One level's table: fails when a group's sum differs from sign-off's figure by more than 0.5%.
+# One level
 power-table-%:
 	python3 runs/power/unit_power.py $(POWER_SIGNOFF)/$* $(POWER_ARGS) --out $(POWER_OUT)_$*
 
-# The generator must fail on each case of tests/cases/power/cases.tsv, with the case's message; a
-# case that passes, or fails with another message (a missing sign-off folder, say), fails the check.
+# Bad-input cases
 power-tables-check:
 	@tab=$$(printf '\t'); failed=0; count=0; \
 	while IFS="$$tab" read -r name table expect; do \
@@ -55,12 +43,9 @@ power-tables-check:
 	if [ $$failed -ne 0 ]; then exit 1; fi; \
 	echo "power-tables-check: PASS ($$count cases fail as they must)"
 
-# The estimate of the average power over a whole 4K60 frame (runs/power/frame_power_LEVEL.rst),
-# written by runs/power/frame_power.py from a sign-off level folder of release 1.2 and the duty
-# logs of the workload run and the full-frame run of the same RTL (kept outside the repository).
-# An estimate, not a sign-off figure, at each level with the full-frame duty run at its period. The
-# logs' defaults are those of the runs named below; make power-duty power-duty-fullframe (duty.mk)
-# writes them again in $(BUILD)/power_duty (workload_LEVEL.log, fullframe_LEVEL.log).
+# FRAME POWER ESTIMATE
+# The duty logs are kept outside the repository. make power-duty power-duty-fullframe writes them
+# again under $(BUILD)/power_duty.
 FRAME_SIGNOFF ?= $(R12_SIGNOFF)
 FRAME_RUN ?= $(R12_RUN)
 FRAME_COMMIT ?= $(R12_COMMIT)
@@ -86,8 +71,7 @@ power-frame-%:
 	python3 runs/power/frame_power.py $(FRAME_SIGNOFF)/$* $(FRAME_ARGS) --workload $(FRAME_WORKLOAD_$*) \
 	  --fullframe $(FRAME_FULL_$*) --out runs/power/frame_power_$*
 
-# The generator must fail on each case of tests/cases/power/frame_cases.tsv with the case's message;
-# a case that passes, or fails with another message, fails the check.
+# Frame estimate bad inputs
 power-frame-check:
 	@tab=$$(printf '\t'); failed=0; count=0; \
 	while IFS="$$tab" read -r name workload full expect; do \

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Power by unit of one sign-off level.
-
-Reads a sign-off level folder (power/instances.tsv, power/power.tcl, power/mode.sdc, layout/final.v,
-report.json), checks that its power groups add up to sign-off's figures within 0.5%, attributes every
-cell's power to a unit of the design and writes the table as reStructuredText and as TSV.
-Exits non-zero when a line of instances.tsv or the netlist can't be parsed, or when a group sum
-differs from sign-off's figure by more than 0.5%.
-"""
+"""Power by unit of one sign-off level"""
 import argparse
 import gzip
 import json
@@ -20,12 +13,10 @@ TOLERANCE = 0.005
 
 
 class InputError(Exception):
-    """An input that can't be parsed."""
+    """Unparsed input"""
 
 
-# ---------------------------------------------------------------------------------------------
-# Liberty: per cell, its pins' directions, which pins are clocks, whether it holds state (ff or
-# latch), whether it is an integrated clock gate, and whether it is a macro (memory).
+# LIBERTY
 
 LIB_TOKEN = re.compile(
     r'(\w+)\s*\(([^()]*)\)\s*\{'                      # group header
@@ -82,7 +73,7 @@ def read_liberty(path, cells):
 
 
 def liberty_paths(power_tcl):
-    """The Liberty files that sign-off's power run read (its `set ::so::libs [list ...]`)."""
+    """Liberty files of the power run"""
     with open(power_tcl) as handle:
         for line in handle:
             if line.startswith('set ::so::libs '):
@@ -90,8 +81,7 @@ def liberty_paths(power_tcl):
     raise InputError(f'{power_tcl}: no Liberty list (set ::so::libs)')
 
 
-# ---------------------------------------------------------------------------------------------
-# Netlist: the flat Verilog that sign-off's power run read (layout/final.v).
+# NETLIST
 
 INSTANCE = re.compile(r'(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$', re.S)
 CONNECTION = re.compile(r'\.(\w+)\s*\(([^()]*)\)')
@@ -157,7 +147,7 @@ def read_netlist(path):
 
 
 def expand(expr, buses):
-    """The nets of a connection, most significant first; None for a constant bit."""
+    """Connection nets, MSB first"""
     expr = expr.strip()
     if not expr:
         return []
@@ -178,14 +168,13 @@ def expand(expr, buses):
     return [name]
 
 
-# ---------------------------------------------------------------------------------------------
-# Sign-off's table of each leaf instance's power (power/instances.tsv), in W.
+# SIGN-OFF POWER TABLES
 
 INSTANCES_HEADER = ['instance', 'cell', 'internal_w', 'switching_w', 'leakage_w', 'total_w']
 
 
 def read_instances(path, leakage=None):
-    """Each instance's cell and total power; each one's leakage too into `leakage` when it is given."""
+    """Instance power in W"""
     rows = {}
     with open(path, newline='') as handle:
         text = handle.read()
@@ -221,7 +210,7 @@ def read_instances(path, leakage=None):
 
 
 def read_clocks(sdc):
-    """The clocks of the level's functional mode: name -> (port, period in ns)."""
+    """Functional clocks"""
     clocks = {}
     with open(sdc) as handle:
         for line in handle:
@@ -237,7 +226,8 @@ def read_clocks(sdc):
 
 
 def read_macro_mw(commit, level):
-    """macro_mw of the level's sign-off file at the run's commit (sign-off adds it to each macro)."""
+    """Macro power from sign-off"""
+    # Read the level file at the run's commit, because sign-off adds macro_mw to each macro.
     root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     path = f'signoff/{level}.toml'
     try:
@@ -248,9 +238,9 @@ def read_macro_mw(commit, level):
     return dict(tomllib.loads(text).get('power', {}).get('macro_mw', {})), f'{path} at {commit}'
 
 
-# ---------------------------------------------------------------------------------------------
-# Units: the rows of the table, in order. A register belongs to the unit of the longest prefix of
-# its hierarchical name; the rest rows (u_sad, u_rsmp) take what their named sub-units do not.
+# UNITS
+# A register goes to the longest matching prefix. The rows u_sad and u_rsmp take what their named
+# sub-units leave.
 
 COLUMN = re.compile(r'^u_sad\.g_col\[(\d+)\]\.u_col\.')
 TOP = 'top level'
@@ -273,8 +263,7 @@ def unit_of(name, rows):
     return best
 
 
-# ---------------------------------------------------------------------------------------------
-# The analysis.
+# ANALYSIS
 
 def analyse(level_dir, instances_path, macro_mw):
     power_dir = os.path.join(level_dir, 'power')
@@ -288,7 +277,7 @@ def analyse(level_dir, instances_path, macro_mw):
     netlist, ports = read_netlist(os.path.join(level_dir, 'layout', 'final.v'))
     problems = []
 
-    # Nets: driver and loads of each.
+    # Drivers and loads
     driver = {}
     loads = {}
     for name, (cell, pins) in netlist.items():
@@ -321,9 +310,8 @@ def analyse(level_dir, instances_path, macro_mw):
         lib = cells[cell]
         return [net for pin, nets in pins.items() if lib['pins'][pin]['dir'] == 'output' for net in nets if net]
 
-    # The clock network, as sign-off's groups take it: every cell that the clock ports reach through
-    # buffers, inverters and the integrated clock gates (CLK to GCLK), up to the register and macro
-    # clock pins. A cell is in the clock group when all its outputs are on that network.
+    # Clock network
+    # A cell is in the clock group only when all its outputs are on the network, as sign-off counts.
     clock_nets = {}
     tree_children = {}
     register_sinks = {}
@@ -360,10 +348,7 @@ def analyse(level_dir, instances_path, macro_mw):
                         stack.extend((out, name, level + 1) for out in nets if out)
     clock_cells = {name for name in depth if all(net in clock_nets for net in outputs(name))}
 
-    # Clock gates: a register is behind a gate when its clock pin's net is reached from an integrated
-    # clock gate's GCLK through buffers and inverters, that is when a gate is above it in the tree; a
-    # register clock gate is one with registers below it (the others gate the macros' clocks). Each
-    # tree cell below a gate is listed with the nearest gate above it.
+    # Registers behind clock gates
     parent_of = {}
     for parent, children in tree_children.items():
         for child in children:
@@ -387,8 +372,7 @@ def analyse(level_dir, instances_path, macro_mw):
         problems.append(f'the clock reaches {len(clock_data_loads)} data pins, such as '
                         f'{clock_data_loads[0][0]}/{clock_data_loads[0][1]}')
 
-    # Sign-off's power groups of every instance. An instance of the netlist that the table misses
-    # counts with no power, and fails the run.
+    # Power groups by instance
     missing = [name for name, (cell, _) in netlist.items() if cell in cells and name not in power]
     if missing:
         problems.append(f'{len(missing)} instances of the netlist are not in instances.tsv, such as {missing[0]}')
@@ -424,7 +408,7 @@ def analyse(level_dir, instances_path, macro_mw):
     table = {row: {'registers': 0, 'clock': 0.0, 'register_w': 0.0, 'logic': 0.0, 'gated': 0, 'gated_w': 0.0}
              for row in rows + [CLOCK_MACROS]}
 
-    # Registers by their hierarchical names.
+    # Registers by name
     flops = sorted((name for name, k in kind.items() if k == 'register'), key=lambda n: (rows.index(unit_of(n, rows)), n))
     flop_row = {name: unit_of(name, rows) for name in flops}
     top_prefixes = {}
@@ -460,9 +444,9 @@ def analyse(level_dir, instances_path, macro_mw):
                 found[row] = count
         return found
 
-    # Logic: each combinational cell goes to the unit whose registers it reaches most, walking forward
-    # through combinational cells; ties are split evenly. A cell that reaches no register goes by the
-    # registers that drive it (walking backward); one with neither goes to the top level.
+    # Logic to units
+    # A cell goes to the unit whose registers it reaches most, with ties split evenly. A cell that
+    # reaches no register goes by its driving registers, and failing that to the top level.
     logic = [name for name, k in kind.items() if k == 'logic']
     succ = {}
     pred = {}
@@ -524,9 +508,8 @@ def analyse(level_dir, instances_path, macro_mw):
             by_source_rows[row] = by_source_rows.get(row, 0) + 1 / len(winners)
     no_flop_w = sum(power[name][1] for name in logic if not forward[name])
 
-    # Clock: each tree cell's power goes to the units in proportion to the register clock pins that
-    # it drives, directly or through the cells below it; a cell with no register below it (the
-    # macros' branches and their clock gates) goes to its own row.
+    # Clock tree to units
+    # A tree cell is shared by the register clock pins below it. Macro branches get their own row.
     below = {}
 
     def registers_below(name):
@@ -551,7 +534,7 @@ def analyse(level_dir, instances_path, macro_mw):
         for row, count in found.items():
             table[row]['clock'] += power[name][1] * count / share
 
-    # The tree by clock and level.
+    # Tree by clock and level
     levels = {}
     for name in clock_cells:
         key = (root_of[name], depth[name])
@@ -586,8 +569,8 @@ def analyse(level_dir, instances_path, macro_mw):
 
 
 def reach_all(nodes, edges, bits):
-    """For each node, the union of its own bits and those of every node its edges lead to. An edge
-    that closes a loop is left out (and counted)."""
+    """Reachable bits per node"""
+    # An edge that closes a loop is left out and counted.
     reach = {}
     state = {}
     loops = 0
@@ -620,16 +603,14 @@ def reach_all(nodes, edges, bits):
     return reach, loops
 
 
-# ---------------------------------------------------------------------------------------------
-# Output.
+# OUTPUT
 
 def mw(value_w):
     return value_w * 1e3
 
 
 def table_lines(result, split=False):
-    """The rows of the table: (label, registers, clock, registers, logic, total in mW, uW a flop), and
-    with `split` the registers behind a register clock gate and the free ones (count and mW of each)."""
+    """Table rows"""
     rows, table = result['rows'], result['table']
 
     def line(label, names):
@@ -729,7 +710,7 @@ def main(argv=None):
         if verdict == 'FAIL':
             failed.append(f'{label}: the group sums to {ours:.4f} mW, sign-off\'s {figure} is {theirs:.4f} mW '
                           f'({100 * diff:+.2f}%, more than {100 * TOLERANCE:.1f}%)')
-    # The table's columns add up to the groups.
+    # Columns against groups
     split = bool(result['register_gates'])
     lines = table_lines(result, split)
     total = lines[-1]
@@ -750,7 +731,7 @@ def main(argv=None):
 
 
 def gate_table(result, level):
-    """The register clock gates: the registers and tree cells below each, and their power."""
+    """Register clock gate table"""
     power, flop_gate, cell_gate = result['power'], result['flop_gate'], result['cell_gate']
     lines = []
     for gate in sorted(result['register_gates']):
