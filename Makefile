@@ -78,6 +78,7 @@ release-level-%:
 	cp $(BUILD)/backend/excerpt/release_$*/verdict.txt runs/signoff/$*/release_verdict.txt
 
 # ALL RESULTS
+
 # Adding --record to SIGNOFF_ARGS also rewrites runs/signoff.csv.
 results: final views view-check equiv equiv-final signoff power-shift
 	$(MAKE) signoff-excerpt

@@ -1,4 +1,5 @@
 # POWER BY UNIT
+
 # The sign-off folders are kept outside the repository.
 POWER_SIGNOFF ?= /var/cache/eis-rel11/signoff
 POWER_RUN ?= 20261221-1909-release-1.1
@@ -44,6 +45,7 @@ power-tables-check:
 	echo "power-tables-check: PASS ($$count cases fail as they must)"
 
 # FRAME POWER ESTIMATE
+
 # The duty logs are kept outside the repository. make power-duty power-duty-fullframe writes them
 # again under $(BUILD)/power_duty.
 FRAME_SIGNOFF ?= $(R12_SIGNOFF)

@@ -239,6 +239,7 @@ def read_macro_mw(commit, level):
 
 
 # UNITS
+
 # A register goes to the longest matching prefix. The rows u_sad and u_rsmp take what their named
 # sub-units leave.
 

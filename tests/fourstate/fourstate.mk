@@ -1,4 +1,4 @@
-# Four-state bench after each reset: fourstate-rtl, fourstate-final, fourstate-fault (tests/fourstate/README.rst).
+# FOUR-STATE BENCH
 FOURSTATE_DIR := $(BUILD)/fourstate
 FOURSTATE_NETLIST ?= $(BUILD)/backend/final/eis_top.v
 FOURSTATE_SEED ?= 1
@@ -12,9 +12,8 @@ FOURSTATE_SAME := sh tests/fourstate/same_digest.sh
 
 .PHONY: fourstate-rtl fourstate-final fourstate-fault
 
-# After a run (shell variables rc, the simulator's exit code, and t0, its start): prints the
-# bench's lines and sets ok=1 only if the simulator exited 0 and the verdict is FOURSTATE PASS.
-# $(call fourstate_verdict,NAME,LOG)
+# Run verdict
+# The caller must set the shell variables rc (exit code) and t0 (start time).
 fourstate_verdict = grep -E '^(fourstate: |FOURSTATE )' $(2); \
   last=$$(grep '^FOURSTATE ' $(2) | tail -1); secs=$$(( $$(date +%s) - t0 )); \
   if [ $$rc = 0 ] && [ "$${last%%:*}" = "FOURSTATE PASS" ]; then ok=1; echo "$(1): bench PASS ($$secs s, log $(2))"; \
@@ -28,9 +27,8 @@ fourstate-rtl: $(BENCH_MODELS)
 	$(call fourstate_verdict,fourstate-rtl,$(FOURSTATE_DIR)/rtl/run.log); \
 	[ $$ok = 1 ]
 
-# The netlist from X with the kit's cell models (copied under the LVT and SLVT names) and the
-# corrected SRAM models; scan_en and scan_in held at 0. The RTL is run again with the same seed
-# for the transfer comparison.
+# Hand-off netlist
+# The RTL is run again with the same seed, so that the transfers can be compared.
 fourstate-final: $(BENCH_MODELS)
 	@test -f $(FOURSTATE_NETLIST) || { echo "fourstate-final: no netlist at $(FOURSTATE_NETLIST) (make final builds it)"; exit 1; }
 	@mkdir -p $(FOURSTATE_DIR)/final
@@ -45,8 +43,7 @@ fourstate-final: $(BENCH_MODELS)
 	$(FOURSTATE_SAME) $(FOURSTATE_DIR)/final/rtl.log $(FOURSTATE_DIR)/final/run.log || ok=0; \
 	[ $$ok = 1 ]
 
-# Passes only if the bench fails on the bad input with the expected message, and the transfer
-# comparison fails on two runs with different seeds (other m_axi_arready and m_enc_tready patterns).
+# Planted fault must fail
 fourstate-fault: $(BENCH_MODELS)
 	@rm -rf $(FOURSTATE_DIR)/fault
 	@mkdir -p $(FOURSTATE_DIR)/fault

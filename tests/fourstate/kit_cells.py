@@ -1,4 +1,4 @@
-"""Writes a run-time copy of the kit's cell models under the LVT and SLVT names: kit_cells.py KIT_STDCELL_DIR NETLIST.v OUT.v"""
+"""Kit cell models under LVT and SLVT names"""
 import re
 import sys
 
@@ -8,8 +8,8 @@ FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
 MACROS = {"fakeram_256x64", "fakeram_256x128", "fakeram7_256x32"}
 
 kit, netlist, out_path = sys.argv[1:4]
-# The kit models the RVT cells (suffix _R); the flavours behave alike, so each module is written
-# again as _L and _SL with its specify block, which the simulator leaves out. Primitives once.
+# The kit models only the RVT cells, so each module is copied as _L and _SL. The flavours behave
+# alike, and the simulator leaves the specify blocks out.
 prims = {}
 mods = {}
 for name in FILES:
@@ -21,7 +21,7 @@ for name in FILES:
 if not mods or not prims:
     sys.exit(f"kit_cells: no cell models read from {kit}")
 
-# Every cell of the netlist must have a model.
+# Model for every cell
 used = set()
 inst = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 for m in inst.finditer(open(netlist).read()):

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Passes when two runs of the four-state bench logged the same port digest: tests/fourstate/same_digest.sh A.log B.log
 a=$(grep '^fourstate: port digest' "$1")
 b=$(grep '^fourstate: port digest' "$2")
 if [ -z "$a" ] || [ -z "$b" ]; then

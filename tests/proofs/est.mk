@@ -1,12 +1,8 @@
-# The estimator's proofs (tests/proofs/README.rst): eis_est_mul alone, and eis_est with every
-# module under it, each against release 1.0's module (est_proof.sh). A target passes only if
-# the proof on rtl/ succeeds and the same proof on its bad case (a patch of the current unit
-# that changes its ports' behaviour) fails with a model or without a closing induction; a proof
-# that cannot run (exit 2) fails the target.
+# ESTIMATOR PROOFS
 EST_MUL_BAD ?= tests/cases/proofs/est_mul_sub.patch
 EST_BAD ?= tests/cases/proofs/est_blt.patch
 
-# $(call est_proof,UNIT,TARGET,BAD PATCH)
+# Proof and its bad case
 define est_proof
 	@fail=0; \
 	tests/proofs/est_proof.sh $(1) $(PROOFS_DIR)/$(1); rc=$$?; \

@@ -1,32 +1,4 @@
-"""Write the miter of a proof of tests/proofs/: two flattened copies of one unit, compared.
-
-Usage: est_miter.py NAME OUT.sv INVARIANT.vh R10 CUR [--except WIRE ...] [--cut WIRE ...]
-       [--operands WIRE ...]
-
-R10.json and CUR.json are Yosys netlists (write_json) of the two copies, release 1.0's and the
-current one, each flattened into one module with its registers (and the wires that the proof
-names) made output ports by 'expose'; R10.unit.json and CUR.unit.json are the same before
-'expose', whose ports are the unit's own. The miter NAME has the unit's
-inputs as its inputs, feeds both copies with them, and asserts in every cycle:
-
-- every output of the unit equal in both copies (the claim);
-- every other exposed wire that both copies have equal (the part of the invariant that says
-  'most registers are equal'), but the wires given with --except (a wire of both copies with
-  two widths must be one of them);
-- the lines of INVARIANT.vh, included as they are (the rest of the invariant: relations of the
-  wires that only one copy has, and of those given with --except).
-
-A wire W given with --cut was cut in the current copy by 'expose -cut' (its driver on the output
-W, its loads on the input W.i): the miter feeds W.i with release 1.0's W and leaves W open, so that an operator
-that both copies hold is computed once. This is sound only when its operands are among the
-wires asserted equal: each wire given with --operands must be an input of the unit or a wire
-asserted equal, or the script fails.
-
-In the miter, a wire of a copy is named r10_ or cur_ and the wire's name with '.' and '['
-made '_' and ']' left out (u_seq.pc is r10_u_seq_pc and cur_u_seq_pc). Exits 1 when a JSON
-does not hold its module, the unit's ports differ, a name given is not found, a wire has two
-widths and is not given with --except, an operand is not asserted equal, or two names clash.
-"""
+"""usage: est_miter.py NAME OUT.sv INVARIANT.vh R10 CUR [--except WIRE ...] [--cut WIRE ...] [--operands WIRE ...]"""
 import json
 import re
 import sys
@@ -89,6 +61,7 @@ def main():
     for w in excepts:
         if w not in r10_exp and w not in cur_exp:
             sys.exit(f"est_miter: --except {w}: no such exposed wire")
+    # A cut is sound only when its operands are asserted equal, so every --operands wire is checked.
     for w in cuts:
         if w not in r10_exp or w + ".i" not in cur_ports or cur_ports[w + ".i"][0] != "input":
             sys.exit(f"est_miter: --cut {w}: not exposed in release 1.0's copy or not cut in the current one")

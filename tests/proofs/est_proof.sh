@@ -1,25 +1,4 @@
 #!/usr/bin/env bash
-# Proof that a unit of the estimator equals release 1.0's, cycle for cycle at its ports.
-#
-# Usage: est_proof.sh UNIT DIR [PATCH]
-#
-# UNIT is est_mul (eis_est_mul alone) or est (eis_est, with every module under it). Release 1.0's
-# files are the committed copies of commit 6e5b249's (tests/cases/proofs/release_1.0/, written by
-# release_copies.sh), renamed r10_* (est_release.py); the
-# current files are those of rtl/, or of a copy of rtl/ with PATCH applied, copied by
-# gates_as_enables.py, which writes each clock gate as the enable that it is in func mode (the
-# test enable scan_en, which release 1.0 does not have, is then unread and taken off the ports;
-# eis_est_mul alone is proved with its gate's input run held at 1, the gate open: its arithmetic;
-# the gates themselves are proved against release 1.1 by gates_est_proof.sh). Each copy is read,
-# flattened into one module and given its registers (and the wires named below) as output ports
-# (Yosys 'expose'); est_miter.py writes the miter, which asserts equal outputs, equal registers
-# and the unit's invariant (tests/proofs/UNIT_invariant.vh) in every cycle; Yosys's sat proves it
-# by temporal induction from a start of zeros, under any inputs (rst included).
-#
-# Exit 0: proved (the induction step succeeds). Exit 1: not proved (sat finds a model in the
-# base case or no induction length up to the bound closes). Exit 2: the proof cannot run (a
-# missing file or tool, a patch that does not apply or changes nothing, a crash, a
-# time-out); never a pass.
 set -u
 
 MAXSTEPS=12
@@ -35,10 +14,9 @@ die() { echo "est_proof: $unit: $*"; exit 2; }
 
 [ -n "$unit" ] && [ -n "$dir" ] || { echo "usage: est_proof.sh UNIT DIR [PATCH]"; exit 2; }
 
-# Per unit: the files, the top, the wires exposed besides the registers, the operators cut in
-# the current copy (each fed with release 1.0's result; their operands, wires exposed in both
-# copies or registers, must be among the wires asserted equal, and their lines must be the same
-# text in both releases), and the registers left to the invariant.
+# UNITS
+# A cut operator is fed with the reference result, so its operands must be asserted equal and its
+# line must read the same in both copies.
 case $unit in
     est_mul)
         files="eis_est_mul"
@@ -75,13 +53,13 @@ invariant=$here/${unit}_invariant.vh
 rm -rf "$dir"
 mkdir -p "$dir/r10" "$dir/cur/rtl" || die "cannot make $dir"
 
-# release 1.0's files: the committed copies of commit 6e5b249's (tests/proofs/release_copies.sh)
+# Reference copies
 for f in $files; do
     cp "$root/tests/cases/proofs/release_1.0/$f.v" "$dir/r10/$f.v" 2> /dev/null \
         || die "tests/cases/proofs/release_1.0/$f.v missing (tests/proofs/release_copies.sh writes it)"
 done
 
-# the current files, patched for a bad case
+# Current files and bad case
 for f in $files; do
     cp "$root/rtl/$f.v" "$dir/cur/rtl/$f.v" || die "rtl/$f.v missing"
 done
@@ -95,7 +73,7 @@ if [ -n "$patch" ]; then
     [ $changed = 1 ] || die "$patch changes none of the unit's files"
 fi
 
-# an operator is cut only where both releases hold the same line for it
+# Same line for each cut
 for c in $cut_lines; do
     f=${c%%:*}
     w=${c#*:}
@@ -115,15 +93,15 @@ python3 "$here/est_release.py" r10_ "$dir/r10.v" "${r10_list[@]}" > "$dir/releas
     && python3 "$here/est_release.py" "" "$dir/cur.v" "$dir/cur_en.v" >> "$dir/release.log" \
     || die "the copies cannot be made ($(tail -1 "$dir/release.log"))"
 
-# Each copy flattened, with its registers and the named wires as output ports. proc -norom
-# keeps the ROM a case statement (as a memory, its words would be registers that the proof
-# starts at zero); no memory may be left.
+# FLATTEN AND EXPOSE
+# proc -norom keeps the ROM a case statement, because as a memory its words would be registers
+# that the proof starts at zero.
 sel() { local s=""; for w in "$@"; do s="$s w:$w"; done; echo "$s"; }
 copy() {
     local name=$1 src=$2 exp=$3 cut=$4
     local cutcmd=""
     [ -n "$cut" ] && cutcmd="expose -cut $cut;"
-    # the current copy's inputs that release 1.0 does not have: scan_en left unread, run held at 1
+    # Drop scan_en and hold run at 1, because the reference copy has neither.
     local tiecmd=""
     if [ $name = cur ]; then
         for p in $ties; do

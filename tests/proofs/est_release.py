@@ -1,16 +1,4 @@
-"""Copy modules of the RTL under new names, for the equivalence proofs of tests/proofs/.
-
-Usage: est_release.py PREFIX OUT.v IN.v [IN.v ...]
-
-Every module that the files declare is renamed PREFIX + its name, in its declaration and in
-every instance of it in these files, so that the copy can be read beside the modules of rtl/
-(the files of release 1.0, taken with git show, beside the current ones); with an empty prefix
-the names are kept. Comments and strings are left as they are. The copy leaves out the modules'
-own assertions (each a one-line 'always @(posedge clk) assert' statement), which the proofs'
-reader does not take and which would restrict the inputs; the proofs then hold under any
-inputs. Exits 1 when a file declares no module, a name is declared twice, or an 'assert' is left
-that is not such a line.
-"""
+"""usage: est_release.py PREFIX OUT.v IN.v [IN.v ...]"""
 import re
 import sys
 

@@ -1,19 +1,10 @@
-# The proofs of the fetch and interpolator units changed by release 1.1 (tests/proofs/README.rst).
-# Each proof NAME has a miter tests/proofs/NAME_equiv.sv of module NAME_new (rtl/'s) and NAME_old
-# (release 1.0's, the committed copy of commit 6e5b249's in tests/cases/proofs/release_1.0/), each
-# copied with its registers on a port pstate by rfetch_wfetch_state_port.py (rtl/'s after
-# gates_as_enables.py, which writes each clock gate as its enable), and a bad case
-# tests/cases/proofs/*.patch of rtl/'s unit that changes its ports' behaviour. A proof target
-# passes only when Yosys's temporal induction proves the miter, and only when the same proof
-# fails on the bad case with a model of its base case (a real difference from the start of
-# zeros). It fails when a file is missing, a patch does not apply or changes nothing, or a proof
-# is undecided within the time-out.
+# FETCH AND INTERPOLATOR PROOFS
 PROOFS_R10_DIR := tests/cases/proofs/release_1.0
 PROOFS_SAT := sat -verify -tempinduct -prove-asserts -set-assumes -set-init-zero -seq 1 -maxsteps 20
-# a proof or bad case not decided in this time fails (seconds)
+# Proof time-out in seconds
 PROOFS_TIMEOUT := 120
 
-# $(call proofs_run,NAME,RTL FILE,BAD PATCH,REGISTERS OF RTL/,REGISTERS OF RELEASE 1.0)
+# Proof and its bad case
 define proofs_run
 	@d=$(PROOFS_DIR)/$(1); rm -rf $$d; mkdir -p $$d/bad; fail=0; start=$$(date +%s); \
 	for f in tests/proofs/$(1)_equiv.sv tests/cases/proofs/$(3) rtl/$(2) $(PROOFS_R10_DIR)/$(2); do \
@@ -51,25 +42,22 @@ PROOFS_REQ_REGS := y_base c_base y_stride c_stride state plane k row_addr row wb
 
 .PHONY: wfetch-proof rfetch-req-proof rfetch-wr-proof rsmp-interp-proof
 
-# The window fetch (release 1.1's read address adder in a low and a high part): every register
-# and every output equal in every cycle, under any inputs.
+# Window fetch
 wfetch-proof:
 	$(call proofs_run,wfetch,eis_wfetch.v,wfetch_no_carry.patch,$(PROOFS_WFETCH_REGS),$(PROOFS_WFETCH_REGS))
 
-# The source fetch's request sequencer (release 1.1's plane fields in registers): the outputs
-# equal in every cycle (the request's address, length and tag whenever it is valid), under the
-# port protocol's rules that the miter assumes.
+# Source fetch requests
+# The miter assumes the port protocol's rules.
 rfetch-req-proof:
 	$(call proofs_run,rfetch_req,eis_rfetch_req.v,rfetch_req_luma_x.patch,$(PROOFS_REQ_REGS) nb nrows ybits xbyte nbase nstride,$(PROOFS_REQ_REGS))
 
-# The source fetch's write side (release 1.1's write register): rsp_ready equal in every cycle,
-# the cache write and beat_written equal release 1.0's one cycle later.
+# Source fetch write side
+# The cache write and beat_written are compared one cycle later.
 rfetch-wr-proof:
 	$(call proofs_run,rfetch_wr,eis_rfetch_wr.v,rfetch_wr_half.patch,ph,ph)
 
-# The resampler's interpolator (release 1.1's vertical step over the same five stages): the
-# outputs equal in every cycle, under any inputs. Undecided: the induction has found no answer
-# within the time-out (tests/proofs/README.rst), so this target fails and is not in rtl-proofs.
+# Interpolator
+# This proof is undecided within the time-out, so it fails and is left out of rtl-proofs.
 rsmp-interp-proof:
 	$(call proofs_run,rsmp_interp,eis_rsmp_interp.v,rsmp_interp_high_shift.patch,,)
 

@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
-"""Copy RTL modules for a proof, with each clock gate written as the enable that it is in func mode.
-
-Usage: gates_as_enables.py OUT.v SUFFIX FILE.v [FILE.v ...]
-
-Every module of the files is renamed NAME + SUFFIX (and so is every instance of one of them), so
-that a miter can hold a unit of rtl/ and of a release side by side. In each module, every clock
-gate `eis_clk_gate G (.clk (C), .en (E), .test_en (T), .gclk (K));` is removed, and every process
-`always @(posedge K)` becomes `always @(posedge C) if (E)`: in func mode (test enable 0) the gate's
-latch holds the enable while C is low, so a register behind the gate loads at an edge of C exactly
-when E was 1 before that edge, as a register with the load enable E does. The test enable (scan
-shift) is left out of the proof. A gated clock that is used anywhere but in such a process (a port
-of an instance, an expression) cannot be written so, and the script fails; so do a gate whose
-connections are not all named, and a file with no module.
-"""
+"""Clock gates rewritten as enables"""
 import re
 import sys
 
@@ -40,7 +27,9 @@ def convert(text, name):
         if not re.fullmatch(r"\w+", conns["gclk"]) or not re.fullmatch(r"\w+", conns["clk"]):
             fail("%s: gate %s: clk and gclk must be nets" % (name, m.group(1)))
         gates.append((m.start(), m.end(), m.group(1), conns))
-    # remove the gates (from the end, so that the offsets hold), then rewrite the processes
+    # In func mode the gate's latch holds the enable while the clock is low, so a register behind it
+    # loads exactly when a register with that load enable would. Gates go from the end, to keep the
+    # offsets valid.
     for start, end, gname, conns in reversed(gates):
         text = text[:start] + "// %s written as the enable (%s)" % (gname, conns["en"]) + text[end:]
     for start, end, gname, conns in gates:

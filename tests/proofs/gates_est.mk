@@ -1,9 +1,4 @@
-# The proof of the estimator's clock gates (tests/proofs/README.rst): eis_est of rtl/, every
-# module under it, register-matched against release 1.1's (gates_est_proof.sh). The target passes
-# only if the proof on rtl/ succeeds and the same proof fails with a model on each bad case: the
-# register file's gate without the reset in its enable (a bank that misses its reset), and the
-# sums' gate without the flush (the sums not cleared by a stopped search while the estimator is
-# idle). A proof that cannot run (exit 2) fails the target.
+# ESTIMATOR CLOCK GATES
 GATES_EST_BAD ?= tests/cases/proofs/gates_est_rf_no_reset.patch tests/cases/proofs/gates_est_sum_no_flush.patch
 
 .PHONY: gates-est-proof

@@ -1,34 +1,5 @@
 #!/usr/bin/env python3
-"""Write the register-matched miter of the estimator's clock gates (tests/proofs/README.rst).
-
-Usage: gates_est_miter.py NAME OUT.sv INVARIANT.vh OLD NEW
-
-OLD.unit.json and NEW.unit.json are the two copies flattened, with the unit's own ports; they
-must have the same ports, but scan_en, an input of rtl/'s copy only (release 1.1 had no test
-enable), which gates_as_enables.py's copy leaves unread. OLD.json and NEW.json are Yosys netlists (write_json) of release 1.1's eis_est and of rtl/'s,
-each copied by gates_as_enables.py (suffixes _old and _new), flattened into one module and
-everted ('expose -evert-dff'): every register R is cut into an input port 'R.q' (its value) and
-an output port 'R.d' (its next value), so that each copy is the combinational next-state and
-output function of the unit. The registers must match: the same names and widths in both copies,
-or the script fails.
-
-The miter NAME has the unit's inputs and every register value (q_R) as inputs and feeds both
-copies with them, so that both read one state. It asserts:
-
-- in every state that meets the invariant INVARIANT.vh (the macro GATES_EST_INV(P), whose
-  registers are named P``R, here q_R): every output equal in both copies, every next value equal
-  in both copies (no register of rtl/ holds where release 1.1's loads, so none loads while its
-  gate is closed), and the invariant on release 1.1's next values (do_R), which makes it
-  inductive;
-- in every state with rst high, whatever the state: every next value equal in both copies, and
-  the invariant on release 1.1's next values (so the state after any reset is equal in both and
-  meets the invariant).
-
-From these, by induction over the cycles from any reset, both copies hold equal registers and
-drive equal outputs in every cycle under any inputs. A name R is written q_R, do_R and dn_R with
-'.', '[' made '_' and ']' left out. Exits 1 when a JSON does not hold one module, the unit's ports
-differ, the registers differ, a register is clocked by another net than clk, or two names clash.
-"""
+"""usage: gates_est_miter.py NAME OUT.sv INVARIANT.vh OLD NEW"""
 import json
 import re
 import sys
@@ -77,8 +48,8 @@ def main():
     name, out, inv, old_stem, new_stem = sys.argv[1:]
     old_top, old_unit, old_regs, old_ports = load(old_stem)
     new_top, new_unit, new_regs, new_ports = load(new_stem)
-    # the unit's ports: the same in both copies, but the inputs that only rtl/'s has (scan_en,
-    # the test enable of the clock gates, which the copy of rtl/ leaves unread)
+    # Ports of both copies
+    # scan_en is allowed on the new side only, because its gates are written as enables.
     extra = sorted(p for p in new_unit if p not in old_unit)
     if any(p not in ALLOWED_EXTRA or new_unit[p][0] != "input" for p in extra) or \
             any(new_unit.get(p) != v for p, v in old_unit.items()):

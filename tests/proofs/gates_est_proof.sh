@@ -1,25 +1,4 @@
 #!/usr/bin/env bash
-# Register-matched proof that the estimator with its clock gates (rtl/) equals release 1.1's, in
-# every register and output, in every cycle after any reset, under any inputs
-# (tests/proofs/README.rst).
-#
-# Usage: gates_est_proof.sh DIR [PATCH]
-#
-# Release 1.1's files are the committed copies of commit dfd152c's
-# (tests/cases/proofs/release_1.1/, written by release_copies.sh -r 1.1); the current files are
-# those of rtl/, or of a copy of rtl/ with PATCH applied (a bad case). gates_as_enables.py copies
-# each side (suffixes _old and _new), writing every clock gate as the enable that it is in func
-# mode; est_release.py leaves out the modules' one-line assertions. Each copy is read by Yosys,
-# flattened, and everted (every register cut into its value, an input, and its next value, an
-# output); gates_est_miter.py writes the miter, in which both copies read one state, with its
-# invariant gates_est_invariant.vh; Yosys's sat proves its assertions for every state and input
-# (a combinational proof: identical logic of the two copies is merged first, so the multipliers
-# are not compared).
-#
-# Exit 0: proved. Exit 1: not proved (sat finds a model: a state and inputs where an assertion
-# fails). Exit 2: the proof cannot run (a missing file or tool, a patch that does not apply or
-# changes nothing, a copy that cannot be made, registers that do not match, a crash, a time-out);
-# never a pass.
 set -u
 
 TIMEOUT=${GATES_EST_TIMEOUT:-600}
@@ -68,9 +47,8 @@ done
     && python3 "$here/est_release.py" "" "$dir/new_copy.v" "$dir/new_en.v"; } > "$dir/copies.log" 2>&1 \
     || die "the copies cannot be made ($(tail -1 "$dir/copies.log"))"
 
-# Each copy flattened (opt_clean -purge keeps one name a net, the same in both copies) and
-# everted. proc -norom keeps the ROM a case statement; no memory may be left (gates_est_miter.py
-# checks that every register is clocked by clk: no gated clock left).
+# FLATTEN AND EVERT
+# opt_clean -purge keeps one name per net, so that both copies name it alike.
 for side in old new; do
     yosys -q -l "$dir/$side.copy.log" -p "read_verilog -sv $dir/${side}_copy.v; hierarchy -top eis_est_$side; \
         proc -norom; flatten; opt_clean -purge; select -assert-none t:\$mem* t:\$meminit*; \

@@ -1,10 +1,9 @@
-# Proof of the clock gates of release 1.2 in u_frame (gates_ctl_proof, tests/proofs/gates_regs.mk).
+# FRAME CONTROL CLOCK GATES
 GATES_FRAME_FILES := eis_frame
 
 .PHONY: gates-frame-proof gates-frame-miter
 
-# u_frame, step 1: the next-frame record (u_cg_rec) and the tags, latency, releases and counters
-# (u_cg_stat): every output and every register equal in every cycle.
+# Record and status gates
 gates-frame-proof:
 	$(call gates_ctl_proof,frame,$(GATES_FRAME_FILES),gates_frame_stat_reset.patch,,)
 

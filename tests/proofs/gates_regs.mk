@@ -1,29 +1,10 @@
-# Proofs of the clock gates of release 1.2 in the control and front units (u_regs here; u_frame,
-# u_axi and u_blkx in gates_frame.mk, gates_axi.mk and gates_blkx.mk, which use gates_ctl_proof
-# below). doc/spec/control.rst (14.5.12) and doc/spec/front.rst (the Clock gates of the block
-# extractor and of the AXI read master) tell what each proves.
-#
-# A proof of unit U compares rtl/'s module with release 1.1's (the committed copies in
-# tests/cases/proofs/release_1.1/): both copied by gates_as_enables.py (rtl/'s with every clock
-# gate written as the enable that it is in func mode, suffix _new; release 1.1's only renamed,
-# suffix _old), the modules' one-line assertions left out (so that the proof holds under any
-# inputs, not only those that they allow), each copy read by Yosys, flattened, and every register
-# made an output port (expose -dff). The miter
-# tests/proofs/gates_U_equiv.sv (written by gates_regs_miter.py; the target writes it again and
-# fails when the committed file differs) asserts in every cycle the outputs equal (data outputs
-# under their valid) and the registers equal (but the free pipeline's data registers of a step-2
-# proof); Yosys's sat proves it by temporal induction from a start of zeros, rst and every other
-# input free in every cycle. The target passes only when the induction step succeeds on rtl/,
-# and the same proof on rtl/ patched with each of its bad cases tests/cases/proofs/gates_U_*.patch
-# finds a model of its base case. It fails when a file or tool is missing, a patch does not apply
-# or changes nothing, a copy or the miter cannot be made, or a proof is undecided within
-# PROOFS_TIMEOUT (fetch.mk).
+# CONTROL AND FRONT CLOCK GATES
+
+# The target rewrites the miter and fails when it differs from the committed file.
 GATES_R11_DIR := tests/cases/proofs/release_1.1
 
-# $(call gates_ctl_proof,UNIT,FILES,BAD PATCHES,MITER OPTIONS,SAT OPTIONS,ADDED FILES)
-# FILES: the unit's file and the files of the modules under it (without rtl/ and .v); BAD
-# PATCHES: one or more files of tests/cases/proofs/, each a bad case of its own; ADDED FILES:
-# modules under the unit that release 1.1 did not have, read on rtl/'s side only.
+# Proof and its bad cases
+# ADDED FILES are modules that the reference copy lacks, read on the new side only.
 define gates_ctl_proof
 	@d=$(PROOFS_DIR)/gates_$(1); rm -rf $$d; mkdir -p $$d; fail=0; start=$$(date +%s); \
 	for t in yosys python3 patch timeout; do command -v $$t > /dev/null || { echo "gates-$(1)-proof: $$t not found"; exit 1; }; done; \
@@ -70,8 +51,7 @@ define gates_ctl_proof
 	if [ $$fail = 1 ]; then echo "gates-$(1)-proof: fails"; exit 1; else echo "gates-$(1)-proof: passes"; fi
 endef
 
-# $(call gates_ctl_miter,UNIT,FILES,MITER OPTIONS,ADDED FILES): write tests/proofs/gates_UNIT_equiv.sv
-# from rtl/ (after a change of the unit's registers or ports), through the same copies as the proof.
+# Miter writer
 define gates_ctl_miter
 	@d=$(PROOFS_DIR)/gates_$(1)_miter; rm -rf $$d; mkdir -p $$d; \
 	python3 tests/proofs/gates_as_enables.py $$d/new.v _new $(foreach f,$(2) $(4),rtl/$(f).v) > /dev/null \
@@ -86,15 +66,12 @@ define gates_ctl_miter
 endef
 
 GATES_REGS_FILES := eis_regs eis_sync
-# The revision wrapper of release 1.3 (its constant form: the proof's reader does not define
-# EIS_KIT_TIES), on rtl/'s side only.
+# The proof reads the wrapper's constant form, because EIS_KIT_TIES is not defined.
 GATES_REGS_ADDED := eis_revision
 
 .PHONY: gates-regs-proof gates-regs-miter
 
-# u_regs, step 1: the shadow set (u_cg_shadow) and the APB copy of the snapshot (u_cg_snap_p) on
-# apb_pclk, the configuration set (u_cg_cfg), the held estimate (u_cg_est) and the core copy of the
-# snapshot (u_cg_snap) on core_clk: every output and every register equal in every cycle.
+# Register file gates
 gates-regs-proof:
 	$(call gates_ctl_proof,regs,$(GATES_REGS_FILES),gates_regs_est_reset.patch,,,$(GATES_REGS_ADDED))
 

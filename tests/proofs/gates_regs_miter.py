@@ -1,39 +1,5 @@
 #!/usr/bin/env python3
-"""Write the miter of a clock-gate proof of the control and front units (release 1.2 against 1.1).
-
-Usage: gates_regs_miter.py NAME OUT.sv NEW OLD [--free REG[:VALID] ...] [--qualify OUT:VALID[:READY] ...]
-       [--clock CLK]
-
-Used by tests/proofs/gates_regs.mk, gates_frame.mk, gates_axi.mk and gates_blkx.mk. NEW.json and
-OLD.json are Yosys netlists (write_json) of one unit, rtl/'s copy (module NAME_new, its clock
-gates written as enables by gates_as_enables.py) and release 1.1's (module NAME_old), each
-flattened into one module with every register made an output port by 'expose -dff';
-NEW.unit.json and OLD.unit.json are the same before 'expose', whose ports are the unit's own.
-The ports must be the same in both, but for inputs that only rtl/'s copy has (scan_en, which the
-copy no longer reads once its gates are enables): the miter feeds them to that copy alone.
-
-The miter NAME has the unit's inputs as its inputs, feeds both copies with them, and asserts in
-every cycle:
-
-- every output of the unit equal in both copies, but an output OUT given with --qualify OUT:VALID
-  only in the cycles where the output VALID (of the unit, compared in every cycle) is high: the
-  data ports that the interface leaves free while their valid is low; with OUT:VALID:READY also
-  in the cycle after a hand-shake (VALID and the input READY high), for data that the interface
-  holds for one cycle after it (a register of the miter, clocked by the input CLK of --clock,
-  holds the hand-shake);
-- every register equal in both copies, but those given with --free (the data registers of a
-  free-running pipeline behind a step-2 gate, which hold old data while the gate is closed); one
-  given as REG:VALID is asserted equal in the cycles where the register VALID (equal in both) is
-  high: the part of the invariant that says that the data held under a valid bit are the same.
-
-For a step-1 proof (no --free, no --qualify) this is the register-matched proof: both copies
-must have the same registers with the same widths, or the script fails. Exits 1 when a JSON does
-not hold one module, the unit's ports differ, a register is in one copy only or has two widths,
-or a name given is not found.
-
-The output is a generated file: the proof targets write it again in the build folder and fail
-when it differs from the committed tests/proofs/NAME.sv.
-"""
+"""usage: gates_regs_miter.py NAME OUT.sv NEW OLD [--free REG[:VALID] ...] [--qualify OUT:VALID[:READY] ...] [--clock CLK]"""
 import json
 import re
 import sys
@@ -90,8 +56,7 @@ def main():
             sys.exit(__doc__)
     new_top, new_unit, new_ports, new_regs = load(new_stem)
     old_top, old_unit, old_ports, old_regs = load(old_stem)
-    # an input that only rtl/'s copy has (scan_en, the gates' test enable, which the copy no longer
-    # reads) is an input of the miter that feeds that copy alone
+    # Inputs of the new copy alone
     added = [p for p in new_unit if p not in old_unit and new_ports[p][0] == "input"]
     if [(p, new_ports[p]) for p in new_unit if p not in added] != [(p, old_ports[p]) for p in old_unit]:
         sys.exit("gates_miter: the unit's ports differ between the copies (but inputs added in rtl/'s)")

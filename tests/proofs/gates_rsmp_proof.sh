@@ -1,31 +1,4 @@
 #!/usr/bin/env bash
-# Proof of one unit's clock gates against release 1.1's module (tests/proofs/gates_rsmp.rst), and
-# of its bad case.
-#
-# Usage: gates_rsmp_proof.sh NAME DIR FILE MODULE PATCH match
-#        gates_rsmp_proof.sh NAME DIR FILE MODULE PATCH miter MITER.sv "REGS OF RTL/" "REGS OF 1.1"
-#
-# FILE is the unit's file in rtl/ (e.g. eis_rsmp_box.v) and MODULE its module. Both copies are
-# written by gates_as_enables.py: rtl/'s as MODULE_new, with each clock gate written as the enable
-# that it is in func mode, and release 1.1's (tests/cases/proofs/release_1.1/FILE) as MODULE_old;
-# the modules' own one-line assertions are left out, so that the proof holds under any inputs.
-#
-# match: a register-matched proof, for a gate whose banks keep their next-state function (step 1).
-#   Yosys's equiv_make pairs every named signal of both copies (ports, registers and named wires;
-#   the new copy's scan_en, which no longer drives anything, is taken off its ports), equiv_miter
-#   asserts in every cycle that each pair is equal, and sat -tempinduct proves that from a start
-#   of zeros: the induction step assumes every pair equal in the cycle before, so it is the
-#   register-matched claim that both copies have the same next state and the same outputs.
-# miter: a proof with the miter MITER.sv (module NAME_equiv, with '-' read as '_'; instances of
-#   MODULE_new and MODULE_old), each copy with the registers named on one more output port pstate
-#   (rfetch_wfetch_state_port.py), for a gate that leaves data free where they are not qualified.
-#   With the register lists given as 'expose', each copy's registers are instead output ports of
-#   their own (Yosys's expose -dff, after memory: a memory word W[i] is the port \W[i]).
-#
-# The same proof is run on rtl/ with PATCH (tests/cases/proofs/) applied. Prints 'proved' and
-# exits 0 only when the proof on rtl/ succeeds and the one on the bad case fails with a model of
-# its base case; a missing file or tool, a patch that does not apply or changes nothing in FILE,
-# a crash or a proof undecided in GATES_PROOF_TIMEOUT seconds (default 300) fail (exit 1).
 set -u
 name=$1; dir=$2; file=$3; module=$4; patch=$5; mode=$6
 miter=${7:-}; regs_new=${8:-}; regs_old=${9:-}

@@ -1,11 +1,7 @@
-# The proofs of the SAD array's clock gates against release 1.1 (tests/proofs/README.rst, section
-# 'The SAD array's clock gates'). Each target runs gates_sad_proof.sh on rtl/ and on its bad case
-# tests/cases/proofs/gates_sad_*.patch, and passes only when the proof on rtl/ ends in 'proved'
-# and the one on the bad case in 'not proved' with a model of the base case (a difference reached
-# from the start of zeros). A proof that cannot run or is undecided in its time-out fails.
+# SAD ARRAY CLOCK GATES
 GATES_SAD_DIR := $(PROOFS_DIR)/gates_sad
 
-# $(call gates_sad_run,PART,BAD PATCH)
+# Proof and its bad case
 define gates_sad_run
 	@start=$$(date +%s); fail=0; \
 	bash tests/proofs/gates_sad_proof.sh $(1) $(GATES_SAD_DIR)/$(1); rc=$$?; \
@@ -20,18 +16,16 @@ endef
 
 .PHONY: gates-sad-proof gates-sad-col-proof gates-sad-top-proof gates-sad-merge-proof
 
-# One column (eis_sad_col, gate u_cg_col, step 2): the column sums equal in every cycle, given the
-# array's valid bits and the column's inputs equal where it reads them (what the top's proof shows).
+# Column gate
+# The column's inputs are taken as equal where it reads them, which the top proof shows.
 gates-sad-col-proof:
 	$(call gates_sad_run,col,gates_sad_col_late.patch)
 
-# The array's top (eis_sad, gate u_cg_pipe, step 2), with the sequencer, the merge and the columns
-# cut: every output equal in every cycle, and the cut parts' inputs as their proofs need them.
+# Array top gate
 gates-sad-top-proof:
 	$(call gates_sad_run,top,gates_sad_top_late.patch)
 
-# The merge (eis_sad_merge, gates u_cg_scan and u_cg_res, step 1): every register and output equal
-# in every cycle.
+# Merge gates
 gates-sad-merge-proof:
 	$(call gates_sad_run,merge,gates_sad_merge_no_load.patch)
 

@@ -1,28 +1,5 @@
 #!/usr/bin/env python3
-"""Prepare a module of the SAD array for the proofs of its clock gates (tests/proofs/gates_sad.mk).
-
-Usage: gates_sad_cut.py IN.v OUT.v MODULE [--cut INST=CHILD.v ...] [--cut-gen LABEL=WIRE,...]
-                        [--state NAME ...]
-
-IN.v is a copy written by gates_as_enables.py (every module renamed with a suffix); OUT.v gets
-module MODULE of it, changed as follows, and nothing else:
-
-- the module's own assertions (one-line 'always @(posedge clk) assert' statements) are left out,
-  so that a proof holds under any inputs, not only those that the assertions allow;
-- --cut INST=CHILD.v: the instance INST is removed. Each output port P of the child (its ports
-  read from CHILD.v, the child's own file of the same release) becomes an input port cut_INST_P
-  of the module that drives what the instance drove; the child's inputs but clk and scan_en are
-  concatenated, in the child's port order, on an output port cin_INST. A proof then feeds the cut
-  outputs of both copies with one free value and asserts that both copies give the child the same
-  inputs;
-- --cut-gen LABEL=WIRE,...: the generate block whose loop is named LABEL is removed, and each
-  WIRE that it drove becomes driven by an input port cut_WIRE (of the wire's declared width);
-- --state NAME ...: the registers and wires NAME, in the order given, concatenated on one more
-  output port pstate (widths from their declarations, which may name parameters).
-
-Exits 1 when the module, an instance, a block, a declaration or a port list is not found, or an
-assertion is left that is not a one-line statement.
-"""
+"""usage: gates_sad_cut.py IN.v OUT.v MODULE [--cut INST=CHILD.v ...] [--cut-gen LABEL=WIRE,...] [--state NAME ...]"""
 import re
 import sys
 
@@ -40,7 +17,6 @@ def module_text(text, name):
 
 
 def width_of(rng):
-    # '[HI:LO]' -> '((HI)-(LO)+1)'; no range -> '1'
     if not rng:
         return "1"
     hi, lo = rng.strip()[1:-1].split(":")
@@ -51,7 +27,7 @@ def declared(mod, name):
     pat = re.compile(r"^\s*(?:input|output)?\s*(?:wire|reg)\s*(\[[^\]]*\])?\s*%s\s*[;,=]" % re.escape(name), re.M)
     m = pat.search(mod)
     if not m:
-        # a port declared in the header: 'output reg [..] NAME' as the last item has no comma
+        # The last header port has no comma.
         m = re.search(r"^\s*(?:input|output)\s+(?:wire|reg)\s*(\[[^\]]*\])?\s*%s\s*$" % re.escape(name), mod, re.M)
     if not m:
         fail("no declaration of %s" % name)

@@ -1,22 +1,4 @@
 #!/usr/bin/env bash
-# Proof that a part of the SAD array with its clock gates keeps release 1.1's function.
-#
-# Usage: gates_sad_proof.sh PART DIR [PATCH]
-#
-# PART is col (one column, eis_sad_col), top (the array's top, eis_sad, with the read sequencer,
-# the merge and the columns cut out) or merge (eis_sad_merge). The current files are those of rtl/,
-# or of a copy of rtl/ with PATCH applied; release 1.1's are the committed copies in
-# tests/cases/proofs/release_1.1/. Both are copied by gates_as_enables.py (each clock gate written
-# as the enable that it is in func mode; the modules renamed *_new and *_old), then by
-# gates_sad_cut.py (the module's own assertions left out, the parts cut, the registers named in
-# gates_sad.mk on a port pstate). The miter tests/proofs/gates_sad_PART_equiv.sv asserts the claim
-# and the invariant; Yosys's sat proves it by temporal induction from a start of zeros, under any
-# inputs (rst included) but the assumptions that the miter states.
-#
-# Exit 0: proved (the induction step succeeds). Exit 1: not proved (sat finds a model of the base
-# case, or no induction length up to the bound closes). Exit 2: the proof cannot run (a missing
-# file or tool, a patch that does not apply or changes nothing, a crash, a time-out); never a
-# pass.
 set -u
 
 MAXSTEPS=20
@@ -34,7 +16,7 @@ die() { echo "gates_sad_proof: $part: $*"; exit 2; }
 [ -n "$part" ] && [ -n "$dir" ] || { echo "usage: gates_sad_proof.sh PART DIR [PATCH]"; exit 2; }
 
 files="eis_sad eis_sad_seq eis_sad_align eis_sad_col eis_sad_merge"
-# the registers (and wires) on the port pstate, in the miter's order
+# State ports in miter order
 top_state="last_col last_row contrast_min frm_open nb_col nb_row run_row row_armed row_ok done_row
   vec_owed launch launch_set launch_col launch_rowend wq_n wq_s0 wq_s1 b_v b_set b_blkend b_rowend
   i_v d_v q_v acc_done b_rot b_first b_last cur_q i_first i_last d_first d_last q_first q_last
@@ -98,8 +80,7 @@ case $part in
         reads="$dir/new.v $dir/old.v"
         ;;
     top)
-        # the sequencer cut out of both copies must be the same module in both releases
-        # (the copy's first line names its source)
+        # The cut is sound only if the sequencer is the same in both copies.
         tail -n +2 "$r11/eis_sad_seq.v" | cmp -s "$dir/rtl/eis_sad_seq.v" - \
             || die "eis_sad_seq differs from release 1.1's: the cut is not sound"
         cut "$dir/all_new.v" "$dir/new.v" eis_sad_new --cut u_seq="$dir/rtl/eis_sad_seq.v" \
@@ -120,7 +101,7 @@ rc=$?
 if [ $rc = 124 ]; then
     die "undecided: no answer in $TIMEOUT s ($dir/proof.log)"
 fi
-# a port of a different width in the miter would make the claim vacuous in part
+# A width mismatch in the miter would make part of the claim vacuous.
 if grep -q -i 'warning.*\(resiz\|width\)' "$dir/proof.log"; then
     die "a width mismatch in the miter ($dir/proof.log)"
 fi

@@ -1,6 +1,4 @@
-# Proof of the window fetch's clock gate u_wfetch.u_cg_wfetch against release 1.1's module
-# (tests/proofs/gates_rsmp.rst): register-matched (step 1), with gates_rsmp_proof.sh; bad case
-# tests/cases/proofs/gates_wfetch_rst.patch, the gate without the reset (the beat counts miss it).
+# WINDOW FETCH CLOCK GATE
 
 .PHONY: gates-wfetch-proof
 

@@ -1,9 +1,7 @@
-# The random comparison of the interpolator (row R5) with release 1.0's module, whose proof is
-# undecided (tests/proofs/README.rst): rsmp_interp_compare_tb.sv in Verilator, on rtl/ and on the
-# bad case rsmp_interp_high_shift.patch, for RSMP_INTERP_CYCLES cycles. rtl/'s module is read as
-# gates_as_enables.py's copy (its clock gate written as its enable, the module's name kept), and
-# the byte and flags are compared where o_v is high (release 1.2 leaves them free while it is low). It passes only if the run on
-# rtl/ ends in BENCH PASS and the run on the bad case in BENCH FAIL with 'outputs differ'.
+# INTERPOLATOR RANDOM COMPARISON
+
+# The byte and flags are compared only where o_v is high, because the gated RTL leaves them free
+# while it is low.
 RSMP_INTERP_CYCLES ?= 20000000
 RSMP_INTERP_DIR := $(PROOFS_DIR)/rsmp_interp_compare
 RSMP_INTERP_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O3 -j 4

@@ -1,11 +1,6 @@
 #!/bin/sh
-# Writes the copies of a release's modules that the proofs compare with (tests/proofs/README.rst):
-# each file rtl/F.v of the release's commit as tests/cases/proofs/release_R/F.v, with one comment
-# line first that names its source. The proofs read these copies, so that they run in a clone
-# without that commit; run from the repository's root in a clone that has it, then
-# 'git diff tests/cases/proofs/' shows any difference from the committed copies.
-# Usage: tests/proofs/release_copies.sh [-r 1.0|1.1] F [F ...]   (module file names without .v;
-# release 1.0 when -r is not given)
+# The proofs read committed copies of the old modules, so that they run in a clone without the
+# old commits. Rerun in a full clone and check git diff tests/cases/proofs/.
 set -eu
 rel=1.0
 if [ "${1:-}" = "-r" ]; then rel=$2; shift 2; fi

@@ -1,17 +1,4 @@
-"""Copy a module of rtl/ under another name, with its registers on one more output port.
-
-Usage: rfetch_wfetch_state_port.py IN.v OUT.v NAME PORT [REG ...]
-
-The copy is for the equivalence proofs of tests/proofs/ (the window fetch and the source fetch):
-the module is renamed NAME, and with registers given it has one more output port PORT, the
-concatenation {REG, ...} in the order given, as wide as their widths added up (read from the
-registers' declarations), assigned just before 'endmodule' so that registers declared anywhere in
-the module can be named. The copy leaves out the module's own assertions (each a one-line
-'always @(posedge clk) assert' statement), so that a proof holds under any inputs, not only those
-that the assertions allow. Exits 1 when the module, a register's declaration or 'endmodule' is not
-found, when PORT is already a name of the module, or when an 'assert' is left that is not such a
-line.
-"""
+"""usage: rfetch_wfetch_state_port.py IN.v OUT.v NAME PORT [REG ...]"""
 import re
 import sys
 

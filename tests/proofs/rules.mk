@@ -1,9 +1,4 @@
-# The check of the port rule that the proof of eis_rfetch_req assumes (tests/proofs/README.rst):
-# rfetch_req_rules.sv, bound into the unit, with the top-level bench (tb/bench.mk's Verilator
-# flags, models and runs). It passes only if every run of design.json ends in BENCH PASS with no
-# violation of the rule, and only if the workload run on the bad case
-# tests/cases/proofs/rfetch_req_rules_late_load.patch (the box unit reloading the luma y fields
-# after the box is handed over) reports one.
+# SOURCE FETCH PORT RULE
 RULES_DIR := $(PROOFS_DIR)/rfetch_req_rules
 RULES_BAD := tests/cases/proofs/rfetch_req_rules_late_load.patch
 

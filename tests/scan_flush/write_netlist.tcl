@@ -1,16 +1,17 @@
-# The Verilog netlist of a saved stage for the flush bench, without tap and fill cells.
 source flow/setup.tcl
 source flow/lib/eis.tcl
 source flow/lib/backend.tcl
 eis::read_libs SS
 read_db [eis::env EIS_IN]
 
-# EIS_BREAK "K I", the test of the test: the SI pin of flop I of chain K joins the SI net of flop
-# I-1, so that the chain skips flop I-1 and is one flop shorter than its list (EIS_CHAINS) says.
+# BROKEN CHAIN CASE
+
+# EIS_BREAK "K I" joins the SI pin of flop I to the SI net of flop I-1, so that chain K is one flop
+# shorter than its list and the test must fail.
 if {[info exists ::env(EIS_BREAK)] && $::env(EIS_BREAK) ne ""} {
     lassign $::env(EIS_BREAK) k i
     if {$i < 1} { error "write_netlist: EIS_BREAK needs a flop index of 1 or more" }
-    # Chain lists: 'K INDEX NAME' lines, or 'K NAME' lines in chain order.
+    # Chain list formats
     set names {}
     set count 0
     set fh [open [eis::env EIS_CHAINS]]

@@ -1,16 +1,4 @@
-"""Copy a module of rtl/ under another name with its registers on one more output port, st.
-
-Usage: state_port.py IN.v OUT.v NAME REG [REG ...]
-
-The port st is the concatenation {REG, ...} in the order given, as wide as their widths added up
-(read from the registers' declarations). The copy is for the equivalence proofs of
-tests/survivors/: a proof can then state an invariant on the registers of both copies. The
-copy leaves out the module's own assertions (each a one-line 'always @(posedge clk) assert'
-statement), as the mutants check reads the RTL without them; the proof then holds under any
-inputs, not only those that the assertions allow. Exits 1 when the module, a register's
-declaration or the place for the port or its assignment is not found, or when an 'assert' is
-left that is not such a line.
-"""
+"""usage: state_port.py IN.v OUT.v NAME REG [REG ...]"""
 import re
 import sys
 
@@ -29,7 +17,7 @@ def main():
         if not decl:
             sys.exit(f"state_port: {src}: no declaration 'reg ... {reg};'")
         width += (int(decl.group(2)) - int(decl.group(3)) + 1) if decl.group(1) else 1
-    # the port list ends at the first line ');' after the module line
+    # End of port list
     end = re.compile(r"\n\);\n").search(text, head.end())
     first_assign = re.compile(r"^    assign ", re.M).search(text, head.end())
     if not end or not first_assign:

@@ -1,9 +1,4 @@
-# Unit benches that catch the survivors of sign-off's mutants check (tests/survivors/README.rst).
-# Each bench NAME has tests/survivors/NAME_tb.sv, its file list NAME.f (paths from the repository
-# root), the survivor as a patch of rtl/ (NAME.patch) and the start of the message that the bench
-# must print on that mutant (NAME.expect). survivors-check builds each bench on rtl/, where it
-# must end in BENCH PASS, and on a copy of rtl/ with the patch applied, where it must end in
-# BENCH FAIL with its message.
+# MUTANT SURVIVOR BENCHES
 SURVIVORS_DIR := $(BUILD)/survivors
 SURVIVORS := $(sort $(basename $(notdir $(wildcard tests/survivors/*.patch))))
 SURVIVORS_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4
@@ -37,12 +32,7 @@ survivors-check:
 	done; \
 	if [ $$fail = 1 ]; then echo "survivors-check: fails"; exit 1; else echo "survivors-check: passes"; fi
 
-# The proof that the survivor sad_seq changes no output of eis_sad_seq, under any inputs, from a
-# start of zeros (SAD_COLS = 12, the top's): the miter tests/survivors/sad_seq_equiv.sv of rtl/'s
-# module and the patched one, each with its registers on a port st (state_port.py), by temporal
-# induction in Yosys's sat. It passes only if the proof ends in success, and only if the same proof
-# fails on the bad case tests/cases/survivors/sad_seq_start.patch (the survivor with its start
-# value not inverted, which shows at the ports).
+# SAD SEQUENCER SURVIVOR PROOF
 SURVIVORS_PROOF_DIR := $(SURVIVORS_DIR)/proof_sad_seq
 SURVIVORS_SAD_REGS := act j dx0 dy rd_base dy_base set col rowend
 SURVIVORS_SAT := sat -verify -tempinduct -prove-asserts -set-init-zero -seq 1 -maxsteps 20 sad_seq_equiv

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the cases of the metal-only ECO stage's comparison (cases.tsv, make metal-eco-check-bad):
-start.def, a small routed layout, and results of a fix that routes net n2 again, one good and one
-good in another order, and one bad result for each kind of change outside the fix. Run from this
-folder: python3 gen_cases.py."""
+"""Metal-only ECO comparison cases"""
 
 START = """VERSION 5.8 ;
 DIVIDERCHAR "/" ;
@@ -49,7 +46,7 @@ END NETS
 END DESIGN
 """
 
-# The fix: n2 routed again over M3.
+# Fix reroutes n2 on M3
 N2_OLD = """      + ROUTED M2 ( 6115 1377 ) ( 9061 * )
       NEW M1 ( 6115 1377 ) VIA12
       NEW M1 ( 9061 1377 ) VIA12 ;"""
@@ -63,7 +60,7 @@ N2_NEW = """      + ROUTED M3 ( 6115 1377 ) ( * 1593 )
       NEW M1 ( 6115 1377 ) VIA12
       NEW M1 ( 9061 1377 ) VIA12 ;"""
 
-# name: (first line, [(text, replacement) applied to the good result in order])
+# Bad results from the good one
 CASES = {
     "good_reordered.def": ("result as good.def with the held net n1 written in another order (the same shapes): passes", [
         ("      NEW M1 ( 2115 1377 ) VIA12\n      NEW M1 ( 6061 1377 ) VIA12 ;",

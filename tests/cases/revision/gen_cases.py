@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the small netlists of tests/cases/revision/ for flow/revision_netlist.py (make
-revision-netlist-bad): good.v, which must pass, and one netlist for each fault, which must fail
-with the message in its .expect file. Run from the repository root:
-python3 tests/cases/revision/gen_cases.py."""
+"""Revision netlist cases"""
 import os
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -11,7 +8,7 @@ TIELO = 'TIELOx1_ASAP7_75t_L'
 
 
 def good_bits():
-    """Per bit: the tie cell (None for none), the inverter's input and the NAND's first input."""
+    """Good connections per bit"""
     return [dict(tie=TIEHI if b == 0 else TIELO, inv=f'rev_{b}', nand=f'rev_n_{b}') for b in range(8)]
 
 

@@ -1,15 +1,11 @@
 #!/usr/bin/env python3
-"""Writes the revision check's cases (make revision-check-cases): good.def, the eight revision ties
-(u_regs.u_rev.u_bit0 a tie high, bits 1 to 7 tie low: version 0x01), each driving its bit's read gate
-and abutting its opposite tie (spare_rev<i>_hi or _lo) on its row; trial_0x03.def, the same after a
-metal-only change of bit 1 (its gate moved to spare_rev1_hi: version 0x03); and the bad inputs, each
-the good excerpt with one fault. The DEF excerpts hold only what flow/revision_check.py reads."""
+"""Revision layout cases"""
 
 import copy
 import os
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-TIE_W = 0.162  # width of TIEHIx1 and TIELOx1 in um (the kit's LEF)
+TIE_W = 0.162  # um, tie cell width
 ROW_H = 0.27
 
 

@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the spare report's cases (make spare-report-cases): good.def, one cluster of the whole mix
-(flow/spares.tcl) beside two logic cells and a clock buffer on core_clk, and the bad inputs, each the
-same excerpt with one fault. The DEF excerpts hold only what flow/spare_report.py reads."""
+"""Spare report cases"""
 
 import os
 import sys
@@ -11,7 +9,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "flow"))
 import spare_report  # noqa: E402
 
 def read_mix_cells():
-    """{type: kit cell} from flow/spares.tcl's mix (the cell column)."""
+    """Kit cell by spare type"""
     import re
     with open(spare_report.SPARES_TCL) as fh:
         block = re.search(r"variable mix \{\n(.*?)\n\s*\}", fh.read(), re.S).group(1)
@@ -24,7 +22,7 @@ def read_mix_cells():
 
 
 def build():
-    """The good excerpt as components {name: (master, x, y)} and nets {name: [(inst, pin)]}."""
+    """Good excerpt"""
     import def_read
     masters = def_read.read_lefs(def_read.default_lefs())
     comps = {"clkbuf_0": ("BUFx4_ASAP7_75t_L", 5.0, 5.0),
@@ -107,7 +105,7 @@ def main():
 
     for name, c, n, note in cases:
         write(os.path.join(HERE, f"{name}.def"), c, n, note)
-    # A DEF whose COMPONENTS count differs from its section: the reader must stop.
+    # Wrong COMPONENTS count
     with open(os.path.join(HERE, "good.def")) as fh:
         text = fh.read()
     text = text.replace(f"COMPONENTS {len(comps)} ;", f"COMPONENTS {len(comps) + 1} ;")

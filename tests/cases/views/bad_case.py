@@ -1,23 +1,14 @@
 #!/usr/bin/env python3
-"""Resolves a bad case of the view check (tests/cases/views/cases.tsv) against the good comparison of
-the same view (flow/view_check.py's table by port): the port, when the case names a port group
-(@GROUP: the group's port with the largest tolerance at the case's check), and the change of the arc
-in ps, when the case gives it against the tolerance (tol+X or tol-X): the change that moves the port's
-difference of slack, view less flat, from where the good view has it to X ps beyond (tol+X) or within
-(tol-X) its bound, on the side where it already lies, or on the side that the case names (+tol+X
-above the flat, -tol+X below). The bound is the tolerance above the flat, and below it the tolerance
-and the allowance (the measured joint share) together. Prints the port and the change."""
+"""Resolves a view check bad case against the good comparison."""
 
 import argparse
 import re
 import sys
 
 sys.path.insert(0, "flow")
-import view_check  # noqa: E402  (the port groups)
+import view_check  # noqa: E402
 
-# How a change of +1 ps on an arc of each timing_type moves the slack of each check: a setup or hold
-# check that grows asks the data sooner or later, so both slacks fall; a later clock-to-output or
-# input-to-output delay lowers setup slack and raises hold slack.
+# Slack change per +1 ps of arc
 EFFECT = {
     ("setup_rising", "setup"): -1.0,
     ("hold_rising", "hold"): -1.0,

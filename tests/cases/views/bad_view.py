@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a copy of a Liberty view with one arc changed: every value of the tables of the timing groups
-of PIN with the given related pin and timing_type moved by DELTA ps (write_timing_model may write an arc
-as two groups, early and late: both move), or those groups removed. For the bad cases of the view
-checks (tests/cases/views/cases.tsv, make view-check-bad)."""
+"""Liberty view with one arc changed"""
 
 import argparse
 import re
@@ -43,6 +40,7 @@ def main():
     pieces = []
     last = 0
     changed = 0
+    # Change every matching group, because an arc can be written as an early and a late group.
     for t in re.finditer(r"[ \t]*timing\s*\(\s*\)\s*\{", body):
         if t.start() < last:
             continue

@@ -1,4 +1,5 @@
 # VIEW CHECK BAD INPUTS
+
 # A change given against the tolerance (tol+X, tol-X, +tol+X, -tol+X) is resolved from the good
 # view's comparison at the same corner and mode, so that comparison runs first.
 VIEW_BAD_DIR := $(VIEWS_DIR)/bad
