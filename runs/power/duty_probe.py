@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Load counters on every register bank"""
+"""Register bank load counters"""
 import json
 import sys
 
 
 def bit_names(module, deep):
-    """Verilog name of each net bit"""
+    """Verilog names of net bits"""
     names = {}
     def key(kv):
         dots = kv[0].count(".")
@@ -52,7 +52,7 @@ def active(names, cell, port, pol_param):
 
 def main():
     js, vin, vout = sys.argv[1:4]
-    # Extra nets counted high at an edge
+    # Extra nets to count
     nets = sys.argv[4:]
     module = json.load(open(js))["modules"]["eis_top"]
     names = bit_names(module, False)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Average power over a whole 4K60 frame"""
+"""Whole-frame average power"""
 import argparse
 import json
 import os
@@ -102,7 +102,7 @@ def read_duty(path):
 
 
 def gate_clock(instance):
-    """RTL gated clock of a gate"""
+    """Gated clock of a gate"""
     match = re.match(r'^(?:(.*)\.)?u_cg_(\w+)\.u_icg$', instance)
     if not match:
         raise DutyError(f'clock gate {instance}: not named PATH.u_cg_NAME.u_icg, as the clock-gate wrapper is')

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Power by unit of one sign-off level"""
+"""Power by unit"""
 import argparse
 import gzip
 import json
@@ -73,7 +73,7 @@ def read_liberty(path, cells):
 
 
 def liberty_paths(power_tcl):
-    """Liberty files of the power run"""
+    """Power run Liberty files"""
     with open(power_tcl) as handle:
         for line in handle:
             if line.startswith('set ::so::libs '):

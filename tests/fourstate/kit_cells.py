@@ -1,4 +1,4 @@
-"""Kit cell models under LVT and SLVT names"""
+"""LVT and SLVT cell models"""
 import re
 import sys
 

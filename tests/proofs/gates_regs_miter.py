@@ -56,7 +56,7 @@ def main():
             sys.exit(__doc__)
     new_top, new_unit, new_ports, new_regs = load(new_stem)
     old_top, old_unit, old_ports, old_regs = load(old_stem)
-    # Inputs of the new copy alone
+    # Inputs of new copy only
     added = [p for p in new_unit if p not in old_unit and new_ports[p][0] == "input"]
     if [(p, new_ports[p]) for p in new_unit if p not in added] != [(p, old_ports[p]) for p in old_unit]:
         sys.exit("gates_miter: the unit's ports differ between the copies (but inputs added in rtl/'s)")

@@ -60,7 +60,7 @@ N2_NEW = """      + ROUTED M3 ( 6115 1377 ) ( * 1593 )
       NEW M1 ( 6115 1377 ) VIA12
       NEW M1 ( 9061 1377 ) VIA12 ;"""
 
-# Bad results from the good one
+# Bad results from good
 CASES = {
     "good_reordered.def": ("result as good.def with the held net n1 written in another order (the same shapes): passes", [
         ("      NEW M1 ( 2115 1377 ) VIA12\n      NEW M1 ( 6061 1377 ) VIA12 ;",

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Resolves a view check bad case against the good comparison."""
+"""View check bad case resolver"""
 
 import argparse
 import re
@@ -8,7 +8,7 @@ import sys
 sys.path.insert(0, "flow")
 import view_check  # noqa: E402
 
-# Slack change per +1 ps of arc
+# Slack change per arc ps
 EFFECT = {
     ("setup_rising", "setup"): -1.0,
     ("hold_rising", "hold"): -1.0,

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Liberty view with one arc changed"""
+"""Liberty view, one arc changed"""
 
 import argparse
 import re
