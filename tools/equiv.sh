@@ -18,6 +18,7 @@ done
 [ -f "$stages/hints.lec" ] || { echo "equiv.sh: no stages in $stages (synthesise with tools/synth.tcl)" >&2; exit 4; }
 
 # WORK FOLDER
+
 # Run in the real path of OUT with the inputs in OUT/in, because eqcheck refuses a path through a
 # symbolic link and inputs in its working folder.
 root=$(pwd)
@@ -40,6 +41,7 @@ for f in $libs; do
 done
 
 # REFERENCE
+
 # Map the RTL with the same libraries, so that clock gates and macros are cells in both designs and
 # the macros are compared at their pins.
 remove=""
@@ -54,8 +56,6 @@ if grep -q '^stop' "$real/in/findings.txt"; then
 fi
 
 # NETLIST COPY
-# With scan, scan_out becomes an inner wire. With fault, one AND2x2 becomes an OR2x2, so that the
-# proof must fail.
 if [ $scan = 1 ]; then
     sed -e 's/^    scan_in,$/    scan_in);/' -e '/^    scan_out);$/d' \
         -e 's/^ output \[8:0\] scan_out;$/ wire [8:0] scan_out;/' "$netlist" > "$real/in/net.v"
@@ -75,6 +75,7 @@ fi
 cp -r "$stages" "$real/in/st"
 
 # JOB FILE
+
 # control_rule must be off with two clocks, so glitches on clocks and resets and the crossings are
 # left to sign-off's crossing check and the bench.
 {
@@ -98,7 +99,6 @@ cp -r "$stages" "$real/in/st"
 } > "$real/job.yaml"
 
 # PROOF
-# The exit code is eqcheck's, and only 0 (equal) passes.
 cd "$real"
 set +e
 eqcheck --config job.yaml > run.log 2>&1

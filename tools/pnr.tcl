@@ -10,7 +10,6 @@ proc pnr::net_layers {net layers} {
     ::set_net_routing -layers $layers [::get_nets $net]
 }
 
-# Clock trees
 # Zero target skew keeps the trees as built through the later repairs, and clock gates are never
 # cloned.
 proc pnr::clock_trees {nets cells root} {
@@ -22,7 +21,6 @@ proc pnr::repair_tie_fanout {separation} {
     ::repair_tie_fanout -separation $separation
 }
 
-# Parasitic extraction
 # Shorts between nets only warn here, so that extraction finishes on a faulty layout.
 proc pnr::extract {rules} {
     ::extract_parasitics -for_timing -ext_model_file $rules -allow_connection_faults

@@ -1,6 +1,5 @@
 namespace eval pnr {}
 
-# Joint-input timing
 # At 1, the default, the inputs of a gate that carry one signal switch together. At 0 each is
 # timed alone.
 proc pnr::joint_inputs {on} {

@@ -1,4 +1,4 @@
-# A SAD_COLS of - keeps the RTL's own value.
+# Arguments
 set out [lindex $argv 0]
 set sad_cols [lindex $argv 1]
 set rtl [lrange $argv 2 end]
@@ -7,6 +7,7 @@ source flow/setup.tcl
 set_thread_count $::eis_threads
 
 # LIBRARIES
+
 # Read LVT first, because the first library sets the units (ps and fF).
 foreach f [eis_corner_libs SS] { read_liberty $f }
 foreach f $eis_macro_libs { read_liberty $f }
@@ -15,6 +16,7 @@ foreach f $eis_cell_lefs { read_lef $f }
 foreach f $eis_macro_lefs { read_lef $f }
 
 # CELL RULES
+
 # Registers keep their names and polarity, so that sign-off can pair every RTL register with its
 # flop. Scan flops are swapped in after the floorplan, not here.
 set_dont_use [get_lib_cells $eis_dont_use_synth]
@@ -24,6 +26,7 @@ set_register_policy keep
 set_keep_registers
 
 # READ DESIGN
+
 # EIS_KIT_TIES makes rtl/eis_revision.v place one kit tie cell per bit of the version byte, to
 # leave the byte open to a metal-only change. Every other reader of the RTL sees plain constants.
 if {$sad_cols ne "-"} {
@@ -34,6 +37,7 @@ if {$sad_cols ne "-"} {
 read_sdc -read_dir /opt/signoff $eis_func_sdc
 
 # SYNTHESIZE AND REPORT
+
 # The stages folder holds the equivalence check's hints and does not change the netlist.
 synthesize -stages $out/stages
 report_results > $out/results.rpt

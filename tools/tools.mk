@@ -13,6 +13,7 @@ PNR_HOOKS := tools/pnr.tcl
 PNR_TIMING_HOOKS := tools/pnr_timing.tcl
 
 # SIMULATION
+
 # The caller of SIM_NETLIST fills in {files}, {top}, {include} and {seed}.
 SIM_BENCH := poppy sim -I tb --top eis_tb --threads 4
 SIM_NETLIST := poppy sim -f {files} --top {top} -I {include} -nospecify --timescale 1ns/1ps --threads 4 --seed {seed}
@@ -38,5 +39,5 @@ bench-poppy: bench-4state
 
 # Four-state bench runs
 FOURSTATE_SIM = poppy sim -f $(1) --top fourstate_tb --threads $(FOURSTATE_THREADS) --timescale 1ns/1ps --seed $(2) +seed=$(2)
-# Netlist runs drop the cell models' specify blocks, so they simulate at zero delay.
+# Netlist runs at zero delay
 FOURSTATE_SIM_GATE = $(call FOURSTATE_SIM,$(1),$(2)) -nospecify
