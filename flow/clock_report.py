@@ -14,6 +14,7 @@ SKEW_LIMIT_PS = 80.0
 LEAD_MIN_PS = 30.0
 LEAD_MAX_PS = 50.0
 CORNERS = ("SS", "TT", "FF")
+
 # SINK GROUPS
 
 # The register groups need only be non-empty, while each macro group has a fixed pin count.
@@ -22,6 +23,7 @@ CORE_GROUPS = {"gated_flops": None, "free_flops": None, "fakeram_256x64": 16, "f
 OTHER_CLOCKS = {"apb_pclk": {"free_flops": None}}
 # Optional groups
 OPTIONAL_GROUPS = {"apb_pclk": ("gated_flops",)}
+
 # MACRO PATH GROUPS
 PATH_GROUPS = {
     "window_banks": (8, ("read", "input")),

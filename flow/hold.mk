@@ -1,7 +1,7 @@
 # HOLD-BUFFER TABLE
 HOLD_ODB ?= $(BUILD)/backend/final/eis_top.odb
 HOLD_CHAINS ?= $(BUILD)/flow/place/scan_chains.txt
-# Use placement for a layout without routes, such as the clock stage.
+# Set HOLD_RC=placement for a layout without routes, such as the clock stage.
 HOLD_RC ?= extract
 HOLD_OUT ?= $(BUILD)/hold
 ifndef HOLD_RUN
