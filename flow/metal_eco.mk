@@ -45,8 +45,8 @@ metal-eco-check-bad:
 
 # TRIAL FIX
 
-# The trial runs on a scratch copy of the layout and of rtl/, so the hand-off layout and the RTL are
-# never changed by it. It is not a release.
+# The trial runs on scratch copies of the layout and of rtl/, so that it never changes the
+# hand-off layout or the RTL.
 TRIAL_DIR ?= $(BUILD)/trial
 TRIAL_START ?= $(BUILD)/backend/final/eis_top
 TRIAL_FIX := tests/cases/trial/fix_0x03.tcl
