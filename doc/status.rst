@@ -35,18 +35,7 @@ mutants caught, all / control                          29 of 30, 15 of 20     29
 bench: samples a kcycle, estimate-to-warp cycles       972, 1,085             972, 1,085
 =====================================================  =====================  =====================
 
-Releases, each rebuilt by checking out its commit and running ``make release`` (``make signoff``
-for release 1.0) from an empty build folder:
-
-=======  ===========  =========================================  ======================================
-release  commit       what it added                              signed off by run
-=======  ===========  =========================================  ======================================
-1.0      ``6e5b249``  the block at 1.125 GHz, its own die        ``20261221-1424-release-1.0``
-1.1      ``dfd152c``  the 1.25 GHz grade on one layout           ``20261221-1909-release-1.1``
-1.2      ``ca5da3b``  power recovery by clock gating             ``20261222-0306-release-1.2``
-1.3      ``9f91928``  spares, version byte in metal, metal-only  ``20261222-1123-release-1.3`` and
-                      ECO stage, hold buffers recovered          ``20261222-1409-release-1.3-rebuild``
-=======  ===========  =========================================  ======================================
+Earlier releases, their commits and release runs are listed in the README.
 
 What the current layout closes:
 
