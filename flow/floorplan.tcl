@@ -1,7 +1,5 @@
 source flow/setup.tcl
 source flow/lib/eis.tcl
-# Outline, macros, pins, taps and blockages, from the data flow (the specification, section 9, with
-# design review finding B1).
 eis::begin floorplan
 
 set netlist [eis::env EIS_NETLIST]
@@ -15,15 +13,11 @@ eis::read_func_constraints
 eis::set_wire_values
 eis::bar_cells
 
-# ------------------------------------------------------------------------------------------------
-# Outline: a rectangle of 1.6:1 whose core holds the cells and macros at 52% (requirements,
-# targets). The cell area counts each register at the size of its scan twin, since the scan swap
-# follows the floorplan; the other 48% holds the flow's cells (hold, clock and repair: up to 15%
-# more cells, design review B5) and the routing room at the macro channels.
-# ------------------------------------------------------------------------------------------------
+# OUTLINE
 set target_util 0.52
 set aspect 1.6
 set flop_growth 0.0
+# Registers count at the size of their scan twins, because the scan swap comes after the floorplan.
 foreach inst [[eis::block] getInsts] {
     set name [[$inst getMaster] getName]
     if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> size vt]} {
@@ -40,7 +34,7 @@ set core_h [expr {$core_w / $aspect}]
 set site [eis::site $eis_site]
 set site_w [eis::um [$site getWidth]]
 set row_h [eis::um [$site getHeight]]
-# Margin between core and die: room for the pins' wires to turn into the core.
+# Core to die margin
 set margin [expr {8 * $row_h}]
 set rows [expr {int(ceil($core_h / $row_h))}]
 set sites [expr {int(ceil($core_w / $site_w))}]
@@ -56,11 +50,7 @@ eis::msg [format "cells %.0f um2 (scan twins add %.0f), macros %.0f um2, core %.
     $cells $flop_growth $macros $core_w $core_h [expr {$core_w * $core_h}] \
     [expr {100.0 * ($cells + $flop_growth + $macros) / ($core_w * $core_h)}]]
 
-# ------------------------------------------------------------------------------------------------
-# Macros, found by instance name. The north band holds two rows of 42 um macros, flush with the
-# north edge of the core: from west to east u_blkq (84 um tall), its channel, the window group, the
-# AXI master's room and the source cache group, flush with the east edge.
-# ------------------------------------------------------------------------------------------------
+# MACRO PLACEMENT
 set blkq [eis::macro {u_blkq\W}]
 set vec [eis::macro {u_vec\W}]
 foreach s {a b} {
@@ -73,9 +63,7 @@ lassign [eis::master_size [$win(a0) getMaster]] bank_w bank_h
 lassign [eis::master_size [$blkq getMaster]] blkq_w blkq_h
 lassign [eis::master_size [$vec getMaster]] vec_w vec_h
 
-# Widths along the north band. The AXI master's room (about 41 um) and the block queue's channel
-# (10 um) are fixed; the rest of the width is shared by the two bank groups, each four banks and
-# two channels wide, so the channels widen with the core.
+# North band widths
 set blkq_channel 10.0
 set axi_room 41.0
 set group_w [expr {($core_w - $blkq_w - $blkq_channel - $axi_room) / 2.0}]
@@ -85,13 +73,11 @@ if {$channel < 8.0} { error "eis: bank channels of [format %.2f $channel] um are
 set group_w [expr {4 * $bank_w + 2 * $channel}]
 eis::msg [format "bank channels %.2f um, bank groups %.2f um wide" $channel $group_w]
 
-# The two bank rows stand 1.08 um apart (inside the macros' halo, so no cell row lies between them):
-# the pins at the bottom of an upper bank and at the top of a lower one then keep a way in.
+# Bank rows
 set row_gap 1.08
 set band_top [expr {$cy1}]
-# place_macro puts the macros' pins on the M4 tracks, which can lift a macro by part of a track
-# pitch; where that takes the upper row past the core's north edge, the band comes down a pitch at
-# a time until it fits.
+# Lower the band one M4 track pitch at a time until the upper row fits. place_macro puts the macro
+# pins on the M4 tracks, which can lift a macro past the north edge of the core.
 set wx0 [expr {$cx0 + $blkq_w + $blkq_channel}]
 set m4_step [eis::um [lindex [[[eis::block] findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] 2]]
 while {1} {
@@ -106,12 +92,10 @@ set upper_y [expr {$band_top - $bank_h}]
 set lower_y [expr {$upper_y - $row_gap - $bank_h}]
 set band_bottom $lower_y
 
-# Block queue at the west end of the north band, pins east into its own channel, which opens south
-# toward the SAD array (design review B1).
+# Block queue
 eis::place_fixed $blkq $cx0 [expr {$band_top - $blkq_h}] MY
 
-# Window group: set A in the upper row, set B below it; bank i of both sets shares a channel, so
-# that the set select of each 64-bit lane sits at one channel mouth, facing the SAD array's aligner.
+# Window banks
 set x $wx0
 foreach {l r} {0 1 2 3} {
     eis::place_facing_pair $win(a$l) $win(a$r) $x $upper_y $channel
@@ -119,8 +103,7 @@ foreach {l r} {0 1 2 3} {
 }
 set wx1 $x
 
-# Source cache group, flush with the east edge of the core, in the same arrangement; its channels
-# open south toward the resampler's 2x2 select and interpolator.
+# Source cache banks
 set sx0 [expr {$cx1 - $group_w}]
 set x $sx0
 foreach {l r} {0 1 2 3} {
@@ -129,26 +112,17 @@ foreach {l r} {0 1 2 3} {
 }
 set sx1 $x
 
-# Vector table: flush with the south edge, between the SAD array (west) and the path estimator
-# (east), at the east end of the window group; pins east toward the estimator, which reads it.
+# Vector table
 set vx [expr {$wx1 - $vec_w}]
 eis::place_fixed $vec $vx $cy0 MY
 
-# ------------------------------------------------------------------------------------------------
-# Taps: rows are cut around the macros with a 2 um halo; every row piece keeps its taps. The kit's
-# rule is 30 um from a tap along both wells of a cell.
-# ------------------------------------------------------------------------------------------------
+# TAP CELLS
 set halo 2.0
 tapcell -distance $eis_tap_distance -tapcell_master $eis_tap_cell -endcap_master $eis_tap_cell \
     -halo_width_x $halo -halo_width_y $halo
 eis::fill_taps
 
-# ------------------------------------------------------------------------------------------------
-# Blockages. The channels carry the banks' wires; the lowest 10 um of each channel, its mouth, is
-# kept free of cells by a soft blockage (global placement stays out; legalisation and repair may
-# use it), so that the wires can leave the channel; the logic that reads the banks (set select,
-# aligner, 2x2 select) is left the room just south of the mouth.
-# ------------------------------------------------------------------------------------------------
+# CHANNEL MOUTHS
 set mouth_in 10.0
 set channels [list [list [expr {$cx0 + $blkq_w}] [expr {$cx0 + $blkq_w + $blkq_channel}] "block queue channel"]]
 foreach gx [list $wx0 $sx0] gname {window cache} {
@@ -162,31 +136,27 @@ foreach ch $channels {
     eis::soft_blockage $c0 $band_bottom $c1 [expr {$band_bottom + $mouth_in}] "mouth of the $why"
 }
 
-# ------------------------------------------------------------------------------------------------
-# Pins by interface edge (requirements, targets; the specification, section 9.2).
-# ------------------------------------------------------------------------------------------------
+# PINS
 lassign [eis::die_box] dx0 dy0 dx1 dy1
 
-# AXI4 read master: north edge, centred over the AXI master's room between the two groups.
+# AXI4 read master, north edge
 eis::spread_pins [eis::ports {m_axi_*}] north [expr {$wx1 + 1.0}] [expr {$sx0 - 1.0}] {M5 M7}
 
-# ISP stream: west edge, below the north band (the block extractor's corner).
+# ISP stream, west edge
 eis::spread_pins [eis::ports {s_isp_*}] west [expr {$cy0 + 12.0}] [expr {$band_bottom - 4.0}] {M4 M6}
 
-# Encoder stream: east edge, in the south band beside the resampler's output buffer.
+# Encoder stream, east edge
 eis::spread_pins [eis::ports {m_enc_*}] east [expr {$cy0 + 12.0}] [expr {$band_bottom - 4.0}] {M4 M6}
 
-# Clock: the southwest corner, beside the SoC clock controller.
+# Clock, southwest corner
 place_pin -pin_name core_clk -layer M5 -location [list [expr {$cx0 + 1.0}] $dy0] -force_to_die_boundary
 eis::msg "core_clk at the southwest corner"
 
-# South edge, west to east: core reset, scan (chains span the die), then the APB slave with its
-# clock beside the APB registers, east of the vector table.
+# Reset, scan and APB pins
 place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$cx0 + 4.0}] $dy0] -force_to_die_boundary
 eis::spread_pins [eis::ports {scan_*}] south [expr {$cx0 + 30.0}] [expr {$vx - 10.0}] {M5 M7}
 eis::spread_pins [eis::ports {apb_*}] south [expr {$vx + $vec_w + 10.0}] [expr {$sx0 + 40.0}] {M5 M7}
 
-# ------------------------------------------------------------------------------------------------
 eis::save $out/floorplan.odb $out/floorplan.def
 report_design_area
 eis::end

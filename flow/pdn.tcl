@@ -1,6 +1,5 @@
 source flow/setup.tcl
 source flow/lib/eis.tcl
-# The power grid (the specification, section 11; design review B3), then the bump map.
 eis::begin pdn
 
 set in [eis::env EIS_IN]
@@ -9,7 +8,7 @@ read_db $in
 
 lassign [eis::core_box] cx0 cy0 cx1 cy1
 
-# The bank groups, found by their macros: x and y extent of the window and cache banks.
+# Bank group boxes
 proc group_box {pattern} {
     set xs {}
     set ys {}
@@ -30,12 +29,7 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# ------------------------------------------------------------------------------------------------
-# Core grid; its M9 straps are the block's supply pins. M1 and M2: rails along the cell rows; M5:
-# straps over the core (the macro grids below add more over each macro); M6 across M5; M7 for the
-# stacks from M6 to the mesh; M8 and M9: the mesh that the bumps feed, twice as dense over the two
-# bank groups (about 3 W/mm2 there) as over the logic band.
-# ------------------------------------------------------------------------------------------------
+# CORE GRID
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -43,7 +37,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7
 
-# M8 (horizontal): 21.6 um over the logic band, 10.8 um over the north band (the macros).
+# M8 straps
 set logic_h [expr {$band_y0 - $cy0}]
 set n_low [expr {int(floor(($logic_h - 5.4) / 21.6)) + 1}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4 -number_of_straps $n_low
@@ -51,7 +45,7 @@ set off_high [expr {$band_y0 - $cy0 + 2.7}]
 set n_high [expr {int(floor(($cy1 - $band_y0 - 2.7 - 3.2) / 10.8)) + 1}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset $off_high -number_of_straps $n_high
 
-# M9 (vertical): 10.8 um over the two bank groups, 21.6 um elsewhere.
+# M9 straps
 proc m9_span {x0 x1 pitch} {
     global cx0
     set off [expr {$x0 - $cx0 + 1.35}]
@@ -69,8 +63,8 @@ m9_span $wx1 $sx0 21.6
 m9_span $sx0 $sx1 10.8
 if {$cx1 - $sx1 > 5.0} { m9_span $sx1 $cx1 21.6 }
 
-# Cut pitches keep the cuts of the wide straps apart as the kit's deck wants (V6 spacing between M6
-# and M7; 0.114 um between M8 and M9).
+# Set the cut pitch between the wide straps to keep their cuts as far apart as the kit's rule deck
+# asks (V6 spacing from M6 to M7, 0.114 um from M8 to M9).
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -78,10 +72,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# ------------------------------------------------------------------------------------------------
-# Macro grids: M5 straps at 2.16 um over each macro join its M4 supply stripes (several via stacks on
-# every macro), and M6 straps join them to the core grid above (M7 straps too over the vector table).
-# ------------------------------------------------------------------------------------------------
+# MACRO GRIDS
 define_pdn_grid -macro -cells {fakeram_256x64 fakeram_256x128} -name macros \
     -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
@@ -90,11 +81,9 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
 
-# The vector table (fakeram7_256x32, 8.36 um wide) is narrower than the core's M7 pitch of 10.8 um,
-# and the core's M7 straps beside it are cut at its halo: with the grid above alone, its M6 straps
-# reached the core grid by one lengthened strap (PDN-0255), and sign-off's IR analysis ('signoff run
-# --only power,ir' on the first layout at SAD_COLS = 12) read 5.1% of drop on VDD at the macro. Its
-# own grid therefore carries M7 straps over the macro, which join the M8 mesh directly.
+# The vector table gets M7 straps of its own that join the M8 mesh directly. It is narrower (8.36 um)
+# than the core's M7 pitch of 10.8 um, and without them its M6 straps reach the core grid through a
+# single lengthened strap (PDN-0255).
 define_pdn_grid -macro -cells {fakeram7_256x32} -name narrow_macros \
     -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
 add_pdn_stripe -grid narrow_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
@@ -107,13 +96,7 @@ add_pdn_connect -grid narrow_macros -layers {M7 M8}
 
 pdngen -failed_via_report $out/pdn_failed_vias.rpt
 
-# ------------------------------------------------------------------------------------------------
-# Bump map: the SoC's pads over the block, VDD and VSS in a checkerboard of 25 um, so that the pads
-# of each rail stand at most 50 um apart (35 um on the diagonal). Each pad, 16 um square, feeds the
-# M9 straps of its net under its footprint; a pad that would cover none of its net's straps moves
-# in x onto the nearest one. The feed points (power.sources of sign-off's IR analysis) are three
-# points along each such strap under the pad. Written as a table and as a TOML fragment.
-# ------------------------------------------------------------------------------------------------
+# BUMP MAP
 set bump_pitch 25.0
 set pad 16.0
 set straps [dict create VDD {} VSS {}]

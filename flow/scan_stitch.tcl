@@ -1,5 +1,5 @@
-# Sourced inside a step, the step has read the set-up and the flow library already (reading them
-# again would reset the step's own state).
+# Read the set-up and the library only when run alone, because reading them again inside a step
+# would reset the step's state.
 if {[info procs ::eis::msg] eq ""} {
     source flow/setup.tcl
     source flow/lib/eis.tcl
@@ -9,13 +9,11 @@ source flow/lib/backend.tcl
 namespace eval scan_stitch {
     variable band_height 3.0
     variable core_chains 8
-    # About this many free registers (those on core_clk's net, behind no clock gate) form one free
-    # group; the clock stage puts one free buffer over each group (flow/clock.tcl, free_group).
+    # Free group size
     variable free_group 400
 }
 
-# The net that a scan input port reaches the core by: the port's own net, or the output net of the
-# port buffer that the port's net feeds alone.
+# Scan input net of a port
 proc scan_stitch::input_net {port} {
     set net [backend::port_net $port]
     set loads {}
@@ -33,8 +31,7 @@ proc scan_stitch::input_net {port} {
     return $net
 }
 
-# The input pin that decides what a scan output port shows: the input of the buffer that drives
-# the port's net (its port buffer), else {} (the port's net itself is then joined).
+# Input behind a scan output
 proc scan_stitch::output_buffer_input {port} {
     set net [backend::port_net $port]
     foreach it [$net getITerms] {
@@ -47,8 +44,7 @@ proc scan_stitch::output_buffer_input {port} {
     return {}
 }
 
-# Drops buffers and inverters that drive nothing any more (left over where a chain was taken
-# apart), and their nets, repeatedly. Returns the count removed.
+# Remove dead buffers
 proc scan_stitch::remove_dead_buffers {} {
     set block [eis::block]
     set removed 0
@@ -78,8 +74,7 @@ proc scan_stitch::remove_dead_buffers {} {
     return $removed
 }
 
-# True if the flop is a synchroniser's first stage: its D net is driven by a port or by a register
-# of another clock.
+# Synchroniser first stage
 proc scan_stitch::first_stage {inst clock} {
     set d [[$inst findITerm D] getNet]
     if {$d eq "NULL" || $d eq ""} { return 0 }
@@ -93,15 +88,13 @@ proc scan_stitch::first_stage {inst clock} {
             set other [eis::flop_clock $drv]
             return [expr {$other ne $clock}]
         }
-        # A port buffer in front of the flop: the input is a port.
+        # Port buffer in front
         if {[string match input* [$drv getName]]} { return 1 }
     }
     return 0
 }
 
-# The clock branch of a scan flop before the tree: the clock gate whose gated clock reaches the
-# flop's clock pin (followed back through buffers and inverters), or "" for a flop on a clock port's
-# net, behind no gate.
+# Clock branch of a flop
 proc scan_stitch::branch {inst} {
     set net [[$inst findITerm CLK] getNet]
     while {$net ni {NULL ""}} {
@@ -118,8 +111,7 @@ proc scan_stitch::branch {inst} {
     return ""
 }
 
-# Orders the flops {inst x y} of one group in bands of the given height, west to east and east to
-# west in turn, starting at the end nearer the point {x y} (where the chain comes from).
+# Order a group in bands
 proc scan_stitch::group_order {flops band from} {
     set ys [lmap f $flops { lindex $f 2 }]
     set y0 [tcl::mathfunc::min {*}$ys]
@@ -144,9 +136,7 @@ proc scan_stitch::group_order {flops band from} {
     return $order
 }
 
-# Orders the flops of groups (a dict name -> list of {inst x y}) into one sequence: group after group,
-# each next group the one whose centre lies nearest the end of the sequence so far, starting from the
-# point {x y}; within a group by group_order. Returns {sequence group_names_in_order}.
+# Groups in nearest-first sequence
 proc scan_stitch::groups_in_sequence {groups band from} {
     set centres {}
     dict for {name flops} $groups {
@@ -176,8 +166,7 @@ proc scan_stitch::groups_in_sequence {groups band from} {
     return [list $sequence $names]
 }
 
-# Splits free flops {inst x y} into groups by place: k-means on their places, k = count / free_group
-# (at least 1), as the clock stage's free buffers take them. Returns a dict free<K> -> flops.
+# Free flops by place
 proc scan_stitch::free_groups {flops} {
     variable free_group
     if {![llength $flops]} { return {} }
@@ -198,26 +187,20 @@ proc scan_stitch::free_groups {flops} {
     return $groups
 }
 
-# Stitches the chains and writes the lists into the folder (scan_chains.txt, each chain flop by flop
-# with its clock and length; scan_groups.txt, the groups by clock branch in stitch order and the
-# count of links between groups; free_groups.txt, the free flops' groups for the clock stage;
-# scan_excluded.txt, the flops left out). Returns the chains' lengths.
-# One clock domain a chain (the specification, section 12): scan_in[k] (through its port buffer) ->
-# SI of the first flop, QN of each flop -> SI of the next, QN of the last -> scan_out[k]. The kit's
-# scan flop has QN only, so a chain of L flops shows at scan_out the bit shifted in L edges
-# earlier, inverted L times (the scan flush test accounts for it).
+# Stitch the chains and write the lists. The kit's scan flop has QN only, so a chain of L flops
+# inverts the shifted data L times.
 proc scan_stitch::run {dir} {
     variable band_height
     variable core_chains
     set block [eis::block]
     set band [eis::dbu $band_height]
 
-    # Scan flops by clock; every other flop is listed as left out.
+    # Scan flops by clock
     set groups [dict create core_clk {} apb_pclk {}]
     set excluded {}
     foreach inst [$block getInsts] {
         set m [[$inst getMaster] getName]
-        # Spare flops (a database placed before, stitched again alone) stay out of the chains.
+        # Spare flops stay out
         if {[eis::kept_idle [$inst getName]]} continue
         if {[string match SDFH* $m]} {
             set clk [eis::flop_clock $inst]
@@ -238,15 +221,7 @@ proc scan_stitch::run {dir} {
         }
     }
 
-    # Chains by clock branch. The core_clk scan flops fall into groups by the clock gate whose gated
-    # clock they take; the free ones (behind no gate) into groups by place, as the clock stage puts
-    # one free buffer over each (free_groups.txt hands it these groups). The groups are strung one
-    # after the other, each next the one whose centre lies nearest, from the corner of the scan
-    # ports, and the string is cut into eight chains of equal count (their lengths differ by one
-    # flop at most). A scan link (QN of one flop to SI of the next) then joins flops of two branches
-    # only where a group ends, so that nearly every link joins flops with the same clock arrival and
-    # needs no hold buffer; the branches' arrivals differ by up to about 20 ps. apb_pclk's flops
-    # form one chain, strung likewise.
+    # Chains by clock branch
     set core_groups {}
     set core_free {}
     foreach f [dict get $groups core_clk] {
@@ -272,7 +247,7 @@ proc scan_stitch::run {dir} {
     lassign [scan_stitch::groups_in_sequence $apb_groups $band $from] apb apb_order
     lappend chains [list apb_pclk $apb]
 
-    # The group of each flop, for the count of links that cross branches and for the clock stage.
+    # Group of each flop
     set group_of {}
     dict for {name flops} [dict merge $core_groups $apb_groups] {
         foreach f $flops { dict set group_of [[lindex $f 0] getName] $name }
@@ -285,9 +260,8 @@ proc scan_stitch::run {dir} {
     }
     close $fh
 
-    # No chain ends on a synchroniser's first stage (a flop whose D comes straight from another clock
-    # domain or a port), which sign-off's crossings check would see feed the scan output: such a
-    # flop changes place with the flop before it.
+    # Swap a synchroniser's first stage with the flop before it where it would end a chain, because
+    # sign-off's crossing check would see it feed a scan output.
     set moved 0
     for {set k 0} {$k < [llength $chains]} {incr k} {
         lassign [lindex $chains $k] clk order
@@ -306,7 +280,7 @@ proc scan_stitch::run {dir} {
         lset chains $k [list $clk $order]
     }
 
-    # Wiring.
+    # Wiring
     set fh [open $dir/scan_chains.txt w]
     puts $fh "# Scan chains of eis_top, stitched by location after global placement (generated by flow/scan_stitch.tcl)."
     puts $fh "# chain k: scan_in\[k\] -> SI of the first flop, QN of each flop -> SI of the next, QN of the last -> scan_out\[k\]."
@@ -326,7 +300,7 @@ proc scan_stitch::run {dir} {
             set qn [$inst findITerm QN]
             set prev [$qn getNet]
             if {$prev eq "NULL" || $prev eq ""} {
-                # A kept register that nothing reads has no net on QN: the chain gets one.
+                # QN net for an unread register
                 set prev [odb::dbNet_create $block "scan_chain${k}_${i}"]
                 $qn connect $prev
             }
@@ -348,8 +322,7 @@ proc scan_stitch::run {dir} {
     }
     close $fh
 
-    # Tie cells that the scan outputs no longer use, and buffers left driving nothing; spare cells
-    # and the revision ties (eis_spare_pattern, eis_revision_ties in flow/setup.tcl) stay.
+    # Unused ties and dead buffers
     set ties 0
     foreach inst [$block getInsts] {
         if {![string match TIE* [[$inst getMaster] getName]]} continue
@@ -364,7 +337,7 @@ proc scan_stitch::run {dir} {
     }
     set dead [scan_stitch::remove_dead_buffers]
 
-    # Links that join flops of two groups (two branches of the clock tree).
+    # Links between groups
     set crossings 0
     foreach chain $chains {
         set prev ""
@@ -396,9 +369,7 @@ proc scan_stitch::run {dir} {
     return $lengths
 }
 
-# Sourced in a layout step after global placement (flow/place.tcl; scan_stitch_out names the folder).
-# Run alone: load a placed database (EIS_IN), stitch again, repair the new wiring's drive and save
-# EIS_OUT/stitch.odb and stitch.def.
+# Run alone
 if {[[ord::get_db] getChip] in {NULL ""}} {
     eis::begin scan_stitch
     set in [eis::env EIS_IN]

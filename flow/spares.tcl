@@ -1,16 +1,3 @@
-# Spare cells for metal-only fixes, and the opposite ties of the revision bits (the specification,
-# section "Metal-fix readiness: spare cells and the revision ties"). Sourced by flow/place.tcl, which
-# calls spares::keep_revision_ties before any repair and spares::insert after the scan stitch, the
-# tie repair and its legal placement, before the setup repair.
-#
-# Every instance and tie net made here is named by the pattern eis_spare_pattern (flow/setup.tcl):
-#   spare_c<K>_<type><N>   spare N of a type in cluster K (types: spares::mix)
-#   spare_c<K>_tiein       cluster K's tie-low cell, whose net spare_c<K>_tie_lo ties the inputs
-#                          (a net never takes an instance's name: a Verilog netlist cannot hold both)
-#   spare_rev<i>_hi, _lo   the opposite tie of revision bit i, beside the wrapper's tie
-# The spares stand on legal sites found free at insertion and are fixed there (LOCKED), so that the
-# later steps legalise around them.
-
 if {[info procs ::eis::msg] eq ""} {
     source flow/setup.tcl
     source flow/lib/eis.tcl
@@ -18,10 +5,7 @@ if {[info procs ::eis::msg] eq ""} {
 source flow/lib/backend.tcl
 
 namespace eval spares {
-    # One cluster's mix, by type: the kit cell (LVT, the design's flavour for logic; sizes that a
-    # small fix uses) and the count. Inverters and two-input NANDs are the cells that fixes take
-    # most (a polarity, a gating term): two of each. The flip-flop is the design's scan flop master
-    # (found by query in spares::flop_master).
+    # Spare mix of one cluster
     variable mix {
         inv   INVx1    2
         buf   BUFx2    1
@@ -39,11 +23,9 @@ namespace eval spares {
         tielo TIELOx1  1
     }
     variable vt L
-    # The spares' count: this share of the logic cells (standard cells but buffers and ties).
+    # Spare count, share of logic
     variable share 0.01
-    # Units whose control logic gets a cluster of its own at the centre of its registers (their
-    # cells of generated names carry no unit prefix in the flat netlist; the registers do):
-    # name {instance name prefixes} {clock, or "" for any}.
+    # Control units with own clusters
     variable control {
         est_seq   {u_est.u_seq.}                 {}
         rsmp_slot {u_rsmp.u_slot.}               {}
@@ -52,14 +34,11 @@ namespace eval spares {
         regs_apb  {u_regs.}                      apb_pclk
         axi       {u_axi.}                       {}
     }
-    # Grid clusters stand only on row pieces at least this long (um), which keeps them out of the
-    # channels between facing SRAM banks (rows 10 um long or less); each channel gets one cluster of
-    # its own at its middle, for the banks' interface logic and hold buffers there.
+    # Shortest row for grid clusters
     variable min_row_piece 20.0
-    # How far (um) a cell may be put from its target at most; the search widens row by row.
+    # Search radius in um
     variable search_um 30.0
-    # Occupancy of the rows: spares::rows {index {y x0 x1 orient site_w}} and spares::used
-    # {index {x0 x1 ...}}, built by spares::occupancy.
+    # Row occupancy
     variable rows {}
     variable used {}
     variable row_h 0
@@ -67,11 +46,9 @@ namespace eval spares {
     variable placed {}
 }
 
-# ------------------------------------------------------------------------------------------------
-# Revision ties: kept where they are through every repair.
-# ------------------------------------------------------------------------------------------------
+# REVISION TIES
 
-# The wrapper's tie cells (eis_revision_ties in flow/setup.tcl), by bit: {bit inst}.
+# Revision tie cells by bit
 proc spares::revision_ties {} {
     set found {}
     foreach inst [[eis::block] getInsts] {
@@ -90,8 +67,7 @@ proc spares::tie_output {inst} {
     error "spares: [$inst getName] has no output pin"
 }
 
-# The wrapper's ties and their nets under dont_touch, before any repair: the tie repair then leaves
-# each tie with all its loads (its net stays whole) and no repair merges or moves it.
+# Keep the revision ties
 proc spares::keep_revision_ties {} {
     set ties [spares::revision_ties]
     if {![llength $ties]} {
@@ -114,11 +90,9 @@ proc spares::keep_revision_ties {} {
     return [llength $ties]
 }
 
-# ------------------------------------------------------------------------------------------------
-# Rows and their free sites.
-# ------------------------------------------------------------------------------------------------
+# ROWS AND FREE SITES
 
-# Row pieces by row line (their y), and every placed instance's extent on each row line it covers.
+# Row pieces and occupancy
 proc spares::occupancy {} {
     variable rows
     variable used
@@ -165,9 +139,7 @@ proc spares::mark_box {x0 y0 x1 y1} {
     }
 }
 
-# The nearest legal place (dbu) for a block of the given width to a target point, on row pieces at
-# least min_piece dbu long: {x y orient} or {} if none within search_um. A gap left beside the
-# block on its row is none or two sites at least.
+# Nearest legal place for a block
 proc spares::find_place {tx ty w min_piece} {
     variable rows
     variable used
@@ -194,7 +166,7 @@ proc spares::find_place {tx ty w min_piece} {
             foreach piece [dict get $rows $k] {
                 lassign $piece p0 p1 orient site
                 if {$p1 - $p0 < $min_piece} continue
-                # Free gaps of the piece.
+                # Free gaps of the piece
                 set gaps {}
                 set x $p0
                 foreach iv $taken {
@@ -207,8 +179,7 @@ proc spares::find_place {tx ty w min_piece} {
                 foreach g $gaps {
                     lassign $g g0 g1
                     if {$g1 - $g0 < $w} continue
-                    # Candidate: as near the target as the gap allows, on the site grid, leaving
-                    # no gap of a single site on either side.
+                    # Candidate nearest the target
                     set want [expr {$tx - $w / 2}]
                     set cands {}
                     foreach c [list $want $g0 [expr {$g1 - $w}]] {
@@ -236,7 +207,7 @@ proc spares::find_place {tx ty w min_piece} {
     return $best
 }
 
-# Puts a row of abutting instances at the nearest free place to (tx, ty) (dbu), fixed there.
+# Place a row of cells
 proc spares::put {insts tx ty min_piece} {
     variable placed
     set w 0
@@ -259,11 +230,9 @@ proc spares::put {insts tx ty min_piece} {
     }
 }
 
-# ------------------------------------------------------------------------------------------------
-# The mix, the count and the cluster centres.
-# ------------------------------------------------------------------------------------------------
+# MIX, COUNT AND CLUSTER CENTRES
 
-# The scan flop master that most of the design's registers use.
+# Most used scan flop master
 proc spares::flop_master {} {
     set counts {}
     foreach inst [[eis::block] getInsts] {
@@ -278,7 +247,7 @@ proc spares::flop_master {} {
     return $best
 }
 
-# Logic cells as the synthesis count has them: standard cells but buffers, ties and physical cells.
+# Logic cells, as synthesis counts
 proc spares::logic_cells {} {
     set n 0
     foreach inst [[eis::block] getInsts] {
@@ -290,7 +259,7 @@ proc spares::logic_cells {} {
     return $n
 }
 
-# Soft blockages (the channels' mouths), as dbu boxes.
+# Soft blockages in dbu
 proc spares::blockages {} {
     set boxes {}
     foreach b [[eis::block] getBlockages] {
@@ -300,7 +269,7 @@ proc spares::blockages {} {
     return $boxes
 }
 
-# True if the point (dbu) lies on a row piece at least min_piece long and in no blockage.
+# Point free for a cluster
 proc spares::point_ok {x y min_piece blockages} {
     variable rows
     variable row_h
@@ -320,10 +289,7 @@ proc spares::point_ok {x y min_piece blockages} {
     return 1
 }
 
-# A regular grid of at least n points on the standard-cell rows: columns and rows of equal pitch
-# over the core, the points that fall off the rows dropped; the pitch starts at twice the square
-# root of the rows' area a point and shrinks by 3% a step until n points stand.
-# Returns {pitch_um {x y} ...} in dbu.
+# Regular grid of cluster points
 proc spares::grid {n min_piece} {
     variable rows
     variable row_h
@@ -356,8 +322,7 @@ proc spares::grid {n min_piece} {
     error "spares: no grid of $n points fits the rows"
 }
 
-# The channels between macros: the row pieces shorter than min_piece, grouped by their x extent
-# (one group a channel, at least min_rows rows); returns {x y rows} (dbu) of each channel's middle.
+# Channel middles between macros
 proc spares::channels {min_piece {min_rows 20}} {
     variable rows
     variable row_h
@@ -380,8 +345,7 @@ proc spares::channels {min_piece {min_rows 20}} {
     return [lsort -integer -index 0 $found]
 }
 
-# The centre (dbu) of the registers whose names start with one of the prefixes (and, if a clock is
-# given, that it clocks), with their count.
+# Centre of a unit's registers
 proc spares::unit_centre {prefixes clock} {
     set sx 0.0
     set sy 0.0
@@ -403,9 +367,7 @@ proc spares::unit_centre {prefixes clock} {
     return [list [expr {round($sx / $n)}] [expr {round($sy / $n)}] $n]
 }
 
-# ------------------------------------------------------------------------------------------------
-# Insertion.
-# ------------------------------------------------------------------------------------------------
+# INSERTION
 
 proc spares::new_inst {master name} {
     set m [[ord::get_db] findMaster $master]
@@ -421,8 +383,7 @@ proc spares::connect {inst pin net} {
     $it connect $net
 }
 
-# One cluster K at (x, y) dbu: the tie-low cell of the inputs, then every type of the mix, the flop
-# first (the widest), each at the free site nearest the centre.
+# One spare cluster
 proc spares::cluster {k x y flop core_net min_piece} {
     variable mix
     variable vt
@@ -430,6 +391,8 @@ proc spares::cluster {k x y flop core_net min_piece} {
     lassign $::eis_tie_low tie_lo lo_pin
     lassign $::eis_tie_high tie_hi hi_pin
     set tie [spares::new_inst $tie_lo "spare_c${k}_tiein"]
+    # The tie net is named apart from its tie cell, because a Verilog netlist cannot hold a net and an
+    # instance of the same name.
     set net [odb::dbNet_create $block "spare_c${k}_tie_lo"]
     spares::connect $tie $lo_pin $net
     spares::put [list $tie] $x $y $min_piece
@@ -470,8 +433,7 @@ proc spares::mix_dict {} {
     return $d
 }
 
-# The revision pairs: each wrapper tie moves beside the centre of its loads, with its opposite tie
-# (a spare) abutting it on the same row, both fixed there.
+# Revision tie pairs
 proc spares::revision_pairs {min_piece} {
     lassign $::eis_tie_low tie_lo lo_pin
     lassign $::eis_tie_high tie_hi hi_pin
@@ -491,8 +453,7 @@ proc spares::revision_pairs {min_piece} {
         } else {
             set other [spares::new_inst $tie_hi "spare_rev${bit}_hi"]
         }
-        # Free the wrapper tie's own sites, then place the pair as one block: wrapper tie west,
-        # opposite tie east.
+        # Wrapper tie west, opposite east
         $inst setPlacementStatus PLACED
         spares::unmark [$inst getBBox]
         spares::put [list $inst $other] [eis::dbu $lx] [eis::dbu $ly] $min_piece
@@ -517,8 +478,7 @@ proc spares::unmark {b} {
     }
 }
 
-# Inserts the spares and the revision pairs, legalises, and writes the list of spares (name, type,
-# cluster, place) into dir/spares.txt. Returns the count of spares.
+# Insert spares and revision pairs
 proc spares::insert {dir} {
     variable share
     variable control
@@ -535,7 +495,7 @@ proc spares::insert {dir} {
     foreach {type cell count} $spares::mix { incr per_cluster $count }
     set total [expr {max(1, int(round($share * $logic / $per_cluster)))}]
 
-    # Control clusters first: their units' centres.
+    # Control clusters
     set centres {}
     foreach {name prefixes clock} $control {
         set c [spares::unit_centre $prefixes $clock]
@@ -544,7 +504,7 @@ proc spares::insert {dir} {
         lappend centres [list $name $x $y]
         eis::msg [format "spares: control cluster %s at (%.1f, %.1f), the centre of %d registers" $name [eis::um $x] [eis::um $y] $n]
     }
-    # One cluster in the middle of each channel between facing macros.
+    # Channel clusters
     set channel_centres {}
     foreach c [spares::channels $min_piece] {
         lassign $c x y n
@@ -561,7 +521,7 @@ proc spares::insert {dir} {
     set clusters {}
     foreach c [concat $grid_centres $channel_centres $centres] {
         lassign $c why x y
-        # Channel clusters stand on the channel's own short rows.
+        # Channel clusters on short rows
         set piece [expr {$why eq "channel" ? 0 : $min_piece}]
         set made [spares::cluster $k $x $y $flop $core_net $piece]
         lappend clusters [list $k $why $x $y $made]
@@ -569,8 +529,8 @@ proc spares::insert {dir} {
     }
     set pairs [spares::revision_pairs $min_piece]
 
-    # dont_touch on every spare but the flops (the clock tree builder must take those as sinks),
-    # and on the nets that tie their inputs.
+    # Put dont_touch on the tie nets and on every spare but the flops, which the clock tree builder
+    # must take as sinks.
     set counts {}
     set spare_count 0
     foreach inst [$block getInsts] {
@@ -585,11 +545,10 @@ proc spares::insert {dir} {
         if {[eis::is_spare [$net getName]]} { $net setDoNotTouch 1 }
     }
 
-    # Supply pins on VDD and VSS by the power grid's rules of connection (flow/pdn.tcl), kept in
-    # the database.
+    # Supply connections
     global_connect
 
-    # Legal placement: the spares are fixed on free sites; the placer then has nothing to move.
+    # Legal placement, spares stay
     detailed_placement
     set moved 0.0
     dict for {name at} $placed {
@@ -621,7 +580,7 @@ proc spares::insert {dir} {
     return $spare_count
 }
 
-# The type of a spare, from its name: a type of the mix, tiein (a cluster's input tie) or revision.
+# Type of a spare by name
 proc spares::type_of {name master} {
     if {[regexp {^spare_rev\d+_(hi|lo)$} $name -> v]} { return "rev_$v" }
     if {[regexp {^spare_c\d+_tiein$} $name]} { return tiein }

@@ -1,17 +1,13 @@
-# Procedures that the layout steps share; positions in microns unless a name ends in _dbu.
-
 namespace eval eis {
     variable stage ""
     variable t0 0
     variable corners ""
 }
 
-# The place-and-route tool's own commands and options, behind the procedures of namespace pnr.
+# Tool-specific commands (namespace pnr)
 source tools/pnr.tcl
 
-# ------------------------------------------------------------------------------------------------
-# Messages, stages and saving
-# ------------------------------------------------------------------------------------------------
+# MESSAGES, STAGES AND SAVING
 
 proc eis::msg {text} {
     puts "eis: $text"
@@ -31,7 +27,7 @@ proc eis::end {} {
     eis::msg "stage $stage ends after [expr {[clock seconds] - $t0}] s"
 }
 
-# The environment variable NAME, or an error that names it.
+# Environment variable or error
 proc eis::env {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eis: the environment variable $name is not set (the make file sets it)"
@@ -39,13 +35,12 @@ proc eis::env {name} {
     return $::env($name)
 }
 
-# True if an instance or net name is a spare's (eis_spare_pattern, flow/setup.tcl): the spare cells
-# for metal-only fixes and the nets that tie their inputs, which the clean-ups and checks skip.
+# Spare cell or tie net
 proc eis::is_spare {name} {
     return [string match $::eis_spare_pattern [string map {\\ ""} $name]]
 }
 
-# Writes the stage's database (.odb) and a DEF of it (for openroad, pictures and sign-off).
+# Stage database and DEF
 proc eis::save {odb def} {
     file mkdir [file dirname $odb]
     write_db $odb
@@ -53,42 +48,38 @@ proc eis::save {odb def} {
     eis::msg "saved $odb and $def"
 }
 
-# ------------------------------------------------------------------------------------------------
-# Reading the views
-# ------------------------------------------------------------------------------------------------
+# READING THE VIEWS
 
-# Technology, cell and macro LEFs.
+# Technology, cell and macro LEFs
 proc eis::read_lefs {} {
     read_lef $::eis_tech_lef
     foreach f $::eis_cell_lefs { read_lef $f }
     foreach f $::eis_macro_lefs { read_lef $f }
 }
 
-# The cell libraries of one corner (SS, TT or FF), then the macros' typical views.
+# Liberty files of one corner
 proc eis::read_libs {corner} {
     foreach f [eis_corner_libs $corner] { read_liberty $f }
     foreach f $::eis_macro_libs { read_liberty $f }
 }
 
-# Wire values: the platform's layer values; clock wires on M5 (the specification, section 10).
+# Wire values
 proc eis::set_wire_values {} {
     source $::eis_platform/setRC.tcl
     set_wire_rc -clock -layer M5
-    # M8 and M9 carry only the power grid; the platform gives them no resistance.
+    # Set the resistance of M8 and M9 here, because the platform gives them none.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-# The functional-mode constraints for the layout steps. The SDC holds scan_en at 0 by case analysis,
-# as sign-off does; the steps leave it free so that paths through the scan inputs of the flops and the
-# test enables of the clock gates are repaired too (both values are then timed).
-# The port scan_en stays timed on core_clk (its 300 ps budget), which gives it a buffer tree that reaches
-# every core-side enable within the period. Its paths into the APB side's enables (chain 8) read as
-# core-to-APB crossings bounded at one core period, which no sign-off mode has (scan_en is a constant
-# in each), so they are left out here.
+# Functional constraints for layout
 proc eis::read_func_constraints {} {
     read_sdc $::eis_func_sdc
+    # Leave scan_en free, unlike sign-off, so that the scan inputs and the clock gates' test enables
+    # are repaired too.
     unset_case_analysis [get_ports scan_en]
+    # Drop the paths from scan_en into the APB side's enables, which would read as core-to-APB
+    # crossings. No sign-off mode has them, because scan_en is a constant in each.
     set_false_path -from [get_ports scan_en] -to [get_clocks apb_pclk]
 }
 
@@ -100,8 +91,7 @@ proc eis::bar_cells {} {
     if {[llength $cells]} { set_dont_use $cells }
 }
 
-# Runs a repair (a script, in the caller's scope) with the delay cells of eis_hold_delay_cells free,
-# and bars them again afterwards, also when the script fails.
+# Repair with delay cells free
 proc eis::with_delay_cells {script} {
     set cells {}
     foreach name $::eis_hold_delay_cells {
@@ -115,7 +105,7 @@ proc eis::with_delay_cells {script} {
     return -options $options $result
 }
 
-# Reads a saved stage with everything a timed step needs.
+# Load a stage, one corner
 proc eis::load_stage {odb corner} {
     set ::eis::corners $corner
     eis::read_libs $corner
@@ -125,9 +115,7 @@ proc eis::load_stage {odb corner} {
     eis::bar_cells
 }
 
-# Reads a saved stage for the steps that time the three corners at once (SS binds setup, FF hold),
-# in functional mode with scan_en left free (so that the scan paths are repaired for hold too).
-# The scenes are named ss, tt and ff; all use the macros' typical views, derated in the SDC.
+# Load a stage, three corners
 proc eis::load_scenes {odb} {
     set ::eis::corners "SS, TT and FF"
     foreach corner {SS TT FF} {
@@ -143,9 +131,7 @@ proc eis::load_scenes {odb} {
     eis::bar_cells
 }
 
-# ------------------------------------------------------------------------------------------------
-# Geometry
-# ------------------------------------------------------------------------------------------------
+# GEOMETRY
 
 proc eis::block {} {
     return [[[ord::get_db] getChip] getBlock]
@@ -159,7 +145,7 @@ proc eis::dbu {um} {
     return [ord::microns_to_dbu $um]
 }
 
-# Core box {x0 y0 x1 y1} in microns.
+# Core box in microns
 proc eis::core_box {} {
     set r [[eis::block] getCoreArea]
     return [list [eis::um [$r xMin]] [eis::um [$r yMin]] [eis::um [$r xMax]] [eis::um [$r yMax]]]
@@ -170,7 +156,7 @@ proc eis::die_box {} {
     return [list [eis::um [$r xMin]] [eis::um [$r yMin]] [eis::um [$r xMax]] [eis::um [$r yMax]]]
 }
 
-# The placement site of the given name.
+# Placement site by name
 proc eis::site {name} {
     foreach lib [[ord::get_db] getLibs] {
         set site [$lib findSite $name]
@@ -179,12 +165,12 @@ proc eis::site {name} {
     error "eis: no site $name"
 }
 
-# Width and height of a master in microns.
+# Master size in microns
 proc eis::master_size {master} {
     return [list [eis::um [$master getWidth]] [eis::um [$master getHeight]]]
 }
 
-# All macro instances (masters of class BLOCK).
+# Macro instances
 proc eis::macros {} {
     set found {}
     foreach inst [[eis::block] getInsts] {
@@ -193,7 +179,7 @@ proc eis::macros {} {
     return $found
 }
 
-# The one macro whose instance name matches the regular expression; an error otherwise.
+# One macro by name pattern
 proc eis::macro {pattern} {
     set found {}
     foreach inst [eis::macros] {
@@ -205,7 +191,7 @@ proc eis::macro {pattern} {
     return [lindex $found 0]
 }
 
-# Areas in square microns: standard cells (no taps or fill) and macros.
+# Cell and macro areas
 proc eis::cell_area {} {
     set area 0.0
     foreach inst [[eis::block] getInsts] {
@@ -225,8 +211,7 @@ proc eis::macro_area {} {
     return $area
 }
 
-# Places a macro with its lower-left corner at (x, y) in the given orientation and fixes it there.
-# x and y are the corner of the placed outline, whatever the orientation.
+# Place and fix a macro
 proc eis::place_fixed {inst x y orient} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
@@ -236,9 +221,7 @@ proc eis::place_fixed {inst x y orient} {
         [eis::um [$b xMax]] [eis::um [$b yMax]]]
 }
 
-# A facing pair: the left macro mirrored (MY, pins on its east edge), the right one as drawn (R0,
-# pins on its west edge), with a channel of the given width between their pin edges.
-# Returns the x of the pair's east edge.
+# Facing pair, returns its east edge
 proc eis::place_facing_pair {left right x y channel} {
     lassign [eis::master_size [$left getMaster]] w h
     eis::place_fixed $left $x $y MY
@@ -248,21 +231,17 @@ proc eis::place_facing_pair {left right x y channel} {
     return [expr {$xr + $wr}]
 }
 
-# ------------------------------------------------------------------------------------------------
-# Blockages
-# ------------------------------------------------------------------------------------------------
+# BLOCKAGES
 
-# A soft placement blockage: global placement keeps cells out; legalisation and repair may use it.
+# Soft placement blockage
 proc eis::soft_blockage {x0 y0 x1 y1 why} {
     create_blockage -region [list $x0 $y0 $x1 $y1] -soft
     eis::msg [format "soft blockage (%.2f, %.2f) to (%.2f, %.2f): %s" $x0 $y0 $x1 $y1 $why]
 }
 
-# ------------------------------------------------------------------------------------------------
-# Pins
-# ------------------------------------------------------------------------------------------------
+# PINS
 
-# Ports whose names match any of the glob patterns, ordered by name with bus bits in index order.
+# Ports by glob pattern
 proc eis::ports {patterns} {
     set names {}
     foreach bterm [[eis::block] getBTerms] {
@@ -284,8 +263,7 @@ proc eis::port_order {a b} {
     return [expr {$ia < $ib ? -1 : ($ia > $ib ? 1 : 0)}]
 }
 
-# Spreads the ports evenly along one die edge between lo and hi (microns along the edge), taking the
-# layers in turn. Pins on the north and south edges use vertical layers, east and west horizontal ones.
+# Spread pins along an edge
 proc eis::spread_pins {names edge lo hi layers} {
     set n [llength $names]
     if {$n == 0} { error "eis: no ports to place on the $edge edge between $lo and $hi" }
@@ -309,11 +287,9 @@ proc eis::spread_pins {names edge lo hi layers} {
         $n $edge $lo $hi $step [join $layers ,]]
 }
 
-# ------------------------------------------------------------------------------------------------
-# Taps
-# ------------------------------------------------------------------------------------------------
+# TAP CELLS
 
-# Each row's tap positions (x of the centre, microns), by row name.
+# Tap positions by row
 proc eis::row_taps {} {
     set taps {}
     foreach inst [[eis::block] getInsts] {
@@ -324,9 +300,8 @@ proc eis::row_taps {} {
     return $taps
 }
 
-# Adds a tap wherever a stretch of a row lies further than the tap distance from every tap of its
-# own row and of the rows above and below (each cell shares one well with each neighbour row).
-# Short rows beside macros get no taps from tapcell: this gives them theirs. Returns the count added.
+# Add taps where tapcell leaves a stretch of row out of reach, as on the short rows beside the
+# macros. A cell shares a well with each neighbour row, so the taps of those rows count too.
 proc eis::fill_taps {} {
     set block [eis::block]
     set tap [[ord::get_db] findMaster $::eis_tap_cell]
@@ -342,8 +317,7 @@ proc eis::fill_taps {} {
     set height [expr {[lindex $rows 0 1] - [lindex $rows 0 0]}]
     foreach r $rows {
         lassign $r y0 y1 x0 x1 row
-        # Walk the row and find its uncovered stretches: a point is covered if a tap in this row
-        # lies within reach, and both neighbour wells are covered (own row or that neighbour).
+        # Uncovered stretches
         set own [expr {[dict exists $taps $y0] ? [dict get $taps $y0] : {}}]
         set x $x0
         set step [expr {$reach / 4}]
@@ -360,7 +334,7 @@ proc eis::fill_taps {} {
                 foreach t $above { if {abs($t - $x) <= $reach} { set ok_high 1; break } }
             }
             if {!($ok_low && $ok_high)} {
-                # Put a tap at this point of the row, on the site grid, and count it as covering.
+                # Tap on the site grid
                 set site [[$row getSite] getWidth]
                 set tx [expr {$x0 + (($x - $x0) / $site) * $site}]
                 if {$tx + $tap_w > $x1} { set tx [expr {$x1 - $tap_w}] }
@@ -378,13 +352,9 @@ proc eis::fill_taps {} {
     return $added
 }
 
-# ------------------------------------------------------------------------------------------------
-# Scan swap (the place-and-route tool has no scan commands: an odb edit; the chains are stitched by flow/scan_stitch.tcl)
-# ------------------------------------------------------------------------------------------------
+# SCAN SWAP
 
-# True if the instance is left out of the scan chains: the reset synchronisers and the first and
-# second stages of the clock-domain synchronisers (a synchroniser's first stage may feed only its
-# second stage, and the reset chains must not be disturbed).
+# Left out of the scan chains
 proc eis::scan_excluded {name} {
     foreach pattern $::eis_scan_exclude {
         if {[string match $pattern $name]} { return 1 }
@@ -392,16 +362,13 @@ proc eis::scan_excluded {name} {
     return 0
 }
 
-# True if the instance is a spare cell or a revision tie (eis_spare_pattern, eis_revision_ties),
-# which drive nothing or hold a constant on purpose: the clean-ups of idle cells keep them, and the
-# scan checks pass over them.
+# Spare cell or revision tie
 proc eis::kept_idle {name} {
     set name [string map {\\ ""} $name]
     return [expr {[string match $::eis_spare_pattern $name] || [string match $::eis_revision_ties $name]}]
 }
 
-# Replaces one instance by a new one of another master with the same name, place and connections
-# of the common pins. Returns the new instance.
+# Replace an instance's master
 proc eis::replace_master {inst master} {
     set block [eis::block]
     set name [$inst getName]
@@ -428,10 +395,8 @@ proc eis::replace_master {inst master} {
     return $new
 }
 
-# Swaps every DFFHQNx<n> of any flavour for SDFHx<n> of the same flavour (same D, CLK and QN),
-# but for the excluded ones. SE joins scan_en; SI joins the flop's own D net until the chains are
-# stitched after global placement, so that the flop loads D whatever scan_en is.
-# Returns {swapped excluded}.
+# Swap DFFHQN for SDFH by database edits, because the tool has no scan commands. SI joins the flop's
+# own D net until the chains are stitched, so that the flop loads D whatever the value of scan_en.
 proc eis::swap_scan_flops {} {
     set block [eis::block]
     set db [ord::get_db]
@@ -456,7 +421,7 @@ proc eis::swap_scan_flops {} {
     return [list $swapped $excluded]
 }
 
-# The clock that reaches an instance's CLK pin (core_clk or apb_pclk), by the timer.
+# Clock of a flop
 proc eis::flop_clock {inst} {
     set pin [get_pins -quiet "[$inst getName]/CLK"]
     if {$pin eq ""} { return "" }
@@ -464,17 +429,15 @@ proc eis::flop_clock {inst} {
     return [lindex [lsort -unique $names] 0]
 }
 
-# ------------------------------------------------------------------------------------------------
-# Clocks: sinks, gates, arrivals, and the report by sink group
-# ------------------------------------------------------------------------------------------------
+# CLOCKS
 
-# Centre {x y} of a port's pin.
+# Port pin centre
 proc eis::port_centre {name} {
     set b [[[eis::block] findBTerm $name] getBBox]
     return [list [eis::um [expr {([$b xMin] + [$b xMax]) / 2}]] [eis::um [expr {([$b yMin] + [$b yMax]) / 2}]]]
 }
 
-# The registers (not macros, not clock gates) that a clock reaches, as odb instances.
+# Registers of a clock
 proc eis::clock_registers {clock} {
     set found {}
     foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
@@ -487,7 +450,7 @@ proc eis::clock_registers {clock} {
     return $found
 }
 
-# Centre {x y} of the registers of a clock.
+# Centre of a clock's registers
 proc eis::sink_centre {clock} {
     set sx 0.0
     set sy 0.0
@@ -502,7 +465,7 @@ proc eis::sink_centre {clock} {
     return [list [eis::um [expr {round($sx / $n)}]] [eis::um [expr {round($sy / $n)}]]]
 }
 
-# The clock gates (ICG cells) of the design, as odb instances.
+# Clock gates
 proc eis::clock_gates {} {
     set found {}
     foreach inst [[eis::block] getInsts] {
@@ -511,13 +474,12 @@ proc eis::clock_gates {} {
     return $found
 }
 
-# The net on a pin (instance/pin), by name.
+# Net on a pin
 proc eis::pin_net {pin} {
     return [get_full_name [get_nets -of_objects [get_pins $pin]]]
 }
 
-# Clock arrival at a clock pin, in ps: {scene {min early max late}} for the rising edge of the
-# clock, read from report_arrival as sign-off's at_mean_arrival reads it.
+# Clock arrival at a pin
 proc eis::pin_clock_arrival {pin clock} {
     set head "($clock ^) r "
     set found {}
@@ -532,9 +494,7 @@ proc eis::pin_clock_arrival {pin clock} {
     return $found
 }
 
-# Whether a register's clock pin (odb iterm) lies behind a clock gate: its net's driver is followed
-# back through buffers and inverters to a clock gate (1) or to anything else, such as a port (0).
-# The answers are kept by net in the array eis::gated_net.
+# Register behind a clock gate
 array set eis::gated_net {}
 proc eis::behind_gate {iterm} {
     set net [$iterm getNet]
@@ -558,13 +518,7 @@ proc eis::behind_gate {iterm} {
     return $answer
 }
 
-# Insertion delay and skew of core_clk by sink group (registers, also split into gated and free
-# registers, each macro type) at each scene:
-# least early, mean of mid arrivals and largest late arrival, in ps, and the lead of each macro
-# group over the registers' mean; for all sinks together the insertion (largest late arrival), the
-# skew (largest less least late arrival) and the largest late less the least early arrival.
-# Returns a dict {scene {group {least mean largest count}}}, with the groups "all" (all sinks) and
-# "skew" ({least_late 0 largest_late count}), and writes the table to a file.
+# Clock report by sink group
 proc eis::clock_report {file} {
     array unset eis::gated_net
     array set eis::gated_net {}
@@ -625,11 +579,9 @@ proc eis::clock_report {file} {
     return $result
 }
 
-# ------------------------------------------------------------------------------------------------
-# Reports
-# ------------------------------------------------------------------------------------------------
+# REPORTS
 
-# Runs a report command and writes what it prints to a file.
+# Report into a file
 proc eis::report_to {file args} {
     with_output_to_variable text $args
     set fh [open $file w]
@@ -638,7 +590,7 @@ proc eis::report_to {file args} {
     return $text
 }
 
-# Worst and total negative setup slack and worst hold slack of the loaded mode, in ps.
+# Slack summary in ps
 proc eis::slack_summary {} {
     set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
@@ -646,10 +598,7 @@ proc eis::slack_summary {} {
     return [list $wns $tns $whs]
 }
 
-# Cell counts by kind (physical: taps, fill and decap; hold_buffer: the hold repair's buffers, by
-# their names; spare: the spare cells, eis::is_spare, whatever their master), standard-cell area,
-# the share of SLVT cells (limit: 28% of cells) and the hold buffers' share of the cell area
-# (limit: 10%).
+# Cell counts and shares
 proc eis::cell_summary {} {
     set counts [dict create logic 0 buffer 0 hold_buffer 0 inverter 0 register 0 scan 0 tie 0 spare 0 physical 0 gate 0 macro 0]
     set slvt 0
@@ -691,8 +640,7 @@ proc eis::cell_summary {} {
     return $counts
 }
 
-# The standard set of reports of a timed stage, into the folder: slack summary, the worst paths in
-# full, an end list of all failing ends, failing paths by register (tsv), cells.
+# Reports of a timed stage
 proc eis::report_stage {dir name} {
     lassign [eis::slack_summary] wns tns whs
     set cells [eis::cell_summary]
