@@ -1,17 +1,12 @@
 source flow/setup.tcl
 source flow/lib/eis.tcl
 source flow/lib/backend.tcl
-# Clock trees on the placement (the specification, section 10; design review B4), then timing repair
-# with the port budgets that follow the trees.
 eis::begin clock
 
 set in [eis::env EIS_IN]
 set out [eis::env EIS_OUT]
-# EIS_CLOCK_VT: the clock cells' flavour (trunk, branches, trees, level L), SL (default) or L. With the
-# register gates' level in the tree, a prototype netlist of 16 register gates gave at SS an insertion
-# of 320.8 ps with LVT and 293.3 ps with SLVT, the registers' spread 17.7 and 11.2 ps, at 10.1% SLVT
-# cells (clock report of the clock stage): SLVT keeps room under the 350 ps limit for larger gated
-# groups (release 1.1, without the level, kept LVT: about 255 ps).
+
+# Clock cell flavour (EIS_CLOCK_VT)
 set vt [expr {[info exists ::env(EIS_CLOCK_VT)] && $::env(EIS_CLOCK_VT) ne "" ? $::env(EIS_CLOCK_VT) : "SL"}]
 set_thread_count $::eis_threads
 eis::load_scenes $in
@@ -23,35 +18,24 @@ set sram_cell [backend::cell BUFx16f $vt]
 set cluster_radius 20.0
 set branch_step 200.0
 set tree_cells [list [backend::cell BUFx12f $vt]]
-# Lead pads: the SLVT BUFx2 adds about 16 ps at SS in front of a gate's branch (run of this script
-# on the first placement), less than lead_max - lead_min, so a lead over lead_max lands inside.
+
+# Lead pad cell and limits
 set delay_cell [backend::cell BUFx2 SL]
 set trunk_step 90.0
 set lead_min 30.0
 set lead_max 50.0
 
-# Level L of the register tree: the register clock gates and the free buffers, one cell above each
-# group of registers. The gates' sizes and the free buffers' cells, by rising drive.
+# Level L sizes, rising drive
 set gate_sizes [lmap c {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} { backend::cell $c $vt }]
 set free_sizes [lmap c {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f} { backend::cell $c $vt }]
-# The free registers are grouped by place under one free buffer each, about 400 registers a group
-# (the size of a SAD column's gated group, about 300 registers, within the range of the register
-# gates' groups, 100 to 2,300, so that the trees below level L are alike in depth). The scan stitch
-# formed the groups of the free scan flops and strung each group's flops in one piece of a chain
-# (free_groups.txt beside the placement database): the free buffers take those groups, so that a
-# scan link crosses from one branch to another only where a group ends. A free register that the
-# stitch did not group (a synchroniser, a spare flip-flop) joins the group whose centre lies nearest.
+
+# Free groups from the stitch
 set free_groups_file [file join [file dirname $in] free_groups.txt]
 
 set block [eis::block]
 set core_net [backend::port_net core_clk]
 
-# ------------------------------------------------------------------------------------------------
-# Sinks of core_clk on the port's net: the free registers' clock pins and the clock gates' CLK
-# pins. The gates fall into two classes by what their outputs reach (backend::gate_classes): macro
-# gates (SRAM clock pins: the macro sets' gates) and register gates (register clock pins). A
-# register gate on apb_pclk's net (the APB side) gets a tree of its own below apb_pclk's.
-# ------------------------------------------------------------------------------------------------
+# CLOCK SINKS
 set gate_pins {}
 set register_pins {}
 foreach pin [get_pins -of_objects [get_nets [$core_net getName]]] {
@@ -72,7 +56,8 @@ foreach gate [dict get $classes register] {
     if {$clk_net eq $apb_port_net} { lappend apb_gates $gate } else { lappend reg_gates $gate }
 }
 set on_port [lsort [lmap p $gate_pins { get_full_name [$p instance] }]]
-# (The database escapes the brackets of some names, which the timer's names leave bare.)
+# Drop the database's escapes before the comparison, because the timer's names leave the brackets
+# bare.
 if {$on_port ne [lsort [string map {\\ ""} [concat $gates $reg_gates]]]} {
     error "clock: the clock gates on core_clk's net ($on_port) are not the macro gates and the register gates of core_clk ([concat $gates $reg_gates]); apb_pclk's: $apb_gates"
 }
@@ -80,13 +65,7 @@ set apb_gated_nets [lmap gate $apb_gates { eis::pin_net $gate/GCLK }]
 if {![llength $gates]} { error "clock: no clock gate reaches an SRAM clock pin" }
 eis::msg "core_clk: [llength $register_pins] free register clock pins, [llength $gates] macro gates and [llength $reg_gates] register gates on the port's net; [llength $apb_gates] register gates on apb_pclk's"
 
-# ------------------------------------------------------------------------------------------------
-# Level L. Each register gate moves to the centre of its registers. The free registers are split
-# into the stitch's free groups (free_groups_file), and each group gets a free buffer at its centre,
-# which takes their clock pins off the port's net.
-# Gates and free buffers start one size below their largest; they are sized on their trees' load
-# once the trees stand.
-# ------------------------------------------------------------------------------------------------
+# LEVEL L
 set level_cells {}
 set gated_nets {}
 foreach gate $reg_gates {
@@ -124,18 +103,7 @@ dict for {c v} $level_cells {
 }
 eis::msg "level L: [llength $reg_gates] register gates over $gated_count registers, [llength $free_nets] free buffers over [llength $free_iterms] registers"
 
-# ------------------------------------------------------------------------------------------------
-# Root and trunk. The root is the centre of the core_clk registers; the trunk runs from the pin
-# east along the south side of the core, then north to the root (the pin is at the southwest
-# corner, the registers' centre east and north of it), with a buffer every trunk_step um:
-#
-#   core_clk pin -- T1 -- ... -- Tn-1 --+-- root (BUFx16f) -- tree to level L -+-- register gate -- tree -- its registers
-#   (trunk: M6/M7, double width and     |   (tree builder, BUFx12f)             +-- free buffer --- tree -- its registers
-#    double spacing)                    |
-#                                       +-- [lead pads] -- branch buffers -- macro gate u_cg_* --
-#                                            (M6/M7, one chain a gate)       one driver a pair of
-#                                                                            banks -- SRAM clock pins
-# ------------------------------------------------------------------------------------------------
+# ROOT AND TRUNK
 set root [eis::sink_centre core_clk]
 lassign $root rx ry
 lassign [eis::port_centre core_clk] px py
@@ -154,14 +122,12 @@ for {set i 1} {$i <= $n} {incr i} {
 }
 eis::msg [format "trunk from the pin at (%.1f, %.1f) to the root at (%.1f, %.1f): %.0f um, %d buffers" $px $py $rx $ry $length $n]
 
-# The root buffer takes level L (the register gates and the free buffers); the macro gates stay on
-# the port's net for now.
+# Root buffer
 set root_buf [backend::name_of [insert_buffer -buffer_cell $trunk_cell -load_pins $level_pins \
     -location $root -buffer_name clk_root -net_name clk_root]]
 set root_net [eis::pin_net $root_buf/Y]
 
-# The other trunk buffers, from the one before the root back to the pin, each after the port's
-# driver: the port then drives the first, and the last drives the root and the clock gates.
+# Trunk buffers, root to pin
 set trunk [list $root_buf]
 foreach pt [lreverse [lrange $points 0 end-1]] {
     set b [backend::name_of [insert_buffer -buffer_cell $trunk_cell -net [$core_net getName] \
@@ -171,35 +137,23 @@ foreach pt [lreverse [lrange $points 0 end-1]] {
 set trunk_nets [list [$core_net getName]]
 foreach b [lrange $trunk 0 end-1] { lappend trunk_nets [eis::pin_net $b/Y] }
 
-# The trunk's nets: M6 and M7 only, with a rule of double width and spacing. The kit's width table
-# on M6 and M7 (LEF58_WIDTHTABLE 0.032 0.16 0.288 ...) has no wire of twice the least width (0.064
-# um), which the router would draw at the least width without the rule's spacing (DRT-9973): the
-# rule takes the next width of the table, 0.16 um, and twice the spacing that the table asks of a
-# wire that wide (0.072 um). The SRAM branches keep M6 and M7 without the rule: where they end, at
-# the macros' pin edges, a wide wire's turns broke the layers' rule of rectangles (RECTONLY).
+# The trunk rule uses 0.16 um, the next width of the kit's M6 and M7 width table, because the router
+# draws an unlisted width (0.064 um) at the least width without the rule's spacing (DRT-9973). The
+# SRAM branches take no rule, because wide wire turns at the macro pin edges break RECTONLY.
 create_ndr -name EIS_CLK_TRUNK -width {M6:M7 0.16} -spacing {M6:M7 0.144}
 foreach net $trunk_nets {
     assign_ndr -ndr EIS_CLK_TRUNK -net $net
     pnr::net_layers $net M6-M7
 }
 
-# ------------------------------------------------------------------------------------------------
-# SRAM branches: from the root, one chain of buffers to each clock gate, a buffer every
-# branch_step um at most on the way north, then east or west; one driver a cluster of SRAM pins.
-# Each gate stands beside the SRAM clock pins nearest the root and is sized to ICGx4; the pins of a
-# facing pair of banks share a channel and one driver (an SRAM clock pin is a load of 25 fF). The
-# branches skip the register tree's depth, so the SRAMs arrive early; the lead pads below then set
-# their lead over the registers to lead_min..lead_max (it helps the one-cycle macro reads and the
-# hold of the macros' inputs).
-# ------------------------------------------------------------------------------------------------
+# SRAM BRANCHES
 set branch_heads {}
 set branch_bufs {}
 set branch_nets {}
 foreach gate $gates {
-    # The gate's SRAM clock pins, in clusters: the pins of a facing pair of banks share a channel
-    # (13 um apart), the pairs of a group lie a bank pair's width apart (about 47 um).
+    # SRAM pin clusters
     set clusters [backend::pin_clusters [backend::gate_sinks $gate] $cluster_radius]
-    # The gate goes to the cluster nearest the root, the branch runs to it from the root.
+    # Gate at the nearest cluster
     set near ""
     set best 1e9
     foreach cluster $clusters {
@@ -215,7 +169,7 @@ foreach gate $gates {
     lappend branch_bufs {*}$chain
     dict set branch_heads $gate [lindex $chain 0]
     foreach b $chain { lappend branch_nets [eis::pin_net $b/Y] }
-    # One driver a cluster, beside its pins (an SRAM clock pin is a load of 25 fF).
+    # One driver per cluster
     foreach cluster $clusters {
         set pins [lmap iterm $cluster { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
         set drv [backend::name_of [insert_buffer -buffer_cell $sram_cell -load_pins $pins \
@@ -226,7 +180,8 @@ foreach gate $gates {
         $gate [[$inst getMaster] getName] $gx $gy [llength $chain] [llength $clusters]]
 }
 
-# A buffer put in before a load may hand its net's rule on to the new net: the branches drop it.
+# Clear the rule on the branch nets, because a buffer put in before a load can pass its net's rule
+# on to the new net.
 foreach net $branch_nets {
     [$block findNet $net] setNonDefaultRule NULL
     pnr::net_layers $net M6-M7
@@ -244,25 +199,14 @@ foreach b $branch_bufs {
 }
 close $fh
 
-# ------------------------------------------------------------------------------------------------
-# Trees: the register tree from the root and apb_pclk's tree from its pin, with no skew built on
-# purpose, so that repair keeps them; every net of the hand-built wiring is marked a clock net.
-# ------------------------------------------------------------------------------------------------
+# CLOCK TREES
 set apb_net [[backend::port_net apb_pclk] getName]
-# The trees below level L first, each gated and free net listed so that each gets its own tree
-# (the APB side's gated nets too); then the tree from the root to level L, and apb_pclk's from its
-# port, built on those trees as they stand, so that their balance takes in each branch's delay
-# below its gate or free buffer.
+# Trees below level L first
 pnr::clock_trees [concat $gated_nets $free_nets $apb_gated_nets] $tree_cells [lindex $tree_cells end]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# ------------------------------------------------------------------------------------------------
-# Level L sized on the trees' load, at SS: each register gate takes the smallest size whose delay
-# (clock in to gated clock out) lies within size_tolerance ps of the least of its sizes; then each
-# free buffer takes the cell whose delay comes nearest the gates' mean delay, so that a free
-# branch and a gated branch reach their trees alike.
-# ------------------------------------------------------------------------------------------------
+# LEVEL L SIZING
 set size_tolerance 3.0
 set gate_delays {}
 foreach gate $reg_gates {
@@ -289,7 +233,7 @@ dict for {c v} $level_cells {
     backend::size_gate $c $best
 }
 
-# Level L keeps these sizes: the tree from the root balances around them.
+# Level L fixed, tree from root
 foreach c [dict keys $level_cells] { set_dont_touch [get_cells $c] }
 pnr::clock_trees [list $root_net $apb_net] $tree_cells [lindex $tree_cells end]
 eis::msg "clock nets marked: [backend::mark_clock_nets core_clk] of core_clk, [backend::mark_clock_nets apb_pclk] of apb_pclk"
@@ -297,10 +241,7 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-# ------------------------------------------------------------------------------------------------
-# Lead of the SRAM clock pins over the registers' mean arrival, at SS: a pad in front of a gate's
-# chain in each round while its SRAMs lead by more than lead_max.
-# ------------------------------------------------------------------------------------------------
+# SRAM LEAD
 set fh [open $out/clock_lead.rpt w]
 puts $fh "# Lead of each clock gate's SRAMs over the core_clk registers' mean mid arrival at SS, ps (generated by flow/clock.tcl)."
 puts $fh "# round gate srams mean_arrival lead"
@@ -327,16 +268,15 @@ for {set round 0} {$round < 10} {incr round} {
 }
 close $fh
 
-# The trunk and the branch stay as built.
+# Keep trunk and branches
 foreach b [concat $trunk $branch_bufs [dict keys $level_cells]] { set_dont_touch [get_cells $b] }
 
 detailed_placement
 
-# ------------------------------------------------------------------------------------------------
-# Repair with the port budgets that follow the tree (constraints read again with
-# ::clock_tree_built set, so that they count from the registers' mean arrival): setup at SS, hold
-# at SS and FF, with scan_en left free so that the shift paths get hold repair too.
-# ------------------------------------------------------------------------------------------------
+# TIMING REPAIR
+
+# Read the constraints again with ::clock_tree_built set, so that the port budgets count from the
+# registers' mean clock arrival.
 set ::clock_tree_built 1
 eis::read_func_constraints
 set_propagated_clock [all_clocks]
@@ -349,12 +289,11 @@ check_placement
 estimate_parasitics -placement
 eis::report_stage $out clock
 
-# scan_en reaches every scan flop's SE and every clock gate's SE through a buffer tree (built by
-# repair_design at placement); the tree is checked here, after the repairs of this stage.
+# scan_en tree check
 set tree [backend::fanout_tree scan_en]
 set scan_flops 0
 foreach inst [[eis::block] getInsts] {
-    # Spare flip-flops have their scan enable tied, not on scan_en.
+    # Spare flops have SE tied
     if {[eis::kept_idle [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
 }
@@ -381,12 +320,7 @@ foreach gate $gates {
 puts $fh [format "final registers %d %7.1f" [lindex [dict get $leads ""] 1] [lindex [dict get $leads ""] 0]]
 close $fh
 
-# ------------------------------------------------------------------------------------------------
-# Level L as built (gates.rpt): each register gate with its gated net, cell, place and register
-# count, each free buffer likewise; at SS the cell's delay and its registers' mean, least and
-# largest mid arrival; then the gated and free registers' means and the spread of the level-L
-# branches (largest less least mean).
-# ------------------------------------------------------------------------------------------------
+# LEVEL L REPORT
 set fh [open $out/gates.rpt w]
 puts $fh "# Level L of core_clk's register tree (generated by flow/clock.tcl): register gates and free buffers."
 puts $fh "# Times at SS in ps (propagated clock, derates included, mid of early and late): delay of the cell;"
