@@ -1,8 +1,6 @@
 source flow/setup.tcl
 source flow/lib/eis.tcl
 source flow/lib/backend.tcl
-# The last fixes on the routed layout, timed on extracted parasitics, then routed again where they
-# touched (the ECO round of sign-off's notes on closing).
 eis::begin eco
 
 set in [eis::env EIS_IN]
@@ -12,7 +10,7 @@ set lead_min 30.0
 set lead_max 50.0
 set_thread_count $::eis_threads
 
-# 1. Timing set-up on the routed wires
+# TIMING SET-UP
 eis::load_scenes $in
 set pad_cell [backend::cell BUFx2 SL]
 set ::clock_tree_built 1
@@ -24,10 +22,7 @@ backend::fix_nets_low
 pnr::extract $rules
 eis::report_stage $out eco_before
 
-# 2. Lead of the SRAM clocks, edited inside an incremental route (fillers and metal fill taken out
-# first): a gate whose SRAMs lead the registers' mean arrival at SS by less than lead_min loses a
-# lead pad, one that leads by more than lead_max gets one, where that brings the lead nearer the
-# range by the delay that a pad has on the routed wires
+# SRAM LEAD
 remove_fillers
 eis::msg "metal fill shapes removed: [backend::remove_fill]"
 global_route -start_incremental
@@ -38,7 +33,7 @@ puts $fh "# Lead of each clock gate's SRAMs over the core_clk registers' mean mi
 puts $fh "# gate srams mean_arrival lead change"
 set edits {}
 set moved {}
-# How far a lead lies outside lead_min..lead_max (0 inside).
+# Distance outside the lead range
 proc outside {lead} {
     global lead_min lead_max
     expr {$lead < $lead_min ? $lead_min - $lead : ($lead > $lead_max ? $lead - $lead_max : 0.0)}
@@ -47,8 +42,7 @@ foreach gate $gates {
     lassign [dict get $leads $gate] count mean lead
     set change "-"
     if {[outside $lead] > 0} {
-        # A pad is taken out or put in only if the lead then comes nearer the range, by the delay
-        # that a pad has on these wires.
+        # Pad only if it helps
         set step [backend::pad_delay $gate $gates core_clk ss]
         if {$step eq ""} { set step 16.0 }
         set pads [lsearch -all -inline -glob [backend::gate_branch $gate] clk_lead*]
@@ -71,23 +65,21 @@ puts $fh [format "registers %d %7.1f" [lindex [dict get $leads ""] 1] [lindex [d
 close $fh
 eis::msg "SRAM clock lead: [llength $edits] gates changed ([join $edits {, }])"
 
-# 3. Route the edits again: only the new pads move in legalisation
+# INCREMENTAL ROUTE
 backend::mark_clock_nets core_clk
 backend::place_only $moved
 check_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-# 4. Repair on extracted parasitics with rerouting: setup at SS, hold at SS and FF. The hold margin
-#    is 6 ps: this session, with three corners, takes one reference register for the port budgets and
-#    sees the input ports' hold up to 4 ps better at FF than sign-off, which takes one a corner
-#    (runs/records/20261221-1144-eco-hold-margin-6.rst). The setup margin is 70 ps at SS, where the
-#    repair stops gaining (runs/records/20261221-1234-eco-setup-margin-30.rst,
-#    runs/records/20261221-1248-eco-setup-margins.rst).
+# ECO REPAIR
+
+# The hold margin is 6 ps because this session, with one reference register for the port budgets
+# over three corners, sees the input ports' hold up to 4 ps better at FF than sign-off does. The
+# setup margin of 70 ps is where the repair stops gaining.
 eis::with_delay_cells { pnr::repair_routed 6 $rules 1 [list -bottom_routing_layer M2 -top_routing_layer M7] 70 }
 
-# 5. Fill, the checks of the routing stage, and the hand-off files (database, DEF, netlist, SPEF,
-# GDS by KLayout) with the stage and clock reports
+# FILL, CHECKS AND OUTPUTS
 filler_placement [backend::filler_cells]
 global_connect
 density_fill -rules flow/fill_asap7.json

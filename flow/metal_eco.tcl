@@ -1,30 +1,14 @@
 source flow/setup.tcl
 source flow/lib/eis.tcl
 source flow/lib/backend.tcl
-# A metal-only fix on a routed layout after hand-off: the cells and every wire that the fix does not
-# touch stay as they are; the touched nets are routed again on the fix's layers alone (M1 to M3 and
-# their vias by default), so that only those masks change. Three sessions, one for each EIS_STEP,
-# with the DEF work of flow/metal_eco_def.py between them (flow/metal_eco.mk runs them in order):
-#   edit    the routed database: incremental global route around the fix's edits (a Tcl file of edits
-#           by query, EIS_FIX, which reconnects spare cells through the procedures of namespace fix),
-#           the touched nets' wires destroyed, fill taken off the fix's layers; writes the patched DEF
-#           and the list of touched nets
-#   route   a scratch session from the DEF in which every net that the fix does not touch is special,
-#           its shapes special wires (flow/metal_eco_def.py hold): global and detailed route of the
-#           touched nets within the fix's layers; writes the scratch DEF, whose touched nets are then
-#           spliced into the patched DEF (flow/metal_eco_def.py splice)
-#   finish  the spliced DEF: fill on the fix's layers, the checks (placement, wiring faults, the
-#           router's design rule check, antennas), extraction and SPEF, netlist, database, DEF and GDS
-#           as flow/eco.tcl writes them; flow/metal_eco_def.py compare then holds the result to the
-#           start DEF
 set step [eis::env EIS_STEP]
 if {$step ni {edit route finish}} { error "metal_eco: EIS_STEP $step is none of edit, route, finish" }
 eis::begin metal_eco_$step
 set out [eis::env EIS_OUT]
 set_thread_count $::eis_threads
 
-# The fix's routing layers, LOW-HIGH (EIS_FIX_LAYERS, default M1-M3). Signals enter pins on M1 but
-# run on M2 and above (flow/route.tcl), so the wires of the fix lie on M2 (or LOW if higher) to HIGH.
+# Fix layers, M1-M3 by default. Signals use M1 only to enter pins, so the fix's wires lie on M2 or
+# above.
 set fix_layers [expr {[info exists ::env(EIS_FIX_LAYERS)] && $::env(EIS_FIX_LAYERS) ne "" ? $::env(EIS_FIX_LAYERS) : "M1-M3"}]
 if {![regexp {^M(\d)-M(\d)$} $fix_layers -> fix_low fix_high] || $fix_low > $fix_high} {
     error "metal_eco: EIS_FIX_LAYERS $fix_layers is not LOW-HIGH such as M1-M3"
@@ -32,22 +16,19 @@ if {![regexp {^M(\d)-M(\d)$} $fix_layers -> fix_low fix_high] || $fix_low > $fix
 set route_low M[expr {max(2, $fix_low)}]
 set route_high M$fix_high
 if {$fix_high < 2} { error "metal_eco: the fix's layers $fix_layers hold no signal routing layer" }
-# Where the flow keeps the spares' tie nets on layers of their own (eis_fix_layers, LOW-HIGH), a
-# fix must be able to route on all of them, or taking a spare's pin off its tie net changes a mask
-# that the fix keeps.
+# Refuse fix layers below those of the spares' tie nets, because taking a spare's pin off its tie net
+# would then change a kept mask.
 if {[info exists ::eis_fix_layers] && [regexp {^M(\d)-M(\d)$} $::eis_fix_layers -> tie_low tie_high] && $tie_high > $fix_high} {
     error "metal_eco: the spares' tie nets may lie up to M$tie_high (eis_fix_layers $::eis_fix_layers), above the fix's layers $fix_layers"
 }
 
-# ------------------------------------------------------------------------------------------------
-# The procedures that a fix file uses: queries, and edits that record the nets they touch
-# ------------------------------------------------------------------------------------------------
+# FIX PROCEDURES
 namespace eval fix {
     variable touched [dict create]
     variable edits 0
 }
 
-# The odb instance pin named INSTANCE/PIN; an error if there is none.
+# Instance pin by name
 proc fix::iterm {name} {
     set k [string last / $name]
     if {$k < 1} { error "fix: $name is not INSTANCE/PIN" }
@@ -57,20 +38,20 @@ proc fix::iterm {name} {
     return $iterm
 }
 
-# The odb net of a name; an error if there is none.
+# Net by name
 proc fix::net {name} {
     set net [[eis::block] findNet $name]
     if {$net in {NULL ""}} { error "fix: no net $name" }
     return $net
 }
 
-# The name of the net on a pin ("" if none).
+# Net on a pin
 proc fix::net_of {pin} {
     set net [[fix::iterm $pin] getNet]
     return [expr {$net in {NULL ""} ? "" : [$net getName]}]
 }
 
-# A net's pins as INSTANCE/PIN (ports as PIN/NAME): its driver, and its loads.
+# Pin names of a net
 proc fix::pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -91,18 +72,17 @@ proc fix::sinks {name} {
     return $found
 }
 
-# Centre {x y} of an instance, in um.
+# Instance centre in um
 proc fix::centre {inst} {
     return [backend::inst_centre [backend::inst $inst]]
 }
 
-# The name pattern of the spare cells and of the nets that tie their inputs (spare_*).
+# Spare name pattern
 proc fix::spare_pattern {} {
     return [expr {[info exists ::eis_spare_pattern] ? $::eis_spare_pattern : "spare_*"}]
 }
 
-# The spare cells (instances named by fix::spare_pattern) whose master matches a pattern, nearest a point {x y}
-# first: a list of {name master distance_um}.
+# Nearest spares of a master
 proc fix::spares {master_pattern at} {
     lassign $at x y
     set found {}
@@ -116,7 +96,7 @@ proc fix::spares {master_pattern at} {
     return [lsort -real -index 2 $found]
 }
 
-# The layers that a net's routed wire lies on, vias' layers included, sorted bottom up.
+# Layers of a routed net
 proc fix::wire_layers {name} {
     set wire [[fix::net $name] getWire]
     if {$wire in {NULL ""}} { return {} }
@@ -142,8 +122,7 @@ proc fix::wire_layers {name} {
     return [lsort -dictionary [dict keys $layers]]
 }
 
-# 1 if a net's routed wire lies on the fix's layers alone (or it has none): only such a net can be
-# routed again without a change to a kept mask.
+# Net on fix layers only
 proc fix::on_fix_layers {name} {
     global fix_high
     foreach layer [fix::wire_layers $name] {
@@ -153,24 +132,21 @@ proc fix::on_fix_layers {name} {
     return 1
 }
 
-# Length of a net's routed wire in um (0 if unrouted).
+# Routed length in um
 proc fix::wire_length {name} {
     set wire [[fix::net $name] getWire]
     if {$wire in {NULL ""}} { return 0.0 }
     return [eis::um [$wire getLength]]
 }
 
-# The setup slack at a pin (INSTANCE/PIN) in ps (the SDC's unit), at SS on the extracted wires of the
-# start layout.
+# Setup slack at a pin
 proc fix::slack {pin} {
     set s [get_property [get_pins $pin] slack_max]
     if {$s eq "" || ![string is double $s]} { error "fix: no setup slack at $pin" }
     return [expr {$s * 1.0}]
 }
 
-# Signal nets (no clock, supply or spare tie net, no port) whose routed wire lies on the fix's layers
-# alone and is at most max_um long, with at least two pins; nearest a point {x y} first (by their
-# driver's place): a list of {name length_um distance_um}.
+# Short nets on fix layers
 proc fix::low_nets {at max_um} {
     lassign $at x y
     set found {}
@@ -198,8 +174,7 @@ proc fix::low_nets {at max_um} {
     return $result
 }
 
-# The edits. Each touched net (a pin left it or joined it, or it is to be routed again) has its wire
-# destroyed and is routed again on the fix's layers.
+# Touched nets, routed again
 proc fix::touch {name} {
     variable touched
     fix::net $name
@@ -211,8 +186,7 @@ proc fix::reroute {name} {
     incr edits
     eis::msg "metal_eco: edit: net $name routed again ([format %.3f [fix::wire_length $name]] um on [join [fix::wire_layers $name] {, }])"
 }
-# Runs an edit with dont_touch lifted from an instance and a net for its span (spares and the
-# revision ties are kept so against the repairs of the flow), and sets it back.
+# Edit with dont_touch lifted
 proc fix::unkept {edit inst net} {
     set kept_inst [$inst isDoNotTouch]
     set kept_net [$net isDoNotTouch]
@@ -242,12 +216,12 @@ proc fix::connect {pin name} {
     incr edits
     eis::msg "metal_eco: edit: $pin joins net $name"
 }
-# A pin moved from its net to another.
+# Move a pin
 proc fix::move {pin name} {
     fix::disconnect $pin
     fix::connect $pin $name
 }
-# A new net (for a spare's output).
+# New net for a spare
 proc fix::new_net {name} {
     variable edits
     if {[[eis::block] findNet $name] ni {NULL ""}} { error "fix: net $name exists" }
@@ -257,13 +231,11 @@ proc fix::new_net {name} {
     eis::msg "metal_eco: edit: new net $name"
 }
 
-# ------------------------------------------------------------------------------------------------
-# Step edit: the routed database, the fix, the touched nets' wires destroyed
-# ------------------------------------------------------------------------------------------------
+# STEP EDIT
 if {$step eq "edit"} {
     set in [eis::env EIS_IN]
     set fix_file [eis::env EIS_FIX]
-    # Timed at SS on the extracted wires, as after the tree, so that a fix can ask for slack.
+    # Timing for slack queries
     eis::load_stage $in SS
     set ::clock_tree_built 1
     eis::read_func_constraints
@@ -272,7 +244,7 @@ if {$step eq "edit"} {
     set_routing_layers -signal $eis_signal_layers -clock $eis_clock_layers
     foreach net [backend::trunk_nets] { pnr::net_layers $net M6-M7 }
 
-    # Fill on the fix's layers goes (laid again in step finish); on every other layer it stays as it is.
+    # Fill off the fix layers
     set removed 0
     foreach fill [[eis::block] getFills] {
         if {[regexp {^M(\d)$} [[$fill getTechLayer] getName] -> k] && $k >= $fix_low && $k <= $fix_high} {
@@ -286,7 +258,7 @@ if {$step eq "edit"} {
     source $fix_file
     set touched [lsort [dict keys $fix::touched]]
     if {![llength $touched]} { error "metal_eco: the fix $fix_file touches no net" }
-    # A touched net loses all its wire: wire of it on a kept layer would change that mask.
+    # Every touched net is unrouted in full, so none may have wire on a kept layer.
     foreach name $touched {
         if {![fix::on_fix_layers $name]} {
             error "metal_eco: touched net $name has wire on [join [fix::wire_layers $name] {, }], beyond the fix's layers $fix_layers"
@@ -296,7 +268,7 @@ if {$step eq "edit"} {
     puts $fh "# Nets that the fix $fix_file touches, routed again on $fix_layers (generated by flow/metal_eco.tcl)."
     foreach name $touched {
         set net [fix::net $name]
-        # A touched net keeps the fix's layers in the incremental route as in the scratch session.
+        # Fix layers for incremental route
         backend::unroute $net
         pnr::net_layers $name $route_low-$route_high
         puts $fh $name
@@ -308,9 +280,7 @@ if {$step eq "edit"} {
     eis::end
 }
 
-# ------------------------------------------------------------------------------------------------
-# Step route: the scratch session from the DEF with every other net held as special wires
-# ------------------------------------------------------------------------------------------------
+# STEP ROUTE
 if {$step eq "route"} {
     set in [eis::env EIS_IN]
     eis::read_lefs
@@ -332,14 +302,12 @@ if {$step eq "route"} {
     eis::end
 }
 
-# ------------------------------------------------------------------------------------------------
-# Step finish: fill, checks and the hand-off files of the spliced layout
-# ------------------------------------------------------------------------------------------------
+# STEP FINISH
 if {$step eq "finish"} {
     set in [eis::env EIS_IN]
     set fill_rules [eis::env EIS_FILL_RULES]
     set rules $eis_platform/rcx_patterns.rules
-    # The timed session of eis::load_scenes, from the DEF.
+    # Timed session from the DEF
     set ::eis::corners "SS, TT and FF"
     foreach corner {SS TT FF} {
         foreach f [eis_corner_libs $corner] { read_liberty $f }
@@ -355,8 +323,7 @@ if {$step eq "finish"} {
     eis::set_wire_values
     set_propagated_clock [all_clocks]
 
-    # Fill on the fix's layers by the project's rules for those layers alone (flow/metal_eco_def.py
-    # fill-rules of flow/fill_asap7.json); the fill on the other layers was never taken off.
+    # Fill on fix layers only
     density_fill -rules $fill_rules
     check_placement
     set opens [pnr::wiring_faults]

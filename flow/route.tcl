@@ -5,30 +5,27 @@ eis::begin route
 
 set in [eis::env EIS_IN]
 set out [eis::env EIS_OUT]
-# EIS_ROUTE_UNTIL=global ends the stage after the antennas and saves route_global.odb (a check of
-# routability in minutes); EIS_FINAL names a folder that also gets eis_top.def and eis_top.gds.
+# Early stop and final folder
 set until [expr {[info exists ::env(EIS_ROUTE_UNTIL)] ? $::env(EIS_ROUTE_UNTIL) : ""}]
 set rules $eis_platform/rcx_patterns.rules
 set_thread_count $::eis_threads
 
-# 1. Timing set-up as after the tree: constraints read again with ::clock_tree_built set (port
-# budgets from the registers' mean arrival), SS, TT and FF scenes
+# TIMING SET-UP
 eis::load_scenes $in
 set ::clock_tree_built 1
 eis::read_func_constraints
 set_propagated_clock [all_clocks]
 
-# 2. Layers: signals on M2 to M7 (M1 only to enter pins), clocks on M4 to M7, M8 and M9 for the
-# power grid alone; the clock trunk and the SRAM branches keep M6 and M7 (flow/clock.tcl)
+# ROUTING LAYERS
 set_routing_layers -signal $eis_signal_layers -clock $eis_clock_layers
 set trunk [backend::trunk_nets]
 foreach net $trunk { pnr::net_layers $net M6-M7 }
 eis::msg "clock trunk and SRAM branches kept on M6 and M7: [llength $trunk] nets"
 eis::msg "spare tie and revision nets kept on $eis_fix_layers: [backend::fix_nets_low] nets"
 
-# 3. Global route, repair on it (setup at SS, hold at SS and FF), legal placement, global route again
-# Each global route's resources, use and overflow by layer go to a report of their own; its total
-# overflow (horizontal / vertical / total congested edges) goes to the log and the stage's summary.
+# GLOBAL ROUTE AND REPAIR
+
+# Total overflow of a report
 proc route_overflow {file} {
     set fh [open $file r]
     set text [read $fh]
@@ -54,7 +51,9 @@ eis::msg "route: global route after repair overflow H $h / V $v / total $t"
 estimate_parasitics -global_routing
 eis::report_stage $out route_global
 
-# 4. Antennas (the kit's technology LEF has no antenna rules, so the check counts none)
+# ANTENNAS
+
+# The kit's technology LEF has no antenna rules, so this check counts none.
 set antennas [check_antennas -report_file $out/route_antenna_global.rpt]
 eis::msg "antenna violations on the global routes: $antennas"
 if {$antennas > 0} {
@@ -68,17 +67,17 @@ if {$until eq "global"} {
     return
 }
 
-# 5. Detailed route and repair on extracted parasitics
+# DETAILED ROUTE
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 pnr::repair_routed 2 $rules 0 [list -bottom_routing_layer M2 -top_routing_layer M7]
 
-# 6. Fillers and metal fill on M2 to M7 by the project's rules (flow/fill_asap7.json; the kit has
-# none): shapes 0.1 um wide, 0.5 to 2 um long, 0.1 um apart and 0.3 um from every other shape
+# FILL
 filler_placement [backend::filler_cells]
 global_connect
+# Metal fill uses the project's own rules (flow/fill_asap7.json), because the kit has none.
 density_fill -rules flow/fill_asap7.json
 
-# 7. Checks
+# CHECKS
 check_placement
 set opens [pnr::wiring_faults]
 drt::check_drc -output_file $out/route_check_drc.rpt
@@ -86,14 +85,14 @@ set markers [backend::count_markers $out/route_check_drc.rpt]
 set antennas [check_antennas -report_file $out/route_antenna.rpt]
 eis::msg "route: wiring faults $opens, design rule markers $markers, antenna violations $antennas"
 
-# 8. Saved before extraction, which drops the router's patches; then extraction, reports, and the
-# GDS from the DEF by KLayout (flow/gds.py)
+# OUTPUTS
+
+# Save before extraction, which drops the router's patches.
 eis::save $out/route.odb $out/route.def
 write_verilog -remove_cells [backend::physical_cells] $out/route.v
 eis::report_to $out/route.wire.rpt report_wire_length -summary -global_route -detailed_route
-# A fault of the layout (metal of two nets touching, RCX-0572) would make extraction keep nothing;
-# it is allowed here so that the stage still reports timing, and the faults are counted by the
-# design rule check above (route.checks), which sign-off's routing check does not pass.
+# A short between two nets (RCX-0572) would make extraction keep nothing. It is allowed here so that
+# the stage still reports timing, and the design rule check above counts the fault.
 pnr::extract $rules
 write_spef $out/route.spef
 eis::report_stage $out route
