@@ -1,29 +1,6 @@
 source flow/setup.tcl
 source flow/lib/eis.tcl
 source flow/lib/backend.tcl
-# Traces every hold buffer of a layout (instances named hold*, as the repair names them) to the end
-# pins that it serves and to the pin that drives its chain, classes each end pin, gives it its
-# capture and launch clock branches, and times its hold at FF twice: with the hold buffers in, and
-# with them taken out of a copy in memory (the database on disk is never written). Also writes the
-# scan chains' links with the branches of their two flops. runs/hold/hold_table.py turns the dump
-# into the hold-buffer table.
-#
-# Timing: the flow's three scenes (eis::load_scenes: ss, tt, ff), in the functional mode with scan_en
-# free, as the layout steps time it (eis::read_func_constraints, port budgets read again with the
-# tree built, propagated clocks). Each end pin's hold slack is that of the worst hold path through
-# it, at FF (the corner that the table goes by), and before repair also at TT and SS (the flow's hold
-# repairs work on all three scenes; at SS the SRAMs lead the registers most). Three timings of the same end pins:
-#   in_ext  hold buffers in, parasitics extracted from the routed wires (as the ECO stage's last report);
-#   in_est  hold buffers in, parasitics estimated from the placement;
-#   out_est hold buffers removed (remove_buffers on the hold* instances of the loaded copy), parasitics
-#           estimated from the placement: the slack before repair.
-# in_est against in_ext shows what the estimate makes of the same layout; out_est against in_est is
-# what the buffers give, both by the same estimate.
-#
-# Environment: EIS_IN (the layout database), EIS_CHAINS (the scan chains of flow/scan_stitch.tcl),
-# EIS_FILE (the dump), EIS_BUILD (the build folder, named in the dump's header); EIS_RC (optional):
-# extract (default) for a routed layout, placement for one without routes (the clock stage's), whose
-# "in_ext" timing is then estimated from the placement too (the dump's meta line rc_after says which).
 eis::begin hold_trace
 
 set in [eis::env EIS_IN]
@@ -36,31 +13,27 @@ if {$rc ni {extract placement}} { error "hold_trace: EIS_RC is $rc, not extract 
 set_thread_count 4
 
 namespace eval hold {
-    # Branch of a clock net, by net name: {branch kind}.
+    # Clock branch by net name
     variable net_branch
     array set net_branch {}
     variable macro_gates {}
 }
 
-# ------------------------------------------------------------------------------------------------
-# Loading: SS, TT and FF, functional constraints with scan_en free, read again with the tree built
-# ------------------------------------------------------------------------------------------------
+# LOADING
 eis::load_scenes $in
 set ::clock_tree_built 1
 eis::read_func_constraints
 set_propagated_clock [all_clocks]
 set hold::macro_gates [dict get [backend::gate_classes] macro]
 
-# ------------------------------------------------------------------------------------------------
-# Structure (the database alone)
-# ------------------------------------------------------------------------------------------------
+# STRUCTURE
 
-# True if an odb instance is a hold buffer.
+# Hold buffer instance
 proc hold::is_hold {inst} {
     return [string match hold* [$inst getName]]
 }
 
-# The driver of a net: an output iterm, a port (bterm of an input), or {} if none.
+# Driver of a net
 proc hold::driver {net} {
     foreach it [$net getITerms] {
         if {[$it isOutputSignal]} { return [list iterm $it] }
@@ -71,7 +44,7 @@ proc hold::driver {net} {
     return {}
 }
 
-# Name of an iterm as the reports write it: instance/pin, without the database's escapes.
+# Pin name without escapes
 proc hold::iterm_name {it} {
     return [string map {\\ ""} "[[$it getInst] getName]/[[$it getMTerm] getName]"]
 }
@@ -80,7 +53,7 @@ proc hold::inst_name {inst} {
     return [string map {\\ ""} [$inst getName]]
 }
 
-# The clock input of an instance (odb iterm): CLK of a flop or clock gate, clk of an SRAM macro.
+# Clock pin of an instance
 proc hold::clock_iterm {inst} {
     foreach name {CLK clk} {
         set it [$inst findITerm $name]
@@ -89,11 +62,7 @@ proc hold::clock_iterm {inst} {
     return {}
 }
 
-# The clock branch that reaches an instance's clock pin: {branch kind}, found by walking the clock
-# net's drivers back through buffers and inverters to the first clock gate, free buffer (clk_free*)
-# or port. Kinds: gated (a register gate on core_clk), macro (a macro gate), free (a free buffer),
-# apb (apb_pclk's tree, or a gate on it), trunk (core_clk's trunk itself, as at a clock gate's own
-# clock pin), none (no clock pin or no driver).
+# Clock branch of an instance
 proc hold::branch_of {inst} {
     variable net_branch
     set it [hold::clock_iterm $inst]
@@ -136,8 +105,7 @@ proc hold::branch_of {inst} {
     return $answer
 }
 
-# Class of an end pin (odb iterm): scan (SI of a scan flop), data (D of a flop), macro (an SRAM
-# macro's pin), enable (ENA of a clock gate), other.
+# Class of an end pin
 proc hold::pin_class {it} {
     set inst [$it getInst]
     set master [$inst getMaster]
@@ -150,14 +118,14 @@ proc hold::pin_class {it} {
     return other
 }
 
-# The hold buffers, each with the pin that drives its chain and the end pins it serves.
+# Hold buffers and their chains
 set buffers {}
 foreach inst [[eis::block] getInsts] {
     if {[hold::is_hold $inst]} { lappend buffers $inst }
 }
 eis::msg "[llength $buffers] hold buffers (instances named hold*)"
 
-# ends: dict of end name -> {kind object class}, kind iterm or bterm.
+# End pins by name
 set ends [dict create]
 set buffer_lines {}
 foreach inst $buffers {
@@ -168,7 +136,7 @@ foreach inst $buffers {
     set driver -
     set end_names {}
     if {$a ni {NULL ""} && $y ni {NULL ""}} {
-        # Backward: through hold buffers to the first driver that is none.
+        # Backward to the driver
         set net [$a getNet]
         set steps 0
         while {$net ni {NULL ""} && [incr steps] < 1000} {
@@ -183,7 +151,7 @@ foreach inst $buffers {
             set driver [hold::iterm_name $obj]
             break
         }
-        # Forward: through hold buffers to the first pins that are no hold buffer's input.
+        # Forward to the end pins
         set todo [list [$y getNet]]
         while {[llength $todo]} {
             set net [lindex $todo 0]
@@ -213,8 +181,7 @@ foreach inst $buffers {
 }
 eis::msg "[dict size $ends] end pins served by the hold buffers"
 
-# The worst hold path through an end pin at one scene (a path end object), or {} if none: the
-# paths that end at it, or for a pin that is no timing end (class other) the paths through it.
+# Worst hold path through pin
 proc hold::worst {e kind class scene} {
     if {$kind eq "bterm"} {
         set pin [get_ports $e]
@@ -225,8 +192,7 @@ proc hold::worst {e kind class scene} {
     return [lindex [find_timing_paths $how $pin -path_delay min -scenes $scene -group_path_count 1 -endpoint_path_count 1] 0]
 }
 
-# Hold slack of every end pin at each scene (the worst path through it), ps, "inf" where no path
-# is timed: a dict {scene {end slack}}.
+# Hold slack of every end
 proc hold::slacks {ends scenes} {
     set result {}
     foreach scene $scenes {
@@ -244,16 +210,13 @@ proc hold::slacks {ends scenes} {
     return $result
 }
 
-# ------------------------------------------------------------------------------------------------
-# Timing with the hold buffers in: extracted, then estimated from the placement
-# ------------------------------------------------------------------------------------------------
+# TIMING WITH HOLD BUFFERS
 if {$rc eq "extract"} { pnr::extract $rules } else { estimate_parasitics -placement }
 lassign [eis::slack_summary] wns tns whs_in_ext
 set in_ext [hold::slacks $ends {ff ss}]
 eis::msg [format "buffers in, parasitics by $rc: hold WNS %.1f ps" $whs_in_ext]
 
-# Each branch's mean mid arrival of core_clk or apb_pclk at its registers' clock pins at FF, with
-# the buffers in and the wires extracted: {branch {kind count mean}}.
+# Branch mean arrivals at FF
 set branch_sum [dict create]
 foreach clock {core_clk apb_pclk} {
     foreach sink [backend::clock_sinks $clock] {
@@ -275,9 +238,9 @@ lassign [eis::slack_summary] wns tns whs_in_est
 set in_est [hold::slacks $ends {ff}]
 eis::msg [format "buffers in, estimated from the placement: hold WNS %.1f ps" $whs_in_est]
 
-# ------------------------------------------------------------------------------------------------
-# Timing with the hold buffers out (this session's copy only; nothing is saved)
-# ------------------------------------------------------------------------------------------------
+# TIMING WITHOUT HOLD BUFFERS
+
+# The buffers are removed from this session's copy only, and nothing is saved.
 set names [lmap inst $buffers { $inst getName }]
 remove_buffers [get_cells $names]
 set left 0
@@ -290,9 +253,7 @@ lassign [eis::slack_summary] wns tns whs_out
 set out_est [hold::slacks $ends {ff tt ss}]
 eis::msg [format "buffers out, estimated from the placement: hold WNS %.1f ps" $whs_out]
 
-# The worst hold path through each end pin with the buffers out: its start and end, and the launch
-# branch of its start (a register's or macro's clock branch, or the input port). An end pin that is
-# no timing end (class other) is captured where its worst path ends.
+# Worst path, buffers out
 set end_lines {}
 dict for {e v} $ends {
     lassign $v kind obj class
@@ -301,8 +262,7 @@ dict for {e v} $ends {
     if {$kind eq "bterm"} {
         set cap [list port port]
     } elseif {$class ne "other"} {
-        # A register's or macro's clock branch; a clock gate's enable is captured at the gate's own
-        # clock pin.
+        # Capture branch
         set cap [hold::branch_of [$obj getInst]]
     }
     set start -
@@ -334,9 +294,7 @@ dict for {e v} $ends {
         [dict get $in_ext ff $e] [dict get $in_ext ss $e]]
 }
 
-# ------------------------------------------------------------------------------------------------
-# Scan chains: each link (QN of one flop to SI of the next) with the branches of its two flops
-# ------------------------------------------------------------------------------------------------
+# SCAN CHAIN LINKS
 set link_lines {}
 set fh [open $chains_file]
 set last {}
@@ -358,9 +316,7 @@ while {[gets $fh line] >= 0} {
 }
 close $fh
 
-# ------------------------------------------------------------------------------------------------
-# The dump
-# ------------------------------------------------------------------------------------------------
+# DUMP
 file mkdir [file dirname $file]
 set fh [open $file w]
 puts $fh "# Hold buffers traced to their ends (generated by flow/hold_trace.tcl; fields tab-separated)."

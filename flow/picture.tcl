@@ -1,4 +1,3 @@
-# A PNG of a saved layout, drawn by openroad (QT_QPA_PLATFORM=offscreen openroad -no_init -exit).
 source flow/setup.tcl
 read_lef $eis_tech_lef
 foreach f $eis_cell_lefs { read_lef $f }
@@ -6,9 +5,9 @@ foreach f $eis_macro_lefs { read_lef $f }
 read_def $::env(EIS_DEF)
 set args [list -width 1600]
 if {[info exists ::env(EIS_PNG_WIDTH)]} { set args [list -width $::env(EIS_PNG_WIDTH)] }
-# EIS_PNG_AREA {x0 y0 x1 y1} in microns draws a detail.
+# Detail area (EIS_PNG_AREA)
 if {[info exists ::env(EIS_PNG_AREA)]} { lappend args -area $::env(EIS_PNG_AREA) }
-# The supply nets are hidden so that the cells show.
+# Supply nets hidden
 foreach option {{Nets/Power false} {Nets/Ground false}} {
     lappend args -display_option $option
 }

@@ -1,27 +1,20 @@
-# Checks of the placed design: constraints of one mode, macro placement and supply connections.
-
 source flow/setup.tcl
 source flow/lib/eis.tcl
 
 namespace eval place_checks {
     variable faults {}
     variable report {}
-    # Object queries that the constraints use, and the empty matches seen while they are read.
+    # Object queries of the SDC
     variable queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     variable query_calls 0
     variable empty {}
-    # Macro placement rules of the floorplan (flow/floorplan.tcl): each macro's pin edge faces a
-    # channel at least channel_min um wide, and the macros keep the two orientations that put the
-    # pins of the kit's SRAMs on a vertical edge, the right way up.
+    # Macro placement rules
     variable channel_min 8.0
     variable orients {R0 MY}
-    # The modes that the timing checks read, each with its constraints: the functional mode of level
-    # eis (core_clk 888 ps), that of level eis_1250 (800 ps), and scan shift, which both levels share.
-    # Shift-mode hold at FF (shift_hold): the least slack at the scan flops' SI pins, in ps; 0 on a
-    # layout with its clock tree and hold repair (EIS_HOLD_MIN, the clock stage's checks), and
-    # unbounded at placement, before hold repair (the slack is reported there, the SI ends checked).
+    # The shift hold limit (EIS_HOLD_MIN) is 0 after the clock stage and unbounded at placement, before
+    # hold repair.
     variable hold_min [expr {[info exists ::env(EIS_HOLD_MIN)] && $::env(EIS_HOLD_MIN) ne "" ? $::env(EIS_HOLD_MIN) : -1e9}]
-    # The hold buffers' share of the cell area (hold_share) stays under this percentage.
+    # Hold buffer share limit
     variable hold_share_max 10.0
     variable mode_sdc {
         func      constraints/eis_func.sdc
@@ -47,11 +40,7 @@ proc place_checks::env_or {name default} {
     return $default
 }
 
-# ------------------------------------------------------------------------------------------------
-# Constraints that match nothing: each object query of the SDC is wrapped while the file is read;
-# a query, or one pattern of its list, that finds no object is a fault, as is a warning of the
-# timer that an object was not found or that a command got an empty list.
-# ------------------------------------------------------------------------------------------------
+# UNMATCHED CONSTRAINTS
 
 proc place_checks::query {cmd args} {
     variable query_calls
@@ -130,10 +119,7 @@ proc place_checks::read_constraints {files} {
     }
 }
 
-# ------------------------------------------------------------------------------------------------
-# Unconstrained endpoints, and the other gaps that the timer's setup check counts (inputs and
-# outputs without a delay, unclocked registers, loops, clocks reaching one register twice).
-# ------------------------------------------------------------------------------------------------
+# UNCONSTRAINED ENDPOINTS
 
 proc place_checks::endpoints {mode} {
     if {[catch {with_output_to_variable text {set ok [check_setup -verbose]}} msg]} {
@@ -151,12 +137,9 @@ proc place_checks::endpoints {mode} {
     place_checks::line "endpoints: mode $mode (core_clk $period ps), $ends timing endpoints, none unconstrained; no input or output without a delay, no unclocked register"
 }
 
-# ------------------------------------------------------------------------------------------------
-# Macros: inside the core, no overlap, the pin edge's channel clear, pins on the routing tracks of
-# their layer, fixed, and in an orientation of the set.
-# ------------------------------------------------------------------------------------------------
+# MACROS
 
-# The edge of a placed macro that holds its signal pins (west, east, south or north), or "mixed".
+# Pin edge of a macro
 proc place_checks::pin_edge {inst} {
     set b [$inst getBBox]
     set edges {}
@@ -179,7 +162,7 @@ proc place_checks::pin_edge {inst} {
     return [lindex [dict keys $edges] 0]
 }
 
-# The track grid of a routing layer: {origin step ...} of its preferred direction's coordinate.
+# Track grid of a layer
 proc place_checks::tracks {layer} {
     set grid [[eis::block] findTrackGrid $layer]
     if {$grid eq "NULL" || $grid eq ""} { return {} }
@@ -228,7 +211,7 @@ proc place_checks::macros {} {
         if {$orient ni $orients} {
             place_checks::fail macros "$name has orientation $orient, not one of [join $orients {, }]"
         }
-        # Pins on the tracks of their layer, in the layer's preferred direction.
+        # Pins on their tracks
         set off 0
         set first ""
         foreach it [$inst getITerms] {
@@ -256,7 +239,7 @@ proc place_checks::macros {} {
         if {$off} {
             place_checks::fail macros "$name is off the placement grid: $off pins off the tracks of their layer (first $first)"
         }
-        # Pin edge and the channel in front of it, over the macro's length along that edge.
+        # Pin edge and its channel
         set edge [place_checks::pin_edge $inst]
         if {$edge eq "mixed"} {
             place_checks::fail macros "$name has its signal pins on more than one edge"
@@ -280,7 +263,7 @@ proc place_checks::macros {} {
             }
         }
     }
-    # Overlaps between macros.
+    # Overlaps between macros
     set n [llength $macros]
     for {set i 0} {$i < $n} {incr i} {
         set a [lindex $macros $i]
@@ -300,10 +283,7 @@ proc place_checks::macros {} {
     }
 }
 
-# ------------------------------------------------------------------------------------------------
-# Supply: every supply pin of every instance on its net (power pins on VDD, ground pins on VSS),
-# and each supply net's shapes all joined to its pins.
-# ------------------------------------------------------------------------------------------------
+# SUPPLY CONNECTIONS
 
 proc place_checks::supply {out} {
     set block [eis::block]
@@ -358,14 +338,10 @@ proc place_checks::supply {out} {
     }
 }
 
-# ------------------------------------------------------------------------------------------------
-# Shift mode at FF: hold of the scan chains' shift paths (every scan flop's SI pin). The shift SDC
-# holds scan_en at 1, and the timer passes no edge through a clock gate whose test enable is held
-# at 1, so the registers behind the gates would go untimed; the check reads the shift SDC with
-# scan_en left free, as the flow's repair constraints do (the gates then pass the clock), and fails
-# if any scan flop's SI pin has no hold check or the worst hold slack is under hold_min. Spare flops
-# (eis_spare_pattern, flow/setup.tcl) have SI tied and are in no chain: they are skipped, and counted.
-# ------------------------------------------------------------------------------------------------
+# SHIFT HOLD
+
+# The timer passes no edge through a clock gate whose test enable is held at 1, so the shift SDC is
+# read with scan_en left free to time the registers behind the gates.
 
 proc place_checks::shift_hold {} {
     variable hold_min
@@ -406,10 +382,7 @@ proc place_checks::shift_hold {} {
         [llength $ends] $flops $spares $wns $path $limit]
 }
 
-# ------------------------------------------------------------------------------------------------
-# Hold buffers' share of the standard-cell area (eis::cell_summary: the cells that hold repair put
-# in), under hold_share_max percent.
-# ------------------------------------------------------------------------------------------------
+# HOLD BUFFER SHARE
 
 proc place_checks::hold_share {} {
     variable hold_share_max
@@ -422,12 +395,9 @@ proc place_checks::hold_share {} {
     place_checks::line "hold_share: [dict get $cells hold_buffer] hold buffers, $pct% of the cell area ([dict get $cells area_um2] um2), under $hold_share_max%"
 }
 
-# ------------------------------------------------------------------------------------------------
+# RUN
 
-# EIS_IN: the placed database; EIS_OUT: the report file; EIS_CHECKS: the checks to run; EIS_MODE: the
-# mode whose SDC the timing checks read (func, func_1250 or shift; place_checks::mode_sdc). The bad inputs of tests/cases/place_checks/ come in by
-# EIS_SDC_EXTRA (an SDC read after the mode's own) and EIS_SPOIL (a step run on the loaded design).
-# The report ends in one line of counts; the exit code is 1 if any check failed.
+# Inputs and checks
 set in [eis::env EIS_IN]
 set out [eis::env EIS_OUT]
 set checks [place_checks::env_or EIS_CHECKS {sdc endpoints macros supply}]
@@ -441,8 +411,7 @@ if {![dict exists $place_checks::mode_sdc $mode]} {
     error "place_checks: no mode '$mode' (modes: [join [dict keys $place_checks::mode_sdc] {, }])"
 }
 
-# EIS_CORNER: the libraries' corner of the timing checks (SS; FF for shift_hold); EIS_PROPAGATED=1
-# times the clock tree as built (a layout after the clock stage), else the clocks are ideal.
+# Corner and clock propagation
 set corner [place_checks::env_or EIS_CORNER [expr {"shift_hold" in $checks ? "FF" : "SS"}]]
 set timed [expr {"sdc" in $checks || "endpoints" in $checks || "shift_hold" in $checks}]
 if {"shift_hold" in $checks && ($mode ne "shift" || $corner ne "FF")} {
@@ -461,8 +430,7 @@ if {$timed} {
         lappend sdc $extra
     }
     if {"shift_hold" in $checks} {
-        # The mode's SDC (its port budgets counted from the registers' mean arrival once the tree is
-        # built), scan_en then left free (the gates pass the clock), then a bad input's SDC.
+        # Shift mode constraints, scan_en free
         set propagated [place_checks::env_or EIS_PROPAGATED 0]
         if {$propagated} { set ::clock_tree_built 1 }
         place_checks::read_constraints [lrange $sdc 0 0]

@@ -1,10 +1,5 @@
 source flow/setup.tcl
 source flow/lib/eis.tcl
-# Power of the hand-off layout in scan shift mode at one corner (EIS_CORNER), as an estimate for
-# the integration notes: the shift-mode constraints (both clocks at 100 MHz, scan_en held at 1),
-# the extracted parasitics, and every net toggling with the activity EIS_ACTIVITY per clock period
-# (0.5: random shift data; the clock nets toggle twice a period). The functional mode's power is
-# sign-off's, from the simulated workload.
 eis::begin power_shift
 
 set in [eis::env EIS_IN]
@@ -31,7 +26,7 @@ set_power_activity -global -activity $activity
 set_power_activity -input -activity $activity
 file mkdir [file dirname $file]
 set text [eis::report_to $file report_power]
-# The report's Total line: internal, switching, leakage and total power in watts, then a share.
+# Total line of the report
 if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leakage total]} {
     error "power_shift: no Total line in the power report"
 }

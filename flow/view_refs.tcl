@@ -1,11 +1,6 @@
 source flow/setup.tcl
 source flow/lib/eis.tcl
 source flow/lib/backend.tcl
-# The clock arrival that a mode's port budgets count from, at one corner a session, on the final layout
-# with its extracted parasitics: the SDC as committed (with its driving cells) sources sign-off's helper,
-# whose at_mean_arrival names the register clock pin nearest the mean arrival as each budget's
-# -reference_pin. Writes the constraints as read (write_sdc) and, for each clock, that pin's early and
-# late arrival of the rising edge, for flow/view_sdc.py, which writes the budgets as numbers.
 eis::begin view_refs
 
 set in [eis::env EIS_IN]
@@ -20,7 +15,7 @@ if {$mode ni {func func1250 shift}} { error "view_refs: EIS_MODE is $mode, not f
 set_thread_count 4
 file mkdir [file dirname $written] [file dirname $refs]
 
-# The order of sign-off's timing sessions: parasitics, the SDC, propagated clocks, parasitics again.
+# Read the parasitics before and after the SDC, as sign-off does.
 eis::read_libs $corner
 read_db $in
 eis::set_wire_values
@@ -31,7 +26,7 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 write_sdc -map_hpins $written
 
-# The reference pins as the timer holds them: every port delay of the written constraints that has one.
+# Reference pins of the budgets
 set pins {}
 set fh [open $written r]
 while {[gets $fh line] >= 0} {
@@ -56,7 +51,7 @@ dict for {clock found} $pins {
         error "view_refs: $clock has [dict size $found] reference pins: [dict keys $found]"
     }
     set pin [lindex [dict keys $found] 0]
-    # get_pins reads brackets as a pattern: escape those of bus bits and generate loops.
+    # Escape the brackets of bus bits and generate loops, because get_pins reads them as a pattern.
     set object [get_pins [string map {[ \\[ ] \\]} $pin]]
     if {[llength $object] != 1} { close $fh; error "view_refs: no single pin $pin" }
     set t [backend::pin_arrival $object $clock ""]
