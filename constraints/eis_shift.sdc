@@ -1,6 +1,6 @@
 # CLOCKS
 
-# Times in ps, loads in fF
+# Units of ps and fF
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 25 [get_clocks {core_clk apb_pclk}]

@@ -233,7 +233,7 @@ dict for {c v} $level_cells {
     backend::size_gate $c $best
 }
 
-# Level L fixed, tree from root
+# Level L fixed, root tree
 foreach c [dict keys $level_cells] { set_dont_touch [get_cells $c] }
 pnr::clock_trees [list $root_net $apb_net] $tree_cells [lindex $tree_cells end]
 eis::msg "clock nets marked: [backend::mark_clock_nets core_clk] of core_clk, [backend::mark_clock_nets apb_pclk] of apb_pclk"

@@ -34,6 +34,7 @@ set core_h [expr {$core_w / $aspect}]
 set site [eis::site $eis_site]
 set site_w [eis::um [$site getWidth]]
 set row_h [eis::um [$site getHeight]]
+
 # Core to die margin
 set margin [expr {8 * $row_h}]
 set rows [expr {int(ceil($core_h / $row_h))}]

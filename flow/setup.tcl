@@ -1,6 +1,6 @@
 set eis_top eis_top
 
-# Threads
+# Thread count
 set eis_threads [expr {[info exists ::env(EIS_THREADS)] && $::env(EIS_THREADS) ne "" ? $::env(EIS_THREADS) : 8}]
 
 # Both levels sign off one layout, which is built against the 1.25 GHz grade's constraints.

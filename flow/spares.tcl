@@ -139,7 +139,7 @@ proc spares::mark_box {x0 y0 x1 y1} {
     }
 }
 
-# Nearest legal place for a block
+# Nearest legal place
 proc spares::find_place {tx ty w min_piece} {
     variable rows
     variable used
@@ -580,7 +580,7 @@ proc spares::insert {dir} {
     return $spare_count
 }
 
-# Type of a spare by name
+# Spare type by name
 proc spares::type_of {name master} {
     if {[regexp {^spare_rev\d+_(hi|lo)$} $name -> v]} { return "rev_$v" }
     if {[regexp {^spare_c\d+_tiein$} $name]} { return tiein }

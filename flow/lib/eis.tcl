@@ -221,7 +221,7 @@ proc eis::place_fixed {inst x y orient} {
         [eis::um [$b xMax]] [eis::um [$b yMax]]]
 }
 
-# Facing pair, returns its east edge
+# Facing pair of macros
 proc eis::place_facing_pair {left right x y channel} {
     lassign [eis::master_size [$left getMaster]] w h
     eis::place_fixed $left $x $y MY
@@ -354,7 +354,7 @@ proc eis::fill_taps {} {
 
 # SCAN SWAP
 
-# Left out of the scan chains
+# Left out of scan chains
 proc eis::scan_excluded {name} {
     foreach pattern $::eis_scan_exclude {
         if {[string match $pattern $name]} { return 1 }
