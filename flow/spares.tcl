@@ -5,7 +5,8 @@ if {[info procs ::eis::msg] eq ""} {
 source flow/lib/backend.tcl
 
 namespace eval spares {
-    # Spare mix of one cluster
+    # Spare mix of one cluster. The empty master of dff stands for the design's own scan flop, which
+    # is found by query.
     variable mix {
         inv   INVx1    2
         buf   BUFx2    1
