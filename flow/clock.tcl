@@ -138,7 +138,7 @@ set trunk_nets [list [$core_net getName]]
 foreach b [lrange $trunk 0 end-1] { lappend trunk_nets [eis::pin_net $b/Y] }
 
 # The trunk rule uses 0.16 um, the next width of the kit's M6 and M7 width table, because the router
-# draws an unlisted width (0.064 um) at the least width without the rule's spacing (DRT-9973). The
+# draws an unlisted width (0.064 um) at the least width without the rule's spacing. The
 # SRAM branches take no rule, because wide wire turns at the macro pin edges break RECTONLY.
 create_ndr -name EIS_CLK_TRUNK -width {M6:M7 0.16} -spacing {M6:M7 0.144}
 foreach net $trunk_nets {

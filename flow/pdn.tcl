@@ -83,7 +83,7 @@ add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
 
 # The vector table gets M7 straps of its own that join the M8 mesh directly. It is narrower (8.36 um)
 # than the core's M7 pitch of 10.8 um, and without them its M6 straps reach the core grid through a
-# single lengthened strap (PDN-0255).
+# single lengthened strap.
 define_pdn_grid -macro -cells {fakeram7_256x32} -name narrow_macros \
     -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
 add_pdn_stripe -grid narrow_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08

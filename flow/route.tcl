@@ -91,7 +91,7 @@ eis::msg "route: wiring faults $opens, design rule markers $markers, antenna vio
 eis::save $out/route.odb $out/route.def
 write_verilog -remove_cells [backend::physical_cells] $out/route.v
 eis::report_to $out/route.wire.rpt report_wire_length -summary -global_route -detailed_route
-# A short between two nets (RCX-0572) would make extraction keep nothing. It is allowed here so that
+# A short between two nets would make extraction keep nothing. It is allowed here so that
 # the stage still reports timing, and the design rule check above counts the fault.
 pnr::extract $rules
 write_spef $out/route.spef
