@@ -60,6 +60,8 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261222-0328-fullframe-duty-1250,eeccbb2,simulation (gate and bank counts over the full-frame run; 0.800 ns),not run,not run,not run,not run,not run,not run
 20261222-0306-release-1.2,ca5da3b,sign-off and --release of both levels (PASS),68.2,0.0,8.2,0,0,die 263.034 x 166.050 um; cell 9795.6
 20261222-0512-ci-clean-clone,2452b88,placement; early sign-off PARTIAL (both levels); make test with the gate proofs; CI PASS,64.6,0.0,-2.7,0,not run,cell 9077.8
+20261222-0605-hold-table-r12,ca5da3b (table by e740523),analysis of release 1.2's final layout (hold table; hold buffers 7251),not run,not run,8.2,not run,not run,not run
+20261222-0615-hold-table-r12-clock,ca5da3b (table by e740523),analysis of release 1.2's clock-stage layout (hold table estimated from placement; hold buffers 4234),not run,not run,4.4,not run,not run,not run
 20261222-0627-spares,5e7449e,routing and ECO (spares 603; hold buffers 3050); sign-off power at eis (cell power 21.841 mW),67.4,0.0,8.2,0,0,cell 9506.5
 20261222-0700-stitch-by-branch,627102c (stitch only),routing and ECO (release 1.2 netlist; hold buffers 3992),46.2,0.0,6.9,0,0,cell 9555.8
 20261222-0720-hold-delay-cells,627102c,routing and ECO (release 1.2 netlist; hold buffers 3282),68.2,0.0,6.8,0,0,cell 9535.1
