@@ -2,8 +2,7 @@
 module eis_axi (
     input  wire         clk,
     input  wire         rst,
-    // scan shift: the test enable of the unit's clock gates; 0 (func mode) where a bench leaves it
-    // unconnected
+    // scan shift, low when unconnected
     input  wire         scan_en = 1'b0,
     // window fetch requester
     input  wire         wf_req_valid,
@@ -57,20 +56,15 @@ module eis_axi (
 
     integer i;
 
-    // ------------------------------------------------------------------
-    // Outstanding table: one entry per ARID.
-    // ------------------------------------------------------------------
+    // OUTSTANDING TABLE
     reg [31:0] ent_valid;
     reg [31:0] ent_owner;
     reg [13:0] ent_tag [0:31];    // tag bits 13:0; bits 15:14 of a tag are 0 (assertion)
     reg [2:0]  ent_beat [0:31];
 
-    // ------------------------------------------------------------------
-    // Free-entry search: lowest index with no valid entry, registered.
-    // An entry allocated at one edge is seen as taken from the next edge on; no request is
-    // accepted in the cycle after an allocation (the AR register is full then), so the
-    // registered index is never stale when it is used.
-    // ------------------------------------------------------------------
+    // FREE ENTRY SEARCH
+    // Lowest free index, registered. It cannot be stale, because no request is accepted in the
+    // cycle after an allocation (the AR register is still full then).
     wire [31:0] fr_l0 = ~ent_valid;
     wire [15:0] fr_a1;
     wire [15:0] fr_i1;
@@ -118,9 +112,7 @@ module eis_axi (
         end
     end
 
-    // ------------------------------------------------------------------
-    // AR: round-robin grant into the AR output register.
-    // ------------------------------------------------------------------
+    // AR GRANT
     reg        ar_valid_q;
     reg [39:0] ar_addr_q;
     reg [7:0]  ar_len_q;
@@ -201,9 +193,8 @@ module eis_axi (
         end
     end
 
-    // The input register loads only at an R hand-shake (r_acc: it is empty, rready_q high implies
-    // h_valid low), behind the clock gate u_cg_rdata. Outside the cycles where h_valid is high
-    // and the cycle after a hand-over to the owner, it holds the last beat.
+    // R input register, gated by u_cg_rdata
+    // Holds the last beat outside the cycles where h_valid is high and the cycle after a hand-over.
     wire cg_rdata_en;
     wire gclk_rdata;
 
@@ -236,12 +227,8 @@ module eis_axi (
     assign rf_rsp_last  = h_last;
     assign rf_rsp_err   = h_err;
 
-    // ------------------------------------------------------------------
-    // The AR fields and the outstanding table (valid, owner, tag and beat fields) sit behind the
-    // clock gate u_cg_table, open when a request is accepted (alloc), while the input register
-    // holds a beat (h_valid: a beat handed over steps its entry's beat count or frees it) and in
-    // reset (the valid bits' reset).
-    // ------------------------------------------------------------------
+    // AR fields and table, gated by u_cg_table
+    // The gate is open at an allocation, while h_valid holds a beat and in reset.
     wire cg_table_en;
     wire gclk_table;
 
@@ -262,10 +249,8 @@ module eis_axi (
         end
     end
 
-    // ------------------------------------------------------------------
-    // Table updates: allocation at the free index, beat count and release on delivery.
-    // The two never name the same entry (one is free, the other valid).
-    // ------------------------------------------------------------------
+    // TABLE UPDATES
+    // Allocation and release never name the same entry, since one is free and the other valid.
     always @(posedge gclk_table) begin
         if (rst) begin
             ent_valid <= 32'd0;
@@ -292,9 +277,7 @@ module eis_axi (
         end
     end
 
-    // ------------------------------------------------------------------
-    // Status.
-    // ------------------------------------------------------------------
+    // STATUS
     reg stray_q;
     reg err_q;
 

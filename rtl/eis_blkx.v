@@ -2,8 +2,7 @@
 module eis_blkx (
     input  wire         clk,
     input  wire         rst,
-    // scan shift: the test enable of the unit's clock gates; 0 (func mode) where a bench leaves it
-    // unconnected
+    // scan shift, low when unconnected
     input  wire         scan_en = 1'b0,
     // ISP quarter-scale luma stream
     input  wire [63:0]  s_isp_tdata,
@@ -14,7 +13,7 @@ module eis_blkx (
     // frame start hand-shake with u_frame
     output wire         blkx_sof,
     input  wire         frm_take,
-    // cut frames: a frame start that ends a captured frame whose grid is not complete
+    // cut frames
     output wire         blkx_cut,
     input  wire         frm_cut_busy,
     // grid settings, latched at an accepted frame start
@@ -57,16 +56,10 @@ module eis_blkx (
         end
     end
 
-    // ------------------------------------------------------------------
-    // Clock gate of the pipeline: the port register (u1, l1, d1), the frame, line and beat
-    // state loaded under v1, the held first beat (lo), the row index and the write register
-    // (addr2, wd2) sit behind u_cg_pipe. It is open in every cycle in which a beat arrives
-    // (hs: stage 1 loads at the hand-shake) or stage 1 holds one (v1: the state, lo and the
-    // write register load from it). The valid bits (v1, we2) and the control
-    // registers under rst stay on clk. Outside the gate's open cycles d1, u1 and l1 hold the
-    // last beat (read only under v1), and addr2 and wd2 the last write (blkx_bq_addr and
-    // blkx_bq_wd are free while blkx_bq_we is low).
-    // ------------------------------------------------------------------
+    // Pipeline clock gate u_cg_pipe
+    // Open when a beat arrives (hs) or stage 1 holds one (v1). The valid bits v1 and we2 and the
+    // control registers stay on clk. While the gate is closed, d1, u1 and l1 hold the last beat and
+    // addr2, wd2 the last write, which nothing reads then.
     wire cg_pipe_en;
     wire gclk_pipe;
 
@@ -88,9 +81,7 @@ module eis_blkx (
     wire sof = v1 & u1;
     assign blkx_sof = sof;
 
-    // ------------------------------------------------------------------
-    // Frame, line and beat state.
-    // ------------------------------------------------------------------
+    // FRAME, LINE AND BEAT STATE
     reg        cap;        // the current frame is captured
     reg [1:0]  ls;
     reg [12:0] gap;        // lines still to drop after this one before the grid row
@@ -122,11 +113,9 @@ module eis_blkx (
     wire line_end = v1 & ~u1 & cap & l1;
     wire row_end  = line_end & (ls == L_ROW) & (br == 4'd15);
     wire hold     = in_row & (br == 4'd0) & qbusy;
-    // A frame start while the captured frame's grid is not complete cuts that frame. A queued
-    // row of the cut frame is withdrawn at once (blkx_row_ready falls) and the queue is freed
-    // when the cut has ended (frm_cut_busy low: the frame sequencer has dropped the frame's
-    // record or the SAD array has finished the blocks under way), unless the SAD array
-    // finishes the row before (sad_row_done).
+    // A frame start before the grid is complete cuts the captured frame. Its queued row is
+    // withdrawn at once, and the queue is freed when frm_cut_busy falls or the SAD array finishes
+    // the row.
     wire cut      = sof & cap & (ls != L_DONE);
     wire qfree    = sad_row_done | (qcut & ~frm_cut_busy);
 

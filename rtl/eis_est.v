@@ -2,10 +2,9 @@
 module eis_est (
     input  wire        clk,
     input  wire        rst,
-    // scan shift: the test enable of the unit's clock gates; 0 (func mode) where a bench leaves it
-    // unconnected
+    // scan shift, low when unconnected
     input  wire        scan_en = 1'b0,
-    // frame start: the record of the frame whose search begins
+    // frame start and record
     input  wire        frm_start,
     input  wire [7:0]  frm_tag,
     input  wire [39:0] rec_src_y_base,
@@ -33,14 +32,14 @@ module eis_est (
     input  wire [7:0]  sad_vec_addr,
     input  wire [31:0] sad_vec_wd,
     input  wire        sad_frame_done,
-    // end of a stopped search: its vectors leave the sums
+    // stopped search
     input  wire        frm_flush,
     // vector table reads
     output wire        est_busy,
     output wire        est_vec_re,
     output wire [7:0]  est_vec_addr,
     input  wire [31:0] vec_rd,
-    // to the resampler's pending slot and the registers: valid in the est_done cycle
+    // results, valid with est_done
     output wire        est_done,
     output wire [7:0]  est_tag,
     output wire        est_ident,
@@ -64,8 +63,8 @@ module eis_est (
 
     reg        busy;
 
-    // Clock gate of the two record copies (cur_* and run_*, 608 bits): open in the cycles that
-    // load one of them (frm_start, sad_frame_done) and at reset; each copy keeps its own enable.
+    // Record copies gated together
+    // Open when either copy loads (frm_start, sad_frame_done) and at reset.
     wire cg_rec_en = rst | frm_start | sad_frame_done;
     wire gclk_rec;
 
@@ -76,7 +75,7 @@ module eis_est (
         .gclk    (gclk_rec)
     );
 
-    // record of the frame being searched (latched at frm_start)
+    // record of the frame being searched
     reg [7:0]  cur_tag;
     reg [39:0] cur_y_base;
     reg [39:0] cur_c_base;
@@ -147,7 +146,7 @@ module eis_est (
         end
     end
 
-    // record of the frame being estimated (copied at sad_frame_done)
+    // record of the frame being estimated
     reg [7:0]  run_tag;
     reg [39:0] run_y_base;
     reg [39:0] run_c_base;
@@ -245,7 +244,7 @@ module eis_est (
 
     assign est_busy = busy;
 
-    // the sums: vector writes add, the residual pass subtracts
+    // normal-equation sums
     wire       wr_used = sad_vec_we & sad_vec_wd[31] & ~sad_vec_wd[0] &
                          (sad_vec_addr[3:0] <= cur_cols1) & (sad_vec_addr[7:4] <= cur_rows1);
     wire       drop_v;
@@ -479,7 +478,7 @@ module eis_est (
         .out_f      (out_f)
     );
 
-    // valid count: the used vectors when the program starts
+    // used vectors at program start
     reg [7:0] valid_cnt;
 
     always @(posedge clk) begin
@@ -490,8 +489,8 @@ module eis_est (
         end
     end
 
-    // outputs: est_done is the sequencer's registered end pulse; every result below is a
-    // register that holds in that cycle (the sums clear and busy falls at its end)
+    // outputs
+    // Every result is a register that holds in the est_done cycle.
     assign est_done             = seq_done;
     assign est_tag              = run_tag;
     assign est_ident            = seq_ident;

@@ -2,9 +2,9 @@
 module eis_est_acc (
     input  wire               clk,
     input  wire               rst,
-    input  wire               run,        // the estimate runs (eis_est's busy): opens the clock gate
+    input  wire               run,        // estimate running, opens the clock gate
     input  wire               scan_en = 1'b0, // scan shift: the clock gate's test enable
-    input  wire               flush,      // a stopped search's vectors leave the sums (a superset of clr outside run)
+    input  wire               flush,      // stopped search, subtract its vectors
     input  wire               clr,        // clear every sum (end of an estimate)
     input  wire               in_v,       // a vector to add or subtract
     input  wire               in_sub,
@@ -29,8 +29,8 @@ module eis_est_acc (
     output reg  signed [17:0] s_yv
 );
 
-    // stage 1: grid coordinates gx = 2c - (cols - 1), gy = 2r - (rows - 1), and the factors
-    // negated for a subtraction (gxn, gyn, dxn, dyn), so that every term below carries the sign
+    // stage 1: grid coordinates and negated factors
+    // gx = 2c - (cols - 1) and gy = 2r - (rows - 1). The negated copies carry each term's sign.
     wire signed [5:0] gx = $signed({1'b0, in_col, 1'b0}) - $signed({2'b00, in_cols1});
     wire signed [5:0] gy = $signed({1'b0, in_row, 1'b0}) - $signed({2'b00, in_rows1});
 
@@ -77,7 +77,7 @@ module eis_est_acc (
         .gclk    (gclk_sum)
     );
 
-    // stage 2: the products and the accumulation
+    // stage 2: products and accumulation
     wire signed [9:0]  txx = gxn1 * gx1;
     wire signed [9:0]  txy = gxn1 * gy1;
     wire signed [9:0]  tyy = gyn1 * gy1;

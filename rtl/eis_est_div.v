@@ -2,7 +2,7 @@
 module eis_est_div (
     input  wire               clk,
     input  wire               rst,
-    input  wire               run,        // the estimate runs (eis_est's busy): opens the clock gate
+    input  wire               run,        // estimate running, opens the clock gate
     input  wire               scan_en = 1'b0, // scan shift: the clock gate's test enable
     input  wire               ld_den,     // load the divisor
     input  wire [39:0]        den_in,
@@ -41,8 +41,7 @@ module eis_est_div (
     wire        ge   = ~diff[41];
     wire        fits = (rem < den);
 
-    // Clock gate of every register of the divider: open while an estimate runs, while a division
-    // runs, and at reset.
+    // clock gate of the divider
     wire cg_div_en = rst | run | (state != S_IDLE);
     wire gclk_div;
 

@@ -2,7 +2,7 @@
 module eis_est_mul (
     input  wire               clk,
     input  wire               rst,
-    input  wire               run,        // the estimate runs (eis_est's busy): opens the clock gate
+    input  wire               run,        // estimate running, opens the clock gate
     input  wire               scan_en = 1'b0, // scan shift: the clock gate's test enable
     input  wire               in_v,       // issue one product
     input  wire [1:0]         in_op,      // 0: acc = p, 1: acc = acc + p, 2: acc = acc - p
@@ -13,7 +13,7 @@ module eis_est_mul (
     output reg  signed [43:0] acc
 );
 
-    // stage 1: the two partial products, low half first
+    // stage 1: partial products
     reg        hi1;       // the low partial product is in pl; the high one is taken now
     reg        v1;
     reg        v2;        // the product is in prod (stage 2)
@@ -26,8 +26,7 @@ module eis_est_mul (
     wire signed [9:0]  ysel = hi1 ? {in_y[17], in_y[17:9]} : {1'b0, in_y[8:0]};
     wire signed [41:0] pp   = $signed(in_x) * ysel;
 
-    // Clock gate of the data registers (all but the valid bits hi1, v1, v2): open while an
-    // estimate runs, while a product is in the pipeline, and at reset; each bank keeps its enable.
+    // data registers gated, valid bits hi1, v1, v2 not
     wire cg_mul_en = rst | run | hi1 | v1 | v2;
     wire gclk_mul;
 
@@ -38,7 +37,7 @@ module eis_est_mul (
         .gclk    (gclk_mul)
     );
 
-    // the valid bits, ungated
+    // valid bits, ungated
     always @(posedge clk) begin
         if (rst) begin
             hi1 <= 1'b0;
@@ -73,7 +72,7 @@ module eis_est_mul (
     wire signed [49:0] el = {{8{pl[41]}}, pl};
     wire signed [49:0] eh = {ph, 9'd0};
 
-    // the last stage's controls, decoded here: load or subtract, and the shift one-hot
+    // stage 3 controls, decoded here
     reg        ld2;       // acc = p
     reg        sub2;      // acc = acc - p
     reg [3:0]  sh2;       // bit 0: 0 bits, 1: 1 bit, 2: 5 bits, 3: 16 bits
@@ -96,7 +95,7 @@ module eis_est_mul (
     end
 
     // stage 3: shift and accumulate
-    // the program shifts products right by 0, 1, 5 or 16 bits only
+    // The program only shifts products right by 0, 1, 5 or 16 bits.
     wire signed [43:0] term = ({44{sh2[0]}} & prod[43:0]) |
                               ({44{sh2[1]}} & prod[44:1]) |
                               ({44{sh2[2]}} & prod[48:5]) |

@@ -2,7 +2,7 @@
 module eis_est_pass (
     input  wire               clk,
     input  wire               rst,
-    input  wire               run,        // the estimate runs (eis_est's busy): opens the clock gate
+    input  wire               run,        // estimate running, opens the clock gate
     input  wire               scan_en = 1'b0, // scan shift: the clock gate's test enable
     input  wire               ld_x,       // load the start value of x
     input  wire               ld_y,       // load the start value of y
@@ -27,8 +27,9 @@ module eis_est_pass (
     output reg  [6:0]         drop_dy
 );
 
-    // addresses: one entry a cycle, row by row, even rows left to right, odd rows right to
-    // left, so that the prediction moves by one step between any two entries
+    // entry order
+    // Even rows run left to right and odd rows right to left, so the prediction moves by one step
+    // between any two entries.
     reg       arun;
     reg [3:0] acol;
     reg [3:0] arow;
@@ -38,9 +39,7 @@ module eis_est_pass (
 
     wire      a_end = arow[0] ? (acol == 4'd0) : (acol == cols1);
 
-    // Clock gate of the address, prediction and stage b registers (all but the valid bits va, vr,
-    // vb and the stage c outputs): open while an estimate runs, while the pass runs, and at reset;
-    // each bank keeps its enable.
+    // data registers gated, valid bits va, vr, vb and stage c not
     wire cg_pass_en = rst | run | arun | va | vr | vb;
     wire gclk_pass;
 
@@ -81,7 +80,7 @@ module eis_est_pass (
         end
     end
 
-    // va: the cycle of the table access; vr: the cycle in which vec_rd is valid
+    // table access (va) and read data (vr)
 
     always @(posedge clk) begin
         if (rst) begin
@@ -93,7 +92,7 @@ module eis_est_pass (
         end
     end
 
-    // prediction of the entry whose word arrives, stepped when it arrives
+    // prediction of the arriving entry
     reg [3:0]         pcol;
     reg [3:0]         prow;
     reg signed [31:0] cur_x;
@@ -101,7 +100,7 @@ module eis_est_pass (
 
     wire              p_end = prow[0] ? (pcol == 4'd0) : (pcol == cols1);
     wire              p_neg = ~p_end & prow[0];
-    // one adder an axis: + 2 step_r at a row end, - 2 step_c on odd rows, + 2 step_c on even
+    // one adder per axis
     wire [31:0]       ax    = p_end ? {step_rx, 1'b0} : ({step_cx, 1'b0} ^ {32{p_neg}});
     wire [31:0]       ay    = p_end ? {step_ry, 1'b0} : ({step_cy, 1'b0} ^ {32{p_neg}});
     wire [31:0]       nx    = cur_x + ax + {31'd0, p_neg};
@@ -138,8 +137,8 @@ module eis_est_pass (
         end
     end
 
-    // bounds in whole quarter-scale pixels: the block is far when
-    // d > floor((pred + thr) / 2^20) or d < ceil((pred - thr) / 2^20)
+    // bounds in whole quarter-scale pixels
+    // Far when d > floor((pred + thr) / 2^20) or d < ceil((pred - thr) / 2^20).
     wire signed [33:0] thr  = {2'b00, resid_max, 16'd0};
     wire signed [33:0] thr1 = thr - 34'sd1048575;
     wire signed [33:0] px   = {{2{cur_x[31]}}, cur_x};
@@ -149,7 +148,7 @@ module eis_est_pass (
     wire signed [33:0] hy   = py + thr;
     wire signed [33:0] ly   = py - thr1;
 
-    // stage b: the vector word, registered from the table, with its bounds
+    // stage b: vector word and bounds
     reg [31:0]        wd_b;
     reg [3:0]         col_b;
     reg [3:0]         row_b;
@@ -188,7 +187,7 @@ module eis_est_pass (
         end
     end
 
-    // stage c: the decision
+    // stage c: decision
     wire signed [13:0] mx    = {{7{wd_b[30]}}, wd_b[30:24]};
     wire signed [13:0] my    = {{7{wd_b[23]}}, wd_b[23:17]};
     wire               used  = wd_b[31] & ~wd_b[0];

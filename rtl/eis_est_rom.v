@@ -28,7 +28,7 @@ module eis_est_rom (
     localparam [4:0] OP_PASS = 5'd21;
     localparam [4:0] OP_DONE = 5'd22;
 
-    // sources: register file words 0 to 19, constants, sums, record fields
+    // sources
     localparam [5:0] R0 = 6'd0;
     localparam [5:0] R1 = 6'd1;
     localparam [5:0] R2 = 6'd2;
@@ -91,7 +91,7 @@ module eis_est_rom (
     localparam [5:0] K0       = 6'd63;
     localparam [5:0] S_NONE   = 6'd63;
 
-    // destinations: register file words, output F, the residual pass's start values
+    // destinations
     localparam [4:0] OUTF     = 5'd25;
     localparam [4:0] PBX      = 5'd26;
     localparam [4:0] PBY      = 5'd27;

@@ -2,7 +2,7 @@
 module eis_est_seq (
     input  wire               clk,
     input  wire               rst,
-    input  wire               run,        // the estimate runs (eis_est's busy): opens the clock gate
+    input  wire               run,        // estimate running, opens the clock gate
     input  wire               scan_en = 1'b0, // scan shift: the clock gate's test enable
     input  wire               go,         // start the program at address 0
     output reg                done,       // pulse: the program ended (DONE)
@@ -20,7 +20,7 @@ module eis_est_seq (
     input  wire signed [13:0] s_v,
     input  wire signed [17:0] s_xv,
     input  wire signed [17:0] s_yv,
-    // record fields of the frame being estimated
+    // record fields
     input  wire [3:0]         f_cols1,
     input  wire [3:0]         f_rows1,
     input  wire [7:0]         f_gpx,
@@ -63,7 +63,7 @@ module eis_est_seq (
     output wire               pass_ld_y,
     output wire               pass_start,
     input  wire               pass_busy,
-    // output F (C is the accumulator when the program ends)
+    // output F (C is the accumulator at the end)
     output reg  [36:0]        out_f
 );
 
@@ -109,8 +109,8 @@ module eis_est_seq (
     reg        f_linz;        // flag 4: the linear corrections were cleared
     reg        launched;      // PASS: the residual pass was started
 
-    // the word at pc (decoded in the read cycle), and the sources of the two words that can
-    // follow it, pc + 1 and the branch target, which load src_a and src_b when it ends
+    // word at pc and its two successors
+    // The sources of pc + 1 and of the branch target load src_a and src_b when the word ends.
     wire [34:0] rom_ins;
     wire [34:0] seq_ins;
     wire [34:0] tgt_ins;
@@ -139,13 +139,11 @@ module eis_est_seq (
     wire [5:0] tgt_sa = tgt_ins[24:19];
     wire [5:0] tgt_sb = tgt_ins[18:13];
 
-    // one read port (rf_ra, a register): source a in the read cycle; a register as source b in
-    // a second read cycle
+    // single read port
+    // A register as source b takes a second read cycle.
 
-    // operand selection. Source a reads the register file, the sums n, sx, sy, sxx and sxy,
-    // the record fields other than the grid counts, and the constants 0, 2 and 128; source b
-    // reads the register file (in a second read cycle), every sum, the grid counts, the
-    // minimum of inliers and the other constants. A code that a source does not read gives 0.
+    // OPERAND SELECTION
+    // A code that a source does not read gives 0.
     function [31:0] pick_a;
         input [5:0]  code;
         input [31:0] rfd;
@@ -210,16 +208,16 @@ module eis_est_seq (
         end
     endfunction
 
-    // execute controls, decoded from the ROM word in the read cycle and registered, so that the
-    // execute cycle starts from registers: the program counter, and so the word, holds through
-    // the read and execute cycles, and an instruction has at least one read cycle
+    // execute controls, registered
+    // They are decoded in the read cycle, so every instruction has at least one read cycle.
     wire [4:0] rom_op  = rom_ins[34:30];
     wire [4:0] rom_dst = rom_ins[29:25];
     wire [4:0] rom_sh  = rom_ins[12:8];
     wire       rom_alu = (rom_op >= OP_ADD) && (rom_op <= OP_ABS);
     wire       rom_wr  = rom_alu || (rom_op == OP_RACC) || (rom_op == OP_RQ);
 
-    // branch flags (they change only in execute cycles, so the read cycle sees the execute's)
+    // branch flags
+    // They change only in execute cycles, so the read cycle sees the last execute's flags.
     reg rom_flag;
     always @(*) begin
         case (rom_sh[2:0])
@@ -277,14 +275,14 @@ module eis_est_seq (
 
     wire       ex = (state == S_EXEC);
 
-    // one 33-bit adder serves add, subtract, compare (min, max, branch) and absolute value
+    // shared 33-bit adder
     wire [32:0] ax  = x_abs ? 33'd0 : {opa[31], opa};
     wire [32:0] ay  = x_abs ? {opa[31], opa} : {opb[31], opb};
     wire        inv = x_abs ? opa[31] : ~x_add;
     wire [32:0] sum = ax + (inv ? ~ay : ay) + {32'd0, inv};
     wire        lt  = sum[32];
 
-    // the program shifts left by 4, 6, 8, 16 or 17 bits and right by 1, 4, 5 or 22 bits
+    // The program shifts left by 4, 6, 8, 16 or 17 and right by 1, 4, 5 or 22 bits only.
     reg [31:0] shl;
     always @(*) begin
         case (x_sh)
@@ -317,7 +315,7 @@ module eis_est_seq (
         endcase
     end
 
-    // whether the execute cycle ends this cycle
+    // end of the execute cycle
     wire stall = (x_wait_mul & mul_busy) | (x_wait_div & div_busy) | (x_pass & (~launched | pass_busy));
     wire adv   = ex & ~stall;
     wire taken = (x_blt & lt) | x_bf;
@@ -354,8 +352,7 @@ module eis_est_seq (
     assign pass_ld_y  = adv & x_pby;
     assign pass_start = ex & x_pass & ~launched;
 
-    // Clock gate of every register of the sequencer: open while an estimate runs (the program
-    // starts at go, within busy, and ends with done, before busy falls) and at reset.
+    // clock gate of the sequencer
     wire cg_seq_en = rst | run;
     wire gclk_seq;
 

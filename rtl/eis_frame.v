@@ -2,8 +2,7 @@
 module eis_frame (
   input  wire        clk,
   input  wire        rst,
-  // scan shift: the test enable of the unit's clock gates; 0 (func mode) where a bench leaves it
-  // unconnected
+  // scan shift, low when unconnected
   input  wire        scan_en = 1'b0,
   // committed configuration
   input  wire        cfg_valid,
@@ -103,9 +102,7 @@ module eis_frame (
   output reg  [15:0] frm_lat_max
 );
 
-  // ---------------------------------------------------------------------------------------
-  // Acceptance, record, start
-  // ---------------------------------------------------------------------------------------
+  // ACCEPTANCE, RECORD AND START
   reg        wait_valid;
   reg        search_busy;
   reg [7:0]  tag_next;
@@ -124,14 +121,13 @@ module eis_frame (
   assign take_now = blkx_sof & frm_take;
   assign frm_start = wait_valid & ~search_busy;
   assign frm_tag = tag_next;
-  // A cut frame (blkx_cut, in the blkx_sof cycle of the next frame) whose record still waits is
-  // dropped like a frame replaced before its search: no tag, a skipped search. A cut frame whose
-  // search runs, or starts in that cycle, has its search stopped (cut_stop).
+  // A cut frame whose record still waits is dropped with no tag, as a skipped search. A cut frame
+  // whose search runs, or starts in this cycle, has its search stopped (cut_stop).
   assign cut_drop = blkx_cut & wait_valid & search_busy;
   assign cut_stop = blkx_cut & ~cut_drop;
   assign skip_search = wait_valid & search_busy & (take_now | blkx_cut);
 
-  // The record sits behind the clock gate u_cg_rec, open in the take cycle only.
+  // record gated by u_cg_rec, open in the take cycle only
   wire cg_rec_en;
   wire gclk_rec;
 
@@ -194,15 +190,10 @@ module eis_frame (
     end
   end
 
-  // ---------------------------------------------------------------------------------------
-  // Stopped search of a cut frame: frm_abort, one cycle after the cut, stops the window fetch
-  // and the SAD array starting more; they finish the reads and blocks under way. From the
-  // next cycle on (ab_run) the frame sequencer waits for both to be idle (idle_q, registered:
-  // it reflects the cycle after frm_abort at the earliest); frm_flush then clears their frame
-  // state and the estimator's sums, and the search ends. frm_cut_busy is high from the cycle
-  // after any cut until that frame's search, if any, has ended; the block extractor frees a
-  // queued row of the cut frame when it falls.
-  // ---------------------------------------------------------------------------------------
+  // STOPPED SEARCH
+  // frm_abort stops new work one cycle after the cut. Once the window fetch and the SAD array are
+  // idle, frm_flush clears their frame state and the sums. idle_q is registered, so it reflects the
+  // cycle after frm_abort at the earliest.
   reg        ab_go;
   reg        ab_run;
   reg        cut_q;
@@ -230,13 +221,9 @@ module eis_frame (
     end
   end
 
-  // ---------------------------------------------------------------------------------------
-  // Tags, estimate latency, releases and counters sit behind the clock gate u_cg_stat, open in
-  // reset and in every cycle in which one of them may load: a frame start, a search's end
-  // (sad_frame_done, frm_flush), an estimate outstanding or just ended (lat_run, lat_new), a
-  // release, a skipped warp, a frame start of the stream or a cut (which a skipped search needs)
-  // and a stray beat.
-  // ---------------------------------------------------------------------------------------
+  // STATUS CLOCK GATE
+  // u_cg_stat opens in reset and in every cycle in which a tag, the latency, a release or a counter
+  // may load. A skipped search needs the frame start and cut cycles as well.
   wire cg_stat_en;
   wire gclk_stat;
 
@@ -258,8 +245,8 @@ module eis_frame (
     end
   end
 
-  // Tag of the frame being searched, and whether another frame was started before it since
-  // the reset (search_seen: its quarter-scale copy is the reference of the frame searched).
+  // tag of the frame being searched
+  // search_seen: a frame was started before it, so its quarter-scale copy is the reference.
   always @(posedge gclk_stat) begin
     if (rst) begin
       tag_search <= 8'd0;
@@ -272,12 +259,9 @@ module eis_frame (
     end
   end
 
-  // ---------------------------------------------------------------------------------------
-  // Estimate latency: from the sad_frame_done cycle S to the est_done cycle E, the pending
-  // slot holds the new estimate from cycle E + 1 on; est_latency = E - S + 1, saturating at
-  // 0xFFFF. lat_count holds j + 1 in cycle S + j. The largest value is updated in the cycle
-  // after the last one, from registers.
-  // ---------------------------------------------------------------------------------------
+  // ESTIMATE LATENCY
+  // est_latency = E - S + 1 from the sad_frame_done cycle S to the est_done cycle E, saturating at
+  // 0xFFFF. The maximum is updated one cycle later, from registers.
   always @(posedge gclk_stat) begin
     if (rst) begin
       lat_run <= 1'b0;
@@ -316,10 +300,7 @@ module eis_frame (
     end
   end
 
-  // ---------------------------------------------------------------------------------------
-  // Releases: the source buffers of a frame whose warp ends or is dropped (rsmp_rel, from the
-  // resampler's slots); the quarter-scale copy of the frame started before, when a search ends.
-  // ---------------------------------------------------------------------------------------
+  // RELEASES
   wire ref_release;
 
   assign ref_release = (sad_frame_done | frm_flush) & search_busy & search_seen;
@@ -342,9 +323,8 @@ module eis_frame (
     end
   end
 
-  // ---------------------------------------------------------------------------------------
-  // Counters (16 bits, saturating)
-  // ---------------------------------------------------------------------------------------
+  // COUNTERS
+  // 16 bits, saturating
   always @(posedge gclk_stat) begin
     if (rst) begin
       frm_skip_warp <= 16'd0;
@@ -369,9 +349,7 @@ module eis_frame (
     end
   end
 
-  // ---------------------------------------------------------------------------------------
-  // Events and idle
-  // ---------------------------------------------------------------------------------------
+  // EVENTS AND IDLE
   always @(posedge clk) begin
     if (rst) begin
       frm_irq_ev <= 7'd0;

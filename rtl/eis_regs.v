@@ -17,8 +17,7 @@ module eis_regs (
   // core
   input  wire        clk,
   input  wire        rst,
-  // scan shift: the test enable of the unit's clock gates; 0 (func mode) where a bench leaves it
-  // unconnected
+  // scan shift, low when unconnected
   input  wire        scan_en = 1'b0,
   output reg         cfg_valid,
   output reg         cfg_enable,
@@ -77,8 +76,7 @@ module eis_regs (
   input  wire [7:0]  est_valid_cnt
 );
 
-  // Layout of the status snapshot (snap_c in the core, snap_p on the APB side): the low bit
-  // of each field.
+  // snapshot layout, low bit of each field
   localparam SNAP_W = 306;
   localparam S_SKIP = 0;      // 32 bits: warps skipped 15:0, searches skipped 31:16
   localparam S_STRAY = 32;    // 16 bits
@@ -94,14 +92,12 @@ module eis_regs (
   localparam S_F = 268;       // 37 bits
   localparam S_IDENT = 305;   // 1 bit
 
-  // =========================================================================================
-  // APB side
-  // =========================================================================================
+  // APB SIDE
   reg         prst_q;
   reg         prst_q2;
   reg         busy_q;
 
-  // shadow registers (defaults of the register map)
+  // shadow registers
   reg         sh_enable;
   reg  [39:0] sh_src_y_base;
   reg  [39:0] sh_src_c_base;
@@ -142,7 +138,7 @@ module eis_regs (
   reg         s_ack;
   reg  [SNAP_W-1:0] snap_p;
 
-  // registered decode of the current transfer
+  // registered transfer decode
   reg  [31:0] rd_q;
   reg         err_q;
   reg         ro_q;
@@ -166,15 +162,15 @@ module eis_regs (
   wire [6:0]  cause_set;
   wire [9:0]  word;
 
-  // prst_q: the APB reset level one cycle late. The shadow takes its defaults on it, so that
-  // the shadow stays unchanged for one pclk cycle after xreq falls at the start of a reset.
+  // The shadow takes its defaults on prst_q, one cycle late, so it stays unchanged for one pclk
+  // cycle after xreq falls at the start of a reset.
   always @(posedge pclk) begin
     prst_q <= prst;
     prst_q2 <= prst_q;
   end
 
-  // busy_q: the APB reset level that crosses into the core, stretched by two cycles so that
-  // the core holds its side of the snapshot until the APB side has seen its request fall.
+  // busy_q stretches the APB reset by two cycles, so the core holds its snapshot until the APB
+  // side has seen its request fall.
   always @(posedge pclk) begin
     busy_q <= prst | prst_q | prst_q2;
   end
@@ -190,21 +186,17 @@ module eis_regs (
   assign commit_wr = access & pwrite & (word == 10'h001) & pwdata[8];
   assign send = ~pending & (commit_wr | (need_p & shadow_valid & ~shadow_dirty));
   assign cause_set = c_req_p & ~c_ack & {7{armed}};
-  // apb_prdata is 0 outside the access cycles of a read: rd_q is loaded in the setup cycle of a
-  // read (0 for a write) and cleared at the edge that ends the access.
+  // apb_prdata is 0 outside the access cycles of a read.
   assign prdata = rd_q;
 
-  // ---------------------------------------------------------------------------------------
-  // Address decode and read data, registered before the access phase
-  // ---------------------------------------------------------------------------------------
+  // ADDRESS DECODE AND READ DATA
   reg  [31:0] rd_mux;
   reg         map_ro;
   reg         map_rw;
   reg         map_cfg;
   wire [7:0]  version;
 
-  // The ID register's version byte, one tie cell per bit, so that a metal-only revision can
-  // change it (rtl/eis_revision.v); bits 31:8 are constants.
+  // The version byte comes from one tie cell per bit, so a metal-only revision can change it.
   eis_revision u_rev (
     .version (version)
   );
@@ -397,10 +389,8 @@ module eis_regs (
     end
   end
 
-  // ---------------------------------------------------------------------------------------
-  // Shadow registers: defaults on prst_q; writes only while no hand-over is pending. They sit
-  // behind the clock gate u_cg_shadow, open for the defaults and for an accepted write.
-  // ---------------------------------------------------------------------------------------
+  // SHADOW REGISTERS
+  // Writes are taken only while no hand-over is pending.
   wire cg_shadow_en;
   wire gclk_shadow;
 
@@ -528,9 +518,7 @@ module eis_regs (
     end
   end
 
-  // ---------------------------------------------------------------------------------------
-  // Control, hand-over request, interrupt registers
-  // ---------------------------------------------------------------------------------------
+  // CONTROL, HAND-OVER AND INTERRUPT
   always @(posedge pclk) begin
     if (prst) begin
       ctrl_stop <= 1'b0;
@@ -553,8 +541,7 @@ module eis_regs (
     end
   end
 
-  // shadow_dirty: the shadow holds writes that no commit has handed over yet. A request of the
-  // core (after its reset) is then answered only by the next commit, so that the core never
+  // shadow_dirty delays the answer to a core request until the next commit, so the core never
   // takes a set in which some fields are new and others old.
   always @(posedge pclk) begin
     if (prst) begin
@@ -606,10 +593,7 @@ module eis_regs (
     end
   end
 
-  // ---------------------------------------------------------------------------------------
-  // Status snapshot, APB copy
-  // ---------------------------------------------------------------------------------------
-  // snap_p sits behind the clock gate u_cg_snap_p, open for the reset and as the request rises.
+  // STATUS SNAPSHOT, APB COPY
   wire [SNAP_W-1:0] snap_c_w;
   wire              cg_snap_p_en;
   wire              gclk_snap_p;
@@ -639,9 +623,7 @@ module eis_regs (
     end
   end
 
-  // =========================================================================================
-  // Crossings
-  // =========================================================================================
+  // CROSSINGS
   wire        xreq_c;
   wire        stop_c;
   wire        prst_c;
@@ -723,9 +705,7 @@ module eis_regs (
   assign snap_c_w = snap_c;
   assign cfg_stop = stop_c;
 
-  // =========================================================================================
-  // Core side
-  // =========================================================================================
+  // CORE SIDE
   wire load;
 
   assign load = xreq_c & ~xack & ~prst_c;
@@ -750,7 +730,7 @@ module eis_regs (
     end
   end
 
-  // Request for the whole shadow set: high while cfg_valid is clear, outside the core reset.
+  // request for the whole shadow set
   always @(posedge clk) begin
     if (rst) begin
       cfg_need <= 1'b0;
@@ -759,9 +739,8 @@ module eis_regs (
     end
   end
 
-  // Committed configuration: loaded in one cycle from the held shadow. No reset: it is used
-  // only while cfg_valid, which is set by the load. It sits behind the clock gate u_cg_cfg,
-  // open in the load cycle only.
+  // committed configuration
+  // No reset, because it is read only while cfg_valid, which the load sets.
   wire cg_cfg_en;
   wire gclk_cfg;
 
@@ -805,7 +784,7 @@ module eis_regs (
     cfg_clamp_lin <= sh_clamp_lin;
   end
 
-  // Interrupt causes: sticky levels, cleared by the acknowledge.
+  // interrupt causes, sticky
   always @(posedge clk) begin
     if (rst) begin
       c_req <= 7'd0;
@@ -816,7 +795,7 @@ module eis_regs (
     end
   end
 
-  // Last estimate, held from est_done.
+  // last estimate
   reg         eh_ident;
   reg  [24:0] eh_a;
   reg  [24:0] eh_b;
@@ -864,9 +843,9 @@ module eis_regs (
     end
   end
 
-  // Snapshot: s_req follows the inverse of its acknowledge; snap_c loads as s_req rises.
-  // Both are held while the APB side is in reset (prst_c), and neither is reset by rst.
-  // The concatenation below follows the layout S_* from bit 0 (last item) upward.
+  // SNAPSHOT
+  // Held while the APB side is in reset (prst_c) and not reset by rst. The concatenation follows
+  // the S_* layout from bit 0 upward.
   always @(posedge clk) begin
     if (prst_c) begin
       s_req <= 1'b0;
@@ -875,7 +854,7 @@ module eis_regs (
     end
   end
 
-  // snap_c sits behind the clock gate u_cg_snap, open in the cycles where it loads.
+  // snap_c gated by u_cg_snap
   wire cg_snap_en;
   wire gclk_snap;
 

@@ -2,8 +2,7 @@
 module eis_rfetch (
   input  wire         clk,
   input  wire         rst,
-  // scan shift: the test enable of the unit's clock gates; 0 (func mode) where a bench leaves it
-  // unconnected
+  // scan shift, low when unconnected
   input  wire         scan_en = 1'b0,
   // from the resampler
   input  wire         rsmp_frame_start,

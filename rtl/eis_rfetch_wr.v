@@ -24,8 +24,9 @@ module eis_rfetch_wr (
   wire [127:0] half;
   wire [63:0]  even;
   wire [63:0]  odd;
-  // write register: the cache write one cycle after its half of the beat, so that the registers
-  // that drive the cache banks hold no table read or address sum before them
+  // write register
+  // The cache write comes one cycle after its half of the beat, so no table read or address sum
+  // comes before the registers that drive the banks.
   reg          w_en;
   reg          w_set;
   reg          w_row;
@@ -81,7 +82,7 @@ module eis_rfetch_wr (
   assign wr_addr = w_addr;
   assign wr_even = w_even;
   assign wr_odd = w_odd;
-  // the beat counts as written when its second half reaches the banks
+  // a beat counts as written when its second half reaches the banks
   assign beat_written = w_last;
 
   // assertion

@@ -2,8 +2,7 @@
 module eis_rsmp (
   input  wire         clk,
   input  wire         rst,
-  // scan shift: the test enable of the unit's clock gates; 0 (func mode) where a bench leaves it
-  // unconnected
+  // scan shift, low when unconnected
   input  wire         scan_en = 1'b0,
   // estimator: pending slot
   input  wire         est_done,
@@ -30,7 +29,7 @@ module eis_rsmp (
   output wire [7:0]   rsmp_pend_tag,
   output wire         rsmp_rel,
   output wire [7:0]   rsmp_rel_tag,
-  // the frame's record for the source fetch (valid at rsmp_frame_start)
+  // frame record for the source fetch
   output wire [39:0]  rsmp_src_y_base,
   output wire [39:0]  rsmp_src_c_base,
   output wire [15:0]  rsmp_src_y_stride,

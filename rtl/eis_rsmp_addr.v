@@ -2,10 +2,9 @@
 module eis_rsmp_addr (
   input  wire        clk,
   input  wire        rst,
-  // scan shift: the test enable of the unit's clock gate; 0 (func mode) where a bench leaves it
-  // unconnected
+  // scan shift, low when unconnected
   input  wire        scan_en = 1'b0,
-  // box geometry, taken at box_valid for set box_set
+  // box geometry
   input  wire        box_valid,
   input  wire        box_set,
   input  wire [2:0]  box_y_beats,
@@ -103,7 +102,7 @@ module eis_rsmp_addr (
     end
   end
 
-  // Column of parity 0 (halved), row of parity 0 (halved), beats a row and base of the plane.
+  // parity-0 column and row (halved), beats a row, plane base
   assign col0h = s_rx[7:1] + {6'd0, s_rx[0]};
   assign r0 = s_ry[6:1] + {5'd0, s_ry[0]};
   assign w = s_plane ? geo_bc[s_set] : geo_bl[s_set];
@@ -111,7 +110,7 @@ module eis_rsmp_addr (
   assign m0 = {1'b0, r0, 1'b0} * {5'd0, w};
   assign m1 = {1'b0, s_ry[6:1], 1'b0} * {5'd0, w};
 
-  // Stage b: row words of each row parity, column words and elements of each column parity.
+  // stage b: row and column words
   always @(posedge clk) begin
     if (rst) begin
       b_v <= 1'b0;
@@ -144,7 +143,7 @@ module eis_rsmp_addr (
     b_frame_last <= s_frame_last;
   end
 
-  // Stage c: bank addresses (access).
+  // stage c: bank addresses
   always @(posedge clk) begin
     if (rst) begin
       c_v <= 1'b0;
@@ -173,7 +172,7 @@ module eis_rsmp_addr (
   assign rd_done = c_v & c_tile_end;
   assign rd_done_set = c_set;
 
-  // Box check: the sample's 2 x 2 neighbourhood lies inside its tile's box.
+  // box check
   assign lim_x = s_plane ? {3'd0, geo_bc[s_set], 4'd0} : {2'd0, geo_bl[s_set], 5'd0};
   assign lim_y = s_plane ? {3'd0, geo_hc[s_set]} : {3'd0, geo_hl[s_set]};
 

@@ -2,10 +2,9 @@
 module eis_rsmp_box (
   input  wire        clk,
   input  wire        rst,
-  // scan shift: the test enable of the unit's clock gate; 0 (func mode) where a bench leaves it
-  // unconnected
+  // scan shift, low when unconnected
   input  wire        scan_en = 1'b0,
-  // frame start: the pending slot's constant terms
+  // frame start constants
   input  wire        take,
   input  wire [36:0] pend_c,
   input  wire [36:0] pend_f,
@@ -16,7 +15,7 @@ module eis_rsmp_box (
   input  wire [24:0] act_e,
   input  wire [5:0]  act_tx,
   input  wire [7:0]  act_ty,
-  // cache sets being read or filled, and the stepper's state (from the stepper)
+  // cache sets and stepper state
   input  wire [1:0]  set_busy,
   input  wire        chroma_free,
   // box to the source fetch
@@ -116,8 +115,7 @@ module eis_rsmp_box (
   assign tx_last = (tx == act_tx - 6'd1);
   assign ty_last = (ty == act_ty - 8'd1);
 
-  // Bound steps: column step C and row step R of the axis, their far-corner multiples and
-  // whether each enters this bound.
+  // bound steps
   assign chroma = ax[1];
   assign cstep = ax[0] ? sd : sa;
   assign rstep = ax[0] ? se : sb;
@@ -127,7 +125,7 @@ module eis_rsmp_box (
   assign use_r = bd ^ rstep[36];
   assign base = ax[0] ? oy : ox;
 
-  // Operand selection for the shared adder.
+  // shared adder operands
   always @* begin
     opa = 37'd0;
     opb = 37'd0;
@@ -250,7 +248,7 @@ module eis_rsmp_box (
     .gclk    (gclk_box)
   );
 
-  // Sequencing.
+  // SEQUENCING
   always @(posedge clk) begin
     if (rst) begin
       ph <= P_IDLE;
@@ -326,7 +324,7 @@ module eis_rsmp_box (
     end
   end
 
-  // Axis and bound of P_BND.
+  // axis and bound of P_BND
   always @(posedge gclk_box) begin
     if (take) begin
       ax <= 2'd0;
@@ -339,7 +337,7 @@ module eis_rsmp_box (
     end
   end
 
-  // Tile counters and set.
+  // tile counters and set
   always @(posedge gclk_box) begin
     if (take) begin
       tx <= 6'd0;
@@ -356,7 +354,7 @@ module eis_rsmp_box (
     end
   end
 
-  // Results of the adder.
+  // adder results
   always @(posedge gclk_box) begin
     if (take) begin
       lrx <= pend_c;
@@ -405,10 +403,10 @@ module eis_rsmp_box (
     end
   end
 
-  // Box fields from the integer bounds lo, hi of an axis (hi1 = (hi + 1) >> 4): the luma box holds columns
-  // lo .. hi + 1 in whole 32-pixel beats and rows lo .. hi + 1; the chroma box pairs lo .. hi + 1
-  // in whole 16-pair beats and rows lo .. hi + 1. An axis's fields are registered in the first
-  // step of the next axis (for the last axis, in the first step of P_FLD); CB in the second.
+  // Box fields from the integer bounds lo and hi of an axis (hi1 = (hi + 1) >> 4)
+  // Luma covers columns lo to hi + 1 in whole 32-pixel beats, chroma the pairs lo to hi + 1 in
+  // whole 16-pair beats. An axis's fields are registered in the first step of the next axis, CB in
+  // the second.
   assign hi1 = hi[14:4] + {10'd0, &hi[3:0]};
   assign yb_full = hi1[10:1] - lo[14:5] + 10'd1;
   assign cb_beats_full = hi1[9:0] - lo[13:4] + 10'd1;

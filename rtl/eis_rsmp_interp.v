@@ -2,8 +2,7 @@
 module eis_rsmp_interp (
   input  wire         clk,
   input  wire         rst,
-  // scan shift: the test enable of the unit's clock gate; 0 (func mode) where a bench leaves it
-  // unconnected
+  // scan shift, low when unconnected
   input  wire         scan_en = 1'b0,
   // access stage
   input  wire         c_v,
@@ -17,7 +16,7 @@ module eis_rsmp_interp (
   input  wire         c_tile_end,
   input  wire         c_frame_first,
   input  wire         c_frame_last,
-  // read words of both sets (bank n in bits 64n+63:64n)
+  // read words of both sets, bank n in bits 64n+63:64n
   input  wire [255:0] rd_a,
   input  wire [255:0] rd_b,
   // result
@@ -28,7 +27,7 @@ module eis_rsmp_interp (
   output reg          o_frame_last
 );
 
-  // read stage (aligned with the read data)
+  // read stage
   reg          q_v;
   reg          q_set;
   reg  [2:0]   q_byte0;
@@ -130,13 +129,13 @@ module eis_rsmp_interp (
     q_flags <= {c_frame_last, c_frame_first, c_tile_end};
   end
 
-  // Set select, byte select, 2 x 2 swap.
+  // set select, byte select, 2 x 2 swap
   assign rd = q_set ? rd_b : rd_a;
   assign v0 = rd[64 * 0 + 8 * q_byte0 +: 8];
   assign v1 = rd[64 * 1 + 8 * q_byte1 +: 8];
   assign v2 = rd[64 * 2 + 8 * q_byte0 +: 8];
   assign v3 = rd[64 * 3 + 8 * q_byte1 +: 8];
-  // banks of row parity 0 (v0, v1) and 1 (v2, v3); column parity 0 (v0, v2) and 1 (v1, v3)
+  // row parity 0 in v0, v1, column parity 0 in v0, v2
   assign row0_l = q_rx0 ? v1 : v0;
   assign row0_r = q_rx0 ? v0 : v1;
   assign row1_l = q_rx0 ? v3 : v2;
@@ -174,11 +173,10 @@ module eis_rsmp_interp (
     e_flags <= q_flags;
   end
 
-  // The bilinear sum 64 h0 + wy (h1 - h0), with h0 = 64 p00 + wx (p10 - p00) and
-  // h1 = 64 p01 + wx (p11 - p01), taken as h1 - h0 = 64 (p01 - p00) + wx ((p11 - p01) - (p10 - p00)),
-  // so that h0 and the vertical difference are formed side by side, each from differences
-  // registered a stage before; the product by wy is taken in two parts, by its low and its high
-  // three bits, one stage before their sum.
+  // BILINEAR SUM
+  // 64 h0 + wy (h1 - h0), with h1 - h0 = 64 (p01 - p00) + wx ((p11 - p01) - (p10 - p00)), so h0
+  // and the vertical difference are formed side by side from registered differences. The product
+  // by wy is split into its low and high three bits, one stage before their sum.
   assign d0 = {1'b0, e_p10} - {1'b0, e_p00};
   assign c0 = {1'b0, e_p01} - {1'b0, e_p00};
   assign ee = {2'b00, e_p11} + {2'b00, e_p00} - {2'b00, e_p01} - {2'b00, e_p10};

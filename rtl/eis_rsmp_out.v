@@ -2,8 +2,7 @@
 module eis_rsmp_out (
   input  wire        clk,
   input  wire        rst,
-  // scan shift: the test enable of the unit's clock gate; 0 (func mode) where a bench leaves it
-  // unconnected
+  // scan shift, low when unconnected
   input  wire        scan_en = 1'b0,
   // samples
   input  wire        o_v,
@@ -67,8 +66,8 @@ module eis_rsmp_out (
     end
   end
 
-  // Beat buffer. The data are not reset; the flags are, so that m_enc_tlast and m_enc_tuser are
-  // known from the reset on.
+  // beat buffer
+  // The flags are reset, so m_enc_tlast and m_enc_tuser are known from reset on. The data are not.
   always @(posedge gclk_out) begin
     if (o_v) begin
       buf_data[wr_ptr][8 * asm_cnt +: 8] <= o_byte;

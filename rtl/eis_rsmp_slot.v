@@ -2,8 +2,7 @@
 module eis_rsmp_slot (
   input  wire        clk,
   input  wire        rst,
-  // scan shift: the test enable of the unit's clock gate; 0 (func mode) where a bench leaves it
-  // unconnected
+  // scan shift, low when unconnected
   input  wire        scan_en = 1'b0,
   // estimator
   input  wire        est_done,
@@ -31,7 +30,7 @@ module eis_rsmp_slot (
   output reg  [7:0]  pend_tag,
   output reg         rel,
   output reg  [7:0]  rel_tag,
-  // pending slot contents (valid while pend_valid; read at take)
+  // pending slot contents
   output reg  [36:0] pend_c,
   output reg  [36:0] pend_f,
   output reg  [39:0] pend_y_base,
@@ -73,7 +72,7 @@ module eis_rsmp_slot (
     .gclk    (gclk_slot)
   );
 
-  // Pending slot.
+  // PENDING SLOT
   always @(posedge clk) begin
     if (rst) begin
       pend_valid <= 1'b0;
@@ -102,7 +101,7 @@ module eis_rsmp_slot (
     end
   end
 
-  // Active set.
+  // ACTIVE SET
   always @(posedge clk) begin
     if (rst) begin
       act_valid <= 1'b0;

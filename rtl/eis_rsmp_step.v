@@ -2,8 +2,7 @@
 module eis_rsmp_step (
   input  wire        clk,
   input  wire        rst,
-  // scan shift: the test enable of the unit's clock gate; 0 (func mode) where a bench leaves it
-  // unconnected
+  // scan shift, low when unconnected
   input  wire        scan_en = 1'b0,
   // active set
   input  wire [24:0] act_a,
@@ -102,7 +101,7 @@ module eis_rsmp_step (
     .gclk    (gclk_step)
   );
 
-  // Tile in hand.
+  // TILE IN HAND
   always @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
@@ -152,7 +151,7 @@ module eis_rsmp_step (
     end
   end
 
-  // Row start positions: loaded by the box unit, stepped at the end of each row.
+  // ROW START POSITIONS
   always @(posedge gclk_step) begin
     if (ld_lx) begin
       row_lx <= ld_val;
@@ -176,7 +175,7 @@ module eis_rsmp_step (
     end
   end
 
-  // Sample to the address pipeline: the position in hand, while a sample is issued.
+  // SAMPLE OUT
   assign s_v = issue;
   assign s_rx = cur_x[31:22];
   assign s_ry = cur_y[31:22];
@@ -189,7 +188,7 @@ module eis_rsmp_step (
   assign s_frame_first = t_first & ~plane & (i == 6'd0) & (j == 4'd0);
   assign s_frame_last = t_last & tile_end;
 
-  // Output buffer credits.
+  // OUTPUT BUFFER CREDITS
   always @(posedge clk) begin
     if (rst) begin
       credit <= CREDITS;
@@ -198,7 +197,7 @@ module eis_rsmp_step (
     end
   end
 
-  // Cache set state.
+  // CACHE SET STATE
   always @(posedge clk) begin
     if (rst) begin
       filled <= 2'b00;

@@ -4,8 +4,7 @@ module eis_sad #(
 ) (
     input  wire          clk,
     input  wire          rst,
-    // scan shift: the test enable of the unit's clock gates; 0 (func mode) where a bench leaves it
-    // unconnected
+    // scan shift, low when unconnected
     input  wire          scan_en = 1'b0,
     // frame sequencer
     input  wire          frm_start,
@@ -91,9 +90,7 @@ module eis_sad #(
 
     localparam OW = (16 + SAD_COLS - 1) * 8;
 
-    // ------------------------------------------------------------------
-    // frame record and block position
-    // ------------------------------------------------------------------
+    // FRAME RECORD AND BLOCK POSITION
     reg  [3:0]  last_col;
     reg  [3:0]  last_row;
     reg  [15:0] contrast_min;
@@ -164,11 +161,9 @@ module eis_sad #(
         end
     end
 
-    // After a row is done, its ready is taken again only once it has fallen
-    // or names another row (the queue may still show the old row for a while).
-    // row_ok is registered: the row the next block needs is in the queue.  It
-    // lags one cycle; it is read only with launch low, and nb_row changes only
-    // at a start, so a start never uses it with a changed nb_row.
+    // A done row's ready is taken again only once it has fallen or names another row, because the
+    // queue may still show the old row. row_ok lags one cycle, which is safe since it is read only
+    // with launch low and nb_row changes only at a start.
     always @(posedge clk) begin
         if (rst) begin
             row_ok <= 1'b0;
@@ -214,8 +209,7 @@ module eis_sad #(
         end
     end
 
-    // The decision (start) takes the block's window set and position; the read
-    // sequencer starts one cycle later (launch), from registers only.
+    // The read sequencer starts one cycle after the decision (launch), from registers only.
     always @(posedge clk) begin
         if (rst) begin
             launch <= 1'b0;
@@ -232,10 +226,10 @@ module eis_sad #(
         end
     end
 
-    // idle: no block to start and every vector written
+    // idle: no block to start, every vector written
     assign sad_idle = ~frm_open & (vec_owed == 2'd0);
 
-    // blocks started whose vector is not yet written: at most two
+    // blocks in flight, at most two
     always @(posedge clk) begin
         if (rst) begin
             vec_owed <= 2'd0;
@@ -246,9 +240,7 @@ module eis_sad #(
         end
     end
 
-    // ------------------------------------------------------------------
-    // read sequencer and access stage
-    // ------------------------------------------------------------------
+    // READ SEQUENCER AND ACCESS STAGE
     wire        a_v;
     wire        a_set;
     wire [7:0]  a_addr0;
@@ -286,8 +278,8 @@ module eis_sad #(
         .a_rowend(a_rowend)
     );
 
-    // window bank ports: writes of the window fetch to the set being filled,
-    // reads to the set being searched
+    // window bank ports
+    // Writes go to the set being filled, reads to the set being searched.
     wire rd_a;
     wire rd_b;
     wire wr_a;
@@ -335,9 +327,7 @@ module eis_sad #(
     assign sad_bq_re = a_v;
     assign sad_bq_addr = a_bq_addr;
 
-    // ------------------------------------------------------------------
-    // read data stage: tags, aligner, current row
-    // ------------------------------------------------------------------
+    // READ DATA STAGE
     reg          b_v;
     reg          b_set;
     reg  [4:0]   b_rot;
@@ -358,16 +348,13 @@ module eis_sad #(
     reg          q_last;
     reg          acc_done;
 
-    // ------------------------------------------------------------------
-    // clock gates of the pipeline (step 2 of the clock gating: the array's stages load only while
-    // valid data may enter or leave them; the valid bits a_v, b_v, i_v, d_v, q_v stay ungated)
-    // ------------------------------------------------------------------
-    // The columns' stages: ref_q takes its row in the cycle of b_v, x_q and s_q in the cycle of
-    // i_v, rs_q to rsg_q in that of d_v, the accumulators in that of q_v.
+    // PIPELINE CLOCK GATES
+    // The stages load only while valid data may enter or leave them. The valid bits a_v, b_v, i_v,
+    // d_v and q_v stay ungated. A column stage loads in the cycle of its valid bit (ref_q with
+    // b_v, x_q and s_q with i_v, rs_q to rsg_q with d_v, the accumulators with q_v).
     wire cols_busy;
-    // The array's own stage registers: the read data stage's tags take theirs with a_v, cur_q
-    // and the i stage's with b_v, the d stage's with i_v, the q stage's with d_v; each is read
-    // in the cycle after.
+    // The array's own stages load with the valid bit of the stage before and are read a cycle
+    // later.
     wire cg_pipe_en;
     wire gclk_pipe;
 
@@ -403,7 +390,7 @@ module eis_sad #(
         b_last <= a_last;
     end
 
-    // the last read of a block frees its set and, at a row end, the queue
+    // last read frees its set, and the queue at a row end
     assign sad_win_free = b_blkend;
     assign sad_win_set = b_set;
     assign sad_row_done = b_rowend;
@@ -430,9 +417,7 @@ module eis_sad #(
         cur_q <= bq_rd;
     end
 
-    // ------------------------------------------------------------------
-    // column stages: tags of the column input, difference and tree registers
-    // ------------------------------------------------------------------
+    // COLUMN STAGES
     always @(posedge clk) begin
         if (rst) begin
             i_v <= 1'b0;
@@ -476,9 +461,7 @@ module eis_sad #(
         end
     endgenerate
 
-    // ------------------------------------------------------------------
-    // merge and vector write
-    // ------------------------------------------------------------------
+    // MERGE AND VECTOR WRITE
     eis_sad_merge #(
         .SAD_COLS(SAD_COLS)
     ) u_merge (
@@ -499,10 +482,7 @@ module eis_sad #(
         .frame_done(sad_frame_done)
     );
 
-    // ------------------------------------------------------------------
-    // assertions
-    // ------------------------------------------------------------------
-    // assertion
+    // ASSERTIONS
     always @(posedge clk) assert (!(!rst && (SAD_COLS < 6 || SAD_COLS > 12 || SAD_COLS == 11))) else $error("eis_sad: SAD_COLS must be 6 to 10 or 12");
     // assertion
     always @(posedge clk) assert (!(!rst && ((rd_a && wr_a) || (rd_b && wr_b)))) else $error("eis_sad: window set read and written in one cycle");

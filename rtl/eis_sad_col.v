@@ -1,10 +1,9 @@
 // One candidate column of the SAD array.
 module eis_sad_col (
     input  wire         clk,
-    // scan shift: the test enable of the column's clock gate; 0 (func mode) where left unconnected
+    // scan shift, low when unconnected
     input  wire         scan_en = 1'b0,
-    // the column's stages hold or take valid data: the input row (ref_q) is loaded, or a stage
-    // (ref_q, x_q and s_q, rs_q to rsg_q, the accumulator) holds a valid row
+    // a column stage takes or holds valid data
     input  wire         busy,
     input  wire [127:0] ref_row,
     input  wire [127:0] cur_row,
@@ -14,8 +13,8 @@ module eis_sad_col (
     output wire [15:0]  sad_c
 );
 
-    // full-adder row on three 12-bit words: {majority[10:0], sum}; the majority's
-    // bit 11 is 0, since the carry word (twice the majority) is at most 4,080
+    // full-adder row on three 12-bit words: {majority[10:0], sum}
+    // Majority bit 11 is always 0, since the carry word is at most 4,080.
     function [22:0] fa12;
         input [11:0] a;
         input [11:0] b;
@@ -25,8 +24,8 @@ module eis_sad_col (
         end
     endfunction
 
-    // the same on 16-bit words; the majority's bit 15 would weigh 2^16 in the
-    // carry word and is dropped (the sums are modulo 2^16)
+    // the same on 16-bit words
+    // Majority bit 15 is dropped because the sums are modulo 2^16.
     function [30:0] fa16;
         input [15:0] a;
         input [15:0] b;
@@ -50,7 +49,7 @@ module eis_sad_col (
 
     genvar i;
 
-    // stage 1: differences, ones' complement of the negative ones
+    // stage 1: differences, negatives in ones' complement
     generate
         for (i = 0; i < 16; i = i + 1) begin : g_diff
             wire [8:0] diff;
@@ -164,7 +163,7 @@ module eis_sad_col (
     assign sf0 = fa_f0[11:0];
     assign cf0 = {fa_f0[22:12], s_q[13]};
 
-    // stage 3: accumulator words + row words + signs 14, 15 -> accumulator words
+    // stage 3: accumulate with signs 14 and 15
     wire [15:0] acc_s_in;
     wire [15:0] acc_c_in;
     wire [30:0] fa_g0;
@@ -179,8 +178,8 @@ module eis_sad_col (
     assign cg0 = {fa_g0[30:16], rsg_q[0]};
     assign fa_h0 = fa16(sg0, cg0, {4'd0, rc_q});
 
-    // Clock gate of the whole column (298 pipeline bits and the 32 accumulator bits), open while
-    // any stage takes or holds valid data; the stages' valid bits are the array's (ungated).
+    // clock gate of the whole column
+    // The stages' valid bits belong to the array and are not gated.
     wire cg_col_en;
     wire gclk_col;
 

@@ -3,7 +3,7 @@ module eis_sad_merge #(
     parameter SAD_COLS = 8
 ) (
     input  wire                    clk,
-    // scan shift: the test enable of the merge's clock gates; 0 (func mode) where left unconnected
+    // scan shift, low when unconnected
     input  wire                    scan_en = 1'b0,
     input  wire                    rst,
     input  wire                    frm_start,
@@ -89,16 +89,13 @@ module eis_sad_merge #(
     assign blk_last_col = (m_col == last_col);
     assign blk_last_row = (m_row == last_row);
 
-    // Clock gates (step 1 of the clock gating: each bank keeps its own load condition; the valid
-    // and control bits sc_act, cq_ok, cq_fin, blk_fin, f_v, o_v stay ungated).
-    // The group's scan: open from the load through the scan (sc_act) to the last compare (cq_ok),
-    // for the column sums res_s and res_c, the scan position sc_* and the block's best and
-    // largest SAD (whose own condition, the smaller-SAD test, stays the banks' own: a compare
-    // result is too late for a gate's enable).
+    // CLOCK GATES
+    // Each bank keeps its own load condition, and sc_act, cq_ok, cq_fin, blk_fin, f_v and o_v stay
+    // ungated. The scan gate is open from the load to the last compare (cq_ok). The smaller-SAD
+    // test stays a load condition, because a compare result comes too late for a gate's enable.
     wire cg_scan_en;
     wire gclk_scan;
-    // The block result: open while a result enters the final register (blk_fin) or waits there
-    // (f_v), for the final and output registers' data.
+    // The result gate is open while a result enters (blk_fin) or waits in the final register (f_v).
     wire cg_res_en;
     wire gclk_res;
 
@@ -119,7 +116,7 @@ module eis_sad_merge #(
         .gclk    (gclk_res)
     );
 
-    // group position, advanced at each load
+    // group position
     always @(posedge clk) begin
         if (rst | frm_start) begin
             m_dx0 <= 7'd0;
@@ -169,7 +166,7 @@ module eis_sad_merge #(
         end
     end
 
-    // column sums: loaded together, shifted toward column 0
+    // column sums, shifted toward column 0
     always @(posedge gclk_scan) begin
         if (load) begin
             res_s <= sads_s;
@@ -188,7 +185,7 @@ module eis_sad_merge #(
         cq_dy <= sc_dy;
     end
 
-    // compare stage: best and largest SAD of the block
+    // compare stage: best and largest SAD
     always @(posedge gclk_scan) begin
         if (cq_ok) begin
             if (cq_init | cand_lt) begin
@@ -220,7 +217,7 @@ module eis_sad_merge #(
         end
     end
 
-    // final register: one block result waiting for the output register
+    // final register
     assign o_free = ~o_v | vec_we;
 
     always @(posedge clk) begin

@@ -44,7 +44,7 @@ module eis_top #(
   output wire         apb_pready,
   output wire         apb_pslverr,
   output wire         apb_irq,
-  // scan (south edge); the chains are stitched after placement
+  // scan (south edge), chains stitched after placement
   input  wire         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [8:0]   scan_in,
@@ -52,9 +52,7 @@ module eis_top #(
   output wire [8:0]   scan_out
 );
 
-  // ---------------------------------------------------------------------------------------
-  // Resets
-  // ---------------------------------------------------------------------------------------
+  // RESETS
   wire rst;
   wire prst;
 
@@ -73,9 +71,7 @@ module eis_top #(
   // Scan outputs stay low until the chains are stitched into the netlist.
   assign scan_out = 9'd0;
 
-  // ---------------------------------------------------------------------------------------
-  // Committed configuration (cfg_*) and next-frame record (rec_*)
-  // ---------------------------------------------------------------------------------------
+  // COMMITTED CONFIGURATION AND NEXT-FRAME RECORD
   wire        cfg_valid;
   wire        cfg_enable;
   wire        cfg_stop;
@@ -115,8 +111,8 @@ module eis_top #(
   wire [12:0] rec_src_h;
   wire [39:0] rec_ref_base;
   wire [15:0] rec_ref_stride;
-  // q_w and q_h are part of the record; no unit reads them (the grid fields bound the
-  // extraction and the windows).
+  // q_w and q_h are carried in the record but read by no unit, because the grid fields bound the
+  // extraction and the windows.
   /* verilator lint_off UNUSEDSIGNAL */
   wire [12:0] rec_q_w;
   wire [12:0] rec_q_h;
@@ -139,9 +135,7 @@ module eis_top #(
   wire [15:0] rec_kf_r_l;
   wire [15:0] rec_clamp_lin;
 
-  // ---------------------------------------------------------------------------------------
-  // Frame sequencing and status
-  // ---------------------------------------------------------------------------------------
+  // FRAME SEQUENCING AND STATUS
   wire        blkx_sof;
   wire        frm_take;
   wire        frm_start;
@@ -179,9 +173,7 @@ module eis_top #(
   wire [15:0] frm_lat_last;
   wire [15:0] frm_lat_max;
 
-  // ---------------------------------------------------------------------------------------
-  // Estimator results
-  // ---------------------------------------------------------------------------------------
+  // ESTIMATOR RESULTS
   wire        est_done;
   wire [7:0]  est_tag;
   wire        est_ident;
@@ -205,9 +197,7 @@ module eis_top #(
   wire [5:0]  est_rec_out_tx;
   wire [7:0]  est_rec_out_ty;
 
-  // ---------------------------------------------------------------------------------------
-  // Block queue, window fetch, vector table
-  // ---------------------------------------------------------------------------------------
+  // BLOCK QUEUE, WINDOW FETCH, VECTOR TABLE
   wire         blkx_bq_we;
   wire [7:0]   blkx_bq_addr;
   wire [127:0] blkx_bq_wd;
@@ -234,7 +224,7 @@ module eis_top #(
   wire         sad_win_free;
   wire         sad_win_set;
 
-  // Window banks, index 4 x set + bank (0..3 set A, 4..7 set B), driven by u_sad.
+  // window banks, index 4 x set + bank
   wire [7:0]   win_ce;
   wire [7:0]   win_we;
   wire [63:0]  win_addr;
@@ -249,9 +239,7 @@ module eis_top #(
   wire [7:0]   est_vec_addr;
   wire [31:0]  vec_rd;
 
-  // ---------------------------------------------------------------------------------------
-  // Source fetch and source cache
-  // ---------------------------------------------------------------------------------------
+  // SOURCE FETCH AND SOURCE CACHE
   wire         rf_wr_en;
   wire         rf_wr_set;
   wire [3:0]   rf_wr_bank;
@@ -281,16 +269,14 @@ module eis_top #(
   wire [15:0]  rsmp_src_y_stride;
   wire [15:0]  rsmp_src_c_stride;
 
-  // Source cache banks, index 4 x set + bank (0..3 set A, 4..7 set B), driven by u_rsmp.
+  // source cache banks, index 4 x set + bank
   wire [7:0]   src_ce;
   wire [7:0]   src_we;
   wire [63:0]  src_addr;
   wire [511:0] src_wd;
   wire [511:0] src_rd;
 
-  // ---------------------------------------------------------------------------------------
-  // Fetch units to the AXI master
-  // ---------------------------------------------------------------------------------------
+  // FETCH UNITS TO THE AXI MASTER
   wire         wf_req_valid;
   wire         wf_req_ready;
   wire [39:0]  wf_req_addr;
@@ -408,9 +394,7 @@ module eis_top #(
     .est_valid_cnt        (est_valid_cnt)
   );
 
-  // ---------------------------------------------------------------------------------------
-  // Frame sequencer
-  // ---------------------------------------------------------------------------------------
+  // FRAME SEQUENCER
   eis_frame u_frame (
     .clk                  (core_clk),
     .rst                  (rst),
@@ -507,9 +491,7 @@ module eis_top #(
     .frm_lat_max          (frm_lat_max)
   );
 
-  // ---------------------------------------------------------------------------------------
-  // Block extractor
-  // ---------------------------------------------------------------------------------------
+  // BLOCK EXTRACTOR
   eis_blkx u_blkx (
     .clk            (core_clk),
     .rst            (rst),
@@ -537,9 +519,7 @@ module eis_top #(
     .sad_row_done   (sad_row_done)
   );
 
-  // ---------------------------------------------------------------------------------------
-  // Window fetch
-  // ---------------------------------------------------------------------------------------
+  // WINDOW FETCH
   eis_wfetch u_wfetch (
     .clk            (core_clk),
     .rst            (rst),
@@ -585,9 +565,7 @@ module eis_top #(
     .sad_win_set    (sad_win_set)
   );
 
-  // ---------------------------------------------------------------------------------------
-  // SAD array
-  // ---------------------------------------------------------------------------------------
+  // SAD ARRAY
   eis_sad #(
     .SAD_COLS (SAD_COLS)
   ) u_sad (
@@ -669,9 +647,7 @@ module eis_top #(
     .sad_frame_done       (sad_frame_done)
   );
 
-  // ---------------------------------------------------------------------------------------
-  // Path estimator
-  // ---------------------------------------------------------------------------------------
+  // PATH ESTIMATOR
   eis_est u_est (
     .clk                  (core_clk),
     .rst                  (rst),
@@ -728,9 +704,7 @@ module eis_top #(
     .est_rec_out_ty       (est_rec_out_ty)
   );
 
-  // ---------------------------------------------------------------------------------------
-  // Resampler
-  // ---------------------------------------------------------------------------------------
+  // RESAMPLER
   eis_rsmp u_rsmp (
     .clk                  (core_clk),
     .rst                  (rst),
@@ -798,9 +772,7 @@ module eis_top #(
     .m_enc_tuser          (m_enc_tuser)
   );
 
-  // ---------------------------------------------------------------------------------------
-  // Source fetch
-  // ---------------------------------------------------------------------------------------
+  // SOURCE FETCH
   eis_rfetch u_rfetch (
     .clk               (core_clk),
     .rst               (rst),
@@ -847,9 +819,7 @@ module eis_top #(
     .rf_wr_data3       (rf_wr_data3)
   );
 
-  // ---------------------------------------------------------------------------------------
-  // AXI4 read master
-  // ---------------------------------------------------------------------------------------
+  // AXI4 READ MASTER
   eis_axi u_axi (
     .clk           (core_clk),
     .rst           (rst),
@@ -899,10 +869,8 @@ module eis_top #(
     .axi_err       (axi_err)
   );
 
-  // ---------------------------------------------------------------------------------------
-  // Block queue: u_blkx writes between sad_row_done and the next blkx_row_ready, u_sad reads
-  // otherwise; blkx_bq_we selects the port.
-  // ---------------------------------------------------------------------------------------
+  // BLOCK QUEUE
+  // u_blkx writes between sad_row_done and the next blkx_row_ready, and u_sad reads otherwise.
   wire       bq_ce;
   wire [7:0] bq_addr;
   wire       gclk_blkq;
@@ -929,9 +897,8 @@ module eis_top #(
     .rd   (bq_rd)
   );
 
-  // ---------------------------------------------------------------------------------------
-  // Vector table: u_sad writes while est_busy is low, u_est reads while it is high.
-  // ---------------------------------------------------------------------------------------
+  // VECTOR TABLE
+  // u_sad writes while est_busy is low, and u_est reads while it is high.
   wire       vec_ce;
   wire       vec_we;
   wire [7:0] vec_addr;
@@ -957,10 +924,8 @@ module eis_top #(
     .rd   (vec_rd)
   );
 
-  // ---------------------------------------------------------------------------------------
-  // Window sets A and B: each set's clock runs only in cycles in which one of its banks is
-  // accessed.
-  // ---------------------------------------------------------------------------------------
+  // WINDOW SETS A AND B
+  // A set's clock runs only in cycles in which one of its banks is accessed.
   wire gclk_win_a;
   wire gclk_win_b;
   wire win_a_ce;
@@ -1055,9 +1020,8 @@ module eis_top #(
     .rd   (win_rd[511:448])
   );
 
-  // ---------------------------------------------------------------------------------------
-  // Source cache sets A and B, gated like the window sets.
-  // ---------------------------------------------------------------------------------------
+  // SOURCE CACHE SETS A AND B
+  // Gated like the window sets.
   wire gclk_src_a;
   wire gclk_src_b;
   wire src_a_ce;

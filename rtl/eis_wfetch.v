@@ -2,10 +2,9 @@
 module eis_wfetch (
     input  wire         clk,
     input  wire         rst,
-    // scan shift: the test enable of the unit's clock gates; 0 (func mode) where a bench leaves it
-    // unconnected
+    // scan shift, low when unconnected
     input  wire         scan_en = 1'b0,
-    // frame start and the settings record of the frame being searched
+    // frame start and record
     input  wire         frm_start,
     input  wire [39:0]  rec_ref_base,
     input  wire [15:0]  rec_ref_stride,
@@ -35,7 +34,7 @@ module eis_wfetch (
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire         wf_rsp_err,     // the data are written all the same; u_axi reports the error
     /* verilator lint_on UNUSEDSIGNAL */
-    // window bank writes (applied by u_sad in the same cycle)
+    // window bank writes, applied by u_sad in the same cycle
     output wire         wf_wr_en,
     output wire         wf_wr_set,
     output wire [3:0]   wf_wr_bank,
@@ -65,9 +64,7 @@ module eis_wfetch (
 
     localparam [4:0] MAX_OUT = 5'd16;  // requests outstanding at most
 
-    // ------------------------------------------------------------------
-    // Frame fields and issue state.
-    // ------------------------------------------------------------------
+    // FRAME FIELDS AND ISSUE STATE
     reg [2:0]  st;
     reg [15:0] stride_q;
     reg [7:0]  px_q;
@@ -92,10 +89,9 @@ module eis_wfetch (
     reg [1:0]  q_a;        // q of the window in set A (the same for all its rows)
     reg [1:0]  q_b;
 
-    // One adder on raddr for every address step. The windows of a frame are fetched with
-    // alternating row order, so the last row of one window is one column step (grid_px) away
-    // from the first row of the next: no second address register is needed.
-    // A step is at most 16 bits, added or subtracted: the low 16 bits take the step, and bits
+    // One adder serves every address step. Windows are fetched in alternating row order, so the
+    // last row of a window is one column step (grid_px) from the first row of the next.
+    // A step is at most 16 bits, added or subtracted. The low 16 bits take the step, and bits
     // 39:16 become raddr's, one more or one less, chosen by the carry out of the low part and
     // the sign (raddr + step, or raddr - step as raddr + ~step + 1, both modulo 2^40).
     wire        add_row = (st == S_ROW) | (st == S_INITY) | (st == S_DOWN);
@@ -109,7 +105,7 @@ module eis_wfetch (
     wire [23:0] sum_hi  = hi_step ? (add_neg ? hi_dec : hi_inc) : raddr[39:16];
     wire [39:0] sum     = {sum_hi, sum_lo[15:0]};
 
-    // Row request: 3 beats, or 4 when the row starts in the last 8 bytes of a beat.
+    // row request: 3 beats, or 4 when the row starts in the last 8 bytes of a beat
     wire [1:0] rq    = raddr[4:3];
     wire       n4    = &rq;
     wire [6:0] alo   = raddr[11:5];
@@ -131,12 +127,9 @@ module eis_wfetch (
     wire rsp_end  = wf_rsp_valid & wf_rsp_last;
     wire [8:0] beats_win = n4 ? 9'd320 : 9'd240;
 
-    // Clock gate of the frame fields, the address register, the loop count, the windows' q and the
-    // sets' beat counts: open at a frame start, in the address steps (S_INITX, S_INITY, S_NEXTB,
-    // S_BACK, S_DOWN), at each accepted row request (req_acc), at a window's start, with each beat
-    // written and in reset (the beat counts are reset); closed while the unit is idle, waits for a
-    // free set or for a request's acceptance, with no beat to write.
-    // (cg_wfetch_en is assigned below, after a_valid.)
+    // WFETCH CLOCK GATE
+    // Open at a frame start, in the address steps, at each accepted row request, at a window's
+    // start, with each written beat and in reset. cg_wfetch_en is assigned after a_valid.
     wire cg_wfetch_en;
     wire gclk_wfetch;
 
@@ -242,8 +235,8 @@ module eis_wfetch (
         end
     end
 
-    // Address register, loop count and frame fields (no reset needed: each is loaded before it is
-    // used).
+    // address register, loop count, frame fields
+    // No reset, because each is loaded before use.
     always @(posedge gclk_wfetch) begin
         case (st)
             S_IDLE: begin
@@ -300,7 +293,7 @@ module eis_wfetch (
         endcase
     end
 
-    // Row counters of the window (on the free clock: they load in every cycle of S_WAIT).
+    // row counters, on the free clock because they load in every cycle of S_WAIT
     always @(posedge clk) begin
         case (st)
             S_WAIT: begin
@@ -318,17 +311,13 @@ module eis_wfetch (
         endcase
     end
 
-    // ------------------------------------------------------------------
-    // Response path: one register stage, then the bank writes.
-    // ------------------------------------------------------------------
+    // RESPONSE PATH
     assign wf_rsp_ready = 1'b1;
 
-    // Lane k of a beat (bytes 8k..8k+7) is byte 32 bb + 8 k of the row's first beat (bb = the
-    // beat's index within the row), that is window word w = 4 bb + k - q of row r, word i = t + k
-    // with t = 10 r + 4 bb - q; it is written when 0 <= w <= 9. Bank j takes lane
-    // k_j = (j - t) mod 4; its word is t + k_j, at address t div 4, plus 1 when j < t mod 4.
-    // All of this is computed from the tag at the hand-shake and registered; the data follow in
-    // the next cycle.
+    // Lane k of a beat is window word w = 4 bb + k - q of row r (bb = the beat within the row), or
+    // word i = t + k with t = 10 r + 4 bb - q, written when 0 <= w <= 9. Bank j takes lane
+    // k_j = (j - t) mod 4 at address t div 4, plus 1 when j < t mod 4. All of it is registered at
+    // the hand-shake, and the data follow a cycle later.
     wire [1:0] r_q    = wf_rsp_tag[12] ? q_b : q_a;
     wire [1:0] r_bb   = wf_rsp_tag[1:0] + wf_rsp_beat[1:0];
     wire [9:0] r_irow = wf_rsp_tag[11:2];
@@ -354,8 +343,8 @@ module eis_wfetch (
     reg [1:0]   a_tlo;      // t mod 4
     reg [3:0]   a_en;       // banks written
 
-    // u_axi holds a delivered beat's data through the cycle after its hand-shake, so the beat
-    // is taken from wf_rsp_data in that cycle, next to its registered fields.
+    // u_axi holds a delivered beat through the cycle after its hand-shake, so it is taken from
+    // wf_rsp_data then, beside its registered fields.
     wire [255:0] a_data = wf_rsp_data;
 
     always @(posedge clk) begin
@@ -384,7 +373,7 @@ module eis_wfetch (
     assign wf_wr_addr2 = (a_tlo == 2'd3) ? a_t1 : a_t0;
     assign wf_wr_addr3 = a_t0;
 
-    // Lane rotation in two steps: by two lanes, then by one.
+    // lane rotation by two, then by one
     wire [255:0] rot2 = a_tlo[1] ? {a_data[127:0], a_data[255:128]} : a_data;
     wire [255:0] rot1 = a_tlo[0] ? {rot2[191:0], rot2[255:192]} : rot2;
 
@@ -393,9 +382,7 @@ module eis_wfetch (
     assign wf_wr_data2 = rot1[191:128];
     assign wf_wr_data3 = rot1[255:192];
 
-    // ------------------------------------------------------------------
-    // Window completion: beats still to come per set.
-    // ------------------------------------------------------------------
+    // WINDOW COMPLETION
     wire [8:0] cnt_cur = a_set ? cnt_b : cnt_a;
     reg        win_ready_q;
     reg        win_set_q;
@@ -431,7 +418,7 @@ module eis_wfetch (
     assign wf_win_ready = win_ready_q;
     assign wf_win_set   = win_set_q;
 
-    // Idle: no request to issue, none outstanding, no write or window hand-over to come.
+    // idle: nothing to issue, outstanding or written
     assign wf_idle = (st == S_IDLE) & (out_cnt == 5'd0) & ~a_valid & ~win_ready_q;
 
     // assertion
