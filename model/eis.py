@@ -9,13 +9,9 @@ import est  # noqa: E402
 import rsmp  # noqa: E402
 import sad  # noqa: E402
 
-# The bit-exact unit models (sad, est, rsmp: the interfaces of the unit interfaces, section 8) on the
-# procedural frames of model/scene.py, in integers only; model/gen_top_cases.py writes the bench's
-# expected results with it. For a captured frame j with record rec (the register fields of the unit
-# interfaces, section 3): each grid block of the quarter-scale frame j is searched in the 80 x 80
-# window at (bx - 32, by - 32) of the copy named by REF_BASE (frame j - 1 in every run of the
-# bench); the vector table goes to the estimator, whose path state runs from the last core reset;
-# the warp of frame j maps its full-resolution planes into the output tiles.
+# Each grid block of quarter-scale frame j is searched in the 80 x 80 window at (bx - 32, by - 32)
+# of the copy that REF_BASE names, which is frame j - 1 in every run of the bench. The path state
+# of the estimator runs from the last core reset.
 SAD_COLS = 8
 
 

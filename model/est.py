@@ -1,4 +1,4 @@
-"""Bit-exact reference model of the path estimator (eis_est), from the specification, section 14.3."""
+"""Bit-exact reference model of the path estimator (eis_est)."""
 
 QW = 26            # quotient magnitude bits of the divider (14.3.4)
 MASK32 = (1 << 32) - 1
@@ -19,7 +19,7 @@ def w32(value):
 
 
 def div(num, den, shift):
-    """Divider (14.3.4): (|num| << shift) / den, truncated, sign of num.
+    """Divider: (|num| << shift) / den, truncated, sign of num.
 
     Returns (quotient, overflow). Overflow when the quotient does not fit
     QW bits (including den <= 0); the quotient is then 0.
@@ -32,12 +32,12 @@ def div(num, den, shift):
 
 
 def mulsh(x, y, sh):
-    """One multiplier product shifted right arithmetically (14.3.5)."""
+    """One multiplier product shifted right arithmetically."""
     return (sx(x, 32) * sx(y, 18)) >> sh
 
 
 def fields(word):
-    """Vector word fields (doc/units.rst section 5.3)."""
+    """Vector word fields."""
     valid = (word >> 31) & 1
     dx = sx(word >> 24, 7)
     dy = sx(word >> 17, 7)
@@ -47,7 +47,7 @@ def fields(word):
 
 
 class Sums:
-    """Normal-equation sums (14.3.2)."""
+    """Normal-equation sums."""
 
     NAMES = ("n", "sx", "sy", "sxx", "sxy", "syy",
              "su", "sxu", "syu", "sv", "sxv", "syv")
@@ -78,13 +78,13 @@ class Estimator:
         self.reset()
 
     def reset(self):
-        # Kept across frames (14.3.8): corrections e_c, e_f (Q.18 px),
+        # Kept across frames: corrections e_c, e_f (Q.18 px),
         # e_a, e_b, e_d, e_e (Q.22), and the two filter variances (Q.8).
         self.e = {"c": 0, "f": 0, "a": 0, "b": 0, "d": 0, "e": 0}
         self.p_t = 0
         self.p_l = 0
 
-    # 14.3.3: the 3 x 3 solve for both triples
+    # 3 x 3 solve for both triples
     @staticmethod
     def solve(s, min_inliers):
         if s.n < min_inliers:
@@ -133,7 +133,7 @@ class Estimator:
         if par is None:
             ident = True
         else:
-            # 14.3.6: residual pass, then refit
+            # residual pass, then refit
             p0, p1, p2, q0, q1, q2 = par
             bx = w32(p0 - w32(p1 * (cols - 1) + p2 * (rows - 1)))
             by = w32(q0 - w32(q1 * (cols - 1) + q2 * (rows - 1)))
@@ -148,7 +148,7 @@ class Estimator:
             par = self.solve(s, rec["est_min_inliers"])
             if par is None:
                 ident = True
-        # 14.3.7: motion of the frame in full-resolution units
+        # frame motion in full-resolution units
         if not ident:
             p0, p1, p2, q0, q1, q2 = par
             ma, o1 = div(p1, rec["grid_px"], 3)
@@ -160,7 +160,7 @@ class Estimator:
             m = {"c": p0, "f": q0, "a": ma, "b": mb, "d": md, "e": me}
         if ident:
             m = {k: 0 for k in "cfabde"}
-        # 14.3.8: path filter
+        # path filter
         self.p_t, k_t = self.gain(self.p_t, rec["kf_q_t"], rec["kf_r_t"])
         self.p_l, k_l = self.gain(self.p_l, rec["kf_q_l"], rec["kf_r_l"])
         for key in "cfabde":
@@ -180,7 +180,7 @@ class Estimator:
         return p_new, k
 
     def clamp(self, rec):
-        """14.3.9: clamp of the correction and the warp A..F."""
+        """Clamp of the correction and the warp A..F."""
         e = self.e
         lim = rec["clamp_lin"] << 6
         for key in "abde":

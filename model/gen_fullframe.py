@@ -19,11 +19,11 @@ import rsmp  # noqa: E402
 import sad  # noqa: E402
 import scene  # noqa: E402
 
-# The register defaults (ports and registers, section 4.2): source 4224 x 2376 with strides of
-# 4224, quarter-scale frames of 1056 x 594, grid of 16 x 12 blocks from (40, 40) at a pitch of
-# (64, 46), output 60 x 135 tiles (3840 x 2160), the estimator's thresholds and filter settings.
-# CLAMP_LIN is set by case_fullframe. line_gap is the gap after each line of the frames sent back
-# to back; the run paces the others at the frame period (60 frames a second at 1.125 GHz).
+# Register defaults: source 4224 x 2376 with strides of 4224, quarter-scale frames of 1056 x 594,
+# grid of 16 x 12 blocks from (40, 40) at a pitch of (64, 46), output 60 x 135 tiles (3840 x 2160),
+# and the estimator's thresholds and filter settings. CLAMP_LIN is set by case_fullframe.
+# line_gap is the gap after each line of the frames sent back to back. The run paces the others
+# at the frame period (60 frames a second at 1.125 GHz).
 FULL = top.layout(top.SMALL, q_w=1056, q_h=594, grid_x0=40, grid_y0=40, grid_px=64, grid_py=46,
                   grid_cols=16, grid_rows=12, ref_stride=1056, src_w=4224, src_h=2376,
                   src_y_stride=4224, src_c_stride=4224, out_tx=60, out_ty=135,

@@ -14,7 +14,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUT = os.path.join(ROOT, "tests", "cases", "top")
 M64 = (1 << 64) - 1
 
-# Register addresses (Revelstoke-EIS: unit interfaces, section 6).
+# Register addresses
 REG = {
     "SRC_STRIDE": 0x058, "SRC_SIZE": 0x060, "Q_SIZE": 0x064, "GRID_ORIGIN": 0x068,
     "GRID_PITCH": 0x06C, "GRID_COUNT": 0x070, "OUT_TILES": 0x074, "EST_CONTRAST": 0x078,
@@ -22,7 +22,7 @@ REG = {
     "KF_L": 0x08C, "CLAMP_LIN": 0x090,
 }
 
-# Run parameters (P_* of tb/eis_setup.svh).
+# Run parameters (P_* of tb/eis_setup.svh)
 P_NAMES = ("frames", "q_w", "q_h", "out_tx", "out_ty", "period", "line_gap", "ref_stride",
            "src_y_stride", "src_c_stride", "src_h", "src_w", "n_out", "n_est", "max_cycles",
            "grid_x0", "grid_y0", "enable")
@@ -253,9 +253,7 @@ class Case:
                 out.write(f"{0:016x}\n")
 
 
-# ---------------------------------------------------------------------------------------
-# The runs
-# ---------------------------------------------------------------------------------------
+# RUNS
 
 def case_workload():
     """One full row of 60 tiles at the largest box the clamp allows, the next frame's search
@@ -349,8 +347,7 @@ def case_geometry():
         case.estimate(j)
         case.output(j)
         # Chroma samples whose left source pair is pair 7 of a word group (u mod 8 = 7) with a
-        # fractional weight: their right neighbour lies in the next word of the same column
-        # parity (case O3 of the design review).
+        # fractional weight. Their right neighbour lies in the next word of the same column parity.
         p = eis.params_of(case.results[j])
         cc, fc = eis.rsmp.chroma_offsets(p)
         n = sum(1 for v in range(8 * rec["out_ty"]) for u in range(32 * rec["out_tx"])

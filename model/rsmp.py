@@ -1,9 +1,8 @@
 """Bit-exact reference model of the resampler (eis_rsmp) and its source fetch (eis_rfetch)."""
 
-# The warp parameters are the Q.22 integers of the unit interfaces (section 5.4): a, b, d, e signed
-# Q2.22, c, f signed Q14.22. An output luma sample (x, y) maps to xs = a x + b y + c,
-# ys = d x + e y + f; the hardware steps these sums with exact additions, so the model evaluates them
-# directly and gets the same integers. The integer part is the floor, the weights the top 6
+# Warp parameters a, b, d, e are signed Q2.22 and c, f signed Q14.22. The hardware steps
+# xs = a x + b y + c and ys = d x + e y + f with exact additions, so the model evaluates them
+# directly and gets the same integers. The integer part is the floor, and the weights are the top 6
 # fractional bits.
 FRAC = 22
 ONE = 1 << FRAC
@@ -60,7 +59,7 @@ def _bounds(o, s_col, s_row, n_col, n_row):
 
 
 def tile_box(params, tx, ty):
-    """Source boxes of output tile (tx, ty), as the unit interfaces section 7 defines them.
+    """Source boxes of output tile (tx, ty).
 
     Returns a dict: luma x0 (multiple of 32), y0, beats, rows; chroma u0 (multiple of 16
     pairs), v0, cbeats, crows; cb (first chroma word in each bank); fits (the box fits

@@ -6,9 +6,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import scene  # noqa: E402
 
-# scene_check.py FOLDER: FOLDER/frames.hex, frames of every kind; FOLDER/expect.txt, lines
-# 'm x y q_pixel luma chroma_byte' at random points, which tb/eis_scene_check.sv must match (it
-# failed once on one q_pixel value raised by 1).
+# Argument FOLDER. FOLDER/frames.hex holds frames of every kind, and FOLDER/expect.txt the lines
+# 'm x y q_pixel luma chroma_byte' at random points that tb/eis_scene_check.sv must match.
 folder = sys.argv[1]
 rng = random.Random(1)
 frames = []
