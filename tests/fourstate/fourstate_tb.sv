@@ -1,10 +1,9 @@
 `timescale 1ns/1ps
-// Four-state check that the nine control outputs of eis_top are known after each reset (tests/fourstate/README.rst).
+// Four-state check that the nine control outputs of eis_top are known after each reset.
 module fourstate_tb;
 
-  // -------------------------------------------------------------------------------------
-  // Ports of the design. Payload inputs are x wherever the protocol makes them don't-care.
-  // -------------------------------------------------------------------------------------
+  // DESIGN PORTS
+  // Payload inputs are x wherever the protocol makes them don't-care.
   logic         core_clk = 1'b0;
   logic         apb_pclk = 1'b0;
   logic         core_rst_n = 1'b0;
@@ -91,9 +90,7 @@ module fourstate_tb;
     .scan_out      (scan_out)
   );
 
-  // -------------------------------------------------------------------------------------
-  // Run settings and verdict
-  // -------------------------------------------------------------------------------------
+  // RUN SETTINGS AND VERDICT
   localparam real CORE_HALF = 0.444;     // 1.125 GHz
   localparam real APB_HALF = 5.0;        // 100 MHz, asynchronous to the core clock
   localparam longint MAX_CYCLES = 60000;
@@ -117,7 +114,7 @@ module fourstate_tb;
     if (errors <= 20) $display("fourstate: ERROR %s", what);
   endfunction
 
-  // xorshift32, so that a seed gives the same run in every simulator.
+  // xorshift32, so that a seed gives the same run in every simulator
   bit [31:0] rng = 32'h2545_F491;
   function automatic bit [31:0] rand32();
     rng = rng ^ (rng << 13);
@@ -129,11 +126,9 @@ module fourstate_tb;
   always @(posedge core_clk) cyc <= cyc + 1;
   always @(posedge apb_pclk) pcyc <= pcyc + 1;
 
-  // -------------------------------------------------------------------------------------
-  // The bench's copy of the two reset synchronisers (ports and registers, section 1): rst
-  // rises at the second core_clk edge after core_rst_n falls and falls at the second after
-  // it rises; prst likewise on apb_pclk. The reset inputs change away from the clock edges.
-  // -------------------------------------------------------------------------------------
+  // RESET SYNCHRONISERS
+  // rst rises at the second core_clk edge after core_rst_n falls and falls at the second after it
+  // rises, and prst likewise on apb_pclk. The reset inputs change away from the clock edges.
   logic rs1 = 1'b0;
   logic rs2 = 1'b0;
   logic ps1 = 1'b0;
@@ -152,11 +147,9 @@ module fourstate_tb;
   wire prst_model = !ps2;
   wire prst_late = !ps3;                 // prst one apb_pclk cycle late
 
-  // -------------------------------------------------------------------------------------
-  // The nine control outputs, checked at every falling edge of their own clock, half a
-  // cycle after the rising edge at which they change (zero-delay netlist: all settled).
-  // check_core and check_apb open the window of each domain.
-  // -------------------------------------------------------------------------------------
+  // CONTROL OUTPUTS
+  // Each is checked at the falling edge of its own clock, half a cycle after it changes, so the
+  // zero-delay netlist has settled. check_core and check_apb open each domain's window.
   localparam int NCORE = 6;
   localparam int NAPB = 3;
   bit     check_core = 1'b0;
@@ -204,7 +197,7 @@ module fourstate_tb;
         end
       end
     end
-    // While rst is high the four handshake outputs are 0 (ports and registers, section 8.1).
+    // While rst is high the four handshake outputs are 0.
     if (check_core_reset && rst_model) begin
       reset_samples++;
       for (int i = 0; i < 4; i++) begin
@@ -225,8 +218,8 @@ module fourstate_tb;
         end
       end
     end
-    // apb_pready is 0 while prst is high and in the first cycle after; apb_irq is 0 while
-    // prst is high, from the cycle after its register was reset (section 8.2).
+    // apb_pready is 0 while prst is high and in the first cycle after, and apb_irq is 0 while prst
+    // is high from the cycle after its register was reset.
     if (check_apb_reset && prst_model) begin
       reset_samples++;
       if (apb_pready !== 1'b0) error($sformatf("apb_pready is %b at %0.3f ns with prst high (phase %s)", apb_pready, $realtime, phase));
@@ -237,10 +230,9 @@ module fourstate_tb;
       error($sformatf("apb_pready is %b at %0.3f ns in the first cycle after prst falls", apb_pready, $realtime));
   end
 
-  // -------------------------------------------------------------------------------------
-  // APB3 master: changes the bus 1 ns after a rising edge, samples at the falling edge.
-  // Address, direction and write data are x outside an access.
-  // -------------------------------------------------------------------------------------
+  // APB3 MASTER
+  // The bus changes 1 ns after a rising edge and is sampled at the falling edge. Address, direction
+  // and write data are x outside an access.
   longint apb_accesses = 0;
 
   task automatic apb_access(input bit wr, input logic [11:0] addr, input logic [31:0] wdata,
@@ -292,8 +284,8 @@ module fourstate_tb;
     if (err !== 1'b0) error($sformatf("APB read of 0x%03x: pslverr %b", addr, err));
   endtask
 
-  // A small frame (ports and registers, sections 4.2 and 4.3): quarter-scale 96 x 96, one
-  // block at (32, 32), one row of four output tiles, a 320 x 48 source.
+  // Small frame: quarter-scale 96 x 96, one block at (32, 32), one row of four output tiles, a
+  // 320 x 48 source.
   task automatic program_and_commit();
     logic [31:0] d;
     int polls;
@@ -325,10 +317,9 @@ module fourstate_tb;
     end
   endtask
 
-  // -------------------------------------------------------------------------------------
-  // ISP stream: back-to-back frames of 96 lines of 12 beats, two idle cycles after each line.
-  // Data, TLAST and TUSER are x while TVALID is low.
-  // -------------------------------------------------------------------------------------
+  // ISP STREAM
+  // Back-to-back frames of 96 lines of 12 beats, two idle cycles after each line. Data, TLAST and
+  // TUSER are x while TVALID is low.
   localparam int Q_W = 96;
   localparam int Q_H = 96;
   bit     isp_on = 1'b0;
@@ -376,13 +367,11 @@ module fourstate_tb;
     end
   end
 
-  // -------------------------------------------------------------------------------------
-  // AXI4 read memory: each burst answered LATENCY cycles after it is accepted, in order, one
-  // beat a cycle while m_axi_rready is high; data from the address. m_axi_arready is x while
-  // m_axi_arvalid is low (ignored then, section 2.1), m_axi_rvalid is x while rst is high
-  // (ignored in reset), and the R payload is x while m_axi_rvalid is low. The outstanding
-  // reads are dropped on a core reset, as the NoC port reset with core_rst_n drops them.
-  // -------------------------------------------------------------------------------------
+  // AXI4 READ MEMORY
+  // Bursts are answered in order LATENCY cycles after acceptance, one beat a cycle while
+  // m_axi_rready is high, with data from the address. m_axi_arready is x while m_axi_arvalid is
+  // low, m_axi_rvalid is x while rst is high, and the R payload is x while m_axi_rvalid is low.
+  // Outstanding reads are dropped on a core reset, as the NoC port reset with core_rst_n drops them.
   localparam int LATENCY = 40;
   localparam int MAXB = 64;
   logic   ar_ready_bit = 1'b0;
@@ -450,8 +439,8 @@ module fourstate_tb;
     end
   end
 
-  // A digest of every AR and encoder transfer with its cycle, to compare the netlist's run
-  // with the RTL's cycle for cycle.
+  // Digest of every AR and encoder transfer with its cycle, to compare the netlist's run with the
+  // RTL's cycle for cycle.
   bit [31:0] digest = 32'h811C_9DC5;
   function automatic void fold(logic [63:0] v);
     for (int k = 0; k < 8; k++) digest = (digest ^ 32'(v[8*k +: 8])) * 32'h0100_0193;
@@ -468,7 +457,7 @@ module fourstate_tb;
     end
   end
 
-  // Encoder stream sink.
+  // encoder stream sink
   longint enc_beats = 0;
   longint enc_tiles = 0;
   longint enc_last = -1;
@@ -480,9 +469,7 @@ module fourstate_tb;
     end
   end
 
-  // -------------------------------------------------------------------------------------
-  // Phases
-  // -------------------------------------------------------------------------------------
+  // PHASES
   task automatic wait_core(longint n);
     repeat (n) @(posedge core_clk);
   endtask
@@ -502,7 +489,7 @@ module fourstate_tb;
              core_unknown + apb_unknown - unk0, isp_beats, ar_count, r_count, enc_beats, enc_tiles, apb_accesses);
   endtask
 
-  // Traffic in flight: each port of the core has moved within the last n cycles.
+  // traffic in flight: each core port has moved within the last n cycles
   function automatic string idle_ports(longint n, bit need_enc);
     string s;
     s = "";
@@ -545,7 +532,7 @@ module fourstate_tb;
     rng = rng ^ seed;
     fork
       forever #(CORE_HALF) core_clk = ~core_clk;
-      // An odd number of picoseconds: no APB edge meets a core edge (even multiples of 444 ps).
+      // An odd number of picoseconds, so no APB edge meets a core edge (even multiples of 444 ps).
       begin
         #(3.301);
         forever #(APB_HALF) apb_pclk = ~apb_pclk;

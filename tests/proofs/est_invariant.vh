@@ -1,8 +1,8 @@
     // The part of the invariant that relates the registers that differ between the copies.
-    // Release 1.0's sequencer decodes the word at pc in the execute cycle; the current one
-    // registers its sources (src_a, src_b), the read address (rf_ra) and its execute controls
-    // (x_*) from the same word a cycle ahead. So, outside the idle state, the current copy's
-    // registers equal a function of release 1.0's ROM word at pc (u_seq.rom_ins).
+    // The reference copy decodes the word at pc in the execute cycle. The current one registers its
+    // sources (src_a, src_b), the read address (rf_ra) and its execute controls (x_*) from the same
+    // word a cycle ahead, so outside the idle state they equal a function of the reference copy's
+    // ROM word at pc (u_seq.rom_ins).
     localparam [4:0] OP_ADD  = 5'd1;
     localparam [4:0] OP_SHL  = 5'd3;
     localparam [4:0] OP_SHR  = 5'd4;
@@ -29,7 +29,7 @@
     localparam [1:0] S_READB = 2'd3;
     localparam [1:0] S_EXEC  = 2'd2;
 
-    // release 1.0's word at pc and its fields
+    // reference word at pc and its fields
     wire [4:0] w_op  = r10_u_seq_rom_ins[34:30];
     wire [4:0] w_dst = r10_u_seq_rom_ins[29:25];
     wire [5:0] w_sa  = r10_u_seq_rom_ins[24:19];
@@ -39,7 +39,7 @@
     wire       w_alu = (w_op >= OP_ADD) && (w_op <= OP_ABS);
     wire       w_wr  = w_alu || (w_op == OP_RACC) || (w_op == OP_RQ);
 
-    // release 1.0's branch flag of the word (the flags change only at the end of an execute cycle)
+    // reference branch flag of the word, changed only at the end of an execute cycle
     reg w_flag;
     always @(*) begin
         case (w_sh[2:0])
@@ -72,8 +72,7 @@
     wire decoded  = st_readb || st_exec;
 
     always @(*) begin
-        // the program counter: release 1.0 holds the last word's address while idle, the
-        // current copy 0
+        // program counter: the reference holds the last word's address while idle, the current copy 0
         assert (st_idle || (cur_u_seq_pc == r10_u_seq_pc));
         assert (!st_idle || (cur_u_seq_pc == 8'd0));
         // the sources of the word at pc, and the read address
@@ -114,11 +113,9 @@
         assert (!r10_u_mul_v2 || (cur_u_mul_sh2 == (4'd1 << r10_u_mul_sh2)));
     end
 
-    // The clock gates of the current copy (written as enables): a gated register holds while
-    // its gate's enable is low, where release 1.0's may load. Three relations of the registers
-    // (asserted equal in both copies) show those loads unreachable (gates_est_invariant.vh):
-    // out of the idle state the sequencer runs within busy and started, with done low; done
-    // comes with busy and started set and the sequencer idle; the pass's vec_re only with va.
+    // A gated register of the current copy holds while its gate's enable is low, where the reference
+    // copy's may load. Three relations of the registers, asserted equal in both copies, make those
+    // loads unreachable (gates_est_invariant.vh).
     always @(*) begin
         assert (st_idle || (r10_est_busy && r10_started && !r10_u_seq_done));
         assert (!r10_u_seq_done || (r10_est_busy && r10_started && st_idle));

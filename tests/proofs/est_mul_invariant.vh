@@ -1,6 +1,6 @@
-    // The last stage's controls: release 1.0 registers the operation and the shift code
-    // (op2, sh2), the current copy their decodes (ld2, sub2, the one-hot sh2). Both load them
-    // with v2 and read them only with v2, so they match whenever v2 is set.
+    // The reference copy registers the operation and shift code (op2, sh2), the current copy their
+    // decodes (ld2, sub2, the one-hot sh2). Both load and read them only with v2, so they match
+    // whenever v2 is set.
     always @(*) begin
         assert (!r10_v2 || (cur_ld2 == (r10_op2 == 2'd0)));
         assert (!r10_v2 || (cur_sub2 == (r10_op2 == 2'd2)));

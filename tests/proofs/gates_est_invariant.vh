@@ -1,8 +1,7 @@
-    // The invariant of the proof of the estimator's clock gates (gates_est_proof.sh): three
-    // relations of release 1.1's registers that hold in every cycle after any reset, and that
-    // show every load of a gated register while its gate's enable is low to be unreachable. A
-    // register R of the state named by the prefix P is P``R (gates_est_miter.py's names: busy is
-    // est_busy, the sequencer's done est_done, the pass's vec_re est_vec_re).
+    // Three relations of the ungated copy's registers that hold in every cycle after any reset, and
+    // that make every load of a gated register while its gate's enable is low unreachable. A register
+    // R of the state named by the prefix P is P``R (busy is est_busy, the sequencer's done est_done,
+    // the pass's vec_re est_vec_re).
     //
     // 1. Out of the idle state the sequencer runs within an estimate: busy and started are set
     //    and done is low (the program starts at go, which needs busy and not started, and busy

@@ -1,9 +1,8 @@
-// Miter of the source fetch's request sequencer with its clock gate (written as its enable by
-// gates_as_enables.py) and release 1.1's module. The claim: req_valid, busy, box_done and
-// box_done_set equal in every cycle, and req_addr, req_len and req_tag in every cycle where
-// req_valid is high (while the sequencer is idle without a box they are free: the gated datapath
-// holds the last box's values). Both copies' registers on pstate in the order of GATES_REQ_REGS
-// (tests/proofs/gates_rfetch.mk). Under any inputs: no rule of the port protocol is assumed.
+// Miter of the source fetch's request sequencer, its clock gate written as an enable, and the
+// ungated copy.
+// req_valid, busy, box_done and box_done_set must be equal in every cycle, and req_addr, req_len
+// and req_tag wherever req_valid is high, because the gated datapath holds the last box's values
+// while idle. No rule of the port protocol is assumed.
 module gates_rfetch_proof_req_equiv (
     input wire clk,
     input wire rst,
@@ -100,10 +99,10 @@ module gates_rfetch_proof_req_equiv (
     // Each copy's registers.
     wire [2:0]   state = s_old[166:164];
 
-    // The claim, and the invariant that makes it inductive: every register equal, but those that
-    // release 1.1 loads in every idle cycle (plane, k, row_addr, nb, nrows, ybits, xbyte, nbase,
-    // nstride), which are equal out of S_IDLE (state 0): the gated copy loads them in the cycle of
-    // the hand-over, the last idle cycle.
+    // CLAIM AND INVARIANT
+    // Every register is equal but those that the ungated copy loads in every idle cycle (plane, k,
+    // row_addr, nb, nrows, ybits, xbyte, nbase, nstride). They are equal out of S_IDLE (state 0),
+    // because the gated copy loads them in the last idle cycle, at the hand-over.
     always @(*) begin
         assert (o_new[0] == o_old[0]);
         assert (!o_old[0] || (o_new[64:1] == o_old[64:1]));

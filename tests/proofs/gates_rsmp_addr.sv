@@ -1,11 +1,8 @@
-// Miter of the resampler's address pipeline with its clock gate (written as its enable by
-// gates_as_enables.py) and release 1.1's module, which loads stages b and c in every cycle. The
-// claim: c_v and rd_done equal in every cycle, and the access stage's fields (c_set, the bank
-// addresses, bytes, parities, weights and flags) and rd_done_set equal in every cycle where c_v
-// is high (they are free while it is low). Each copy's registers are read from the ports that
-// Yosys's expose -dff adds (the box geometry's memory words as geo_*[0] and geo_*[1]; the rows
-// geo_hl and geo_hc, read only by the module's assertion, which the copies leave out, are removed
-// by Yosys and not compared).
+// Miter of the resampler's address pipeline, its clock gate written as an enable, and the ungated
+// copy.
+// c_v and rd_done must be equal in every cycle, and the access stage's fields and rd_done_set
+// wherever c_v is high. The rows geo_hl and geo_hc are read only by the module's assertion, which
+// the copies leave out, so Yosys removes them and they are not compared.
 module gates_rsmp_proof_addr_equiv (
     input wire clk,
     input wire rst,
@@ -229,9 +226,8 @@ module gates_rsmp_proof_addr_equiv (
         .\geo_cb[1] (geo_cb1_old)
     );
 
-    // The claim, and the invariant that makes it inductive: the box geometry and b_v equal, and
-    // stage b's data equal while b_v is high (loaded, in both copies, from equal inputs where s_v
-    // was high); stage c's data are the claim's fields under c_v.
+    // CLAIM AND INVARIANT
+    // The box geometry and b_v are equal, and stage b's data are equal while b_v is high.
     always @(*) begin
         assert (c_v_new == c_v_old);
         assert (rd_done_new == rd_done_old);

@@ -1,10 +1,7 @@
-// Miter of the resampler's interpolator with its clock gate (written as its enable by
-// gates_as_enables.py) and release 1.1's module, which loads every stage in every cycle. Each copy
-// has inputs of its own but clk, rst and c_v: the access stage's fields are assumed equal only
-// where c_v is high and the read words only where the read stage's q_v is high (the cycle after
-// the read), since upstream the address pipeline leaves them free otherwise. The claim: o_v equal
-// in every cycle, and the sample's byte and flags equal in every cycle where o_v is high (they are
-// free while it is low). Register list: GATES_INTERP_REGS in tests/proofs/gates_rsmp.mk.
+// Miter of the resampler's interpolator, its clock gate written as an enable, and the ungated copy.
+// Each copy has its own inputs but clk, rst and c_v, because the address pipeline leaves the
+// fields free while c_v is low and the read words free outside the read stage's q_v. o_v must be
+// equal in every cycle, and the sample's byte and flags wherever o_v is high.
 module gates_rsmp_proof_interp_equiv (
     input wire clk,
     input wire rst,
@@ -96,7 +93,7 @@ module gates_rsmp_proof_interp_equiv (
         .pstate (s_old)
     );
 
-    // Each copy's registers: the valid bits of the stages q, e, m, g, h, i, then each stage's data.
+    // registers: valid bits of q, e, m, g, h, i, then each stage's data
     wire q_v_new;
     wire e_v_new;
     wire m_v_new;
@@ -178,7 +175,7 @@ module gates_rsmp_proof_interp_equiv (
     wire [2:0] i_flags_old;
     assign {q_v_old, e_v_old, m_v_old, g_v_old, h_v_old, i_v_old, q_set_old, q_byte0_old, q_byte1_old, q_rx0_old, q_ry0_old, q_wx_old, q_wy_old, q_flags_old, e_p00_old, e_p10_old, e_p01_old, e_p11_old, e_wx_old, e_wy_old, e_flags_old, m_a0_old, m_d0_old, m_c_old, m_ee_old, m_wx_old, m_wy_old, m_flags_old, g_h0_old, g_dv_old, g_wy_old, g_flags_old, h_h0_old, h_pl_old, h_ph_old, h_flags_old, i_h0_old, i_pv_old, i_flags_old} = s_old;
 
-    // The inputs: the fields equal where c_v is high, the read words where q_v is high.
+    // inputs equal under c_v (fields) and q_v (read words)
     always @(*) begin
         if (c_v) begin
             assume (c_set_new == c_set_old);
@@ -198,9 +195,8 @@ module gates_rsmp_proof_interp_equiv (
         end
     end
 
-    // The claim, and the invariant that makes it inductive: the valid bits equal, and each stage's
-    // data equal while its valid bit is high (a stage with a valid sample was loaded, in both
-    // copies, from equal data of the stage before or of the inputs).
+    // CLAIM AND INVARIANT
+    // The valid bits are equal, and each stage's data are equal while its valid bit is high.
     always @(*) begin
         assert (o_v_new == o_v_old);
         if (o_v_old) begin

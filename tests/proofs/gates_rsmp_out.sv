@@ -1,9 +1,7 @@
-// Miter of the resampler's output buffer with its clock gate (written as its enable by
-// gates_as_enables.py) and release 1.1's module. Each copy has its own sample byte and flags,
-// assumed equal only where o_v is high (the interpolator leaves them free otherwise); clk, rst,
-// o_v and m_enc_tready are shared. The claim: every output equal in every cycle, m_enc_tdata
-// included. The invariant: every register equal, read from the ports that Yosys's expose -dff
-// adds (the beat buffer's memory words as buf_data[i] and buf_flag[i]).
+// Miter of the resampler's output buffer, its clock gate written as an enable, and the ungated
+// copy.
+// Each copy has its own sample byte and flags, assumed equal only where o_v is high. Every output
+// must be equal in every cycle, m_enc_tdata included, and every register is asserted equal.
 module gates_rsmp_proof_out_equiv (
     input wire clk,
     input wire rst,
@@ -115,7 +113,7 @@ module gates_rsmp_proof_out_equiv (
         .tvalid_q (tvalid_q_old)
     );
 
-    // The inputs: the sample's byte and flags equal where o_v is high.
+    // sample byte and flags equal under o_v
     always @(*) begin
         if (o_v) begin
             assume (o_byte_new == o_byte_old);
@@ -125,7 +123,7 @@ module gates_rsmp_proof_out_equiv (
         end
     end
 
-    // The claim and the invariant.
+    // claim and invariant
     always @(*) begin
         assert (m_enc_tdata_new == m_enc_tdata_old);
         assert (m_enc_tvalid_new == m_enc_tvalid_old);

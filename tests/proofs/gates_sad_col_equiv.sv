@@ -1,14 +1,8 @@
-// Miter of one SAD column with its clock gate (rtl/, gates written as enables) and release 1.1's
-// column: the column sums equal in every cycle.
-//
-// The array's stage valid bits are modelled as in eis_sad: b_v (the column's input row is valid,
-// ref_q takes it at this edge) is free in every cycle, i_v, d_v and q_v follow it one, two and
-// three cycles later and clear on reset. The new column's gate enable is b_v | i_v | d_v | q_v
-// (eis_sad's cols_busy), the accumulators' load is q_v in both, as in eis_sad. The two columns get
-// their own data inputs, since in the array the new copy's cur_q and q_first are gated too; they
-// are assumed equal only where the column reads them: the row ref_row in the cycle of b_v, the
-// current row cur_row in the cycle of i_v, acc_first in the cycle of q_v (what the proof of the
-// array's top shows of its signals to the columns).
+// Miter of one SAD column with its clock gate written as an enable and the ungated column.
+// The stage valid bits are modelled as in eis_sad: b_v is free, and i_v, d_v and q_v follow it
+// one, two and three cycles later. Each column gets its own data inputs, because in the array
+// the gated copy's cur_q and q_first are gated too. They are assumed equal only where the column
+// reads them (ref_row with b_v, cur_row with i_v, acc_first with q_v).
 module gates_sad_col_equiv (
     input wire         clk,
     input wire         rst,

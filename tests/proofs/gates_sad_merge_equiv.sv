@@ -1,7 +1,7 @@
-// Miter of the SAD array's merge (eis_sad_merge at SAD_COLS = 12) with its clock gates u_cg_scan
-// and u_cg_res (rtl/, gates written as enables) and release 1.1's: every output and every register
-// equal in every cycle, under any inputs (a register-matched proof: step 1 of the clock gating
-// keeps each bank's own load condition, so the next-state function is release 1.1's).
+// Miter of the SAD array's merge at SAD_COLS = 12, its clock gates u_cg_scan and u_cg_res written
+// as enables, and the ungated copy.
+// Every output and register must be equal in every cycle under any inputs, because each bank
+// keeps its own load condition and the next-state function is unchanged.
 module gates_sad_merge_equiv (
     input wire         clk,
     input wire         rst,

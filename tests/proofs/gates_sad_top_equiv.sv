@@ -1,19 +1,14 @@
-// Miter of the SAD array's top (eis_sad at SAD_COLS = 12) with its clock gate u_cg_pipe (rtl/,
-// gates written as enables) and release 1.1's: every output equal in every cycle, and the
-// signals to the columns, the read sequencer and the merge as their own proofs need them.
-//
-// Both copies are made by gates_sad_cut.py with three parts cut out (tests/proofs/README.rst):
-// - the read sequencer u_seq (the same module in both releases): both copies get one free value
-//   of its outputs in every cycle (seq_*), and the miter asserts that both give it the same
-//   inputs (cin_u_seq), so that from a start of zeros one sequencer would give both the same;
-// - the merge u_merge: both copies get one free value of its outputs (merge_*); the miter asserts
-//   that both give it the same inputs (cin_u_merge), which is what the merge's proof
-//   (gates_sad_merge_equiv.sv) takes to give equal outputs;
-// - the twelve columns (g_col): both copies get one free value of the column sums (sads_s,
-//   sads_c); the miter asserts what the column's proof (gates_sad_col_equiv.sv) assumes of the
-//   columns' inputs: the valid bits equal, the gate enable cols_busy = b_v | i_v | d_v | q_v, the
-//   aligned rows ref_row equal with b_v, cur_q with i_v, q_first (acc_first) with q_v.
-// The valid bits (a_v from the sequencer, b_v, i_v, d_v, q_v, acc_done) are ungated.
+// Miter of the SAD array's top at SAD_COLS = 12, its clock gate u_cg_pipe written as an enable,
+// and the ungated copy.
+// gates_sad_cut.py cuts three parts out of both copies, and each gets one free value of their
+// outputs in every cycle:
+// - the read sequencer u_seq (seq_*), whose inputs are asserted equal (cin_u_seq)
+// - the merge u_merge (merge_*), whose inputs are asserted equal (cin_u_merge), as the merge's
+//   own proof assumes
+// - the twelve columns (sads_s, sads_c), whose inputs are asserted as the column's proof assumes
+//   them: equal valid bits, cols_busy = b_v | i_v | d_v | q_v, and ref_row, cur_q and q_first
+//   equal with b_v, i_v and q_v
+// The valid bits a_v, b_v, i_v, d_v, q_v and acc_done are ungated.
 module gates_sad_top_equiv (
     input wire clk,
     input wire rst,

@@ -1,4 +1,4 @@
-// Miter of the source fetch's request sequencer and its release 1.0 module, under the port protocol.
+// Miter of the source fetch's request sequencer and its reference copy, under the port protocol.
 module rfetch_req_equiv (
     input wire clk,
     input wire rst,
@@ -92,7 +92,7 @@ module rfetch_req_equiv (
     );
 
 
-    // Release 1.0's registers, and release 1.1's: the same, then the plane's fields.
+    // registers of both copies, then the current copy's plane fields
     wire [39:0] y_base;
     wire [39:0] c_base;
     wire [15:0] y_stride;
@@ -122,31 +122,29 @@ module rfetch_req_equiv (
         box_last <= box_now;
     end
 
-    // The port protocol's rules (specification, section 14.1; the second is release 1.1's new
-    // assertion): a box's fields hold from the cycle it is handed over until the sequencer is
-    // idle again, and a frame's record arrives only while the sequencer is idle and no box is
-    // handed over.
+    // PORT PROTOCOL RULES
+    // A box's fields hold from its hand-over until the sequencer is idle again, and a frame's record
+    // arrives only while the sequencer is idle and no box is handed over.
     always @(*) begin
         assume ((state == 3'd0) || (box_now == box_last));
         assume (!frame_start || ((state == 3'd0) && !box_valid));
     end
 
-    // The release 1.0 values of the plane's fields (state 0 is S_IDLE, 1 is S_MUL).
+    // reference values of the plane's fields (state 0 is S_IDLE, 1 is S_MUL)
     wire [12:0] ny0 = plane ? box_c_y0 : box_y_y0;
     wire [12:0] ny0_at_k = ny0 << (4'd12 - k);
 
-    // The claim: equal outputs in every cycle, but the request's address, length and tag, which
-    // are equal whenever the request is valid (while idle, release 1.1's length is formed from
-    // the fields of the last cycle). The invariant that makes it inductive: the registers of
-    // release 1.0 equal, and out of S_IDLE release 1.1's plane fields equal release 1.0's
-    // choice between the inputs and the frame registers; in S_MUL, k is at most 12 and ybits is
-    // y0 shifted up by 12 - k.
+    // CLAIM AND INVARIANT
+    // Outputs are equal in every cycle, and the request's address, length and tag whenever the
+    // request is valid. The reference registers are equal, and out of S_IDLE the current plane fields
+    // equal the reference's choice between the inputs and the frame registers. In S_MUL, k is at
+    // most 12 and ybits is y0 shifted up by 12 - k.
     always @(*) begin
         assert (o_new[0] == o_old[0]);
         assert (!o_old[0] || (o_new[64:1] == o_old[64:1]));
         assert (o_new[67:65] == o_old[67:65]);
-        // (release 1.2's datapath takes the next box's plane, k and row address only at the
-        // hand-over, where release 1.0 takes them in every idle cycle: equal out of S_IDLE)
+        // The current copy takes the next box's plane, k and row address only at the hand-over, and the
+        // reference in every idle cycle, so they are equal out of S_IDLE.
         assert (s_new[278:164] == s_old[185:71]);
         assert (s_new[118:93] == s_old[25:0]);
         if (state != 3'd0) begin

@@ -1,10 +1,9 @@
-// Checker of the port rule that the proof of eis_rfetch_req assumes: the box fields hold from the cycle a box is handed over until the sequencer is idle again.
+// Checker of the box-field rule that the proof of eis_rfetch_req assumes.
 `timescale 1ns/1ps
 
-// Bound into every eis_rfetch_req of the design (the bind below) and run with the top-level
-// bench. In each cycle with the sequencer out of its idle state (state 0) the eight box fields
-// must equal those of the cycle before; the first violation is reported with $error. The other
-// rule of that proof, no frame start while a box is fetched, is the unit's own assertion.
+// Bound into every eis_rfetch_req and run with the top-level bench. Out of the idle state the
+// eight box fields must hold, and the first violation is reported with $error. The other rule of
+// that proof, no frame start while a box is fetched, is the unit's own assertion.
 module rfetch_req_rules (
     input wire        clk,
     input wire        rst,

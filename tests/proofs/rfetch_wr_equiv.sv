@@ -1,4 +1,4 @@
-// Miter of the source fetch's write side and its release 1.0 module: the same cache writes, one cycle later.
+// Miter of the source fetch's write side and its reference copy: the same cache writes, one cycle later.
 module rfetch_wr_equiv (
     input wire clk,
     input wire rst,
@@ -53,9 +53,9 @@ module rfetch_wr_equiv (
     );
 
 
-    // Release 1.0's cache write and written-beat flag of the last cycle, and whether the last
-    // cycle was one of reset (release 1.0 passes a beat through in a cycle of reset, release
-    // 1.1 drops it); started is 0 in the first cycle only.
+    // Reference cache write and written-beat flag of the last cycle, and whether that cycle was in
+    // reset. The reference passes a beat through in a cycle of reset and the current copy drops it.
+    // started is 0 in the first cycle only.
     reg  [143:1] o_old_last;
     reg          rst_last;
     reg          started;
@@ -66,10 +66,10 @@ module rfetch_wr_equiv (
         started <= 1'b1;
     end
 
-    // The claim: rsp_ready equal in every cycle, and in every cycle but the first and those
-    // that follow a cycle of reset, the cache write (wr_en, wr_set, wr_bank, wr_addr, wr_even,
-    // wr_odd) and beat_written of release 1.1 equal release 1.0's of the cycle before. The invariant that makes it inductive: the half-beat
-    // flags ph equal.
+    // CLAIM AND INVARIANT
+    // rsp_ready is equal in every cycle. Outside the first cycle and the cycles after reset, the
+    // current cache write and beat_written equal the reference's of the cycle before. The half-beat
+    // flags ph are equal.
     always @(*) begin
         assert (o_new[0] == o_old[0]);
         assert (!started || rst_last || (o_new[143:1] == o_old_last));

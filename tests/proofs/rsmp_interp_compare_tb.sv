@@ -1,16 +1,12 @@
-// Random comparison of the resampler's interpolator with its release 1.0 module: o_v equal in every
-// cycle, the sample's byte and flags in every cycle where o_v is high.
+// Random comparison of the resampler's interpolator with its reference copy.
 `timescale 1ns/1ps
 
-// Both modules get the same inputs in every cycle: the access stage's controls and weights and
-// the two sets' read words, drawn at random with the extremes of each field (bytes 0 and 255,
-// weights 0, 1, 62 and 63) often, and a reset in about one cycle of 5,000; c_v is low in about one
-// cycle of 8 and, from about one cycle of 500 on, for 1 to 24 cycles in a row, so that the
-// pipeline empties and release 1.2's clock gate (rtl/'s copy is gates_as_enables.py's, the gate
-// written as its enable) closes. After every rising edge o_v of the two is compared, and the byte
-// and flags where o_v is high (release 1.2 leaves them free while it is low); +cycles=N sets the
-// run's length (default 20,000,000).
-// A test, not a proof: the proof of the same claim is undecided (tests/proofs/README.rst).
+// Both modules get the same random inputs, with the field extremes often (bytes 0 and 255,
+// weights 0, 1, 62 and 63) and a reset in about one cycle of 5,000. c_v is low in about one cycle
+// of 8, and at times for 1 to 24 cycles in a row, so that the pipeline empties and the clock gate
+// closes. o_v is compared after every rising edge, and the byte and flags where o_v is high.
+// +cycles=N sets the length (default 20,000,000).
+// This is a test, not a proof, because the proof of the same claim is undecided.
 module rsmp_interp_compare_tb;
 
     logic         clk = 1'b0;

@@ -1,4 +1,4 @@
-// Miter of the resampler's interpolator and its release 1.0 module: the outputs equal in every cycle.
+// Miter of the resampler's interpolator and its reference copy: the outputs equal in every cycle.
 module rsmp_interp_equiv (
     input wire         clk,
     input wire         rst,
@@ -67,7 +67,7 @@ module rsmp_interp_equiv (
         .o_frame_last  (o_old[11])
     );
 
-    // The claim: equal outputs in every cycle.
+    // claim: equal outputs in every cycle
     always @(*) begin
         assert (o_new == o_old);
     end

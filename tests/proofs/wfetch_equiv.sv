@@ -1,4 +1,4 @@
-// Miter of the window fetch and its release 1.0 module: the outputs equal in every cycle.
+// Miter of the window fetch and its reference copy: the outputs equal in every cycle.
 module wfetch_equiv (
     input wire clk,
     input wire rst,
@@ -125,8 +125,8 @@ module wfetch_equiv (
         .pstate (s_old)
     );
 
-    // The claim: equal outputs in every cycle. The invariant that makes it inductive: every
-    // register equal (release 1.1 changed only the read address adder, not the registers).
+    // CLAIM AND INVARIANT
+    // Equal outputs and equal registers in every cycle, because only the read address adder changed.
     always @(*) begin
         assert (o_new == o_old);
         assert (s_new == s_old);

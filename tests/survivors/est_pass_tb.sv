@@ -1,27 +1,21 @@
-// Unit bench of the residual pass (eis_est_pass): its reads, its drops, and drop fields held between drops.
+// Unit testbench of the residual pass (eis_est_pass).
 `timescale 1ns/1ps
 
-// The pass is driven as the estimator's sequencer drives it (section 14.3.10 of the specification):
-// the start values bx and by loaded from the register file's write data (ld_d, which carries
-// other words in the other cycles), the slopes, grid counts and thresholds held through the
-// pass, a one-cycle start, and no other control until busy has fallen. The vector table answers
-// a read in the next cycle and holds its word, as the macro does.
-//
-// The reference is section 14.3.6 of the specification: every entry 16 r + c of the grid read
-// once, one a cycle, even rows from column 0 up and odd rows from column grid_cols - 1 down; the
-// prediction px(r, c) = bx + 2c p1 + 2r p2 (likewise py with q); a used entry (valid and not
-// edge) is dropped when max(|u 2^20 - px|, |v 2^20 - py|) > resid_max << 16 or its SAD
-// w[16:1] > sad_max. Timing, from the unit's stages: a decision leaves two cycles after its
-// word arrives; busy is high from the cycle after the start through the cycle after the last
-// word, equal to drop_v in the next and low afterwards.
-//
-// The specification defines drop_col, drop_row, drop_dx and drop_dy only with drop_v, and the
-// estimator uses them only then. The unit's stage b registers them with the word in the cycle in
-// which the word is valid, so between decisions they hold the fields of the last entry whose word
-// arrived, through a reset of the pass counters by the next start; the bench checks that in every
-// cycle, at the ports. A load of stage b's column in every cycle, not only with the word, breaks
-// that hold and nothing else: drop_col then shows column 0 for two cycles after a start that
-// follows a pass ending at another column, with drop_v low, so the estimator cannot see it.
+// The pass is driven as the estimator's sequencer drives it: start values loaded from the
+// register file's write data (ld_d, other words in other cycles), slopes, grid counts and
+// thresholds held through the pass, a one-cycle start, and no other control until busy falls.
+// The vector table answers a read in the next cycle and holds its word, as the macro does.
+// 
+// The reference reads every entry 16 r + c once, one a cycle, even rows from column 0 up and odd
+// rows from grid_cols - 1 down, with the prediction px(r, c) = bx + 2c p1 + 2r p2 (py likewise
+// with q). A used entry is dropped when max(|u 2^20 - px|, |v 2^20 - py|) > resid_max << 16 or
+// its SAD w[16:1] > sad_max. A decision leaves two cycles after its word arrives.
+// 
+// drop_col, drop_row, drop_dx and drop_dy are defined only with drop_v, but stage b registers
+// them only with the word, so between decisions they hold the last arrived entry's fields, also
+// through the next start. The testbench checks that hold in every cycle, because a load of stage
+// b's column in every cycle breaks it and nothing else (drop_col shows column 0 for two cycles
+// after a start, with drop_v low).
 module est_pass_tb;
 
     localparam int PASSES = 400;
@@ -90,7 +84,7 @@ module est_pass_tb;
     longint      q1;
     longint      q2;
 
-    // the entries of the pass in the order of the specification
+    // entries in pass order
     int          n_ent;
     int          ent_r [0:191];
     int          ent_c [0:191];
@@ -149,7 +143,7 @@ module est_pass_tb;
         return by + 2 * c * q1 + 2 * r * q2;
     endfunction
 
-    // the decision of section 14.3.6 on the word of entry (r, c)
+    // reference decision on the word of entry (r, c)
     function automatic bit drop_of(input logic [31:0] w, input int r, input int c);
         longint ex;
         longint ey;
@@ -430,9 +424,8 @@ module est_pass_tb;
         rst = 1'b0;
         for (int p = 1; p <= PASSES && fails == 0; p++) begin
             setup_pass(p);
-            // run (the estimator's busy, which opens the pass's clock gate) is high from before
-            // the start values are loaded until the pass has ended, low between passes and
-            // after a core reset, as in the estimator
+            // run opens the pass's clock gate. As in the estimator, it is high from before the start values
+            // are loaded until the pass has ended, and low between passes and after a core reset.
             run = 1'b1;
             repeat ($urandom_range(0, 5)) tick();
             ld_x = 1'b1;
@@ -480,9 +473,8 @@ module est_pass_tb;
 
 endmodule
 
-// The kit's integrated clock gate cell, which rtl/eis_clk_gate.v instantiates, modelled for this
-// bench (the kit's model is not in the repository): a latch, open while CLK is low, takes
-// ENA | SE, and GCLK is CLK and the latch's output.
+// Model of the kit's clock gate cell, whose own model is not in the repository: a latch open while
+// CLK is low takes ENA | SE, and GCLK is CLK and the latch's output.
 module ICGx1_ASAP7_75t_L (
     input  wire CLK,
     input  wire ENA,

@@ -1,36 +1,21 @@
-// Unit bench of the path estimator's records (eis_est): the record fields and the tag that leave
-// with est_done are those of the frame whose search ended at the sad_frame_done that started the
-// estimate, also when later searches start and stop while the estimate runs.
+// Unit testbench of the path estimator's records (eis_est).
 `timescale 1ns/1ps
 
-// The reference is section 14.3.1 of the specification (and the unit interfaces, sections 4 and
-// 5.3): the record fields and the tag are latched at frm_start (the search record) and copied into
-// the estimate record at sad_frame_done; the estimate's pass-along fields leave with est_done, and
-// frm_start of the next frame may come at any time after sad_frame_done, also while the estimate
-// runs. est_busy is high from the cycle after sad_frame_done through the est_done cycle; the
-// table's port is the estimator's while it is high. A stopped search ends with frm_flush (in place
-// of sad_frame_done), which gives no estimate (section 14.3.2: the sums are cleared at frm_flush
-// while no estimate runs), after which the next frame may start.
-//
-// The bench drives the unit as the frame sequencer and the SAD array do: frm_start (tag: the count
-// of frames started since the reset, modulo 256) when no search runs, with random record fields
-// that hold only in that cycle (other values at all other times); vector writes of the running
-// search at random grid entries with random words while est_busy is low, as a behavioural 256 x 32
-// table takes them; the search's end by sad_frame_done (never while est_busy is high, which the
-// unit asserts) or, for about one search in three, stopped by frm_flush at any time, est_busy high
-// or low. A next search starts 1 to 30 cycles after the end of the last, so while an estimate runs
-// two or more searches often start and stop. Core resets in mid-run. It checks in every cycle
-// est_busy, that est_done comes only in est_busy and is one cycle wide, that the estimator reads
-// the table only while est_busy is high; in every est_done cycle the tag and the record fields
-// (src_y_base, src_c_base, src_y_stride, src_c_stride, src_w, src_h, out_tx, out_ty) against the
-// search record copied at that estimate's sad_frame_done; and that every estimate ends within
-// 4,000 cycles (the bench's time-out). It does not check the warp (est_tb does).
-//
-// The survivor (survivor 107 of sign-off's mutants check in run 20261222-0216-r12-first) loads
-// run_tag from the search record in every cycle in which the records' clock gate is open, that is
-// also at every frm_start: the second frm_start within one estimate (the first has the estimated
-// frame's own tag in the search record) puts the tag of a stopped search into the estimate record,
-// and est_done then carries it ("est_tag is ...").
+// The record fields and tag are latched at frm_start and copied into the estimate record at
+// sad_frame_done, and they must leave with est_done although the next frm_start may come at any
+// time after sad_frame_done. est_busy is high from the cycle after sad_frame_done through the
+// est_done cycle, and the table belongs to the estimator while it is high. A stopped search ends
+// with frm_flush instead, which gives no estimate.
+// 
+// The testbench drives frm_start with random record fields that hold for that cycle only, random
+// vector writes while est_busy is low, and ends each search by sad_frame_done or, in about one
+// search of three, by frm_flush at any time. A search starts 1 to 30 cycles after the last, so
+// several searches often start and stop during one estimate. Core resets come in mid-run. Every
+// estimate must end within 4,000 cycles. The warp is checked by est_tb.
+// 
+// The survivor loads run_tag from the search record whenever the records' clock gate is open,
+// that is also at every frm_start. The second frm_start within one estimate then puts the tag of
+// a stopped search into the estimate record, and est_done carries it ("est_tag is ...").
 module est_record_tb;
 
     localparam int CYCLES = 200000;
@@ -146,7 +131,7 @@ module est_record_tb;
         .est_valid_cnt        (est_valid_cnt)
     );
 
-    // The fields that leave with est_done, and the tag.
+    // fields that leave with est_done, and the tag
     typedef struct {
         logic [7:0]  tag;
         logic [39:0] y_base;
@@ -159,9 +144,8 @@ module est_record_tb;
         logic [7:0]  ty;
     } rec_t;
 
-    // Behavioural 256 x 32 vector table: the SAD array writes it while est_busy is low; the
-    // estimator reads it while est_busy is high and gets the word in the next cycle (a fixed wrong
-    // word in other cycles).
+    // Behavioural 256 x 32 vector table. The estimator reads it while est_busy is high and gets the
+    // word in the next cycle, and a fixed wrong word in other cycles.
     logic [31:0] table_mem [0:255];
     logic        rd_pending = 1'b0;
     logic [7:0]  rd_addr_q = 8'd0;
@@ -273,7 +257,7 @@ module est_record_tb;
         #0.1;
         rst = 1'b0;
         for (cyc = 1; cyc <= CYCLES && fails == 0; cyc++) begin
-            // Inputs of this cycle.
+            // inputs of this cycle
             frm_start = 1'b0;
             sad_frame_done = 1'b0;
             frm_flush = 1'b0;
@@ -331,7 +315,7 @@ module est_record_tb;
                 n_writes++;
             end
             #0.1;
-            // Checks of this cycle, before its edge.
+            // checks before the edge
             if (!rst) begin
                 chk("est_busy", 64'(est_busy), 64'(m_busy), "");
                 if (est_vec_re && !est_busy) fail("estimator read while est_busy is low");
@@ -359,7 +343,7 @@ module est_record_tb;
                 end
             end
             @(posedge clk);
-            // Reference at the edge.
+            // reference at the edge
             done_q = est_done && !rst;
             if (rst) begin
                 m_busy = 1'b0;
@@ -385,9 +369,8 @@ module est_record_tb;
 
 endmodule
 
-// The kit's integrated clock gate cell, which rtl/eis_clk_gate.v instantiates, modelled for this
-// bench (the kit's model is not in the repository): a latch, open while CLK is low, takes
-// ENA | SE, and GCLK is CLK and the latch's output.
+// Model of the kit's clock gate cell, whose own model is not in the repository: a latch open while
+// CLK is low takes ENA | SE, and GCLK is CLK and the latch's output.
 module ICGx1_ASAP7_75t_L (
     input  wire CLK,
     input  wire ENA,

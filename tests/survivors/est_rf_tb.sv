@@ -1,5 +1,6 @@
-// Unit bench of the estimator's register file (eis_est_rf): a word changes only when we is high and its bit of wsel is set.
-// The words' clock gate is opened by run (the estimator's busy), high in every write as in the estimator.
+// Unit testbench of the estimator's register file (eis_est_rf).
+// A word must change only when we is high and its bit of wsel is set. run opens the clock gate
+// and is high in every write, as in the estimator.
 `timescale 1ns/1ps
 
 module est_rf_tb;
@@ -51,7 +52,7 @@ module est_rf_tb;
         fails++;
     endtask
 
-    // Every word through the read port and the taps, against the reference.
+    // every word through the read port and the taps
     task automatic check_all(input int cyc);
         for (int i = 0; i < 32; i++) begin
             ra = i[4:0];
@@ -79,13 +80,12 @@ module est_rf_tb;
         rst = 1'b0;
         check_all(0);
         for (int c = 1; c <= CYCLES; c++) begin
-            // As the estimator's sequencer drives it: the one-hot select of an instruction's
-            // destination (or none) held over several cycles, with we high in one of them.
+            // One-hot destination select held over several cycles, with we high in one of them, as the
+            // sequencer drives it.
             wsel = ($urandom_range(0, 7) == 0) ? 20'd0 : (20'd1 << $urandom_range(0, 19));
             we   = ($urandom_range(0, 2) == 0);
             wd   = $urandom();
-            // run (the estimator's busy, which opens the words' clock gate) is high in every
-            // write and low in about one of four other cycles
+            // run is high in every write and low in about one of four other cycles
             run  = we | ($urandom_range(0, 3) != 0);
             @(posedge clk);
             for (int i = 0; i < 20; i++) begin
@@ -102,7 +102,7 @@ module est_rf_tb;
                 break;
             end
         end
-        // A reset in mid-run clears every word.
+        // a reset in mid-run clears every word
         if (fails == 0) begin
             rst = 1'b1;
             @(posedge clk);
@@ -123,9 +123,8 @@ module est_rf_tb;
 
 endmodule
 
-// The kit's integrated clock gate cell, which rtl/eis_clk_gate.v instantiates, modelled for this
-// bench (the kit's model is not in the repository): a latch, open while CLK is low, takes
-// ENA | SE, and GCLK is CLK and the latch's output.
+// Model of the kit's clock gate cell, whose own model is not in the repository: a latch open while
+// CLK is low takes ENA | SE, and GCLK is CLK and the latch's output.
 module ICGx1_ASAP7_75t_L (
     input  wire CLK,
     input  wire ENA,

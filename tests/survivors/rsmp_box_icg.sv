@@ -1,7 +1,6 @@
-// Behavioural model of the clock gate cell that rtl/eis_clk_gate.v instantiates, for the benches
-// of the box unit and of the slots (tests/survivors/rsmp_box.f, rsmp_slot.f): the enable (or the
-// test enable) is taken by a latch open while the clock is low, and the gated clock is the clock
-// while the latch holds 1.
+// Model of the clock gate cell for the box unit and slot testbenches.
+// The enable or test enable is taken by a latch open while the clock is low, and the gated clock
+// is the clock while the latch holds 1.
 `timescale 1ns/1ps
 module ICGx1_ASAP7_75t_L (
     input  wire CLK,

@@ -1,36 +1,23 @@
-// Unit bench of the resampler's box unit (eis_rsmp_box): tile boxes, start positions, handshakes and the cycle each box field is loaded.
+// Unit testbench of the resampler's box unit (eis_rsmp_box).
 `timescale 1ns/1ps
 
-// The unit is driven as eis_rsmp drives it: take (the frame start) with the pending slot's C and
-// F only while the unit is idle, the active set loaded at the same edge, and a model of the
-// stepper (eis_rsmp_step) for set_busy, chroma_free and tile_take, with a fill time of the
-// source fetch before each set is filled. The stepper's tiles are shortened to a few dozen
-// samples, as the unit sees only the order of the handshakes. A set is freed as the address
-// pipeline frees it (rd_done two cycles after the tile's last sample), and in one tile of six
-// 20 to 80 cycles later, so that the hand-over also waits on a busy set. One reset comes in the
-// middle of a tile's bounds. The reference follows the specification's unit section (tile walk
-// and source boxes): corner bounds, box fields, start positions, and the sequence of one tile
-// (4 cycles at a frame start, 40 bound steps, 2 field steps, the box as soon as its set is
-// free, 2 luma start steps once the stepper has left the luma rows, the tile offered, then 4
-// chroma start steps and 2 of origin advance).
-//
-// The port protocol reads the box fields only from box_valid until the set is filled (the
-// source fetch reads them there, the address pipeline takes them at box_valid). The bench checks
-// them at box_valid, and in every cycle against the schedule that the unit's own comment
-// defines: an axis's fields are registered in the first step of the next axis (bound steps 10,
-// 20 and 30; the chroma y fields in the first field step, CB in the second), so each field
-// shows the tile's value from the cycle after that step and holds it until the same step of the
-// next tile. This is a check at the unit's ports, but of a schedule that the RTL's comment
-// fixes, not the port protocol.
-//
-// The survivor, k == 3'd0 inverted in fld_y, loads box_y_y0 and box_y_rows in bound steps 21 to
-// 24 instead of step 20. The bounds they are formed from change only at the end of step 24 (the
-// mutant's last load still takes the old ones), so the values are the same and are in place long
-// before the box is handed over (step 42 at the earliest); a take or a reset that cuts a walk
-// is followed by a whole new walk. Under the port protocol the mutant is therefore equivalent:
-// every box handed over is the same. The ports differ only in step 21 of the bounds of a tile
-// whose luma y fields differ from the previous tile's: the two fields still hold the previous
-// tile's values there, and the schedule check fails ("box_y_y0 at step 21 of the bounds ...").
+// The unit is driven as eis_rsmp drives it, with a model of the stepper and a fill time of the
+// source fetch before each set is filled. The stepper's tiles are cut to a few dozen samples,
+// because the unit sees only the order of the handshakes. A set is freed two cycles after the
+// tile's last sample, and in one tile of six 20 to 80 cycles later, so the hand-over also waits on
+// a busy set. One reset comes in the middle of a tile's bounds. One tile takes 4 cycles at a frame
+// start, 40 bound steps, 2 field steps, the box once its set is free, 2 luma start steps, the
+// tile offer, 4 chroma start steps and 2 steps of origin advance.
+// 
+// The box fields are checked at box_valid and also in every cycle against the unit's load
+// schedule: an axis's fields are registered in the first step of the next axis (bound steps 10,
+// 20 and 30, the chroma y fields in the first field step, CB in the second), and each holds until
+// the same step of the next tile. That schedule is the RTL's, not the port protocol's.
+// 
+// The survivor (k == 3'd0 inverted in fld_y) loads box_y_y0 and box_y_rows in bound steps 21 to 24
+// instead of step 20. The values are the same and in place long before the hand-over, so the
+// mutant is equivalent under the port protocol. Only the schedule check sees it, at step 21 of a
+// tile whose luma y fields differ from the last tile's ("box_y_y0 at step 21 of the bounds ...").
 module rsmp_box_tb;
 
   localparam int     FRAMES = 80;
@@ -160,7 +147,7 @@ module rsmp_box_tb;
     longint bl;
     longint bc;
     longint cb;
-    // Luma origin O and chroma origin, directly from the warp (Cc, Fc of the unit interfaces).
+    // luma and chroma origins, directly from the warp
     ox = a * 64 * tx + b * 16 * ty + c;
     oy = d * 64 * tx + e * 16 * ty + f;
     ou = a * 32 * tx + b * 8 * ty + ((c >>> 1) + ((a + b - ONE) >>> 2));
@@ -212,7 +199,7 @@ module rsmp_box_tb;
     return longint'($urandom_range(0, 32'(2 * r))) - r;
   endfunction
 
-  // Draw a warp whose boxes all fit (the estimator's clamp guarantees that for the unit).
+  // A warp whose boxes all fit, as the estimator's clamp guarantees.
   task automatic draw_frame();
     bit ok;
     ntx = $urandom_range(1, 6);
@@ -321,8 +308,8 @@ module rsmp_box_tb;
     bit in_tile;
     string where;
     where = $sformatf("tile (%0d, %0d) of frame %0d", w_tx, w_ty, frame);
-    // Field schedule of the unit's comment: from the cycle after its load step, every field
-    // shows the walked tile's value and holds it until the same step of the next tile.
+    // Field schedule: from the cycle after its load step, every field shows the walked tile's value
+    // and holds it until the same step of the next tile.
     if (rs == S_WALK) begin
       for (int i = 0; i < 9; i++) begin
         if (rk == fvis[i]) begin

@@ -1,32 +1,24 @@
-// Unit bench of the resampler's parameter slots (eis_rsmp_slot): the pending slot, the active set,
-// the take, the skip and the releases, in every cycle, against the specification.
+// Unit testbench of the resampler's parameter slots (eis_rsmp_slot).
 `timescale 1ns/1ps
 
-// The reference is section 14.4 of the specification, "Parameter slots and frames":
-// - est_done loads the pending slot (the warp A to F, the tag and the record fields) at the next
-//   edge. If the slot is full and is not being taken in the same cycle, the older estimate is
-//   dropped: skip pulses one cycle later and rel releases the dropped estimate's tag at that edge.
+// Reference behaviour:
+// - est_done loads the pending slot at the next edge. If the slot is full and not being taken in
+//   the same cycle, the older estimate is dropped, skip pulses one cycle later and rel releases
+//   the dropped tag at that edge.
 // - While no frame is active and the pending slot is full, take (rsmp_frame_start) is high, a
-//   function of registers and rst: the active set takes the pending slot at that edge and the
-//   slot empties, unless est_done loads it in the same cycle.
-// - frame_done ends the active frame; rel releases its tag one cycle later, or one cycle after
+//   function of registers and rst, and the active set takes the pending slot at that edge. The
+//   slot empties unless est_done loads it in the same cycle.
+// - frame_done ends the active frame, and rel releases its tag one cycle later, or one cycle after
 //   that when it meets a skip release.
-// - The active set (A, B, D, E, the tile counts and the tag) changes only between frames.
-// - rst clears the slots.
-// The bench checks take before every edge, and after it skip, rel (with rel_tag), act_valid,
-// pend_valid, the pending slot's tag and record fields while it is full, and the whole active set
-// while a frame is active (from its take to its frame_done).
-//
-// It drives the unit as eis_rsmp and the estimator do: est_done with random values (each estimate
-// has its own tile counts, as the record allows) about one cycle in six, often while a frame is
-// active and the slot full, never during a reset; frame_done one cycle wide, only while a frame is
-// active, 2 to 60 cycles after its take; core resets in mid-frame. Over 20,000 cycles about a
-// thousand estimates are dropped while a frame is active, some in the cycle of frame_done.
-//
-// The survivor (survivor 105 of sign-off's mutants check in run 20261222-0216-r12-first) loads the
-// active set's tile-row count act_ty in every cycle in which the slots' clock gate is open, that is
-// also at an est_done that is not a take: at a drop while a frame is active it takes the dropped
-// estimate's row count, in mid-frame. The check of the active set fails there ("act_ty is ...").
+// - The active set changes only between frames, and rst clears the slots.
+// 
+// est_done comes with random values about one cycle in six, often while a frame is active and the
+// slot is full. frame_done comes 2 to 60 cycles after the take, and core resets in mid-frame. Over
+// 20,000 cycles about a thousand estimates are dropped while a frame is active.
+// 
+// The survivor loads the active tile-row count act_ty whenever the slots' clock gate is open, that
+// is also at an est_done that is not a take, so a drop in mid-frame changes act_ty ("act_ty is
+// ...").
 module rsmp_slot_tb;
 
   localparam int CYCLES = 20000;
@@ -111,7 +103,7 @@ module rsmp_slot_tb;
     .act_ty               (act_ty)
   );
 
-  // One estimate as the slots hold it.
+  // one estimate as the slots hold it
   typedef struct {
     logic [7:0]  tag;
     logic [24:0] a;
@@ -128,7 +120,7 @@ module rsmp_slot_tb;
     logic [7:0]  ty;
   } est_t;
 
-  // Reference state.
+  // reference state
   logic        m_pend_valid = 1'b0;
   est_t        m_pend;
   logic        m_act_valid = 1'b0;
@@ -222,8 +214,8 @@ module rsmp_slot_tb;
     #0.1;
     rst = 1'b0;
     for (cyc = 1; cyc <= CYCLES && fails == 0; cyc++) begin
-      // Inputs of this cycle. The record inputs carry random values in every cycle; the slot
-      // takes them only with est_done.
+      // Inputs of this cycle. The record inputs are random in every cycle, and the slot takes them only
+      // with est_done.
       est_tag = $urandom();
       est_a = $urandom();
       est_b = $urandom();
@@ -252,7 +244,7 @@ module rsmp_slot_tb;
       m_take = m_pend_valid && !m_act_valid && !rst;
       chk("take", 64'(take), 64'(m_take), "before the edge");
       @(posedge clk);
-      // Reference at the edge.
+      // reference at the edge
       m_drop = est_done && m_pend_valid && !m_take;
       if (rst) begin
         m_pend_valid = 1'b0;

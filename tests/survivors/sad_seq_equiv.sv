@@ -1,4 +1,4 @@
-// Miter of the SAD array's read sequencer and its survivor (bit 7 of dy_base's next value inverted, all but reset): the outputs equal in every cycle.
+// Miter of the SAD array's read sequencer and its survivor (bit 7 of dy_base's next value inverted).
 module sad_seq_equiv (
     input wire       clk,
     input wire       rst,
@@ -68,8 +68,9 @@ module sad_seq_equiv (
 
     wire [44:0] s_diff = s_rtl ^ s_mut;
 
-    // The claim: equal outputs in every cycle. The invariant that makes it inductive: every
-    // register equal but dy_base[7], which differs exactly in the cycles of a block with j even.
+    // CLAIM AND INVARIANT
+    // Equal outputs in every cycle. Every register is equal but dy_base[7], which differs exactly in
+    // the cycles of a block with j even.
     always @(*) begin
         assert (o_rtl == o_mut);
         assert ((s_diff & ~(45'd1 << 13)) == 45'd0);

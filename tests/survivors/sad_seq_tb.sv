@@ -1,22 +1,15 @@
-// Unit bench of the SAD array's read sequencer (eis_sad_seq): the access stage against the read order, and dy_base against 10 dy.
+// Unit testbench of the SAD array's read sequencer (eis_sad_seq).
 `timescale 1ns/1ps
 
-// The sequencer is driven as the SAD array's top drives it: a block decision only while
-// can_start is high and no launch is pending, the launch (start) one cycle after it with the
-// block's set, grid column and row end, blocks back to back or after gaps of 1 to 40 cycles, and
-// a reset in mid-block. The reference walks the candidates as the specification, section 14.2,
-// orders them ("Candidate order and groups", "Window banks and the read of one row", "Aligner",
-// "Block start"), and every output is compared with it in every cycle (the addresses, rotation
-// and tags in the cycles with a_v, which alone give them a meaning).
-//
-// Inverting bit 7 of dy_base's next value (all but reset) shows at no port, under any inputs: the
-// bit then toggles in every cycle, every start loads it inverted, and dy_base is read only in the
-// last row (j = 15) of a group, an odd number of cycles after the start since a group takes 16,
-// where the bit is right. The bench therefore also checks the register itself, by hierarchical
-// reference (dut.dy_base), while a block runs: it holds 10 dy, the term of the read order to which
-// the next group adds dx0 div 8 and the next dy adds 10 (section 14.2, "Window banks and the read
-// of one row"). That is a white-box check of the internal contract, not a port check;
-// +ports_only leaves it out, and the ports alone then pass on that mutant.
+// The sequencer is driven as the array's top drives it: a decision only while can_start is high
+// and no launch is pending, the launch one cycle later, blocks back to back or after gaps of 1 to
+// 40 cycles, and a reset in mid-block. Every output is compared with a reference walk of the
+// candidates in every cycle, the addresses, rotation and tags only with a_v.
+// 
+// Bit 7 of dy_base's next value inverted shows at no port under any inputs, because dy_base is read
+// only in the last row of a group, where the bit is right again. The testbench therefore also
+// checks dut.dy_base, which must hold 10 dy while a block runs. +ports_only leaves that
+// white-box check out.
 module sad_seq_tb;
 
     parameter int N = 12;
@@ -178,7 +171,7 @@ module sad_seq_tb;
         end
     endtask
 
-    // White-box: while a block runs, dy_base holds 10 dy, with the reference's dy.
+    // white-box check: dy_base holds 10 dy
     task automatic check_dy_base();
         if (r_act && dut.dy_base !== 10'(10 * r_dy)) begin
             fail($sformatf("dy_base is %0d, expected %0d = 10 dy (dy %0d, j %0d, dx0 %0d)", dut.dy_base, 10 * r_dy, r_dy, r_j, r_dx0));
