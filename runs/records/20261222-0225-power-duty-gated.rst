@@ -12,15 +12,15 @@ Every one of the 40 gated clocks is seen both open and closed, and the duties we
 table of the specification. The figures at 0.800 ns are the same to three places, and the bench's
 figures are as before (972, 1,085).
 
-=============================================================================================================  ================
-gates                                                                                                          open duty
-=============================================================================================================  ================
-step-1 gates of the estimator, registers, frame sequencer, slot, box unit, request sequencer and window fetch  0.0000 to 0.0443
-AXI master's, block extractor's and the APB snapshot's                                                         0.0830 to 0.1669
-resampler's stepper, address pipeline, interpolator and output buffer                                          0.37 to 0.40
-merge's scan                                                                                                   0.7428
-SAD columns and the array's stage registers                                                                    0.8593
-=============================================================================================================  ================
+====================================================================================================  ================
+gates                                                                                                 open duty
+====================================================================================================  ================
+step-1 gates: estimator, registers, frame sequencer, slot, box unit, request sequencer, window fetch  0.0000 to 0.0443
+AXI master's, block extractor's and the APB snapshot's                                                0.0830 to 0.1669
+resampler's stepper, address pipeline, interpolator and output buffer                                 0.37 to 0.40
+merge's scan                                                                                          0.7428
+SAD columns and the array's stage registers                                                           0.8593
+====================================================================================================  ================
 
 Not checked: the duties come from the workload run alone, and the full-frame run followed in
 ``20261222-0301-fullframe-duty``.
