@@ -25,7 +25,7 @@ module eis_sad_seq #(
     output reg         a_rowend
 );
 
-    // dx0 of the last group: the largest multiple of SAD_COLS up to 64
+    // dx0 of the last group: the largest multiple of SAD_COLS not above 64
     localparam integer LAST_DX0 = (64 / SAD_COLS) * SAD_COLS;
     localparam integer STEP_DX0 = SAD_COLS;
 
@@ -125,7 +125,7 @@ module eis_sad_seq #(
     // assertion
     always @(posedge clk) assert (!(!rst && start && act && !step_last)) else $error("eis_sad_seq: block start before the last step");
 
-    // access stage data, read only with a_v
+    // access stage: addresses, rotation and row tags (used only with a_v)
     always @(posedge clk) begin
         a_set <= set;
         a_addr0 <= rd_base[9:2] + {7'd0, (rd_base[1:0] != 2'd0)};
