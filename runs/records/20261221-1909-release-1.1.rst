@@ -40,27 +40,42 @@ At ``eis`` the checks frozen, antenna, rebuilt, levels and record were not appli
 zero (``hold_groups.txt``). Level ``eis_1250`` counts the macros at 3.33, 4.44 and 2.22 mW. Both
 levels share these figures:
 
-- die 264.168 x 166.86 um, 44,079 um2; 51,320 synthesised cells (51,183 logic); cell area 9,642.1
-  um2
-- coverage 99.2% of lines and 98.8% of branches; mutants 29 of 30 and 17 of 20, the survivor over
-  all being ``u_est.u_rf.we`` stuck at 1; faults 9 of 9
-- DRC 0 on the sampled windows; bench 972 samples a kcycle and 1,085 cycles
+=================  ==================================
+figure             both levels
+=================  ==================================
+die                264.168 x 166.86 um, 44,079 um2
+synthesised cells  51,320 (51,183 logic)
+cell area          9,642.1 um2
+coverage           99.2% of lines, 98.8% of branches
+mutants            29 of 30 and 17 of 20
+survivor over all  ``u_est.u_rf.we`` stuck at 1
+faults             9 of 9
+DRC                0 on the sampled windows
+bench              972 samples a kcycle, 1,085 cycles
+=================  ==================================
 
-==========  ========  =======  ===============================
-flow stage  setup     hold     global-route overflow
-==========  ========  =======  ===============================
-placement   +52.1 ps           0 (trial)
+==========  ========  =======  =====================================================
+flow stage  setup     hold     notes
+==========  ========  =======  =====================================================
+placement   +52.1 ps           trial global-route overflow 0
 clock tree  +26.4 ps  +5.1 ps
-routing     +28.0 ps           0 / 0 / 0 at both global routes
+routing     +28.0 ps           global-route overflow 0 / 0 / 0 at both global routes
 ECO         +48.6 ps  +6.6 ps  0 design rule markers
-==========  ========  =======  ===============================
+==========  ========  =======  =====================================================
 
-The clock stage's ends are in ``runs/signoff/clock_stage_ends.txt``. The project's checks all pass:
+The clock stage's ends are in ``runs/signoff/clock_stage_ends.txt``. The project's checks all pass.
 
-- equivalence EQUIVALENT; nine chains flush; four-state runs PASS
-- clock report PASS at both periods: insertion 279.3 ps, skew 56.0 ps, lead 43.1 to 46.4 ps at SS,
-  window-bank reads +81.9 ps and source-cache reads +234.3 ps at 800 ps
-- cell report PASS: hold buffers 2.95%, SLVT 6.17%; view check 18 of 18, largest difference 3.38 ps
+============================  ==================================================================
+project check                 result
+============================  ==================================================================
+equivalence                   EQUIVALENT
+scan flush                    nine chains flush
+four-state runs               PASS
+clock report at both periods  PASS: insertion 279.3 ps, skew 56.0 ps, lead 43.1 to 46.4 ps at SS
+reads at 800 ps               window-bank reads +81.9 ps, source-cache reads +234.3 ps
+cell report                   PASS: hold buffers 2.95%, SLVT 6.17%
+view check                    18 of 18, largest difference 3.38 ps
+============================  ==================================================================
 
 Not checked: DRC covered only the sampled windows, and the checks frozen, antenna, rebuilt, levels
 and record were not applicable.

@@ -50,12 +50,21 @@ At ``eis`` the checks frozen, antenna, rebuilt, levels and record were not appli
 (``runs/signoff/eis/verdict.txt``, ``release_verdict.txt``), and every group of hold ends is at or
 above zero (``hold_groups.txt``). Both levels share these figures:
 
-- die 263.034 x 166.050 um, 43,677 um2; 49,701 synthesised cells (49,545 logic, 46 clock gates);
-  cell area 9,795.6 um2
-- hold buffers 7,251 (6.05% of cell area), SLVT 8.61% of cells
-- coverage 99.1% of lines and 98.8% of branches; mutants 29 of 30 and 15 of 20; faults 9 of 9
-- DRC 0 on the sampled windows; bench 972 samples a kcycle and 1,085 cycles
-- clock report PASS at both periods: insertion 262.3 ps, skew 62.6 ps at SS
+============================  ============================================
+figure                        both levels
+============================  ============================================
+die                           263.034 x 166.050 um, 43,677 um2
+synthesised cells             49,701 (49,545 logic, 46 clock gates)
+cell area                     9,795.6 um2
+hold buffers                  7,251 (6.05% of cell area)
+SLVT                          8.61% of cells
+coverage                      99.1% of lines, 98.8% of branches
+mutants                       29 of 30 and 15 of 20
+faults                        9 of 9
+DRC                           0 on the sampled windows
+bench                         972 samples a kcycle, 1,085 cycles
+clock report at both periods  PASS: insertion 262.3 ps, skew 62.6 ps at SS
+============================  ============================================
 
 Not checked: DRC covered only the sampled windows, and the checks frozen, antenna, rebuilt, levels
 and record were not applicable. The first release runs failed on a full disk and were run again in

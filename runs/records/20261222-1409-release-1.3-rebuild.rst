@@ -55,17 +55,28 @@ above zero (``hold_groups.txt``). At ``eis`` the checks frozen, antenna, rebuilt
 were not applicable (``runs/signoff/eis/verdict.txt``, ``release_verdict.txt``). Both levels share
 these figures:
 
-- die 263.142 x 166.320 um, 43,766 um2; core 258.82 x 162.00 um; 49,959 synthesised cells (49,824
-  logic); cell area 9,507.5 um2
-- hold buffers 3,049 (2.08% of the cell area), SLVT 10.89% of cells, 603 spare cells
-- coverage 99.1% of lines and 98.8% of branches; mutants 29 of 30 and 15 of 20 (the six survivors of
-  release 1.2); faults 9 of 9
-- DRC 0 on the sampled windows; bench 972 samples a kcycle and 1,085 cycles
-- global route overflow 0 before and after repair; ECO stage setup WNS +67.6 ps and hold WNS +8.2 ps
-  at 800 ps, with no wiring fault, DRC marker or antenna violation
-- clock report PASS at both periods: insertion 266.9 ps, skew 62.0 ps at SS, macro lead 38.5 to 41.4
-  ps
-- placement setup WNS +43.8 ps at SS, trial global route total overflow 0
+============================  ========================================================================
+figure                        both levels
+============================  ========================================================================
+die                           263.142 x 166.320 um, 43,766 um2
+core                          258.82 x 162.00 um
+synthesised cells             49,959 (49,824 logic)
+cell area                     9,507.5 um2
+hold buffers                  3,049 (2.08% of the cell area)
+SLVT                          10.89% of cells
+spare cells                   603
+coverage                      99.1% of lines, 98.8% of branches
+mutants                       29 of 30 and 15 of 20 (the six survivors of release 1.2)
+faults                        9 of 9
+DRC                           0 on the sampled windows
+bench                         972 samples a kcycle, 1,085 cycles
+placement                     setup WNS +43.8 ps at SS, trial global route total overflow 0
+global route                  overflow 0 before and after repair
+ECO stage at 800 ps           setup WNS +67.6 ps, hold WNS +8.2 ps
+clock report at both periods  PASS: insertion 266.9 ps, skew 62.0 ps at SS, macro lead 38.5 to 41.4 ps
+============================  ========================================================================
+
+The ECO stage has no wiring fault, DRC marker or antenna violation.
 
 Not checked: DRC covered only the sampled windows, and the checks frozen, antenna, rebuilt, levels
 and record were not applicable.
