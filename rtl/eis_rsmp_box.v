@@ -404,9 +404,9 @@ module eis_rsmp_box (
   end
 
   // Box fields from the integer bounds lo and hi of an axis (hi1 = (hi + 1) >> 4)
-  // Luma covers columns lo to hi + 1 in whole 32-pixel beats, chroma the pairs lo to hi + 1 in
-  // whole 16-pair beats. An axis's fields are registered in the first step of the next axis, CB in
-  // the second.
+  // Luma covers columns lo to hi + 1 in whole 32-pixel beats and chroma the pairs lo to hi + 1 in
+  // whole 16-pair beats, both with rows lo to hi + 1. An axis's fields are registered in the first
+  // step of the next axis (the last axis's in the first step of P_FLD), and CB in the second.
   assign hi1 = hi[14:4] + {10'd0, &hi[3:0]};
   assign yb_full = hi1[10:1] - lo[14:5] + 10'd1;
   assign cb_beats_full = hi1[9:0] - lo[13:4] + 10'd1;
