@@ -2,7 +2,8 @@
 module eis_rfetch_req (
   input  wire        clk,
   input  wire        rst,
-  // scan shift, low when unconnected
+  // scan shift: the test enable of the unit's clock gate; 0 (func mode) where a bench leaves it
+  // unconnected
   input  wire        scan_en = 1'b0,
   // frame record
   input  wire        frame_start,
@@ -55,7 +56,7 @@ module eis_rfetch_req (
   reg  [7:0]  wb;
   reg         second;
   reg  [9:0]  outstanding;
-  // box fields, base and stride of the plane
+  // the box fields, base and stride of the plane being fetched, loaded as the plane begins
   reg  [2:0]  nb;
   reg  [6:0]  nrows;
   reg  [12:0] ybits;
@@ -72,7 +73,7 @@ module eis_rfetch_req (
   wire        cg_req_en;
   wire        gclk_req;
 
-  // A row is split where it would cross a 4 KB boundary (room = its beats before it).
+  // A row splits when it would run past the next 4 KB boundary; room = its beats before it.
   assign reach = {1'b0, row_addr[11:5]} + {5'd0, nb};
   assign first_beats = 8'd128 - {1'b0, row_addr[11:5]};
   assign split = (reach > 8'd128);
@@ -86,10 +87,11 @@ module eis_rfetch_req (
   assign last_row = (row == nrows - 7'd1);
   assign row_end = fire & (~split | second);
 
-  // Clock gate of the record and datapath
-  // Open at a frame start, at a box's hand-over, in S_MUL, S_BASE and S_ROW and at each accepted
-  // request. The datapath's idle loads (the next box's fields, base and stride) then happen only
-  // while the gate is open, which is in the cycle of the hand-over, the
+  // Clock gate of the frame record and the datapath: open at a frame start, at a box's hand-over,
+  // in S_MUL, S_BASE and S_ROW and at each accepted request (fire); closed while idle without a
+  // box, while a request waits for its acceptance and in S_WAIT. The
+  // datapath's loads in S_IDLE (the next box's fields, base and stride, taken in every idle cycle
+  // in release 1.1) thus happen only while the gate is open: in the cycle of the hand-over, the
   // last one before S_MUL, and at a frame start; while idle without a box, req_addr, req_len and
   // req_tag are free (req_valid is low).
   assign cg_req_en = frame_start | box_valid | (state == S_MUL) | (state == S_BASE) | (state == S_ROW) | fire;
@@ -110,7 +112,7 @@ module eis_rfetch_req (
     end
   end
 
-  // SEQUENCER
+  // Sequencer.
   always @(posedge clk) begin
     if (rst) begin
       state <= S_IDLE;
@@ -152,7 +154,7 @@ module eis_rfetch_req (
     end
   end
 
-  // DATAPATH
+  // Datapath.
   always @(posedge gclk_req) begin
     case (state)
       S_IDLE: begin
@@ -210,7 +212,7 @@ module eis_rfetch_req (
     endcase
   end
 
-  // beats requested, not yet written
+  // Beats requested and not yet written.
   always @(posedge clk) begin
     if (rst) begin
       outstanding <= 10'd0;
@@ -228,7 +230,8 @@ module eis_rfetch_req (
   // assertion
   always @(posedge clk) assert (!(!rst && (state == S_MUL) && (k > 4'd12))) else $error("eis_rfetch_req: row multiplier bit index past bit 12");
 
-  // assertion: a record may arrive only between boxes
+  // assertion: the plane's base and stride are taken from y_base .. c_stride as a box begins and
+  // as its chroma plane begins, so a frame's record may only arrive between boxes
   always @(posedge clk) assert (!(!rst && frame_start && ((state != S_IDLE) || box_valid))) else $error("eis_rfetch_req: frame start while a box is fetched");
 
 endmodule
