@@ -93,8 +93,8 @@ the record and the run's excerpts, if any, go in one commit whose message names 
 
 A record is brief and follows this layout:
 
-- The title is the run's date and time followed by its name in words, for example ``20261222-0700
-  stitch by branch`` for run ``20261222-0700-stitch-by-branch``.
+- The title is the run's name, as in the file name and the table (for example
+  ``20261222-0700-stitch-by-branch``).
 - A paragraph says what was run (the command or stage, and any setting that differs from the
   committed flow), on which commit, and why.
 - A paragraph gives the cause found and the fix that followed, or what the run decided. Where no

@@ -1,4 +1,4 @@
-20261221-0639 route sad8
+20261221-0639-route-sad8
 ========================
 
 The routing stage ran on a clock-tree database of the 8-column layout and copied the routed

@@ -1,4 +1,4 @@
-20261221-0649 route sad8 older clock
+20261221-0649-route-sad8-older-clock
 ====================================
 
 The routing stage ran at 06:49 UTC into a folder of its own (``backend/route_compat``) on the

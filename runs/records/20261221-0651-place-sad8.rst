@@ -1,4 +1,4 @@
-20261221-0651 place sad8
+20261221-0651-place-sad8
 ========================
 
 We ran the flow through placement (synthesis at 0.888 ns, floorplan, power grid, scan swap and

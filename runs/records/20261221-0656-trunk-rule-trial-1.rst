@@ -1,4 +1,4 @@
-20261221-0656 trunk rule trial 1
+20261221-0656-trunk-rule-trial-1
 ================================
 
 We tried a non-default rule on the clock trunk nets (``EIS_CLK_TRUNK`` in the clock log). The clock

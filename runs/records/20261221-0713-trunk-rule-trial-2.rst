@@ -1,4 +1,4 @@
-20261221-0713 trunk rule trial 2
+20261221-0713-trunk-rule-trial-2
 ================================
 
 The second trial of the clock-trunk rule ran the clock stage (07:13 UTC), the routing stage

@@ -1,4 +1,4 @@
-20261221-0718 final sad8
+20261221-0718-final-sad8
 ========================
 
 This was the first final layout built by the make targets, at 8 SAD columns. ``make clock``,

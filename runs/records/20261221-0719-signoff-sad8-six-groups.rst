@@ -1,4 +1,4 @@
-20261221-0719 signoff sad8 six groups
+20261221-0719-signoff-sad8-six-groups
 =====================================
 
 ``signoff run`` ran six groups (placement, crossings, electrical, slack, routing and clocks) on the

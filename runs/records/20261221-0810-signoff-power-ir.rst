@@ -1,4 +1,4 @@
-20261221-0810 signoff power ir
+20261221-0810-signoff-power-ir
 ==============================
 
 ``signoff run`` with the groups power and ir ran into ``build/signoff/power1``, 08:10 to 08:21

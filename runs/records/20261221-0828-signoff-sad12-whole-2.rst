@@ -1,4 +1,4 @@
-20261221-0828 signoff sad12 whole 2
+20261221-0828-signoff-sad12-whole-2
 ===================================
 
 The second whole sign-off at 12 SAD columns was ``signoff run signoff/eis.toml -j 8 --out

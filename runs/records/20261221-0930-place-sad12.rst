@@ -1,4 +1,4 @@
-20261221-0930 place sad12
+20261221-0930-place-sad12
 =========================
 
 ``make place`` ran at 12 SAD columns, with synthesis (stage stamp 09:29 UTC), floorplan, power grid

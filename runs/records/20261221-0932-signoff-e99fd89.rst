@@ -1,4 +1,4 @@
-20261221-0932 signoff e99fd89
+20261221-0932-signoff-e99fd89
 =============================
 
 The whole sign-off with ``--record`` was ``signoff run signoff/eis.toml -j 8 --record --out

@@ -1,4 +1,4 @@
-20261221-1020 eco hold margin 12
+20261221-1020-eco-hold-margin-12
 ================================
 
 ``make final`` ran at about 10:20 UTC with ``repair_routed_timing -hold_margin 12`` in

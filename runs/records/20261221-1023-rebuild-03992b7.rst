@@ -1,4 +1,4 @@
-20261221-1023 rebuild 03992b7
+20261221-1023-rebuild-03992b7
 =============================
 
 The flow at 03992b7 (README, Status, as committed at 9d5fe7e) redid the placement (stage stamp

@@ -1,4 +1,4 @@
-20261221-1108 rebuild 5880c70
+20261221-1108-rebuild-5880c70
 =============================
 
 ``make final THREADS=8`` ran on a clean clone of 5880c70, 11:08 to 11:11 UTC (2 min 29 s), before

@@ -1,4 +1,4 @@
-20261221-1114 rebuild tools move
+20261221-1114-rebuild-tools-move
 ================================
 
 The flow was rebuilt after the tool commands were moved into ``tools/`` and again after the

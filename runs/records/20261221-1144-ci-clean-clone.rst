@@ -1,4 +1,4 @@
-20261221-1144 ci clean clone
+20261221-1144-ci-clean-clone
 ============================
 
 ``.ci/run`` (``make tools-check``, then ``make ci``) ran on a clean clone of da28694 with an empty

@@ -1,4 +1,4 @@
-20261221-1144 eco hold margin 6
+20261221-1144-eco-hold-margin-6
 ===============================
 
 ``make final THREADS=4`` ran on a clean clone of 585d5c0 with the ECO's hold margin raised from 2

@@ -1,4 +1,4 @@
-20261221-1223 final review rtl
+20261221-1223-final-review-rtl
 ==============================
 
 This was the first layout of the RTL with the review changes (cut frames, bounded array reads,

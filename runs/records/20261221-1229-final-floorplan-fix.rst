@@ -1,4 +1,4 @@
-20261221-1229 final floorplan fix
+20261221-1229-final-floorplan-fix
 =================================
 
 ``make final THREADS=8`` ran at c03bb26 (12:29 to 12:31 UTC), after the floorplan fix of the

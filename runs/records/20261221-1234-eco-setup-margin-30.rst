@@ -1,4 +1,4 @@
-20261221-1234 eco setup margin 30
+20261221-1234-eco-setup-margin-30
 =================================
 
 ``make final THREADS=6`` ran on a clean clone of c03bb26 with the ECO's repair given a setup

@@ -1,4 +1,4 @@
-20261221-1238 signoff margin 30
+20261221-1238-signoff-margin-30
 ===============================
 
 ``make signoff THREADS=8 SIGNOFF_ARGS="-j 8 --record"`` ran at db09c63, 12:38 to 13:07 UTC, on

@@ -1,4 +1,4 @@
-20261221-1248 eco setup margins
+20261221-1248-eco-setup-margins
 ===============================
 
 The ECO's setup margin was raised in three steps on the layout of

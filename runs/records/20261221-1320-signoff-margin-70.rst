@@ -1,4 +1,4 @@
-20261221-1320 signoff margin 70
+20261221-1320-signoff-margin-70
 ===============================
 
 ``make signoff THREADS=8 SIGNOFF_ARGS="-j 8 --record"`` ran at c217973 with ``build/`` a link to

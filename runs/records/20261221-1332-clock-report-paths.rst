@@ -1,4 +1,4 @@
-20261221-1332 clock report paths
+20261221-1332-clock-report-paths
 ================================
 
 The clock report with the one-cycle paths at the SRAM macros ran for the first time on the hand-off

@@ -1,4 +1,4 @@
-20261221-1342 views
+20261221-1342-views
 ===================
 
 The hand-off views of both modes and their check against the flat layout ran for the first time, as

@@ -1,4 +1,4 @@
-20261221-1357 fullframe
+20261221-1357-fullframe
 =======================
 
 ``make fullframe`` ran the top-level bench in Verilator (one thread) on 56cbdfd, 13:57:33 to

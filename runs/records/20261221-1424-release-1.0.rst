@@ -1,4 +1,4 @@
-20261221-1424 release 1.0
+20261221-1424-release-1.0
 =========================
 
 Release 1.0 was built in a fresh clone of main at 6e5b249 (tag ``v1.0``), with ``build/`` a link

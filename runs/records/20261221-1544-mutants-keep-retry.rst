@@ -1,4 +1,4 @@
-20261221-1544 mutants keep retry
+20261221-1544-mutants-keep-retry
 ================================
 
 The sign-off command's mutants check was tried again without the project's ``[[mutants.keep]]``

@@ -1,4 +1,4 @@
-20261221-1549 ci clean clone
+20261221-1549-ci-clean-clone
 ============================
 
 ``.ci/run`` (``make tools-check``, then ``make ci``) ran on a clean clone of a15f0ec with an empty

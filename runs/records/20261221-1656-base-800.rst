@@ -1,4 +1,4 @@
-20261221-1656 base 800
+20261221-1656-base-800
 ======================
 
 The released RTL was built against the 1.25 GHz grade's functional SDC

@@ -1,4 +1,4 @@
-20261221-1703 scan en untimed
+20261221-1703-scan-en-untimed
 =============================
 
 The clock stage ran again with every path from the port ``scan_en`` left out of the layout's

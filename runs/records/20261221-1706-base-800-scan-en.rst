@@ -1,4 +1,4 @@
-20261221-1706 base 800 scan en
+20261221-1706-base-800-scan-en
 ==============================
 
 The released RTL was built at 800 ps with ``scan_en`` timed on core_clk but not into the APB side

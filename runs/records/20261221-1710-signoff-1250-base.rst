@@ -1,4 +1,4 @@
-20261221-1710 signoff 1250 base
+20261221-1710-signoff-1250-base
 ===============================
 
 The whole sign-off of level eis_1250 ran on the released RTL built at 800 ps (the layout of run

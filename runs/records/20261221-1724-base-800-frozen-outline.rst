@@ -1,4 +1,4 @@
-20261221-1724 base 800 frozen outline
+20261221-1724-base-800-frozen-outline
 =====================================
 
 The released RTL was built at 800 ps in the outline frozen with the RTL of release 1.0 (598 rows

@@ -1,4 +1,4 @@
-20261221-1737 lock pending rows
+20261221-1737-lock-pending-rows
 ===============================
 
 This run checked the design review's G4, that the locked pending list lets any item of level

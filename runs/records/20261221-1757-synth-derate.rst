@@ -1,4 +1,4 @@
-20261221-1757 synth derate
+20261221-1757-synth-derate
 ==========================
 
 We tried synthesis with a late derate 5% over the layout's (1.10 against the SDC's 1.05, on cells

@@ -1,4 +1,4 @@
-20261221-1800 final est
+20261221-1800-final-est
 =======================
 
 ``make final-checks THREADS=8`` (route, ECO, final layout, equivalence of the final netlist, scan

@@ -1,4 +1,4 @@
-20261221-1813 final grade rtl
+20261221-1813-final-grade-rtl
 =============================
 
 The RTL with all the grade's changes (design review rows R1 to R7) ran through the flow to the

@@ -1,4 +1,4 @@
-20261221-1823 signoff rtl try
+20261221-1823-signoff-rtl-try
 =============================
 
 Sign-off's timing, power and IR of both levels, and its function checks, ran on the layout of run

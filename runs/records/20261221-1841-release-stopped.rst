@@ -1,4 +1,4 @@
-20261221-1841 release stopped
+20261221-1841-release-stopped
 =============================
 
 A first release run of 1.1, ``make release SIGNOFF_ARGS="-j 8" SIGNOFF_LEVELS_AT_ONCE=2

@@ -1,4 +1,4 @@
-20261221-1849 ci clean clone
+20261221-1849-ci-clean-clone
 ============================
 
 ``sh .ci/run`` ran in a fresh clone of 240cf14 (``env -i`` with PATH and an empty HOME), 18:49:47

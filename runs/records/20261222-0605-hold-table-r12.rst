@@ -1,4 +1,4 @@
-20261222-0605 hold table r12
+20261222-0605-hold-table-r12
 ============================
 
 We traced release 1.2's hold buffers to their ends to find why the count had grown from release

@@ -1,4 +1,4 @@
-20261222-0615 hold table r12 clock
+20261222-0615-hold-table-r12-clock
 ==================================
 
 We made the same table on release 1.2's clock-stage layout, to see where the hold buffers stood
