@@ -7,7 +7,7 @@ between ``apb_pclk`` and ``core_clk``. ``u_frame`` holds frame acceptance, the n
 frame start, tags, releases, the estimate latency and the counters. This section also covers the
 wrappers (``eis_sram_256x128``, ``eis_sram_256x64``, ``eis_sram_256x32``, ``eis_clk_gate``,
 ``eis_revision``, ``eis_sync``, ``eis_reset_sync``) and the glue of ``eis_top``. The ports and
-registers as software sees them are in the interface specification (sections 3.4, 3.5, 4, 5.10 to
+registers as software sees them are in the ports and registers (sections 3.4, 3.5, 4, 5.10 to
 5.13, 6 to 8). The unit signals are those of the unit interfaces, with the differences listed in
 14.5.1.
 

@@ -475,7 +475,7 @@ AXI read master ports
 ``clk``, ``rst``, ``scan_en``; for p in {``wf``, ``rf``}: ``p_req_valid``, ``p_req_ready``,
 ``p_req_addr[39:0]``, ``p_req_len[7:0]``, ``p_req_tag[15:0]``, ``p_rsp_valid``, ``p_rsp_ready``,
 ``p_rsp_data[255:0]``, ``p_rsp_tag[15:0]``, ``p_rsp_beat[7:0]``, ``p_rsp_last``, ``p_rsp_err``,
-``p_busy``; the ``m_axi_ar*`` and ``m_axi_r*`` ports of the interface specification,
+``p_busy``; the ``m_axi_ar*`` and ``m_axi_r*`` ports of the ports and registers,
 section 2.1; ``axi_stray``, ``axi_err``.
 
 Clock gates
