@@ -5,30 +5,16 @@ Revelstoke-EIS: specification
 Revelstoke-EIS is the electronic image stabilizer of a 4K security-camera SoC. Each frame it
 measures the camera's motion from a quarter-scale copy of the image, estimates a smooth camera
 path, and writes a stabilised 3840 x 2160 frame, cropped from a larger source frame, to the video
-encoder. It is one flat block, ``eis_top``, in ASAP7 at a core clock of 1.125 GHz (period
-0.888 ns), planned at about 50,000 standard cells and 18 SRAM macros. The same die is also a
-faster speed grade at 1.25 GHz (0.800 ns): one layout, built to the faster clock and signed off at
-both (section 15).
+encoder. It is one flat block, ``eis_top``, in ASAP7, with 18 SRAM macros and about 50,000
+standard cells. One layout is signed off at two speed grades of the same die: as level ``eis`` at
+the requirements' core clock of 1.125 GHz (period 0.888 ns) and as level ``eis_1250`` at 1.25 GHz
+(0.800 ns). The layout carries spare cells, and the ID register's revision byte is held in tie
+cells, so that a fix after tape-out can change the metal layers alone (section 15).
 
-This document is the specification of the block: what it does, its units and pipeline, its
-memories, number formats, frame sequencing, clocks and resets, floorplan, clocking and power, and
-its throughput and latency budgets. It is completed by:
-
-- ``units.rst`` (Revelstoke-EIS: unit interfaces): the signals between the units, the per-frame
-  settings record, the formats that cross unit boundaries and the register map. Where this
-  document and the unit interfaces differ, the unit interfaces hold, and the difference is a
-  fault of this document.
-- ``interface.rst`` (Revelstoke-EIS: ports and registers): every port and register as the SoC
-  and software see them, and the outcome wherever requests meet on one address or resource.
-- ``integration.rst`` (Revelstoke-EIS: integration notes): clocks, resets, quiescing, buffer
-  rotation, bump map and hand-off views for the SoC.
-- ``design_review.rst`` (Revelstoke-EIS: design review): the review findings, their fixes and
-  the test or run named for each.
-- The unit sections of section 14, one for each group of units.
-- Section 15: the 1.25 GHz speed grade of the same die.
-
-The requirements are those of the Revelstoke-EIS Statement of Work; they hold where this
-specification is silent or differs.
+The requirements of the Revelstoke-EIS Statement of Work hold where this specification is silent
+or differs. The signals between the units are fixed in the unit interfaces, and the ports and
+registers as the SoC and software see them in the ports and registers specification (called the
+interface specification below).
 
 .. contents:: Sections
    :depth: 1
@@ -105,14 +91,16 @@ The ISP writes the source frame and the quarter-scale copy into DRAM; software r
 buffers and gives their addresses for each frame (section 7; interface specification,
 section 7). The block only reads DRAM.
 
+
 3. Units and pipeline
 =====================
 
 3.1 Units
 ---------
 
-Cell estimates at ``SAD_COLS`` = 8 (the planned total is 50,000 standard cells at synthesis).
-Module names, instances and the signals between the units are in ``units.rst`` section 1.
+The units and their cell estimates are listed below. The estimates were made before synthesis,
+at ``SAD_COLS`` = 8, against a planned total of 50,000 standard cells. Module names, instances and
+the signals between the units are in the unit interfaces, section 1.
 
 .. list-table::
    :header-rows: 1
@@ -157,16 +145,16 @@ Module names, instances and the signals between the units are in ``units.rst`` s
        counters
      - 1,000
    * - wrappers
-     - ``eis_sram_*``, ``eis_clk_gate``, ``eis_sync``, ``eis_reset_sync``
+     - ``eis_sram_*``, ``eis_clk_gate``, ``eis_revision``, ``eis_sync``, ``eis_reset_sync``
      - 500
 
-The size of the SAD array is set by ``SAD_COLS`` (N), planned at 8; 6 to 10 and 12 are
-accepted (N = 11 fails the aligner's window, section 4.3). The value is chosen after the first
-synthesis to bring the total nearest 50,000 cells: ``eis_top`` sets N = 12. At N = 12 the
-synthesis whose netlist the recorded sign-off run read (``make synth`` at commit c217973, the
-RTL after its review; section 13.3) gave 50,384 logic cells (all standard cells but buffers and
-ties) and 50,544 standard cells (``runs/place/synth_cell_count.txt``; sign-off figures
-``logic_cells`` and ``synth_cells``); the frozen RTL of 09:08 UTC had given 51,784 and 51,897. The cell estimates above are estimates made before synthesis, at N = 8. Release 1.1 synthesised 51,320 standard cells (51,183 logic cells); release 1.2, whose clock gates take the place of the enable multiplexers, 49,701 (49,545 logic cells) at the same N = 12, the largest accepted (section 16); nothing is padded to reach the planned 50,000. The spare cells that the layout adds for metal-only fixes (section 17) are a layout provision, not RTL: they are not in the synthesised netlist, and the synthesis count and its comparison with the requirements' 50,000 are unchanged by them.
+The size of the SAD array is set by ``SAD_COLS`` (N). N = 6 to 10 and 12 are accepted, and
+N = 11 fails the aligner's window (section 4.3). ``eis_top`` sets N = 12, the largest, because
+it brings the synthesised count nearest the planned 50,000 logic cells (section 13.3 gives the
+count). Nothing is added to make up the difference.
+
+The spare cells of section 15 are a layout provision, not RTL. They are not in the synthesised
+netlist and do not count against the 50,000.
 
 3.2 Pipeline of one frame
 -------------------------
@@ -204,7 +192,7 @@ runs; the two fetch units share the AXI port.
 4.1 Macros
 ----------
 
-Eighteen macros of the kit, each behind a wrapper (``units.rst`` section 1). Sizes are those of
+Eighteen macros of the kit, each behind a wrapper (unit interfaces, section 1). Sizes are those of
 the kit's LEF views.
 
 =====================  ====================  ===========  ========================================
@@ -219,10 +207,11 @@ instances              macro                 size (um)    use
 ``u_src_b0..3``                                           each, 2 x 2 interleaved
 =====================  ====================  ===========  ========================================
 
-Macro area: 16 x 702.2 + 1,404.5 + 351.1 = 12,991 um2. Each macro is single-ported: one read or
+Macro area: 16 x 702.24 + 1,404.48 + 351.12 = 12,991.44 um2. The macros have abstract views and a
+typical-corner timing and power view only, so every figure that rests on them is an estimate. Each macro is single-ported: one read or
 one write a cycle. The read data are valid in the cycle after the access and are used in no
 other cycle. Each wrapper drives ``ce`` only on an access. The clocks of the window sets, the
-cache sets, the block queue and the vector table are gated per group (``units.rst`` section 1),
+cache sets, the block queue and the vector table are gated per group (section 10.1),
 enabled only in cycles with an access to that group.
 
 4.2 Block queue
@@ -240,7 +229,7 @@ share a cycle.
 
 A window is 80 rows of 80 quarter-scale pixels, row r covering bytes
 ``ref_base + (by - 32 + r) ref_stride + (bx - 32) + 0..79`` of the previous frame's copy, where
-(bx, by) is the block's top-left corner (``units.rst`` section 5.2). As ``bx`` is a multiple of
+(bx, by) is the block's top-left corner (unit interfaces, section 5.2). As ``bx`` is a multiple of
 8, a window row is ten 8-byte words, fetched in 3 or 4 32-byte beats. Window word
 i = 10 r + w (row r, word w = 0..9) is held in bank ``i mod 4`` at address ``i div 4``: 800
 words, 200 in each bank of the set.
@@ -258,7 +247,7 @@ One set is filled while the other is read; the set written is never the set bein
 
 256 words of 32 bits; entry ``16 x grid row + grid column`` (192 entries used on a 16 x 12
 grid). The word holds valid (bit 31), dx (30:24), dy (23:17), min SAD (16:1) and edge (bit 0),
-as ``units.rst`` section 5.3 fixes them (formats in section 5.1). The SAD array writes each
+as the unit interfaces fix them in section 5.3 (formats in section 5.1). The SAD array writes each
 entry once per frame; the estimator reads the table in its residual pass. The estimator's
 ``est_busy`` holds off the SAD array's writes, so that reads and writes never share a cycle.
 
@@ -269,7 +258,7 @@ Each set has four banks of 256 words of 64 bits (2,048 bytes a bank, 8,192 bytes
 ``2 py + px`` holds the box-relative rows of parity ``py`` and the columns of parity ``px``:
 luma pixels, or Cb/Cr pairs for chroma. A word holds 8 luma pixels, or 4 pairs, of one row and
 one parity. The luma region starts at word 0 of each bank and the chroma region at word
-``CB = ceil(HL / 2) 2 BL``. The word and lane formulas are in ``units.rst`` section 7. Any
+``CB = ceil(HL / 2) 2 BL``. The word and lane formulas are in the unit interfaces, section 7. Any
 2 x 2 neighbourhood of samples lies in four different banks and is read in one cycle.
 
 A tile's box fits a set when ``ceil(HL / 2) 2 BL + ceil(HC / 2) 2 BC <= 256`` words in the
@@ -284,7 +273,7 @@ One set is filled while the other is read; the set written is never the set bein
 5.1 Formats between units
 -------------------------
 
-These formats are fixed by ``units.rst`` (sections 3, 5.3 and 5.4). The formats inside the
+These formats are fixed by the unit interfaces (sections 3, 5.3 and 5.4). The formats inside the
 estimator and the resampler are fixed by their own sections (section 14) and summarised in
 sections 5.2 and 5.3.
 
@@ -313,53 +302,14 @@ source luma position ``xs = A x + B y + C``, ``ys = D x + E y + F``. An output c
 5.2 Path estimator
 ------------------
 
-The estimator is integer arithmetic throughout; its formats are fixed in section 14.3 and
-summarised here (``Q.n``: a two's complement integer counting units of 2^-n).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 30 45
-
-   * - quantity
-     - format
-     - notes
-   * - grid coordinates gx, gy
-     - integers, -15..15 and -11..11
-     - half a grid pitch a unit, origin at the grid's centre
-   * - normal-equation sums
-     - exact integers of 9 to 18 bits
-     - twelve sums of 1, gx, gy, gx^2, gx gy, gy^2, u, v, gx u, gx v, gy u, gy v over the used
-       vectors
-   * - fit parameters p0..p2, q0..q2
-     - Q.20
-     - quarter-scale pixels, and quarter-scale pixels per grid unit for the slopes
-   * - frame motion mc, mf
-     - Q.18
-     - full-resolution pixels
-   * - frame motion ma, mb, md, me
-     - Q.22
-     - ratios
-   * - path correction e
-     - Q.18 (c, f), Q.22 (a, b, d, e), 32-bit words
-     - the filtered path less the raw path
-   * - Kalman variance P
-     - Q.8 of the class's noise units
-     - one for translation, one for the linear terms
-   * - Kalman gain K
-     - Q.16
-     - ``div(Pm, Pm + R, 16)``
-   * - ``kf_q_l``, ``kf_r_l``
-     - unsigned, one unit is 2^-32
-     - the variance of a Q.16 ratio
-   * - ``clamp_lin``
-     - unsigned Q0.16
-     - 0x0400 = 1/64: about 0.9 degree of roll or 1.6% of zoom
-   * - products
-     - signed 32 x 18 bits, shifted right by 0, 1, 5 or 16
-     - one multiplier, a product every second cycle, 44-bit accumulator
-   * - quotients
-     - 26 bits, numerator scaled by 2^3, 2^16 or 2^20
-     - one restoring divider, 29 cycles a division; an overflow gives identity motion
+The estimator is integer arithmetic throughout, and section 14.3 fixes its formats (``Q.n`` is a
+two's complement integer counting units of 2^-n). The grid coordinates count half a grid pitch
+from the grid's centre (-15..15 and -11..11), and the twelve normal-equation sums are exact
+integers. The fit parameters are Q.20 quarter-scale pixels, the frame motion and the path
+correction Q.18 full-resolution pixels (c, f) and Q.22 ratios (a, b, d, e), and the Kalman gain
+Q.16. There is one signed 32 x 18 multiplier, a product every second cycle into a 44-bit
+accumulator, and one restoring divider, 29 cycles a division, whose overflow gives identity
+motion. ``clamp_lin`` = 0x0400 (1/64) allows about 0.9 degree of roll or 1.6% of zoom.
 
 The estimator delivers the warp A to F in the formats of section 5.1. With identity motion on
 every frame the warp decays to the plain centre crop: A = E = 2^22, B = D = 0 and, at the
@@ -368,44 +318,16 @@ default sizes, C = 192 and F = 108 pixels.
 5.3 Resampler
 -------------
 
-The resampler's formats are fixed in section 14.4 and summarised here.
+The resampler's formats are fixed in section 14.4. Its tile origins and sample positions are
+Q.22 values stepped by exact additions of the warp's terms, so each equals the direct evaluation
+of the warp, and the integer part of a position relative to the tile's box is the column and row
+in the box. The interpolation weights are the top 6 fractional bits of the position (1/64
+pixel), and the sample is rounded half up:
+``((64 - wx)(64 - wy) p00 + wx (64 - wy) p10 + (64 - wx) wy p01 + wx wy p11 + 2048) >> 12``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 30 45
-
-   * - quantity
-     - format
-     - notes
-   * - tile origins, luma (per tile and per row of tiles)
-     - Q.22, 37 bits signed
-     - ``A 64 tx + B 16 ty + C``, ``D 64 tx + E 16 ty + F``, stepped by exact additions of
-       64 A, 64 D and 16 B, 16 E
-   * - chroma constants Kx, Ky
-     - Q.22
-     - ``(A + B - 2^22) >>> 2``, ``(D + E - 2^22) >>> 2``; the chroma origin of a tile is
-       ``(Ox >>> 1) + Kx``, exact
-   * - sample positions (stepper)
-     - Q10.22, 32 bits signed, relative to the tile's box
-     - stepped by exact additions of A, D along a row and B, E from row to row, so each equals
-       the direct sum of the warp less the box origin; the integer part is the column and row
-       in the box
-   * - interpolation weights wx, wy
-     - 6 bits unsigned (1/64 pixel)
-     - the top 6 fractional bits of the position, ``xs[21:16]``, ``ys[21:16]``
-   * - box bounds
-     - integers
-     - floors of the smallest and largest of the tile's four corner positions; the box spans
-       them plus one pixel or row
-   * - interpolated sample
-     - 8 bits unsigned
-     - ``((64 - wx)(64 - wy) p00 + wx (64 - wy) p10 + (64 - wx) wy p01 + wx wy p11 + 2048)
-       >> 12``: rounded half up, exact in the pipeline's modulo-2^14 and 2^20 words
-
-All arithmetic is exact integer addition and multiplication: the stepped positions equal the
-direct evaluation of the warp, and the box is computed from the same values, so no sample of a
-tile falls outside its box. The resampler does not clamp positions to the source frame; the
-estimator's clamp keeps every sample's neighbourhood inside it (section 14.3.9).
+Because the box is computed from the same exact values, no sample of a tile falls outside its
+box. The resampler does not clamp positions to the source frame. The estimator's clamp keeps
+every sample's neighbourhood inside it (section 14.3.9).
 
 6. Per-frame settings record
 ============================
@@ -413,9 +335,9 @@ estimator's clamp keeps every sample's neighbourhood inside it (section 14.3.9).
 The configuration written over APB is a shadow set; ``CTRL.COMMIT`` hands the whole set to the
 core at once (section 8.3). In the core it appears as ``cfg_*``, stable between hand-overs.
 When the frame sequencer accepts a frame start it copies ``cfg_*`` into the frame's settings
-record: buffer addresses and strides, sizes, grid, estimator and Kalman settings, clamp
-(``units.rst`` section 3 lists the fields). Each unit uses the record of the frame it is working
-on:
+record: buffer addresses and strides, sizes, grid, estimator and Kalman settings, clamp (the
+unit interfaces list the fields in section 3). Each unit uses the record of the frame it is
+working on:
 
 - the block extractor latches frame k's grid from ``cfg_*`` in the cycle of frame k's first
   beat, the same values that the record takes at that edge;
@@ -447,8 +369,8 @@ The search of a captured frame starts (``frm_start``) once the search of the pre
 ended (``sad_frame_done``). The frame then gets its tag: an 8-bit count of the frames started
 since the core reset, the first 0. A captured frame whose search has not started when a newer
 frame is captured is replaced by it: it gets no tag, no unit has read its buffers, and it is
-counted (``SKIP_COUNT[31:16]``) and raises the cause SKIP. A captured frame cut short before its search starts is
-dropped in the same way (section 7.4).
+counted (``SKIP_COUNT[31:16]``) and raises the cause SKIP. A captured frame cut short before its
+search starts is dropped in the same way (section 7.4).
 
 7.2 Estimate, pending slot and skip
 -----------------------------------
@@ -508,20 +430,31 @@ against the model (section 14.5.9 and the interface specification, sections 3.1,
 8. Clocks, resets and crossings
 ===============================
 
-8.1 Clock domains
------------------
+8.1 Clock domains and speed grades
+----------------------------------
 
-=============  ==========  ===========================================================
-clock          frequency   domain
-=============  ==========  ===========================================================
-``core_clk``   1.125 GHz   every unit but the APB side of ``u_regs``; all 18 macros;
-                           scan chains 0 to 7
-``apb_pclk``   100 MHz     APB slave, shadow set, interrupt output; scan chain 8
-=============  ==========  ===========================================================
+=============  ===========================  ===================================================
+clock          frequency                    domain
+=============  ===========================  ===================================================
+``core_clk``   1.125 GHz (level ``eis``),   every unit but the APB side of ``u_regs``, all 18
+               1.25 GHz (level              macros, scan chains 0 to 7
+               ``eis_1250``)
+``apb_pclk``   100 MHz                      APB slave, shadow set, interrupt output, scan
+                                            chain 8
+=============  ===========================  ===================================================
 
 The two clocks are asynchronous to each other. In scan shift mode (``scan_en`` = 1) both clock
-pins pulse at 100 MHz. There is no divided or generated clock; the only derived clocks are the
-gated clocks of the macro groups (section 4.1), which keep the phase of ``core_clk``.
+pins pulse at 100 MHz. There is no divided or generated clock. The only derived clocks are the
+gated clocks of section 10.1, which keep the phase of their source clock.
+
+The two speed grades are one die and one layout. Both levels read the same RTL, testbench,
+netlist and GDS, and they differ only in the functional constraints that sign-off reads
+(section 8.4). We build the layout against the faster grade's constraints: synthesis and every
+layout step read ``constraints/eis_func_1250.sdc`` (``eis_func_sdc`` in ``flow/setup.tcl``), so
+that the same database meets 800 ps and, with more slack, 888 ps. The units are pipelined for the
+800 ps period, and none of them spends an extra cycle for it (the unit sections give the stages).
+Throughput and latency are counted in cycles, so their bars are the same at both grades
+(section 13).
 
 8.2 Resets
 ----------
@@ -541,11 +474,11 @@ of the two edges between ``core_rst_n`` falling and ``rst`` rising completes int
 not yet in reset, and is lost when the reset acts, as any data in flight. ``apb_pready`` is low
 while ``prst`` is high.
 
-What a reset of one domain alone does is specified in the interface specification, section 8:
-in short, a core reset alone clears the core, cuts off the tile in flight, keeps the APB
-registers and makes the core request the whole configuration again; an APB reset alone returns
-the registers to their defaults, lets the core complete the frames already captured, and then
-starts no frame until a new commit.
+The interface specification (section 'Resets') gives what a reset of one domain alone does. A
+core reset alone clears the core, cuts off the tile in flight, keeps the APB registers and makes
+the core request the whole configuration again. An APB reset alone returns the registers to their
+defaults, lets the core complete the frames already captured, and then starts no frame until a
+new commit.
 
 8.3 Crossings
 -------------
@@ -574,9 +507,59 @@ All crossings between the domains are in ``u_regs``; each synchronised bit passe
 - **Live control.** ``CTRL.STOP`` crosses through a synchroniser without a commit.
 
 Every crossing path and every asynchronous input is bounded to one core period by
-``set_max_delay`` (``max_delay_ns`` of the sign-off limits): 0.888 ns in the functional constraints
-of the 1.125 GHz grade, 0.800 ns in those of the 1.25 GHz grade and in the shared scan-shift
-constraints (section 15).
+``set_max_delay`` (section 8.4).
+
+
+8.4 Timing constraints
+----------------------
+
+There is one constraint file for each functional grade and one scan-shift file that both levels
+share. The times are in ps and the loads in fF, and the figures are the sign-off limits'.
+
+=================================  ======================  ======================  ===================
+item                               ``eis_func.sdc``        ``eis_func_1250.sdc``   ``eis_shift.sdc``
+=================================  ======================  ======================  ===================
+level                              ``eis``                 ``eis_1250``            both
+``core_clk`` period                888                     800                     10,000
+``apb_pclk`` period                10,000                  10,000                  10,000
+``scan_en`` (case analysis)        0                       0                       1
+crossing and reset bounds          888                     800                     800
+scan port budgets                  300                     300                     4,000
+=================================  ======================  ======================  ===================
+
+Every file holds the same remaining constraints:
+
+- Clock uncertainty of 25 ps for setup and 10 ps for hold on both clocks.
+- Derates of 5% on cells and nets, and 10% on the SRAM macros, whose libraries hold a typical
+  view only.
+- Clock pins driven by ``BUFx8``, other inputs by ``BUFx4``, and 8 fF on every output.
+- The port budgets of the interface specification (section 2.1), outside the block, counted
+  from the mean clock arrival at the block's registers (sign-off's ``at_mean_arrival``), so that
+  a port path sees the block's own insertion delay. The scan ports' budget is 300 ps in the
+  functional files and 4 ns in shift.
+- The resets arrive from the SoC's reset controller at no set time. Each reset input is given a
+  zero input delay on its own domain's clock, so that the timer traces it, and is then bounded
+  like a crossing. It reaches only the first flop of its reset synchroniser.
+- The crossings in both directions and the two reset inputs are bounded by ``set_max_delay``
+  with ``-ignore_clock_latency`` to one period of the grade's core clock, and have no hold check,
+  because the clocks (or the reset and its clock) are asynchronous. The shift file's bound is
+  800 ps: both levels read it, 800 ps lies within level ``eis``'s 888 ps, and sign-off takes a
+  level's ``max_delay_ns`` as the longest bound of any of its modes.
+
+The layout steps read the functional file with two changes, so that they repair more than
+sign-off times (``eis::read_func_constraints`` in ``flow/lib/eis.tcl``):
+
+- ``scan_en`` is left free rather than held at 0, so that the paths into the flops' scan inputs
+  and the clock gates' test enables get hold repair too. A gate whose test enable is held at 1
+  passes no edge in the timer, so with ``scan_en`` held the shift paths behind the register gates
+  would go untimed until sign-off.
+- ``scan_en`` stays timed on ``core_clk`` with its 300 ps budget, which gives it a buffer tree
+  that reaches every core-side enable within the period. Its paths into the APB side's enables
+  (chain 8) would read as core-to-APB crossings bounded at one core period, which no sign-off
+  mode has (``scan_en`` is a constant in each), so the layout steps set them false.
+
+The steps that time the three corners at once bind setup at SS and hold at SS and FF. Every
+corner uses the macros' typical views, derated as above.
 
 9. Floorplan
 ============
@@ -584,24 +567,38 @@ constraints (section 15).
 9.1 Outline
 -----------
 
-A rectangle of aspect 1.6:1 at 52% starting utilisation, cells and macros together over the core
-area: about 7,500 um2 of standard cells (50,000 cells at synthesis) and 12,991 um2 of macros give
-a core of about 39,000 um2, about 250 x 156 um. The macros are a third of the core. The
-floorplan allows 15% more cell area than synthesis gives, for the cells the flow adds (hold,
-clock, repair); with that allowance the utilisation is about 55%. These figures are estimates made
-before synthesis; the floorplan script sizes the outline from the synthesised netlist.
+The outline is a rectangle of 1.6:1 whose core holds the standard cells and the macros at a
+starting utilisation of 52% (requirements). The other 48% of the core leaves room for the cells
+that the flow adds (hold buffers, the clock tree and repair buffers, planned at up to 15% more
+cells than synthesis gives) and for the wires at the macro channels. We size the outline from the
+synthesised netlist (``flow/floorplan.tcl``):
 
-9.2 Placement of macros and logic
----------------------------------
+- The cell area counts every standard cell of the netlist, and each register at the area of its
+  scan twin (``SDFHx<n>`` for ``DFFHQNx<n>``), because the scan swap follows the floorplan. The
+  macro area is 12,991.44 um2 (section 4.1).
+- The core area is the sum divided by 0.52. The width is the square root of 1.6 times that area,
+  and the height the width divided by 1.6. Both are rounded up to whole sites (0.054 um) and rows
+  (0.27 um) of the kit's site ``asap7sc7p5t``.
+- The die adds a margin of eight rows (2.16 um) on every side of the core, which gives the pins'
+  wires room to turn into the core.
 
-The north band is two macro rows tall (84 um) and holds all macros but the vector table; the
-south band (72 um) holds the logic. The floorplan follows the data: the quarter-scale stream
-enters at the west, the DRAM reads come from the NoC in the north, and the output leaves at the
-east.
+For the release netlist this gives a core of 4,793 sites by 600 rows, 258.822 x 162.00 um =
+41,929 um2 (1.598:1), and a die of 263.142 x 166.320 um = 43,766 um2. The die must stay within
+the limits' 44,200 um2 (``die_area_um2``). The starting utilisation is 51.9%, so the cells with
+their scan twins take about 8,780 um2 beside the macros. ``make targets-check`` holds the core's
+aspect ratio within 1% of 1.6 and the starting utilisation within 0.5 points of 52%, since the
+rounding to rows and sites moves both a little.
+
+9.2 Macros, channels and pins
+-----------------------------
+
+The floorplan follows the data. The quarter-scale stream enters at the west, the DRAM reads come
+from the NoC in the north, and the output leaves at the east. The north band holds all macros but
+the vector table, and the south band holds the logic.
 
 ::
 
-     north: m_axi_* pins, centred over the AXI master (about 40 um of edge)
+     north: m_axi_* pins, centred over the AXI master (about 41 um of edge)
      +---------------------------------------------------------------------------+
      |blkq |ch| window banks A/B       | AXI master,   | source cache A/B        |
      |84 um|  | 2 rows x 4, facing    | R input regs, | 2 rows x 4, facing      |
@@ -616,227 +613,480 @@ east.
      +---------------------------------------------------------------------------+
      SW corner: core_clk     south: core_rst_n, apb_*, scan_*
 
-North band, west to east: ``u_blkq`` (16.7 um wide) at the west end with its channel (about
-10 um) on its east side; the window group (four macros wide with two channels, about 91 um);
-the AXI master with the R input registers and both fetch units (about 41 um); the cache group
-(about 91 um). ``u_blkq`` sits in the north band rather than below the window band: stacked
-there it would need 168 um of a 156 um core height and cover the west edge's pins. The west
-edge below the north band stays free for the ``s_isp_*`` pins.
+The macros are found by instance name and placed by ``flow/floorplan.tcl``:
 
-- Macro pins are on one vertical edge, on M4 (the west edge in the kit's R0 orientation). Banks
-  are placed in facing pairs (MY beside R0), so that their pins face a channel that opens south
-  toward the logic that reads them: the SAD array's aligner for the window banks, the 2 x 2
-  select for the cache banks. ``u_blkq``'s pins face east into its channel, toward the SAD
-  array. The vector table sits between the SAD array and the estimator.
-- Macros are placed flush with the core edge; halos and soft blockages keep the channel mouths
-  open for routing; every row beside a macro keeps its taps.
-- Pins: ``m_axi_*`` on the north edge centred over the AXI master; ``s_isp_*`` on the west edge
-  below the north band; ``m_enc_*`` on the east edge beside the tile packer; ``apb_*``,
-  ``core_rst_n``, ``scan_*`` on the south edge; ``core_clk`` at the southwest corner, beside
-  the SoC clock controller.
-- Signals are routed on M1 to M7; M8 and M9 carry only the power grid.
+- **North band.** Two rows of 42 um banks, 1.08 um apart, flush with the north edge of the core:
+  85.08 um, which leaves about 77 um of the core's height to the south band. The gap between the
+  rows lies inside the macros' halo, so no cell row lies between them, and the pins at the bottom
+  of an upper bank and at the top of a lower one keep a way in. The macro placement puts the
+  macros' pins on the M4 tracks, which can lift a macro by part of a track pitch, so the band
+  comes down one M4 pitch at a time until the upper row fits under the core's edge.
+- **Widths along the band,** from west to east: ``u_blkq`` (16.72 um), its channel (10 um), the
+  window group, the AXI master's room (41 um) and the source cache group, flush with the east edge.
+  The two groups share what is left, and each is four banks and two channels wide, so the channels
+  widen with the core. With the core above, a group gets (258.822 - 16.72 - 10 - 41) / 2 =
+  95.55 um and a channel (95.55 - 4 x 16.72) / 2 = 14.34 um, rounded down to whole sites:
+  14.31 um. The groups are then 95.50 um wide and the AXI master's room 41.1 um. The floorplan
+  stops with an error if a channel would be narrower than 8 um.
+- **Facing pairs.** A macro's pins are on one vertical edge, on M4 (the west edge in the kit's R0
+  orientation). Banks stand in facing pairs, the left one mirrored (MY) and the right one as drawn
+  (R0), so that their pins face a shared channel that opens south toward the logic that reads
+  them.
+- **Window group.** Set A is in the upper row and set B below it. Bank i of both sets shares a
+  channel, so that the set select of each 64-bit lane sits at one channel mouth, facing the SAD
+  array's aligner.
+- **Source cache group.** The same arrangement, flush with the east edge of the core. Its
+  channels open south toward the resampler's 2 x 2 select and interpolator.
+- **Block queue.** ``u_blkq`` (84 um tall) stands at the west end of the north band, mirrored so
+  that its pins face east into its own channel, which opens south toward the SAD array. Stacked
+  below the window band it would need 168 um of a 162 um core and would cover the west edge's
+  pins (design review, row B1).
+- **Vector table.** ``u_vec`` stands flush with the south edge of the core at the east end of the
+  window group's span, between the SAD array (west) and the path estimator (east), mirrored so
+  that its pins face east toward the estimator, which reads it.
 
-The floorplan, macro placement and pin placement are scripts that find the macros and ports by
-query (``flow/``).
+The pins are placed by interface edge, spread evenly along their span and taking the listed
+layers in turn. Pins on the north and south edges use vertical layers, and pins on the east and
+west edges horizontal ones.
+
+==================  ======  ======  ================================================================
+ports               edge    layers  span
+==================  ======  ======  ================================================================
+``m_axi_*``         north   M5, M7  over the AXI master's room, between the two bank groups
+``s_isp_*``         west    M4, M6  from 12 um above the core's south edge to 4 um below the north
+                                    band, at the block extractor's corner
+``m_enc_*``         east    M4, M6  the same span, beside the resampler's output buffer
+``core_clk``        south   M5      1 um east of the core's west edge (the southwest corner),
+                                    beside the SoC's clock controller
+``core_rst_n``      south   M5      4 um east of the core's west edge
+``scan_*``          south   M5, M7  from 30 um east of the core's west edge to 10 um short of the
+                                    vector table, since the chains span the die
+``apb_*``           south   M5, M7  from 10 um east of the vector table to 40 um into the cache
+                                    group's span, beside the APB registers
+==================  ======  ======  ================================================================
+
+The integration notes give every pin's place and layer.
+
+9.3 Rows, taps and blockages
+----------------------------
+
+- **Rows.** The core holds 600 rows of the site ``asap7sc7p5t``, cut around the macros with a
+  halo of 2 um. Every row piece keeps its taps.
+- **Taps.** The kit's rule is 30 um from a tap along both wells of a cell. Tap cells
+  (``TAPCELL_ASAP7_75t_L``) are placed at that distance in each row. The short rows in the
+  channels and beside the macros get no taps that way, so a second pass adds a tap wherever a
+  stretch of a row lies further than 30 um from every tap of its own row and of the rows above
+  and below (each cell shares one well with each neighbouring row).
+- **Channel mouths.** The lowest 10 um of each of the five channels (the block queue's, two in
+  each bank group) is covered by a soft blockage. Global placement keeps cells out of it, while
+  legalisation and repair may use it, so that the banks' wires can leave the channel. The logic
+  that reads the banks (set select, aligner, 2 x 2 select) gets the room just south of the mouth.
+
+9.4 Placement and routing
+-------------------------
+
+- **Density.** Outside the macros and their halos the cells take about a third of the room (the
+  placer's least feasible density read 0.34 on the first netlists). Global placement aims at a
+  density of 0.55, a little under the platform's 0.60, which keeps each region below full, so that
+  the clock tree, the hold buffers and the repairs find room near their loads. It is
+  timing-driven and leaves room for routes.
+- **Port buffers.** Every port gets a buffer (sign-off wants one at each port that switches). A
+  ``BUFx4`` (LVT) drives each scan output port.
+- **Threshold voltages.** LVT for every cell. SLVT only where a path needs it, at most 28% of
+  the cells, with the clock cells of section 10.2 counted. Synthesis and placement time the slow
+  corner, and the later stages add the typical and fast corners.
+- **Barred cells.** No step uses ``DFFHQx4`` or ``DFFLQx4`` (no scan twin), the ``x1p`` and
+  ``xp`` sizes (the platform's choice, weak cells that crowd their pins), latches, or falling-edge
+  and asynchronous set or reset flops (the design has none). Synthesis also places no scan flop
+  (the scan swap after the floorplan does) and infers no clock gate (the RTL instantiates its
+  own). The layout may size the scan flops and the clock gates of the netlist. The kit's hold
+  buffers are free only while hold is repaired (section 12.3).
+- **Routing layers.** Signals are routed on M2 to M7, and on M1 only to enter pins. Clock nets use
+  M4 to M7, and the clock trunk and SRAM branches of section 10.2 keep M6 and M7. The spares' tie
+  nets and the revision ties' nets are kept on M2 and M3 (section 15.3). M8 and M9 carry only the
+  power grid.
+- **Wire estimates.** Before routing, signal wires take the platform's layer values and clock
+  wires the values of M5. The platform gives M8 and M9 no resistance, so the flow sets their own.
+- **Fill.** The kit has no fill rules. Metal fill on M2 to M7 follows the project's rules
+  (``flow/fill_asap7.json``): shapes 0.1 um wide and 0.5 to 2 um long, 0.1 um apart and 0.3 um
+  from every other shape.
+- **Antennas.** The kit's technology LEF has no antenna rules, so the antenna check counts none.
 
 10. Clocking
 ============
 
-- ``core_clk`` enters at the southwest corner. A trunk on M6/M7, with double width and double
-  spacing, runs about 200 um from the pin to a root near the centre of the core; a balanced tree
-  fans out from the root to every flop and macro clock pin. The trunk (about 65 ps at SS) is a
-  line of the clock budget, and clock wires are estimated on M5's resistance.
-- Budgets at the slow corner: insertion delay at most 350 ps to every flop and every macro clock
-  pin; skew at most 80 ps over all ``core_clk`` sinks together, flops and macros. The macro
-  clock pins are planned to receive the clock 30 to 50 ps before the mean arrival at the flops,
-  inside the 80 ps: this helps the two one-cycle macro reads (reference banks through the
-  aligner to the column registers; cache banks through the 2 x 2 select to the interpolator)
-  and the hold of the macro inputs. The 80 ps hold the macro lead, the spread between the
-  branches below the register gates and free buffers (section 10.2), and the spread within a
-  branch.
-- Clock buffers may be SLVT; they count toward the 28% SLVT limit. Since release 1.2 the clock
-  cells are SLVT (the flow's default).
-- ``apb_pclk`` drives only the APB side of ``u_regs`` and ``u_rst_apb``; it has its own small
-  tree, built on the trees of its two gated nets.
-- A project script (``flow/clock_report.py``, ``make clock-report``) reports insertion delay
-  and skew per sink group (gated flops, free flops, all flops, ``fakeram_256x64``,
-  ``fakeram_256x128``, ``fakeram7_256x32``) at SS, TT and FF, and the worst enable setup (SS)
-  and hold (FF, SS) at the clock gates' enable pins, register gates and macro gates apart, at
-  both levels' periods; the sign-off command's own clock figures count registers only. The same
-  report gives, per macro group (window banks, source cache, block queue, vector table, found
-  by master and instance name, ``flow/lib/macro_paths.tcl``), the worst slack of the one-cycle
-  paths at the macros: the two reads above, from the macro clock pin to the capture registers
-  (the SAD columns; the interpolator), and the paths from registers into the macros' address,
-  data and enable pins; setup at SS, hold at FF and at SS, each with the group's lead and the
-  worst path's clock skew. It fails on a negative slack, a group without a path, a read that
-  ends outside its capture registers or an unparsed line, and is seen to fail on such inputs
-  (``make clock-report-bad``, ``tests/cases/clock_report/``).
+``core_clk`` enters at the southwest corner, beside the SoC's clock controller, and must cross
+most of the die to reach the banks and the SAD array. The budgets hold at the slow corner:
+
+- Insertion delay at most 350 ps to every flop and every macro clock pin.
+- Skew at most 80 ps over all ``core_clk`` sinks together, flops and macros.
+- The macro clock pins receive the clock 30 to 50 ps before the mean arrival at the flops, inside
+  the 80 ps. The lead helps the two one-cycle macro reads (window banks through the aligner into
+  the SAD columns, source cache through the 2 x 2 select into the interpolator) and the hold of
+  the macro inputs, and it costs the paths from registers into the macro inputs the same amount
+  of setup. The 80 ps hold the lead, the spread between the branches below the register gates and
+  free buffers (section 10.2), and the spread within a branch.
+
+``apb_pclk`` drives only the APB side of ``u_regs`` and ``u_rst_apb``. Its small tree is built
+from its port on the trees of its two gated nets, as in section 10.2.
 
 10.1 Clock gates
 ----------------
 
-Every clock gate is an ``eis_clk_gate`` (the kit's integrated clock gate, a latch and an AND;
-test enable ``scan_en``) written in the RTL, named ``u_cg_*`` in the module whose registers it
-clocks, and each gated clock drives only processes of that module. The six macro gates of
-``eis_top`` (``u_cg_blkq``, ``u_cg_vec``, ``u_cg_win_a``, ``u_cg_win_b``, ``u_cg_src_a``,
-``u_cg_src_b``) run each macro set's clock only in cycles in which one of its banks is accessed
-(release 1.0). Release 1.2 adds 40 register gates, 38 on ``core_clk`` and two on ``apb_pclk``,
-in place of the enable multiplexers of groups of banks that idle most of the workload, and on
-the free-running pipelines while they hold no valid data. They are the saving of release 1.2's
-power bound (section 11): release 1.1 clocked every one of its 12,886 registers at every edge,
-about 1.39 uW each at 1.125 GHz (its clock pin) and some 0.5 uW of the tree's leaves, whether
-the register loaded or not (``runs/power/README.rst``, from the unit power and duty tables of
-release 1.1).
+Every clock gate is an ``eis_clk_gate`` (the kit's integrated clock gate ``ICGx1_ASAP7_75t_L``, a
+latch and an AND, with ``scan_en`` on its test enable) written in the RTL, named ``u_cg_*`` in
+the module whose registers it clocks. Each gated clock drives only processes of that module, and
+the RTL and the netlist hold the same gates, so that the equivalence check proves them as
+enables. There are two kinds:
 
-Rules: a gate covers a group of banks of one unit that share an enable or a busy state and lie
-in one placement region, at least about 100 bits; a bank that loads almost every cycle stays
-ungated, as do the synchronisers and the valid bits of a gated pipeline; a synchronous reset
-opens the gate (the enable holds ``rst`` wherever a bank behind it has a reset); the enable comes
-from registers or shallow logic, since it must arrive earlier than the registers' clock by the
-gate-to-leaf insertion (section 10.2). Step 1: banks that load under an enable, each keeping its
-own narrower enable under the gate where it has one; the unit's next-state function is
-unchanged. Step 2: a pipeline that loaded at every edge, now loaded in every cycle in which valid
-data may enter or leave a stage; its data outputs are then free while their valid is low (the
-interface specification, section 'Data free while unqualified'). Each unit section lists its
-gates with their banks and enables (sections 14.1 to 14.5, 'Clock gates').
+- **Macro gates.** The six gates of ``eis_top`` (``u_cg_blkq``, ``u_cg_vec``, ``u_cg_win_a``,
+  ``u_cg_win_b``, ``u_cg_src_a``, ``u_cg_src_b``) run each macro group's clock only in cycles in
+  which one of its banks is accessed. The requirements' macro power figures assume that the idle
+  sets' clocks are gated (section 11.3).
+- **Register gates.** 40 gates, 38 on ``core_clk`` and two on ``apb_pclk``, stop the clocks of
+  register banks that are idle most of the workload. Each unit section lists its gates with their
+  banks, enables and open duty in the bench's workload run (sections 14.1 to 14.5, 'Clock
+  gates').
 
-Open duty: the gated clock's edges over its source clock's in the bench's workload run
-(``make power-duty``, run 20261222-0225-power-duty-gated on commit eeccbb2,
-``runs/power/duty_gated_eis.rst``; at level eis_1250 the duties agree to three places):
+The register gates are there because the kit has no enable flop. A register with an enable is a
+flop behind a feedback multiplexer, clocked at every edge whether it loads or not, and at
+1.125 GHz it draws about 1.39 uW at its clock pin and about 0.5 uW of the tree's leaves
+(``runs/power/README.rst``). A gate takes the place of the multiplexers of a whole group. The
+rules:
 
-=================================  ======  ======  ================================================  =========
-gate (unit)                        clock     bits  enable (opened by)                                open duty
-=================================  ======  ======  ================================================  =========
-u_est.u_cg_rec                     core       608  rst, frame start, search done                     0.0002
-u_est.u_rf.u_cg_rf                 core       640  rst, estimator busy                               0.0208
-u_est.u_seq.u_cg_seq               core       193  rst, busy                                         0.0208
-u_est.u_mul.u_cg_mul               core       187  rst, busy, the multiplier's stages valid          0.0208
-u_est.u_div.u_cg_div               core       115  rst, busy, the divider not idle                   0.0208
-u_est.u_pass.u_cg_pass             core       186  rst, busy, the pass's stages valid                0.0208
-u_est.u_acc.u_cg_sum               core       181  rst, busy, flush, first stage valid               0.0209
-u_sad.g_col[0..11].u_col.u_cg_col  core    12x330  a column stage holds or takes a valid row (step   0.8593
-                                                   2)
-u_sad.u_cg_pipe                    core       141  the array's stage a valid, or a column busy       0.8593
-                                                   (step 2)
-u_sad.u_merge.u_cg_scan            core       450  a group's load, the scan running, the last        0.7428
-                                                   compare
-u_sad.u_merge.u_cg_res             core        96  a block's end, the result stage valid             0.0003
-u_rsmp.u_slot.u_cg_slot            core       430  an estimate done, the slot taken                  0.0000
-u_rsmp.u_box.u_cg_box              core       354  a box taken, the box unit's loading states        0.0116
-u_rsmp.u_step.u_cg_step            core       207  busy, a tile ready, the four start loads          0.4018
-u_rsmp.u_addr.u_cg_addr            core       134  a box valid, stages s and b valid (step 2)        0.3702
-u_rsmp.u_interp.u_cg_interp        core       261  any of its seven stages valid (step 2)            0.3705
-u_rsmp.u_out.u_cg_out              core       202  rst, an output sample valid                       0.3702
-u_rfetch.u_req.u_cg_req            core       266  frame start, a box valid, the address states, a   0.0214
-                                                   request accepted
-u_wfetch.u_cg_wfetch               core       130  rst, frame start, a request accepted, the         0.0443
-                                                   address states
-u_regs.u_cg_cfg                    core       396  the hand-over's load                              0.0000
-u_regs.u_cg_est                    core       191  rst, an estimate done                             0.0002
-u_regs.u_cg_snap                   core       306  the status snapshot's request                     0.0148
-u_regs.u_cg_shadow                 apb        422  APB reset, an accepted register write             0.0053
-u_regs.u_cg_snap_p                 apb        306  APB reset, the snapshot's hand-over               0.1669
-u_frame.u_cg_rec                   core       395  a frame record taken                              0.0000
-u_frame.u_cg_stat                  core       132  rst and the tags', latency's and counters'        0.0209
-                                                   loads
-u_axi.u_cg_table                   core       661  rst, a request's acceptance, a beat held          0.1439
-u_axi.u_cg_rdata                   core       264  an R hand-shake (step 2)                          0.0830
-u_blkx.u_cg_pipe                   core       348  a stream hand-shake, stage 1 valid (step 2)       0.0826
-=================================  ======  ======  ================================================  =========
+- A gate covers a group of banks of one unit that share an enable or a busy state and lie in one
+  placement region, at least about 100 bits. Gates are few and large, so that they can stand at
+  one level of the tree.
+- A bank that loads almost every cycle stays ungated, as do the synchronisers and the valid bits
+  of a gated pipeline.
+- A synchronous reset opens the gate (the enable holds ``rst`` wherever a bank behind it has a
+  reset), or the bank would miss its reset.
+- The enable comes from registers or shallow logic, since it must arrive earlier than the
+  registers' clock by the gate-to-leaf insertion.
+- Banks that load under an enable keep their own narrower enable under the gate where they have
+  one, and the unit's next-state function is unchanged.
+- A pipeline that would load at every edge is loaded in every cycle in which valid data may enter
+  or leave a stage. Its data outputs are then free while their valid is low (interface
+  specification, section 'Data free while unqualified').
 
-The bits are those of the Yosys elaboration of the duty run (the netlist's registers behind
-each gate are listed in the tree run's report, ``gates.rpt``: 11,409 of the 12,066 ``core_clk``
-registers in release 1.2's first layout). The SAD columns, busy in 0.859 of the workload, are
-gated too: in a 4K60 frame the array searches about 0.12 of the time (integration notes, section
-10.6).
+10.2 Clock tree
+---------------
 
-10.2 Clock tree with gates
---------------------------
+The tree is built on the placement by ``flow/clock.tcl``. It has a hand-built trunk and macro
+branches, and a register tree whose level L holds the register gates and one free buffer over
+each group of ungated registers:
 
-The register gates stand at one level of the register tree (level L), found by query (a gate
-whose output reaches register clock pins; one that reaches SRAM clock pins is a macro gate, which
-keeps its own branch from the root and its lead pads): each register gate is placed at its
-registers' centre, and the free registers of ``core_clk`` are split by place into groups of about
-400, each behind one free buffer at level L, so that every register sits below one level-L cell.
-The scan stitch forms the free groups (section 12) and hands them to the clock stage
-(``free_groups.txt`` of the placement); a free register that the stitch did not group (a
-synchroniser, a spare flip-flop) joins the group whose centre lies nearest.
-The trees below level L are built first (every gated and free net listed in the tree run), then
-the level-L cells are sized on them (each gate the smallest ICG within 3 ps of the fastest; each
-free buffer of the delay nearest the gates' mean) and kept, then the tree from the root to level
-L is built on them, so that it balances the branches; the APB tree is built the same way on its
-two gated nets. A gate whose enable is tied high is never used as a delay cell: the timer passes
-no edge through it. The tree run's report ``gates.rpt`` lists every gated net with its gate,
-cell, place, register count and arrival at SS, and the free buffers.
+::
 
-The flow's repair constraints leave ``scan_en`` free, so that the shift paths between gated banks
-get their hold repair before routing; sign-off's modes hold it by case analysis (0 in func, 1 in
-shift). The placement checks time shift mode at FF (every scan-in pin must have a hold check) and
-the hold buffers' share of the cell area at placement and after the clock tree
-(``make place-checks``, ``make clock-checks``).
+   core_clk pin -- trunk -- root -- tree to level L --+-- register gate -- tree -- its registers
+   (M6/M7, double width      |                         +-- free buffer --- tree -- its registers
+    and double spacing)      |
+                             +-- [lead pads] -- branch buffers -- macro gate -- one driver a
+                                  (M6/M7, one chain a gate)                      pair of banks
+
+The cells are SLVT, the flavour of every clock cell (section 10.3):
+
+=======================  =====================  =================================================
+stage                    cells                  placement and sizing
+=======================  =====================  =================================================
+trunk                    ``BUFx16f``            from the pin east along the core's south side,
+                                                then north to the root, one buffer every 90 um at
+                                                most
+root                     ``BUFx16f``            at the centre of the ``core_clk`` registers
+tree to level L, trees   ``BUFx12f``            the tree builder's
+below level L
+register gates (level    ``ICGx1`` to           at the centre of the gate's registers, the
+L)                       ``ICGx5``              smallest size whose delay lies within 3 ps of the
+                                                gate's fastest
+free buffers (level L)   ``BUFx2`` to           at the centre of a group of about 400 free
+                         ``BUFx12f``            registers, the size whose delay comes nearest the
+                                                register gates' mean
+macro branches           ``BUFx16f``            from the root to each macro gate, north, then
+                                                east or west, one buffer every 200 um at most
+macro gates              ``ICGx4``              beside the cluster of SRAM clock pins nearest the
+                                                root
+SRAM drivers             ``BUFx16f``            one for each cluster of SRAM clock pins within
+                                                20 um (a facing pair across its channel), each
+                                                pin a load of 25 fF
+lead pads                ``BUFx2``              in front of a macro gate's branch (section 10.3)
+=======================  =====================  =================================================
+
+The order of the build keeps the branches balanced:
+
+1. The trees below level L, each gated net and each free net listed, so that each gets a tree of
+   its own (and the APB side's gated nets likewise).
+2. The level-L cells sized on the load of those trees at SS, then kept (``dont_touch``).
+3. The tree from the root to level L, and ``apb_pclk``'s tree from its port, built on the trees
+   as they stand, so that their balance takes in each branch's delay below its gate or free
+   buffer. No skew is built in on purpose, so that repair keeps the trees.
+
+The free registers of ``core_clk`` are split by place into groups of about 400, the size of a
+SAD column's gated group (about 300 registers) and within the range of the register gates' groups (100 to
+2,300 registers), so that the trees below level L are alike in depth. The scan stitch forms the
+groups (section 12.2) and hands them to the clock stage (``free_groups.txt`` beside the placement).
+A free register that the stitch did not group (a synchroniser, a spare flip-flop) joins the group
+whose centre lies nearest. A gate whose enable is tied high is never used as a delay cell in
+place of a free buffer, because the timer passes no edge through it.
+
+The trunk's nets take M6 and M7 only, with a rule of double width and double spacing (0.16 um
+wide, 0.144 um apart). The kit's width table on M6 and M7 (0.032, 0.16, 0.288 um and up) has no
+wire of twice the least width (0.064 um), and the router would draw such a wire at the least
+width without the rule's spacing (DRT-9973). The rule therefore takes the next width of the table,
+0.16 um, and twice the spacing that the table asks of a wire that wide (0.072 um). The macro
+branches keep M6 and M7 without the rule, because a wide wire's turns at the macros' pin edges
+broke the layers' rule of rectangles (RECTONLY).
+
+The clock stage also checks the ``scan_en`` buffer tree that the electrical repair builds at
+placement: it must reach the scan enable of every scan flop (spares aside) and of every clock
+gate, and no net of it may drive more than 64 pins. The tree run's report ``gates.rpt`` lists
+every gated net with its gate, cell, place, register count and arrival at SS, and the free
+buffers.
+
+10.3 Macro clock lead and clock cell flavour
+--------------------------------------------
+
+The macro branches skip the register tree's depth, so the SRAM clock pins arrive early. At SS
+the clock stage puts a lead pad (an SLVT ``BUFx2``) in front of a macro gate's branch in each
+round, at most ten rounds, while that gate's SRAMs lead the registers' mean arrival by more than
+50 ps. A pad adds about 16 ps at SS, less than the 20 ps width of the window, so a lead above
+50 ps lands inside it. The ECO stage repeats this on the routed wires, in both directions: a gate
+whose SRAMs lead by less than 30 ps loses a pad, and one whose SRAMs lead by more than 50 ps gains
+one, wherever that brings the lead nearer the window by the delay that a pad has on those wires.
+
+The clock cells (trunk, branches, trees and level L) are SLVT, and they count toward the 28% of
+SLVT cells. With the register gates' level in the tree, a prototype netlist of 16 register gates gave
+at SS an insertion delay of 320.8 ps with LVT clock cells and 293.3 ps with SLVT, and a spread
+at the registers of 17.7 and 11.2 ps, at 10.1% SLVT cells (the clock stage's clock report). SLVT
+keeps room under the 350 ps limit for larger gated groups. The flow takes LVT instead when
+``EIS_CLOCK_VT`` is ``L``.
+
+10.4 Clock report
+-----------------
+
+The sign-off command's own clock figures count registers only, so a project script
+(``flow/clock_report.py``, ``make clock-report``) reports insertion delay and skew per sink group
+(gated flops, free flops, all flops, ``fakeram_256x64``, ``fakeram_256x128``,
+``fakeram7_256x32``) at SS, TT and FF. It also reports:
+
+- the worst enable setup (SS) and hold (FF and SS) at the clock gates' enable pins, register
+  gates and macro gates apart, at both levels' periods;
+- per macro group (window banks, source cache, block queue, vector table, found by master and
+  instance name in ``flow/lib/macro_paths.tcl``), the worst slack of the one-cycle paths at the
+  macros: the two reads above, from the macro clock pin to the capture registers (the SAD
+  columns, the interpolator), and the paths from registers into the macros' address, data and
+  enable pins, setup at SS and hold at FF and at SS, each with the group's lead and the worst
+  path's clock skew.
+
+The paths are timed with each sign-off level's own functional constraints in turn. The other
+figures hold at both levels, since the two files differ only in the core clock's period and the
+bounds of the crossings and resets, and neither moves a clock arrival. The report fails on a
+negative slack, a group without a path, a read that ends outside its capture registers or an
+unparsed line, and it is seen to fail on such inputs (``make clock-report-bad``,
+``tests/cases/clock_report/``).
 
 11. Power
 =========
 
-- Rails on M1 and M2; straps on M5 to M7 that carry the via stacks, with several stacks on every
-  macro (the macros' supply pins are horizontal M4 stripes across the macro); a mesh on M8 and
-  M9, denser over the two macro groups, which draw about 3 W/mm2.
-- Static IR drop at most 3% per rail at the typical corner, from the feed points to every cell
-  and macro supply pin. The feed points are the SoC's bump pads, VDD and VSS in a checkerboard
-  of 25 um pitch (pads of one rail at most 50 um apart), each feeding the M9 straps of its net
-  under its footprint; the bump map is in the integration notes, section 10.3.
-- Macro power for the IR analysis: 3 mW for each ``fakeram_256x64``, 4 mW for the
-  ``fakeram_256x128`` and 2 mW for the ``fakeram7_256x32``, 54 mW for the 18 macros. These are
-  each instance's total. The kit's views charge 1.345 pJ at each clock edge (3.03 mW at
-  1.125 GHz if never gated), so the figure added in sign-off (``macro_mw``) is the total less the
-  Liberty power at the workload, and never below 0. The clocks of idle sets are gated.
-- Standard-cell power (release 1.2): the clock tree, the registers and the logic together
-  (sign-off's ``cell_power_mw``, the macros left out) at most 24.0 mW at level ``eis`` and
-  26.6 mW at ``eis_1250``, over the bench's workload run as released (``test=workload``, the
-  whole run, each level's own period): 70% of release 1.1's 34.37 and 38.12 mW. The clock gates
-  of section 10.1 make the saving; ``runs/power/README.rst`` estimates it from release 1.1's
-  unit power and bank duty before the RTL changes. Shift power stays about as in release 1.1
-  (the gates pass the clock in shift).
-- Threshold voltages: LVT for everything; SLVT only where a path needs it, at most 28% of cells.
-  Hold buffers take under 10% of cell area. Both are measured by a project script
-  (``flow/util_report.py``, ``make util-report``).
-- Hold repair (release 1.3): at the tree, global-route and ECO stages, with the kit's hold
-  buffers ``HB1xp67`` to ``HB4xp67`` (LVT) free while hold is repaired and barred everywhere else
-  (the other weak ``xp`` sizes stay barred): one of them gives the delay of a string of two to
-  four ``BUFx2`` at FF, in less area. The hold margins stay as measured: 5 ps at the tree, 2 ps
-  on the global routes and 6 ps after routing (the flow's session sees the input ports' hold up
-  to 4 ps better at FF than sign-off, run ``20261221-1144``; a block loses 4 to 6 ps of hold in
-  flat chip timing).
+11.1 Power grid
+---------------
 
-12. Test
-========
+The grid is built by ``flow/pdn.tcl``. Its M9 straps are the block's supply pins, and every cell
+and macro is joined to VDD and VSS by global connection. M1 and M2 carry the rails along the cell
+rows, M5 to M7 the straps that hold the via stacks, and M8 and M9 the mesh that the bumps feed.
 
-Scan shift mode: ``scan_en`` = 1, both clock pins at 100 MHz. Flops are swapped to scan flops
-after the floorplan, and the chains are stitched after the first global placement, one clock
-domain a chain: chains 0 to 7 on ``core_clk``, chain 8 on ``apb_pclk`` (``scan_in[8:0]``,
-``scan_out[8:0]``). The reset synchronisers are left out of the chains and listed. Clock gates
-take ``scan_en`` on their test enable.
+=====  =========  ======  =======  =============  ======  ================================================
+layer  direction  width   spacing  pitch          offset  use
+=====  =========  ======  =======  =============  ======  ================================================
+M1     rows       0.018   .        rows           .       rails along the cell rows
+M2     rows       0.018   .        rows           .       rails along the cell rows
+M5     vertical   0.12    0.072    4.32           1.08    straps over the core
+M6     across M5  0.288   0.096    8.64           2.16    straps across M5
+M7     vertical   0.544   0.128    10.8           2.7     stacks from M6 to the mesh
+M8     across M7  1.6     1.6      21.6 / 10.8    .       mesh: 21.6 um over the logic band, 10.8 um over
+                                                          the north band
+M9     vertical   1.6     1.6      10.8 / 21.6    .       mesh: 10.8 um over the two bank groups, 21.6 um
+                                                          elsewhere
+=====  =========  ======  =======  =============  ======  ================================================
 
-The chains follow the clock tree's branches (release 1.3). The stitch groups the scan flops by
-the clock gate whose gated clock they take (known from the netlist before the tree), and the free
-flops of ``core_clk`` by place (k-means, about 400 a group, the groups that the clock stage's free
-buffers then take); it strings the groups one after the other, each next group the one whose
-centre lies nearest the end of the string, from the scan ports' corner, orders each group's flops
-in bands from the end nearer the string, and cuts the string into eight chains of equal count.
-A scan link (QN to the next SI) then joins flops of two branches only where a group ends: 41 of
-the 12,827 core and APB links on the netlist of release 1.2, against 2,991 with chains stitched
-by placement band, which carried 3,935 of its 7,251 hold buffers, while the 9,836 links within one
-branch carried 335 (``runs/hold/hold_table_r12.rst``). Two flops of one branch share the clock
-path down to their gate or free buffer, so the timer's common-path credit takes back most of the
-derates on the link, and the branches' mean arrivals, 20 ps apart at SS, do not enter it.
+Dimensions are in um. The M8 straps start 5.4 um above the core's south edge and 2.7 um above
+the north band's lower edge, and the M9 straps 1.35 um from the start of each span. M8 and M9 are twice as dense over the bank groups as over the logic,
+because the groups draw about 3 W/mm2 by the requirements' estimates: eight banks of 3 mW in a
+group of 95.50 x 85.08 um come to 24 mW over 8,125 um2. The via cuts between M6 and M7 stand at
+a pitch of 0.078 um and those between M8 and M9 at 0.114 um, which keeps the cuts of the wide
+straps as far apart as the kit's rule deck asks.
+
+Each macro has a grid of its own inside a halo of 1 um, with several via stacks on every macro:
+
+- **Banks and block queue** (``fakeram_256x64``, ``fakeram_256x128``): M5 straps at a pitch of
+  2.16 um (0.12 um wide) join the macro's horizontal M4 supply stripes, and M6 straps at 4.32 um
+  (0.288 um wide) join them to the core grid above.
+- **Vector table** (``fakeram7_256x32``): the same, and M7 straps at 4.32 um (0.544 um wide) that
+  join the M8 mesh directly. The macro is 8.36 um wide, narrower than the core's M7 pitch of
+  10.8 um, and the core's M7 straps beside it are cut at its halo. Without its own M7 straps its
+  M6 straps reached the core grid through one lengthened strap (PDN-0255), and sign-off's IR
+  analysis read 5.1% of drop on VDD at the macro.
+
+The placement checks every cell's supply connection from the rails to the M9 straps
+(``check_power_grid`` of both nets).
+
+11.2 Bump map and feed points
+-----------------------------
+
+The feed points are the SoC's bump pads over the block. The pads are 16 um square, in a
+checkerboard of VDD and VSS at a pitch of 25 um, centred on the die, so that the pads of each rail
+stand at most 50 um apart (35 um on the diagonal). The die of section 9.1 takes 10 columns by 7
+rows, 70 pads. Each pad feeds the M9 straps of its net under its footprint, and a pad that would
+cover none of its net's straps moves in x onto the nearest one. The feed points of sign-off's IR
+analysis (``power.sources``) are three points along each such strap under the pad, at the pad's
+centre and a third of the pad above and below it. The power-grid step writes the map as a table
+and as a TOML fragment, and the integration notes give the table (section 'Bump map').
+
+11.3 Macro power and IR drop
+----------------------------
+
+Static IR drop must stay at or below 3% per rail at the typical corner, from the feed points to
+every cell and macro supply pin. The macros' power in the IR analysis is the requirements'
+estimate, and every IR figure that rests on it is an estimate:
+
+=====================  ===========  ==========
+macro                  1.125 GHz    1.25 GHz
+=====================  ===========  ==========
+``fakeram_256x64``     3 mW         3.33 mW
+``fakeram_256x128``    4 mW         4.44 mW
+``fakeram7_256x32``    2 mW         2.22 mW
+=====================  ===========  ==========
+
+The figures are each instance's total, 54 mW for the 18 macros at 1.125 GHz, and they scale with
+the clock at the faster grade. The kit's views charge 1.345 pJ at each clock edge (3.03 mW at
+1.125 GHz if never gated), and sign-off adds ``macro_mw`` on top of the Liberty power. So
+``macro_mw`` is the figure less the Liberty power at the workload, never below 0, one value per
+macro type, set against the instance of that type with the least Liberty power (integration
+notes, section 10.5). The window banks, whose Liberty power is higher, therefore count above
+their figure (section 13.3).
+
+11.4 Standard-cell power
+------------------------
+
+The standard cells' power at the workload (sign-off's ``cell_power_mw``: the clock tree, the
+registers and the logic, the macros left out) must be at most 24.0 mW at level ``eis`` and
+26.6 mW at ``eis_1250``. It is measured on the final netlist over the bench's workload run
+(``test=workload``, the whole run, no window), at each level's own period. The bounds are 70% of
+the power that the block drew before its register clock gates (34.37 and 38.12 mW), and the
+gates of section 10.1 make the saving. The spares' leakage and the spare flip-flops' clock power
+count in it (section 15.3). In scan shift mode every gate passes the clock, and the shift power
+is the project's estimate (integration notes, section 'Power by mode').
+
+12. Scan and hold
+=================
+
+12.1 Scan chains
+----------------
+
+In scan shift mode ``scan_en`` is 1 and both clock pins pulse at 100 MHz. There is one clock
+domain a chain: chains 0 to 7 on ``core_clk`` and chain 8 on ``apb_pclk`` (``scan_in[8:0]``,
+``scan_out[8:0]``). Clock gates take ``scan_en`` on their test enable, so they pass every edge in
+shift.
+
+- **Scan swap.** After the floorplan every ``DFFHQNx<n>`` becomes the ``SDFHx<n>`` of the same
+  flavour (same D, CLK and QN), so that placement times the scan flops. SE joins ``scan_en``, and
+  SI joins the flop's own D until the chains are stitched, so that the flop loads D whatever
+  ``scan_en`` is.
+- **Left out.** The reset synchronisers (``u_rst_core``, ``u_rst_apb``) and both stages of every
+  two-flop synchroniser of the crossings stay plain flops and are listed
+  (``scan_excluded.txt``). A synchroniser's first stage may feed only its second stage, and the
+  reset chains must not be disturbed.
+- **Wiring.** Chain k runs from ``scan_in[k]`` (through its port buffer) to the SI of its first
+  flop, from the QN of each flop to the SI of the next, and from the QN of the last to
+  ``scan_out[k]``. The kit's scan flop has QN only, so a chain of L flops shows at its output the
+  bit shifted in L edges earlier, inverted L times. The scan flush test accounts for it.
+- **Chain ends.** No chain ends on a flop whose D comes straight from another clock domain or a
+  port, which sign-off's crossings check would see feed the scan output. Such a flop changes
+  place with the flop before it.
+- **Clean-up.** The stitch removes the tie cells that the scan outputs no longer use and the
+  buffers and inverters left driving nothing. The spare cells and the revision ties stay
+  (section 15.4).
+
+12.2 Chains by clock branch
+---------------------------
+
+The chains follow the clock tree's branches, so that almost every scan link joins two flops with
+the same clock arrival. The stitch (``flow/scan_stitch.tcl``, after the first global placement)
+works in four steps:
+
+1. The ``core_clk`` scan flops are grouped by the register gate whose gated clock they take,
+   which the netlist shows before the tree is built. The free ones are grouped by place (k-means,
+   about 400 a group), and the clock stage then puts one free buffer over each of these groups
+   (section 10.2).
+2. The groups are strung one after the other, starting from the scan ports' corner, each next
+   group the one whose centre lies nearest the end of the string so far.
+3. Within a group the flops are ordered in bands, west to east and east to west in turn, from the
+   end nearer the string.
+4. The string is cut into eight chains of equal count (their lengths differ by one flop at most).
+   The ``apb_pclk`` flops form chain 8, strung in the same way.
+
+A scan link (QN to the next SI) then joins flops of two branches only where a group ends. Two
+flops of one branch share the clock path down to their gate or free buffer, so the timer's
+common-path credit takes back most of the derates on the link, and the branches' mean arrivals,
+up to about 20 ps apart at SS, do not enter it. Chains stitched by placement band, across the
+gates' groups, cross branches at thousands of links. On a netlist with the same gates they
+crossed at 2,991 of 12,827 links, which took 3,935 hold buffers
+(``runs/hold/hold_table_r12.rst``). Section 13.3 gives the crossings of the current chains.
+
+12.3 Timing repair and hold margins
+-----------------------------------
+
+Every stage repairs with the functional constraints of section 8.4, ``scan_en`` free, so that
+the shift paths get their hold repair too:
+
+==============  =======================  ==========================================  ======  =====
+stage           timing                   repairs                                     setup   hold
+                                                                                     margin  margin
+==============  =======================  ==========================================  ======  =====
+placement       SS, ideal clocks         electrical (slew, load, fan-out, the        0       .
+                                         ``scan_en`` tree), tie fan-out, setup
+clock tree      SS, TT, FF, placement    setup at SS, hold at SS and FF              0       5 ps
+                estimates
+global route    SS, TT, FF, global       electrical, setup, hold                     0       2 ps
+                routes
+detailed route  extracted                setup and hold, routed again                0       2 ps
+ECO             extracted                setup and hold, routed again                70 ps   6 ps
+==============  =======================  ==========================================  ======  =====
+
+After the tree the constraints are read again with the port budgets counted from the registers'
+mean arrival. The kit's hold buffers ``HB1xp67`` to ``HB4xp67`` (LVT) are barred with the other
+weak ``xp`` sizes everywhere else, and are free while hold is repaired at the clock,
+global-route and ECO stages. One of them gives the delay of a string of two to four ``BUFx2``
+at FF, in less area, so the repair puts in fewer and longer delay cells.
+
+The margins are set as follows:
+
+- **Hold, 6 ps in the ECO stage.** The ECO session times three corners at once and takes one
+  reference register for the port budgets, so it sees the input ports' hold up to 4 ps better at
+  FF than sign-off, which takes one a corner. With a 2 ps margin there, sign-off's hold at FF was
+  +1.8 ps, and with 6 ps it was +7.9 ps, for 852 more hold buffers (run
+  ``20261221-1144-eco-hold-margin-6``). We keep the margin rather than save the buffers, because
+  a block loses 4 to 6 ps of hold in flat chip timing (design review, row M5).
+- **Setup, 70 ps in the ECO stage** at SS, where the repair stops gaining. Up to 70 ps it gains
+  about 20 ps a step for under 2 um2 of cells. From 70 to 100 ps it gains 1.2 ps for 18 um2 and
+  costs 2.2 ps of the stage's hold slack, and the paths left near 70 ps are the estimator's
+  arithmetic (runs ``20261221-1234-eco-setup-margin-30`` and ``20261221-1248-eco-setup-margins``).
+- **Hold repair at the tree.** The tree's repair works on placement estimates, and most of the
+  buffers that it puts in are needed on the routed wires too. Leaving hold unrepaired until the
+  routes saved few buffers and handed the router a tree with 52 ps of hold missed (run
+  ``20261222-0740-hold-once-routed``).
+
+Hold buffers must take under 10% of the cell area. The placement checks (``make place-checks``)
+time shift mode at FF, where every scan input must have a hold check, and the clock-stage checks
+(``make clock-checks``) require shift hold of at least 0 ps at FF and the hold buffers' share
+under 10% on the layout after the tree. ``flow/util_report.py`` (``make util-report``) gives the
+hold buffers' and SLVT cells' shares of the final layout.
 
 13. Throughput and latency budgets
 ==================================
 
-The figures in sections 13.1 and 13.2 are budgets computed from this specification, not measurements,
-except where a unit bench's measurement is named. The measured figures of the block come from
-the bench's FIGURE lines and from sign-off; section 13.3 names the run that made them, and
-``runs/`` holds its excerpts.
+The figures of sections 13.1 and 13.2 are budgets computed from this specification, not
+measurements, except where a unit bench's measurement is named. Section 13.3 gives the measured
+figures of the block.
 
 13.1 Throughput
 ---------------
@@ -844,9 +1094,11 @@ the bench's FIGURE lines and from sign-off; section 13.3 names the run that made
 ======================================  ==========================================================
 item                                    budget
 ======================================  ==========================================================
-frame period at 60 frames/s             1.125e9 / 60 = 18,750,000 cycles
+frame period at 60 frames/s             1.125e9 / 60 = 18,750,000 cycles (20,833,333 at
+                                        1.25 GHz)
 output samples a frame                  3840 x 2160 x 1.5 = 12,441,600
-required output rate                    0.664 samples a cycle; bar: 664 samples per 1,000 cycles
+required output rate                    0.664 samples a cycle (0.597 at 1.25 GHz). The bar is
+                                        664 samples per 1,000 cycles at both grades
                                         (``FIGURE out_samples_per_kcycle``), at the worst
                                         geometry the clamp allows, 400-cycle read latency, next
                                         frame's search running
@@ -889,103 +1141,140 @@ AXI port                                at most one AR every two cycles; at most
 ======================================  ==========================================================
 item                                    budget
 ======================================  ==========================================================
-last vector to warp                     at most 2,000 cycles from the write of the frame's last
-                                        vector to new parameters in the pending slot
-                                        (``FIGURE est_to_warp_cycles``; ``EST_LATENCY``); the
-                                        largest over every run that completes an estimate counts
+last vector to warp                     at most 2,000 cycles at both grades, from the write of
+                                        the frame's last vector to new parameters in the pending
+                                        slot (``FIGURE est_to_warp_cycles``, ``EST_LATENCY``).
+                                        The largest over every run that completes an estimate
+                                        counts. The testbench checks ``EST_LATENCY`` exactly
+                                        (1,085 cycles at its 4 x 3 grid), so no timing fix may
+                                        add an estimator cycle
 estimator, by step                      about 1,000 to 1,800 cycles (estimate of the design
                                         review). The estimator's unit bench measures 1,264 cycles
                                         from the last vector write to ``est_done`` for the 16 x 12
                                         grid with a refit, also with outliers dropped, and 1,414
                                         when the clamp runs twice, the largest of its cases
-                                        (section 14.3.10); the pending slot
-                                        loads one cycle later (1,265 in the full-frame run,
-                                        section 13.3)
+                                        (section 14.3.10). The pending slot loads one cycle
+                                        later (1,265 in the full-frame run, section 13.3)
 ISP beat to output                      a frame's warp starts after its estimate, about one frame
                                         period after its ``s_isp_tuser`` beat when the resampler
                                         has finished the previous frame; its first beat follows
                                         after one tile fill
 ======================================  ==========================================================
 
-13.3 Measured so far
---------------------
 
-The top-level bench's twelve runs all printed ``BENCH PASS`` in the ``bench`` check of both
-levels' recorded sign-off runs in the release run ``20261221-1909-release-1.1`` (``make release``
-on a fresh clone of commit dfd152c with an empty build folder, 19:09 UTC on 2026-12-21; record in
-``runs/records/``), at 0.888 ns and at 0.800 ns. The workload run printed ``FIGURE
-out_samples_per_kcycle 972`` (sign-off figure ``bench_out_samples_per_kcycle``; bar: at least
-664), and the largest ``FIGURE est_to_warp_cycles`` over the runs was 1,085
-(``bench_max_est_to_warp_cycles``, in the workload run; bar: at most 2,000), the figures of
-release 1.0. Sign-off's ``goals`` check passes on both at both levels (``runs/signoff.csv``,
-``runs/signoff/LEVEL/figures.txt``). The bench runs use frame and grid sizes smaller than the
-defaults; the workload run covers one full row of 60 tiles.
+13.3 Measured figures
+---------------------
 
-The full-frame run (``make fullframe``, outside CI) runs the register defaults: two whole
-3840 x 2160 output frames, the 16 x 12 grid, reads answered after 400 cycles, frames at 60 a
-second, the warp at the largest turn that the clamp allows (3.147 degrees with the translation at
-its limit), each output frame warped while the next frame is searched. On the RTL of release 1.1
-(run ``20261221-1813-final-grade-rtl``, 18:17 to 18:31 UTC) it printed ``FIGURE
-out_samples_per_kcycle 1000`` over each whole output frame (12,441,600 samples in 12,441,593
-cycles, against the 18,750,000 cycles that 60 frames a second give at 1.125 GHz and 20,833,333 at
-1.25 GHz) and ``FIGURE est_to_warp_cycles 1265`` for every estimate, the figures of release 1.0
-(record ``20261221-1357-fullframe``); every output beat and every estimate equalled the model's.
-It leaves out encoder back-pressure, other read latencies, zoom and shear, resets and errors
-(``tb/README.rst``).
+The figures of the current layout come from run ``20261222-1409-release-1.3-rebuild``
+(``make release`` on a fresh clone of release 1.3, commit 9f91928), whose excerpts are under
+``runs/signoff/`` and ``runs/place/``. Both levels gave ``SIGNOFF PASS`` in both modes, ``func``
+and ``shift``, with ``--record`` and then with ``--release``. Figures that rest on the SRAM
+macros' typical-only views or on the requirements' macro power are marked (est.).
 
-The release run gave ``SIGNOFF PASS`` at both levels in both modes, ``func`` and ``shift``
-(``runs/signoff/eis/verdict.txt``, ``runs/signoff/eis_1250/verdict.txt``), with these figures of
-the routed layout:
+In the testbench runs of both levels' ``bench`` check, the workload run printed ``FIGURE
+out_samples_per_kcycle 972`` (bar: at least 664), and the largest ``FIGURE est_to_warp_cycles``
+was 1,085 (bar: at most 2,000). The testbench runs use frame and grid sizes smaller than the
+defaults, and the workload run covers one full row of 60 tiles. The full-frame run (``make
+fullframe``, outside CI) runs the register defaults: two whole 3840 x 2160 output frames, the
+16 x 12 grid, reads answered after 400 cycles, 60 frames a second, and the warp at the largest
+turn that the clamp allows (3.147 degrees with the translation at its limit). On release 1.2's
+RTL, which differs from the current RTL only in the revision wrapper, it printed ``FIGURE
+out_samples_per_kcycle 1000`` over each frame (12,441,600 samples in 12,441,593 cycles) and
+``FIGURE est_to_warp_cycles 1265`` for every estimate, with every beat equal to the model's (run
+``20261222-0317-fullframe-r12``). It was not run again on release 1.3, and it leaves out encoder
+back-pressure, other read latencies, zoom and shear, resets and errors.
 
-======================================  ==========================================================
-item                                    measured (file)
-======================================  ==========================================================
-setup slack, func                       level ``eis`` (888 ps): +149.4 ps at SS, +223.8 ps at TT,
-                                        +260.9 ps at FF; level ``eis_1250`` (800 ps): +61.4 ps at
-                                        SS, +135.8 ps at TT, +172.9 ps at FF; no failing end
-                                        (``runs/signoff/LEVEL/slack.txt``)
-setup slack, shift                      +489.7 ps at SS, +566.5 ps at TT, +610.4 ps at FF
-hold slack, func and shift              +22.9 ps at SS, +12.9 ps at TT, +6.5 ps at FF at both
-                                        levels; no failing end (by group of ends in
-                                        ``runs/signoff/LEVEL/hold_groups.txt``)
-clock insertion, ``core_clk`` at SS     flops 279.3 ps; ``fakeram_256x64`` 234.1 ps,
-                                        ``fakeram_256x128`` 223.0 ps, ``fakeram7_256x32`` 226.4 ps
-                                        (limit 350 ps; ``runs/signoff/clock_report.txt``)
-clock skew, ``core_clk`` at SS          56.0 ps over all 12,084 sinks, flops and macros (limit
-                                        80 ps); macros 43.1 to 46.4 ps ahead of the flops' mean
-                                        (planned 30 to 50 ps)
-``apb_pclk`` at SS                      insertion 107.2 ps, skew 3.3 ps
-one-cycle macro reads                   window banks into the SAD columns +169.9 ps (888 ps) and
-                                        +81.9 ps (800 ps) setup at SS, +194.8 ps hold at FF;
-                                        source cache into the interpolator +322.3 / +234.3 ps and
-                                        +197.4 ps (``runs/signoff/clock_report.txt``)
-static IR drop                          level ``eis``: VDD 1.10%, VSS 1.18%; level ``eis_1250``
-                                        (macros at 3.33 / 4.44 / 2.22 mW): VDD 1.22%, VSS 1.31%
-                                        (limit 3%; ``runs/signoff/LEVEL/ir.txt``)
-die                                     264.168 x 166.86 um, 44,079 um2 (goal at most 44,200;
-                                        ``runs/signoff/LEVEL/figures.txt``)
-core                                    259.848 x 162.54 um, 42,235.7 um2
-utilisation                             51.9% at the floorplan (section 9.1), 54.0% of the core
-                                        after routing: cells, taps and macros
-                                        (``runs/signoff/cell_report.txt``)
-cells                                   51,320 standard cells at synthesis at 0.800 ns, 51,183 of
-                                        them logic cells (``runs/place/synth_cell_count.txt``);
-                                        58,133 after routing, taps, filler and decap cells left
-                                        out, 9,642.1 um2; 18 macros, 12,991.4 um2
-                                        (``runs/signoff/cell_report.txt``)
-hold buffers                            3,440 cells, 2.95% of cell area (limit 10%)
-SLVT cells                              3,588, 6.17% of cells (limit 28%)
-power at the workload                   level ``eis``: 94.4 mW (func, TT), macros 60.0 mW, clock
-                                        7.9 mW, leakage 2.4 mW; level ``eis_1250``: 104.7 mW,
-                                        macros 66.6 mW, clock 8.7 mW; each macro in
-                                        ``runs/signoff/LEVEL/macro_power.txt``
-======================================  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
 
-Sign-off takes one ``macro_mw`` per macro type, set against the instance with the least Liberty
-power (integration notes, section 10.5). The window banks, whose Liberty power at the workload is
-higher than that of the cache banks, are therefore counted at 3.70 to 3.74 mW each in the power
-and IR analysis, over their 3 mW figure (``runs/signoff/eis/macro_power.txt``), and at 4.11 to 4.14 mW
-against 3.33 mW at level ``eis_1250``.
+   * - figure
+     - level ``eis`` (888 ps)
+     - level ``eis_1250`` (800 ps)
+   * - setup slack, func, SS / TT / FF
+     - +159.6 / +220.5 / +251.7 ps
+     - +71.6 / +132.5 / +163.7 ps
+   * - setup slack, shift, SS / TT / FF
+     - +508.0 / +576.1 / +612.3 ps
+     - the same
+   * - hold slack, func and shift, FF / TT / SS
+     - +7.7 / +13.4 / +24.6 ps, the worst a scan input in ``u_regs.snap_c``
+     - the same
+   * - ``core_clk`` insertion at SS
+     - flops 266.9 ps (gated 266.9, free 250.6), ``fakeram_256x64`` 217.5, ``fakeram_256x128``
+       209.6, ``fakeram7_256x32`` 206.5 ps
+     - the same tree
+   * - ``core_clk`` skew over all 12,119 sinks
+     - 62.0 ps at SS, 44.9 at TT, 38.6 at FF
+     - the same
+   * - macro lead over the flops' mean at SS
+     - 40.1 (256x64), 38.5 (256x128), 41.4 ps (256x32)
+     - the same
+   * - gated and free flops
+     - 11,409 gated and 692 free (35 of them spare flip-flops), means 6.2 ps apart at SS
+     - the same
+   * - ``apb_pclk`` at SS
+     - insertion 145.2 ps, skew 10.0 ps
+     - the same
+   * - one-cycle reads, setup at SS (est.)
+     - window banks to SAD columns +219.8 ps, source cache to interpolator +319.1 ps
+     - +131.8 ps and +231.1 ps
+   * - one-cycle reads, hold at FF (est.)
+     - +202.1 ps and +193.8 ps
+     - the same
+   * - registers into macro inputs (est.)
+     - setup at least +207.0 ps at SS, hold at least +20.1 ps at FF
+     - setup at least +119.0 ps
+   * - clock gate enables, setup at SS / hold at FF
+     - register gates +162.4 / +63.3 ps, macro gates +250.7 / +116.6 ps
+     - setup: register gates +74.4 ps, macro gates +162.7 ps
+   * - ``cell_power_mw`` (bound)
+     - 21.845 mW (24.0): clock tree 5.094, registers 10.642, logic 6.109
+     - 24.212 mW (26.6): 5.645, 11.798, 6.768
+   * - ``power_mw`` with the macros (est.)
+     - 81.84 mW, macros 59.99 mW
+     - 90.79 mW, macros 66.58 mW
+   * - a window bank in power and IR (est.)
+     - 3.70 to 3.73 mW
+     - 4.11 to 4.14 mW
+   * - static IR drop, VDD / VSS (est.)
+     - 1.03% / 1.11%
+     - 1.14% / 1.23%
+   * - IR feed points
+     - 138 on VDD, 147 on VSS
+     - the same
+   * - cells at synthesis
+     - 49,959 standard cells, 49,824 logic cells, 12,886 registers, 46 clock gates
+     - the same netlist
+   * - cells after routing
+     - 57,576 cells of 9,507.5 um2, taps, fill and decap aside
+     - the same layout
+   * - utilisation after routing
+     - 54.1% of the core (cells, taps and macros)
+     - the same
+   * - hold buffers
+     - 3,049, 2.08% of the cell area (3,045 of them the kit's hold cells)
+     - the same
+   * - SLVT cells
+     - 6,269, 10.89% of the cells
+     - the same
+   * - routing
+     - global route overflow 0 before and after repair, no wiring fault, DRC marker or antenna
+       violation
+     - the same
+
+The hold buffers of this layout are traced to their ends in ``runs/hold/hold_table_r13.rst``
+(run ``20261222-1419-hold-table-r13``, on a copy of this run's build). By end pin they serve 528
+scan inputs, 2,226 data inputs, 253 macro inputs and 42 other pins. Of the chains' 12,827 scan
+links, 41 cross from one clock branch to another, and 28 of the hold buffers stand on them. The
+data inputs' buffers lie mostly between gated branches whose mean arrivals differ by about 10 ps,
+and 710 buffers serve paths from input ports.
+
+The spares of this layout are reported in ``runs/signoff/spare_report.txt`` and
+``runs/signoff/revision_check.txt``. Every logic cell lies within 47.2 um (NAND2) to 49.4 um
+(XOR2) of the nearest spare of each type. Each cluster's spares lie within 0.9 to 2.3 um of its
+centre, and no spare has moved since the placement (0.000 um). The eight revision pairs abut, each tie 0.27 to 0.43 um from its
+load.
 
 13.4 Clamp
 ----------
@@ -999,7 +1288,8 @@ clamp allows.
 =================
 
 The following sections specify each group of units in detail: their behaviour, pipelines,
-internal formats and cycle counts. Their interfaces are those of ``units.rst``.
+internal formats and cycle counts. Their signals are those of the unit interfaces, and section
+14.5.1 lists where the RTL groups a unit's ports differently.
 
 - 14.1 Front end: block extractor, window fetch, source fetch and AXI read master.
 - 14.2 SAD array.
@@ -1017,126 +1307,30 @@ internal formats and cycle counts. Their interfaces are those of ``units.rst``.
 
 .. include:: spec/control.rst
 
-15. The 1.25 GHz speed grade
-============================
 
-A second bin of the same die. One layout is built to a 1.25 GHz core clock (``core_clk`` 0.800 ns)
-and signed off twice: as level ``eis`` at the requirements' 1.125 GHz (``signoff/eis.toml``,
-``constraints/eis_func.sdc``, 888 ps) and as level ``eis_1250`` at 1.25 GHz
-(``signoff/eis_1250.toml`` with ``design_1250.json``, ``constraints/eis_func_1250.sdc``, 800 ps).
-Both levels read the same RTL, bench, netlist and GDS, and share ``constraints/eis_shift.sdc``.
+15. Metal-only fixes: spare cells and revision ties
+===================================================
 
-- **Unchanged:** the function, cycle for cycle where this specification fixes it (the bench checks
-  ``EST_LATENCY`` exactly); the ports and their budgets in ps (480, 320, 400 ps and 4 ns, counted
-  from the mean clock arrival at the registers); 25 ps setup and 10 ps hold uncertainty; 5% derates
-  and 10% on the macros; APB and scan shift at 100 MHz; insertion at most 350 ps and skew at most
-  80 ps; the macro clock lead of 30 to 50 ps; hold buffers under 10% of cell area; SLVT at most
-  28% of cells; signals on M1 to M7; static drop at most 3% per rail.
-- **Crossings and resets:** bounded to one period of the faster clock, 800 ps, in every SDC that
-  the grade reads, the shared shift SDC included (within the 888 ps of level ``eis``); the
-  functional SDC of level ``eis`` keeps 888 ps.
-- **Outline:** one die for both grades, sized as in section 9.1 from the grade's netlist at 52%
-  starting utilisation (core 259.85 x 162.54 um, die 264.168 x 166.86 um = 44,079 um2 against the
-  goal of at most 44,200 um2); the bump map and the pin table of the integration notes are written
-  from it. In the outline of release 1.0 (core 258.336 x 161.46 um) the grade's netlist would
-  start at 52.59% (run ``20261221-1849-ci-clean-clone``), outside the 0.5 points that
-  ``make targets-check`` allows.
-- **Throughput and latency** are counted in cycles, so their bars stay: at least 664 output
-  samples per 1,000 cycles and at most 2,000 cycles from the last vector to new parameters. At
-  1.25 GHz, 4K60 needs 597 samples per 1,000 cycles (20,833,333 cycles a frame).
-- **Macro power for the IR analysis** scales with the clock: 3.33 mW for each
-  ``fakeram_256x64``, 4.44 mW for the ``fakeram_256x128`` and 2.22 mW for the
-  ``fakeram7_256x32`` (the requirements' 3, 4 and 2 mW at 1.125 GHz); ``macro_mw`` of the grade is
-  each figure less the Liberty power at the workload at 0.800 ns, as in section 11.
-- **RTL changes for the faster clock.** Each was called for by the propagated-clock timing of the
-  released RTL built at 800 ps (after the clock tree, and sign-off's own) or by the clock report,
-  and none adds a cycle at a port or to the estimate (design review, section 3, rows R1 to R7):
-  the estimator's execute controls, next sources and read address decoded a cycle ahead and
-  registered, and the multiplier's last-stage controls likewise (section 14.3); the source cache's
-  write registered beside the cache group, one cycle after the beat's half, with the end of a
-  box's fill following it (section 14.1; design review G1); the interpolator's vertical step
-  rebalanced over the same five stages (section 14.4); the source fetch's plane fields held in
-  registers, and the window fetch's read address added in a low and a high part (section 14.1).
-- **Layout:** the layout's steps read the 800 ps SDC (``eis_func_sdc`` in ``flow/setup.tcl``);
-  ``make signoff`` signs off both levels on the one GDS, and the clock report gives the one-cycle
-  macro paths at both periods.
+The die carries spare cells, so that a small fix after tape-out changes only metal and vias, and
+the ID register's version byte (bits 7:0, 0x01) is set by eight tie cells, so that such a fix can
+also give the die a new revision. The placement puts both in (``flow/spares.tcl``, called by
+``flow/place.tcl``), and two checks on the hand-off layout find them (``make spare-report``,
+``make revision-check``). A fix is a script of edits run by the metal-only ECO stage
+(``make metal-eco``), which reroutes the touched nets on the fix's layers (M1 to M3 by default)
+and keeps every layer above them, the base layers, the clock tree, the pins and the outline
+(integration notes, section 'Metal-only fixes'). Section 13.3 gives the spares' figures on the current layout.
 
-16. Power recovery by clock gating (release 1.2)
-================================================
-
-Both grades of the one die, as in section 15, with the standard cells' power at the bench's
-workload cut to at most 70% of release 1.1's: sign-off's ``cell_power_mw`` (clock tree +
-registers + logic) at most 24.0 mW at level ``eis`` and 26.6 mW at ``eis_1250``, from 34.37 and
-38.12 mW (section 11). The function at every port, the bench (``tb/`` as released), the 18
-macros, every other target and both levels' sign-off stay as released.
-
-- **Measured first** (``runs/power/README.rst``): in release 1.1 every one of the 12,886
-  registers was clocked at every edge, about 1.39 uW each at 1.125 GHz and 0.5 uW of the tree's
-  leaves; 8,099 of the 12,921 register bits of the RTL load under an enable at a mean duty of
-  0.129 in the workload run, and the SAD array, busy in 0.859 of its cycles, holds 3,706 bits
-  that load at every edge. The estimate from these tables before any RTL change was 21.2 mW at
-  level ``eis`` (13.2 mW saved).
-- **RTL:** 40 register clock gates (section 10.1; each unit's section lists its own): step 1 on
-  groups of banks that idle most of the workload, in place of their enable multiplexers or above
-  their own narrower enables, and step 2 on the free-running pipelines (the SAD columns and the
-  array's stage registers, the interpolator, the resampler's address pipeline, the block
-  extractor, the AXI master's R register), opened while valid data may enter or leave a stage,
-  their valid bits ungated. Each changed unit is proved against release 1.1's module
-  (``make gate-proofs``); the data free while unqualified are listed in the interface
-  specification (section 3.7; none at the block's ports).
-- **Size:** the enable multiplexers go: 49,701 standard cells at synthesis (49,545 logic cells,
-  12,886 registers, 46 clock gates), from release 1.1's 51,320 (51,183 logic cells), with
-  ``SAD_COLS`` at 12, its largest; the cell count is further below the planned 50,000 than
-  release 1.1's was above it, and nothing is added to make it up. The outline, sized again from
-  this netlist at 52% and 1.6:1 (section 9.1), is a core of 258.71 x 161.73 um and a die of
-  263.034 x 166.05 um = 43,677 um2 (the goal: at most 44,200); the bump map, the pin table and the
-  IR feed points follow it.
-- **Clock tree:** the register gates at one level with free buffers beside them (section 10.2);
-  insertion 262.3 ps and skew 62.6 ps over all ``core_clk`` sinks at SS, the gated and the free
-  flops' means 2.9 ps apart, the macros' lead 36.9 to 48.3 ps (run
-  ``20261222-0216-r12-first``, ``make clock-report``).
-- **Figures of the first sign-off of both levels** (run ``20261222-0216-r12-first``, commit
-  c8a225b; every check but ``record`` passed, which a changed netlist fails until it is recorded):
-
-  ======================================  ===================  ===================
-  figure                                  ``eis`` (888 ps)     ``eis_1250`` (800 ps)
-  ======================================  ===================  ===================
-  ``cell_power_mw`` (bound)               21.808 (24.0)        24.171 (26.6)
-  clock tree / registers / logic (mW)     4.752 / 10.499 /     5.266 / 11.640 /
-                                          6.557                7.265
-  release 1.1's (mW)                      34.372               38.116
-  ``power_mw`` (macros included)          81.79                90.76
-  setup slack, func, SS                   +157.5 ps            +69.5 ps
-  hold slack at FF (SS)                   +8.0 ps (+24.2)      +8.0 ps (+24.2)
-  static IR drop, worst rail              1.145%               1.270%
-  ======================================  ===================  ===================
-
-  The registers' power falls by half (20.15 to 10.50 mW at ``eis``) and the tree's by 40%
-  (7.88 to 4.75 mW); the logic rises a little (6.34 to 6.56 mW): the hold buffers that the
-  gated branches' paths need (7,251, 6.0% of the cell area, from 3,440 and 2.95%) outweigh the
-  enable multiplexers that went. The release run's figures are in the README.
-
-17. Metal-fix readiness: spare cells and the revision ties
-==========================================================
-
-A production die carries spare cells, so that a small fix after tape-out changes only metal and
-vias, and the ID register's version byte (bits 7:0, 0x01) is set by eight tie cells, so that such a
-fix can also give the die a new revision. The placement step puts both in (``flow/spares.tcl``,
-called by ``flow/place.tcl``); two checks on the hand-off layout find them
-(``make spare-report``, ``make revision-check``). The figures below are those of run
-``20261222-0627-spares`` (``runs/records/``).
-
-17.1 The mix of a cluster
+15.1 The mix of a cluster
 -------------------------
 
-Spares stand in clusters; every cluster holds every type, of the kit's LVT cells (the design's
-flavour for logic) in the sizes that a small fix uses:
+Spares stand in clusters, and every cluster holds every type. The cells are the kit's LVT cells
+(the design's flavour for logic) in the sizes that a small fix uses:
 
 =========  ======================  =====  ========================================================
-type       cell                    count  why it is there
+type       cell                    count  use in a fix
 =========  ======================  =====  ========================================================
-inv        ``INVx1``               2      a polarity: a condition or an enable turned over; with
-                                          NAND or NOR, any function
+inv        ``INVx1``               2      a polarity: a condition or an enable turned over, and
+                                          with NAND or NOR any function
 buf        ``BUFx2``               1      a delay on a path that misses hold, a load split off, a
                                           weak net driven again
 nand2      ``NAND2x1``             2      a gating or qualifying term of two signals, the cell
@@ -1144,132 +1338,128 @@ nand2      ``NAND2x1``             2      a gating or qualifying term of two sig
 nand3      ``NAND3x1``             1      a term of three signals without a tree of two
 nor2       ``NOR2x1``              1      an OR term (a second way to set or clear)
 nor3       ``NOR3x1``              1      an OR term of three signals
-ao21       ``AO21x1``              1      a set or override term: (a and b) or c
+ao21       ``AO21x1``              1      a set or override term, (a and b) or c
 ao22       ``AO22x1``              1      a two-way select, or two qualified terms joined
-oa21       ``OA21x2``              1      a clear or qualifying term: (a or b) and c
+oa21       ``OA21x2``              1      a clear or qualifying term, (a or b) and c
 oa22       ``OA22x2``              1      two OR terms joined (product of sums)
 xor2       ``XOR2x1``              1      a compare, a parity, an inversion under control
-dff        the design's scan flop  1      a register: a pipeline stage, a held state, a
-           (``SDFHx1``)                   retimed signal
+dff        the design's scan flop  1      a register: a pipeline stage, a held state, a retimed
+           (``SDFHx1``)                   signal
 tiehi,     ``TIEHIx1``,            1, 1   a constant for an input that a fix must force
 tielo      ``TIELOx1``
 =========  ======================  =====  ========================================================
 
-The flip-flop is the design's scan flop master (``flow/spares.tcl`` takes the master that most
-registers use), not a plain D flop: a register that a fix adds then has the clock-to-output,
-set-up and hold of the registers around it, and a later fix can put it into a scan chain by metal
-(its SI on a neighbour's QN, its SE on ``scan_en``), so that the added state is tested. While it is
-a spare its D, SI and SE are tied low and it is in no chain.
+The flip-flop is the scan flop master that most of the design's registers use, not a plain D
+flop. A register that a fix adds then has the clock-to-output, setup and hold of the registers
+around it, and a later fix can put it into a scan chain by metal (its SI on a neighbour's QN, its
+SE on ``scan_en``), so that the added state is tested. While it is a spare its D, SI and SE are
+tied low and it is in no chain.
 
-17.2 Count and places
+15.2 Count and places
 ---------------------
 
-The count is about 1% of the logic cells: 35 clusters of 16, 560 spares, 1.12% of the 49,824
-logic cells of the synthesis with the revision wrapper (1.10% of the 51,022 logic cells of the
-hand-off layout), and with each cluster's input tie and the eight opposite revision ties, 603
-cells of 66 um2 (0.70% of the hand-off layout's 9,506 um2 of standard cells). The clusters stand:
+The spares of the mix are about 1% of the logic cells (standard cells but buffers, ties and
+physical cells), 16 to a cluster. The layout holds 35 clusters, 560 spares of the mix, and with
+each cluster's input tie and the eight opposite revision ties 603 cells of 66 um2. The clusters
+stand in three kinds of place:
 
-- **on a grid** of 24 points over the standard-cell rows (a pitch of 28.8 x 32.4 um over the core;
-  the points that fall on a macro, its halo, a channel between facing banks or a channel's mouth
-  are dropped), so that no logic cell is far from a spare of every type;
-- **one in the middle of each of the five channels** between facing SRAM banks (the banks' read
-  and write logic, and the hold buffers in front of the macros' inputs, lie there; without these
-  clusters a cell there lay up to 117 um from a spare);
-- **one at the centre of each control unit's registers**, where fixes are most likely: the
-  estimator's sequencer (``u_est.u_seq``), the resampler's slots (``u_rsmp.u_slot``), its
-  control (the stepper and the tile boxes, ``u_rsmp.u_step`` and ``u_rsmp.u_box``), the register
-  file's ``core_clk`` side and its ``apb_pclk`` side (``u_regs``, split by the clock of each
-  register) and the AXI master (``u_axi``). The units are found by the instance names of their
-  registers in the flat netlist (its other cells carry generated names); the register file's
-  two sides are intermixed, so their clusters stand side by side.
+- **Control units,** one cluster at the centre of each control unit's registers, where fixes are
+  most likely: the estimator's sequencer (``u_est.u_seq``), the resampler's slots
+  (``u_rsmp.u_slot``), its control (the stepper and the tile boxes, ``u_rsmp.u_step`` and
+  ``u_rsmp.u_box``), the register file's ``core_clk`` side and its ``apb_pclk`` side (``u_regs``,
+  split by the clock of each register) and the AXI master (``u_axi``). The units are found by the
+  instance names of their registers, since the flat netlist's other cells carry generated names.
+  The register file's two sides are intermixed, so their clusters stand side by side. Six
+  clusters.
+- **Channels,** one cluster in the middle of each of the five channels between macros, on the
+  channel's own short rows. The banks' read and write logic and the hold buffers in front of the
+  macros' inputs lie there, and without these clusters a cell in a channel lay up to 117 um from a
+  spare.
+- **Grid,** the remaining 24 clusters on a regular grid over the standard-cell rows, so that no
+  logic cell is far from a spare of every type. A grid point stands only on a row piece at least
+  20 um long and outside the channel mouths' blockages, which keeps it out of the channels (their
+  row pieces are about 10 um long) and off the macros. The pitch starts at twice the square root
+  of the rows' area for each point and shrinks by 3% a step until enough points stand. On the
+  current core the grid is 9 by 5 points at a pitch of 28.8 x 32.4 um, and the north band keeps
+  only the points over the AXI master's room.
 
-On the hand-off layout every logic cell lies within 47 to 49 um (Manhattan, between centres) of
-the nearest spare of each type (``make spare-report``); half of them lie within about 14.5 um of
-one, nine in ten within 25.5 um.
+Each spare goes to the free legal site nearest its cluster's centre, the flip-flop first (the
+widest), leaving no gap of a single site beside it, and is fixed there (``LOCKED``). The later
+steps then legalise the other cells around the spares and never move them.
 
-Each spare goes to the free legal site nearest its cluster's centre (on a row piece of at least 20
-um for the grid and control clusters, on the channel's own rows for a channel cluster; no gap of a
-single site left beside it), the flip-flop first, and is fixed there (``LOCKED``), so that the
-later steps legalise the other cells around the spares and never move them: the spare report
-gives the largest move since the placement (0.000 um over the 611 spares and revision ties of the
-hand-off layout).
-
-17.3 Wiring
+15.3 Wiring
 -----------
 
-- **Inputs:** one tie-low cell a cluster (``spare_c<K>_tiein``) drives every input of the
+- **Inputs.** One tie-low cell a cluster (``spare_c<K>_tiein``) drives every input of the
   cluster's spares on the net ``spare_c<K>_tie_lo``, the flip-flop's D, SI and SE too. A net never
   takes an instance's name, which a Verilog netlist cannot hold.
-- **Outputs:** open, on no net.
-- **Clock:** each spare flip-flop's CLK is joined to ``core_clk``'s port net before the clock tree
-  is built, so that the clock stage takes it as a free register under a free buffer of level L
-  (section 10.2), like any other: the spare flip-flops are sinks of the clock report (692 free
-  flops, 35 of them spares) and their clock power is counted. A fix then needs only their data pins:
-  an unclocked register would stop the timer's constraint checks and could not be clocked in
-  metal.
-- **Power:** the spares' leakage and the spare flip-flops' clock power enter ``cell_power_mw``:
-  21.841 mW at level ``eis`` (bound 24.0), of which the 603 spares take 0.050 mW, nearly all at
-  the flip-flops' clock pins (sign-off's power check alone on the hand-off layout).
-- **Kept:** every spare but the flip-flops, and the tie nets, are under ``dont_touch``, which keeps
-  the repairs from sizing, buffering or removing them. The flip-flops are not (a flip-flop under
-  ``dont_touch`` stops the tree builder); they survive the flow (the spare report fails on a spare
-  of the placement that the hand-off layout lacks).
-- **Supply:** joined to VDD and VSS by the power grid's rules as they go in.
-- **Names:** ``spare_c<K>_<type><N>`` (spare N of a type in cluster K), ``spare_c<K>_tiein`` and
-  the net ``spare_c<K>_tie_lo``, and ``spare_rev<i>_hi`` or ``spare_rev<i>_lo``: all of one
-  pattern, ``eis_spare_pattern`` = ``spare_*`` in ``flow/setup.tcl``, defined once.
+- **Outputs.** Open, on no net.
+- **Clock.** Each spare flip-flop's CLK is joined to ``core_clk``'s port net before the clock tree
+  is built, so that the clock stage takes it as a free register under a free buffer (section
+  10.2). A fix then needs only its data pins. An unclocked register would stop the timer's
+  constraint checks and could not be clocked in metal. The spare flip-flops are sinks of the clock
+  report.
+- **Layers.** The tie nets and the revision ties' nets are routed on M2 and M3 alone
+  (``eis_fix_layers``), and a fix reroutes on them alone, so that the masks above stay as they
+  are.
+- **Power.** The spares' leakage and the spare flip-flops' clock power count in
+  ``cell_power_mw``. The 603 spares take 0.050 mW at level ``eis``, nearly all at the flip-flops'
+  clock pins (run ``20261222-0627-spares``).
+- **Kept.** Every spare but the flip-flops, and the tie nets, are under ``dont_touch``, which
+  keeps the repairs from sizing, buffering or removing them. The flip-flops are not, because a
+  flip-flop under ``dont_touch`` stops the tree builder. The spare report fails on a spare of the
+  placement that the hand-off layout lacks.
+- **Supply.** Joined to VDD and VSS by the power grid's rules as they go in.
+- **Names.** ``spare_c<K>_<type><N>`` (spare N of a type in cluster K), ``spare_c<K>_tiein``, the
+  net ``spare_c<K>_tie_lo``, and ``spare_rev<i>_hi`` or ``spare_rev<i>_lo``, all of one pattern,
+  ``eis_spare_pattern`` = ``spare_*``, defined once in ``flow/setup.tcl``.
 
-17.4 What skips the spares
+15.4 What skips the spares
 --------------------------
 
-The spares go in after the scan stitch and the tie repair, so that neither meets them; both, and
-every check that counts scan flops or cells, still skip them by the one pattern (and the revision
-ties by ``eis_revision_ties``): the stitch's chains and its clean-ups of ties and of buffers that
-drive nothing, the clock stage's count of the scan flops that ``scan_en`` must reach, the
-placement checks' shift-hold check (the spare flops are counted and not timed; a scan flop that is
-no spare with its SI open still fails it), the scan targets' count of flops that must be in a
-chain, and the cell counts (``spare`` a class of its own in the stage summaries, the cell report
-and the cell count). Sign-off needs no entry for either: the spares are placed, tied, supplied and
-routed cells, and the spare flip-flops are clocked registers.
+The spares go in after the scan stitch and the tie repair, and before the setup repair, so that
+neither clean-up meets them. The following still skip them by the one pattern (and the revision
+ties by ``eis_revision_ties``):
 
-17.5 The revision ties
+- the stitch's chains and its clean-ups of ties and of buffers that drive nothing;
+- the clock stage's count of the scan flops that ``scan_en`` must reach;
+- the placement checks' shift-hold check (the spare flops are counted and not timed, and a scan
+  flop that is no spare with its SI open still fails it);
+- the scan targets' count of flops that must be in a chain;
+- the cell counts, where ``spare`` is a class of its own in the stage summaries, the cell report
+  and the cell count.
+
+Sign-off needs no entry for either. The spares are placed, tied, supplied and routed cells, and
+the spare flip-flops are clocked registers.
+
+15.5 The revision ties
 ----------------------
 
 The register file's revision wrapper holds one kept tie cell a bit of the version byte,
-``u_regs.u_rev.u_bit0`` (tie high) to ``u_bit7`` (tie low): 0x01. Before any repair the
-placement puts each of them and its net under ``dont_touch``: the electrical repair would merge tie
-cells and the tie repair would give each load a copy of its own, and a net under ``dont_touch``
-stays whole. (On the scan swap's database of run ``20261222-0627-spares``, global placement and
-the two repairs left 5 of the 8 ties after the electrical repair, one of them with 4 loads, and
-none after the tie repair; with the ties and nets kept, all 8, each with its one load.) After the tie repair each wrapper tie moves to the free place nearest the centre of
-its loads, with its opposite tie (``spare_rev<i>_lo`` for bit 0, ``spare_rev<i>_hi`` for the
-others) abutting it on the same row, both fixed there. On the hand-off layout each pair abuts
-(gap 0.000 um) and each tie stands 0.27 to 0.43 um from its load, so that a metal fix that moves a
-bit's load from one tie to the other stays on the lowest layers. The value read stays
-0x4549_5301 in this release.
+``u_regs.u_rev.u_bit0`` (tie high) to ``u_bit7`` (tie low), which gives 0x01. Before any repair
+the placement puts each of them and its net under ``dont_touch``. The electrical repair would
+otherwise merge tie cells and the tie repair would give each load a copy of its own, while a net
+under ``dont_touch`` stays whole. On a scan-swapped netlist without this, the electrical repair
+left 5 of the 8 ties and the tie repair none (run ``20261222-0627-spares``).
+
+After the tie repair each wrapper tie moves to the free place nearest the centre of its loads,
+with its opposite tie (``spare_rev<i>_lo`` for bit 0, ``spare_rev<i>_hi`` for the others)
+abutting it on the same row, and both are fixed there. A metal fix that moves a bit's load from
+one tie to the other then stays on the lowest layers. The value read is 0x4549_5301.
 
 ``make revision-check`` finds the eight ties, each with its opposite tie on the same row at most
 0.5 um away, the tie of the version's value (``REVISION_VERSION``, 0x01 by default) driving a
-net with a load and the other driving nothing; after a metal-only revision it checks the new byte
-(``REVISION_VERSION=0x03``). ``make spare-report`` gives the spares by type and by cluster, the
-largest distance from any logic cell to the nearest spare of each type, the share of the logic
-cells and the largest move since the placement, and fails on a cluster without a type of the
-mix, a floating spare input, a spare output that drives anything, a spare flip-flop off
+net with a load and the other driving nothing. After a metal-only revision it checks the new byte
+(for example ``REVISION_VERSION=0x03``). ``make spare-report`` gives the spares by type and by
+cluster, the largest distance from any logic cell to the nearest spare of each type, the share of
+the logic cells and the largest move since the placement. It fails on a cluster without a type of
+the mix, a floating spare input, a spare output that drives anything, a spare flip-flop off
 ``core_clk``'s tree, a spare lost since the placement, or a spare net that takes an instance's
-name. Each check fails on its bad inputs (``make spare-report-bad``, ``make
-revision-check-bad``; ``tests/cases/spares/``, ``tests/cases/revision_layout/``).
+name. Each check fails on its bad inputs (``make spare-report-bad``, ``make revision-check-bad``,
+``tests/cases/spares/``, ``tests/cases/revision_layout/``).
 
-17.6 On release 1.3's layout
-----------------------------
-
-The release runs of commit 9f91928 (``20261222-1123-release-1.3`` and
-``20261222-1409-release-1.3-rebuild``) give the same counts as run ``20261222-0627-spares``: 603
-spare cells, 560 of the mix in 35 clusters, 1.12% of the synthesis's 49,824 logic cells and 1.10%
-of the layout's 51,022; the largest move since the placement 0.000 um; every logic cell within
-47.2 um (NAND2) to 49.4 um (XOR2) of the nearest spare of each type; each cluster's spares within
-0.9 to 2.3 um of its centre; the eight revision pairs abutting, each tie 0.27 to 0.43 um from its
-load (``runs/signoff/spare_report.txt`` and ``revision_check.txt``, copied from the release
-build). The outline, sized from this netlist at 52% and 1.6:1 (section 9.1), is a core of 258.82 x
-162.00 um and a die of 263.142 x 166.320 um = 43,766 um2 (starting utilisation 51.9%; the goal:
-at most 44,200 um2); the bump map, the pin table and the IR feed points follow it. The release's
-sign-off figures are in the README.
+A trial of the metal-only ECO stage on a scratch copy of release 1.3's layout moved version bit 1
+to its high tie (0x03), put a spare buffer into a real net and joined a spare flip-flop's data
+pins. Sign-off's frozen, routing, timing, equivalence and rtl checks passed on the result with a
+scratch configuration of level ``eis``, and only M2, V1, V2 and M3 differ in the GDS (run
+``20261222-1419-metal-eco-trial-r13``). The trial is not a release.
