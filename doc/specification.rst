@@ -207,12 +207,14 @@ instances              macro                 size (um)    use
 ``u_src_b0..3``                                           each, 2 x 2 interleaved
 =====================  ====================  ===========  ========================================
 
-Macro area: 16 x 702.24 + 1,404.48 + 351.12 = 12,991.44 um2. The macros have abstract views and a
-typical-corner timing and power view only, so every figure that rests on them is an estimate. Each macro is single-ported: one read or
-one write a cycle. The read data are valid in the cycle after the access and are used in no
-other cycle. Each wrapper drives ``ce`` only on an access. The clocks of the window sets, the
-cache sets, the block queue and the vector table are gated per group (section 10.1),
-enabled only in cycles with an access to that group.
+The macro area is 16 x 702.24 + 1,404.48 + 351.12 = 12,991.44 um2. The kit gives the macros an
+abstract layout view and a typical-corner timing and power view only, so every figure that rests
+on them is an estimate.
+
+Each macro is single-ported, with one read or one write a cycle. The read data are valid in the
+cycle after the access and are used in no other cycle. Each wrapper drives ``ce`` only on an
+access. The clocks of the window sets, the cache sets, the block queue and the vector table are
+gated per group (section 10.1), and run only in cycles with an access to that group.
 
 4.2 Block queue
 ---------------
@@ -509,7 +511,6 @@ All crossings between the domains are in ``u_regs``; each synchronised bit passe
 Every crossing path and every asynchronous input is bounded to one core period by
 ``set_max_delay`` (section 8.4).
 
-
 8.4 Timing constraints
 ----------------------
 
@@ -535,8 +536,7 @@ Every file holds the same remaining constraints:
 - Clock pins driven by ``BUFx8``, other inputs by ``BUFx4``, and 8 fF on every output.
 - The port budgets of the interface specification (section 2.1), outside the block, counted
   from the mean clock arrival at the block's registers (sign-off's ``at_mean_arrival``), so that
-  a port path sees the block's own insertion delay. The scan ports' budget is 300 ps in the
-  functional files and 4 ns in shift.
+  a port path sees the block's own insertion delay.
 - The resets arrive from the SoC's reset controller at no set time. Each reset input is given a
   zero input delay on its own domain's clock, so that the timer traces it, and is then bounded
   like a crossing. It reaches only the first flop of its reset synchroniser.
@@ -582,7 +582,7 @@ synthesised netlist (``flow/floorplan.tcl``):
 - The die adds a margin of eight rows (2.16 um) on every side of the core, which gives the pins'
   wires room to turn into the core.
 
-For the release netlist this gives a core of 4,793 sites by 600 rows, 258.822 x 162.00 um =
+For the current netlist this gives a core of 4,793 sites by 600 rows, 258.822 x 162.00 um =
 41,929 um2 (1.598:1), and a die of 263.142 x 166.320 um = 43,766 um2. The die must stay within
 the limits' 44,200 um2 (``die_area_um2``). The starting utilisation is 51.9%, so the cells with
 their scan twins take about 8,780 um2 beside the macros. ``make targets-check`` holds the core's
@@ -1273,8 +1273,8 @@ and 710 buffers serve paths from input ports.
 The spares of this layout are reported in ``runs/signoff/spare_report.txt`` and
 ``runs/signoff/revision_check.txt``. Every logic cell lies within 47.2 um (NAND2) to 49.4 um
 (XOR2) of the nearest spare of each type. Each cluster's spares lie within 0.9 to 2.3 um of its
-centre, and no spare has moved since the placement (0.000 um). The eight revision pairs abut, each tie 0.27 to 0.43 um from its
-load.
+centre, and no spare has moved since the placement (0.000 um). The eight revision pairs abut,
+each tie 0.27 to 0.43 um from its load.
 
 13.4 Clamp
 ----------

@@ -2,12 +2,15 @@
 Revelstoke-EIS: unit interfaces
 =====================================
 
-This part of the specification fixes the signals between the units of ``eis_top``, the
-settings record, the data formats that cross unit boundaries and the register map. Each unit's
-own behaviour is specified in ``specification.rst``; the ports and registers as software and the
-neighbours see them are in ``interface.rst``. All signals are active high unless named ``*_n``.
-All core-side signals are on ``core_clk``; all registers of the core domain use the synchronous
-reset ``rst`` (active high) from ``u_rst_core``.
+The units of ``eis_top`` exchange the signals, the settings record and the data formats below,
+and software sees the register map of section 6. All signals are active high unless named
+``*_n``. All core-side signals are on ``core_clk``, and every register of the core domain uses the
+synchronous reset ``rst`` (active high) from ``u_rst_core``.
+
+Each unit's behaviour is specified in the specification's unit sections (section 14), and the
+ports and registers as software and the neighbouring blocks see them in the ports and registers
+specification. Where the RTL groups a unit's ports differently from this document (per-bank
+port groups, extra status outputs), the specification lists it in section 14.5.1.
 
 1. Files and instances
 ======================
@@ -43,27 +46,28 @@ Inside each SRAM wrapper the macro instance is ``u_mem``. The wrapper ports are
 with ``ce = 1, we = 0`` and is undefined otherwise (the macro model drives X): no unit may use
 ``rd`` in any other cycle. ``ce`` is driven only on an access. Writes are whole words.
 
-Clock gates: ``eis_clk_gate`` (ports ``clk, en, test_en, gclk``), wrapping ``ICGx1_ASAP7_75t_L``
-in synthesis and a latch-free behavioural model under ``ifdef``-free RTL: the RTL body
-instantiates the kit cell directly (kit cells in RTL need no model). Each idle set of window and
-cache banks is clock gated: the gates sit in ``eis_top`` (instances ``u_cg_win_a``, ``u_cg_win_b``,
-``u_cg_src_a``, ``u_cg_src_b``, ``u_cg_blkq``, ``u_cg_vec``), enabled by the ``ce`` of any bank of
-that group; ``test_en`` is ``scan_en``.
+Clock gates: ``eis_clk_gate`` (ports ``clk, en, test_en, gclk``) instantiates the kit's
+integrated clock gate ``ICGx1_ASAP7_75t_L`` (instance ``u_icg``), and the benches read a model of
+that cell. ``test_en`` is ``scan_en`` for every gate. The six macro gates sit in ``eis_top``
+(instances ``u_cg_win_a``, ``u_cg_win_b``, ``u_cg_src_a``, ``u_cg_src_b``, ``u_cg_blkq``,
+``u_cg_vec``), each enabled by the ``ce`` of any bank of its group. The register gates sit in the
+units whose registers they clock, named ``u_cg_*`` (specification, section 10.1).
 
 Revision: ``eis_revision`` (port ``version[7:0]``), instance ``u_rev`` in the register file
 (``u_regs``), gives bits 7:0 of the ``ID`` register (0x01). Each bit is one kept tie cell of the
 kit, the one that gives its value (``u_bit0`` a ``TIEHIx1_ASAP7_75t_L``, ``u_bit1`` to
-``u_bit7`` ``TIELOx1_ASAP7_75t_L``), so that the netlist holds eight tie cells
+``u_bit7`` ``TIELOx1_ASAP7_75t_L``). The netlist therefore holds eight tie cells
 ``u_regs.u_rev.u_bit0`` to ``u_bit7``, each driving the read logic of its bit, and a metal-only
 revision can change the byte by moving a bit's load to the opposite tie placed beside it as a
-spare. The cells are instantiated only where the synthesis script defines ``EIS_KIT_TIES``;
-every other reader of the RTL (the benches, lint, coverage, mutants and the equivalence
-reference) reads the same constants as assignments, since the benches carry no model of the tie
-cells. The equivalence of the netlists with the RTL proves that the two forms agree.
+spare (specification, section 15.5). The cells are instantiated only where the synthesis script
+defines ``EIS_KIT_TIES``. Every other reader of the RTL (the benches, lint, coverage, mutants and
+the equivalence reference) reads the same constants as assignments, because the benches carry no
+model of the tie cells. The equivalence of the netlists with the RTL proves that the two forms
+agree.
 
 Synchronisers: ``eis_sync`` (ports ``clk, d, q``; two flops, parameter ``W`` bits, each bit
 independent). Reset synchronisers ``eis_reset_sync`` (ports ``clk, rst_in_n, rst_out``): two
-flops in series clocked by the domain clock; ``rst_out`` is high while the second flop holds 0.
+flops in series clocked by the domain clock, and ``rst_out`` is high while the second flop holds 0.
 Assertion and release are both synchronous to the domain clock (two edges of delay each way).
 
 2. Resets and the port gates
@@ -127,7 +131,7 @@ The frame tag is an 8-bit count of frames started since the core reset (first fr
 ===========================
 
 ``u_frame`` accepts a frame start (``blkx_sof``: the ``s_isp_tuser`` beat accepted by ``u_blkx``)
-only while ``cfg_valid``, ``cfg_enable`` and not ``cfg_stop``; otherwise ``u_blkx`` accepts and
+only while ``cfg_valid``, ``cfg_enable`` and not ``cfg_stop``. Otherwise ``u_blkx`` accepts and
 discards that frame (``frm_take = 0``).
 
 =========================  ============  ===============================================
@@ -162,13 +166,13 @@ signal                     from -> to    meaning
 
 ``frm_start`` for frame k+1 is given once frame k's search is finished (``sad_frame_done``) and a
 captured record is waiting. A captured frame whose search has not begun when a newer frame is
-captured is replaced; the replaced frame is counted (``search_skip``, ``SKIP_COUNT[31:16]``).
+captured is replaced, and the replaced frame is counted (``search_skip``, ``SKIP_COUNT[31:16]``).
 It gets no tag and no release event: its buffers are never read.
 
 A captured frame cut short by the next frame start (``blkx_cut``) gives no estimate. If its record
 still waits, it is dropped as above. If its search runs, or starts in that cycle, ``frm_abort``
-stops it: the window fetch issues no further request and the SAD array starts no further block;
-the reads and blocks under way complete; when both units are idle, ``frm_flush`` ends the search
+stops it: the window fetch issues no further request and the SAD array starts no further block.
+The reads and blocks under way complete. When both units are idle, ``frm_flush`` ends the search
 (as ``sad_frame_done`` does for the release of the previous frame's copy) and clears the
 estimator's sums, and the next record may start. The block extractor drops a queued grid row of
 the cut frame when ``frm_cut_busy`` falls (specification, section 14.5.9).
@@ -183,8 +187,8 @@ the cut frame when ``frm_cut_busy`` falls (specification, section 14.5.9).
   pixel i in bits ``8i+7:8i``; address ``16 x column + row``.
 - ``blkx_row_ready`` (level): grid row r of the current frame is complete in the queue;
   ``blkx_row_idx[3:0]`` its index.
-- ``sad_bq_re``, ``sad_bq_addr[7:0]``; read data ``bq_rd[127:0]`` in the next cycle.
-- ``sad_row_done`` (pulse): every block of the row in the queue is searched; the extractor may
+- ``sad_bq_re``, ``sad_bq_addr[7:0]``, with the read data ``bq_rd[127:0]`` in the next cycle.
+- ``sad_row_done`` (pulse): every block of the row in the queue is searched, and the extractor may
   overwrite the queue. Writes and reads never share a cycle (the extractor writes only between
   ``sad_row_done`` and the next ``blkx_row_ready``).
 
@@ -193,12 +197,12 @@ the cut frame when ``frm_cut_busy`` falls (specification, section 14.5.9).
 - ``wf_wr_en``, ``wf_wr_set`` (0 = A, 1 = B), ``wf_wr_bank[3:0]`` (banks written this cycle),
   ``wf_wr_addr0..3[7:0]``, ``wf_wr_data0..3[63:0]``: one R beat's window words, word i of the
   window (row r, word w, i = 10r + w) to bank i mod 4, address i div 4. ``u_sad`` applies them in
-  the same cycle; the set written is never the set being read.
+  the same cycle. The set written is never the set being read.
 - ``wf_win_ready`` (pulse), ``wf_win_set``: the window of the next block in search order is
   complete in that set.
-- ``sad_win_free`` (pulse), ``sad_win_set``: the block in that set is searched; the set is free.
+- ``sad_win_free`` (pulse), ``sad_win_set``: the block in that set is searched and the set is free.
 
-Search order is grid row by grid row, column by column; the window fetch fetches in the same order
+Search order is grid row by grid row, column by column. The window fetch fetches in the same order
 and fills at most the two sets ahead. A window's row r covers quarter-scale bytes
 ``ref_base + (by - 32 + r) x ref_stride + (bx - 32) + 0..79`` with ``bx = grid_x0 + c x grid_px``,
 ``by = grid_y0 + r_grid x grid_py``.
@@ -208,7 +212,7 @@ and fills at most the two sets ahead. A window's row r covers quarter-scale byte
 - ``sad_vec_we``, ``sad_vec_addr[7:0]`` (16 x grid row + grid column), ``sad_vec_wd[31:0]``.
 - The same write is seen by ``u_est``, which accumulates its sums. ``est_busy`` (level) holds
   ``sad_vec_we`` off (the SAD array waits), so that estimator reads (``est_vec_re``,
-  ``est_vec_addr``, data ``vec_rd`` next cycle) and SAD writes never share a cycle; ``eis_top``
+  ``est_vec_addr``, data ``vec_rd`` next cycle) and SAD writes never share a cycle. ``eis_top``
   selects the macro's port by ``est_busy``.
 - ``sad_frame_done`` follows the write of the frame's last vector.
 
@@ -241,7 +245,7 @@ The chroma pair (u, v) maps to the source chroma position ``us = A u + B v + Cc`
 
 ``u_rsmp`` holds one pending slot and the active set. ``rsmp_skip`` pulses when ``est_done``
 finds the pending slot full (the older estimate is dropped). ``est_done`` to the pending-slot load
-is one cycle; ``u_frame`` measures ``est_latency`` from ``sad_frame_done`` to that load.
+is one cycle, and ``u_frame`` measures ``est_latency`` from ``sad_frame_done`` to that load.
 
 5.5 Fetch units to the AXI master
 
@@ -253,7 +257,7 @@ Per requester p in {``wf``, ``rf``}:
 - R response: ``p_rsp_valid``, ``p_rsp_ready``, ``p_rsp_data[255:0]``, ``p_rsp_tag[15:0]``,
   ``p_rsp_beat[7:0]`` (beat index within the burst), ``p_rsp_last``, ``p_rsp_err`` (RRESP not OKAY).
   ``m_axi_rready`` comes from a register: ``u_axi`` takes an R beat into its input register and
-  routes it from there to the requester that owns the RID (``doc/spec/front.rst``).
+  routes it from there to the requester that owns the RID (specification, section 14.1).
 - ``p_busy``: requests of p are outstanding (for STATUS.idle).
 
 ``u_axi`` keeps a 32-entry table; ARID = entry. ``m_axi_arsize = 5``, ``arburst = 1`` (INCR),
@@ -274,7 +278,7 @@ counted (``axi_stray``). An error response raises ``axi_err`` (pulse).
 6. Register map (APB, byte addresses, 32-bit registers)
 =======================================================
 
-Reserved bits read 0; writes to read-only registers and to unmapped addresses complete with
+Reserved bits read 0. Writes to read-only registers and to unmapped addresses complete with
 ``apb_pslverr = 1`` and change nothing. Writes of the configuration registers (0x040 to 0x090)
 change only the APB-side shadow; ``CTRL.COMMIT`` hands the whole shadow to the core.
 
@@ -338,7 +342,7 @@ four-phase crossing and may lag the core by a few APB cycles.
 7. Source cache layout (shared by ``u_rsmp``, ``u_rfetch`` and the estimator's clamp)
 =====================================================================================
 
-A cache set has four banks; bank ``2 py + px`` of the set holds the box-relative rows of parity
+A cache set has four banks. Bank ``2 py + px`` of the set holds the box-relative rows of parity
 ``py`` and the columns (luma pixels, or chroma Cb/Cr pairs) of parity ``px``. Each bank word holds
 8 luma pixels, or 4 pairs (Cb in the low byte of each 16-bit pair), of one row and one parity.
 
@@ -351,7 +355,7 @@ A cache set has four banks; bank ``2 py + px`` of the set holds the box-relative
   ``CB = ceil(HL / 2) 2 BL`` in every bank.
 - A box fits one set when ``ceil(HL / 2) 2 BL + ceil(HC / 2) 2 BC <= 256`` (the parity-0 banks
   hold the larger share). One R beat of luma fills two words in each of two banks (same row
-  parity, both column parities); a beat therefore takes two cycles to write.
+  parity, both column parities), so a beat takes two cycles to write.
 - Any 2 x 2 neighbourhood (x, y), (x + 1, y), (x, y + 1), (x + 1, y + 1) lies in four different
   banks, read in one cycle.
 
