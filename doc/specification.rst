@@ -615,8 +615,8 @@ the vector table, and the south band holds the logic.
 
 The macros are found by instance name and placed by ``flow/floorplan.tcl``:
 
-- **North band.** Two rows of 42 um banks, 1.08 um apart, flush with the north edge of the core:
-  85.08 um, which leaves about 77 um of the core's height to the south band. The gap between the
+- **North band.** Two rows of 42 um banks, 1.08 um apart and 85.08 um in all, stand flush with
+  the north edge of the core and leave about 77 um of its height to the south band. The gap between the
   rows lies inside the macros' halo, so no cell row lies between them, and the pins at the bottom
   of an upper bank and at the top of a lower one keep a way in. The macro placement puts the
   macros' pins on the M4 tracks, which can lift a macro by part of a track pitch, so the band
@@ -673,8 +673,8 @@ The integration notes give every pin's place and layer.
 - **Rows.** The core holds 600 rows of the site ``asap7sc7p5t``, cut around the macros with a
   halo of 2 um. Every row piece keeps its taps.
 - **Taps.** The kit's rule is 30 um from a tap along both wells of a cell. Tap cells
-  (``TAPCELL_ASAP7_75t_L``) are placed at that distance in each row. The short rows in the
-  channels and beside the macros get no taps that way, so a second pass adds a tap wherever a
+  (``TAPCELL_ASAP7_75t_L``) are placed 30 um apart in a checkerboard of the rows. The short rows
+  in the channels and beside the macros get no taps that way, so a second pass adds a tap wherever a
   stretch of a row lies further than 30 um from every tap of its own row and of the rows above
   and below (each cell shares one well with each neighbouring row).
 - **Channel mouths.** The lowest 10 um of each of the five channels (the block queue's, two in
@@ -689,7 +689,8 @@ The integration notes give every pin's place and layer.
   placer's least feasible density read 0.34 on the first netlists). Global placement aims at a
   density of 0.55, a little under the platform's 0.60, which keeps each region below full, so that
   the clock tree, the hold buffers and the repairs find room near their loads. It is
-  timing-driven and leaves room for routes.
+  timing-driven and leaves room for routes. A trial global route after placement reports the
+  congestion by layer and is not kept.
 - **Port buffers.** Every port gets a buffer (sign-off wants one at each port that switches). A
   ``BUFx4`` (LVT) drives each scan output port.
 - **Threshold voltages.** LVT for every cell. SLVT only where a path needs it, at most 28% of
@@ -724,8 +725,8 @@ most of the die to reach the banks and the SAD array. The budgets hold at the sl
   the 80 ps. The lead helps the two one-cycle macro reads (window banks through the aligner into
   the SAD columns, source cache through the 2 x 2 select into the interpolator) and the hold of
   the macro inputs, and it costs the paths from registers into the macro inputs the same amount
-  of setup. The 80 ps hold the lead, the spread between the branches below the register gates and
-  free buffers (section 10.2), and the spread within a branch.
+  of setup. The 80 ps cover the lead, the spread between the branches below the register gates
+  and free buffers (section 10.2), and the spread within a branch.
 
 ``apb_pclk`` drives only the APB side of ``u_regs`` and ``u_rst_apb``. Its small tree is built
 from its port on the trees of its two gated nets, as in section 10.2.
@@ -735,14 +736,13 @@ from its port on the trees of its two gated nets, as in section 10.2.
 
 Every clock gate is an ``eis_clk_gate`` (the kit's integrated clock gate ``ICGx1_ASAP7_75t_L``, a
 latch and an AND, with ``scan_en`` on its test enable) written in the RTL, named ``u_cg_*`` in
-the module whose registers it clocks. Each gated clock drives only processes of that module, and
+the module whose registers or macros it clocks. Each gated clock drives only processes of that module, and
 the RTL and the netlist hold the same gates, so that the equivalence check proves them as
 enables. There are two kinds:
 
 - **Macro gates.** The six gates of ``eis_top`` (``u_cg_blkq``, ``u_cg_vec``, ``u_cg_win_a``,
   ``u_cg_win_b``, ``u_cg_src_a``, ``u_cg_src_b``) run each macro group's clock only in cycles in
-  which one of its banks is accessed. The requirements' macro power figures assume that the idle
-  sets' clocks are gated (section 11.3).
+  which one of its banks is accessed, so that an idle set draws no clock power (section 11.3).
 - **Register gates.** 40 gates, 38 on ``core_clk`` and two on ``apb_pclk``, stop the clocks of
   register banks that are idle most of the workload. Each unit section lists its gates with their
   banks, enables and open duty in the bench's workload run (sections 14.1 to 14.5, 'Clock
@@ -789,9 +789,9 @@ The cells are SLVT, the flavour of every clock cell (section 10.3):
 =======================  =====================  =================================================
 stage                    cells                  placement and sizing
 =======================  =====================  =================================================
-trunk                    ``BUFx16f``            from the pin east along the core's south side,
-                                                then north to the root, one buffer every 90 um at
-                                                most
+trunk                    ``BUFx16f``            from the pin east, 2 um inside the core's south
+                                                edge, then north to the root, one buffer every
+                                                90 um at most
 root                     ``BUFx16f``            at the centre of the ``core_clk`` registers
 tree to level L, trees   ``BUFx12f``            the tree builder's
 below level L
@@ -806,8 +806,9 @@ macro branches           ``BUFx16f``            from the root to each macro gate
 macro gates              ``ICGx4``              beside the cluster of SRAM clock pins nearest the
                                                 root
 SRAM drivers             ``BUFx16f``            one for each cluster of SRAM clock pins within
-                                                20 um (a facing pair across its channel), each
-                                                pin a load of 25 fF
+                                                20 um, that is a facing pair across its channel
+                                                (the pairs of a group lie about 47 um apart),
+                                                each pin a load of 25 fF
 lead pads                ``BUFx2``              in front of a macro gate's branch (section 10.3)
 =======================  =====================  =================================================
 
@@ -815,14 +816,17 @@ The order of the build keeps the branches balanced:
 
 1. The trees below level L, each gated net and each free net listed, so that each gets a tree of
    its own (and the APB side's gated nets likewise).
-2. The level-L cells sized on the load of those trees at SS, then kept (``dont_touch``).
+2. The level-L cells, placed one size below their largest, sized on the load of those trees at
+   SS and then kept (``dont_touch``).
 3. The tree from the root to level L, and ``apb_pclk``'s tree from its port, built on the trees
    as they stand, so that their balance takes in each branch's delay below its gate or free
-   buffer. No skew is built in on purpose, so that repair keeps the trees.
+   buffer. No skew is built in on purpose, so that repair keeps the trees. Every net of the
+   hand-built trunk and branches is then marked a clock net, so that every later step estimates,
+   routes and repairs it as clock wiring.
 
-The free registers of ``core_clk`` are split by place into groups of about 400, the size of a
-SAD column's gated group (about 300 registers) and within the range of the register gates' groups (100 to
-2,300 registers), so that the trees below level L are alike in depth. The scan stitch forms the
+The free registers of ``core_clk`` are split by place into groups of about 400, near the size of
+a SAD column's gated group (about 300 registers) and within the range of the register gates'
+groups (100 to 2,300 registers), so that the trees below level L are alike in depth. The scan stitch forms the
 groups (section 12.2) and hands them to the clock stage (``free_groups.txt`` beside the placement).
 A free register that the stitch did not group (a synchroniser, a spare flip-flop) joins the group
 whose centre lies nearest. A gate whose enable is tied high is never used as a delay cell in
@@ -834,7 +838,8 @@ wire of twice the least width (0.064 um), and the router would draw such a wire 
 width without the rule's spacing (DRT-9973). The rule therefore takes the next width of the table,
 0.16 um, and twice the spacing that the table asks of a wire that wide (0.072 um). The macro
 branches keep M6 and M7 without the rule, because a wide wire's turns at the macros' pin edges
-broke the layers' rule of rectangles (RECTONLY).
+broke the layers' rule of rectangles (RECTONLY). A buffer put in before a load can hand the
+trunk's rule on to its new net, so the branch nets drop the rule after the branches are built.
 
 The clock stage also checks the ``scan_en`` buffer tree that the electrical repair builds at
 placement: it must reach the scan enable of every scan flop (spares aside) and of every clock
@@ -850,13 +855,14 @@ the clock stage puts a lead pad (an SLVT ``BUFx2``) in front of a macro gate's b
 round, at most ten rounds, while that gate's SRAMs lead the registers' mean arrival by more than
 50 ps. A pad adds about 16 ps at SS, less than the 20 ps width of the window, so a lead above
 50 ps lands inside it. The ECO stage repeats this on the routed wires, in both directions: a gate
-whose SRAMs lead by less than 30 ps loses a pad, and one whose SRAMs lead by more than 50 ps gains
-one, wherever that brings the lead nearer the window by the delay that a pad has on those wires.
+whose SRAMs lead by less than 30 ps loses a pad if it has one, and one whose SRAMs lead by more
+than 50 ps gains one, wherever that brings the lead nearer the window by the delay that a pad has on those wires.
 
 The clock cells (trunk, branches, trees and level L) are SLVT, and they count toward the 28% of
-SLVT cells. With the register gates' level in the tree, a prototype netlist of 16 register gates gave
-at SS an insertion delay of 320.8 ps with LVT clock cells and 293.3 ps with SLVT, and a spread
-at the registers of 17.7 and 11.2 ps, at 10.1% SLVT cells (the clock stage's clock report). SLVT
+SLVT cells. With the register gates' level in the tree, a prototype netlist of 16 register gates
+gave at SS an insertion delay of 320.8 ps with LVT clock cells and 293.3 ps with SLVT, and a
+spread at the registers of 17.7 and 11.2 ps, at 10.1% SLVT cells (the clock stage's clock
+report). SLVT
 keeps room under the 350 ps limit for larger gated groups. The flow takes LVT instead when
 ``EIS_CLOCK_VT`` is ``L``.
 
@@ -894,23 +900,23 @@ The grid is built by ``flow/pdn.tcl``. Its M9 straps are the block's supply pins
 and macro is joined to VDD and VSS by global connection. M1 and M2 carry the rails along the cell
 rows, M5 to M7 the straps that hold the via stacks, and M8 and M9 the mesh that the bumps feed.
 
-=====  =========  ======  =======  =============  ======  ================================================
-layer  direction  width   spacing  pitch          offset  use
-=====  =========  ======  =======  =============  ======  ================================================
-M1     rows       0.018   .        rows           .       rails along the cell rows
-M2     rows       0.018   .        rows           .       rails along the cell rows
-M5     vertical   0.12    0.072    4.32           1.08    straps over the core
-M6     across M5  0.288   0.096    8.64           2.16    straps across M5
-M7     vertical   0.544   0.128    10.8           2.7     stacks from M6 to the mesh
-M8     across M7  1.6     1.6      21.6 / 10.8    .       mesh: 21.6 um over the logic band, 10.8 um over
-                                                          the north band
-M9     vertical   1.6     1.6      10.8 / 21.6    .       mesh: 10.8 um over the two bank groups, 21.6 um
-                                                          elsewhere
-=====  =========  ======  =======  =============  ======  ================================================
+=====  ==========  ======  =======  ===========  ======  ===============================================
+layer  direction   width   spacing  pitch        offset  use
+=====  ==========  ======  =======  ===========  ======  ===============================================
+M1     rows        0.018   .        rows         .       rails along the cell rows
+M2     rows        0.018   .        rows         .       rails along the cell rows
+M5     vertical    0.12    0.072    4.32         1.08    straps over the core
+M6     horizontal  0.288   0.096    8.64         2.16    straps across M5
+M7     vertical    0.544   0.128    10.8         2.7     stacks from M6 to the mesh
+M8     horizontal  1.6     1.6      21.6, 10.8   .       mesh, 21.6 um over the logic band and 10.8 um
+                                                         over the north band
+M9     vertical    1.6     1.6      10.8, 21.6   .       mesh, 10.8 um over the two bank groups and
+                                                         21.6 um elsewhere
+=====  ==========  ======  =======  ===========  ======  ===============================================
 
 Dimensions are in um. The M8 straps start 5.4 um above the core's south edge and 2.7 um above
-the north band's lower edge, and the M9 straps 1.35 um from the start of each span. M8 and M9 are twice as dense over the bank groups as over the logic,
-because the groups draw about 3 W/mm2 by the requirements' estimates: eight banks of 3 mW in a
+the north band's lower edge, and the M9 straps 1.35 um from the start of each span. M8 and M9
+are twice as dense over the bank groups as over the logic, because the groups draw about 3 W/mm2 by the requirements' estimates: eight banks of 3 mW in a
 group of 95.50 x 85.08 um come to 24 mW over 8,125 um2. The via cuts between M6 and M7 stand at
 a pitch of 0.078 um and those between M8 and M9 at 0.114 um, which keeps the cuts of the wide
 straps as far apart as the kit's rule deck asks.
@@ -1307,7 +1313,6 @@ internal formats and cycle counts. Their signals are those of the unit interface
 
 .. include:: spec/control.rst
 
-
 15. Metal-only fixes: spare cells and revision ties
 ===================================================
 
@@ -1318,7 +1323,8 @@ also give the die a new revision. The placement puts both in (``flow/spares.tcl`
 ``make revision-check``). A fix is a script of edits run by the metal-only ECO stage
 (``make metal-eco``), which reroutes the touched nets on the fix's layers (M1 to M3 by default)
 and keeps every layer above them, the base layers, the clock tree, the pins and the outline
-(integration notes, section 'Metal-only fixes'). Section 13.3 gives the spares' figures on the current layout.
+(integration notes, section 'Metal-only fixes'). Section 13.3 gives the spares' figures on the
+current layout.
 
 15.1 The mix of a cluster
 -------------------------
@@ -1359,7 +1365,8 @@ tied low and it is in no chain.
 ---------------------
 
 The spares of the mix are about 1% of the logic cells (standard cells but buffers, ties and
-physical cells), 16 to a cluster. The layout holds 35 clusters, 560 spares of the mix, and with
+physical cells), 16 to a cluster. The layout holds 35 clusters, 560 spares of the mix (1.12% of
+the synthesised logic cells), and with
 each cluster's input tie and the eight opposite revision ties 603 cells of 66 um2. The clusters
 stand in three kinds of place:
 
@@ -1383,8 +1390,9 @@ stand in three kinds of place:
   current core the grid is 9 by 5 points at a pitch of 28.8 x 32.4 um, and the north band keeps
   only the points over the AXI master's room.
 
-Each spare goes to the free legal site nearest its cluster's centre, the flip-flop first (the
-widest), leaving no gap of a single site beside it, and is fixed there (``LOCKED``). The later
+Each spare goes to the free legal site nearest its cluster's centre, at most 30 um away, the
+flip-flop first (the widest), leaving no gap of a single site beside it, and is fixed there
+(``LOCKED``). The later
 steps then legalise the other cells around the spares and never move them.
 
 15.3 Wiring
