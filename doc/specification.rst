@@ -36,7 +36,7 @@ The block follows the method of two published designs:
 The method, step by step, and where each step comes from:
 
 1. **Block matching on a fixed grid** ([SONIC] section 4, "The Solution", and section 5.1,
-   "Motion vector estimation"). The frame is divided into square blocks; for each block a motion
+   "Motion vector estimation"). The frame is divided into square blocks, and for each block a motion
    vector is found by a full search for the best match in a window of the other frame, by the
    sum of absolute differences (SAD). As in [SONIC] section 5.1, one row of blocks is buffered
    on chip and the reference data are fetched into buffers ahead of the search, so that the
@@ -45,25 +45,25 @@ The method, step by step, and where each step comes from:
    (65 x 65 candidates) in the previous frame's quarter-scale copy.
 2. **Least-squares affine fit of the vectors** ([SONIC] section 4, equations 5 to 11, and
    section 5.2, "Distortion Parameter Estimation"). Each vector, taken at its block's centre,
-   gives two equations in the six affine parameters; the over-determined system is solved by
+   gives two equations in the six affine parameters, and the over-determined system is solved by
    least squares, separately for the x and the y triple. Because the grid positions are fixed,
-   [SONIC] precomputes the pseudo-inverse; here the normal-equation sums are accumulated as the
+   [SONIC] precomputes the pseudo-inverse. Here the normal-equation sums are accumulated as the
    vectors arrive and a 3 x 3 system is solved once per frame. Beyond [SONIC], blocks without
    texture are left out (the valid bit), blocks whose residual or minimum SAD is too large are
    dropped and the fit is repeated once, and the estimate runs in hardware rather than on a host.
-3. **Camera path and correction.** The frame-to-frame motions are accumulated into a camera path;
-   each path parameter is smoothed by a Kalman filter with programmed process and measurement
+3. **Camera path and correction.** The frame-to-frame motions are accumulated into a camera path.
+   Each path parameter is smoothed by a Kalman filter with programmed process and measurement
    noise, and the correction (smoothed path against actual path) is clamped so that the warp stays
    inside the source frame and inside one cache set (sections 13.4 and 14.3.9). [COPROC] section
    3.5, "Rotation", and its translation module describe the same correction in its two simplest
-   forms, a displacement and a rotation of each pixel by measured amounts; here both, and zoom and
+   forms, a displacement and a rotation of each pixel by measured amounts. Here both, and zoom and
    shear, are one affine map.
 4. **Reverse-mapped warp with bilinear interpolation** ([SONIC] section 4, equation 12 and the text
    that follows it, and section 5.3, "Image Registration"). Each output sample is mapped back into
    the source frame, and its value is interpolated from the four source samples around that
    position, so that no output sample is left unfilled. [SONIC] section 5.3 notes that four reads
    for one sample from a two-port memory cannot give one sample a cycle and buffers the source
-   data; here the source data are buffered in a cache whose banks are interleaved 2 x 2, so that
+   data. Here the source data are buffered in a cache whose banks are interleaved 2 x 2, so that
    the four neighbours of any position are read in one cycle.
 
 [COPROC] section 3 also shows the block's memory organisation in small: an image read from one
@@ -87,10 +87,9 @@ Per frame the block:
 - is configured and observed through an APB3 slave on its own clock (``apb_*``, south edge),
   with one level interrupt ``apb_irq``.
 
-The ISP writes the source frame and the quarter-scale copy into DRAM; software rotates the
-buffers and gives their addresses for each frame (section 7; interface specification,
+The ISP writes the source frame and the quarter-scale copy into DRAM. Software rotates the
+buffers and gives their addresses for each frame (section 7 and the interface specification,
 section 7). The block only reads DRAM.
-
 
 3. Units and pipeline
 =====================
@@ -735,9 +734,9 @@ from its port on the trees of its two gated nets, as in section 10.2.
 ----------------
 
 Every clock gate is an ``eis_clk_gate`` (the kit's integrated clock gate ``ICGx1_ASAP7_75t_L``, a
-latch and an AND, with ``scan_en`` on its test enable) written in the RTL, named ``u_cg_*`` in
-the module whose registers or macros it clocks. Each gated clock drives only processes of that module, and
-the RTL and the netlist hold the same gates, so that the equivalence check proves them as
+latch and an AND, with ``scan_en`` on its test enable) written in the RTL, named ``u_cg_*`` in the
+module whose registers or macros it clocks. Each gated clock drives only processes of that module,
+and the RTL and the netlist hold the same gates, so that the equivalence check proves them as
 enables. There are two kinds:
 
 - **Macro gates.** The six gates of ``eis_top`` (``u_cg_blkq``, ``u_cg_vec``, ``u_cg_win_a``,
@@ -824,13 +823,13 @@ The order of the build keeps the branches balanced:
    hand-built trunk and branches is then marked a clock net, so that every later step estimates,
    routes and repairs it as clock wiring.
 
-The free registers of ``core_clk`` are split by place into groups of about 400, near the size of
-a SAD column's gated group (about 300 registers) and within the range of the register gates'
-groups (100 to 2,300 registers), so that the trees below level L are alike in depth. The scan stitch forms the
-groups (section 12.2) and hands them to the clock stage (``free_groups.txt`` beside the placement).
-A free register that the stitch did not group (a synchroniser, a spare flip-flop) joins the group
-whose centre lies nearest. A gate whose enable is tied high is never used as a delay cell in
-place of a free buffer, because the timer passes no edge through it.
+The free registers of ``core_clk`` are split by place into groups of about 400, near the size of a
+SAD column's gated group (about 300 registers) and within the range of the register gates' groups
+(100 to 2,300 registers), so that the trees below level L are alike in depth. The scan stitch forms
+the groups (section 12.2) and hands them to the clock stage (``free_groups.txt`` beside the
+placement). A free register that the stitch did not group (a synchroniser, a spare flip-flop) joins
+the group whose centre lies nearest. A gate whose enable is tied high is never used as a delay cell
+in place of a free buffer, because the timer passes no edge through it.
 
 The trunk's nets take M6 and M7 only, with a rule of double width and double spacing (0.16 um
 wide, 0.144 um apart). The kit's width table on M6 and M7 (0.032, 0.16, 0.288 um and up) has no
@@ -850,13 +849,13 @@ buffers.
 10.3 Macro clock lead and clock cell flavour
 --------------------------------------------
 
-The macro branches skip the register tree's depth, so the SRAM clock pins arrive early. At SS
-the clock stage puts a lead pad (an SLVT ``BUFx2``) in front of a macro gate's branch in each
-round, at most ten rounds, while that gate's SRAMs lead the registers' mean arrival by more than
-50 ps. A pad adds about 16 ps at SS, less than the 20 ps width of the window, so a lead above
-50 ps lands inside it. The ECO stage repeats this on the routed wires, in both directions: a gate
-whose SRAMs lead by less than 30 ps loses a pad if it has one, and one whose SRAMs lead by more
-than 50 ps gains one, wherever that brings the lead nearer the window by the delay that a pad has on those wires.
+The macro branches skip the register tree's depth, so the SRAM clock pins arrive early. At SS the
+clock stage puts a lead pad (an SLVT ``BUFx2``) in front of a macro gate's branch in each round, at
+most ten rounds, while that gate's SRAMs lead the registers' mean arrival by more than 50 ps. A pad
+adds about 16 ps at SS, less than the 20 ps width of the window, so a lead above 50 ps lands inside
+it. The ECO stage repeats this on the routed wires, in both directions: a gate whose SRAMs lead by
+less than 30 ps loses a pad if it has one, and one whose SRAMs lead by more than 50 ps gains one,
+wherever that brings the lead nearer the window by the delay that a pad has on those wires.
 
 The clock cells (trunk, branches, trees and level L) are SLVT, and they count toward the 28% of
 SLVT cells. With the register gates' level in the tree, a prototype netlist of 16 register gates
@@ -914,12 +913,12 @@ M9     vertical    1.6     1.6      10.8, 21.6   .       mesh, 10.8 um over the 
                                                          21.6 um elsewhere
 =====  ==========  ======  =======  ===========  ======  ===============================================
 
-Dimensions are in um. The M8 straps start 5.4 um above the core's south edge and 2.7 um above
-the north band's lower edge, and the M9 straps 1.35 um from the start of each span. M8 and M9
-are twice as dense over the bank groups as over the logic, because the groups draw about 3 W/mm2 by the requirements' estimates: eight banks of 3 mW in a
-group of 95.50 x 85.08 um come to 24 mW over 8,125 um2. The via cuts between M6 and M7 stand at
-a pitch of 0.078 um and those between M8 and M9 at 0.114 um, which keeps the cuts of the wide
-straps as far apart as the kit's rule deck asks.
+Dimensions are in um. The M8 straps start 5.4 um above the core's south edge and 2.7 um above the
+north band's lower edge, and the M9 straps 1.35 um from the start of each span. M8 and M9 are twice
+as dense over the bank groups as over the logic, because the groups draw about 3 W/mm2 by the
+requirements' estimates: eight banks of 3 mW in a group of 95.50 x 85.08 um come to 24 mW over
+8,125 um2. The via cuts between M6 and M7 stand at a pitch of 0.078 um and those between M8 and M9
+at 0.114 um, which keeps the cuts of the wide straps as far apart as the kit's rule deck asks.
 
 Each macro has a grid of its own inside a halo of 1 um, with several via stacks on every macro:
 
