@@ -170,7 +170,7 @@ Frame k passes through three stages, each overlapping the stages of its neighbou
     motion search of frame k+1                                       |== row 0 ==| ...
 
 1. **Capture and search.** As the ISP streams frame k, the block extractor captures grid row r
-   into the block queue; the SAD array searches the row's blocks while the extractor waits for
+   into the block queue, and the SAD array searches the row's blocks while the extractor waits for
    the next grid row's first line. The window fetch keeps up to two windows ahead of the search
    in the two window sets. Each vector is written to the vector table and, in the same cycle,
    seen by the estimator, which adds it to its sums.
@@ -180,10 +180,10 @@ Frame k passes through three stages, each overlapping the stages of its neighbou
 3. **Warp.** When the resampler finishes frame k-1 (or is idle) it takes the pending slot and
    warps frame k tile by tile, in output order, row of tiles by row of tiles. For each tile it
    computes the source box and has the source fetch load it into the idle cache set while the
-   active set is read; one output sample is interpolated per cycle from a filled set.
+   active set is read. One output sample is interpolated per cycle from a filled set.
 
 The warp of frame k runs while the ISP streams frame k+1 and the motion search of frame k+1
-runs; the two fetch units share the AXI port.
+runs. The two fetch units share the AXI port.
 
 4. Memories and address maps
 ============================
@@ -221,7 +221,7 @@ gated per group (section 10.1), and run only in cycles with an access to that gr
 One 128-bit word is one block row: 16 pixels, pixel i in bits ``8i+7:8i``. Address
 ``16 x column + row`` (column 0..15 of the grid row, row 0..15 of the block): 256 words, the
 whole macro. The queue holds exactly one grid row. The extractor writes grid row r+1 only after
-the SAD array has searched every block of grid row r (``sad_row_done``); until then it holds
+the SAD array has searched every block of grid row r (``sad_row_done``), and until then it holds
 ``s_isp_tready`` low on the first captured line of row r+1. Writes and reads therefore never
 share a cycle.
 
@@ -236,20 +236,20 @@ i = 10 r + w (row r, word w = 0..9) is held in bank ``i mod 4`` at address ``i d
 words, 200 in each bank of the set.
 
 Each cycle of the search the four banks of the read set deliver 32 contiguous bytes that start
-on an 8-byte boundary; the aligner selects the 16 + N - 1 bytes that begin at the group's first
+on an 8-byte boundary, and the aligner selects the 16 + N - 1 bytes that begin at the group's first
 horizontal offset ``dx0``. This needs ``(dx0 mod 8) + 16 + N - 1 <= 32`` for every group,
 which holds for N = 6 to 10 and 12 and fails for N = 11: its group at dx0 = 55 has
 dx0 mod 8 = 7 and needs 7 + 26 = 33 bytes.
 
-One set is filled while the other is read; the set written is never the set being read.
+One set is filled while the other is read, and the set written is never the set being read.
 
 4.4 Vector table
 ----------------
 
-256 words of 32 bits; entry ``16 x grid row + grid column`` (192 entries used on a 16 x 12
+256 words of 32 bits, entry ``16 x grid row + grid column`` (192 entries used on a 16 x 12
 grid). The word holds valid (bit 31), dx (30:24), dy (23:17), min SAD (16:1) and edge (bit 0),
 as the unit interfaces fix them in section 5.3 (formats in section 5.1). The SAD array writes each
-entry once per frame; the estimator reads the table in its residual pass. The estimator's
+entry once per frame, and the estimator reads the table in its residual pass. The estimator's
 ``est_busy`` holds off the SAD array's writes, so that reads and writes never share a cycle.
 
 4.5 Source cache sets
@@ -266,7 +266,7 @@ A tile's box fits a set when ``ceil(HL / 2) 2 BL + ceil(HC / 2) 2 BC <= 256`` wo
 parity-0 banks, which hold the larger share. The estimator's clamp keeps every tile's box within
 this bound (section 14.3.9).
 
-One set is filled while the other is read; the set written is never the set being read.
+One set is filled while the other is read, and the set written is never the set being read.
 
 5. Number formats
 =================
@@ -333,7 +333,7 @@ every sample's neighbourhood inside it (section 14.3.9).
 6. Per-frame settings record
 ============================
 
-The configuration written over APB is a shadow set; ``CTRL.COMMIT`` hands the whole set to the
+The configuration written over APB is a shadow set, and ``CTRL.COMMIT`` hands the whole set to the
 core at once (section 8.3). In the core it appears as ``cfg_*``, stable between hand-overs.
 When the frame sequencer accepts a frame start it copies ``cfg_*`` into the frame's settings
 record: buffer addresses and strides, sizes, grid, estimator and Kalman settings, clamp (the
@@ -343,7 +343,7 @@ working on:
 - the block extractor latches frame k's grid from ``cfg_*`` in the cycle of frame k's first
   beat, the same values that the record takes at that edge;
 - the SAD array (grid size, contrast threshold) and the window fetch (reference address and
-  stride, grid) latch frame k's fields at frame k's search start (``frm_start``); the window
+  stride, grid) latch frame k's fields at frame k's search start (``frm_start``), and the window
   fetch requests nothing of frame k before it;
 - the estimator latches its fields (grid, thresholds, noise, clamp, source and output sizes,
   source bases and strides, tag) at ``frm_start`` and copies them at ``sad_frame_done``, so the
@@ -379,7 +379,7 @@ search starts is dropped in the same way (section 7.4).
 The estimate of frame k goes into the resampler's pending slot with frame k's tag, one cycle
 after ``est_done``. When the resampler has no active frame it takes the pending slot, if full, as
 its active set and starts that frame with ``m_enc_tuser``. If an estimate arrives while the
-pending slot is still full and is not being taken, the newer estimate replaces it; the older
+pending slot is still full and is not being taken, the newer estimate replaces it, and the older
 frame's warp is skipped, counted (``SKIP_COUNT[15:0]``) and raises the cause SKIP. No tile mixes
 two parameter sets. ``FRAME_TAGS`` shows the tags of the active and pending slots.
 
@@ -405,12 +405,12 @@ detects it in that beat's ``blkx_sof`` cycle, as a frame start while the capture
 reached the end of its last grid row, and signals ``blkx_cut``. The block then:
 
 - raises the cause CUT (``IRQ_STATUS`` bit 6);
-- makes no estimate of the cut frame: no ``est_done``, no pending slot, no warp; the estimator's
-  camera path stays as the last estimate left it;
+- makes no estimate of the cut frame (no ``est_done``, no pending slot, no warp), and the
+  estimator's camera path stays as the last estimate left it;
 - if the cut frame's record still waits for the previous search, drops it as a skipped search
   (no tag, ``SKIP_COUNT[31:16]``, cause SKIP), as when a newer frame replaces it;
 - otherwise stops the cut frame's search (``frm_abort``): the window fetch issues no further
-  request and the SAD array starts no further block; the reads and blocks under way complete,
+  request and the SAD array starts no further block. The reads and blocks under way complete,
   and their vectors are written to the table (and overwritten by the next frame). When both
   units are idle, ``frm_flush`` ends the search: it clears the window fetch's set state, the SAD
   array's queue of windows and the estimator's sums, releases the quarter-scale copy of the
@@ -419,7 +419,7 @@ reached the end of its last grid row, and signals ``blkx_cut``. The block then:
   (or the dropped record) has been dealt with (``frm_cut_busy`` low), or when the blocks under
   way finish that row.
 
-The cut frame keeps the tag it got at its start; its source buffers are read by no unit and get
+The cut frame keeps the tag it got at its start, and its source buffers are read by no unit and get
 no release of their own. The frame that cut it is captured as usual, its search starts after
 the stopped search has ended, and its estimate and warp are those of any frame. A stopped search
 ends at most one block search after the cut (6,240 cycles at ``SAD_COLS`` = 12), or later by the
@@ -484,11 +484,11 @@ new commit.
 8.3 Crossings
 -------------
 
-All crossings between the domains are in ``u_regs``; each synchronised bit passes through an
+All crossings between the domains are in ``u_regs``, and each synchronised bit passes through an
 ``eis_sync`` of two flops.
 
 - **Configuration.** The APB side holds the shadow set. A commit raises a request that crosses
-  into the core; the shadow set is held unchanged while the hand-over is pending (a qualified
+  into the core. The shadow set is held unchanged while the hand-over is pending (a qualified
   crossing: configuration writes are refused meanwhile), and the core loads every ``cfg_*`` bit
   in one cycle and acknowledges back through a synchroniser (four-phase). The core holds a
   configuration-valid bit ``cfg_valid``, set by the load and cleared by the core reset and
@@ -499,7 +499,7 @@ All crossings between the domains are in ``u_regs``; each synchronised bit passe
   ``prst`` falls, is synchronised into the core, where it clears ``cfg_valid``, blocks the load
   and holds the core's side of the status snapshot.
 - **Status and counters** cross as one snapshot: the core loads all of them into one register in
-  one cycle and raises a request; the APB side copies the held register and acknowledges
+  one cycle and raises a request, and the APB side copies the held register and acknowledges
   (four-phase), over and over. They lag the core by a few APB cycles. ``STATUS.IDLE`` and
   ``STATUS.CFG_VALID`` are synchronised live, each on its own.
 - **Interrupt causes.** Each cause is a sticky bit in the core, crossed as a four-phase level and
@@ -549,9 +549,9 @@ The layout steps read the functional file with two changes, so that they repair 
 sign-off times (``eis::read_func_constraints`` in ``flow/lib/eis.tcl``):
 
 - ``scan_en`` is left free rather than held at 0, so that the paths into the flops' scan inputs
-  and the clock gates' test enables get hold repair too. A gate whose test enable is held at 1
-  passes no edge in the timer, so with ``scan_en`` held the shift paths behind the register gates
-  would go untimed until sign-off.
+  and the clock gates' test enables get hold repair too. Held at 0 it would leave the scan inputs
+  untimed, and held at 1 it would stop every edge at the register gates in the timer, so the
+  shift paths behind the gates would first be timed at sign-off.
 - ``scan_en`` stays timed on ``core_clk`` with its 300 ps budget, which gives it a buffer tree
   that reaches every core-side enable within the period. Its paths into the APB side's enables
   (chain 8) would read as core-to-APB crossings bounded at one core period, which no sign-off
