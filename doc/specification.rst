@@ -1364,10 +1364,11 @@ tied low and it is in no chain.
 ---------------------
 
 The spares of the mix are about 1% of the logic cells (standard cells but buffers, ties and
-physical cells), 16 to a cluster. The layout holds 35 clusters, 560 spares of the mix (1.12% of
-the synthesised logic cells), and with
-each cluster's input tie and the eight opposite revision ties 603 cells of 66 um2. The clusters
-stand in three kinds of place:
+physical cells). The number of clusters is 1% of the placement's logic cells divided by the 16
+spares of a cluster, rounded, and the grid takes the clusters that the control units and the
+channels leave. The layout holds 35 clusters and 560 spares of the mix (1.12% of the synthesised
+logic cells), and with each cluster's input tie and the eight opposite revision ties 603 cells of
+66 um2. The clusters stand in three kinds of place:
 
 - **Control units,** one cluster at the centre of each control unit's registers, where fixes are
   most likely: the estimator's sequencer (``u_est.u_seq``), the resampler's slots
@@ -1391,8 +1392,8 @@ stand in three kinds of place:
 
 Each spare goes to the free legal site nearest its cluster's centre, at most 30 um away, the
 flip-flop first (the widest), leaving no gap of a single site beside it, and is fixed there
-(``LOCKED``). The later
-steps then legalise the other cells around the spares and never move them.
+(``LOCKED``). The later steps then legalise the other cells around the spares and never move
+them.
 
 15.3 Wiring
 -----------
