@@ -711,6 +711,11 @@ The integration notes give every pin's place and layer.
   (``flow/fill_asap7.json``): shapes 0.1 um wide and 0.5 to 2 um long, 0.1 um apart and 0.3 um
   from every other shape.
 - **Antennas.** The kit's technology LEF has no antenna rules, so the antenna check counts none.
+- **Routing checks.** Extraction is allowed to meet a fault of the layout (metal of two nets
+  touching), so that the stage still reports timing. The routing stage's own design rule check
+  counts such faults, and sign-off's routing check would not pass them. ``EIS_ROUTE_UNTIL=global``
+  ends the routing stage after the global route and its antenna check, a check of routability in
+  minutes.
 
 10. Clocking
 ============
@@ -882,8 +887,12 @@ The sign-off command's own clock figures count registers only, so a project scri
   enable pins, setup at SS and hold at FF and at SS, each with the group's lead and the worst
   path's clock skew.
 
-The paths are timed with each sign-off level's own functional constraints in turn. The other
-figures hold at both levels, since the two files differ only in the core clock's period and the
+The reads of the block queue and the vector table are not reported, because the tree's skew
+does not land on them. For the worst path of each group the report gives the part of the slack
+that the clock arrivals give (capture less launch arrival for setup, launch less capture for hold,
+with the reconvergence credit) and the skew between the two clock pins' mid arrivals. The paths
+are timed on the saved stage, with no change to its layout, and with each sign-off level's own
+functional constraints in turn. The other figures hold at both levels, since the two files differ only in the core clock's period and the
 bounds of the crossings and resets, and neither moves a clock arrival. The report fails on a
 negative slack, a group without a path, a read that ends outside its capture registers or an
 unparsed line, and it is seen to fail on such inputs (``make clock-report-bad``,
@@ -978,8 +987,12 @@ registers and the logic, the macros left out) must be at most 24.0 mW at level `
 (``test=workload``, the whole run, no window), at each level's own period. The bounds are 70% of
 the power that the block drew before its register clock gates (34.37 and 38.12 mW), and the
 gates of section 10.1 make the saving. The spares' leakage and the spare flip-flops' clock power
-count in it (section 15.3). In scan shift mode every gate passes the clock, and the shift power
-is the project's estimate (integration notes, section 'Power by mode').
+count in it (section 15.3).
+
+In scan shift mode every gate passes the clock. The shift power is the project's estimate, not a
+sign-off figure (``make power-shift``): the shift constraints (both clocks at 100 MHz,
+``scan_en`` at 1), the extracted parasitics and every net toggling 0.5 times a period (random
+shift data), the clock nets twice (integration notes, section 'Power by mode').
 
 12. Scan and hold
 =================
@@ -1079,6 +1092,15 @@ The margins are set as follows:
   buffers that it puts in are needed on the routed wires too. Leaving hold unrepaired until the
   routes saved few buffers and handed the router a tree with 52 ps of hold missed (run
   ``20261222-0740-hold-once-routed``).
+
+The hold-buffer table (``make hold-table``, ``flow/hold_trace.tcl`` and
+``runs/hold/hold_table.py``) traces every hold buffer of a layout to the end pins that it serves
+and classes each end (scan input, data input, macro input, clock gate enable, other) with its
+launch and capture branches. It times each end's hold at FF with the same scenes and constraints
+as the layout steps, three times: buffers in on extracted parasitics, buffers in on placement
+estimates, and buffers taken out of a copy in memory on placement estimates. The first two show
+what the estimate makes of the same layout, and the last two what the buffers give. The database
+on disk is never written.
 
 Hold buffers must take under 10% of the cell area. The placement checks (``make place-checks``)
 time shift mode at FF, where every scan input must have a hold check, and the clock-stage checks
@@ -1471,3 +1493,27 @@ to its high tie (0x03), put a spare buffer into a real net and joined a spare fl
 pins. Sign-off's frozen, routing, timing, equivalence and rtl checks passed on the result with a
 scratch configuration of level ``eis``, and only M2, V1, V2 and M3 differ in the GDS (run
 ``20261222-1419-metal-eco-trial-r13``). The trial is not a release.
+
+15.6 The metal-only ECO stage
+-----------------------------
+
+A fix keeps the cells and every wire that it does not touch, and routes the touched nets again on
+the fix's layers alone (``EIS_FIX_LAYERS``, M1 to M3 and their vias by default), so that only
+those masks change. Signals enter pins on M1 but run on M2 and above, so the fix's wires lie on M2
+and M3. The spares' tie nets lie on the same layers, so a fix that takes a spare's pin off its tie
+net changes no mask that it keeps. The stage (``flow/metal_eco.tcl``, ``flow/metal_eco_def.py``,
+``make metal-eco``) runs in three sessions:
+
+1. **Edit.** On the routed database, an incremental global route around the fix's edits (a Tcl
+   file of edits by query that reconnects spares), the touched nets' wires destroyed and the fill
+   taken off the fix's layers. It writes the patched DEF and the list of touched nets.
+2. **Route.** A scratch session from the DEF in which every net that the fix does not touch is
+   held as special wires, so that the router cannot move it. The touched nets are routed globally
+   and in detail within the fix's layers and spliced back into the patched DEF.
+3. **Finish.** Fill on the fix's layers by the project's rules (fill on the other layers is never
+   taken off), the checks of the routing stage, extraction, and the hand-off files as the ECO stage
+   writes them. The result is then compared with the start DEF, and its GDS with the start's layer
+   by layer.
+
+Sign-off of a fix, with the scratch configuration and its ``[frozen]`` table, is described in the
+integration notes (section 'Metal-only fixes').
