@@ -448,9 +448,11 @@ The two clocks are asynchronous to each other. In scan shift mode (``scan_en`` =
 pins pulse at 100 MHz. There is no divided or generated clock. The only derived clocks are the
 gated clocks of section 10.1, which keep the phase of their source clock.
 
-The two speed grades are one die and one layout. Both levels read the same RTL, testbench,
-netlist and GDS, and they differ only in the functional constraints that sign-off reads
-(section 8.4). We build the layout against the faster grade's constraints: synthesis and every
+The two speed grades are one die and one layout. Level ``eis`` is configured by
+``signoff/eis.toml`` and level ``eis_1250`` by ``signoff/eis_1250.toml`` with the design file
+``design_1250.json``, and ``make signoff`` signs off both on the one GDS. Both levels read the same
+RTL, testbench, netlist and GDS, and they differ only in the functional constraints that sign-off
+reads (section 8.4). We build the layout against the faster grade's constraints: synthesis and every
 layout step read ``constraints/eis_func_1250.sdc`` (``eis_func_sdc`` in ``flow/setup.tcl``), so
 that the same database meets 800 ps and, with more slack, 888 ps. The units are pipelined for the
 800 ps period, and none of them spends an extra cycle for it (the unit sections give the stages).
@@ -773,6 +775,10 @@ rules:
   or leave a stage. Its data outputs are then free while their valid is low (interface
   specification, section 'Data free while unqualified').
 
+``make gate-proofs`` proves each gated unit equal to its form without gates (the committed copies
+of release 1.1's modules) in functional mode, and the equivalence check (``make equiv``) proves
+the netlist's gates against the RTL.
+
 10.2 Clock tree
 ---------------
 
@@ -1071,7 +1077,9 @@ ECO             extracted                setup and hold, routed again           
 ==============  =======================  ==========================================  ======  =====
 
 After the tree the constraints are read again with the port budgets counted from the registers'
-mean arrival. The kit's hold buffers ``HB1xp67`` to ``HB4xp67`` (LVT) are barred with the other
+mean arrival. The ECO stage is the closing round on the routed layout: it takes the fillers and
+metal fill out, edits the macro lead (section 10.3) inside an incremental route, repairs on
+extracted parasitics, routes again where the repairs touched, and lays the fill again. The kit's hold buffers ``HB1xp67`` to ``HB4xp67`` (LVT) are barred with the other
 weak ``xp`` sizes everywhere else, and are free while hold is repaired at the clock,
 global-route and ECO stages. One of them gives the delay of a string of two to four ``BUFx2``
 at FF, in less area, so the repair puts in fewer and longer delay cells.
