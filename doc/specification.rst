@@ -775,9 +775,9 @@ rules:
   or leave a stage. Its data outputs are then free while their valid is low (interface
   specification, section 'Data free while unqualified').
 
-``make gate-proofs`` proves each gated unit equal to its form without gates (the committed copies
-of release 1.1's modules) in functional mode, and the equivalence check (``make equiv``) proves
-the netlist's gates against the RTL.
+``make gate-proofs`` proves each gated unit against its form without gates (the committed copies
+of release 1.1's modules) at the unit's ports, where they are qualified, in functional mode. The
+equivalence check (``make equiv``) proves the netlist's gates against the RTL.
 
 10.2 Clock tree
 ---------------
