@@ -750,7 +750,9 @@ enables. There are two kinds:
   ``u_cg_win_b``, ``u_cg_src_a``, ``u_cg_src_b``) run each macro group's clock only in cycles in
   which one of its banks is accessed, so that an idle set draws no clock power (section 11.3).
 - **Register gates.** 40 gates, 38 on ``core_clk`` and two on ``apb_pclk``, stop the clocks of
-  register banks that are idle most of the workload. Each unit section lists its gates with their
+  register banks that are idle most of the workload. The SAD columns are gated too, although the
+  bench's workload keeps them busy most of the time, because in a 4K60 frame the array searches
+  for about 6% of the frame period (section 13.1). Each unit section lists its gates with their
   banks, enables and open duty in the bench's workload run (sections 14.1 to 14.5, 'Clock
   gates').
 
@@ -1306,7 +1308,8 @@ data inputs' buffers lie mostly between gated branches whose mean arrivals diffe
 and 710 buffers serve paths from input ports.
 
 The spares of this layout are reported in ``runs/signoff/spare_report.txt`` and
-``runs/signoff/revision_check.txt``. Every logic cell lies within 47.2 um (NAND2) to 49.4 um
+``runs/signoff/revision_check.txt``. The 560 spares of the mix are 1.10% of the layout's 51,022
+logic cells. Every logic cell lies within 47.2 um (NAND2) to 49.4 um
 (XOR2) of the nearest spare of each type. Each cluster's spares lie within 0.9 to 2.3 um of its
 centre, and no spare has moved since the placement (0.000 um). The eight revision pairs abut,
 each tie 0.27 to 0.43 um from its load.
