@@ -1485,7 +1485,7 @@ left 5 of the 8 ties and the tie repair none (run ``20261222-0627-spares``).
 
 After the tie repair each wrapper tie moves to the free place nearest the centre of its loads,
 with its opposite tie (``spare_rev<i>_lo`` for bit 0, ``spare_rev<i>_hi`` for the others)
-abutting it on the same row, and both are fixed there. A metal fix that moves a bit's load from
+abutting it on the same row to the east, and both are fixed there. A metal fix that moves a bit's load from
 one tie to the other then stays on the lowest layers. The value read is 0x4549_5301.
 
 ``make revision-check`` finds the eight ties, each with its opposite tie on the same row at most
