@@ -1301,18 +1301,18 @@ back-pressure, other read latencies, zoom and shear, resets and errors.
      - the same
 
 The hold buffers of this layout are traced to their ends in ``runs/hold/hold_table_r13.rst``
-(run ``20261222-1419-hold-table-r13``, on a copy of this run's build). By end pin they serve 528
-scan inputs, 2,226 data inputs, 253 macro inputs and 42 other pins. Of the chains' 12,827 scan
+(run ``20261222-1419-hold-table-r13``, on a copy of this run's build). By the class of their end
+pin, 528 serve scan inputs, 2,226 data inputs, 253 macro inputs and 42 other pins. Of the chains' 12,827 scan
 links, 41 cross from one clock branch to another, and 28 of the hold buffers stand on them. The
 data inputs' buffers lie mostly between gated branches whose mean arrivals differ by about 10 ps,
 and 710 buffers serve paths from input ports.
 
 The spares of this layout are reported in ``runs/signoff/spare_report.txt`` and
 ``runs/signoff/revision_check.txt``. The 560 spares of the mix are 1.10% of the layout's 51,022
-logic cells. Every logic cell lies within 47.2 um (NAND2) to 49.4 um
-(XOR2) of the nearest spare of each type. Each cluster's spares lie within 0.9 to 2.3 um of its
-centre, and no spare has moved since the placement (0.000 um). The eight revision pairs abut,
-each tie 0.27 to 0.43 um from its load.
+logic cells. Every logic cell lies within 47.2 um (NAND2) to 49.4 um (XOR2) of the nearest spare of
+each type. Each cluster's spares lie within 0.9 to 2.3 um of its centre, and no spare has moved
+since the placement (0.000 um). The eight revision pairs abut, each tie 0.27 to 0.43 um from its
+load.
 
 13.4 Clamp
 ----------
