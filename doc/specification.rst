@@ -865,10 +865,11 @@ buffers.
 The macro branches skip the register tree's depth, so the SRAM clock pins arrive early. At SS the
 clock stage puts a lead pad (an SLVT ``BUFx2``) in front of a macro gate's branch in each round, at
 most ten rounds, while that gate's SRAMs lead the registers' mean arrival by more than 50 ps. A pad
-adds about 16 ps at SS, less than the 20 ps width of the window, so a lead above 50 ps lands inside
-it. The ECO stage repeats this on the routed wires, in both directions: a gate whose SRAMs lead by
-less than 30 ps loses a pad if it has one, and one whose SRAMs lead by more than 50 ps gains one,
-wherever that brings the lead nearer the window by the delay that a pad has on those wires.
+adds about 16 ps at SS (measured on the first placement), less than the 20 ps width of the window,
+so a lead above 50 ps lands inside it. The ECO stage repeats this on the routed wires, in both
+directions: a gate whose SRAMs lead by less than 30 ps loses a pad if it has one, and one whose
+SRAMs lead by more than 50 ps gains one, wherever that brings the lead nearer the window by the
+delay that a pad has on those wires.
 
 The clock cells (trunk, branches, trees and level L) are SLVT, and they count toward the 28% of
 SLVT cells. With the register gates' level in the tree, a prototype netlist of 16 register gates
@@ -895,15 +896,15 @@ The sign-off command's own clock figures count registers only, so a project scri
   enable pins, setup at SS and hold at FF and at SS, each with the group's lead and the worst
   path's clock skew.
 
-The reads of the block queue and the vector table are not reported, because the tree's skew
-does not land on them. For the worst path of each group the report gives the part of the slack
-that the clock arrivals give (capture less launch arrival for setup, launch less capture for hold,
-with the reconvergence credit) and the skew between the two clock pins' mid arrivals. The paths
-are timed on the saved stage, with no change to its layout, and with each sign-off level's own
-functional constraints in turn. The other figures hold at both levels, since the two files differ only in the core clock's period and the
-bounds of the crossings and resets, and neither moves a clock arrival. The report fails on a
-negative slack, a group without a path, a read that ends outside its capture registers or an
-unparsed line, and it is seen to fail on such inputs (``make clock-report-bad``,
+The reads of the block queue and the vector table are not reported, because the tree's skew does
+not land on them. For the worst path of each group the report gives the part of the slack that the
+clock arrivals give (capture less launch arrival for setup, launch less capture for hold, with the
+reconvergence credit) and the skew between the two clock pins' mid arrivals. The paths are timed on
+the saved stage, with no change to its layout, and with each sign-off level's own functional
+constraints in turn. The other figures hold at both levels, since the two files differ only in the
+core clock's period and the bounds of the crossings and resets, and neither moves a clock arrival.
+The report fails on a negative slack, a group without a path, a read that ends outside its capture
+registers or an unparsed line, and it is seen to fail on such inputs (``make clock-report-bad``,
 ``tests/cases/clock_report/``).
 
 11. Power
@@ -1081,10 +1082,11 @@ ECO             extracted                setup and hold, routed again           
 After the tree the constraints are read again with the port budgets counted from the registers'
 mean arrival. The ECO stage is the closing round on the routed layout: it takes the fillers and
 metal fill out, edits the macro lead (section 10.3) inside an incremental route, repairs on
-extracted parasitics, routes again where the repairs touched, and lays the fill again. The kit's hold buffers ``HB1xp67`` to ``HB4xp67`` (LVT) are barred with the other
-weak ``xp`` sizes everywhere else, and are free while hold is repaired at the clock,
-global-route and ECO stages. One of them gives the delay of a string of two to four ``BUFx2``
-at FF, in less area, so the repair puts in fewer and longer delay cells.
+extracted parasitics, routes again where the repairs touched, and lays the fill again. The kit's
+hold buffers ``HB1xp67`` to ``HB4xp67`` (LVT) are barred with the other weak ``xp`` sizes
+everywhere else, and are free while hold is repaired at the clock, global-route and ECO stages. One
+of them gives the delay of a string of two to four ``BUFx2`` at FF, in less area, so the repair
+puts in fewer and longer delay cells.
 
 The margins are set as follows:
 
@@ -1300,12 +1302,15 @@ back-pressure, other read latencies, zoom and shear, resets and errors.
        violation
      - the same
 
-The hold buffers of this layout are traced to their ends in ``runs/hold/hold_table_r13.rst``
-(run ``20261222-1419-hold-table-r13``, on a copy of this run's build). By the class of their end
-pin, 528 serve scan inputs, 2,226 data inputs, 253 macro inputs and 42 other pins. Of the chains' 12,827 scan
-links, 41 cross from one clock branch to another, and 28 of the hold buffers stand on them. The
-data inputs' buffers lie mostly between gated branches whose mean arrivals differ by about 10 ps,
-and 710 buffers serve paths from input ports.
+The hold buffers of this layout are traced to their ends in ``runs/hold/hold_table_r13.rst`` (run
+``20261222-1419-hold-table-r13``, on a copy of this run's build). By the class of their end pin,
+528 serve scan inputs, 2,226 data inputs, 253 macro inputs and 42 other pins. Of the chains' 12,827
+scan links, 41 cross from one clock branch to another, and 28 of the hold buffers stand on them.
+The data inputs' buffers lie mostly between gated branches whose mean arrivals differ by about 10
+ps, and 710 buffers serve paths from input ports.
+
+The routed layout's picture (``runs/signoff/layout.png``) is drawn by OpenROAD from the routed
+DEF with the supply nets hidden.
 
 The spares of this layout are reported in ``runs/signoff/spare_report.txt`` and
 ``runs/signoff/revision_check.txt``. The 560 spares of the mix are 1.10% of the layout's 51,022
@@ -1424,9 +1429,9 @@ logic cells), and with each cluster's input tie and the eight opposite revision 
   only the points over the AXI master's room.
 
 Each spare goes to the free legal site nearest its cluster's centre, at most 30 um away, the
-flip-flop first (the widest), leaving no gap of a single site beside it, and is fixed there
-(``LOCKED``). The later steps then legalise the other cells around the spares and never move
-them.
+cluster's input tie first and then the flip-flop (the widest), leaving no gap of a single site
+beside it, and is fixed there (``LOCKED``). The later steps then legalise the other cells around
+the spares and never move them.
 
 15.3 Wiring
 -----------
@@ -1483,10 +1488,10 @@ otherwise merge tie cells and the tie repair would give each load a copy of its 
 under ``dont_touch`` stays whole. On a scan-swapped netlist without this, the electrical repair
 left 5 of the 8 ties and the tie repair none (run ``20261222-0627-spares``).
 
-After the tie repair each wrapper tie moves to the free place nearest the centre of its loads,
-with its opposite tie (``spare_rev<i>_lo`` for bit 0, ``spare_rev<i>_hi`` for the others)
-abutting it on the same row to the east, and both are fixed there. A metal fix that moves a bit's load from
-one tie to the other then stays on the lowest layers. The value read is 0x4549_5301.
+After the tie repair each wrapper tie moves to the free place nearest the centre of its loads, with
+its opposite tie (``spare_rev<i>_lo`` for bit 0, ``spare_rev<i>_hi`` for the others) abutting it on
+the same row to the east, and both are fixed there. A metal fix that moves a bit's load from one
+tie to the other then stays on the lowest layers. The value read is 0x4549_5301.
 
 ``make revision-check`` finds the eight ties, each with its opposite tie on the same row at most
 0.5 um away, the tie of the version's value (``REVISION_VERSION``, 0x01 by default) driving a
