@@ -1357,11 +1357,8 @@ The die carries spare cells, so that a small fix after tape-out changes only met
 the ID register's version byte (bits 7:0, 0x01) is set by eight tie cells, so that such a fix can
 also give the die a new revision. The placement puts both in (``flow/spares.tcl``, called by
 ``flow/place.tcl``), and two checks on the hand-off layout find them (``make spare-report``,
-``make revision-check``). A fix is a script of edits run by the metal-only ECO stage
-(``make metal-eco``), which reroutes the touched nets on the fix's layers (M1 to M3 by default)
-and keeps every layer above them, the base layers, the clock tree, the pins and the outline
-(integration notes, section 'Metal-only fixes'). Section 13.3 gives the spares' figures on the
-current layout.
+``make revision-check``). A fix is run by the metal-only ECO stage of section 15.6. Section 13.3
+gives the spares' figures on the current layout.
 
 15.1 The mix of a cluster
 -------------------------
@@ -1504,12 +1501,6 @@ the mix, a floating spare input, a spare output that drives anything, a spare fl
 name. Each check fails on its bad inputs (``make spare-report-bad``, ``make revision-check-bad``,
 ``tests/cases/spares/``, ``tests/cases/revision_layout/``).
 
-A trial of the metal-only ECO stage on a scratch copy of release 1.3's layout moved version bit 1
-to its high tie (0x03), put a spare buffer into a real net and joined a spare flip-flop's data
-pins. Sign-off's frozen, routing, timing, equivalence and rtl checks passed on the result with a
-scratch configuration of level ``eis``, and only M2, V1, V2 and M3 differ in the GDS (run
-``20261222-1419-metal-eco-trial-r13``). The trial is not a release.
-
 15.6 The metal-only ECO stage
 -----------------------------
 
@@ -1533,3 +1524,9 @@ net changes no mask that it keeps. The stage (``flow/metal_eco.tcl``, ``flow/met
 
 Sign-off of a fix, with the scratch configuration and its ``[frozen]`` table, is described in the
 integration notes (section 'Metal-only fixes').
+
+A trial of the metal-only ECO stage on a scratch copy of release 1.3's layout moved version bit 1
+to its high tie (0x03), put a spare buffer into a real net and joined a spare flip-flop's data
+pins. Sign-off's frozen, routing, timing, equivalence and rtl checks passed on the result with a
+scratch configuration of level ``eis``, and only M2, V1, V2 and M3 differ in the GDS (run
+``20261222-1419-metal-eco-trial-r13``). The trial is not a release.
