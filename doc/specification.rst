@@ -13,8 +13,7 @@ cells, so that a fix after tape-out can change the metal layers alone (section 1
 
 The requirements of the Revelstoke-EIS Statement of Work hold where this specification is silent
 or differs. The signals between the units are fixed in the unit interfaces, and the ports and
-registers as the SoC and software see them in the ports and registers specification (called the
-interface specification below).
+registers as the SoC and software see them in the ports and registers.
 
 .. contents:: Sections
    :depth: 1
@@ -88,7 +87,7 @@ Per frame the block:
   with one level interrupt ``apb_irq``.
 
 The ISP writes the source frame and the quarter-scale copy into DRAM. Software rotates the
-buffers and gives their addresses for each frame (section 7 and the interface specification,
+buffers and gives their addresses for each frame (section 7 and the ports and registers,
 section 7). The block only reads DRAM.
 
 3. Units and pipeline
@@ -394,7 +393,7 @@ A frame's buffers are released when no unit will read them again:
   started, when that frame's search ends (``RELEASE[15:8]`` = k).
 
 Each release raises the cause RELEASE. Software rewrites a buffer only after its release
-(interface specification, section 7).
+(ports and registers, section 7).
 
 7.4 Frames shorter than their grid
 ----------------------------------
@@ -426,7 +425,7 @@ ends at most one block search after the cut (6,240 cycles at ``SAD_COLS`` = 12),
 remainder of the previous frame's estimate (at most 2,000 cycles), which holds the vector
 writes, and by the latency of the window reads under way. The bench's ``stall`` run cuts three
 frames in this way while an earlier frame is output and checks the whole frame that follows
-against the model (section 14.5.9 and the interface specification, sections 3.1, 5.14 and 6).
+against the model (section 14.5.9 and the ports and registers, sections 3.1, 5.14 and 6).
 
 8. Clocks, resets and crossings
 ===============================
@@ -477,7 +476,7 @@ of the two edges between ``core_rst_n`` falling and ``rst`` rising completes int
 not yet in reset, and is lost when the reset acts, as any data in flight. ``apb_pready`` is low
 while ``prst`` is high.
 
-The interface specification (section 'Resets') gives what a reset of one domain alone does. A
+The ports and registers (section 8) give what a reset of one domain alone does. A
 core reset alone clears the core, cuts off the tile in flight, keeps the APB registers and makes
 the core request the whole configuration again. An APB reset alone returns the registers to their
 defaults, lets the core complete the frames already captured, and then starts no frame until a
@@ -535,7 +534,7 @@ Every file holds the same remaining constraints:
 - Derates of 5% on cells and nets, and 10% on the SRAM macros, whose libraries hold a typical
   view only.
 - Clock pins driven by ``BUFx8``, other inputs by ``BUFx4``, and 8 fF on every output.
-- The port budgets of the interface specification (section 2.1), outside the block, counted
+- The port budgets of the ports and registers (section 2.1), outside the block, counted
   from the mean clock arrival at the block's registers (sign-off's ``at_mean_arrival``), so that
   a port path sees the block's own insertion delay.
 - The resets arrive from the SoC's reset controller at no set time. Each reset input is given a
