@@ -262,7 +262,7 @@ source                      destination             scheme
 Every source of a synchroniser is a flop of its own domain. Each path is bounded by
 ``set_max_delay`` to one core period of the level: 0.888 ns in the functional constraints of
 level ``eis``, and 0.800 ns in those of level ``eis_1250`` and in the shared shift constraints
-(section 15).
+(section 8.4).
 
 14.5.9 Frame sequencer
 ~~~~~~~~~~~~~~~~~~~~~~
