@@ -8,7 +8,7 @@ set_clock_uncertainty -hold 10 [get_clocks {core_clk apb_pclk}]
 
 # MODE
 
-# Functional mode
+# Functional mode, so the scan flops take D and the clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
 
 # EXTERNAL DRIVERS AND LOADS

@@ -8,7 +8,7 @@ set_clock_uncertainty -hold 10 [get_clocks {core_clk apb_pclk}]
 
 # MODE
 
-# Shift mode
+# Shift mode, so the scan flops take SI and the clock gates pass every clock edge
 set_case_analysis 1 [get_ports scan_en]
 
 # EXTERNAL DRIVERS AND LOADS
