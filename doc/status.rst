@@ -2,8 +2,6 @@
 Revelstoke-EIS: status and open points
 ======================================
 
-Release 1.3.1 is signed off by run RUN-1.3.1 (commit COMMIT-1.3.1).
-
 Release 1.3.1 is release 1.3's layout unchanged. Its RTL, constraints, scripts and settings are
 release 1.3's token for token, and only comments and documents were rewritten, so that the
 repository reads as a block handed to chip integration. The locked folders ``tb/`` and
