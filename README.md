@@ -19,8 +19,7 @@ at the west end, and `core_clk` enters at the southwest corner
 
 Release 1.3.1 is release 1.3's layout with the repository rewritten as a hand-off. Its RTL,
 constraints, scripts and settings are release 1.3's token for token, and only comments and
-documents changed. A rebuild from this commit gives a netlist, placed and routed DEF, SPEF and
-GDS byte-equal to release 1.3's. The figures below are those of release 1.3's release run
+documents changed, and a rebuild of the layout must be byte-equal to release 1.3's. The figures below are those of release 1.3's release run
 (`20261222-1409-release-1.3-rebuild`, commit `9f91928`), and release 1.3.1's own release run is
 recorded in [runs/records/](runs/records/). Nothing is on the pending list, and the locked `tb/`
 and `signoff/` are unchanged.
