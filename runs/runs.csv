@@ -79,3 +79,6 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261222-1419-metal-eco-trial-r13,9f91928,metal-only ECO trial on release 1.3's layout; sign-off frozen routing timing equiv rtl: 12 of 12 PASS,159.6,0 (no negative slack),7.7,not kept,0,cell 9507.5
 20261222-1455-ci-clean-clone,5f2adfb,placement; early sign-off PARTIAL (both levels); make test and the bad inputs of the release 1.3 checks; CI PASS,43.8,0.0,-5.0,0,not run,cell 9184.8
 20261222-1556-ci-clean-clone,222a512,placement; early sign-off PARTIAL (both levels); make test and the bad inputs of the checks; CI PASS,43.8,0.0,-5.0,0,not run,cell 9184.8
+20261222-1653-reference-1.3,9f91928,routing and ECO (release 1.3 rebuilt on a fresh clone; every output byte-equal to run 20261222-1409-release-1.3-rebuild),67.6,0.0,8.2,0,0,cell 9507.5
+20261222-1757-rebuild-r131,fd747e6,routing and ECO (comments rewritten; every output byte-equal to run 20261222-1653-reference-1.3),67.6,0.0,8.2,0,0,cell 9507.5
+20261222-1803-ci-clean-clone,690f981,placement; early sign-off FAIL at eis (exceptions: two case analyses without a reason); CI FAIL,43.8,0.0,-5.0,0,not run,cell 9184.8
