@@ -1203,9 +1203,10 @@ ISP beat to output                      a frame's warp starts after its estimate
 13.3 Measured figures
 ---------------------
 
-The figures of the current layout come from run ``20261222-1409-release-1.3-rebuild``
-(``make release`` on a fresh clone of release 1.3, commit 9f91928), whose excerpts are under
-``runs/signoff/`` and ``runs/place/``. Both levels gave ``SIGNOFF PASS`` in both modes, ``func``
+The figures of the current layout come from run ``20261222-1843-release-1.3.1`` (``make release``
+on a fresh clone of release 1.3.1). Its recorded figures are byte-equal to those of release 1.3's
+run ``20261222-1409-release-1.3-rebuild``, whose excerpts are under ``runs/signoff/`` and
+``runs/place/``. Both levels gave ``SIGNOFF PASS`` in both modes, ``func``
 and ``shift``, with ``--record`` and then with ``--release``. Figures that rest on the SRAM
 macros' typical-only views or on the requirements' macro power are marked (est.).
 

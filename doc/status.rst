@@ -7,8 +7,10 @@ release 1.3's token for token, and only comments and documents were rewritten, s
 repository reads as a block handed to chip integration. The locked folders ``tb/`` and
 ``signoff/`` are byte-equal to release 1.3's, so ``tb/`` keeps its wording.
 
-Figures are those of run ``20261222-1409-release-1.3-rebuild`` (release 1.3 on a fresh clone)
-unless another run is named. Each run has a record in ``runs/records/`` and a row in
+Release 1.3.1 is commit ``00dbebe``. Its release run ``20261222-1843-release-1.3.1`` gave SIGNOFF
+PASS with ``--record`` and ``--release`` at both levels, a ``runs/signoff.csv`` byte-equal to
+release 1.3's and a GDS whose XOR with release 1.3's is empty on every layer. Figures are those of
+that run unless another run is named. Each run has a record in ``runs/records/`` and a row in
 ``runs/runs.csv``.
 
 1. Closed

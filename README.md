@@ -17,12 +17,13 @@ at the west end, and `core_clk` enters at the southwest corner
 
 ## Status
 
-Release 1.3.1 is release 1.3's layout with the repository rewritten as a hand-off. Its RTL,
-constraints, scripts and settings are release 1.3's token for token, and only comments and
-documents changed, and a rebuild of the layout must be byte-equal to release 1.3's. The figures below are those of release 1.3's release run
-(`20261222-1409-release-1.3-rebuild`, commit `9f91928`), and release 1.3.1's own release run is
-recorded in [runs/records/](runs/records/). Nothing is on the pending list, and the locked `tb/`
-and `signoff/` are unchanged.
+Release 1.3.1 is commit `00dbebe`. It is release 1.3's layout with the repository rewritten as a
+hand-off, so only comments and documents changed. On a fresh clone with an empty build folder,
+`make release` (run `20261222-1843-release-1.3.1`) gave SIGNOFF PASS with `--record` and with `--release` at both
+levels. Its `runs/signoff.csv` is byte-equal to release 1.3's, and its GDS XORs empty against
+release 1.3's, rebuilt from a fresh clone of `9f91928`, on all 53 layers. Netlists, DEF, SPEF and
+GDS are byte-equal too. The figures below come from that run. Nothing is on the pending list, and
+the locked `tb/` and `signoff/` are unchanged.
 
 Open and weak points are listed in [doc/status.rst](doc/status.rst). The main ones are:
 - Hold at FF passes by 7.7 ps, and 2,226 of the 3,049 hold buffers sit between gated branches
@@ -36,22 +37,22 @@ Open and weak points are listed in [doc/status.rst](doc/status.rst). The main on
 
 | target | `eis` (888 ps) | `eis_1250` (800 ps) | run |
 |---|---|---|---|
-| setup slack at SS, 5% OCV, func / shift | +159.6 / +508.0 ps, TNS 0 | +71.6 / +508.0 ps, TNS 0 | `20261222-1409-release-1.3-rebuild` |
-| hold slack at FF / SS, both modes | +7.7 / +24.6 ps | +7.7 / +24.6 ps | `20261222-1409-release-1.3-rebuild` |
-| clock insertion <= 350 ps | 266.9 ps at SS | same tree | `20261222-1409-release-1.3-rebuild` |
-| skew <= 80 ps | 62.0 ps at SS | same tree | `20261222-1409-release-1.3-rebuild` |
-| macro clock lead over the flops (estimate) | 38.5 to 41.4 ps | same tree | `20261222-1409-release-1.3-rebuild` |
-| static IR drop <= 3% per rail (macro power estimated) | VDD 1.03%, VSS 1.11% | VDD 1.14%, VSS 1.23% | `20261222-1409-release-1.3-rebuild` |
-| standard-cell power at the workload <= 24.0 / 26.6 mW | 21.85 mW | 24.21 mW | `20261222-1409-release-1.3-rebuild` |
-| power with macros (macro power estimated) | 81.84 mW | 90.79 mW | `20261222-1409-release-1.3-rebuild` |
-| hold buffers < 10% of cell area | 2.08% (3,049 buffers) | same cells | `20261222-1409-release-1.3-rebuild` |
-| SLVT <= 28% of cells | 10.89% | same cells | `20261222-1409-release-1.3-rebuild` |
-| outline 1.6:1 at 52% starting utilization | 263.142 x 166.320 um, 43,766 um2 | same die | `20261222-1409-release-1.3-rebuild` |
-| signals on M1 to M7, M8 and M9 for power | routing check passes | same | `20261222-1409-release-1.3-rebuild` |
-| about 50,000 cells | 49,824 logic cells and 603 spares | same netlist | `20261222-1409-release-1.3-rebuild` |
-| 4K60: >= 664 output samples per 1,000 cycles | 972 (bench), 1,000 over two whole frames | same cycles | `20261222-1409-release-1.3-rebuild`, `20261222-0317-fullframe-r12` |
-| estimate to warp <= 2,000 cycles | 1,085 (bench), 1,265 at the full grid | same cycles | `20261222-1409-release-1.3-rebuild`, `20261222-0317-fullframe-r12` |
-| bench coverage and mutants | 99.1% lines, 98.8% branches, mutants 29 of 30 and 15 of 20 | same RTL | `20261222-1409-release-1.3-rebuild` |
+| setup slack at SS, 5% OCV, func / shift | +159.6 / +508.0 ps, TNS 0 | +71.6 / +508.0 ps, TNS 0 | `20261222-1843-release-1.3.1` |
+| hold slack at FF / SS, both modes | +7.7 / +24.6 ps | +7.7 / +24.6 ps | `20261222-1843-release-1.3.1` |
+| clock insertion <= 350 ps | 266.9 ps at SS | same tree | `20261222-1843-release-1.3.1` |
+| skew <= 80 ps | 62.0 ps at SS | same tree | `20261222-1843-release-1.3.1` |
+| macro clock lead over the flops (estimate) | 38.5 to 41.4 ps | same tree | `20261222-1843-release-1.3.1` |
+| static IR drop <= 3% per rail (macro power estimated) | VDD 1.03%, VSS 1.11% | VDD 1.14%, VSS 1.23% | `20261222-1843-release-1.3.1` |
+| standard-cell power at the workload <= 24.0 / 26.6 mW | 21.85 mW | 24.21 mW | `20261222-1843-release-1.3.1` |
+| power with macros (macro power estimated) | 81.84 mW | 90.79 mW | `20261222-1843-release-1.3.1` |
+| hold buffers < 10% of cell area | 2.08% (3,049 buffers) | same cells | `20261222-1843-release-1.3.1` |
+| SLVT <= 28% of cells | 10.89% | same cells | `20261222-1843-release-1.3.1` |
+| outline 1.6:1 at 52% starting utilization | 263.142 x 166.320 um, 43,766 um2 | same die | `20261222-1843-release-1.3.1` |
+| signals on M1 to M7, M8 and M9 for power | routing check passes | same | `20261222-1843-release-1.3.1` |
+| about 50,000 cells | 49,824 logic cells and 603 spares | same netlist | `20261222-1843-release-1.3.1` |
+| 4K60: >= 664 output samples per 1,000 cycles | 972 (bench), 1,000 over two whole frames | same cycles | `20261222-1843-release-1.3.1`, `20261222-0317-fullframe-r12` |
+| estimate to warp <= 2,000 cycles | 1,085 (bench), 1,265 at the full grid | same cycles | `20261222-1843-release-1.3.1`, `20261222-0317-fullframe-r12` |
+| bench coverage and mutants | 99.1% lines, 98.8% branches, mutants 29 of 30 and 15 of 20 | same RTL | `20261222-1843-release-1.3.1` |
 
 Excerpts of the sign-off reports are in [runs/signoff/](runs/signoff/), and each run has a record
 in [runs/records/](runs/records/).
@@ -60,6 +61,7 @@ in [runs/records/](runs/records/).
 
 | release | commit | what changed | release run | verdict |
 |---|---|---|---|---|
+| 1.3.1 | `00dbebe` | comments and documents rewritten as a hand-off, layout byte-equal to 1.3's | `20261222-1843-release-1.3.1` | SIGNOFF PASS, both levels, `--release` |
 | 1.3 | `9f91928` | spare cells, revision byte in metal, metal-only ECO stage, hold buffers cut to 3,049 | `20261222-1123-release-1.3`, rebuilt by `20261222-1409-release-1.3-rebuild` | SIGNOFF PASS, both levels, `--release` |
 | 1.2 | `ca5da3b` | clock gating, cell power 21.81 / 24.17 mW | `20261222-0306-release-1.2` | SIGNOFF PASS, both levels, `--release` |
 | 1.1 | `dfd152c` | the 1.25 GHz speed grade on one layout | `20261221-1909-release-1.1` | SIGNOFF PASS, both levels, `--release` |
@@ -77,7 +79,7 @@ synthesized netlist, and sign-off's early checks of both levels.
 
 | command | result |
 |---|---|
-| `make ci` | the CI run above |
+| `make ci` | the test command, as CI runs it |
 | `make final` | the flow from synthesis to the routed layout (`build/backend/final/`) |
 | `make signoff` | the flow, the project's checks and the whole sign-off of both levels |
 | `make release` | `make signoff` with `--record`, then sign-off's release bars of each level |
