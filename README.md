@@ -31,7 +31,7 @@ Open and weak points are listed in [doc/status.rst](doc/status.rst). The main on
 - Macro-path and macro-power figures rest on the SRAMs' abstract, typical-only views and the
   requirements' power estimates, so they are estimates.
 - There is no spare flip-flop on `apb_pclk`, and the trial metal-only ECO was run at level `eis` only.
-- CI takes about 21 minutes on a clean clone, above the 20-minute aim.
+- CI takes 21 min 45 s on a clean clone (run `20261222-2028-ci-clean-clone`), above the 20-minute aim.
 
 ## Targets and results
 
