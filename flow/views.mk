@@ -1,4 +1,6 @@
-VIEWS_DIR := $(BUILD)/views
+# Source layout stem and output folder, both set by the ECO's views
+VIEW_STEM ?= $(ECO_DIR)/eco
+VIEWS_DIR ?= $(BUILD)/views
 VIEWS_IN := $(VIEWS_DIR)/in
 # Raw views for checking
 VIEW_RAW_DIR := $(VIEWS_DIR)/raw
@@ -13,7 +15,7 @@ VIEW_RUNS := $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(m)_$(c)))
 VIEW_RUN_SDCS := $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(m)_$(c):$(VIEW_SDC_$(m))))
 VIEW_SCRIPTS := flow/views.tcl flow/view_refs.tcl flow/view_sdc.py flow/view_lib.py flow/view_readme.py \
                 flow/setup.tcl flow/lib/eis.tcl flow/lib/backend.tcl $(PNR_HOOKS) $(PNR_TIMING_HOOKS)
-VIEW_SOURCE := the final layout ($(ECO_DIR)/eco.odb) with its extracted parasitics ($(ECO_DIR)/eco.spef)
+VIEW_SOURCE ?= the final layout ($(VIEW_STEM).odb) with its extracted parasitics ($(VIEW_STEM).spef)
 # The part of the tolerance left when a view carries everything, from the two-decimal table values
 # and the interpolation between index points.
 VIEW_ROUNDING_PS := 0.5
@@ -27,13 +29,13 @@ views: $(VIEWS_DIR)/MANIFEST.txt
 
 # The Liberty views are written without the SDC's set_driving_cell lines, because
 # write_timing_model would fold the driver into every arc.
-$(VIEWS_DIR)/MANIFEST.txt: $(ECO_DIR)/eco.odb $(VIEW_SCRIPTS) $(BACKEND_SDC)
+$(VIEWS_DIR)/MANIFEST.txt: $(VIEW_STEM).odb $(VIEW_SCRIPTS) $(BACKEND_SDC)
 	@rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_IN) $(VIEW_RAW_DIR) $(VIEWS_DIR)/logs
-	cp $(ECO_DIR)/eco.gds $(VIEWS_DIR)/eis_top.gds
-	cp $(ECO_DIR)/eco.def $(VIEWS_DIR)/eis_top.def
-	cp $(ECO_DIR)/eco.v $(VIEWS_DIR)/eis_top.v
-	cp $(ECO_DIR)/eco.spef $(VIEWS_DIR)/eis_top.spef
+	cp $(VIEW_STEM).gds $(VIEWS_DIR)/eis_top.gds
+	cp $(VIEW_STEM).def $(VIEWS_DIR)/eis_top.def
+	cp $(VIEW_STEM).v $(VIEWS_DIR)/eis_top.v
+	cp $(VIEW_STEM).spef $(VIEWS_DIR)/eis_top.spef
 	@for ms in $(VIEW_MODE_SDCS); do \
 	  m=$${ms%%:*}; sdc=$${ms#*:}; \
 	  sed '/^set_driving_cell /d' $$sdc > $(VIEWS_IN)/eis_$${m}_views.sdc; \
@@ -41,7 +43,7 @@ $(VIEWS_DIR)/MANIFEST.txt: $(ECO_DIR)/eco.odb $(VIEW_SCRIPTS) $(BACKEND_SDC)
 	done
 	@for rs in $(VIEW_RUN_SDCS); do \
 	  run=$${rs%%:*}; sdc=$${rs#*:}; m=$${run%_*}; c=$${run#*_}; \
-	  EIS_IN=$(ECO_DIR)/eco.odb EIS_SPEF=$(ECO_DIR)/eco.spef EIS_SDC=$(VIEWS_IN)/eis_$${m}_views.sdc \
+	  EIS_IN=$(VIEW_STEM).odb EIS_SPEF=$(VIEW_STEM).spef EIS_SDC=$(VIEWS_IN)/eis_$${m}_views.sdc \
 	    EIS_CORNER=$$c EIS_MODE=$$m EIS_LIB=$(VIEWS_IN)/eis_top_$$run.raw.lib EIS_LIB_J0=$(VIEWS_IN)/eis_top_$$run.j0.raw.lib EIS_ARRIVALS=$(VIEWS_IN)/latency_$$run.txt \
 	    EIS_LEF=$(VIEWS_DIR)/eis_top.lef $(PNR_REPORT) flow/views.tcl > $(VIEWS_DIR)/logs/views_$$run.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/logs/views_$$run.log; exit 1; }; \
@@ -53,7 +55,7 @@ $(VIEWS_DIR)/MANIFEST.txt: $(ECO_DIR)/eco.odb $(VIEW_SCRIPTS) $(BACKEND_SDC)
 	      --corner $$c --mode $$m --source "$(VIEW_SOURCE); view check only, not handed off; timer joint inputs $${j%%:*} (j1 on, j0 off)" \
 	      --out $(VIEW_RAW_DIR)/eis_top_$${run}_$${j%%:*}.lib > /dev/null || exit 1; \
 	  done; \
-	  EIS_IN=$(ECO_DIR)/eco.odb EIS_SPEF=$(ECO_DIR)/eco.spef EIS_SDC=$$sdc EIS_CORNER=$$c EIS_MODE=$$m \
+	  EIS_IN=$(VIEW_STEM).odb EIS_SPEF=$(VIEW_STEM).spef EIS_SDC=$$sdc EIS_CORNER=$$c EIS_MODE=$$m \
 	    EIS_WRITTEN=$(VIEWS_IN)/read_$$run.sdc EIS_REFS=$(VIEWS_IN)/refs_$$run.txt \
 	    $(PNR_REPORT) flow/view_refs.tcl > $(VIEWS_DIR)/logs/view_refs_$$run.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/logs/view_refs_$$run.log; exit 1; }; \
@@ -93,7 +95,7 @@ view-check: $(VIEWS_DIR)/MANIFEST.txt
 	  for side in $(VIEW_CHECK_SIDES); do \
 	    set -- $$(echo $$side | tr : ' '); name=$$1; sdc=$$2; kind=$$3; joint=$$4; lib=$$5; \
 	    EIS_SIDE=$$kind EIS_JOINT=$$joint EIS_CORNER=$$c EIS_MODE=$$m EIS_SDC=$$sdc EIS_FILE=$$d/$$name.txt EIS_PATHS=$$d/$$name.paths \
-	      EIS_IN=$(ECO_DIR)/eco.odb EIS_SPEF=$(ECO_DIR)/eco.spef EIS_LIB=$$lib \
+	      EIS_IN=$(VIEW_STEM).odb EIS_SPEF=$(VIEW_STEM).spef EIS_LIB=$$lib \
 	      EIS_WRAPPER=$$d/wrapper.v EIS_WRAPPER_TOP=eis_view_wrapper \
 	      $(PNR_REPORT) flow/view_check.tcl > $$d/$$name.log 2>&1 || { tail -20 $$d/$$name.log; exit 1; }; \
 	  done; \

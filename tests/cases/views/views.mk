@@ -21,7 +21,7 @@ view-check-bad: $(VIEWS_DIR)/MANIFEST.txt
 	      d=$$g; for side in $(VIEW_MODEL_SIDES); do \
 	        set -- $$(echo $$side | tr : ' '); \
 	        EIS_SIDE=$$3 EIS_JOINT=$$4 EIS_CORNER=$$c EIS_MODE=$$m EIS_SDC=$$2 EIS_FILE=$$g/$$1.txt EIS_PATHS=$$g/$$1.paths \
-	          EIS_IN=$(ECO_DIR)/eco.odb EIS_SPEF=$(ECO_DIR)/eco.spef EIS_LIB=$$5 \
+	          EIS_IN=$(VIEW_STEM).odb EIS_SPEF=$(VIEW_STEM).spef EIS_LIB=$$5 \
 	          EIS_WRAPPER=$$g/wrapper.v EIS_WRAPPER_TOP=eis_view_wrapper \
 	          $(PNR_REPORT) flow/view_check.tcl > $$g/$$1.log 2>&1 || { tail -5 $$g/$$1.log; exit 1; }; \
 	      done; \
