@@ -41,6 +41,7 @@ include flow/checks.mk
 include flow/hold.mk
 include flow/spares.mk
 include flow/metal_eco.mk
+include $(wildcard eco/*.mk)
 
 # SIGN-OFF
 SIGNOFF_ARGS ?= -j 8
@@ -57,17 +58,26 @@ final-checks: final
 LEVELS := eis eis_1250
 SIGNOFF_LEVELS_AT_ONCE ?= 1
 
+# The metal-only ECO is applied to the rebuilt base database, and its two configurations are signed
+# off beside the base levels (eco/signoff.mk).
 signoff: power-sources-check pin-table-check final final-checks fourstate-rtl fourstate-final fourstate-fault
-	$(MAKE) -j $(SIGNOFF_LEVELS_AT_ONCE) $(addprefix signoff-level-,$(LEVELS))
+	$(MAKE) eco-build
+	$(MAKE) eco-revision-check eco-view-check
+	$(MAKE) -j $(SIGNOFF_LEVELS_AT_ONCE) $(addprefix signoff-level-,$(LEVELS)) $(addprefix eco-signoff-level-,$(LEVELS))
 
 # One level
 signoff-level-%:
 	signoff run signoff/$*.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$*
 
 # RELEASE
+
+# After a release, runs/signoff.csv holds the figures of four --record runs: eis and eis_1250 on the
+# base layout, and eis-eco and eis_1250-eco on the metal-only ECO's layout. The base rows must come
+# out as release 1.3.1 recorded them, since make rebuilds the base database byte-equal. Verdicts:
+# runs/signoff/LEVEL/ for the base, runs/signoff/eco_LEVEL/ for the ECO.
 release:
 	$(MAKE) signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) --record" SIGNOFF_LEVELS_AT_ONCE=1
-	$(MAKE) -j $(SIGNOFF_LEVELS_AT_ONCE) $(addprefix release-level-,$(LEVELS))
+	$(MAKE) -j $(SIGNOFF_LEVELS_AT_ONCE) $(addprefix release-level-,$(LEVELS)) $(addprefix eco-release-level-,$(LEVELS))
 
 release-level-%:
 	signoff run signoff/$*.toml --release $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release_$*
@@ -99,7 +109,7 @@ help:
 	@echo "make bench           the top-level bench in Verilator, every run of design.json (build/bench/run.NAME.log)"
 	@echo "make bench-4state    the same runs in the four-state simulator (build/bench/4state.NAME.log)"
 	@echo "make cases           regenerate tests/cases/top/ from the chain model (model/gen_top_cases.py)"
-	@echo "make release         make signoff with --record, then sign-off's release bars of each level; runs/signoff/LEVEL/release_verdict.txt"
+	@echo "make release         make signoff with --record, then sign-off's release bars of each level and ECO; runs/signoff/LEVEL/ and eco_LEVEL/release_verdict.txt"
 	@echo "make fullframe       two whole 3840 x 2160 frames at the register defaults, outside CI (tb/README.rst; about 10 minutes)"
 	@echo "make scene-check     the bench's scene functions against model/scene.py"
 	@echo "make synth           synthesis at 0.888 ns: build/flow/synth/eis_top.v (SAD_COLS=N overrides the RTL's)"
@@ -147,7 +157,12 @@ help:
 	@echo "make metal-eco-trial the trial fix (version 0x03, a spare buffer, a spare flop) and its sign-off (trial/eis.toml): build/trial/"
 	@echo "make ci              what CI runs: test, place with its checks, equivalence, early sign-off"
 	@echo "make final-checks    equivalence, scan flush, clock report and utilisation of the hand-off layout"
-	@echo "make signoff         bump-map check, final-checks, the four-state runs, then the whole sign-off of each level (eis, eis_1250)"
+	@echo "make signoff         bump-map check, final-checks, the four-state runs, the ECO and its checks, then the whole sign-off of each level and ECO"
+	@echo "make eco-build       the patched copy, its synthesis and the metal-only fix on the hand-off layout (build/eco/)"
+	@echo "make eco-revision-check the version byte 0x02 in the patched copy's synthesis and in the fixed layout"
+	@echo "make eco-signoff     eco-build, the version check, then the whole sign-off of eco/eis.toml and eco/eis_1250.toml (build/signoff/eco_LEVEL)"
+	@echo "make eco-views       hand-off views of the fixed die in build/eco/views (as make views)"
+	@echo "make eco-view-check  each Liberty view and hand-off SDC of the fixed die against its flat layout (build/eco/views/check)"
 	@echo "make signoff-level-L the whole sign-off of level L alone (build/signoff/L)"
 	@echo "make test-1250       the 1.25 GHz grade's lock, design and bench checks"
 	@echo "make signoff-excerpt excerpts of both levels' sign-off runs in runs/signoff/ (LEVEL/ each, the shared reports, spare report, revision check and picture)"

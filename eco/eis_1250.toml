@@ -26,6 +26,17 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The frozen check counts a cell only while it has a connection, so a tie is added when it starts
+# to drive a net and removed when it stops. The version byte moves bits 0 and 1 to their spare
+# ties, which gives two of each. base_layers holds every cell itself, fillers included.
+[[goal]]
+figure = "cells_added"
+max = 2
+
+[[goal]]
+figure = "cells_removed"
+max = 2
+
 # POWER AND MODES
 # The figures of level eis_1250 (signoff/eis_1250.toml), whose cells and places the fix keeps.
 [power]
