@@ -20,7 +20,7 @@ def gds_pair(folder, moved):
         layout = pya.Layout()
         layout.dbu = 0.001
         top = layout.create_cell("eco_case")
-        for ld in ((20, 0), (40, 0)):
+        for ld in ((20, 0), (40, 0), (30, 5), (40, 5)):
             dx = shift if "%d/%d" % ld == moved else 0
             top.shapes(layout.layer(*ld)).insert(pya.Box(1000 + dx, 1000, 3000 + dx, 1024))
         path = os.path.join(folder, name)

@@ -9,6 +9,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import metal_eco_def  # noqa: E402
 
+FILL_DATATYPE = 5
+
 
 def lyp_names(path):
     """Mask names by layer"""
@@ -18,6 +20,11 @@ def lyp_names(path):
             names[(int(m.group(1)), int(m.group(2)))] = m.group(3)
     if not names:
         raise metal_eco_def.EcoError(f"no layer names read from {path}")
+    # The DEF reader writes metal fill on datatype 5, which the layer properties leave unnamed. Fill
+    # is drawn on its layer's own mask, so it takes the name of that layer's drawing.
+    for (layer, datatype), name in list(names.items()):
+        if datatype == 0:
+            names.setdefault((layer, FILL_DATATYPE), name)
     return names
 
 
