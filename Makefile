@@ -41,6 +41,7 @@ include flow/checks.mk
 include flow/hold.mk
 include flow/spares.mk
 include flow/metal_eco.mk
+include $(wildcard eco/*.mk)
 
 # SIGN-OFF
 SIGNOFF_ARGS ?= -j 8
