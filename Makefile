@@ -85,7 +85,6 @@ results: final views view-check equiv equiv-final signoff power-shift
 	$(MAKE) signoff-excerpt
 	$(MAKE) readme-picture
 	$(MAKE) hold-table HOLD_OUT=$(BUILD)/hold/handoff
-	$(MAKE) metal-eco-trial
 
 # README picture
 readme-picture: runs/signoff/layout.png
@@ -145,7 +144,9 @@ help:
 	@echo "make revision-check-bad the revision check must fail on each of its bad inputs (tests/cases/revision_layout/)"
 	@echo "make metal-eco METAL_ECO_FIX=F  a metal-only fix on M1-M3 of the hand-off layout, all else held (flow/metal_eco.mk): build/metal_eco/"
 	@echo "make metal-eco-check-bad        the metal-only ECO's comparison with its start on its cases (tests/cases/metal_eco/)"
-	@echo "make metal-eco-trial the trial fix (version 0x03, a spare buffer, a spare flop) and its sign-off (trial/eis.toml): build/trial/"
+	@echo "make eco-layout      the cut-frame fix (eco/cut_frame.tcl) on a copy of the hand-off layout, metal only: build/eco/metal_eco/"
+	@echo "make eco-timing      setup and hold of the fix's paths and of the design before and after, SS and FF, 888 and 800 ps"
+	@echo "make eco-xor         the fix's wire by layer and the GDS XOR with the hand-off layout by layer (build/eco/metal_eco/)"
 	@echo "make ci              what CI runs: test, place with its checks, equivalence, early sign-off"
 	@echo "make final-checks    equivalence, scan flush, clock report and utilisation of the hand-off layout"
 	@echo "make signoff         bump-map check, final-checks, the four-state runs, then the whole sign-off of each level (eis, eis_1250)"

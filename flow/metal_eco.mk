@@ -42,37 +42,3 @@ metal-eco:
 # Comparison bad inputs
 metal-eco-check-bad:
 	python3 flow/metal_eco_cases.py --lef $(METAL_ECO_TECH_LEF) --lyp $(METAL_ECO_LYP) tests/cases/metal_eco/cases.tsv
-
-# TRIAL FIX
-
-# The trial runs on scratch copies of the layout and of rtl/, so that it never changes the
-# hand-off layout or the RTL.
-TRIAL_DIR ?= $(BUILD)/trial
-TRIAL_START ?= $(BUILD)/backend/final/eis_top
-TRIAL_FIX := tests/cases/trial/fix_0x03.tcl
-TRIAL_PATCH ?= tests/cases/trial/version_0x03.patch
-TRIAL_RTL ?= rtl
-TRIAL_CHECKS ?= frozen,routing,timing,equiv,rtl
-.PHONY: metal-eco-trial metal-eco-trial-rtl metal-eco-trial-signoff
-
-metal-eco-trial-rtl:
-	@test -f $(TRIAL_PATCH) || { echo "metal-eco-trial: missing $(TRIAL_PATCH)"; exit 1; }
-	rm -rf $(TRIAL_DIR)/rtl $(TRIAL_DIR)/synth && mkdir -p $(TRIAL_DIR)/synth
-	cp -r $(TRIAL_RTL) $(TRIAL_DIR)/rtl
-	patch -d $(TRIAL_DIR) -p1 --no-backup-if-mismatch < $(TRIAL_PATCH)
-	sed 's|"rtl/\*\.v"|"$(TRIAL_DIR)/rtl/*.v"|' design.json > $(TRIAL_DIR)/design.json
-	@grep -q '"$(TRIAL_DIR)/rtl/\*\.v"' $(TRIAL_DIR)/design.json || { echo "metal-eco-trial: design.json names no rtl/*.v"; exit 1; }
-	$(SYNTH) $(TRIAL_DIR)/synth $(SAD_COLS) $$(ls $(TRIAL_DIR)/rtl/*.v | sort) > $(TRIAL_DIR)/synth/synth.log 2>&1 \
-	  || { tail -30 $(TRIAL_DIR)/synth/synth.log; exit 1; }
-
-metal-eco-trial: metal-eco-trial-rtl
-	@for f in $(TRIAL_START).odb $(TRIAL_START).def $(TRIAL_START).gds; do test -f $$f || { echo "metal-eco-trial: missing $$f"; exit 1; }; done
-	rm -rf $(TRIAL_DIR)/start && mkdir -p $(TRIAL_DIR)/start
-	cp $(TRIAL_START).odb $(TRIAL_START).def $(TRIAL_START).gds $(TRIAL_DIR)/start/
-	$(MAKE) metal-eco METAL_ECO_IN=$(TRIAL_DIR)/start/eis_top METAL_ECO_FIX=$(TRIAL_FIX) METAL_ECO_OUT=$(TRIAL_DIR)/metal_eco
-	$(MAKE) metal-eco-trial-signoff
-
-metal-eco-trial-signoff:
-	signoff run trial/eis.toml --only $(TRIAL_CHECKS) -j 4 --out $(TRIAL_DIR)/signoff \
-	  -D eco=$(TRIAL_DIR)/metal_eco -D start=$(TRIAL_DIR)/start/eis_top -D synth=$(TRIAL_DIR)/synth/eis_top.v \
-	  -D design=$(TRIAL_DIR)/design.json
