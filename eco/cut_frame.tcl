@@ -1,5 +1,6 @@
 # SETTINGS
-set version 0x02
+set version [eis::env EIS_VERSION]
+if {![string is integer -strict $version] || $version < 0 || $version > 255} { error "cut_frame: EIS_VERSION $version is no byte" }
 set forced_bits {5 6 7}
 # The setup margin covers the spare inverter, the OR gate and some 30 um of M2 and M3 wire.
 set min_setup_ps 100.0

@@ -4,6 +4,7 @@ ECO_START := $(BUILD)/eco/start
 ECO_RESULT := $(BUILD)/eco/metal_eco
 ECO_FIX := eco/cut_frame.tcl
 ECO_LAYERS := M1-M3
+ECO_VERSION := 0x02
 
 .PHONY: eco-layout eco-timing eco-xor
 
@@ -13,9 +14,10 @@ eco-layout:
 	  test -f $$f || { echo "eco-layout: missing $$f (make final)"; exit 1; }; done
 	rm -rf $(ECO_START) && mkdir -p $(ECO_START)
 	cp $(BUILD)/backend/final/eis_top.odb $(BUILD)/backend/final/eis_top.def $(BUILD)/backend/final/eis_top.gds $(ECO_START)/
-	$(MAKE) metal-eco METAL_ECO_IN=$(ECO_START)/eis_top METAL_ECO_FIX=$(ECO_FIX) METAL_ECO_OUT=$(ECO_RESULT) \
+	EIS_VERSION=$(ECO_VERSION) $(MAKE) metal-eco METAL_ECO_IN=$(ECO_START)/eis_top METAL_ECO_FIX=$(ECO_FIX) METAL_ECO_OUT=$(ECO_RESULT) \
 	  METAL_ECO_LAYERS=$(ECO_LAYERS)
 	@grep "^eis: cut_frame" $(ECO_RESULT)/edit.log
+	$(MAKE) revision-check SPARE_DEF=$(ECO_RESULT)/metal_eco.def REVISION_VERSION=$(ECO_VERSION)
 
 # Setup and hold of the fix's paths, and of the design before and after, at both periods
 ECO_TIMING := $(ECO_RESULT)/timing
