@@ -19,10 +19,9 @@ eco-copy:
 	@patch -d $(ECO_COPY) -p1 --fuzz=0 --no-backup-if-mismatch --batch < $(ECO_PATCH) > $(ECO_DIR)/patch.log 2>&1; rc=$$?; \
 	  if [ $$rc -ne 0 ] || grep -q -i -E 'offset|fuzz|failed|reject|ignor|malformed|garbage' $(ECO_DIR)/patch.log; then \
 	    cat $(ECO_DIR)/patch.log; echo "eco-copy: $(ECO_PATCH) does not apply cleanly to this tree"; exit 1; fi
-	@sed 's/^/    /' $(ECO_DIR)/patch.log
 	python3 eco/copy_design.py $(ECO_COPY)/design.json $(ECO_COPY) $(ECO_COPY)/design.json
 	python3 eco/copy_design.py $(ECO_COPY)/design_1250.json $(ECO_COPY) $(ECO_COPY)/design_1250.json
-	@echo "eco-copy: $(ECO_COPY) holds the patched copy"
+	@echo "eco-copy: $(ECO_COPY) holds the patched copy ($$(grep -c '^patching file' $(ECO_DIR)/patch.log) files patched)"
 
 # SYNTHESIS OF THE COPY
 
@@ -49,8 +48,11 @@ $(ECO_DIR)/synth/eis_top.v: $(ECO_DIR)/synth.stamp
 ECO_BENCH := $(ECO_DIR)/bench
 ECO_BENCH_SOURCES = $(ECO_RTL) $(sort $(wildcard $(ECO_COPY)/tb/eis_*.sv $(ECO_COPY)/tb/eis_*.svh))
 
+# The copy's bench names its case folder in full, so a copy elsewhere would read another's cases.
 $(ECO_DIR)/bench.stamp: FORCE
 	@test -n "$(ECO_RTL)" || { echo "eco-bench: no RTL in $(ECO_COPY); make eco-copy first"; exit 1; }
+	@grep -q -F '"$(ECO_COPY)/tests/cases/top/"' $(ECO_COPY)/tb/eis_tb.sv \
+	  || { echo "eco-bench: the bench in $(ECO_COPY) does not read its cases from $(ECO_COPY)/tests/cases/top/"; exit 1; }
 	@$(STAMP) $@ "$(ECO_BENCH_SOURCES) $(VERILATOR_FLAGS)" $(ECO_BENCH_SOURCES) $(BENCH_MODELS)
 
 $(ECO_BENCH)/obj/bench: $(ECO_DIR)/bench.stamp $(BENCH_MODELS)
