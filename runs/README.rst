@@ -72,12 +72,14 @@ DRC count
   windows, and markers in the rules that stock blocks also break are counted apart and not judged.
   Where the run had no ``drc`` group, the cell gives the ``rules`` item of its ``routing`` group
   and says so.
-area (um2)
-  As the source gives it, named in the cell. ``cell`` is the standard-cell area without macros,
-  taps, fill and decap cells (``area_um2`` of a stage summary, ``cell_um2`` of the cell report,
-  ``cell_area_um2`` of sign-off). ``core`` is the core area (cell report ``core_um2`` or the
-  floorplan log). ``die`` is sign-off's ``die_area_um2``, or the width and height of the DEF's
-  ``DIEAREA`` in um where that is all that is kept.
+die area (um2)
+  The die, sign-off's ``die_area_um2`` or the area that the record gives. Where the record keeps
+  only the width and height of the DEF's ``DIEAREA``, the cell gives their product.
+cell area (um2)
+  The standard-cell area without macros, taps, fill and decap cells (``area_um2`` of a stage
+  summary, ``cell_um2`` of the cell report, ``cell_area_um2`` of sign-off). A row of several
+  builds gives one figure a build, separated by slashes, in the order of the commit column. The
+  core area is given in the records.
 
 ``not kept`` means that no committed file and no surviving log gives the figure, and ``not run``
 that the run did not compute it. No figure is estimated or rebuilt.
