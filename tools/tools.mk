@@ -12,6 +12,10 @@ PNR_HOOKS := tools/pnr.tcl
 # Kept out of the layout steps' stamp inputs, so that editing it redoes no layout.
 PNR_TIMING_HOOKS := tools/pnr_timing.tcl
 
+# Global route congestion table
+PNR_CONGESTION_FIRST := GRT-0096
+PNR_CONGESTION_LAST := Total wirelength
+
 # SIMULATION
 
 # The caller of SIM_NETLIST fills in {files}, {top}, {include} and {seed}.
