@@ -1,6 +1,8 @@
 #!/bin/sh
 set -e
 B=${1:-build}
+first=${EIS_CONGESTION_FIRST:?excerpt.sh: EIS_CONGESTION_FIRST is not set (make place-excerpt sets it)}
+last=${EIS_CONGESTION_LAST:?excerpt.sh: EIS_CONGESTION_LAST is not set (make place-excerpt sets it)}
 F=$B/flow
 R=runs/place
 mkdir -p $R
@@ -14,7 +16,7 @@ cp $F/place/place.png $R/place.png
 { echo "# $head $F/place/place.paths.rpt (make place): the worst core_clk setup path in full"; \
   awk '/^Startpoint/{n++} n==1' $F/place/place.paths.rpt | sed '/slack/q'; } > $R/place_worst_path.txt
 { echo "# $head $F/place/place.grt.rpt (make place): trial global route of the placement"; \
-  sed -n '/GRT-0096/,/Total wirelength/p' $F/place/place.grt.rpt; } > $R/place_congestion.txt
+  sed -n "/$first/,/$last/p" $F/place/place.grt.rpt; } > $R/place_congestion.txt
 { echo "# $head $F/place/scan_chains.txt and $F/scan/scan_excluded.txt (make place)"; \
   awk '/^chain /{printf "chain %s: %s, %d flops\n", $2, $3, $4; c++} END{if (!c) exit 1}' $F/place/scan_chains.txt; \
   echo "left out of the chains (reset and crossing synchronisers):"; grep -v '^#' $F/scan/scan_excluded.txt; } > $R/scan_chains.txt

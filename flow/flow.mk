@@ -9,7 +9,7 @@ FLOW_SDC := constraints/eis_func.sdc constraints/eis_func_1250.sdc constraints/e
 # A stage is redone only when the content of its inputs changes, not their time.
 STAMP := sh flow/stamp.sh
 
-.PHONY: synth floorplan pdn scan place early picture power-sources flow-clean FORCE
+.PHONY: synth floorplan pdn scan place early picture place-excerpt power-sources flow-clean FORCE
 FORCE:
 
 synth: $(FLOW_DIR)/synth/eis_top.v
@@ -69,6 +69,10 @@ early: $(FLOW_DIR)/place/place.odb
 picture: $(FLOW_DIR)/place/place.png
 $(FLOW_DIR)/place/place.png: $(FLOW_DIR)/place/place.odb flow/picture.tcl
 	EIS_DEF=$(FLOW_DIR)/place/place.def EIS_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# Placement excerpts in runs/place/
+place-excerpt: $(FLOW_DIR)/place/place.png early
+	EIS_CONGESTION_FIRST='$(PNR_CONGESTION_FIRST)' EIS_CONGESTION_LAST='$(PNR_CONGESTION_LAST)' sh flow/excerpt.sh $(BUILD)
 
 # Bump map feed points
 power-sources: $(FLOW_DIR)/pdn/pdn.odb

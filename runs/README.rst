@@ -18,7 +18,7 @@ report excerpts of the hand-off layout. All times are UTC.
   ``20261221-2138-signoff-macro-mw``. The first line of each excerpt names the run or build it
   comes from.
 - ``place/`` holds the placement excerpts (``make place``, ``make early``), written by
-  ``flow/excerpt.sh``. The history of this folder holds each committed placement.
+  ``make place-excerpt`` (``flow/excerpt.sh``). The history of this folder holds each committed placement.
 - ``hold/`` holds the hold-buffer tables (``hold/README.rst``).
 - ``power/`` holds the power tables by unit and by register bank (``power/README.rst``).
 - ``baseline_800/`` holds release 1.0's RTL built against the 800 ps constraints of the 1.25 GHz
