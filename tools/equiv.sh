@@ -66,11 +66,17 @@ if [ $scan = 1 ]; then
 else
     cp "$netlist" "$real/in/net.v"
 fi
+# The planted fault turns the port buffer of m_axi_arvalid into an inverter. A fault inside the
+# logic can leave eqcheck without an answer (exit 2), because it pairs no registers across it.
 if [ $fault = 1 ]; then
-    line=$(grep -n -m1 -E '^ *AND2x2_ASAP7_75t_(L|SL) ' "$real/in/net.v" | cut -d: -f1)
-    [ -n "$line" ] || { echo "equiv.sh: no AND2x2 to change for the planted fault" >&2; exit 4; }
-    sed -i "${line}s/AND2x2_ASAP7_75t_/OR2x2_ASAP7_75t_/" "$real/in/net.v"
-    echo "planted fault: line $line of in/net.v, AND2x2 made OR2x2: $(sed -n "${line}p" "$real/in/net.v")" > "$real/fault.txt"
+    port=m_axi_arvalid
+    line=$(awk -v pin=".Y($port));" '/^ [A-Za-z0-9_]+ [^ ]+ \($/ || /^ [A-Za-z0-9_]+ [^ ]+ \(\./ {start = NR}
+        index($0, pin) {print start; exit}' "$real/in/net.v")
+    [ -n "$line" ] || { echo "equiv.sh: no cell drives $port for the planted fault" >&2; exit 4; }
+    sed -n "${line}p" "$real/in/net.v" | grep -q -E '^ BUFx[0-9]+f?_ASAP7_75t_(L|SL) ' \
+        || { echo "equiv.sh: $port is not driven by a buffer: $(sed -n "${line}p" "$real/in/net.v")" >&2; exit 4; }
+    sed -i -E "${line}s/^ BUFx[0-9]+f?_ASAP7_75t_(L|SL) / INVx2_ASAP7_75t_\1 /" "$real/in/net.v"
+    echo "planted fault: line $line of in/net.v, the buffer of $port made an inverter: $(sed -n "${line}p" "$real/in/net.v")" > "$real/fault.txt"
 fi
 cp -r "$stages" "$real/in/st"
 

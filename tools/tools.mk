@@ -28,7 +28,7 @@ EQUIV := sh tools/equiv.sh
 # TOOL CHECK
 TOOLS_NEEDED := verilator yosys poppy signoff gatesyn laypnr eqcheck
 
-.PHONY: tools-check eqcheck eqcheck-final eqcheck-fault bench-poppy
+.PHONY: tools-check eqcheck eqcheck-place eqcheck-final eqcheck-fault bench-poppy
 tools-check:
 	@for t in $(TOOLS_NEEDED); do \
 	  command -v "$$t" >/dev/null 2>&1 || { echo "CI FAIL: $$t is not installed"; exit 1; }; \
@@ -37,6 +37,7 @@ tools-check:
 
 # Aliases by tool name
 eqcheck: equiv
+eqcheck-place: equiv-place
 eqcheck-final: equiv-final
 eqcheck-fault: equiv-fault
 bench-poppy: bench-4state
