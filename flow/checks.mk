@@ -127,15 +127,19 @@ checks-bad: place-checks-bad targets-check-bad power-sources-check-bad pin-table
 
 # CI
 
-# Early sign-off
-ci-early: $(CHECKS_ODB)
-	signoff run signoff/eis.toml --early $(FLOW_DIR)/place/place.def --out $(EARLY_DIR)
-	signoff run signoff/eis_1250.toml --early $(FLOW_DIR)/place/place.def --out $(EARLY_DIR)_1250
+# Early sign-off, one level a job
+ci-early: ci-early-eis ci-early-eis_1250
+ci-early-%: $(CHECKS_ODB)
+	signoff run signoff/$*.toml --early $(FLOW_DIR)/place/place.def -j 4 --out $(EARLY_DIR)/$*
 
 # CI sequence
+
+# The bench, proofs and sign-off's function checks run beside the flow to placement, and the
+# checks of the placement beside each other. CI_JOBS sets how many parts run at once, each with
+# its own thread count.
+CI_JOBS ?= 6
+CI_PARTS := test place-checks targets-check power-sources-check pin-table-check checks-bad \
+            equiv-place equiv-fault revision-netlist ci-early
+
 ci:
-	$(MAKE) test
-	$(MAKE) place
-	$(MAKE) place-checks targets-check power-sources-check pin-table-check checks-bad
-	$(MAKE) equiv revision-netlist
-	$(MAKE) ci-early
+	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
