@@ -846,7 +846,7 @@ in place of a free buffer, because the timer passes no edge through it.
 The trunk's nets take M6 and M7 only, with a rule of double width and double spacing (0.16 um
 wide, 0.144 um apart). The kit's width table on M6 and M7 (0.032, 0.16, 0.288 um and up) has no
 wire of twice the least width (0.064 um), and the router would draw such a wire at the least
-width without the rule's spacing (DRT-9973). The rule therefore takes the next width of the table,
+width without the rule's spacing, as the router warns. The rule therefore takes the next width of the table,
 0.16 um, and twice the spacing that the table asks of a wire that wide (0.072 um). The macro
 branches keep M6 and M7 without the rule, because a wide wire's turns at the macros' pin edges
 broke the layers' rule of rectangles (RECTONLY). A buffer put in before a load can hand the
@@ -945,7 +945,7 @@ Each macro has a grid of its own inside a halo of 1 um, with several via stacks 
 - **Vector table** (``fakeram7_256x32``): the same, and M7 straps at 4.32 um (0.544 um wide) that
   join the M8 mesh directly. The macro is 8.36 um wide, narrower than the core's M7 pitch of
   10.8 um, and the core's M7 straps beside it are cut at its halo. Without its own M7 straps its
-  M6 straps reached the core grid through one lengthened strap (PDN-0255), and sign-off's IR
+  M6 straps reached the core grid through one lengthened strap, and sign-off's IR
   analysis read 5.1% of drop on VDD at the macro.
 
 The placement checks every cell's supply connection from the rails to the M9 straps
