@@ -18,7 +18,7 @@ report excerpts of the hand-off layout. All times are UTC.
   ``20261221-2138-signoff-macro-mw``. The first line of each excerpt names the run or build it
   comes from.
 - ``place/`` holds the placement excerpts (``make place``, ``make early``), written by
-  ``flow/excerpt.sh``. The history of this folder holds each committed placement.
+  ``make place-excerpt`` (``flow/excerpt.sh``). The history of this folder holds each committed placement.
 - ``hold/`` holds the hold-buffer tables (``hold/README.rst``).
 - ``power/`` holds the power tables by unit and by register bank (``power/README.rst``).
 - ``baseline_800/`` holds release 1.0's RTL built against the 800 ps constraints of the 1.25 GHz
@@ -72,12 +72,14 @@ DRC count
   windows, and markers in the rules that stock blocks also break are counted apart and not judged.
   Where the run had no ``drc`` group, the cell gives the ``rules`` item of its ``routing`` group
   and says so.
-area (um2)
-  As the source gives it, named in the cell. ``cell`` is the standard-cell area without macros,
-  taps, fill and decap cells (``area_um2`` of a stage summary, ``cell_um2`` of the cell report,
-  ``cell_area_um2`` of sign-off). ``core`` is the core area (cell report ``core_um2`` or the
-  floorplan log). ``die`` is sign-off's ``die_area_um2``, or the width and height of the DEF's
-  ``DIEAREA`` in um where that is all that is kept.
+die area (um2)
+  The die, sign-off's ``die_area_um2`` or the area that the record gives. Where the record keeps
+  only the width and height of the DEF's ``DIEAREA``, the cell gives their product.
+cell area (um2)
+  The standard-cell area without macros, taps, fill and decap cells (``area_um2`` of a stage
+  summary, ``cell_um2`` of the cell report, ``cell_area_um2`` of sign-off). A row of several
+  builds gives one figure a build, separated by slashes, in the order of the commit column. The
+  core area is given in the records.
 
 ``not kept`` means that no committed file and no surviving log gives the figure, and ``not run``
 that the run did not compute it. No figure is estimated or rebuilt.

@@ -12,6 +12,10 @@ PNR_HOOKS := tools/pnr.tcl
 # Kept out of the layout steps' stamp inputs, so that editing it redoes no layout.
 PNR_TIMING_HOOKS := tools/pnr_timing.tcl
 
+# Global route congestion table
+PNR_CONGESTION_FIRST := GRT-0096
+PNR_CONGESTION_LAST := Total wirelength
+
 # SIMULATION
 
 # The caller of SIM_NETLIST fills in {files}, {top}, {include} and {seed}.
@@ -24,7 +28,7 @@ EQUIV := sh tools/equiv.sh
 # TOOL CHECK
 TOOLS_NEEDED := verilator yosys poppy signoff gatesyn laypnr eqcheck
 
-.PHONY: tools-check eqcheck eqcheck-final eqcheck-fault bench-poppy
+.PHONY: tools-check eqcheck eqcheck-place eqcheck-final eqcheck-fault bench-poppy
 tools-check:
 	@for t in $(TOOLS_NEEDED); do \
 	  command -v "$$t" >/dev/null 2>&1 || { echo "CI FAIL: $$t is not installed"; exit 1; }; \
@@ -33,6 +37,7 @@ tools-check:
 
 # Aliases by tool name
 eqcheck: equiv
+eqcheck-place: equiv-place
 eqcheck-final: equiv-final
 eqcheck-fault: equiv-fault
 bench-poppy: bench-4state
