@@ -528,3 +528,70 @@ Lesser points taken into the plan: sign-off times scan inputs in func mode too, 
 table goes by pin class and branch rather than by mode, and the trial uses a scratch
 configuration of level ``eis`` because a configuration takes the locked limits of its own name.
 The spares' leakage and the spare flip-flops' clock power count in ``cell_power_mw``.
+
+6. Review of the metal-only fix of the frame after a cut frame
+==============================================================
+
+The plan for release 1.4 was reviewed against release 1.3.1's RTL, bench, model, the trial
+configuration of the metal-only stage and sign-off's documents. The fix gives identity motion to
+the frame captured at a beat that cuts a frame, on release 1.3.1's die with metal changes alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 30 26
+
+   * - ID
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run
+   * - E1
+     - high
+     - The locked bench checks ID 0x4549_5301 with a full mask in ``start_run`` and again across
+       the APB and core resets. With version 0x02 every run stops on the ID, and gate runs and
+       mutants with it.
+     - The bench's change for the new revision is part of ``eco/cut_frame.patch`` and is applied
+       to the copy alone: the expected ID and the folder the cases are read from. Every check
+       stays, and ``tb/`` stays equal to the lock.
+     - The bench check of ``eco/eis.toml`` and ``eco/eis_1250.toml`` on the patched copy;
+       ``make eco-bench``.
+   * - E2
+     - high
+     - The bench reads ``tests/cases/top/NAME`` from a fixed path. Kept at release 1.3.1, the
+       stall case expects frame 7's motion and the fixed RTL fails it. Regenerated in place, the
+       base levels fail it on release 1.3.1's RTL.
+     - The regenerated cases live in the patched copy, ``build/eco/copy/``, and the patched
+       bench reads them there. The ECO's sign-off runs from the project's root.
+     - ``make eco-stall-check``: the stall run fails on release 1.3.1's RTL and bench with the
+       patched case and passes on the patched copy. The base levels' bench check is unchanged.
+   * - E3
+     - medium
+     - ``[frozen]`` ``layers`` lists the masks that must stay. Listing the fix's masks there
+       instead failed frozen on M2, V2 and M3 in run ``20261222-0605-metal-eco-r12``, and held no
+       mask from V3 up.
+     - ``layers`` lists V3 and M4 up to the bump layer. The fix's masks (V1, M2, V2 and M3) are
+       named in the reason and in the integration notes.
+     - The frozen check of both ECO configurations.
+   * - E4
+     - medium
+     - Included from the base level, the function settings bring faults that patch ``rtl/`` with
+       no build step. The ECO's bench compiles the copy, so a planted fault is never seen, and a
+       fault that takes the fix out fails the same way.
+     - The ECO configurations carry their own mutant keep and faults. Each fault rebuilds the
+       patched copy after it is planted (``make eco-copy``), and one takes the fix out of the
+       patch (``tests/faults/cut_frame_unforced.patch``) and must fail the stall run.
+     - The faults check of both ECO configurations under ``--release``.
+   * - E5
+     - medium
+     - The stall case has 4 blocks and ``EST_MIN_INLIERS`` 3, so any forced value above 4
+       passes it. Bit 7 forced on the reset value 24 gives 152, and 160 used vectors of a 16 x 12
+       grid still solve. Bits 7 and 6 forced on 64 give 192, and 192 used vectors solve.
+     - Bits 7 to 5 are forced, which gives at least 224 for every register value. A property
+       proof on the patched unit covers all 256 values.
+     - ``make eco-proof`` (with a bad case forcing bits 7 and 6 only, which must end in a
+       counterexample); the mutants check of both ECO configurations.
+
+The review also worked through these cases and found them correct: frame 7 of the stall run is
+captured at frame 6's cut; frames 5 and 6 are forced as well but give no estimate; a cut in the
+cycle in which a search starts, and several cuts in a row, end as before; and one spare cluster
+holds the OR functions that the fix needs.
