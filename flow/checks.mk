@@ -136,10 +136,11 @@ ci-early-%: $(CHECKS_ODB)
 
 # The bench, proofs and sign-off's function checks run beside the flow to placement, and the
 # checks of the placement beside each other. CI_JOBS sets how many parts run at once, each with
-# its own thread count.
+# its own thread count. The placement's parts are named first, so that make starts the flow
+# before the many short parts of make test take every job.
 CI_JOBS ?= 6
-CI_PARTS := test place-checks targets-check power-sources-check pin-table-check checks-bad \
-            equiv-place equiv-fault revision-netlist ci-early
+CI_PARTS := ci-early equiv-place equiv-fault place-checks targets-check power-sources-check \
+            pin-table-check checks-bad revision-netlist test
 
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
