@@ -134,13 +134,17 @@ ci-early-%: $(CHECKS_ODB)
 
 # CI sequence
 
-# The bench, proofs and sign-off's function checks run beside the flow to placement, and the
-# checks of the placement beside each other. CI_JOBS sets how many parts run at once, each with
-# its own thread count. The placement's parts are named first, so that make starts the flow
-# before the many short parts of make test take every job.
+# make test and the placement's parts run as two make processes side by side, so that the flow to
+# placement never waits for a job behind the many short benches and proofs. Each takes CI_JOBS
+# jobs, each job with its own thread count, and the longest parts of make test are named first.
 CI_JOBS ?= 6
-CI_PARTS := ci-early equiv-place equiv-fault place-checks targets-check power-sources-check \
-            pin-table-check checks-bad revision-netlist test
+CI_TEST_PARTS := rfetch-req-rules bench rtl-proofs gate-proofs test
+CI_LAYOUT_PARTS := ci-early equiv-place equiv-fault place-checks targets-check power-sources-check \
+                   pin-table-check checks-bad revision-netlist
 
 ci:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
+	@$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_LAYOUT_PARTS) & layout=$$!; \
+	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_TEST_PARTS); test=$$?; \
+	wait $$layout; layout=$$?; \
+	echo "ci: make test exit $$test, placement parts exit $$layout"; \
+	[ $$test -eq 0 ] && [ $$layout -eq 0 ]
