@@ -88,3 +88,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,die 
 20261222-2236-equiv-placed,3c21e72 and be0a889 (the fault word) on release 1.3.1's placement,equivalence of the placed netlist: EQUIVALENT; planted faults INCONCLUSIVE (AND2x2 made OR2x2) and NOT-EQUIVALENT (port buffer inverted),not run,not run,not run,not run,not run,not run,not run
 20261222-2259-ci-parallel-test-first,4c83bc8,placement; early sign-off PARTIAL (both levels); placed netlist proved and its fault found; CI PASS in 8 min 1 s,43.8,0.0,-5.0,0,not run,43766,9184.8
 20261222-2308-ci-clean-clone,3eb85ec,placement; early sign-off PARTIAL (both levels); placed netlist proved and its fault found; CI PASS in 7 min 31 s,43.8,0.0,-5.0,0,not run,43766,9184.8
+20261222-2319-ci-parts-parallel,3eb85ec,placement; early sign-off PARTIAL (both levels); the parts of the parallel make ci timed (8 min 54 s with the timing wrapper); CI PASS,43.8,0.0,-5.0,0,not run,43766,9184.8
