@@ -89,3 +89,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,die 
 20261222-2259-ci-parallel-test-first,4c83bc8,placement; early sign-off PARTIAL (both levels); placed netlist proved and its fault found; CI PASS in 8 min 1 s,43.8,0.0,-5.0,0,not run,43766,9184.8
 20261222-2308-ci-clean-clone,3eb85ec,placement; early sign-off PARTIAL (both levels); placed netlist proved and its fault found; CI PASS in 7 min 31 s,43.8,0.0,-5.0,0,not run,43766,9184.8
 20261222-2319-ci-parts-parallel,3eb85ec,placement; early sign-off PARTIAL (both levels); the parts of the parallel make ci timed (8 min 54 s with the timing wrapper); CI PASS,43.8,0.0,-5.0,0,not run,43766,9184.8
+20261222-2332-ci-clean-clone,a672933,placement; early sign-off PARTIAL (both levels); placed netlist proved and its fault found; CI PASS in 10 min 39 s on a loaded machine,43.8,0.0,-5.0,0,not run,43766,9184.8
