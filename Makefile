@@ -148,7 +148,7 @@ help:
 	@echo "make metal-eco METAL_ECO_FIX=F  a metal-only fix on M1-M3 of the hand-off layout, all else held (flow/metal_eco.mk): build/metal_eco/"
 	@echo "make metal-eco-check-bad        the metal-only ECO's comparison with its start on its cases (tests/cases/metal_eco/)"
 	@echo "make metal-eco-trial the trial fix (version 0x03, a spare buffer, a spare flop) and its sign-off (trial/eis.toml): build/trial/"
-	@echo "make ci              what CI runs: test beside the flow to placement, then the placement checks, equivalence of the placed netlist, early sign-off (CI_JOBS parts at once)"
+	@echo "make ci              what CI runs: make test, and beside it the flow to placement with its checks, equivalence of the placed netlist and early sign-off (CI_JOBS jobs each)"
 	@echo "make final-checks    equivalence, scan flush, clock report and utilisation of the hand-off layout"
 	@echo "make signoff         bump-map check, final-checks, the four-state runs, then the whole sign-off of each level (eis, eis_1250)"
 	@echo "make signoff-level-L the whole sign-off of level L alone (build/signoff/L)"

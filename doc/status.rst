@@ -186,12 +186,6 @@ What the current layout closes:
 These points stay open in release 1.3.1, because fixing them changes a make file, a script or a
 locked file, or because they lie in the history or in figures that were not kept.
 
-- **Equivalence in CI.** CI proves the synthesised netlist equal to the RTL (``make equiv``), not
-  the placed netlist that the CI flow ends with. The hand-off netlist is proved in
-  ``make signoff`` (``make equiv-final``).
-- **CI time.** A clean-clone CI run took 20 min 39 s alone on the machine (run
-  ``20261222-1556-ci-clean-clone``) and 23 min 6 s beside two sign-off runs (run
-  ``20261222-1455-ci-clean-clone``), over the 20-minute aim.
 - **Open tools in place of the team's.** The top-level bench and the unit benches run in
   Verilator, and the project's sequential proofs in Yosys, where the requirements name the
   simulator and the equivalence tool. No record shows those tools failing at these steps, and
@@ -203,8 +197,9 @@ locked file, or because they lie in the history or in figures that were not kept
   leave out tests of the build scripts and home-made sign-off checkers.
 - **Trial patch.** The trial's RTL change is ``tests/cases/trial/version_0x03.patch`` with its
   configuration in ``trial/``. An ECO that is asked for must put its patch in ``eco/``.
-- **Router messages outside tools/.** ``flow/excerpt.sh`` selects the congestion report by the
-  router's message number, and ``runs/place/place_congestion.txt`` holds those log lines.
+- **Router log lines outside tools/.** ``runs/place/place_congestion.txt`` holds the router's
+  congestion table as its log printed it, message numbers included. The script that writes it
+  takes the table's bounds from ``tools/tools.mk``.
 - **History.** The first units' specification sections, models and RTL landed in the same
   commits, and the top-level specification landed with the top-level bench, after the top's
   RTL. Four commits change ``tools/`` together with other files, and one earlier commit message
@@ -213,8 +208,8 @@ locked file, or because they lie in the history or in figures that were not kept
   integration notes by file name and name the runs behind their power figures, and
   ``tb/README.rst`` keeps its account of the checks run on mutated copies of the RTL. Both
   folders are locked.
-- **Run table.** Several rows of ``runs/runs.csv`` read "not kept" where the run's build was not
-  kept, and the area column gives the die area for some runs and the cell area for others.
+- **Run table.** Rows of ``runs/runs.csv`` read "not kept" where neither the record nor a
+  committed file gives the figure, as for the die of most flow runs.
 
 3. The column count and the cell count
 ======================================
@@ -246,9 +241,20 @@ layout provision and are not counted.
   nothing and unconstrained endpoints in func at 888 and 800 ps and in shift, shift hold at FF
   and the hold-buffer share, macro placement and supply connections, the floorplan and scan
   targets (``make targets-check``), the bump map and the pin table.
-- Every project check on its bad inputs (``make checks-bad``), the equivalence of the
-  synthesised netlist with the RTL, the check of its revision ties, and sign-off's early checks
-  of both levels on the placement.
+- Every project check on its bad inputs (``make checks-bad``), the equivalence of the placed
+  netlist (after the scan stitch and repair) with the RTL and the same proof on a copy with a
+  planted fault, which must fail (``make equiv-place``, ``make equiv-fault``), the check of the
+  synthesised netlist's revision ties, and sign-off's early checks of both levels on the
+  placement.
+
+``make ci`` runs ``make test`` and the placement's parts as two make processes side by side, each
+with ``CI_JOBS`` jobs (``.ci/run`` gives half the runner's cores, at most six). A clean
+clone passed in 10 min 39 s on 15 cores beside other sessions' sign-off runs (run
+``20261222-2332-ci-clean-clone``), and the same CI as one make process in 7 min 31 s on a quieter
+machine (run ``20261222-2308-ci-clean-clone``), where the parts one after another had taken
+21 min 45 s (run ``20261222-2028-ci-clean-clone``). ``make test`` sets the time, because its
+sign-off function run (coverage and mutants, 3 to 5 minutes) starts only after its benches and
+proofs. The placement's parts end within 5 minutes.
 
 ``make results`` rebuilds every result from the committed files: the flow from synthesis to the
 hand-off layout, the views and their check, the equivalence proofs, the whole sign-off of both

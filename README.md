@@ -31,7 +31,6 @@ Open and weak points are listed in [doc/status.rst](doc/status.rst). The main on
 - Macro-path and macro-power figures rest on the SRAMs' abstract, typical-only views and the
   requirements' power estimates, so they are estimates.
 - There is no spare flip-flop on `apb_pclk`, and the trial metal-only ECO was run at level `eis` only.
-- CI takes 21 min 45 s on a clean clone (run `20261222-2028-ci-clean-clone`), above the 20-minute aim.
 
 ## Targets and results
 
@@ -75,7 +74,9 @@ from an empty build folder.
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs the documents check,
 the top-level testbench, sign-off's lock, design, bench, coverage and mutants checks, the unit
 benches and proofs, the flow through placement with the placement checks, equivalence of the
-synthesized netlist, and sign-off's early checks of both levels.
+placed netlist with the RTL (and its failure on a planted fault), and sign-off's early checks of
+both levels. The parts run side by side, and a clean clone passed in 10 min 39 s on a loaded
+machine (run `20261222-2332-ci-clean-clone`).
 
 | command | result |
 |---|---|
