@@ -159,7 +159,7 @@ help:
 	@echo "make eco-layout      the cut-frame fix (eco/cut_frame.tcl) on a copy of the hand-off layout, metal only: build/eco/metal_eco/"
 	@echo "make eco-timing      setup and hold of the fix's paths and of the design before and after, SS and FF, 888 and 800 ps"
 	@echo "make eco-xor         the fix's wire by layer and the GDS XOR with the hand-off layout by layer (build/eco/metal_eco/)"
-	@echo "make ci              what CI runs: test beside the flow to placement, then the placement checks, equivalence of the placed netlist, early sign-off (CI_JOBS parts at once)"
+	@echo "make ci              what CI runs: make test, and beside it the flow to placement with its checks, equivalence of the placed netlist and early sign-off (CI_JOBS jobs each)"
 	@echo "make final-checks    equivalence, scan flush, clock report and utilisation of the hand-off layout"
 	@echo "make signoff         bump-map check, final-checks, the four-state runs, the ECO and its checks, then the whole sign-off of each level and ECO"
 	@echo "make eco-build       the patched copy, its synthesis and the metal-only fix on the hand-off layout (build/eco/)"
