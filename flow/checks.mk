@@ -138,9 +138,14 @@ ci-early-%: $(CHECKS_ODB)
 # placement never waits for a job behind the many short benches and proofs. Each takes CI_JOBS
 # jobs, each job with its own thread count, and the longest parts of make test are named first.
 CI_JOBS ?= 6
-CI_TEST_PARTS := rfetch-req-rules bench rtl-proofs gate-proofs test
+CI_TEST_PARTS := rfetch-req-rules bench rtl-proofs gate-proofs test eco-stall-check eco-proof \
+                 eco-function-eis eco-function-eis_1250
 CI_LAYOUT_PARTS := ci-early equiv-place equiv-fault place-checks targets-check power-sources-check \
                    pin-table-check checks-bad revision-netlist
+
+# Sign-off's lock, design and bench checks of each ECO configuration, on the patched copy
+eco-function-%: eco-copy
+	signoff run eco/$*.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff-eco-function-$*
 
 ci:
 	@$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_LAYOUT_PARTS) & layout=$$!; \
