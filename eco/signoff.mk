@@ -1,9 +1,9 @@
 # ECO SIGN-OFF
 
-ECO_LAYOUT_STEM := $(BUILD)/eco/metal_eco/metal_eco
+# ECO_RESULT and ECO_VERSION come from eco/layout.mk.
+ECO_LAYOUT_STEM = $(ECO_RESULT)/metal_eco
 ECO_SYNTH_NETLIST := $(BUILD)/eco/synth/eis_top.v
 ECO_CHECKS_DIR := $(BUILD)/eco/checks
-ECO_VERSION := 0x02
 
 .PHONY: eco-build eco-revision-check eco-signoff eco-views eco-view-check
 
