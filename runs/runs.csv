@@ -84,3 +84,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area
 20261222-1803-ci-clean-clone,690f981,placement; early sign-off FAIL at eis (exceptions: two case analyses without a reason); CI FAIL,43.8,0.0,-5.0,0,not run,cell 9184.8
 20261222-1843-release-1.3.1,00dbebe,sign-off and --release of both levels (PASS); signoff.csv and GDS byte-equal to release 1.3,159.6,0.0,7.7,0,0,die 263.142 x 166.320 um; cell 9507.5
 20261222-2028-ci-clean-clone,be72060,placement; early sign-off PARTIAL (both levels); make test and the bad inputs of the checks; CI PASS,43.8,0.0,-5.0,0,not run,cell 9184.8
+20261222-2257-eco-signoff,f9626ac,sign-off of the metal-only ECO at both levels (eis-eco and eis_1250-eco: PASS),159.7,0.0,7.7,not kept,0,die 263.142 x 166.320 um; cell 9507.5
