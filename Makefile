@@ -62,7 +62,7 @@ SIGNOFF_LEVELS_AT_ONCE ?= 1
 # off beside the base levels (eco/signoff.mk).
 signoff: power-sources-check pin-table-check final final-checks fourstate-rtl fourstate-final fourstate-fault
 	$(MAKE) eco-build
-	$(MAKE) eco-revision-check eco-view-check
+	$(MAKE) eco-revision-check eco-view-check eco-proof eco-stall-check
 	$(MAKE) -j $(SIGNOFF_LEVELS_AT_ONCE) $(addprefix signoff-level-,$(LEVELS)) $(addprefix eco-signoff-level-,$(LEVELS))
 
 # One level
