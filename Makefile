@@ -3,7 +3,7 @@ BUILD ?= build
 THREADS ?= 8
 export EIS_THREADS = $(THREADS)
 
-.PHONY: all test help docs-check final-checks signoff release results readme-picture test-1250
+.PHONY: all test help docs-check final-checks signoff signoff-inputs release results readme-picture test-1250
 all: test
 
 # DOCUMENTS AND TESTS
@@ -60,10 +60,12 @@ SIGNOFF_LEVELS_AT_ONCE ?= 1
 
 # The metal-only ECO is applied to the rebuilt base database, and its two configurations are signed
 # off beside the base levels (eco/signoff.mk).
-signoff: power-sources-check pin-table-check final final-checks fourstate-rtl fourstate-final fourstate-fault
+signoff: signoff-inputs
+	$(MAKE) -j $(SIGNOFF_LEVELS_AT_ONCE) $(addprefix signoff-level-,$(LEVELS)) $(addprefix eco-signoff-level-,$(LEVELS))
+
+signoff-inputs: power-sources-check pin-table-check final final-checks fourstate-rtl fourstate-final fourstate-fault
 	$(MAKE) eco-build
 	$(MAKE) eco-revision-check eco-view-check eco-proof eco-stall-check
-	$(MAKE) -j $(SIGNOFF_LEVELS_AT_ONCE) $(addprefix signoff-level-,$(LEVELS)) $(addprefix eco-signoff-level-,$(LEVELS))
 
 # One level
 signoff-level-%:
@@ -71,13 +73,20 @@ signoff-level-%:
 
 # RELEASE
 
-# After a release, runs/signoff.csv holds the figures of four --record runs: eis and eis_1250 on the
-# base layout, and eis-eco and eis_1250-eco on the metal-only ECO's layout. The base rows must come
-# out as release 1.3.1 recorded them, since make rebuilds the base database byte-equal. Verdicts:
-# runs/signoff/LEVEL/ for the base, runs/signoff/eco_LEVEL/ for the ECO.
-release:
-	$(MAKE) signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) --record" SIGNOFF_LEVELS_AT_ONCE=1
-	$(MAKE) -j $(SIGNOFF_LEVELS_AT_ONCE) $(addprefix release-level-,$(LEVELS)) $(addprefix eco-release-level-,$(LEVELS))
+# An ECO configuration carries its level's name, so its --record run writes that level's rows of
+# runs/signoff.csv. Each level's lane records the base layout first and the fixed die second, so
+# after a release the rows eis and eis_1250 hold the fixed die's figures, and each base level's
+# --release run holds the base figures to them within the record check's 2%. The two lanes write
+# different rows and run side by side, each with SIGNOFF_ARGS. A run rewrites the whole file as it
+# ends, so two runs ending in the same second could lose one row: read the file's diff after a
+# release. Verdicts: runs/signoff/LEVEL/ for the base, runs/signoff/eco_LEVEL/ for the ECO.
+release: signoff-inputs
+	$(MAKE) -j 2 $(addprefix release-lane-,$(LEVELS))
+
+release-lane-%:
+	signoff run signoff/$*.toml --record $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$*
+	signoff run eco/$*.toml --record $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco_$*
+	$(MAKE) -j 2 release-level-$* eco-release-level-$*
 
 release-level-%:
 	signoff run signoff/$*.toml --release $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release_$*
@@ -108,7 +117,7 @@ help:
 	@echo "make bench           the top-level bench in Verilator, every run of design.json (build/bench/run.NAME.log)"
 	@echo "make bench-4state    the same runs in the four-state simulator (build/bench/4state.NAME.log)"
 	@echo "make cases           regenerate tests/cases/top/ from the chain model (model/gen_top_cases.py)"
-	@echo "make release         make signoff with --record, then sign-off's release bars of each level and ECO; runs/signoff/LEVEL/ and eco_LEVEL/release_verdict.txt"
+	@echo "make release         the inputs of make signoff, then per level: base and ECO with --record, then both with --release; runs/signoff/LEVEL/ and eco_LEVEL/release_verdict.txt"
 	@echo "make fullframe       two whole 3840 x 2160 frames at the register defaults, outside CI (tb/README.rst; about 10 minutes)"
 	@echo "make scene-check     the bench's scene functions against model/scene.py"
 	@echo "make synth           synthesis against the 800 ps constraints, whose netlist both levels use: build/flow/synth/eis_top.v (SAD_COLS=N overrides the RTL's)"

@@ -1,6 +1,3 @@
-# A name of its own keeps these figures apart from level eis in runs/signoff.csv. The file's name
-# still binds the configuration to the locked limits of level eis.
-name = "eis-eco"
 include = ["signoff/eis.limits.toml", "signoff/eis.power.toml", "signoff/eis.netlist.toml"]
 design = "build/eco/copy/design.json"
 

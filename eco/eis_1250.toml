@@ -1,6 +1,3 @@
-# A name of its own keeps these figures apart from level eis_1250 in runs/signoff.csv. The file's name
-# still binds the configuration to the locked limits of level eis_1250.
-name = "eis_1250-eco"
 include = ["signoff/eis_1250.limits.toml", "signoff/eis.power.toml", "signoff/eis.netlist.toml"]
 design = "build/eco/copy/design_1250.json"
 

@@ -15,22 +15,6 @@ eis,setup_slack_ns,0.159643
 eis,synth_cells,49959
 eis,timed_endpoints,54574
 eis,wire_length_um,450598
-eis-eco,bench_est_to_warp_cycles,1085
-eis-eco,bench_out_samples_per_kcycle,972
-eis-eco,cell_area_um2,9507.47
-eis-eco,cell_power_mw,21.8454
-eis-eco,core_area_um2,41929.2
-eis-eco,die_area_um2,43765.8
-eis-eco,excepted_endpoints,2908
-eis-eco,exceptions,18
-eis-eco,hold_slack_ns,0.007699
-eis-eco,max_delays_ns,1.688
-eis-eco,period_ns,0.888
-eis-eco,power_mw,81.8379
-eis-eco,setup_slack_ns,0.159709
-eis-eco,synth_cells,50052
-eis-eco,timed_endpoints,54574
-eis-eco,wire_length_um,450796
 eis_1250,bench_est_to_warp_cycles,1085
 eis_1250,bench_out_samples_per_kcycle,972
 eis_1250,cell_area_um2,9507.47
@@ -47,19 +31,3 @@ eis_1250,setup_slack_ns,0.071643
 eis_1250,synth_cells,49959
 eis_1250,timed_endpoints,54574
 eis_1250,wire_length_um,450598
-eis_1250-eco,bench_est_to_warp_cycles,1085
-eis_1250-eco,bench_out_samples_per_kcycle,972
-eis_1250-eco,cell_area_um2,9507.47
-eis_1250-eco,cell_power_mw,24.2117
-eis_1250-eco,core_area_um2,41929.2
-eis_1250-eco,die_area_um2,43765.8
-eis_1250-eco,excepted_endpoints,2908
-eis_1250-eco,exceptions,18
-eis_1250-eco,hold_slack_ns,0.007699
-eis_1250-eco,max_delays_ns,0.8
-eis_1250-eco,period_ns,0.8
-eis_1250-eco,power_mw,90.794
-eis_1250-eco,setup_slack_ns,0.071709
-eis_1250-eco,synth_cells,50052
-eis_1250-eco,timed_endpoints,54574
-eis_1250-eco,wire_length_um,450796
