@@ -2,8 +2,8 @@
 
 # The fix of release 1.4 changes RTL, model, bench, cases and documents only in a copy under
 # build/, so that the frozen tree still rebuilds release 1.3.1's layout byte for byte.
-ECO_DIR := $(BUILD)/eco
-ECO_COPY := $(ECO_DIR)/copy
+ECO_BUILD := $(BUILD)/eco
+ECO_COPY := $(ECO_BUILD)/copy
 ECO_PATCH := eco/cut_frame.patch
 ECO_TREE := rtl tb model doc design.json design_1250.json tests/cases/top
 ECO_RTL = $(sort $(wildcard $(ECO_COPY)/rtl/*.v))
@@ -16,24 +16,24 @@ eco-copy:
 	@test -f $(ECO_PATCH) || { echo "eco-copy: missing $(ECO_PATCH)"; exit 1; }
 	@rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)
 	@for f in $(ECO_TREE); do mkdir -p $(ECO_COPY)/$$(dirname $$f) && cp -r $$f $(ECO_COPY)/$$f || exit 1; done
-	@patch -d $(ECO_COPY) -p1 --fuzz=0 --no-backup-if-mismatch --batch < $(ECO_PATCH) > $(ECO_DIR)/patch.log 2>&1; rc=$$?; \
-	  if [ $$rc -ne 0 ] || grep -q -i -E 'offset|fuzz|failed|reject|ignor|malformed|garbage' $(ECO_DIR)/patch.log; then \
-	    cat $(ECO_DIR)/patch.log; echo "eco-copy: $(ECO_PATCH) does not apply cleanly to this tree"; exit 1; fi
+	@patch -d $(ECO_COPY) -p1 --fuzz=0 --no-backup-if-mismatch --batch < $(ECO_PATCH) > $(ECO_BUILD)/patch.log 2>&1; rc=$$?; \
+	  if [ $$rc -ne 0 ] || grep -q -i -E 'offset|fuzz|failed|reject|ignor|malformed|garbage' $(ECO_BUILD)/patch.log; then \
+	    cat $(ECO_BUILD)/patch.log; echo "eco-copy: $(ECO_PATCH) does not apply cleanly to this tree"; exit 1; fi
 	python3 eco/copy_design.py $(ECO_COPY)/design.json $(ECO_COPY) $(ECO_COPY)/design.json
 	python3 eco/copy_design.py $(ECO_COPY)/design_1250.json $(ECO_COPY) $(ECO_COPY)/design_1250.json
-	@echo "eco-copy: $(ECO_COPY) holds the patched copy ($$(grep -c '^patching file' $(ECO_DIR)/patch.log) files patched)"
+	@echo "eco-copy: $(ECO_COPY) holds the patched copy ($$(grep -c '^patching file' $(ECO_BUILD)/patch.log) files patched)"
 
 # SYNTHESIS OF THE COPY
 
 # The base synthesis on the copy's RTL, redone only when the copy's content changes.
 eco-synth: eco-copy
-	@$(MAKE) --no-print-directory $(ECO_DIR)/synth/eis_top.v
+	@$(MAKE) --no-print-directory $(ECO_BUILD)/synth/eis_top.v
 
-$(ECO_DIR)/synth.stamp: FORCE
+$(ECO_BUILD)/synth.stamp: FORCE
 	@test -n "$(ECO_RTL)" || { echo "eco-synth: no RTL in $(ECO_COPY); make eco-copy first"; exit 1; }
 	@$(STAMP) $@ "SAD_COLS=$(SAD_COLS) $(ECO_RTL)" $(ECO_RTL) $(SYNTH_SCRIPT) flow/setup.tcl $(FLOW_SDC)
 
-$(ECO_DIR)/synth/eis_top.v: $(ECO_DIR)/synth.stamp
+$(ECO_BUILD)/synth/eis_top.v: $(ECO_BUILD)/synth.stamp
 	@mkdir -p $(@D)
 	@rm -rf $(@D)/$(SYNTH_HINTS)
 	$(SYNTH) $(@D) $(SAD_COLS) $(ECO_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
@@ -45,17 +45,17 @@ $(ECO_DIR)/synth/eis_top.v: $(ECO_DIR)/synth.stamp
 
 # Built as the project's bench is, from the copy's RTL and bench, and run from the project's root
 # with the plusargs of the copy's design.json, since the copy's bench reads its cases there.
-ECO_BENCH := $(ECO_DIR)/bench
+ECO_BENCH := $(ECO_BUILD)/bench
 ECO_BENCH_SOURCES = $(ECO_RTL) $(sort $(wildcard $(ECO_COPY)/tb/eis_*.sv $(ECO_COPY)/tb/eis_*.svh))
 
 # The copy's bench names its case folder in full, so a copy elsewhere would read another's cases.
-$(ECO_DIR)/bench.stamp: FORCE
+$(ECO_BUILD)/bench.stamp: FORCE
 	@test -n "$(ECO_RTL)" || { echo "eco-bench: no RTL in $(ECO_COPY); make eco-copy first"; exit 1; }
 	@grep -q -F '"$(ECO_COPY)/tests/cases/top/"' $(ECO_COPY)/tb/eis_tb.sv \
 	  || { echo "eco-bench: the bench in $(ECO_COPY) does not read its cases from $(ECO_COPY)/tests/cases/top/"; exit 1; }
 	@$(STAMP) $@ "$(ECO_BENCH_SOURCES) $(VERILATOR_FLAGS)" $(ECO_BENCH_SOURCES) $(BENCH_MODELS)
 
-$(ECO_BENCH)/obj/bench: $(ECO_DIR)/bench.stamp $(BENCH_MODELS)
+$(ECO_BENCH)/obj/bench: $(ECO_BUILD)/bench.stamp $(BENCH_MODELS)
 	@rm -rf $(ECO_BENCH)/obj && mkdir -p $(ECO_BENCH)
 	verilator $(VERILATOR_FLAGS) --Mdir $(ECO_BENCH)/obj --top-module eis_tb -I$(ECO_COPY)/tb \
 	  $(ECO_RTL) $(BENCH_MODELS) $(ECO_COPY)/tb/eis_tb.sv -o bench > $(ECO_BENCH)/build.log 2>&1 \
@@ -81,7 +81,7 @@ eco-bench: eco-copy $(BENCH_MODELS)
 # must fail the patched case on frame 7's estimate and tiles, and the patched copy must pass it.
 # The bench reads its case from a path relative to where it runs, so the run before the fix runs
 # in a folder that holds only the patched case.
-ECO_STALL := $(ECO_DIR)/stall
+ECO_STALL := $(ECO_BUILD)/stall
 ECO_STALL_FRAME := estimate 4 (ISP frame 7)
 
 eco-stall-check: eco-copy $(BENCH_DIR)/obj/bench
@@ -119,7 +119,7 @@ eco-stall-check: eco-copy $(BENCH_DIR)/obj/bench
 # value, a take beat with blkx_cut high leaves 224 or more in the record in the next cycle, and
 # one without it the value unchanged. The bad case sets bits 7 and 6 only and must end in a
 # counterexample of the base case.
-ECO_PROOF := $(ECO_DIR)/proof
+ECO_PROOF := $(ECO_BUILD)/proof
 ECO_PROOF_BAD := tests/cases/proofs/cut_frame_two_bits.patch
 ECO_PROOF_SHOW := -show cfg_est_min_inliers -show blkx_cut -show take_q -show rec_est_min_inliers
 

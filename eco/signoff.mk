@@ -5,7 +5,7 @@ ECO_LAYOUT_STEM = $(ECO_RESULT)/metal_eco
 ECO_SYNTH_NETLIST := $(BUILD)/eco/synth/eis_top.v
 ECO_CHECKS_DIR := $(BUILD)/eco/checks
 
-.PHONY: eco-build eco-revision-check eco-signoff eco-views eco-view-check
+.PHONY: eco-build eco-revision-check eco-signoff eco-views eco-view-check eco-fix-paths
 
 # Patched copy, its synthesis, metal-only layout
 eco-build:
@@ -49,3 +49,9 @@ eco-views:
 
 eco-view-check: eco-views
 	$(MAKE) view-check $(ECO_VIEW_ARGS)
+
+# FIX PATHS
+
+# Setup and hold of the fix's paths, read from the timing of both ECO configurations' sign-off runs
+eco-fix-paths:
+	python3 eco/fix_paths.py eis=$(BUILD)/signoff/eco_eis eis_1250=$(BUILD)/signoff/eco_eis_1250
