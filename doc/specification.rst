@@ -1522,11 +1522,10 @@ net changes no mask that it keeps. The stage (``flow/metal_eco.tcl``, ``flow/met
    writes them. The result is then compared with the start DEF, and its GDS with the start's layer
    by layer.
 
-Sign-off of a fix, with the scratch configuration and its ``[frozen]`` table, is described in the
-integration notes (section 'Metal-only fixes').
+Sign-off of a fix, with a configuration of its own for each level and its ``[frozen]`` table, is
+described in the integration notes (section 'Metal-only fixes').
 
-A trial of the metal-only ECO stage on a scratch copy of release 1.3's layout moved version bit 1
-to its high tie (0x03), put a spare buffer into a real net and joined a spare flip-flop's data
-pins. Sign-off's frozen, routing, timing, equivalence and rtl checks passed on the result with a
-scratch configuration of level ``eis``, and only M2, V1, V2 and M3 differ in the GDS (run
-``20261222-1419-metal-eco-trial-r13``). The trial is not a release.
+The stage first ran as a trial on a scratch copy of release 1.3's layout (run
+``20261222-1419-metal-eco-trial-r13``), which is not a release. Release 1.4's fix of the frame
+captured at a cutting beat (``eco/cut_frame.tcl``) changes M2, V1, V2 and M3 only (run
+``20261222-2250-cut-frame-metal-fix``).

@@ -2,23 +2,29 @@
 Revelstoke-EIS: status and open points
 ======================================
 
-Release 1.3.1 is release 1.3's layout unchanged. Its RTL, constraints, scripts and settings are
-release 1.3's token for token, and only comments and documents were rewritten, so that the
-repository reads as a block handed to chip integration. The locked folders ``tb/`` and
-``signoff/`` are byte-equal to release 1.3's, so ``tb/`` keeps its wording.
+Release 1.4 is release 1.3.1's die with a metal-only functional fix: the frame captured at a
+beat that cuts a frame gets identity motion, and the ID register reads 0x4549_5302. The fix
+changes the masks V1, M2, V2 and M3 and keeps every cell, its place, the clock tree, the pins, the
+outline and every mask from V3 up. The frozen design (``rtl/``, ``tb/``, ``model/``, the cases,
+constraints and flow) is release 1.3.1's, so ``make final`` rebuilds release 1.3.1's database byte
+for byte. The fix is a script on that database (``eco/cut_frame.tcl``), and its RTL, model, bench
+and document changes are one patch (``eco/cut_frame.patch``) that make applies to a copy under
+``build/eco/copy/``.
 
-Release 1.3.1 is commit ``00dbebe``. Its release run ``20261222-1843-release-1.3.1`` gave SIGNOFF
-PASS with ``--record`` and ``--release`` at both levels, a ``runs/signoff.csv`` byte-equal to
-release 1.3's and a GDS whose XOR with release 1.3's is empty on every layer. Figures are those of
-that run unless another run is named. Each run has a record in ``runs/records/`` and a row in
-``runs/runs.csv``.
+Release 1.4 is commit RELEASE_COMMIT. Its release run RELEASE_RUN gave SIGNOFF PASS with
+``--record`` and ``--release`` for both base levels and both ECO configurations. Figures are
+those of that run unless another run is named. Each run has a record in ``runs/records/`` and a
+row in ``runs/runs.csv``.
 
 1. Closed
 =========
 
-Release 1.3's layout passes sign-off at both levels, ``eis`` at 1.125 GHz and ``eis_1250`` at
-1.25 GHz, each with ``--record`` (29 checks) and with ``--release`` (30 checks, faults 9 of 9).
-Nothing is pending, and the lock holds no pending list.
+The fixed die passes sign-off at both levels, ``eis`` at 1.125 GHz and ``eis_1250`` at 1.25 GHz,
+under ``eco/eis.toml`` and ``eco/eis_1250.toml``, each with ``--record`` and with ``--release``
+(faults 10 of 10). Release 1.3.1's die, rebuilt by ``make final``, passes under
+``signoff/eis.toml`` and ``signoff/eis_1250.toml`` in the same run. Nothing is pending, and the
+lock holds no pending list. The figures below are the fixed die's. The fix moved none of them
+from release 1.3.1's by more than 0.1 ps or 0.1%.
 
 =====================================================  =====================  =====================
 figure                                                 ``eis`` (888 ps)       ``eis_1250`` (800 ps)
@@ -39,19 +45,28 @@ Earlier releases, their commits and release runs are listed in the README.
 
 What the current layout closes:
 
-- **Hold buffers** (design review, rows M5 and H1 to H3). We stitch the chains by clock branch
+- **Cut frames** (design review, rows E1 to E5). The frame captured at a beat that cuts a frame
+  gets identity motion on the fixed die. ``make eco-stall-check`` shows the stall run failing on
+  release 1.3.1's RTL and bench with the patched case (estimate 4, ISP frame 7, and its tiles)
+  and passing on the patched copy. ``make eco-proof`` proves that the record holds 224 or more
+  for every ``EST_MIN_INLIERS`` value after a take with ``blkx_cut``, and its bad case with two
+  forced bits ends in a counterexample (0 gives 192).
+- **Metal-only fix** (rows E3 and E4). Four spares of cluster 13 and two revision ties, 11
+  touched nets on M2 and M3, masks V1, M2, V2 and M3 changed (run
+  ``20261222-2250-cut-frame-metal-fix``). Sign-off's frozen check finds no change to the base
+  layers, the clock tree, the pins, the outline or any mask from V3 up. The fix's paths have
+  FIX_SETUP_888 / FIX_SETUP_800 ps of setup at SS and FIX_HOLD ps of hold at FF
+  (``runs/signoff/eco_fix_paths.txt``).
+- **Hold buffers** (rows M5 and H1 to H3). We stitch the chains by clock branch
   and repair hold with the kit's hold cells, which takes the count from release 1.2's 7,251 to
   3,049, below release 1.1's 3,440, with the hold margins unchanged
   (``runs/hold/hold_table_r13.rst``).
 - **Spare cells** (rows M1 and M2). 603 spares are placed after the stitch and the tie repair:
   560 of a 14-type mix in 35 clusters (1.12% of the logic cells), 35 input ties and 8 opposite
-  revision ties. The spare flip-flops are sinks of ``core_clk``'s tree.
+  revision ties. The spare flip-flops are sinks of ``core_clk``'s tree. The fix took 4 of them.
 - **Version byte in metal** (rows M2 and M4). Eight kept ties in ``u_regs.u_rev`` each abut
-  their opposite tie, and the ID register reads 0x4549_5301.
-- **Metal-only ECO stage** (row M3). ``make metal-eco`` works on the routed database with every
-  untouched net held. Its trial on a copy of release 1.3's layout (version 0x03, a spare buffer
-  into a net, a spare flip-flop's D joined) passed sign-off's frozen, routing, timing, equiv and
-  rtl checks, 12 of 12 (run ``20261222-1419-metal-eco-trial-r13``). The trial is not a release.
+  their opposite tie. The fix moved bits 0 and 1, and the ID register reads 0x4549_5302
+  (``make eco-revision-check`` on the patched synthesis and on the fixed layout).
 - **Clock gating** (rows P1 to P3 and C1 to C5). 40 register gates stand at one level of the
   tree, and every gated unit is proved against release 1.1's module (``make gate-proofs``).
   Release 1.1 drew 34.37 and 38.12 mW of standard-cell power.
@@ -109,9 +124,23 @@ What the current layout closes:
 - **Kit ties read by synthesis only.** The revision wrapper gives the kit's tie cells only under
   a define that synthesis sets. The bench and the four-state runs see the same constants as
   assignments, and the equivalence check of the netlist covers the ties.
-- **Trial at level eis only.** The trial ran at level ``eis`` alone, not at the 1.25 GHz grade,
-  and its configuration ``trial/eis.toml`` copies level ``eis``'s sections by hand. The
-  integration notes list the stage's other open points.
+- **Fix's wires.** The nearest cluster lies 28 to 37 um from the record bits, so each cfg net
+  runs out to the cluster and each new D net back, about 30 um each way on M2 and M3.
+  ``blkx_cut``'s own net reaches M4 and M5, so the fix takes its complement on M2 and a spare
+  inverter restores it.
+- **Frozen cell counts.** Sign-off's frozen check counts a cell only while it is connected, so
+  the two revision ties that the fix took count as added and the two it left idle as removed.
+  The ECO configurations bound ``cells_added`` and ``cells_removed`` at 2 and ``cells_moved`` and
+  ``cells_resized`` at 0. Its ``base_layers`` item finds no change to any cell or fill.
+- **Hand-copied settings.** The ECO configurations copy each level's power figures and modes and
+  the mutants setting from the base configurations, which they cannot include because those
+  name the base design file or its faults. A change there must be copied by hand.
+- **The copy's paths.** The patched bench names its case folder ``build/eco/copy/`` in full,
+  because sign-off runs the bench from the project's root. ``make eco-bench`` refuses to build
+  a copy that reads any other folder.
+- **Unit bench of the register file.** ``tb/unit/regs_tb.sv`` checks ID 0x4549_5301. The patch
+  leaves it alone, because the bench's change is only what the new revision forces in the
+  top-level bench, and nothing runs the unit bench on the copy.
 
 2.3 Verification
 ----------------
@@ -173,9 +202,13 @@ What the current layout closes:
 2.5 Function
 ------------
 
-- **Cut frames.** The frame after a cut frame is searched against the quarter-scale copy that its
-  ``REF_BASE`` names, which the ISP wrote only in part. A frame that lacks lines and has no next
-  frame still waits for them.
+- **Cut frames.** On the 1.3 die (releases 1.3 and 1.3.1) the frame after a cut frame is
+  searched against a quarter-scale copy that the ISP wrote only in part. The integration notes,
+  section 15.1, give the erratum and its work-around for a planned cut. The fixed die gives that
+  frame identity motion. A frame that lacks lines and has no next frame still waits for them.
+- **Bench and the forced bits.** The stall case has 4 blocks, so the bench cannot tell bits 7 to
+  5 from bit 7 alone. ``make eco-proof`` covers every register value, and the mutants check on
+  the patched copy draws from the whole RTL.
 - **Estimator.** The clamp's fallback zeroes all linear terms of the correction at once, and the
   constant-position Kalman filter follows a pan only through the clamp. A frame whose search is
   skipped gets no tag and no release, and ``SKIP_COUNT[31:16]`` counts it.
@@ -183,7 +216,7 @@ What the current layout closes:
 2.6 Repository against the requirements
 ---------------------------------------
 
-These points stay open in release 1.3.1, because fixing them changes a make file, a script or a
+These points stay open in release 1.4, because fixing them changes a make file, a script or a
 locked file, or because they lie in the history or in figures that were not kept.
 
 - **Open tools in place of the team's.** The top-level bench and the unit benches run in
@@ -195,8 +228,6 @@ locked file, or because they lie in the history or in figures that were not kept
   checks on bad inputs, with small netlists, DEF files and duty logs under ``tests/cases/``.
   ``make view-check`` is a check of the project's own on the hand-off views. The requirements
   leave out tests of the build scripts and home-made sign-off checkers.
-- **Trial patch.** The trial's RTL change is ``tests/cases/trial/version_0x03.patch`` with its
-  configuration in ``trial/``. An ECO that is asked for must put its patch in ``eco/``.
 - **Router log lines outside tools/.** ``runs/place/place_congestion.txt`` holds the router's
   congestion table as its log printed it, message numbers included. The script that writes it
   takes the table's bounds from ``tools/tools.mk``.
@@ -246,20 +277,26 @@ layout provision and are not counted.
   planted fault, which must fail (``make equiv-place``, ``make equiv-fault``), the check of the
   synthesised netlist's revision ties, and sign-off's early checks of both levels on the
   placement.
+- The ECO's checks on the patched copy, beside ``make test``: the stall run before and after the
+  fix (``make eco-stall-check``), the proof of the record load (``make eco-proof``), and
+  sign-off's lock, design and bench checks of ``eco/eis.toml`` and ``eco/eis_1250.toml``. The
+  metal-only stage's bad inputs run in ``make checks-bad``. CI builds no routed layout, so the
+  metal-only fix itself runs only in ``make signoff``.
 
 ``make ci`` runs ``make test`` and the placement's parts as two make processes side by side, each
-with ``CI_JOBS`` jobs (``.ci/run`` gives half the runner's cores, at most six). A clean
-clone passed in 10 min 39 s on 15 cores beside other sessions' sign-off runs (run
-``20261222-2332-ci-clean-clone``), and the same CI as one make process in 7 min 31 s on a quieter
-machine (run ``20261222-2308-ci-clean-clone``), where the parts one after another had taken
-21 min 45 s (run ``20261222-2028-ci-clean-clone``). ``make test`` sets the time, because its
-sign-off function run (coverage and mutants, 3 to 5 minutes) starts only after its benches and
-proofs. The placement's parts end within 5 minutes.
+with ``CI_JOBS`` jobs (``.ci/run`` gives half the runner's cores, at most six). With the ECO's
+checks, a clean clone passed in 6 min 45 s (run ``20261223-0043-ci-clean-clone``), beside a
+release run. Before them, the same CI passed in
+7 min 31 s on a quieter machine (run ``20261222-2308-ci-clean-clone``), where the parts one after
+another had taken 21 min 45 s (run ``20261222-2028-ci-clean-clone``). ``make test`` sets the
+time, because its sign-off function run (coverage and mutants, 3 to 5 minutes) starts only after
+its benches and proofs. The placement's parts end within 5 minutes.
 
 ``make results`` rebuilds every result from the committed files: the flow from synthesis to the
 hand-off layout, the views and their check, the equivalence proofs, the whole sign-off of both
-levels with the excerpts in ``runs/``, the hold-buffer table (``build/hold/handoff/``) and the
-trial metal-only ECO with its sign-off (``build/trial/``). Each stage saves its database under
+levels and of both ECO configurations with the excerpts in ``runs/``, and the hold-buffer table
+(``build/hold/handoff/``). ``make eco-timing``, ``eco-xor`` and ``eco-fix-paths`` write the fix's
+own timing, wire and XOR tables from the ECO's build. Each stage saves its database under
 ``build/`` and is redone only when its inputs change (``flow/stamp.sh``). ``build/`` may be a
 link to a folder elsewhere and is never committed, and ``make help`` lists the stages.
 

@@ -17,20 +17,26 @@ at the west end, and `core_clk` enters at the southwest corner
 
 ## Status
 
-Release 1.3.1 is commit `00dbebe`. It is release 1.3's layout with the repository rewritten as a
-hand-off, so only comments and documents changed. On a fresh clone with an empty build folder,
-`make release` (run `20261222-1843-release-1.3.1`) gave SIGNOFF PASS with `--record` and with `--release` at both
-levels. Its `runs/signoff.csv` is byte-equal to release 1.3's, and its GDS XORs empty against
-release 1.3's, rebuilt from a fresh clone of `9f91928`, on all 53 layers. Netlists, DEF, SPEF and
-GDS are byte-equal too. The figures below come from that run. Nothing is on the pending list, and
-the locked `tb/` and `signoff/` are unchanged.
+Release 1.4 is commit RELEASE_COMMIT, a metal-only fix on release 1.3.1's die: the frame captured at
+a beat that cuts a frame now gets identity motion, and the ID register reads `0x4549_5302`. Only
+the masks V1, M2, V2 and M3 change. The frozen design is release 1.3.1's, so `make final` rebuilds
+its database byte for byte, and the fix is a script on that database (`eco/cut_frame.tcl`) with
+its RTL, model, bench and document changes in one patch (`eco/cut_frame.patch`) that make applies
+to a copy. On a fresh clone with an empty build folder, `make release` (run RELEASE_RUN) gave
+SIGNOFF PASS with `--record` and with `--release` for both base levels and both ECO
+configurations (`eco/eis.toml`, `eco/eis_1250.toml`). The base database came out byte-equal to
+release 1.3.1's, and the fixed die's GDS differs from it on V1, M2, V2 and M3 alone. The figures
+below are the fixed die's, from that run. Nothing is on the pending list, and the locked `tb/`
+and `signoff/` are unchanged.
 
 Open and weak points are listed in [doc/status.rst](doc/status.rst). The main ones are:
 - Hold at FF passes by 7.7 ps, and 2,226 of the 3,049 hold buffers sit between gated branches
   about 10 ps apart.
 - Macro-path and macro-power figures rest on the SRAMs' abstract, typical-only views and the
   requirements' power estimates, so they are estimates.
-- There is no spare flip-flop on `apb_pclk`, and the trial metal-only ECO was run at level `eis` only.
+- The 1.3 die's erratum has a work-around only for a cut that software starts itself
+  ([integration notes](doc/integration.rst), section 15.1).
+- There is no spare flip-flop on `apb_pclk`.
 
 ## Targets and results
 
@@ -60,6 +66,7 @@ in [runs/records/](runs/records/).
 
 | release | commit | what changed | release run | verdict |
 |---|---|---|---|---|
+| 1.4 | RELEASE_COMMIT | metal-only fix of the frame captured at a cutting beat on 1.3.1's die: masks V1, M2, V2 and M3 changed, ID `0x4549_5302` | RELEASE_RUN | SIGNOFF PASS, both levels and both ECO configurations, `--release` |
 | 1.3.1 | `00dbebe` | comments and documents rewritten as a hand-off, layout byte-equal to 1.3's | `20261222-1843-release-1.3.1` | SIGNOFF PASS, both levels, `--release` |
 | 1.3 | `9f91928` | spare cells, revision byte in metal, metal-only ECO stage, hold buffers cut to 3,049 | `20261222-1123-release-1.3`, rebuilt by `20261222-1409-release-1.3-rebuild` | SIGNOFF PASS, both levels, `--release` |
 | 1.2 | `ca5da3b` | clock gating, cell power 21.81 / 24.17 mW | `20261222-0306-release-1.2` | SIGNOFF PASS, both levels, `--release` |
@@ -74,16 +81,18 @@ from an empty build folder.
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs the documents check,
 the top-level testbench, sign-off's lock, design, bench, coverage and mutants checks, the unit
 benches and proofs, the flow through placement with the placement checks, equivalence of the
-placed netlist with the RTL (and its failure on a planted fault), and sign-off's early checks of
-both levels. The parts run side by side, and a clean clone passed in 10 min 39 s on a loaded
-machine (run `20261222-2332-ci-clean-clone`).
+placed netlist with the RTL (and its failure on a planted fault), sign-off's early checks of
+both levels, and the ECO's checks on the patched copy (the stall run before and after the fix,
+the proof of the record load, and the ECO configurations' lock, design and bench checks). The
+parts run side by side, and a clean clone passed in 6 min 45 s (run `20261223-0043-ci-clean-clone`).
 
 | command | result |
 |---|---|
 | `make ci` | the test command, as CI runs it |
 | `make final` | the flow from synthesis to the routed layout (`build/backend/final/`) |
-| `make signoff` | the flow, the project's checks and the whole sign-off of both levels |
-| `make release` | `make signoff` with `--record`, then sign-off's release bars of each level |
+| `make signoff` | the flow, the metal-only fix, the project's checks and the whole sign-off of both levels and both ECO configurations |
+| `make release` | the same with `--record`, then sign-off's release bars of each level and ECO configuration |
+| `make eco-copy`, `eco-layout` | the patched copy (`build/eco/copy/`) and the metal-only fix (`build/eco/metal_eco/`) |
 | `make results` | every result from the committed files |
 | `make help` | every stage |
 
@@ -95,4 +104,5 @@ ImageMagick, Python 3 with docutils, and the ASAP7 kit.
 The documents are in [doc/](doc/): the [specification](doc/specification.rst), the
 [ports and registers](doc/interface.rst), the [unit interfaces](doc/units.rst), the
 [design review](doc/design_review.rst), the [integration notes](doc/integration.rst) and the
-[status](doc/status.rst).
+[status](doc/status.rst). The fixed die's versions of the specification and the ports and
+registers are the patched copies that `make eco-copy` writes to `build/eco/copy/doc/`.
