@@ -77,7 +77,8 @@ signoff-level-%:
 # runs/signoff.csv. Each level's lane records the base layout first and the fixed die second, so
 # after a release the rows eis and eis_1250 hold the fixed die's figures, and each base level's
 # --release run holds the base figures to them within the record check's 2%. The two lanes write
-# different rows and run side by side, each with SIGNOFF_ARGS. A run rewrites the whole file as it
+# different rows and run side by side, each with SIGNOFF_ARGS, so that no more than two runs share
+# the memory (four at once were stopped by the kernel for memory). A run rewrites the whole file as it
 # ends, so two runs ending in the same second could lose one row: read the file's diff after a
 # release. Verdicts: runs/signoff/LEVEL/ for the base, runs/signoff/eco_LEVEL/ for the ECO.
 release: signoff-inputs
@@ -86,7 +87,7 @@ release: signoff-inputs
 release-lane-%:
 	signoff run signoff/$*.toml --record $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$*
 	signoff run eco/$*.toml --record $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco_$*
-	$(MAKE) -j 2 release-level-$* eco-release-level-$*
+	$(MAKE) release-level-$* eco-release-level-$*
 
 release-level-%:
 	signoff run signoff/$*.toml --release $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release_$*
@@ -117,7 +118,7 @@ help:
 	@echo "make bench           the top-level bench in Verilator, every run of design.json (build/bench/run.NAME.log)"
 	@echo "make bench-4state    the same runs in the four-state simulator (build/bench/4state.NAME.log)"
 	@echo "make cases           regenerate tests/cases/top/ from the chain model (model/gen_top_cases.py)"
-	@echo "make release         the inputs of make signoff, then per level: base and ECO with --record, then both with --release; runs/signoff/LEVEL/ and eco_LEVEL/release_verdict.txt"
+	@echo "make release         the inputs of make signoff, then per level: base and ECO with --record, then with --release; runs/signoff/LEVEL/ and eco_LEVEL/release_verdict.txt"
 	@echo "make fullframe       two whole 3840 x 2160 frames at the register defaults, outside CI (tb/README.rst; about 10 minutes)"
 	@echo "make scene-check     the bench's scene functions against model/scene.py"
 	@echo "make synth           synthesis against the 800 ps constraints, whose netlist both levels use: build/flow/synth/eis_top.v (SAD_COLS=N overrides the RTL's)"
