@@ -11,8 +11,11 @@ for byte. The fix is a script on that database (``eco/cut_frame.tcl``), and its 
 and document changes are one patch (``eco/cut_frame.patch``) that make applies to a copy under
 ``build/eco/copy/``.
 
-Release 1.4 is commit RELEASE_COMMIT. Its release run RELEASE_RUN gave SIGNOFF PASS with
-``--record`` and ``--release`` for both base levels and both ECO configurations. Figures are
+Release 1.4 is commit ``e061a98``. Its release run ``20261223-0035-release-1.4`` gave SIGNOFF PASS with
+``--record`` and ``--release`` for both base levels and both ECO configurations. Three of its
+four ``--release`` runs were stopped by the kernel for memory when all four ran at once, and were
+run again with the same make targets in the same build. Commit ``70a15f1`` then changed ``make
+release`` to run at most two sign-off runs at once. Figures are
 those of that run unless another run is named. Each run has a record in ``runs/records/`` and a
 row in ``runs/runs.csv``.
 
@@ -55,7 +58,7 @@ What the current layout closes:
   touched nets on M2 and M3, masks V1, M2, V2 and M3 changed (run
   ``20261222-2250-cut-frame-metal-fix``). Sign-off's frozen check finds no change to the base
   layers, the clock tree, the pins, the outline or any mask from V3 up. The fix's paths have
-  FIX_SETUP_888 / FIX_SETUP_800 ps of setup at SS and FIX_HOLD ps of hold at FF
+  +439.5 / +351.5 ps of setup at SS and +57.0 ps of hold at FF at the two periods
   (``runs/signoff/eco_fix_paths.txt``).
 - **Hold buffers** (rows M5 and H1 to H3). We stitch the chains by clock branch
   and repair hold with the kit's hold cells, which takes the count from release 1.2's 7,251 to
@@ -228,6 +231,12 @@ locked file, or because they lie in the history or in figures that were not kept
   checks on bad inputs, with small netlists, DEF files and duty logs under ``tests/cases/``.
   ``make view-check`` is a check of the project's own on the hand-off views. The requirements
   leave out tests of the build scripts and home-made sign-off checkers.
+- **Release target after the release.** ``make release`` as changed in ``70a15f1`` (each level's
+  two ``--release`` runs one after the other) has not run whole. Release 1.4's ``--release`` runs
+  ran through the same make targets, three of them again after the kernel stopped them.
+- **Record rows.** The two release lanes each write their own level's rows of
+  ``runs/signoff.csv``, but a sign-off run rewrites the whole file as it ends. Runs that ended in
+  the same second could lose a row, so the file's diff is read after each release.
 - **Router log lines outside tools/.** ``runs/place/place_congestion.txt`` holds the router's
   congestion table as its log printed it, message numbers included. The script that writes it
   takes the table's bounds from ``tools/tools.mk``.
