@@ -3,7 +3,7 @@ BUILD ?= build
 THREADS ?= 8
 export EIS_THREADS = $(THREADS)
 
-.PHONY: all test help docs-check final-checks signoff signoff-inputs release results readme-picture test-1250
+.PHONY: all test help docs-check final-checks signoff signoff-inputs release release-excerpts results readme-picture test-1250
 all: test
 
 # DOCUMENTS AND TESTS
@@ -83,6 +83,14 @@ signoff-level-%:
 # release. Verdicts: runs/signoff/LEVEL/ for the base, runs/signoff/eco_LEVEL/ for the ECO.
 release: signoff-inputs
 	$(MAKE) -j 2 $(addprefix release-lane-,$(LEVELS))
+	$(MAKE) release-excerpts
+
+# Excerpts of the --record runs into runs/signoff/: the base levels', the README picture and the
+# fixed die's (eco/signoff.mk). EXCERPT_RUN names the run in the fixed die's excerpts.
+release-excerpts:
+	$(MAKE) signoff-excerpt SIGNOFF_ARGS="--record $(SIGNOFF_ARGS)"
+	$(MAKE) readme-picture
+	$(MAKE) eco-excerpt EXCERPT_SIGNOFF_ARGS="--record $(SIGNOFF_ARGS)"
 
 release-lane-%:
 	signoff run signoff/$*.toml --record $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$*
@@ -118,7 +126,7 @@ help:
 	@echo "make bench           the top-level bench in Verilator, every run of design.json (build/bench/run.NAME.log)"
 	@echo "make bench-4state    the same runs in the four-state simulator (build/bench/4state.NAME.log)"
 	@echo "make cases           regenerate tests/cases/top/ from the chain model (model/gen_top_cases.py)"
-	@echo "make release         the inputs of make signoff, then per level: base and ECO with --record, then with --release; runs/signoff/LEVEL/ and eco_LEVEL/release_verdict.txt"
+	@echo "make release         the inputs of make signoff, then per level: base and ECO with --record, then with --release; runs/signoff/LEVEL/ and eco_LEVEL/release_verdict.txt, then make release-excerpts"
 	@echo "make fullframe       two whole 3840 x 2160 frames at the register defaults, outside CI (tb/README.rst; about 10 minutes)"
 	@echo "make scene-check     the bench's scene functions against model/scene.py"
 	@echo "make synth           synthesis against the 800 ps constraints, whose netlist both levels use: build/flow/synth/eis_top.v (SAD_COLS=N overrides the RTL's)"
@@ -169,6 +177,10 @@ help:
 	@echo "make eco-layout      the cut-frame fix (eco/cut_frame.tcl) on a copy of the hand-off layout, metal only: build/eco/metal_eco/"
 	@echo "make eco-timing      setup and hold of the fix's paths and of the design before and after, SS and FF, 888 and 800 ps"
 	@echo "make eco-xor         the fix's wire by layer and the GDS XOR with the hand-off layout by layer (build/eco/metal_eco/)"
+	@echo "make eco-start-check the ECO's start (synthesis, placement, routed database) equal to release 1.3.1's by SHA-256 (eco/start_1.3.1.sha256)"
+	@echo "make eco-start-cases the start check must fail on each of its bad hash lists (tests/cases/eco_start/)"
+	@echo "make eco-excerpt     the fixed die's excerpts in runs/signoff/: ECO runs, fix paths, XOR and wire by layer, version check, picture"
+	@echo "make release-excerpts the base levels' and the fixed die's excerpts and the README picture, after the --record runs"
 	@echo "make ci              what CI runs: make test, and beside it the flow to placement with its checks, equivalence of the placed netlist and early sign-off (CI_JOBS jobs each)"
 	@echo "make final-checks    equivalence, scan flush, clock report and utilisation of the hand-off layout"
 	@echo "make signoff         bump-map check, final-checks, the four-state runs, the ECO and its checks, then the whole sign-off of each level and ECO"
