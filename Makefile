@@ -179,6 +179,7 @@ help:
 	@echo "make eco-xor         the fix's wire by layer and the GDS XOR with the hand-off layout by layer (build/eco/metal_eco/)"
 	@echo "make eco-start-check the ECO's start (synthesis, placement, routed database) equal to release 1.3.1's by SHA-256 (eco/start_1.3.1.sha256)"
 	@echo "make eco-start-cases the start check must fail on each of its bad hash lists (tests/cases/eco_start/)"
+	@echo "make eco-start-placed the synthesized netlist and placed DEF equal to release 1.3.1's, after three bad hash lists (in CI)"
 	@echo "make eco-excerpt     the fixed die's excerpts in runs/signoff/: ECO runs, fix paths, XOR and wire by layer, version check, picture"
 	@echo "make release-excerpts the base levels' and the fixed die's excerpts and the README picture, after the --record runs"
 	@echo "make ci              what CI runs: make test, and beside it the flow to placement with its checks, equivalence of the placed netlist and early sign-off (CI_JOBS jobs each)"

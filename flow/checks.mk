@@ -141,7 +141,16 @@ CI_JOBS ?= 6
 CI_TEST_PARTS := rfetch-req-rules bench rtl-proofs gate-proofs test eco-stall-check eco-proof \
                  eco-function-eis eco-function-eis_1250
 CI_LAYOUT_PARTS := ci-early equiv-place equiv-fault place-checks targets-check power-sources-check \
-                   pin-table-check checks-bad revision-netlist
+                   pin-table-check checks-bad revision-netlist eco-start-placed
+
+# The metal-only fix starts from release 1.3.1's database, so the frozen tree must still synthesize
+# and place it byte for byte: CI compares the netlist and placed DEF that it builds with
+# eco/start_1.3.1.sha256 (eco/layout.mk), after the three bad hash lists that touch those files.
+ECO_START_PLACED := flow/synth/eis_top.v flow/place/place.def
+ECO_START_PLACED_CASES := $(addprefix tests/cases/eco_start/,place_digit.sha256 def_missing.sha256 gds_twice.sha256)
+.PHONY: eco-start-placed
+eco-start-placed: $(CHECKS_ODB)
+	$(MAKE) eco-start-cases eco-start-check ECO_START_CHECK_FILES="$(ECO_START_PLACED)" ECO_START_CASES="$(ECO_START_PLACED_CASES)"
 
 # Sign-off's lock, design and bench checks of each ECO configuration, on the patched copy
 eco-function-%: eco-copy
