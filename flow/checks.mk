@@ -150,7 +150,8 @@ ECO_START_PLACED := flow/synth/eis_top.v flow/place/place.def
 ECO_START_PLACED_CASES := $(addprefix tests/cases/eco_start/,place_digit.sha256 def_missing.sha256 gds_twice.sha256)
 .PHONY: eco-start-placed
 eco-start-placed: $(CHECKS_ODB)
-	$(MAKE) eco-start-cases eco-start-check ECO_START_CHECK_FILES="$(ECO_START_PLACED)" ECO_START_CASES="$(ECO_START_PLACED_CASES)"
+	$(MAKE) eco-start-cases ECO_START_CHECK_FILES="$(ECO_START_PLACED)" ECO_START_CASES="$(ECO_START_PLACED_CASES)"
+	$(MAKE) eco-start-check ECO_START_CHECK_FILES="$(ECO_START_PLACED)"
 
 # Sign-off's lock, design and bench checks of each ECO configuration, on the patched copy
 eco-function-%: eco-copy
