@@ -11,13 +11,14 @@ for byte. The fix is a script on that database (``eco/cut_frame.tcl``), and its 
 and document changes are one patch (``eco/cut_frame.patch``) that make applies to a copy under
 ``build/eco/copy/``.
 
-Release 1.4 is commit ``e061a98``. Its release run ``20261223-0035-release-1.4`` gave SIGNOFF PASS with
-``--record`` and ``--release`` for both base levels and both ECO configurations. Three of its
-four ``--release`` runs were stopped by the kernel for memory when all four ran at once, and were
-run again with the same make targets in the same build. Commit ``70a15f1`` then changed ``make
-release`` to run at most two sign-off runs at once. Figures are
-those of that run unless another run is named. Each run has a record in ``runs/records/`` and a
-row in ``runs/runs.csv``.
+Release 1.4 is commit ``9ae39a5``. Its release run ``20261223-0434-release-1.4``, one ``make
+release`` on a fresh clone with an empty build folder, gave SIGNOFF PASS with ``--record`` and
+``--release`` for both base levels and both ECO configurations, with no step repeated. Figures
+are those of that run unless another run is named. An earlier release run of the same fix,
+``20261223-0035-release-1.4`` on ``e061a98``, passed after three of its four ``--release`` runs
+were repeated when the kernel stopped them for memory; ``70a15f1`` then limited ``make release``
+to two sign-off runs at once. Each run has a record in ``runs/records/`` and a row in
+``runs/runs.csv``.
 
 1. Closed
 =========
@@ -33,7 +34,7 @@ from release 1.3.1's by more than 0.1 ps or 0.1%.
 figure                                                 ``eis`` (888 ps)       ``eis_1250`` (800 ps)
 =====================================================  =====================  =====================
 standard-cell power at the workload (bound)            21.85 mW (24.0)        24.21 mW (26.6)
-setup WNS at SS, func / shift                          +159.6 / +508.0 ps     +71.6 / +508.0 ps
+setup WNS at SS, func / shift                          +159.7 / +508.1 ps     +71.7 / +508.1 ps
 hold WNS at FF, func and shift                         +7.7 ps                +7.7 ps
 static IR drop, VDD / VSS                              1.03 / 1.11%           1.14 / 1.23%
 hold buffers (share of cell area)                      3,049 (2.08%)          same cells
@@ -56,7 +57,10 @@ What the current layout closes:
   forced bits ends in a counterexample (0 gives 192).
 - **Metal-only fix** (rows E3 and E4). Four spares of cluster 13 and two revision ties, 11
   touched nets on M2 and M3, masks V1, M2, V2 and M3 changed (run
-  ``20261222-2250-cut-frame-metal-fix``). Sign-off's frozen check finds no change to the base
+  ``20261222-2250-cut-frame-metal-fix``, again in the release run). Before the fix, ``make
+  eco-start-check`` finds the rebuilt synthesis, placement and routed database equal to release
+  1.3.1's by SHA-256 (``eco/start_1.3.1.sha256``), and CI holds its netlist and placed DEF to the
+  same list (``make eco-start-placed``). Sign-off's frozen check finds no change to the base
   layers, the clock tree, the pins, the outline or any mask from V3 up. The fix's paths have
   +439.5 / +351.5 ps of setup at SS and +57.0 ps of hold at FF at the two periods
   (``runs/signoff/eco_fix_paths.txt``).
@@ -135,6 +139,10 @@ What the current layout closes:
   the two revision ties that the fix took count as added and the two it left idle as removed.
   The ECO configurations bound ``cells_added`` and ``cells_removed`` at 2 and ``cells_moved`` and
   ``cells_resized`` at 0. Its ``base_layers`` item finds no change to any cell or fill.
+- **Start hashes.** ``eco/start_1.3.1.sha256`` was written from the build of release 1.3.1's
+  release run ``20261222-1843-release-1.3.1``, which is not kept; the list and the release runs'
+  records are what remain of it. A change to the frozen flow that moves a byte of the netlist or
+  the placed DEF fails CI, and one that moves the routed database fails ``make eco-layout``.
 - **Hand-copied settings.** The ECO configurations copy each level's power figures and modes and
   the mutants setting from the base configurations, which they cannot include because those
   name the base design file or its faults. A change there must be copied by hand.
@@ -231,12 +239,11 @@ locked file, or because they lie in the history or in figures that were not kept
   checks on bad inputs, with small netlists, DEF files and duty logs under ``tests/cases/``.
   ``make view-check`` is a check of the project's own on the hand-off views. The requirements
   leave out tests of the build scripts and home-made sign-off checkers.
-- **Release target after the release.** ``make release`` as changed in ``70a15f1`` (each level's
-  two ``--release`` runs one after the other) has not run whole. Release 1.4's ``--release`` runs
-  ran through the same make targets, three of them again after the kernel stopped them.
 - **Record rows.** The two release lanes each write their own level's rows of
   ``runs/signoff.csv``, but a sign-off run rewrites the whole file as it ends. Runs that ended in
-  the same second could lose a row, so the file's diff is read after each release.
+  the same second could lose a row, so the file's diff is read after each release. After run
+  ``20261223-0434-release-1.4`` the file was byte-equal to the one committed before it, so both
+  ECO rows landed.
 - **Router log lines outside tools/.** ``runs/place/place_congestion.txt`` holds the router's
   congestion table as its log printed it, message numbers included. The script that writes it
   takes the table's bounds from ``tools/tools.mk``.
@@ -286,6 +293,9 @@ layout provision and are not counted.
   planted fault, which must fail (``make equiv-place``, ``make equiv-fault``), the check of the
   synthesised netlist's revision ties, and sign-off's early checks of both levels on the
   placement.
+- The frozen tree's synthesis and placement held to release 1.3.1's: ``make eco-start-placed``
+  compares the netlist and placed DEF with ``eco/start_1.3.1.sha256`` after three bad hash lists
+  that must fail.
 - The ECO's checks on the patched copy, beside ``make test``: the stall run before and after the
   fix (``make eco-stall-check``), the proof of the record load (``make eco-proof``), and
   sign-off's lock, design and bench checks of ``eco/eis.toml`` and ``eco/eis_1250.toml``. The
@@ -294,8 +304,9 @@ layout provision and are not counted.
 
 ``make ci`` runs ``make test`` and the placement's parts as two make processes side by side, each
 with ``CI_JOBS`` jobs (``.ci/run`` gives half the runner's cores, at most six). With the ECO's
-checks, a clean clone passed in 6 min 45 s (run ``20261223-0043-ci-clean-clone``), beside a
-release run. Before them, the same CI passed in
+checks and the start check, a clean clone passed in 8 min 25 s (run
+``20261223-0434-ci-clean-clone``), beside a release run; with the ECO's checks alone it had
+passed in 6 min 45 s (run ``20261223-0043-ci-clean-clone``). Before them, the same CI passed in
 7 min 31 s on a quieter machine (run ``20261222-2308-ci-clean-clone``), where the parts one after
 another had taken 21 min 45 s (run ``20261222-2028-ci-clean-clone``). ``make test`` sets the
 time, because its sign-off function run (coverage and mutants, 3 to 5 minutes) starts only after
@@ -304,8 +315,11 @@ its benches and proofs. The placement's parts end within 5 minutes.
 ``make results`` rebuilds every result from the committed files: the flow from synthesis to the
 hand-off layout, the views and their check, the equivalence proofs, the whole sign-off of both
 levels and of both ECO configurations with the excerpts in ``runs/``, and the hold-buffer table
-(``build/hold/handoff/``). ``make eco-timing``, ``eco-xor`` and ``eco-fix-paths`` write the fix's
-own timing, wire and XOR tables from the ECO's build. Each stage saves its database under
+(``build/hold/handoff/``). After its ``--record`` and ``--release`` runs, ``make release`` writes
+the excerpts in ``runs/signoff/`` (``make release-excerpts``): the base levels' and the ECO
+configurations' reports, the README picture of both layouts, the fix's paths as sign-off timed
+them, the GDS XOR against the start and the touched nets' wire by layer, and the version check.
+``make eco-timing`` times the fix's paths before and after in the project's own timing runs. Each stage saves its database under
 ``build/`` and is redone only when its inputs change (``flow/stamp.sh``). ``build/`` may be a
 link to a folder elsewhere and is never committed, and ``make help`` lists the stages.
 

@@ -9,17 +9,17 @@ report excerpts of the hand-off layout. All times are UTC.
 - ``signoff.csv`` holds the recorded figures of each level. ``signoff run --record`` writes it, and
   the record check of ``--release`` compares a run's figures with it. Since release 1.4 the rows
   ``eis`` and ``eis_1250`` hold the fixed die's figures, recorded by the ECO configurations.
-- ``signoff/`` holds the excerpts of the signed-off hand-off layout, written by ``make
-  signoff-excerpt``. ``signoff/eis/`` and ``signoff/eis_1250/`` hold each level's verdict, release
+- ``signoff/`` holds the excerpts of the signed-off layouts, written by ``make
+  signoff-excerpt`` and ``make eco-excerpt`` (both in ``make release-excerpts``). ``signoff/eis/`` and ``signoff/eis_1250/`` hold each level's verdict, release
   verdict (``release_verdict.txt``), slack, hold by group of ends, IR, macro power and figures
   (``flow/signoff_excerpt.py``). ``signoff/`` itself holds what both levels share: the clock and
   cell reports, the worst ends of the clock stage, the spare report, the revision check and the
   layout picture (``layout.txt`` names its source). ``power_shift_TT.txt`` is the shift-mode power
   estimate, and ``signoff/post_release/`` holds each level's verdict, macro power and IR from run
   ``20261221-2138-signoff-macro-mw``. ``signoff/eco_eis/`` and ``signoff/eco_eis_1250/`` hold the
-  ECO configurations' release verdicts, and the ``eco_*`` files the fix's paths as sign-off timed
-  them, the GDS XOR against release 1.3.1 by layer, the touched nets' wire and the fixed die's
-  version check. The first line of each excerpt names the run or build it comes from.
+  same excerpts of the ECO configurations, the fixed die's, and the ``eco_*`` files the fix's paths
+  as sign-off timed them, the GDS XOR against release 1.3.1 by layer, the touched nets' wire, the
+  fixed die's version check and its picture (``eco_layout.txt`` names its source). The first line of each excerpt names the run or build it comes from.
 - ``place/`` holds the placement excerpts (``make place``, ``make early``), written by
   ``make place-excerpt`` (``flow/excerpt.sh``). The history of this folder holds each committed placement.
 - ``hold/`` holds the hold-buffer tables (``hold/README.rst``).
@@ -29,9 +29,10 @@ report excerpts of the hand-off layout. All times are UTC.
   (``flow/ends_by_unit.py``), and its clock report at both periods. These ends are the reasons for
   the grade's RTL changes (design review, section 3).
 
-The excerpts in ``signoff/`` and ``place/`` are those of run ``20261222-1409-release-1.3-rebuild``,
-except where an excerpt's first line names another run. The figures in ``signoff.csv`` and the
-release verdicts are those of run ``20261223-0035-release-1.4``.
+The excerpts in ``signoff/`` are those of run ``20261223-0434-release-1.4``, written by ``make
+release-excerpts``, and those in ``place/`` of run ``20261222-1409-release-1.3-rebuild``, except
+where an excerpt's first line names another run. The figures in ``signoff.csv`` and the release
+verdicts are those of run ``20261223-0434-release-1.4``.
 
 The table
 ---------
