@@ -305,7 +305,8 @@ layout provision and are not counted.
 ``make ci`` runs ``make test`` and the placement's parts as two make processes side by side, each
 with ``CI_JOBS`` jobs (``.ci/run`` gives half the runner's cores, at most six). With the ECO's
 checks and the start check, a clean clone passed in 8 min 25 s (run
-``20261223-0434-ci-clean-clone``), beside a release run; with the ECO's checks alone it had
+``20261223-0434-ci-clean-clone``) beside a release run and in 6 min 50 s alone (run
+``20261223-0755-ci-clean-clone``); with the ECO's checks alone it had
 passed in 6 min 45 s (run ``20261223-0043-ci-clean-clone``). Before them, the same CI passed in
 7 min 31 s on a quieter machine (run ``20261222-2308-ci-clean-clone``), where the parts one after
 another had taken 21 min 45 s (run ``20261222-2028-ci-clean-clone``). ``make test`` sets the

@@ -92,7 +92,8 @@ placed netlist with the RTL (and its failure on a planted fault), the synthesize
 placed DEF held to release 1.3.1's by SHA-256, sign-off's early checks of both levels, and the
 ECO's checks on the patched copy (the stall run before and after the fix, the proof of the record
 load, and the ECO configurations' lock, design and bench checks). The parts run side by side, and
-a clean clone passed in 8 min 25 s beside a release run (run `20261223-0434-ci-clean-clone`).
+a clean clone passed in 8 min 25 s beside a release run (run `20261223-0434-ci-clean-clone`) and
+in 6 min 50 s alone (run `20261223-0755-ci-clean-clone`).
 
 | command | result |
 |---|---|
