@@ -41,7 +41,6 @@ include flow/checks.mk
 include flow/hold.mk
 include flow/spares.mk
 include flow/metal_eco.mk
-include $(wildcard eco/*.mk)
 
 # SIGN-OFF
 SIGNOFF_ARGS ?= -j 8
@@ -58,14 +57,10 @@ final-checks: final
 LEVELS := eis eis_1250
 SIGNOFF_LEVELS_AT_ONCE ?= 1
 
-# The metal-only ECO is applied to the rebuilt base database, and its two configurations are signed
-# off beside the base levels (eco/signoff.mk).
 signoff: signoff-inputs
-	$(MAKE) -j $(SIGNOFF_LEVELS_AT_ONCE) $(addprefix signoff-level-,$(LEVELS)) $(addprefix eco-signoff-level-,$(LEVELS))
+	$(MAKE) -j $(SIGNOFF_LEVELS_AT_ONCE) $(addprefix signoff-level-,$(LEVELS))
 
 signoff-inputs: power-sources-check pin-table-check final final-checks fourstate-rtl fourstate-final fourstate-fault
-	$(MAKE) eco-build
-	$(MAKE) eco-revision-check eco-view-check eco-proof eco-stall-check
 
 # One level
 signoff-level-%:
@@ -73,29 +68,23 @@ signoff-level-%:
 
 # RELEASE
 
-# An ECO configuration carries its level's name, so its --record run writes that level's rows of
-# runs/signoff.csv. Each level's lane records the base layout first and the fixed die second, so
-# after a release the rows eis and eis_1250 hold the fixed die's figures, and each base level's
-# --release run holds the base figures to them within the record check's 2%. The two lanes write
-# different rows and run side by side, each with SIGNOFF_ARGS, so that no more than two runs share
-# the memory (four at once were stopped by the kernel for memory). A run rewrites the whole file as it
-# ends, so two runs ending in the same second could lose one row: read the file's diff after a
-# release. Verdicts: runs/signoff/LEVEL/ for the base, runs/signoff/eco_LEVEL/ for the ECO.
+# Each level's lane runs its --record run, which writes the level's rows of runs/signoff.csv, then
+# its --release run. The two lanes run side by side, each with SIGNOFF_ARGS, so that no more than
+# two runs share the memory (four at once were stopped by the kernel for memory). A run rewrites the
+# whole file as it ends, so two runs ending in the same second could lose one row: read the file's
+# diff after a release. Verdicts: runs/signoff/LEVEL/.
 release: signoff-inputs
 	$(MAKE) -j 2 $(addprefix release-lane-,$(LEVELS))
 	$(MAKE) release-excerpts
 
-# Excerpts of the --record runs into runs/signoff/: the base levels', the README picture and the
-# fixed die's (eco/signoff.mk). EXCERPT_RUN names the run in the fixed die's excerpts.
+# Excerpts of the --record runs into runs/signoff/ and the README picture
 release-excerpts:
 	$(MAKE) signoff-excerpt SIGNOFF_ARGS="--record $(SIGNOFF_ARGS)"
 	$(MAKE) readme-picture
-	$(MAKE) eco-excerpt EXCERPT_SIGNOFF_ARGS="--record $(SIGNOFF_ARGS)"
 
 release-lane-%:
 	signoff run signoff/$*.toml --record $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$*
-	signoff run eco/$*.toml --record $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco_$*
-	$(MAKE) release-level-$* eco-release-level-$*
+	$(MAKE) release-level-$*
 
 release-level-%:
 	signoff run signoff/$*.toml --release $(SIGNOFF_ARGS) --out $(BUILD)/signoff/release_$*
@@ -126,7 +115,7 @@ help:
 	@echo "make bench           the top-level bench in Verilator, every run of design.json (build/bench/run.NAME.log)"
 	@echo "make bench-4state    the same runs in the four-state simulator (build/bench/4state.NAME.log)"
 	@echo "make cases           regenerate tests/cases/top/ from the chain model (model/gen_top_cases.py)"
-	@echo "make release         the inputs of make signoff, then per level: base and ECO with --record, then with --release; runs/signoff/LEVEL/ and eco_LEVEL/release_verdict.txt, then make release-excerpts"
+	@echo "make release         the inputs of make signoff, then per level --record, then --release (runs/signoff/LEVEL/release_verdict.txt), then make release-excerpts"
 	@echo "make fullframe       two whole 3840 x 2160 frames at the register defaults, outside CI (tb/README.rst; about 10 minutes)"
 	@echo "make scene-check     the bench's scene functions against model/scene.py"
 	@echo "make synth           synthesis against the 800 ps constraints, whose netlist both levels use: build/flow/synth/eis_top.v (SAD_COLS=N overrides the RTL's)"
@@ -174,22 +163,10 @@ help:
 	@echo "make revision-check-bad the revision check must fail on each of its bad inputs (tests/cases/revision_layout/)"
 	@echo "make metal-eco METAL_ECO_FIX=F  a metal-only fix on M1-M3 of the hand-off layout, all else held (flow/metal_eco.mk): build/metal_eco/"
 	@echo "make metal-eco-check-bad        the metal-only ECO's comparison with its start on its cases (tests/cases/metal_eco/)"
-	@echo "make eco-layout      the cut-frame fix (eco/cut_frame.tcl) on a copy of the hand-off layout, metal only: build/eco/metal_eco/"
-	@echo "make eco-timing      setup and hold of the fix's paths and of the design before and after, SS and FF, 888 and 800 ps"
-	@echo "make eco-xor         the fix's wire by layer and the GDS XOR with the hand-off layout by layer (build/eco/metal_eco/)"
-	@echo "make eco-start-check the ECO's start (synthesis, placement, routed database) equal to release 1.3.1's by SHA-256 (eco/start_1.3.1.sha256)"
-	@echo "make eco-start-cases the start check must fail on each of its bad hash lists (tests/cases/eco_start/)"
-	@echo "make eco-start-placed the synthesized netlist and placed DEF equal to release 1.3.1's, after three bad hash lists (in CI)"
-	@echo "make eco-excerpt     the fixed die's excerpts in runs/signoff/: ECO runs, fix paths, XOR and wire by layer, version check, picture"
-	@echo "make release-excerpts the base levels' and the fixed die's excerpts and the README picture, after the --record runs"
+	@echo "make release-excerpts the base levels' excerpts and the README picture, after the --record runs"
 	@echo "make ci              what CI runs: make test, and beside it the flow to placement with its checks, equivalence of the placed netlist and early sign-off (CI_JOBS jobs each)"
 	@echo "make final-checks    equivalence, scan flush, clock report and utilisation of the hand-off layout"
-	@echo "make signoff         bump-map check, final-checks, the four-state runs, the ECO and its checks, then the whole sign-off of each level and ECO"
-	@echo "make eco-build       the patched copy, its synthesis and the metal-only fix on the hand-off layout (build/eco/)"
-	@echo "make eco-revision-check the version byte 0x02 in the patched copy's synthesis and in the fixed layout"
-	@echo "make eco-signoff     eco-build, the version check, then the whole sign-off of eco/eis.toml and eco/eis_1250.toml (build/signoff/eco_LEVEL)"
-	@echo "make eco-views       hand-off views of the fixed die in build/eco/views (as make views)"
-	@echo "make eco-view-check  each Liberty view and hand-off SDC of the fixed die against its flat layout (build/eco/views/check)"
+	@echo "make signoff         bump-map check, final-checks, the four-state runs, then the whole sign-off of each level"
 	@echo "make signoff-level-L the whole sign-off of level L alone (build/signoff/L)"
 	@echo "make test-1250       the 1.25 GHz grade's lock, design and bench checks"
 	@echo "make signoff-excerpt excerpts of both levels' sign-off runs in runs/signoff/ (LEVEL/ each, the shared reports, spare report, revision check and picture)"

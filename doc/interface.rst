@@ -383,11 +383,11 @@ of ``Q_SIZE.width / 8`` beats. ``s_isp_tuser`` is high on the first beat of a fr
   grid line has not been accepted when the next ``s_isp_tuser`` beat is accepted is a cut frame
   (the ISP cut it short, as at a sensor mode change). That beat ends it, wherever it falls,
   also within a line: the block raises the cause CUT, makes no estimate and no warp of the cut
-  frame, and starts the new frame as usual (section 6). If the block extractor holds a complete
-  grid row of the cut frame, it drops it; the first line of the new frame's first grid row then
-  waits (``s_isp_tready`` low, as above) until the cut frame's search has stopped. Until the
-  next ``s_isp_tuser`` beat arrives, a frame that lacks lines simply waits for them
-  (``STATUS.IDLE`` stays 0).
+  frame, and starts the new frame, which gets identity motion (section 6). If the block
+  extractor holds a complete grid row of the cut frame, it drops it; the first line of the new
+  frame's first grid row then waits (``s_isp_tready`` low, as above) until the cut frame's
+  search has stopped. Until the next ``s_isp_tuser`` beat arrives, a frame that lacks lines
+  simply waits for them (``STATUS.IDLE`` stays 0).
 
 3.2 AXI4 read master (``m_axi_*``)
 ----------------------------------
@@ -544,10 +544,11 @@ register; the snapshot copies show the core's reset values once the next snapsho
    * - 0x000
      - ``ID``
      - RO
-     - 0x4549_5301
-     - 31:8 block identifier "EIS" (0x45_4953), constant. 7:0 version, 0x01. The version
-       byte is set in metal by eight tie cells, one a bit, each with its opposite tie placed
-       beside it as a spare, so that a metal-only revision can change it.
+     - 0x4549_5302
+     - 31:8 block identifier "EIS" (0x45_4953), constant. 7:0 version, 0x02 on the die with
+       the fix of release 1.4 (0x01 before it). The version byte is set in metal by eight tie
+       cells, one a bit, each with its opposite tie placed beside it as a spare, so that a
+       metal-only revision can change it.
    * - 0x004
      - ``CTRL``
      - RW
@@ -566,10 +567,10 @@ register; the snapshot copies show the core's reset values once the next snapsho
      - 0 ``IDLE`` (live: no captured frame waiting, no search, estimate, pending or active
        warp, and no AXI read outstanding). 1 ``COMMIT_PENDING`` (a hand-over of the shadow set
        is under way; section 5.10). 2 ``CFG_VALID`` (live: the core holds a committed set).
-       3 ``EST_IDENT`` (the last estimate used identity motion: too few inliers or a singular
-       system). 4 ``SHADOW_VALID`` (``COMMIT`` has been written since the APB reset; the APB
-       side then hands the shadow set to the core again whenever the core has none, as after a
-       core reset).
+       3 ``EST_IDENT`` (the last estimate used identity motion: too few inliers, a singular
+       system, or a frame captured at a beat that cut a frame). 4 ``SHADOW_VALID`` (``COMMIT``
+       has been written since the APB reset; the APB side then hands the shadow set to the core
+       again whenever the core has none, as after a core reset).
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
@@ -737,7 +738,9 @@ register; the snapshot copies show the core's reset values once the next snapsho
      - ``EST_MIN_INLIERS``
      - RW
      - 0x0000_0018
-     - 7:0 fewer inliers than this: identity motion (default 24).
+     - 7:0 fewer inliers than this: identity motion (default 24). The frame captured at a
+       beat that cuts a frame uses this value with bits 7 to 5 set (section 6), and the
+       register reads as written.
    * - 0x088
      - ``KF_T``
      - RW
@@ -986,7 +989,10 @@ frame's estimate.
 - A frame cut while the stopped search of an earlier cut frame has not ended: its record has
   not started, so it is dropped as a skipped search; the stopped search ends as before.
 - The frame whose ``s_isp_tuser`` beat cuts a frame is captured by the usual rule; its record
-  waits until the stopped search has ended, and its search starts in the cycle after.
+  waits until the stopped search has ended, and its search starts in the cycle after. Its
+  estimate is identity motion (section 6), also when the cut frame's record was dropped.
+- A frame captured at a beat that cuts a frame and then cut itself gets no estimate, as any cut
+  frame, and the frame whose beat cuts it gets identity motion in turn.
 - Several cut frames before the APB side takes the cause set CUT once (section 5.12).
 
 6. Frames at the ports
@@ -1013,10 +1019,15 @@ frame's estimate.
   searches under way complete, their vectors are discarded, and the search ends, at most one
   block search (6,240 cycles at ``SAD_COLS`` = 12) after the cut, or later by the remaining
   time of the previous frame's estimate, which holds the vector writes, and by the read latency
-  of the window reads under way. The next captured frame's search then starts, and its
-  search, estimate and warp are those of any frame (the frame after a cut frame is searched
-  against the quarter-scale copy named by its ``REF_BASE``, whatever that buffer holds). The
-  output of earlier frames is not affected.
+  of the window reads under way. The next captured frame's search then starts. The output of
+  earlier frames is not affected.
+- The frame captured at the ``s_isp_tuser`` beat that cuts a frame gets identity motion,
+  whatever its search finds, because its reference (the copy named by its ``REF_BASE``, the cut
+  frame's) was written only down to the cut and holds an older frame below it. Its estimate is
+  that of a frame whose first fit has too few inliers: ``STATUS.EST_IDENT`` is set, the path
+  filter runs with zero motion, ``EST_INLIERS[7:0]`` equals ``EST_INLIERS[15:8]``, and the
+  frame is warped as any frame. Its tag, releases, causes and ``EST_LATENCY`` are those of such
+  a frame. The first frame captured after a core reset is never captured at a cutting beat.
 
 7. Buffer rotation and release
 ==============================

@@ -419,13 +419,34 @@ reached the end of its last grid row, and signals ``blkx_cut``. The block then:
   way finish that row.
 
 The cut frame keeps the tag it got at its start, and its source buffers are read by no unit and get
-no release of their own. The frame that cut it is captured as usual, its search starts after
-the stopped search has ended, and its estimate and warp are those of any frame. A stopped search
+no release of their own. The frame that cut it is captured as usual and its search starts after
+the stopped search has ended, but its estimate is identity motion (below). A stopped search
 ends at most one block search after the cut (6,240 cycles at ``SAD_COLS`` = 12), or later by the
 remainder of the previous frame's estimate (at most 2,000 cycles), which holds the vector
 writes, and by the latency of the window reads under way. The bench's ``stall`` run cuts three
 frames in this way while an earlier frame is output and checks the whole frame that follows
-against the model (section 14.5.9 and the ports and registers, sections 3.1, 5.14 and 6).
+against the model. That frame is captured at the beat that cuts frame 6, so its estimate is
+identity motion (section 14.5.9 and the ports and registers, sections 3.1, 5.14 and 6).
+
+The frame captured at the beat that cuts a frame is searched against the cut frame's
+quarter-scale copy, which the ISP wrote only down to the cut. Below the cut that buffer still
+holds an older frame. Blocks there match the older frame, the fit succeeds and the path filter
+would take the motion of several frames as the motion of one, so the output would jolt at every
+sensor mode change. We therefore give that frame identity motion:
+
+- When ``blkx_cut`` is high in the take cycle, the frame sequencer loads
+  ``rec_est_min_inliers`` with ``cfg_est_min_inliers | 0xE0``. Bits 7 to 5 set give at least
+  224 for every register value, more than the 192 blocks of the largest grid, so the estimator
+  branches to identity motion at its first instruction, as after a failed first fit.
+- ``STATUS.EST_IDENT`` is set, the path filter runs with zero motion, and the frame is warped as
+  usual with the filtered correction. Its tag, releases, SKIP and CUT causes and latencies, and
+  its inlier count (equal to its used vectors), are those of a frame whose first fit fails.
+- Setting bit 7 alone, or bits 7 and 6, would not do. The default 24 gives 152 with bit 7, and
+  64 gives 192 with bits 7 and 6, which a full grid reaches.
+- The first frame after a core reset is never captured at a cutting beat and is not affected.
+
+Release 1.4 makes this change in metal on the layout of release 1.3.1, and its ID register reads
+version 0x02.
 
 8. Clocks, resets and crossings
 ===============================
@@ -1488,7 +1509,8 @@ left 5 of the 8 ties and the tie repair none (run ``20261222-0627-spares``).
 After the tie repair each wrapper tie moves to the free place nearest the centre of its loads, with
 its opposite tie (``spare_rev<i>_lo`` for bit 0, ``spare_rev<i>_hi`` for the others) abutting it on
 the same row to the east, and both are fixed there. A metal fix that moves a bit's load from one
-tie to the other then stays on the lowest layers. The value read is 0x4549_5301.
+tie to the other then stays on the lowest layers. The value read is 0x4549_5301 on release
+1.3.1's layout and 0x4549_5302 after the metal fix of release 1.4 (section 7.4).
 
 ``make revision-check`` finds the eight ties, each with its opposite tie on the same row at most
 0.5 um away, the tie of the version's value (``REVISION_VERSION``, 0x01 by default) driving a

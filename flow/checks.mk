@@ -95,7 +95,7 @@ count-cells-bad:
 
 # Revision tie cells
 REVISION_NETLIST ?= $(FLOW_DIR)/synth/eis_top.v
-REVISION_VERSION ?= 0x01
+REVISION_VERSION ?= 0x03
 REVISION_CASES := $(sort $(wildcard tests/cases/revision/*.expect))
 .PHONY: revision-netlist revision-netlist-bad
 revision-netlist: $(REVISION_NETLIST)
@@ -138,24 +138,9 @@ ci-early-%: $(CHECKS_ODB)
 # placement never waits for a job behind the many short benches and proofs. Each takes CI_JOBS
 # jobs, each job with its own thread count, and the longest parts of make test are named first.
 CI_JOBS ?= 6
-CI_TEST_PARTS := rfetch-req-rules bench rtl-proofs gate-proofs test eco-stall-check eco-proof \
-                 eco-function-eis eco-function-eis_1250
+CI_TEST_PARTS := rfetch-req-rules bench rtl-proofs gate-proofs test
 CI_LAYOUT_PARTS := ci-early equiv-place equiv-fault place-checks targets-check power-sources-check \
-                   pin-table-check checks-bad revision-netlist eco-start-placed
-
-# The metal-only fix starts from release 1.3.1's database, so the frozen tree must still synthesize
-# and place it byte for byte: CI compares the netlist and placed DEF that it builds with
-# eco/start_1.3.1.sha256 (eco/layout.mk), after the three bad hash lists that touch those files.
-ECO_START_PLACED := flow/synth/eis_top.v flow/place/place.def
-ECO_START_PLACED_CASES := $(addprefix tests/cases/eco_start/,place_digit.sha256 def_missing.sha256 gds_twice.sha256)
-.PHONY: eco-start-placed
-eco-start-placed: $(CHECKS_ODB)
-	$(MAKE) eco-start-cases ECO_START_CHECK_FILES="$(ECO_START_PLACED)" ECO_START_CASES="$(ECO_START_PLACED_CASES)"
-	$(MAKE) eco-start-check ECO_START_CHECK_FILES="$(ECO_START_PLACED)"
-
-# Sign-off's lock, design and bench checks of each ECO configuration, on the patched copy
-eco-function-%: eco-copy
-	signoff run eco/$*.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff-eco-function-$*
+                   pin-table-check checks-bad revision-netlist
 
 ci:
 	@$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_LAYOUT_PARTS) & layout=$$!; \

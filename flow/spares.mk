@@ -1,7 +1,7 @@
 # The hand-off DEF has no prerequisite, so that a sign-off run reading the same files is never
 # disturbed by a new copy. A missing DEF fails.
 SPARE_DEF ?= $(FINAL_DIR)/eis_top.def
-REVISION_VERSION ?= 0x01
+REVISION_VERSION ?= 0x03
 
 .PHONY: spare-report spare-report-bad spare-report-cases revision-check revision-check-bad revision-check-cases
 

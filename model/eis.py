@@ -14,6 +14,11 @@ import sad  # noqa: E402
 # of the estimator runs from the last core reset.
 SAD_COLS = 8
 
+# A frame captured at the beat that cuts the frame before it is searched against a copy written
+# only down to the cut. The frame sequencer sets bits 7 to 5 of that frame's EST_MIN_INLIERS, more
+# than the blocks of any grid, so its motion is identity, as after a failed fit.
+CUT_CAPTURE_MIN_INLIERS = 0xE0
+
 
 def block_search(cur, ref, rec, n_cols=SAD_COLS):
     """Search of every grid block of quarter-scale frame cur against the copy ref:
@@ -45,9 +50,12 @@ class Chain:
     def reset(self):
         self.estimator.reset()
 
-    def estimate(self, cur, ref, rec, vectors=None):
+    def estimate(self, cur, ref, rec, vectors=None, cut_capture=False):
         """Search and estimate of one captured frame; returns the estimator's result dict
-        (ident, a..f, inliers, valid) with the vector table under 'vectors'."""
+        (ident, a..f, inliers, valid) with the vector table under 'vectors'. cut_capture is
+        true for a frame captured at the beat that cut the frame before it."""
+        if cut_capture:
+            rec = dict(rec, est_min_inliers=rec["est_min_inliers"] | CUT_CAPTURE_MIN_INLIERS)
         if vectors is None:
             vectors = block_vectors(cur, ref, rec)
         result = self.estimator.frame(vectors, rec)

@@ -203,9 +203,9 @@ class Estimator:
             half_words = w32(bl * hl2 + bc * hc2)
             exx = w32(mulsh(aa, wo1, 5) + mulsh(ab, ho1, 5) + 2)
             eyy = w32(mulsh(ad, wo1, 5) + mulsh(ae, ho1, 5) + 2)
-            lo_x = w32(exx - ((ws - 1) << 17))
+            lo_x = w32(exx - ((ws - 2) << 17))
             hi_x = w32(((ws - 3) << 17) - exx)
-            lo_y = w32(eyy - ((hs - 1) << 17))
+            lo_y = w32(eyy - ((hs - 2) << 17))
             hi_y = w32(((hs - 3) << 17) - eyy)
             bad = half_words > 128 or lo_x > hi_x or lo_y > hi_y
             if bad and not linzero:

@@ -161,10 +161,13 @@ class Case:
         print(f"  {self.name}: frame {j}: EST_SAD_MAX {worst_min - variant}, EST_CONTRAST {least_span + variant}")
 
     def estimate(self, j, reset=False):
-        """Frame j is captured and searched to its estimate."""
+        """Frame j is captured and searched to its estimate. A frame captured at the beat that
+        cuts frame j - 1 short has the cut rule applied; after a core reset nothing is cut."""
         if reset:
             self.chain.reset()
-        result = self.chain.estimate(self.frame(j), self.frame(j - 1), self.rec_of(j))
+        cut_capture = (j - 1) in self.cut_lines and not reset
+        result = self.chain.estimate(self.frame(j), self.frame(j - 1), self.rec_of(j),
+                                     cut_capture=cut_capture)
         self.results[j] = result
         self.estimates.append((j, result))
         v = result["vectors"]
@@ -442,8 +445,9 @@ def case_stall():
     frame 4 ends after 60 lines, inside the gap after grid row 0 (rows at lines 32 and 232), so
     its search stops with row 0 under way; frames 5 and 6 end after 16 and 8 lines, before grid
     row 0; frame 7 is whole. Frames 4 to 6 give no estimate and leave the estimator's path as
-    it was: frame 7 is estimated from frame 3's state, searched against the quarter-scale copy
-    that its REF_BASE names (frame 6's)."""
+    it was. Frame 7 is captured at the beat that cuts frame 6, and its REF_BASE names frame 6's
+    quarter-scale copy, written only down to the cut: its motion is identity, filtered from
+    frame 3's state."""
     rec = layout(SMALL, out_tx=4, out_ty=2)
     rng = random.Random(17)
     frames = motion_frames(8, rng)

@@ -311,14 +311,14 @@ module eis_est_rom (
             8'd181: ins = pack(OP_MAC, {1'b0, D_NONE}, R19, R15, 5'd5, 8'd0);
             8'd182: ins = pack(OP_MAC, {1'b0, D_NONE}, K2, K1, 5'd0, 8'd0);
             8'd183: ins = pack(OP_RACC, R10, S_NONE, S_NONE, 5'd0, 8'd0);  // eyy
-            8'd184: ins = pack(OP_SUB, R12, F_WS, K1, 5'd0, 8'd0);
+            8'd184: ins = pack(OP_SUB, R12, F_WS, K2, 5'd0, 8'd0);
             8'd185: ins = pack(OP_SHL, R12, R12, S_NONE, 5'd17, 8'd0);
             8'd186: ins = pack(OP_SUB, R12, R9, R12, 5'd0, 8'd0);  // lo_x
             8'd187: ins = pack(OP_SUB, R13, F_WS, K1, 5'd0, 8'd0);
             8'd188: ins = pack(OP_SUB, R13, R13, K2, 5'd0, 8'd0);
             8'd189: ins = pack(OP_SHL, R13, R13, S_NONE, 5'd17, 8'd0);
             8'd190: ins = pack(OP_SUB, R13, R13, R9, 5'd0, 8'd0);  // hi_x
-            8'd191: ins = pack(OP_SUB, R18, F_HS, K1, 5'd0, 8'd0);
+            8'd191: ins = pack(OP_SUB, R18, F_HS, K2, 5'd0, 8'd0);
             8'd192: ins = pack(OP_SHL, R18, R18, S_NONE, 5'd17, 8'd0);
             8'd193: ins = pack(OP_SUB, R18, R10, R18, 5'd0, 8'd0);  // lo_y
             8'd194: ins = pack(OP_SUB, R19, F_HS, K1, 5'd0, 8'd0);

@@ -162,7 +162,11 @@ module eis_frame (
     rec_est_contrast_min <= cfg_est_contrast_min;
     rec_est_sad_max <= cfg_est_sad_max;
     rec_est_resid_max <= cfg_est_resid_max;
-    rec_est_min_inliers <= cfg_est_min_inliers;
+    // A frame captured at the beat that cuts the frame before it gets bits 7 to 5 of its minimum
+    // inlier count set (224 or more, above the 192 blocks of the largest grid), so its estimate
+    // is identity motion. Its reference copy was written only down to the cut and holds an older
+    // frame below it.
+    rec_est_min_inliers <= cfg_est_min_inliers | {{3{blkx_cut}}, 5'd0};
     rec_kf_q_t <= cfg_kf_q_t;
     rec_kf_r_t <= cfg_kf_r_t;
     rec_kf_q_l <= cfg_kf_q_l;

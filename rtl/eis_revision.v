@@ -1,10 +1,10 @@
-// Revision: the version byte of the ID register (bits 7:0), 0x01, one kit tie cell per bit.
+// Revision: the version byte of the ID register (bits 7:0), 0x03, one kit tie cell per bit.
 //
-// Each bit is driven by its own tie cell, the one that gives the bit's value (bit 0 a tie high,
-// bits 1 to 7 tie low), named u_bit0 to u_bit7 and kept by synthesis, so that the netlist holds
-// eight tie cells, each driving the read logic of its bit. The layout places the opposite tie of
-// each bit beside it as a spare; a metal-only revision moves a bit's load from one tie to the
-// other, and the byte read changes with no change to the base layers.
+// Each bit is driven by its own tie cell, the one that gives the bit's value (bits 0 and 1 tie
+// high, bits 2 to 7 tie low), named u_bit0 to u_bit7 and kept by synthesis, so that the netlist
+// holds eight tie cells, each driving the read logic of its bit. The layout places the opposite
+// tie of each bit beside it as a spare; a metal-only revision moves a bit's load from one tie to
+// the other, and the byte read changes with no change to the base layers.
 //
 // Two forms of one function. With EIS_KIT_TIES defined (only the synthesis script defines it)
 // the bits are the kit's TIEHI and TIELO cells. Without it (the benches, the lint, coverage and
@@ -21,8 +21,8 @@ module eis_revision (
     .H (version[0])
   );
 
-  (* keep *) TIELOx1_ASAP7_75t_L u_bit1 (
-    .L (version[1])
+  (* keep *) TIEHIx1_ASAP7_75t_L u_bit1 (
+    .H (version[1])
   );
 
   (* keep *) TIELOx1_ASAP7_75t_L u_bit2 (
@@ -50,7 +50,7 @@ module eis_revision (
   );
 `else
   assign version[0] = 1'b1;
-  assign version[1] = 1'b0;
+  assign version[1] = 1'b1;
   assign version[2] = 1'b0;
   assign version[3] = 1'b0;
   assign version[4] = 1'b0;

@@ -193,7 +193,7 @@ endtask
 task automatic start_run();
   mem_build();
   reset_both();
-  apb_expect(R_ID, -1, 32'h4549_5301, "ID");
+  apb_expect(R_ID, -1, 32'h4549_5303, "ID");
   apb_expect(R_STATUS, ST_CFG_VALID | ST_SHADOW_VALID | ST_COMMIT_PENDING, 0, "STATUS after both resets");
   program_static();
   program_bases(0);
@@ -418,7 +418,7 @@ task automatic check_registers();
   int addr;
   // Read-only and unmapped addresses.
   apb_write_err(R_ID, 32'h0);
-  apb_expect(R_ID, -1, 32'h4549_5301, "ID after a write");
+  apb_expect(R_ID, -1, 32'h4549_5303, "ID after a write");
   apb_write_err(R_STATUS, -1);
   apb_write_err(R_EST_A, -1);
   apb_write_err(12'h02C, -1);
@@ -540,7 +540,7 @@ task automatic run_reset_alone();
   fork
     begin
       apb_read(R_ID, d);
-      if (d != 32'h4549_5301) error($sformatf("ID 0x%08x read across the APB reset", d));
+      if (d != 32'h4549_5303) error($sformatf("ID 0x%08x read across the APB reset", d));
     end
     begin
       wait_pclk(4);
@@ -959,7 +959,7 @@ task automatic run_apb_reset();
   poll_pause();
   // An access whose setup cycle follows the edge at which prst falls.
   wait (!prst_model);
-  apb_expect(R_ID, -1, 32'h4549_5301, "ID in the first access after the APB reset");
+  apb_expect(R_ID, -1, 32'h4549_5303, "ID in the first access after the APB reset");
   apb_expect(R_STATUS, ST_SHADOW_VALID | ST_COMMIT_PENDING, 0, "STATUS after an APB reset");
   apb_expect(R_IRQ_STATUS, -1, 0, "IRQ_STATUS after an APB reset");
   apb_write(R_IRQ_ENABLE, IRQ_ALL);

@@ -272,7 +272,8 @@ estimate latency.
 
 - ``frm_take = cfg_valid & cfg_enable & ~cfg_stop``, combinational, answers ``blkx_sof`` in its
   cycle. A taken frame (``blkx_sof & frm_take``) loads ``rec_*`` from ``cfg_*`` at the edge that
-  ends that cycle and sets ``wait_valid``.
+  ends that cycle and sets ``wait_valid``. If ``blkx_cut`` is high in that cycle, bits 7 to 5 of
+  ``rec_est_min_inliers`` are set, which gives the frame identity motion (section 7.4).
 - ``frm_start = wait_valid & ~search_busy``, from registers, is high for one cycle, and ``rec_*``
   and ``frm_tag`` hold the started frame in it. ``search_busy`` is set by ``frm_start`` and
   cleared by ``sad_frame_done``, or by ``frm_flush`` at the end of a stopped search. A frame taken

@@ -646,7 +646,7 @@ module regs_tb;
     apb_presetn = 1'b1;
     // access started in the first pclk cycle after the reset input is released
     apb(1'b0, A_ID, 32'd0, r, e);
-    expect32("ID right after reset", r, 32'h4549_5301);
+    expect32("ID right after reset", r, 32'h4549_5303);
     if (e) fail("ID read after reset: pslverr");
     if (wait_states == 0) fail("no wait state while the APB side left its reset");
     clk_wait(3);
@@ -684,7 +684,7 @@ module regs_tb;
     wr_err(12'h09C, 32'hFFFF_FFFF);
     wr_err(12'h0B0, 32'hFFFF_FFFF);
     wr_err(12'hFFC, 32'hFFFF_FFFF);
-    rd_check(A_ID, 32'h4549_5301, "ID after a write");
+    rd_check(A_ID, 32'h4549_5303, "ID after a write");
     rd_check(A_STATUS, 32'h0000_0001, "STATUS after a write");
     @(negedge apb_pclk);
     apb(1'b0, 12'h094, 32'd0, r, e);

@@ -592,7 +592,7 @@ module fourstate_tb;
     @(negedge apb_pclk);
     apb_presetn = 1'b1;
     apb_read(12'h000, d);
-    if (d !== 32'h4549_5301) error($sformatf("ID reads 0x%08x after the APB reset", d));
+    if (d !== 32'h4549_5303) error($sformatf("ID reads 0x%08x after the APB reset", d));
     apb_read(12'h008, d);
     n0 = enc_tiles;
     while (enc_tiles < n0 + 4 && cyc - t_phase < 20000) wait_core(1);
