@@ -287,7 +287,7 @@ and the same budgets apply, except for the scan ports.
      - 1
      - apb
      - Level from a register: ``OR(IRQ_STATUS & IRQ_ENABLE)`` one ``apb_pclk`` cycle late; 0
-       while ``prst`` is high and after an APB reset (both registers clear).
+       from the first ``apb_pclk`` edge after ``prst`` rises (both registers clear).
      - APB: 4 ns
    * - ``scan_en``
      - in
@@ -374,7 +374,10 @@ of ``Q_SIZE.width / 8`` beats. ``s_isp_tuser`` is high on the first beat of a fr
   each line; lines and pixels outside the grid are accepted at full rate and dropped.
 - On the first captured line of grid row r+1 the block holds ``s_isp_tready`` low until the
   SAD array has searched every block of grid row r; at most two beats of that line, both left of
-  the grid, are accepted before ``s_isp_tready`` falls. This is the only back-pressure on the ISP
+  the grid, are accepted before ``s_isp_tready`` falls. A frame that ends there leaves that
+  line's hold on. The next frame's ``s_isp_tuser`` beat then waits until the search of the row
+  ends, and if it was taken before ``s_isp_tready`` fell, ``s_isp_tready`` is low for up to two
+  cycles within the new frame's first three beats. This is the only back-pressure on the ISP
   stream: encoder back-pressure and AXI latency reach ``s_isp_tready`` only through the pace of
   the search.
 - A captured frame is complete once the last line of its last grid row has been accepted:
@@ -1038,17 +1041,20 @@ before that frame's ``s_isp_tuser`` beat (section 5.11).
 
 **Release rule.** A source buffer (luma and CbCr planes) may be rewritten only after its frame's
 release: the cause RELEASE has been raised and ``RELEASE[7:0]`` shows that frame's tag, or the
-tag of a frame started later. A frame's source buffers are released when its last beat is
-accepted by the encoder, or when its warp is skipped (section 5.9).
+tag of a frame started later while ``FRAME_TAGS``, read after ``RELEASE``, shows that frame in
+neither slot. A frame's source buffers are released when its last beat is accepted by the
+encoder, or when its warp is skipped (section 5.9).
 
 A quarter-scale copy written during frame t is the reference of the next frame started, t + 1;
 it is released when the search of frame t + 1 ends, and ``RELEASE[15:8]`` then shows t. It may be
 rewritten only after that release. The reference of the first frame started after a core reset
 belongs to no started frame and raises no release.
 
-A frame whose search is skipped (section 6) gets no tag and no release: no unit has read its
-buffers, which are free at once. The software counts such frames by ``SKIP_COUNT[31:16]`` and
-keeps its table from frame tags to buffers in step with it.
+A frame whose search is skipped (section 6) gets no tag and no release. Its source buffers, and
+the copy named by its ``REF_BASE``, are free at once. Its own quarter-scale copy is the reference
+of the next frame started, in place of the copy of the frame started before it, and is free when
+that frame's search ends. The software counts such frames by ``SKIP_COUNT[31:16]`` and keeps its
+table from frame tags to buffers in step with it.
 
 A cut frame whose search had started (section 6) keeps its tag. When its stopped search ends,
 the quarter-scale copy of the frame started before it is released (``RELEASE[15:8]``, cause
@@ -1060,7 +1066,7 @@ two kinds of cut frame apart by ``SKIP_COUNT[31:16]``.
 
 ``FRAME_TAGS`` shows the tags of the frames whose source buffers the resampler still holds
 (active and pending slots). Source buffers are released in tag order, except that a skipped warp
-is released when it is replaced, which may be one cycle before the active frame's release.
+is released when it is replaced, while an older frame may still be warped.
 
 8. Resets
 =========
@@ -1097,8 +1103,8 @@ is released when it is replaced, which may be one cycle before the active frame'
 -------------------------------------
 
 - ``apb_pready`` is 0 while ``prst`` is high and in the first ``apb_pclk`` cycle after: no
-  access completes. Every APB-side register returns to its reset value; ``apb_irq`` is 0;
-  ``SHADOW_VALID`` is 0.
+  access completes. Every APB-side register returns to its reset value; ``apb_irq`` is 0 from
+  the first ``apb_pclk`` edge after ``prst`` rises; ``SHADOW_VALID`` is 0.
 - No configuration reaches the core from the reset, and no cause is raised. The core clears
   ``CFG_VALID`` while the APB side is in reset.
 - The core completes the frames already captured (their search, estimate and warp) with the

@@ -167,7 +167,7 @@ signal                     from -> to    meaning
 ``frm_start`` for frame k+1 is given once frame k's search is finished (``sad_frame_done``) and a
 captured record is waiting. A captured frame whose search has not begun when a newer frame is
 captured is replaced, and the replaced frame is counted (``search_skip``, ``SKIP_COUNT[31:16]``).
-It gets no tag and no release event: its buffers are never read.
+It gets no tag and no release event, and its source buffers are never read.
 
 A captured frame cut short by the next frame start (``blkx_cut``) gives no estimate. If its record
 still waits, it is dropped as above. If its search runs, or starts in that cycle, ``frm_abort``

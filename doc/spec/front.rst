@@ -68,8 +68,8 @@ clears both at ``sad_row_done``.
 
 While the queue is busy and stage 1 is on the first line of the next captured grid row (of this
 frame or the next one), the ``s_isp_tready`` register is cleared. It is set again in the cycle
-after the busy flag clears. Because the register follows the condition one cycle late, beats 0
-and 1 of that line are taken before ``s_isp_tready`` falls. The first block beat is beat
+after the busy flag clears. Because the register follows the condition one cycle late, at most
+beats 0 and 1 of that line are taken before ``s_isp_tready`` falls. The first block beat is beat
 ``grid_x0 / 8 >= 4``, so no block row is written while the queue is busy, and an assertion
 reports one that would be. Writes to the queue therefore fall only between ``sad_row_done`` and
 the next ``blkx_row_ready``, as the unit interfaces (section 5.1) require.
