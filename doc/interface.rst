@@ -380,7 +380,8 @@ of ``Q_SIZE.width / 8`` beats. ``s_isp_tuser`` is high on the first beat of a fr
   cycles within the new frame's first three beats. This is the only back-pressure on the ISP
   stream: encoder back-pressure and AXI latency reach ``s_isp_tready`` only through the pace of
   the search.
-- A captured frame is complete once the last line of its last grid row has been accepted:
+- A captured frame is complete once the ``s_isp_tlast`` beat of the last line of its last grid
+  row has been accepted:
   ``GRID_ORIGIN.y0 + (rows - 1) GRID_PITCH.py + 16`` lines, each reaching past the grid's last
   column; the lines after it may be fewer than ``Q_SIZE.height``. A captured frame whose last
   grid line has not been accepted when the next ``s_isp_tuser`` beat is accepted is a cut frame
@@ -397,8 +398,9 @@ of ``Q_SIZE.width / 8`` beats. ``s_isp_tuser`` is high on the first beat of a fr
 
 Read channels only; the block never writes. Every burst is INCR, 32 bytes a beat, 32-byte
 aligned, 1 to 8 beats, and never crosses a 4 KB boundary (section 5.3). At most 32 bursts are
-outstanding (at most 16 of them window reads); ARID is the lowest free entry of the outstanding
-table, so no two outstanding bursts share an ID.
+outstanding (at most 16 of them window reads), and no two outstanding bursts share an ID. ARID
+is the lowest entry with no burst outstanding, a burst counting as outstanding until the third
+``core_clk`` edge after its ``m_axi_rlast`` beat is accepted (the fourth for a source read).
 
 - AR: ``m_axi_arvalid`` and the AR fields come from one output register and stay unchanged from
   the cycle ``m_axi_arvalid`` rises until ``m_axi_arready``. After each AR the register is empty
@@ -482,7 +484,8 @@ reset and crossing synchronisers are outside the chains. In functional mode ``sc
 Register banks behind clock gates (specification, section 10.1) keep their value in the cycles
 in which they are not loaded. Some data are therefore free while their qualifier is low:
 
-- At the block's ports no data are free. ``m_enc_tdata``, ``m_enc_tlast`` and ``m_enc_tuser``
+- At the block's ports no data are free, except the tag fields of ``FRAME_TAGS`` while their
+  valid bits are 0 (section 4.2). ``m_enc_tdata``, ``m_enc_tlast`` and ``m_enc_tuser``
   (the output buffer's registers), the AR fields, ``m_axi_rready``, ``s_isp_tready``,
   ``apb_prdata``, ``apb_pslverr`` and ``apb_irq`` have the values that this document specifies
   in every cycle. ``m_enc_tdata`` is undefined while ``m_enc_tvalid`` is low (section 3.3).
@@ -557,7 +560,8 @@ register; the snapshot copies show the core's reset values once the next snapsho
      - RW
      - 0x0000_0000
      - 0 ``ENABLE``: part of the shadow set; takes effect in the core at the next commit; a
-       write while ``COMMIT_PENDING`` is 1 leaves it unchanged (without ``apb_pslverr``).
+       write while ``COMMIT_PENDING`` is 1 leaves it unchanged (without ``apb_pslverr``). A
+       write that sets ``COMMIT`` hands over the ``ENABLE`` that it writes.
        1 ``STOP``: live, not part of the shadow set; reaches the core through a synchroniser;
        while set the core captures no new frame (frames already captured complete).
        8 ``COMMIT``: write 1 to hand the shadow set to the core; reads 1 while the hand-over is
@@ -607,7 +611,8 @@ register; the snapshot copies show the core's reset values once the next snapsho
      - RO
      - 0
      - 7:0 tag of the frame being warped (active slot), 8 active valid; 23:16 tag of the
-       frame in the pending slot, 24 pending valid.
+       frame in the pending slot, 24 pending valid. A tag field is free while its valid bit
+       is 0.
    * - 0x020
      - ``RELEASE``
      - RO
@@ -829,8 +834,7 @@ wins at once. Each unit's requests go out in the order that unit makes them. Nei
 waits for more than one request of the other. The results do not depend on the order between
 the two units, since each writes only its own memories.
 
-The entry given is the lowest free one. An entry freed by the beat with ``m_axi_rlast`` at one
-edge is given again at the second edge after it at the earliest, never at the same edge.
+The entry given is the lowest one with no burst outstanding (section 3.2).
 
 5.2 AXI R channel: routing, order and strays
 --------------------------------------------
@@ -960,9 +964,10 @@ capture the frame, in the cycle after the frame's ``s_isp_tuser`` beat is accept
 From the APB side: a commit whose ``COMMIT_PENDING`` has fallen before the frame's
 ``s_isp_tuser`` beat is offered applies to that frame; a commit written after that beat was
 accepted applies to the next frame; in between, it applies whole to exactly one of the two.
-``CTRL.STOP`` is not part of the set: it reaches the core through a two-flop synchroniser and
-acts on the frames whose first beat is accepted from about five ``core_clk`` edges after the
-write on.
+``CTRL.STOP`` is not part of the set and reaches the core through a two-flop synchroniser. It
+acts on the frames whose first beat is accepted from the third ``core_clk`` edge after the
+``apb_pclk`` edge that ends the write. A frame accepted at the second edge may still be
+captured.
 
 5.12 Interrupt causes against ``IRQ_STATUS`` writes
 ----------------------------------------------------
@@ -1062,7 +1067,8 @@ RELEASE), as at the end of any search; its own copy is the reference of the next
 and is released when that frame's search ends. Its source buffers are read by no unit and get no
 release of their own: they are free at once, and under the release rule above they are also
 free once ``RELEASE[7:0]`` shows a frame started later. After the cause CUT, software tells the
-two kinds of cut frame apart by ``SKIP_COUNT[31:16]``.
+two kinds of cut frame apart by ``SKIP_COUNT[31:16]``. This holds when software reads
+``SKIP_COUNT`` after each cut. After several cuts it learns how many were dropped, not which.
 
 ``FRAME_TAGS`` shows the tags of the frames whose source buffers the resampler still holds
 (active and pending slots). Source buffers are released in tag order, except that a skipped warp
@@ -1107,6 +1113,8 @@ is released when it is replaced, while an older frame may still be warped.
   the first ``apb_pclk`` edge after ``prst`` rises; ``SHADOW_VALID`` is 0.
 - No configuration reaches the core from the reset, and no cause is raised. The core clears
   ``CFG_VALID`` while the APB side is in reset.
+- The core sees an APB reset only while ``core_clk`` runs, so ``core_clk`` must run from
+  ``apb_presetn`` falling until five ``apb_pclk`` cycles after it rises.
 - The core completes the frames already captured (their search, estimate and warp) with the
   records they hold, then captures no frame until a new commit.
 - First access after release: an access whose access cycle is the first ``apb_pclk`` cycle
