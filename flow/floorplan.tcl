@@ -39,6 +39,19 @@ set row_h [eis::um [$site getHeight]]
 set margin [expr {8 * $row_h}]
 set rows [expr {int(ceil($core_h / $row_h))}]
 set sites [expr {int(ceil($core_w / $site_w))}]
+
+# Held outline
+# The chip reserves the outline of the block as handed off, 600 rows of 4,793 sites. A netlist whose
+# own outline lies within two rows and eight sites of it keeps it, at a starting utilisation that
+# stays within 0.5 points of 52%. A larger change needs a new outline and pin plan.
+set held_rows 600
+set held_sites 4793
+if {abs($rows - $held_rows) > 2 || abs($sites - $held_sites) > 8} {
+    error "floorplan: the netlist asks for $rows rows of $sites sites, too far from the held outline of $held_rows rows of $held_sites sites"
+}
+eis::msg "outline: the netlist asks for $rows rows of $sites sites; the held outline of $held_rows rows of $held_sites sites is kept"
+set rows $held_rows
+set sites $held_sites
 initialize_floorplan -site $eis_site -rows $rows -sites $sites -core_space $margin
 source $eis_platform/openRoad/make_tracks.tcl
 pnr::align_tracks

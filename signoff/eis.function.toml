@@ -46,3 +46,9 @@ fails = "bench:run/test=geometry"
 [[fault]]
 patch = "tests/faults/rsmp_out_byte_order.patch"
 fails = "bench:run/test=workload"
+
+# The cut rule taken out of the frame sequencer: the frame captured at a cutting beat is searched
+# against a partly written reference, and the stall run must fail.
+[[fault]]
+patch = "tests/faults/cut_rule_unforced.patch"
+fails = "bench:run/test=stall"

@@ -59,6 +59,14 @@ for f in $files; do
         || die "tests/cases/proofs/release_1.0/$f.v missing (tests/proofs/release_copies.sh writes it)"
 done
 
+# Function changes after release 1.0
+# The clamp's lower bounds moved by half a pixel in words 184 and 191 of the program, so the
+# reference takes them too and the proof holds the rest of the estimator to release 1.0.
+if [ -f "$dir/r10/eis_est_rom.v" ]; then
+    patch -s -p1 --fuzz=0 -d "$dir/r10" -i "$root/tests/cases/proofs/reference_clamp_bounds.patch" > "$dir/reference.log" 2>&1 \
+        || die "tests/cases/proofs/reference_clamp_bounds.patch does not apply to the reference ($dir/reference.log)"
+fi
+
 # Current files and bad case
 for f in $files; do
     cp "$root/rtl/$f.v" "$dir/cur/rtl/$f.v" || die "rtl/$f.v missing"

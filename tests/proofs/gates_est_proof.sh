@@ -24,6 +24,10 @@ for f in $files; do
         || die "tests/cases/proofs/release_1.1/$f.v missing (tests/proofs/release_copies.sh -r 1.1 writes it)"
     cp "$root/rtl/$f.v" "$dir/new/rtl/$f.v" || die "rtl/$f.v missing"
 done
+
+# Function changes after release 1.1
+patch -s -p1 --fuzz=0 -d "$dir/old" -i "$root/tests/cases/proofs/reference_clamp_bounds.patch" > "$dir/reference.log" 2>&1 \
+    || die "tests/cases/proofs/reference_clamp_bounds.patch does not apply to the reference ($dir/reference.log)"
 if [ -n "$patch" ]; then
     [ -f "$patch" ] || die "$patch missing"
     patch -s -p1 -f -d "$dir/new" -i "$(cd "$(dirname "$patch")" && pwd)/$(basename "$patch")" > "$dir/patch.log" 2>&1 \

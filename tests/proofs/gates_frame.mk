@@ -5,7 +5,7 @@ GATES_FRAME_FILES := eis_frame
 
 # Record and status gates
 gates-frame-proof:
-	$(call gates_ctl_proof,frame,$(GATES_FRAME_FILES),gates_frame_stat_reset.patch,,)
+	$(call gates_ctl_proof,frame,$(GATES_FRAME_FILES),gates_frame_stat_reset.patch,,,,reference_cut_rule.patch)
 
 gates-frame-miter:
 	$(call gates_ctl_miter,frame,$(GATES_FRAME_FILES),)

@@ -4,14 +4,17 @@
 GATES_R11_DIR := tests/cases/proofs/release_1.1
 
 # Proof and its bad cases
-# ADDED FILES are modules that the reference copy lacks, read on the new side only.
+# ADDED FILES are modules that the reference copy lacks, read on the new side only. REFERENCE
+# PATCHES (argument 7) carry function changes made after release 1.1 into the reference copy.
 define gates_ctl_proof
 	@d=$(PROOFS_DIR)/gates_$(1); rm -rf $$d; mkdir -p $$d; fail=0; start=$$(date +%s); \
 	for t in yosys python3 patch timeout; do command -v $$t > /dev/null || { echo "gates-$(1)-proof: $$t not found"; exit 1; }; done; \
 	for f in tests/proofs/gates_$(1)_equiv.sv $(foreach p,$(3),tests/cases/proofs/$(p)) $(foreach f,$(2),rtl/$(f).v $(GATES_R11_DIR)/$(f).v) $(foreach f,$(6),rtl/$(f).v); do \
 	  [ -f $$f ] || { echo "gates-$(1)-proof: $$f missing"; exit 1; }; done; \
+	mkdir -p $$d/ref; for f in $(2); do cp $(GATES_R11_DIR)/$$f.v $$d/ref/; done; \
+	for p in $(7); do patch -s -p1 -d $$d/ref --fuzz=0 < tests/cases/proofs/$$p || { echo "gates-$(1)-proof: $$p does not apply to the reference"; exit 1; }; done; \
 	python3 tests/proofs/gates_as_enables.py $$d/new.v _new $(foreach f,$(2) $(6),rtl/$(f).v) > $$d/copies.log \
-	  && python3 tests/proofs/gates_as_enables.py $$d/old.v _old $(foreach f,$(2),$(GATES_R11_DIR)/$(f).v) >> $$d/copies.log \
+	  && python3 tests/proofs/gates_as_enables.py $$d/old.v _old $(foreach f,$(2),$$d/ref/$(f).v) >> $$d/copies.log \
 	  || { echo "gates-$(1)-proof: the copies cannot be made ($$(tail -1 $$d/copies.log))"; exit 1; }; \
 	bads=""; n=0; for p in $(3); do n=$$((n + 1)); b=bad$$n; bads="$$bads $$b"; mkdir -p $$d/$$b/rtl; cp -r rtl/. $$d/$$b/rtl; \
 	  patch -s -p1 -d $$d/$$b < tests/cases/proofs/$$p || { echo "gates-$(1)-proof: $$p does not apply"; exit 1; }; \
