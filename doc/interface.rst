@@ -550,11 +550,10 @@ register; the snapshot copies show the core's reset values once the next snapsho
    * - 0x000
      - ``ID``
      - RO
-     - 0x4549_5302
-     - 31:8 block identifier "EIS" (0x45_4953), constant. 7:0 version, 0x02 on the die with
-       the fix of release 1.4 (0x01 before it). The version byte is set in metal by eight tie
-       cells, one a bit, each with its opposite tie placed beside it as a spare, so that a
-       metal-only revision can change it.
+     - 0x4549_5303
+     - 31:8 block identifier "EIS" (0x45_4953), constant. 7:0 version, 0x03. The version
+       byte is set in metal by eight tie cells, one a bit, each with its opposite tie placed
+       beside it as a spare, so that a metal-only revision can change it.
    * - 0x004
      - ``CTRL``
      - RW

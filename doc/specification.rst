@@ -445,9 +445,6 @@ sensor mode change. We therefore give that frame identity motion:
   64 gives 192 with bits 7 and 6, which a full grid reaches.
 - The first frame after a core reset is never captured at a cutting beat and is not affected.
 
-Release 1.4 makes this change in metal on the layout of release 1.3.1, and its ID register reads
-version 0x02.
-
 8. Clocks, resets and crossings
 ===============================
 
@@ -1500,22 +1497,22 @@ the spare flip-flops are clocked registers.
 ----------------------
 
 The register file's revision wrapper holds one kept tie cell a bit of the version byte,
-``u_regs.u_rev.u_bit0`` (tie high) to ``u_bit7`` (tie low), which gives 0x01. Before any repair
+``u_regs.u_rev.u_bit0`` to ``u_bit7``, ties high for bits 0 and 1 and low for the others, which
+gives 0x03. Before any repair
 the placement puts each of them and its net under ``dont_touch``. The electrical repair would
 otherwise merge tie cells and the tie repair would give each load a copy of its own, while a net
 under ``dont_touch`` stays whole. On a scan-swapped netlist without this, the electrical repair
 left 5 of the 8 ties and the tie repair none (run ``20261222-0627-spares``).
 
 After the tie repair each wrapper tie moves to the free place nearest the centre of its loads, with
-its opposite tie (``spare_rev<i>_lo`` for bit 0, ``spare_rev<i>_hi`` for the others) abutting it on
-the same row to the east, and both are fixed there. A metal fix that moves a bit's load from one
-tie to the other then stays on the lowest layers. The value read is 0x4549_5301 on release
-1.3.1's layout and 0x4549_5302 after the metal fix of release 1.4 (section 7.4).
+its opposite tie (``spare_rev<i>_lo`` for bits 0 and 1, ``spare_rev<i>_hi`` for the others)
+abutting it on the same row to the east, and both are fixed there. A metal fix that moves a bit's
+load from one tie to the other then stays on the lowest layers. The value read is 0x4549_5303.
 
 ``make revision-check`` finds the eight ties, each with its opposite tie on the same row at most
-0.5 um away, the tie of the version's value (``REVISION_VERSION``, 0x01 by default) driving a
+0.5 um away, the tie of the version's value (``REVISION_VERSION``, 0x03 by default) driving a
 net with a load and the other driving nothing. After a metal-only revision it checks the new byte
-(for example ``REVISION_VERSION=0x03``). ``make spare-report`` gives the spares by type and by
+(for example ``REVISION_VERSION=0x04``). ``make spare-report`` gives the spares by type and by
 cluster, the largest distance from any logic cell to the nearest spare of each type, the share of
 the logic cells and the largest move since the placement. It fails on a cluster without a type of
 the mix, a floating spare input, a spare output that drives anything, a spare flip-flop off
@@ -1548,6 +1545,7 @@ Sign-off of a fix, with a configuration of its own for each level and its ``[fro
 described in the integration notes (section 'Metal-only fixes').
 
 The stage first ran as a trial on a scratch copy of release 1.3's layout (run
-``20261222-1419-metal-eco-trial-r13``), which is not a release. Release 1.4's fix of the frame
-captured at a cutting beat (``eco/cut_frame.tcl``) changes M2, V1, V2 and M3 only (run
-``20261222-2250-cut-frame-metal-fix``).
+``20261222-1419-metal-eco-trial-r13``), which is not a release. Release 1.4 was such a fix on
+release 1.3.1's die: the frame captured at a cutting beat (``eco/cut_frame.tcl``, which runs at
+commit ``9ae39a5``) changed M2, V1, V2 and M3 only (run ``20261222-2250-cut-frame-metal-fix``).
+The RTL now holds that change, and the current layout is a new one.

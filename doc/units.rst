@@ -285,7 +285,7 @@ change only the APB-side shadow; ``CTRL.COMMIT`` hands the whole shadow to the c
 =======  ==================  ====  ============================================================
 addr     name                type  fields
 =======  ==================  ====  ============================================================
-0x000    ID                  RO    0x4549_5301
+0x000    ID                  RO    0x4549_5303
 0x004    CTRL                RW    0 ENABLE (shadow), 1 STOP (live), 8 COMMIT (write 1; reads 1
                                    while the hand-over is pending)
 0x008    STATUS              RO    0 IDLE (live: no frame in flight, no AXI read outstanding),

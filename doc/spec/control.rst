@@ -351,9 +351,9 @@ core reset has acted once. It runs ten cases:
 Monitors check in every cycle that each record equals the ``cfg_*`` of its take cycle, that
 ``frm_take`` equals ``cfg_valid & cfg_enable & ~cfg_stop``, that ``apb_pready`` is 0 while
 ``prst`` is high, and that ``apb_pslverr`` is 0 outside the last cycle of an access. The ``ID``
-register is read right after reset and after a write, so a version byte other than 0x01 fails
-cases 1 and 2 (a copy with version 0x03 gave "ID right after reset: read 0x45495303, expected
-0x45495301").
+register is read right after reset and after a write, so a version byte other than 0x03 fails
+cases 1 and 2 (a copy with version 0x01 gave "ID right after reset: read 0x45495301, expected
+0x45495303").
 
 Runs, from the repository root, each printing ``BENCH PASS`` or ``BENCH FAIL``:
 
