@@ -66,17 +66,25 @@ if [ $scan = 1 ]; then
 else
     cp "$netlist" "$real/in/net.v"
 fi
-# The planted fault turns the port buffer of m_axi_arvalid into an inverter. A fault inside the
-# logic can leave eqcheck without an answer (exit 2), because it pairs no registers across it.
+# The planted fault turns the port driver of m_axi_arvalid from a buffer into an inverter or from
+# an inverter into a buffer. A fault inside the logic can leave eqcheck without an answer (exit 2),
+# because it pairs no registers across it.
 if [ $fault = 1 ]; then
     port=m_axi_arvalid
     line=$(awk -v pin=".Y($port));" '/^ [A-Za-z0-9_]+ [^ ]+ \($/ || /^ [A-Za-z0-9_]+ [^ ]+ \(\./ {start = NR}
         index($0, pin) {print start; exit}' "$real/in/net.v")
     [ -n "$line" ] || { echo "equiv.sh: no cell drives $port for the planted fault" >&2; exit 4; }
-    sed -n "${line}p" "$real/in/net.v" | grep -q -E '^ BUFx[0-9]+f?_ASAP7_75t_(L|SL) ' \
-        || { echo "equiv.sh: $port is not driven by a buffer: $(sed -n "${line}p" "$real/in/net.v")" >&2; exit 4; }
-    sed -i -E "${line}s/^ BUFx[0-9]+f?_ASAP7_75t_(L|SL) / INVx2_ASAP7_75t_\1 /" "$real/in/net.v"
-    echo "planted fault: line $line of in/net.v, the buffer of $port made an inverter: $(sed -n "${line}p" "$real/in/net.v")" > "$real/fault.txt"
+    driver=$(sed -n "${line}p" "$real/in/net.v")
+    if echo "$driver" | grep -q -E '^ BUFx[0-9]+f?_ASAP7_75t_(L|SL) '; then
+        sed -i -E "${line}s/^ BUFx[0-9]+f?_ASAP7_75t_(L|SL) / INVx2_ASAP7_75t_\1 /" "$real/in/net.v"
+        what="the buffer of $port made an inverter"
+    elif echo "$driver" | grep -q -E '^ INVx[0-9]+_ASAP7_75t_(L|SL) '; then
+        sed -i -E "${line}s/^ INVx[0-9]+_ASAP7_75t_(L|SL) / BUFx2_ASAP7_75t_\1 /" "$real/in/net.v"
+        what="the inverter of $port made a buffer"
+    else
+        echo "equiv.sh: $port is driven by neither a buffer nor an inverter: $driver" >&2; exit 4
+    fi
+    echo "planted fault: line $line of in/net.v, $what: $(sed -n "${line}p" "$real/in/net.v")" > "$real/fault.txt"
 fi
 cp -r "$stages" "$real/in/st"
 
