@@ -76,7 +76,7 @@ GATES_REGS_ADDED := eis_revision
 
 # Register file gates
 gates-regs-proof:
-	$(call gates_ctl_proof,regs,$(GATES_REGS_FILES),gates_regs_est_reset.patch,,,$(GATES_REGS_ADDED))
+	$(call gates_ctl_proof,regs,$(GATES_REGS_FILES),gates_regs_est_reset.patch,,,$(GATES_REGS_ADDED),reference_version.patch)
 
 gates-regs-miter:
 	$(call gates_ctl_miter,regs,$(GATES_REGS_FILES),,$(GATES_REGS_ADDED))
