@@ -335,8 +335,16 @@ def joint_share(port, check, flat, share):
     return max(0.0, (v0 - v1) - (f0 - f1)), f0, v0, v1
 
 
+def path_start(path):
+    """First pin of a worst path: its data input, else its clock"""
+    for kind in ("data", "clock"):
+        if path[kind] is not None:
+            return path[kind][0]
+    return None
+
+
 def compare_view(flat_path, model_path, flat_paths, model_paths, view, rounding, label, out, ports_out,
-                 share_paths=None):
+                 share_paths=None, joint_off_paths=None):
     """View rule"""
     flat = read_slacks(flat_path)
     other = read_slacks(model_path)
@@ -352,6 +360,7 @@ def compare_view(flat_path, model_path, flat_paths, model_paths, view, rounding,
                 raise CheckError(f"{label}: the ports of {path} differ from those of {flat_path}")
     fpaths = read_paths(flat_paths)
     vpaths = read_paths(model_paths)
+    jpaths = read_paths(joint_off_paths) if joint_off_paths is not None else None
     arcs = read_view(view)
     clocks = {"core_clk", "apb_pclk"}
     misses = []
@@ -383,8 +392,14 @@ def compare_view(flat_path, model_path, flat_paths, model_paths, view, rounding,
             for side, paths in (("flat", fpaths), ("view", vpaths)):
                 if (port, check) not in paths:
                     raise CheckError(f"{label}: no worst path of {port} {check} on the {side} side")
-            tol, terms = port_tolerance(port, fdir, check, fpaths[(port, check)], vpaths[(port, check)],
-                                        arcs, clocks, rounding)
+            fpath, vpath = fpaths[(port, check)], vpaths[(port, check)]
+            # Joint switching can make another path the view's worst, one that starts at an input
+            # where the flat layout's starts at a register. The joint-off view then still gives the
+            # flat layout's path, whose ends set the tolerance, and the joint share X covers the rest.
+            if (jpaths is not None and share is not None and path_start(fpath) != path_start(vpath)
+                    and (port, check) in jpaths and path_start(jpaths[(port, check)]) == path_start(fpath)):
+                vpath = jpaths[(port, check)]
+            tol, terms = port_tolerance(port, fdir, check, fpath, vpath, arcs, clocks, rounding)
             allowance, f0, v0, v1 = joint_share(port, check, flat, share)
             row["timed"] += 1
             diff = o - f
@@ -562,6 +577,7 @@ def main():
     c.add_argument("--joint-off-flat", help="port slacks of the flat layout with joint inputs off (rule view, hand-off)")
     c.add_argument("--joint-off-view", help="port slacks with the raw view written with joint inputs off (rule view, hand-off)")
     c.add_argument("--joint-on-view", help="port slacks with the raw view written with joint inputs on (rule view, hand-off)")
+    c.add_argument("--joint-off-view-paths", help="worst paths with the raw view written with joint inputs off (rule view, hand-off)")
     c.add_argument("--label", required=True)
     c.add_argument("--out", required=True)
     m = sub.add_parser("summary")
@@ -585,8 +601,11 @@ def main():
             if any(given) and not all(given):
                 raise CheckError("the joint share needs --joint-off-flat, --joint-off-view and --joint-on-view")
             share = (dict(zip(("flat_j0", "view_j0", "view_j1"), given)) if all(given) else None)
+            if args.joint_off_view_paths is not None and share is None:
+                raise CheckError("--joint-off-view-paths needs the joint share files")
             return 0 if compare_view(args.flat, args.model, args.flat_paths, args.model_paths, args.view,
-                                     args.rounding, args.label, args.out, args.ports_out, share) else 1
+                                     args.rounding, args.label, args.out, args.ports_out, share,
+                                     args.joint_off_view_paths) else 1
         if args.tolerance is None:
             raise CheckError("rule sdc needs --tolerance")
         return 0 if compare(args.flat, args.model, args.tolerance, args.rule, args.label, args.out) else 1

@@ -84,6 +84,7 @@ VIEW_COMPARE_J0 = python3 flow/view_check.py compare --rule view --flat $$d/flat
 	    --rounding $(VIEW_ROUNDING_PS)
 VIEW_COMPARE = python3 flow/view_check.py compare --rule view --flat $$d/flat.txt --flat-paths $$d/flat.paths \
 	    --joint-off-flat $$d/flat_j0.txt --joint-off-view $$d/model_j0.txt --joint-on-view $$d/model_j1.txt \
+	    --joint-off-view-paths $$d/model_j0.paths \
 	    --rounding $(VIEW_ROUNDING_PS)
 view-check: $(VIEWS_DIR)/MANIFEST.txt
 	@rm -rf $(VIEW_CHECK_DIR)
