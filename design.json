@@ -27,7 +27,8 @@
       "+test=axi_errors",
       "+test=flat",
       "+test=apb_reset",
-      "+test=slot"
+      "+test=slot",
+      "+test=chroma_crop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -74,6 +74,10 @@ class Sums:
 class Estimator:
     """Path estimator: fit, residual pass, refit, path filter, clamp."""
 
+    # The crop's lower bounds take Ws - LOW_MARGIN and Hs - LOW_MARGIN. The half luma pixel that
+    # 2 leaves below the least luma position keeps every chroma pair inside the CbCr plane.
+    LOW_MARGIN = 2
+
     def __init__(self):
         self.reset()
 
@@ -203,9 +207,9 @@ class Estimator:
             half_words = w32(bl * hl2 + bc * hc2)
             exx = w32(mulsh(aa, wo1, 5) + mulsh(ab, ho1, 5) + 2)
             eyy = w32(mulsh(ad, wo1, 5) + mulsh(ae, ho1, 5) + 2)
-            lo_x = w32(exx - ((ws - 2) << 17))
+            lo_x = w32(exx - ((ws - self.LOW_MARGIN) << 17))
             hi_x = w32(((ws - 3) << 17) - exx)
-            lo_y = w32(eyy - ((hs - 2) << 17))
+            lo_y = w32(eyy - ((hs - self.LOW_MARGIN) << 17))
             hi_y = w32(((hs - 3) << 17) - eyy)
             bad = half_words > 128 or lo_x > hi_x or lo_y > hi_y
             if bad and not linzero:

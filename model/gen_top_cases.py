@@ -551,12 +551,70 @@ def case_slot():
     return case
 
 
+def camera_moves(moves, centre):
+    """Frames -1 .. len(moves) - 1 of a camera that makes one move a frame: (dx, dy, la, lb, ld,
+    le) scales, shears or turns the view by the linear map (la lb; ld le) about centre and pans
+    it by (dx, dy), quarter-scale pixels."""
+    a, b, c, d, e, f = 1.0, 0.0, 3000.0, 0.0, 1.0, 2000.0
+    q = lambda v: int(round(v * 65536))  # noqa: E731
+    cx, cy = centre
+    frames = [scene.Frame(-1, scene.KIND_TEXTURE, q(a), q(b), q(c), q(d), q(e), q(f))]
+    for m, (dx, dy, la, lb, ld, le) in enumerate(moves):
+        tx = cx + dx - (la * cx + lb * cy)
+        ty = cy + dy - (ld * cx + le * cy)
+        a, b, c, d, e, f = (a * la + b * ld, a * lb + b * le, a * tx + b * ty + c,
+                            d * la + e * ld, d * lb + e * le, d * tx + e * ty + f)
+        frames.append(scene.Frame(m, scene.KIND_TEXTURE, q(a), q(b), q(c), q(d), q(e), q(f)))
+    return frames
+
+
+class LumaOnlyCrop(eis.est.Estimator):
+    """The clamp with lower crop bounds that keep only the luma positions inside the source."""
+    LOW_MARGIN = 1
+
+
+def case_chroma_crop():
+    """A source of 74 x 26 pixels (strides 96) for one 64 x 16 tile, a 4 x 3 grid.
+
+    Frames 0 and 1 pan by (10, 10) quarter-scale pixels: the translation correction stops at the
+    lower end of its range on both axes. Frame 2 pans, turns by 0.01 radian and scales the view
+    by 1.015 across and 1.005 down: A + B < 1, and the least luma corner (0, 0) lies half a pixel
+    inside the left edge. Frame 3 pans, turns by 0.01 radian and scales by 0.995 across and 1.02
+    down: D < 0 and D + E < 1, and the least luma corner (63, 0) lies half a row inside the top
+    edge. With lower bounds of Ws - 1 and Hs - 1 the chroma box of frame 2 would start at pair
+    -16 and that of frame 3 at row -1, before SRC_C_BASE; the generator checks both."""
+    rec = layout(SMALL, q_w=232, q_h=144, grid_cols=4, grid_rows=3, grid_px=48, grid_py=32,
+                 ref_stride=256, src_w=74, src_h=26, src_y_stride=96, src_c_stride=96,
+                 out_tx=1, out_ty=1, line_gap=4, period=80000, est_min_inliers=4)
+    pan = (10.0, 10.0, 1.0, 0.0, 0.0, 1.0)
+    frames = camera_moves([pan, pan, (10.0, 10.0, 1.015, -0.01, 0.01, 1.005),
+                           (10.0, 10.0, 0.995, -0.01, 0.01, 1.02)], centre=(112.0, 80.0))
+    case = Case("chroma_crop", rec, frames, 4)
+    luma_only = LumaOnlyCrop()
+    starts = []
+    for j in range(4):
+        result = case.estimate(j)
+        case.output(j)
+        assert not result["ident"] and not result["linzero"]
+        box = eis.rsmp.tile_box(eis.params_of(result), 0, 0)
+        assert min(box["x0"], box["y0"], box["u0"], box["v0"]) >= 0
+        other = luma_only.frame(result["vectors"], case.rec_of(j))
+        box = eis.rsmp.tile_box(eis.params_of(other), 0, 0)
+        assert min(box["x0"], box["y0"]) >= 0
+        starts.append((box["u0"], box["v0"]))
+        print(f"  chroma_crop: frame {j}: with lower bounds of Ws - 1 and Hs - 1, C {other['c']} "
+              f"F {other['f']}, chroma box from pair {box['u0']}, row {box['v0']}")
+    assert starts[2][0] < 0 and starts[2][1] >= 0, "frame 2's chroma box does not start left of the plane"
+    assert starts[3][1] < 0 and starts[3][0] >= 0, "frame 3's chroma box does not start above the plane"
+    return case
+
+
 CASES = {
     "workload": case_workload, "geometry": case_geometry, "buffers": case_buffers,
     "core_reset": case_core_reset, "reset_alone": case_reset_alone,
     "reset_edges": case_reset_edges, "stall": case_stall, "skip": case_skip,
     "axi_errors": case_axi_errors, "flat": case_flat, "apb_reset": case_apb_reset,
-    "slot": case_slot,
+    "slot": case_slot, "chroma_crop": case_chroma_crop,
 }
 
 
