@@ -327,7 +327,8 @@ pixel), and the sample is rounded half up:
 
 Because the box is computed from the same exact values, no sample of a tile falls outside its
 box. The resampler does not clamp positions to the source frame. The estimator's clamp keeps
-every sample's neighbourhood inside it (section 14.3.9).
+the neighbourhood of every luma sample inside the luma plane and that of every chroma sample
+inside the CbCr plane (section 14.3.9).
 
 6. Per-frame settings record
 ============================
@@ -1343,10 +1344,10 @@ load.
 13.4 Clamp
 ----------
 
-The clamp limits the correction so that (a) every output tile maps inside the source frame and
-(b) every tile's luma and chroma source box, rounded out to 32-byte beats, fits one cache set,
-bank by bank (section 4.5). The worst geometry of the throughput bar is the largest box the
-clamp allows.
+The clamp limits the correction so that (a) every output tile's luma and chroma samples map inside
+their planes of the source frame and (b) every tile's luma and chroma source box, rounded out to
+32-byte beats, fits one cache set, bank by bank (section 4.5). The worst geometry of the throughput
+bar is the largest box the clamp allows.
 
 14. Unit sections
 =================

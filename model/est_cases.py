@@ -202,20 +202,29 @@ def main():
 
 
 def check_corners(res, rec):
-    """Clamp (a): every output corner maps inside [0, size - 2] of the source.
+    """Clamp (a): every output corner maps inside [1/2, size - 2] of the luma plane, and every
+    chroma corner inside [0, size/2 - 5/4] of the CbCr plane.
 
     Not checked when the source is not larger than the output (a configuration fault).
     """
     wo, ho = 64 * rec["out_tx"], 16 * rec["out_ty"]
     if rec["src_w"] <= wo or rec["src_h"] <= ho:
         return
+    a, b, c, d, e, f = (res[k] for k in "abcdef")
     for x in (0, wo - 1):
         for y in (0, ho - 1):
-            xs = res["a"] * x + res["b"] * y + res["c"]
-            ys = res["d"] * x + res["e"] * y + res["f"]
-            assert 0 <= xs <= (rec["src_w"] - 2) << 22, ("x", x, y, xs / 2**22)
-            assert 0 <= ys <= (rec["src_h"] - 2) << 22, ("y", x, y, ys / 2**22)
-
+            xs = a * x + b * y + c
+            ys = d * x + e * y + f
+            assert 1 << 21 <= xs <= (rec["src_w"] - 2) << 22, ("x", x, y, xs / 2**22)
+            assert 1 << 21 <= ys <= (rec["src_h"] - 2) << 22, ("y", x, y, ys / 2**22)
+    cc = (c >> 1) + ((a + b - (1 << 22)) >> 2)
+    fc = (f >> 1) + ((d + e - (1 << 22)) >> 2)
+    for u in (0, wo // 2 - 1):
+        for v in (0, ho // 2 - 1):
+            us = a * u + b * v + cc
+            vs = d * u + e * v + fc
+            assert 0 <= us <= (2 * rec["src_w"] - 5) << 20, ("u", u, v, us / 2**22)
+            assert 0 <= vs <= (2 * rec["src_h"] - 5) << 20, ("v", u, v, vs / 2**22)
 
 if __name__ == "__main__":
     main()

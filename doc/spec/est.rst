@@ -230,10 +230,12 @@ With ``L = clamp_lin << 6`` (Q.22), ``Wo1 = 64 out_tx - 1``, ``Ho1 = 16 out_ty -
 4. Crop (a): the half extents of the output frame, Q.18 pixels, rounded up by two units:
    ``hx = mulsh(|A|, Wo1, 5) + mulsh(|B|, Ho1, 5) + 2``,
    ``hy = mulsh(|D|, Wo1, 5) + mulsh(|E|, Ho1, 5) + 2``. The translation correction may lie in
-   ``[lox, hix]`` with ``lox = hx - ((Ws - 1) << 17)``, ``hix = ((Ws - 3) << 17) - hx``, and
-   likewise ``loy``, ``hiy`` with ``hy`` and ``Hs``: then every corner of the output frame, and so
-   every sample of every tile, maps into ``[0, Ws - 2] x [0, Hs - 2]``, one pixel left for the
-   interpolation.
+   ``[lox, hix]`` with ``lox = hx - ((Ws - 2) << 17)``, ``hix = ((Ws - 3) << 17) - hx``, and
+   likewise ``loy``, ``hiy`` with ``hy`` and ``Hs``. Then every corner of the output frame, and so
+   every luma sample of every tile, maps into ``[1/2, Ws - 2] x [1/2, Hs - 2]``, one pixel left
+   for the interpolation. Every chroma position of every tile maps into
+   ``[0, Ws/2 - 5/4] x [0, Hs/2 - 5/4]``, so that it and its right and lower neighbours lie
+   inside the CbCr plane of ``Ws/2`` pairs and ``Hs/2`` rows (below).
 5. If the box does not fit, or ``lox > hix`` or ``loy > hiy``, the linear corrections are set to
    0 (``ea = eb = ed = ee = 0``) and steps 2 to 4 are done again, once.
 6. ``ec`` is clamped to ``[lox, hix]`` and ``ef`` to ``[loy, hiy]`` (to the upper bound when the
@@ -246,6 +248,25 @@ With ``L = clamp_lin << 6`` (Q.22), ``Wo1 = 64 out_tx - 1``, ``Ho1 = 16 out_ty -
    ((Ws - 1)/2, (Hs - 1)/2) plus the correction.
 
 With identity motion on every frame the warp decays to the plain centre crop.
+
+The bounds of step 4 hold for chroma because a chroma pair sits at the centre of its 2 x 2 luma
+group. For the luma position ``xs`` of that centre, the pair's chroma position is
+``us = (xs - 1/2) / 2``, and likewise ``vs = (ys - 1/2) / 2``. In detail:
+
+- The rounding of ``hx`` by two units makes the least luma position at least 1/2 + 2^-22. The
+  group centres lie inside the output frame, so ``xs`` of every chroma pair is at least that
+  too, and the exact ``us`` is at least 2^-23. The floors of ``Cc`` and ``Fc`` (section 5.1)
+  take at most 5/4 of 2^-22 off a chroma position, so it stays above -2^-22 and its floor is 0
+  or more.
+- The largest luma position is ``Ws - 2``, so ``us <= Ws/2 - 5/4``, and the pair to its right
+  is at most pair ``Ws/2 - 1``, the last of the plane. The floors only lower a position.
+
+The translation always has a range for the sizes that the programming rules allow (ports and
+registers, section 4.3: ``Ws >= 64 out_tx + 2 = Wo1 + 3``, and likewise for the height). With
+the linear corrections at 0, ``hx = (Wo1 << 17) + 2`` and
+``hix - lox = ((2 Ws - 5 - 2 Wo1) << 17) - 4``, which is at least 2^17 - 4 (about half a pixel)
+at the smallest such source. Step 5 clears the linear corrections whenever a range is empty, so
+after it both ranges are non-empty for every allowed setting.
 
 The box rule of step 3 assumes that the resampler's box of a tile spans from the floor of its
 least corner to the floor of its largest corner plus one pixel (unit interfaces, section 7, and
@@ -371,8 +392,8 @@ estimate runs and holds a scrambled record on the inputs at all other times. It 
 - at most 1,999 cycles an estimate.
 
 It prints the cycles of every frame and ``FIGURE est_cycles_max`` (1,414). The generator checks the
-crop rule (a) on the model's warp at the four corners of every frame whose source is larger than
-the output.
+crop rule (a) on the model's warp at the four luma and the four chroma corners of every frame
+whose source is larger than the output (the bounds of section 14.3.9, step 4).
 
 The bench runs in Verilator (``--binary --timing``) and in the four-state simulator, there also
 from random two-state starts of ``eis_est`` (seeds 1 to 3). Each run adds ``rtl/eis_clk_gate.v``
