@@ -1238,12 +1238,12 @@ was 1,085 (bar: at most 2,000). The testbench runs use frame and grid sizes smal
 defaults, and the workload run covers one full row of 60 tiles. The full-frame run (``make
 fullframe``, outside CI) runs the register defaults: two whole 3840 x 2160 output frames, the
 16 x 12 grid, reads answered after 400 cycles, 60 frames a second, and the warp at the largest
-turn that the clamp allows (3.147 degrees with the translation at its limit). On release 1.2's
-RTL, which differs from the current RTL only in the revision wrapper, it printed ``FIGURE
-out_samples_per_kcycle 1000`` over each frame (12,441,600 samples in 12,441,593 cycles) and
-``FIGURE est_to_warp_cycles 1265`` for every estimate, with every beat equal to the model's (run
-``20261222-0317-fullframe-r12``). It was not run again on release 1.3, and it leaves out encoder
-back-pressure, other read latencies, zoom and shear, resets and errors.
+turn that the clamp allows (3.140 degrees with the translation at its limit). On the current RTL
+it printed ``FIGURE out_samples_per_kcycle 1000`` over each frame (12,441,600 samples in
+12,441,593 cycles) and ``FIGURE est_to_warp_cycles 1265`` for every estimate, with every beat
+equal to the model's (run ``20261223-1715-fullframe-chroma``), the figures that release 1.2's RTL
+gave (run ``20261222-0317-fullframe-r12``). It leaves out encoder back-pressure, other read
+latencies, zoom and shear, resets and errors.
 
 .. list-table::
    :header-rows: 1
