@@ -52,3 +52,9 @@ fails = "bench:run/test=workload"
 [[fault]]
 patch = "tests/faults/cut_rule_unforced.patch"
 fails = "bench:run/test=stall"
+
+# The clamp's lower bounds taken back to the luma corners alone: a tile's chroma box starts
+# before the CbCr plane, and the chroma_crop run must fail.
+[[fault]]
+patch = "tests/faults/clamp_luma_bounds.patch"
+fails = "bench:run/test=chroma_crop"
