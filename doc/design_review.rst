@@ -535,6 +535,8 @@ The spares' leakage and the spare flip-flops' clock power count in ``cell_power_
 The plan for release 1.4 was reviewed against release 1.3.1's RTL, bench, model, the trial
 configuration of the metal-only stage and sign-off's documents. The fix gives identity motion to
 the frame captured at a beat that cuts a frame, on release 1.3.1's die with metal changes alone.
+Release 1.5 holds the fix in the RTL (``rtl/eis_frame.v``), and the ECO's scripts and
+configurations in ``eco/`` run at commit ``9ae39a5``.
 
 .. list-table::
    :header-rows: 1
@@ -550,20 +552,21 @@ the frame captured at a beat that cuts a frame, on release 1.3.1's die with meta
      - The locked bench checks ID 0x4549_5301 with a full mask in ``start_run`` and again across
        the APB and core resets. With version 0x02 every run stops on the ID, and gate runs and
        mutants with it.
-     - The bench's change for the new revision is part of ``eco/cut_frame.patch`` and is applied
-       to the copy alone: the expected ID and the folder the cases are read from. Every check
-       stays, and ``tb/`` stays equal to the lock.
-     - The bench check of ``eco/eis.toml`` and ``eco/eis_1250.toml`` on the patched copy;
-       ``make eco-bench``.
+     - For release 1.4 the expected ID and the folder the cases are read from changed in
+       ``eco/cut_frame.patch`` alone, applied to the copy, and ``tb/`` stayed equal to the lock.
+       The run file ``tb/eis_runs.svh`` is not among the locked files, and the bench expects
+       0x4549_5303 with every check kept.
+     - Every run of ``make bench`` and of sign-off's ``bench`` check at both levels. At commit
+       ``9ae39a5``, the bench check of ``eco/eis.toml`` and ``eco/eis_1250.toml`` on the
+       patched copy.
    * - E2
      - high
      - The bench reads ``tests/cases/top/NAME`` from a fixed path. Kept at release 1.3.1, the
        stall case expects frame 7's motion and the fixed RTL fails it. Regenerated in place, the
        base levels fail it on release 1.3.1's RTL.
-     - The regenerated cases live in the patched copy, ``build/eco/copy/``, and the patched
-       bench reads them there. The ECO's sign-off runs from the project's root.
-     - ``make eco-stall-check``: the stall run fails on release 1.3.1's RTL and bench with the
-       patched case and passes on the patched copy. The base levels' bench check is unchanged.
+     - The RTL holds the fix, so the stall case is regenerated in place and expects identity
+       motion for frame 7. For release 1.4 the regenerated cases lived in the patched copy.
+     - The ``stall`` run in ``make bench`` and in sign-off's ``bench`` check at both levels.
    * - E3
      - medium
      - ``[frozen]`` ``layers`` lists the masks that must stay. Listing the fix's masks there
@@ -571,25 +574,28 @@ the frame captured at a beat that cuts a frame, on release 1.3.1's die with meta
        mask from V3 up.
      - ``layers`` lists V3 and M4 up to the bump layer. The fix's masks (V1, M2, V2 and M3) are
        named in the reason and in the integration notes.
-     - The frozen check of both ECO configurations.
+     - The frozen check of ``eco/eis.toml`` and ``eco/eis_1250.toml`` at commit ``9ae39a5``.
    * - E4
      - medium
      - Included from the base level, the function settings bring faults that patch ``rtl/`` with
        no build step. The ECO's bench compiles the copy, so a planted fault is never seen, and a
        fault that takes the fix out fails the same way.
      - The ECO configurations carry their own mutant keep and faults. Each fault rebuilds the
-       patched copy after it is planted (``make eco-copy``), and one takes the fix out of the
-       patch (``tests/faults/cut_frame_unforced.patch``) and must fail the stall run.
-     - The faults check of both ECO configurations under ``--release``.
+       patched copy after it is planted, and one takes the fix out of the patch
+       (``tests/faults/cut_frame_unforced.patch``) and must fail the stall run. The base levels'
+       faults include ``tests/faults/cut_rule_unforced.patch``, which takes the cut rule out
+       of ``rtl/eis_frame.v`` and must fail the stall run.
+     - The faults check of the base levels under ``--release``. At commit ``9ae39a5``, that of
+       both ECO configurations.
    * - E5
      - medium
      - The stall case has 4 blocks and ``EST_MIN_INLIERS`` 3, so any forced value above 4
        passes it. Bit 7 forced on the reset value 24 gives 152, and 160 used vectors of a 16 x 12
        grid still solve. Bits 7 and 6 forced on 64 give 192, and 192 used vectors solve.
      - Bits 7 to 5 are forced, which gives at least 224 for every register value. A property
-       proof on the patched unit covers all 256 values.
-     - ``make eco-proof`` (with a bad case forcing bits 7 and 6 only, which must end in a
-       counterexample); the mutants check of both ECO configurations.
+       proof on ``eis_frame`` covers all 256 values.
+     - ``make cut-frame-proof`` in ``make rtl-proofs`` (with a bad case forcing bits 7 and 6
+       only, which must end in a counterexample); sign-off's mutants check.
 
 The review also worked through these cases and found them correct: frame 7 of the stall run is
 captured at frame 6's cut; frames 5 and 6 are forced as well but give no estimate; a cut in the
