@@ -7,19 +7,22 @@ report excerpts of the hand-off layout. All times are UTC.
 - ``runs.csv`` is the table of the runs, one row a run, in the order of their start times.
 - ``records/`` holds a short record of each run in the table, ``records/<run>.rst``.
 - ``signoff.csv`` holds the recorded figures of each level. ``signoff run --record`` writes it, and
-  the record check of ``--release`` compares a run's figures with it. Since release 1.4 the rows
-  ``eis`` and ``eis_1250`` hold the fixed die's figures, recorded by the ECO configurations.
+  the record check of ``--release`` compares a run's figures with it. The rows ``eis`` and
+  ``eis_1250`` hold release 1.4's record, the fixed die's figures, which its ECO configurations
+  wrote because they carry the levels' names.
 - ``signoff/`` holds the excerpts of the signed-off layouts, written by ``make
-  signoff-excerpt`` and ``make eco-excerpt`` (both in ``make release-excerpts``). ``signoff/eis/`` and ``signoff/eis_1250/`` hold each level's verdict, release
+  signoff-excerpt`` (in ``make release-excerpts``). ``signoff/eis/`` and ``signoff/eis_1250/`` hold each level's verdict, release
   verdict (``release_verdict.txt``), slack, hold by group of ends, IR, macro power and figures
   (``flow/signoff_excerpt.py``). ``signoff/`` itself holds what both levels share: the clock and
   cell reports, the worst ends of the clock stage, the spare report, the revision check and the
   layout picture (``layout.txt`` names its source). ``power_shift_TT.txt`` is the shift-mode power
   estimate, and ``signoff/post_release/`` holds each level's verdict, macro power and IR from run
   ``20261221-2138-signoff-macro-mw``. ``signoff/eco_eis/`` and ``signoff/eco_eis_1250/`` hold the
-  same excerpts of the ECO configurations, the fixed die's, and the ``eco_*`` files the fix's paths
-  as sign-off timed them, the GDS XOR against release 1.3.1 by layer, the touched nets' wire, the
-  fixed die's version check and its picture (``eco_layout.txt`` names its source). The first line of each excerpt names the run or build it comes from.
+  same excerpts of release 1.4's ECO configurations on the fixed die. The ``eco_*`` files hold
+  the fix's paths as sign-off timed them, the GDS XOR against release 1.3.1 by layer, the touched
+  nets' wire, the fixed die's version check and its picture (``eco_layout.txt`` names its
+  source). ``make eco-excerpt`` wrote both at commit ``9ae39a5``. The first line of each excerpt
+  names the run or build it comes from.
 - ``place/`` holds the placement excerpts (``make place``, ``make early``), written by
   ``make place-excerpt`` (``flow/excerpt.sh``). The history of this folder holds each committed placement.
 - ``hold/`` holds the hold-buffer tables (``hold/README.rst``).
