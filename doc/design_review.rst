@@ -18,7 +18,7 @@ Bench runs are named by their plusargs (``+test=NAME``) and run in sign-off's ``
 and in ``make bench``. Two assertions hold in every bench run: the memory model's 4 KB check
 (``addr mod 4096 + 32 (arlen + 1) <= 4096`` for every accepted AR) and the resampler's box check
 (no sample of a tile reads outside the box fetched for that tile). Tests that ``make ci`` or
-``make signoff`` runs pass on release 1.3. The unit benches of ``tb/unit/`` are run by hand as
+``make signoff`` runs pass on the current release. The unit benches of ``tb/unit/`` are run by hand as
 their specification sections describe, and any other test outside both names the run that last
 ran it.
 

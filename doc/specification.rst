@@ -1373,7 +1373,7 @@ internal formats and cycle counts. Their signals are those of the unit interface
 ===================================================
 
 The die carries spare cells, so that a small fix after tape-out changes only metal and vias, and
-the ID register's version byte (bits 7:0, 0x01) is set by eight tie cells, so that such a fix can
+the ID register's version byte (bits 7:0, 0x03) is set by eight tie cells, so that such a fix can
 also give the die a new revision. The placement puts both in (``flow/spares.tcl``, called by
 ``flow/place.tcl``), and two checks on the hand-off layout find them (``make spare-report``,
 ``make revision-check``). A fix is run by the metal-only ECO stage of section 15.6. Section 13.3

@@ -58,7 +58,7 @@ No unit reads ``rec_q_w`` or ``rec_q_h``.
     ``CLK`` is low, and ``GCLK = CLK & latch``.
 
 ``eis_revision``
-    Port ``version[7:0]``, the ``ID`` register's bits 7:0 (0x01), instance ``u_rev`` in
+    Port ``version[7:0]``, the ``ID`` register's bits 7:0 (0x03), instance ``u_rev`` in
     ``eis_regs``. Each bit is one kept kit tie cell, ``u_bit0`` to ``u_bit7``: bit 0 a
     ``TIEHIx1_ASAP7_75t_L`` and bits 1 to 7 ``TIELOx1_ASAP7_75t_L``. The cells stand under
     ``EIS_KIT_TIES``, which only the synthesis script defines. Without it (every bench, lint,
