@@ -27,8 +27,7 @@
       "+test=axi_errors",
       "+test=flat",
       "+test=apb_reset",
-      "+test=slot",
-      "+test=chroma_crop"
+      "+test=slot"
     ]
   },
   "spec": "doc/specification.rst",

@@ -279,7 +279,7 @@ layout provision and are not counted.
 
 ``.ci/run`` installs what it uses, then runs ``make tools-check`` and ``make ci``:
 
-- ``make test``: the documents parse, the top-level bench's thirteen runs and the index check,
+- ``make test``: the documents parse, the top-level bench's twelve runs and the index check,
   sign-off's lock, design, bench, coverage and mutants checks of level ``eis`` and its lock,
   design and bench checks of level ``eis_1250``, the survivors' unit benches and proof, the
   proofs of the RTL changes and of the clock gates, the interpolator's random comparison and the

@@ -106,6 +106,28 @@ def motion_frames(n, rng, kind=scene.KIND_TEXTURE, step=3.0, angle=0.004, zoom=0
     return frames
 
 
+def camera_moves(start, moves, centre):
+    """The frames after start of a camera that makes one move a frame: (dx, dy, la, lb, ld, le)
+    scales, shears or turns the view by the linear map (la lb; ld le) about centre and pans it by
+    (dx, dy), quarter-scale pixels."""
+    q = lambda v: int(round(v * 65536))  # noqa: E731
+    a, b, c, d, e, f = (v / 65536.0 for v in (start.a, start.b, start.c, start.d, start.e, start.f))
+    cx, cy = centre
+    frames = []
+    for m, (dx, dy, la, lb, ld, le) in enumerate(moves, start.m + 1):
+        tx = cx + dx - (la * cx + lb * cy)
+        ty = cy + dy - (ld * cx + le * cy)
+        a, b, c, d, e, f = (a * la + b * ld, a * lb + b * le, a * tx + b * ty + c,
+                            d * la + e * ld, d * lb + e * le, d * tx + e * ty + f)
+        frames.append(scene.Frame(m, scene.KIND_TEXTURE, q(a), q(b), q(c), q(d), q(e), q(f)))
+    return frames
+
+
+class LumaOnlyCrop(eis.est.Estimator):
+    """The clamp with lower crop bounds that keep only the luma positions inside the source."""
+    LOW_MARGIN = 1
+
+
 def buffer_bases(n, rec, region=0x10_0000_0000, step=0x0400_0000, ref_offset=0):
     """Distinct buffers for every frame: base addresses change every frame."""
     bases = []
@@ -323,7 +345,17 @@ def case_workload():
 def case_geometry():
     """Stride 4224 for luma, CbCr and the reference (windows and rows across 4 KB
     boundaries), rotation 0.2 degree and zoom 1.005 between frames, an object that moves on
-    its own (an outlier block), the chroma ramp."""
+    its own (an outlier block), the chroma ramp.
+
+    Frames 2 and 3 take the translation correction to the lower end of its range where the crop
+    margin is narrowest. Frame 2 outputs 15 x 1 tiles (a margin of 32 pixels on each side
+    across), pans by (25, 25) quarter-scale pixels, turns by 0.01 radian and scales the view by
+    1.015 across and 1.005 down: A + B < 1, and the least luma corner (0, 0) lies half a pixel
+    inside the left edge. Frame 3 outputs 1 x 31 tiles (8 rows on each side down), pans, turns
+    by -0.02 radian and scales by 0.995 across and 1.02 down: D + E < 1, and corner (0, 0) lies
+    half a row inside the top edge. With lower bounds of Ws - 1 and Hs - 1 the chroma box of
+    frame 2 would start at pair -16 and that of frame 3 at row -1, before SRC_C_BASE; the
+    generator checks both."""
     rec = layout(SMALL, q_w=184, grid_cols=3, ref_stride=4224, src_w=1024, src_h=512,
                  src_y_stride=4224, src_c_stride=4224, out_tx=3, out_ty=2, line_gap=130,
                  period=72000, est_min_inliers=4)
@@ -344,19 +376,41 @@ def case_geometry():
         speed = 5.0
         obj = (128, 216, 160, 264, q(speed * (m + 1)), q(-speed * (m + 1)))
         out.append(scene.Frame(m, scene.KIND_OBJECT, q(a), q(b), q(c), q(d), q(e), q(f), obj))
-    case = Case("geometry", rec, out, 2)
-    for j in range(2):
-        case.tight_thresholds(j, 0)
-        case.estimate(j)
+    out += camera_moves(out[-1], [(25.0, 25.0, 1.015, -0.01, 0.01, 1.005),
+                                  (25.0, 25.0, 0.995, 0.02, -0.02, 1.02)], centre=(88.0, 140.0))
+    case = Case("geometry", rec, out, 4)
+    case.frame_regs[2] = {"out_tx": 15, "out_ty": 1}
+    case.frame_regs[3] = {"out_tx": 1, "out_ty": 31}
+    luma_only = LumaOnlyCrop()
+    starts = []
+    for j in range(4):
+        if j < 2:
+            case.tight_thresholds(j, 0)
+        result = case.estimate(j)
         case.output(j)
+        rec_j = case.rec_of(j)
+        p = eis.params_of(result)
         # Chroma samples whose left source pair is pair 7 of a word group (u mod 8 = 7) with a
         # fractional weight. Their right neighbour lies in the next word of the same column parity.
-        p = eis.params_of(case.results[j])
         cc, fc = eis.rsmp.chroma_offsets(p)
-        n = sum(1 for v in range(8 * rec["out_ty"]) for u in range(32 * rec["out_tx"])
+        n = sum(1 for v in range(8 * rec_j["out_ty"]) for u in range(32 * rec_j["out_tx"])
                 if ((p["a"] * u + p["b"] * v + cc) >> 22) % 8 == 7
                 and ((p["a"] * u + p["b"] * v + cc) >> 16) & 63)
         print(f"  geometry: frame {j}: {n} chroma samples at source pair u mod 8 = 7 with a fractional weight")
+        # Every tile's box inside the source; the lower bounds of Ws - 1 and Hs - 1 for comparison.
+        assert not result["ident"] and not result["linzero"]
+        tiles = [(tx, ty) for ty in range(rec_j["out_ty"]) for tx in range(rec_j["out_tx"])]
+        for tx, ty in tiles:
+            box = eis.rsmp.tile_box(p, tx, ty)
+            assert min(box["x0"], box["y0"], box["u0"], box["v0"]) >= 0 and box["fits"]
+        other = luma_only.frame(result["vectors"], rec_j)
+        boxes = [eis.rsmp.tile_box(eis.params_of(other), tx, ty) for tx, ty in tiles]
+        assert min(min(box["x0"], box["y0"]) for box in boxes) >= 0
+        starts.append((min(box["u0"] for box in boxes), min(box["v0"] for box in boxes)))
+        print(f"  geometry: frame {j}: with lower bounds of Ws - 1 and Hs - 1, C {other['c']} "
+              f"F {other['f']}, chroma boxes from pair {starts[j][0]}, row {starts[j][1]}")
+    assert starts[2][0] < 0 and starts[2][1] >= 0, "frame 2's chroma box does not start left of the plane"
+    assert starts[3][1] < 0 and starts[3][0] >= 0, "frame 3's chroma box does not start above the plane"
     return case
 
 
@@ -551,70 +605,12 @@ def case_slot():
     return case
 
 
-def camera_moves(moves, centre):
-    """Frames -1 .. len(moves) - 1 of a camera that makes one move a frame: (dx, dy, la, lb, ld,
-    le) scales, shears or turns the view by the linear map (la lb; ld le) about centre and pans
-    it by (dx, dy), quarter-scale pixels."""
-    a, b, c, d, e, f = 1.0, 0.0, 3000.0, 0.0, 1.0, 2000.0
-    q = lambda v: int(round(v * 65536))  # noqa: E731
-    cx, cy = centre
-    frames = [scene.Frame(-1, scene.KIND_TEXTURE, q(a), q(b), q(c), q(d), q(e), q(f))]
-    for m, (dx, dy, la, lb, ld, le) in enumerate(moves):
-        tx = cx + dx - (la * cx + lb * cy)
-        ty = cy + dy - (ld * cx + le * cy)
-        a, b, c, d, e, f = (a * la + b * ld, a * lb + b * le, a * tx + b * ty + c,
-                            d * la + e * ld, d * lb + e * le, d * tx + e * ty + f)
-        frames.append(scene.Frame(m, scene.KIND_TEXTURE, q(a), q(b), q(c), q(d), q(e), q(f)))
-    return frames
-
-
-class LumaOnlyCrop(eis.est.Estimator):
-    """The clamp with lower crop bounds that keep only the luma positions inside the source."""
-    LOW_MARGIN = 1
-
-
-def case_chroma_crop():
-    """A source of 74 x 26 pixels (strides 96) for one 64 x 16 tile, a 4 x 3 grid.
-
-    Frames 0 and 1 pan by (10, 10) quarter-scale pixels: the translation correction stops at the
-    lower end of its range on both axes. Frame 2 pans, turns by 0.01 radian and scales the view
-    by 1.015 across and 1.005 down: A + B < 1, and the least luma corner (0, 0) lies half a pixel
-    inside the left edge. Frame 3 pans, turns by 0.01 radian and scales by 0.995 across and 1.02
-    down: D < 0 and D + E < 1, and the least luma corner (63, 0) lies half a row inside the top
-    edge. With lower bounds of Ws - 1 and Hs - 1 the chroma box of frame 2 would start at pair
-    -16 and that of frame 3 at row -1, before SRC_C_BASE; the generator checks both."""
-    rec = layout(SMALL, q_w=232, q_h=144, grid_cols=4, grid_rows=3, grid_px=48, grid_py=32,
-                 ref_stride=256, src_w=74, src_h=26, src_y_stride=96, src_c_stride=96,
-                 out_tx=1, out_ty=1, line_gap=4, period=80000, est_min_inliers=4)
-    pan = (10.0, 10.0, 1.0, 0.0, 0.0, 1.0)
-    frames = camera_moves([pan, pan, (10.0, 10.0, 1.015, -0.01, 0.01, 1.005),
-                           (10.0, 10.0, 0.995, -0.01, 0.01, 1.02)], centre=(112.0, 80.0))
-    case = Case("chroma_crop", rec, frames, 4)
-    luma_only = LumaOnlyCrop()
-    starts = []
-    for j in range(4):
-        result = case.estimate(j)
-        case.output(j)
-        assert not result["ident"] and not result["linzero"]
-        box = eis.rsmp.tile_box(eis.params_of(result), 0, 0)
-        assert min(box["x0"], box["y0"], box["u0"], box["v0"]) >= 0
-        other = luma_only.frame(result["vectors"], case.rec_of(j))
-        box = eis.rsmp.tile_box(eis.params_of(other), 0, 0)
-        assert min(box["x0"], box["y0"]) >= 0
-        starts.append((box["u0"], box["v0"]))
-        print(f"  chroma_crop: frame {j}: with lower bounds of Ws - 1 and Hs - 1, C {other['c']} "
-              f"F {other['f']}, chroma box from pair {box['u0']}, row {box['v0']}")
-    assert starts[2][0] < 0 and starts[2][1] >= 0, "frame 2's chroma box does not start left of the plane"
-    assert starts[3][1] < 0 and starts[3][0] >= 0, "frame 3's chroma box does not start above the plane"
-    return case
-
-
 CASES = {
     "workload": case_workload, "geometry": case_geometry, "buffers": case_buffers,
     "core_reset": case_core_reset, "reset_alone": case_reset_alone,
     "reset_edges": case_reset_edges, "stall": case_stall, "skip": case_skip,
     "axi_errors": case_axi_errors, "flat": case_flat, "apb_reset": case_apb_reset,
-    "slot": case_slot, "chroma_crop": case_chroma_crop,
+    "slot": case_slot,
 }
 
 

@@ -54,7 +54,7 @@ patch = "tests/faults/cut_rule_unforced.patch"
 fails = "bench:run/test=stall"
 
 # The clamp's lower bounds taken back to the luma corners alone: a tile's chroma box starts
-# before the CbCr plane, and the chroma_crop run must fail.
+# before the CbCr plane, and the geometry run must fail.
 [[fault]]
 patch = "tests/faults/clamp_luma_bounds.patch"
-fails = "bench:run/test=chroma_crop"
+fails = "bench:run/test=geometry"

@@ -287,18 +287,34 @@ endtask
 // -------------------------------------------------------------------------------------
 // geometry: luma stride 4224 and reference stride 4224 (windows and source rows across
 // 4 KB boundaries), rotation 0.2 degree and zoom 1.005 between frames, an outlier object,
-// the chroma ramp checked sample by sample.
+// the chroma ramp checked sample by sample. Frames 2 and 3 take the translation correction
+// to the lower end of its range with 15 x 1 and then 1 x 31 tiles, with A + B < 1 and then
+// D + E < 1, so that the least luma corner lies half a pixel inside the left and then the top
+// edge; the chroma box of every tile stays inside the CbCr plane (the box assertion, the
+// memory model's buffer check). From frame 2 on, reads are answered after 5 to 40 cycles.
 // -------------------------------------------------------------------------------------
 task automatic run_geometry();
   stage = "geometry";
   isp_valid_pct = 90;
   start_run();
+  // A new read latency every cycle from frame 2 on, so that each burst gets its own.
+  fork
+    begin
+      wait (isp_tuser_cycle[2] >= 0);
+      forever begin
+        @(negedge core_clk);
+        mem_latency = rand_range(5, 40);
+      end
+    end
+  join_none
   run_frames(0, n_frames - 1, cyc + 10);
   wait_est(n_est, 4 * frame_period);
   wait_out_frames(n_out, 4 * frame_period);
   $display("bursts ending at a 4 KB boundary: %0d window, %0d luma, %0d chroma", split_4k[BUF_Q], split_4k[BUF_Y], split_4k[BUF_C]);
   if (split_4k[BUF_Q] == 0) error("no window row was split at a 4 KB boundary");
   if (split_4k[BUF_Y] == 0) error("no luma row was split at a 4 KB boundary");
+  $display("reads: %0d window, %0d luma, %0d chroma bursts", reads_of_kind[BUF_Q], reads_of_kind[BUF_Y], reads_of_kind[BUF_C]);
+  if (reads_of_kind[BUF_C] == 0) error("no chroma read");
   end_checks();
 endtask
 
@@ -1025,32 +1041,6 @@ task automatic run_slot();
 endtask
 
 // -------------------------------------------------------------------------------------
-// chroma_crop: a source of 74 x 26 pixels for one tile; frames 0 and 1 pan the translation
-// correction to the lower end of its range, frame 2 adds a turn and a scale with A + B < 1
-// and frame 3 one with D + E < 1, so that the least luma corner lies half a pixel inside
-// the left and then the top edge. The chroma box of every tile stays inside the CbCr plane
-// (the box assertion, the memory model's buffer check). Reads are answered after 5 to 40
-// cycles.
-// -------------------------------------------------------------------------------------
-task automatic run_chroma_crop();
-  stage = "chroma_crop";
-  start_run();
-  // A new read latency every cycle, so that each burst gets its own.
-  fork
-    forever begin
-      @(negedge core_clk);
-      mem_latency = rand_range(5, 40);
-    end
-  join_none
-  run_frames(0, n_frames - 1, cyc + 10);
-  wait_est(n_est, 3 * frame_period);
-  wait_out_frames(n_out, 3 * frame_period);
-  $display("reads: %0d window, %0d luma, %0d chroma bursts", reads_of_kind[BUF_Q], reads_of_kind[BUF_Y], reads_of_kind[BUF_C]);
-  if (reads_of_kind[BUF_C] == 0) error("no chroma read");
-  end_checks();
-endtask
-
-// -------------------------------------------------------------------------------------
 // fullframe (make fullframe; not one of design.json's runs): the register defaults, 3840 x 2160
 // output in 60 x 135 tiles, the 16 x 12 grid, 400-cycle reads, m_enc_tready high. Frames 0 to 2
 // back to back set up the camera path (one tile each); frames 3 to 5 at the frame period, one
@@ -1179,7 +1169,6 @@ task automatic run_test();
     "flat": run_flat();
     "apb_reset": run_apb_reset();
     "slot": run_slot();
-    "chroma_crop": run_chroma_crop();
     "fullframe": run_fullframe();
     default: fail_now({"unknown test ", test_name});
   endcase
