@@ -604,7 +604,7 @@ synthesised netlist (``flow/floorplan.tcl``):
 For the current netlist this gives a core of 4,793 sites by 600 rows, 258.822 x 162.00 um =
 41,929 um2 (1.598:1), and a die of 263.142 x 166.320 um = 43,766 um2. The die must stay within
 the limits' 44,200 um2 (``die_area_um2``). The starting utilisation is 51.9%, so the cells with
-their scan twins take about 8,780 um2 beside the macros. ``make targets-check`` holds the core's
+their scan twins take about 8,770 um2 beside the macros. ``make targets-check`` holds the core's
 aspect ratio within 1% of 1.6 and the starting utilisation within 0.5 points of 52%, since the
 rounding to rows and sites moves both a little.
 
@@ -1072,7 +1072,7 @@ works in four steps:
 A scan link (QN to the next SI) then joins flops of two branches only where a group ends. Two
 flops of one branch share the clock path down to their gate or free buffer, so the timer's
 common-path credit takes back most of the derates on the link, and the branches' mean arrivals,
-up to about 20 ps apart at SS, do not enter it. Chains stitched by placement band, across the
+up to about 15 ps apart at SS, do not enter it. Chains stitched by placement band, across the
 gates' groups, cross branches at thousands of links. On a netlist with the same gates they
 crossed at 2,991 of 12,827 links, which took 3,935 hold buffers
 (``runs/hold/hold_table_r12.rst``). Section 13.3 gives the crossings of the current chains.
@@ -1222,11 +1222,10 @@ ISP beat to output                      a frame's warp starts after its estimate
 13.3 Measured figures
 ---------------------
 
-The figures of the current layout come from run ``20261222-1843-release-1.3.1`` (``make release``
-on a fresh clone of release 1.3.1). Its recorded figures are byte-equal to those of release 1.3's
-run ``20261222-1409-release-1.3-rebuild``, whose excerpts are under ``runs/signoff/`` and
-``runs/place/``. Both levels gave ``SIGNOFF PASS`` in both modes, ``func``
-and ``shift``, with ``--record`` and then with ``--release``. Figures that rest on the SRAM
+The figures of the current layout come from run ``20261223-1846-release-1.5`` (``make release``
+on a fresh clone of release 1.5), whose excerpts are under ``runs/signoff/``. Both levels gave
+``SIGNOFF PASS`` in both modes, ``func`` and ``shift``, with ``--record`` and then with
+``--release``. Figures that rest on the SRAM
 macros' typical-only views or on the requirements' macro power are marked (est.).
 
 In the testbench runs of both levels' ``bench`` check, the workload run printed ``FIGURE
@@ -1250,42 +1249,42 @@ latencies, zoom and shear, resets and errors.
      - level ``eis`` (888 ps)
      - level ``eis_1250`` (800 ps)
    * - setup slack, func, SS / TT / FF
-     - +159.6 / +220.5 / +251.7 ps
-     - +71.6 / +132.5 / +163.7 ps
+     - +158.5 / +215.5 / +247.6 ps
+     - +70.5 / +127.5 / +159.6 ps
    * - setup slack, shift, SS / TT / FF
-     - +508.0 / +576.1 / +612.3 ps
+     - +490.8 / +562.6 / +600.6 ps
      - the same
    * - hold slack, func and shift, FF / TT / SS
-     - +7.7 / +13.4 / +24.6 ps, the worst a scan input in ``u_regs.snap_c``
+     - +8.4 / +13.5 / +25.5 ps, the worst a scan input in ``u_rsmp.u_slot.act_b``
      - the same
    * - ``core_clk`` insertion at SS
-     - flops 266.9 ps (gated 266.9, free 250.6), ``fakeram_256x64`` 217.5, ``fakeram_256x128``
-       209.6, ``fakeram7_256x32`` 206.5 ps
+     - flops 278.6 ps (gated 278.6, free 272.0), ``fakeram_256x64`` 232.0, ``fakeram_256x128``
+       227.9, ``fakeram7_256x32`` 223.3 ps
      - the same tree
    * - ``core_clk`` skew over all 12,119 sinks
-     - 62.0 ps at SS, 44.9 at TT, 38.6 at FF
+     - 53.1 ps at SS, 42.1 at TT, 37.2 at FF
      - the same
    * - macro lead over the flops' mean at SS
-     - 40.1 (256x64), 38.5 (256x128), 41.4 ps (256x32)
+     - 39.7 (256x64), 37.7 (256x128), 42.0 ps (256x32)
      - the same
    * - gated and free flops
-     - 11,409 gated and 692 free (35 of them spare flip-flops), means 6.2 ps apart at SS
+     - 11,409 gated and 692 free (35 of them spare flip-flops), means 1.4 ps apart at SS
      - the same
    * - ``apb_pclk`` at SS
-     - insertion 145.2 ps, skew 10.0 ps
+     - insertion 133.9 ps, skew 3.7 ps
      - the same
    * - one-cycle reads, setup at SS (est.)
-     - window banks to SAD columns +219.8 ps, source cache to interpolator +319.1 ps
-     - +131.8 ps and +231.1 ps
+     - window banks to SAD columns +211.8 ps, source cache to interpolator +320.0 ps
+     - +123.8 ps and +232.0 ps
    * - one-cycle reads, hold at FF (est.)
-     - +202.1 ps and +193.8 ps
+     - +197.2 ps and +203.1 ps
      - the same
    * - registers into macro inputs (est.)
-     - setup at least +207.0 ps at SS, hold at least +20.1 ps at FF
-     - setup at least +119.0 ps
+     - setup at least +201.5 ps at SS, hold at least +19.1 ps at FF
+     - setup at least +113.5 ps
    * - clock gate enables, setup at SS / hold at FF
-     - register gates +162.4 / +63.3 ps, macro gates +250.7 / +116.6 ps
-     - setup: register gates +74.4 ps, macro gates +162.7 ps
+     - register gates +159.9 / +65.0 ps, macro gates +212.3 / +115.0 ps
+     - setup: register gates +71.9 ps, macro gates +124.3 ps
    * - ``cell_power_mw`` (bound)
      - 21.845 mW (24.0): clock tree 5.094, registers 10.642, logic 6.109
      - 24.212 mW (26.6): 5.645, 11.798, 6.768
@@ -1302,40 +1301,40 @@ latencies, zoom and shear, resets and errors.
      - 138 on VDD, 147 on VSS
      - the same
    * - cells at synthesis
-     - 49,959 standard cells, 49,824 logic cells, 12,886 registers, 46 clock gates
+     - 49,829 standard cells, 49,683 logic cells, 12,886 registers, 46 clock gates
      - the same netlist
    * - cells after routing
-     - 57,576 cells of 9,507.5 um2, taps, fill and decap aside
+     - 57,632 cells of 9,557.2 um2, taps, fill and decap aside
      - the same layout
    * - utilisation after routing
-     - 54.1% of the core (cells, taps and macros)
+     - 54.2% of the core (cells, taps and macros)
      - the same
    * - hold buffers
-     - 3,049, 2.08% of the cell area (3,045 of them the kit's hold cells)
+     - 3,120, 2.10% of the cell area (3,105 of them the kit's hold cells)
      - the same
    * - SLVT cells
-     - 6,269, 10.89% of the cells
+     - 7,052, 12.24% of the cells
      - the same
    * - routing
      - global route overflow 0 before and after repair, no wiring fault, DRC marker or antenna
        violation
      - the same
 
-The hold buffers of this layout are traced to their ends in ``runs/hold/hold_table_r13.rst`` (run
-``20261222-1419-hold-table-r13``, on a copy of this run's build). By the class of their end pin,
-528 serve scan inputs, 2,226 data inputs, 253 macro inputs and 42 other pins. Of the chains' 12,827
-scan links, 41 cross from one clock branch to another, and 28 of the hold buffers stand on them.
-The data inputs' buffers lie mostly between gated branches whose mean arrivals differ by about 10
-ps, and 710 buffers serve paths from input ports.
+The hold buffers of this layout were traced to their ends by ``make hold-table`` on this run's
+build (run ``20261223-1914-hold-table-r15``). By the class of their end pin, 346 serve scan inputs,
+2,425 data inputs, 279 macro inputs and 70 other pins. Of the chains' 12,827 scan links, 41 cross
+from one clock branch to another, and 34 of the hold buffers stand on them. The data inputs'
+buffers lie mostly between gated branches whose mean arrivals at FF differ by up to about 5 ps,
+and 899 buffers serve paths from input ports.
 
 The routed layout's picture (``runs/signoff/layout.png``) is drawn by OpenROAD from the routed
 DEF with the supply nets hidden.
 
 The spares of this layout are reported in ``runs/signoff/spare_report.txt`` and
-``runs/signoff/revision_check.txt``. The 560 spares of the mix are 1.10% of the layout's 51,022
-logic cells. Every logic cell lies within 47.2 um (NAND2) to 49.4 um (XOR2) of the nearest spare of
-each type. Each cluster's spares lie within 0.9 to 2.3 um of its centre, and no spare has moved
-since the placement (0.000 um). The eight revision pairs abut, each tie 0.27 to 0.43 um from its
+``runs/signoff/revision_check.txt``. The 560 spares of the mix are 1.10% of the layout's 51,125
+logic cells. Every logic cell lies within 47.7 um (NAND2) to 48.9 um (AO22) of the nearest spare of
+each type. Each cluster's spares lie within 0.89 to 1.85 um of its centre, and no spare has moved
+since the placement (0.000 um). The eight revision pairs abut, each tie 0.16 to 0.76 um from its
 load.
 
 13.4 Clamp
@@ -1420,7 +1419,7 @@ tied low and it is in no chain.
 The spares of the mix are about 1% of the logic cells (standard cells but buffers, ties and
 physical cells). The number of clusters is 1% of the placement's logic cells divided by the 16
 spares of a cluster, rounded, and the grid takes the clusters that the control units and the
-channels leave. The layout holds 35 clusters and 560 spares of the mix (1.12% of the synthesised
+channels leave. The layout holds 35 clusters and 560 spares of the mix (1.13% of the synthesised
 logic cells), and with each cluster's input tie and the eight opposite revision ties 603 cells of
 66 um2. The clusters stand in three kinds of place:
 
