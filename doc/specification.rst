@@ -1224,8 +1224,7 @@ ISP beat to output                      a frame's warp starts after its estimate
 
 The figures of the current layout come from run ``20261223-1846-release-1.5`` (``make release``
 on a fresh clone of release 1.5), whose excerpts are under ``runs/signoff/``. Both levels gave
-``SIGNOFF PASS`` in both modes, ``func`` and ``shift``, with ``--record`` and then with
-``--release``. Figures that rest on the SRAM
+``SIGNOFF PASS`` in both modes, ``func`` and ``shift``, in the run's ``--record`` sign-off. Figures that rest on the SRAM
 macros' typical-only views or on the requirements' macro power are marked (est.).
 
 In the testbench runs of both levels' ``bench`` check, the workload run printed ``FIGURE
@@ -1286,17 +1285,17 @@ latencies, zoom and shear, resets and errors.
      - register gates +159.9 / +65.0 ps, macro gates +212.3 / +115.0 ps
      - setup: register gates +71.9 ps, macro gates +124.3 ps
    * - ``cell_power_mw`` (bound)
-     - 21.845 mW (24.0): clock tree 5.094, registers 10.642, logic 6.109
-     - 24.212 mW (26.6): 5.645, 11.798, 6.768
+     - 21.832 mW (24.0): clock tree 5.078, registers 10.591, logic 6.163
+     - 24.196 mW (26.6): 5.628, 11.743, 6.825
    * - ``power_mw`` with the macros (est.)
-     - 81.84 mW, macros 59.99 mW
-     - 90.79 mW, macros 66.58 mW
+     - 81.81 mW, macros 59.98 mW
+     - 90.77 mW, macros 66.57 mW
    * - a window bank in power and IR (est.)
      - 3.70 to 3.73 mW
      - 4.11 to 4.14 mW
    * - static IR drop, VDD / VSS (est.)
-     - 1.03% / 1.11%
-     - 1.14% / 1.23%
+     - 1.08% / 1.16%
+     - 1.20% / 1.29%
    * - IR feed points
      - 138 on VDD, 147 on VSS
      - the same
