@@ -100,3 +100,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,die 
 20261223-0755-ci-clean-clone,b96c751,placement; early sign-off PARTIAL (both levels); placed netlist proved and its fault found; synthesis and placement equal to release 1.3.1 by SHA-256; the ECO's stall run, proof and bench; CI PASS in 6 min 50 s,43.8,0.0,-5.0,0,not run,43766,9184.8
 20261223-1715-fullframe-chroma,1dc327a,simulation (full-frame run: BENCH PASS),not run,not run,not run,not run,not run,not run,not run
 20261223-1846-ci-clean-clone,c4c985d,placement; early sign-off PARTIAL (both levels); placed netlist proved and its fault found; CI PASS in 10 min 16 s beside a release run,53.0,0.0,-4.4,not kept,not run,43766,9162.5
+20261223-1914-hold-table-r15,c4c985d,hold-buffer table of release 1.5's final layout (hold buffers 3120),not run,not run,8.5,not run,not run,not run,not run

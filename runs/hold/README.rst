@@ -13,6 +13,7 @@ and after.
 ============================  ========================  ============  ========================================
 table                         layout                    hold buffers  run
 ============================  ========================  ============  ========================================
+``hold_table_r15.rst``        release 1.5, final        3,120         ``20261223-1914-hold-table-r15``
 ``hold_table_r13.rst``        release 1.3, final        3,049         ``20261222-1419-hold-table-r13``
 ``hold_table_r12.rst``        release 1.2, final        7,251         ``20261222-0605-hold-table-r12``
 ``hold_table_r12_clock.rst``  release 1.2, clock stage  4,234         ``20261222-0615-hold-table-r12-clock``
