@@ -7,9 +7,7 @@ report excerpts of the hand-off layout. All times are UTC.
 - ``runs.csv`` is the table of the runs, one row a run, in the order of their start times.
 - ``records/`` holds a short record of each run in the table, ``records/<run>.rst``.
 - ``signoff.csv`` holds the recorded figures of each level. ``signoff run --record`` writes it, and
-  the record check of ``--release`` compares a run's figures with it. The rows ``eis`` and
-  ``eis_1250`` hold release 1.4's record, the fixed die's figures, which its ECO configurations
-  wrote because they carry the levels' names.
+  the record check of ``--release`` compares a run's figures with it.
 - ``signoff/`` holds the excerpts of the signed-off layouts, written by ``make
   signoff-excerpt`` (in ``make release-excerpts``). ``signoff/eis/`` and ``signoff/eis_1250/`` hold each level's verdict, release
   verdict (``release_verdict.txt``), slack, hold by group of ends, IR, macro power and figures
@@ -17,12 +15,8 @@ report excerpts of the hand-off layout. All times are UTC.
   cell reports, the worst ends of the clock stage, the spare report, the revision check and the
   layout picture (``layout.txt`` names its source). ``power_shift_TT.txt`` is the shift-mode power
   estimate, and ``signoff/post_release/`` holds each level's verdict, macro power and IR from run
-  ``20261221-2138-signoff-macro-mw``. ``signoff/eco_eis/`` and ``signoff/eco_eis_1250/`` hold the
-  same excerpts of release 1.4's ECO configurations on the fixed die. The ``eco_*`` files hold
-  the fix's paths as sign-off timed them, the GDS XOR against release 1.3.1 by layer, the touched
-  nets' wire, the fixed die's version check and its picture (``eco_layout.txt`` names its
-  source). ``make eco-excerpt`` wrote both at commit ``9ae39a5``. The first line of each excerpt
-  names the run or build it comes from.
+  ``20261221-2138-signoff-macro-mw``. The first line of each excerpt names the run or build it
+  comes from. Release 1.4's excerpts of its fixed die are in the tree at commit ``9ae39a5``.
 - ``place/`` holds the placement excerpts (``make place``, ``make early``), written by
   ``make place-excerpt`` (``flow/excerpt.sh``). The history of this folder holds each committed placement.
 - ``hold/`` holds the hold-buffer tables (``hold/README.rst``).
@@ -32,10 +26,10 @@ report excerpts of the hand-off layout. All times are UTC.
   (``flow/ends_by_unit.py``), and its clock report at both periods. These ends are the reasons for
   the grade's RTL changes (design review, section 3).
 
-The excerpts in ``signoff/`` are those of run ``20261223-0434-release-1.4``, written by ``make
-release-excerpts``, and those in ``place/`` of run ``20261222-1409-release-1.3-rebuild``, except
-where an excerpt's first line names another run. The figures in ``signoff.csv`` and the release
-verdicts are those of run ``20261223-0434-release-1.4``.
+The excerpts in ``signoff/`` are those of run ``20261223-1846-release-1.5``, written by ``make
+release-excerpts``, and those in ``place/`` come from a build of the same commit whose layout
+equals that run's by SHA-256, except where an excerpt's first line names another run. The figures
+in ``signoff.csv`` and the release verdicts are those of run ``20261223-1846-release-1.5``.
 
 The table
 ---------
