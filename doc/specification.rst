@@ -1224,8 +1224,9 @@ ISP beat to output                      a frame's warp starts after its estimate
 
 The figures of the current layout come from run ``20261223-1846-release-1.5`` (``make release``
 on a fresh clone of release 1.5), whose excerpts are under ``runs/signoff/``. Both levels gave
-``SIGNOFF PASS`` in both modes, ``func`` and ``shift``, in the run's ``--record`` sign-off. Figures that rest on the SRAM
-macros' typical-only views or on the requirements' macro power are marked (est.).
+``SIGNOFF PASS`` in both modes, ``func`` and ``shift``, with ``--record`` and then with
+``--release``. Figures that rest on the SRAM macros' typical-only views or on the requirements'
+macro power are marked (est.).
 
 In the testbench runs of both levels' ``bench`` check, the workload run printed ``FIGURE
 out_samples_per_kcycle 972`` (bar: at least 664), and the largest ``FIGURE est_to_warp_cycles``
