@@ -247,7 +247,8 @@ layout provision and are not counted.
 
 ``make ci`` runs ``make test`` and the placement's parts as two make processes side by side, each
 with ``CI_JOBS`` jobs (``.ci/run`` gives half the runner's cores, at most six). A clean clone of
-``c4c985d`` passed in 10 min 16 s beside the release run (run ``20261223-1846-ci-clean-clone``).
+``c4c985d`` passed in 10 min 16 s beside the release run (run ``20261223-1846-ci-clean-clone``),
+and one of ``76c36b2`` in 7 min 2 s alone (run ``20261223-2041-ci-clean-clone``).
 ``make test`` sets the time, because its sign-off function run (coverage and mutants, 3 to 5
 minutes) starts only after its benches and proofs.
 

@@ -86,7 +86,8 @@ the top-level testbench, sign-off's lock, design, bench, coverage and mutants ch
 benches and proofs, the flow through placement with the placement checks, equivalence of the
 placed netlist with the RTL (and its failure on a planted fault) and sign-off's early checks of
 both levels. The parts run side by side, and a clean clone of `c4c985d` passed in 10 min 16 s
-beside a release run (run `20261223-1846-ci-clean-clone`).
+beside a release run (run `20261223-1846-ci-clean-clone`) and one of `76c36b2` in 7 min 2 s alone
+(run `20261223-2041-ci-clean-clone`).
 
 | command | result |
 |---|---|
