@@ -1044,14 +1044,15 @@ source frame that the ISP writes and the address of the previous frame's quarter
 before that frame's ``s_isp_tuser`` beat (section 5.11).
 
 **Release rule.** A source buffer (luma and CbCr planes) may be rewritten only after its frame's
-release: the cause RELEASE has been raised and ``RELEASE[7:0]`` shows that frame's tag, or the
-tag of a frame started later while ``FRAME_TAGS``, read after ``RELEASE``, shows that frame in
-neither slot. A frame's source buffers are released when its last beat is accepted by the
+release: the cause RELEASE has been raised, ``RELEASE[7:0]`` shows that frame's tag or the tag of
+a frame started later, and ``FRAME_TAGS``, read after ``RELEASE``, shows that frame in neither
+slot. A frame's source buffers are released when its last beat is accepted by the
 encoder, or when its warp is skipped (section 5.9).
 
-A quarter-scale copy written during frame t is the reference of the next frame started, t + 1;
-it is released when the search of frame t + 1 ends, and ``RELEASE[15:8]`` then shows t. It may be
-rewritten only after that release. The reference of the first frame started after a core reset
+A quarter-scale copy written during frame t is released when the search of the next frame
+started, t + 1, ends, and ``RELEASE[15:8]`` then shows t. It may be rewritten only after that
+release. That search reads it as its reference unless a frame whose search is skipped came
+between them (below). The reference of the first frame started after a core reset
 belongs to no started frame and raises no release.
 
 A frame whose search is skipped (section 6) gets no tag and no release. Its source buffers, and
@@ -1062,8 +1063,8 @@ table from frame tags to buffers in step with it.
 
 A cut frame whose search had started (section 6) keeps its tag. When its stopped search ends,
 the quarter-scale copy of the frame started before it is released (``RELEASE[15:8]``, cause
-RELEASE), as at the end of any search; its own copy is the reference of the next frame started
-and is released when that frame's search ends. Its source buffers are read by no unit and get no
+RELEASE), as at the end of any search; its own copy, like any frame's, is released when the
+search of the next frame started ends. Its source buffers are read by no unit and get no
 release of their own: they are free at once, and under the release rule above they are also
 free once ``RELEASE[7:0]`` shows a frame started later. After the cause CUT, software tells the
 two kinds of cut frame apart by ``SKIP_COUNT[31:16]``. This holds when software reads

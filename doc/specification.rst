@@ -390,8 +390,8 @@ A frame's buffers are released when no unit will read them again:
 
 - the source buffers (luma and CbCr planes) of frame k when the encoder accepts the last beat of
   frame k's last tile, or when frame k's warp is skipped (``RELEASE[7:0]`` = k);
-- the quarter-scale copy written during frame k, which is the reference of the next frame
-  started, when that frame's search ends (``RELEASE[15:8]`` = k).
+- the quarter-scale copy written during frame k, when the search of the next frame started ends
+  (``RELEASE[15:8]`` = k). Ports and registers, section 7, says which copy that search reads.
 
 Each release raises the cause RELEASE. Software rewrites a buffer only after its release
 (ports and registers, section 7).

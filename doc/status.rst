@@ -178,8 +178,9 @@ What the current layout closes:
 
 - **Earlier dies.** Dies before version 0x03 keep the errata of the integration notes, section
   15: the cut frames on version 0x01, and chroma reads outside the CbCr plane on 0x01 and 0x02.
-  The work-around given for the chroma reads was derived from the clamp's bounds and was not run
-  on the bench.
+  The chroma reads' work-around, ``CLAMP_LIN`` 0, gives up the rotation and zoom correction; a
+  smaller ``SRC_SIZE`` does not help, because the warp's centre moves with it. The project's bench
+  has no run of that work-around.
 - **Cut frames.** A frame that lacks lines and has no next frame still waits for them.
 - **Estimator.** The clamp's fallback zeroes all linear terms of the correction at once, and the
   constant-position Kalman filter follows a pan only through the clamp. A frame whose search is

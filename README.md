@@ -35,8 +35,9 @@ Open and weak points are listed in [doc/status.rst](doc/status.rst). The main on
   few ps apart.
 - Macro-path and macro-power figures rest on the SRAMs' abstract, typical-only views and the
   requirements' power estimates, so they are estimates.
-- Dies before version 0x03 keep errata with work-arounds that cover only part of the cases
-  ([integration notes](doc/integration.rst), section 15).
+- Dies before version 0x03 keep errata ([integration notes](doc/integration.rst), section 15):
+  an unplanned cut has no work-around on 0x01, and the chroma reads on 0x01 and 0x02 are avoided
+  only with `CLAMP_LIN` 0, which gives up the rotation and zoom correction.
 - The chroma test shares the `geometry` run, since the bench holds at most twelve runs.
 - There is no spare flip-flop on `apb_pclk`.
 
