@@ -130,7 +130,8 @@ What the current layout closes:
 - **Mutants.** Sign-off's mutants check catches 29 of 30 over all and 15 of 20 in control logic. Each survivor is caught by a
   unit bench in ``tests/survivors/`` (``make survivors-check``), and the one in ``eis_sad_seq``
   is proved to change no output of its unit (``make survivors-proof``). The check cannot draw
-  inside ``eis_rsmp_out`` (a 'tool:' keep), where two planted faults stand in.
+  inside ``eis_rsmp_out`` (a 'tool:' keep, tried again without it in run
+  ``20261223-2220-mutants-keep-retry`` with the same result), where two planted faults stand in.
 - **Proofs of the clock gates.** Each gated unit is proved on a copy in which every gate is
   written as its func-mode enable, so the proofs rest on that model of the kit's latch-based
   gate and leave scan shift out. The block's ports follow from the units' proofs by argument,

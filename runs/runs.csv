@@ -103,3 +103,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,die 
 20261223-1914-hold-table-r15,c4c985d,hold-buffer table of release 1.5's final layout (hold buffers 3120),not run,not run,8.5,not run,not run,not run,not run
 20261223-1846-release-1.5,c4c985d,flow; one make release: sign-off --record and --release of both levels (PASS; faults 11 of 11; no step repeated); new layout in the held outline,158.5,0.0,8.4,0,0,43765.8,9557.2
 20261223-2041-ci-clean-clone,76c36b2,placement; early sign-off PARTIAL (both levels); placed netlist proved and its fault found; CI PASS in 7 min 2 s alone,53.0,0.0,-4.4,not kept,not run,43766,9162.5
+20261223-2220-mutants-keep-retry,6d0ac7c (keep removed in a copy),mutants check only: ERROR (unmutated RTL fails as the check reads it),not run,not run,not run,not run,not run,not run,not run
